@@ -294,8 +294,9 @@ queued.
 Counters
 --------
 
-Event counters: 32 per port, 32 bits, wrapping, in one EBR, indexed by
-``event_e``. Tunnel counters: 4096 entries of 32-bit packets and 40-bit bytes,
+Event counters: 32 per port, 32 bits, wrapping, indexed by ``event_e``. Each
+port has its own counter memory and event stream, because at minimum frame size
+eight ports produce about 1.5 events per core_clk cycle. Tunnel counters: 4096 entries of 32-bit packets and 40-bit bytes,
 wrapping. A forwarded frame counts on admission to its egress queue with its bus
 length. A DROP_RESULT frame counts on its drop counter at release. Two updates of
 one counter in consecutive cycles are both counted (the read-modify-write pipeline
@@ -338,11 +339,41 @@ cycles is in the interface document.
 Host port
 ---------
 
-SPI mode 0, clock at most 10 MHz. A transaction is a command byte, a 16-bit
-register address and 32-bit data words, most significant bit first. Register
-accesses reach core_clk through a request and acknowledge handshake whose data
-are held stable and never reset behind a raised request. The register map and
-access rules are in the interface document.
+SPI mode 0 (clock idle low, both sides sample on the rising edge), clock at
+most 10 MHz, most significant bit first. reg_clk oversamples SCK, CS# and MOSI
+through two-flop synchronizers. MISO changes within 80 ns after the SCK rising
+edge that sampled the previous bit, and is driven only while CS# is low.
+
+A transaction runs from CS# falling to CS# rising.
+
+============  =================================================================
+Byte          Content
+============  =================================================================
+0             command: 0x02 write, 0x0B read, 0x12 write at one address,
+              0x1B read at one address
+1, 2          register word address, most significant byte first
+3             reads only: one dummy byte, MISO undefined
+then          32-bit data words. Word k goes to, or comes from, address A + k
+              (A for 0x12 and 0x1B)
+============  =================================================================
+
+A write word is performed when its last bit has been sampled. A read word is
+fetched when the previous word starts shifting out (the first one during the
+dummy byte). An access still in progress when the next word needs the register
+bus is dropped and sets the HOST_OVERRUN interrupt bit, which cannot happen at
+10 MHz because every access completes within 1 us. A transaction cut short by
+CS# loses only its incomplete word.
+
+Register accesses reach core_clk through a request and acknowledge handshake
+whose address and data are held stable and are never reset behind a raised
+request. Registers 0x0000 to 0x000F live in reg_clk, all others in core_clk.
+
+SRAM words are written through REG_SRAM_ADDR and REG_SRAM_WDATA. The address
+register loads the word address and resets the data phase. Each pair of writes
+to REG_SRAM_WDATA gives bits 35:32 (in bits 3:0) and then bits 31:0, which
+queues the word and increments the address. A burst with command 0x12 at
+REG_SRAM_WDATA therefore writes consecutive words at 64 SCK cycles each, about
+156 K words/s at 10 MHz. REG_SRAM_DONE counts completed words in reg_clk.
 
 Test cases
 ----------

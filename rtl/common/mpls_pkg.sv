@@ -62,11 +62,6 @@ package mpls_pkg;
     EV_CLOCK_LOSS         = 5'd18
   } event_e;
 
-  typedef struct packed {
-    logic [2:0] port;
-    event_e     code;
-  } event_t;
-
   // RESULT CODE
   typedef enum logic [1:0] {
     RES_EMPTY     = 2'b00,
@@ -224,5 +219,6 @@ package mpls_pkg;
   localparam int IRQ_SRAM_LOST  = 1;
   localparam int IRQ_CLOCK      = 2;
   localparam int IRQ_MDIO_DONE  = 3;
+  localparam int IRQ_HOST_OVERRUN = 4;
 
 endpackage

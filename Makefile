@@ -1,0 +1,98 @@
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+PACKAGES  := rtl/common/mpls_pkg.sv rtl/common/mpls_hash_pkg.sv
+RTL_FILES := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*/*.sv)))
+export RTL_FILES
+
+VARIANTS  := direct hashed
+hashed_of  = $(if $(filter hashed,$(1)),1,0)
+CI_CASES  := $(sort $(filter-out tests/cases/full_%,$(wildcard tests/cases/*)))
+FULL_CASES := $(sort $(wildcard tests/cases/full_*))
+SEED      ?= 1
+SEEDS     ?= 1 2 3 4
+
+.PHONY: ci lint model-test cases-check pins tb synth pack mutants model full ooc clean
+
+# CI
+# Every stage runs in parallel and its log is printed whole at the end.
+CI_STAGES := lint model-test cases-check pins tb-direct tb-hashed pack-direct pack-hashed mutants
+
+ci:
+	mkdir -p build/ci
+	for stage in $(CI_STAGES); do \
+	  ( $(MAKE) --no-print-directory $$stage > build/ci/$$stage.log 2>&1; echo $$? > build/ci/$$stage.status ) & \
+	done; wait
+	passed=0; failed=0; \
+	for stage in $(CI_STAGES); do \
+	  echo "==== $$stage"; cat build/ci/$$stage.log; \
+	  if [ "$$(cat build/ci/$$stage.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "==== $$stage FAILED"; fi; \
+	done; \
+	echo; for stage in $(CI_STAGES); do echo "$$stage: $$( [ "$$(cat build/ci/$$stage.status)" = 0 ] && echo pass || echo FAIL)"; done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+# LINT
+lint:
+	for variant in $(VARIANTS); do \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-MULTITOP \
+	    -GHASHED=$$( [ $$variant = hashed ] && echo 1 || echo 0 ) \
+	    --top-module enping_top $(RTL_FILES) || exit 1; \
+	done
+
+# MODEL
+model-test:
+	python3 -m unittest discover -s model/tests -v
+
+cases-check:
+	python3 model/hash_constants.py build/hash_pkg_check.sv
+	cmp build/hash_pkg_check.sv rtl/common/mpls_hash_pkg.sv
+	python3 model/generate_cases.py --check
+
+model:
+	formal/murphi/run_models.sh
+
+# PINS
+pins:
+	python3 flow/check_pins.py constraints/enping.lpf rtl/top/enping_top.sv
+
+# TESTBENCH
+tb: tb-direct tb-hashed
+
+tb-%:
+	tb/top/run_cases.sh $* $(CI_CASES)
+
+# SYNTHESIS AND PACKING
+synth: $(addprefix synth-,$(VARIANTS))
+
+synth-%:
+	HASHED=$(call hashed_of,$*) OUT=build/synth_$* flow/stage.sh build/synth_$* $(RTL_FILES) flow/synth.tcl -- \
+	  yosys -q -l build/synth_$*/yosys.log -c flow/synth.tcl
+	python3 flow/utilization.py build/synth_$*/utilization.txt
+
+pack: $(addprefix pack-,$(VARIANTS))
+
+pack-%: synth-%
+	flow/stage.sh build/pack_$* build/synth_$*/enping.json constraints/enping.lpf -- \
+	  flow/pnr.sh build/synth_$* build/pack_$* 0 pack
+
+# MUTANTS
+mutants:
+	python3 flow/mutants.py run
+
+# FULL-SIZE RUNS
+full: $(addprefix pnr-,$(VARIANTS)) tb-full
+
+pnr-%: synth-%
+	flow/stage.sh build/pnr_$*_s$(SEED) build/synth_$*/enping.json constraints/enping.lpf flow/pnr.sh -- \
+	  flow/pnr.sh build/synth_$* build/pnr_$*_s$(SEED) $(SEED)
+	python3 flow/timing_summary.py build/pnr_$*_s$(SEED)/report.json
+	python3 flow/placement_png.py build/pnr_$*_s$(SEED)/routed.json runs/placement_$*.png
+
+tb-full:
+	for variant in $(VARIANTS); do \
+	  tb/top/run_cases.sh $$variant $(FULL_CASES) || status=1; \
+	done; exit $${status:-0}
+
+clean:
+	rm -rf build/*

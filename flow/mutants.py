@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+"""Planted faults: draw them into tests/mutants.tsv, and run the checks that must catch each."""
+
+import argparse
+import concurrent.futures
+import csv
+import os
+import pathlib
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "mutants.tsv"
+WORK = ROOT / "build" / "mutants"
+FIELDS = ["id", "kind", "file", "line", "operator", "original", "mutated", "note"]
+
+# OPERATORS
+# Each operator rewrites one line. The first pattern that matches is replaced once.
+RTL_OPERATORS = {
+    "negate-if": (re.compile(r"\bif \((.*)\)(\s*(begin)?\s*)$"), r"if (!(\1))\2"),
+    "eq-to-ne": (re.compile(r"(?<=[^=!<>])==(?=[^=])"), "!="),
+    "ne-to-eq": (re.compile(r"!=(?=[^=])"), "=="),
+    "and-to-or": (re.compile(r"&&"), "||"),
+    "or-to-and": (re.compile(r"\|\|"), "&&"),
+    "one-to-zero": (re.compile(r"1'b1"), "1'b0"),
+    "zero-to-one": (re.compile(r"1'b0"), "1'b1"),
+    "plus-to-minus": (re.compile(r" \+ 1'b1"), " - 1'b1"),
+}
+CONSTRAINT_OPERATORS = {
+    "swap-iotype": (re.compile(r"IO_TYPE=LVCMOS(25|33)"), None),
+    "halve-frequency": (re.compile(r"FREQUENCY (PORT|NET) (\S+) (\d+(\.\d+)?) MHz"), None),
+}
+RTL_DOMAIN = ["rtl/ingress", "rtl/egress", "rtl/lookup", "rtl/mac", "rtl/sram", "rtl/host"]
+CONSTRAINT_DOMAIN = ["constraints/enping.lpf"]
+
+
+def mutate(kind, operator, line):
+    if kind == "constraints":
+        pattern, _ = CONSTRAINT_OPERATORS[operator]
+        match = pattern.search(line)
+        if not match:
+            return None
+        if operator == "swap-iotype":
+            other = "33" if match[1] == "25" else "25"
+            return line[: match.start()] + f"IO_TYPE=LVCMOS{other}" + line[match.end():]
+        value = float(match[3]) / 2
+        return line[: match.start()] + f"FREQUENCY {match[1]} {match[2]} {value:g} MHz" + line[match.end():]
+    pattern, replacement = RTL_OPERATORS[operator]
+    if line.lstrip().startswith("//") or "localparam" in line or "parameter" in line:
+        return None
+    mutated, count = pattern.subn(replacement, line, count=1)
+    return mutated if count else None
+
+
+def candidates(kind):
+    operators = CONSTRAINT_OPERATORS if kind == "constraints" else RTL_OPERATORS
+    domain = CONSTRAINT_DOMAIN if kind == "constraints" else RTL_DOMAIN
+    files = []
+    for entry in domain:
+        path = ROOT / entry
+        files += sorted(path.glob("*.sv")) if path.is_dir() else [path]
+    for path in files:
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            for operator in operators:
+                mutated = mutate(kind, operator, line)
+                if mutated is not None and mutated != line:
+                    yield path.relative_to(ROOT).as_posix(), number, operator, line, mutated
+
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    with open(TABLE, newline="") as handle:
+        rows = [row for row in csv.DictReader(
+            (line for line in handle if not line.startswith("#")), delimiter="\t")]
+    return rows
+
+
+def write_table(rows):
+    with open(TABLE, "w", newline="") as handle:
+        handle.write("# Planted faults, drawn by flow/mutants.py draw; rows are only added.\n")
+        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def line_present(row):
+    path = ROOT / row["file"]
+    if not path.exists():
+        return False
+    lines = path.read_text().splitlines()
+    number = int(row["line"])
+    return number <= len(lines) and lines[number - 1] == row["original"]
+
+
+def draw(args):
+    rows = []
+    for row in read_table():
+        if line_present(row) and not row["note"].startswith("no-build"):
+            rows.append(row)
+        else:
+            print(f"row {row['id']} leaves the table: its line is gone or it does not build")
+    taken = {(row["file"], row["line"], row["operator"]) for row in rows}
+    pool = [c for c in candidates(args.kind) if (c[0], str(c[1]), c[2]) not in taken]
+    if len(pool) < args.count:
+        sys.exit(f"only {len(pool)} {args.kind} candidates left")
+    rng = random.Random(args.seed)
+    next_id = max((int(row["id"]) for row in rows), default=0) + 1
+    for file, number, operator, original, mutated in rng.sample(pool, args.count):
+        rows.append(dict(id=str(next_id), kind=args.kind, file=file, line=str(number), operator=operator,
+                         original=original, mutated=mutated, note=""))
+        print(f"drew {next_id}: {file}:{number} {operator}")
+        next_id += 1
+    write_table(rows)
+
+
+def checks_for(row):
+    if row["kind"] == "constraints":
+        return [["python3", "flow/check_pins.py", "constraints/enping.lpf", "rtl/top/enping_top.sv"]]
+    variant = "direct" if "direct" in row["file"] else "hashed"
+    cases = sorted(str(p) for p in (ROOT / "tests" / "cases").iterdir()
+                   if p.is_dir() and not p.name.startswith("full_"))
+    return [["tb/top/run_cases.sh", variant, "--stop-on-fail"] + cases]
+
+
+def run_one(row):
+    copy = WORK / row["id"]
+    if copy.exists():
+        shutil.rmtree(copy)
+    copy.mkdir(parents=True)
+    for entry in ("rtl", "tb", "tests", "constraints", "flow", "model", "Makefile"):
+        source = ROOT / entry
+        if source.is_dir():
+            shutil.copytree(source, copy / entry)
+        elif source.exists():
+            shutil.copy(source, copy / entry)
+    (copy / "build").mkdir()
+
+    target = copy / row["file"]
+    lines = target.read_text().splitlines(keepends=True)
+    number = int(row["line"])
+    if number > len(lines) or lines[number - 1].rstrip("\n") != row["original"]:
+        return row, "gone", "line no longer matches the table"
+    lines[number - 1] = row["mutated"] + "\n"
+    target.write_text("".join(lines))
+
+    environment = dict(os.environ, BUILD_ROOT=str(copy / "build"))
+    for command in checks_for(row):
+        result = subprocess.run(command, cwd=copy, env=environment, capture_output=True, text=True,
+                                timeout=3600)
+        log = result.stdout + result.stderr
+        (copy / "check.log").write_text(log)
+        if result.returncode != 0:
+            if "build error" in log.lower() or "%Error" in log and "run_cases" in " ".join(command):
+                return row, "no-build", log.strip().splitlines()[-1] if log.strip() else ""
+            return row, "caught", log.strip().splitlines()[-1] if log.strip() else ""
+    return row, "missed", "every check passed"
+
+
+def run(args):
+    rows = [row for row in read_table() if not args.only or row["id"] in args.only]
+    if not rows:
+        sys.exit("no planted faults in " + str(TABLE))
+    missed = 0
+    caught = {"rtl": 0, "constraints": 0}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, outcome, detail in pool.map(run_one, rows):
+            equivalent = row["note"].startswith("equivalent")
+            print(f"fault {row['id']:>3} {row['kind']:11s} {row['file']}:{row['line']} {row['operator']}: "
+                  f"{outcome}{' (listed as equivalent)' if equivalent else ''} {detail}")
+            if outcome == "caught":
+                caught[row["kind"]] += 1
+            elif outcome == "missed" and not equivalent:
+                missed += 1
+            elif outcome in ("gone", "no-build"):
+                print(f"  row {row['id']} leaves the table at the next draw: {outcome}")
+
+    # At least three caught, one of them in the constraints
+    short = 0 if sum(caught.values()) >= 3 and caught["constraints"] >= 1 else 1
+    if short:
+        print(f"fewer than three caught faults with one in the constraints: {caught}")
+    print(f"faults: {sum(caught.values())} passed, {missed + short} failed")
+    sys.exit(1 if missed or short else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    drawing = sub.add_parser("draw")
+    drawing.add_argument("--kind", choices=["rtl", "constraints"], required=True)
+    drawing.add_argument("--count", type=int, default=1)
+    drawing.add_argument("--seed", type=int, required=True)
+    running = sub.add_parser("run")
+    running.add_argument("--jobs", type=int, default=4)
+    running.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    draw(args) if args.command == "draw" else run(args)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+"""Summarize Yosys 'stat' output for the ECP5: LUTs, flip-flops, block and distributed RAM."""
+
+import re
+import sys
+
+DEVICE_LUTS = 83640
+DEVICE_EBR = 208
+CELL = re.compile(r"^\s+(\d+)\s+(\w+)\s*$")
+
+
+def main(path):
+    text = open(path).read()
+    top = text.split("=== design hierarchy ===")[-1] if "=== design hierarchy ===" in text else text
+    cells = {}
+    for line in top.splitlines():
+        match = CELL.match(line)
+        if match and match[2][0].isupper():
+            cells[match[2]] = cells.get(match[2], 0) + int(match[1])
+    if "LUT4" not in cells or "TRELLIS_FF" not in cells:
+        sys.exit(f"{path}: no LUT4 or TRELLIS_FF count found")
+
+    # A CCU2C holds two LUT4s and a distributed RAM cell four slices' worth of LUTs
+    luts = cells["LUT4"] + 2 * cells.get("CCU2C", 0) + 4 * cells.get("TRELLIS_DPR16X4", 0)
+    ebr = cells.get("DP16KD", 0)
+    print(f"{path}")
+    print(f"  LUT4 equivalents {luts:6d} of {DEVICE_LUTS} ({100.0 * luts / DEVICE_LUTS:.1f} %)"
+          f"  [LUT4 {cells['LUT4']}, CCU2C {cells.get('CCU2C', 0)}, DPR16X4 {cells.get('TRELLIS_DPR16X4', 0)}]")
+    print(f"  flip-flops       {cells['TRELLIS_FF']:6d}")
+    print(f"  EBR (DP16KD)     {ebr:6d} of {DEVICE_EBR}")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1])
