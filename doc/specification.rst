@@ -239,12 +239,24 @@ are ``base + (h0(x) & (size-1))`` and ``base + size + (h1(x) & (size-1))``, read
 as a pair that no write splits. A bucket hits when its result is not empty and
 its label equals ``x``. Bucket 0 wins when both hit.
 
-Bit j of ``hk(x, seed)`` is the parity of ``x & (BASE[k][j] ^ (seed &
-SEEDED[k][j]))``. The constants are drawn by ``model/hash_constants.py``, which
-also writes them to ``rtl/common/mpls_hash_pkg.sv``. Because the seed selects
-which label bits enter each XOR and not a constant added to the result, a new
-seed changes which labels collide. A seed that only XORs a constant into the
-index would move every bucket by the same amount and keep every collision.
+Each hash has three stages. Bit j of the seeded stage is the parity of ``x &
+(BASE[k][j] ^ (seed & SEEDED[k][j]))``. Every nibble of that result then passes
+through a fixed 4-bit S-box (the one of the PRESENT block cipher), and bit j of
+``hk`` is the parity of the substituted value under ``MIX[k][j]``. The constants
+are drawn by ``model/hash_constants.py``, which also writes them to
+``rtl/common/mpls_hash_pkg.sv``. No multiplier is used.
+
+Two properties decide this form.
+
+* The seed selects which label bits enter each XOR, not a constant added to
+  the result. A seed that only XORs a constant into the index would move every
+  bucket by the same amount and keep every collision, so a new seed must change
+  which labels collide.
+* The S-box makes the hash non-linear. With two linear hashes the pair of
+  bucket indexes is a linear function of the label, and a large region falls
+  apart into many small independent sub-tables. The model measured a first
+  insertion failure at 21 % load for halves of 65,536 words with linear hashes
+  and about 53 % with the S-box stage.
 
 Imposition
 ----------

@@ -46,6 +46,12 @@ def _matrix(start):
 
 BASE = [_matrix(0x1F3D5B79 + 0x9E3779B9 * k) for k in range(HASHES)]
 SEEDED = [_matrix(0x2545F491 + 0x6C8E9CF5 * k) for k in range(HASHES)]
+MIX = [_matrix(0x3C6EF372 + 0x4F1BBCDC * k) for k in range(HASHES)]
+
+# A purely linear hash splits a large region into many small independent
+# sub-tables, so every nibble of the seeded XOR goes through this 4-bit S-box
+# (the PRESENT cipher's) before a second fixed XOR network.
+SBOX = [0xC, 0x5, 0x6, 0xB, 0x9, 0x0, 0xA, 0xD, 0x3, 0xE, 0xF, 0x8, 0x4, 0x7, 0x1, 0x2]
 
 
 def row_masks(which, seed):
@@ -53,11 +59,23 @@ def row_masks(which, seed):
     return [BASE[which][j] ^ (seed & SEEDED[which][j]) for j in range(LABEL_BITS)]
 
 
+def _parity_rows(rows, value):
+    result = 0
+    for j, mask in enumerate(rows):
+        result |= (bin(value & mask).count("1") & 1) << j
+    return result
+
+
+def seeded_stage(which, label, seed):
+    return _parity_rows(row_masks(which, seed), label)
+
+
+def substitute(value):
+    return sum(SBOX[value >> (4 * n) & 0xF] << (4 * n) for n in range(LABEL_BITS // 4))
+
+
 def bucket_hash(which, label, seed):
-    value = 0
-    for j, mask in enumerate(row_masks(which, seed)):
-        value |= (bin(label & mask).count("1") & 1) << j
-    return value
+    return _parity_rows(MIX[which], substitute(seeded_stage(which, label, seed)))
 
 
 def write_package(path):
@@ -66,7 +84,7 @@ def write_package(path):
         "package mpls_hash_pkg;",
         "",
     ]
-    for name, table in (("HASH_BASE", BASE), ("HASH_SEEDED", SEEDED)):
+    for name, table in (("HASH_BASE", BASE), ("HASH_SEEDED", SEEDED), ("HASH_MIX", MIX)):
         lines.append(f"  localparam logic [{LABEL_BITS - 1}:0] {name} [{HASHES}][{LABEL_BITS}] = '{{")
         groups = []
         for rows in table:
@@ -75,12 +93,30 @@ def write_package(path):
         lines.append(",\n".join(groups))
         lines.append("  };")
         lines.append("")
+    sbox = ", ".join(f"4'h{v:x}" for v in SBOX)
     lines += [
-        "  // Output bit j is the parity of the label under BASE[j] ^ (seed & SEEDED[j])",
-        "  function automatic logic [19:0] bucket_hash(input int which, input logic [19:0] label,",
-        "                                              input logic [19:0] seed);",
+        f"  localparam logic [3:0] HASH_SBOX [16] = '{{{sbox}}};",
+        "",
+        "  // Seeded XOR network, a 4-bit S-box on every nibble, then a fixed XOR network",
+        "  function automatic logic [19:0] seeded_stage(input bit which, input logic [19:0] label,",
+        "                                               input logic [19:0] seed);",
         "    for (int j = 0; j < 20; j++)",
-        "      bucket_hash[j] = ^(label & (HASH_BASE[which][j] ^ (seed & HASH_SEEDED[which][j])));",
+        "      seeded_stage[j] = ^(label & (HASH_BASE[which][j] ^ (seed & HASH_SEEDED[which][j])));",
+        "  endfunction",
+        "",
+        "  function automatic logic [19:0] substitute(input logic [19:0] value);",
+        "    for (int n = 0; n < 5; n++)",
+        "      substitute[4*n +: 4] = HASH_SBOX[value[4*n +: 4]];",
+        "  endfunction",
+        "",
+        "  function automatic logic [19:0] mix_stage(input bit which, input logic [19:0] value);",
+        "    for (int j = 0; j < 20; j++)",
+        "      mix_stage[j] = ^(value & HASH_MIX[which][j]);",
+        "  endfunction",
+        "",
+        "  function automatic logic [19:0] bucket_hash(input bit which, input logic [19:0] label,",
+        "                                              input logic [19:0] seed);",
+        "    return mix_stage(which, substitute(seeded_stage(which, label, seed)));",
         "  endfunction",
         "",
         "endpackage",

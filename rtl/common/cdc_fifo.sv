@@ -44,7 +44,8 @@ module cdc_fifo #(
   logic [ADDR_WIDTH:0] rd_gray_at_wr, wr_gray_at_rd;
 
   sync_bits #(.WIDTH(1)) sync_rd_up (.clk(wr_clk), .rst_n(wr_rst_n), .in(rd_up), .out(rd_up_at_wr));
-  sync_bits #(.WIDTH(1)) sync_wr_up (.clk(rd_clk), .rst_n(rd_rst_n), .in(wr_up), .out(wr_up_at_rd));
+  // Resets high so that only a low really sampled from the write side counts as seen
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_wr_up (.clk(rd_clk), .rst_n(rd_rst_n), .in(wr_up), .out(wr_up_at_rd));
   sync_bits #(.WIDTH(ADDR_WIDTH+1)) sync_rd_ptr (.clk(wr_clk), .rst_n(wr_rst_n), .in(rd_gray), .out(rd_gray_at_wr));
   sync_bits #(.WIDTH(ADDR_WIDTH+1)) sync_wr_ptr (.clk(rd_clk), .rst_n(rd_rst_n), .in(wr_gray), .out(wr_gray_at_rd));
 

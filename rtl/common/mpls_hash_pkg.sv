@@ -11,11 +11,33 @@ package mpls_hash_pkg;
     '{20'he5ef4, 20'h0112c, 20'h5acae, 20'h5e1be, 20'he8997, 20'hfc2c1, 20'h76c1a, 20'h58b38, 20'hc0ac9, 20'h49ffb, 20'h09ac6, 20'h16c6a, 20'h6cc44, 20'h7f08b, 20'hda2c8, 20'hfa28a, 20'h6fc4d, 20'h0fc42, 20'hbddfe, 20'hd7354}
   };
 
-  // Output bit j is the parity of the label under BASE[j] ^ (seed & SEEDED[j])
-  function automatic logic [19:0] bucket_hash(input int which, input logic [19:0] label,
-                                              input logic [19:0] seed);
+  localparam logic [19:0] HASH_MIX [2][20] = '{
+    '{20'hb2c4d, 20'h347cc, 20'hc82b9, 20'h11bec, 20'h0637a, 20'hb2af5, 20'he0e67, 20'h8416e, 20'h9351c, 20'hd43c1, 20'h937cb, 20'hd79eb, 20'h33f53, 20'h7989f, 20'h1b90d, 20'ha4d4d, 20'h433fc, 20'hb7ee9, 20'hd2aca, 20'h63d60},
+    '{20'h0cf6f, 20'hfb849, 20'h5ba5a, 20'hfd265, 20'heeab4, 20'h25f78, 20'he2106, 20'hcdd59, 20'h22f5a, 20'hfa656, 20'h2f3ec, 20'hf74db, 20'h73f11, 20'hed52b, 20'h5feb6, 20'h2f85f, 20'hddb83, 20'h86cb5, 20'h34b72, 20'h8fb2c}
+  };
+
+  localparam logic [3:0] HASH_SBOX [16] = '{4'hc, 4'h5, 4'h6, 4'hb, 4'h9, 4'h0, 4'ha, 4'hd, 4'h3, 4'he, 4'hf, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
+
+  // Seeded XOR network, a 4-bit S-box on every nibble, then a fixed XOR network
+  function automatic logic [19:0] seeded_stage(input bit which, input logic [19:0] label,
+                                               input logic [19:0] seed);
     for (int j = 0; j < 20; j++)
-      bucket_hash[j] = ^(label & (HASH_BASE[which][j] ^ (seed & HASH_SEEDED[which][j])));
+      seeded_stage[j] = ^(label & (HASH_BASE[which][j] ^ (seed & HASH_SEEDED[which][j])));
+  endfunction
+
+  function automatic logic [19:0] substitute(input logic [19:0] value);
+    for (int n = 0; n < 5; n++)
+      substitute[4*n +: 4] = HASH_SBOX[value[4*n +: 4]];
+  endfunction
+
+  function automatic logic [19:0] mix_stage(input bit which, input logic [19:0] value);
+    for (int j = 0; j < 20; j++)
+      mix_stage[j] = ^(value & HASH_MIX[which][j]);
+  endfunction
+
+  function automatic logic [19:0] bucket_hash(input bit which, input logic [19:0] label,
+                                              input logic [19:0] seed);
+    return mix_stage(which, substitute(seeded_stage(which, label, seed)));
   endfunction
 
 endpackage

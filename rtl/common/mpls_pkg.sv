@@ -1,4 +1,6 @@
 // Shared types, sizes and register addresses of the label termination engine.
+// verilator lint_off UNUSEDPARAM
+// Every unit imports the package and each uses only some of its constants.
 package mpls_pkg;
 
   // SIZES
@@ -222,3 +224,4 @@ package mpls_pkg;
   localparam int IRQ_HOST_OVERRUN = 4;
 
 endpackage
+// verilator lint_on UNUSEDPARAM

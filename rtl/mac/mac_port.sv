@@ -1,7 +1,11 @@
 // One RGMII port: receive and transmit MAC, receive crossing and clock monitor.
 module mac_port
   import mpls_pkg::*;
-(
+#(
+  parameter int CLOCK_WINDOW       = 1024,  // core_clk cycles per clock check
+  parameter int CLOCK_TOLERANCE    = 20,
+  parameter int CLOCK_GOOD_WINDOWS = 16
+) (
   input  logic       arst_n,        // board reset and PLL lock, asynchronous
 
   // RGMII
@@ -25,5 +29,113 @@ module mac_port
   output logic       rx_in_reset,
   output logic       clock_loss     // one-cycle pulse per loss
 );
+
+  // CLOCK MONITOR AND RX_CLK RESET
+  logic rx_clk, rx_rst_n_at_core;
+  /* verilator lint_off SYNCASYNCNET */  // the rx_clk reset is also sampled in core_clk for status
+  logic rx_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign rx_clk = rgmii_rxc;
+
+  clock_monitor #(
+    .WINDOW_CYCLES(CLOCK_WINDOW),
+    .TOLERANCE    (CLOCK_TOLERANCE),
+    .GOOD_WINDOWS (CLOCK_GOOD_WINDOWS)
+  ) monitor (
+    .rx_clk    (rx_clk),
+    .core_clk  (core_clk),
+    .rst_n     (core_rst_n),
+    .clock_good(clock_good),
+    .clock_loss(clock_loss)
+  );
+
+  reset_sync rx_reset (.clk(rx_clk), .arst_n(arst_n && clock_good), .rst_n(rx_rst_n));
+
+  sync_bits #(.WIDTH(1)) sync_rx_reset (.clk(core_clk), .rst_n(core_rst_n), .in(rx_rst_n), .out(rx_rst_n_at_core));
+
+
+  assign rx_in_reset = !rx_rst_n_at_core;
+
+  // RECEIVE
+  logic [7:0] rx_byte;
+  logic       rx_dv, rx_er;
+  logic       wr_valid, wr_ready, wr_running;
+  beat_t      wr_beat;
+
+  rgmii_rx rx_pins (
+    .clk    (rx_clk),
+    .rx_ctl (rgmii_rx_ctl),
+    .rxd    (rgmii_rxd),
+    .rx_byte(rx_byte),
+    .rx_dv  (rx_dv),
+    .rx_er  (rx_er)
+  );
+
+  mac_rx rx (
+    .clk       (rx_clk),
+    .rst_n     (rx_rst_n),
+    .rx_byte   (rx_byte),
+    .rx_dv     (rx_dv),
+    .rx_er     (rx_er),
+    .wr_valid  (wr_valid),
+    .wr_ready  (wr_ready),
+    .wr_running(wr_running),
+    .wr_beat   (wr_beat)
+  );
+
+  // RECEIVE CROSSING
+  logic  fifo_valid, fifo_ready, fifo_running;
+  beat_t fifo_beat;
+
+  cdc_fifo #(.WIDTH($bits(beat_t)), .ADDR_WIDTH(4)) rx_fifo (
+    .wr_clk    (rx_clk),
+    .wr_rst_n  (rx_rst_n),
+    .wr_valid  (wr_valid),
+    .wr_ready  (wr_ready),
+    .wr_data   (wr_beat),
+    .wr_running(wr_running),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (core_rst_n),
+    .rd_valid  (fifo_valid),
+    .rd_ready  (fifo_ready),
+    .rd_data   (fifo_beat),
+    .rd_running(fifo_running)
+  );
+
+  mac_rx_stream rx_stream (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .fifo_valid  (fifo_valid),
+    .fifo_ready  (fifo_ready),
+    .fifo_beat   (fifo_beat),
+    .fifo_running(fifo_running),
+    .rx_valid    (rx_valid),
+    .rx_ready    (rx_ready),
+    .rx_beat     (rx_beat)
+  );
+
+  // TRANSMIT
+  logic [7:0] tx_byte;
+  logic       tx_en;
+
+  mac_tx tx (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .tx_valid(tx_valid),
+    .tx_ready(tx_ready),
+    .tx_beat (tx_beat),
+    .tx_byte (tx_byte),
+    .tx_en   (tx_en)
+  );
+
+  rgmii_tx tx_pins (
+    .clk    (core_clk),
+    .tx_byte(tx_byte),
+    .tx_en  (tx_en),
+    .txc    (rgmii_txc),
+    .tx_ctl (rgmii_tx_ctl),
+    .txd    (rgmii_txd)
+  );
 
 endmodule
