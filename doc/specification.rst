@@ -327,6 +327,11 @@ read began before the request, wherever they wait (lookup engine, release
 buffers, ingress buffers, bus, egress queues). A second request while one is
 busy is ignored.
 
+The generation flips only after every SRAM word accepted before the request has
+been written. Otherwise a switch word still queued behind lookup reads would let
+a frame that starts after the flip read the old result while carrying the new
+generation, and the fence would not wait for it (found by the update model).
+
 To retarget a label the host writes a new rewrite or imposition entry at a free
 index, switches the SRAM result to it, requests a fence, and frees the old index
 when the fence completes.

@@ -31,10 +31,10 @@ module ingress_block
   output beat_t               bus_beat,
   output bus_desc_t           bus_desc,     // valid with bus_beat.sof
 
-  // events and drop statistics
-  output logic                ev_valid,
-  input  logic                ev_ready,
-  output event_t              ev,
+  // events of each ingress port and drop statistics
+  output logic [PORTS-1:0]    ev_valid,
+  input  logic [PORTS-1:0]    ev_ready,
+  output event_e              ev_code [PORTS],
   output logic                st_valid,
   input  logic                st_ready,
   output logic [11:0]         st_index,
@@ -46,5 +46,208 @@ module ingress_block
   output logic [PORTS-1:0]    frame_drop,       // a frame left by a drop at ingress
   output logic [PORTS-1:0]    frame_drop_gen
 );
+
+  import ingress_pkg::*;
+
+  // PORTS
+  request_t                      req_head [PORTS];
+  logic [PORTS-1:0]              req_empty, req_pop;
+  logic [PORTS-1:0]              dec_push, dec_full, dec_pop;
+  logic [PORTS-1:0]              imp_we, commit_block, imp_read;
+  logic [IMP_AW-1:0]             imp_waddr;
+  logic [35:0]                   imp_wdata;
+  logic [PORTS-1:0]              slot_valid, take, streaming;
+  slot_t                         slot [PORTS];
+  beat_t                         read_data [PORTS];
+  logic                          stream_active;
+  logic [PORT_W-1:0]             stream_port;
+  logic [PTR_W-1:0]              stream_addr;
+  logic [PORTS-1:0]              st_req, st_ack;
+  logic [PORTS-1:0][11:0]        st_port_index;
+  logic [PORTS-1:0][10:0]        st_port_bytes;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    assign dec_push[p]  = dec_valid && dec_ready && dec.port == PORT_W'(p);
+    assign streaming[p] = stream_active && stream_port == PORT_W'(p);
+
+    ingress_port u_port (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .cfg            (port_cfg[p]),
+      .fence_gen      (fence_gen),
+      .rx_valid       (rx_valid[p]),
+      .rx_ready       (rx_ready[p]),
+      .rx_beat        (rx_beat[p]),
+      .req_head       (req_head[p]),
+      .req_empty      (req_empty[p]),
+      .req_pop        (req_pop[p]),
+      .dec_push       (dec_push[p]),
+      .dec_data       (dec),
+      .dec_full       (dec_full[p]),
+      .dec_pop        (dec_pop[p]),
+      .imp_we         (imp_we[p]),
+      .imp_waddr      (imp_waddr),
+      .imp_wdata      (imp_wdata),
+      .commit_block   (commit_block[p]),
+      .imp_read       (imp_read[p]),
+      .slot_valid     (slot_valid[p]),
+      .slot           (slot[p]),
+      .take           (take[p]),
+      .streaming      (streaming[p]),
+      .stream_addr    (stream_addr),
+      .read_data      (read_data[p]),
+      .ev_valid       (ev_valid[p]),
+      .ev_ready       (ev_ready[p]),
+      .ev_code        (ev_code[p]),
+      .st_req         (st_req[p]),
+      .st_index       (st_port_index[p]),
+      .st_bytes       (st_port_bytes[p]),
+      .st_ack         (st_ack[p]),
+      .frame_enter    (frame_enter[p]),
+      .frame_drop     (frame_drop[p]),
+      .frame_drop_gen (frame_drop_gen[p])
+    );
+  end
+
+  // LOOKUP REQUESTS
+  // A port may hold PORT_CREDITS lookups between issue and the release that
+  // consumes the decision, so its decision queue never fills. The grant is
+  // registered before the request is read out, so a request leaves at most every
+  // other cycle, far above the frame rate of all ports together.
+  logic [PORTS-1:0][3:0] credits;
+  logic [PORTS-1:0]      eligible;
+  logic                  grant_valid, req_load;
+  logic [PORT_W-1:0]     grant_port;
+
+  assign req_load = grant_valid && (!lk_valid || lk_ready);
+
+  always_comb begin
+    req_pop = '0;
+    if (req_load) req_pop[grant_port] = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lk_valid    <= 1'b0;
+      grant_valid <= 1'b0;
+      grant_port  <= '0;
+      eligible    <= '0;
+      for (int p = 0; p < PORTS; p++) credits[p] <= 4'(PORT_CREDITS);
+    end else begin
+      if (req_load) begin
+        lk_valid    <= 1'b1;
+        grant_valid <= 1'b0;
+      end else begin
+        if (lk_ready) lk_valid <= 1'b0;
+        if (!grant_valid && |eligible) begin
+          grant_valid <= 1'b1;
+          grant_port  <= round_robin(eligible, grant_port);
+        end
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        credits[p]  <= credits[p] - 4'(req_pop[p]) + 4'(dec_pop[p]);
+        eligible[p] <= !req_empty[p] && credits[p] != 4'd0 && !req_pop[p];
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (req_load) begin
+      lk_req.port     <= grant_port;
+      lk_req.table_id <= req_head[grant_port].table_id;
+      lk_req.bottom   <= req_head[grant_port].bottom;
+      lk_req.labels   <= req_head[grant_port].labels;
+    end
+
+  assign dec_ready = !dec_full[dec.port];
+
+  // DROP STATISTICS
+  logic [PORT_W-1:0] st_last, st_pick;
+  logic              st_load;
+
+  assign st_pick = round_robin(st_req, st_last);
+  assign st_load = (!st_valid || st_ready) && |st_req;
+
+  always_comb begin
+    st_ack = '0;
+    if (st_load) st_ack[st_pick] = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      st_valid <= 1'b0;
+      st_last  <= '0;
+    end else if (st_load) begin
+      st_valid <= 1'b1;
+      st_last  <= st_pick;
+    end else if (st_ready) begin
+      st_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (st_load) begin
+      st_index <= st_port_index[st_pick];
+      st_bytes <= st_port_bytes[st_pick];
+    end
+
+  // IMPOSITION COMMITS
+  // A commit is staged whole and written as one unbroken burst between reads,
+  // so a header is always built from one version of the entry.
+  logic                        commit_pending, commit_active;
+  logic [PORT_W-1:0]           commit_port;
+  logic [6:0]                  commit_index;
+  logic [IMP_WORDS-1:0][35:0]  commit_words;
+  logic [1:0]                  commit_word;
+
+  assign imp_wr_ready = !commit_pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+      commit_active  <= 1'b0;
+      commit_word    <= '0;
+    end else if (!commit_pending) begin
+      commit_pending <= imp_wr_valid;
+    end else if (!commit_active) begin
+      commit_active <= !imp_read[commit_port];
+    end else begin
+      commit_word <= commit_word + 2'd1;
+      if (commit_word == 2'(IMP_WORDS - 1)) begin
+        commit_active  <= 1'b0;
+        commit_pending <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (imp_wr_valid && imp_wr_ready) begin
+      commit_port  <= imp_wr_port;
+      commit_index <= imp_wr_index;
+      commit_words <= imp_wr_data;
+    end
+
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      commit_block[p] = commit_pending && commit_port == PORT_W'(p);
+      imp_we[p]       = commit_active && commit_port == PORT_W'(p);
+    end
+
+  assign imp_waddr = {commit_index, commit_word};
+  assign imp_wdata = commit_words[commit_word];
+
+  // EGRESS BUS
+  ingress_bus u_bus (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .slot_valid    (slot_valid),
+    .slot          (slot),
+    .take          (take),
+    .stream_active (stream_active),
+    .stream_port   (stream_port),
+    .stream_addr   (stream_addr),
+    .read_data     (read_data),
+    .bus_valid     (bus_valid),
+    .bus_beat      (bus_beat),
+    .bus_desc      (bus_desc)
+  );
 
 endmodule

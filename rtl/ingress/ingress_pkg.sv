@@ -1,0 +1,72 @@
+// Internal sizes and records of the ingress side.
+package ingress_pkg;
+  import mpls_pkg::*;
+
+  // SIZES
+  localparam int PORT_W       = $clog2(PORTS);
+  localparam int BUFFER_DEPTH = 512;                       // beats per ingress buffer
+  localparam int PTR_W        = $clog2(BUFFER_DEPTH) + 1;  // with wrap bit
+  localparam int RECORDS      = 32;                        // complete frames waiting per port
+  localparam int REQUESTS     = 8;                         // parsed requests waiting per port
+  localparam int ORPHANS      = 4;                         // events of frames that found no record
+  localparam int IMP_WORDS    = 4;                         // 36-bit table words per imposition entry
+  localparam int IMP_AW       = $clog2(IMPOSITION_ENTRIES * IMP_WORDS);
+
+  // QUEUE ENTRIES
+  typedef struct packed {
+    logic        ok;          // receive status good
+    logic        drop;        // dropped at entry, reason below
+    event_e      reason;
+    logic        lookup;      // a request was queued, a decision will follow
+    logic        vlan;
+    logic [11:0] vid;
+    logic [2:0]  tc;          // TC of the top label
+    logic [10:0] length;      // bus bytes held in the buffer, 0 when nothing was kept
+    logic        gen;
+  } frame_record_t;
+
+  typedef struct packed {
+    logic [5:0]                    table_id;
+    logic [2:0]                    bottom;
+    logic [LABEL_WINDOW-1:0][19:0] labels;
+  } request_t;
+
+  typedef struct packed {
+    logic       ok;
+    event_e     reason;
+  } orphan_t;
+
+  // RELEASED FRAME
+  typedef struct packed {
+    logic [PTR_W-1:0] start;
+    logic [7:0]       beats;
+    bus_desc_t        desc;
+    logic             impose;
+    logic             vlan;
+    logic [1:0]       count;
+    logic [95:0]      labels;  // imposed labels, bottom label in bits 31:0
+  } slot_t;
+
+  function automatic event_e status_reason(input rx_status_e status);
+    case (status)
+      RX_FCS:      return EV_FCS_ERROR;
+      RX_RUNT:     return EV_RUNT;
+      RX_OVERSIZE: return EV_OVERSIZE;
+      default:     return EV_RX_ABORT;
+    endcase
+  endfunction
+
+  // First requester after last, going round; last itself comes last.
+  function automatic logic [PORT_W-1:0] round_robin(input logic [PORTS-1:0] request,
+                                                    input logic [PORT_W-1:0] last);
+    logic [PORT_W-1:0] pick;
+    logic [PORT_W-1:0] candidate;
+    pick = last;
+    for (int step = PORTS; step >= 1; step--) begin
+      candidate = last + PORT_W'(step);
+      if (request[candidate]) pick = candidate;
+    end
+    return pick;
+  endfunction
+
+endpackage

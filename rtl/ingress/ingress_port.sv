@@ -1,0 +1,182 @@
+// One ingress port with its buffer, queues and imposition table.
+module ingress_port
+  import mpls_pkg::*;
+  import ingress_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  port_cfg_t         cfg,
+  input  logic              fence_gen,
+
+  input  logic              rx_valid,
+  output logic              rx_ready,
+  input  beat_t             rx_beat,
+
+  // lookup requests and decisions
+  output request_t          req_head,
+  output logic              req_empty,
+  input  logic              req_pop,
+  input  logic              dec_push,
+  input  lookup_dec_t       dec_data,
+  output logic              dec_full,
+  output logic              dec_pop,        // a decision was consumed
+
+  // imposition table
+  input  logic              imp_we,
+  input  logic [IMP_AW-1:0] imp_waddr,
+  input  logic [35:0]       imp_wdata,
+  input  logic              commit_block,
+  output logic              imp_read,
+
+  // bus
+  output logic              slot_valid,
+  output slot_t             slot,
+  input  logic              take,
+  input  logic              streaming,
+  input  logic [PTR_W-1:0]  stream_addr,
+  output beat_t             read_data,
+
+  // events, statistics and fence
+  output logic              ev_valid,
+  input  logic              ev_ready,
+  output event_e            ev_code,
+  output logic              st_req,
+  output logic [11:0]       st_index,
+  output logic [10:0]       st_bytes,
+  input  logic              st_ack,
+  output logic              frame_enter,
+  output logic              frame_drop,
+  output logic              frame_drop_gen
+);
+
+  // PARSER
+  logic             buffer_we;
+  logic [PTR_W-2:0] buffer_addr;
+  beat_t            buffer_data;
+  logic [PTR_W-1:0] free_ptr;
+  logic             req_push, req_full, rec_push, rec_full;
+  request_t         req_data;
+  frame_record_t    rec_data, rec_head;
+  logic             orphan_push, orphan_drop, orphan_gen;
+  orphan_t          orphan_data;
+
+  ingress_parser u_parser (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg         (cfg),
+    .fence_gen   (fence_gen),
+    .rx_valid    (rx_valid),
+    .rx_ready    (rx_ready),
+    .rx_beat     (rx_beat),
+    .buffer_we   (buffer_we),
+    .buffer_addr (buffer_addr),
+    .buffer_data (buffer_data),
+    .free_ptr    (free_ptr),
+    .req_push    (req_push),
+    .req_data    (req_data),
+    .req_full    (req_full),
+    .rec_push    (rec_push),
+    .rec_data    (rec_data),
+    .rec_full    (rec_full),
+    .orphan_push (orphan_push),
+    .orphan_data (orphan_data),
+    .orphan_drop (orphan_drop),
+    .orphan_gen  (orphan_gen),
+    .frame_enter (frame_enter)
+  );
+
+  // INGRESS BUFFER
+  // The extra register after the block RAM keeps its slow clock-to-output off the bus multiplexer.
+  beat_t buffer [BUFFER_DEPTH];
+  beat_t buffer_q;
+
+  always_ff @(posedge clk) begin
+    if (buffer_we) buffer[buffer_addr] <= buffer_data;
+    buffer_q  <= buffer[stream_addr[PTR_W-2:0]];
+    read_data <= buffer_q;
+  end
+
+  // QUEUES
+  logic        rec_empty, rec_pop, dec_empty, dec_fifo_pop;
+  lookup_dec_t dec_head;
+
+  ingress_fifo #(.WIDTH($bits(request_t)), .DEPTH(REQUESTS)) u_requests (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (req_push),
+    .push_data (req_data),
+    .pop       (req_pop),
+    .head      (req_head),
+    .empty     (req_empty),
+    .full      (req_full)
+  );
+
+  ingress_fifo #(.WIDTH($bits(frame_record_t)), .DEPTH(RECORDS)) u_records (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (rec_push),
+    .push_data (rec_data),
+    .pop       (rec_pop),
+    .head      (rec_head),
+    .empty     (rec_empty),
+    .full      (rec_full)
+  );
+
+  ingress_fifo #(.WIDTH($bits(lookup_dec_t)), .DEPTH(PORT_CREDITS)) u_decisions (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (dec_push),
+    .push_data (dec_data),
+    .pop       (dec_fifo_pop),
+    .head      (dec_head),
+    .empty     (dec_empty),
+    .full      (dec_full)
+  );
+
+  // IMPOSITION TABLE
+  logic [35:0]       imposition [IMPOSITION_ENTRIES * IMP_WORDS];
+  logic [IMP_AW-1:0] imp_addr;
+  logic [35:0]       imp_q;
+
+  always_ff @(posedge clk) begin
+    if (imp_we) imposition[imp_waddr] <= imp_wdata;
+    imp_q <= imposition[imp_addr];
+  end
+
+  // RELEASE
+  ingress_release u_release (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rec_head       (rec_head),
+    .rec_empty      (rec_empty),
+    .rec_pop        (rec_pop),
+    .dec_head       (dec_head),
+    .dec_empty      (dec_empty),
+    .dec_pop        (dec_fifo_pop),
+    .dec_consume    (dec_pop),
+    .commit_block   (commit_block),
+    .imp_read       (imp_read),
+    .imp_addr       (imp_addr),
+    .imp_q          (imp_q),
+    .slot_valid     (slot_valid),
+    .slot           (slot),
+    .take           (take),
+    .streaming      (streaming),
+    .stream_addr    (stream_addr),
+    .free_ptr       (free_ptr),
+    .orphan_push    (orphan_push),
+    .orphan_data    (orphan_data),
+    .orphan_drop    (orphan_drop),
+    .orphan_gen     (orphan_gen),
+    .ev_valid       (ev_valid),
+    .ev_ready       (ev_ready),
+    .ev_code        (ev_code),
+    .st_req         (st_req),
+    .st_index       (st_index),
+    .st_bytes       (st_bytes),
+    .st_ack         (st_ack),
+    .frame_drop     (frame_drop),
+    .frame_drop_gen (frame_drop_gen)
+  );
+
+endmodule

@@ -1,0 +1,278 @@
+// Release of one port: decision order, imposition fetch, events and the bus slot.
+module ingress_release
+  import mpls_pkg::*;
+  import ingress_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  frame_record_t     rec_head,
+  input  logic              rec_empty,
+  output logic              rec_pop,
+  input  lookup_dec_t       dec_head,
+  input  logic              dec_empty,
+  output logic              dec_pop,
+  output logic              dec_consume,
+
+  // imposition table
+  input  logic              commit_block,
+  output logic              imp_read,
+  output logic [IMP_AW-1:0] imp_addr,
+  input  logic [35:0]       imp_q,
+
+  // bus slot
+  output logic              slot_valid,
+  output slot_t             slot,
+  input  logic              take,
+  input  logic              streaming,
+  input  logic [PTR_W-1:0]  stream_addr,
+  output logic [PTR_W-1:0]  free_ptr,
+
+  // events, drop statistics and fence
+  input  logic              orphan_push,
+  input  orphan_t           orphan_data,
+  input  logic              orphan_drop,
+  input  logic              orphan_gen,
+  output logic              ev_valid,
+  input  logic              ev_ready,
+  output event_e            ev_code,
+  output logic              st_req,
+  output logic [11:0]       st_index,
+  output logic [10:0]       st_bytes,
+  input  logic              st_ack,
+  output logic              frame_drop,
+  output logic              frame_drop_gen
+);
+
+  typedef enum logic [2:0] {LOAD, DECIDE, FETCH, SETTLE, MATCH, CHECK} state_e;
+
+  state_e            state;
+  frame_record_t     head;
+  logic [1:0]        word;
+  logic              capture;
+  logic [1:0]        capture_word;
+  logic [IMP_WORDS-1:0][35:0] entry_words;
+  /* verilator lint_off UNUSEDSIGNAL */  // spare fields
+  imposition_entry_t entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PTR_W-1:0]  next_start;
+
+  assign entry = imposition_entry_t'(entry_words);
+
+  // DECISION REGISTER
+  // The queue head is registered so the completion logic starts from flops.
+  /* verilator lint_off UNUSEDSIGNAL */  // the port field already chose this queue
+  lookup_dec_t decision;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        decision_valid, decision_result;
+
+  assign dec_pop = !dec_empty && (!decision_valid || dec_consume);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)       decision_valid <= 1'b0;
+    else if (dec_pop) decision_valid <= 1'b1;
+    else if (dec_consume) decision_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (dec_pop) begin
+      decision        <= dec_head;
+      decision_result <= dec_head.reason == EV_DROP_RESULT;
+    end
+
+  // IMPOSITION FETCH
+  logic [6:0] imp_index;
+  assign imp_index = head.vlan && head.vid != 12'd0 ? head.vid[6:0] : 7'd0;
+  assign imp_read  = state == FETCH;
+  assign imp_addr  = {imp_index, word};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) capture <= 1'b0;
+    else        capture <= imp_read;
+
+  always_ff @(posedge clk) begin
+    capture_word <= word;
+    if (capture) entry_words[capture_word] <= imp_q;
+  end
+
+  // OUTCOME
+  logic       resolve, forward, drop;
+  event_e     reason;
+  logic       vid_match, imp_ok;
+  logic [7:0] beats;
+  logic [5:0] header_bytes;
+  slot_t      next_slot;
+
+  assign vid_match    = head.vlan && head.vid != 12'd0 ? entry.vid_tagged && entry.vid == head.vid
+                                                       : !entry.vid_tagged;
+  assign beats        = 8'((head.length + 11'd7) >> 3);
+  assign header_bytes = head.vlan ? 6'd18 : 6'd14;
+
+  always_ff @(posedge clk) imp_ok <= entry.valid && entry.count != 2'd0 && vid_match;
+
+  always_comb begin
+    resolve = 1'b0;
+    forward = 1'b0;
+    drop    = 1'b0;
+    reason  = head.reason;
+    if (state == DECIDE && !(head.lookup && !decision_valid)) begin
+      if (head.drop) begin
+        resolve = 1'b1;
+        drop    = 1'b1;
+      end else if (head.lookup) begin
+        resolve = 1'b1;
+        forward = decision.forward;
+        drop    = !decision.forward;
+        reason  = decision.reason;
+      end
+    end else if (state == CHECK) begin
+      resolve = 1'b1;
+      forward = imp_ok;
+      drop    = !imp_ok;
+      reason  = EV_IMPOSITION_INVALID;
+    end
+  end
+
+  always_comb begin
+    next_slot.start            = next_start;
+    next_slot.beats            = beats;
+    next_slot.desc.length      = head.length;
+    next_slot.desc.fence_gen   = head.gen;
+    next_slot.vlan             = head.vlan;
+    if (state == CHECK) begin
+      next_slot.desc.egress_port   = entry.egress_port;
+      next_slot.desc.strip         = header_bytes - {2'b0, entry.count, 2'b0};
+      next_slot.desc.rewrite_index = entry.rewrite_index;
+      next_slot.desc.tc            = entry.tc;
+      next_slot.desc.counter_index = entry.counter_index;
+      next_slot.impose             = 1'b1;
+      next_slot.count              = entry.count;
+    end else begin
+      next_slot.desc.egress_port   = decision.egress_port;
+      next_slot.desc.strip         = header_bytes + {1'b0, decision.popped, 2'b0};
+      next_slot.desc.rewrite_index = decision.rewrite_index;
+      next_slot.desc.tc            = head.tc;
+      next_slot.desc.counter_index = decision.counter_index;
+      next_slot.impose             = 1'b0;
+      next_slot.count              = 2'd0;
+    end
+    case (entry.count)
+      2'd1:    next_slot.labels = {64'd0, entry.label0, entry.tc, 1'b1, entry.ttl};
+      2'd2:    next_slot.labels = {32'd0, entry.label0, entry.tc, 1'b0, entry.ttl,
+                                         entry.label1, entry.tc, 1'b1, entry.ttl};
+      default: next_slot.labels = {entry.label0, entry.tc, 1'b0, entry.ttl,
+                                  entry.label1, entry.tc, 1'b0, entry.ttl,
+                                  entry.label2, entry.tc, 1'b1, entry.ttl};
+    endcase
+  end
+
+  // COMPLETION
+  // A frame completes only when its events, its statistics record and its slot
+  // all have room, and never in the cycle that an orphan reports its drop,
+  // because both share the fence drop strobe.
+  logic ok_pending, drop_pending;
+  event_e reason_pending;
+  logic st_needed, complete;
+
+  assign st_needed = state == DECIDE && !head.drop && !decision.forward && decision_result;
+  assign complete  = resolve && !ok_pending && !drop_pending
+                  && !(forward && slot_valid) && !(st_needed && st_req)
+                  && !(drop && orphan_drop);
+
+  assign rec_pop = state == LOAD && !rec_empty;
+  assign dec_consume = complete && head.lookup;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state      <= LOAD;
+      word       <= '0;
+      slot_valid <= 1'b0;
+      next_start <= '0;
+      st_req     <= 1'b0;
+      frame_drop <= 1'b0;
+    end else begin
+      frame_drop <= orphan_drop || (complete && drop);
+
+      case (state)
+        LOAD:   if (!rec_empty) state <= DECIDE;
+        DECIDE: if (!head.drop && !head.lookup && !commit_block) state <= FETCH;
+        FETCH: begin
+          word <= word + 2'd1;
+          if (word == 2'(IMP_WORDS - 1)) state <= SETTLE;
+        end
+        SETTLE: state <= MATCH;
+        MATCH:  state <= CHECK;
+        default: ;
+      endcase
+      if (complete) state <= LOAD;
+
+      if (take) slot_valid <= 1'b0;
+      if (complete && forward) slot_valid <= 1'b1;
+      if (complete && head.length != 11'd0) next_start <= next_start + PTR_W'(beats);
+
+      if (st_ack) st_req <= 1'b0;
+      if (complete && st_needed) st_req <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (rec_pop) head <= rec_head;
+    if (complete && forward) slot <= next_slot;
+    if (complete && st_needed) begin
+      st_index <= decision.counter_index;
+      st_bytes <= head.length;
+    end
+    frame_drop_gen <= orphan_drop ? orphan_gen : head.gen;
+  end
+
+  // Streamed and released beats stay owned until the stream has passed them.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)         free_ptr <= '0;
+    else if (streaming) free_ptr <= stream_addr;
+    else if (slot_valid) free_ptr <= slot.start;
+    else                free_ptr <= next_start;
+
+  // EVENTS
+  orphan_t orphan_head;
+  logic    orphan_empty, orphan_ok_sent, orphan_pop;
+  /* verilator lint_off UNUSEDSIGNAL */  // an orphan that finds this queue full loses its events
+  logic    orphan_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ingress_fifo #(.WIDTH($bits(orphan_t)), .DEPTH(ORPHANS)) u_orphans (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (orphan_push),
+    .push_data (orphan_data),
+    .pop       (orphan_pop),
+    .head      (orphan_head),
+    .empty     (orphan_empty),
+    .full      (orphan_full)
+  );
+
+  logic orphan_ok_now;
+  assign orphan_ok_now = orphan_head.ok && !orphan_ok_sent;
+  assign ev_valid      = ok_pending || drop_pending || !orphan_empty;
+  assign ev_code       = ok_pending ? EV_RX_OK : drop_pending ? reason_pending
+                       : orphan_ok_now ? EV_RX_OK : orphan_head.reason;
+  assign orphan_pop    = ev_ready && !ok_pending && !drop_pending && !orphan_empty && !orphan_ok_now;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ok_pending     <= 1'b0;
+      drop_pending   <= 1'b0;
+      orphan_ok_sent <= 1'b0;
+    end else begin
+      if (ev_ready) begin
+        if (ok_pending) ok_pending <= 1'b0;
+        else if (drop_pending) drop_pending <= 1'b0;
+        else if (!orphan_empty) orphan_ok_sent <= orphan_ok_now;
+      end
+      if (complete) begin
+        ok_pending   <= head.ok;
+        drop_pending <= drop;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (complete) reason_pending <= reason;
+
+endmodule

@@ -1,0 +1,33 @@
+#!/bin/sh
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/ingress/tb}
+mkdir -p "$out"
+
+unit=${RTL_DIR:-$root/rtl/ingress}
+rtl="$root/rtl/common/mpls_pkg.sv $unit/ingress_pkg.sv $unit/ingress_fifo.sv $unit/ingress_parser.sv
+  $unit/ingress_release.sv $unit/ingress_port.sv $unit/ingress_bus.sv $unit/ingress_block.sv"
+
+verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style --top-module tb_ingress \
+  -Mdir "$out/obj" -o tb_ingress $rtl "$root/tb/unit/ingress/tb_ingress.sv" > "$out/build.log" 2>&1 || {
+  tail -30 "$out/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+passed=0
+failed=0
+for test in ${TESTS:-parse roles order drops overflow sweep bus_held bus_65 bus_1529 bus_1533}; do
+  "$out/obj/tb_ingress" +test="$test" +seed="${SEED:-1}" > "$out/$test.log" 2>&1
+  grep -E "^(sweep|bus)" "$out/$test.log"
+  if grep -q "^PASS $test" "$out/$test.log"; then
+    passed=$((passed + 1))
+    grep "^PASS" "$out/$test.log"
+  else
+    failed=$((failed + 1))
+    grep -E "^(ERROR|FAIL)" "$out/$test.log" | head -10
+    echo "FAIL $test (no pass line)" >&2
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
