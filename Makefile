@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-PACKAGES  := rtl/common/mpls_pkg.sv rtl/common/mpls_hash_pkg.sv
+PACKAGES  := rtl/common/mpls_pkg.sv rtl/common/mpls_hash_pkg.sv $(sort $(filter-out rtl/common/%,$(wildcard rtl/*/*_pkg.sv)))
 RTL_FILES := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*/*.sv)))
 export RTL_FILES
 

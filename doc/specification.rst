@@ -119,8 +119,9 @@ Each port has a role set by the host: network or attachment.
 The parser sees the first 48 bytes. For an MPLS frame it extracts up to seven
 labels (``lookup_req_t``), the window index of the first label with S=1
 (``bottom``, 7 when none of the seven has it) and the top label's TC. The
-lookup request is issued when byte 48 has arrived, or at the end of a shorter
-frame, which will be dropped as a runt anyway. A port has at most 8 lookups
+lookup request is issued when byte 48 has arrived. A frame that ends before
+byte 48 is shorter than the minimum frame, so it gets no lookup and is dropped
+as a runt. A port has at most 8 lookups
 outstanding, and up to 8 parsed requests wait in its request queue. A frame that
 finds the request queue full is dropped as INGRESS_OVERFLOW.
 
@@ -261,15 +262,15 @@ Two properties decide this form.
 Imposition
 ----------
 
-Each port has 128 imposition entries of 144 bits (``imposition_entry_t``), two
-72-bit words in one EBR. An untagged or priority-tagged frame uses entry 0 and
+Each port has 128 imposition entries of 144 bits (``imposition_entry_t``), four
+36-bit words in one EBR of 512 x 36, the widest single-EBR shape. An untagged or priority-tagged frame uses entry 0 and
 needs ``vid_tagged`` clear. A frame tagged with VID v (v != 0) uses entry
 ``v[6:0]`` and needs ``vid_tagged`` set and ``vid == v``. A mismatch or a clear
 valid bit drops the frame as IMPOSITION_INVALID.
 
-The entry is read at release as one unbroken two-cycle burst through the
+The entry is read at release as one unbroken four-cycle burst through the
 table's single arbitrated port, and a host commit is written through the same
-port as one unbroken two-cycle burst, so a header is built from the whole old
+port as one unbroken four-cycle burst, so a header is built from the whole old
 or the whole new entry. The labels (count 1 to 3, label0 outermost, S set on
 the last, TC and TTL from the entry) overwrite the last 4 x count bytes of the
 customer's Ethernet header in place, so the frame keeps its length on the bus.
