@@ -1,0 +1,89 @@
+module rgmii_monitor #(
+  parameter int PORT = 0
+) (
+  input logic       txc,
+  input logic       tx_ctl,
+  input logic [3:0] txd
+);
+
+  import tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real SAMPLE_DELAY_NS = 2.0;  // TXC is edge-aligned, the PHY delays it by 2 ns
+  localparam int  MIN_GAP = 12;
+
+  byte unsigned frame[$];
+  logic [3:0] low_nibble;
+  logic       enable;
+  logic       in_frame = 0;
+  bit         frame_error = 0;
+  int         idle_bytes = MIN_GAP;
+  bit         seen_frame = 0;
+
+  // SAMPLING
+  wire txc_delayed;
+  assign #(SAMPLE_DELAY_NS) txc_delayed = txc;
+
+  always @(posedge txc_delayed) begin
+    low_nibble <= txd;
+    enable <= tx_ctl;
+  end
+
+  always @(negedge txc_delayed) begin
+    automatic logic error = tx_ctl ^ enable;
+    automatic byte unsigned value = {txd, low_nibble};
+
+    if (enable) begin
+      if (!in_frame) begin
+        if (seen_frame && idle_bytes < MIN_GAP)
+          fail($sformatf("tx_%0d: gap of %0d bytes before a frame", PORT, idle_bytes));
+        in_frame <= 1;
+        frame_error = 0;
+        frame.delete();
+      end
+      if (error) frame_error = 1;
+      frame.push_back(value);
+      last_tx_activity_ns = $realtime;
+    end else begin
+      if (in_frame) begin
+        finish_frame();
+        in_frame <= 0;
+        idle_bytes = 0;
+      end
+      if (error && checks_enabled)
+        fail($sformatf("tx_%0d: TX_ER asserted outside a frame", PORT));
+      if (idle_bytes < MIN_GAP) idle_bytes++;
+    end
+  end
+
+  // FRAME CHECKS
+  task automatic finish_frame();
+    byte unsigned payload[$];
+    int preamble = 0;
+    string problem = "";
+
+    seen_frame = 1;
+    if (!checks_enabled) return;
+
+    while (preamble < frame.size() && frame[preamble] == 8'h55) preamble++;
+    if (preamble != 7 || preamble >= frame.size() || frame[preamble] != 8'hD5)
+      problem = $sformatf("bad preamble or start delimiter %s", to_hex(frame, 12));
+    else begin
+      payload = frame[preamble + 1:$];
+      if (frame_error) problem = $sformatf("TX_ER inside a frame of %0d bytes", payload.size());
+      else if (!fcs_good(payload))
+        problem = $sformatf("bad FCS on a frame of %0d bytes %s", payload.size(), to_hex(payload, 32));
+    end
+
+    // A frame cut by a core_clk reset ends wherever the reset finds it
+    if (problem != "" && $realtime >= core_reset_from_ns && $realtime <= core_reset_until_ns)
+      cut_by_reset[PORT]++;
+    else if (problem != "")
+      fail($sformatf("tx_%0d: %s", PORT, problem));
+    else
+      receive_frame(PORT, payload);
+  endtask
+
+endmodule

@@ -1,0 +1,139 @@
+#!/usr/bin/env bash
+set -u
+
+usage="usage: $0 [--dut rtl|stub] [--variant direct|hashed|both] [--jobs N] [--timeout SECONDS]
+       [--define NAME]... [--tag NAME] [--trace] [--parse-only] [--verbose] CASE_FOLDER..."
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+dut=rtl
+variants="direct hashed"
+jobs=$(nproc)
+case_timeout=1800
+defines=()
+tag=""
+verbose=0
+trace=()
+run_flags=()
+cases=()
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --dut) dut=$2; shift 2 ;;
+    --variant) [ "$2" = both ] && variants="direct hashed" || variants=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
+    --timeout) case_timeout=$2; shift 2 ;;
+    --define) defines+=("+define+$2"); shift 2 ;;
+    --tag) tag=_$2; shift 2 ;;
+    --verbose) verbose=1; shift ;;
+    --parse-only) run_flags+=(+parse_only); shift ;;
+    --trace) trace=(--trace-fst); run_flags+=(+trace); tag="${tag}_trace"; shift ;;
+    -*) echo "$usage" >&2; exit 2 ;;
+    *) cases+=("$1"); shift ;;
+  esac
+done
+
+if [ ${#cases[@]} -eq 0 ]; then
+  echo "$usage" >&2
+  exit 2
+fi
+
+# FILE LISTS
+tb_files=(tb/top/tb_pkg.sv tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv tb/top/sram_model.sv tb/top/tb_top.sv)
+case "$dut" in
+  stub)
+    dut_files=(rtl/common/mpls_pkg.sv rtl/common/reset_sync.sv tb/top/stub/stub_pkg.sv tb/top/stub/enping_top.sv)
+    tag="_stub$tag"
+    ;;
+  rtl)
+    mapfile -t packages < <(cd "$root" && find rtl -name '*_pkg.sv' | sort)
+    mapfile -t modules < <(cd "$root" && find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
+    dut_files=("${packages[@]}" "${modules[@]}")
+    ;;
+  *) echo "unknown DUT $dut" >&2; exit 2 ;;
+esac
+
+# BUILD
+declare -A built
+for variant in $variants; do
+  case "$variant" in
+    direct) hashed=0 ;;
+    hashed) hashed=1 ;;
+    *) echo "unknown variant $variant" >&2; exit 2 ;;
+  esac
+  build_dir=$root/build/tb_$variant$tag
+  mkdir -p "$build_dir"
+  if (cd "$root" && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_top -GHASHED=$hashed "${defines[@]}" "${trace[@]}" \
+        -Mdir "$build_dir/obj" --build-jobs "$jobs" -o Vtb \
+        "${dut_files[@]}" "${tb_files[@]}") > "$build_dir/build.log" 2>&1; then
+    built[$variant]=1
+  else
+    built[$variant]=0
+    echo "build of $variant failed, see $build_dir/build.log" >&2
+    [ $verbose -eq 1 ] && grep -m 20 -E '%Error|error' "$build_dir/build.log" >&2
+  fi
+done
+
+# RUN
+run_one() {
+  local folder=$1 variant=$2 result=$3
+  local name build_dir log status line
+  name=$(basename "$folder")
+  build_dir=$root/build/tb_$variant$tag
+  log=$build_dir/cases/$name.log
+  mkdir -p "$build_dir/cases"
+  if [ "${built[$variant]}" != 1 ]; then
+    echo "FAIL $name $variant: build failed" > "$result"
+    return
+  fi
+  if [ ! -d "$folder" ]; then
+    echo "FAIL $name $variant: no such case folder" > "$result"
+    return
+  fi
+  timeout "$case_timeout" "$build_dir/obj/Vtb" "+case=$(cd "$folder" && pwd)" \
+    "+report=$build_dir/cases/$name.report" "${run_flags[@]}" > "$log" 2>&1
+  status=$?
+  line=$(grep -m 1 '^TB_RESULT ' "$log")
+  if [ $status -eq 124 ]; then
+    echo "FAIL $name $variant: wall-clock time-out after $case_timeout s" > "$result"
+  elif [ "$line" = "TB_RESULT PASS" ] && [ $status -eq 0 ]; then
+    echo "PASS $name $variant" > "$result"
+  elif [ "$line" = "TB_RESULT NOT_APPLICABLE" ] && [ $status -eq 0 ]; then
+    : > "$result"
+  elif [ -n "$line" ]; then
+    echo "FAIL $name $variant: ${line#TB_RESULT FAIL }" > "$result"
+  else
+    echo "FAIL $name $variant: simulator exited with status $status and no result, see $log" > "$result"
+  fi
+}
+
+results=$(mktemp -d)
+trap 'rm -rf "$results"' EXIT
+index=0
+for folder in "${cases[@]}"; do
+  for variant in $variants; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+    run_one "$folder" "$variant" "$results/$(printf %05d $index)" &
+    index=$((index + 1))
+  done
+done
+wait
+
+passed=0
+failed=0
+for result in "$results"/*; do
+  [ -s "$result" ] || continue
+  cat "$result"
+  case "$(cat "$result")" in
+    PASS*) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
+
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "no case applies to the variants $variants" >&2
+  echo "0 passed, 0 failed"
+  exit 1
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

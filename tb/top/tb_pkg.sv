@@ -1,0 +1,602 @@
+package tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PORTS = 8;
+  localparam int MAX_LISTED_ERRORS = 40;
+
+  // ERRORS
+  string errors[$];
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (errors.size() < MAX_LISTED_ERRORS) begin
+      errors.push_back(message);
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  // SHARED STATE
+  bit case_loaded = 0;
+  bit traffic_started = 0;
+  real traffic_start_ns = 0.0;
+  bit checks_enabled = 0;        // set after the board reset is released
+  bit [PORTS-1:0] phy_done = '0;
+  real last_rx_byte_ns [PORTS];
+  real last_tx_activity_ns = 0.0;
+  real core_reset_from_ns = -1.0;
+  real core_reset_until_ns = -1.0;
+  int  cut_by_reset [PORTS];
+
+  // BYTE STRINGS
+  class byte_string;
+    byte unsigned data[$];
+  endclass
+
+  function automatic string to_hex(byte unsigned data[$], int limit = 64);
+    string text = "";
+    for (int i = 0; i < data.size() && i < limit; i++)
+      text = {text, $sformatf("%02x", data[i])};
+    if (data.size() > limit) text = {text, "..."};
+    return text;
+  endfunction
+
+  // FCS
+  logic [31:0] crc_table [256];
+  bit crc_table_ready = 0;
+
+  function automatic void build_crc_table();
+    for (int i = 0; i < 256; i++) begin
+      logic [31:0] value = 32'(i);
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        value = value[0] ? ((value >> 1) ^ 32'hEDB88320) : (value >> 1);
+      crc_table[i] = value;
+    end
+    crc_table_ready = 1;
+  endfunction
+
+  // Register after running over a frame including its FCS, 0xDEBB20E3 when good
+  function automatic logic [31:0] crc_residue(byte unsigned data[$]);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    if (!crc_table_ready) build_crc_table();
+    foreach (data[i]) crc = (crc >> 8) ^ crc_table[(crc[7:0] ^ data[i])];
+    return crc;
+  endfunction
+
+  function automatic bit fcs_good(byte unsigned data[$]);
+    return data.size() >= 4 && crc_residue(data) == 32'hDEBB20E3;
+  endfunction
+
+  // TOKENS AND NUMBERS
+  function automatic void split(string line, ref string tokens[$]);
+    string token = "";
+    tokens.delete();
+    for (int i = 0; i < line.len(); i++) begin
+      byte character = line.getc(i);
+      if (character == " " || character == "\t") begin
+        if (token.len() > 0) tokens.push_back(token);
+        token = "";
+      end else begin
+        token = {token, string'(character)};
+      end
+    end
+    if (token.len() > 0) tokens.push_back(token);
+  endfunction
+
+  function automatic int hex_digit(byte character);
+    if (character >= "0" && character <= "9") return int'(character - "0");
+    if (character >= "a" && character <= "f") return int'(character - "a") + 10;
+    if (character >= "A" && character <= "F") return int'(character - "A") + 10;
+    return -1;
+  endfunction
+
+  // Hex number of at most `bits` bits, with an optional 0x prefix
+  function automatic bit parse_hex(string text, int bits, output logic [63:0] value);
+    int start = 0;
+    value = '0;
+    if (text.len() > 2 && text.getc(0) == "0" && (text.getc(1) == "x" || text.getc(1) == "X"))
+      start = 2;
+    if (text.len() == start) return 0;
+    for (int i = start; i < text.len(); i++) begin
+      int digit = hex_digit(text.getc(i));
+      if (digit < 0) return 0;
+      if ((value >> (bits - 4)) != 0) return 0;
+      value = (value << 4) | 64'(digit);
+    end
+    if (bits < 64 && (value >> bits) != 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit parse_decimal(string text, output real value);
+    int i = 0;
+    bit negative = 0, digits = 0;
+    real scale = 0.1;
+    value = 0.0;
+    if (text.len() == 0) return 0;
+    if (text.getc(0) == "-" || text.getc(0) == "+") begin
+      negative = text.getc(0) == "-";
+      i = 1;
+    end
+    for (; i < text.len() && text.getc(i) != "."; i++) begin
+      if (text.getc(i) < "0" || text.getc(i) > "9") return 0;
+      value = value * 10.0 + real'(text.getc(i) - "0");
+      digits = 1;
+    end
+    if (i < text.len()) begin
+      for (i = i + 1; i < text.len(); i++) begin
+        if (text.getc(i) < "0" || text.getc(i) > "9") return 0;
+        value = value + scale * real'(text.getc(i) - "0");
+        scale = scale / 10.0;
+        digits = 1;
+      end
+    end
+    if (negative) value = -value;
+    return digits;
+  endfunction
+
+  function automatic bit parse_count(string text, output int value);
+    real number;
+    value = 0;
+    if (!parse_decimal(text, number)) return 0;
+    if (number < 0.0 || number != real'(longint'(number)) || number > 2.0e9) return 0;
+    value = int'(number);
+    return 1;
+  endfunction
+
+  function automatic bit parse_bytes(string text, byte_string result);
+    result.data.delete();
+    if (text.len() == 0 || text.len() % 2 != 0) return 0;
+    for (int i = 0; i < text.len(); i += 2) begin
+      int high = hex_digit(text.getc(i));
+      int low = hex_digit(text.getc(i + 1));
+      if (high < 0 || low < 0) return 0;
+      result.data.push_back(byte'(high * 16 + low));
+    end
+    return 1;
+  endfunction
+
+  // CASE FILES
+  class case_file;
+    string path;
+    int handle;
+    int line_number;
+    bit present;
+
+    function new(string path);
+      this.path = path;
+      handle = $fopen(path, "r");
+      present = handle != 0;
+      line_number = 0;
+    endfunction
+
+    // Next line with content, comments and blank lines skipped
+    function bit next(output string tokens[$], output string line);
+      string raw;
+      tokens.delete();
+      while ($fgets(raw, handle) != 0) begin
+        line_number++;
+        while (raw.len() > 0 && (raw.getc(raw.len() - 1) == "\n" || raw.getc(raw.len() - 1) == "\r"))
+          raw = raw.substr(0, raw.len() - 2);
+        line = raw;
+        split(raw, tokens);
+        if (tokens.size() == 0 || tokens[0].getc(0) == "#") continue;
+        return 1;
+      end
+      $fclose(handle);
+      return 0;
+    endfunction
+
+    function string where();
+      return $sformatf("%s line %0d", path, line_number);
+    endfunction
+  endclass
+
+  // PARAMETERS
+  string variant_line = "";
+  real ppm [PORTS];
+  real drift [PORTS];
+  real timeout_us = 200.0;
+  int seed = 1;
+
+  // Version 5.046 of Verilator miscompiles push_back on an array of queues indexed by a
+  // variable, so lists live in single queues or behind class handles.
+  class timed_event;
+    int  target;                 // reset domain (0 core, 1 lookup, 2 reg) or port
+    real at_ns;
+    real length_ns;
+  endclass
+
+  timed_event reset_events[$];
+  timed_event clock_stops[$];
+
+  // SRAM IMAGE
+  logic [35:0] sram_image [int unsigned];
+
+  // RECEIVE FRAMES
+  class rx_frame;
+    int gap;
+    int error_at;                // -1 when RX_ER is not used
+    byte unsigned data[$];
+  endclass
+
+  class frame_list;
+    rx_frame items[$];
+  endclass
+
+  frame_list rx_frames [PORTS];
+
+  // HOST OPERATIONS
+  typedef enum int { OP_WRITE, OP_READ, OP_WAIT, OP_FENCE, OP_BURST, OP_PHASE } op_kind_e;
+
+  class host_op;
+    op_kind_e kind;
+    int phase;                   // 0 setup, 1 live, 2 final
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expect_value;
+    logic [31:0] mask;
+    real wait_ns;
+    logic [35:0] words[$];
+    string where;
+  endclass
+
+  host_op host_ops[$];
+
+  // EXPECTED FRAMES
+  class expect_entry;
+    int ingress;
+    bit optional;
+    byte_string alternatives[$];
+    string where;
+
+    function bit accepts(byte unsigned data[$]);
+      foreach (alternatives[i])
+        if (alternatives[i].data == data) return 1;
+      return 0;
+    endfunction
+  endclass
+
+  class entry_list;
+    expect_entry items[$];
+  endclass
+
+  // SCOREBOARD
+  entry_list pending [PORTS][PORTS];   // [egress][ingress]
+  int expected_count [PORTS];
+  int optional_count [PORTS];
+  int received_count [PORTS];
+  int matched_optional [PORTS];
+  int skipped_optional [PORTS];
+
+  function automatic void receive_frame(int port, byte unsigned data[$]);
+    int best_ingress = -1;
+    int best_index = 0;
+    string detail = "";
+
+    received_count[port]++;
+
+    // Earliest match over the ingress heads, optional entries may be skipped
+    for (int ingress = 0; ingress < PORTS; ingress++) begin
+      entry_list list = pending[port][ingress];
+      for (int i = 0; i < list.items.size(); i++) begin
+        expect_entry entry = list.items[i];
+        if (entry.accepts(data)) begin
+          if (best_ingress < 0 || i < best_index) begin
+            best_ingress = ingress;
+            best_index = i;
+          end
+          break;
+        end
+        if (!entry.optional) break;
+      end
+    end
+
+    if (best_ingress >= 0) begin
+      entry_list list = pending[port][best_ingress];
+      expect_entry entry = list.items[best_index];
+      if (entry.optional) matched_optional[port]++;
+      skipped_optional[port] += best_index;
+      for (int i = 0; i <= best_index; i++) void'(list.items.pop_front());
+      return;
+    end
+
+    for (int ingress = 0; ingress < PORTS; ingress++) begin
+      entry_list list = pending[port][ingress];
+      if (list.items.size() > 0) begin
+        expect_entry head = list.items[0];
+        byte unsigned want[$] = head.alternatives[0].data;
+        int first_difference = 0;
+        while (first_difference < want.size() && first_difference < data.size()
+               && want[first_difference] == data[first_difference])
+          first_difference++;
+        detail = {detail, $sformatf(" [head of ingress %0d (%s): %0d bytes, differs at byte %0d]",
+                                    ingress, head.where, want.size(), first_difference)};
+      end
+    end
+    fail($sformatf("tx_%0d: unexpected frame of %0d bytes %s%s", port, data.size(),
+                   to_hex(data, 32), detail));
+  endfunction
+
+  function automatic int leftover_check();
+    int missing = 0;
+    for (int port = 0; port < PORTS; port++)
+      for (int ingress = 0; ingress < PORTS; ingress++) begin
+        entry_list list = pending[port][ingress];
+        for (int i = 0; i < list.items.size(); i++) begin
+          if (list.items[i].optional) continue;
+          missing++;
+          if (missing <= 8)
+            fail($sformatf("tx_%0d: expected frame from ingress %0d (%s) never arrived", port, ingress,
+                           list.items[i].where));
+        end
+      end
+    if (missing > 8) fail($sformatf("%0d expected frames missing in all", missing));
+    return missing;
+  endfunction
+
+  // STATISTICS
+  longint sram_reads_seen = 0;
+  longint sram_writes_seen = 0;
+
+  // CASE LOADING
+  bit parse_failed = 0;
+
+  function automatic void parse_error(case_file file, string message);
+    parse_failed = 1;
+    fail($sformatf("parse: %s: %s", file.where(), message));
+  endfunction
+
+  function automatic bit missing(case_file file);
+    if (file.present) return 0;
+    parse_failed = 1;
+    fail({"parse: missing ", file.path});
+    return 1;
+  endfunction
+
+  function automatic bit parse_port(string text, output int port);
+    return parse_count(text, port) && port < PORTS;
+  endfunction
+
+  function automatic void load_params(string directory, string variant_name, output bit applicable);
+    case_file file = new({directory, "/params.txt"});
+    string tokens[$];
+    string line;
+    int port;
+    real value;
+    real length;
+
+    applicable = 0;
+    if (!file.present) begin
+      parse_failed = 1;
+      fail({"parse: missing ", file.path});
+      return;
+    end
+
+    while (file.next(tokens, line)) begin
+      string key = tokens[0];
+      if (key == "variant") begin
+        if (tokens.size() != 2 || !(tokens[1] inside {"direct", "hashed", "both"}))
+          parse_error(file, line);
+        else
+          variant_line = tokens[1];
+      end else if (key == "ppm" || key == "drift") begin
+        if (tokens.size() != 3 || !parse_port(tokens[1], port) || !parse_decimal(tokens[2], value))
+          parse_error(file, line);
+        else if (key == "ppm")
+          ppm[port] = value;
+        else
+          drift[port] = value;
+      end else if (key == "timeout_us") begin
+        if (tokens.size() != 2 || !parse_decimal(tokens[1], value) || value <= 0.0)
+          parse_error(file, line);
+        else
+          timeout_us = value;
+      end else if (key == "seed") begin
+        if (tokens.size() != 2 || !parse_decimal(tokens[1], value) || value < 0.0 || value >= 4294967296.0
+            || value != real'(longint'(value)))
+          parse_error(file, line);
+        else
+          seed = int'(longint'(value));
+      end else if (key == "core_reset_at_ns" || key == "lookup_reset_at_ns" || key == "reg_reset_at_ns") begin
+        timed_event reset = new();
+        reset.target = key == "core_reset_at_ns" ? 0 : key == "lookup_reset_at_ns" ? 1 : 2;
+        reset.at_ns = value;
+        if (tokens.size() != 2 || !parse_decimal(tokens[1], reset.at_ns) || reset.at_ns < 0.0)
+          parse_error(file, line);
+        else
+          reset_events.push_back(reset);
+      end else if (key == "clock_stop") begin
+        if (tokens.size() != 4 || !parse_port(tokens[1], port) || !parse_decimal(tokens[2], value)
+            || !parse_decimal(tokens[3], length) || value < 0.0 || length <= 0.0) begin
+          parse_error(file, line);
+        end else begin
+          timed_event stop = new();
+          stop.target = port;
+          stop.at_ns = value;
+          stop.length_ns = length;
+          clock_stops.push_back(stop);
+        end
+      end else begin
+        parse_error(file, line);
+      end
+    end
+
+    if (variant_line == "") begin
+      parse_failed = 1;
+      fail({"parse: ", file.path, ": no variant line"});
+    end
+    applicable = variant_line == "both" || variant_line == variant_name;
+  endfunction
+
+  function automatic void load_sram(string directory);
+    case_file file = new({directory, "/sram.txt"});
+    string tokens[$];
+    string line;
+    logic [63:0] address, word;
+
+    if (!missing(file)) while (file.next(tokens, line)) begin
+      if (tokens.size() != 2 || !parse_hex(tokens[0], 20, address) || !parse_hex(tokens[1], 36, word))
+        parse_error(file, line);
+      else
+        sram_image[32'(address)] = word[35:0];
+    end
+  endfunction
+
+  function automatic void load_host(string directory);
+    case_file file = new({directory, "/host.txt"});
+    string tokens[$];
+    string line;
+    int phase = 0;
+    logic [63:0] first, second, third;
+
+    if (!missing(file)) while (file.next(tokens, line)) begin
+      host_op op = new();
+      string key = tokens[0];
+      op.where = file.where();
+
+      if (key == "PHASE") begin
+        if (tokens.size() != 2 || !(tokens[1] inside {"setup", "live", "final"}))
+          parse_error(file, line);
+        else
+          phase = tokens[1] == "setup" ? 0 : tokens[1] == "live" ? 1 : 2;
+        continue;
+      end
+
+      if (key == "W" && tokens.size() == 3 && parse_hex(tokens[1], 16, first) && parse_hex(tokens[2], 32, second)) begin
+        op.kind = OP_WRITE;
+        op.address = first[15:0];
+        op.data = second[31:0];
+      end else if (key == "R" && tokens.size() == 4 && parse_hex(tokens[1], 16, first)
+                   && parse_hex(tokens[2], 32, second) && parse_hex(tokens[3], 32, third)) begin
+        op.kind = OP_READ;
+        op.address = first[15:0];
+        op.expect_value = second[31:0];
+        op.mask = third[31:0];
+      end else if (key == "WAIT_NS" && tokens.size() == 2 && parse_decimal(tokens[1], op.wait_ns) && op.wait_ns >= 0.0) begin
+        op.kind = OP_WAIT;
+      end else if (key == "FENCE" && tokens.size() == 1) begin
+        op.kind = OP_FENCE;
+      end else if (key == "SRAM_BURST" && tokens.size() == 3 && parse_hex(tokens[1], 20, first)) begin
+        int count;
+        op.kind = OP_BURST;
+        op.address = 16'h0;
+        op.data = first[31:0];
+        if (!parse_hex(tokens[2], 20, second) || second == 0) begin
+          parse_error(file, line);
+          continue;
+        end
+        count = int'(second);
+        for (int i = 0; i < count; i++) begin
+          if (!file.next(tokens, line)) begin
+            parse_error(file, "SRAM_BURST ends early");
+            break;
+          end
+          if (tokens.size() != 1 || !parse_hex(tokens[0], 36, first)) begin
+            parse_error(file, line);
+            break;
+          end
+          op.words.push_back(first[35:0]);
+        end
+      end else begin
+        parse_error(file, line);
+        continue;
+      end
+      op.phase = phase;
+      host_ops.push_back(op);
+    end
+  endfunction
+
+  function automatic void load_rx(string directory, int port);
+    case_file file = new($sformatf("%s/rx_%0d.txt", directory, port));
+    string tokens[$];
+    string line;
+
+    if (!missing(file)) while (file.next(tokens, line)) begin
+      rx_frame frame = new();
+      byte_string bytes = new();
+      frame.error_at = -1;
+      if (tokens.size() < 2 || tokens.size() > 3 || !parse_count(tokens[0], frame.gap) || frame.gap < 12
+          || !parse_bytes(tokens[1], bytes)) begin
+        parse_error(file, line);
+        continue;
+      end
+      frame.data = bytes.data;
+      if (tokens.size() == 3) begin
+        if (tokens[2].len() < 4 || tokens[2].substr(0, 2) != "er="
+            || !parse_count(tokens[2].substr(3, tokens[2].len() - 1), frame.error_at)
+            || frame.error_at >= frame.data.size()) begin
+          parse_error(file, line);
+          continue;
+        end
+      end
+      rx_frames[port].items.push_back(frame);
+    end
+  endfunction
+
+  function automatic void load_tx(string directory, int port);
+    case_file file = new($sformatf("%s/tx_%0d.txt", directory, port));
+    string tokens[$];
+    string line;
+
+    if (!missing(file)) while (file.next(tokens, line)) begin
+      expect_entry entry = new();
+      string joined = "";
+      string piece = "";
+      bit bad = 0;
+
+      entry.where = file.where();
+      if (tokens[0] == "?") begin
+        entry.optional = 1;
+        void'(tokens.pop_front());
+      end else if (tokens[0].getc(0) == "?") begin
+        entry.optional = 1;
+        tokens[0] = tokens[0].substr(1, tokens[0].len() - 1);
+      end
+      if (tokens.size() < 2 || !parse_port(tokens[0], entry.ingress)) begin
+        parse_error(file, line);
+        continue;
+      end
+
+      for (int i = 1; i < tokens.size(); i++) joined = {joined, tokens[i]};
+      for (int i = 0; i <= joined.len(); i++) begin
+        if (i == joined.len() || joined.getc(i) == "|") begin
+          byte_string alternative = new();
+          if (!parse_bytes(piece, alternative)) bad = 1;
+          entry.alternatives.push_back(alternative);
+          piece = "";
+        end else begin
+          piece = {piece, string'(joined.getc(i))};
+        end
+      end
+      if (bad) begin
+        parse_error(file, line);
+        continue;
+      end
+
+      begin
+        entry_list list = pending[port][entry.ingress];
+        list.items.push_back(entry);
+      end
+      if (entry.optional) optional_count[port]++;
+      else expected_count[port]++;
+    end
+  endfunction
+
+  function automatic void load_case(string directory, string variant_name, output bit applicable);
+    for (int port = 0; port < PORTS; port++) begin
+      rx_frames[port] = new();
+      for (int ingress = 0; ingress < PORTS; ingress++) pending[port][ingress] = new();
+    end
+    load_params(directory, variant_name, applicable);
+    if (parse_failed || !applicable) return;
+    load_sram(directory);
+    load_host(directory);
+    for (int port = 0; port < PORTS; port++) begin
+      load_rx(directory, port);
+      load_tx(directory, port);
+    end
+  endfunction
+
+endpackage

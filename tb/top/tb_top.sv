@@ -1,0 +1,398 @@
+module tb_top;
+
+  import tb_pkg::*;
+  import mpls_pkg::REG_FENCE;
+  import mpls_pkg::REG_SRAM_ADDR;
+  import mpls_pkg::REG_SRAM_WDATA;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  parameter bit HASHED = 1'b1;
+
+  localparam real SPI_HALF_NS      = 50.0;    // 10 MHz
+  localparam real SPI_MISO_NS      = 80.0;
+  localparam real RESET_PULSE_NS   = 200.0;
+  localparam real CUT_MARGIN_NS    = 100.0;
+  localparam real QUIET_NS         = 20000.0;
+  localparam real CLOCK_GOOD_LIMIT_NS = 1.0e6;
+  localparam real RESET_LIMIT_NS   = 100.0e3;
+
+  // PINS
+  logic        clk_ref = 0;
+  logic        reset_n = 0;
+  wire  [7:0]  rgmii_rxc;
+  wire  [7:0]  rgmii_rx_ctl;
+  wire  [31:0] rgmii_rxd;
+  wire  [7:0]  rgmii_txc;
+  wire  [7:0]  rgmii_tx_ctl;
+  wire  [31:0] rgmii_txd;
+  wire  [1:0]  mdc;
+  wire  [1:0]  mdio;
+  wire  [1:0]  phy_reset_n;
+  wire         sram_clk;
+  wire         sram_ce_n;
+  wire         sram_we_n;
+  wire         sram_adv_ld_n;
+  wire  [19:0] sram_addr;
+  wire  [35:0] sram_dq;
+  logic        spi_sck = 0;
+  logic        spi_cs_n = 1;
+  logic        spi_mosi = 0;
+  wire         spi_miso;
+  wire         irq_n;
+
+  assign (weak0, weak1) mdio = 2'b11;
+
+  always #20.0 clk_ref = ~clk_ref;
+
+  enping_top #(.HASHED(HASHED)) dut (.*);
+
+  // BOARD MODELS
+  for (genvar p = 0; p < PORTS; p++) begin : g_board
+    rgmii_phy #(.PORT(p)) u_phy (
+      .rxc    (rgmii_rxc[p]),
+      .rx_ctl (rgmii_rx_ctl[p]),
+      .rxd    (rgmii_rxd[4*p+:4])
+    );
+
+    rgmii_monitor #(.PORT(p)) u_monitor (
+      .txc    (rgmii_txc[p]),
+      .tx_ctl (rgmii_tx_ctl[p]),
+      .txd    (rgmii_txd[4*p+:4])
+    );
+  end
+
+  // Weak drivers work only in the module that declares the net
+  wire [35:0] sram_weak;
+  assign (weak0, weak1) sram_dq = sram_weak;
+
+  sram_model u_sram_model (
+    .sram_clk      (sram_clk),
+    .sram_ce_n     (sram_ce_n),
+    .sram_we_n     (sram_we_n),
+    .sram_adv_ld_n (sram_adv_ld_n),
+    .sram_addr     (sram_addr),
+    .sram_dq       (sram_dq),
+    .weak_value    (sram_weak)
+  );
+
+  // PROBES
+  wire core_clk = dut.u_ingress.clk;
+  wire [PORTS-1:0] clock_good;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_probe
+    assign clock_good[p] = dut.g_port[p].u_mac.clock_good;
+  end
+
+  longint core_cycles = 0;
+  longint bus_beats = 0;
+  longint first_beat_cycle = -1;
+  longint last_beat_cycle = -1;
+  longint idle_run = 0;
+  longint longest_idle_run = 0;
+  longint switches = 0;
+  longint switches_with_idle = 0;
+  int     peak_contexts = 0;
+  longint reads_at_start = 0;
+  longint reads_at_last_beat = 0;
+  real    last_beat_ns = 0.0;
+  bit     bus_in_frame = 0;
+
+  always @(posedge core_clk) begin
+    if (traffic_started) begin
+      core_cycles++;
+      if (int'(dut.u_lookup.ctx_in_use) > peak_contexts) peak_contexts = int'(dut.u_lookup.ctx_in_use);
+      if (dut.u_ingress.bus_valid) begin
+        if (dut.u_ingress.bus_beat.sof && first_beat_cycle >= 0) begin
+          switches++;
+          if (idle_run > 0) switches_with_idle++;
+          if (idle_run > longest_idle_run) longest_idle_run = idle_run;
+        end
+        if (first_beat_cycle < 0) first_beat_cycle = core_cycles;
+        last_beat_cycle = core_cycles;
+        last_beat_ns = $realtime;
+        reads_at_last_beat = longint'(dut.u_sram.reads_issued);
+        bus_beats++;
+        idle_run = 0;
+        bus_in_frame = !dut.u_ingress.bus_beat.eof;
+      end else if (!bus_in_frame) begin
+        idle_run++;
+      end
+    end
+  end
+
+  // SPI MASTER
+  real last_sck_rise_ns = -1.0;
+
+  always @(spi_miso)
+    if (!spi_cs_n && last_sck_rise_ns >= 0.0 && $realtime - last_sck_rise_ns > SPI_MISO_NS)
+      fail($sformatf("spi: MISO changed %0.1f ns after the SCK rising edge", $realtime - last_sck_rise_ns));
+
+  task automatic spi_byte(input logic [7:0] out_value, output logic [7:0] in_value);
+    for (int i = 7; i >= 0; i--) begin
+      spi_mosi = out_value[i];
+      #(SPI_HALF_NS);
+      spi_sck = 1;
+      last_sck_rise_ns = $realtime;
+      in_value[i] = spi_miso;
+      #(SPI_HALF_NS);
+      spi_sck = 0;
+    end
+  endtask
+
+  task automatic spi_word(input logic [31:0] out_value, output logic [31:0] in_value);
+    for (int i = 3; i >= 0; i--) spi_byte(out_value[8*i+:8], in_value[8*i+:8]);
+  endtask
+
+  task automatic spi_begin(logic [7:0] command, logic [15:0] address, bit dummy);
+    logic [7:0] ignored;
+    spi_cs_n = 0;
+    last_sck_rise_ns = -1.0;
+    #(SPI_HALF_NS);
+    spi_byte(command, ignored);
+    spi_byte(address[15:8], ignored);
+    spi_byte(address[7:0], ignored);
+    if (dummy) spi_byte(8'h00, ignored);
+  endtask
+
+  task automatic spi_end();
+    #(SPI_HALF_NS);
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    #(4 * SPI_HALF_NS);
+  endtask
+
+  task automatic register_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    spi_begin(8'h02, address, 0);
+    spi_word(data, ignored);
+    spi_end();
+  endtask
+
+  task automatic register_read(logic [15:0] address, output logic [31:0] data);
+    spi_begin(8'h0B, address, 1);
+    spi_word(32'h0, data);
+    spi_end();
+  endtask
+
+  task automatic sram_burst(logic [19:0] address, logic [35:0] words[$]);
+    logic [31:0] ignored;
+    register_write(REG_SRAM_ADDR, 32'(address));
+    spi_begin(8'h12, REG_SRAM_WDATA, 0);
+    foreach (words[i]) begin
+      spi_word({28'h0, words[i][35:32]}, ignored);
+      spi_word(words[i][31:0], ignored);
+    end
+    spi_end();
+  endtask
+
+  // Polls with one repeated read at REG_FENCE
+  task automatic fence(string where);
+    logic [31:0] value;
+    real limit_ns = $realtime + timeout_us * 1000.0;
+    register_write(REG_FENCE, 32'h1);
+    spi_begin(8'h1B, REG_FENCE, 1);
+    do begin
+      spi_word(32'h0, value);
+      if ($realtime > limit_ns) begin
+        fail($sformatf("host: %s: fence still busy after %0.1f us", where, timeout_us));
+        break;
+      end
+    end while (value[0]);
+    spi_end();
+  endtask
+
+  task automatic run_phase(int phase);
+    foreach (host_ops[i]) begin
+      automatic host_op op = host_ops[i];
+      logic [31:0] value;
+      if (op.phase != phase) continue;
+      case (op.kind)
+        OP_WRITE: register_write(op.address, op.data);
+        OP_READ: begin
+          register_read(op.address, value);
+          if (((value ^ op.expect_value) & op.mask) != 0)
+            fail($sformatf("host: %s: read %04x gave %08x, expected %08x under mask %08x", op.where,
+                           op.address, value, op.expect_value, op.mask));
+        end
+        OP_WAIT: #(op.wait_ns);
+        OP_FENCE: fence(op.where);
+        OP_BURST: sram_burst(op.data[19:0], op.words);
+        default: fail($sformatf("host: %s: unknown operation", op.where));
+      endcase
+    end
+  endtask
+
+  // DOMAIN RESETS
+  // The synchronizer input is forced low, so only that domain resets.
+  task automatic pulse_reset(int domain, real at_ns);
+    #(traffic_start_ns + at_ns - $realtime);
+    if (domain == 0) begin
+      core_reset_from_ns = $realtime;
+      core_reset_until_ns = $realtime + RESET_PULSE_NS + CUT_MARGIN_NS;
+    end
+    case (domain)
+      0: force dut.core_arst_n = 1'b0;
+      1: force dut.lookup_arst_n = 1'b0;
+      default: force dut.reg_arst_n = 1'b0;
+    endcase
+    #(RESET_PULSE_NS);
+    case (domain)
+      0: release dut.core_arst_n;
+      1: release dut.lookup_arst_n;
+      default: release dut.reg_arst_n;
+    endcase
+  endtask
+
+  // REPORT
+  function automatic string measured_ppm();
+    string text = "";
+    real values [PORTS];
+    values[0] = g_board[0].u_phy.measured_ppm();
+    values[1] = g_board[1].u_phy.measured_ppm();
+    values[2] = g_board[2].u_phy.measured_ppm();
+    values[3] = g_board[3].u_phy.measured_ppm();
+    values[4] = g_board[4].u_phy.measured_ppm();
+    values[5] = g_board[5].u_phy.measured_ppm();
+    values[6] = g_board[6].u_phy.measured_ppm();
+    values[7] = g_board[7].u_phy.measured_ppm();
+    foreach (values[p]) text = {text, $sformatf(" %0.1f", values[p])};
+    return text;
+  endfunction
+
+  task automatic write_report(string path, string case_name, string variant_name, real end_ns);
+    int handle = $fopen(path, "w");
+    real window_ns = (last_beat_cycle - first_beat_cycle + 1) * 8.0;
+    real traffic_ns = (first_beat_cycle < 0 ? end_ns : last_beat_ns) - traffic_start_ns;
+    if (handle == 0) begin
+      fail({"cannot write ", path});
+      return;
+    end
+    $fdisplay(handle, "case %s variant %s: %s", case_name, variant_name, error_count == 0 ? "PASS" : "FAIL");
+    $fdisplay(handle, "traffic from %0.1f ns to %0.1f ns", traffic_start_ns, end_ns);
+    $fdisplay(handle, "");
+    $fdisplay(handle, "port  expected  optional  received  optional matched  optional skipped  cut by reset");
+    for (int p = 0; p < PORTS; p++)
+      $fdisplay(handle, "%4d  %8d  %8d  %8d  %16d  %16d  %12d", p, expected_count[p], optional_count[p],
+                received_count[p], matched_optional[p], skipped_optional[p], cut_by_reset[p]);
+    $fdisplay(handle, "");
+    if (first_beat_cycle < 0) begin
+      $fdisplay(handle, "bus: no beats");
+    end else begin
+      $fdisplay(handle, "bus beats %0d in a busy window of %0d cycles: utilization %0.2f %%", bus_beats,
+                last_beat_cycle - first_beat_cycle + 1, 100.0 * bus_beats * 8.0 / window_ns);
+      $fdisplay(handle, "frame switches %0d, with idle cycles %0d, longest idle run between frames %0d cycles",
+                switches, switches_with_idle, longest_idle_run);
+    end
+    $fdisplay(handle, "peak ctx_in_use %0d", peak_contexts);
+    $fdisplay(handle, "rx clock offsets measured after traffic start (ppm): %s", measured_ppm());
+    if (first_beat_cycle < 0) reads_at_last_beat = longint'(dut.u_sram.reads_issued);
+    $fdisplay(handle, "reads_issued %0d from traffic start to last beat: %0.2f per us",
+              reads_at_last_beat - reads_at_start, (reads_at_last_beat - reads_at_start) * 1000.0 / traffic_ns);
+    $fdisplay(handle, "sram pins: %0d reads, %0d writes", sram_reads_seen, sram_writes_seen);
+    $fdisplay(handle, "");
+    $fdisplay(handle, "errors %0d", error_count);
+    foreach (errors[i]) $fdisplay(handle, "  %s", errors[i]);
+    $fclose(handle);
+  endtask
+
+  // SEQUENCE
+  string case_directory;
+  string variant_name;
+  string report_path;
+  bit    applicable;
+  real   last_stimulus_ns;
+  bit    live_done = 0;
+
+  function automatic bit all_quiet();
+    real last = last_tx_activity_ns;
+    for (int p = 0; p < PORTS; p++) if (last_rx_byte_ns[p] > last) last = last_rx_byte_ns[p];
+    return phy_done == '1 && live_done && $realtime - last >= QUIET_NS;
+  endfunction
+
+  task automatic finish_case(string result_reason);
+    if (result_reason != "") fail(result_reason);
+    void'(leftover_check());
+    if (report_path != "") write_report(report_path, case_directory, variant_name, $realtime);
+    if (error_count == 0) $display("TB_RESULT PASS");
+    else $display("TB_RESULT FAIL %s%s", errors[0],
+                  error_count > 1 ? $sformatf(" (and %0d more)", error_count - 1) : "");
+    $finish;
+  endtask
+
+  initial begin
+    real limit_ns;
+
+    if (!$value$plusargs("case=%s", case_directory)) begin
+      $display("TB_RESULT FAIL no +case=<folder>");
+      $finish;
+    end
+    variant_name = HASHED ? "hashed" : "direct";
+    if (!$value$plusargs("report=%s", report_path)) report_path = "";
+    if ($test$plusargs("trace")) begin
+      $dumpfile({report_path, ".fst"});
+      $dumpvars;
+    end
+
+    load_case(case_directory, variant_name, applicable);
+    if (parse_failed) begin
+      $display("TB_RESULT FAIL %s", errors[0]);
+      $finish;
+    end
+    if (!applicable) begin
+      $display("TB_RESULT NOT_APPLICABLE");
+      $finish;
+    end
+    if ($test$plusargs("parse_only")) begin
+      $display("TB_RESULT PASS");
+      $finish;
+    end
+    void'($urandom(seed));
+
+    // Board reset with the SRAM loaded behind it
+    case_loaded = 1;
+    #1000.0;
+    reset_n = 1;
+    limit_ns = $realtime + RESET_LIMIT_NS;
+    while (!(dut.u_ingress.rst_n && dut.u_lookup.lookup_rst_n && dut.u_host.reg_rst_n) && $realtime < limit_ns)
+      #100.0;
+    if (!(dut.u_ingress.rst_n && dut.u_lookup.lookup_rst_n && dut.u_host.reg_rst_n))
+      finish_case("core, lookup or reg domain still in reset after the board reset");
+    #1000.0;
+    checks_enabled = 1;
+
+    run_phase(0);
+
+    limit_ns = $realtime + CLOCK_GOOD_LIMIT_NS;
+    while (clock_good != '1 && $realtime < limit_ns) #1000.0;
+    if (clock_good != '1) finish_case($sformatf("ports %b never reported clock good", ~clock_good));
+    #(1000.0 - $realtime + 1000.0 * $floor($realtime / 1000.0));
+
+    traffic_start_ns = $realtime;
+    reads_at_start = longint'(dut.u_sram.reads_issued);
+    traffic_started = 1;
+    foreach (reset_events[i]) begin
+      automatic timed_event reset = reset_events[i];
+      fork pulse_reset(reset.target, reset.at_ns); join_none
+    end
+    fork
+      begin
+        run_phase(1);
+        live_done = 1;
+      end
+    join_none
+
+    wait (phy_done == '1 && live_done);
+    last_stimulus_ns = $realtime;
+    for (int p = 0; p < PORTS; p++)
+      if (last_rx_byte_ns[p] > last_stimulus_ns) last_stimulus_ns = last_rx_byte_ns[p];
+    limit_ns = last_stimulus_ns + timeout_us * 1000.0;
+    while (!all_quiet() && $realtime < limit_ns) #1000.0;
+    if (!all_quiet()) finish_case($sformatf("time-out: ports still busy %0.1f us after the last stimulus", timeout_us));
+
+    run_phase(2);
+    finish_case("");
+  end
+
+endmodule

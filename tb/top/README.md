@@ -1,0 +1,121 @@
+# Top-level testbench
+
+The testbench drives `enping_top` through its pins only. Eight RGMII PHY
+models send the frames of a case, eight transmit monitors reassemble what the
+engine sends, an SRAM model with the board delays sits on the SRAM bus, and an
+SPI master runs the host operations. Every frame that leaves a port goes to the
+scoreboard, which compares it with the expected frames of the case. A few
+internal signals are probed for the report, but no check depends on them.
+
+## Running
+
+```
+tb/top/run_cases.sh tests/cases/*                     # both variants against the RTL
+tb/top/run_cases.sh --variant hashed --trace tests/cases/rx_errors
+tb/top/run_cases.sh --parse-only tests/cases/*        # format check only
+tb/top/selftest/run_selftest.sh                       # testbench against the loopback stub
+```
+
+Each variant is built once in `build/tb_direct/` or `build/tb_hashed/`, and
+every case leaves `cases/<name>.log` and `cases/<name>.report` there. The
+script prints one `PASS` or `FAIL` line per case and variant and closes with
+`N passed, N failed`. It exits non-zero on any failure, including a build error,
+a case folder that does not parse and a wall-clock time-out (`--timeout`,
+1800 s by default). A case whose `variant` line excludes a variant is not run
+for it and prints nothing. `--dut stub` swaps the RTL file list for the
+loopback stub in `stub/`, which is the only difference between the two builds.
+
+## Case timeline
+
+We run a case in this order:
+
+1. The SRAM image is loaded by backdoor while `reset_n` is low for 1 us.
+2. After the core, lookup and reg domains leave reset, the setup phase of
+   `host.txt` runs.
+3. Traffic starts at the next whole microsecond after every port reports
+   `clock_good`. This instant is time zero for `clock_stop`, the
+   `*_reset_at_ns` lines and the gap of the first frame.
+4. The PHYs and the live phase run together.
+5. When every PHY has sent its last frame, the live phase has ended and no
+   port has transmitted for 20 us, the final phase runs and the case ends.
+   This must happen within `timeout_us` of the last stimulus.
+
+A domain reset forces `core_arst_n`, `lookup_arst_n` or `reg_arst_n` low for
+200 ns. A frame that leaves a port damaged within that pulse plus 100 ns is
+counted as cut by reset instead of failing the FCS check, because the spec
+allows a core_clk reset to lose frames. The scoreboard then needs the model to
+mark such a frame optional.
+
+A PHY clock stop holds RXC, RX_CTL and RXD low. The frame on the wire is cut
+where the clock stops and is not resumed. A stop that falls inside a gap only
+delays the next frame, which is sent after its full gap once the clock is back.
+Drift changes the offset linearly from traffic start. A frame starts on the
+PHY's own byte boundary, so it can begin up to one byte time later than the
+model's timeline.
+
+## Board and SRAM figures
+
+The SRAM model samples address, control and write data at the `sram_clk` edge
+seen at the FPGA pins. Every FPGA output is delayed equally on its way to the
+part, so the relative timing is unchanged. Only the read data need the round
+trip. The part figures are assumed values for a 200 MHz pipelined part and are
+not taken from a datasheet.
+
+| Figure | Value |
+|---|---|
+| FPGA output to SRAM pin | 4.5 ns |
+| SRAM data to FPGA pin | 1.0 ns |
+| tKQ, tKQX | 3.0 ns, 1.5 ns |
+| tKQLZ, tKQHZ | 1.0 ns, 3.0 ns |
+| Setup, hold at the SRAM | 1.4 ns, 0.4 ns |
+
+With `sram_clk` forwarded inverted, a read whose address register loads at
+core_clk edge 0 returns data that are valid at the FPGA pins from 28.5 ns to
+35.0 ns. Capture at edge 4 (32 ns) has 3.5 ns of setup and 3.0 ns of hold.
+Edge 3 sees the previous word or a random value, which the stub's early-capture
+fault shows.
+
+The model drives `sram_dq` with a weak driver from the top module, because
+strengths do not pass through ports in Verilator. At each edge where it
+matters, it flips the weak value for 1 ps and treats the bits that do not
+follow as driven by the FPGA. This is done at the `sram_clk` edge, which is the
+middle of a core_clk cycle, so it assumes the FPGA changes its output enable
+only at core_clk rising edges.
+
+## Checks
+
+| Check | Fails on | Shown failing by |
+|---|---|---|
+| Case parser | any line it cannot read, a gap below 12, a missing `params.txt` or `variant` line | `selftest/bad_parse` |
+| Scoreboard | a frame that matches no expected head, an expected frame that never comes | `selftest/bad_expected`, `selftest/bad_missing` |
+| Transmit monitor | preamble other than 7 x 0x55 and 0xD5, bad FCS, TX_ER, gap below 12 bytes | stub faults `FCS`, `PREAMBLE`, `GAP` |
+| SRAM write data | undriven or unknown bits at the write edge, setup or hold | stub fault `WRITE_Z` |
+| SRAM turnaround | a write right after a read, or the FPGA driving while the part drives | stub fault `TURNAROUND` |
+| SRAM control | ADV/LD# high, unknown control or address while selected, setup or hold, clock period | not shown |
+| SPI | MISO changing more than 80 ns after the SCK rising edge, register read mismatch | stub faults `MISO`, `EARLY_CAPTURE` |
+| Run script | build error, crash, time-out | `--timeout 0.05` |
+
+## Report
+
+| Line | Meaning |
+|---|---|
+| per port | expected, optional, received, optional matched, optional skipped, cut by reset |
+| bus beats | `u_ingress.bus_valid` cycles over the window from the first to the last beat after traffic start |
+| frame switches | start of frame after another frame, with the longest idle run between two frames |
+| peak ctx_in_use | highest `u_lookup.ctx_in_use` after traffic start |
+| rx clock offsets | rate of each PHY's rising edges since traffic start |
+| reads_issued | `u_sram.reads_issued` advance from traffic start to the last bus beat, per microsecond |
+| sram pins | reads and writes seen by the SRAM model over the whole case |
+
+## Limits
+
+- Verilator is two-state, so the X checks on SRAM control, address and write
+  data only act in a four-state simulator. Undriven write data are caught by
+  the weak-driver probe.
+- Whether a port had a frame ready during an idle bus cycle is not visible at
+  the unit ports. The longest idle run is therefore only meaningful in cases
+  that keep every port loaded.
+- The scoreboard takes the earliest match over the ingress heads. If two
+  ingress ports can send identical bytes to one egress port, it may pick the
+  wrong one and report a false error.
+- MISO is not checked for high impedance while CS# is high.
