@@ -7,7 +7,7 @@ export RTL_FILES
 
 VARIANTS  := direct hashed
 hashed_of  = $(if $(filter hashed,$(1)),1,0)
-CI_CASES  := $(sort $(filter-out tests/cases/full_%,$(wildcard tests/cases/*)))
+CI_CASES  := $(sort $(filter-out tests/cases/full_% tests/cases/selftest,$(wildcard tests/cases/*)))
 FULL_CASES := $(sort $(wildcard tests/cases/full_*))
 SEED      ?= 1
 SEEDS     ?= 1 2 3 4

@@ -122,7 +122,7 @@ def checks_for(row):
         return [["python3", "flow/check_pins.py", "constraints/enping.lpf", "rtl/top/enping_top.sv"]]
     variant = "direct" if "direct" in row["file"] else "hashed"
     cases = sorted(str(p) for p in (ROOT / "tests" / "cases").iterdir()
-                   if p.is_dir() and not p.name.startswith("full_"))
+                   if p.is_dir() and not p.name.startswith("full_") and p.name != "selftest")
     return [["tb/top/run_cases.sh", variant, "--stop-on-fail"] + cases]
 
 

@@ -4,7 +4,7 @@ import random
 import zlib
 from pathlib import Path
 
-HERE = Path(__file__).resolve().parent
+HERE = Path(__file__).resolve().parents[3] / "tests" / "cases" / "selftest"
 COMMAND = "tb/top/selftest/make_cases.py"
 
 REG_ID = 0x0000

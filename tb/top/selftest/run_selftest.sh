@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 
 run=tb/top/run_cases.sh
-cases=tb/top/selftest
+cases=tests/cases/selftest
 passed=0
 failed=0
 

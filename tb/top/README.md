@@ -13,7 +13,7 @@ internal signals are probed for the report, but no check depends on them.
 tb/top/run_cases.sh tests/cases/*                     # both variants against the RTL
 tb/top/run_cases.sh --variant hashed --trace tests/cases/rx_errors
 tb/top/run_cases.sh --parse-only tests/cases/*        # format check only
-tb/top/selftest/run_selftest.sh                       # testbench against the loopback stub
+tb/top/selftest/run_selftest.sh                       # testbench against the loopback stub (cases in tests/cases/selftest)
 ```
 
 Each variant is built once in `build/tb_direct/` or `build/tb_hashed/`, and
