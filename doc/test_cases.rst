@@ -7,45 +7,67 @@ by which command. Lines starting with ``#`` are comments, blank lines are
 ignored, numbers are hexadecimal unless stated, and hex byte strings have no
 separators. A reader that meets a line it cannot parse fails the case.
 
+A case runs in three phases. The setup phase loads the tables before any
+traffic. The live phase starts when the receive traffic starts, and every time
+in ``params.txt`` and every frame gap counts from that instant. The final phase
+starts once every port has been idle for 20 us, and it reads the counters.
+
 params.txt
 ----------
 
-=============================  ==============================================================
-Line                           Meaning
-=============================  ==============================================================
-``variant direct|hashed|both`` variants the case applies to
-``ppm <port> <decimal>``       rx clock offset of a PHY model, default 0
-``drift <port> <decimal>``     ppm change per millisecond, default 0
-``timeout_us <decimal>``       simulated time limit after the last stimulus
-``seed <decimal>``             seed for the testbench's own random choices
-``core_reset_at_ns <decimal>`` and ``lookup_reset_at_ns``, ``reg_reset_at_ns``: pulse that
-                               domain's reset alone (testbench forces the synchronizer input)
-``clock_stop <port> <start_ns> <length_ns>``  stop that PHY's receive clock
-=============================  ==============================================================
+=============================================  =================================================
+Line                                           Meaning
+=============================================  =================================================
+``variant direct|hashed|both``                 variants the case applies to
+``ppm <port> <decimal>``                       rx clock offset of a PHY model, default 0
+``drift <port> <decimal>``                     ppm change per millisecond, default 0
+``timeout_us <decimal>``                       simulated time limit after the last stimulus
+``seed <decimal>``                             seed for the testbench's own random choices
+``core_reset_at_ns <decimal>``                 pulse the core_clk reset alone (the testbench
+                                               forces the synchronizer input)
+``lookup_reset_at_ns <decimal>``               the same for lookup_clk
+``reg_reset_at_ns <decimal>``                  the same for reg_clk
+``clock_stop <port> <start_ns> <length_ns>``   stop that PHY's receive clock
+=============================================  =================================================
 
 sram.txt
 --------
 
 ``<address> <36-bit word>`` per line, loaded into the SRAM model before reset
-ends (backdoor). Words not listed are zero, which reads as an empty slot.
+ends (backdoor). Words not listed are zero, which reads as an empty slot. The
+image is the table state at the end of setup. SRAM words written later go
+through the host port and appear in ``host.txt``.
 
 host.txt
 --------
 
 Host operations, run in order by the SPI master through the real host port.
 
-==============================  =========================================================
-Line                            Meaning
-==============================  =========================================================
-``PHASE setup|live|final``      setup runs before traffic, live during it, final after
-                                every port has been idle for 20 us
-``W <addr> <data>``             register write
-``R <addr> <expect> <mask>``    register read, fails if ``(read ^ expect) & mask`` is not 0
-``WAIT_NS <decimal>``           idle time
-``FENCE``                       write REG_FENCE and poll it until bit 0 clears
-``SRAM_BURST <addr> <count>``   the next ``count`` lines are 36-bit words written from
-                                ``addr`` upwards in one SPI burst
-==============================  =========================================================
+======================================  =========================================================
+Line                                    Meaning
+======================================  =========================================================
+``PHASE setup|live|final``              the operations that follow belong to this phase
+``W <addr> <data>``                     register write
+``R <addr> <expect> <mask>``            register read, fails if ``(read ^ expect) & mask`` is not 0
+``RANGE <low> <high> <addr> ...``       reads every listed register and fails unless the sum of
+                                        the words lies between ``low`` and ``high`` inclusive
+``WAIT_NS <decimal>``                   idle time
+``FENCE``                               write REG_FENCE and poll it until bit 0 clears
+``SRAM_BURST <addr> <count>``           the next ``count`` lines are 36-bit words written from
+                                        ``addr`` upwards in one SPI burst
+======================================  =========================================================
+
+The mask of an ``R`` line is never 0. A counter that the model predicts
+exactly is read with mask ``ffffffff``, and any other ``R`` line checks
+register fields (the variant bit of REG_VERSION, the two flags of
+REG_SRAM_STATUS). ``RANGE`` sums are taken without wrapping, and the generator
+refuses a range that a 32-bit counter could only meet by wrapping. The comment
+line before a ``RANGE`` names what it checks and, for a range, gives its
+bounds in decimal.
+
+The SPI master may send ``W`` lines to consecutive addresses as one write
+transaction (command 0x02), and it sends each ``SRAM_BURST`` as a load of
+REG_SRAM_ADDR followed by one 0x12 burst at REG_SRAM_WDATA.
 
 rx_<p>.txt
 ----------
@@ -60,9 +82,52 @@ tx_<p>.txt
 ----------
 
 Expected frames on egress port p, FCS included, one per line:
-``<ingress port> <bytes>``. A line starting with ``?`` is a frame that may be
-missing (for example one cut by a reset). Alternatives that are both correct
-are separated by ``|``. Frames from one ingress port must arrive in the listed
-order. Frames from different ingress ports may interleave. Any frame that
-matches no expected head is an error, and so is any expected frame still
+``<ingress port> <bytes>``. Frames from one ingress port must arrive in the
+listed order. Frames from different ingress ports may interleave. Any frame
+that matches no expected head is an error, and so is any expected frame still
 waiting when the case ends.
+
+Two forms cover frames whose outcome the model cannot fix.
+
+* ``? <ingress port> <bytes>`` is a frame that may be missing, for example one
+  cut by a reset or dropped by a full egress queue.
+* ``<ingress port> <A>|<B>`` lists frames that are all correct, for example
+  the old and the new header while the host changes an entry. Exactly one of
+  them must arrive.
+
+The two forms can be combined.
+
+Counters
+--------
+
+The model gives every frame one outcome per table state it may meet, and one
+more for every way it may be lost near a reset, a clock stop or a full queue.
+Each counter is then checked in one of three ways.
+
+* Exactly, with an ``R`` line, when every outcome of every frame gives it the
+  same count.
+* As a sum, with a ``RANGE`` line whose bounds are equal, when the outcomes only
+  move a count from one counter to another. Examples are TX_OK against
+  EGRESS_FULL, TX_OK against LOOKUP_RESET and INGRESS_OVERFLOW, and the tunnel
+  counters of an old and a new rewrite index. A frame that may be lost without
+  counting rules out a sum check.
+* As a range, with a ``RANGE`` line, when neither applies.
+
+The final phase reads every event counter of a port that can count anything,
+so a counter expected to stay at 0 is checked too. CLOCK_LOSS counts once for
+every clock stop.
+
+The following rules fix counts that timing alone would leave open.
+
+* An SPI clock of at most 10 MHz is assumed, so a host operation cannot take
+  effect before the sum of the preceding waits and SCK cycles. A frame whose
+  lookup ends before that instant sees only the old table state. A lookup is
+  taken to end within 2 us of byte 48 of its frame.
+* In egress_congestion every frame is 1532 bus bytes, which take 192 of the
+  1536 egress queue words, and every frame uses one tunnel counter. The
+  generator repeats the admission of every frame for transmit start latencies
+  from 16 ns to 1.5 us, read-ahead up to 1 us, 24 ns of arrival jitter, and
+  queue words freed one by one or at the end of the frame. All give 15
+  frames admitted and 49 dropped, and the case checks these counts exactly. If
+  a change to the case breaks that agreement, the generator falls back to an
+  exact sum of TX_OK and EGRESS_FULL and says so in ``host.txt``.

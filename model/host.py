@@ -1,0 +1,234 @@
+from dataclasses import dataclass
+
+# REGISTER MAP
+REG_ID = 0x0000
+REG_VERSION = 0x0001
+REG_SCRATCH = 0x0002
+REG_IRQ_STATUS = 0x0003
+REG_IRQ_ENABLE = 0x0004
+REG_SRAM_DONE = 0x0008
+REG_FENCE = 0x0010
+REG_SRAM_ADDR = 0x0011
+REG_SRAM_WDATA = 0x0012
+REG_SRAM_STATUS = 0x0013
+REG_DESC_INDEX = 0x0020
+REG_DESC_BASE = 0x0021
+REG_DESC_SIZE = 0x0022
+REG_DESC_SEED = 0x0023
+REG_DESC_COMMIT = 0x0024
+REG_RW_SELECT = 0x0030
+REG_RW_DATA0 = 0x0031
+REG_RW_COMMIT = 0x0034
+REG_IMP_SELECT = 0x0040
+REG_IMP_DATA0 = 0x0041
+REG_IMP_COMMIT = 0x0046
+REG_LOOKUP_STATUS = 0x0050
+REG_PORT_BASE = 0x0100
+PORT_CONFIG = 0
+PORT_MAC_LOW = 1
+PORT_MAC_HIGH = 2
+REG_EVENT_BASE = 0x0200
+REG_TUNNEL_BASE = 0x4000
+
+ID_VALUE = 0x4D504C53
+FULL = 0xFFFFFFFF
+
+# SPI COMMANDS
+CMD_WRITE = 0x02
+CMD_READ = 0x0B
+CMD_WRITE_FIXED = 0x12
+CMD_READ_FIXED = 0x1B
+
+PHASES = ("setup", "live", "final")
+
+
+def port_register(port, offset):
+    return REG_PORT_BASE + 16 * port + offset
+
+
+def event_register(port, code):
+    return REG_EVENT_BASE + 32 * port + int(code)
+
+
+def tunnel_register(counter, word):
+    return REG_TUNNEL_BASE + 4 * counter + word
+
+
+# HOST PROGRAM
+
+class HostProgram:
+    """Register operations of one test case, by phase, as host.txt lists them."""
+
+    def __init__(self):
+        self.phases = {name: [] for name in PHASES}
+        self.phase = "setup"
+
+    def _add(self, *op):
+        self.phases[self.phase].append(op)
+
+    def write(self, address, data):
+        self._add("W", address, data & FULL)
+
+    def read(self, address, expect, mask=FULL):
+        if not mask & FULL:
+            raise ValueError(f"read of {address:#06x} with mask 0 checks nothing")
+        self._add("R", address, expect & mask, mask)
+
+    def range(self, addresses, low, high):
+        """Read every address and check that the sum of the words lies in [low, high]."""
+        if not 0 <= low <= high <= FULL:
+            raise ValueError(f"bad range {low}..{high}")
+        self._add("RANGE", low, high, list(addresses))
+
+    def comment(self, text):
+        self._add("#", text)
+
+    def wait_ns(self, ns):
+        self._add("WAIT_NS", int(ns))
+
+    def fence(self):
+        self._add("FENCE")
+
+    def sram_writes(self, writes):
+        """Word writes in their order, with runs of consecutive addresses sent as one burst."""
+        run = []
+        for address, word in writes:
+            if run and address != run[0][0] + len(run):
+                self._add("SRAM_BURST", run[0][0], [w for _, w in run])
+                run = []
+            run.append((address, word))
+        if run:
+            self._add("SRAM_BURST", run[0][0], [w for _, w in run])
+
+    def sram_words(self):
+        return sum(len(op[2]) for ops in self.phases.values() for op in ops if op[0] == "SRAM_BURST")
+
+    # ENTRIES
+
+    def port_config(self, port, config):
+        self.write(port_register(port, PORT_CONFIG),
+                   int(config.enable) | config.role << 1 | (config.top_table & 0x3F) << 8)
+        self.write(port_register(port, PORT_MAC_LOW), config.mac & FULL)
+        self.write(port_register(port, PORT_MAC_HIGH), config.mac >> 32 & 0xFFFF)
+
+    def descriptor(self, index, desc):
+        self.write(REG_DESC_INDEX, index)
+        self.write(REG_DESC_BASE, desc.base)
+        self.write(REG_DESC_SIZE, desc.size)
+        self.write(REG_DESC_SEED, int(desc.valid) << 31 | desc.seed)
+        self.write(REG_DESC_COMMIT, 1)
+
+    def rewrite(self, port, index, entry):
+        value = entry.pack()
+        self.write(REG_RW_SELECT, port << 9 | index)
+        for k in range(3):
+            self.write(REG_RW_DATA0 + k, value >> (32 * k) & FULL)
+        self.write(REG_RW_COMMIT, 1)
+
+    def imposition(self, port, index, entry):
+        value = entry.pack()
+        self.write(REG_IMP_SELECT, port << 7 | index)
+        for k in range(5):
+            self.write(REG_IMP_DATA0 + k, value >> (32 * k) & FULL)
+        self.write(REG_IMP_COMMIT, 1)
+
+    # OUTPUT
+
+    def lines(self):
+        out = []
+        for name in PHASES:
+            out.append(f"PHASE {name}")
+            for op in self.phases[name]:
+                kind = op[0]
+                if kind == "W":
+                    out.append(f"W {op[1]:04x} {op[2]:08x}")
+                elif kind == "R":
+                    out.append(f"R {op[1]:04x} {op[2]:08x} {op[3]:08x}")
+                elif kind == "RANGE":
+                    out.append(f"RANGE {op[1]:08x} {op[2]:08x} " + " ".join(f"{a:04x}" for a in op[3]))
+                elif kind == "#":
+                    out.append(f"# {op[1]}")
+                elif kind == "WAIT_NS":
+                    out.append(f"WAIT_NS {op[1]}")
+                elif kind == "FENCE":
+                    out.append("FENCE")
+                else:
+                    out.append(f"SRAM_BURST {op[1]:05x} {len(op[2]):x}")
+                    out += [f"{word:09x}" for word in op[2]]
+        return out
+
+
+# SPI TRANSACTIONS
+
+SCK_MIN_NS = 100
+
+@dataclass
+class Transaction:
+    mosi: bytes
+    reads: int = 0          # data words returned on MISO after the dummy byte
+    poll_mask: int = 0      # repeat until (word & poll_mask) == 0
+
+    @property
+    def sck_cycles(self):
+        return 8 * len(self.mosi)
+
+
+def spi_write(address, words, fixed=False):
+    header = bytes([CMD_WRITE_FIXED if fixed else CMD_WRITE, address >> 8 & 0xFF, address & 0xFF])
+    return header + b"".join((w & FULL).to_bytes(4, "big") for w in words)
+
+
+def spi_read(address, count, fixed=False):
+    header = bytes([CMD_READ_FIXED if fixed else CMD_READ, address >> 8 & 0xFF, address & 0xFF, 0])
+    return header + bytes(4 * count)
+
+
+def spi_read_words(miso, count):
+    """Data words of a read from the bytes seen on MISO, the command bytes included."""
+    return [int.from_bytes(miso[4 + 4 * k:8 + 4 * k], "big") for k in range(count)]
+
+
+def spi_sram_words(address, words):
+    """Address load and one burst at REG_SRAM_WDATA, two register words per SRAM word."""
+    data = []
+    for word in words:
+        data += [word >> 32 & 0xF, word & FULL]
+    return [Transaction(spi_write(REG_SRAM_ADDR, [address])),
+            Transaction(spi_write(REG_SRAM_WDATA, data, fixed=True))]
+
+
+def transactions(ops, merge=True):
+    """SPI transactions of one phase. Writes to consecutive addresses share a transaction when merge is set."""
+    out = []
+    pending = []
+
+    def flush():
+        if pending:
+            out.append(Transaction(spi_write(pending[0][0], [d for _, d in pending])))
+            pending.clear()
+
+    for op in ops:
+        kind = op[0]
+        if kind == "W":
+            if pending and not (merge and op[1] == pending[0][0] + len(pending)):
+                flush()
+            pending.append((op[1], op[2]))
+            continue
+        flush()
+        if kind == "R":
+            out.append(Transaction(spi_read(op[1], 1), reads=1))
+        elif kind == "RANGE":
+            out += [Transaction(spi_read(address, 1), reads=1) for address in op[3]]
+        elif kind == "FENCE":
+            out.append(Transaction(spi_write(REG_FENCE, [1])))
+            out.append(Transaction(spi_read(REG_FENCE, 1), reads=1, poll_mask=1))
+        elif kind == "SRAM_BURST":
+            out += spi_sram_words(op[1], op[2])
+    flush()
+    return out
+
+
+def shortest_ns(ops):
+    """Least time a run of host operations can take, with SCK at 10 MHz and no time between transactions."""
+    waits = sum(op[1] for op in ops if op[0] == "WAIT_NS")
+    return waits + SCK_MIN_NS * sum(t.sck_cycles for t in transactions(ops))

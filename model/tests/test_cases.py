@@ -1,0 +1,131 @@
+import pathlib
+import shutil
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+
+import casefile
+import generate_cases
+from engine import Engine, PortConfig
+
+
+class GeneratedCaseTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.folder = pathlib.Path(tempfile.mkdtemp())
+        cls.cases = generate_cases.build_all(["labels_three", "imposition", "results"])
+        generate_cases.write_cases(cls.cases, cls.folder)
+
+    @classmethod
+    def tearDownClass(cls):
+        shutil.rmtree(cls.folder)
+
+    def test_parse_back(self):
+        for case in self.cases:
+            parsed = casefile.read_case(self.folder / case.name)
+            self.assertEqual(parsed["params"]["variant"], case.variant)
+            sent = sum(len(v) for v in parsed["rx"].values())
+            self.assertEqual(sent, len(case.records))
+
+    def test_deterministic(self):
+        again = generate_cases.build_all(["labels_three"])
+        self.assertEqual(again[0].files(), again[0].files())
+        for name, text in again[0].files().items():
+            self.assertEqual((self.folder / again[0].name / name).read_text(), text)
+
+    def test_replay_from_files(self):
+        """Load sram.txt and the setup writes into a fresh engine, and rerun rx_* to get tx_*."""
+        for case in self.cases:
+            parsed = casefile.read_case(self.folder / case.name)
+            engine = Engine(hashed=parsed["params"]["variant"] == "hashed")
+            engine.sram.words = dict(parsed["sram"])
+            engine.ports = case.engine.ports
+            engine.descriptors = case.engine.descriptors
+            engine.rewrite = case.engine.rewrite
+            engine.imposition = case.engine.imposition
+            expected = {p: [(i, opts) for _, i, opts in parsed["tx"][p]] for p in range(8)}
+            got = {p: [] for p in range(8)}
+            for port in range(8):
+                for _, frame, abort_at in parsed["rx"][port]:
+                    outcome = engine.process(port, frame, abort=abort_at is not None)
+                    if outcome.forwarded:
+                        got[outcome.egress_port].append((port, [outcome.frame]))
+            for port in range(8):
+                by_ingress = lambda items, i: [o for n, o in items if n == i]
+                for ingress in range(8):
+                    self.assertEqual(by_ingress(got[port], ingress), by_ingress(expected[port], ingress))
+
+    def test_reader_rejects_bad_lines(self):
+        name = self.cases[0].name
+        for file_name, line in (("host.txt", "X 1 2"), ("rx_0.txt", "8 00"), ("tx_1.txt", "1 0g"),
+                                ("params.txt", "ppm 1"), ("sram.txt", "00001"), ("host.txt", "RANGE 5 4 0201"),
+                                ("host.txt", "RANGE 0 4"), ("host.txt", "RANGE 0 4 02x1")):
+            copy = self.folder / "bad"
+            if copy.exists():
+                shutil.rmtree(copy)
+            shutil.copytree(self.folder / name, copy)
+            with open(copy / file_name, "a") as handle:
+                handle.write(line + "\n")
+            with self.assertRaises(casefile.CaseFormatError, msg=f"{file_name}: {line}"):
+                casefile.read_case(copy)
+        shutil.rmtree(self.folder / "bad")
+
+
+class CounterCheckTest(unittest.TestCase):
+    def final_reads(self, case):
+        return [line for line in case.files()["host.txt"].split("PHASE final")[1].splitlines()
+                if line.startswith(("R ", "RANGE "))]
+
+    def test_no_read_checks_nothing(self):
+        for case in generate_cases.build_all(["egress_congestion", "rx_clock_stop_even", "reset_lookup"]):
+            for line in self.final_reads(case):
+                tokens = line.split()
+                if tokens[0] == "R":
+                    self.assertNotEqual(int(tokens[3], 16), 0, line)
+                else:
+                    self.assertLessEqual(int(tokens[1], 16), int(tokens[2], 16), line)
+
+    def test_clock_loss_exact_per_stop(self):
+        case, = generate_cases.build_all(["rx_clock_stop_odd"])
+        lines = self.final_reads(case)
+        for port in range(8):
+            self.assertIn(f"R {0x200 + 32 * port + 18:04x} 00000002 ffffffff", lines)
+
+    def test_congestion_exact(self):
+        case = generate_cases.build_all(["egress_congestion"])[0]
+        lines = self.final_reads(case)
+        self.assertIn("R 0201 0000000f ffffffff", lines)
+        self.assertIn("R 0210 00000031 ffffffff", lines)
+        self.assertFalse([line for line in lines if line.startswith("RANGE")])
+
+    def test_admissions_follow_latency(self):
+        # Eight frames fill the queue. A ninth ready 12.45 us later fits only if the first has left by then.
+        burst = [(0.0, 1532, 1532)] * 8 + [(12450.0, 1532, 1532)]
+        self.assertEqual(generate_cases.egress_admissions(burst, 16, 0, True), 9)
+        self.assertEqual(generate_cases.egress_admissions(burst, 1000, 0, True), 8)
+
+    def test_sum_refuses_silent_losses(self):
+        case, = generate_cases.build_all(["reset_core"])[:1]
+        with self.assertRaises(ValueError):
+            case.sum_range([("event", 0, casefile.Event.RX_OK)])
+
+    def test_sum_is_exact_where_a_count_moves(self):
+        case = generate_cases.build_all(["retarget_fence"])[0]
+        packets = [("packets", 4 << 9 | 7), ("packets", 4 << 9 | 8)]
+        low, high = case.counter_ranges()
+        self.assertLess(low[packets[0]], high[packets[0]])
+        self.assertEqual(case.sum_range(packets), (36, 36))
+
+
+class CommittedCaseTest(unittest.TestCase):
+    def test_committed_cases_match_generator(self):
+        folder = generate_cases.CASES
+        if not generate_cases.generated_folders(folder):
+            self.fail(f"no generated cases in {folder}")
+        self.assertEqual(generate_cases.check(folder), [])
+
+
+if __name__ == "__main__":
+    unittest.main()
