@@ -71,4 +71,405 @@ module host_block
   input  logic [31:0]        stale_count
 );
 
+
+  localparam logic [7:0] VERSION = 8'd1;
+
+  // =========================================================================
+  // REG_CLK
+  // =========================================================================
+
+  // SPI SLAVE
+  logic        access_valid, access_dropped, access_write, remote_busy, remote_reading;
+  logic [15:0] access_addr;
+  logic [31:0] access_wdata;
+  logic        read_valid;
+  logic [31:0] read_data;
+
+  spi_slave u_spi (
+    .clk            (reg_clk),
+    .rst_n          (reg_rst_n),
+    .spi_sck        (spi_sck),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .access_valid   (access_valid),
+    .access_dropped (access_dropped),
+    .access_write   (access_write),
+    .access_addr    (access_addr),
+    .access_wdata   (access_wdata),
+    .remote_busy    (remote_busy),
+    .remote_reading (remote_reading),
+    .read_valid     (read_valid),
+    .read_data      (read_data)
+  );
+
+  logic local_access, local_write, local_read, remote_start;
+
+  assign local_access = access_addr[15:4] == '0;
+  assign local_write  = access_valid && local_access && access_write;
+  assign local_read   = access_valid && local_access && !access_write;
+  assign remote_start = access_valid && !local_access;
+
+  // REGISTER CROSSING
+  // The request, its address and data, the acknowledge and both synchronizers take
+  // their power-up value from the configuration and are never reset. A reset on either
+  // side therefore completes the raised access whole or leaves it undone.
+  /* verilator lint_off PROCASSINIT */
+  logic        xfer_req   = 1'b0;
+  logic        xfer_write = 1'b0;
+  logic [15:0] xfer_addr  = '0;
+  logic [31:0] xfer_wdata = '0;
+  logic        xfer_ack   = 1'b0;
+  (* async_reg = "true" *) logic [1:0] req_sync = '0;
+  (* async_reg = "true" *) logic [1:0] ack_sync = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic        req_at_core, ack_at_reg, remote_done;
+  logic [31:0] core_rdata;
+
+  assign req_at_core = req_sync[1];
+  assign ack_at_reg  = ack_sync[1];
+  assign remote_busy    = xfer_req || ack_at_reg;
+  assign remote_reading = !xfer_write;
+  assign remote_done = xfer_req && ack_at_reg;
+
+  always_ff @(posedge reg_clk) begin
+    ack_sync <= {ack_sync[0], xfer_ack};
+    if (remote_start) begin
+      xfer_req   <= 1'b1;
+      xfer_write <= access_write;
+      xfer_addr  <= access_addr;
+      xfer_wdata <= access_wdata;
+    end else if (remote_done) begin
+      xfer_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    req_sync <= {req_sync[0], xfer_req};
+
+  // EVENTS FROM CORE_CLK
+  // Toggles and the gray count of completed SRAM words survive every reset, so no
+  // reset on either side can fake an event.
+  /* verilator lint_off PROCASSINIT */
+  logic       fence_toggle = 1'b0, clock_toggle = 1'b0, fence_busy_last = 1'b0;
+  logic [3:0] done_binary = '0, done_gray = '0;
+  (* async_reg = "true" *) logic [1:0] fence_sync = '0, clock_sync = '0;
+  (* async_reg = "true" *) logic [3:0] done_meta = '0, done_stable = '0;
+  logic       fence_seen = 1'b0, clock_seen = 1'b0;
+  logic [3:0] done_seen = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0] done_count;
+
+  always_ff @(posedge core_clk) begin
+    fence_busy_last <= fence_busy;
+    fence_toggle    <= fence_toggle ^ (fence_busy_last && !fence_busy);
+    clock_toggle    <= clock_toggle ^ (|clock_loss);
+    done_binary     <= done_binary + {3'd0, sram_wr_done};
+    done_gray       <= done_binary ^ (done_binary >> 1);
+  end
+
+  always_comb
+    for (int i = 0; i < 4; i++) done_count[i] = ^(done_stable >> i);
+
+  always_ff @(posedge reg_clk) begin
+    fence_sync  <= {fence_sync[0], fence_toggle};
+    clock_sync  <= {clock_sync[0], clock_toggle};
+    done_meta   <= done_gray;
+    done_stable <= done_meta;
+    fence_seen  <= fence_sync[1];
+    clock_seen  <= clock_sync[1];
+    done_seen   <= done_count;
+  end
+
+  // MDIO
+  logic        mdio_start, mdio_busy, mdio_done;
+  logic [15:0] mdio_read_data;
+
+  assign mdio_start = local_write && access_addr[3:0] == REG_MDIO_COMMAND[3:0] && !mdio_busy;
+
+  mdio_master u_mdio (
+    .clk         (reg_clk),
+    .rst_n       (reg_rst_n),
+    .start       (mdio_start),
+    .side        (access_wdata[27]),
+    .read        (access_wdata[26]),
+    .phy_address (access_wdata[25:21]),
+    .reg_address (access_wdata[20:16]),
+    .write_data  (access_wdata[15:0]),
+    .busy        (mdio_busy),
+    .done        (mdio_done),
+    .read_data   (mdio_read_data),
+    .mdc         (mdc),
+    .mdio        (mdio)
+  );
+
+  // REG_CLK REGISTERS
+  logic [31:0] scratch, sram_done;
+  logic [4:0]  irq_status, irq_enable, irq_events;
+  logic [1:0]  phy_control;
+  logic        write_lost;
+  logic        sram_word_dropped;
+  logic [31:0] local_value;
+
+  assign sram_word_dropped = access_dropped && access_write
+                          && (access_addr == REG_SRAM_ADDR || access_addr == REG_SRAM_WDATA);
+
+  always_comb begin
+    irq_events = '0;
+    irq_events[IRQ_FENCE_DONE]   = fence_sync[1] != fence_seen;
+    irq_events[IRQ_SRAM_LOST]    = sram_word_dropped;
+    irq_events[IRQ_CLOCK]        = clock_sync[1] != clock_seen;
+    irq_events[IRQ_MDIO_DONE]    = mdio_done;
+    irq_events[IRQ_HOST_OVERRUN] = access_dropped;
+  end
+
+  always_comb
+    case (access_addr[3:0])
+      REG_ID[3:0]:           local_value = ID_VALUE;
+      REG_VERSION[3:0]:      local_value = {16'd0, VERSION, 7'd0, HASHED};
+      REG_SCRATCH[3:0]:      local_value = scratch;
+      REG_IRQ_STATUS[3:0]:   local_value = {27'd0, irq_status};
+      REG_IRQ_ENABLE[3:0]:   local_value = {27'd0, irq_enable};
+      REG_PHY_CONTROL[3:0]:  local_value = {30'd0, phy_control};
+      REG_MDIO_STATUS[3:0]:  local_value = {15'd0, mdio_busy, mdio_read_data};
+      REG_SRAM_DONE[3:0]:    local_value = sram_done;
+      default:               local_value = '0;
+    endcase
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n)
+    if (!reg_rst_n) begin
+      scratch     <= '0;
+      irq_status  <= '0;
+      irq_enable  <= '0;
+      phy_control <= '0;
+      sram_done   <= '0;
+      write_lost  <= 1'b0;
+      irq_n       <= 1'b1;
+      read_valid  <= 1'b0;
+      read_data   <= '0;
+    end else begin
+      if (local_write)
+        case (access_addr[3:0])
+          REG_SCRATCH[3:0]:     scratch     <= access_wdata;
+          REG_IRQ_ENABLE[3:0]:  irq_enable  <= access_wdata[4:0];
+          REG_PHY_CONTROL[3:0]: phy_control <= access_wdata[1:0];
+          default: ;
+        endcase
+
+      if (local_write && access_addr[3:0] == REG_IRQ_STATUS[3:0])
+        irq_status <= (irq_status & ~access_wdata[4:0]) | irq_events;
+      else
+        irq_status <= irq_status | irq_events;
+
+      if (remote_start && access_write && access_addr == REG_SRAM_STATUS && access_wdata[0])
+        write_lost <= 1'b0;
+      else if (sram_word_dropped)
+        write_lost <= 1'b1;
+
+      sram_done <= sram_done + 32'(done_count - done_seen);
+      irq_n     <= !(|(irq_status & irq_enable));
+
+      // READ COMPLETION
+      read_valid <= local_read || (remote_done && !xfer_write);
+      if (local_read)
+        read_data <= local_value;
+      else if (xfer_addr == REG_SRAM_STATUS)
+        read_data <= core_rdata | {31'd0, write_lost};
+      else
+        read_data <= core_rdata;
+    end
+
+  assign phy_reset_n = ~phy_control;
+
+  // =========================================================================
+  // CORE_CLK
+  // =========================================================================
+
+  // DECODE
+  // The address and data come from the reg_clk holding registers, which are stable
+  // while the synchronized request is high.
+  logic is_port, is_event, is_tunnel;
+  logic [2:0] port_index;
+
+  assign is_port    = xfer_addr[15:7] == REG_PORT_BASE[15:7];
+  assign is_event   = xfer_addr[15:8] == REG_EVENT_BASE[15:8];
+  assign is_tunnel  = xfer_addr[15:14] == REG_TUNNEL_BASE[15:14];
+  assign port_index = xfer_addr[6:4];
+
+  // CONFIGURATION AND STAGING REGISTERS
+  // These keep their values through every reset, so traffic and staged entries
+  // survive a reset of one domain alone. They start at zero after configuration.
+  port_cfg_t          port_config [PORTS];
+  /* verilator lint_off PROCASSINIT */
+  logic [SRAM_AW-1:0] sram_addr = '0;
+  logic [3:0]         sram_high = '0;
+  logic               sram_phase = 1'b0;   // bits 35:32 received, waiting for 31:0
+  /* verilator lint_on PROCASSINIT */
+  logic [39:0]        latched_bytes;
+  logic [5:0]         context_peak;
+  port_cfg_t          selected_port, updated_port;
+
+  initial
+    for (int p = 0; p < PORTS; p++) port_config[p] = '0;
+
+  assign port_cfg     = port_config;
+  assign sram_wr_addr = sram_addr;
+  assign sram_wr_data = {sram_high, xfer_wdata};
+
+  // ACCESS SEQUENCE
+  // Most accesses finish in the cycle they start. SRAM words, commits and counter
+  // reads hold their request until the target takes it.
+  typedef enum int {
+    KIND_WORD,
+    KIND_DESC,
+    KIND_REWRITE,
+    KIND_IMPOSITION,
+    KIND_EVENT,
+    KIND_TUNNEL,
+    KINDS
+  } kind_e;
+
+  logic [KINDS-1:0] access_kind, serving, target_ready;
+  logic             start, finish;
+  logic [31:0]      core_value;
+
+  assign access_kind[KIND_WORD]       = xfer_write && xfer_addr == REG_SRAM_WDATA && sram_phase;
+  assign access_kind[KIND_DESC]       = xfer_write && xfer_addr == REG_DESC_COMMIT;
+  assign access_kind[KIND_REWRITE]    = xfer_write && xfer_addr == REG_RW_COMMIT;
+  assign access_kind[KIND_IMPOSITION] = xfer_write && xfer_addr == REG_IMP_COMMIT;
+  assign access_kind[KIND_EVENT]      = !xfer_write && is_event;
+  assign access_kind[KIND_TUNNEL]     = !xfer_write && is_tunnel && xfer_addr[1:0] == 2'd0;
+
+  assign target_ready = {stat_rd_ack, evt_rd_ack, imp_wr_ready, rw_wr_ready, desc_wr_ready, sram_wr_ready};
+
+  assign start  = core_rst_n && req_at_core && !xfer_ack && serving == '0 && !evt_rd_ack && !stat_rd_ack;
+  assign finish = |(serving & target_ready);
+
+  assign sram_wr_valid = serving[KIND_WORD];
+  assign desc_wr_valid = serving[KIND_DESC];
+  assign rw_wr_valid   = serving[KIND_REWRITE];
+  assign imp_wr_valid  = serving[KIND_IMPOSITION];
+  assign evt_rd_req    = serving[KIND_EVENT];
+  assign stat_rd_req   = serving[KIND_TUNNEL];
+  assign evt_rd_addr   = xfer_addr[7:0];
+  assign stat_rd_index = xfer_addr[13:2];
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      serving   <= '0;
+      fence_req <= 1'b0;
+    end else begin
+      if (start)       serving <= access_kind;
+      else if (finish) serving <= '0;
+      fence_req <= start && xfer_write && xfer_addr == REG_FENCE;
+    end
+
+  // The acknowledge is raised only by a started or finished access, so a core_clk
+  // reset before that leaves the request to be served again afterwards.
+  always_ff @(posedge core_clk)
+    if ((start && access_kind == '0) || finish) xfer_ack <= 1'b1;
+    else if (!req_at_core)                 xfer_ack <= 1'b0;
+
+  // READ VALUES
+  assign selected_port = port_config[port_index];
+
+  always_comb begin
+    core_value = '0;
+    if (is_port)
+      case (xfer_addr[3:0])
+        4'(PORT_CONFIG):   core_value = {18'd0, selected_port.top_table, 6'd0, selected_port.role, selected_port.enable};
+        4'(PORT_MAC_LOW):  core_value = selected_port.mac[31:0];
+        4'(PORT_MAC_HIGH): core_value = {16'd0, selected_port.mac[47:32]};
+        4'(PORT_STATUS):   core_value = {30'd0, rx_in_reset[port_index], clock_good[port_index]};
+        default: ;
+      endcase
+    else if (is_tunnel)
+      case (xfer_addr[1:0])
+        2'd1:    core_value = latched_bytes[31:0];
+        2'd2:    core_value = {24'd0, latched_bytes[39:32]};
+        default: ;
+      endcase
+    else
+      case (xfer_addr)
+        REG_FENCE:         core_value = {31'd0, fence_busy};
+        REG_SRAM_ADDR:     core_value = {12'd0, sram_addr};
+        REG_SRAM_STATUS:   core_value = {30'd0, sram_wr_pending || sram_wr_valid, 1'b0};
+        REG_LOOKUP_STATUS: core_value = {18'd0, context_peak, 2'd0, ctx_in_use};
+        REG_LOOKUP_STALE:  core_value = stale_count;
+        REG_SRAM_READS:    core_value = sram_reads_issued;
+        REG_SRAM_WAIT_MAX: core_value = {16'd0, sram_write_wait_max};
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start)
+      core_rdata <= core_value;
+    else if (serving[KIND_EVENT] || serving[KIND_TUNNEL])
+      core_rdata <= serving[KIND_EVENT] ? evt_rd_data : stat_rd_packets;
+
+    if (serving[KIND_TUNNEL]) latched_bytes <= stat_rd_bytes;
+
+    if (start && xfer_addr == REG_LOOKUP_STATUS) context_peak <= ctx_in_use;
+    else if (ctx_in_use > context_peak)          context_peak <= ctx_in_use;
+  end
+
+  // REGISTER WRITES
+  always_comb begin
+    updated_port = selected_port;
+    case (xfer_addr[3:0])
+      4'(PORT_CONFIG): begin
+        updated_port.enable    = xfer_wdata[0];
+        updated_port.role      = port_role_e'(xfer_wdata[1]);
+        updated_port.top_table = xfer_wdata[13:8];
+      end
+      4'(PORT_MAC_LOW):  updated_port.mac[31:0]  = xfer_wdata;
+      4'(PORT_MAC_HIGH): updated_port.mac[47:32] = xfer_wdata[15:0];
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge core_clk)
+    if (start && xfer_write) begin
+      if (is_port) port_config[port_index] <= updated_port;
+
+      case (xfer_addr)
+        REG_SRAM_ADDR: begin
+          sram_addr  <= xfer_wdata[SRAM_AW-1:0];
+          sram_phase <= 1'b0;
+        end
+        REG_SRAM_WDATA: if (!sram_phase) begin
+          sram_high  <= xfer_wdata[3:0];
+          sram_phase <= 1'b1;
+        end
+        REG_DESC_INDEX:  desc_wr_index       <= xfer_wdata[5:0];
+        REG_DESC_BASE:   desc_wr_data.base   <= xfer_wdata[19:0];
+        REG_DESC_SIZE:   desc_wr_data.size   <= xfer_wdata[20:0];
+        REG_DESC_SEED: begin
+          desc_wr_data.seed  <= xfer_wdata[19:0];
+          desc_wr_data.valid <= xfer_wdata[31];
+        end
+        REG_RW_SELECT: begin
+          rw_wr_port  <= xfer_wdata[11:9];
+          rw_wr_index <= xfer_wdata[8:0];
+        end
+        REG_RW_DATA0:    rw_wr_data[31:0]  <= xfer_wdata;
+        REG_RW_DATA1:    rw_wr_data[63:32] <= xfer_wdata;
+        REG_RW_DATA2:    rw_wr_data[71:64] <= xfer_wdata[7:0];
+        REG_IMP_SELECT: begin
+          imp_wr_port  <= xfer_wdata[9:7];
+          imp_wr_index <= xfer_wdata[6:0];
+        end
+        REG_IMP_DATA0:     imp_wr_data[31:0]    <= xfer_wdata;
+        REG_IMP_DATA0 + 1: imp_wr_data[63:32]   <= xfer_wdata;
+        REG_IMP_DATA0 + 2: imp_wr_data[95:64]   <= xfer_wdata;
+        REG_IMP_DATA0 + 3: imp_wr_data[127:96]  <= xfer_wdata;
+        REG_IMP_DATA0 + 4: imp_wr_data[143:128] <= xfer_wdata[15:0];
+        default: ;
+      endcase
+    end else if (serving[KIND_WORD] && finish) begin
+      sram_addr  <= sram_addr + 1'b1;
+      sram_phase <= 1'b0;
+    end
+
 endmodule

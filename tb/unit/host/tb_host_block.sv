@@ -1,0 +1,345 @@
+// Unit testbench of the host block driven by a behavioural SPI master at 10 MHz.
+`timescale 1ps / 1ps
+
+module tb_host_block;
+  import mpls_pkg::*;
+
+  localparam int SCK_HALF = 50000;
+
+  int errors = 0;
+  int seed = 1;
+  mpls_pkg::port_cfg_t checked_port;
+  int first_event;
+
+  logic reg_clk = 1'b0, core_clk = 1'b0;
+  logic reg_rst_n, core_rst_n;
+
+  always #10000 reg_clk = ~reg_clk;
+  always #4000  core_clk = ~core_clk;
+
+  initial begin
+    reg_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+  end
+
+  // DUT
+  logic spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
+  wire  spi_miso;
+  logic irq_n;
+  logic [1:0] mdc, phy_reset_n;
+  wire  [1:0] mdio;
+  port_cfg_t port_cfg [PORTS];
+  logic [PORTS-1:0] clock_good = '1, rx_in_reset = '0, clock_loss = '0;
+  logic sram_wr_valid, sram_wr_ready = 1'b0, sram_wr_done = 1'b0, sram_wr_pending = 1'b0;
+  logic [SRAM_AW-1:0] sram_wr_addr;
+  logic [SRAM_DW-1:0] sram_wr_data;
+  logic desc_wr_valid, desc_wr_ready = 1'b0, rw_wr_valid, rw_wr_ready = 1'b0, imp_wr_valid, imp_wr_ready = 1'b0;
+  logic [5:0] desc_wr_index;
+  table_desc_t desc_wr_data;
+  logic [2:0] rw_wr_port, imp_wr_port;
+  logic [8:0] rw_wr_index;
+  logic [6:0] imp_wr_index;
+  rewrite_entry_t rw_wr_data;
+  imposition_entry_t imp_wr_data;
+  logic fence_req, fence_busy = 1'b0;
+  logic evt_rd_req, evt_rd_ack = 1'b0, stat_rd_req, stat_rd_ack = 1'b0;
+  logic [7:0] evt_rd_addr;
+  logic [31:0] evt_rd_data = '0, stat_rd_packets = '0;
+  logic [11:0] stat_rd_index;
+  logic [39:0] stat_rd_bytes = '0;
+
+  host_block #(.HASHED(1'b1)) dut (
+    .reg_clk, .reg_rst_n, .core_clk, .core_rst_n,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n, .mdc, .mdio, .phy_reset_n,
+    .port_cfg, .clock_good, .rx_in_reset, .clock_loss,
+    .sram_wr_valid, .sram_wr_ready, .sram_wr_addr, .sram_wr_data, .sram_wr_done, .sram_wr_pending,
+    .sram_reads_issued(32'h1234_5678), .sram_write_wait_max(16'd42),
+    .desc_wr_valid, .desc_wr_ready, .desc_wr_index, .desc_wr_data,
+    .rw_wr_valid, .rw_wr_ready, .rw_wr_port, .rw_wr_index, .rw_wr_data,
+    .imp_wr_valid, .imp_wr_ready, .imp_wr_port, .imp_wr_index, .imp_wr_data,
+    .fence_req, .fence_busy,
+    .evt_rd_req, .evt_rd_addr, .evt_rd_ack, .evt_rd_data,
+    .stat_rd_req, .stat_rd_index, .stat_rd_ack, .stat_rd_packets, .stat_rd_bytes,
+    .ctx_in_use(6'd5), .stale_count(32'd77)
+  );
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%t tb_host_block: %s", $time, message);
+  endtask
+
+  // CORE_CLK TARGETS
+  // Each target takes its request after a random delay. SRAM words are logged.
+  logic [SRAM_AW+SRAM_DW-1:0] sram_log [$];
+  int evt_reads = 0, commits = 0;
+
+  always @(posedge core_clk) begin
+    sram_wr_done <= sram_wr_valid && sram_wr_ready;
+    if (sram_wr_valid && sram_wr_ready) sram_log.push_back({sram_wr_addr, sram_wr_data});
+    sram_wr_ready <= sram_wr_valid && !sram_wr_ready && $urandom(seed) % 4 == 0;
+    desc_wr_ready <= desc_wr_valid && !desc_wr_ready && $urandom(seed) % 4 == 0;
+    rw_wr_ready   <= rw_wr_valid && !rw_wr_ready;
+    imp_wr_ready  <= imp_wr_valid && !imp_wr_ready && $urandom(seed) % 2 == 0;
+    if (desc_wr_valid && desc_wr_ready || rw_wr_valid && rw_wr_ready || imp_wr_valid && imp_wr_ready) commits++;
+
+    if (evt_rd_req && !evt_rd_ack && $urandom(seed) % 3 == 0) begin
+      evt_rd_ack  <= 1'b1;
+      evt_rd_data <= {24'hE0E0E0, evt_rd_addr} + evt_reads;
+      evt_reads++;
+    end else if (!evt_rd_req) evt_rd_ack <= 1'b0;
+
+    if (stat_rd_req && !stat_rd_ack) begin
+      stat_rd_ack     <= 1'b1;
+      stat_rd_packets <= {20'hABCDE, stat_rd_index};
+      stat_rd_bytes   <= {28'h9876543, stat_rd_index};
+    end else if (!stat_rd_req) stat_rd_ack <= 1'b0;
+
+    if (fence_req) fence_busy <= 1'b1;
+  end
+
+  // MISO TIMING
+  // MISO may change only within 80 ns after a rising SCK edge.
+  longint last_rise = 0;
+
+  always @(posedge spi_sck) last_rise = $time;
+  always @(spi_cs_n) last_rise = 0;
+  always @(spi_miso)
+    if (!spi_cs_n && $time - last_rise > 80000 && last_rise != 0)
+      fail($sformatf("MISO changed %0d ps after the rising edge", $time - last_rise));
+
+  // SPI MASTER
+  logic [31:0] words [$];
+
+  task automatic spi_byte(input logic [7:0] value);
+    for (int i = 7; i >= 0; i--) begin
+      spi_mosi = value[i];
+      #(SCK_HALF) spi_sck = 1'b1;
+      #(SCK_HALF) spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic spi_word(input logic [31:0] value, output logic [31:0] received);
+    for (int i = 31; i >= 0; i--) begin
+      spi_mosi = value[i];
+      #(SCK_HALF) spi_sck = 1'b1;
+      received[i] = spi_miso;
+      #(SCK_HALF) spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic spi_begin(input logic [7:0] command, input logic [15:0] addr);
+    spi_cs_n = 1'b0;
+    #(SCK_HALF);
+    spi_byte(command);
+    spi_byte(addr[15:8]);
+    spi_byte(addr[7:0]);
+    if (command == 8'h0B || command == 8'h1B) spi_byte(8'h00);
+  endtask
+
+  task automatic spi_end();
+    #(SCK_HALF) spi_cs_n = 1'b1;
+    #(4 * SCK_HALF);
+  endtask
+
+  task automatic write_words(input logic [7:0] command, input logic [15:0] addr);
+    logic [31:0] unused;
+    spi_begin(command, addr);
+    foreach (words[i]) spi_word(words[i], unused);
+    spi_end();
+  endtask
+
+  task automatic read_words(input logic [7:0] command, input logic [15:0] addr, input int count);
+    logic [31:0] value;
+    words.delete();
+    spi_begin(command, addr);
+    repeat (count) begin
+      spi_word(32'h0, value);
+      words.push_back(value);
+    end
+    spi_end();
+  endtask
+
+  task automatic write_reg(input logic [15:0] addr, input logic [31:0] value);
+    words.delete();
+    words.push_back(value);
+    write_words(8'h02, addr);
+  endtask
+
+  task automatic expect_reg(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask);
+    read_words(8'h0B, addr, 1);
+    if (((words[0] ^ value) & mask) != 0)
+      fail($sformatf("register %h read %h, expected %h", addr, words[0], value));
+  endtask
+
+  // REG_CLK RESET SWEEP
+  // A MAC write that differs from the old value in every bit is raised towards
+  // core_clk, and reg_rst_n falls at a sweep of times across its handshake.
+  task automatic reg_reset_point(input int delay);
+    logic [31:0] old_value, new_value, seen;
+    old_value = 32'h5A5A_0FF0 ^ delay;
+    new_value = ~old_value;
+    write_reg(REG_PORT_BASE + PORT_MAC_LOW, old_value);
+
+    words.delete();
+    words.push_back(new_value);
+    fork
+      write_words(8'h02, REG_PORT_BASE + PORT_MAC_LOW);
+      begin
+        @(posedge dut.xfer_req);
+        #(delay) reg_rst_n = 1'b0;
+        #(60000) reg_rst_n = 1'b1;
+      end
+    join
+    #1000000;
+
+    checked_port = port_cfg[0];
+    seen = checked_port.mac[31:0];
+    if (seen !== old_value && seen !== new_value)
+      fail($sformatf("reg reset at +%0d ps: MAC %h is neither old %h nor new", delay, seen, old_value));
+    expect_reg(REG_PORT_BASE + PORT_MAC_LOW, seen, '1);
+  endtask
+
+  // MDIO PHY ON THE RIGHT SIDE
+  // It answers every read with 0xBEEF and records the last frame it saw.
+  logic [63:0] mdio_frame;
+  logic        phy_drive = 1'b0, phy_bit = 1'b0;
+
+  assign mdio[1] = phy_drive ? phy_bit : 1'bz;
+  assign mdio[0] = 1'bz;
+
+  initial forever begin
+    @(posedge mdc[1]);
+    mdio_frame = {mdio_frame[62:0], mdio[1]};
+    if (mdio_frame[13:0] == 14'b01_10_00011_00010) begin
+      // turnaround, then 16 data bits changed after each rising edge
+      @(posedge mdc[1]);
+      #20000 phy_drive = 1'b1;
+      phy_bit = 1'b0;
+      for (int i = 15; i >= 0; i--) begin
+        @(posedge mdc[1]);
+        #100000 phy_bit = 16'hBEEF >> i & 1;
+      end
+      @(posedge mdc[1]);
+      #100000 phy_drive = 1'b0;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+
+    #100000;
+    reg_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+    #200000;
+
+    // IDENTITY AND SCRATCH
+    expect_reg(REG_ID, ID_VALUE, '1);
+    expect_reg(REG_VERSION, 32'h0000_0101, '1);
+    write_reg(REG_SCRATCH, 32'hCAFE_F00D);
+    expect_reg(REG_SCRATCH, 32'hCAFE_F00D, '1);
+
+    // INCREMENTING BURSTS OVER THE PORT REGISTERS
+    words = '{32'h0000_0301, 32'h1122_3344, 32'h0000_5566};
+    write_words(8'h02, REG_PORT_BASE + 16 * 3);
+    read_words(8'h0B, REG_PORT_BASE + 16 * 3, 4);
+    if (words[0] !== 32'h0000_0301 || words[1] !== 32'h1122_3344 || words[2] !== 32'h0000_5566 || words[3] !== 32'h1)
+      fail($sformatf("port burst read %h %h %h %h", words[0], words[1], words[2], words[3]));
+    checked_port = port_cfg[3];
+    if (checked_port.enable !== 1'b1 || checked_port.top_table !== 6'd3 || checked_port.mac !== 48'h5566_1122_3344)
+      fail("port 3 configuration not applied");
+
+    // SRAM WORDS IN ONE FIXED-ADDRESS BURST
+    write_reg(REG_SRAM_ADDR, 32'h000F_FFFE);
+    words = '{32'h5, 32'h0123_4567, 32'hA, 32'h89AB_CDEF, 32'hF, 32'hFFFF_FFFF};
+    write_words(8'h12, REG_SRAM_WDATA);
+    #2000000;
+    if (sram_log.size() != 3 || sram_log[0] !== {20'hFFFFE, 36'h5_0123_4567} || sram_log[1] !== {20'hFFFFF, 36'hA_89AB_CDEF}
+        || sram_log[2] !== {20'h00000, 36'hF_FFFF_FFFF})
+      fail($sformatf("SRAM words %0d logged", sram_log.size()));
+    expect_reg(REG_SRAM_DONE, 32'd3, '1);
+    expect_reg(REG_SRAM_ADDR, 32'h0000_0001, '1);
+
+    // FIXED-ADDRESS READ BURST OF ONE EVENT COUNTER
+    begin
+      first_event = evt_reads;
+      read_words(8'h1B, REG_EVENT_BASE + 32 * 5 + 7, 3);
+      for (int i = 0; i < 3; i++)
+        if (words[i] !== 32'hE0E0E0A7 + first_event + i) fail($sformatf("event read %0d gave %h", i, words[i]));
+    end
+
+    // TUNNEL COUNTER
+    read_words(8'h0B, REG_TUNNEL_BASE + 4 * 12'h9A5, 3);
+    if (words[0] !== 32'hABCDE9A5 || words[1] !== 32'h765439A5 || words[2] !== 32'h98)
+      fail($sformatf("tunnel read %h %h %h", words[0], words[1], words[2]));
+
+    // STATUS REGISTERS
+    expect_reg(REG_LOOKUP_STATUS, 32'h0000_0505, '1);
+    expect_reg(REG_SRAM_READS, 32'h1234_5678, '1);
+    expect_reg(REG_SRAM_WAIT_MAX, 32'd42, '1);
+
+    // DESCRIPTOR AND IMPOSITION COMMITS
+    words = '{32'd9, 32'h000A_BCDE, 32'h0010_0000, 32'h8001_2345, 32'h1};
+    write_words(8'h02, REG_DESC_INDEX);
+    if (desc_wr_index !== 6'd9 || desc_wr_data !== {1'b1, 20'h12345, 21'h10_0000, 20'hABCDE} || commits != 1)
+      fail("descriptor commit");
+    words = '{32'h0000_03FF, 32'h1111_1111, 32'h2222_2222, 32'h3333_3333, 32'h4444_4444, 32'h5555_5555, 32'h1};
+    write_words(8'h02, REG_IMP_SELECT);
+    if (imp_wr_port !== 3'd7 || imp_wr_index !== 7'h7F || commits != 2
+        || imp_wr_data !== 144'h5555_4444_4444_3333_3333_2222_2222_1111_1111)
+      fail($sformatf("imposition commit %h", imp_wr_data));
+
+    // CS# CUT SHORT IN THE THIRD WORD
+    spi_begin(8'h02, REG_PORT_BASE + 16 * 6);
+    spi_word(32'h0000_0001, words[0]);
+    spi_word(32'hDDCC_BBAA, words[0]);
+    for (int i = 31; i >= 12; i--) begin
+      spi_mosi = 1'b1;
+      #(SCK_HALF) spi_sck = 1'b1;
+      #(SCK_HALF) spi_sck = 1'b0;
+    end
+    spi_end();
+    expect_reg(REG_PORT_BASE + 16 * 6 + PORT_MAC_HIGH, 32'h0, '1);
+    expect_reg(REG_PORT_BASE + 16 * 6 + PORT_MAC_LOW, 32'hDDCC_BBAA, '1);
+
+    // FENCE INTERRUPT
+    write_reg(REG_IRQ_ENABLE, 32'h1F);
+    write_reg(REG_FENCE, 32'h1);
+    expect_reg(REG_FENCE, 32'h1, '1);
+    if (irq_n !== 1'b1) fail("IRQ# asserted before the fence completed");
+    @(posedge core_clk) fence_busy <= 1'b0;
+    #200000;
+    if (irq_n !== 1'b0) fail("IRQ# not asserted after the fence");
+    expect_reg(REG_IRQ_STATUS, 32'h1, '1);
+    write_reg(REG_IRQ_STATUS, 32'h1);
+    if (irq_n !== 1'b1) fail("IRQ# still asserted after the status was cleared");
+
+    // MDIO READ ON THE RIGHT SIDE
+    write_reg(REG_MDIO_COMMAND, {4'd0, 1'b1, 1'b1, 5'd3, 5'd2, 16'd0});
+    #30000000;
+    expect_reg(REG_MDIO_STATUS, 32'h0000_BEEF, '1);
+    expect_reg(REG_IRQ_STATUS, 32'h8, '1);
+    write_reg(REG_IRQ_STATUS, 32'h1F);
+
+    // WORDS DROPPED WHILE CORE_CLK IS IN RESET
+    core_rst_n = 1'b0;
+    write_reg(REG_SRAM_ADDR, 32'h100);
+    words = '{32'h1, 32'h2};
+    write_words(8'h12, REG_SRAM_WDATA);
+    expect_reg(REG_IRQ_STATUS, 32'h12, '1);
+    core_rst_n = 1'b1;
+    #1000000;
+    expect_reg(REG_SRAM_STATUS, 32'h1, 32'h1);
+    write_reg(REG_SRAM_STATUS, 32'h1);
+    expect_reg(REG_SRAM_STATUS, 32'h0, 32'h1);
+
+    // REG_CLK RESET ACROSS A HANDSHAKE
+    for (int delay = 0; delay <= 400000; delay += 5000) reg_reset_point(delay);
+
+    #1000000;
+    $display("%0d SRAM words, %0d commits, %0d event reads", sram_log.size(), commits, evt_reads);
+    if (errors == 0) $display("PASS tb_host_block");
+    else             $display("FAIL tb_host_block: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,324 @@
+// Unit testbench of the SRAM controller against the behavioural SRAM and a board delay model.
+`timescale 1ps / 1ps
+
+module tb_sram_ctrl;
+  import mpls_pkg::*;
+
+  // BOARD FIGURES (assumed: FPGA clock to pad 4.0 ns, traces 0.5 ns)
+  localparam int BOARD_OUT = 4500;
+  localparam int BOARD_IN  = 500;
+  localparam int      POOL      = 64;
+
+  int seed = 1;
+  int cycles = 20000;
+  int errors = 0;
+
+  logic clk = 1'b0;
+  logic rst_n;
+  logic reset_seen = 1'b0;
+
+  initial rst_n = 1'b0;
+  always #4000 clk = ~clk;
+
+  // DUT
+  logic               rd_valid = 1'b0;
+  logic               rd_ready;
+  sram_rd_req_t       rd_req = '0;
+  logic               rsp_valid;
+  sram_rd_rsp_t       rsp;
+  logic               wr_valid = 1'b0;
+  logic               wr_ready;
+  logic [SRAM_AW-1:0] wr_addr = '0;
+  logic [SRAM_DW-1:0] wr_data = '0;
+  logic               wr_done, wr_pending;
+  logic [31:0]        reads_issued;
+  logic [15:0]        write_wait_max;
+  logic               pin_clk, pin_ce_n, pin_we_n, pin_adv_ld_n;
+  logic [SRAM_AW-1:0] pin_addr;
+  wire  [SRAM_DW-1:0] pin_dq;
+
+  sram_ctrl dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rd_valid       (rd_valid),
+    .rd_ready       (rd_ready),
+    .rd_req         (rd_req),
+    .rsp_valid      (rsp_valid),
+    .rsp            (rsp),
+    .wr_valid       (wr_valid),
+    .wr_ready       (wr_ready),
+    .wr_addr        (wr_addr),
+    .wr_data        (wr_data),
+    .wr_done        (wr_done),
+    .wr_pending     (wr_pending),
+    .reads_issued   (reads_issued),
+    .write_wait_max (write_wait_max),
+    .sram_clk       (pin_clk),
+    .sram_ce_n      (pin_ce_n),
+    .sram_we_n      (pin_we_n),
+    .sram_adv_ld_n  (pin_adv_ld_n),
+    .sram_addr      (pin_addr),
+    .sram_dq        (pin_dq)
+  );
+
+  // BOARD
+  // Transport delays in both directions. The data bus is split at its two drivers, and
+  // each side passes on only what it drives itself, so a drive by both shows as contention.
+  logic               board_clk, board_ce_n, board_we_n, board_adv_ld_n;
+  logic [SRAM_AW-1:0] board_addr;
+  wire  [SRAM_DW-1:0] board_dq;
+  logic               fpga_drive_at_sram = 1'b0, sram_drive_at_fpga = 1'b0;
+  logic [SRAM_DW-1:0] fpga_word_at_sram, sram_word_at_fpga;
+
+  always @(pin_clk)      board_clk      <= #(BOARD_OUT) pin_clk;
+  always @(pin_ce_n)     board_ce_n     <= #(BOARD_OUT) pin_ce_n;
+  always @(pin_we_n)     board_we_n     <= #(BOARD_OUT) pin_we_n;
+  always @(pin_adv_ld_n) board_adv_ld_n <= #(BOARD_OUT) pin_adv_ld_n;
+  always @(pin_addr)     board_addr     <= #(BOARD_OUT) pin_addr;
+
+  always @(dut.dq_drive) fpga_drive_at_sram <= #(BOARD_OUT) dut.dq_drive;
+  always @(dut.dq_out)   fpga_word_at_sram  <= #(BOARD_OUT) dut.dq_out;
+  always @(model.drive)       sram_drive_at_fpga <= #(BOARD_IN) model.drive;
+  always @(model.output_word) sram_word_at_fpga <= #(BOARD_IN) model.output_word;
+
+  assign board_dq = fpga_drive_at_sram ? fpga_word_at_sram : 'z;
+  assign pin_dq   = sram_drive_at_fpga ? sram_word_at_fpga : 'z;
+
+  sram_model model (
+    .clk         (board_clk),
+    .ce_n        (board_ce_n),
+    .we_n        (board_we_n),
+    .adv_ld_n    (board_adv_ld_n),
+    .addr        (board_addr),
+    .dq          (board_dq),
+    .other_drive (fpga_drive_at_sram)
+  );
+
+  // ADDRESS POOL AND REFERENCE
+  logic [SRAM_AW-1:0] pool_addr [POOL];
+  logic [SRAM_DW-1:0] reference [POOL];
+
+  function automatic int pool_index(input logic [SRAM_AW-1:0] addr);
+    for (int i = 0; i < POOL; i++)
+      if (pool_addr[i] == addr) return i;
+    return -1;
+  endfunction
+
+  // SCOREBOARD QUEUES
+  logic [SRAM_TAG_W + 2*SRAM_DW:0] expected_rsp [$];    // {pair, tag, data0, data1}
+  logic [SRAM_AW+1:0]              expected_cmd [$];    // {write, follows previous, addr}
+
+  int reads_accepted = 0, pairs_accepted = 0, writes_accepted = 0, responses = 0;
+  int done_pulses = 0, wait_now = 0, wait_seen_max = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%t tb_sram_ctrl: %s", $time, message);
+  endtask
+
+  // ACCEPTANCE
+  int i0, i1;
+
+  always @(posedge clk) begin
+    if (rd_valid && rd_ready) begin
+      i0 = pool_index(rd_req.addr0);
+      i1 = pool_index(rd_req.addr1);
+      reads_accepted++;
+      if (rd_req.pair) pairs_accepted++;
+      expected_rsp.push_back({rd_req.pair, rd_req.tag, reference[i0], rd_req.pair ? reference[i1] : reference[i0]});
+      expected_cmd.push_back({2'b00, rd_req.addr0});
+      if (rd_req.pair) expected_cmd.push_back({2'b01, rd_req.addr1});
+    end
+
+    if (wr_valid && wr_ready) begin
+      writes_accepted++;
+      reference[pool_index(wr_addr)] = wr_data;
+      expected_cmd.push_back({2'b10, wr_addr});
+      if (wait_now > wait_seen_max) wait_seen_max = wait_now;
+      if (wait_now > 64) fail($sformatf("write waited %0d cycles", wait_now));
+      wait_now = 0;
+    end else begin
+      wait_now = wr_valid && rst_n ? wait_now + 1 : 0;
+    end
+
+    if (wr_done === 1'b1) done_pulses++;
+  end
+
+  // RESPONSES
+  logic [SRAM_TAG_W + 2*SRAM_DW:0] expected;
+  logic                            pair;
+
+  always @(posedge clk)
+    if (rsp_valid === 1'b1) begin
+      responses++;
+      if (expected_rsp.size() == 0) fail("response without a request");
+      else begin
+        expected = expected_rsp.pop_front();
+        pair     = expected[SRAM_TAG_W + 2*SRAM_DW];
+        if (rsp.tag !== expected[2*SRAM_DW +: SRAM_TAG_W] || rsp.data0 !== expected[SRAM_DW +: SRAM_DW]
+            || (pair && rsp.data1 !== expected[0 +: SRAM_DW]))
+          fail($sformatf("response tag %h data %h %h, expected %h", rsp.tag, rsp.data0, rsp.data1, expected));
+      end
+    end
+
+  // COMMANDS AT THE SRAM PINS
+  logic               previous_selected = 1'b0;
+  logic [SRAM_AW+1:0] command;
+
+  always @(posedge board_clk) begin
+    if (board_ce_n === 1'b0) begin
+      if (expected_cmd.size() == 0) fail("SRAM command without a request");
+      else begin
+        command = expected_cmd.pop_front();
+        if ((board_we_n === 1'b0) !== command[SRAM_AW+1] || board_addr !== command[SRAM_AW-1:0])
+          fail($sformatf("SRAM command we_n %b addr %h, expected %h", board_we_n, board_addr, command));
+        if (command[SRAM_AW] && !previous_selected) fail("pair split at the SRAM");
+      end
+    end
+    previous_selected = board_ce_n === 1'b0;
+  end
+
+  // KNOWN CONTROL OUTPUTS, NO TRANSFER IN RESET
+  // sampled clear of the edges, where the sweep may move rst_n
+  always @(negedge clk)
+    #100 if (rst_n === 1'b0 && (rd_ready !== 1'b0 || wr_ready !== 1'b0)) fail("ready while in reset");
+
+  always @(posedge clk)
+    if (reset_seen && (^{rd_ready, wr_ready, rsp_valid, wr_done, wr_pending, pin_ce_n, pin_we_n, pin_adv_ld_n, pin_clk}) === 1'bx)
+      fail($sformatf("unknown control output %b", {rd_ready, wr_ready, rsp_valid, wr_done, wr_pending, pin_ce_n, pin_we_n, pin_adv_ld_n, pin_clk}));
+
+  // STIMULUS
+  task automatic random_read(input int pair_percent);
+    rd_valid       = 1'b1;
+    rd_req.pair    = $unsigned($random(seed)) % 100 < pair_percent;
+    rd_req.addr0   = pool_addr[$unsigned($random(seed)) % POOL];
+    rd_req.addr1   = pool_addr[$unsigned($random(seed)) % POOL];
+    rd_req.tag     = $random(seed);
+  endtask
+
+  task automatic random_write();
+    wr_valid = 1'b1;
+    wr_addr  = pool_addr[$unsigned($random(seed)) % POOL];
+    wr_data  = {$random(seed), $random(seed)};
+  endtask
+
+  // One cycle of traffic: a request is held until accepted, then replaced or dropped.
+  task automatic traffic_cycle(input int read_percent, input int pair_percent, input int write_percent);
+    logic read_taken, write_taken;
+    @(posedge clk);
+    read_taken  = rd_valid && rd_ready;
+    write_taken = wr_valid && wr_ready;
+    @(negedge clk);
+    if (!rd_valid || read_taken) begin
+      rd_valid = 1'b0;
+      if ($unsigned($random(seed)) % 100 < read_percent) random_read(pair_percent);
+    end
+    if (!wr_valid || write_taken) begin
+      wr_valid = 1'b0;
+      if ($unsigned($random(seed)) % 100 < write_percent) random_write();
+    end
+  endtask
+
+  task automatic drain();
+    rd_valid = 1'b0;
+    wr_valid = 1'b0;
+    repeat (20) @(posedge clk);
+  endtask
+
+  // RESET SWEEP
+  // A write of a word that differs from the old one in every bit is presented, and
+  // rst_n falls at a sweep of offsets around its acceptance edge. The word must read
+  // whole old or whole new, new exactly when the write was accepted.
+  task automatic reset_sweep_point(input int offset);
+    localparam logic [SRAM_DW-1:0] OLD_WORD = 36'h5_A5C3_0F96;
+    logic [SRAM_AW-1:0] addr;
+    int writes_before;
+
+    addr = pool_addr[0];
+    model.memory[addr] = OLD_WORD;
+    reference[0] = OLD_WORD;
+    writes_before = writes_accepted;
+
+    // the write is presented one cycle after this edge and accepted 4 ns later
+    @(negedge clk);
+    fork
+      #(12000 + offset) rst_n = 1'b0;
+      begin
+        @(negedge clk);
+        wr_valid = 1'b1;
+        wr_addr  = addr;
+        wr_data  = ~OLD_WORD;
+        do begin
+          @(posedge clk);
+          #1;
+        end while (rst_n && writes_accepted == writes_before);
+        wr_valid = 1'b0;
+      end
+    join
+
+    repeat (5) @(posedge clk);
+    #1000 rst_n = 1'b1;
+
+    // an access in the first cycle after the reset
+    random_read(0);
+    rd_req.addr0 = addr;
+    @(posedge clk);
+    while (!rd_ready) @(posedge clk);
+    @(negedge clk);
+    rd_valid = 1'b0;
+    repeat (12) @(posedge clk);
+
+    if (model.memory[addr] !== OLD_WORD && model.memory[addr] !== ~OLD_WORD)
+      fail($sformatf("offset %0d ps: word %h is neither old nor new", offset, model.memory[addr]));
+    else if ((model.memory[addr] === ~OLD_WORD) !== (writes_accepted != writes_before))
+      fail($sformatf("offset %0d ps: word %h but accepted %0d", offset, model.memory[addr],
+                     writes_accepted - writes_before));
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", cycles));
+    $display("seed %0d, %0d cycles per phase", seed, cycles);
+
+    for (int i = 0; i < POOL; i++) begin
+      pool_addr[i] = (i == 0) ? 20'hfffff : (i == 1) ? 20'h00000 : $random(seed);
+      for (int j = 0; j < i; j++)
+        if (pool_addr[j] == pool_addr[i]) pool_addr[i] = pool_addr[i] ^ 20'h80001;
+      reference[i] = {$random(seed), $random(seed)};
+      model.memory[pool_addr[i]] = reference[i];
+    end
+
+    repeat (4) @(posedge clk);
+    #1000 rst_n = 1'b1;
+    reset_seen = 1'b1;
+
+    // MIXED TRAFFIC
+    repeat (cycles) traffic_cycle(70, 50, 10);
+    drain();
+    $display("mixed: %0d reads (%0d pairs), %0d writes, write wait max %0d", reads_accepted,
+             pairs_accepted, writes_accepted, wait_seen_max);
+
+    // CONTINUOUS READS WITH WAITING WRITES
+    wait_seen_max = 0;
+    repeat (cycles) traffic_cycle(100, 50, 100);
+    drain();
+    $display("saturated: write wait max %0d, controller reports %0d", wait_seen_max, write_wait_max);
+    if (write_wait_max != wait_seen_max) fail("write_wait_max differs from the observed wait");
+    if (reads_issued != reads_accepted + pairs_accepted) fail("reads_issued differs from the reads accepted");
+
+    // RESET SWEEP
+    for (int step = -16; step <= 80; step++) reset_sweep_point(step * 500);
+    drain();
+
+    if (expected_rsp.size() != 0) fail($sformatf("%0d responses missing", expected_rsp.size()));
+    if (done_pulses != writes_accepted) fail($sformatf("%0d wr_done pulses for %0d writes", done_pulses, writes_accepted));
+
+    errors += model.errors;
+    $display("totals: %0d reads, %0d pairs, %0d writes, %0d responses, %0d SRAM model errors",
+             reads_accepted, pairs_accepted, writes_accepted, responses, model.errors);
+    if (errors == 0) $display("PASS tb_sram_ctrl");
+    else             $display("FAIL tb_sram_ctrl: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
