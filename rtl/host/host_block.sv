@@ -354,14 +354,22 @@ module host_block
   assign evt_rd_addr   = xfer_addr[7:0];
   assign stat_rd_index = xfer_addr[13:2];
 
+  // A fence request waits until every SRAM word accepted before it is written,
+  // because a switch word still queued would let a frame that starts after the
+  // generation flip read the old result under the new generation.
+  logic fence_waiting;
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      serving   <= '0;
-      fence_req <= 1'b0;
+      serving       <= '0;
+      fence_req     <= 1'b0;
+      fence_waiting <= 1'b0;
     end else begin
       if (start)       serving <= access_kind;
       else if (finish) serving <= '0;
-      fence_req <= start && xfer_write && xfer_addr == REG_FENCE;
+      fence_req <= fence_waiting && !sram_wr_pending && !sram_wr_valid;
+      if (start && xfer_write && xfer_addr == REG_FENCE) fence_waiting <= 1'b1;
+      else if (!sram_wr_pending && !sram_wr_valid)       fence_waiting <= 1'b0;
     end
 
   // The acknowledge is raised only by a started or finished access, so a core_clk
@@ -391,7 +399,7 @@ module host_block
       endcase
     else
       case (xfer_addr)
-        REG_FENCE:         core_value = {31'd0, fence_busy};
+        REG_FENCE:         core_value = {31'd0, fence_busy || fence_waiting || fence_req};
         REG_SRAM_ADDR:     core_value = {12'd0, sram_addr};
         REG_SRAM_STATUS:   core_value = {30'd0, sram_wr_pending || sram_wr_valid, 1'b0};
         REG_LOOKUP_STATUS: core_value = {18'd0, context_peak, 2'd0, ctx_in_use};
