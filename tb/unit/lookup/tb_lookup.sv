@@ -1,0 +1,692 @@
+// Unit testbench of lookup_top with a behavioural SRAM and a walk model.
+`timescale 1ps/1ps
+
+module tb_lookup;
+  import mpls_pkg::*;
+
+  parameter bit HASHED = 1'b1;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0, lookup_clk = 1'b0;
+  logic core_rst_n = 1'b0, lookup_rst_n = 1'b0;
+
+  always #4000 core_clk = !core_clk;      // 125 MHz
+  always #5333 lookup_clk = !lookup_clk;  // 93.75 MHz
+
+  // DUT
+  logic         lk_valid = 1'b0, lk_ready;
+  lookup_req_t  lk_req = '0;
+  logic         dec_valid, dec_ready = 1'b0;
+  lookup_dec_t  dec;
+  logic         sram_rd_valid, sram_rd_ready = 1'b0;
+  sram_rd_req_t sram_rd;
+  logic         sram_rsp_valid = 1'b0;
+  sram_rd_rsp_t sram_rsp = '0;
+  logic         desc_wr_valid = 1'b0, desc_wr_ready;
+  logic [5:0]   desc_wr_index = '0;
+  table_desc_t  desc_wr_data = '0;
+  logic [5:0]   ctx_in_use;
+  logic [31:0]  stale_count;
+
+  lookup_top #(.HASHED(HASHED)) dut (.*);
+
+  // RESULTS
+  int errors = 0, checks = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $display("ERROR %0t: %s", $time, text);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    checks++;
+    if (!condition) fail(text);
+  endfunction
+
+  // SRAM AND DESCRIPTOR MODEL
+  logic [35:0] sram [int];
+  table_desc_t desc_model [TABLES];
+
+  function automatic logic [35:0] sram_read(logic [19:0] address);
+    return sram.exists(int'(address)) ? sram[int'(address)] : 36'h0;
+  endfunction
+
+  function automatic logic [19:0] hash(int which, logic [19:0] label, logic [19:0] seed);
+    return mpls_hash_pkg::bucket_hash(which, label, seed);
+  endfunction
+
+  function automatic logic [19:0] bucket_address(int which, table_desc_t d, logic [19:0] label);
+    logic [19:0] mask;
+    mask = d.size[19:0] - 1'b1;
+    return d.base + (which == 1 ? d.size[19:0] : 20'd0) + (hash(which, label, d.seed) & mask);
+  endfunction
+
+  // WALK MODEL
+  function automatic logic [15:0] entry_result(table_desc_t ds, logic [19:0] x);
+    logic [35:0] w0, w1;
+    if (!HASHED) begin
+      w0 = sram_read(ds.base + {1'b0, x[19:1]});
+      return x[0] ? w0[33:18] : w0[15:0];
+    end
+    w0 = sram_read(bucket_address(0, ds, x));
+    w1 = sram_read(bucket_address(1, ds, x));
+    if (w0[15:14] != 2'b00 && w0[35:16] == x) return w0[15:0];
+    if (w1[15:14] != 2'b00 && w1[35:16] == x) return w1[15:0];
+    return 16'h0;
+  endfunction
+
+  function automatic lookup_dec_t walk(lookup_req_t r);
+    lookup_dec_t d;
+    logic [5:0]  t;
+    table_desc_t ds;
+    logic [19:0] x;
+    logic [15:0] result;
+
+    d = '0;
+    d.port = r.port;
+    t = r.table_id;
+    for (int i = 0; i < LABEL_WINDOW; i++) begin
+      ds = desc_model[t];
+      x = r.labels[i];
+      d.popped = 3'(i + 1);
+      if (!ds.valid || (!HASHED && {1'b0, x} >= ds.size)) begin
+        d.reason = EV_OUT_OF_RANGE;
+        return d;
+      end
+      result = entry_result(ds, x);
+      case (result[15:14])
+        2'b00: begin
+          d.reason = EV_NO_ENTRY;
+          return d;
+        end
+        2'b01:
+          if (i < int'(r.bottom) && i < 6) t = result[5:0];
+          else begin
+            d.reason = EV_NEXT_AT_BOTTOM;
+            return d;
+          end
+        2'b10:
+          if (i == int'(r.bottom)) begin
+            d.forward = 1'b1;
+            d.reason = EV_RX_OK;
+            {d.egress_port, d.rewrite_index} = result[11:0];
+            d.counter_index = result[11:0];
+            return d;
+          end else begin
+            d.reason = EV_TERM_NOT_BOTTOM;
+            return d;
+          end
+        default: begin
+          d.reason = EV_DROP_RESULT;
+          d.counter_index = result[11:0];
+          return d;
+        end
+      endcase
+    end
+    return d;
+  endfunction
+
+  // SRAM RESPONDER
+  // Requests are answered in order after a random latency. At a core_clk reset
+  // the queue is dropped, except that keep_late saves one response and plays it
+  // back once late_at is reached.
+  typedef struct {
+    sram_rd_req_t request;
+    longint       due;
+  } pending_read_t;
+
+  pending_read_t reads [$];
+  longint        core_cycle = 0, last_due = 0;
+  int            ready_percent = 80, latency_max = 24, long_percent = 2;
+  bit            keep_late = 1'b0, late_saved = 1'b0;
+  longint        late_at = -1;
+  sram_rd_req_t  late_request;
+  int            late_played = 0;
+
+  function automatic sram_rd_rsp_t answer(sram_rd_req_t request);
+    sram_rd_rsp_t response;
+    response.tag   = request.tag;
+    response.data0 = sram_read(request.addr0);
+    response.data1 = request.pair ? sram_read(request.addr1) : 36'({$urandom, $urandom});
+    return response;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    sram_rsp_valid <= 1'b0;
+    if (!core_rst_n) begin
+      if (keep_late && !late_saved && reads.size() > 0) begin
+        late_request = reads[0].request;
+        late_saved = 1'b1;
+      end
+      reads.delete();
+      sram_rd_ready <= 1'b0;
+    end else begin
+      if (sram_rd_valid && sram_rd_ready) begin
+        automatic longint latency, due;
+        latency = ($urandom_range(99) < long_percent) ? longint'($urandom_range(300, 100))
+                                                      : longint'($urandom_range(latency_max, 1));
+        due = core_cycle + latency;
+        if (due <= last_due) due = last_due + 1;
+        last_due = due;
+        reads.push_back('{request: sram_rd, due: due});
+      end
+      if (late_saved && late_at >= 0 && core_cycle >= late_at) begin
+        sram_rsp_valid <= 1'b1;
+        sram_rsp <= answer(late_request);
+        late_saved = 1'b0;
+        late_played++;
+      end else if (reads.size() > 0 && reads[0].due <= core_cycle) begin
+        sram_rsp_valid <= 1'b1;
+        sram_rsp <= answer(reads[0].request);
+        void'(reads.pop_front());
+      end
+      sram_rd_ready <= $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // SHELL MODEL
+  typedef struct {
+    lookup_req_t request;
+    lookup_dec_t wanted;
+    longint      accepted;
+  } lookup_t;
+
+  lookup_t to_send [PORTS][$];
+  lookup_t in_flight [PORTS][$];
+  int      send_percent = 50, dec_ready_percent = 80;
+  bit      shell_enable = 1'b1;
+  bit      holding = 1'b0;
+  int      hold_port;
+  lookup_t hold_item;
+  longint  lookup_reset_end = -1;           // requests accepted before it may see LOOKUP_RESET
+  bit      reset_seen [PORTS];
+  int      answered = 0, reset_answers = 0;
+  int      port_answers [PORTS];
+  int      reason_count [32];
+
+  function automatic int total_in_flight();
+    int n = 0;
+    for (int p = 0; p < PORTS; p++) n += in_flight[p].size();
+    return n;
+  endfunction
+
+  function automatic int total_to_send();
+    int n = 0;
+    for (int p = 0; p < PORTS; p++) n += to_send[p].size();
+    return n;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      // the shell loses its own state with core_clk
+      for (int p = 0; p < PORTS; p++) in_flight[p].delete();
+      if (holding) begin
+        to_send[hold_port].push_front(hold_item);
+        holding = 1'b0;
+      end
+      lk_valid <= 1'b0;
+      dec_ready <= 1'b0;
+    end else begin
+      if (lk_valid && lk_ready) begin
+        hold_item.accepted = core_cycle;
+        in_flight[hold_port].push_back(hold_item);
+        holding = 1'b0;
+      end
+      if (!holding && shell_enable && $urandom_range(99) < send_percent) begin
+        automatic int start = $urandom_range(PORTS - 1);
+        for (int k = 0; k < PORTS && !holding; k++) begin
+          automatic int p = (start + k) % PORTS;
+          if (to_send[p].size() > 0 && in_flight[p].size() < PORT_CREDITS) begin
+            hold_item = to_send[p].pop_front();
+            hold_port = p;
+            holding = 1'b1;
+          end
+        end
+      end
+      lk_valid <= holding;
+      lk_req <= holding ? hold_item.request : lookup_req_t'(0);
+
+      if (dec_valid && dec_ready) begin
+        automatic int p = int'(dec.port);
+        answered++;
+        reason_count[int'(dec.reason)]++;
+        if (in_flight[p].size() == 0)
+          fail($sformatf("decision on port %0d with nothing outstanding", p));
+        else begin
+          automatic lookup_t head = in_flight[p].pop_front();
+          if (dec.reason == EV_LOOKUP_RESET && !dec.forward) begin
+            reset_answers++;
+            check(dec.egress_port == 3'd0 && dec.rewrite_index == 9'd0 && dec.counter_index == 12'd0
+                  && dec.popped == 3'd0, $sformatf("LOOKUP_RESET on port %0d with fields set: %p", p, dec));
+            check(head.accepted < lookup_reset_end,
+                  $sformatf("LOOKUP_RESET on port %0d for a request accepted in cycle %0d, reset ended in cycle %0d",
+                            p, head.accepted, lookup_reset_end));
+            reset_seen[p] = 1'b1;
+          end else begin
+            check(!(reset_seen[p] && head.accepted < lookup_reset_end),
+                  $sformatf("port %0d answered after an earlier LOOKUP_RESET (accepted in cycle %0d, reset ended in cycle %0d)",
+                            p, head.accepted, lookup_reset_end));
+            check(dec == head.wanted,
+                  $sformatf("port %0d got %p, expected %p", p, dec, head.wanted));
+            port_answers[p]++;
+          end
+        end
+      end
+      dec_ready <= $urandom_range(99) < dec_ready_percent;
+    end
+  end
+
+  // No transfer is accepted while the logic behind a port is in reset. A
+  // lookup_clk reset reaches core_clk through a two-flop synchronizer, so
+  // ready may still be seen at the first two edges after it asserts.
+  int lookup_reset_cycles = 0;
+
+  always @(posedge core_clk) begin
+    lookup_reset_cycles <= lookup_rst_n ? 0 : lookup_reset_cycles + 1;
+    if (!core_rst_n || lookup_reset_cycles >= 2) begin
+      if (lk_ready)      fail("lk_ready asserted during a reset");
+      if (desc_wr_ready) fail("desc_wr_ready asserted during a reset");
+    end
+  end
+
+  // STIMULUS HELPERS
+  task automatic write_desc(int index, table_desc_t d);
+    desc_model[index] = d;
+    @(posedge core_clk);
+    desc_wr_valid <= 1'b1;
+    desc_wr_index <= 6'(index);
+    desc_wr_data  <= d;
+    do @(posedge core_clk); while (!desc_wr_ready);
+    desc_wr_valid <= 1'b0;
+  endtask
+
+  function automatic void queue_lookup(lookup_req_t r, int wanted_reason = -1);
+    lookup_t item;
+    item.request = r;
+    item.wanted  = walk(r);
+    item.accepted = 0;
+    if (wanted_reason >= 0)
+      check(int'(item.wanted.reason) == wanted_reason,
+            $sformatf("case set-up: model gives %s, case wants %0d", item.wanted.reason.name(), wanted_reason));
+    to_send[r.port].push_back(item);
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int waited = 0;
+    while ((total_to_send() > 0 || total_in_flight() > 0 || holding) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(waited < limit, $sformatf("traffic did not drain within %0d cycles (%0d queued, %0d in flight)",
+                                    limit, total_to_send(), total_in_flight()));
+  endtask
+
+  task automatic check_contexts_free(string phase);
+    repeat (200) @(posedge core_clk);
+    check(ctx_in_use == 6'd0, $sformatf("%s: %0d contexts still in use", phase, ctx_in_use));
+  endtask
+
+  // DIRECTED TABLES
+  // Level k of a directed walk reads table k + 1. Table 9 has valid clear.
+  localparam int INVALID_TABLE = 9;
+  int label_counter = 16;
+  bit [19:0] used_labels [int][$];
+
+  function automatic table_desc_t level_desc(int level);
+    table_desc_t d;
+    d.valid = 1'b1;
+    d.base  = 20'(level * 4096);
+    d.seed  = 20'($urandom);
+    d.size  = HASHED ? 21'd1024 : 21'd4096;
+    return d;
+  endfunction
+
+  function automatic logic [15:0] random_payload(logic [1:0] kind);
+    return {kind, 2'b00, 12'($urandom)};
+  endfunction
+
+  // Place one entry. mode: 0 bucket 0, 1 bucket 1, 2 both with bucket 0 winning,
+  // 3 neither bucket holds the label though both hold others.
+  function automatic bit place(int table_id, logic [19:0] x, logic [15:0] result, int mode);
+    table_desc_t d = desc_model[table_id];
+    if (!HASHED) begin
+      logic [19:0] address = d.base + {1'b0, x[19:1]};
+      logic [35:0] word = sram_read(address);
+      if (x[0]) word[35:18] = {2'b00, result};
+      else      word[17:0]  = {2'b00, result};
+      sram[int'(address)] = word;
+      return 1'b1;
+    end else begin
+      logic [19:0] a0 = bucket_address(0, d, x);
+      logic [19:0] a1 = bucket_address(1, d, x);
+      if (sram.exists(int'(a0)) || sram.exists(int'(a1))) return 1'b0;
+      case (mode)
+        0: sram[int'(a0)] = {x, result};
+        1: sram[int'(a1)] = {x, result};
+        2: begin
+          sram[int'(a0)] = {x, result};
+          sram[int'(a1)] = {x, random_payload(2'b11)};
+        end
+        default: begin
+          sram[int'(a0)] = {x ^ 20'h00001, random_payload(2'b10)};
+          sram[int'(a1)] = {x ^ 20'h00002, random_payload(2'b11)};
+        end
+      endcase
+      return 1'b1;
+    end
+  endfunction
+
+  // One directed walk: next through levels 0 .. last - 1, then final at level last.
+  // oor_level >= 0 puts an out-of-range label there (direct) or routes to the
+  // invalid table (both variants, when invalid is set).
+  function automatic void directed(int port, int bottom, int last, logic [1:0] final_kind,
+                                   int wanted_reason, int hashed_mode = 0,
+                                   int oor_level = -1, bit invalid = 1'b0);
+    lookup_req_t r;
+    r = '0;
+    r.port = 3'(port);
+    r.bottom = 3'(bottom);
+    r.table_id = (invalid && last == 0) ? 6'(INVALID_TABLE) : 6'd1;
+    for (int i = 0; i < LABEL_WINDOW; i++) r.labels[i] = 20'($urandom_range(4095));
+    for (int level = 0; level <= last; level++) begin
+      logic [15:0] result;
+      int table_id = level + 1;
+      if (level < last)
+        result = (invalid && level == last - 1) ? {2'b01, 8'h00, 6'(INVALID_TABLE)} : {2'b01, 8'h00, 6'(level + 2)};
+      else
+        result = random_payload(final_kind);
+      if (level == oor_level && !invalid) begin
+        r.labels[level] = 20'(4096 + $urandom_range(100000));
+        break;
+      end
+      if (invalid && level == last) break;
+      forever begin
+        logic [19:0] x = 20'(label_counter);
+        label_counter += 1 + $urandom_range(3);
+        if (final_kind == 2'b00 && level == last && HASHED) begin
+          r.labels[level] = x;
+          break;
+        end
+        if (place(table_id, x, result, level == last ? hashed_mode : 0)) begin
+          r.labels[level] = x;
+          break;
+        end
+      end
+    end
+    queue_lookup(r, wanted_reason);
+  endfunction
+
+  // RANDOM TABLES
+  // Tables 16 to 23, each holding keys whose results mostly lead to another
+  // random table, so walks of every depth occur.
+  int random_keys [int][$];
+
+  function automatic void build_random_tables();
+    for (int t = 16; t < 24; t++) begin
+      table_desc_t d;
+      d.valid = 1'b1;
+      d.base  = 20'(32768 + (t - 16) * 16384);
+      d.seed  = 20'($urandom);
+      d.size  = HASHED ? 21'd512 : 21'd8192;
+      desc_model[t] = d;
+    end
+    for (int t = 16; t < 24; t++)
+      for (int n = 0; n < 300; n++) begin
+        logic [19:0] x = 20'($urandom_range(HASHED ? 1048575 : 8191));
+        logic [15:0] result;
+        int pick = $urandom_range(99);
+        if (pick < 55)      result = {2'b01, 8'h00, 6'($urandom_range(23, 16))};
+        else if (pick < 75) result = random_payload(2'b10);
+        else if (pick < 90) result = random_payload(2'b11);
+        else                result = 16'h0;
+        if (place(t, x, result, $urandom_range(1))) random_keys[t].push_back(int'(x));
+      end
+  endfunction
+
+  // Labels follow the walk through the tables, mostly picking keys present in
+  // the table reached, so walks of every depth occur.
+  function automatic void random_lookup(int port);
+    lookup_req_t r;
+    logic [5:0]  t;
+    logic [15:0] result;
+    r.port = 3'(port);
+    r.table_id = 6'($urandom_range(23, 16));
+    r.bottom = 3'($urandom_range(7));
+    t = r.table_id;
+    for (int i = 0; i < LABEL_WINDOW; i++) begin
+      if ($urandom_range(99) < 90 && random_keys[int'(t)].size() > 0)
+        r.labels[i] = 20'(random_keys[int'(t)][$urandom_range(random_keys[int'(t)].size() - 1)]);
+      else
+        r.labels[i] = 20'($urandom_range(HASHED ? 1048575 : 9000));
+      result = entry_result(desc_model[t], r.labels[i]);
+      if (result[15:14] == 2'b01) t = result[5:0];
+    end
+    if ($urandom_range(99) < 30) begin
+      // put the bottom where the walk would terminate, so forwarding is common
+      t = r.table_id;
+      for (int i = 0; i < LABEL_WINDOW; i++) begin
+        result = entry_result(desc_model[t], r.labels[i]);
+        if (result[15:14] != 2'b01) begin
+          r.bottom = 3'(i);
+          break;
+        end
+        t = result[5:0];
+      end
+    end
+    queue_lookup(r);
+  endfunction
+
+  task automatic random_traffic(int count);
+    for (int n = 0; n < count; n++) random_lookup($urandom_range(PORTS - 1));
+  endtask
+
+  // HASH CROSS-CHECK
+  // The vectors come from the Python model. They are checked against the RTL
+  // hash and against the package function that the walk model uses.
+  logic [19:0] vector_label = '0, vector_seed = '0;
+  logic [19:0] rtl_hash [2];
+
+  lookup_hash #(.WHICH(1'b0)) hash_check0 (.clk(core_clk), .label(vector_label), .seed(vector_seed), .hash(rtl_hash[0]));
+  lookup_hash #(.WHICH(1'b1)) hash_check1 (.clk(core_clk), .label(vector_label), .seed(vector_seed), .hash(rtl_hash[1]));
+
+  task automatic check_hash_vectors(string path);
+    int file, count = 0;
+    int label, seed, wanted [2];
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open hash vectors %s", path));
+      return;
+    end
+    while ($fscanf(file, "%h %h %h %h\n", label, seed, wanted[0], wanted[1]) == 4) begin
+      @(negedge core_clk);
+      vector_label = 20'(label);
+      vector_seed  = 20'(seed);
+      repeat (2) @(negedge core_clk);
+      for (int which = 0; which < 2; which++) begin
+        check(rtl_hash[which] == 20'(wanted[which]),
+              $sformatf("RTL hash %0d of %05x seed %05x is %05x, model %05x", which, label, seed,
+                        rtl_hash[which], wanted[which]));
+        check(hash(which, 20'(label), 20'(seed)) == 20'(wanted[which]),
+              $sformatf("package hash %0d of %05x seed %05x differs from the model", which, label, seed));
+      end
+      count++;
+    end
+    check($feof(file) != 0, $sformatf("hash vectors: unparsed line after %0d vectors", count));
+    $fclose(file);
+    check(count >= 300, $sformatf("only %0d hash vectors read", count));
+  endtask
+
+  // RESETS
+  task automatic pulse_lookup_reset(int cycles);
+    #1234;
+    lookup_reset_end = 64'h7fff_ffff_ffff_ffff;
+    for (int p = 0; p < PORTS; p++) reset_seen[p] = 1'b0;
+    lookup_rst_n = 1'b0;
+    repeat (cycles) @(posedge lookup_clk);
+    @(negedge lookup_clk);
+    lookup_rst_n = 1'b1;
+    lookup_reset_end = core_cycle + 2;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    #1234;
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // SEQUENCE
+  string  vectors;
+  int     seed;
+  longint stale_before;
+  int     peak_in_use = 0;
+
+  always @(posedge core_clk) if (int'(ctx_in_use) > peak_in_use) peak_in_use = int'(ctx_in_use);
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    for (int t = 0; t < TABLES; t++) desc_model[t] = '0;
+
+    #1000;
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (5) @(negedge lookup_clk);
+    lookup_rst_n = 1'b1;
+    repeat (100) @(posedge core_clk);
+
+    if ($value$plusargs("vectors=%s", vectors)) check_hash_vectors(vectors);
+    else fail("no hash vectors given (+vectors=)");
+
+    // walk rules
+    for (int level = 1; level <= 7; level++) write_desc(level, level_desc(level - 1));
+    write_desc(INVALID_TABLE, '0);
+    for (int i = 0; i < LABEL_WINDOW; i++) begin
+      automatic int b = (i == 6) ? 7 : i;
+      directed(i % PORTS, b, i, 2'b01, EV_NEXT_AT_BOTTOM);
+      directed(i % PORTS, i, i, 2'b10, EV_RX_OK);
+      directed(i % PORTS, b, i, 2'b11, EV_DROP_RESULT);
+      directed(i % PORTS, b, i, 2'b00, EV_NO_ENTRY);
+    end
+    for (int depth = 1; depth <= 7; depth++)                  // S=1 at depth, next throughout
+      directed(depth % PORTS, depth - 1, depth - 1, 2'b01, EV_NEXT_AT_BOTTOM);
+    directed(1, 7, 6, 2'b01, EV_NEXT_AT_BOTTOM);               // 8-label stack
+    directed(2, 7, 6, 2'b01, EV_NEXT_AT_BOTTOM);               // 9-label stack
+    directed(3, 7, 6, 2'b10, EV_TERM_NOT_BOTTOM);              // terminate with no S=1 in window
+    directed(4, 3, 1, 2'b10, EV_TERM_NOT_BOTTOM);              // terminate above bottom
+    directed(5, 6, 0, 2'b10, EV_TERM_NOT_BOTTOM);
+    directed(6, 2, 2, 2'b10, EV_OUT_OF_RANGE, 0, -1, 1'b1);    // invalid descriptor at level 2
+    directed(7, 0, 0, 2'b10, EV_OUT_OF_RANGE, 0, -1, 1'b1);
+    if (!HASHED) begin
+      directed(0, 0, 0, 2'b10, EV_OUT_OF_RANGE, 0, 0);         // label at or above size
+      directed(1, 3, 3, 2'b10, EV_OUT_OF_RANGE, 0, 3);
+    end else begin
+      for (int level = 0; level < 3; level++) begin
+        directed(level, level, level, 2'b10, EV_RX_OK, 0);     // bucket 0
+        directed(level, level, level, 2'b10, EV_RX_OK, 1);     // bucket 1
+        directed(level, level, level, 2'b10, EV_RX_OK, 2);     // both, bucket 0 wins
+        directed(level, level, level, 2'b10, EV_NO_ENTRY, 3);  // neither
+      end
+    end
+    wait_idle(20000);
+    check_contexts_free("walk rules");
+    $display("walk rules: %0d decisions, %0d errors", answered, errors);
+
+    // per-port order under random latency
+    build_random_tables();
+    for (int t = 16; t < 24; t++) write_desc(t, desc_model[t]);
+    latency_max = 60;
+    random_traffic(4000);
+    wait_idle(400000);
+    check_contexts_free("random order");
+    check(peak_in_use >= 8, $sformatf("peak contexts in use only %0d", peak_in_use));
+    $display("random order: %0d decisions, peak %0d contexts, %0d errors", answered, peak_in_use, errors);
+
+    // lookup_clk reset alone with reads in flight
+    send_percent = 90;
+    random_traffic(1500);
+    repeat (600) @(posedge core_clk);
+    stale_before = longint'(stale_count);
+    check(total_in_flight() > 0, "no lookups in flight at the lookup_clk reset");
+    pulse_lookup_reset(4);
+    random_traffic(1500);
+    wait_idle(400000);
+    check_contexts_free("lookup_clk reset");
+    check(reset_answers > 0, "lookup_clk reset produced no LOOKUP_RESET decision");
+    check(longint'(stale_count) > stale_before, "no late response was counted as stale after the lookup_clk reset");
+    $display("lookup_clk reset: %0d LOOKUP_RESET answers, stale %0d -> %0d, %0d errors",
+             reset_answers, stale_before, stale_count, errors);
+
+    // core_clk reset alone with reads in flight, and one late response; the
+    // shell presents a request in the first cycle after the reset
+    random_traffic(3000);
+    repeat (600) @(posedge core_clk);
+    check(reads.size() > 0, "no SRAM reads in flight at the core_clk reset");
+    stale_before = longint'(stale_count);
+    keep_late = 1'b1;
+    pulse_core_reset(3);
+    late_at = core_cycle + 200;
+    repeat (400) @(posedge core_clk);
+    check(late_played == 1, "late response was not played");
+    check(longint'(stale_count) == stale_before + 1, $sformatf("stale count %0d after the late response, expected %0d",
+                                                          stale_count, stale_before + 1));
+    wait_idle(400000);
+    check_contexts_free("core_clk reset");
+    $display("core_clk reset: stale %0d, %0d errors", stale_count, errors);
+
+    // lookup_clk reset while a request is held, then one in the first cycle after
+    random_traffic(200);
+    repeat (100) @(posedge core_clk);
+    pulse_lookup_reset(2);
+    random_traffic(200);
+    wait_idle(200000);
+    check_contexts_free("second lookup_clk reset");
+
+    // A second reset at every offset from 0 to 40 core_clk cycles after the
+    // release of the first, while the crossings restart, with lookups in
+    // flight at the first. Kinds: core then core, lookup then lookup, lookup
+    // then core, core then lookup.
+    for (int kind = 0; kind < 4; kind++) begin
+      automatic int loaded = 0;
+      for (int offset = 0; offset <= 40; offset++) begin
+        random_traffic(24);
+        repeat (60) @(posedge core_clk);
+        for (int waited = 0; waited < 400 && total_in_flight() < 4; waited++) @(posedge core_clk);
+        if (total_in_flight() > 0) loaded++;
+        if (kind == 0 || kind == 3) pulse_core_reset(3);
+        else                        pulse_lookup_reset(3);
+        repeat (offset) @(posedge core_clk);
+        if (kind == 0 || kind == 2) pulse_core_reset(3);
+        else                        pulse_lookup_reset(3);
+      end
+      check(loaded >= 30, $sformatf("reset pairs of kind %0d: lookups in flight at only %0d first resets", kind, loaded));
+      for (int p = 0; p < PORTS; p++) port_answers[p] = 0;
+      random_traffic(400);
+      wait_idle(200000);
+      check_contexts_free($sformatf("reset pairs of kind %0d", kind));
+      for (int p = 0; p < PORTS; p++)
+        check(port_answers[p] > 0, $sformatf("port %0d does not forward after reset pairs of kind %0d", p, kind));
+      $display("reset pairs of kind %0d: %0d of 41 with lookups in flight, stale %0d, %0d errors",
+               kind, loaded, stale_count, errors);
+    end
+
+    for (int r = 0; r < 32; r++)
+      if (reason_count[r] > 0) begin
+        automatic event_e reason = event_e'(r);
+        $display("  %s %0d", reason.name(), reason_count[r]);
+      end
+    $display("tb_lookup HASHED=%0d seed=%0d: %0d decisions, %0d checks", HASHED, seed, answered, checks);
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    $finish;
+  end
+
+  initial begin
+    #2_000_000_000;
+    fail("simulation time limit");
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    $finish;
+  end
+
+endmodule

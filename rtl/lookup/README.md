@@ -1,0 +1,133 @@
+# Lookup engine
+
+The lookup engine runs in lookup_clk and talks to the shell only through four crossing FIFOs, so every shell-side port of `lookup_top` is in core_clk. The parameter `HASHED` selects the direct or the hashed walk. Only the issue address, the result select and the widths of the SRAM crossings differ between the two variants, and the port list is the same.
+
+## Structure
+
+| Module | Clock | Contents |
+|---|---|---|
+| `lookup_top` | both | four `cdc_fifo` crossings, core_clk half, epoch and status synchronizers |
+| `lookup_engine` | lookup_clk | context flags, context store, descriptor table, issue and response pipelines, release buffers |
+| `lookup_hash` | lookup_clk | one bucket hash of the hashed variant in two register stages |
+| `lookup_pkg` | | SRAM tag layout, crossing words, epoch increment |
+
+We keep three memories in block RAM, and none of them has a reset.
+
+| Memory | Size | Use |
+|---|---|---|
+| context store | 32 x 149 | labels, port, sequence number and bottom of a context, written once at allocation |
+| descriptor table | 64 x 42 (direct), 64 x 61 (hashed) | base, size, valid and the seed of the hashed variant |
+| release buffer | 64 x 21 | one decision per port and sequence number |
+
+## Crossings
+
+| Crossing | Direction | Width direct / hashed | Depth |
+|---|---|---|---|
+| requests and descriptor writes | core to lookup | 153 | 16 |
+| decisions | lookup to core | 24 | 16 |
+| SRAM reads | lookup to core | 36 / 56 | 32 |
+| SRAM responses | core to lookup | 40 / 80 | 32 |
+
+Requests and descriptor writes pass through one holding register in core_clk before the request crossing, and descriptor writes are marked by the top bit of the word. The core half gives them priority because the host writes rarely. The register keeps the crossing's full flag off `lk_ready`, and it takes one word every other cycle (62.5 M/s against the 11.9 M/s needed).
+
+A context has at most one read outstanding, and the engine never holds off a response. Both SRAM crossings are therefore 32 deep, one entry per context, and neither fills while it is running. No credit counter is needed for `sram_rsp`, which has no ready. The core half drops the bits that the walk ignores (slot bits 17:16 and result bits 13:12) before the response crossing.
+
+## Walk
+
+A request takes the lowest free context. Allocation uses free flags registered one cycle earlier, so at most one context is allocated every other cycle (47 M/s against the 11.9 M/s needed). A looping context always wins the issue slot over a new request, so the response pipeline never stalls.
+
+The issue pipeline reads the descriptor and computes the word address or the two bucket addresses and the out-of-range flag. The read reaches the crossing three cycles after the issue in the direct variant and one cycle later in the hashed variant. The hashed variant spends two of these cycles in `lookup_hash`, which computes exactly `mpls_hash_pkg::bucket_hash`: the seeded XOR network into one register, then the S-box and the fixed XOR network `HASH_MIX` into the next. An out-of-range label or an invalid descriptor still issues its read, and the flag kept per context turns the answer into OUT_OF_RANGE. This keeps a single retire path.
+
+The response pipeline registers the response, checks that its context waits for a read in the current lookup epoch, reads the context store, selects the result and applies the walk rules. The context store is addressed straight from the crossing output, one cycle ahead of the response register, and its output is registered once more before the label select. A context then either loops back to issue or retires into the release buffer of its port. The release buffers drain in sequence order per port with a round-robin over the ports, one decision every three cycles (31 M/s).
+
+## Decisions
+
+Every field of `lookup_dec_t` is defined for every outcome. Here i is the window index of the last label whose read was issued, so `popped` is the number of labels read.
+
+| Outcome | forward | reason | egress_port | rewrite_index | counter_index | popped |
+|---|---|---|---|---|---|---|
+| terminate on the bottom label | 1 | RX_OK | from the result | from the result | {egress_port, rewrite_index} | i + 1 |
+| drop result | 0 | DROP_RESULT | 0 | 0 | counter from the result | i + 1 |
+| NO_ENTRY, NEXT_AT_BOTTOM, TERM_NOT_BOTTOM, OUT_OF_RANGE | 0 | that reason | 0 | 0 | 0 | i + 1 |
+| answered by the core half after a reset | 0 | LOOKUP_RESET | 0 | 0 | 0 | 0 |
+
+Note that OUT_OF_RANGE also counts the label that was out of range, because its read was issued and its data were ignored.
+
+## Tag and epochs
+
+| Tag bits | Field |
+|---|---|
+| 4:0 | context |
+| 7:5 | window index of the label read |
+| 11:8 | lookup_clk epoch, gray |
+| 15:12 | core_clk epoch, gray |
+
+Neither epoch register has a reset. The core_clk epoch advances in the second cycle after core_clk reset is released. The lookup_clk epoch advances in the first cycle in which the engine runs after a flush, which includes every lookup_clk reset. A crossing can restart without a reset of this domain (a restart that bounces after a reset of the other side), and the epoch keeps a read issued before that flush from matching a context reused after it. Each domain sees the other epoch through a two-flop synchronizer.
+
+The core half discards a response unless both epochs are current, so stale responses rarely take room in the response crossing. Because the core half sees a new lookup epoch two or three cycles late, the lookup epoch also crosses back with the response, and the engine discards a response of another epoch or for a context that does not wait for a read. Both discards are counted in `stale_count`. The engine count crosses as a 2-bit gray counter, and neither half of the count is reset.
+
+Note that the epochs wrap after 16 advances. A read would have to stay in the SRAM controller across 16 flushes of one domain to be taken as current.
+
+## Resets
+
+The engine runs only while all four of its crossing ends run. In every cycle in which one of them does not, it frees every context, pipeline entry, release slot and sequence number, drains the response crossing without counting, and keeps the descriptor table.
+
+The core half takes the engine as down while any of its own crossing ends is not running. A lookup_clk reset clears `wr_up` in the lookup-side write ends of the decision and read crossings at once, so their core-side read ends stop running at the second core_clk edge after the reset asserts. While the engine is down, `lk_ready` and `desc_wr_ready` are low, the holding register is emptied and the decision crossing is not popped. In the next cycle `lost` is raised. While `lost` is set the core half accepts no request, pops nothing from the decision crossing, and answers every request still counted for a port with a LOOKUP_RESET drop, lowest port first, until the counts are zero.
+
+One window remains. `lookup_rst_n` asserts asynchronously to core_clk, and `lk_ready` feeds synchronous logic in the shell and in the crossing, so the assertion must pass a two-flop synchronizer before it can gate a handshake. A request or a descriptor write can therefore still be accepted at the first and second core_clk edges after `lookup_rst_n` asserts (8 to 16 ns). Such a request is answered with LOOKUP_RESET, and such a descriptor write is lost without indication. An asynchronous gate would close the window but would let the shell and the crossing resolve one handshake differently.
+
+`ctx_in_use` crosses with a toggle handshake whose lookup_clk half has no reset, so a reset in either domain never corrupts the copy.
+
+## Verification
+
+`tb/unit/lookup/run.sh` lints both variants, reads them with Yosys, and runs the unit testbench for both variants. The testbench uses a behavioural SRAM with random in-order latency (1 to 60 cycles, 2 % from 100 to 300 cycles) and random `sram_rd_ready`, and compares every decision, all fields included, with a walk model.
+
+| Phase | Content |
+|---|---|
+| hash | 300 vectors written by `hash_vectors.py` from `model/hash_constants.py` (edge values, every single label and seed bit, random pairs), both hashes checked on `lookup_hash` and on the package function that the walk model uses |
+| walk rules | next, terminate, drop and empty at every window index, S=1 at depths 1 to 7 under next, 8- and 9-label stacks, terminate above bottom, invalid descriptor, direct label above size, hashed hit in bucket 0, bucket 1, both and neither |
+| order | 4000 random walks over 8 ports with random latency and `dec_ready` stalls |
+| lookup_clk reset | reset with about 30 reads in flight, every request answered once, late responses counted as stale, contexts free afterwards |
+| core_clk reset | reset with reads in flight, one late response played back after the reset and counted, a request offered in the first cycle after the reset |
+| second lookup_clk reset | a request held through the reset and accepted after it, descriptors kept |
+| reset pairs | a second reset 0 to 40 core_clk cycles after the release of the first, for core then core, lookup then lookup, lookup then core and core then lookup, with lookups in flight at the first; contexts free and every port answered afterwards |
+
+Throughout, `lk_ready` and `desc_wr_ready` must be low after the second core_clk edge that follows the assertion of `lookup_rst_n`, and during core_clk reset, and a LOOKUP_RESET decision must have every other field zero.
+
+`tb/unit/lookup/ooc.sh` synthesizes `lookup_top` alone and places it out of context with lookup_clk at 125 MHz and core_clk at 166 MHz.
+
+## Timing record
+
+We place `lookup_top` out of context with `ooc.sh` at lookup_clk 125 MHz and core_clk 166 MHz. The earlier version missed lookup_clk in both variants and core_clk in the hashed one on seed 1, and was not run on other seeds.
+
+| Variant | Seed | lookup_clk before | core_clk before | lookup_clk after | core_clk after |
+|---|---|---|---|---|---|
+| direct | 1 | 117.5 | 171.0 | 151.2 | 180.3 |
+| direct | 2 | | | 152.8 | 187.2 |
+| direct | 3 | | | 152.2 | 196.0 |
+| direct | 4 | | | 158.0 | 186.4 |
+| hashed | 1 | 123.7 | 151.8 | 160.3 | 176.0 |
+| hashed | 2 | | | 160.4 | 143.1 (fails) |
+| hashed | 3 | | | 154.4 | 165.8 (fails) |
+| hashed | 4 | | | 151.3 | 193.4 |
+
+Figures are in MHz. The hashed figures before the change were taken with the linear hash, without the S-box and `HASH_MIX` stages.
+
+The fixes, in the order in which the runs showed the paths:
+
+- The context store read fed the label select in the same cycle. The read is now addressed from the response crossing output and registered once more, with no added latency.
+- The request crossing's full flag drove `lk_ready` and then the 153-bit crossing write. Requests and descriptor writes now pass through a holding register.
+- The hash takes two register stages in `lookup_hash`, one more than the old XOR stage, so the S-box and `HASH_MIX` stay out of the address adders.
+- The next hashed run (seed 1, lookup_clk 121.4 MHz) showed the free-context search as a chain of 13 LUTs. It now uses the carry chain and OR trees.
+- The run after that (hashed seed 2, core_clk 157.6 MHz) showed the response crossing write. The valid is now a single register, and the stale count no longer shares the full compare.
+
+After these fixes the lookup_clk paths run from crossing pointers and running flags into the issue and allocation logic (6.2 to 6.6 ns against 8 ns). The core_clk limit is inside `cdc_fifo` on every seed. It is the write enable of the response crossing, from the full compare to its LUT RAM cells, on five seeds (5.2 to 7.0 ns against 6.0 ns, of which up to 5.3 ns is routing), and a pointer enable of the request or decision crossing on the other three (5.1 to 5.7 ns). Hashed seeds 2 and 3 miss on that path, by 1.0 ns and 0.01 ns. In an earlier run of nearly the same netlist direct seed 2 missed there as well, so the path is at the mercy of placement. It can only be shortened inside `cdc_fifo`, for example with a registered full flag.
+
+| Variant | LUT4 | LUT RAM (DPR16X4) | CCU2C | FF | EBR |
+|---|---|---|---|---|---|
+| direct before | 1645 | 81 | 79 | 1356 | 8 |
+| direct after | 1618 | 83 | 95 | 1676 | 8 |
+| hashed before | 2189 | 111 | 99 | 1630 | 8 |
+| hashed after | 2299 | 113 | 115 | 2060 | 8 |
+
+Most of the added flip-flops are the holding register (154) and the second context register (149).
