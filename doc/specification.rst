@@ -172,13 +172,20 @@ decision into its port's release buffer (8 entries, indexed by sequence
 number), and each release buffer drains in sequence order. A context is not
 reused until its last read has returned.
 
-Every SRAM read tag carries the context number and the reset epochs of
-lookup_clk and core_clk. An epoch register is not cleared by its own domain's
-reset and advances when that reset is released. A response whose epochs do not
+Every SRAM read tag carries the context number and the epochs of lookup_clk
+and core_clk. An epoch register is not cleared by its own domain's reset. The
+core_clk epoch advances when its reset is released, and the lookup_clk epoch
+each time the engine comes up after a flush, every reset included, so a
+crossing that restarts without a reset cannot let an old response reach a
+context either. The epochs are four bits and wrap after 16 flushes. A response whose epochs do not
 match the current ones, or whose context has since been freed, is discarded and
 counted. The core_clk half of the lookup crossings tracks outstanding requests
 per port. When lookup_clk goes not-ready it answers each of them in order with a
-LOOKUP_RESET drop.
+LOOKUP_RESET drop. The reset is asynchronous to core_clk, so ``lk_ready`` can
+still be high at the first two core_clk edges after lookup_clk reset asserts. A
+request accepted then is answered with LOOKUP_RESET, and a descriptor write
+accepted then is lost. The host can read a descriptor write back only through
+the walk, so it writes descriptors again after a lookup_clk reset.
 
 Walk
 ~~~~
@@ -199,7 +206,9 @@ empty         slot empty, or no bucket holds the label     drop NO_ENTRY
 ============  ===========================================  =============================
 
 A descriptor with valid clear, or a direct label at or above the table size,
-ends the walk as OUT_OF_RANGE. The engine therefore never iterates more than
+ends the walk as OUT_OF_RANGE. On every drop decision the egress port and the
+rewrite index are zero, the counter index is the drop result's counter or zero,
+and ``popped`` is the number of labels read (0 for LOOKUP_RESET). The engine therefore never iterates more than
 seven times and never reads payload as a label.
 
 Result code

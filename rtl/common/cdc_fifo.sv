@@ -50,12 +50,23 @@ module cdc_fifo #(
   sync_bits #(.WIDTH(ADDR_WIDTH+1)) sync_wr_ptr (.clk(rd_clk), .rst_n(rd_rst_n), .in(wr_gray), .out(wr_gray_at_rd));
 
   // WRITE SIDE
-  logic wr_full, wr_push;
+  // Ready is registered from the next pointer and the current synchronized read
+  // pointer, so the write enable starts at a flip-flop. The read pointer only
+  // moves towards empty, so the older copy is the safe one.
+  logic                wr_push, wr_ready_next;
+  logic [ADDR_WIDTH:0] wr_bin_next, wr_gray_next;
 
-  assign wr_running = wr_up && wr_started;
-  assign wr_full    = wr_gray == {~rd_gray_at_wr[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_at_wr[ADDR_WIDTH-2:0]};
-  assign wr_ready   = wr_running && !wr_full;
-  assign wr_push    = wr_valid && wr_ready;
+  assign wr_running    = wr_up && wr_started;
+  assign wr_push       = wr_valid && wr_ready;
+  assign wr_bin_next   = wr_bin + ADDR_WIDTH'(wr_push);
+  assign wr_gray_next  = to_gray(wr_bin_next);
+  assign wr_ready_next = (wr_started ? 1'b1 : wr_up && rd_up_at_wr && rd_gray_at_wr == '0)
+                      && wr_gray_next != {~rd_gray_at_wr[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_at_wr[ADDR_WIDTH-2:0]};
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n)                        wr_ready <= 1'b0;
+    else if (wr_started && !rd_up_at_wr) wr_ready <= 1'b0;
+    else                                  wr_ready <= wr_ready_next;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
@@ -83,9 +94,9 @@ module cdc_fifo #(
         wr_up   <= 1'b0;
         wr_wait <= '0;
       end
-    end else if (wr_push) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+    end else begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_gray_next;
     end
 
   always_ff @(posedge wr_clk)
