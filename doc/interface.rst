@@ -258,9 +258,9 @@ Code  Name                Port          Counted when
 ====  ==================  ============  =================================================
 
 A dropped frame counts exactly one drop reason. A frame with good FCS and
-length also counts RX_OK. Tunnel counters count forwarded frames when they are
-admitted to their egress queue, with their length on the bus, and DROP_RESULT
-frames when they are dropped.
+length also counts RX_OK. Tunnel counters count every frame admitted to its
+egress queue, with its length on the bus, including a frame later dropped as
+REWRITE_INVALID, and DROP_RESULT frames when they are dropped.
 
 Every counter wraps and is never cleared by the host, so the host works with
 differences. A tunnel counter read returns the packets and latches the bytes of

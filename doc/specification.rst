@@ -310,15 +310,16 @@ as EGRESS_FULL on the egress port. The egress side removes ``strip`` bytes,
 prepends the rewrite header (destination MAC from the entry, source MAC of the
 port, an 802.1Q tag with PCP = tc and the entry's VID when enabled, and the
 EtherType of the entry) and hands the frame to the MAC. A clear valid bit drops
-the frame as REWRITE_INVALID. Transmission starts as soon as the first beat is
-queued.
+the frame as REWRITE_INVALID. Transmission starts as soon as the beat holding
+the first byte after the strip is queued, at most five beats after the first,
+because that byte can decide the EtherType.
 
 Counters
 --------
 
 Event counters: 32 per port, 32 bits, wrapping, indexed by ``event_e``. Each
-port has its own counter memory and event stream, because at minimum frame size
-eight ports produce about 1.5 events per core_clk cycle. Tunnel counters: 4096 entries of 32-bit packets and 40-bit bytes,
+port has its own counter memory and event stream, so the ports never queue
+behind each other for one memory port. Tunnel counters: 4096 entries of 32-bit packets and 40-bit bytes,
 wrapping. A forwarded frame counts on admission to its egress queue with its bus
 length. A DROP_RESULT frame counts on its drop counter at release. Two updates of
 one counter in consecutive cycles are both counted (the read-modify-write pipeline

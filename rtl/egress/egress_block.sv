@@ -8,7 +8,9 @@ module egress_block
 
   // egress bus
   input  logic                bus_valid,
+  /* verilator lint_off UNUSEDSIGNAL */  // end bytes and status follow from the descriptor length
   input  beat_t               bus_beat,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  bus_desc_t           bus_desc,
 
   // transmit streams
@@ -23,10 +25,10 @@ module egress_block
   input  logic [8:0]          rw_wr_index,
   input  rewrite_entry_t      rw_wr_data,
 
-  // events and drop statistics from ingress, clock losses from the MACs
-  input  logic                ev_valid,
-  output logic                ev_ready,
-  input  event_t              ev,
+  // events of each ingress port, drop statistics, clock losses from the MACs
+  input  logic [PORTS-1:0]    ev_valid,
+  output logic [PORTS-1:0]    ev_ready,
+  input  event_e              ev_code [PORTS],
   input  logic                st_valid,
   output logic                st_ready,
   input  logic [11:0]         st_index,
@@ -52,5 +54,278 @@ module egress_block
   output logic [31:0]         stat_rd_packets,
   output logic [39:0]         stat_rd_bytes
 );
+
+  // BUS INPUT REGISTER
+  logic             bus_valid_r, bus_sof_r, bus_eof_r;
+  logic [63:0]      bus_data_r;
+  bus_desc_t        bus_desc_r;
+  logic [8:0]       bus_words, bus_words_r;
+  logic [PORTS-1:0] has_room, room_r;
+
+  assign bus_words = 9'((12'(bus_desc.length) + 12'd7) >> 3);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) bus_valid_r <= 1'b0;
+    else        bus_valid_r <= bus_valid;
+
+  always_ff @(posedge clk) begin
+    bus_sof_r   <= bus_beat.sof;
+    bus_eof_r   <= bus_beat.eof;
+    bus_data_r  <= bus_beat.data;
+    bus_desc_r  <= bus_desc;
+    bus_words_r <= bus_words;
+    room_r      <= has_room;
+  end
+
+  // ADMISSION
+  // A frame is admitted on its first beat if its whole length in words fits.
+  // Room is compared on the bus input and reserved a cycle after the decision,
+  // which keeps the adders out of the decision cycle. A frame whose first beat
+  // follows an admitted one within two cycles is therefore refused. Frames of
+  // at least 60 bytes are eight cycles apart and never meet this.
+  logic        sof_in, room, admit_valid, admit_before;
+  logic [11:0] admit_index;
+  logic [10:0] admit_bytes;
+
+  assign sof_in = bus_valid_r && bus_sof_r;
+  assign room   = room_r[bus_desc_r.egress_port] && !admit_valid && !admit_before;
+
+  // FRAME BEING WRITTEN
+  logic        beat_valid, beat_eof;
+  logic [63:0] beat_data;
+  bus_desc_t   frame;
+  logic        frame_admit, frame_pending, frame_has_payload;
+  logic [8:0]  frame_words_left;
+  logic [2:0]  frame_strip_beats;
+  logic        full_valid, full_gen;
+  logic [2:0]  full_port;
+  logic        desc_push, write_valid, at_payload;
+  logic [3:0]  version;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      beat_valid        <= 1'b0;
+      beat_eof          <= 1'b0;
+      beat_data         <= '0;
+      frame             <= '0;
+      frame_admit       <= 1'b0;
+      frame_pending     <= 1'b0;
+      frame_has_payload <= 1'b0;
+      frame_words_left  <= '0;
+      frame_strip_beats <= '0;
+      admit_before      <= 1'b0;
+      full_valid        <= 1'b0;
+      full_gen          <= 1'b0;
+      full_port         <= '0;
+      admit_valid       <= 1'b0;
+      admit_index       <= '0;
+      admit_bytes       <= '0;
+    end else begin
+      beat_valid    <= bus_valid_r;
+      beat_eof      <= bus_eof_r;
+      beat_data     <= bus_data_r;
+      admit_before  <= admit_valid;
+      full_valid    <= sof_in && !room;
+      full_gen      <= bus_desc_r.fence_gen;
+      full_port     <= bus_desc_r.egress_port;
+      admit_valid   <= sof_in && room;
+      admit_index   <= bus_desc_r.counter_index;
+      admit_bytes   <= bus_desc_r.length;
+
+      if (sof_in) begin
+        frame             <= bus_desc_r;
+        frame_admit       <= room;
+        frame_pending     <= room;
+        frame_has_payload <= {5'd0, bus_desc_r.strip} < bus_desc_r.length;
+        frame_words_left  <= bus_words_r;
+        frame_strip_beats <= bus_desc_r.strip[5:3];
+      end else if (beat_valid) begin
+        if (desc_push) frame_pending <= 1'b0;
+        if (frame_words_left != '0) frame_words_left <= frame_words_left - 9'd1;
+        if (frame_strip_beats != '0) frame_strip_beats <= frame_strip_beats - 3'd1;
+      end
+    end
+
+  // QUEUE WRITES
+  // The descriptor is queued with the beat that holds the first payload byte,
+  // because the EtherType may come from its version nibble.
+  assign at_payload  = frame_strip_beats == '0 && frame_has_payload;
+  assign version     = 4'(beat_data >> (60 - 8 * int'(frame.strip[2:0])));
+  assign desc_push   = beat_valid && frame_pending && (frame_strip_beats == '0 || beat_eof);
+  assign write_valid = beat_valid && frame_admit && frame_words_left != '0;
+
+  // PORT REGISTERS
+  // Writes, descriptors and admissions are registered per port, because the
+  // ports are spread over the device and a shared enable does not reach them
+  // in a cycle.
+  logic [PORTS-1:0] port_admit, port_write, port_push;
+  logic [63:0]      write_data;
+  bus_desc_t        push_desc;
+  logic             push_ipv4, push_ipv6;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      port_admit <= '0;
+      port_write <= '0;
+      port_push  <= '0;
+      write_data <= '0;
+      push_desc  <= '0;
+      push_ipv4  <= 1'b0;
+      push_ipv6  <= 1'b0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_admit[p] <= sof_in && room && bus_desc_r.egress_port == 3'(p);
+        port_write[p] <= write_valid && frame.egress_port == 3'(p);
+        port_push[p]  <= desc_push && frame.egress_port == 3'(p);
+      end
+      write_data <= beat_data;
+      push_desc  <= frame;
+      push_ipv4  <= at_payload && version == 4'd4;
+      push_ipv6  <= at_payload && version == 4'd6;
+    end
+
+  // PORTS
+  logic [PORTS-1:0] rewrite_reading, tx_ok, rewrite_invalid, port_exit_gen;
+  logic [PORTS-1:0] evt_host_done;
+  logic [31:0]      evt_host_value [PORTS];
+  logic             evt_start, stat_start, stat_taken, stat_done;
+
+  // REWRITE COMMITS
+  // A commit is staged first and written in a cycle when the port's reader
+  // does not take the table, so the host handshake stays registered.
+  logic           staged_valid, running;
+  logic [2:0]     staged_port;
+  logic [8:0]     staged_index;
+  rewrite_entry_t staged_entry;
+
+  // Commits are refused in reset and in the cycle after it.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) running <= 1'b0;
+    else        running <= 1'b1;
+
+  assign rw_wr_ready = running && !staged_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+      staged_port  <= '0;
+      staged_index <= '0;
+      staged_entry <= '0;
+    end else if (!staged_valid) begin
+      staged_valid <= rw_wr_valid && running;
+      staged_port  <= rw_wr_port;
+      staged_index <= rw_wr_index;
+      staged_entry <= rw_wr_data;
+    end else if (!rewrite_reading[staged_port])
+      staged_valid <= 1'b0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    // A whole element is copied because Icarus cannot select a member of an array element here.
+    /* verilator lint_off UNUSEDSIGNAL */  // only the MAC address is used
+    port_cfg_t config_of_port;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign config_of_port = port_cfg[p];
+
+    egress_port u_port (
+      .clk,
+      .rst_n,
+      .source_mac      (config_of_port.mac),
+      .room_words      (bus_words),
+      .has_room        (has_room[p]),
+      .admit           (port_admit[p]),
+      .admit_words     (frame_words_left),
+      .write_valid     (port_write[p]),
+      .write_data,
+      .desc_push       (port_push[p]),
+      .desc_in         (push_desc),
+      .desc_ipv4       (push_ipv4),
+      .desc_ipv6       (push_ipv6),
+      .rewrite_write   (staged_valid && staged_port == 3'(p) && !rewrite_reading[p]),
+      .rewrite_index   (staged_index),
+      .rewrite_data    (staged_entry),
+      .rewrite_reading (rewrite_reading[p]),
+      .tx_valid        (tx_valid[p]),
+      .tx_ready        (tx_ready[p]),
+      .tx_beat         (tx_beat[p]),
+      .tx_ok           (tx_ok[p]),
+      .rewrite_invalid (rewrite_invalid[p]),
+      .exit_gen        (port_exit_gen[p])
+    );
+
+    egress_event_counters u_events (
+      .clk,
+      .rst_n,
+      .ev_valid        (ev_valid[p]),
+      .ev_ready        (ev_ready[p]),
+      .ev_code         (ev_code[p]),
+      .tx_ok           (tx_ok[p]),
+      .egress_full     (full_valid && full_port == 3'(p)),
+      .rewrite_invalid (rewrite_invalid[p]),
+      .clock_loss      (clock_loss[p]),
+      .host_read       (evt_start && evt_rd_addr[7:5] == 3'(p)),
+      .host_code       (evt_rd_addr[4:0]),
+      .host_done       (evt_host_done[p]),
+      .host_value      (evt_host_value[p])
+    );
+  end
+
+  // TUNNEL STATISTICS
+  egress_tunnel_stats u_stats (
+    .clk,
+    .rst_n,
+    .admit_valid,
+    .admit_index,
+    .admit_bytes,
+    .st_valid,
+    .st_ready,
+    .st_index,
+    .st_bytes,
+    .host_read    (stat_start),
+    .host_index   (stat_rd_index),
+    .host_taken   (stat_taken),
+    .host_done    (stat_done),
+    .host_packets (stat_rd_packets),
+    .host_bytes   (stat_rd_bytes)
+  );
+
+  // DRAIN FENCE
+  egress_drain_fence #(.ENTERS(PORTS), .EXITS(2 * PORTS + 1)) u_fence (
+    .clk,
+    .rst_n,
+    .fence_req,
+    .fence_gen,
+    .fence_busy,
+    .frame_enter,
+    .exit_valid  ({full_valid, tx_ok | rewrite_invalid, frame_drop}),
+    .exit_gen    ({full_gen, port_exit_gen, frame_drop_gen})
+  );
+
+  // HOST READS
+  // Requests are registered before they reach the schedulers, so ev_ready and
+  // st_ready never depend on the host port combinationally.
+  logic evt_req, evt_issued, stat_req, stat_issued;
+
+  assign evt_start  = evt_req && !evt_issued && !evt_rd_ack;
+  assign stat_start = stat_req && !stat_issued && !stat_rd_ack;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      evt_req     <= 1'b0;
+      evt_issued  <= 1'b0;
+      evt_rd_ack  <= 1'b0;
+      evt_rd_data <= '0;
+      stat_req    <= 1'b0;
+      stat_issued <= 1'b0;
+      stat_rd_ack <= 1'b0;
+    end else begin
+      evt_req     <= evt_rd_req;
+      evt_issued  <= evt_req && (evt_issued || evt_start);
+      evt_rd_ack  <= evt_req && (evt_rd_ack || evt_host_done != '0);
+      if (evt_host_done != '0) evt_rd_data <= evt_host_value[evt_rd_addr[7:5]];
+      stat_req    <= stat_rd_req;
+      stat_issued <= stat_req && (stat_issued || stat_taken);
+      stat_rd_ack <= stat_req && (stat_rd_ack || stat_done);
+    end
 
 endmodule

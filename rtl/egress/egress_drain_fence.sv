@@ -1,0 +1,84 @@
+// Frames in flight per fence generation, and the fence that waits for the old one to drain.
+module egress_drain_fence #(
+  parameter int ENTERS = 8,
+  parameter int EXITS  = 17
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              fence_req,
+  output logic              fence_gen,
+  output logic              fence_busy,
+  input  logic [ENTERS-1:0] frame_enter,     // tagged with fence_gen of the same cycle
+  input  logic [EXITS-1:0]  exit_valid,
+  input  logic [EXITS-1:0]  exit_gen
+);
+
+  localparam int COUNT_W = 12;
+
+  function automatic logic [4:0] ones(input logic [31:0] bits);
+    logic [4:0] total = '0;
+    for (int i = 0; i < 32; i++) total += {4'd0, bits[i]};
+    return total;
+  endfunction
+
+  // CYCLE TOTALS
+  // Entries and exits are registered before they are counted, to keep the
+  // exit pulses of all ports out of the adder tree's cycle.
+  logic [ENTERS-1:0] enter_bits;
+  logic [EXITS-1:0]  exit_bits, exit_bits_gen, exit_gen_low;
+  logic              enter_bits_gen;
+  logic [4:0]        enter_count;
+  logic              enter_gen;
+  logic [4:0]        exit_count [2];
+
+  assign exit_gen_low = ~exit_bits_gen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      enter_bits     <= '0;
+      enter_bits_gen <= 1'b0;
+      exit_bits      <= '0;
+      exit_bits_gen  <= '0;
+      enter_count    <= '0;
+      enter_gen      <= 1'b0;
+      exit_count[0]  <= '0;
+      exit_count[1]  <= '0;
+    end else begin
+      enter_bits     <= frame_enter;
+      enter_bits_gen <= fence_gen;
+      exit_bits      <= exit_valid;
+      exit_bits_gen  <= exit_gen;
+      enter_count    <= ones(32'(enter_bits));
+      enter_gen      <= enter_bits_gen;
+      exit_count[0]  <= ones(32'(exit_bits & exit_gen_low));
+      exit_count[1]  <= ones(32'(exit_bits & exit_bits_gen));
+    end
+
+  // IN FLIGHT
+  logic [COUNT_W-1:0] in_flight [2];
+  logic               old_gen, old_drained;
+
+  assign old_gen     = ~fence_gen;
+  assign old_drained = in_flight[old_gen] == '0 &&
+                       !(enter_gen == old_gen && enter_count != '0) &&
+                       !(enter_bits_gen == old_gen && enter_bits != '0);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      in_flight[0] <= '0;
+      in_flight[1] <= '0;
+      fence_gen    <= 1'b0;
+      fence_busy   <= 1'b0;
+    end else begin
+      for (int g = 0; g < 2; g++)
+        in_flight[g] <= in_flight[g] + (enter_gen == g[0] ? COUNT_W'(enter_count) : '0)
+                                     - COUNT_W'(exit_count[g]);
+      if (fence_busy) begin
+        if (old_drained) fence_busy <= 1'b0;
+      end else if (fence_req) begin
+        fence_gen  <= ~fence_gen;
+        fence_busy <= 1'b1;
+      end
+    end
+
+endmodule

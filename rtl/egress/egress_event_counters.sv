@@ -1,0 +1,117 @@
+// Event counters of one port and the scheduler that feeds their single update port.
+module egress_event_counters
+  import mpls_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // ingress events of this port
+  input  logic        ev_valid,
+  output logic        ev_ready,
+  input  event_e      ev_code,
+
+  // egress and clock events, one-cycle pulses
+  input  logic        tx_ok,
+  input  logic        egress_full,
+  input  logic        rewrite_invalid,
+  input  logic        clock_loss,
+
+  // host read, one-cycle request
+  input  logic        host_read,
+  input  logic [4:0]  host_code,
+  output logic        host_done,
+  output logic [31:0] host_value
+);
+
+  // PENDING PULSES
+  // Pulses cannot wait, so each source keeps a small count that is added in one
+  // update. Each source fires at most once per bus frame or transmitted frame
+  // (8 cycles or more), so three bits never overflow.
+  logic [3:0] arrival, waiting, serve;
+  logic [2:0] pending [4];
+  event_e     serve_code;
+  logic [2:0] serve_count;
+
+  assign arrival = {tx_ok, rewrite_invalid, egress_full, clock_loss};
+
+  function automatic event_e source_code(input int source);
+    case (source)
+      0:       return EV_CLOCK_LOSS;
+      1:       return EV_EGRESS_FULL;
+      2:       return EV_REWRITE_INVALID;
+      default: return EV_TX_OK;
+    endcase
+  endfunction
+
+  always_comb begin
+    serve_code  = EV_TX_OK;
+    serve_count = '0;
+    for (int i = 3; i >= 0; i--) begin
+      waiting[i] = pending[i] != 3'd0;
+      if (waiting[i]) begin
+        serve_code  = source_code(i);
+        serve_count = pending[i];
+      end
+    end
+  end
+
+  // The stream is refused in reset and in the cycle after it.
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) running <= 1'b0;
+    else        running <= 1'b1;
+
+  assign serve    = host_read ? 4'b0000 : waiting & (~waiting + 4'd1);
+  assign ev_ready = running && !host_read && waiting == 4'b0000;
+
+  // UPDATE STAGE
+  logic       op_valid, op_read;
+  logic [4:0] op_code;
+  logic [2:0] op_count;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) pending[i] <= '0;
+      op_valid <= 1'b0;
+      op_read  <= 1'b0;
+      op_code  <= '0;
+      op_count <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++)
+        pending[i] <= (serve[i] ? 3'd0 : pending[i]) + {2'd0, arrival[i]};
+      op_valid <= host_read || waiting != 4'b0000 || (ev_valid && ev_ready);
+      op_read  <= host_read;
+      if (host_read) begin
+        op_code  <= host_code;
+        op_count <= 3'd0;
+      end else if (waiting != 4'b0000) begin
+        op_code  <= serve_code;
+        op_count <= serve_count;
+      end else begin
+        op_code  <= ev_code;
+        op_count <= 3'd1;
+      end
+    end
+
+  // COUNTER MEMORY
+  logic [31:0] counters [32];
+
+`ifndef SYNTHESIS
+  // Configured memories start at zero, and simulation must match.
+  initial for (int i = 0; i < 32; i++) counters[i] = '0;
+`endif
+
+  always_ff @(posedge clk)
+    if (op_valid && !op_read) counters[op_code] <= counters[op_code] + {29'd0, op_count};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      host_done  <= 1'b0;
+      host_value <= '0;
+    end else begin
+      host_done <= op_valid && op_read;
+      if (op_valid && op_read) host_value <= counters[op_code];
+    end
+
+endmodule

@@ -1,0 +1,356 @@
+// Egress queue, rewrite table and header build of one port.
+module egress_port
+  import mpls_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic [47:0]    source_mac,
+
+  // admission and queue writes
+  input  logic [8:0]     room_words,      // frame on the bus input
+  output logic           has_room,
+  input  logic           admit,
+  input  logic [8:0]     admit_words,
+  input  logic           write_valid,
+  input  logic [63:0]    write_data,
+  input  logic           desc_push,
+  /* verilator lint_off UNUSEDSIGNAL */  // port and counter index are used in egress_block
+  input  bus_desc_t      desc_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic           desc_ipv4,
+  input  logic           desc_ipv6,
+
+  // rewrite table
+  input  logic           rewrite_write,
+  input  logic [8:0]     rewrite_index,
+  input  rewrite_entry_t rewrite_data,
+  output logic           rewrite_reading,
+
+  // transmit stream
+  output logic           tx_valid,
+  input  logic           tx_ready,
+  output beat_t          tx_beat,
+
+  // frames leaving the queue
+  output logic           tx_ok,
+  output logic           rewrite_invalid,
+  output logic           exit_gen
+);
+
+  localparam int QUEUE_WORDS = 1536;
+  localparam int DESC_DEPTH  = 32;
+
+  typedef struct packed {
+    logic [10:0] length;
+    logic [5:0]  strip;
+    logic [8:0]  rewrite_index;
+    logic [2:0]  tc;
+    logic        fence_gen;
+    logic        ipv4;
+    logic        ipv6;
+  } queued_frame_t;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    ENTRY,
+    CHECK,
+    FILL,
+    WAIT,
+    SHIFT,
+    BUILD,
+    SEND,
+    DISCARD
+  } state_e;
+
+  state_e state;
+
+  // QUEUE OCCUPANCY
+  logic [10:0] free;            // words not reserved by admitted frames
+  logic [5:0]  frames;          // admitted frames whose descriptor is not taken yet
+  logic [10:0] write_address, read_address;
+  logic        write_lap, read_lap;
+  logic        read_word, word_taken, empty, desc_pop;
+
+  function automatic logic [10:0] next_address(input logic [10:0] address);
+    return address == 11'(QUEUE_WORDS - 1) ? 11'd0 : address + 11'd1;
+  endfunction
+
+  assign has_room = {2'b0, room_words} <= free && frames < 6'(DESC_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      free          <= 11'(QUEUE_WORDS);
+      frames        <= '0;
+      write_address <= '0;
+      read_address  <= '0;
+      write_lap     <= 1'b0;
+      read_lap      <= 1'b0;
+      word_taken    <= 1'b0;
+    end else begin
+      free       <= free + {10'd0, word_taken} - (admit ? {2'b0, admit_words} : 11'd0);
+      frames     <= frames + {5'd0, admit} - {5'd0, desc_pop};
+      word_taken <= read_word;
+      if (write_valid) begin
+        write_address <= next_address(write_address);
+        if (write_address == 11'(QUEUE_WORDS - 1)) write_lap <= !write_lap;
+      end
+      if (read_word) begin
+        read_address <= next_address(read_address);
+        if (read_address == 11'(QUEUE_WORDS - 1)) read_lap <= !read_lap;
+      end
+    end
+
+  assign empty = write_address == read_address && write_lap == read_lap;
+
+  // QUEUE MEMORY
+  // Three banks of 512 words, read in every cycle and registered before the
+  // bank select, because the block RAM clock-to-output delay leaves no room
+  // for logic. Only the word read in a FILL cycle is used, and it is never the
+  // word being written, so read and write collisions are left undefined.
+  logic [63:0] bank_word [3];
+  logic [63:0] queue_word;
+  logic [1:0]  read_bank, word_bank;
+
+  for (genvar b = 0; b < 3; b++) begin : g_bank
+    (* no_rw_check *) logic [63:0] words [512];
+    logic [63:0] read_data;
+
+    always_ff @(posedge clk) begin
+      if (write_valid && write_address[10:9] == 2'(b)) words[write_address[8:0]] <= write_data;
+      read_data    <= words[read_address[8:0]];
+      bank_word[b] <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_word) read_bank <= read_address[10:9];
+    word_bank <= read_bank;
+  end
+
+  assign queue_word = bank_word[word_bank];
+
+  // DESCRIPTOR QUEUE
+  queued_frame_t descs [DESC_DEPTH];
+  queued_frame_t head;
+  logic [5:0]    desc_write, desc_read;
+  logic          desc_ready;
+
+  always_ff @(posedge clk)
+    if (desc_push)
+      descs[desc_write[4:0]] <= {desc_in.length, desc_in.strip, desc_in.rewrite_index, desc_in.tc,
+                                 desc_in.fence_gen, desc_ipv4, desc_ipv6};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      desc_write <= '0;
+      desc_read  <= '0;
+    end else begin
+      if (desc_push) desc_write <= desc_write + 6'd1;
+      if (desc_pop)  desc_read  <= desc_read + 6'd1;
+    end
+
+  assign head       = descs[desc_read[4:0]];
+  assign desc_ready = desc_write != desc_read;
+  assign desc_pop   = state == IDLE && desc_ready;
+
+  // REWRITE TABLE
+  // The table is read in every cycle, but only the read in the cycle that pops
+  // a descriptor is used, and a staged commit is never written in that cycle.
+  (* no_rw_check *) rewrite_entry_t rewrites [REWRITE_ENTRIES];
+  /* verilator lint_off UNUSEDSIGNAL */  // spare bits
+  rewrite_entry_t entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign rewrite_reading = desc_pop;
+
+  always_ff @(posedge clk) begin
+    if (rewrite_write)   rewrites[rewrite_index] <= rewrite_data;
+    entry <= rewrites[head.rewrite_index];
+  end
+
+  // FRAME IN PROGRESS
+  /* verilator lint_off UNUSEDSIGNAL */  // rewrite index is taken from the head entry
+  queued_frame_t     frame;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [47:0]       dst_mac;
+  logic [11:0]       vid;
+  logic              vlan;
+  ethertype_sel_e    type_select;
+  logic              entry_valid;
+  logic [15:0]       ethertype;
+  logic [10:0]       payload_length;
+  logic [8:0]        remaining, beat, last_beat;   // remaining counts words not yet read
+  logic [2:0]        last_bytes;
+  logic [2:0]        shift;
+  logic signed [4:0] owed;          // words still to load before the current beat
+  logic [63:0]       previous, current;
+
+  logic [15:0] resolved_ethertype;
+  logic        resolved, entry_ok;
+
+  always_comb begin
+    resolved = 1'b1;
+    case (type_select)
+      ET_IPV4:  resolved_ethertype = 16'h0800;
+      ET_IPV6:  resolved_ethertype = 16'h86DD;
+      ET_MPLS:  resolved_ethertype = 16'h8847;
+      default: begin
+        resolved_ethertype = frame.ipv4 ? 16'h0800 : 16'h86DD;
+        resolved           = frame.ipv4 || frame.ipv6;
+      end
+    endcase
+  end
+
+  assign entry_ok = entry_valid && resolved;
+
+  logic [4:0] header_length;
+  logic [6:0] offset;
+
+  assign header_length = vlan ? 5'd18 : 5'd14;
+  assign offset        = {1'b0, frame.strip} + (vlan ? 7'd6 : 7'd10);
+
+  // OUTPUT BEAT
+  // Beat j takes payload from words j + offset/8 - 3 and the next one,
+  // shifted by offset mod 8 bytes, and header bytes where 8j + k < header_length.
+  logic [127:0] shifted;
+  logic [143:0] header;
+  logic [63:0]  header_word, beat_data;
+  logic [7:0]   header_mask;
+
+  assign shifted = {previous, current} << {shift, 3'b000};
+  assign header  = vlan ? {dst_mac, source_mac, 16'h8100, frame.tc, 1'b0, vid, ethertype}
+                        : {dst_mac, source_mac, ethertype, 32'h0};
+
+  always_comb begin
+    header_word = '0;
+    header_mask = '0;
+    case (beat)
+      9'd0: begin
+        header_word = header[143:80];
+        header_mask = 8'hFF;
+      end
+      9'd1: begin
+        header_word = header[79:16];
+        header_mask = vlan ? 8'hFF : 8'hFC;
+      end
+      9'd2: begin
+        header_word = {header[15:0], 48'h0};
+        header_mask = vlan ? 8'hC0 : 8'h00;
+      end
+      default: ;
+    endcase
+    for (int k = 0; k < 8; k++)
+      beat_data[63-8*k -: 8] = header_mask[7-k] ? header_word[63-8*k -: 8] : shifted[127-8*k -: 8];
+  end
+
+  // READER
+  assign read_word = !empty && remaining != '0 && ((state == FILL && owed > 0) || state == DISCARD);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state          <= IDLE;
+      frame          <= '0;
+      dst_mac        <= '0;
+      vid            <= '0;
+      vlan           <= 1'b0;
+      type_select    <= ET_IPV4;
+      entry_valid    <= 1'b0;
+      ethertype      <= '0;
+      payload_length <= '0;
+      remaining      <= '0;
+      beat           <= '0;
+      last_beat      <= '0;
+      last_bytes     <= '0;
+      shift          <= '0;
+      owed           <= '0;
+      previous       <= '0;
+      current        <= '0;
+      tx_beat        <= '0;
+    end else
+      case (state)
+        IDLE:
+          if (desc_ready) begin
+            frame <= head;
+            state <= ENTRY;
+          end
+
+        ENTRY: begin
+          dst_mac        <= entry.dst_mac;
+          vid            <= entry.vid;
+          vlan           <= entry.vlan_enable;
+          type_select    <= entry.ethertype;
+          entry_valid    <= entry.valid;
+          payload_length <= {5'd0, frame.strip} < frame.length ? frame.length - {5'd0, frame.strip} : 11'd0;
+          remaining      <= 9'((12'(frame.length) + 12'd7) >> 3);
+          beat           <= '0;
+          state          <= CHECK;
+        end
+
+        CHECK: begin
+          last_bytes <= 3'(header_length) + payload_length[2:0];
+          last_beat  <= 9'(({6'd0, header_length} + payload_length - 11'd1) >> 3);
+          shift      <= offset[2:0];
+          owed       <= $signed({1'b0, offset[6:3]}) - 5'sd1;
+          ethertype  <= resolved_ethertype;
+          if (entry_ok) state <= FILL;
+          else          state <= DISCARD;
+        end
+
+        FILL:
+          if (owed <= 0)
+            state <= BUILD;
+          else if (remaining == '0) begin
+            previous <= current;
+            current  <= '0;
+            owed     <= owed - 5'sd1;
+          end else if (!empty) begin
+            remaining <= remaining - 9'd1;
+            state     <= WAIT;
+          end
+
+        WAIT:
+          state <= SHIFT;
+
+        SHIFT: begin
+          previous <= current;
+          current  <= queue_word;
+          owed     <= owed - 5'sd1;
+          state    <= FILL;
+        end
+
+        BUILD: begin
+          tx_beat.sof        <= beat == 9'd0;
+          tx_beat.eof        <= beat == last_beat;
+          tx_beat.last_bytes <= beat == last_beat ? last_bytes : 3'd0;
+          tx_beat.status     <= RX_OK;
+          tx_beat.data       <= beat_data;
+          state              <= SEND;
+        end
+
+        SEND:
+          if (tx_ready) begin
+            if (tx_beat.eof) begin
+              if (remaining != '0) state <= DISCARD;
+              else               state <= IDLE;
+            end else begin
+              beat  <= beat + 9'd1;
+              owed  <= owed + 5'sd1;
+              state <= FILL;
+            end
+          end
+
+        DISCARD:
+          if (remaining == '0)
+            state <= IDLE;
+          else if (!empty)
+            remaining <= remaining - 9'd1;
+
+        default: state <= IDLE;
+      endcase
+
+  assign tx_valid        = state == SEND;
+  assign tx_ok           = state == SEND && tx_ready && tx_beat.eof;
+  assign rewrite_invalid = state == CHECK && !entry_ok;
+  assign exit_gen        = frame.fence_gen;
+
+endmodule

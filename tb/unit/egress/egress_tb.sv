@@ -1,0 +1,825 @@
+`timescale 1ns / 1ps
+
+module egress_tb;
+  import mpls_pkg::*;
+
+  localparam int LINE_OVERHEAD = 24;  // FCS, preamble, delimiter and gap in byte times
+  localparam int LINE_MIN      = 60;  // the MAC pads shorter frames
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4 clk = ~clk;
+
+  // DUT
+  port_cfg_t         port_cfg [PORTS];
+  logic              bus_valid;
+  beat_t             bus_beat;
+  bus_desc_t         bus_desc;
+  logic [PORTS-1:0]  tx_valid, tx_ready;
+  beat_t             tx_beat [PORTS];
+  logic              rw_wr_valid, rw_wr_ready;
+  logic [2:0]        rw_wr_port;
+  logic [8:0]        rw_wr_index;
+  rewrite_entry_t    rw_wr_data;
+  logic [PORTS-1:0]  ev_valid, ev_ready;
+  event_e            ev_code [PORTS];
+  logic              st_valid, st_ready;
+  logic [11:0]       st_index;
+  logic [10:0]       st_bytes;
+  logic [PORTS-1:0]  clock_loss;
+  logic              fence_gen, fence_req, fence_busy;
+  logic [PORTS-1:0]  frame_enter, frame_drop, frame_drop_gen;
+  logic              evt_rd_req, evt_rd_ack;
+  logic [7:0]        evt_rd_addr;
+  logic [31:0]       evt_rd_data;
+  logic              stat_rd_req, stat_rd_ack;
+  logic [11:0]       stat_rd_index;
+  logic [31:0]       stat_rd_packets;
+  logic [39:0]       stat_rd_bytes;
+
+  egress_block dut (.*);
+
+  // BOOKKEEPING
+  string test_name = "reset";
+  int    errors = 0;
+  int    test_errors = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    test_errors++;
+    if (test_errors <= 10) $display("ERROR %s @%0d: %s", test_name, cycle, message);
+  endfunction
+
+  class Frame;
+    int src, port, strip, index, tc, counter, gen, gap;
+    bit ghost;   // entered but dropped at ingress, never on the bus
+    byte unsigned data[$];
+  endclass
+
+  class Expected;
+    byte unsigned first[$];
+    byte unsigned second[$];
+    bit  has_second;
+    Frame frame;
+  endclass
+
+  // MODEL
+  rewrite_entry_t shadow [PORTS][REWRITE_ENTRIES];
+  int unsigned    event_model [PORTS][32];
+  longint         packet_model [TUNNEL_COUNTERS];
+  longint         byte_model [TUNNEL_COUNTERS];
+  Expected        expected [PORTS][$];
+  int             matched_second = 0;
+
+  function automatic bit build_frame(Frame f, rewrite_entry_t entry, output byte unsigned bytes[$]);
+    logic [15:0] ethertype;
+    logic [47:0] source;
+    bytes = {};
+    if (!entry.valid) return 0;
+    case (entry.ethertype)
+      ET_IPV4: ethertype = 16'h0800;
+      ET_IPV6: ethertype = 16'h86DD;
+      ET_MPLS: ethertype = 16'h8847;
+      default: begin
+        if (f.strip >= f.data.size()) return 0;
+        if (f.data[f.strip][7:4] == 4'd4) ethertype = 16'h0800;
+        else if (f.data[f.strip][7:4] == 4'd6) ethertype = 16'h86DD;
+        else return 0;
+      end
+    endcase
+    source = port_cfg[f.port].mac;
+    for (int i = 5; i >= 0; i--) bytes.push_back(entry.dst_mac[8*i +: 8]);
+    for (int i = 5; i >= 0; i--) bytes.push_back(source[8*i +: 8]);
+    if (entry.vlan_enable) begin
+      bytes.push_back(8'h81);
+      bytes.push_back(8'h00);
+      bytes.push_back({3'(f.tc), 1'b0, entry.vid[11:8]});
+      bytes.push_back(entry.vid[7:0]);
+    end
+    bytes.push_back(ethertype[15:8]);
+    bytes.push_back(ethertype[7:0]);
+    for (int i = f.strip; i < f.data.size(); i++) bytes.push_back(f.data[i]);
+    return 1;
+  endfunction
+
+  function automatic Frame make_frame(int src, int port, int length, int strip, int index);
+    Frame f = new();
+    f.src     = src;
+    f.port    = port;
+    f.strip   = strip;
+    f.index   = index;
+    f.tc      = $urandom_range(7);
+    f.counter = {port[2:0], index[8:0]};
+    f.gap     = 0;
+    for (int i = 0; i < length; i++) f.data.push_back(8'($urandom));
+    return f;
+  endfunction
+
+  // Outcomes the test expects for a frame: sent, dropped as full, or sent with either of two entries.
+  typedef enum int { SENT, FULL, EITHER } outcome_e;
+
+  function automatic void expect_frame(Frame f, outcome_e outcome, rewrite_entry_t other = '0);
+    Expected e = new();
+    bit      ok, ok_other;
+    byte unsigned bytes[$];
+    if (outcome == FULL) begin
+      event_model[f.port][EV_EGRESS_FULL]++;
+      return;
+    end
+    packet_model[f.counter]++;
+    byte_model[f.counter] += f.data.size();
+    ok = build_frame(f, shadow[f.port][f.index], bytes);
+    e.first = bytes;
+    if (outcome == EITHER) begin
+      ok_other = build_frame(f, other, bytes);
+      e.second = bytes;
+      if (ok != ok_other) $fatal(1, "both alternatives must be valid or invalid");
+      e.has_second = 1;
+    end
+    if (!ok) begin
+      event_model[f.port][EV_REWRITE_INVALID]++;
+      return;
+    end
+    e.frame = f;
+    expected[f.port].push_back(e);
+  endfunction
+
+  // BUS DRIVER
+  // Frames are entered into the fence count on the cycle they are queued and
+  // are then sent back to back, after their own idle gap, one beat per cycle.
+  Frame enter_list[$];
+  Frame bus_queue[$];
+  Frame bus_frame;
+  int   bus_beat_index = 0;
+  int   bus_idle = 0;
+
+  logic [PORTS-1:0] entered;
+  Frame             enter_later[$];
+  int               bus_length;
+
+  always @(negedge clk) begin
+    entered     = '0;
+    enter_later = {};
+    foreach (enter_list[i]) begin
+      if (entered[enter_list[i].src]) enter_later.push_back(enter_list[i]);
+      else begin
+        entered[enter_list[i].src] = 1'b1;
+        enter_list[i].gen = int'(fence_gen);
+        if (!enter_list[i].ghost) bus_queue.push_back(enter_list[i]);
+      end
+    end
+    frame_enter = entered;
+    enter_list  = enter_later;
+
+    bus_valid = 1'b0;
+    bus_beat  = '0;
+    bus_desc  = bus_desc_t'($bits(bus_desc_t)'({$urandom, $urandom}));
+    if (bus_frame == null && bus_queue.size() > 0) begin
+      bus_frame      = bus_queue.pop_front();
+      bus_beat_index = 0;
+      bus_idle       = bus_frame.gap;
+    end
+    if (bus_frame != null) begin
+      if (bus_idle > 0) bus_idle--;
+      else begin
+        bus_length = bus_frame.data.size();
+        bus_valid           = 1'b1;
+        bus_beat.sof        = bus_beat_index == 0;
+        bus_beat.eof        = 8 * (bus_beat_index + 1) >= bus_length;
+        bus_beat.last_bytes = bus_beat.eof ? 3'(bus_length % 8) : 3'd0;
+        bus_beat.status     = RX_OK;
+        for (int k = 0; k < 8; k++)
+          bus_beat.data[63-8*k -: 8] = 8 * bus_beat_index + k < bus_length ? bus_frame.data[8 * bus_beat_index + k]
+                                                                         : 8'($urandom);
+        if (bus_beat.sof) begin
+          bus_desc.egress_port   = 3'(bus_frame.port);
+          bus_desc.length        = 11'(bus_length);
+          bus_desc.strip         = 6'(bus_frame.strip);
+          bus_desc.rewrite_index = 9'(bus_frame.index);
+          bus_desc.tc            = 3'(bus_frame.tc);
+          bus_desc.counter_index = 12'(bus_frame.counter);
+          bus_desc.fence_gen     = bus_frame.gen[0];
+        end
+        bus_beat_index++;
+        if (bus_beat.eof) bus_frame = null;
+      end
+    end
+  end
+
+  function automatic bit bus_idle_now();
+    return bus_frame == null && bus_queue.size() == 0 && enter_list.size() == 0;
+  endfunction
+
+  // MAC MODELS
+  // Each port takes a beat, then stays busy for its bytes, and after the last beat
+  // for padding, FCS, preamble and gap. A missing beat inside a frame is an underrun.
+  bit          mac_hold [PORTS];
+  int          mac_wait [PORTS];
+  bit          mac_in_frame [PORTS];
+  byte unsigned mac_bytes [PORTS][$];
+  int          frames_out [PORTS];
+  int          old_gen_left = 0;
+  int          fence_old_gen = 0;
+
+  always @(negedge clk)
+    for (int p = 0; p < PORTS; p++)
+      tx_ready[p] = !mac_hold[p] && mac_wait[p] == 0;
+
+  function automatic bit same_bytes(byte unsigned a[$], byte unsigned b[$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] != b[i]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void finish_frame(int p);
+    Expected e;
+    bit      same;
+    byte unsigned got_bytes[$];
+    if (expected[p].size() == 0) begin
+      fail($sformatf("port %0d sent an unexpected frame of %0d bytes", p, mac_bytes[p].size()));
+      return;
+    end
+    e = expected[p].pop_front();
+    got_bytes = mac_bytes[p];
+    same = same_bytes(got_bytes, e.first);
+    if (!same && e.has_second && same_bytes(got_bytes, e.second)) begin
+      same = 1;
+      matched_second++;
+    end
+    if (!same) begin
+      string got = "", want = "";
+      foreach (got_bytes[i]) if (i < 24) got = {got, $sformatf("%02x", got_bytes[i])};
+      foreach (e.first[i]) if (i < 24) want = {want, $sformatf("%02x", e.first[i])};
+      fail($sformatf("port %0d frame %0d: got %0d bytes %s..., expected %0d bytes %s...",
+                     p, frames_out[p], mac_bytes[p].size(), got, e.first.size(), want));
+    end
+    event_model[p][EV_TX_OK]++;
+    frames_out[p]++;
+    if (e.frame.gen == fence_old_gen && old_gen_left > 0) old_gen_left--;
+  endfunction
+
+  int mac_count;
+
+  always @(posedge clk)
+    for (int p = 0; p < PORTS; p++) begin
+      if (mac_wait[p] > 0) mac_wait[p]--;
+      else if (tx_valid[p] && tx_ready[p]) begin
+        mac_count = tx_beat[p].eof && tx_beat[p].last_bytes != 0 ? int'(tx_beat[p].last_bytes) : 8;
+        if (tx_beat[p].sof == mac_in_frame[p]) fail($sformatf("port %0d start of frame out of place", p));
+        if (tx_beat[p].sof) mac_bytes[p] = {};
+        for (int k = 0; k < mac_count; k++) mac_bytes[p].push_back(tx_beat[p].data[63-8*k -: 8]);
+        mac_in_frame[p] = !tx_beat[p].eof;
+        mac_wait[p]     = mac_count - 1;
+        if (tx_beat[p].eof) begin
+          mac_wait[p] += LINE_OVERHEAD + (mac_bytes[p].size() < LINE_MIN ? LINE_MIN - mac_bytes[p].size() : 0);
+          finish_frame(p);
+        end
+      end else if (tx_ready[p] && mac_in_frame[p])
+        fail($sformatf("port %0d underrun", p));
+    end
+
+  // EVENT AND STATISTICS STREAMS
+  int          ev_queue [PORTS][$];
+  logic [22:0] st_queue[$];
+
+  always @(negedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      ev_valid[p] = ev_queue[p].size() > 0;
+      ev_code[p]  = ev_valid[p] ? event_e'(ev_queue[p][0]) : EV_RX_OK;
+    end
+    st_valid = st_queue.size() > 0;
+    {st_index, st_bytes} = st_valid ? st_queue[0] : 23'd0;
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++)
+      if (ev_valid[p] && ev_ready[p]) void'(ev_queue[p].pop_front());
+    if (st_valid && st_ready) void'(st_queue.pop_front());
+  end
+
+  function automatic void queue_event(int p, event_e code);
+    ev_queue[p].push_back(int'(code));
+    event_model[p][code]++;
+  endfunction
+
+  function automatic void queue_stat(int index, int bytes);
+    st_queue.push_back({12'(index), 11'(bytes)});
+    packet_model[index]++;
+    byte_model[index] += bytes;
+  endfunction
+
+  // HOST ACCESS
+  task automatic write_rewrite(int p, int index, rewrite_entry_t entry);
+    @(negedge clk);
+    rw_wr_valid = 1'b1;
+    rw_wr_port  = 3'(p);
+    rw_wr_index = 9'(index);
+    rw_wr_data  = entry;
+    do @(posedge clk); while (!rw_wr_ready);
+    shadow[p][index] = entry;
+  endtask
+
+  task automatic end_writes();
+    @(negedge clk);
+    rw_wr_valid = 1'b0;
+  endtask
+
+  task automatic read_event(int p, int code, output logic [31:0] value);
+    @(negedge clk);
+    evt_rd_addr = {3'(p), 5'(code)};
+    evt_rd_req  = 1'b1;
+    do @(posedge clk); while (!evt_rd_ack);
+    value = evt_rd_data;
+    @(negedge clk);
+    evt_rd_req = 1'b0;
+    do @(posedge clk); while (evt_rd_ack);
+  endtask
+
+  task automatic read_stat(int index, output logic [31:0] packets, output logic [39:0] bytes);
+    @(negedge clk);
+    stat_rd_index = 12'(index);
+    stat_rd_req   = 1'b1;
+    do @(posedge clk); while (!stat_rd_ack);
+    packets = stat_rd_packets;
+    bytes   = stat_rd_bytes;
+    @(negedge clk);
+    stat_rd_req = 1'b0;
+    do @(posedge clk); while (stat_rd_ack);
+  endtask
+
+  task automatic check_events();
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++)
+      for (int code = 0; code < 32; code++) begin
+        read_event(p, code, value);
+        if (value != event_model[p][code])
+          fail($sformatf("event counter port %0d code %0d reads %0d, expected %0d", p, code, value,
+                         event_model[p][code]));
+      end
+  endtask
+
+  task automatic check_stats(int indices[$]);
+    logic [31:0] packets;
+    logic [39:0] bytes;
+    foreach (indices[i]) begin
+      read_stat(indices[i], packets, bytes);
+      if (packets != 32'(packet_model[indices[i]]) || bytes != 40'(byte_model[indices[i]]))
+        fail($sformatf("tunnel counter %0d reads %0d packets %0d bytes, expected %0d and %0d", indices[i],
+                       packets, bytes, packet_model[indices[i]], byte_model[indices[i]]));
+    end
+  endtask
+
+  task automatic pulse_fence();
+    @(negedge clk);
+    fence_req = 1'b1;
+    @(negedge clk);
+    fence_req = 1'b0;
+  endtask
+
+  // SEQUENCING
+  function automatic bit all_sent();
+    if (!bus_idle_now()) return 0;
+    for (int p = 0; p < PORTS; p++)
+      if (expected[p].size() != 0 || mac_in_frame[p] || ev_queue[p].size() != 0) return 0;
+    return st_queue.size() == 0;
+  endfunction
+
+  task automatic wait_all_sent(int limit = 400000);
+    int waited = 0;
+    while (!all_sent() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!all_sent()) fail("traffic did not drain");
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic begin_test(string name);
+    test_name   = name;
+    test_errors = 0;
+    $display("---- %s", name);
+  endtask
+
+  task automatic end_test();
+    int in_flight;
+    wait_all_sent();
+    in_flight = int'(dut.u_fence.in_flight[0]) + int'(dut.u_fence.in_flight[1]);
+    if (in_flight != 0) fail($sformatf("fence count is %0d with nothing in flight", in_flight));
+    $display("%s %s (%0d errors)", test_errors == 0 ? "PASS" : "FAIL", test_name, test_errors);
+  endtask
+
+  function automatic rewrite_entry_t random_entry(ethertype_sel_e ethertype, bit vlan);
+    rewrite_entry_t entry;
+    entry.valid       = 1'b1;
+    entry.ethertype   = ethertype;
+    entry.vlan_enable = vlan;
+    entry.vid         = 12'($urandom);
+    entry.spare       = 8'($urandom);
+    entry.dst_mac     = {$urandom, $urandom};
+    return entry;
+  endfunction
+
+  // HEADER BUILD
+  // Every strip from 0 to 46, with and without a tag, and every EtherType
+  // selection, the version one with nibbles 4, 6 and 5, across all ports.
+  task automatic test_header();
+    Frame frames[$];
+    int   count = 0;
+    begin_test("header");
+    for (int strip = 0; strip <= 46; strip++)
+      for (int vlan = 0; vlan < 2; vlan++)
+        for (int variant = 0; variant < 7; variant++) begin
+          ethertype_sel_e sel = variant < 3 ? ethertype_sel_e'(variant) : ET_IP_VERSION;
+          int   port   = count % PORTS;
+          int   index  = (count / PORTS) % REWRITE_ENTRIES;
+          int   length = 60 + (count * 13) % 41 + (count % 17 == 0 ? 1400 : 0);
+          Frame f      = make_frame(count % PORTS, port, length, strip, index);
+          rewrite_entry_t entry = random_entry(sel, vlan[0]);
+          if (variant == 3) f.data[strip][7:4] = 4'd4;
+          if (variant == 4) f.data[strip][7:4] = 4'd6;
+          if (variant == 5) f.data[strip][7:4] = 4'd5;
+          if (variant == 6) entry.valid = 1'b0;
+          f.gap = 8;
+          write_rewrite(port, index, entry);
+          frames.push_back(f);
+          count++;
+        end
+    end_writes();
+    foreach (frames[i]) begin
+      expect_frame(frames[i], SENT);
+      enter_list.push_back(frames[i]);
+    end
+    wait_all_sent();
+    $display("%0d frames, %0d sent", count, frames_out.sum());
+    check_events();
+    end_test();
+  endtask
+
+  // FAN-IN
+  // N sources send aligned frames of 1536 bytes with FCS to port 0, each at 1/N of line rate.
+  task automatic test_fan_in();
+    rewrite_entry_t entry = random_entry(ET_MPLS, 1'b0);
+    begin_test("fan_in");
+    write_rewrite(0, 10, entry);
+    end_writes();
+    for (int n = 2; n <= PORTS; n++) begin
+      int peak = 0;
+      int full_before = event_model[0][EV_EGRESS_FULL];
+      int sent_before = frames_out[0];
+      logic [31:0] full_count;
+      for (int period = 0; period < 4; period++) begin
+        for (int s = 0; s < n; s++) begin
+          Frame f = make_frame(s, 0, FRAME_MAX - 4, 18, 10);
+          expect_frame(f, SENT);
+          enter_list.push_back(f);
+        end
+        for (int t = 0; t < n * (FRAME_MAX + 20); t++) begin
+          @(posedge clk);
+          if (1536 - int'(dut.g_port[0].u_port.free) > peak) peak = 1536 - int'(dut.g_port[0].u_port.free);
+        end
+      end
+      wait_all_sent();
+      read_event(0, EV_EGRESS_FULL, full_count);
+      $display("N=%0d: %0d frames sent, peak queue %0d of 1536 words, EGRESS_FULL %0d", n,
+               frames_out[0] - sent_before, peak, full_count - 32'(full_before));
+      if (full_count != 32'(full_before)) fail($sformatf("N=%0d dropped frames", n));
+    end
+    end_test();
+  endtask
+
+  // REWRITE COMMIT
+  // The host commits two versions of one entry, differing in every field, on
+  // every cycle it can while frames read the entry.
+  task automatic test_commit();
+    rewrite_entry_t first  = '{valid: 1'b1, ethertype: ET_IPV4, vlan_enable: 1'b1, vid: 12'h123,
+                               spare: 8'h00, dst_mac: 48'h02AA_AAAA_AAAA};
+    rewrite_entry_t second = '{valid: 1'b1, ethertype: ET_MPLS, vlan_enable: 1'b0, vid: 12'hEDC,
+                               spare: 8'hFF, dst_mac: 48'h0255_5555_5555};
+    int second_before = matched_second;
+    int writes = 0;
+    begin_test("commit");
+    write_rewrite(5, 77, first);
+    end_writes();
+    for (int i = 0; i < 200; i++) begin
+      Frame f = make_frame(i % PORTS, 5, 60 + $urandom_range(120), 14 + $urandom_range(20), 77);
+      f.gap = f.data.size() + 40 + $urandom_range(30);
+      expect_frame(f, EITHER, second);
+      enter_list.push_back(f);
+    end
+    while (!bus_idle_now() || expected[5].size() > 0) begin
+      write_rewrite(5, 77, writes % 2 == 0 ? second : first);
+      writes++;
+    end
+    end_writes();
+    $display("%0d commits, %0d frames with the second version", writes, matched_second - second_before);
+    if (matched_second == second_before || matched_second - second_before == 200)
+      fail("both versions must appear");
+    end_test();
+  endtask
+
+  // COUNTERS
+  task automatic test_counters();
+    int indices[$] = '{100, 101, 102, 103, 200, 201};
+    rewrite_entry_t entry = random_entry(ET_IPV4, 1'b0);
+    begin_test("counters");
+    // Admitted frames count on {port, index}, which is 100 for port 0 index 100.
+    write_rewrite(0, 100, entry);
+    end_writes();
+    for (int i = 0; i < 24; i++) queue_stat(100, i + 1);
+    for (int i = 0; i < 20; i++) queue_stat(i % 2 == 0 ? 101 : 102, 3 * i + 5);
+    for (int i = 0; i < 20; i++) queue_stat(i % 4 < 2 ? 101 : 103, 7 * i + 1);
+    for (int i = 0; i < 300; i++) queue_stat(indices[$urandom_range(5)], $urandom_range(2047));
+    for (int i = 0; i < 30; i++) begin
+      Frame f = make_frame(i % PORTS, 0, 60 + $urandom_range(60), 18, 100);
+      f.gap = $urandom_range(2);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 40; i++) queue_event(p, EV_RX_OK);
+      for (int i = 0; i < 200; i++) queue_event(p, event_e'($urandom_range(15) == 1 ? 0 : $urandom_range(15)));
+    end
+    for (int i = 0; i < 400; i++) begin
+      @(negedge clk);
+      clock_loss = i % 50 == 0 ? PORTS'($urandom) : '0;
+      for (int p = 0; p < PORTS; p++) if (clock_loss[p]) event_model[p][EV_CLOCK_LOSS]++;
+    end
+    @(negedge clk);
+    clock_loss = '0;
+    wait_all_sent();
+    check_stats(indices);
+    check_events();
+    end_test();
+  endtask
+
+  // ADMISSION
+  // Port 3 is held. The reader has taken the first descriptor and loaded the two
+  // words its first beat needs (strip 18, no tag), so 1534 words are reserved
+  // after eight maximum frames and one more descriptor fits beyond the 32 queued.
+  task automatic test_admission();
+    rewrite_entry_t entry = random_entry(ET_IPV6, 1'b0);
+    Frame f;
+    begin_test("admission");
+    write_rewrite(3, 1, entry);
+    end_writes();
+    mac_hold[3] = 1;
+    for (int i = 0; i < 10; i++) begin
+      f = make_frame(1, 3, FRAME_MAX - 4, 18, 1);
+      expect_frame(f, i < 8 ? SENT : FULL);
+      enter_list.push_back(f);
+    end
+    for (int i = 0; i < 3; i++) begin
+      f = make_frame(1, 3, 60, 18, 1);
+      expect_frame(f, FULL);
+      enter_list.push_back(f);
+    end
+    repeat (3000) @(posedge clk);
+    mac_hold[3] = 0;
+    wait_all_sent();
+
+    // exact fit: 7 maximum frames and a 194-word frame after a 195-word one is refused
+    mac_hold[3] = 1;
+    for (int i = 0; i < 7; i++) begin
+      f = make_frame(1, 3, FRAME_MAX - 4, 18, 1);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+    end
+    f = make_frame(1, 3, 195 * 8, 18, 1);
+    expect_frame(f, FULL);
+    enter_list.push_back(f);
+    f = make_frame(1, 3, 194 * 8 - 3, 18, 1);
+    expect_frame(f, SENT);
+    enter_list.push_back(f);
+    f = make_frame(1, 3, 60, 18, 1);
+    expect_frame(f, FULL);
+    enter_list.push_back(f);
+    repeat (3000) @(posedge clk);
+    mac_hold[3] = 0;
+    wait_all_sent();
+
+    // descriptor limit
+    mac_hold[3] = 1;
+    for (int i = 0; i < 40; i++) begin
+      f = make_frame(i % PORTS, 3, 60, 18, 1);
+      expect_frame(f, i < 33 ? SENT : FULL);
+      enter_list.push_back(f);
+    end
+    repeat (1000) @(posedge clk);
+    mac_hold[3] = 0;
+    wait_all_sent();
+    check_events();
+    end_test();
+  endtask
+
+  // DRAIN FENCE
+  // Old frames wait in the held queue of port 2 while new frames pass on port 4.
+  task automatic test_fence();
+    rewrite_entry_t entry   = random_entry(ET_MPLS, 1'b1);
+    rewrite_entry_t invalid = random_entry(ET_MPLS, 1'b0);
+    Frame f, ghost;
+    int   left_at = -1;
+    int   cleared_at = -1;
+    logic old_gen;
+    begin_test("fence");
+    invalid.valid = 1'b0;
+    write_rewrite(2, 3, entry);
+    write_rewrite(4, 3, entry);
+    write_rewrite(6, 3, invalid);
+    end_writes();
+    mac_hold[2] = 1;
+    for (int i = 0; i < 4; i++) begin
+      f = make_frame(i, 2, 200 + 100 * i, 18, 3);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+    end
+    f = make_frame(5, 6, 100, 18, 3);
+    expect_frame(f, SENT);
+    enter_list.push_back(f);
+    repeat (200) @(posedge clk);
+
+    // one old frame still at ingress, dropped there later
+    ghost = make_frame(7, 0, 60, 18, 3);
+    ghost.ghost = 1;
+    enter_list.push_back(ghost);
+    repeat (4) @(posedge clk);
+    old_gen = ghost.gen[0];
+
+    if (fence_busy) fail("busy before the request");
+    fence_old_gen = old_gen;
+    old_gen_left  = 4;
+    pulse_fence();
+    if (fence_gen == old_gen || !fence_busy) fail("request did not flip the generation");
+    pulse_fence();
+    if (fence_gen == old_gen) fail("a request while busy was not ignored");
+
+    for (int i = 0; i < 6; i++) begin
+      f = make_frame(i, i < 3 ? 2 : 4, 80, 18, 3);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+    end
+    repeat (2000) @(posedge clk);
+    if (!fence_busy) fail("fence completed with old frames queued");
+
+    @(negedge clk);
+    frame_drop[7]     = 1'b1;
+    frame_drop_gen[7] = old_gen;
+    @(negedge clk);
+    frame_drop[7] = 1'b0;
+    repeat (20) @(posedge clk);
+    if (!fence_busy) fail("fence completed with old frames queued after the ingress drop");
+
+    mac_hold[2] = 0;
+    while (cleared_at < 0 && cycle < 64'd100000000) begin
+      @(posedge clk);
+      if (old_gen_left == 0 && left_at < 0) left_at = int'(cycle);
+      if (!fence_busy) begin
+        cleared_at = int'(cycle);
+        if (old_gen_left != 0) fail($sformatf("fence completed with %0d old frames queued", old_gen_left));
+      end
+    end
+    $display("last old frame left at %0d, fence completed at %0d", left_at, cleared_at);
+    if (cleared_at - left_at > 4) fail("fence completed late");
+    if (expected[2].size() == 0) fail("new frames should still be queued when the fence completes");
+    wait_all_sent();
+    pulse_fence();
+    repeat (10) @(posedge clk);
+    if (fence_busy) fail("fence with nothing in flight did not complete");
+
+    // a frame entering in the cycle of the request belongs to the old generation
+    mac_hold[2] = 1;
+    f = make_frame(0, 2, 100, 18, 3);
+    expect_frame(f, SENT);
+    @(posedge clk);
+    enter_list.push_back(f);
+    pulse_fence();
+    repeat (300) @(posedge clk);
+    if (!fence_busy) fail("fence completed before a frame entered with the request");
+    mac_hold[2] = 0;
+    wait_all_sent();
+    if (fence_busy) fail("fence did not complete");
+    check_events();
+    end_test();
+  endtask
+
+  // CORE RESET
+  // A reset in mid-traffic loses queued frames and updates in flight but keeps
+  // the counters. No stream is accepted in reset or in the first cycle after it.
+  task automatic test_reset();
+    rewrite_entry_t entry = random_entry(ET_IPV4, 1'b1);
+    logic [31:0] value, packets;
+    logic [39:0] bytes;
+    int          indices[$] = '{0, 9, 18, 27, 521, 1042, 1563};
+    begin_test("reset");
+    for (int p = 0; p < 4; p++) write_rewrite(p, 9 * p, entry);
+    end_writes();
+    for (int i = 0; i < 40; i++) begin
+      Frame f = make_frame(i % PORTS, i % 4, 60 + 37 * i, 18, 9 * (i % 4));
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+      queue_event(i % 4, EV_RX_OK);
+      queue_stat(9 * (i % 4), i);
+    end
+    repeat (700) @(posedge clk);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    bus_frame = null;
+    bus_queue = {};
+    enter_list = {};
+    st_queue = {};
+    for (int p = 0; p < PORTS; p++) begin
+      expected[p] = {};
+      ev_queue[p] = {};
+      mac_in_frame[p] = 0;
+      mac_wait[p] = 0;
+    end
+    rw_wr_valid = 1'b1;
+    rw_wr_port  = 3'd1;
+    rw_wr_index = 9'd9;
+    rw_wr_data  = entry;
+    repeat (4) begin
+      @(posedge clk);
+      if (rw_wr_ready || ev_ready != '0 || st_ready || tx_valid != '0 || fence_busy)
+        fail("a port is active in reset");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    queue_event(2, EV_FCS_ERROR);
+    @(posedge clk);
+    if (rw_wr_ready || ev_ready != '0 || st_ready) fail("a stream was accepted in the first cycle after reset");
+    @(posedge clk);
+    if (!rw_wr_ready || !ev_ready[2] || !st_ready) fail("streams not ready in the second cycle after reset");
+    end_writes();
+    wait_all_sent();
+    if (int'(dut.u_fence.in_flight[0]) + int'(dut.u_fence.in_flight[1]) != 0) fail("fence count survived the reset");
+
+    // counters kept their contents, so the model takes their values and checks new traffic
+    for (int p = 0; p < 4; p++)
+      for (int code = 0; code < 32; code++) begin
+        read_event(p, code, value);
+        if (code == EV_FCS_ERROR && p == 2 && value == 0) fail("event after reset lost");
+        event_model[p][code] = value;
+      end
+    foreach (indices[i]) begin
+      read_stat(indices[i], packets, bytes);
+      packet_model[indices[i]] = packets;
+      byte_model[indices[i]] = bytes;
+    end
+    for (int i = 0; i < 16; i++) begin
+      Frame f = make_frame(i % PORTS, i % 4, 80 + 11 * i, 18, 9 * (i % 4));
+      f.gap = 200;
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+      queue_event(i % 4, EV_RX_OK);
+      queue_stat(9 * (i % 4), i);
+    end
+    wait_all_sent();
+    check_stats(indices);
+    check_events();
+    pulse_fence();
+    repeat (10) @(posedge clk);
+    if (fence_busy) fail("fence after reset did not complete");
+    end_test();
+  endtask
+
+  // MAIN
+  initial begin
+    string only;
+    for (int p = 0; p < PORTS; p++) begin
+      port_cfg[p] = '{enable: 1'b1, role: ROLE_NETWORK, top_table: 6'd0, mac: {40'h02_00_5E_10_00, 8'(16 * p + 1)}};
+      mac_hold[p] = 0;
+      mac_wait[p] = 0;
+      mac_in_frame[p] = 0;
+      frames_out[p] = 0;
+    end
+    rw_wr_valid = 0; rw_wr_port = 0; rw_wr_index = 0; rw_wr_data = '0;
+    clock_loss = '0; fence_req = 0; frame_drop = '0; frame_drop_gen = '0;
+    evt_rd_req = 0; evt_rd_addr = '0; stat_rd_req = 0; stat_rd_index = '0;
+    if (!$value$plusargs("test=%s", only)) only = "all";
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    if (only == "all" || only == "header")    test_header();
+    if (only == "all" || only == "fan_in")    test_fan_in();
+    if (only == "all" || only == "commit")    test_commit();
+    if (only == "all" || only == "counters")  test_counters();
+    if (only == "all" || only == "admission") test_admission();
+    if (only == "all" || only == "fence")     test_fence();
+    if (only == "all" || only == "reset")     test_reset();
+
+    if (errors != 0) $fatal(1, "egress_tb: %0d errors", errors);
+    $display("egress_tb: all checks passed");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $fatal(1, "egress_tb: time limit");
+  end
+
+endmodule
