@@ -59,6 +59,11 @@ def row_masks(which, seed):
     return [BASE[which][j] ^ (seed & SEEDED[which][j]) for j in range(LABEL_BITS)]
 
 
+def seed_full_rank(seed):
+    """True when the seeded stage of both hashes is a bijection of the label."""
+    return all(_rank(row_masks(which, seed)) == LABEL_BITS for which in range(HASHES))
+
+
 def _parity_rows(rows, value):
     result = 0
     for j, mask in enumerate(rows):

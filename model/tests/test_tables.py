@@ -147,3 +147,46 @@ class CuckooTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class SeedTest(unittest.TestCase):
+    """Three labels that share both buckets under one seed must fit under another."""
+
+    SIZE = 256
+
+    def crowded_labels(self, seed):
+        desc = TableDesc(base=0, size=self.SIZE, seed=seed)
+        groups = {}
+        for label in range(1 << 20):
+            groups.setdefault(tables.bucket_addresses(desc, label), []).append(label)
+            if len(groups[tables.bucket_addresses(desc, label)]) == 3:
+                return groups[tables.bucket_addresses(desc, label)]
+        self.fail("no three labels share both buckets")
+
+    def insert_all(self, seed, labels):
+        table = tables.HashedTable(TableDesc(base=0, size=self.SIZE, seed=seed), tables.Sram())
+        try:
+            for label in labels:
+                table.insert(label, tables.result_terminate(1, 2))
+        except tables.TableFull:
+            return False
+        return all(table.lookup(label) == tables.result_terminate(1, 2) for label in labels)
+
+    def test_new_seed_separates_a_crowded_triple(self):
+        first = 0x2A5C3
+        labels = self.crowded_labels(first)
+        self.assertFalse(self.insert_all(first, labels))
+        second = next(seed for seed in range(1, 1 << 20) if seed != first and hash_constants.seed_full_rank(seed))
+        self.assertTrue(self.insert_all(second, labels))
+
+    def test_constant_seed_would_keep_the_collision(self):
+        # A seed that only XORs a constant into each index moves both buckets of
+        # every label by the same amount, so the three still share two buckets.
+        first = 0x2A5C3
+        labels = self.crowded_labels(first)
+        desc = TableDesc(base=0, size=self.SIZE, seed=first)
+        mask = self.SIZE - 1
+        for offset in (0x11, 0x7E, 0xC3):
+            moved = {((a + offset) & mask, (b - self.SIZE + offset) & mask)
+                     for a, b in (tables.bucket_addresses(desc, label) for label in labels)}
+            self.assertEqual(len(moved), 1)
