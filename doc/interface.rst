@@ -1,9 +1,9 @@
 Interface
 =========
 
-This note gives what the board's management processor and the attached PHYs
-and SRAM see at the pins and registers. Formats inside the FPGA are in the
-specification.
+The engine connects to eight RGMII PHYs, one 1M x 36 pipelined SRAM and the
+board's management processor, which reaches every register through an SPI
+port. Formats and rules inside the FPGA are in the specification.
 
 Pins
 ----
@@ -48,11 +48,10 @@ Host (6)            bottom  LVCMOS33    SCK R1, CS# T1, MOSI U1, MISO V1, IRQ# U
                                         RESET# T3
 ==================  ======  ==========  =============================================
 
-That is 169 pins, plus the five pins of the configuration flash. RGMII outputs
-use fast slew. RGMII data pass through IDDRX1F and ODDRX1F cells, and every
-SRAM pin except ADV/LD# (tied low in the FPGA) and the DQ output enable uses an
-I/O register, built from the DDR cells with both data inputs equal because
-nextpnr packs no plain flip-flop into the I/O logic.
+RGMII outputs use fast slew. RGMII data pass through IDDRX1F and ODDRX1F
+cells, and every SRAM pin except ADV/LD# (tied low in the FPGA) and the DQ
+output enable uses an I/O register, built from the DDR cells with both data
+inputs equal because nextpnr packs no plain flip-flop into the I/O logic.
 
 SRAM interface budget
 ~~~~~~~~~~~~~~~~~~~~~
@@ -102,16 +101,18 @@ then          32-bit data words. Word k is written to, or read from,
 A write word takes effect when its 32nd bit has been sampled. A read word is
 fetched while the previous word shifts out, or during the dummy byte for the
 first word, so it is the register's value at that moment. Raising CS# in the
-middle of a word discards that word only. Every register access completes
-within 1 us, so at 10 MHz the next word never waits. An access that finds the
-register bus still busy is dropped and sets HOST_OVERRUN.
+middle of a word discards that word only. Outside resets every register access
+completes within 1 us, so at 10 MHz the next word never waits. An access that
+finds the register bus still busy, for example behind a core_clk reset, is
+dropped and sets HOST_OVERRUN.
 
 Register map
 ------------
 
 All registers are 32 bits wide at 16-bit word addresses. Bits not listed read
-as zero and are ignored on write. Registers below 0x0010 are served in reg_clk,
-the others in core_clk through a request and acknowledge handshake.
+as zero and are ignored on write, and WO registers read as zero. Registers
+below 0x0010 are served in reg_clk, the others in core_clk through a request
+and acknowledge handshake.
 
 =======  ==================  ====  =================================================
 Address  Name                Type  Content
@@ -121,45 +122,45 @@ Address  Name                Type  Content
 0x0002   SCRATCH             RW    free for the host
 0x0003   IRQ_STATUS          W1C   [0] fence done, [1] SRAM write lost, [2] clock
                                    event, [3] MDIO done, [4] host overrun
-0x0004   IRQ_ENABLE          RW    same bits; IRQ# is low while status AND enable
-                                   is not zero
+0x0004   IRQ_ENABLE          RW    same bits as IRQ_STATUS
 0x0005   PHY_CONTROL         RW    [0] left PHY reset, [1] right PHY reset (1 holds
                                    the PHYs in reset)
-0x0006   MDIO_COMMAND        RW    [15:0] write data, [20:16] register, [25:21] PHY,
-                                   [26] read, [27] side (1 right); starts a clause-22
-                                   frame, ignored while busy
+0x0006   MDIO_COMMAND        WO    [15:0] write data, [20:16] register, [25:21] PHY,
+                                   [26] read, [27] side (1 right). A write starts a
+                                   clause 22 frame and is ignored while one is busy
 0x0007   MDIO_STATUS         RO    [16] busy, [15:0] last read data
 0x0008   SRAM_DONE           RO    SRAM words written since reg_clk reset
-0x0010   FENCE               RW    write: request a drain fence; read: [0] busy
-0x0011   SRAM_ADDR           RW    [19:0] next SRAM word address; a write also
+0x0010   FENCE               RW    [0] busy. A write requests a drain fence
+0x0011   SRAM_ADDR           RW    [19:0] next SRAM word address. A write also
                                    restarts the data pair
-0x0012   SRAM_WDATA          WO    first write: word bits 35:32 in [3:0]; second
-                                   write: bits 31:0, queues the word, address + 1
+0x0012   SRAM_WDATA          WO    The first write gives word bits 35:32 in [3:0],
+                                   the second gives bits 31:0 and queues the word,
+                                   and the address then advances by one
 0x0013   SRAM_STATUS         RW    [0] write lost (write 1 to clear), [1] writes
                                    pending
-0x0020   DESC_INDEX          RW    [5:0] descriptor to commit
-0x0021   DESC_BASE           RW    [19:0] base word address
-0x0022   DESC_SIZE           RW    [20:0] labels (direct) or words per half (hashed)
-0x0023   DESC_SEED           RW    [19:0] hash seed, [31] valid
+0x0020   DESC_INDEX          WO    [5:0] descriptor to commit
+0x0021   DESC_BASE           WO    [19:0] base word address
+0x0022   DESC_SIZE           WO    [20:0] labels (direct) or words per half (hashed)
+0x0023   DESC_SEED           WO    [19:0] hash seed, [31] valid
 0x0024   DESC_COMMIT         WO    commits the staged descriptor
-0x0030   RW_SELECT           RW    [11:9] egress port, [8:0] rewrite index
-0x0031   RW_DATA0..2         RW    rewrite entry bits 31:0, 63:32, 71:64
+0x0030   RW_SELECT           WO    [11:9] egress port, [8:0] rewrite index
+0x0031   RW_DATA0..2         WO    rewrite entry bits 31:0, 63:32, 71:64
 0x0034   RW_COMMIT           WO    commits the staged rewrite entry
-0x0040   IMP_SELECT          RW    [9:7] ingress port, [6:0] imposition index
-0x0041   IMP_DATA0..4        RW    imposition entry bits 31:0 up to 143:128
+0x0040   IMP_SELECT          WO    [9:7] ingress port, [6:0] imposition index
+0x0041   IMP_DATA0..4        WO    imposition entry bits 31:0 up to 143:128
 0x0046   IMP_COMMIT          WO    commits the staged imposition entry
 0x0050   LOOKUP_STATUS       RO    [5:0] contexts in use, [13:8] peak since last read
 0x0051   LOOKUP_STALE        RO    SRAM responses discarded as stale
 0x0052   SRAM_READS          RO    SRAM reads issued
 0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles
-0x0100   PORT_CONFIG         RW    + 16 x port: [0] enable, [1] role (1 attachment),
+0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
                                    [13:8] table of the top label
-0x0101   PORT_MAC_LOW        RW    + 16 x port: source MAC bits 31:0
-0x0102   PORT_MAC_HIGH       RW    + 16 x port: source MAC bits 47:32
-0x0103   PORT_STATUS         RO    + 16 x port: [0] receive clock good, [1] receive
+0x0101   PORT_MAC_LOW        RW    (+ 16 x port) source MAC bits 31:0
+0x0102   PORT_MAC_HIGH       RW    (+ 16 x port) source MAC bits 47:32
+0x0103   PORT_STATUS         RO    (+ 16 x port) [0] receive clock good, [1] receive
                                    held in reset
-0x0200   EVENT               RO    + 32 x port + event code, see Counters
-0x4000   TUNNEL              RO    + 4 x counter: +0 packets (latches the bytes),
+0x0200   EVENT               RO    (+ 32 x port + event code) see Counters
+0x4000   TUNNEL              RO    (+ 4 x counter) +0 packets, which latches the bytes,
                                    +1 bytes 31:0, +2 bytes 39:32
 =======  ==================  ====  =================================================
 
@@ -188,7 +189,7 @@ Imposition entry, 144 bits:
 Bits     Field            Meaning
 =======  ===============  ===================================================
 143:120  spare            zero
-119      vid_tagged       set: serves frames tagged with vid; clear: untagged
+119      vid_tagged       set for frames tagged with vid, clear for untagged
 118:107  vid              VID the entry serves
 106:99   ttl              TTL of every imposed label
 98:96    tc               TC of every imposed label and the traffic class
@@ -203,9 +204,9 @@ Bits     Field            Meaning
 19:0     label0           outermost label
 =======  ===============  ===================================================
 
-Table descriptor: base, size, seed and valid as in the DESC registers. SRAM
-word formats are those of the specification (direct: two 18-bit slots per word;
-hashed: label in bits 35:16 and result in bits 15:0).
+The table descriptor holds base, size, seed and valid as in the DESC
+registers. The SRAM word formats (two 18-bit slots per direct word, label and
+result in a hashed bucket) are given in the specification.
 
 Loading tables
 --------------
@@ -239,28 +240,26 @@ Code  Name                Port          Counted when
 0     RX_OK               ingress       a frame arrived with good FCS and length
 1     TX_OK               egress        a frame was handed whole to the transmit MAC
 2     FCS_ERROR           ingress       bad FCS
-3     RUNT                ingress       shorter than 64 bytes (wins over a bad FCS)
+3     RUNT                ingress       shorter than 64 bytes
 4     OVERSIZE            ingress       longer than 1536 bytes
 5     RX_ABORT            ingress       RX_ER, or the frame was cut by a clock loss or reset
 6     INGRESS_OVERFLOW    ingress       ingress buffer or request queue full
 7     NOT_MPLS            ingress       non-MPLS frame on a network port
 8     TTL_EXPIRED         ingress       top label TTL 0 or 1
 9     NO_ENTRY            ingress       empty slot, or no bucket holds the label
-10    DROP_RESULT         ingress       the table said drop (also counts on its tunnel counter)
+10    DROP_RESULT         ingress       the table said drop
 11    NEXT_AT_BOTTOM      ingress       'next' on the bottom label or past the window
 12    TERM_NOT_BOTTOM     ingress       'terminate' on a label above the bottom
 13    OUT_OF_RANGE        ingress       direct label beyond the table, or invalid descriptor
 14    LOOKUP_RESET        ingress       decision lost to a lookup_clk reset
-15    IMPOSITION_INVALID  ingress       imposition entry invalid, VID mismatch or count 0
+15    IMPOSITION_INVALID  ingress       no usable imposition entry
 16    EGRESS_FULL         egress        the frame did not fit in the egress queue
 17    REWRITE_INVALID     egress        rewrite entry invalid
 18    CLOCK_LOSS          the port      the receive clock left its window
 ====  ==================  ============  =================================================
 
-A dropped frame counts exactly one drop reason. A frame with good FCS and
-length also counts RX_OK. Tunnel counters count every frame admitted to its
-egress queue, with its length on the bus, including a frame later dropped as
-REWRITE_INVALID, and DROP_RESULT frames when they are dropped.
+Which counters a frame updates, and with what length, is given in the
+specification (sections MAC, Ingress buffer and release, and Counters).
 
 Every counter wraps and is never cleared by the host, so the host works with
 differences. A tunnel counter read returns the packets and latches the bytes of
@@ -304,6 +303,6 @@ A fence request and traffic                    The fence waits for every frame w
                                                frame entered the parser before the request.
                                                Frames entering later are not waited for.
 A second fence request while one is busy       Ignored. The host polls FENCE until bit 0 clears.
-A PORT_CONFIG write and a frame                 A frame is parsed with the configuration in
+A PORT_CONFIG write and a frame                A frame is parsed with the configuration in
                                                force at its start of frame.
 =============================================  ================================================

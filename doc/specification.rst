@@ -11,8 +11,217 @@ the rewrite header is prepended and the frame is sent.
 
 Two images are built from one source. The top-level parameter ``HASHED``
 selects the direct-indexed (0) or the hashed (1) lookup engine. Everything
-else is the shell, and it is identical in both images. The types, sizes and
-register addresses below are defined once in ``rtl/common/mpls_pkg.sv``.
+else is the shell, and it is identical in both images. Types, sizes and
+register addresses are defined once in ``rtl/common/mpls_pkg.sv``. What the
+host, the PHYs and the SRAM see at the pins and registers is given in the
+interface document.
+
+Rates and budgets
+-----------------
+
+All figures assume eight ports at exactly 1 Gb/s. Frame lengths include the
+FCS. A frame of L bytes occupies L + 20 byte times on its line and carries
+L - 4 bytes on the egress bus, because the FCS is removed at receive.
+
+Frame and bus rates
+~~~~~~~~~~~~~~~~~~~
+
+==============================  ==========================================  ====================
+Figure                          Derivation                                  Value
+==============================  ==========================================  ====================
+Frame rate per port             10^9 / (84 x 8)                             1.488 Mpps
+Aggregate frame rate            8 x 1.488 Mpps                              11.90 Mpps
+Bus, 65-byte frames             8 beats, 8 x 1.471 Mpps x 8                 94.1 M/s (75.3 %)
+Bus, 69-byte frames             9 beats, 8 x 1.404 Mpps x 9                 101.1 M/s (80.9 %)
+Bus, 1529-byte frames           191 beats, 8 x 80.70 kfps x 191             123.3 M/s (98.6 %)
+Bus, 1533-byte frames           192 beats, 8 x 80.49 kfps x 192             123.6 M/s (98.9 %)
+==============================  ==========================================  ====================
+
+The bus load of a frame of L bytes is 8 x ceil((L - 4) / 8) / (L + 20). It is
+largest for frames of 8k + 5 bytes and grows with k, so the worst case is a
+1533-byte frame at 98.9 %. With sources at +100 ppm against core_clk at
+-100 ppm it is 98.93 %. The arbiter therefore switches frames with no idle
+cycle, and the round-robin gives every port its share.
+
+The requirements give about 106 M beats/s for 65-byte frames. We keep that
+figure as stated. It counts nine beats per frame, which holds when the FCS
+travels on the bus, and it is not the worst case. Counted the same way, a
+1529-byte frame takes 192 beats and 99.2 % of the bus. On our bus a 65-byte
+frame takes eight beats and a 1529-byte frame 191.
+
+Imposition writes the labels over the end of the customer's Ethernet header,
+so an imposed frame is exactly as long on the bus as on its ingress line. The
+architecture's imposed case (1533-byte frames lengthened to 1545 bytes, 194
+beats, 99.9 %) does not arise, and a 1533-byte imposed frame is the same
+192-beat, 98.9 % case as a labeled one. The frame grows only at its egress
+port, on the labeled side, where the requirements count line rate.
+
+SRAM and lookup load
+~~~~~~~~~~~~~~~~~~~~
+
+============================  ============================================  ==========
+Figure                        Derivation                                    Value
+============================  ============================================  ==========
+Labels resolved               11.90 Mpps x 3                                35.7 M/s
+SRAM reads, direct            one per label                                 35.7 M/s
+SRAM reads, hashed            two per label, as an unsplit pair             71.4 M/s
+Host writes                   156 K words/s, two cycles each                0.3 M/s
+Read budget                   0.70 x 125 MHz                                87.5 M/s
+Hashed use of the budget      (71.4 + 0.3) / 87.5                           82 %
+Lookup issue                  35.7 M/s of 93.75 M/s, one label a cycle      38 %
+Context allocation            11.9 M/s of 46.9 M/s, one every other cycle   25 %
+Release drain                 11.9 M/s of 31.25 M/s, one every 3 cycles     38 %
+Request arbiter               11.9 M/s of 62.5 M/s, one every other cycle   19 %
+============================  ============================================  ==========
+
+A host write costs two SRAM cycles because a read is never followed by a write
+in the next cycle. In the FPGA short-read alignment paper by McVicar, Hoshino,
+La Torre, Reh, Ruzzo and Hauck (Sections 3.8 and 4), index lookups in external
+memory are limited by the rate of memory operations, and keeping several reads
+in flight is the remedy. The same holds here, so the engine keeps up to 32
+walks in flight and issues a read in every free cycle.
+
+One iteration (issue, SRAM read and decode) takes about 216 ns in the direct
+variant and 235 ns in the hashed one at idle, counted from the RTL in the
+table below. Queueing at the SRAM adds little at 57 % of its cycles. By Little's
+law a three-label walk holds its context for about 0.70 us, so 11.9 Mpps need
+about 9 of the 32 contexts. A port holds a credit from its request until its
+frame's decision is consumed at release. At idle that is about 0.9 us for a
+minimum frame with three labels, or 1.3 of its 8 credits. The longest wait for
+the bus sets the real depth (see Buffer depths).
+
+=============================================================  ===============  ===============
+Iteration step                                                 Direct           Hashed
+=============================================================  ===============  ===============
+issue pipeline to the read crossing                            4 lookup cycles  5 lookup cycles
+read crossing synchronizer to SRAM issue                       3 core cycles    3 core cycles
+SRAM address register, four-cycle read, input cell, response   8 core cycles    9 core cycles
+core half response register and crossing write                 2 core cycles    2 core cycles
+response crossing synchronizer and take                        3.5 lookup       3.5 lookup
+response pipeline to loop or retire                            3 lookup cycles  3 lookup cycles
+total                                                          about 216 ns     about 235 ns
+=============================================================  ===============  ===============
+
+Idle latency
+~~~~~~~~~~~~
+
+Latency is counted from the last bit of a frame on RXD to the first bit of the
+output frame (the destination address, after preamble and start delimiter) on
+TXD. The figures are counted from the RTL register by register. They have not
+been measured in simulation.
+
+A frame whose decision is known before its end passes these stages. Every
+frame of more than about 300 bytes has its decision by then, even with seven
+labels.
+
+=====================================================================  ===========
+Stage                                                                  Time
+=====================================================================  ===========
+MAC receive (input cell, end of RX_DV, FCS check, end beat written)    24 ns
+receive crossing FIFO and stream output register                       36 ns
+parser input register, frame record written and queued                 24 ns
+release (load, decide, resolve, slot)                                  24 ns
+egress bus (pick, switch, three read stages, bus register)             56 ns
+egress input registers, descriptor with the first payload beat         48 ns
+header build (descriptor pop, entry read, check, two words, build)     88 ns
+MAC transmit (output registers, preamble and start delimiter)          80 ns
+total                                                                  about 380 ns
+=====================================================================  ===========
+
+For a minimum frame the lookup runs after the frame has ended. Its request is
+decoded about 28 ns before the last bit is received, and it then passes the
+request queue, arbiter and holding register (56 ns), the request crossing
+(32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
+decision queue and release (40 ns) before the bus stages above (272 ns). That
+is about 443 + 216 n ns in the direct variant and 443 + 235 n ns in the hashed
+one.
+
+=========================  ==============  ==============
+Labels on a 64-byte frame  Direct          Hashed
+=========================  ==============  ==============
+1                          0.66 us         0.68 us
+3                          1.09 us         1.15 us
+7                          1.96 us         2.09 us
+=========================  ==============  ==============
+
+The limit of 2 us holds with 0.85 us to spare for stacks of up to three labels.
+A seven-label stack on a minimum frame reaches the limit in the direct variant
+and misses it in the hashed variant by this count. This is an open point until
+the top-level testbench measures it.
+
+Buffer depths
+~~~~~~~~~~~~~
+
+=========================  ================  ==================================================
+Buffer                     Depth             Reason
+=========================  ================  ==================================================
+receive crossing FIFO      16 beats          absorbs 17 beats (1.09 us) while the parser holds
+                                             ``rx_ready`` low. Otherwise it holds only the
+                                             beats still in the synchronizer.
+ingress buffer             512 beats         one maximum frame waiting (192) plus what arrives
+                                             while seven other ports send maximum frames
+                                             (7 x 192 cycles, 168 beats) plus 2 us of lookup
+                                             (32 beats) is 392 beats
+frame records              32                17 minimum frames arrive in the longest bus wait
+                                             (10.75 us)
+request queue and credits  8 + 8             16 minimum frames waiting behind a frame that
+                                             waits 10.75 us for the bus, see below
+decision queue             8                 equal to ``PORT_CREDITS``, so it never fills
+lookup request crossing    16                written at most every other core_clk cycle and
+                                             read at most every other lookup_clk cycle
+lookup decision crossing   16                written at most every third lookup_clk cycle
+SRAM read and response     32 each           one entry per context, because the response
+crossings                                    crossing cannot be back-pressured
+egress queue               1536 words        eight aligned maximum frames (8 x 192 words) from
+                                             eight sources at 1/8 of line rate
+egress descriptor queue    32 + 1 in reader  fan-in at line rate queues eight frames per
+                                             aligned burst. 33 frames of 60 bytes use 264
+                                             words, so descriptors limit short frames
+=========================  ================  ==================================================
+
+The request queue and credits have no margin in one case. A port sending
+minimum frames can wait up to 7 x 192 cycles (10.75 us) for its bus turn while
+the other seven ports send maximum frames that complete together. The frames
+arriving behind it meanwhile hold all 8 credits and all 8 request queue
+entries, and the line delivers 16.0 frame times in that wait, so a 17th
+arrival in the window is dropped as INGRESS_OVERFLOW. This is an open point.
+
+Block RAM
+~~~~~~~~~
+
+The counts come from the unit notes and the out-of-context run of every unit.
+No whole-design figure is quoted here.
+
+=======================================================  =====  ==========  ======
+Memory                                                   Count  EBR each    Total
+=======================================================  =====  ==========  ======
+receive crossing FIFO (distributed RAM)                  8      0           0
+ingress buffer, 512 x 72                                 8      2           16
+imposition table, 512 x 36                               8      1           8
+egress queue, three banks of 512 x 64                    8      6           48
+rewrite table, 512 x 72                                  8      2           16
+tunnel statistics, 4096 x (32 + 40)                      1      16          16
+lookup context store, descriptors and release buffers    1      8           8
+total                                                                       112 of 208
+=======================================================  =====  ==========  ======
+
+The architecture budgeted 166. The difference is the MAC crossings in
+distributed RAM (32 EBR), a smaller lookup engine (16) and no block RAM in the
+SRAM controller and host block (6).
+
+Pins
+~~~~
+
+======  =====  ============================================================  ====  ========
+Side    VCCIO  Use                                                           Pins  Bank I/O
+======  =====  ============================================================  ====  ========
+left    2.5 V  PHY 0 to 3 (4 x 12), MDC, MDIO, PHY reset, 25 MHz reference   52    65
+right   2.5 V  PHY 4 to 7 (4 x 12), MDC, MDIO, PHY reset                     51    67
+top     3.3 V  SRAM (36 DQ, 20 address, CLK, CE#, WE#, ADV/LD#)              60    60
+bottom  3.3 V  host SPI (4), IRQ#, RESET#, configuration flash (5)           11    13
+======  =====  ============================================================  ====  ========
+
+That is 174 of the 205 user pins. The top side is full.
 
 Clocks and resets
 -----------------
@@ -22,12 +231,13 @@ Clock          Frequency           Logic
 =============  ==================  ================================================
 rx_clk[0..7]   125 MHz +/-100 ppm  RGMII receive, MAC receive, receive FIFO write
 core_clk       125 MHz (PLL)       MAC transmit, datapath, egress, SRAM, counters
-lookup_clk     93.75 MHz (PLL)     lookup engine and its half of its crossings
+lookup_clk     93.75 MHz (PLL)     lookup engine and its side of its crossings
 reg_clk        50 MHz (PLL)        SPI host port, reg_clk registers, MDIO
 =============  ==================  ================================================
 
 The PLL takes the 25 MHz reference with its VCO at 750 MHz and output dividers
-6, 8 and 15. No SRAM capture clock is used (see the SRAM interface budget).
+6, 8 and 15. No SRAM capture clock is used (see the SRAM interface budget in
+the interface document).
 
 Every domain has its own reset synchronizer (asynchronous assertion, three-flop
 release). The board reset pin, the PLL lock and, for each rx_clk domain, its
@@ -41,44 +251,59 @@ rx_clk[p]      The port's partial frame is dropped and counted as RX_ABORT. The
 core_clk       Every ingress buffer, egress queue and decision queue is
                cleared, and frames in them are lost without counting. Accepted
                SRAM writes complete first. All crossings to rx_clk, lookup_clk
-               and reg_clk restart. The lookup engine frees every context.
-               Tunnel and event counters are not cleared (their memories keep
-               their contents) but updates in flight are lost.
+               and reg_clk restart, and the lookup engine frees every context.
+               Every receive side is held in reset until its clock has been
+               qualified again (16 windows, 131 us), while transmit resumes 12
+               cycles after the reset. Counters keep their contents, but
+               updates in flight are lost. A register access whose acknowledge
+               was not yet raised is served again after the reset.
 lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
                decision with reason LOOKUP_RESET and are counted. Descriptors
                are kept.
-reg_clk        The SPI transaction in progress is abandoned. A register access
-               already raised towards core_clk completes whole or not at all.
-               Staged table entries held behind a raised request are not reset.
+reg_clk        The SPI transaction in progress is abandoned. SCRATCH,
+               IRQ_STATUS, IRQ_ENABLE, PHY_CONTROL and SRAM_DONE are cleared.
+               A register access already raised towards core_clk completes
+               whole or not at all.
 =============  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Every crossing
 port presents not-ready from the moment either side enters reset until both
 sides have restarted.
 
+The port configuration, the SRAM address and data phase, the staged
+descriptor, rewrite and imposition entries, the table memories and the counters
+have no reset and keep their values through every reset, so traffic and a
+half-staged entry survive a reset of any one domain. The registers start at
+zero after configuration.
+
 Crossing FIFOs
 ~~~~~~~~~~~~~~
 
-All frame and lookup crossings use ``cdc_fifo``: gray pointers with two-flop
+All frame and lookup crossings use ``cdc_fifo``, with gray pointers, two-flop
 synchronizers and a restart handshake. The write side leads. It raises its up
 flag only with its pointer at zero and after seeing the read side down, and the
 read side comes up only after it has seen the write side go down and up again.
 Either side dropping makes the other drop and zero its pointer, so a pointer
-that survived a reset is never compared with a fresh one. A reader of a frame
-FIFO discards words up to the next start of frame after every restart.
+that survived a reset is never compared with a fresh one. The write side stays
+down for 16 cycles and retries after 255 cycles without a start. A reader of a
+frame FIFO discards words up to the next start of frame after every restart.
+
+The read side's copy of the writer's up flag resets high. Only a low really
+sampled from the write side then counts as seen, so a read-side reset shorter
+than the writer's reaction time cannot bring the reader up against a writer
+that has not restarted.
 
 Frame stream
 ------------
 
-Inside core_clk frames move as 64-bit beats (``beat_t``): data with byte 0 of
-the frame in bits 63:56, start and end flags, the number of valid bytes in the
-end beat (0 means 8), and a receive status on the end beat (OK, FCS, RUNT,
-OVERSIZE, ABORT). The FCS is removed at receive and generated again at
-transmit, so beats never carry it.
+Inside core_clk frames move as 64-bit beats (``beat_t``). A beat carries data
+with byte 0 of the frame in bits 63:56, start and end flags, the number of
+valid bytes in the end beat (0 means 8) and, on the end beat, a receive status
+(OK, FCS, RUNT, OVERSIZE or ABORT). Beats never carry the FCS.
 
-Frame sizes are counted with the FCS. A frame of 64 to 1536 bytes is accepted.
-A shorter frame is a runt. A longer frame is cut after 1536 bytes, ends with
-status OVERSIZE, and the rest of it is discarded by the MAC.
+A frame of 64 to 1536 bytes is accepted. A shorter frame is a runt. A longer
+frame is cut when its 1537th byte arrives, and the MAC delivers its first 1532
+bytes with status OVERSIZE and discards the rest.
 
 MAC
 ---
@@ -86,13 +311,23 @@ MAC
 Receive converts RGMII (IDDRX1F, data centre-aligned by the PHY's internal
 delay) to bytes, strips the preamble and start delimiter, checks the FCS and the
 length, removes the four FCS bytes, packs eight bytes per beat and writes the
-receive FIFO (16 beats). A frame with RX_ER asserted ends as ABORT.
+receive FIFO (16 beats). The end beat carries exactly one status, taken in this
+order:
+
+#. ABORT, when RX_ER was seen before the end or the cut,
+#. OVERSIZE, when byte 1537 arrived,
+#. RUNT, when the frame had fewer than 64 bytes,
+#. FCS, when the FCS check failed,
+#. OK.
+
+A runt therefore wins over a bad FCS, and an over-length frame is OVERSIZE
+whatever its FCS.
 
 Transmit takes beats from the egress queue, pads the frame to 60 bytes, appends
 the FCS, and sends preamble, start delimiter and a 12-byte gap through ODDRX1F
 with TXC edge-aligned. Once a frame has started its beats must arrive in time.
-The egress side guarantees this because a frame is only started once it is
-wholly in the egress queue or arriving faster than the line drains it.
+The egress side guarantees this, because a frame is started only when it is
+wholly queued or arriving faster than the line drains it.
 
 Clock monitor
 ~~~~~~~~~~~~~
@@ -100,30 +335,35 @@ Clock monitor
 A free-running 12-bit gray counter in each rx_clk is sampled in core_clk. Every
 window of 1024 core_clk cycles its advance is compared with 1024 +/- 20 counts
 (+/-2 %, so +/-1 % sources pass). A window out of tolerance marks the clock bad
-at once, holds the port's rx_clk domain in reset and counts CLOCK_LOSS. After 16
-consecutive good windows (131 us) the port is released. Detection therefore
-takes at most two windows (16.4 us) and recovery at most 148 us, well inside the
-1 ms of the requirements.
+at once and holds the port's rx_clk domain in reset. After 16 consecutive good
+windows (131 us) the port is released. Detection takes at most two windows
+(16.4 us) and recovery at most 148 us, well inside the 1 ms of the
+requirements.
+
+A qualified clock that leaves its window counts one CLOCK_LOSS, however long it
+stays bad. A clock that fails while it is still being qualified, for example in
+the 131 us after a core_clk reset, is not counted.
 
 Parser and ports
 ----------------
 
-Each port has a role set by the host: network or attachment.
+Each port has a role set by the host, either network or attachment.
 
-* Network port: a frame whose EtherType (after at most one 0x8100 tag) is
-  0x8847 is sent to the lookup engine. Any other frame is dropped as NOT_MPLS.
-  A top label with TTL 0 or 1 is dropped as TTL_EXPIRED without a lookup.
-* Attachment port: every frame, whatever its EtherType, goes to imposition.
-  The VLAN tag, if any, selects the imposition entry.
+* On a network port, a frame whose EtherType (after at most one 0x8100 tag)
+  is 0x8847 is sent to the lookup engine. Any other frame is dropped as
+  NOT_MPLS. A top label with TTL 0 or 1 is dropped as TTL_EXPIRED without a
+  lookup.
+* On an attachment port, every frame goes to imposition, whatever its
+  EtherType. The VLAN tag, if any, selects the imposition entry.
 
 The parser sees the first 48 bytes. For an MPLS frame it extracts up to seven
 labels (``lookup_req_t``), the window index of the first label with S=1
 (``bottom``, 7 when none of the seven has it) and the top label's TC. The
 lookup request is issued when byte 48 has arrived. A frame that ends before
 byte 48 is shorter than the minimum frame, so it gets no lookup and is dropped
-as a runt. A port has at most 8 lookups
-outstanding, and up to 8 parsed requests wait in its request queue. A frame that
-finds the request queue full is dropped as INGRESS_OVERFLOW.
+as a runt. A port has at most 8 lookups outstanding, and up to 8 parsed
+requests wait in its request queue. A frame that finds the request queue full
+is dropped as INGRESS_OVERFLOW.
 
 Ingress buffer and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,22 +372,30 @@ Each port stores its frames in a 512 x 72 ingress buffer in arrival order. A
 frame that does not fit is cut and dropped as INGRESS_OVERFLOW. The head frame is
 released only when it is complete, its status is OK and its decision is known.
 A frame with bad status is dropped with its status's reason even when its
-lookup said drop (the lookup's decision is consumed and ignored). Releasing in
-arrival order per port keeps frames with the same ingress port and top label in
-order whatever their iteration counts.
+lookup said drop, and the lookup's decision is consumed and ignored. Releasing
+in arrival order per port keeps frames with the same ingress port and top label
+in order whatever their iteration counts.
 
-Decision order per frame: receive status, then parser drop, then the lookup or
-imposition result. Exactly one drop reason is counted for a dropped frame, and a
-frame with good receive status also counts RX_OK.
+A frame's outcome is decided by its receive status first, then by a parser
+drop, and last by the lookup or imposition result. Exactly one drop reason is
+counted for a dropped frame, and a frame with good receive status also counts
+RX_OK.
 
 Lookup engine
 -------------
+
+The two variants use the two table forms of the short-read alignment paper by
+McVicar et al. (Section 3.1, Index Construction). The direct variant is a
+directly indexed table like their pointer table, with an entry for every
+possible index whether it is used or not, so its size is fixed by the index
+width. The hashed variant is like their second table of <key, value> pairs,
+where an entry is used only when its stored key matches the key looked up.
 
 Interfaces
 ~~~~~~~~~~
 
 ``lookup_top`` has all its shell-side ports in core_clk and contains its four
-crossings: requests in, decisions out, SRAM reads out, SRAM data in. Its port
+crossings (requests in, decisions out, SRAM reads out, SRAM data in). Its port
 list is the same in both variants.
 
 =================  =====  ==========================================================
@@ -155,7 +403,7 @@ Port               Dir    Meaning
 =================  =====  ==========================================================
 lk_valid/ready     in     ``lookup_req_t`` from the shell's request arbiter
 dec_valid/ready    out    ``lookup_dec_t``, in arrival order for each ingress port
-sram_rd_*          out    ``sram_rd_req_t``: one read, or a pair in the hashed variant
+sram_rd_*          out    ``sram_rd_req_t``, one read or a pair in the hashed variant
 sram_rsp_*         in     ``sram_rd_rsp_t``, one per request, tag echoed
 desc_wr_*          in     descriptor write, 62 bits in one cycle
 ctx_in_use         out    contexts allocated, for status
@@ -174,18 +422,21 @@ reused until its last read has returned.
 
 Every SRAM read tag carries the context number and the epochs of lookup_clk
 and core_clk. An epoch register is not cleared by its own domain's reset. The
-core_clk epoch advances when its reset is released, and the lookup_clk epoch
-each time the engine comes up after a flush, every reset included, so a
-crossing that restarts without a reset cannot let an old response reach a
-context either. The epochs are four bits and wrap after 16 flushes. A response whose epochs do not
-match the current ones, or whose context has since been freed, is discarded and
-counted. The core_clk half of the lookup crossings tracks outstanding requests
-per port. When lookup_clk goes not-ready it answers each of them in order with a
-LOOKUP_RESET drop. The reset is asynchronous to core_clk, so ``lk_ready`` can
-still be high at the first two core_clk edges after lookup_clk reset asserts. A
-request accepted then is answered with LOOKUP_RESET, and a descriptor write
-accepted then is lost. The host can read a descriptor write back only through
-the walk, so it writes descriptors again after a lookup_clk reset.
+core_clk epoch advances when its reset is released. The lookup_clk epoch
+advances each time the engine comes up after a flush, every reset included, so
+a crossing that restarts without a reset cannot let an old response reach a
+context either. The epochs are four bits and wrap after 16 flushes. A response
+whose epochs do not match the current ones, or whose context has since been
+freed, is discarded and counted.
+
+The core_clk half of the lookup crossings tracks outstanding requests per
+port. When lookup_clk goes not-ready it stops popping the decision crossing,
+holds ``lk_ready`` low and answers each outstanding request in order with a
+LOOKUP_RESET drop. The lookup reset is asynchronous to core_clk, so ``lk_ready``
+can still be high at the first two core_clk edges after it asserts. A request
+accepted then is answered with LOOKUP_RESET, and a descriptor write accepted
+then is lost. The host can read a descriptor back only through the walk, so it
+writes descriptors again after a lookup_clk reset.
 
 Walk
 ~~~~
@@ -208,29 +459,29 @@ empty         slot empty, or no bucket holds the label     drop NO_ENTRY
 A descriptor with valid clear, or a direct label at or above the table size,
 ends the walk as OUT_OF_RANGE. On every drop decision the egress port and the
 rewrite index are zero, the counter index is the drop result's counter or zero,
-and ``popped`` is the number of labels read (0 for LOOKUP_RESET). The engine therefore never iterates more than
-seven times and never reads payload as a label.
+and ``popped`` is the number of labels read (0 for LOOKUP_RESET). The engine
+never iterates more than seven times and never reads payload as a label.
 
 Result code
 ~~~~~~~~~~~
 
-=========  ==========  =====================================================
-Bits 15:14 Kind        Payload
-=========  ==========  =====================================================
-00         empty       none
-01         next        table id in bits 5:0
-10         terminate   egress port in bits 11:9, rewrite index in bits 8:0
-11         drop        counter index in bits 11:0
-=========  ==========  =====================================================
+==========  ==========  =====================================================
+Bits 15:14  Kind        Payload
+==========  ==========  =====================================================
+00          empty       none
+01          next        table id in bits 5:0
+10          terminate   egress port in bits 11:9, rewrite index in bits 8:0
+11          drop        counter index in bits 11:0
+==========  ==========  =====================================================
 
-Unused payload bits are written as zero and ignored. A terminated frame counts
-on tunnel counter ``{egress port, rewrite index}``.
+Unused payload bits are written as zero and ignored.
 
 Table descriptor
 ~~~~~~~~~~~~~~~~
 
-64 descriptors (``table_desc_t``): base word address (20 bits), size (21 bits),
-seed (20 bits, hashed only) and valid. Addresses wrap modulo 2^20.
+There are 64 descriptors (``table_desc_t``), each with a base word address (20
+bits), a size (21 bits), a seed (20 bits, hashed only) and a valid bit.
+Addresses wrap modulo 2^20.
 
 Direct variant
 ~~~~~~~~~~~~~~
@@ -243,39 +494,49 @@ resolves one label.
 Hashed variant
 ~~~~~~~~~~~~~~
 
-A word is one bucket: label in bits 35:16, result in bits 15:0. A region is two
-halves of ``size`` words each, size a power of two. For label ``x`` the buckets
-are ``base + (h0(x) & (size-1))`` and ``base + size + (h1(x) & (size-1))``, read
-as a pair that no write splits. A bucket hits when its result is not empty and
-its label equals ``x``. Bucket 0 wins when both hit.
+A word is one bucket, with the label in bits 35:16 and the result in bits 15:0.
+A region is two halves of ``size`` words each, size a power of two. For label
+``x`` the buckets are ``base + (h0(x) & (size-1))`` and ``base + size + (h1(x)
+& (size-1))``, read as a pair that no write splits. A bucket hits when its
+result is not empty and its label equals ``x``. Bucket 0 wins when both hit.
 
 Each hash has three stages. Bit j of the seeded stage is the parity of ``x &
 (BASE[k][j] ^ (seed & SEEDED[k][j]))``. Every nibble of that result then passes
 through a fixed 4-bit S-box (the one of the PRESENT block cipher), and bit j of
 ``hk`` is the parity of the substituted value under ``MIX[k][j]``. The constants
-are drawn by ``model/hash_constants.py``, which also writes them to
+are drawn by ``model/hash_constants.py``, which also writes
 ``rtl/common/mpls_hash_pkg.sv``. No multiplier is used.
 
 Two properties decide this form.
 
 * The seed selects which label bits enter each XOR, not a constant added to
-  the result. A seed that only XORs a constant into the index would move every
-  bucket by the same amount and keep every collision, so a new seed must change
-  which labels collide.
+  the result. A constant would move every bucket by the same amount and keep
+  every collision, so a new seed must change which labels collide.
 * The S-box makes the hash non-linear. With two linear hashes the pair of
   bucket indexes is a linear function of the label, and a large region falls
   apart into many small independent sub-tables. The model measured a first
   insertion failure at 21 % load for halves of 65,536 words with linear hashes
   and about 53 % with the S-box stage.
 
+Only BASE is drawn to full rank, so a seed can leave the seeded stage with rank
+below 20. The host must choose a seed whose seeded stage has full rank in both
+hashes (``seed_full_rank`` in ``model/hash_constants.py``). About one seed in
+ten qualifies. The hardware accepts any seed. Lookups stay correct under a
+seed below full rank, because a hit needs the stored label, but labels then
+share seeded values in pairs or larger groups. The load at the first failed
+insertion falls, and a group of three or more labels that share both buckets
+cannot be placed at all. The host then chooses another seed and reloads the
+region.
+
 Imposition
 ----------
 
 Each port has 128 imposition entries of 144 bits (``imposition_entry_t``), four
-36-bit words in one EBR of 512 x 36, the widest single-EBR shape. An untagged or priority-tagged frame uses entry 0 and
-needs ``vid_tagged`` clear. A frame tagged with VID v (v != 0) uses entry
-``v[6:0]`` and needs ``vid_tagged`` set and ``vid == v``. A mismatch or a clear
-valid bit drops the frame as IMPOSITION_INVALID.
+36-bit words in one EBR of 512 x 36, the widest single-EBR shape. An untagged
+or priority-tagged frame uses entry 0 and needs ``vid_tagged`` clear. A frame
+tagged with VID v (v != 0) uses entry ``v[6:0]`` and needs ``vid_tagged`` set
+and ``vid == v``. A mismatch, a clear valid bit or a count of 0 drops the frame
+as IMPOSITION_INVALID.
 
 The entry is read at release as one unbroken four-cycle burst through the
 table's single arbitrated port, and a host commit is written through the same
@@ -283,16 +544,19 @@ port as one unbroken four-cycle burst, so a header is built from the whole old
 or the whole new entry. The labels (count 1 to 3, label0 outermost, S set on
 the last, TC and TTL from the entry) overwrite the last 4 x count bytes of the
 customer's Ethernet header in place, so the frame keeps its length on the bus.
-Its descriptor then strips ``h - 4 x count`` bytes, h being 14 or 18.
+Its descriptor then strips ``h - 4 x count`` bytes, h being 14 or 18. The
+traffic class of an imposed frame, and so the PCP of its egress tag, is the
+entry's TC.
 
 Egress bus
 ----------
 
 The bus is a pipelined 8:1 round-robin multiplexer of whole frames, one beat per
 core_clk cycle, broadcast to every egress queue with ``bus_desc_t`` on the first
-beat: egress port, length in bus bytes, strip length, rewrite index, traffic
-class, tunnel counter index and the fence generation. The arbiter switches from
-one frame to the next with no idle cycle. The bus never stalls.
+beat. The descriptor holds the egress port, the length in bus bytes, the strip
+length, the rewrite index, the traffic class, the tunnel counter index and the
+fence generation. The arbiter switches from one frame to the next with no idle
+cycle. The bus never stalls.
 
 =================  =========================================================
 Frame              Strip length
@@ -305,26 +569,37 @@ Egress queue and rewrite
 ------------------------
 
 Each port has a 1536 x 72 egress queue (6 EBR) and a 512 x 72 rewrite table (2
-EBR). A frame is admitted only if its whole length fits, otherwise it is dropped
-as EGRESS_FULL on the egress port. The egress side removes ``strip`` bytes,
-prepends the rewrite header (destination MAC from the entry, source MAC of the
-port, an 802.1Q tag with PCP = tc and the entry's VID when enabled, and the
-EtherType of the entry) and hands the frame to the MAC. A clear valid bit drops
-the frame as REWRITE_INVALID. Transmission starts as soon as the beat holding
-the first byte after the strip is queued, at most five beats after the first,
-because that byte can decide the EtherType.
+EBR). A frame of L bus bytes takes ceil(L / 8) queue words and one of 32
+descriptor entries. It is admitted on its first beat only if both fit, and is
+otherwise dropped as EGRESS_FULL on the egress port.
+
+The egress side removes ``strip`` bytes, prepends the rewrite header and hands
+the frame to the MAC. The header is the entry's destination MAC, the port's
+source MAC, an 802.1Q tag with PCP = traffic class and the entry's VID when
+enabled, and the EtherType of the entry. A clear valid bit drops the frame as
+REWRITE_INVALID. Transmission starts as soon as the beat holding the first byte
+after the strip is queued, at most five beats after the first, because that
+byte can decide the EtherType.
+
+ET_IP_VERSION gives 0x0800 when the first payload nibble is 4 and 0x86DD when
+it is 6. Any other nibble, or a frame with no payload byte, cannot be typed, so
+the frame is dropped as REWRITE_INVALID.
 
 Counters
 --------
 
-Event counters: 32 per port, 32 bits, wrapping, indexed by ``event_e``. Each
-port has its own counter memory and event stream, so the ports never queue
-behind each other for one memory port. Tunnel counters: 4096 entries of 32-bit packets and 40-bit bytes,
-wrapping. A forwarded frame counts on admission to its egress queue with its bus
-length. A DROP_RESULT frame counts on its drop counter at release. Two updates of
-one counter in consecutive cycles are both counted (the read-modify-write pipeline
-forwards). A host read of a tunnel counter returns packets and latches the
-bytes of the same instant.
+Event counters are 32 per port, 32 bits wide and wrapping, indexed by
+``event_e``. Each port has its own counter memory and event stream, so the
+ports never queue behind each other for one memory port. Tunnel counters are
+4096 entries of 32-bit packets and 40-bit bytes, also wrapping.
+
+* A forwarded frame counts on its tunnel counter when it is admitted to its
+  egress queue, with its length in bus bytes. A terminated frame uses counter
+  ``{egress port, rewrite index}``, and an imposed frame the entry's counter.
+* A frame dropped later as REWRITE_INVALID has already counted on its tunnel
+  counter and keeps that count.
+* A DROP_RESULT frame counts on the result's counter at release, also in bus
+  bytes.
 
 Drain fence
 -----------
@@ -339,9 +614,11 @@ buffers, ingress buffers, bus, egress queues). A second request while one is
 busy is ignored.
 
 The generation flips only after every SRAM word accepted before the request has
-been written. Otherwise a switch word still queued behind lookup reads would let
-a frame that starts after the flip read the old result while carrying the new
-generation, and the fence would not wait for it (found by the update model).
+been written. The host block holds the request until then, so the host may
+write FENCE straight after the word that switches a result. Without the wait, a
+switch word still queued behind lookup reads would let a frame that starts
+after the flip read the old result while carrying the new generation, and the
+fence would not wait for it.
 
 To retarget a label the host writes a new rewrite or imposition entry at a free
 index, switches the SRAM result to it, requests a fence, and frees the old index
@@ -350,61 +627,129 @@ when the fence completes.
 SRAM controller
 ---------------
 
-One port, 125 MHz, 36-bit words, address and control through output registers,
-read data through input registers. Reads and writes are arbitrated with
-work-conserving priority to reads, except that a write waiting 64 cycles is
-issued next. A hashed pair occupies two consecutive cycles and is never split. A
-read is never followed by a write in the next cycle, so one idle cycle separates
-them and the data bus never sees both drivers. Writes complete in order. Read
-data are taken from the input register ``SRAM_READ_LATENCY`` (4) core_clk cycles
-after the address register. An accepted write finishes its data cycle even if
-core_clk reset asserts meanwhile.
+The controller drives one port at 125 MHz with 36-bit words, address and control
+through output registers and read data through input registers. Reads have
+work-conserving priority over writes, except that a write waiting 64 cycles is
+issued next. A hashed pair occupies two consecutive cycles and is never split.
+A read is never followed by a write in the next cycle, so one idle cycle
+separates them and the data bus never sees both drivers. Writes complete in
+order. Read data are taken from the input register ``SRAM_READ_LATENCY`` (4)
+core_clk cycles after the address register. An accepted write finishes its data
+cycle even if core_clk reset asserts meanwhile.
 
-The SRAM clock is forwarded with ODDRX1F inverted, so its rising edge is at the
-middle of the address and data eyes. The budget that fixes the capture at four
-cycles is in the interface document.
+The SRAM clock is forwarded inverted through ODDRX1F, so its rising edge is at
+the middle of the address and data eyes. The budget that fixes the capture at
+four cycles is in the interface document.
 
 Host port
 ---------
 
-SPI mode 0 (clock idle low, both sides sample on the rising edge), clock at
-most 10 MHz, most significant bit first. reg_clk oversamples SCK, CS# and MOSI
-through two-flop synchronizers. MISO changes within 80 ns after the SCK rising
-edge that sampled the previous bit, and is driven only while CS# is low.
+The SPI slave runs in reg_clk, which oversamples SCK, CS# and MOSI through
+two-flop synchronizers. The protocol and register map are in the interface
+document. Registers 0x0000 to 0x000F live in reg_clk, all others in core_clk.
 
-A transaction runs from CS# falling to CS# rising.
+Accesses reach core_clk through a request and acknowledge handshake whose
+address and data are held stable and are never reset behind a raised request.
+An access to a core_clk register waits while core_clk is in reset. If its
+acknowledge was not yet raised when the reset came, it is served again after
+the reset. That is safe because an SRAM word write or a commit only writes the
+same staged data again. An SPI word that needs the register bus while an access
+is still waiting is dropped and sets HOST_OVERRUN.
 
-============  =================================================================
-Byte          Content
-============  =================================================================
-0             command: 0x02 write, 0x0B read, 0x12 write at one address,
-              0x1B read at one address
-1, 2          register word address, most significant byte first
-3             reads only: one dummy byte, MISO undefined
-then          32-bit data words. Word k goes to, or comes from, address A + k
-              (A for 0x12 and 0x1B)
-============  =================================================================
+SRAM words are written through REG_SRAM_ADDR and REG_SRAM_WDATA as given in
+the interface document, and REG_SRAM_DONE counts completed words in reg_clk.
 
-A write word is performed when its last bit has been sampled. A read word is
-fetched when the previous word starts shifting out (the first one during the
-dummy byte). An access still in progress when the next word needs the register
-bus is dropped and sets the HOST_OVERRUN interrupt bit, which cannot happen at
-10 MHz because every access completes within 1 us. A transaction cut short by
-CS# loses only its incomplete word.
+MDIO
+~~~~
 
-Register accesses reach core_clk through a request and acknowledge handshake
-whose address and data are held stable and are never reset behind a raised
-request. Registers 0x0000 to 0x000F live in reg_clk, all others in core_clk.
+One clause 22 master serves the two PHY sides, one frame at a time. MDC is
+reg_clk / 20 (2.5 MHz). A frame has 32 preamble bits and 32 frame bits, so it
+takes 25.6 us. MDIO changes after the falling MDC edge and read data are
+sampled one reg_clk cycle before the rising edge. A write to MDIO_COMMAND
+starts a frame on the side that its bit 27 selects, and it is ignored while a
+frame is busy. Completion sets IRQ bit 3, and MDIO_STATUS holds the data of
+the last read.
 
-SRAM words are written through REG_SRAM_ADDR and REG_SRAM_WDATA. The address
-register loads the word address and resets the data phase. Each pair of writes
-to REG_SRAM_WDATA gives bits 35:32 (in bits 3:0) and then bits 31:0, which
-queues the word and increments the address. A burst with command 0x12 at
-REG_SRAM_WDATA therefore writes consecutive words at 64 SCK cycles each, about
-156 K words/s at 10 MHz. REG_SRAM_DONE counts completed words in reg_clk.
+Protocol models
+---------------
+
+The table update protocol and the lookup pipeline were model-checked with two
+Murphi models before their RTL was written. The note "Model checking" gives the
+models, their sizes and counterexamples. What they found and what we decided:
+
+* The update model found that a fence requested right after queueing the
+  switch word lets a frame read the old result under the new generation. The
+  fence now waits for every accepted SRAM word (see Drain fence). The model
+  checks a host that waits by itself, and the RTL moves that wait into the
+  host block.
+* The pipeline model found that the core half must not pop the decision
+  crossing once any crossing is down, and must keep ``lk_ready`` low until it
+  has answered every outstanding request. The engine frees every context,
+  release entry and sequence number in every cycle in which any of its crossing
+  ends is not running. The response crossing holds one entry per context,
+  because it cannot be back-pressured.
+* With a low wait of 2 cycles a restart bounced after a reset, and a response
+  issued before the second flush matched the next request. We advance the
+  lookup epoch on every flush, reset or not, so the design no longer relies on
+  the low wait being long. The model still flips its one-bit epoch on resets
+  only, so the per-flush epoch is not model-checked.
+* The read side of ``cdc_fifo`` resets its copy of the writer's up flag high
+  (see Crossing FIFOs). The pipeline model was checked with that copy reset
+  low, so the RTL's reset value is not the one checked.
+* Turning the epoch check off gave no counterexample at the checked size, so
+  the epochs are not shown to be needed there.
+
+The pipeline model is checked at 2 ports, 2 contexts, 1 credit per port, 2
+iterations, crossings of depth 2, one SRAM stage, no SRAM stalls, a low wait of
+4 and a retry of 8 cycles, and one reset per run. It models the combinational
+write ready of the earlier ``cdc_fifo``, not the registered one. Reordering
+inside one port under a reset is therefore unchecked. The update model leaves
+out resets, SRAM timing, imposition entries and the two-part staging of a word.
+
+Floorplan and flow
+------------------
+
+The design is synthesized with Yosys (``read_slang``, ``synth_ecp5
+-nowidelut``) and placed and routed with nextpnr-ecp5 on the static placer.
+Every unit is first timed out of context with its clocks a third above their
+system frequency. The first pass missed that margin in five of seven units (run
+record "Out-of-context timing, first pass").
+
+The floorplan has these regions.
+
+* The lookup engine takes one central rectangle. It is sized from the hashed
+  engine out of context (3,182 LUT4 equivalents, 2,064 flip-flops, 8 EBR) with
+  about 30 % spare, which gives 4,140 LUT4, 2,680 flip-flops and 11 EBR sites,
+  or about 520 logic tiles at eight LUT4 each. The direct engine (2,307 LUT4
+  equivalents) fits the same rectangle.
+* Each port group (MAC, ingress port and egress port) is placed near its pins,
+  PHY 0 to 3 on the left and PHY 4 to 7 on the right, with room for the parser
+  to grow by a tenth.
+* The SRAM controller is placed under the top banks and the host block beside
+  the bottom bank.
+
+The shell is placed once. A committed script writes a lock file from that
+placement, and the committed lock file binds every shell cell to its site in
+both variants. Lock data are kept per shell unit. A shell fix places only the
+changed unit again, once, outside the lookup rectangle and with every other
+shell cell locked, and the new lock file is applied to both variants. Each
+variant's lookup engine is then placed inside its rectangle.
+
+This lock flow is not built yet. The first place and route runs without
+regions and locks.
+
+nextpnr times paths between clocks that it believes related, and the LPF cannot
+declare them false. We therefore exclude every crossing path with
+``--ignore-rel-clk``. Each crossing must then be bounded on the routed design by
+a project script. A path into a synchronizer (gray pointer or single bit) must
+be shorter than the smaller clock period (8 ns), and a held data path (FIFO
+memory to its reader, register handshake address and data) shorter than two
+periods of the receiving clock. That script is not built yet either, so no
+crossing is bounded today.
 
 Test cases
 ----------
 
 The bit-exact model in ``model/`` writes every test case to
-``tests/cases/<name>/``. The format is given in ``doc/test_cases.rst``.
+``tests/cases/<name>/``, in the format given in the document "Test case
+format".

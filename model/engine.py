@@ -251,7 +251,10 @@ class Engine:
         outcome.egress_port = egress_port
         outcome.tunnel = (counter_index, len(data))
         entry = self.rewrite.get((egress_port, rewrite_index))
-        if entry is None or not entry.valid:
+        body = outcome.bus_frame[strip:]
+        untyped = entry is not None and entry.ethertype == ET_IP_VERSION and body[:1] not in (b"", ) \
+            and body[0] >> 4 not in (4, 6)
+        if entry is None or not entry.valid or untyped or (entry.ethertype == ET_IP_VERSION and not body):
             outcome.reason = Event.REWRITE_INVALID
             outcome.events.append((egress_port, Event.REWRITE_INVALID))
             return outcome
@@ -302,7 +305,7 @@ class Engine:
         elif entry.ethertype == ET_MPLS:
             ethertype = frames.ETH_MPLS
         else:
-            ethertype = frames.ETH_IPV6 if body[:1] and body[0] >> 4 == 6 else frames.ETH_IPV4
+            ethertype = frames.ETH_IPV6 if body[0] >> 4 == 6 else frames.ETH_IPV4
         vlan = (entry.vid, tc) if entry.vlan_enable else None
         header = frames.ethernet_header(entry.dst_mac, self.ports[port].mac, ethertype, vlan)
         return frames.with_fcs(frames.pad(header + body))

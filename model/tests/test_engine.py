@@ -210,6 +210,14 @@ class FrameTest(unittest.TestCase):
         frame = frames.mpls_frame(0x02005E100000, 2, [0x100], 90, ip_version=4)
         self.assertEqual(self.engine.process(1, frame).frame[12:14].hex(), "86dd")
 
+    def test_unknown_ip_version_is_rewrite_invalid(self):
+        self.engine.rewrite[(3, 7)] = RewriteEntry(dst_mac=1, ethertype=ET_IP_VERSION)
+        frame = bytearray(frames.mpls_frame(0x02005E100000, 2, [0x100], 90, ip_version=4))
+        frame[18] = 0x55
+        outcome = self.engine.process(1, frames.with_fcs(bytes(frame[:-4])))
+        self.assertIsNone(outcome.frame)
+        self.assertEqual(outcome.reason, Event.REWRITE_INVALID)
+
     def test_rewrite_invalid_still_counts_tunnel(self):
         self.engine.rewrite[(3, 7)] = RewriteEntry(dst_mac=1, valid=False)
         outcome = self.engine.process(0, frames.mpls_frame(1, 2, [0x100], 64))
