@@ -48,7 +48,9 @@ queueing the word. A write can then wait behind lookup reads while the fence
 flips the generation, so a frame that arrives after the request reads the old
 result, carries the new generation and is not waited for. The host frees the
 old index, rewrites it, and the frame leaves with the new customer's header.
-We propose to add that rule to the drain fence section of the specification.
+The design takes the rule into hardware instead: the host block holds a fence
+request until every accepted SRAM word has been written, and only then flips
+the generation (see the drain fence section of the specification).
 
 Lookup pipeline
 ---------------
@@ -119,14 +121,15 @@ Open points
 
 * With a low wait of 2 cycles the restart handshake bounced after a reset. The
   engine then freed its contexts again without an epoch change, and a response
-  issued before the second flush was applied to the next request. With a low
-  wait of 4 cycles or more this was not reached, so the model relies on the low
-  wait being long against the synchronizer delay. Advancing the lookup epoch
-  on every flush, not only on a reset, would remove that dependence.
-* Turning the epoch check off did not give a counterexample at the committed
+  issued before the second flush was applied to the next request. The design
+  now advances the lookup epoch once for every flush, a reset included, and
+  the model does the same, so this no longer depends on the low wait.
+* Turning the epoch check off did not give a counterexample at the checked
   size, so the epochs are not shown to be needed there.
-* After a read side reset the copy of wr_up in ``cdc_fifo`` starts at zero, so
-  the reader takes "writer seen low" from the reset value. A reset shorter than
-  the writer's reaction time could then bring the reader up against a writer
-  that has not yet restarted. The model keeps the committed reset value
-  (``UP_SYNC_RESET``) and did not reach this at its size.
+* After a read side reset the copy of wr_up in ``cdc_fifo`` used to start at
+  zero, so the reader could take "writer seen low" from the reset value. It
+  now resets high, so only a low really sampled counts, and the model uses the
+  same value (``UP_SYNC_RESET``).
+* The crossing FIFO's write ready is now registered in the RTL. The model
+  still computes it in the same cycle, which accepts the same writes one cycle
+  earlier at most. This difference is not checked.

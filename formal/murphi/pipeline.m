@@ -12,7 +12,7 @@ const
   RESET_STAGES : 3;
   RESETS       : 1;  -- resets of either domain in one run
   STALLS       : false;  -- host writes may hold SRAM reads back
-  UP_SYNC_RESET : false;  -- reset value of the read side copy of wr_up
+  UP_SYNC_RESET : true;   -- reset value of the read side copy of wr_up
 
 type
   Port    : 0..PORTS-1;
@@ -95,6 +95,7 @@ var
 
   -- lookup_clk
   lk_epoch    : Epoch;
+  engine_down : boolean;  -- the engine has flushed and not yet come up
   epoch_s1    : Epoch;
   epoch_s2    : Epoch;
   contexts    : array [Ctx] of Context;
@@ -264,6 +265,7 @@ begin
   resets_left := RESETS;
   core_epoch := 0;
   lk_epoch := 0;
+  engine_down := false;
   epoch_s1 := 0;
   epoch_s2 := 0;
   for p : Port do next_ident[p] := 0; endfor;
@@ -303,7 +305,6 @@ begin
 
   if lk_reset > 0 then
     lk_reset := lk_reset - 1;
-    if lk_reset = 0 then lk_epoch := 1 - lk_epoch; endif;
   else
     ready := rd_running(requests) & wr_running(decisions) & wr_running(reads) & rd_running(responses);
 
@@ -360,9 +361,13 @@ begin
     rd_edge(requests, req_pop);
     wr_edge(decisions, dec_push, decision);
 
+    -- The lookup epoch advances once per flush, a reset included
     if !ready then
+      if !engine_down then lk_epoch := 1 - lk_epoch; endif;
+      engine_down := true;
       if FAULT != 1 then flush_engine(); endif;
     else
+      engine_down := false;
       if rsp_pop then
         if rsp.lk_epoch = lk_epoch & rsp.core_epoch = epoch_view & contexts[rsp.ctx].state != Free then
           if contexts[rsp.ctx].state != Wait then

@@ -52,3 +52,15 @@ Testbench case: assert lookup_clk reset alone while two SRAM reads are in the co
 - SRAM stalls from host writes in the pipeline model.
 - Resets in the update model, and imposition entries.
 - The reset value of the read side copy of wr_up in `cdc_fifo` with a reset shorter than the writer's reaction time.
+
+## Rerun with the design's epoch and reset value
+
+The pipeline model was changed to match two later design decisions: the lookup epoch advances once for every flush (a reset included) instead of on reset release, and the read side's copy of `wr_up` resets high (`UP_SYNC_RESET : true`). Both runs were made with `formal/murphi/run_models.sh` at the same size as above.
+
+| Run | States | Time | Result |
+|---|---|---|---|
+| `make model`, update | 4,821 | 0 s | no error |
+| `make model`, pipeline | 6,315,497 | 208 s | no error |
+| `run_models.sh --faults` | | | 7 of 8 faults caught |
+
+Pipeline FAULT 2 (the core half pops decisions while it answers with LOOKUP_RESET) is no longer caught at this size. With the reset value high, the crossing no longer bounces after a reset at this size, and no decision is left in the crossing when the core half starts answering, so the model no longer shows why the rule is needed. The fault stays listed as not caught. The lookup unit testbench's reset sweeps (two resets 0 to 40 cycles apart in every domain order) exercise the same rule in the RTL.
