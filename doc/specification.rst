@@ -359,9 +359,9 @@ Each port has a role set by the host, either network or attachment.
 The parser sees the first 48 bytes. For an MPLS frame it extracts up to seven
 labels (``lookup_req_t``), the window index of the first label with S=1
 (``bottom``, 7 when none of the seven has it) and the top label's TC. The
-lookup request is issued when byte 48 has arrived. A frame that ends before
-byte 48 is shorter than the minimum frame, so it gets no lookup and is dropped
-as a runt. A port has at most 8 lookups outstanding, and up to 8 parsed
+lookup request is issued when byte 48 has arrived and the frame goes on. A
+frame of 48 bytes or fewer before its FCS is shorter than the minimum frame, so
+it gets no lookup and is dropped as a runt. A port has at most 8 lookups outstanding, and up to 8 parsed
 requests wait in its request queue. A frame that finds the request queue full
 is dropped as INGRESS_OVERFLOW.
 

@@ -50,9 +50,9 @@ module ingress_block
   import ingress_pkg::*;
 
   // PORTS
-  request_t                      req_head [PORTS];
+  request_t                      req_offer [PORTS];
   logic [PORTS-1:0]              req_empty, req_pop;
-  logic [PORTS-1:0]              dec_push, dec_full, dec_pop;
+  logic [PORTS-1:0]              dec_push, dec_pop;
   logic [PORTS-1:0]              imp_we, commit_block, imp_read;
   logic [IMP_AW-1:0]             imp_waddr;
   logic [35:0]                   imp_wdata;
@@ -78,12 +78,12 @@ module ingress_block
       .rx_valid       (rx_valid[p]),
       .rx_ready       (rx_ready[p]),
       .rx_beat        (rx_beat[p]),
-      .req_head       (req_head[p]),
+      .req_offer      (req_offer[p]),
       .req_empty      (req_empty[p]),
       .req_pop        (req_pop[p]),
+      .req_taken      (req_taken),
       .dec_push       (dec_push[p]),
       .dec_data       (dec),
-      .dec_full       (dec_full[p]),
       .dec_pop        (dec_pop[p]),
       .imp_we         (imp_we[p]),
       .imp_waddr      (imp_waddr),
@@ -112,37 +112,49 @@ module ingress_block
   // LOOKUP REQUESTS
   // A port may hold PORT_CREDITS lookups between issue and the release that
   // consumes the decision, so its decision queue never fills. The grant is
-  // registered before the request is read out, so a request leaves at most every
-  // other cycle, far above the frame rate of all ports together.
+  // registered, the granted port pops its request into its own offer register,
+  // and the offers are merged into lk_req a cycle later. A request therefore
+  // leaves at most every other cycle, far above the frame rate of all ports.
   logic [PORTS-1:0][3:0] credits;
   logic [PORTS-1:0]      eligible;
-  logic                  grant_valid, req_load;
-  logic [PORT_W-1:0]     grant_port;
+  logic                  grant_valid, req_load, fetched, req_taken;
+  logic [PORT_W-1:0]     grant_port, fetch_port;
+  request_t              offer_merged;
 
-  assign req_load = grant_valid && (!lk_valid || lk_ready);
+  assign req_load  = grant_valid && !fetched;
+  assign req_taken = fetched && (!lk_valid || lk_ready);
 
   always_comb begin
     req_pop = '0;
     if (req_load) req_pop[grant_port] = 1'b1;
+    offer_merged = '0;
+    for (int p = 0; p < PORTS; p++) offer_merged = offer_merged | req_offer[p];
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       lk_valid    <= 1'b0;
+      fetched     <= 1'b0;
+      fetch_port  <= '0;
       grant_valid <= 1'b0;
       grant_port  <= '0;
       eligible    <= '0;
       for (int p = 0; p < PORTS; p++) credits[p] <= 4'(PORT_CREDITS);
     end else begin
       if (req_load) begin
-        lk_valid    <= 1'b1;
+        fetched     <= 1'b1;
+        fetch_port  <= grant_port;
         grant_valid <= 1'b0;
-      end else begin
-        if (lk_ready) lk_valid <= 1'b0;
-        if (!grant_valid && |eligible) begin
-          grant_valid <= 1'b1;
-          grant_port  <= round_robin(eligible, grant_port);
-        end
+      end else if (!grant_valid && |eligible) begin
+        grant_valid <= 1'b1;
+        grant_port  <= round_robin(eligible, grant_port);
+      end
+
+      if (req_taken) begin
+        fetched  <= 1'b0;
+        lk_valid <= 1'b1;
+      end else if (lk_ready) begin
+        lk_valid <= 1'b0;
       end
 
       for (int p = 0; p < PORTS; p++) begin
@@ -152,21 +164,30 @@ module ingress_block
     end
 
   always_ff @(posedge clk)
-    if (req_load) begin
-      lk_req.port     <= grant_port;
-      lk_req.table_id <= req_head[grant_port].table_id;
-      lk_req.bottom   <= req_head[grant_port].bottom;
-      lk_req.labels   <= req_head[grant_port].labels;
+    if (req_taken) begin
+      lk_req.port     <= fetch_port;
+      lk_req.table_id <= offer_merged.table_id;
+      lk_req.bottom   <= offer_merged.bottom;
+      lk_req.labels   <= offer_merged.labels;
     end
 
-  assign dec_ready = !dec_full[dec.port];
+  // Credits keep every decision queue from filling, so decisions are taken in
+  // every cycle after reset without looking at dec.port.
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) running <= 1'b0;
+    else        running <= 1'b1;
+
+  assign dec_ready = running;
 
   // DROP STATISTICS
+  // The round-robin pick is registered before the record is read out, because
+  // a statistics record is rare and the pick spans all ports.
   logic [PORT_W-1:0] st_last, st_pick;
-  logic              st_load;
+  logic              st_picked, st_load;
 
-  assign st_pick = round_robin(st_req, st_last);
-  assign st_load = (!st_valid || st_ready) && |st_req;
+  assign st_load = st_picked && (!st_valid || st_ready);
 
   always_comb begin
     st_ack = '0;
@@ -175,13 +196,22 @@ module ingress_block
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      st_valid <= 1'b0;
-      st_last  <= '0;
-    end else if (st_load) begin
-      st_valid <= 1'b1;
-      st_last  <= st_pick;
-    end else if (st_ready) begin
-      st_valid <= 1'b0;
+      st_valid  <= 1'b0;
+      st_picked <= 1'b0;
+      st_pick   <= '0;
+      st_last   <= '0;
+    end else begin
+      if (!st_picked && |st_req) begin
+        st_picked <= 1'b1;
+        st_pick   <= round_robin(st_req, st_last);
+      end
+      if (st_load) begin
+        st_picked <= 1'b0;
+        st_valid  <= 1'b1;
+        st_last   <= st_pick;
+      end else if (st_ready) begin
+        st_valid <= 1'b0;
+      end
     end
 
   always_ff @(posedge clk)
@@ -199,7 +229,7 @@ module ingress_block
   logic [IMP_WORDS-1:0][35:0]  commit_words;
   logic [1:0]                  commit_word;
 
-  assign imp_wr_ready = !commit_pending;
+  assign imp_wr_ready = running && !commit_pending;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -25,14 +25,17 @@ module ingress_bus
   // The choice is renewed every other cycle until four beats remain, so ports
   // that become ready late still get their turn. Every released frame has at
   // least eight beats, more than the three cycles from a switch to a choice.
+  // The slot flags are registered before the round-robin search, with the
+  // slot taken in the same cycle already removed.
   logic              pick_valid, next_valid;
   logic [PORT_W-1:0] pick_port, next_port;
+  logic [PORTS-1:0]  offered;
   slot_t             next_slot;
   logic              switch_now, final_beat, repick;
   logic [7:0]        left;
 
   assign switch_now = next_valid && (!stream_active || final_beat);
-  assign repick     = !pick_valid && |slot_valid && (!next_valid || (stream_active && left > 8'd4));
+  assign repick     = !pick_valid && |offered && (!next_valid || (stream_active && left > 8'd4));
 
   always_comb begin
     take = '0;
@@ -41,13 +44,15 @@ module ingress_bus
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      offered    <= '0;
       pick_valid <= 1'b0;
       pick_port  <= '0;
       next_valid <= 1'b0;
       next_port  <= '0;
     end else begin
+      offered    <= slot_valid & ~take;
       pick_valid <= repick;
-      if (repick) pick_port <= round_robin(slot_valid, stream_port);
+      if (repick) pick_port <= round_robin(offered, stream_port);
       if (pick_valid) begin
         next_valid <= 1'b1;
         next_port  <= pick_port;
@@ -111,48 +116,65 @@ module ingress_bus
     end
 
   // READ PIPELINE
-  // Two stages follow the issue: the block RAM read and its output register in the port.
-  logic              stage1_valid, stage2_valid;
-  logic [PORT_W-1:0] stage1_port, stage2_port;
-  logic [63:0]       stage1_overlay, stage2_overlay;
-  logic [7:0]        stage1_mask, stage2_mask;
-  bus_desc_t         stage1_desc, stage2_desc;
+  // Two stages follow the issue in the port (block RAM and its output
+  // register), and a third merges the ports in two halves.
+  logic              stage1_valid, stage2_valid, stage3_valid;
+  logic [63:0]       stage1_overlay, stage2_overlay, stage3_overlay;
+  logic [7:0]        stage1_mask, stage2_mask, stage3_mask;
+  bus_desc_t         stage1_desc, stage2_desc, stage3_desc;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       bus_valid    <= 1'b0;
     end else begin
       stage1_valid <= stream_active;
       stage2_valid <= stage1_valid;
-      bus_valid    <= stage2_valid;
+      stage3_valid <= stage2_valid;
+      bus_valid    <= stage3_valid;
     end
 
   always_ff @(posedge clk) begin
-    stage1_port    <= stream_port;
     stage1_overlay <= beat_index == 2'd3 ? 64'd0 : overlay[23 - 8*beat_index -: 8];
     stage1_mask    <= beat_index == 2'd3 ? 8'd0 : mask[23 - 8*beat_index -: 8];
     stage1_desc    <= desc;
-    stage2_port    <= stage1_port;
     stage2_overlay <= stage1_overlay;
     stage2_mask    <= stage1_mask;
     stage2_desc    <= stage1_desc;
+    stage3_overlay <= stage2_overlay;
+    stage3_mask    <= stage2_mask;
+    stage3_desc    <= stage2_desc;
   end
 
   // OUTPUT
-  beat_t selected, merged;
+  // Ports that do not stream present zero beats.
+  beat_t lower_next, upper_next, lower, upper, merged;
 
   always_comb begin
-    selected = read_data[stage2_port];
-    merged   = selected;
+    lower_next = '0;
+    upper_next = '0;
+    for (int p = 0; p < PORTS / 2; p++) begin
+      lower_next = lower_next | read_data[p];
+      upper_next = upper_next | read_data[PORTS / 2 + p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lower <= lower_next;
+    upper <= upper_next;
+  end
+
+  always_comb begin
+    merged = lower | upper;
     for (int b = 0; b < 8; b++)
-      if (stage2_mask[7-b]) merged.data[63 - 8*b -: 8] = stage2_overlay[63 - 8*b -: 8];
+      if (stage3_mask[7-b]) merged.data[63 - 8*b -: 8] = stage3_overlay[63 - 8*b -: 8];
   end
 
   always_ff @(posedge clk) begin
     bus_beat <= merged;
-    bus_desc <= stage2_desc;
+    bus_desc <= stage3_desc;
   end
 
 endmodule

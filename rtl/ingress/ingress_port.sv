@@ -13,12 +13,12 @@ module ingress_port
   input  beat_t             rx_beat,
 
   // lookup requests and decisions
-  output request_t          req_head,
+  output request_t          req_offer,      // popped request, zero when none
   output logic              req_empty,
   input  logic              req_pop,
+  input  logic              req_taken,
   input  logic              dec_push,
   input  lookup_dec_t       dec_data,
-  output logic              dec_full,
   output logic              dec_pop,        // a decision was consumed
 
   // imposition table
@@ -57,7 +57,7 @@ module ingress_port
   logic             req_push, req_full, rec_push, rec_full;
   request_t         req_data;
   frame_record_t    rec_data, rec_head;
-  logic             orphan_push, orphan_drop, orphan_gen;
+  logic             orphan_push, orphan_drop, orphan_gen, orphan_room;
   orphan_t          orphan_data;
 
   ingress_parser u_parser (
@@ -82,23 +82,38 @@ module ingress_port
     .orphan_data (orphan_data),
     .orphan_drop (orphan_drop),
     .orphan_gen  (orphan_gen),
+    .orphan_room (orphan_room),
     .frame_enter (frame_enter)
   );
 
   // INGRESS BUFFER
-  // The extra register after the block RAM keeps its slow clock-to-output off the bus multiplexer.
+  // The beat is registered once more after the block RAM and cleared whenever
+  // another port streams, so the bus can merge all ports with a plain OR.
   beat_t buffer [BUFFER_DEPTH];
   beat_t buffer_q;
+  logic  stream_read;
 
   always_ff @(posedge clk) begin
     if (buffer_we) buffer[buffer_addr] <= buffer_data;
-    buffer_q  <= buffer[stream_addr[PTR_W-2:0]];
-    read_data <= buffer_q;
+    buffer_q <= buffer[stream_addr[PTR_W-2:0]];
   end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stream_read <= 1'b0;
+      read_data   <= '0;
+    end else begin
+      stream_read <= streaming;
+      read_data   <= stream_read ? buffer_q : '0;
+    end
+
   // QUEUES
+  request_t    req_head;
   logic        rec_empty, rec_pop, dec_empty, dec_fifo_pop;
   lookup_dec_t dec_head;
+  /* verilator lint_off UNUSEDSIGNAL */  // credits keep the decision queue from filling
+  logic        dec_full;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   ingress_fifo #(.WIDTH($bits(request_t)), .DEPTH(REQUESTS)) u_requests (
     .clk       (clk),
@@ -110,6 +125,13 @@ module ingress_port
     .empty     (req_empty),
     .full      (req_full)
   );
+
+  // A popped request waits here until the arbiter takes it. The register is
+  // zero otherwise, so the arbiter merges all ports with an OR.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)         req_offer <= '0;
+    else if (req_pop)   req_offer <= req_head;
+    else if (req_taken) req_offer <= '0;
 
   ingress_fifo #(.WIDTH($bits(frame_record_t)), .DEPTH(RECORDS)) u_records (
     .clk       (clk),
@@ -136,11 +158,12 @@ module ingress_port
   // IMPOSITION TABLE
   logic [35:0]       imposition [IMPOSITION_ENTRIES * IMP_WORDS];
   logic [IMP_AW-1:0] imp_addr;
-  logic [35:0]       imp_q;
+  logic [35:0]       imp_q, imp_data;
 
   always_ff @(posedge clk) begin
     if (imp_we) imposition[imp_waddr] <= imp_wdata;
-    imp_q <= imposition[imp_addr];
+    imp_q    <= imposition[imp_addr];
+    imp_data <= imp_q;
   end
 
   // RELEASE
@@ -157,7 +180,7 @@ module ingress_port
     .commit_block   (commit_block),
     .imp_read       (imp_read),
     .imp_addr       (imp_addr),
-    .imp_q          (imp_q),
+    .imp_data       (imp_data),
     .slot_valid     (slot_valid),
     .slot           (slot),
     .take           (take),
@@ -168,6 +191,7 @@ module ingress_port
     .orphan_data    (orphan_data),
     .orphan_drop    (orphan_drop),
     .orphan_gen     (orphan_gen),
+    .orphan_room    (orphan_room),
     .ev_valid       (ev_valid),
     .ev_ready       (ev_ready),
     .ev_code        (ev_code),

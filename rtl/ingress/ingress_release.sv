@@ -18,7 +18,7 @@ module ingress_release
   input  logic              commit_block,
   output logic              imp_read,
   output logic [IMP_AW-1:0] imp_addr,
-  input  logic [35:0]       imp_q,
+  input  logic [35:0]       imp_data,       // two cycles after imp_addr
 
   // bus slot
   output logic              slot_valid,
@@ -33,6 +33,7 @@ module ingress_release
   input  orphan_t           orphan_data,
   input  logic              orphan_drop,
   input  logic              orphan_gen,
+  output logic              orphan_room,
   output logic              ev_valid,
   input  logic              ev_ready,
   output event_e            ev_code,
@@ -44,13 +45,13 @@ module ingress_release
   output logic              frame_drop_gen
 );
 
-  typedef enum logic [2:0] {LOAD, DECIDE, FETCH, SETTLE, MATCH, CHECK} state_e;
+  typedef enum logic [2:0] {LOAD, DECIDE, FETCH, RETURN, SETTLE, MATCH, RESOLVED} state_e;
 
   state_e            state;
   frame_record_t     head;
   logic [1:0]        word;
-  logic              capture;
-  logic [1:0]        capture_word;
+  logic [1:0]        capture;
+  logic [1:0][1:0]   capture_word;
   logic [IMP_WORDS-1:0][35:0] entry_words;
   /* verilator lint_off UNUSEDSIGNAL */  // spare fields
   imposition_entry_t entry;
@@ -60,24 +61,21 @@ module ingress_release
   assign entry = imposition_entry_t'(entry_words);
 
   // DECISION REGISTER
-  // The queue head is registered so the completion logic starts from flops.
   /* verilator lint_off UNUSEDSIGNAL */  // the port field already chose this queue
   lookup_dec_t decision;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        decision_valid, decision_result;
+  logic        decision_valid;
 
-  assign dec_pop = !dec_empty && (!decision_valid || dec_consume);
+  assign dec_consume = state == DECIDE && head.lookup && decision_valid;
+  assign dec_pop     = !dec_empty && (!decision_valid || dec_consume);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)       decision_valid <= 1'b0;
-    else if (dec_pop) decision_valid <= 1'b1;
+    if (!rst_n)           decision_valid <= 1'b0;
+    else if (dec_pop)     decision_valid <= 1'b1;
     else if (dec_consume) decision_valid <= 1'b0;
 
   always_ff @(posedge clk)
-    if (dec_pop) begin
-      decision        <= dec_head;
-      decision_result <= dec_head.reason == EV_DROP_RESULT;
-    end
+    if (dec_pop) decision <= dec_head;
 
   // IMPOSITION FETCH
   logic [6:0] imp_index;
@@ -85,17 +83,21 @@ module ingress_release
   assign imp_read  = state == FETCH;
   assign imp_addr  = {imp_index, word};
 
+  // The table read has two register stages, the block RAM output register and
+  // one more, because the unregistered block RAM output costs 4.3 ns.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) capture <= 1'b0;
-    else        capture <= imp_read;
+    if (!rst_n) capture <= '0;
+    else        capture <= {capture[0], imp_read};
 
   always_ff @(posedge clk) begin
-    capture_word <= word;
-    if (capture) entry_words[capture_word] <= imp_q;
+    capture_word <= {capture_word[0], word};
+    if (capture[1]) entry_words[capture_word[1]] <= imp_data;
   end
 
   // OUTCOME
-  logic       resolve, forward, drop;
+  // The outcome is registered in DECIDE or MATCH and the frame completes from
+  // the RESOLVED state, so the completion terms all start at flops.
+  logic       resolve, forward, drop, st_needed;
   event_e     reason;
   logic       vid_match, imp_ok;
   logic [7:0] beats;
@@ -104,27 +106,28 @@ module ingress_release
 
   assign vid_match    = head.vlan && head.vid != 12'd0 ? entry.vid_tagged && entry.vid == head.vid
                                                        : !entry.vid_tagged;
+  assign imp_ok       = entry.valid && entry.count != 2'd0 && vid_match;
   assign beats        = 8'((head.length + 11'd7) >> 3);
   assign header_bytes = head.vlan ? 6'd18 : 6'd14;
 
-  always_ff @(posedge clk) imp_ok <= entry.valid && entry.count != 2'd0 && vid_match;
-
   always_comb begin
-    resolve = 1'b0;
-    forward = 1'b0;
-    drop    = 1'b0;
-    reason  = head.reason;
+    resolve   = 1'b0;
+    forward   = 1'b0;
+    drop      = 1'b0;
+    st_needed = 1'b0;
+    reason    = head.reason;
     if (state == DECIDE && !(head.lookup && !decision_valid)) begin
       if (head.drop) begin
         resolve = 1'b1;
         drop    = 1'b1;
       end else if (head.lookup) begin
-        resolve = 1'b1;
-        forward = decision.forward;
-        drop    = !decision.forward;
-        reason  = decision.reason;
+        resolve   = 1'b1;
+        forward   = decision.forward;
+        drop      = !decision.forward;
+        reason    = decision.reason;
+        st_needed = !decision.forward && decision.reason == EV_DROP_RESULT;
       end
-    end else if (state == CHECK) begin
+    end else if (state == MATCH) begin
       resolve = 1'b1;
       forward = imp_ok;
       drop    = !imp_ok;
@@ -138,7 +141,7 @@ module ingress_release
     next_slot.desc.length      = head.length;
     next_slot.desc.fence_gen   = head.gen;
     next_slot.vlan             = head.vlan;
-    if (state == CHECK) begin
+    if (state == MATCH) begin
       next_slot.desc.egress_port   = entry.egress_port;
       next_slot.desc.strip         = header_bytes - {2'b0, entry.count, 2'b0};
       next_slot.desc.rewrite_index = entry.rewrite_index;
@@ -165,21 +168,32 @@ module ingress_release
     endcase
   end
 
+  logic   out_forward, out_drop, out_st;
+  event_e out_reason;
+  slot_t  out_slot;
+
+  // Outcome registers load freely until RESOLVED holds them.
+  always_ff @(posedge clk)
+    if (state != RESOLVED) begin
+      out_forward <= forward;
+      out_drop    <= drop;
+      out_st      <= st_needed;
+      out_reason  <= reason;
+      out_slot    <= next_slot;
+    end
+
   // COMPLETION
   // A frame completes only when its events, its statistics record and its slot
   // all have room, and never in the cycle that an orphan reports its drop,
   // because both share the fence drop strobe.
-  logic ok_pending, drop_pending;
+  logic   ok_pending, drop_pending, complete;
   event_e reason_pending;
-  logic st_needed, complete;
 
-  assign st_needed = state == DECIDE && !head.drop && !decision.forward && decision_result;
-  assign complete  = resolve && !ok_pending && !drop_pending
-                  && !(forward && slot_valid) && !(st_needed && st_req)
-                  && !(drop && orphan_drop);
+  assign complete = state == RESOLVED && !ok_pending && !drop_pending
+                 && !(out_forward && slot_valid) && !(out_st && st_req)
+                 && !(out_drop && orphan_drop);
 
   assign rec_pop = state == LOAD && !rec_empty;
-  assign dec_consume = complete && head.lookup;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -190,34 +204,37 @@ module ingress_release
       st_req     <= 1'b0;
       frame_drop <= 1'b0;
     end else begin
-      frame_drop <= orphan_drop || (complete && drop);
+      frame_drop <= orphan_drop || (complete && out_drop);
 
       case (state)
         LOAD:   if (!rec_empty) state <= DECIDE;
-        DECIDE: if (!head.drop && !head.lookup && !commit_block) state <= FETCH;
+        DECIDE: if (resolve) state <= RESOLVED;
+                else if (!head.drop && !head.lookup && !commit_block) state <= FETCH;
         FETCH: begin
           word <= word + 2'd1;
-          if (word == 2'(IMP_WORDS - 1)) state <= SETTLE;
+          if (word == 2'(IMP_WORDS - 1)) state <= RETURN;
         end
+        RETURN: state <= SETTLE;
         SETTLE: state <= MATCH;
-        MATCH:  state <= CHECK;
-        default: ;
+        MATCH:  state <= RESOLVED;
+        default: if (complete) state <= LOAD;
       endcase
-      if (complete) state <= LOAD;
 
       if (take) slot_valid <= 1'b0;
-      if (complete && forward) slot_valid <= 1'b1;
-      if (complete && head.length != 11'd0) next_start <= next_start + PTR_W'(beats);
+      if (complete && out_forward) slot_valid <= 1'b1;
+      if (complete && head.length != 11'd0) next_start <= next_start + PTR_W'(out_slot.beats);
 
       if (st_ack) st_req <= 1'b0;
-      if (complete && st_needed) st_req <= 1'b1;
+      if (complete && out_st) st_req <= 1'b1;
     end
 
+  // The slot and statistics registers copy the outcome while they are free,
+  // which keeps the completion strobe off their enables.
   always_ff @(posedge clk) begin
     if (rec_pop) head <= rec_head;
-    if (complete && forward) slot <= next_slot;
-    if (complete && st_needed) begin
-      st_index <= decision.counter_index;
+    if (!slot_valid) slot <= out_slot;
+    if (!st_req) begin
+      st_index <= out_slot.desc.counter_index;
       st_bytes <= head.length;
     end
     frame_drop_gen <= orphan_drop ? orphan_gen : head.gen;
@@ -225,16 +242,20 @@ module ingress_release
 
   // Streamed and released beats stay owned until the stream has passed them.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)         free_ptr <= '0;
-    else if (streaming) free_ptr <= stream_addr;
+    if (!rst_n)          free_ptr <= '0;
+    else if (streaming)  free_ptr <= stream_addr;
     else if (slot_valid) free_ptr <= slot.start;
-    else                free_ptr <= next_start;
+    else                 free_ptr <= next_start;
 
-  // EVENTS
-  orphan_t orphan_head;
-  logic    orphan_empty, orphan_ok_sent, orphan_pop;
-  /* verilator lint_off UNUSEDSIGNAL */  // an orphan that finds this queue full loses its events
-  logic    orphan_full;
+  // ORPHAN QUEUE
+  // The parser withdraws rx_ready while fewer than four entries are free. Up to
+  // three frame ends can still be in flight behind that register, so the queue
+  // never overflows.
+  orphan_t                orphan_head;
+  logic                   orphan_empty, orphan_ok_sent, orphan_pop, orphan_ok_now;
+  logic [$clog2(ORPHANS):0] orphan_used;
+  /* verilator lint_off UNUSEDSIGNAL */  // the room check keeps the queue from filling
+  logic                   orphan_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
   ingress_fifo #(.WIDTH($bits(orphan_t)), .DEPTH(ORPHANS)) u_orphans (
@@ -248,31 +269,54 @@ module ingress_release
     .full      (orphan_full)
   );
 
-  logic orphan_ok_now;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      orphan_used <= '0;
+      orphan_room <= 1'b1;
+    end else begin
+      orphan_used <= orphan_used + ($clog2(ORPHANS)+1)'(orphan_push) - ($clog2(ORPHANS)+1)'(orphan_pop);
+      orphan_room <= orphan_used <= ($clog2(ORPHANS)+1)'(ORPHANS - 4);
+    end
+
+  // EVENTS
+  // Orphan events go first so that their queue drains at the full event rate.
+  // The release only waits, and its next frame completes once both of its
+  // own events have left.
+  logic ev_load;
+
+  assign ev_load       = !ev_valid || ev_ready;
   assign orphan_ok_now = orphan_head.ok && !orphan_ok_sent;
-  assign ev_valid      = ok_pending || drop_pending || !orphan_empty;
-  assign ev_code       = ok_pending ? EV_RX_OK : drop_pending ? reason_pending
-                       : orphan_ok_now ? EV_RX_OK : orphan_head.reason;
-  assign orphan_pop    = ev_ready && !ok_pending && !drop_pending && !orphan_empty && !orphan_ok_now;
+  assign orphan_pop    = ev_load && !orphan_empty && !orphan_ok_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      ev_valid       <= 1'b0;
+      ev_code        <= EV_RX_OK;
       ok_pending     <= 1'b0;
       drop_pending   <= 1'b0;
       orphan_ok_sent <= 1'b0;
     end else begin
-      if (ev_ready) begin
-        if (ok_pending) ok_pending <= 1'b0;
-        else if (drop_pending) drop_pending <= 1'b0;
-        else if (!orphan_empty) orphan_ok_sent <= orphan_ok_now;
+      if (ev_load) begin
+        ev_valid <= !orphan_empty || ok_pending || drop_pending;
+        if (!orphan_empty) begin
+          ev_code        <= orphan_ok_now ? EV_RX_OK : orphan_head.reason;
+          orphan_ok_sent <= orphan_ok_now;
+        end else if (ok_pending) begin
+          ev_code    <= EV_RX_OK;
+          ok_pending <= 1'b0;
+        end else if (drop_pending) begin
+          ev_code      <= reason_pending;
+          drop_pending <= 1'b0;
+        end
       end
+
       if (complete) begin
         ok_pending   <= head.ok;
-        drop_pending <= drop;
+        drop_pending <= out_drop;
       end
     end
 
   always_ff @(posedge clk)
-    if (complete) reason_pending <= reason;
+    if (complete) reason_pending <= out_reason;
 
 endmodule

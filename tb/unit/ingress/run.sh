@@ -1,6 +1,7 @@
 #!/bin/sh
 set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
 out=${OUT:-$root/build/ingress/tb}
 mkdir -p "$out"
 
@@ -9,17 +10,22 @@ rtl="$root/rtl/common/mpls_pkg.sv $unit/ingress_pkg.sv $unit/ingress_fifo.sv $un
   $unit/ingress_release.sv $unit/ingress_port.sv $unit/ingress_bus.sv $unit/ingress_block.sv"
 
 verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style --top-module tb_ingress \
-  -Mdir "$out/obj" -o tb_ingress $rtl "$root/tb/unit/ingress/tb_ingress.sv" > "$out/build.log" 2>&1 || {
+  -Mdir "$out/obj" -o tb_ingress $rtl "$here/tb_ingress.sv" > "$out/build.log" 2>&1 || {
   tail -30 "$out/build.log"
   echo "0 passed, 1 failed"
   exit 1
 }
 
+tests=${TESTS:-parse roles order drops overflow sweep reset bus_held bus_65 bus_1529 bus_1533}
+for test in $tests; do
+  "$out/obj/tb_ingress" +test="$test" +seed="${SEED:-1}" > "$out/$test.log" 2>&1 &
+done
+wait
+
 passed=0
 failed=0
-for test in ${TESTS:-parse roles order drops overflow sweep bus_held bus_65 bus_1529 bus_1533}; do
-  "$out/obj/tb_ingress" +test="$test" +seed="${SEED:-1}" > "$out/$test.log" 2>&1
-  grep -E "^(sweep|bus)" "$out/$test.log"
+for test in $tests; do
+  grep -E "^(sweep|bus|reset|overflow)[ :]" "$out/$test.log"
   if grep -q "^PASS $test" "$out/$test.log"; then
     passed=$((passed + 1))
     grep "^PASS" "$out/$test.log"

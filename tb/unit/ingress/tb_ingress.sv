@@ -74,6 +74,7 @@ module tb_ingress;
     bit            gen;
     bit            entered;
     int            version_seen;
+    bit            on_bus;
   endclass
 
   frame_c send_q  [PORTS][$];
@@ -189,7 +190,7 @@ module tb_ingress;
     f.lookup  = 0;
     f.st      = 0;
     if (port_cfg[f.port].role == ROLE_NETWORK) begin
-      bit parsed = n >= 48;
+      bit parsed = n > 48;
       bit mpls = ethertype == 16'h8847;
       bit ttl_ok = w[0][7:0] > 8'd1;
       if (parsed && mpls && ttl_ok && (overflow == 0 || overflow == 2)) begin
@@ -241,9 +242,9 @@ module tb_ingress;
     end
   endfunction
 
-  task automatic queue_frame(input frame_c f, input int overflow = 0);
+  task automatic queue_frame(input frame_c f, input int overflow = 0, input bit send = 1);
     predict(f, overflow);
-    send_q[f.port].push_back(f);
+    if (send) send_q[f.port].push_back(f);
     all_frames.push_back(f);
     if (port_cfg[f.port].enable) begin
       enter_q[f.port].push_back(f);
@@ -257,6 +258,8 @@ module tb_ingress;
   // the last one at L, and the next frame 20 byte times later.
   real scale;
   int  unsigned port_busy [PORTS];
+  int  unsigned rx_stalled [PORTS];
+  int           reset_count = 0;
 
   task automatic wait_until(input real at);
     while (real'(cycle) < at) @(posedge clk);
@@ -266,16 +269,18 @@ module tb_ingress;
     real start = 0.0;
     forever begin
       frame_c f;
-      int beats, length;
+      int beats, length, epoch;
       while (send_q[p].size() == 0) @(posedge clk);
       f = send_q[p].pop_front();
+      epoch = reset_count;
       port_busy[p]++;
       length = f.bytes.size() + 4;
       beats = (f.bytes.size() + 7) / 8;
       if (start < real'(cycle)) start = real'(cycle);
-      for (int k = 0; k < beats; k++) begin
+      for (int k = 0; k < beats && epoch == reset_count; k++) begin
         beat_t b;
         if (line_rate) wait_until(start + scale * ((k == beats - 1) ? length : 8 * (k + 1)));
+        if (epoch != reset_count) break;
         b = '0;
         b.sof = k == 0;
         b.eof = k == beats - 1;
@@ -283,14 +288,41 @@ module tb_ingress;
           b.data[63 - 8*i -: 8] = (8*k + i < f.bytes.size()) ? f.bytes[8*k + i] : 8'h00;
         b.last_bytes = b.eof ? 3'(f.bytes.size() % 8) : 3'd0;
         b.status = b.eof ? f.status : RX_OK;
+        #1;
         rx_beat[p] <= b;
         rx_valid[p] <= 1'b1;
+        @(negedge clk);
+        while (!rx_ready[p] && epoch == reset_count) begin
+          rx_stalled[p]++;
+          @(negedge clk);
+        end
         @(posedge clk);
-        while (!rx_ready[p]) @(posedge clk);
+        #1;
         rx_valid[p] <= 1'b0;
       end
       start = line_rate ? start + scale * (length + 20) : real'(cycle) + 1.0;
       port_busy[p]--;
+    end
+  endtask
+
+  // A frame offered directly, one beat per cycle, while the driver of its port is idle.
+  task automatic offer(input frame_c f);
+    int beats = (f.bytes.size() + 7) / 8;
+    for (int k = 0; k < beats; k++) begin
+      beat_t b = '0;
+      b.sof = k == 0;
+      b.eof = k == beats - 1;
+      for (int i = 0; i < 8; i++)
+        b.data[63 - 8*i -: 8] = (8*k + i < f.bytes.size()) ? f.bytes[8*k + i] : 8'h00;
+      b.last_bytes = b.eof ? 3'(f.bytes.size() % 8) : 3'd0;
+      b.status = b.eof ? f.status : RX_OK;
+      rx_beat[f.port] <= b;
+      rx_valid[f.port] <= 1'b1;
+      @(negedge clk);
+      while (!rx_ready[f.port]) @(negedge clk);
+      @(posedge clk);
+      #1;
+      rx_valid[f.port] <= 1'b0;
     end
   endtask
 
@@ -345,13 +377,18 @@ module tb_ingress;
   end
 
   // IMPOSITION COMMITS
+  // Inputs change 1 ns after the clock edge and ready is sampled at the falling
+  // edge, so the handshakes do not race the design in Verilator.
   task automatic commit(input int p, input int index, input imposition_entry_t e);
+    #1;
     imp_wr_port  <= 3'(p);
     imp_wr_index <= 7'(index);
     imp_wr_data  <= e;
     imp_wr_valid <= 1'b1;
+    @(negedge clk);
+    while (!imp_wr_ready) @(negedge clk);
     @(posedge clk);
-    while (!imp_wr_ready) @(posedge clk);
+    #1;
     imp_wr_valid <= 1'b0;
     table_mirror[p][index] = e;
   endtask
@@ -408,6 +445,7 @@ module tb_ingress;
             if (main_ok || alt_ok) begin
               found = 1;
               f.version_seen = main_ok ? 0 : 1;
+              f.on_bus = 1;
               void'(fwd_q[p].pop_front());
               if (bus_first_desc.fence_gen != f.gen) fail($sformatf("fence generation port %0d seq %0d", p, f.seq));
               bus_order.push_back(p);
@@ -457,6 +495,26 @@ module tb_ingress;
     if (rst_n)
       for (int p = 0; p < PORTS; p++)
         if (dut.imp_read[p] && dut.imp_we[p]) fail($sformatf("imposition read and commit overlap on port %0d", p));
+
+  // Queues that must never overflow, and no handshake while in reset.
+  int orphan_peak [PORTS];
+  for (genvar p = 0; p < PORTS; p++) begin : g_overflow
+    always @(posedge clk)
+      if (rst_n) begin
+        if (int'(dut.g_port[p].u_port.u_release.orphan_used) > orphan_peak[p])
+          orphan_peak[p] = int'(dut.g_port[p].u_port.u_release.orphan_used);
+        if (dut.g_port[p].u_port.u_release.orphan_push && dut.g_port[p].u_port.u_release.orphan_full)
+          fail($sformatf("orphan queue overflow on port %0d", p));
+        if (dut.dec_push[p] && dut.g_port[p].u_port.dec_full)
+          fail($sformatf("decision queue overflow on port %0d", p));
+      end
+  end
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      if (rx_ready != '0 || imp_wr_ready || dec_ready) fail("ready asserted in reset");
+      if (bus_valid || lk_valid || ev_valid != '0 || st_valid) fail("valid asserted in reset");
+    end
 
   int buffer_peak [PORTS];
   for (genvar p = 0; p < PORTS; p++) begin : g_peak
@@ -650,34 +708,135 @@ module tb_ingress;
     end
     wait_idle(200);
     withhold = 0;
+    wait_idle();
+
+    // With the event port stopped, orphans fill their queue until rx_ready falls.
+    begin
+      int stalled = rx_stalled[6];
+      withhold = 1;
+      ev_ready_percent = 0;
+      line_rate = 0;
+      queue_frame(mpls_frame(6, forward_label(1, 1), 64));
+      for (int i = 0; i < 56; i++) begin
+        frame_c f = make_frame(6, 0, 12'd0, 16'h0800, words, 64);
+        if (i >= 32 && i % 3 == 0) f.status = RX_FCS;
+        queue_frame(f, i >= 32 ? 3 : 0);
+      end
+      repeat (2000) @(posedge clk);
+      stalled = rx_stalled[6] - stalled;
+      $display("overflow: orphan queue peak %0d entries, rx_ready of port 6 held low for %0d cycles", orphan_peak[6], stalled);
+      if (stalled == 0) fail("orphan queue never held rx_ready low");
+      ev_ready_percent = 100;
+      line_rate = 1;
+      wait_idle(200);
+      withhold = 0;
+    end
   endtask
 
-  // A commit toggles one entry at every cycle offset around the header build of a frame.
+  // A commit toggles one entry at every cycle offset around the header build of a
+  // frame. Both versions sit at index 3 and differ in every table word. A frame
+  // tagged 3 is imposed only by version 0 and one tagged 131 only by version 1,
+  // so the VID bits of word 3 decide between a forward and a drop.
   task automatic test_sweep();
     logic [31:0] words[$];
     imposition_entry_t version [2];
     int seen [2];
     version[0] = entry(0, 3, 1, 12'd3);
-    version[1] = entry(5, 3, 1, 12'd3);
-    version[1].label1 = ~version[0].label1;
-    version[1].label2 = ~version[0].label2;
+    version[1] = entry(5, 2, 1, 12'd131);
+    for (int w = 0; w < ingress_pkg::IMP_WORDS; w++)
+      if (version[0][36*w +: 36] == version[1][36*w +: 36]) fail($sformatf("sweep versions share word %0d", w));
     commit(7, 3, version[0]);
     void'(words_of(0, 3, 2, 20'd5, 8'd64, words));
     line_rate = 0;
-    for (int offset = 0; offset < 40; offset++) begin
-      frame_c f = make_frame(7, 1, 12'd3, 16'h0800, words, 64 + offset);
+    for (int offset = 0; offset < 80; offset++) begin
       int current = offset % 2;
-      queue_frame(f);
-      f.alternative = 1;
-      apply_entry(f, version[1 - current], 18, f.alt_bytes, f.alt_desc);
+      int imposer = (offset / 2) % 2;
+      int used;
+      frame_c f = make_frame(7, 1, imposer == 1 ? 12'd131 : 12'd3, 16'h0800, words, 64 + offset);
+      predict(f);
+      apply_entry(f, version[imposer], 18, f.out_bytes, f.desc);
+      f.forward = 1;
+      send_q[7].push_back(f);
+      all_frames.push_back(f);
+      enter_q[7].push_back(f);
+      fwd_q[7].push_back(f);
       while (!(rx_valid[7] && rx_beat[7].eof)) @(posedge clk);
-      repeat (offset / 2) @(posedge clk);
+      repeat (offset / 4) @(posedge clk);
       commit(7, 3, version[1 - current]);
       wait_idle(60);
-      seen[f.version_seen]++;
+      used = imposer;
+      if (fwd_q[7].size() != 0 && fwd_q[7][$] == f) begin
+        void'(fwd_q[7].pop_back());
+        f.forward = 0;
+        f.reason  = EV_IMPOSITION_INVALID;
+        used      = 1 - imposer;
+      end
+      seen[used == current ? 0 : 1]++;
     end
     $display("sweep: %0d frames built from the entry before the commit, %0d from the one after", seen[0], seen[1]);
     if (seen[0] == 0 || seen[1] == 0) fail("sweep did not see both versions");
+  endtask
+
+  // Scoreboards restart with the core, because frames in flight are lost
+  // without counting.
+  task automatic forget_all();
+    reset_count++;
+    for (int p = 0; p < PORTS; p++) begin
+      send_q[p].delete();
+      enter_q[p].delete();
+      fwd_q[p].delete();
+      req_q[p].delete();
+      pending[p].delete();
+      last_due[p] = 0;
+      for (int c = 0; c < 32; c++) ev_count[p][c] = 0;
+      drops_seen[p][0] = 0;
+      drops_seen[p][1] = 0;
+    end
+    all_frames.delete();
+    st_seen.delete();
+    bus_bytes.delete();
+    dec_valid = 1'b0;
+  endtask
+
+  // Random traffic on every port, stopped by a core reset in mid-frame. A frame
+  // and an imposition commit are offered in the first cycle after reset.
+  task automatic test_reset();
+    logic [31:0] words[$];
+    frame_c first;
+    imposition_entry_t fresh;
+    for (int p = 0; p < PORTS; p++) if (port_cfg[p].role == ROLE_ATTACHMENT) commit(p, 0, entry(p, 3, 0, 0));
+    void'(words_of(0, 2, 1, 20'd5, 8'd64, words));
+    for (int round = 0; round < 3; round++) begin
+      int target = bus_frames + 40;
+      for (int i = 0; i < 30; i++)
+        for (int p = 0; p < PORTS; p++)
+          if (port_cfg[p].role == ROLE_ATTACHMENT) queue_frame(make_frame(p, 0, 12'd0, 16'h0800, words, 64 + $urandom_range(400)));
+          else queue_frame(mpls_frame(p, (i % 4 == 3) ? {4'd2, 16'(i)} : forward_label(i % 8, i), 64 + $urandom_range(400)));
+      while (bus_frames < target || !bus_valid || bus_beat.sof || !rx_valid[0]) @(posedge clk);
+      #1;
+      rst_n = 1'b0;
+      forget_all();
+      $display("reset: core reset at cycle %0d in round %0d, %0d frames on the bus so far", cycle, round, bus_frames);
+      repeat (3) @(posedge clk);
+      #1;
+
+      first = mpls_frame(0, forward_label(5, 77 + round), 72);
+      queue_frame(first, 0, 0);
+      fresh = entry(8 + round, 2, 0, 0);
+      rst_n = 1'b1;
+      fork
+        offer(first);
+        commit(4, 0, fresh);
+      join
+      repeat (200) @(posedge clk);
+      for (int i = 0; i < 10; i++)
+        for (int p = 0; p < PORTS; p++)
+          if (port_cfg[p].role == ROLE_ATTACHMENT) queue_frame(make_frame(p, 0, 12'd0, 16'h0800, words, 64 + $urandom_range(200)));
+          else queue_frame(mpls_frame(p, forward_label(i % 8, i), 64 + $urandom_range(200)));
+      wait_idle();
+      check_all();
+      if (!first.on_bus) fail("first frame after reset not forwarded");
+    end
   endtask
 
   // Every port holds frames before any decision is released, so the bus must run without a gap.
@@ -780,6 +939,7 @@ module tb_ingress;
       "drops":    test_drops();
       "overflow": test_overflow();
       "sweep":    test_sweep();
+      "reset":    test_reset();
       "bus_held": test_bus_held();
       "bus_1529": test_bus_line(1529, 0, 12);
       "bus_1533": test_bus_line(1533, 1, 12);
