@@ -227,6 +227,7 @@ class Case:
 
     def expected_tx(self):
         lines = {p: [] for p in range(engine.PORTS)}
+        sources = {}
         for record in self.records:
             delivered = {}
             for outcome in record.outcomes:
@@ -242,6 +243,12 @@ class Case:
             optional = bool(record.losses) or any(not o.forwarded for o in record.outcomes)
             text = "|".join(f.hex() for f in options)
             lines[port].append(("? " if optional else "") + f"{record.port} {text}")
+
+            # The scoreboard tells ingress ports apart only by the bytes that leave
+            for frame in options:
+                if sources.setdefault((port, frame), record.port) != record.port:
+                    raise ValueError(f"{self.name}: ingress ports {sources[(port, frame)]} and {record.port} "
+                                     f"send identical frames to port {port}")
         return lines
 
     def final_reads(self):
@@ -265,11 +272,14 @@ class Case:
             self._bytes_read([index], *size, f"tunnel {index} bytes")
 
         for keys, text in self.sums:
-            total = self.sum_range(keys)
             if all(key[0] == "bytes" for key in keys):
-                self._bytes_read([key[1] for key in keys], *total, text)
+                # Bytes words read the latch that the packets word of the same counter loads, so each
+                # counter is read as packets then bytes, and the sum covers both.
+                indices = [key[1] for key in keys]
+                total = self.sum_range(keys + [("packets", i) for i in indices])
+                self._bytes_read(indices, *total, f"{text}, with their packets", with_packets=True)
             else:
-                self._counter_read([register_of(key) for key in keys], *total, text)
+                self._counter_read([register_of(key) for key in keys], *self.sum_range(keys), text)
 
         words = self.host.sram_words()
         if words:
@@ -290,12 +300,14 @@ class Case:
                 self.host.comment(f"{label}")
             self.host.range(addresses, low, high)
 
-    def _bytes_read(self, indices, low, high, label):
+    def _bytes_read(self, indices, low, high, label, with_packets=False):
         # The 40-bit byte count is read as bits 31:0 and 39:32, so a range that crosses a multiple of 2^32
         # cannot be checked and is refused. A sum takes bits 31:0 only and must stay below 2^32.
-        if low >> 32 != high >> 32 or len(indices) > 1 and high >> 32:
+        if low >> 32 != high >> 32 or (len(indices) > 1 or with_packets) and high >> 32:
             raise ValueError(f"{self.name}: {label} range crosses 2^32")
-        self._counter_read([host.tunnel_register(i, 1) for i in indices], low & host.FULL, high & host.FULL, label)
+        words = (0, 1) if with_packets else (1,)
+        addresses = [host.tunnel_register(i, word) for i in indices for word in words]
+        self._counter_read(addresses, low & host.FULL, high & host.FULL, label)
         if len(indices) == 1:
             self.host.read(host.tunnel_register(indices[0], 2), high >> 32)
 

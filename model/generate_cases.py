@@ -599,7 +599,8 @@ def retarget_fence(variant):
         for port in range(4):
             lookup_ns = case.cursor_ns[port] + (gap if k else 12) * case.byte_ns(port) + (PREAMBLE_BYTES + 48) * 8 + 2000
             states = [before] if lookup_ns < switch_ns else [before, retargeted]
-            case.send(port, labeled(port, [label_l], 1536, rng, seed=k), gap=12 if k == 0 else gap, states=states)
+            case.send(port, labeled(port, [label_l], 1536, rng, seed=k * PORTS + port), gap=12 if k == 0 else gap,
+                      states=states)
 
     # M frames start long after the host sequence, which takes about 100 us at 10 MHz
     start = case.idle(5, 450000)
@@ -667,10 +668,17 @@ def cuckoo_move_live(variant):
         assert results == {shadow.entries[label]}, f"label {label:#x} changes during the move"
 
     hot = moved + [k for k in keys if k != candidate]
-    for k in range(120):
-        for port in range(PORTS):
-            label = hot[(k + port) % len(hot)] if k % 2 else moved[(k + port) % len(moved)]
-            case.send(port, labeled(port, [label], 64, rng, seed=k), gap=40)
+    rounds = [[hot[(k + port) % len(hot)] if k % 2 else moved[(k + port) % len(moved)] for port in range(PORTS)]
+              for k in range(120)]
+
+    # The moved labels may all terminate on one port, so the rounds are spaced to keep every egress
+    # port below 90 % of line rate, and no frame is lost to a full egress queue.
+    busiest = max(max(sum(1 for label in labels if label % PORTS == port) for port in range(PORTS))
+                  for labels in rounds)
+    gap = max(40, -(-busiest * (64 + 20) * 10 // 9) - (64 + PREAMBLE_BYTES))
+    for k, labels in enumerate(rounds):
+        for port, label in enumerate(labels):
+            case.send(port, labeled(port, [label], 64, rng, seed=k * PORTS + port), gap=gap)
 
     # the new label is used only well after the writes, about 20 us each at 10 MHz
     start = case.idle(0, 300000 - case.cursor_ns[0])

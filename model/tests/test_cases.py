@@ -118,6 +118,20 @@ class CounterCheckTest(unittest.TestCase):
         self.assertLess(low[packets[0]], high[packets[0]])
         self.assertEqual(case.sum_range(packets), (36, 36))
 
+    def test_byte_sum_reads_each_packets_word_first(self):
+        case = generate_cases.build_all(["retarget_fence"])[0]
+        ranges = [line for line in self.final_reads(case) if line.startswith("RANGE")]
+        self.assertIn("601c 601d 6020 6021", ranges[-1])
+
+    def test_identical_frames_from_two_ports_refused(self):
+        case, rng, shadows = generate_cases.network_case("identical", "direct", tables_used=(0,))
+        shadows[0].insert(0x123, generate_cases.result_terminate(4, 1))
+        case.go_live()
+        for port in (0, 1):
+            case.send(port, generate_cases.labeled(port, [0x123], 64, rng, seed=7))
+        with self.assertRaises(ValueError):
+            case.expected_tx()
+
 
 class CommittedCaseTest(unittest.TestCase):
     def test_committed_cases_match_generator(self):

@@ -266,7 +266,8 @@ module host_block
       else if (sram_word_dropped)
         write_lost <= 1'b1;
 
-      sram_done <= sram_done + 32'(done_count - done_seen);
+      // The difference is taken in four bits, because the gray count wraps every 16 words
+      sram_done <= sram_done + 32'(4'(done_count - done_seen));
       irq_n     <= !(|(irq_status & irq_enable));
 
       // READ COMPLETION

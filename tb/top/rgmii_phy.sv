@@ -33,32 +33,34 @@ module rgmii_phy #(
   endfunction
 
   // CLOCK STOP
-  // The frame on the wire is cut where the clock stops. After the restart the
-  // stream goes on with the next frame and its full gap.
-  task automatic check_stop();
-    real start_ns, end_ns;
-    if (!traffic_started || stops.size() == 0) return;
-    start_ns = traffic_start_ns + stops[0].at_ns;
-    if (edge_ns < start_ns) return;
-
-    end_ns = start_ns + stops[0].length_ns;
-    wait_until(start_ns);
-    rxc = 0;
-    rx_ctl = 0;
-    rxd = '0;
-    wait_until(end_ns);
-    edge_ns = $realtime;
-    void'(stops.pop_front());
-    cut = 1;
-  endtask
+  // Byte times go on passing while the clock is stopped, so every frame after a stop keeps the
+  // timeline of the case. A frame that meets a stop is cut and its remaining bytes are idle.
+  function automatic bit stopped();
+    if (!traffic_started) return 0;
+    while (stops.size() > 0 && edge_ns >= traffic_start_ns + stops[0].at_ns + stops[0].length_ns)
+      void'(stops.pop_front());
+    return stops.size() > 0 && edge_ns >= traffic_start_ns + stops[0].at_ns;
+  endfunction
 
   // ONE BYTE TIME
   // Data are centre-aligned, so they change a quarter period before each edge.
   task automatic send_byte(bit valid, bit error, byte unsigned value);
     real half_ns = 4.0 / (1.0 + current_ppm() * 1.0e-6);
 
-    check_stop();
-    if (cut) return;
+    if (stopped()) begin
+      wait_until(edge_ns);
+      rxc = 0;
+      rx_ctl = 0;
+      rxd = '0;
+      if (valid) cut = 1;
+      edge_ns = edge_ns + 2.0 * half_ns;
+      return;
+    end
+    if (cut) begin
+      valid = 0;
+      error = 0;
+      value = 8'h00;
+    end
 
     if (rxd != value[3:0] || rx_ctl != valid) begin
       wait_until(edge_ns);
@@ -83,18 +85,11 @@ module rgmii_phy #(
   endtask
 
   task automatic send_frame(rx_frame frame);
-    // A stop inside the gap only delays the frame
-    do begin
-      cut = 0;
-      for (int i = 0; i < frame.gap && !cut; i++) send_byte(0, 0, 8'h00);
-    end while (cut);
-
-    for (int i = 0; i < 7 && !cut; i++) send_byte(1, 0, 8'h55);
-    if (!cut) send_byte(1, 0, 8'hD5);
-    foreach (frame.data[i]) begin
-      if (cut) break;
-      send_byte(1, i == frame.error_at, frame.data[i]);
-    end
+    cut = 0;
+    for (int i = 0; i < frame.gap; i++) send_byte(0, 0, 8'h00);
+    for (int i = 0; i < 7; i++) send_byte(1, 0, 8'h55);
+    send_byte(1, 0, 8'hD5);
+    foreach (frame.data[i]) send_byte(1, i == frame.error_at, frame.data[i]);
     last_rx_byte_ns[PORT] = $realtime;
   endtask
 
@@ -113,10 +108,7 @@ module rgmii_phy #(
     foreach (rx_frames[PORT].items[i]) send_frame(rx_frames[PORT].items[i]);
     phy_done[PORT] = 1;
 
-    forever begin
-      cut = 0;
-      send_byte(0, 0, 8'h00);
-    end
+    forever send_byte(0, 0, 8'h00);
   end
 
 endmodule

@@ -2,16 +2,19 @@
 set -u
 
 usage="usage: $0 [--dut rtl|stub] [--variant direct|hashed|both] [--jobs N] [--timeout SECONDS]
-       [--define NAME]... [--tag NAME] [--trace] [--parse-only] [--verbose] CASE_FOLDER..."
+       [--build FOLDER] [--define NAME]... [--tag NAME] [--trace] [--parse-only] [--stop-on-fail] [--verbose]
+       [direct|hashed|both] CASE_FOLDER..."
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 dut=rtl
 variants="direct hashed"
+build_root=$root/build
 jobs=$(nproc)
 case_timeout=1800
 defines=()
 tag=""
 verbose=0
+stop_on_fail=0
 trace=()
 run_flags=()
 cases=()
@@ -21,13 +24,17 @@ while [ $# -gt 0 ]; do
     --dut) dut=$2; shift 2 ;;
     --variant) [ "$2" = both ] && variants="direct hashed" || variants=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --build) build_root=$(mkdir -p "$2" && cd "$2" && pwd) || exit 2; shift 2 ;;
     --timeout) case_timeout=$2; shift 2 ;;
     --define) defines+=("+define+$2"); shift 2 ;;
     --tag) tag=_$2; shift 2 ;;
     --verbose) verbose=1; shift ;;
+    --stop-on-fail) stop_on_fail=1; shift ;;
     --parse-only) run_flags+=(+parse_only); shift ;;
     --trace) trace=(--trace-fst); run_flags+=(+trace); tag="${tag}_trace"; shift ;;
     -*) echo "$usage" >&2; exit 2 ;;
+    direct|hashed) [ ${#cases[@]} -eq 0 ] && variants=$1 || cases+=("$1"); shift ;;
+    both) [ ${#cases[@]} -eq 0 ] && variants="direct hashed" || cases+=("$1"); shift ;;
     *) cases+=("$1"); shift ;;
   esac
 done
@@ -45,8 +52,10 @@ case "$dut" in
     tag="_stub$tag"
     ;;
   rtl)
-    mapfile -t packages < <(cd "$root" && find rtl -name '*_pkg.sv' | sort)
-    mapfile -t modules < <(cd "$root" && find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
+    # Same order as the Makefile: the shared packages, the unit packages, then the modules
+    packages=(rtl/common/mpls_pkg.sv rtl/common/mpls_hash_pkg.sv)
+    mapfile -t -O 2 packages < <(cd "$root" && ls rtl/*/*_pkg.sv | grep -v '^rtl/common/' | LC_ALL=C sort)
+    mapfile -t modules < <(cd "$root" && ls rtl/*/*.sv | grep -v '_pkg\.sv$' | LC_ALL=C sort)
     dut_files=("${packages[@]}" "${modules[@]}")
     ;;
   *) echo "unknown DUT $dut" >&2; exit 2 ;;
@@ -60,7 +69,7 @@ for variant in $variants; do
     hashed) hashed=1 ;;
     *) echo "unknown variant $variant" >&2; exit 2 ;;
   esac
-  build_dir=$root/build/tb_$variant$tag
+  build_dir=$build_root/tb_$variant$tag
   mkdir -p "$build_dir"
   if (cd "$root" && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         --top-module tb_top -GHASHED=$hashed "${defines[@]}" "${trace[@]}" \
@@ -77,9 +86,9 @@ done
 # RUN
 run_one() {
   local folder=$1 variant=$2 result=$3
-  local name build_dir log status line
+  local name build_dir log status line started elapsed
   name=$(basename "$folder")
-  build_dir=$root/build/tb_$variant$tag
+  build_dir=$build_root/tb_$variant$tag
   log=$build_dir/cases/$name.log
   mkdir -p "$build_dir/cases"
   if [ "${built[$variant]}" != 1 ]; then
@@ -90,20 +99,22 @@ run_one() {
     echo "FAIL $name $variant: no such case folder" > "$result"
     return
   fi
+  started=$SECONDS
   timeout "$case_timeout" "$build_dir/obj/Vtb" "+case=$(cd "$folder" && pwd)" \
     "+report=$build_dir/cases/$name.report" "${run_flags[@]}" > "$log" 2>&1
   status=$?
+  elapsed="($((SECONDS - started)) s)"
   line=$(grep -m 1 '^TB_RESULT ' "$log")
   if [ $status -eq 124 ]; then
     echo "FAIL $name $variant: wall-clock time-out after $case_timeout s" > "$result"
   elif [ "$line" = "TB_RESULT PASS" ] && [ $status -eq 0 ]; then
-    echo "PASS $name $variant" > "$result"
+    echo "PASS $name $variant $elapsed" > "$result"
   elif [ "$line" = "TB_RESULT NOT_APPLICABLE" ] && [ $status -eq 0 ]; then
     : > "$result"
   elif [ -n "$line" ]; then
-    echo "FAIL $name $variant: ${line#TB_RESULT FAIL }" > "$result"
+    echo "FAIL $name $variant $elapsed: ${line#TB_RESULT FAIL }" > "$result"
   else
-    echo "FAIL $name $variant: simulator exited with status $status and no result, see $log" > "$result"
+    echo "FAIL $name $variant $elapsed: simulator exited with status $status and no result, see $log" > "$result"
   fi
 }
 
@@ -113,6 +124,9 @@ index=0
 for folder in "${cases[@]}"; do
   for variant in $variants; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+    if [ $stop_on_fail -eq 1 ] && grep -qs '^FAIL' "$results"/*; then
+      break 2
+    fi
     run_one "$folder" "$variant" "$results/$(printf %05d $index)" &
     index=$((index + 1))
   done

@@ -228,7 +228,7 @@ package tb_pkg;
   frame_list rx_frames [PORTS];
 
   // HOST OPERATIONS
-  typedef enum int { OP_WRITE, OP_READ, OP_WAIT, OP_FENCE, OP_BURST, OP_PHASE } op_kind_e;
+  typedef enum int { OP_WRITE, OP_READ, OP_RANGE, OP_WAIT, OP_FENCE, OP_BURST, OP_PHASE } op_kind_e;
 
   class host_op;
     op_kind_e kind;
@@ -237,6 +237,9 @@ package tb_pkg;
     logic [31:0] data;
     logic [31:0] expect_value;
     logic [31:0] mask;
+    longint low;                 // bounds of a RANGE sum
+    longint high;
+    logic [15:0] addresses[$];
     real wait_ns;
     logic [35:0] words[$];
     string where;
@@ -474,6 +477,22 @@ package tb_pkg;
         op.address = first[15:0];
         op.expect_value = second[31:0];
         op.mask = third[31:0];
+      end else if (key == "RANGE" && tokens.size() >= 4 && parse_hex(tokens[1], 32, first)
+                   && parse_hex(tokens[2], 32, second) && first <= second) begin
+        op.kind = OP_RANGE;
+        op.low = longint'(first);
+        op.high = longint'(second);
+        for (int i = 3; i < tokens.size(); i++) begin
+          if (!parse_hex(tokens[i], 16, third)) begin
+            op.addresses.delete();
+            break;
+          end
+          op.addresses.push_back(third[15:0]);
+        end
+        if (op.addresses.size() != tokens.size() - 3) begin
+          parse_error(file, line);
+          continue;
+        end
       end else if (key == "WAIT_NS" && tokens.size() == 2 && parse_decimal(tokens[1], op.wait_ns) && op.wait_ns >= 0.0) begin
         op.kind = OP_WAIT;
       end else if (key == "FENCE" && tokens.size() == 1) begin

@@ -163,10 +163,10 @@ module tb_top;
     #(4 * SPI_HALF_NS);
   endtask
 
-  task automatic register_write(logic [15:0] address, logic [31:0] data);
+  task automatic register_write(logic [15:0] address, logic [31:0] data[$]);
     logic [31:0] ignored;
     spi_begin(8'h02, address, 0);
-    spi_word(data, ignored);
+    foreach (data[i]) spi_word(data[i], ignored);
     spi_end();
   endtask
 
@@ -178,7 +178,7 @@ module tb_top;
 
   task automatic sram_burst(logic [19:0] address, logic [35:0] words[$]);
     logic [31:0] ignored;
-    register_write(REG_SRAM_ADDR, 32'(address));
+    register_write(REG_SRAM_ADDR, '{32'(address)});
     spi_begin(8'h12, REG_SRAM_WDATA, 0);
     foreach (words[i]) begin
       spi_word({28'h0, words[i][35:32]}, ignored);
@@ -191,7 +191,7 @@ module tb_top;
   task automatic fence(string where);
     logic [31:0] value;
     real limit_ns = $realtime + timeout_us * 1000.0;
-    register_write(REG_FENCE, 32'h1);
+    register_write(REG_FENCE, '{32'h1});
     spi_begin(8'h1B, REG_FENCE, 1);
     do begin
       spi_word(32'h0, value);
@@ -204,17 +204,38 @@ module tb_top;
   endtask
 
   task automatic run_phase(int phase);
-    foreach (host_ops[i]) begin
+    for (int i = 0; i < host_ops.size(); i++) begin
       automatic host_op op = host_ops[i];
       logic [31:0] value;
+      logic [31:0] words[$];
       if (op.phase != phase) continue;
       case (op.kind)
-        OP_WRITE: register_write(op.address, op.data);
+        OP_WRITE: begin
+          // Writes to consecutive addresses share one transaction
+          words.push_back(op.data);
+          while (i + 1 < host_ops.size() && host_ops[i + 1].phase == phase && host_ops[i + 1].kind == OP_WRITE
+                 && host_ops[i + 1].address == op.address + 16'(words.size())) begin
+            i++;
+            words.push_back(host_ops[i].data);
+          end
+          register_write(op.address, words);
+        end
         OP_READ: begin
           register_read(op.address, value);
           if (((value ^ op.expect_value) & op.mask) != 0)
             fail($sformatf("host: %s: read %04x gave %08x, expected %08x under mask %08x", op.where,
                            op.address, value, op.expect_value, op.mask));
+        end
+        OP_RANGE: begin
+          longint sum = 0;
+          string values = "";
+          foreach (op.addresses[j]) begin
+            register_read(op.addresses[j], value);
+            sum += longint'(value);
+            values = {values, $sformatf(" %04x=%0d", op.addresses[j], value)};
+          end
+          if (sum < op.low || sum > op.high)
+            fail($sformatf("host: %s: sum %0d of%s outside %0d to %0d", op.where, sum, values, op.low, op.high));
         end
         OP_WAIT: #(op.wait_ns);
         OP_FENCE: fence(op.where);
@@ -291,6 +312,7 @@ module tb_top;
     $fdisplay(handle, "reads_issued %0d from traffic start to last beat: %0.2f per us",
               reads_at_last_beat - reads_at_start, (reads_at_last_beat - reads_at_start) * 1000.0 / traffic_ns);
     $fdisplay(handle, "sram pins: %0d reads, %0d writes", sram_reads_seen, sram_writes_seen);
+    $fdisplay(handle, "longest sram write wait %0d cycles", dut.u_sram.write_wait_max);
     $fdisplay(handle, "");
     $fdisplay(handle, "errors %0d", error_count);
     foreach (errors[i]) $fdisplay(handle, "  %s", errors[i]);

@@ -101,9 +101,13 @@ def loopback(rng):
             data = frame(rng, 64 + 50 * i, egress=6, source=p)
             case.rx[p].append(f"12 {data.hex()}")
             case.tx[6].append(f"{p} {data.hex()}")
+    total = 0
     for p in range(8):
         sent = sum(1 for line in case.tx[p] if not line.startswith("?"))
+        total += sent
         case.host.append(f"R {REG_EVENT_BASE + 32 * p + 1:04x} {sent:08x} ffffffff")
+    addresses = " ".join(f"{REG_EVENT_BASE + 32 * p + 1:04x}" for p in range(8))
+    case.host.append(f"RANGE {total:08x} {total:08x} {addresses}")
     return case
 
 
@@ -150,6 +154,12 @@ def missing_frame(case):
     case.tx[5].append(f"5 {frame(random.Random(5), 64, source=5).hex()}")
 
 
+def range_off_by_one(case):
+    line = next(i for i, text in enumerate(case.host) if text.startswith("RANGE"))
+    _, low, high, *addresses = case.host[line].split()
+    case.host[line] = f"RANGE {int(low, 16) + 1:08x} {int(high, 16) + 1:08x} " + " ".join(addresses)
+
+
 def main():
     rng = random.Random(1)
     good = [loopback(rng), stops_and_resets(rng)]
@@ -158,6 +168,7 @@ def main():
     negative(good[0], "bad_expected", corrupt_expected).write()
     negative(good[0], "bad_parse", unparseable).write()
     negative(good[0], "bad_missing", missing_frame).write()
+    negative(good[0], "bad_range", range_off_by_one).write()
 
 
 if __name__ == "__main__":

@@ -35,6 +35,7 @@ expect_failure() {
 expect_failure "unexpected frame" "$cases/bad_expected"
 expect_failure "never arrived" "$cases/bad_missing"
 expect_failure "parse: .*tx_4.txt line 3" "$cases/bad_parse"
+expect_failure "outside 76 to 76" "$cases/bad_range"
 expect_failure "wall-clock time-out" --timeout 0.05 "$cases/loopback"
 expect_failure "undriven data bits" --tag write_z --define STUB_FAULT_WRITE_Z "$cases/loopback"
 expect_failure "read 00f1 gave" --tag early --define STUB_FAULT_EARLY_CAPTURE "$cases/loopback"

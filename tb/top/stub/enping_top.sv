@@ -297,6 +297,7 @@ module stub_sram (
 `endif
 
   logic [31:0] reads_issued = 0;
+  logic [15:0] write_wait_max = '0;  // writes never wait in the stub
   logic [3:0]  read_pipe = '0;
   logic [1:0]  write_pipe = '0;
   logic [35:0] data_pipe [2];

@@ -259,6 +259,16 @@ module tb_host_block;
     expect_reg(REG_SRAM_DONE, 32'd3, '1);
     expect_reg(REG_SRAM_ADDR, 32'h0000_0001, '1);
 
+    // SRAM_DONE PAST THE WRAP OF ITS GRAY COUNT
+    words.delete();
+    for (int i = 0; i < 14; i++) begin
+      words.push_back(32'h0);
+      words.push_back(32'(i));
+    end
+    write_words(8'h12, REG_SRAM_WDATA);
+    for (int i = 0; i < 1000 && sram_log.size() < 17; i++) #10000;
+    expect_reg(REG_SRAM_DONE, 32'd17, '1);
+
     // FIXED-ADDRESS READ BURST OF ONE EVENT COUNTER
     begin
       first_event = evt_reads;

@@ -11,15 +11,20 @@ internal signals are probed for the report, but no check depends on them.
 
 ```
 tb/top/run_cases.sh tests/cases/*                     # both variants against the RTL
+tb/top/run_cases.sh hashed tests/cases/rx_errors      # one variant, same as --variant hashed
 tb/top/run_cases.sh --variant hashed --trace tests/cases/rx_errors
 tb/top/run_cases.sh --parse-only tests/cases/*        # format check only
 tb/top/selftest/run_selftest.sh                       # testbench against the loopback stub (cases in tests/cases/selftest)
 ```
 
 Each variant is built once in `build/tb_direct/` or `build/tb_hashed/`, and
-every case leaves `cases/<name>.log` and `cases/<name>.report` there. The
-script prints one `PASS` or `FAIL` line per case and variant and closes with
-`N passed, N failed`. It exits non-zero on any failure, including a build error,
+every case leaves `cases/<name>.log` and `cases/<name>.report` there.
+`--build FOLDER` moves these folders elsewhere, and a relative folder is taken
+from the current directory. The RTL is compiled in the order of the Makefile
+(the shared packages, the unit packages, then every other file). The
+script prints one `PASS` or `FAIL` line per case and variant with its wall-clock
+time and closes with `N passed, N failed`. `--stop-on-fail` starts no new case
+after the first failure. It exits non-zero on any failure, including a build error,
 a case folder that does not parse and a wall-clock time-out (`--timeout`,
 1800 s by default). A case whose `variant` line excludes a variant is not run
 for it and prints nothing. `--dut stub` swaps the RTL file list for the
@@ -31,7 +36,9 @@ We run a case in this order:
 
 1. The SRAM image is loaded by backdoor while `reset_n` is low for 1 us.
 2. After the core, lookup and reg domains leave reset, the setup phase of
-   `host.txt` runs.
+   `host.txt` runs. `W` lines to consecutive addresses go out as one write
+   transaction, and every `R` line and every register of a `RANGE` line is a
+   read transaction of its own.
 3. Traffic starts at the next whole microsecond after every port reports
    `clock_good`. This instant is time zero for `clock_stop`, the
    `*_reset_at_ns` lines and the gap of the first frame.
@@ -46,9 +53,10 @@ counted as cut by reset instead of failing the FCS check, because the spec
 allows a core_clk reset to lose frames. The scoreboard then needs the model to
 mark such a frame optional.
 
-A PHY clock stop holds RXC, RX_CTL and RXD low. The frame on the wire is cut
-where the clock stops and is not resumed. A stop that falls inside a gap only
-delays the next frame, which is sent after its full gap once the clock is back.
+A PHY clock stop holds RXC, RX_CTL and RXD low. Byte times go on passing
+during the stop, so every later frame starts at the time the case gives it. A
+frame that meets a stop is cut there, and the rest of it is sent as idle. A stop
+that lies wholly inside a gap changes nothing.
 Drift changes the offset linearly from traffic start. A frame starts on the
 PHY's own byte boundary, so it can begin up to one byte time later than the
 model's timeline.
@@ -87,6 +95,7 @@ only at core_clk rising edges.
 | Check | Fails on | Shown failing by |
 |---|---|---|
 | Case parser | any line it cannot read, a gap below 12, a missing `params.txt` or `variant` line | `selftest/bad_parse` |
+| Register reads | an `R` line off its expected value, a `RANGE` sum outside its bounds | `selftest/bad_range` |
 | Scoreboard | a frame that matches no expected head, an expected frame that never comes | `selftest/bad_expected`, `selftest/bad_missing` |
 | Transmit monitor | preamble other than 7 x 0x55 and 0xD5, bad FCS, TX_ER, gap below 12 bytes | stub faults `FCS`, `PREAMBLE`, `GAP` |
 | SRAM write data | undriven or unknown bits at the write edge, setup or hold | stub fault `WRITE_Z` |
@@ -106,6 +115,7 @@ only at core_clk rising edges.
 | rx clock offsets | rate of each PHY's rising edges since traffic start |
 | reads_issued | `u_sram.reads_issued` advance from traffic start to the last bus beat, per microsecond |
 | sram pins | reads and writes seen by the SRAM model over the whole case |
+| sram write wait | `u_sram.write_wait_max`, the longest wait of a host write since the last core_clk reset |
 
 ## Limits
 
@@ -116,6 +126,6 @@ only at core_clk rising edges.
   the unit ports. The longest idle run is therefore only meaningful in cases
   that keep every port loaded.
 - The scoreboard takes the earliest match over the ingress heads. If two
-  ingress ports can send identical bytes to one egress port, it may pick the
-  wrong one and report a false error.
+  ingress ports could send identical bytes to one egress port, it might pick
+  the wrong one and report a false error. The generator refuses such a case.
 - MISO is not checked for high impedance while CS# is high.
