@@ -26,7 +26,7 @@ where a budget or a report is wrong.
      - high
      - Wide entries are committed as one unbroken burst through the port that
        readers use, and readers fetch a whole entry in one unbroken burst.
-     - STATUS_R1
+     - Unit: ingress ``sweep`` (two versions differing in every word, commit swept across every cycle of a header build), passes. Top level: ``imposition_rewrite`` fails on both variants, but on EGRESS_FULL drops from the 32-descriptor egress limit (R23), not on a mixed header.
    * - R2
      - The rewrite entry is read at egress up to about 46 us after the lookup.
        The host reuses the index meanwhile and an old frame leaves on the new
@@ -34,7 +34,7 @@ where a budget or a report is wrong.
      - high
      - Entries in use never change meaning. The host allocates a new index,
        switches the result, fences and then frees the old index.
-     - STATUS_R2
+     - Top level: ``retarget_fence_direct`` and ``retarget_fence_hashed`` pass. The full-speed SPI retarget under a loaded egress queue is in those cases at 10 MHz.
    * - R3
      - SRAM data captured on a phase-shifted clock make an untimed,
        unsynchronized hop to core_clk.
@@ -42,7 +42,7 @@ where a budget or a report is wrong.
      - No capture clock is used. The budget captures read data in the input
        register on the fourth core_clk edge after the address, with the SRAM
        clock forwarded inverted.
-     - STATUS_R3
+     - Budget in the interface document with assumed figures (4.0 ns setup, 0.5 ns hold). The testbench SRAM model fails a capture on the third edge. No board figures, and the crossing-bound script is not built.
    * - R4
      - Six EBR shared by an egress queue and its rewrite table overflow when six
        ports send aligned 1536-byte frames to one port, and the descriptor had
@@ -50,14 +50,14 @@ where a budget or a report is wrong.
      - high
      - The queue has 6 EBR of its own and the rewrite table 2 more. The
        descriptor carries the length.
-     - STATUS_R4
+     - Top level: ``fanin_2`` to ``fanin_8``, both variants, pass with no drop. Unit: egress ``fan_in`` N = 2 to 8, peak 1368 of 1536 words.
    * - R5
      - An rx_clk reset clears one pointer of the receive FIFO and the read side
        replays stale words.
      - high
      - Both sides of a crossing FIFO restart together through a handshake, and
        the reader discards up to the next start of frame.
-     - STATUS_R5
+     - Top level: ``rx_clock_stop_even`` and ``rx_clock_stop_odd`` pass. Unit: MAC ``clock_stop`` at FIFO offsets 0 to 15, restart at +/-100 ppm, passes.
    * - R6
      - A core_clk or lookup_clk reset alone loses reads in flight, contexts
        never retire, and a reused context takes an older read's data.
@@ -65,39 +65,39 @@ where a budget or a report is wrong.
      - Tags carry context and both epochs, stale responses are discarded,
        contexts are not reused before their last read, and waiting frames get
        LOOKUP_RESET drops.
-     - STATUS_R6
+     - Top level: ``reset_core_*`` and ``reset_lookup_*`` pass. Unit: lookup reset sweeps, two resets 0 to 40 cycles apart in every domain order, pass. The pipeline model passes with both resets.
    * - R7
      - A core_clk reset between an SRAM write's address and its data stores
        zeros and kills the other label of a direct word.
      - high
      - An accepted write completes before reset takes effect. The completion
        count is kept in reg_clk and a sticky flag reports a lost write.
-     - STATUS_R7
+     - Unit: SRAM controller reset swept over 97 points of a write, every word whole old or whole new, passes. Not run at the top level.
    * - R8
      - A reg_clk reset after a staged request has been raised commits zeros.
      - medium
      - Staged data behind a raised request are not reset.
-     - STATUS_R8
+     - Unit: host reg_clk reset swept over 81 points of a write handshake, passes. Top level: ``reset_reg_*`` pass.
    * - R9
      - A 'next' on the bottom label reads the IP header as a label, and an
        eight-label stack iterates without limit.
      - medium
      - The parser passes the bottom position. A 'next' on the bottom label or
        past the window is a counted drop, so the walk ends within seven reads.
-     - STATUS_R9
+     - Top level: ``next_at_bottom_direct`` and ``next_at_bottom_hashed`` (S = 1 at depths 1 to 7, 8- and 9-label stacks) pass. Model unit tests pass.
    * - R10
      - Counting rx_clk edges in core_clk aliases to the beat frequency and
        cannot tell a healthy port from a stopped one.
      - high
      - A free-running gray counter in rx_clk is sampled in core_clk and its
        advance is checked over a 1024-cycle window.
-     - STATUS_R10
+     - Top level: ``rx_clock_ppm`` passes, and ``full_rx_clock_ppm`` passes outside CI. Unit: MAC ``clocks_full`` 10.24 ms at 0, +/-100 ppm and +/-1 % with no false loss, +/-5 % detected within 1.2 windows.
    * - R11
      - A fixed 30 % update reservation wastes the SRAM and leaves too little for
        unsplittable read pairs.
      - medium
      - The arbiter is work-conserving and a write waits at most 64 cycles.
-     - STATUS_R11
+     - Top level: ``sram_writes_line_rate_hashed`` passes: 71.07 M reads/s, peak 8 contexts, longest write wait 22 cycles, no loss.
    * - R12
      - Long frames, not 65-byte ones, are the bus worst case, and one idle cycle
        per frame switch overruns it.
@@ -105,7 +105,7 @@ where a budget or a report is wrong.
      - The arbiter switches frames with no idle cycle. Imposition overwrites
        the customer header in place, so an imposed frame is never longer on the
        bus than it was on the line.
-     - STATUS_R12
+     - Top level (outside CI): ``full_max_length_*`` pass at 98.92 % bus use with no loss. Unit: ingress ``bus_held`` shows no idle cycle between 40 back-to-back frames from eight ports.
    * - R13
      - The drain fence only waited for frames already released. A frame whose
        lookup returned index 7 but which was still in its ingress buffer left
@@ -114,7 +114,7 @@ where a budget or a report is wrong.
      - Every frame is counted in flight per fence generation from its start of
        frame until it leaves its egress MAC or is dropped, so the fence covers
        the ingress buffers and the lookup engine too.
-     - STATUS_R13
+     - Top level: ``retarget_fence_*`` pass. Update model faults 3 and 4 (fence too early, fence count released at admission) are caught.
    * - R14
      - The parser chose lookup by EtherType alone, so a customer on an
        attachment port could send 0x8847 frames into another customer's
@@ -122,7 +122,7 @@ where a budget or a report is wrong.
      - high
      - Each port has a host-set role. Attachment ports always impose, and
        network ports drop non-MPLS frames as NOT_MPLS.
-     - STATUS_R14
+     - Top level: ``imposition`` (an attachment port sends 0x8847 and it is imposed) and ``network_not_mpls`` pass. Unit: ingress ``roles`` passes.
    * - R15
      - A seed that only XORs a constant into the bucket index keeps every
        collision, so three labels sharing both buckets fail insertion under
@@ -130,7 +130,7 @@ where a budget or a report is wrong.
      - high
      - The seed gates which label bits enter each XOR, so each seed gives a
        different matrix and different collisions.
-     - STATUS_R15
+     - Model: ``SeedTest`` places three labels that share both buckets under a second seed, and shows a constant seed would keep them together. Occupancy study seed demonstration.
    * - R16
      - A shell fix re-places most of the design once per variant, giving two
        shell placements and two closures.
@@ -138,11 +138,72 @@ where a budget or a report is wrong.
      - Lock data are kept per shell unit. A changed unit is placed again once
        with every other shell cell locked, and the new lock file is applied to
        both variants.
-     - STATUS_R16
+     - Not built yet. The rule is in the specification's floorplan section. Test plan: change one shell unit, re-place it alone with the rest locked, and compare every other shell cell's site in both variants.
    * - R17
      - 'terminate' on a label above the bottom of the stack had no defined
        result and no defined strip length.
      - medium
      - It is a counted drop (TERM_NOT_BOTTOM). A terminate is forwarded only
        on the bottom label, with strip = L2 header + 4 x popped.
-     - STATUS_R17
+     - Top level: ``term_above_bottom_direct`` and ``term_above_bottom_hashed`` pass. Model unit test passes.
+   * - R18
+     - A read followed by a write in the next cycle puts the SRAM and the FPGA
+       on DQ at once.
+     - high
+     - No write is issued in the cycle after a read.
+     - Unit: SRAM controller with a contention-checking model, and a copy
+       without the idle cycle is caught. The testbench SRAM model flags two
+       drivers. At opposite corners of the assumed delays 0.5 ns of overlap
+       remains open.
+   * - R19
+     - Two linear bucket hashes split a large region into small independent
+       sub-tables, so a 2 x 65,536 region failed its first insertion at 21 %
+       load.
+     - high
+     - A 4-bit S-box on every nibble between the seeded XOR network and a
+       second fixed one.
+     - Occupancy study: 52.5 % mean load at first failure (S-box) against
+       21.2 % (linear), five seeds.
+   * - R20
+     - A fence requested right after the switch word was queued flipped the
+       generation before the word was written, and a later frame read the old
+       result under the new generation.
+     - high
+     - The host block holds the fence request until every accepted SRAM word
+       is written.
+     - Update model fault 3 is caught. Host unit testbench passes with the
+       change.
+   * - R21
+     - After a reset the crossing handshake could bounce, and the engine freed
+       its contexts twice under one epoch, so an old response reached a new
+       context.
+     - high
+     - The lookup epoch advances once per flush, and the read side's copy of
+       the writer's up flag resets high.
+     - Pipeline model passes with both. Lookup unit reset sweeps pass.
+   * - R22
+     - The seeded XOR stage has full rank for only about one seed in ten, and
+       a rank-19 seed gives every label a twin with the same two buckets.
+     - medium
+     - The host chooses seeds with full rank (``seed_full_rank``).
+     - Model: 202 to 204 of 2,000 random seeds qualify. Not enforced in
+       hardware, listed as a known issue.
+   * - R23
+     - An egress port holds at most 32 frame descriptors, so a backlog of
+       short imposed frames is dropped long before its 1536 words are full.
+     - medium
+     - Open. A 256-entry descriptor queue in one block RAM per port passes the
+       failing case in a trial outside the tree.
+     - Top level: ``imposition_rewrite`` fails on both variants.
+   * - R24
+     - Counted register by register, a minimum frame with seven labels takes
+       about 2.09 us from last bit in to first bit out in the hashed variant.
+     - medium
+     - Open until measured.
+     - Not run. No case measures idle latency yet.
+   * - R25
+     - A core_clk reset during an imposition commit leaves the entry half
+       written.
+     - medium
+     - Open. An accepted commit should finish through reset, as SRAM writes do.
+     - Not run at the top level.
