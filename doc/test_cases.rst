@@ -131,3 +131,12 @@ The following rules fix counts that timing alone would leave open.
   frames admitted and 49 dropped, and the case checks these counts exactly. If
   a change to the case breaks that agreement, the generator falls back to an
   exact sum of TX_OK and EGRESS_FULL and says so in ``host.txt``.
+
+SRAM read count
+---------------
+
+The final phase reads REG_SRAM_READS. One read counts for every label read in
+the direct variant and two in the hashed one, for every frame of more than 48
+bus bytes whose request is issued, whatever its receive status. A case that
+runs in both variants checks a range from one to two reads per label. A
+core_clk reset clears the count.

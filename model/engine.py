@@ -108,6 +108,7 @@ class Outcome:
     frame: bytes = None                            # egress frame with FCS
     reason: Event = None                           # drop reason, None when forwarded
     walk: list = field(default_factory=list)       # (table, label) of every read
+    reads: list = field(default_factory=list)      # the same, also when the receive status drops the frame
     bus_frame: bytes = None                        # frame on the egress bus, without FCS
 
     @property
@@ -228,8 +229,26 @@ class Engine:
 
     # FRAME
 
+    def lookup_reads(self, port, frame):
+        """(table, label) of every read of the frame's lookup.
+
+        The parser issues the request at bus byte 48, before the receive status is known, so a frame
+        with a bad FCS, an abort or an oversize cut still reads when it has more than 48 bus bytes.
+        """
+        config = self.ports[port]
+        data = frame[:-4]
+        if not config.enable or config.role != ROLE_NETWORK or len(data) <= PARSE_BYTES:
+            return []
+        parsed = parse(data)
+        if parsed.ethertype != frames.ETH_MPLS or parsed.ttl <= 1:
+            return []
+        trace = []
+        self.walk(config.top_table, parsed.labels, parsed.bottom, trace)
+        return trace
+
     def process(self, port, frame, abort=False):
         outcome = Outcome(port)
+        outcome.reads = self.lookup_reads(port, frame)
         status = receive_status(frame, abort)
         if status is not None:
             outcome.reason = status

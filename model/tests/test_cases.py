@@ -133,6 +133,41 @@ class CounterCheckTest(unittest.TestCase):
             case.expected_tx()
 
 
+class SramReadTest(unittest.TestCase):
+    def reads_line(self, case):
+        lines = case.files()["host.txt"].split("PHASE final")[1].splitlines()
+        return [line for line in lines
+                if line.startswith("R 0052 ") or line.startswith("RANGE ") and line.split()[3:] == ["0052"]]
+
+    def test_exact_per_variant(self):
+        direct, hashed = generate_cases.build_all(["labels_three"])
+        self.assertEqual(self.reads_line(direct), ["R 0052 00000048 ffffffff"])
+        self.assertEqual(self.reads_line(hashed), ["R 0052 00000090 ffffffff"])
+
+    def test_both_variants_take_one_or_two_reads_per_label(self):
+        case, = generate_cases.build_all(["rx_errors"])
+        self.assertEqual(self.reads_line(case), ["RANGE 0000001c 00000038 0052"])
+
+    def test_no_lookup_reads_nothing(self):
+        for case in generate_cases.build_all(["imposition", "network_not_mpls", "rx_clock_stop_even"]):
+            self.assertEqual(self.reads_line(case), ["R 0052 00000000 ffffffff"], case.name)
+
+    def core_reset_case(self, at_ns):
+        case, rng, shadows = generate_cases.network_case("core_reads", "hashed", tables_used=(0,))
+        shadows[0].insert(0x123, generate_cases.result_terminate(4, 1))
+        case.go_live()
+        case.params.append(f"core_reset_at_ns {at_ns}")
+        for k in range(10):
+            case.send(0, generate_cases.labeled(0, [0x123], 64, rng, seed=k), gap=1000)
+        return case
+
+    def test_core_reset_clears_count(self):
+        # ten frames, one every 8.6 us, the fifth overlapping a reset at 44 us
+        self.assertEqual(self.reads_line(self.core_reset_case(200000)), ["R 0052 00000000 ffffffff"])
+        self.assertEqual(self.reads_line(self.core_reset_case(0)), ["R 0052 00000014 ffffffff"])
+        self.assertEqual(self.reads_line(self.core_reset_case(44000)), ["RANGE 0000000a 0000000c 0052"])
+
+
 class CommittedCaseTest(unittest.TestCase):
     def test_committed_cases_match_generator(self):
         folder = generate_cases.CASES

@@ -168,6 +168,60 @@ class WalkTest(unittest.TestCase):
         self.assertEqual(engine.walk(0, [0xBEEE] + [0] * 6, 0).reason, Event.NO_ENTRY)
 
 
+class LookupReadTest(unittest.TestCase):
+    def setUp(self):
+        self.engine = Engine(hashed=False)
+        self.engine.ports[4] = PortConfig(role=ROLE_ATTACHMENT)
+        self.engine.ports[5] = PortConfig(enable=False)
+        self.tables = {}
+        for index in range(2):
+            desc = TableDesc(base=0x1000 * index, size=0x2000)
+            self.engine.descriptors[index] = desc
+            self.tables[index] = tables.DirectTable(desc, self.engine.sram)
+        self.engine.descriptors[9] = TableDesc(base=0x20000, size=16, valid=False)
+        self.tables[0].set(10, result_next(1))
+        self.tables[0].set(11, result_next(9))
+        self.tables[1].set(20, result_terminate(2, 0))
+
+    def count(self, labels, port=0, length=64, **options):
+        return len(self.engine.lookup_reads(port, frames.mpls_frame(1, 2, labels, length, **options)))
+
+    def test_one_read_per_label(self):
+        self.assertEqual(self.count([10, 20]), 2)
+        self.assertEqual(self.count([10, 20, 30]), 2)
+        self.assertEqual(self.count([12]), 1)
+
+    def test_out_of_range_still_reads(self):
+        self.assertEqual(self.count([10, 0x2000]), 2)
+        self.assertEqual(self.count([11, 1]), 2)
+        self.engine.ports[0] = PortConfig(top_table=33)
+        self.assertEqual(self.count([10]), 1)
+
+    def test_window_limits_reads(self):
+        self.tables[0].set(40, result_next(1))
+        self.tables[1].set(41, result_next(0))
+        self.assertEqual(self.count([40, 41] * 4 + [40], length=100), 7)
+
+    def test_no_lookup(self):
+        self.assertEqual(self.count([10], ttl=1), 0)
+        self.assertEqual(self.count([10], port=4), 0)
+        self.assertEqual(self.count([10], port=5), 0)
+        self.assertEqual(len(self.engine.lookup_reads(0, frames.ip_frame(1, 2, 64))), 0)
+
+    def test_bad_status_still_reads(self):
+        frame = frames.mpls_frame(1, 2, [10, 20], 64)
+        self.assertEqual(len(self.engine.process(0, frames.corrupt_fcs(frame)).reads), 2)
+        self.assertEqual(len(self.engine.process(0, frame, abort=True).reads), 2)
+        self.assertEqual(len(self.engine.process(0, frames.mpls_frame(1, 2, [10, 20], 2000)).reads), 2)
+        self.assertEqual(len(self.engine.process(0, frames.with_fcs(frame[:49])).reads), 2)
+        self.assertEqual(len(self.engine.process(0, frames.with_fcs(frame[:48])).reads), 0)
+
+    def test_reads_match_walk(self):
+        outcome = self.engine.process(0, frames.mpls_frame(1, 2, [10, 20], 64))
+        self.assertEqual(outcome.reads, outcome.walk)
+        self.assertEqual(outcome.reads, [(0, 10), (1, 20)])
+
+
 # FRAMES THROUGH THE ENGINE
 
 class FrameTest(unittest.TestCase):
