@@ -19,9 +19,11 @@ SEEDS     ?= 1 2 3 4
 CI_STAGES := lint model-test cases-check pins tb-direct tb-hashed pack-direct pack-hashed mutants
 
 ci:
+	rm -rf build/ci
 	mkdir -p build/ci
 	for stage in $(CI_STAGES); do \
-	  ( $(MAKE) --no-print-directory $$stage > build/ci/$$stage.log 2>&1; echo $$? > build/ci/$$stage.status ) & \
+	  ( start=$$(date +%s); $(MAKE) --no-print-directory $$stage > build/ci/$$stage.log 2>&1; \
+	    echo $$? > build/ci/$$stage.status; echo $$(( $$(date +%s) - start )) > build/ci/$$stage.seconds ) & \
 	done; wait
 	passed=0; failed=0; \
 	for stage in $(CI_STAGES); do \
@@ -29,7 +31,9 @@ ci:
 	  if [ "$$(cat build/ci/$$stage.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); echo "==== $$stage FAILED"; fi; \
 	done; \
-	echo; for stage in $(CI_STAGES); do echo "$$stage: $$( [ "$$(cat build/ci/$$stage.status)" = 0 ] && echo pass || echo FAIL)"; done; \
+	echo; for stage in $(CI_STAGES); do \
+	  echo "$$stage: $$( [ "$$(cat build/ci/$$stage.status)" = 0 ] && echo pass || echo FAIL) in $$(cat build/ci/$$stage.seconds) s"; \
+	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
 
 # LINT
@@ -60,7 +64,7 @@ pins:
 tb: tb-direct tb-hashed
 
 tb-%:
-	tb/top/run_cases.sh $* $(CI_CASES)
+	tb/top/run_cases.sh --variant $* $(CI_CASES)
 
 # SYNTHESIS AND PACKING
 synth: $(addprefix synth-,$(VARIANTS))
@@ -69,6 +73,12 @@ synth-%:
 	HASHED=$(call hashed_of,$*) OUT=build/synth_$* flow/stage.sh build/synth_$* $(RTL_FILES) flow/synth.tcl -- \
 	  yosys -q -l build/synth_$*/yosys.log -c flow/synth.tcl
 	python3 flow/utilization.py build/synth_$*/utilization.txt
+
+# Hierarchy is kept here to size each unit, so these counts miss cross-boundary optimization.
+units-%:
+	HASHED=$(call hashed_of,$*) OUT=build/units_$* flow/stage.sh build/units_$* $(RTL_FILES) flow/synth_units.tcl -- \
+	  yosys -q -l build/units_$*/yosys.log -c flow/synth_units.tcl
+	python3 flow/unit_utilization.py build/units_$*/units.json
 
 pack: $(addprefix pack-,$(VARIANTS))
 
@@ -81,17 +91,44 @@ mutants:
 	python3 flow/mutants.py run
 
 # FULL-SIZE RUNS
-full: $(addprefix pnr-,$(VARIANTS)) tb-full
+# nextpnr uses one core, so both variants are placed and routed side by side
+full:
+	status=0; \
+	$(MAKE) --no-print-directory -j2 $(addprefix pnr-,$(VARIANTS)) || status=1; \
+	$(MAKE) --no-print-directory tb-full || status=1; \
+	exit $$status
 
+# nextpnr exits non-zero when a clock misses its target but still writes the report and the
+# routed JSON, so the figures are printed before the target fails.
 pnr-%: synth-%
+	status=0; \
 	flow/stage.sh build/pnr_$*_s$(SEED) build/synth_$*/enping.json constraints/enping.lpf flow/pnr.sh -- \
-	  flow/pnr.sh build/synth_$* build/pnr_$*_s$(SEED) $(SEED)
-	python3 flow/timing_summary.py build/pnr_$*_s$(SEED)/report.json
-	python3 flow/placement_png.py build/pnr_$*_s$(SEED)/routed.json runs/placement_$*.png
+	  flow/pnr.sh build/synth_$* build/pnr_$*_s$(SEED) $(SEED) || status=1; \
+	python3 flow/timing_summary.py --require-met build/pnr_$*_s$(SEED)/report.json || status=1; \
+	python3 flow/placement_png.py build/pnr_$*_s$(SEED)/routed.json build/pnr_$*_s$(SEED)/placement.png || status=1; \
+	exit $$status
+
+# OUT-OF-CONTEXT UNITS
+# Each unit is timed alone with its clocks a third above their system frequencies.
+OOC_RUNS := mac_port lookup_top:direct lookup_top:hashed ingress_block egress_block sram_ctrl host_block
+
+ooc:
+	mkdir -p build/ooc
+	rm -f build/ooc/*.status
+	for run in $(OOC_RUNS); do \
+	  ( flow/ooc/run.sh $${run%%:*} $$( [ $${run#*:} = direct ] && echo direct || echo hashed ) \
+	      > build/ooc/$${run/:/_}.log 2>&1; echo $$? > build/ooc/$${run/:/_}.status ) & \
+	done; wait
+	failed=0; \
+	for run in $(OOC_RUNS); do \
+	  echo "==== $$run"; cat build/ooc/$${run/:/_}.log; \
+	  [ "$$(cat build/ooc/$${run/:/_}.status)" = 0 ] || { failed=$$((failed+1)); echo "==== $$run FAILED"; }; \
+	done; \
+	echo "$$failed of $(words $(OOC_RUNS)) out-of-context runs failed"; [ $$failed = 0 ]
 
 tb-full:
 	for variant in $(VARIANTS); do \
-	  tb/top/run_cases.sh $$variant $(FULL_CASES) || status=1; \
+	  tb/top/run_cases.sh --variant $$variant $(FULL_CASES) || status=1; \
 	done; exit $${status:-0}
 
 clean:

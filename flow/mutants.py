@@ -13,9 +13,10 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-TABLE = ROOT / "tests" / "mutants.tsv"
+TABLE = pathlib.Path(os.environ.get("MUTANTS_TABLE", ROOT / "tests" / "mutants.tsv"))
 WORK = ROOT / "build" / "mutants"
 FIELDS = ["id", "kind", "file", "line", "operator", "original", "mutated", "note"]
+TSV = dict(delimiter="\t", quoting=csv.QUOTE_NONE, quotechar=None, escapechar="\\")
 
 # OPERATORS
 # Each operator rewrites one line. The first pattern that matches is replaced once.
@@ -31,7 +32,7 @@ RTL_OPERATORS = {
 }
 CONSTRAINT_OPERATORS = {
     "swap-iotype": (re.compile(r"IO_TYPE=LVCMOS(25|33)"), None),
-    "halve-frequency": (re.compile(r"FREQUENCY (PORT|NET) (\S+) (\d+(\.\d+)?) MHz"), None),
+    "halve-frequency": (re.compile(r"FREQUENCY (PORT|NET) (\S+) (\d+(\.\d+)?) (MHz)", re.IGNORECASE), None),
 }
 RTL_DOMAIN = ["rtl/ingress", "rtl/egress", "rtl/lookup", "rtl/mac", "rtl/sram", "rtl/host"]
 CONSTRAINT_DOMAIN = ["constraints/enping.lpf"]
@@ -47,7 +48,7 @@ def mutate(kind, operator, line):
             other = "33" if match[1] == "25" else "25"
             return line[: match.start()] + f"IO_TYPE=LVCMOS{other}" + line[match.end():]
         value = float(match[3]) / 2
-        return line[: match.start()] + f"FREQUENCY {match[1]} {match[2]} {value:g} MHz" + line[match.end():]
+        return line[: match.start()] + f"FREQUENCY {match[1]} {match[2]} {value:g} {match[5]}" + line[match.end():]
     pattern, replacement = RTL_OPERATORS[operator]
     if line.lstrip().startswith("//") or "localparam" in line or "parameter" in line:
         return None
@@ -75,14 +76,14 @@ def read_table():
         return []
     with open(TABLE, newline="") as handle:
         rows = [row for row in csv.DictReader(
-            (line for line in handle if not line.startswith("#")), delimiter="\t")]
+            (line for line in handle if not line.startswith("#")), **TSV)]
     return rows
 
 
 def write_table(rows):
     with open(TABLE, "w", newline="") as handle:
         handle.write("# Planted faults, drawn by flow/mutants.py draw; rows are only added.\n")
-        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
+        writer = csv.DictWriter(handle, FIELDS, lineterminator="\n", **TSV)
         writer.writeheader()
         writer.writerows(rows)
 
@@ -120,10 +121,11 @@ def draw(args):
 def checks_for(row):
     if row["kind"] == "constraints":
         return [["python3", "flow/check_pins.py", "constraints/enping.lpf", "rtl/top/enping_top.sv"]]
-    variant = "direct" if "direct" in row["file"] else "hashed"
+    # A file whose logic depends on the variant is tested in both
+    variant = "both" if not row["file"] or "HASHED" in (ROOT / row["file"]).read_text() else "hashed"
     cases = sorted(str(p) for p in (ROOT / "tests" / "cases").iterdir()
                    if p.is_dir() and not p.name.startswith("full_") and p.name != "selftest")
-    return [["tb/top/run_cases.sh", variant, "--stop-on-fail"] + cases]
+    return [["tb/top/run_cases.sh", "--variant", variant, "--jobs", "4", "--stop-on-fail"] + cases]
 
 
 def run_one(row):
@@ -139,23 +141,25 @@ def run_one(row):
             shutil.copy(source, copy / entry)
     (copy / "build").mkdir()
 
-    target = copy / row["file"]
-    lines = target.read_text().splitlines(keepends=True)
-    number = int(row["line"])
-    if number > len(lines) or lines[number - 1].rstrip("\n") != row["original"]:
-        return row, "gone", "line no longer matches the table"
-    lines[number - 1] = row["mutated"] + "\n"
-    target.write_text("".join(lines))
+    if row["file"]:
+        target = copy / row["file"]
+        lines = target.read_text().splitlines(keepends=True)
+        number = int(row["line"])
+        if number > len(lines) or lines[number - 1].rstrip("\n") != row["original"]:
+            return row, "gone", "line no longer matches the table"
+        lines[number - 1] = row["mutated"] + "\n"
+        target.write_text("".join(lines))
 
-    environment = dict(os.environ, BUILD_ROOT=str(copy / "build"))
     for command in checks_for(row):
-        result = subprocess.run(command, cwd=copy, env=environment, capture_output=True, text=True,
-                                timeout=3600)
+        try:
+            result = subprocess.run(command, cwd=copy, capture_output=True, text=True, timeout=3600)
+        except subprocess.TimeoutExpired:
+            return row, "time-out", "the check ran past 3600 s"
         log = result.stdout + result.stderr
         (copy / "check.log").write_text(log)
         if result.returncode != 0:
-            if "build error" in log.lower() or "%Error" in log and "run_cases" in " ".join(command):
-                return row, "no-build", log.strip().splitlines()[-1] if log.strip() else ""
+            if re.search(r"^build of \w+ failed", log, re.MULTILINE):
+                return row, "no-build", log.strip().splitlines()[0]
             return row, "caught", log.strip().splitlines()[-1] if log.strip() else ""
     return row, "missed", "every check passed"
 
@@ -166,14 +170,22 @@ def run(args):
         sys.exit("no planted faults in " + str(TABLE))
     missed = 0
     caught = {"rtl": 0, "constraints": 0}
+
+    # Unmodified copies must pass every check, or each fault would look caught
+    baselines = [dict(id=f"unmodified-{kind}", kind=kind, file="", line="0", operator="none",
+                      original="", mutated="", note="") for kind in ("rtl", "constraints")]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for row, outcome, detail in pool.map(run_one, rows):
+        for row, outcome, detail in pool.map(run_one, baselines + rows):
+            if not row["file"]:
+                print(f"{row['id']}: {'passes' if outcome == 'missed' else 'FAILS ' + outcome} {detail}")
+                missed += outcome != "missed"
+                continue
             equivalent = row["note"].startswith("equivalent")
             print(f"fault {row['id']:>3} {row['kind']:11s} {row['file']}:{row['line']} {row['operator']}: "
                   f"{outcome}{' (listed as equivalent)' if equivalent else ''} {detail}")
             if outcome == "caught":
                 caught[row["kind"]] += 1
-            elif outcome == "missed" and not equivalent:
+            elif outcome in ("missed", "time-out") and not equivalent:
                 missed += 1
             elif outcome in ("gone", "no-build"):
                 print(f"  row {row['id']} leaves the table at the next draw: {outcome}")
@@ -194,7 +206,7 @@ def main():
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--seed", type=int, required=True)
     running = sub.add_parser("run")
-    running.add_argument("--jobs", type=int, default=4)
+    running.add_argument("--jobs", type=int, default=8)
     running.add_argument("--only", nargs="*")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)

@@ -7,8 +7,8 @@ seed=$3
 mode=${4:-full}
 mkdir -p "$out"
 
-# Crossing paths between the PLL outputs are excluded with --ignore-rel-clk,
-# because nextpnr ignores set_false_path; flow/crossings.py bounds their routed delays.
+# Paths between different clocks are left out with --ignore-rel-clk because the LPF
+# cannot declare them false. Every crossing goes through cdc_fifo or sync_bits.
 if [ "$mode" = pack ]; then
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$synth/enping.json" --lpf constraints/enping.lpf \

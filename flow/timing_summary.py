@@ -14,7 +14,10 @@ def main():
                         help="exit non-zero unless every clock meets its constraint")
     args = parser.parse_args()
 
-    report = json.load(open(args.report))
+    try:
+        report = json.load(open(args.report))
+    except (OSError, ValueError) as error:
+        sys.exit(f"{args.report}: no readable report ({error})")
     fmax = report.get("fmax")
     utilization = report.get("utilization")
     if not fmax or not utilization:
@@ -36,13 +39,21 @@ def main():
             used = utilization[resource]["used"]
             print(f"{resource:15s} {used:6d}  {utilization[resource]['available']:9d}")
 
-    for path in report.get("critical_paths", [])[: args.paths]:
+    # WORST PATHS
+    # nextpnr lists one path per clock pair in name order, so the same-clock ones are ranked by slack.
+    ranked = []
+    for path in report.get("critical_paths", []):
+        clock = path.get("to", "").removeprefix("posedge ").removeprefix("negedge ")
         steps = path.get("path", [])
+        if not steps or path.get("from") != path.get("to") or clock not in fmax:
+            continue
         total = sum(step.get("delay", 0.0) for step in steps)
-        start = steps[0]["from"]["cell"] if steps else "?"
-        end = steps[-1]["to"]["cell"] if steps else "?"
-        print(f"\n{path.get('from')} -> {path.get('to')}: {total:.2f} ns, {len(steps)} steps")
-        print(f"  from {start}\n  to   {end}")
+        routing = sum(step.get("delay", 0.0) for step in steps if step.get("type") == "routing")
+        ranked.append((1000.0 / fmax[clock]["constraint"] - total, clock, total, routing, steps))
+    for slack, clock, total, routing, steps in sorted(ranked, key=lambda item: item[0])[: args.paths]:
+        print(f"\n{clock}: {total:.2f} ns ({routing:.2f} ns routing), slack {slack:.2f} ns, {len(steps)} steps")
+        print(f"  from {steps[0]['from']['cell']} {tuple(steps[0]['from']['loc'])}")
+        print(f"  to   {steps[-1]['to']['cell']} {tuple(steps[-1]['to']['loc'])}")
 
     if args.require_met and failing:
         sys.exit("clocks failing: " + ", ".join(failing))

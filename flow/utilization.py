@@ -9,6 +9,12 @@ DEVICE_EBR = 208
 CELL = re.compile(r"^\s+(\d+)\s+(\w+)\s*$")
 
 
+def lut_equivalents(cells):
+    # A CCU2C holds two LUT4s. A TRELLIS_DPR16X4 takes two slices in RAM mode and a third as its
+    # write port, six LUT4 sites in all, which is also how nextpnr counts it before packing.
+    return cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0) + 6 * cells.get("TRELLIS_DPR16X4", 0)
+
+
 def main(path):
     text = open(path).read()
     top = text.split("=== design hierarchy ===")[-1] if "=== design hierarchy ===" in text else text
@@ -20,8 +26,7 @@ def main(path):
     if "LUT4" not in cells or "TRELLIS_FF" not in cells:
         sys.exit(f"{path}: no LUT4 or TRELLIS_FF count found")
 
-    # A CCU2C holds two LUT4s and a distributed RAM cell four slices' worth of LUTs
-    luts = cells["LUT4"] + 2 * cells.get("CCU2C", 0) + 4 * cells.get("TRELLIS_DPR16X4", 0)
+    luts = lut_equivalents(cells)
     ebr = cells.get("DP16KD", 0)
     print(f"{path}")
     print(f"  LUT4 equivalents {luts:6d} of {DEVICE_LUTS} ({100.0 * luts / DEVICE_LUTS:.1f} %)"
