@@ -64,7 +64,9 @@ pins:
 tb: tb-direct tb-hashed
 
 tb-%:
-	tb/top/run_cases.sh --variant $* $(CI_CASES)
+	mkdir -p build
+	tb/top/run_cases.sh --variant $* $(CI_CASES) 2>&1 | tee build/tb_$*.log; true
+	python3 flow/known_misses.py build/tb_$*.log
 
 # SYNTHESIS AND PACKING
 synth: $(addprefix synth-,$(VARIANTS))

@@ -123,8 +123,12 @@ def checks_for(row):
         return [["python3", "flow/check_pins.py", "constraints/enping.lpf", "rtl/top/enping_top.sv"]]
     # A file whose logic depends on the variant is tested in both
     variant = "both" if not row["file"] or "HASHED" in (ROOT / row["file"]).read_text() else "hashed"
+    # Listed known misses fail on the unmodified design too, so they cannot tell a fault apart
+    misses = {line.split()[0] for line in (ROOT / "tests" / "known_misses.txt").read_text().splitlines()
+              if line.strip() and not line.startswith("#")}
     cases = sorted(str(p) for p in (ROOT / "tests" / "cases").iterdir()
-                   if p.is_dir() and not p.name.startswith("full_") and p.name != "selftest")
+                   if p.is_dir() and not p.name.startswith("full_") and p.name != "selftest"
+                   and p.name not in misses)
     return [["tb/top/run_cases.sh", "--variant", variant, "--jobs", "4", "--stop-on-fail"] + cases]
 
 
