@@ -191,12 +191,13 @@ module egress_block
   logic             evt_start, stat_start, stat_taken, stat_done;
 
   // REWRITE COMMITS
-  // A commit is staged first and written in a cycle when the port's reader
-  // does not take the table, so the host handshake stays registered.
-  logic           staged_valid, running;
-  logic [2:0]     staged_port;
-  logic [8:0]     staged_index;
-  rewrite_entry_t staged_entry;
+  // A commit is staged and written in the next cycle, when the port's reader
+  // does not pop. Each port has its own registered write enable, because the
+  // tables are spread over the device.
+  logic             staged_valid, running;
+  logic [PORTS-1:0] staged_write;
+  logic [8:0]       staged_index;
+  rewrite_entry_t   staged_entry;
 
   // Commits are refused in reset and in the cycle after it.
   always_ff @(posedge clk or negedge rst_n)
@@ -208,16 +209,18 @@ module egress_block
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       staged_valid <= 1'b0;
-      staged_port  <= '0;
+      staged_write <= '0;
       staged_index <= '0;
       staged_entry <= '0;
-    end else if (!staged_valid) begin
-      staged_valid <= rw_wr_valid && running;
-      staged_port  <= rw_wr_port;
-      staged_index <= rw_wr_index;
-      staged_entry <= rw_wr_data;
-    end else if (!rewrite_reading[staged_port])
-      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= rw_wr_valid && rw_wr_ready;
+      for (int p = 0; p < PORTS; p++)
+        staged_write[p] <= rw_wr_valid && rw_wr_ready && rw_wr_port == 3'(p);
+      if (rw_wr_ready) begin
+        staged_index <= rw_wr_index;
+        staged_entry <= rw_wr_data;
+      end
+    end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     // A whole element is copied because Icarus cannot select a member of an array element here.
@@ -241,7 +244,7 @@ module egress_block
       .desc_in         (push_desc),
       .desc_ipv4       (push_ipv4),
       .desc_ipv6       (push_ipv6),
-      .rewrite_write   (staged_valid && staged_port == 3'(p) && !rewrite_reading[p]),
+      .rewrite_write   (staged_write[p]),
       .rewrite_index   (staged_index),
       .rewrite_data    (staged_entry),
       .rewrite_reading (rewrite_reading[p]),
@@ -327,5 +330,12 @@ module egress_block
       stat_issued <= stat_req && (stat_issued || stat_taken);
       stat_rd_ack <= stat_req && (stat_rd_ack || stat_done);
     end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk)
+    if ((staged_write & rewrite_reading) != '0)
+      $error("egress_block: rewrite commit in a cycle that reads the table");
+`endif
 
 endmodule

@@ -52,6 +52,7 @@ module egress_port
 
   typedef enum logic [3:0] {
     IDLE,
+    LOAD,
     ENTRY,
     CHECK,
     FILL,
@@ -68,8 +69,8 @@ module egress_port
   logic [10:0] free;            // words not reserved by admitted frames
   logic [5:0]  frames;          // admitted frames whose descriptor is not taken yet
   logic [10:0] write_address, read_address;
-  logic        write_lap, read_lap;
-  logic        read_word, word_taken, empty, desc_pop;
+  logic [10:0] queued;          // words written and not yet read
+  logic        read_word, word_taken, empty, desc_pop, desc_taken;
 
   function automatic logic [10:0] next_address(input logic [10:0] address);
     return address == 11'(QUEUE_WORDS - 1) ? 11'd0 : address + 11'd1;
@@ -83,24 +84,22 @@ module egress_port
       frames        <= '0;
       write_address <= '0;
       read_address  <= '0;
-      write_lap     <= 1'b0;
-      read_lap      <= 1'b0;
+      queued        <= '0;
+      empty         <= 1'b1;
       word_taken    <= 1'b0;
+      desc_taken    <= 1'b0;
     end else begin
       free       <= free + {10'd0, word_taken} - (admit ? {2'b0, admit_words} : 11'd0);
-      frames     <= frames + {5'd0, admit} - {5'd0, desc_pop};
+      frames     <= frames + {5'd0, admit} - {5'd0, desc_taken};
       word_taken <= read_word;
-      if (write_valid) begin
-        write_address <= next_address(write_address);
-        if (write_address == 11'(QUEUE_WORDS - 1)) write_lap <= !write_lap;
-      end
-      if (read_word) begin
-        read_address <= next_address(read_address);
-        if (read_address == 11'(QUEUE_WORDS - 1)) read_lap <= !read_lap;
-      end
-    end
+      desc_taken <= desc_pop;
+      queued     <= queued + {10'd0, write_valid} - {10'd0, read_word};
+      if (write_valid) write_address <= next_address(write_address);
+      if (read_word)   read_address  <= next_address(read_address);
 
-  assign empty = write_address == read_address && write_lap == read_lap;
+      // Both outcomes are prepared, so read_word only selects between them.
+      empty <= !write_valid && (read_word ? queued == 11'd1 : queued == '0);
+    end
 
   // QUEUE MEMORY
   // Three banks of 512 words, read in every cycle and registered before the
@@ -151,28 +150,32 @@ module egress_port
 
   assign head       = descs[desc_read[4:0]];
   assign desc_ready = desc_write != desc_read;
-  assign desc_pop   = state == IDLE && desc_ready;
+  assign desc_pop   = state == IDLE && desc_ready && !rewrite_write;
 
   // REWRITE TABLE
   // The table is read in every cycle, but only the read in the cycle that pops
-  // a descriptor is used, and a staged commit is never written in that cycle.
+  // a descriptor is used. A commit takes priority and delays the pop by a cycle,
+  // so the write enable comes straight from a register. The entry is held for a
+  // cycle (LOAD) before the reader uses it, because the block RAM clock-to-output
+  // delay leaves too little time to reach the reader registers.
   (* no_rw_check *) rewrite_entry_t rewrites [REWRITE_ENTRIES];
   /* verilator lint_off UNUSEDSIGNAL */  // spare bits
-  rewrite_entry_t entry;
+  rewrite_entry_t entry, entry_hold;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign rewrite_reading = desc_pop;
 
   always_ff @(posedge clk) begin
     if (rewrite_write)   rewrites[rewrite_index] <= rewrite_data;
-    entry <= rewrites[head.rewrite_index];
+    entry      <= rewrites[head.rewrite_index];
+    entry_hold <= entry;
   end
 
   // FRAME IN PROGRESS
   /* verilator lint_off UNUSEDSIGNAL */  // rewrite index is taken from the head entry
   queued_frame_t     frame;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [47:0]       dst_mac;
+  logic [47:0]       dst_mac, source;   // port MAC, sampled once per frame
   logic [11:0]       vid;
   logic              vlan;
   ethertype_sel_e    type_select;
@@ -203,11 +206,13 @@ module egress_port
 
   assign entry_ok = entry_valid && resolved;
 
-  logic [4:0] header_length;
-  logic [6:0] offset;
+  // The offset (strip + 24 - header length) is held less one word, so the word
+  // count and the shift come from a single adder.
+  logic signed [7:0] offset_less_word;
+  logic [10:0]       last_byte;
 
-  assign header_length = vlan ? 5'd18 : 5'd14;
-  assign offset        = {1'b0, frame.strip} + (vlan ? 7'd6 : 7'd10);
+  assign offset_less_word = $signed({2'b0, frame.strip}) + (vlan ? -8'sd2 : 8'sd2);
+  assign last_byte        = payload_length + (vlan ? 11'd17 : 11'd13);
 
   // OUTPUT BEAT
   // Beat j takes payload from words j + offset/8 - 3 and the next one,
@@ -218,8 +223,8 @@ module egress_port
   logic [7:0]   header_mask;
 
   assign shifted = {previous, current} << {shift, 3'b000};
-  assign header  = vlan ? {dst_mac, source_mac, 16'h8100, frame.tc, 1'b0, vid, ethertype}
-                        : {dst_mac, source_mac, ethertype, 32'h0};
+  assign header  = vlan ? {dst_mac, source, 16'h8100, frame.tc, 1'b0, vid, ethertype}
+                        : {dst_mac, source, ethertype, 32'h0};
 
   always_comb begin
     header_word = '0;
@@ -251,6 +256,7 @@ module egress_port
       state          <= IDLE;
       frame          <= '0;
       dst_mac        <= '0;
+      source         <= '0;
       vid            <= '0;
       vlan           <= 1'b0;
       type_select    <= ET_IPV4;
@@ -269,17 +275,21 @@ module egress_port
     end else
       case (state)
         IDLE:
-          if (desc_ready) begin
+          if (desc_pop) begin
             frame <= head;
-            state <= ENTRY;
+            state <= LOAD;
           end
 
+        LOAD:
+          state <= ENTRY;
+
         ENTRY: begin
-          dst_mac        <= entry.dst_mac;
-          vid            <= entry.vid;
-          vlan           <= entry.vlan_enable;
-          type_select    <= entry.ethertype;
-          entry_valid    <= entry.valid;
+          dst_mac        <= entry_hold.dst_mac;
+          source         <= source_mac;
+          vid            <= entry_hold.vid;
+          vlan           <= entry_hold.vlan_enable;
+          type_select    <= entry_hold.ethertype;
+          entry_valid    <= entry_hold.valid;
           payload_length <= {5'd0, frame.strip} < frame.length ? frame.length - {5'd0, frame.strip} : 11'd0;
           remaining      <= 9'((12'(frame.length) + 12'd7) >> 3);
           beat           <= '0;
@@ -287,10 +297,10 @@ module egress_port
         end
 
         CHECK: begin
-          last_bytes <= 3'(header_length) + payload_length[2:0];
-          last_beat  <= 9'(({6'd0, header_length} + payload_length - 11'd1) >> 3);
-          shift      <= offset[2:0];
-          owed       <= $signed({1'b0, offset[6:3]}) - 5'sd1;
+          last_bytes <= payload_length[2:0] + (vlan ? 3'd2 : 3'd6);
+          last_beat  <= 9'(last_byte >> 3);
+          shift      <= offset_less_word[2:0];
+          owed       <= 5'(offset_less_word >>> 3);
           ethertype  <= resolved_ethertype;
           if (entry_ok) state <= FILL;
           else          state <= DISCARD;

@@ -51,9 +51,9 @@ module egress_tunnel_stats (
   // Each bank output is registered before the bank select, because the block
   // RAM clock-to-output delay leaves no room for a multiplexer at 166 MHz.
   tally_t      bank_tally [4];
-  tally_t      next_tally;
-  logic        update_valid;
-  logic [11:0] update_index;
+  tally_t      write_tally;
+  logic        write_valid;
+  logic [11:0] write_index;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     // A read that meets a write of its counter is replaced by forwarding.
@@ -66,15 +66,17 @@ module egress_tunnel_stats (
 `endif
 
     always_ff @(posedge clk) begin
-      if (update_valid && update_index[11:10] == 2'(b)) tallies[update_index[9:0]] <= next_tally;
+      if (write_valid && write_index[11:10] == 2'(b)) tallies[write_index[9:0]] <= write_tally;
       read_tally    <= tallies[select_index[9:0]];
       bank_tally[b] <= read_tally;
     end
   end
 
   // PIPELINE
-  // An operation reads at the end of its select cycle and writes three cycles
-  // later, so the three updates written meanwhile are forwarded from registers.
+  // An operation reads at the end of its select cycle, adds three cycles later
+  // and is written in the cycle after that, so four sums are not yet in the
+  // bank when it reads. The newest is forwarded into the adder and the other
+  // three into the held value a cycle earlier, from the slots they occupy then.
   typedef struct packed {
     logic        valid;
     logic [11:0] index;
@@ -83,57 +85,55 @@ module egress_tunnel_stats (
     logic        host;
   } operation_t;
 
-  operation_t read_op, bank_op, update_op;
-  tally_t      held_tally, base;
-  tally_t      written_tally [3];
-  logic [11:0] written_index [3];
-  logic [2:0]  written_valid;
-  logic [1:0] match;
-  logic [2:0] update_match;
+  operation_t  read_op, bank_op, update_op;
+  tally_t      held_tally, base, sum;
+  tally_t      sum_tally [3];         // newest first
+  logic [11:0] sum_index [2];
+  logic [1:0]  sum_valid;
+  logic [2:0]  held_match;
+  logic        newest_match;
 
-  always_comb
-    for (int i = 0; i < 2; i++)
-      match[i] = written_valid[i] && written_index[i] == bank_op.index;
-
-  always_comb begin
-    base = held_tally;
-    for (int i = 2; i >= 0; i--)
-      if (update_match[i]) base = written_tally[i];
-  end
-
-  assign update_valid       = update_op.valid;
-  assign update_index       = update_op.index;
-  assign next_tally.packets = base.packets + {31'd0, update_op.packet};
-  assign next_tally.bytes   = base.bytes + {29'd0, update_op.bytes};
+  assign base        = newest_match ? sum_tally[0] : held_tally;
+  assign sum.packets = base.packets + {31'd0, update_op.packet};
+  assign sum.bytes   = base.bytes + {29'd0, update_op.bytes};
+  assign write_valid = sum_valid[0];
+  assign write_index = sum_index[0];
+  assign write_tally = sum_tally[0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      read_op       <= '0;
-      bank_op       <= '0;
-      update_op     <= '0;
-      written_valid <= '0;
-      host_done     <= 1'b0;
+      read_op   <= '0;
+      bank_op   <= '0;
+      update_op <= '0;
+      sum_valid <= '0;
+      host_done <= 1'b0;
     end else begin
-      read_op       <= {select_valid, select_index, select_packet, select_bytes, host_taken};
-      bank_op       <= read_op;
-      update_op     <= bank_op;
-      written_valid <= {written_valid[1:0], update_op.valid};
-      host_done     <= update_op.valid && update_op.host;
+      read_op   <= {select_valid, select_index, select_packet, select_bytes, host_taken};
+      bank_op   <= read_op;
+      update_op <= bank_op;
+      sum_valid <= {sum_valid[0], update_op.valid};
+      host_done <= update_op.valid && update_op.host;
     end
 
-  // The match against slot i is taken one cycle early, against the slot that
-  // moves into i when this operation reaches the update stage.
+  // Each match is taken a cycle early, against the slot that holds the sum
+  // one stage later.
   always_ff @(posedge clk) begin
-    held_tally       <= bank_tally[bank_op.index[11:10]];
-    update_match[0]  <= update_op.valid && update_op.index == bank_op.index;
-    update_match[1]  <= match[0];
-    update_match[2]  <= match[1];
-    written_tally[0] <= next_tally;
-    written_tally[1] <= written_tally[0];
-    written_tally[2] <= written_tally[1];
-    written_index[0] <= update_op.index;
-    written_index[1] <= written_index[0];
-    written_index[2] <= written_index[1];
+    held_match[0] <= update_op.valid && update_op.index == read_op.index;
+    held_match[1] <= sum_valid[0] && sum_index[0] == read_op.index;
+    held_match[2] <= sum_valid[1] && sum_index[1] == read_op.index;
+    newest_match  <= update_op.valid && update_op.index == bank_op.index;
+
+    if      (held_match[0]) held_tally <= sum_tally[0];
+    else if (held_match[1]) held_tally <= sum_tally[1];
+    else if (held_match[2]) held_tally <= sum_tally[2];
+    else                    held_tally <= bank_tally[bank_op.index[11:10]];
+
+    sum_tally[0] <= sum;
+    sum_tally[1] <= sum_tally[0];
+    sum_tally[2] <= sum_tally[1];
+    sum_index[0] <= update_op.index;
+    sum_index[1] <= sum_index[0];
+
     if (update_op.valid && update_op.host) begin
       host_packets <= base.packets;
       host_bytes   <= base.bytes;

@@ -30,12 +30,15 @@ $(BUILD)/egress.json: $(RTL)
 	python3 $(ROOT)/flow/utilization.py $(BUILD)/utilization.txt
 
 # Out of context with a third of margin over the 125 MHz core clock.
+SEED ?= 1
+
 timing: $(BUILD)/egress.json
+	mkdir -p $(BUILD)/seed$(SEED)
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-	  --placer static --seed 1 --freq 166 \
-	  --json $< --report $(BUILD)/report.json --detailed-timing-report \
-	  --log $(BUILD)/nextpnr.log > /dev/null
-	python3 $(ROOT)/flow/timing_summary.py $(BUILD)/report.json --paths 5 --require-met
+	  --placer static --seed $(SEED) --freq 166 \
+	  --json $< --report $(BUILD)/seed$(SEED)/report.json --detailed-timing-report \
+	  --log $(BUILD)/seed$(SEED)/nextpnr.log > /dev/null
+	python3 $(ROOT)/flow/timing_summary.py $(BUILD)/seed$(SEED)/report.json --paths 5 --require-met
 
 clean:
 	rm -rf $(BUILD)

@@ -75,9 +75,9 @@ module egress_tb;
   Expected        expected [PORTS][$];
   int             matched_second = 0;
 
-  function automatic bit build_frame(Frame f, rewrite_entry_t entry, output byte unsigned bytes[$]);
+  function automatic bit build_frame(Frame f, rewrite_entry_t entry, logic [47:0] source,
+                                     output byte unsigned bytes[$]);
     logic [15:0] ethertype;
-    logic [47:0] source;
     bytes = {};
     if (!entry.valid) return 0;
     case (entry.ethertype)
@@ -91,7 +91,6 @@ module egress_tb;
         else return 0;
       end
     endcase
-    source = port_cfg[f.port].mac;
     for (int i = 5; i >= 0; i--) bytes.push_back(entry.dst_mac[8*i +: 8]);
     for (int i = 5; i >= 0; i--) bytes.push_back(source[8*i +: 8]);
     if (entry.vlan_enable) begin
@@ -119,10 +118,12 @@ module egress_tb;
     return f;
   endfunction
 
-  // Outcomes the test expects for a frame: sent, dropped as full, or sent with either of two entries.
-  typedef enum int { SENT, FULL, EITHER } outcome_e;
+  // Outcomes the test expects for a frame: sent, dropped as full, or sent with
+  // either of two entries or either of two source addresses.
+  typedef enum int { SENT, FULL, EITHER, EITHER_SOURCE } outcome_e;
 
-  function automatic void expect_frame(Frame f, outcome_e outcome, rewrite_entry_t other = '0);
+  function automatic void expect_frame(Frame f, outcome_e outcome, rewrite_entry_t other = '0,
+                                       logic [47:0] other_source = '0);
     Expected e = new();
     bit      ok, ok_other;
     byte unsigned bytes[$];
@@ -132,10 +133,11 @@ module egress_tb;
     end
     packet_model[f.counter]++;
     byte_model[f.counter] += f.data.size();
-    ok = build_frame(f, shadow[f.port][f.index], bytes);
+    ok = build_frame(f, shadow[f.port][f.index], port_cfg[f.port].mac, bytes);
     e.first = bytes;
-    if (outcome == EITHER) begin
-      ok_other = build_frame(f, other, bytes);
+    if (outcome == EITHER || outcome == EITHER_SOURCE) begin
+      if (outcome == EITHER) ok_other = build_frame(f, other, port_cfg[f.port].mac, bytes);
+      else                   ok_other = build_frame(f, shadow[f.port][f.index], other_source, bytes);
       e.second = bytes;
       if (ok != ok_other) $fatal(1, "both alternatives must be valid or invalid");
       e.has_second = 1;
@@ -521,6 +523,32 @@ module egress_tb;
     end_test();
   endtask
 
+  // SOURCE ADDRESS
+  // The MAC of port 6 is inverted 0 to 23 cycles after its reader pops a
+  // descriptor, which covers the build of both beats that hold the source
+  // address. Every frame must carry the whole old or the whole new address.
+  task automatic test_source();
+    rewrite_entry_t entry = random_entry(ET_IPV6, 1'b0);
+    int second_before = matched_second;
+    int frames = 48;
+    begin_test("source");
+    write_rewrite(6, 12, entry);
+    end_writes();
+    for (int i = 0; i < frames; i++) begin
+      Frame f = make_frame(i % PORTS, 6, 60 + $urandom_range(200), 14 + 4 * (i % 2), 12);
+      expect_frame(f, EITHER_SOURCE, '0, ~port_cfg[6].mac);
+      enter_list.push_back(f);
+      do @(negedge clk); while (!dut.g_port[6].u_port.rewrite_reading);
+      repeat (i % 24) @(negedge clk);
+      port_cfg[6].mac = ~port_cfg[6].mac;
+      wait_all_sent();
+    end
+    $display("%0d frames, %0d with the new address", frames, matched_second - second_before);
+    if (matched_second == second_before || matched_second - second_before == frames)
+      fail("both addresses must appear");
+    end_test();
+  endtask
+
   // COUNTERS
   task automatic test_counters();
     int indices[$] = '{100, 101, 102, 103, 200, 201};
@@ -807,6 +835,7 @@ module egress_tb;
     if (only == "all" || only == "header")    test_header();
     if (only == "all" || only == "fan_in")    test_fan_in();
     if (only == "all" || only == "commit")    test_commit();
+    if (only == "all" || only == "source")    test_source();
     if (only == "all" || only == "counters")  test_counters();
     if (only == "all" || only == "admission") test_admission();
     if (only == "all" || only == "fence")     test_fence();
