@@ -135,6 +135,9 @@ Function
 - An incrementing read burst that ends on a tunnel counter's +2 word prefetches
   the next counter and re-latches its bytes.
 - PHY_CONTROL resets to 0, so the PHYs leave reset with the FPGA.
+- A port's source MAC is written as two registers that take effect one at a
+  time, so a frame whose header is built between the two writes carries a mixed
+  source address. The egress side samples the address once per frame.
 - Transmission starts up to five beats after the first beat of a frame is
   queued, because the byte after the strip can decide the EtherType.
 
