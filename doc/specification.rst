@@ -250,13 +250,15 @@ rx_clk[p]      The port's partial frame is dropped and counted as RX_ABORT. The
                receive FIFO restarts on both sides. Other ports are unaffected.
 core_clk       Every ingress buffer, egress queue and decision queue is
                cleared, and frames in them are lost without counting. Accepted
-               SRAM writes complete first. All crossings to rx_clk, lookup_clk
-               and reg_clk restart, and the lookup engine frees every context.
-               Every receive side is held in reset until its clock has been
-               qualified again (16 windows, 131 us), while transmit resumes 12
-               cycles after the reset. Counters keep their contents, but
-               updates in flight are lost. A register access whose acknowledge
-               was not yet raised is served again after the reset.
+               SRAM writes complete first. An accepted imposition commit writes
+               all four words of its entry through the reset. All crossings to
+               rx_clk, lookup_clk and reg_clk restart, and the lookup engine
+               frees every context. Every receive side is held in reset until
+               its clock has been qualified again (16 windows, 131 us), while
+               transmit resumes 12 cycles after the reset. Counters keep their
+               contents, but updates in flight are lost. A register access
+               whose acknowledge was not yet raised is served again after the
+               reset.
 lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
                decision with reason LOOKUP_RESET and are counted. Descriptors
                are kept.

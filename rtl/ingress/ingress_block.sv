@@ -223,21 +223,26 @@ module ingress_block
   // IMPOSITION COMMITS
   // A commit is staged whole and written as one unbroken burst between reads,
   // so a header is always built from one version of the entry.
-  logic                        commit_pending, commit_active;
+  logic                        commit_accept;
   logic [PORT_W-1:0]           commit_port;
   logic [6:0]                  commit_index;
   logic [IMP_WORDS-1:0][35:0]  commit_words;
-  logic [1:0]                  commit_word;
 
-  assign imp_wr_ready = running && !commit_pending;
+  // The commit state has no reset, so an accepted commit still writes all four
+  // words when rst_n asserts during its burst. Reset only holds imp_wr_ready
+  // low, which keeps a new commit from starting.
+  /* verilator lint_off PROCASSINIT */  // power-up values stand in for the reset
+  logic                        commit_pending = 1'b0;
+  logic                        commit_active  = 1'b0;
+  logic [1:0]                  commit_word    = '0;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      commit_pending <= 1'b0;
-      commit_active  <= 1'b0;
-      commit_word    <= '0;
-    end else if (!commit_pending) begin
-      commit_pending <= imp_wr_valid;
+  assign imp_wr_ready  = running && !commit_pending;
+  assign commit_accept = imp_wr_valid && imp_wr_ready;
+
+  always_ff @(posedge clk)
+    if (!commit_pending) begin
+      commit_pending <= commit_accept;
     end else if (!commit_active) begin
       commit_active <= !imp_read[commit_port];
     end else begin
@@ -249,7 +254,7 @@ module ingress_block
     end
 
   always_ff @(posedge clk)
-    if (imp_wr_valid && imp_wr_ready) begin
+    if (commit_accept) begin
       commit_port  <= imp_wr_port;
       commit_index <= imp_wr_index;
       commit_words <= imp_wr_data;

@@ -16,7 +16,7 @@ verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fat
   exit 1
 }
 
-tests=${TESTS:-parse roles order drops overflow sweep reset bus_held bus_65 bus_1529 bus_1533}
+tests=${TESTS:-parse roles order drops overflow sweep reset commit_reset bus_held bus_65 bus_1529 bus_1533}
 for test in $tests; do
   "$out/obj/tb_ingress" +test="$test" +seed="${SEED:-1}" > "$out/$test.log" 2>&1 &
 done
@@ -25,7 +25,7 @@ wait
 passed=0
 failed=0
 for test in $tests; do
-  grep -E "^(sweep|bus|reset|overflow)[ :]" "$out/$test.log"
+  grep -E "^(sweep|bus|reset|overflow|commit reset)[ :]" "$out/$test.log"
   if grep -q "^PASS $test" "$out/$test.log"; then
     passed=$((passed + 1))
     grep "^PASS" "$out/$test.log"

@@ -839,6 +839,81 @@ module tb_ingress;
     end
   endtask
 
+  // A core reset is swept from three cycles before a commit is offered to three
+  // cycles after its burst would end, held for one or three cycles. The host
+  // withdraws the commit when the reset comes before it is accepted. An accepted
+  // commit must leave the whole new entry and any other case the whole old one,
+  // read back through one frame tagged 3 and one tagged 131 as in the sweep test.
+  task automatic test_commit_reset();
+    logic [31:0] words[$];
+    imposition_entry_t version [2];
+    int kept = 0, taken = 0, mixed = 0;
+    version[0] = entry(0, 3, 1, 12'd3);
+    version[1] = entry(5, 2, 1, 12'd131);
+    for (int w = 0; w < ingress_pkg::IMP_WORDS; w++)
+      if (version[0][36*w +: 36] == version[1][36*w +: 36]) fail($sformatf("commit reset versions share word %0d", w));
+    void'(words_of(0, 3, 2, 20'd5, 8'd64, words));
+
+    for (int hold = 1; hold <= 3; hold += 2)
+      for (int offset = -3; offset <= 9; offset++) begin
+        int accepted = 0;
+        frame_c probe [2];
+        commit(7, 3, version[0]);
+        repeat (10) @(posedge clk);
+
+        fork
+          begin
+            repeat (3) @(posedge clk);
+            #1;
+            imp_wr_port  <= 3'd7;
+            imp_wr_index <= 7'd3;
+            imp_wr_data  <= version[1];
+            imp_wr_valid <= 1'b1;
+            forever begin
+              @(negedge clk);
+              if (!rst_n) break;
+              if (imp_wr_ready) begin
+                @(posedge clk);
+                accepted = 1;
+                break;
+              end
+            end
+            #1;
+            imp_wr_valid <= 1'b0;
+          end
+          begin
+            repeat (offset + 3) @(posedge clk);
+            #1;
+            rst_n = 1'b0;
+            forget_all();
+            repeat (hold) @(posedge clk);
+            #1;
+            rst_n = 1'b1;
+          end
+        join
+        repeat (20) @(posedge clk);
+
+        table_mirror[7][3] = version[accepted];
+        probe[0] = make_frame(7, 1, 12'd3, 16'h0800, words, 64);
+        probe[1] = make_frame(7, 1, 12'd131, 16'h0800, words, 64);
+        queue_frame(probe[0]);
+        queue_frame(probe[1]);
+        wait_idle(60);
+        check_all();
+        if (probe[accepted].on_bus && !probe[1 - accepted].on_bus) begin
+          if (accepted == 1) taken++;
+          else kept++;
+        end else begin
+          string outcome = accepted == 1 ? "accepted, entry is not the new version"
+                                         : "withdrawn, entry is not the old version";
+          mixed++;
+          fail($sformatf("reset at offset %0d held %0d cycles, commit %s", offset, hold, outcome));
+        end
+      end
+    $display("commit reset: %0d resets, %0d kept the old entry, %0d took the new one, %0d neither",
+             kept + taken + mixed, kept, taken, mixed);
+  endtask
+
   // Every port holds frames before any decision is released, so the bus must run without a gap.
   task automatic test_bus_held();
     int first_sof_frames;
@@ -940,6 +1015,7 @@ module tb_ingress;
       "overflow": test_overflow();
       "sweep":    test_sweep();
       "reset":    test_reset();
+      "commit_reset": test_commit_reset();
       "bus_held": test_bus_held();
       "bus_1529": test_bus_line(1529, 0, 12);
       "bus_1533": test_bus_line(1533, 1, 12);
