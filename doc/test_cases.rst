@@ -28,7 +28,20 @@ Line                                           Meaning
 ``lookup_reset_at_ns <decimal>``               the same for lookup_clk
 ``reg_reset_at_ns <decimal>``                  the same for reg_clk
 ``clock_stop <port> <start_ns> <length_ns>``   stop that PHY's receive clock
+``max_latency_ns <decimal>``                   fails the case if any frame's latency exceeds it
 =============================================  =================================================
+
+Latency is measured for every frame that the scoreboard matches. It runs from
+the RXC falling edge that carries the last FCS nibble of the ingress frame to
+the first bit of the egress frame's destination address, which is the TXC
+rising edge that launched the first preamble nibble plus one byte time per
+preamble and start delimiter byte (64 ns). The ingress frame is taken to be
+the latest one that had ended on the matched ingress port when the preamble
+started. That holds only if every ingress frame
+leaves before the next one on its port ends, so with ``max_latency_ns`` set the
+case also fails if a frame is charged twice, if an egress frame has no earlier
+ingress frame, or if any received frame is never charged. A case with a limit
+must therefore send its frames one at a time and forward every one of them.
 
 sram.txt
 --------

@@ -422,7 +422,8 @@ def read_case(folder):
         key = tokens[0]
         if key == "variant" and len(tokens) == 2 and tokens[1] in ("direct", "hashed", "both"):
             case["params"]["variant"] = tokens[1]
-        elif key in ("timeout_us", "seed", "core_reset_at_ns", "lookup_reset_at_ns", "reg_reset_at_ns") and len(tokens) == 2:
+        elif key in ("timeout_us", "seed", "core_reset_at_ns", "lookup_reset_at_ns", "reg_reset_at_ns",
+                     "max_latency_ns") and len(tokens) == 2:
             case["params"].setdefault(key, []).append(_decimal(path, number, tokens[1]))
         elif key in ("ppm", "drift") and len(tokens) == 3:
             case["params"].setdefault(key, {})[_decimal(path, number, tokens[1])] = _decimal(path, number, tokens[2])

@@ -243,6 +243,48 @@ def next_at_bottom(variant):
     return case
 
 
+# IDLE LATENCY
+
+@case()
+def latency_idle(variant):
+    case, rng = new_case("latency_idle", variant, description=(
+        "Minimum frames with 1, 3 and 7 labels on network port 0 and imposed minimum frames from "
+        "attachment port 4, one at a time with 5 us of idle between them, each held to 2 us of latency. "
+        "Port 0 runs at +100 ppm and the gaps step by one byte time, so the frames meet the clocks at "
+        "different phases."))
+    attachment_setup(case, rng, attachment_ports=(4,))
+    setup_rewrites(case, (1,), range(4))
+    shadows = {t: case.table(t, table_desc(case, t, rng)) for t in range(7)}
+    case.imposition(4, 0, ImpositionEntry(labels=(0x21004,), egress_port=2, rewrite_index=20,
+                                          counter_index=0x500))
+    case.params.append("max_latency_ns 2000")
+    case.set_ppm(0, 100)
+
+    used = [set() for _ in range(7)]
+    stacks = []
+    for depth in (1, 3, 7):
+        for k in range(8):
+            labels = [fresh_label(rng, used[0])] + [inner_label(rng, used[level]) for level in range(1, depth)]
+            for level, label in enumerate(labels[:-1]):
+                shadows[level].insert(label, result_next(level + 1))
+            shadows[depth - 1].insert(labels[-1], result_terminate(1, k % 4))
+            stacks.append(labels)
+    case.go_live()
+
+    # A 64-byte frame with seven labels has room for only 18 bytes of its IPv4 packet
+    idle_bytes = case.idle(0, 5000)
+    for index, labels in enumerate(stacks):
+        packet = frames.ip_packet(4, 20, seed=index)
+        frame = frames.build_frame(port_mac(0), peer_mac(0), frames.ETH_MPLS,
+                                   frames.label_stack(labels, 0, 64) + packet, length=64)
+        case.send(0, frame, gap=idle_bytes + index % 4)
+
+    case.send(4, customer_frame(4, 64, seed=0), gap=case.idle(4, case.cursor_ns[0] + 5000))
+    for seed in range(1, 4):
+        case.send(4, customer_frame(4, 64, seed=seed), gap=idle_bytes + seed)
+    return case
+
+
 # RECEIVE ERRORS AND PORT ROLES
 
 def attachment_setup(case, rng, attachment_ports=range(4, 8)):

@@ -61,7 +61,8 @@ class GeneratedCaseTest(unittest.TestCase):
         name = self.cases[0].name
         for file_name, line in (("host.txt", "X 1 2"), ("rx_0.txt", "8 00"), ("tx_1.txt", "1 0g"),
                                 ("params.txt", "ppm 1"), ("sram.txt", "00001"), ("host.txt", "RANGE 5 4 0201"),
-                                ("host.txt", "RANGE 0 4"), ("host.txt", "RANGE 0 4 02x1")):
+                                ("host.txt", "RANGE 0 4"), ("host.txt", "RANGE 0 4 02x1"),
+                                ("params.txt", "max_latency_ns"), ("params.txt", "max_latency_ns 2e3")):
             copy = self.folder / "bad"
             if copy.exists():
                 shutil.rmtree(copy)

@@ -21,6 +21,9 @@ module rgmii_monitor #(
   bit         frame_error = 0;
   int         idle_bytes = MIN_GAP;
   bit         seen_frame = 0;
+  real        start_ns;          // TXC rising edge that launched the first preamble nibble
+  real        rx_end_at_start [PORTS];
+  int         rx_frame_at_start [PORTS];
 
   // SAMPLING
   wire txc_delayed;
@@ -29,6 +32,13 @@ module rgmii_monitor #(
   always @(posedge txc_delayed) begin
     low_nibble <= txd;
     enable <= tx_ctl;
+    if (tx_ctl && !enable) begin
+      start_ns = $realtime - SAMPLE_DELAY_NS;
+      for (int p = 0; p < PORTS; p++) begin
+        rx_end_at_start[p] = last_rx_byte_ns[p];
+        rx_frame_at_start[p] = rx_frames_ended[p] - 1;
+      end
+    end
   end
 
   always @(negedge txc_delayed) begin
@@ -62,6 +72,7 @@ module rgmii_monitor #(
   task automatic finish_frame();
     byte unsigned payload[$];
     int preamble = 0;
+    int ingress;
     string problem = "";
 
     seen_frame = 1;
@@ -82,8 +93,13 @@ module rgmii_monitor #(
       cut_by_reset[PORT]++;
     else if (problem != "")
       fail($sformatf("tx_%0d: %s", PORT, problem));
-    else
-      receive_frame(PORT, payload);
+    else begin
+      ingress = receive_frame(PORT, payload);
+      if (ingress >= 0)
+        // The frame starts at its destination address, one byte time per preamble byte later
+        record_latency(PORT, ingress, start_ns + 8.0 * (preamble + 1), rx_end_at_start[ingress],
+                       rx_frame_at_start[ingress]);
+    end
   endtask
 
 endmodule

@@ -91,6 +91,7 @@ module rgmii_phy #(
     send_byte(1, 0, 8'hD5);
     foreach (frame.data[i]) send_byte(1, i == frame.error_at, frame.data[i]);
     last_rx_byte_ns[PORT] = $realtime;
+    rx_frames_ended[PORT]++;
   endtask
 
   initial begin

@@ -86,7 +86,7 @@ done
 # RUN
 run_one() {
   local folder=$1 variant=$2 result=$3
-  local name build_dir log status line started elapsed
+  local name build_dir log status line started elapsed latency
   name=$(basename "$folder")
   build_dir=$build_root/tb_$variant$tag
   log=$build_dir/cases/$name.log
@@ -105,14 +105,15 @@ run_one() {
   status=$?
   elapsed="($((SECONDS - started)) s)"
   line=$(grep -m 1 '^TB_RESULT ' "$log")
+  latency=$(grep -m 1 '^TB_LATENCY ' "$log" | sed -n 's/^TB_LATENCY .*\(max [0-9.]* ns\).*\(mean [0-9.]* ns\)$/, latency \1, \2/p')
   if [ $status -eq 124 ]; then
     echo "FAIL $name $variant: wall-clock time-out after $case_timeout s" > "$result"
   elif [ "$line" = "TB_RESULT PASS" ] && [ $status -eq 0 ]; then
-    echo "PASS $name $variant $elapsed" > "$result"
+    echo "PASS $name $variant $elapsed$latency" > "$result"
   elif [ "$line" = "TB_RESULT NOT_APPLICABLE" ] && [ $status -eq 0 ]; then
     : > "$result"
   elif [ -n "$line" ]; then
-    echo "FAIL $name $variant $elapsed: ${line#TB_RESULT FAIL }" > "$result"
+    echo "FAIL $name $variant $elapsed$latency: ${line#TB_RESULT FAIL }" > "$result"
   else
     echo "FAIL $name $variant $elapsed: simulator exited with status $status and no result, see $log" > "$result"
   fi

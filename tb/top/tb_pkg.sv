@@ -24,7 +24,8 @@ package tb_pkg;
   real traffic_start_ns = 0.0;
   bit checks_enabled = 0;        // set after the board reset is released
   bit [PORTS-1:0] phy_done = '0;
-  real last_rx_byte_ns [PORTS];
+  real last_rx_byte_ns [PORTS];   // RXC falling edge of the last nibble of the latest frame
+  int  rx_frames_ended [PORTS];
   real last_tx_activity_ns = 0.0;
   real core_reset_from_ns = -1.0;
   real core_reset_until_ns = -1.0;
@@ -199,6 +200,7 @@ package tb_pkg;
   real drift [PORTS];
   real timeout_us = 200.0;
   int seed = 1;
+  real max_latency_ns = -1.0;    // negative when the case sets no limit
 
   // Version 5.046 of Verilator miscompiles push_back on an array of queues indexed by a
   // variable, so lists live in single queues or behind class handles.
@@ -273,7 +275,7 @@ package tb_pkg;
   int matched_optional [PORTS];
   int skipped_optional [PORTS];
 
-  function automatic void receive_frame(int port, byte unsigned data[$]);
+  function automatic int receive_frame(int port, byte unsigned data[$]);
     int best_ingress = -1;
     int best_index = 0;
     string detail = "";
@@ -302,7 +304,7 @@ package tb_pkg;
       if (entry.optional) matched_optional[port]++;
       skipped_optional[port] += best_index;
       for (int i = 0; i <= best_index; i++) void'(list.items.pop_front());
-      return;
+      return best_ingress;
     end
 
     for (int ingress = 0; ingress < PORTS; ingress++) begin
@@ -320,6 +322,74 @@ package tb_pkg;
     end
     fail($sformatf("tx_%0d: unexpected frame of %0d bytes %s%s", port, data.size(),
                    to_hex(data, 32), detail));
+    return -1;
+  endfunction
+
+  // LATENCY
+  class latency_sample;
+    int  egress;
+    int  ingress;
+    int  frame;                  // line of rx_<ingress>.txt, counted from 0
+    real ns;
+  endclass
+
+  latency_sample latency_samples[$];
+  bit  latency_frame_used [longint];
+  int  latency_ambiguous = 0;
+  int  latency_charged [PORTS];
+
+  // A frame is charged to the latest frame that had ended on its ingress port when its preamble
+  // started. That is exact only while each ingress frame leaves before the next one ends. A frame
+  // charged twice, an output with no earlier input, or an input never charged shows that it was not.
+  function automatic void record_latency(int egress, int ingress, real start_ns, real rx_end_ns, int frame);
+    latency_sample sample;
+    longint key = longint'(ingress) * 64'h1_0000_0000 + longint'(frame);
+    string problem = "";
+
+    if (frame < 0 || start_ns <= rx_end_ns)
+      problem = $sformatf("tx_%0d: frame from ingress %0d started before any frame there had ended", egress, ingress);
+    else if (latency_frame_used.exists(key))
+      problem = $sformatf("tx_%0d: frame %0d of rx_%0d is charged a second time", egress, frame, ingress);
+    if (problem != "") begin
+      latency_ambiguous++;
+      if (max_latency_ns >= 0.0) fail({"latency: ", problem, ", so the latency is ambiguous"});
+      return;
+    end
+
+    latency_frame_used[key] = 1;
+    latency_charged[ingress]++;
+    sample = new();
+    sample.egress = egress;
+    sample.ingress = ingress;
+    sample.frame = frame;
+    sample.ns = start_ns - rx_end_ns;
+    latency_samples.push_back(sample);
+    if (max_latency_ns >= 0.0 && sample.ns > max_latency_ns)
+      fail($sformatf("latency: tx_%0d: frame %0d of rx_%0d took %0.1f ns, above max_latency_ns %0.1f", egress,
+                     frame, ingress, sample.ns, max_latency_ns));
+  endfunction
+
+  function automatic void latency_final_check();
+    if (max_latency_ns < 0.0) return;
+    if (latency_samples.size() == 0) fail("latency: max_latency_ns is set but no frame was measured");
+    for (int p = 0; p < PORTS; p++)
+      if (latency_charged[p] != rx_frames_ended[p])
+        fail($sformatf("latency: %0d of the %0d frames of rx_%0d were never charged, so the latency is ambiguous",
+                       rx_frames_ended[p] - latency_charged[p], rx_frames_ended[p], p));
+  endfunction
+
+  function automatic string latency_summary();
+    real total = 0.0;
+    latency_sample worst;
+    if (latency_samples.size() == 0) return "no frames measured";
+    worst = latency_samples[0];
+    foreach (latency_samples[i]) begin
+      total += latency_samples[i].ns;
+      if (latency_samples[i].ns > worst.ns) worst = latency_samples[i];
+    end
+    return $sformatf("%0d frames, max %0.1f ns (tx_%0d, frame %0d of rx_%0d), mean %0.1f ns",
+                     latency_samples.size(), worst.ns, worst.egress, worst.frame, worst.ingress,
+                     total / latency_samples.size());
   endfunction
 
   function automatic int leftover_check();
@@ -396,6 +466,11 @@ package tb_pkg;
           parse_error(file, line);
         else
           timeout_us = value;
+      end else if (key == "max_latency_ns") begin
+        if (tokens.size() != 2 || !parse_decimal(tokens[1], value) || value <= 0.0)
+          parse_error(file, line);
+        else
+          max_latency_ns = value;
       end else if (key == "seed") begin
         if (tokens.size() != 2 || !parse_decimal(tokens[1], value) || value < 0.0 || value >= 4294967296.0
             || value != real'(longint'(value)))

@@ -314,6 +314,13 @@ module tb_top;
     $fdisplay(handle, "sram pins: %0d reads, %0d writes", sram_reads_seen, sram_writes_seen);
     $fdisplay(handle, "longest sram write wait %0d cycles", dut.u_sram.write_wait_max);
     $fdisplay(handle, "");
+    $fdisplay(handle, "latency from the last rx bit to the first tx preamble bit: %s", latency_summary());
+    if (max_latency_ns >= 0.0) $fdisplay(handle, "latency limit %0.1f ns", max_latency_ns);
+    if (latency_ambiguous > 0) $fdisplay(handle, "frames left out as ambiguous %0d", latency_ambiguous);
+    foreach (latency_samples[i])
+      $fdisplay(handle, "  tx_%0d  rx_%0d frame %4d  %8.1f ns", latency_samples[i].egress,
+                latency_samples[i].ingress, latency_samples[i].frame, latency_samples[i].ns);
+    $fdisplay(handle, "");
     $fdisplay(handle, "errors %0d", error_count);
     foreach (errors[i]) $fdisplay(handle, "  %s", errors[i]);
     $fclose(handle);
@@ -336,6 +343,8 @@ module tb_top;
   task automatic finish_case(string result_reason);
     if (result_reason != "") fail(result_reason);
     void'(leftover_check());
+    latency_final_check();
+    $display("TB_LATENCY %s", latency_summary());
     if (report_path != "") write_report(report_path, case_directory, variant_name, $realtime);
     if (error_count == 0) $display("TB_RESULT PASS");
     else $display("TB_RESULT FAIL %s%s", errors[0],

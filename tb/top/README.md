@@ -23,7 +23,7 @@ every case leaves `cases/<name>.log` and `cases/<name>.report` there.
 from the current directory. The RTL is compiled in the order of the Makefile
 (the shared packages, the unit packages, then every other file). The
 script prints one `PASS` or `FAIL` line per case and variant with its wall-clock
-time and closes with `N passed, N failed`. `--stop-on-fail` starts no new case
+time and the maximum and mean latency, and closes with `N passed, N failed`. `--stop-on-fail` starts no new case
 after the first failure. It exits non-zero on any failure, including a build error,
 a case folder that does not parse and a wall-clock time-out (`--timeout`,
 1800 s by default). A case whose `variant` line excludes a variant is not run
@@ -102,6 +102,7 @@ only at core_clk rising edges.
 | SRAM turnaround | a write right after a read, or the FPGA driving while the part drives | stub fault `TURNAROUND` |
 | SRAM control | ADV/LD# high, unknown control or address while selected, setup or hold, clock period | not shown |
 | SPI | MISO changing more than 80 ns after the SCK rising edge, register read mismatch | stub faults `MISO`, `EARLY_CAPTURE` |
+| Latency | a frame above `max_latency_ns`, or with the limit set, a frame charged twice, an output with no earlier input, an input never charged, no frame measured | scratch copies of `latency_idle_hashed` (limit 100 ns, 1963 ns, gaps of 12, one bad FCS) |
 | Run script | build error, crash, time-out | `--timeout 0.05` |
 
 ## Report
@@ -116,6 +117,7 @@ only at core_clk rising edges.
 | reads_issued | `u_sram.reads_issued` advance from traffic start to the last bus beat, per microsecond |
 | sram pins | reads and writes seen by the SRAM model over the whole case |
 | sram write wait | `u_sram.write_wait_max`, the longest wait of a host write since the last core_clk reset |
+| latency | count, maximum and mean over the matched frames, then one line per frame with its egress port, ingress port and line of `rx_<p>.txt` |
 
 ## Limits
 
@@ -129,3 +131,6 @@ only at core_clk rising edges.
   ingress ports could send identical bytes to one egress port, it might pick
   the wrong one and report a false error. The generator refuses such a case.
 - MISO is not checked for high impedance while CS# is high.
+- Without `max_latency_ns` the latency is still reported, but in a case whose
+  frames overlap on one ingress port it is charged to a later frame and reads
+  low.
