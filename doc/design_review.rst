@@ -205,5 +205,8 @@ where a budget or a report is wrong.
      - A core_clk reset during an imposition commit leaves the entry half
        written.
      - medium
-     - Open. An accepted commit should finish through reset, as SRAM writes do.
-     - Not run at the top level.
+     - An accepted commit finishes all four words through reset, as SRAM
+       writes do, and reset only blocks a new commit.
+     - Unit: ingress ``commit_reset`` sweeps the reset over 26 placements
+       around the burst, whole old or whole new entry every time, passes
+       (the old RTL left 10 wrong). Not run at the top level.

@@ -109,7 +109,6 @@ Function
 - Counted from the RTL, a minimum frame with seven labels takes about 2.09 us
   from last bit in to first bit out in the hashed variant, over the 2 us idle
   latency; no case measures latency yet.
-- A core_clk reset during an imposition commit leaves the entry half written.
 - `lk_ready` and `desc_wr_ready` can still be high at the first two core_clk
   edges after a lookup_clk reset asserts: a request taken then is answered
   with LOOKUP_RESET, and a descriptor write taken then is lost.
