@@ -26,7 +26,7 @@ where a budget or a report is wrong.
      - high
      - Wide entries are committed as one unbroken burst through the port that
        readers use, and readers fetch a whole entry in one unbroken burst.
-     - Unit: ingress ``sweep`` (two versions differing in every word, commit swept across every cycle of a header build), passes. Top level: ``imposition_rewrite`` fails on both variants, but on EGRESS_FULL drops from the 32-descriptor egress limit (R23), not on a mixed header.
+     - Unit: ingress ``sweep`` (two versions differing in every word, commit swept across every cycle of a header build), passes. Top level: ``imposition_rewrite`` passes on both variants since the descriptor fix (R23).
    * - R2
      - The rewrite entry is read at egress up to about 46 us after the lookup.
        The host reuses the index meanwhile and an old frame leaves on the new
@@ -192,9 +192,11 @@ where a budget or a report is wrong.
      - An egress port holds at most 32 frame descriptors, so a backlog of
        short imposed frames is dropped long before its 1536 words are full.
      - medium
-     - Open. A 256-entry descriptor queue in one block RAM per port passes the
-       failing case in a trial outside the tree.
-     - Top level: ``imposition_rewrite`` fails on both variants.
+     - The descriptor queue holds 256 entries in one block RAM per port, so
+       admission is limited by the 1536 words only (at most 192 minimum
+       frames). The design goes from 112 to 120 block RAMs.
+     - Top level: ``imposition_rewrite`` passes on both variants. Unit: egress
+       admits 192 minimum frames behind a held port and refuses the next 8.
    * - R24
      - Counted register by register, a minimum frame with seven labels takes
        about 2.09 us from last bit in to first bit out in the hashed variant.

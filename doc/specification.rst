@@ -174,9 +174,8 @@ SRAM read and response     32 each           one entry per context, because the 
 crossings                                    crossing cannot be back-pressured
 egress queue               1536 words        eight aligned maximum frames (8 x 192 words) from
                                              eight sources at 1/8 of line rate
-egress descriptor queue    32 + 1 in reader  fan-in at line rate queues eight frames per
-                                             aligned burst. 33 frames of 60 bytes use 264
-                                             words, so descriptors limit short frames
+egress descriptor queue    256               a 1536-word queue holds at most 192 frames of
+                                             60 bytes, so admission is limited by words only
 =========================  ================  ==================================================
 
 The request queue and credits have no margin in one case. A port sending
@@ -200,9 +199,10 @@ ingress buffer, 512 x 72                                 8      2           16
 imposition table, 512 x 36                               8      1           8
 egress queue, three banks of 512 x 64                    8      6           48
 rewrite table, 512 x 72                                  8      2           16
+egress descriptor queue, 256 x 32                        8      1           8
 tunnel statistics, 4096 x (32 + 40)                      1      16          16
 lookup context store, descriptors and release buffers    1      8           8
-total                                                                       112 of 208
+total                                                                       120 of 208
 =======================================================  =====  ==========  ======
 
 The architecture budgeted 166. The difference is the MAC crossings in
@@ -570,10 +570,11 @@ imposed            L2 header - 4 x count
 Egress queue and rewrite
 ------------------------
 
-Each port has a 1536 x 72 egress queue (6 EBR) and a 512 x 72 rewrite table (2
-EBR). A frame of L bus bytes takes ceil(L / 8) queue words and one of 32
-descriptor entries. It is admitted on its first beat only if both fit, and is
-otherwise dropped as EGRESS_FULL on the egress port.
+Each port has a 1536 x 72 egress queue (6 EBR), a 256-entry descriptor queue (1
+EBR) and a 512 x 72 rewrite table (2 EBR). A frame of L bus bytes takes
+ceil(L / 8) queue words. It is admitted on its first beat only if they fit, and
+is otherwise dropped as EGRESS_FULL on the egress port. The descriptor queue
+cannot fill first, because the words hold at most 192 frames.
 
 The egress side removes ``strip`` bytes, prepends the rewrite header and hands
 the frame to the MAC. The header is the entry's destination MAC, the port's

@@ -38,7 +38,7 @@ module egress_port
 );
 
   localparam int QUEUE_WORDS = 1536;
-  localparam int DESC_DEPTH  = 32;
+  localparam int DESC_DEPTH  = 256;  // one EBR, above the 192 minimum frames that fit in the queue
 
   typedef struct packed {
     logic [10:0] length;
@@ -67,32 +67,27 @@ module egress_port
 
   // QUEUE OCCUPANCY
   logic [10:0] free;            // words not reserved by admitted frames
-  logic [5:0]  frames;          // admitted frames whose descriptor is not taken yet
   logic [10:0] write_address, read_address;
   logic [10:0] queued;          // words written and not yet read
-  logic        read_word, word_taken, empty, desc_pop, desc_taken;
+  logic        read_word, word_taken, empty, desc_pop;
 
   function automatic logic [10:0] next_address(input logic [10:0] address);
     return address == 11'(QUEUE_WORDS - 1) ? 11'd0 : address + 11'd1;
   endfunction
 
-  assign has_room = {2'b0, room_words} <= free && frames < 6'(DESC_DEPTH);
+  assign has_room = {2'b0, room_words} <= free;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       free          <= 11'(QUEUE_WORDS);
-      frames        <= '0;
       write_address <= '0;
       read_address  <= '0;
       queued        <= '0;
       empty         <= 1'b1;
       word_taken    <= 1'b0;
-      desc_taken    <= 1'b0;
     end else begin
       free       <= free + {10'd0, word_taken} - (admit ? {2'b0, admit_words} : 11'd0);
-      frames     <= frames + {5'd0, admit} - {5'd0, desc_taken};
       word_taken <= read_word;
-      desc_taken <= desc_pop;
       queued     <= queued + {10'd0, write_valid} - {10'd0, read_word};
       if (write_valid) write_address <= next_address(write_address);
       if (read_word)   read_address  <= next_address(read_address);
@@ -129,27 +124,35 @@ module egress_port
   assign queue_word = bank_word[word_bank];
 
   // DESCRIPTOR QUEUE
-  queued_frame_t descs [DESC_DEPTH];
+  // Admission counts words only. A bus frame is at least 60 bytes (8 words), so
+  // no more than 192 descriptors can wait and the queue needs no full check.
+  (* no_rw_check *) queued_frame_t descs [DESC_DEPTH];
   queued_frame_t head;
-  logic [5:0]    desc_write, desc_read;
+  logic [7:0]    desc_write, desc_read, desc_written;
   logic          desc_ready;
 
   always_ff @(posedge clk)
     if (desc_push)
-      descs[desc_write[4:0]] <= {desc_in.length, desc_in.strip, desc_in.rewrite_index, desc_in.tc,
-                                 desc_in.fence_gen, desc_ipv4, desc_ipv6};
+      descs[desc_write] <= {desc_in.length, desc_in.strip, desc_in.rewrite_index, desc_in.tc,
+                            desc_in.fence_gen, desc_ipv4, desc_ipv6};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      desc_write <= '0;
-      desc_read  <= '0;
+      desc_write   <= '0;
+      desc_read    <= '0;
+      desc_written <= '0;
     end else begin
-      if (desc_push) desc_write <= desc_write + 6'd1;
-      if (desc_pop)  desc_read  <= desc_read + 6'd1;
+      if (desc_push) desc_write <= desc_write + 8'd1;
+      if (desc_pop)  desc_read  <= desc_read + 8'd1;
+      desc_written <= desc_write;
     end
 
-  assign head       = descs[desc_read[4:0]];
-  assign desc_ready = desc_write != desc_read;
+  // The head is read from block RAM a cycle ahead, at the next entry when a pop
+  // is taken. A descriptor is ready only a cycle after its write, because a read
+  // of the entry being written returns undefined data.
+  always_ff @(posedge clk) head <= descs[desc_pop ? desc_read + 8'd1 : desc_read];
+
+  assign desc_ready = desc_written != desc_read;
   assign desc_pop   = state == IDLE && desc_ready && !rewrite_write;
 
   // REWRITE TABLE
@@ -362,5 +365,12 @@ module egress_port
   assign tx_ok           = state == SEND && tx_ready && tx_beat.eof;
   assign rewrite_invalid = state == CHECK && !entry_ok;
   assign exit_gen        = frame.fence_gen;
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk)
+    if (desc_push && desc_write + 8'd1 == desc_read)
+      $error("egress_port: descriptor queue overflow");
+`endif
 
 endmodule

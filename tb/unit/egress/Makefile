@@ -5,12 +5,13 @@ RTL     := $(ROOT)/rtl/common/mpls_pkg.sv $(RTL_DIR)/egress_block.sv $(RTL_DIR)/
            $(RTL_DIR)/egress_event_counters.sv $(RTL_DIR)/egress_tunnel_stats.sv $(RTL_DIR)/egress_drain_fence.sv
 SIM     ?= $(BUILD)/sim
 TEST    ?= all
+SEED    ?= 1
 export TMPDIR ?= /tmp
 
 .PHONY: test lint synth timing clean
 
 test: $(SIM)/Vegress_tb
-	$(SIM)/Vegress_tb +test=$(TEST)
+	$(SIM)/Vegress_tb +test=$(TEST) +verilator+seed+$(SEED)
 
 $(SIM)/Vegress_tb: $(RTL) egress_tb.sv
 	verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
@@ -30,8 +31,6 @@ $(BUILD)/egress.json: $(RTL)
 	python3 $(ROOT)/flow/utilization.py $(BUILD)/utilization.txt
 
 # Out of context with a third of margin over the 125 MHz core clock.
-SEED ?= 1
-
 timing: $(BUILD)/egress.json
 	mkdir -p $(BUILD)/seed$(SEED)
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \

@@ -587,7 +587,7 @@ module egress_tb;
   // ADMISSION
   // Port 3 is held. The reader has taken the first descriptor and loaded the two
   // words its first beat needs (strip 18, no tag), so 1534 words are reserved
-  // after eight maximum frames and one more descriptor fits beyond the 32 queued.
+  // after eight maximum frames, and 192 minimum frames leave 2 words free.
   task automatic test_admission();
     rewrite_entry_t entry = random_entry(ET_IPV6, 1'b0);
     Frame f;
@@ -629,16 +629,18 @@ module egress_tb;
     mac_hold[3] = 0;
     wait_all_sent();
 
-    // descriptor limit
-    mac_hold[3] = 1;
-    for (int i = 0; i < 40; i++) begin
-      f = make_frame(i % PORTS, 3, 60, 18, 1);
-      expect_frame(f, i < 33 ? SENT : FULL);
-      enter_list.push_back(f);
+    // minimum frames until the words run out, twice to wrap the descriptor queue
+    for (int round = 0; round < 2; round++) begin
+      mac_hold[3] = 1;
+      for (int i = 0; i < 200; i++) begin
+        f = make_frame(i % PORTS, 3, 60, 18, 1);
+        expect_frame(f, i < 192 ? SENT : FULL);
+        enter_list.push_back(f);
+      end
+      repeat (2500) @(posedge clk);
+      mac_hold[3] = 0;
+      wait_all_sent();
     end
-    repeat (1000) @(posedge clk);
-    mac_hold[3] = 0;
-    wait_all_sent();
     check_events();
     end_test();
   endtask

@@ -103,9 +103,6 @@ Timing and implementation
   falling edge; this is not checked against hardware.
 
 Function
-- `imposition_rewrite` fails: an egress port holds at most 32 frame
-  descriptors, so a backlog of short imposed frames is dropped as EGRESS_FULL
-  long before the 1536-word queue is full.
 - Counted from the RTL, a minimum frame with seven labels takes about 2.09 us
   from last bit in to first bit out in the hashed variant, over the 2 us idle
   latency; no case measures latency yet.
