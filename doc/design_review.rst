@@ -198,11 +198,15 @@ where a budget or a report is wrong.
      - Top level: ``imposition_rewrite`` passes on both variants. Unit: egress
        admits 192 minimum frames behind a held port and refuses the next 8.
    * - R24
-     - Counted register by register, a minimum frame with seven labels takes
-       about 2.09 us from last bit in to first bit out in the hashed variant.
+     - A minimum frame with seven labels took 2.04 us from last bit in to the
+       first destination-address bit out in the hashed variant, over the
+       2 us idle latency.
      - medium
-     - Open until measured.
-     - Not run. No case measures idle latency yet.
+     - One lookup_clk cycle less per iteration in both variants (the loop
+       issues in the cycle its result is decoded) and one more in the hashed
+       variant (the hash in one stage).
+     - Top level: ``latency_idle_direct`` and ``latency_idle_hashed`` pass,
+       largest seven-label latency 1.83 us and 1.90 us.
    * - R25
      - A core_clk reset during an imposition commit leaves the entry half
        written.

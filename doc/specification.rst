@@ -81,9 +81,9 @@ memory are limited by the rate of memory operations, and keeping several reads
 in flight is the remedy. The same holds here, so the engine keeps up to 32
 walks in flight and issues a read in every free cycle.
 
-One iteration (issue, SRAM read and decode) takes about 216 ns in the direct
-variant and 235 ns in the hashed one at idle, counted from the RTL in the
-table below. Queueing at the SRAM adds little at 57 % of its cycles. By Little's
+One iteration (issue, SRAM read and decode) takes about 205 ns in the direct
+variant and 214 ns in the hashed one at idle, counted from the RTL in the
+table below. The testbench measured about 198 ns and 208 ns. Queueing at the SRAM adds little at 57 % of its cycles. By Little's
 law a three-label walk holds its context for about 0.70 us, so 11.9 Mpps need
 about 9 of the 32 contexts. A port holds a credit from its request until its
 frame's decision is consumed at release. At idle that is about 0.9 us for a
@@ -93,13 +93,13 @@ the bus sets the real depth (see Buffer depths).
 =============================================================  ===============  ===============
 Iteration step                                                 Direct           Hashed
 =============================================================  ===============  ===============
-issue pipeline to the read crossing                            4 lookup cycles  5 lookup cycles
+issue pipeline to the read crossing                            4 lookup cycles  4 lookup cycles
 read crossing synchronizer to SRAM issue                       3 core cycles    3 core cycles
 SRAM address register, four-cycle read, input cell, response   8 core cycles    9 core cycles
 core half response register and crossing write                 2 core cycles    2 core cycles
 response crossing synchronizer and take                        3.5 lookup       3.5 lookup
-response pipeline to loop or retire                            3 lookup cycles  3 lookup cycles
-total                                                          about 216 ns     about 235 ns
+response pipeline to loop (retire takes 3)                     2 lookup cycles  2 lookup cycles
+total                                                          about 205 ns     about 214 ns
 =============================================================  ===============  ===============
 
 Idle latency
@@ -107,8 +107,8 @@ Idle latency
 
 Latency is counted from the last bit of a frame on RXD to the first bit of the
 output frame (the destination address, after preamble and start delimiter) on
-TXD. The figures are counted from the RTL register by register. They have not
-been measured in simulation.
+TXD. The figures are counted from the RTL register by register, and the
+``latency_idle`` cases measure them in simulation.
 
 A frame whose decision is known before its end passes these stages. Every
 frame of more than about 300 bytes has its decision by then, even with seven
@@ -133,21 +133,23 @@ decoded about 28 ns before the last bit is received, and it then passes the
 request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
 decision queue and release (40 ns) before the bus stages above (272 ns). That
-is about 443 + 216 n ns in the direct variant and 443 + 235 n ns in the hashed
-one.
+is about 443 + 205 n ns in the direct variant and 443 + 214 n ns in the hashed
+one. The table gives the count and, in parentheses, the largest of eight
+frames measured by ``latency_idle_direct`` and ``latency_idle_hashed`` (commit
+of the iteration change).
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
 =========================  ==============  ==============
-1                          0.66 us         0.68 us
-3                          1.09 us         1.15 us
-7                          1.96 us         2.09 us
+1                          0.65 (0.63) us  0.66 (0.65) us
+3                          1.06 (1.04) us  1.08 (1.07) us
+7                          1.88 (1.83) us  1.94 (1.90) us
 =========================  ==============  ==============
 
-The limit of 2 us holds with 0.85 us to spare for stacks of up to three labels.
-A seven-label stack on a minimum frame reaches the limit in the direct variant
-and misses it in the hashed variant by this count. This is an open point until
-the top-level testbench measures it.
+The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
+labels. A seven-label stack on a minimum frame keeps only about 0.1 us, so
+the iteration must not grow. A frame that waits behind traffic is not at idle
+and may take longer.
 
 Buffer depths
 ~~~~~~~~~~~~~

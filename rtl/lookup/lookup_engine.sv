@@ -72,7 +72,7 @@ module lookup_engine
   logic                free_valid, alloc_last;
   ctx_t                free_ctx;
 
-  logic                loop_valid;
+  logic                r2_valid, loop_valid;
   ctx_t                loop_ctx;
   logic [5:0]          loop_table;
   logic [19:0]         loop_label;
@@ -95,18 +95,20 @@ module lookup_engine
   assign head_write   = req_data[$bits(desc_write_t)-1:0];
 
   assign desc_we   = run && req_valid && head_is_desc;
-  assign take_new  = run && req_valid && !head_is_desc && !loop_valid && free_valid && !alloc_last;
+  assign take_new  = run && req_valid && !head_is_desc && !r2_valid && free_valid && !alloc_last;
   assign req_ready = desc_we || take_new;
 
   // ISSUE SELECT
-  // A looping context always wins, so the response path never stalls.
+  // A looping context issues in the cycle its result is decoded and always
+  // wins. A new request waits while any result is decoded, which keeps the
+  // result compare off req_ready.
   logic        issue_valid;
   ctx_t        issue_ctx;
   logic [5:0]  issue_table;
   logic [19:0] issue_label;
   logic [2:0]  issue_index;
 
-  assign issue_valid = (run && loop_valid) || take_new;
+  assign issue_valid = loop_valid || take_new;
   assign issue_ctx   = loop_valid ? loop_ctx   : free_ctx;
   assign issue_table = loop_valid ? loop_table : head.table_id;
   assign issue_label = loop_valid ? loop_label : head.labels[0];
@@ -251,11 +253,10 @@ module lookup_engine
   logic [RD_W-SRAM_TAG_W-1:0] out_address;
 
   if (HASHED) begin : g_issue_hashed
-    logic        i3_valid, i4_valid;
-    ctx_t        i3_ctx, i4_ctx;
-    logic [2:0]  i3_index, i4_index;
-    logic        i3_oor, i4_oor;
-    logic [19:0] i3_base, i4_base, i3_base1, i4_base1, i3_mask, i4_mask;
+    logic        i3_valid, i3_oor;
+    ctx_t        i3_ctx;
+    logic [2:0]  i3_index;
+    logic [19:0] i3_base, i3_base1, i3_mask;
     logic [19:0] i2_size, i2_seed, hash0, hash1;
 
     assign i2_size = i2_desc[39:20];
@@ -265,13 +266,8 @@ module lookup_engine
     lookup_hash #(.WHICH(1'b1)) bucket_hash1 (.clk(clk), .label(i2_label), .seed(i2_seed), .hash(hash1));
 
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        i3_valid <= 1'b0;
-        i4_valid <= 1'b0;
-      end else begin
-        i3_valid <= run && i2_valid;
-        i4_valid <= run && i3_valid;
-      end
+      if (!rst_n) i3_valid <= 1'b0;
+      else        i3_valid <= run && i2_valid;
 
     always_ff @(posedge clk) begin
       i3_ctx   <= i2_ctx;
@@ -280,16 +276,10 @@ module lookup_engine
       i3_base  <= i2_base;
       i3_base1 <= i2_base + i2_size;
       i3_mask  <= i2_size - 1'b1;
-      i4_ctx   <= i3_ctx;
-      i4_index <= i3_index;
-      i4_oor   <= i3_oor;
-      i4_base  <= i3_base;
-      i4_base1 <= i3_base1;
-      i4_mask  <= i3_mask;
     end
 
-    assign {out_valid, out_ctx, out_index, out_oor} = {i4_valid, i4_ctx, i4_index, i4_oor};
-    assign out_address = {i4_base + (hash0 & i4_mask), i4_base1 + (hash1 & i4_mask)};
+    assign {out_valid, out_ctx, out_index, out_oor} = {i3_valid, i3_ctx, i3_index, i3_oor};
+    assign out_address = {i3_base + (hash0 & i3_mask), i3_base1 + (hash1 & i3_mask)};
   end else begin : g_issue_direct
     logic        i3_valid, i3_oor;
     ctx_t        i3_ctx;
@@ -326,7 +316,7 @@ module lookup_engine
     if (out_valid) out_of_range[out_ctx] <= out_oor;
 
   // RESPONSE PIPELINE
-  logic        r1_valid, r2_valid;
+  logic        r1_valid;
   ctx_t        r1_ctx, r2_ctx;
   logic [2:0]  r1_index, r2_index;
   logic        r1_oor, r2_oor;
@@ -368,18 +358,21 @@ module lookup_engine
   logic [11:0] r2_payload;
 
   if (HASHED) begin : g_result_hashed
-    logic [19:0]         r2_label, r2_key0, r2_key1;
-    logic [FIELDS_W-1:0] r2_fields0, r2_fields1;
-    logic                hit0, hit1;
+    logic [19:0]         r1_label, r1_key0, r1_key1;
+    logic [FIELDS_W-1:0] r1_fields0, r1_fields1, r2_fields0, r2_fields1;
+    logic                r2_hit0, r2_hit1;
+
+    assign r1_label = r1_labels[r1_index];
+    assign {r1_key0, r1_fields0, r1_key1, r1_fields1} = r1_data;
 
     always_ff @(posedge clk) begin
-      r2_label <= r1_labels[r1_index];
-      {r2_key0, r2_fields0, r2_key1, r2_fields1} <= r1_data;
+      r2_hit0    <= r1_fields0[13:12] != RES_EMPTY && r1_key0 == r1_label;
+      r2_hit1    <= r1_fields1[13:12] != RES_EMPTY && r1_key1 == r1_label;
+      r2_fields0 <= r1_fields0;
+      r2_fields1 <= r1_fields1;
     end
 
-    assign hit0 = r2_fields0[13:12] != RES_EMPTY && r2_key0 == r2_label;
-    assign hit1 = r2_fields1[13:12] != RES_EMPTY && r2_key1 == r2_label;
-    assign {r2_kind, r2_payload} = hit0 ? r2_fields0 : hit1 ? r2_fields1 : '0;
+    assign {r2_kind, r2_payload} = r2_hit0 ? r2_fields0 : r2_hit1 ? r2_fields1 : '0;
   end else begin : g_result_direct
     // r1_data holds {odd slot, even slot}, so bit 0 of the label picks one
     localparam int TAG_W = $bits(rsp_tag_t);
@@ -420,20 +413,17 @@ module lookup_engine
       endcase
   end
 
+  assign loop_valid = run && r2_valid && r2_loop;
+  assign loop_ctx   = r2_ctx;
+  assign loop_table = r2_payload[5:0];
+  assign loop_label = r2_label_next;
+  assign loop_index = r2_index + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      loop_valid   <= 1'b0;
-      retire_valid <= 1'b0;
-    end else begin
-      loop_valid   <= run && r2_valid && r2_loop;
-      retire_valid <= run && r2_valid && !r2_loop;
-    end
+    if (!rst_n) retire_valid <= 1'b0;
+    else        retire_valid <= run && r2_valid && !r2_loop;
 
   always_ff @(posedge clk) begin
-    loop_ctx       <= r2_ctx;
-    loop_table     <= r2_payload[5:0];
-    loop_label     <= r2_label_next;
-    loop_index     <= r2_index + 1'b1;
     retire_ctx     <= r2_ctx;
     retire_port    <= r2_port;
     retire_seq     <= r2_seq;

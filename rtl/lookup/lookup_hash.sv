@@ -1,4 +1,4 @@
-// Bucket hash of the hashed variant, two register stages from label to hash.
+// Bucket hash of the hashed variant, one register stage from label to hash.
 module lookup_hash #(
   parameter bit WHICH = 1'b0
 ) (
@@ -8,13 +8,7 @@ module lookup_hash #(
   output logic [19:0] hash
 );
 
-  logic [19:0] seeded;
-
-  // Each S-box output bit is one LUT4 of its nibble, so the substitution
-  // shares the second stage with the fixed XOR network.
-  always_ff @(posedge clk) begin
-    seeded <= mpls_hash_pkg::seeded_stage(WHICH, label, seed);
-    hash   <= mpls_hash_pkg::mix_stage(WHICH, mpls_hash_pkg::substitute(seeded));
-  end
+  always_ff @(posedge clk)
+    hash <= mpls_hash_pkg::bucket_hash(WHICH, label, seed);
 
 endmodule

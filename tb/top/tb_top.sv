@@ -314,7 +314,7 @@ module tb_top;
     $fdisplay(handle, "sram pins: %0d reads, %0d writes", sram_reads_seen, sram_writes_seen);
     $fdisplay(handle, "longest sram write wait %0d cycles", dut.u_sram.write_wait_max);
     $fdisplay(handle, "");
-    $fdisplay(handle, "latency from the last rx bit to the first tx preamble bit: %s", latency_summary());
+    $fdisplay(handle, "latency from the last rx bit to the first tx destination address bit: %s", latency_summary());
     if (max_latency_ns >= 0.0) $fdisplay(handle, "latency limit %0.1f ns", max_latency_ns);
     if (latency_ambiguous > 0) $fdisplay(handle, "frames left out as ambiguous %0d", latency_ambiguous);
     foreach (latency_samples[i])

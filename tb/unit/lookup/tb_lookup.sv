@@ -502,7 +502,7 @@ module tb_lookup;
       @(negedge core_clk);
       vector_label = 20'(label);
       vector_seed  = 20'(seed);
-      repeat (2) @(negedge core_clk);
+      @(negedge core_clk);
       for (int which = 0; which < 2; which++) begin
         check(rtl_hash[which] == 20'(wanted[which]),
               $sformatf("RTL hash %0d of %05x seed %05x is %05x, model %05x", which, label, seed,

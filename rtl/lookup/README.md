@@ -8,7 +8,7 @@ The lookup engine runs in lookup_clk and talks to the shell only through four cr
 |---|---|---|
 | `lookup_top` | both | four `cdc_fifo` crossings, core_clk half, epoch and status synchronizers |
 | `lookup_engine` | lookup_clk | context flags, context store, descriptor table, issue and response pipelines, release buffers |
-| `lookup_hash` | lookup_clk | one bucket hash of the hashed variant in two register stages |
+| `lookup_hash` | lookup_clk | one bucket hash of the hashed variant in one register stage |
 | `lookup_pkg` | | SRAM tag layout, crossing words, epoch increment |
 
 We keep three memories in block RAM, and none of them has a reset.
@@ -34,11 +34,11 @@ A context has at most one read outstanding, and the engine never holds off a res
 
 ## Walk
 
-A request takes the lowest free context. Allocation uses free flags registered one cycle earlier, so at most one context is allocated every other cycle (47 M/s against the 11.9 M/s needed). A looping context always wins the issue slot over a new request, so the response pipeline never stalls.
+A request takes the lowest free context. Allocation uses free flags registered one cycle earlier, so at most one context is allocated every other cycle (47 M/s against the 11.9 M/s needed). A looping context issues in the cycle in which its result is decoded and always wins the issue slot, so the response pipeline never stalls. A new request is held off in every cycle in which a result is decoded, whether it loops or not, so `req_ready` does not depend on the key compare.
 
-The issue pipeline reads the descriptor and computes the word address or the two bucket addresses and the out-of-range flag. The read reaches the crossing three cycles after the issue in the direct variant and one cycle later in the hashed variant. The hashed variant spends two of these cycles in `lookup_hash`, which computes exactly `mpls_hash_pkg::bucket_hash`: the seeded XOR network into one register, then the S-box and the fixed XOR network `HASH_MIX` into the next. An out-of-range label or an invalid descriptor still issues its read, and the flag kept per context turns the answer into OUT_OF_RANGE. This keeps a single retire path.
+The issue pipeline reads the descriptor and computes the word address or the two bucket addresses and the out-of-range flag. The read reaches the crossing three cycles after the issue in both variants. In the hashed variant the third cycle is spent in `lookup_hash`, which computes exactly `mpls_hash_pkg::bucket_hash` (seeded XOR network, S-box and the fixed XOR network `HASH_MIX`) into one register, while the bucket bases and the mask are computed beside it. An out-of-range label or an invalid descriptor still issues its read, and the flag kept per context turns the answer into OUT_OF_RANGE. This keeps a single retire path.
 
-The response pipeline registers the response, checks that its context waits for a read in the current lookup epoch, reads the context store, selects the result and applies the walk rules. The context store is addressed straight from the crossing output, one cycle ahead of the response register, and its output is registered once more before the label select. A context then either loops back to issue or retires into the release buffer of its port. The release buffers drain in sequence order per port with a round-robin over the ports, one decision every three cycles (31 M/s).
+The response pipeline registers the response, checks that its context waits for a read in the current lookup epoch, reads the context store, selects the result and applies the walk rules. The hashed variant compares both bucket keys with the label one stage ahead of the walk rules. The context store is addressed straight from the crossing output, one cycle ahead of the response register, and its output is registered once more before the label select. A context then either loops back to issue or retires into the release buffer of its port. The release buffers drain in sequence order per port with a round-robin over the ports, one decision every three cycles (31 M/s).
 
 ## Decisions
 
@@ -131,3 +131,49 @@ After these fixes the lookup_clk paths run from crossing pointers and running fl
 | hashed after | 2299 | 113 | 115 | 2060 | 8 |
 
 Most of the added flip-flops are the holding register (154) and the second context register (149).
+
+### Iteration latency
+
+A minimum frame with seven labels took up to 2036 ns at idle in the hashed variant against the 2000 ns limit, with about 228 ns per iteration. We removed two lookup_clk cycles from every hashed iteration and one from every direct iteration, which brings an iteration to about 208 ns (hashed) and 198 ns (direct).
+
+- The two stages of `lookup_hash` are merged into one register stage. In a placement with only this change (hashed, seed 1) the hash was the limit at 7 LUT levels and 7.3 ns from the descriptor register to the hash register, which still fits 125 MHz.
+- The loop register after the walk rules is gone, so a looping context issues in the cycle in which its result is decoded. In the hashed variant both key compares move one stage earlier to keep them off the issue path, and a new request now waits in every cycle in which a result is decoded.
+
+| Path, lookup_clk cycles | direct before | direct after | hashed before | hashed after |
+|---|---|---|---|---|
+| issue to read crossing write | 3 | 3 | 4 | 3 |
+| response crossing output to next issue | 4 | 3 | 4 | 3 |
+
+The top-level cases `latency_idle_direct` and `latency_idle_hashed` give the latencies below, each the largest of the 8 frames with that label count, in ns.
+
+| Labels | direct before | direct after | hashed before | hashed after |
+|---|---|---|---|---|
+| 1 | 635 | 635 | 659 | 651 |
+| 3 | 1060 | 1036 | 1124 | 1068 |
+| 7 | 1892 | 1828 | 2036 (fails) | 1900 |
+
+The crossing FIFO gained a registered write ready after the record above was taken, so we placed the unchanged lookup files again on seed 1 for the before column. All figures are in MHz.
+
+| Variant | Seed | lookup_clk before | core_clk before | lookup_clk after | core_clk after |
+|---|---|---|---|---|---|
+| direct | 1 | 126.1 | 154.9 (fails) | 145.5 | 157.8 (fails) |
+| direct | 2 | | | 153.8 | 177.3 |
+| direct | 3 | | | 150.3 | 172.4 |
+| direct | 4 | | | 150.3 | 176.6 |
+| hashed | 1 | 131.4 | 153.4 (fails) | 142.9 | 161.6 (fails) |
+| hashed | 2 | | | 136.2 | 160.6 (fails) |
+| hashed | 3 | | | 150.0 | 174.4 |
+| hashed | 4 | | | 139.3 | 168.5 |
+
+Before the change the lookup_clk limit on seed 1 ran from the crossing running flags through `run` and `take_new` into `in_use` (7.6 and 7.9 ns). After it, lookup_clk is set by the merged hash on hashed seeds 2 to 4 (6.7 to 7.3 ns), by the walk rules into the issue select on two direct seeds, and by crossing pointers and running flags into the engine on the others (6.5 to 7.0 ns). Every seed of both variants meets 125 MHz, and the lowest figure is 136.2 MHz.
+
+No core_clk logic was changed, so the core_clk figures move with placement only. They miss 166 MHz on three of the eight seeds, on the response crossing write (`sram_rsp_valid` and `rsp_discard`) and on the path from `held_valid` through the write push of the request crossing into its pointer.
+
+| Variant | LUT4 | CCU2C | FF | EBR |
+|---|---|---|---|---|
+| direct before | 1619 | 95 | 1680 | 8 |
+| direct after | 1621 | 95 | 1653 | 8 |
+| hashed before | 2274 | 115 | 2064 | 8 |
+| hashed after | 2337 | 115 | 1869 | 8 |
+
+Most of the saved flip-flops are the fourth issue stage of the hashed variant, which carried two bucket bases and the mask.
