@@ -39,31 +39,38 @@ stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Figures below come from the runs named with them. The place-and-route and
-out-of-context figures were taken on working trees between commits 91d5ca7 and
-59b30f5 with uncommitted RTL changes (the records give the exact state); the
-testbench figures from the tree of commit b8fb7f3.
+The CI figures come from `.ci/run` on a fresh clone of commit c611fe9 (all
+nine stages pass). The routed figures come from commit dd969bf, which differs
+from c611fe9 only in the lookup iteration change (`runs/pnr_second.md`); the
+out-of-context figures are from the unit notes and `runs/ooc_first.md`.
 
 ### Met
 
-- Both variants lint clean (Verilator `-Wall`), synthesize (hashed 35,453
-  LUT4 equivalents, 26,610 flip-flops, 112 of 208 EBR; direct 34,394, 26,113,
-  112) and pack for the LFE5U-85F-8BG381 with the real LPF
-  (`runs/pnr_first.md`).
+- Both variants lint clean (Verilator `-Wall`), synthesize (hashed 33,061
+  LUT4 equivalents, 28,995 flip-flops, 120 of 208 EBR; direct 32,091, 28,666,
+  120) and pack for the LFE5U-85F-8BG381 with the real LPF.
 - Every top-level port has a site and an I/O standard on a side and bank that
   allow it, and every RXC is on a PCLKT pin of its side (`make pins`).
-- The self-checking top-level testbench passes 50 of 52 CI case runs
-  (24 of 25 direct, 26 of 27 hashed) against the bit-exact model, including
-  one- and three-label stacks on every port, all results and drop reasons,
-  receive errors, deep stacks, egress congestion and fan-in, a live cuckoo
-  move, host SRAM writes at the SPI maximum during hashed line-rate traffic,
-  the drain fence, rx clock stops and offsets, and a reset of each domain
-  alone (`runs/tb_integration.md`).
+- The self-checking top-level testbench passes every CI case against the
+  bit-exact model: 26 of 26 direct and 28 of 28 hashed runs. They cover one-
+  and three-label stacks on every port, all results and drop reasons, receive
+  errors, deep stacks and terminate above the bottom, port roles, egress
+  congestion and fan-in of two to eight ports, imposition commits racing
+  header builds, a live cuckoo move, host SRAM writes at the SPI maximum during
+  hashed line-rate traffic, the drain fence with index reuse, rx clock stops
+  and offsets, a reset of each domain alone, the SRAM read count and the idle
+  latency.
+- Idle latency, last FCS bit in to first destination-address bit out, minimum
+  frames: 1.83 us (direct) and 1.90 us (hashed) with seven labels, 1.07 us or
+  less with three (`latency_idle_*`), against 2 us.
 - Full-length runs pass outside CI: `full_max_length` (all eight ports back to
   back at 1529-byte labeled and 1533-byte imposed frames, +100 ppm) at 98.92 %
-  bus use with no loss, and `full_rx_clock_ppm` (`runs/tb_integration.md`).
+  bus use with no loss, and `full_rx_clock_ppm` (`runs/tb_integration.md`,
+  taken before the last lookup and egress changes).
 - Hashed line-rate traffic with host writes at the SPI maximum: 71.07 M SRAM
   reads/s, at most 8 contexts, longest write wait 22 cycles, no loss.
+- The planted faults are caught: three RTL faults and one constraint fault,
+  with a fifth shown equivalent and listed (`tests/mutants.tsv`).
 - `make model` passes both Murphi models (`runs/model_checking.md`).
 - The model's 80 unit tests pass, and the generated cases match the generator.
 - Hashed occupancy: a 2 x 65,536 region fills to 52.5 % on average before its
@@ -71,18 +78,17 @@ testbench figures from the tree of commit b8fb7f3.
 
 ### Open
 
-- Timing closes in neither variant. First routed result, seed 1: core_clk
-  91.1 MHz hashed and 95.5 MHz direct against 125 MHz, receive clocks of some
-  ports down to 109 MHz against 125 MHz; lookup_clk and reg_clk pass
-  (`runs/pnr_first.md`). No floorplan regions are applied yet. Out of context,
-  mac_port and sram_ctrl meet the one-third margin; the lookup engine,
-  ingress, egress and host blocks reach 153 to 162 MHz against 166 MHz
-  (`runs/ooc_first.md`, unit notes).
-- `imposition_rewrite` fails on both variants (design review R23).
+- Timing does not close yet. Second routed result of the hashed variant, seed
+  1, no floorplan: core_clk 119.8 MHz against 125 MHz (-0.35 ns) and one
+  receive clock 0.13 ns short; lookup_clk, reg_clk and the other seven
+  receive clocks pass (`runs/pnr_second.md`). The direct variant was last
+  routed in the first run (core_clk 95.5 MHz). Out of context, mac_port and
+  sram_ctrl meet the one-third margin; lookup, ingress, egress and host reach
+  about 150 to 162 MHz on core_clk against 166 MHz.
 - Hold is unchecked: nextpnr-ecp5 reports nothing about hold.
-- Not built yet: the region constraints, the shell lock flow, the crossing
-  delay bounds, seeds 2 to 4, line coverage, the netlist smoke test and the
-  four-state Icarus run.
+- Not built yet: the region constraints, the shell lock flow (design review
+  R16), the crossing delay bounds, seeds 2 to 4, line coverage, the netlist
+  smoke test and the four-state Icarus run.
 
 ## Known issues
 
@@ -111,6 +117,9 @@ Function
   with LOOKUP_RESET, and a descriptor write taken then is lost.
 - The lookup epochs are four bits and wrap after 16 flushes.
 - An out-of-range direct label still spends an SRAM read.
+- New lookup requests wait in every cycle a result is decoded, looping or not,
+  so request admission is slower under a full engine than it was; no
+  lookup-saturation case has been run.
 - Only about one hash seed in ten gives the seeded stage full rank; with
   another seed every label has a twin that shares both buckets. The host must
   choose seeds with `seed_full_rank`, which the hardware does not enforce.
@@ -153,6 +162,7 @@ Verification
   disables a port.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.
-- The CI took about 20 minutes on a heavily loaded machine, and the fault
-  stage reruns the case list for the unmodified design, so a busy machine can
-  push it past that.
+- `.ci/run` took about 9 minutes at c611fe9 with a place-and-route run beside
+  it, and 20 minutes on a machine loaded at 60 to 78. The fault stage reruns
+  the case list for the unmodified design, so a busy machine can push it past
+  20 minutes.
