@@ -155,10 +155,11 @@ Address  Name                Type  Content
 0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles
 0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
                                    [13:8] table of the top label
-0x0101   PORT_MAC_LOW        RW    (+ 16 x port) source MAC bits 31:0
-0x0102   PORT_MAC_HIGH       RW    (+ 16 x port) source MAC bits 47:32
+0x0101   PORT_MAC_LOW        RW    (+ 16 x port) staged source MAC bits 31:0
+0x0102   PORT_MAC_HIGH       RW    (+ 16 x port) staged source MAC bits 47:32
 0x0103   PORT_STATUS         RO    (+ 16 x port) [0] receive clock good, [1] receive
                                    held in reset
+0x0104   PORT_MAC_COMMIT     WO    (+ 16 x port) applies both staged MAC words at once
 0x0200   EVENT               RO    (+ 32 x port + event code) see Counters
 0x4000   TUNNEL              RO    (+ 4 x counter) +0 packets, which latches the bytes,
                                    +1 bytes 31:0, +2 bytes 39:32
@@ -256,6 +257,7 @@ Code  Name                Port          Counted when
 16    EGRESS_FULL         egress        the frame did not fit in the egress queue
 17    REWRITE_INVALID     egress        rewrite entry invalid
 18    CLOCK_LOSS          the port      the receive clock left its window
+19    RX_FIFO_FULL        ingress       a frame started while the receive FIFO was full
 ====  ==================  ============  =================================================
 
 Which counters a frame updates, and with what length, is given in the

@@ -40,6 +40,7 @@ class Event(IntEnum):
     EGRESS_FULL = 16
     REWRITE_INVALID = 17
     CLOCK_LOSS = 18
+    RX_FIFO_FULL = 19
 
 
 # CONFIGURATION ENTRIES

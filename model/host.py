@@ -28,6 +28,7 @@ REG_PORT_BASE = 0x0100
 PORT_CONFIG = 0
 PORT_MAC_LOW = 1
 PORT_MAC_HIGH = 2
+PORT_MAC_COMMIT = 4
 REG_EVENT_BASE = 0x0200
 REG_TUNNEL_BASE = 0x4000
 
@@ -111,6 +112,7 @@ class HostProgram:
                    int(config.enable) | config.role << 1 | (config.top_table & 0x3F) << 8)
         self.write(port_register(port, PORT_MAC_LOW), config.mac & FULL)
         self.write(port_register(port, PORT_MAC_HIGH), config.mac >> 32 & 0xFFFF)
+        self.write(port_register(port, PORT_MAC_COMMIT), 0)
 
     def descriptor(self, index, desc):
         self.write(REG_DESC_INDEX, index)

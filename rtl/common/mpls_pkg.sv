@@ -40,7 +40,7 @@ package mpls_pkg;
   } beat_t;                   // 72 bits
 
   // EVENTS AND DROP REASONS
-  // Per-port event counters. Codes 0 and 2 to 15 count on the ingress port,
+  // Per-port event counters. Codes 0, 2 to 15 and 19 count on the ingress port,
   // 1, 16 and 17 on the egress port, 18 on the port whose clock failed.
   typedef enum logic [4:0] {
     EV_RX_OK              = 5'd0,
@@ -61,7 +61,8 @@ package mpls_pkg;
     EV_IMPOSITION_INVALID = 5'd15,
     EV_EGRESS_FULL        = 5'd16,
     EV_REWRITE_INVALID    = 5'd17,
-    EV_CLOCK_LOSS         = 5'd18
+    EV_CLOCK_LOSS         = 5'd18,
+    EV_RX_FIFO_FULL       = 5'd19    // frame started while the receive FIFO was full
   } event_e;
 
   // RESULT CODE
@@ -209,8 +210,9 @@ package mpls_pkg;
   localparam logic [15:0] REG_PORT_BASE     = 16'h0100;  // + 16 * port
   localparam int          PORT_CONFIG       = 0;         // [0] enable, [1] role, [13:8] top table
   localparam int          PORT_MAC_LOW      = 1;
-  localparam int          PORT_MAC_HIGH     = 2;
+  localparam int          PORT_MAC_HIGH     = 2;         // MAC_LOW and MAC_HIGH are staged
   localparam int          PORT_STATUS       = 3;         // [0] clock good, [1] held in reset
+  localparam int          PORT_MAC_COMMIT   = 4;         // write applies both staged MAC words at once
   localparam logic [15:0] REG_EVENT_BASE    = 16'h0200;  // + 32 * port + event code
   localparam logic [15:0] REG_TUNNEL_BASE   = 16'h4000;  // + 4 * counter: packets, bytes 31:0, bytes 39:32
 
