@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from timing_summary import TARGETS, clock_name, match_expected  # noqa: E402
+
+# CAPTURE AND LAUNCH RULES
+# A crossing may only end in the first stage of a synchronizer (a register
+# declared async_reg), or start at a register that its handshake holds stable
+# while the receiving side reads it. Names are the last component of the
+# register's net, so flat and instance-prefixed netlists match alike.
+SYNCHRONIZERS = {
+    "meta": "sync_bits",
+    "chain": "reset_sync",
+    "req_sync": "host request",
+    "ack_sync": "host acknowledge",
+    "fence_sync": "host fence toggle",
+    "clock_sync": "host clock-loss toggle",
+    "done_meta": "host SRAM done count",
+}
+HELD = {
+    "memory": "cdc_fifo word",
+    "xfer_write": "host request",
+    "xfer_addr": "host request",
+    "xfer_wdata": "host request",
+    "core_rdata": "host read data",
+    "status_held": "lookup context count",
+}
+RESET_PINS = {"LSR"}
+CLOCK_PINS = {
+    "TRELLIS_FF": ("CLK",),
+    "TRELLIS_COMB": ("WCK",),
+    "IOLOGIC": ("CLK",),
+    "SIOLOGIC": ("CLK",),
+    "DP16KD": ("CLKA", "CLKB"),
+}
+TRELLIS_DB = ("/usr/local/share/trellis/database", "/usr/share/trellis/database")
+
+
+class CheckError(Exception):
+    pass
+
+
+# SDF
+def unescape(text):
+    return re.sub(r"\\(.)", r"\1", text)
+
+
+def split_pin(text):
+    # The divider is '/', and a '/' inside a name is escaped.
+    for index in range(len(text) - 1, -1, -1):
+        if text[index] == "/" and (index == 0 or text[index - 1] != "\\"):
+            return unescape(text[:index]), text[index + 1:]
+    raise CheckError(f"SDF pin without instance: {text}")
+
+
+def worst(triple):
+    return max(float(value) for value in triple.split(":")) / 1000.0
+
+
+INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \(([\d.:]+)\) \(([\d.:]+)\)\)")
+INSTANCE = re.compile(r"^\s*\(INSTANCE (.*)\)\s*$")
+IOPATH = re.compile(r"^\s*\(IOPATH (?:\((?:posedge|negedge) )?(\S+?)\)? (\S+) \(([\d.:]+)\) \(([\d.:]+)\)\)")
+SETUPHOLD = re.compile(r"^\s*\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((?:posedge|negedge) (\S+)\) \(([\d.:]+)\) \(([\d.:]+)\)\)")
+
+
+def read_sdf(path):
+    wires = {}
+    arcs = collections.defaultdict(list)
+    checks = {}
+    instance = None
+    with open(path) as sdf:
+        for line in sdf:
+            match = INTERCONNECT.match(line)
+            if match:
+                source = split_pin(match.group(1))
+                sink = split_pin(match.group(2))
+                delay = max(worst(match.group(3)), worst(match.group(4)))
+                wires[sink] = (source, delay)
+                continue
+            match = INSTANCE.match(line)
+            if match:
+                instance = unescape(match.group(1))
+                continue
+            match = IOPATH.match(line)
+            if match:
+                delay = max(worst(match.group(3)), worst(match.group(4)))
+                arcs[(instance, match.group(2))].append((match.group(1), delay))
+                continue
+            match = SETUPHOLD.match(line)
+            if match:
+                key = (instance, match.group(1))
+                setup = worst(match.group(3))
+                if key not in checks or checks[key][1] < setup:
+                    checks[key] = (match.group(2), setup)
+    if not wires or not checks:
+        raise CheckError(f"{path}: no interconnect or timing checks")
+    return wires, arcs, checks
+
+
+def ensure_sdf(run, work):
+    sdf = run / "routed.sdf"
+    if sdf.is_file() and sdf.stat().st_mtime >= (run / "routed.json").stat().st_mtime:
+        return sdf
+    work.mkdir(parents=True, exist_ok=True)
+    sdf = work / "routed.sdf"
+    if sdf.is_file() and sdf.stat().st_mtime >= (run / "routed.json").stat().st_mtime:
+        return sdf
+    # Loading the routed JSON again keeps every placement and route, so the SDF
+    # carries the routed delays of the run itself.
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
+               "--json", str(run / "routed.json"), "--no-pack", "--no-place", "--no-route",
+               "--ignore-rel-clk", "--sdf", str(sdf), "--log", str(work / "sdf.log")]
+    result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    if result.returncode != 0 or not sdf.is_file():
+        raise CheckError(f"nextpnr could not write an SDF for {run} (see {work / 'sdf.log'})")
+    return sdf
+
+
+def trellis_arcs():
+    for root in [os.environ.get("TRELLIS_DB", "")] + list(TRELLIS_DB):
+        path = pathlib.Path(root) / "ECP5" / "timing" / "speed_8" / "cells.json"
+        if root and path.is_file():
+            cells = json.loads(path.read_text())
+            break
+    else:
+        raise CheckError("no Trellis speed 8 timing database")
+
+    def longest(kinds, source, sink_prefix):
+        values = [max(arc["rising"] + arc["falling"]) for kind in kinds for arc in cells[kind]
+                  if arc.get("type") == "IOPath" and arc["from_pin"] == source
+                  and arc["to_pin"].startswith(sink_prefix)]
+        if not values:
+            raise CheckError(f"Trellis database has no {source} arc for {kinds}")
+        return max(values) / 1000.0
+
+    iologic = [kind for kind in cells if kind.startswith("IOLOGIC:")]
+    # nextpnr's SDF leaves out the distributed RAM write-clock-to-output arc and
+    # the I/O register outputs, so those come from the database it was built from.
+    return {
+        "DPRAM": longest(["SDPRAME"], "WCK", "F"),
+        "IOLOGIC": longest(iologic, "CLK", ""),
+    }
+
+
+# NETLIST
+def load_netlist(path):
+    design = json.loads(path.read_text())
+    modules = design.get("modules", {})
+    tops = [module for module in modules.values() if module.get("attributes", {}).get("top")]
+    top = tops[0] if tops else (list(modules.values())[0] if len(modules) == 1 else None)
+    if top is None or "cells" not in top:
+        raise CheckError(f"{path}: no top module with cells")
+    names = collections.defaultdict(list)
+    for name, net in top.get("netnames", {}).items():
+        for index, bit in enumerate(net.get("bits", [])):
+            if isinstance(bit, int):
+                names[bit].append((net.get("hide_name", 0), len(name), name, index))
+    drivers = {}
+    for cell_name, cell in top["cells"].items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        drivers[bit] = (cell_name, port)
+    return top["cells"], names, drivers
+
+
+GENERATED = re.compile(r"\$|_(?:LUT4|TRELLIS_FF|CCU2C|PFUMX|L6MUX21|DPR16X4|TRELLIS_DPR16X4)_")
+
+
+def best_name(names, bit):
+    # Prefer a written name over one that synthesis built, then the deepest path
+    candidates = sorted(names.get(bit, []), key=lambda item: (item[0], bool(GENERATED.search(item[2])), -item[2].count("."), item[1]))
+    if not candidates:
+        return None, None
+    _, _, name, index = candidates[0]
+    return name, index
+
+
+def aliases(names, bit):
+    return [last_component(name) for _, _, name, _ in names.get(bit, [])]
+
+
+def last_component(name):
+    name = re.sub(r"\[\d+\]$", "", name)
+    return re.split(r"[./]", name)[-1]
+
+
+def clock_domains(cells, names, drivers):
+    """Map every clock-pin bit to its domain name, and list clocks made in fabric."""
+    domains, fabric = {}, []
+    for cell_name, cell in cells.items():
+        for pin in CLOCK_PINS.get(cell["type"], ()):
+            bits = cell["connections"].get(pin, [])
+            if not bits or not isinstance(bits[0], int) or bits[0] in domains:
+                continue
+            bit = bits[0]
+            label, _ = best_name(names, bit)
+            trace = bit
+            while trace in drivers and cells[drivers[trace][0]]["type"] == "DCCA":
+                trace = cells[drivers[trace][0]]["connections"]["CLKI"][0]
+            root = drivers.get(trace)
+            if root is None or cells[root[0]]["type"] not in ("EHXPLLL", "TRELLIS_IO"):
+                fabric.append((label, root[0] if root else "(undriven)", cell_name))
+            root_label, _ = best_name(names, trace)
+            domains[bit] = clock_name(label or root_label or f"bit{bit}")
+    return domains, fabric
+
+
+# CROSSINGS
+def analyse(run, work, bounds_out):
+    routed = run / "routed.json"
+    report = run / "report.json"
+    for path in (routed, report):
+        if not path.is_file():
+            raise CheckError(f"{path} missing")
+    cells, names, drivers = load_netlist(routed)
+    domains, fabric = clock_domains(cells, names, drivers)
+    try:
+        report_data = json.loads(report.read_text())
+        fmax = report_data["fmax"]
+        periods_mhz = {clock_name(net): float(figures["constraint"]) for net, figures in fmax.items()}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{report}: no usable fmax section ({error})")
+
+    def period(domain):
+        clock = match_expected(domain, periods_mhz) or match_expected(domain, TARGETS)
+        if clock is None:
+            raise CheckError(f"no period known for clock {domain}")
+        # The specification's target is used where it is tighter than the constraint
+        target = TARGETS.get(match_expected(domain, TARGETS) or "", 0.0)
+        return 1000.0 / max(periods_mhz.get(clock, 0.0), target)
+
+    wires, arcs, checks = read_sdf(ensure_sdf(run, work))
+    fallback = trellis_arcs()
+
+    # The SDF must give the routed delay of every net on nextpnr's own critical paths
+    compared = 0
+    for entry in report_data.get("critical_paths", []):
+        for step in entry.get("path", []):
+            if step.get("type") != "routing":
+                continue
+            sink = (step["to"]["cell"], step["to"]["port"])
+            if sink not in wires:
+                raise CheckError(f"SDF has no route to {sink[0]}/{sink[1]}")
+            if abs(wires[sink][1] - step["delay"]) > 0.002:
+                raise CheckError(f"SDF route to {sink[0]}/{sink[1]} is {wires[sink][1]:.3f} ns, "
+                                 f"the report {step['delay']:.3f} ns")
+            compared += 1
+    if not compared:
+        raise CheckError(f"{report} has no routed path to compare the SDF with")
+
+    # Every register output with its clock and clock-to-output delay.
+    def cell_clock(cell_name, pin):
+        bits = cells[cell_name]["connections"].get(pin, [])
+        if not bits or not isinstance(bits[0], int):
+            return None
+        return domains.get(bits[0])
+
+    launch = {}
+    for (instance, output), inputs in arcs.items():
+        if instance not in cells:
+            raise CheckError(f"SDF instance {instance} is not in {routed.name}")
+        kind = cells[instance]["type"]
+        for source, delay in inputs:
+            if source in CLOCK_PINS.get(kind, ()):
+                launch[(instance, output)] = (cell_clock(instance, source), delay)
+    for cell_name, cell in cells.items():
+        kind = cell["type"]
+        if kind == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM":
+            for output in ("F", "OFX"):
+                if cell["connections"].get(output):
+                    launch[(cell_name, output)] = (cell_clock(cell_name, "WCK"), fallback["DPRAM"])
+        elif kind in ("IOLOGIC", "SIOLOGIC"):
+            for output, bits in cell["connections"].items():
+                if output.startswith("RXDATA") and bits:
+                    launch[(cell_name, output)] = (cell_clock(cell_name, "CLK"), fallback["IOLOGIC"])
+
+    # Longest arrival of each launching register at each pin, with the logic depth.
+    sys.setrecursionlimit(100000)
+    memo = {}
+
+    def arrivals(pin):
+        if pin in memo:
+            return memo[pin]
+        memo[pin] = {}
+        result = {}
+        instance, port = pin
+        kind = cells.get(instance, {}).get("type")
+        direction = cells.get(instance, {}).get("port_directions", {}).get(port)
+        if direction == "output":
+            if pin in launch:
+                domain, delay = launch[pin]
+                result[instance] = (domain, delay, 0)
+            for source, delay in arcs.get(pin, []):
+                if source in CLOCK_PINS.get(kind, ()):
+                    continue
+                for start, (domain, arrival, depth) in arrivals((instance, source)).items():
+                    value = (domain, arrival + delay, depth + 1)
+                    if start not in result or result[start][1] < value[1]:
+                        result[start] = value
+        elif pin in wires:
+            source, delay = wires[pin]
+            for start, (domain, arrival, depth) in arrivals(source).items():
+                result[start] = (domain, arrival + delay, depth)
+        memo[pin] = result
+        return result
+
+    widths = {}
+    for bit, entries in names.items():
+        for _, _, name, index in entries:
+            widths[name] = max(widths.get(name, 0), index + 1)
+
+    def register_name(cell_name, output):
+        # Yosys names a flip-flop after its register (<register>_TRELLIS_FF_Q<_n>), which
+        # survives where the register's own net was merged into a port name.
+        register = re.sub(r"_TRELLIS_FF_Q(?:_\d+)?$", "", cell_name)
+        found = {last_component(register)}
+        source = cells[cell_name].get("attributes", {}).get("src", "")
+        if "reset_sync.sv:" in source:
+            found.add("chain")
+        bits = cells[cell_name]["connections"].get(output, [])
+        if bits and isinstance(bits[0], int):
+            found |= set(aliases(names, bits[0]))
+            name, index = best_name(names, bits[0])
+            if name is not None and not GENERATED.search(name):
+                return name + (f"[{index}]" if widths.get(name, 1) > 1 else ""), found
+        return register, found
+
+    crossings, failures = [], []
+    for (instance, pin), (clock_pin, setup) in sorted(checks.items()):
+        capture_domain = cell_clock(instance, clock_pin)
+        if capture_domain is None:
+            continue
+        for start, (launch_domain, arrival, depth) in arrivals((instance, pin)).items():
+            if launch_domain is None or launch_domain == capture_domain:
+                continue
+            kind = cells[start]["type"]
+            if kind == "TRELLIS_FF":
+                launch_name, launch_regs = register_name(start, "Q")
+            elif cells[start].get("parameters", {}).get("MODE") == "DPRAM":
+                # Yosys names distributed RAM cells <memory>.<row>.<column>$DPRAM_COMB<n>
+                launch_name = re.sub(r"\$DPRAM_COMB\d*$", "", start)
+                launch_regs = {last_component(re.sub(r"(\.\d+)+$", "", launch_name))}
+            else:
+                launch_name, launch_regs = start, set()
+            if cells[instance]["type"] == "TRELLIS_FF":
+                capture_name, capture_regs = register_name(instance, "Q")
+            else:
+                capture_name, capture_regs = instance, set()
+            delay = arrival + setup
+            synchronizer = sorted(capture_regs & set(SYNCHRONIZERS))
+            held = sorted(launch_regs & set(HELD))
+            entry = {
+                "launch": launch_name,
+                "launch_clock": launch_domain,
+                "capture": capture_name,
+                "capture_pin": pin,
+                "capture_clock": capture_domain,
+                "delay": round(delay, 3),
+                "logic_levels": depth,
+            }
+            if pin in RESET_PINS and "chain" in capture_regs:
+                entry["kind"] = "reset synchronizer"
+                entry["bound"] = min(period(launch_domain), period(capture_domain))
+            elif synchronizer and pin not in RESET_PINS:
+                entry["kind"] = f"synchronizer ({SYNCHRONIZERS[synchronizer[0]]})"
+                entry["bound"] = min(period(launch_domain), period(capture_domain))
+                if depth:
+                    entry["problem"] = f"{depth} logic level(s) before the synchronizer"
+            elif held:
+                entry["kind"] = f"held data ({HELD[held[0]]})"
+                entry["bound"] = 2 * period(capture_domain)
+            else:
+                entry["kind"] = "UNSYNCHRONIZED"
+                entry["bound"] = None
+                entry["problem"] = "capture is no synchronizer and launch is no held register"
+            if entry["bound"] is not None:
+                entry["bound"] = round(entry["bound"], 3)
+                if delay > entry["bound"]:
+                    entry.setdefault("problem", f"{delay:.2f} ns exceeds the {entry['bound']:.2f} ns bound")
+            crossings.append(entry)
+            if "problem" in entry:
+                failures.append(entry)
+
+    # No crossing path that nextpnr itself timed may be longer than the worst one found here
+    found = collections.defaultdict(float)
+    for entry in crossings:
+        key = (entry["launch_clock"], entry["capture_clock"])
+        found[key] = max(found[key], entry["delay"])
+    for entry in report_data.get("critical_paths", []):
+        launch_clock = clock_name(entry.get("from", "").split(" ")[-1])
+        capture_clock = clock_name(entry.get("to", "").split(" ")[-1])
+        if "<async>" in (launch_clock, capture_clock) or launch_clock == capture_clock:
+            continue
+        total = sum(step.get("delay", 0.0) for step in entry.get("path", []))
+        if found[(launch_clock, capture_clock)] < total - 0.01:
+            raise CheckError(f"nextpnr times a {launch_clock} to {capture_clock} path of {total:.2f} ns, "
+                             f"longer than any crossing found ({found[(launch_clock, capture_clock)]:.2f} ns)")
+
+    for label, root, cell_name in fabric:
+        failures.append({"kind": "FABRIC CLOCK", "launch": root, "capture": cell_name, "launch_clock": label,
+                         "capture_clock": label, "delay": 0.0, "problem": "clock pin driven from fabric logic"})
+
+    if bounds_out:
+        bounds_out.parent.mkdir(parents=True, exist_ok=True)
+        bounds_out.write_text(json.dumps(crossings, indent=1) + "\n")
+    return crossings, failures
+
+
+def summarize(run, crossings, failures):
+    groups = collections.OrderedDict()
+    for entry in sorted(crossings, key=lambda item: (item["launch_clock"], item["capture_clock"], item["kind"])):
+        key = (entry["launch_clock"], entry["capture_clock"], entry["kind"])
+        group = groups.setdefault(key, {"pairs": 0, "worst": None, "bound": entry["bound"]})
+        group["pairs"] += 1
+        if group["worst"] is None or entry["delay"] > group["worst"]["delay"]:
+            group["worst"] = entry
+    print(f"{run}: {len(crossings)} crossing register pairs")
+    print(f"  {'launch clock':14s} {'capture clock':14s} {'kind':36s} {'pairs':>6s} {'worst ns':>9s} {'bound ns':>9s}")
+    for (launch, capture, kind), group in groups.items():
+        bound = f"{group['bound']:.2f}" if group["bound"] is not None else "-"
+        print(f"  {launch:14s} {capture:14s} {kind:36s} {group['pairs']:6d} {group['worst']['delay']:9.2f} {bound:>9s}")
+    for entry in failures:
+        print(f"  FAIL {entry['kind']}: {entry['launch']} ({entry['launch_clock']}) -> "
+              f"{entry['capture']} ({entry['capture_clock']}), {entry['delay']:.2f} ns, {entry['problem']}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List and bound every clock crossing of routed runs")
+    parser.add_argument("runs", nargs="+", help="run folders with routed.json and report.json")
+    parser.add_argument("--work", default="build/crossings", help="folder for the SDF and the crossing lists")
+    args = parser.parse_args()
+
+    failed = 0
+    for run in args.runs:
+        path = pathlib.Path(run)
+        work = pathlib.Path(args.work) / path.name
+        try:
+            crossings, failures = analyse(path, work, work / "crossings.json")
+        except (CheckError, OSError, ValueError, KeyError) as error:
+            print(f"{run}: crossings UNKNOWN, {error}")
+            failed += 1
+            continue
+        summarize(run, crossings, failures)
+        if not crossings:
+            print(f"{run}: no crossing found, which this design cannot have")
+            failed += 1
+        elif failures:
+            failed += 1
+    if failed:
+        sys.exit(f"crossings: {failed} of {len(args.runs)} run(s) failed or could not be checked")
+    print(f"crossings: every crossing synchronized or held and within its bound in {len(args.runs)} run(s)")
+
+
+if __name__ == "__main__":
+    main()
