@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from timing_summary import TARGETS, clock_name, match_expected  # noqa: E402
+from timing_summary import LOG_CONSTRAINT, TARGETS, clock_name, match_expected  # noqa: E402
 
 # CAPTURE AND LAUNCH RULES
 # A crossing may only end in the first stage of a synchronizer (a register
@@ -231,6 +231,12 @@ def analyse(run, work, bounds_out):
         periods_mhz = {clock_name(net): float(figures["constraint"]) for net, figures in fmax.items()}
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise CheckError(f"{report}: no usable fmax section ({error})")
+    # A clock with no path inside its own domain has no fmax entry, so the
+    # constraints that nextpnr logged fill the gap.
+    log = run / "nextpnr.log"
+    if log.is_file():
+        for match in LOG_CONSTRAINT.finditer(log.read_text(errors="replace")):
+            periods_mhz.setdefault(clock_name(match.group(1) or match.group(3)), float(match.group(2)))
 
     def period(domain):
         clock = match_expected(domain, periods_mhz) or match_expected(domain, TARGETS)
@@ -402,8 +408,10 @@ def analyse(run, work, bounds_out):
         capture_clock = clock_name(entry.get("to", "").split(" ")[-1])
         if "<async>" in (launch_clock, capture_clock) or launch_clock == capture_clock:
             continue
-        total = sum(step.get("delay", 0.0) for step in entry.get("path", []))
-        if found[(launch_clock, capture_clock)] < total - 0.01:
+        # Clock offset steps are left out, because the SDF figures start at the launching clock pin
+        total = sum(step.get("delay", 0.0) for step in entry.get("path", [])
+                    if step.get("type") not in ("clk-to-clk", "clk-skew"))
+        if not fabric and found[(launch_clock, capture_clock)] < total - 0.01:
             raise CheckError(f"nextpnr times a {launch_clock} to {capture_clock} path of {total:.2f} ns, "
                              f"longer than any crossing found ({found[(launch_clock, capture_clock)]:.2f} ns)")
 

@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+import unittest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+BUILD = ROOT / "build" / "flow_tests"
+NEXTPNR = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--placer", "static", "--seed", "1"]
+
+
+def run(command, **options):
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, **options)
+
+
+def build_probe(name, top, sources, lpf, parameters="", extra=()):
+    out = BUILD / name
+    if (out / "routed.json").is_file():
+        return out
+    out.mkdir(parents=True, exist_ok=True)
+    script = (f"read_slang -D SYNTHESIS {parameters} {' '.join(sources)} --top {top}; "
+              f"hierarchy -top {top}; synth_ecp5 -top {top} -json {out}/probe.json")
+    result = run(["yosys", "-q", "-l", str(out / "yosys.log"), "-p", script])
+    if result.returncode:
+        raise RuntimeError(f"synthesis of {name} failed:\n{result.stderr}")
+    run(NEXTPNR + ["--json", str(out / "probe.json"), "--lpf", lpf, "--ignore-rel-clk", *extra,
+                   "--report", str(out / "report.json"), "--detailed-timing-report",
+                   "--write", str(out / "routed.json"), "--log", str(out / "nextpnr.log")])
+    if not (out / "routed.json").is_file():
+        raise RuntimeError(f"place and route of {name} wrote no routed design")
+    return out
+
+
+def doctored(source, name, edit_report=None, edit_log=None):
+    target = BUILD / name
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(source, target)
+    if edit_report:
+        path = target / "report.json"
+        path.write_text(edit_report(path.read_text()))
+    if edit_log:
+        path = target / "nextpnr.log"
+        path.write_text(edit_log(path.read_text()))
+    return target
+
+
+def script(name, *arguments):
+    return run([sys.executable, f"flow/{name}", *map(str, arguments)])
+
+
+class Probes(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        shutil.rmtree(BUILD, ignore_errors=True)
+        cls.hold = build_probe("hold", "hold_probe", ["flow/probes/hold_probe.sv"], "flow/probes/hold_probe.lpf")
+        cls.clean = build_probe("crossing_clean", "crossing_probe",
+                                ["rtl/common/sync_bits.sv", "flow/probes/crossing_probe.sv"],
+                                "flow/probes/crossing_probe.lpf", "-G PLANT=0")
+        cls.planted = build_probe("crossing_planted", "crossing_probe",
+                                  ["rtl/common/sync_bits.sv", "flow/probes/crossing_probe.sv"],
+                                  "flow/probes/crossing_probe.lpf", "-G PLANT=1")
+
+    # HOLD
+    def test_hold_violation_is_reported(self):
+        result = script("hold_check.py", self.hold)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("hold FAIL, 1 violation", result.stdout)
+
+    def test_clean_log_passes(self):
+        result = script("hold_check.py", self.clean)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_log_without_timing_section_fails(self):
+        cut = doctored(self.clean, "cut_log", edit_log=lambda text: text[:text.index("Info: Routing complete.")])
+        result = script("hold_check.py", cut)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("UNKNOWN", result.stdout)
+
+    def test_hold_summary_without_paths_fails(self):
+        faked = doctored(self.clean, "hold_count_only",
+                         edit_log=lambda text: text.replace("Info: Slack histogram:",
+                                                            "Info: 3 Hold/min time violations (showing 10 worst paths):\n"
+                                                            "Info: Slack histogram:"))
+        self.assertNotEqual(script("hold_check.py", faked).returncode, 0)
+
+    # TIMING SUMMARY
+    def test_summary_passes_on_clean_run(self):
+        result = script("timing_summary.py", "--clocks", "clk_b=50", self.clean)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_summary_fails_on_missed_clock(self):
+        def slower(text):
+            report = json.loads(text)
+            for figures in report["fmax"].values():
+                figures["achieved"] = 40.0
+            return json.dumps(report)
+
+        slow = doctored(self.clean, "slow_clock", edit_report=slower)
+        result = script("timing_summary.py", "--clocks", "clk_b=50", slow)
+        self.assertNotEqual(result.returncode, 0)
+
+    def test_summary_fails_on_relaxed_constraint(self):
+        def relaxed(text):
+            report = json.loads(text)
+            for figures in report["fmax"].values():
+                figures["constraint"] = 10.0
+            return json.dumps(report)
+
+        loose = doctored(self.clean, "relaxed", edit_report=relaxed)
+        result = script("timing_summary.py", "--clocks", "clk_b=50", loose)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("below its target", result.stdout)
+
+    def test_summary_fails_on_missing_clock(self):
+        result = script("timing_summary.py", "--clocks", "clk_b=50,core_clk=125", self.clean)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("MISSING", result.stdout)
+
+    def test_summary_fails_on_unreadable_report(self):
+        for name, edit in (("broken_json", lambda text: text[: len(text) // 2]),
+                           ("no_fmax", lambda text: json.dumps({k: v for k, v in json.loads(text).items() if k != "fmax"}))):
+            bad = doctored(self.clean, name, edit_report=edit)
+            result = script("timing_summary.py", "--clocks", "clk_b=50", bad)
+            self.assertNotEqual(result.returncode, 0, name)
+            self.assertIn("unreadable", result.stdout, name)
+
+    def test_summary_fails_on_hold_violation(self):
+        result = script("timing_summary.py", "--clocks", "auto", self.hold)
+        self.assertNotEqual(result.returncode, 0)
+
+    # CROSSINGS
+    def test_synchronized_crossing_passes(self):
+        result = script("crossings.py", "--work", BUILD / "crossings", self.clean)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("synchronizer (sync_bits)", result.stdout)
+
+    def test_planted_crossing_fails(self):
+        result = script("crossings.py", "--work", BUILD / "crossings", self.planted)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL UNSYNCHRONIZED: count[0] (clk_a) -> sampled[0] (clk_b)", result.stdout)
+
+    def test_fabric_clock_fails(self):
+        result = script("crossings.py", "--work", BUILD / "crossings", self.hold)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FABRIC CLOCK", result.stdout)
+
+    def test_missing_routed_design_fails(self):
+        empty = BUILD / "empty_run"
+        empty.mkdir(parents=True, exist_ok=True)
+        result = script("crossings.py", "--work", BUILD / "crossings", empty)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("UNKNOWN", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
