@@ -291,6 +291,11 @@ def analyse(run, work, bounds_out):
                 if output.startswith("RXDATA") and bits:
                     launch[(cell_name, output)] = (cell_clock(cell_name, "CLK"), fallback["IOLOGIC"])
 
+    # Pins launch too, so that the routes between pad and first register can be listed
+    for cell_name, cell in cells.items():
+        if cell["type"] == "TRELLIS_IO" and cell["connections"].get("O"):
+            launch[(cell_name, "O")] = ("pin " + re.sub(r"\$tr_io$", "", cell_name), 0.0)
+
     # Longest arrival of each launching register at each pin, with the logic depth.
     sys.setrecursionlimit(100000)
     memo = {}
@@ -342,13 +347,23 @@ def analyse(run, work, bounds_out):
                 return name + (f"[{index}]" if widths.get(name, 1) > 1 else ""), found
         return register, found
 
-    crossings, failures = [], []
+    def io_type(cell_name):
+        cell = cells[cell_name]
+        mode = cell.get("parameters", {}).get("MODE", "")
+        return cell["type"] + (f" {mode}" if cell["type"] in ("IOLOGIC", "SIOLOGIC") else "")
+
+    crossings, failures, inputs = [], [], []
     for (instance, pin), (clock_pin, setup) in sorted(checks.items()):
         capture_domain = cell_clock(instance, clock_pin)
         if capture_domain is None:
             continue
         for start, (launch_domain, arrival, depth) in arrivals((instance, pin)).items():
             if launch_domain is None or launch_domain == capture_domain:
+                continue
+            if launch_domain.startswith("pin "):
+                inputs.append({"pin": launch_domain[4:], "register": instance, "register_pin": pin,
+                               "type": io_type(instance), "clock": capture_domain,
+                               "delay": round(arrival, 3), "setup": round(setup, 3), "logic_levels": depth})
                 continue
             kind = cells[start]["type"]
             if kind == "TRELLIS_FF":
@@ -419,9 +434,39 @@ def analyse(run, work, bounds_out):
         failures.append({"kind": "FABRIC CLOCK", "launch": root, "capture": cell_name, "launch_clock": label,
                          "capture_clock": label, "delay": 0.0, "problem": "clock pin driven from fabric logic"})
 
+    outputs = []
+    for cell_name, cell in cells.items():
+        if cell["type"] != "TRELLIS_IO":
+            continue
+        for pin in ("I", "T"):
+            if not cell["connections"].get(pin) or (cell_name, pin) not in wires:
+                continue
+            for start, (domain, arrival, depth) in arrivals((cell_name, pin)).items():
+                if domain and not domain.startswith("pin "):
+                    outputs.append({"pin": re.sub(r"\$tr_io$", "", cell_name), "pad_input": pin,
+                                    "register": start, "type": io_type(start), "clock": domain,
+                                    "delay": round(arrival, 3), "logic_levels": depth})
+
+    # I/O registers sit on dedicated wires beside their pad
+    for cell_name, cell in cells.items():
+        if cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+            continue
+        clock = cell_clock(cell_name, "CLK")
+        if (cell_name, "PADDI") in wires:
+            source, delay = wires[(cell_name, "PADDI")]
+            inputs.append({"pin": re.sub(r"\$tr_io$", "", source[0]), "register": cell_name, "register_pin": "PADDI",
+                           "type": io_type(cell_name), "clock": clock, "delay": round(delay, 3),
+                           "setup": None, "logic_levels": 0})
+        for sink, (source, delay) in wires.items():
+            if source == (cell_name, "IOLDO"):
+                outputs.append({"pin": re.sub(r"\$tr_io$", "", sink[0]), "pad_input": "IOLDO",
+                                "register": cell_name, "type": io_type(cell_name), "clock": clock,
+                                "delay": round(delay, 3), "logic_levels": 0})
+
     if bounds_out:
         bounds_out.parent.mkdir(parents=True, exist_ok=True)
         bounds_out.write_text(json.dumps(crossings, indent=1) + "\n")
+        (bounds_out.parent / "io.json").write_text(json.dumps({"inputs": inputs, "outputs": outputs}, indent=1) + "\n")
     return crossings, failures
 
 
@@ -443,10 +488,26 @@ def summarize(run, crossings, failures):
               f"{entry['capture']} ({entry['capture_clock']}), {entry['delay']:.2f} ns, {entry['problem']}")
 
 
+def summarize_io(work):
+    listing = json.loads((work / "io.json").read_text())
+    groups = collections.defaultdict(list)
+    for entry in listing["inputs"]:
+        groups[("in", re.sub(r"\[\d+\]", "[]", entry["pin"]), entry["type"], entry["clock"],
+                entry["register_pin"])].append(entry["delay"])
+    for entry in listing["outputs"]:
+        groups[("out", re.sub(r"\[\d+\]", "[]", entry["pin"]), entry["type"], entry["clock"],
+                entry["pad_input"])].append(entry["delay"])
+    print(f"  {'dir':3s} {'pins':16s} {'register':24s} {'clock':13s} {'pin':6s} {'paths':>5s} {'min ns':>7s} {'max ns':>7s}")
+    for (direction, pin, kind, clock, port), delays in sorted(groups.items()):
+        print(f"  {direction:3s} {pin:16s} {kind:24s} {clock:13s} {port:6s} {len(delays):5d} "
+              f"{min(delays):7.2f} {max(delays):7.2f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="List and bound every clock crossing of routed runs")
     parser.add_argument("runs", nargs="+", help="run folders with routed.json and report.json")
     parser.add_argument("--work", default="build/crossings", help="folder for the SDF and the crossing lists")
+    parser.add_argument("--io", action="store_true", help="also list the routes between pins and their first registers")
     args = parser.parse_args()
 
     failed = 0
@@ -460,6 +521,8 @@ def main():
             failed += 1
             continue
         summarize(run, crossings, failures)
+        if args.io:
+            summarize_io(work)
         if not crossings:
             print(f"{run}: no crossing found, which this design cannot have")
             failed += 1
