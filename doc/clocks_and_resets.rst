@@ -1,0 +1,177 @@
+Clock and reset plan
+====================
+
+The engine has eleven clocks in four kinds: eight receive clocks from the
+PHYs, and three PLL outputs for the datapath, the lookup engine and the
+register domain. Every clock is on a global buffer (DCCA) and none is made in
+fabric. Every pair of clocks is asynchronous, so every path between two of
+them goes through a synchronizer or reads a register that a handshake holds
+stable. Each domain has its own reset synchronizer with asynchronous assertion
+and synchronous release.
+
+Clocks
+------
+
+==================  =============================  ==================  ==========================  ==========================================
+Clock               Source                         Frequency           Buffer                      Units
+==================  =============================  ==================  ==========================  ==========================================
+clk_ref             pin A4, upper-left PLL input   25 MHz              PLL reference only          EHXPLLL ``u_clocks.u_pll``
+rgmii_rxc[0..3]     PHY RXC, PCLKT pins H2 G2 F2   125 MHz +/-100 ppm  PCLKT pin to DCCA, primary  IDDRX1F inputs, MAC receive, receive
+                    G3 (left)                                          clock                       FIFO write side, clock monitor counter,
+                                                                                                   receive reset synchronizer
+rgmii_rxc[4..7]     PHY RXC, PCLKT pins J20 J19    125 MHz +/-100 ppm  as above                    as above
+                    L19 L20 (right)
+core_clk            PLL CLKOP, VCO 750 MHz / 6     125 MHz             DCCA, primary clock, PLL    MAC transmit and ODDRX1F outputs,
+                                                                       feedback                    receive FIFO read side, clock monitor,
+                                                                                                   ingress, egress, lookup core half,
+                                                                                                   SRAM controller and its I/O registers,
+                                                                                                   statistics, host core_clk registers
+lookup_clk          PLL CLKOS, VCO / 8             93.75 MHz           DCCA, primary clock         lookup engine, lookup side of its four
+                                                                                                   crossing FIFOs
+reg_clk             PLL CLKOS2, VCO / 15           50 MHz              DCCA, primary clock         SPI slave, reg_clk registers, MDIO
+                                                                                                   masters
+==================  =============================  ==================  ==========================  ==========================================
+
+The routed design uses 11 of the 56 DCCAs and one EHXPLLL. MDC (reg_clk / 20)
+and SPI sampling are clock enables in reg_clk, and no clock is divided or
+gated in logic. The SRAM clock pin is driven by an ODDRX1F in core_clk, so it
+is data to the FPGA and not a clock of its own.
+
+``flow/crossings.py`` fails a routed design in which any clock pin is driven
+from fabric logic. This rule also protects the hold result, because
+nextpnr-ecp5 times a clock made in fabric with the wrong sign (run record
+"Hold analysis probe").
+
+Crossings
+---------
+
+Bounds are routed delays from the launching clock pin to the capture
+register, including clock-to-output, logic, routing and the capture setup
+time. A synchronizer input must be driven straight from a register of the
+sending clock, with no logic between, and must be shorter than the smaller of
+the two periods, so the bits of a gray pointer reach their synchronizers
+within one cycle of each other. Held data must be shorter than two periods of
+the receiving clock, because the handshake that releases them adds at least
+two receiving cycles of synchronizer delay after the data were stable.
+
+=============================  ======================  =============================  ==========================================  =======
+Crossing                       From, to                Kind                           Synchronizer or holding register            Bound
+=============================  ======================  =============================  ==========================================  =======
+receive FIFO, per port         rx_clk[p] to core_clk   gray write pointer, up flag    ``rx_fifo.sync_wr_ptr``, ``sync_wr_up``     8 ns
+                                                       FIFO words (distributed RAM)   ``rx_fifo.memory``                          16 ns
+                               core_clk to rx_clk[p]   gray read pointer, up flag     ``rx_fifo.sync_rd_ptr``, ``sync_rd_up``     8 ns
+clock monitor, per port        rx_clk[p] to core_clk   12-bit gray counter            ``monitor.sync_gray``                       8 ns
+receive reset state, per port  rx_clk[p] to core_clk   level                          ``sync_rx_reset``                           8 ns
+receive reset, per port        core_clk to rx_clk[p]   asynchronous reset             ``rx_reset`` (reset_sync, 3 flops)          8 ns
+lookup request FIFO            core_clk to lookup_clk  cdc_fifo                       ``request_fifo`` synchronizers and words    8, 21.3
+lookup response FIFO           core_clk to lookup_clk  cdc_fifo                       ``response_fifo``                           8, 21.3
+SRAM read FIFO                 lookup_clk to core_clk  cdc_fifo                       ``read_fifo``                               8, 16
+decision FIFO                  lookup_clk to core_clk  cdc_fifo                       ``decision_fifo``                           8, 16
+reset epochs                   both ways               4-bit gray counts              ``sync_core_epoch``, ``sync_lookup_epoch``  8 ns
+stale count                    lookup_clk to core_clk  2-bit gray counter             ``sync_stale``                              8 ns
+context count                  lookup_clk to core_clk  toggle handshake               ``sync_status_req``, ``sync_status_ack``    8 ns
+                                                       held count                     ``status_held``                             16 ns
+register access                reg_clk to core_clk     request level                  ``req_sync``                                8 ns
+                                                       held access                    ``xfer_write``, ``xfer_addr``,              16 ns
+                                                                                      ``xfer_wdata``
+                               core_clk to reg_clk     acknowledge level              ``ack_sync``                                8 ns
+                                                       held read data                 ``core_rdata``                              40 ns
+host events                    core_clk to reg_clk     fence and clock-loss toggles,  ``fence_sync``, ``clock_sync``,             8 ns
+                                                       4-bit gray SRAM done count     ``done_meta``
+=============================  ======================  =============================  ==========================================  =======
+
+The pins are asynchronous to every clock as well. SCK, CS# and MOSI enter
+reg_clk through ``u_spi.u_sync``, the two MDIO inputs through
+``u_mdio.u_sync``, and RESET# and the PLL lock reach the reset synchronizers
+only at their asynchronous inputs. RGMII receive data are captured by
+IDDRX1F cells on the receive clock of their own port. The interface document
+gives the budgets of these pins.
+
+Resets
+------
+
+The board reset pin (RESET#, active low) and the PLL lock are combined into
+one asynchronous reset for every domain. Each domain releases it through its
+own ``reset_sync``, three flops long. For a receive clock the clock monitor's
+``clock_good`` is added, so a port whose clock stops or drifts is held in
+reset until its clock has been qualified again. The testbench drives each
+domain's asynchronous reset alone.
+
+==============  ============================  ==================  ==============================  =============================
+Reset           Source                        Synchronizer        Assertion                       Release
+==============  ============================  ==================  ==============================  =============================
+core_rst_n      RESET# and PLL lock           ``u_core_reset``    asynchronous, at once           third core_clk edge after the
+                                                                                                  source rises
+lookup_rst_n    RESET# and PLL lock           ``u_lookup_reset``  asynchronous, at once           third lookup_clk edge
+reg_rst_n       RESET# and PLL lock           ``u_reg_reset``     asynchronous, at once           third reg_clk edge
+rx_rst_n[p]     RESET#, PLL lock and          ``rx_reset``        asynchronous, at once, also     third rx_clk[p] edge after the
+                ``clock_good[p]`` (core_clk)                      when the clock stops            clock is qualified (131 us)
+==============  ============================  ==================  ==============================  =============================
+
+Global set/reset (GSR) is not used. Registers without a reset take their value
+from the configuration, which is zero unless the RTL gives another.
+
+A reset of one domain alone has these effects.
+
+==============  ====================================================================================
+Reset alone     Effect
+==============  ====================================================================================
+rx_rst_n[p]     The port's partial frame is dropped and counted as RX_ABORT. Its receive FIFO
+                restarts on both sides through the restart handshake. Other ports carry on.
+core_rst_n      Ingress buffers, egress queues and decision queues are cleared without counting.
+                Accepted SRAM writes and an accepted imposition commit finish first. Every crossing
+                restarts, the lookup engine frees every context, every receive side is held in reset
+                until its clock is qualified again, and transmit resumes 12 cycles after release.
+                A register access whose acknowledge was not yet raised is served again afterwards.
+lookup_rst_n    Every context is freed. Frames waiting for a decision are dropped as LOOKUP_RESET and
+                counted. Descriptors are kept.
+reg_rst_n       The SPI transaction in progress is abandoned, and SCRATCH, IRQ_STATUS, IRQ_ENABLE,
+                PHY_CONTROL and SRAM_DONE are cleared. A register access already raised towards
+                core_clk completes whole or not at all.
+==============  ====================================================================================
+
+Several registers are deliberately left without a reset, so that a reset of
+one side cannot corrupt what the other side reads:
+
+* the host handshake (``xfer_req``, ``xfer_write``, ``xfer_addr``,
+  ``xfer_wdata``, ``xfer_ack``, their synchronizers, the event toggles and the
+  SRAM done count),
+* the lookup epochs, the stale count and the context count handshake,
+* the clock monitor's receive counter,
+* the port configuration, the SRAM address and data phase, the staged
+  descriptor, rewrite and imposition entries, the table memories and the
+  counters.
+
+While either side of a crossing is in reset, its port presents not-ready
+until both sides have restarted. The asynchronous reset of a receive port is
+the only reset that crosses a clock boundary, from ``clock_good`` in core_clk
+to ``rx_reset`` in rx_clk, and it is bounded like a synchronizer input.
+
+Checks
+------
+
+Three scripts check the routed design. Each takes run folders written by
+``flow/pnr.sh`` and exits non-zero on any failure or on a file it cannot read.
+
+===========================  ========================================================================
+Command                      Fails when
+===========================  ========================================================================
+``flow/timing_summary.py``   a clock misses its target, a clock is missing, a constraint is below its
+                             target, a hold violation is reported, or the report and log disagree
+``flow/hold_check.py``       the post-route log reports a hold violation, or has no complete
+                             post-route timing section
+``flow/crossings.py``        a crossing ends neither in a synchronizer nor at a held register, a
+                             synchronizer input passes through logic, a routed delay exceeds its
+                             bound above, a clock is made in fabric, or the routed delays cannot be
+                             reproduced
+===========================  ========================================================================
+
+``flow/crossings.py`` loads ``routed.json`` into nextpnr again and writes an
+SDF, whose interconnect delays are the run's routed delays and whose cell
+delays are those nextpnr times with. It checks that SDF against every routed
+step of the report's critical paths and against every crossing path that
+nextpnr timed, and adds the write-clock-to-output arc of distributed RAM
+(0.717 ns from the Trellis speed 8 database), which the SDF leaves out. All
+figures are the slow corner of nextpnr's model. They bound the real delay
+only as far as that model bounds silicon, since nextpnr applies no on-chip
+variation and models the global clock network as zero delay.
