@@ -147,6 +147,14 @@ class Probes(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("FABRIC CLOCK", result.stdout)
 
+    def test_rgmii_pin_without_io_register_fails(self):
+        renamed = doctored(self.clean, "fabric_rgmii")
+        routed = renamed / "routed.json"
+        routed.write_text(routed.read_text().replace("din[0]$tr_io", "rgmii_rxd[0]$tr_io"))
+        result = script("crossings.py", "--work", BUILD / "crossings", renamed)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL I/O REGISTER: rgmii_rxd[0]", result.stdout)
+
     def test_missing_routed_design_fails(self):
         empty = BUILD / "empty_run"
         empty.mkdir(parents=True, exist_ok=True)
