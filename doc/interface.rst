@@ -78,6 +78,113 @@ about 1.0 ns between the SRAM releasing DQ and the FPGA driving it when the two
 output delays track. At opposite corners of the assumed delays the two
 drivers overlap by up to 0.5 ns, which stays open until board figures are known.
 
+I/O timing that nextpnr does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 takes no input or output delay from the LPF. It reports a path
+between a pad and a register only as an unconstrained maximum delay, and it
+models every primary clock network as zero delay from its DCCA to every clock
+pin. No pin timing below is therefore checked by the tool. We budget each
+interface by hand from three sources: the routed figures that
+``flow/crossings.py --io`` prints for a run, the Trellis speed 8 timing
+database that nextpnr is built from, and figures marked * that are assumed
+and must be confirmed against the PHY, host and FPGA datasheets. The routed
+figures below come from the first routed runs of both variants (run record
+"Crossings and I/O routes, first runs"). They must be read again from the
+final runs.
+
+RGMII receive budget
+~~~~~~~~~~~~~~~~~~~~
+
+Each RXD and RX_CTL pin is captured by an IDDRX1F in the I/O logic beside its
+own pad, clocked by its port's RXC. RXC enters on a PCLKT pin and reaches the
+primary clock network through a DCCA. The PHY delays RXC internally, so the
+data arrive centred on both edges. RXC travels with its data, so its
++/-100 ppm offset does not enter this budget and is absorbed by the receive
+FIFO.
+
+==============================================================  ==============
+Step                                                            Time
+==============================================================  ==============
+half period of RXC, 125 MHz                                     4.0 ns
+data valid before each RXC edge at the FPGA pin (PHY delay on)  1.0 ns*
+data valid after each RXC edge at the FPGA pin                  1.0 ns*
+RXC against RXD and RX_CTL on the board                         +/-0.1 ns*
+IDDRX1F setup at the pins, clock from a PCLKT pin               0.52 ns*
+IDDRX1F hold at the pins, clock from a PCLKT pin                0.52 ns*
+margins                                                         0.38 ns setup,
+                                                                0.38 ns hold
+==============================================================  ==============
+
+The pin setup and hold of the IDDRX1F include the insertion delay of the
+primary clock network, which nextpnr cannot give. They hold only for the cell
+arrangement above, and the routed design keeps it. In both variants every RXD
+and RX_CTL pad reaches its IDDRX1F over the dedicated 0.05 ns wire with no
+fabric between, and every RXC reaches its DCCA in 0.25 ns. ``flow/crossings.py``
+fails a run in which any RGMII pin lacks its I/O register. nextpnr's own arcs
+(0.305 ns setup and 0.197 ns hold at the IDDRX1F, 0.83 to 0.88 ns through the
+input buffer for clock and data alike) would leave the clock 0.20 ns behind the
+data and show larger margins, because the clock network counts as zero.
+
+RGMII transmit budget
+~~~~~~~~~~~~~~~~~~~~~
+
+TXD, TX_CTL and TXC of a port leave from ODDRX1F cells in the I/O logic of
+their own pads, all clocked by core_clk. TXC is an ODDRX1F with constant data
+(1 on the rising edge, 0 on the falling edge), so it leaves edge-aligned with
+the data, and the PHY's internal delay on TXC centres it.
+
+==============================================================  ==============
+Step                                                            Time
+==============================================================  ==============
+TXC period, core_clk from the 25 MHz reference                  8.0 ns,
+                                                                +/-50 ppm*
+data against TXC allowed at the FPGA pins (PHY delay on)        +/-0.5 ns*
+ODDRX1F clock to pad, spread inside a port (routed)             0 ns
+output buffer spread, LVCMOS25 fast slew                        0.03 ns
+core_clk skew between the I/O logic of one port                 0.2 ns*
+TXC against TXD and TX_CTL on the board                         +/-0.1 ns*
+worst skew at the PHY and margin                                0.33 ns, 0.17
+                                                                ns margin
+==============================================================  ==============
+
+Every transmit pin of both variants is driven from its ODDRX1F over the
+dedicated 0.10 ns wire. The ODDRX1F clock to output (0.74 ns) and the output
+buffer (1.74 to 1.77 ns) are the same for every pin of a port, so only their
+spread counts. nextpnr cannot give the core_clk skew between I/O logic sites,
+so it is assumed. The paths from the core_clk registers into the ODDRX1F data
+inputs are ordinary core_clk paths and are timed by nextpnr.
+
+MDIO budget
+~~~~~~~~~~~
+
+MDC is reg_clk / 20, 400 ns with 200 ns high and low. MDC, MDIO and the MDIO
+output enable are driven from reg_clk registers through one LUT each, on fabric
+routes. MDIO changes on the reg_clk edge that lowers MDC, and read data are
+taken through the two-flop synchronizer one reg_clk cycle before MDC rises.
+
+===========================================================  ===================
+Step                                                         Time
+===========================================================  ===================
+reg_clk edge to MDC pad input, routed                        3.68 to 6.30 ns
+reg_clk edge to MDIO pad input, data and enable, routed      3.68 to 7.49 ns
+output buffer, LVCMOS25                                      1.77 to 1.94 ns
+MDIO change against falling MDC at the pins                  4.0 ns at most
+MDIO setup and hold at rising MDC (10 ns* required)          195 ns each
+PHY read data valid after MDC rises at the PHY               300 ns* at most
+MDIO pad to synchronizer, routed, with input buffer          3.5 to 5.2 ns
+read data seen at the pin, after MDC leaves its register     334.8 ns or later
+read data valid at the pin, after the same edge              309.1 ns at most
+read margin                                                  25.8 ns
+===========================================================  ===================
+
+The read line counts 380 ns from the edge that raises MDC to the sampling edge,
+less two synchronizer cycles (40 ns) and the slowest input route and buffer
+(5.2 ns). The PHY's 300 ns* counts from MDC at its pin, 8.6 ns after that edge
+with 0.5 ns* of board, and another 0.5 ns* of board brings the data back. With a reference 50 ppm* fast,
+MDC is 399.98 ns, 0.02 ns under the 400 ns minimum period of clause 22. PHYs
+accept far faster MDC, but the figure is outside the standard.
+
 Host SPI port
 -------------
 
@@ -105,6 +212,39 @@ middle of a word discards that word only. Outside resets every register access
 completes within 1 us, so at 10 MHz the next word never waits. An access that
 finds the register bus still busy, for example behind a core_clk reset, is
 dropped and sets HOST_OVERRUN.
+
+SPI timing budget
+~~~~~~~~~~~~~~~~~
+
+SCK, CS# and MOSI pass through one three-bit synchronizer in reg_clk, and the
+slave takes MOSI in the reg_clk cycle that first sees SCK high. The sampling
+edge therefore falls 0 to 20 ns after SCK reaches its synchronizer, and MOSI
+must be stable over that window. MISO is driven from a reg_clk register.
+
+===========================================================  ===================
+Step                                                         Time
+===========================================================  ===================
+input buffer, LVCMOS33                                       0.97 ns at most
+SCK pad to synchronizer, routed                              6.87 to 7.54 ns
+CS# pad to synchronizer, routed                              6.16 to 7.08 ns
+MOSI pad to synchronizer, routed                             6.38 to 6.54 ns
+MOSI hold margin, SCK high 40 ns, host hold 0 ns*            18.8 ns
+MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   30.3 ns
+CS# low before the first rising SCK                          20 ns required
+rising SCK at the pin to MISO at the pin                     78.1 ns at most
+MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      11.4 ns
+===========================================================  ===================
+
+The MISO line adds the SCK route and buffer (8.5 ns), one cycle to catch the
+edge, two more through the synchronizer and the shift register (60 ns), and
+the register to the pad (7.4 ns routed, 2.2 ns buffer). It leaves 1.9 ns
+inside the 80 ns stated above, without the reg_clk insertion delay that
+nextpnr cannot give, so the 80 ns figure is tight. CS# needs one reg_clk cycle
+of lead because its synchronizer may resolve one cycle later than SCK's.
+
+The routed design drives MISO at all times. ``spi_miso`` is declared as a
+plain output, so synthesis drops its high-impedance state, and the pin is
+not high impedance while CS# is high as stated above.
 
 Register map
 ------------
