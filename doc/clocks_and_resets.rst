@@ -51,8 +51,9 @@ time. A synchronizer input must be driven straight from a register of the
 sending clock, with no logic between, and must be shorter than the smaller of
 the two periods, so the bits of a gray pointer reach their synchronizers
 within one cycle of each other. Held data must be shorter than two periods of
-the receiving clock, because the handshake that releases them adds at least
-two receiving cycles of synchronizer delay after the data were stable.
+the receiving clock. They leave on the same edge as the request or pointer
+that announces them, and the receiving side uses them no earlier than two of
+its cycles after its synchronizer first sees that request.
 
 =============================  ======================  =============================  ==========================================  =======
 Crossing                       From, to                Kind                           Synchronizer or holding register            Bound

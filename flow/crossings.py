@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from hold_check import LogError, hold_result  # noqa: E402
 from timing_summary import LOG_CONSTRAINT, TARGETS, clock_name, match_expected  # noqa: E402
 
 # CAPTURE AND LAUNCH RULES
@@ -225,6 +226,14 @@ def analyse(run, work, bounds_out):
     for path in (routed, report):
         if not path.is_file():
             raise CheckError(f"{path} missing")
+    # A run whose log is being rewritten by a new place and route is not checked
+    try:
+        hold_result(run / "nextpnr.log")
+    except LogError as error:
+        raise CheckError(f"incomplete run ({error})")
+    if (run / "nextpnr.log").stat().st_mtime > routed.stat().st_mtime + 600:
+        raise CheckError(f"{run / 'nextpnr.log'} is newer than {routed.name}, so another run is under way")
+
     cells, names, drivers = load_netlist(routed)
     domains, fabric = clock_domains(cells, names, drivers)
     try:
