@@ -80,7 +80,9 @@ budgets.
   its flip-flop cell, which keeps the register name.
 - `spi_miso` has no output enable in the routed design (see the SPI timing
   budget).
-- Only 34 of the 36 SRAM DQ pins have an input register in the hashed run.
+- Only the SRAM DQ bits whose read data are used keep an input register: 34
+  of 36 in the hashed run (DQ12 and DQ13 have none) and 28 in the direct run.
+  The SRAM budget assumes a register on every bit it times.
 
 ## Not checked
 
