@@ -142,6 +142,24 @@ class Probes(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("FAIL UNSYNCHRONIZED: count[0] (clk_a) -> sampled[0] (clk_b)", result.stdout)
 
+    def test_prefixed_names_are_classified(self):
+        # Cells and nets get an instance path with '/' as in a hierarchical flow
+        out = BUILD / "crossing_prefixed"
+        out.mkdir(parents=True, exist_ok=True)
+        design = json.loads((self.planted / "probe.json").read_text())
+        top = design["modules"]["crossing_probe"]
+        prefix = "u_wrap/g_port[3].u_inner/"
+        top["cells"] = {(name if name.startswith("$") else prefix + name): cell for name, cell in top["cells"].items()}
+        top["netnames"] = {(name if name in top["ports"] else prefix + name): net for name, net in top["netnames"].items()}
+        (out / "probe.json").write_text(json.dumps(design))
+        run(NEXTPNR + ["--json", str(out / "probe.json"), "--lpf", "flow/probes/crossing_probe.lpf", "--ignore-rel-clk",
+                       "--report", str(out / "report.json"), "--detailed-timing-report",
+                       "--write", str(out / "routed.json"), "--log", str(out / "nextpnr.log")])
+        result = script("crossings.py", "--work", BUILD / "crossings", out)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn(f"FAIL UNSYNCHRONIZED: {prefix}count[0] (clk_a) -> {prefix}sampled[0] (clk_b)", result.stdout)
+        self.assertIn("synchronizer (sync_bits)                  1", result.stdout)
+
     def test_fabric_clock_fails(self):
         result = script("crossings.py", "--work", BUILD / "crossings", self.hold)
         self.assertNotEqual(result.returncode, 0)
