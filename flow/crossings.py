@@ -81,7 +81,9 @@ def read_sdf(path):
     checks = {}
     instance = None
     with open(path) as sdf:
-        for line in sdf:
+        for number, line in enumerate(sdf, 1):
+            if not any(keyword in line for keyword in ("(INTERCONNECT", "(INSTANCE", "(IOPATH", "(SETUP", "(HOLD")):
+                continue
             match = INTERCONNECT.match(line)
             if match:
                 source = split_pin(match.group(1))
@@ -104,19 +106,25 @@ def read_sdf(path):
                 setup = worst(match.group(3))
                 if key not in checks or checks[key][1] < setup:
                     checks[key] = (match.group(2), setup)
+                continue
+            raise CheckError(f"{path}:{number}: unparsed SDF line: {line.strip()}")
     if not wires or not checks:
         raise CheckError(f"{path}: no interconnect or timing checks")
     return wires, arcs, checks
 
 
 def ensure_sdf(run, work):
+    routed = run / "routed.json"
     sdf = run / "routed.sdf"
-    if sdf.is_file() and sdf.stat().st_mtime >= (run / "routed.json").stat().st_mtime:
+    if sdf.is_file() and sdf.stat().st_mtime >= routed.stat().st_mtime:
         return sdf
     work.mkdir(parents=True, exist_ok=True)
     sdf = work / "routed.sdf"
-    if sdf.is_file() and sdf.stat().st_mtime >= (run / "routed.json").stat().st_mtime:
+    stamp = work / "routed.stamp"
+    identity = f"{routed.resolve()} {routed.stat().st_size} {routed.stat().st_mtime_ns}\n"
+    if sdf.is_file() and stamp.is_file() and stamp.read_text() == identity:
         return sdf
+    stamp.unlink(missing_ok=True)
     # Loading the routed JSON again keeps every placement and route, so the SDF
     # carries the routed delays of the run itself.
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
@@ -125,6 +133,7 @@ def ensure_sdf(run, work):
     result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
     if result.returncode != 0 or not sdf.is_file():
         raise CheckError(f"nextpnr could not write an SDF for {run} (see {work / 'sdf.log'})")
+    stamp.write_text(identity)
     return sdf
 
 

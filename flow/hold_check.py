@@ -37,6 +37,9 @@ def hold_result(log_path):
     if not FINISHED.search(final):
         raise LogError(f"{log_path}: nextpnr did not finish")
 
+    for line in final.splitlines():
+        if "Hold/min" in line and not (HOLD_COUNT.match(line) or HOLD_PATH.match(line)):
+            raise LogError(f"{log_path}: unparsed hold line: {line.strip()}")
     counts = [int(match.group(1)) for match in HOLD_COUNT.finditer(final)]
     paths = [(match.group(1), match.group(2) or match.group(1)) for match in HOLD_PATH.finditer(final)]
     if len(counts) > 1:

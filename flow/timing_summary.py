@@ -61,6 +61,9 @@ def read_run(run):
     except OSError as error:
         raise ReportError(f"no readable log {log_path} ({error.strerror})")
     final = text[text.rfind("Info: Routing complete."):] if "Info: Routing complete." in text else ""
+    for line in final.splitlines():
+        if "Max frequency for clock" in line and not LOG_FMAX.match(line):
+            raise ReportError(f"{log_path}: unparsed line: {line.strip()}")
     logged = {clock_name(match.group(1)): float(match.group(2)) for match in LOG_FMAX.finditer(final)}
     for clock, (_, achieved) in clocks.items():
         if clock not in logged:

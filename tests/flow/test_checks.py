@@ -86,6 +86,14 @@ class Probes(unittest.TestCase):
                                                             "Info: Slack histogram:"))
         self.assertNotEqual(script("hold_check.py", faked).returncode, 0)
 
+    def test_unparsed_hold_line_fails(self):
+        odd = doctored(self.clean, "odd_hold_line",
+                       edit_log=lambda text: text.replace("Info: Slack histogram:",
+                                                          "Info: Hold/min time check skipped\nInfo: Slack histogram:"))
+        result = script("hold_check.py", odd)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("unparsed hold line", result.stdout)
+
     # TIMING SUMMARY
     def test_summary_passes_on_clean_run(self):
         result = script("timing_summary.py", "--clocks", "clk_b=50", self.clean)
@@ -172,6 +180,14 @@ class Probes(unittest.TestCase):
         result = script("crossings.py", "--work", BUILD / "crossings", renamed)
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("FAIL I/O REGISTER: rgmii_rxd[0]", result.stdout)
+
+    def test_unparsed_sdf_line_fails(self):
+        broken = doctored(self.clean, "broken_sdf")
+        sdf = (BUILD / "crossings" / "crossing_clean" / "routed.sdf").read_text()
+        (broken / "routed.sdf").write_text(sdf.replace("(INTERCONNECT ", "(INTERCONNECT extra ", 1))
+        result = script("crossings.py", "--work", BUILD / "crossings", broken)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("unparsed SDF line", result.stdout)
 
     def test_missing_routed_design_fails(self):
         empty = BUILD / "empty_run"
