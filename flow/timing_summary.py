@@ -177,10 +177,19 @@ def main():
         if args.paths:
             worst.append((label, worst_paths(run, args.paths)))
 
-    header = ("run", "clock", "target MHz", "constraint MHz", "achieved MHz", "slack ns", "result")
-    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
-    for row in [header] + rows:
-        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    # One column per run, one row per clock, each cell "achieved MHz slack ns result"
+    labels = list(dict.fromkeys(row[0] for row in rows))
+    clocks = list(dict.fromkeys(row[1] for row in rows if row[1] not in ("hold", "(unreadable)")))
+    targets = {row[1]: row[2] for row in rows if row[2]}
+    cells = {}
+    for label, clock, _, _, achieved, slack, result in rows:
+        cells[(label, clock)] = f"{achieved} {slack} {result}".strip() if achieved else result
+    table = [["clock", "target MHz"] + labels]
+    for clock in sorted(clocks) + ["hold"]:
+        table.append([clock, targets.get(clock, "")] + [cells.get((label, clock), "UNKNOWN") for label in labels])
+    widths = [max(len(row[i]) for row in table) for i in range(len(table[0]))]
+    for row in table:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
     for label, paths in worst:
         for line in paths:

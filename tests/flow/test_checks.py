@@ -133,7 +133,8 @@ class Probes(unittest.TestCase):
             bad = doctored(self.clean, name, edit_report=edit)
             result = script("timing_summary.py", "--clocks", "clk_b=50", bad)
             self.assertNotEqual(result.returncode, 0, name)
-            self.assertIn("unreadable", result.stdout, name)
+            self.assertIn(f"FAIL {name}:", result.stdout, name)
+            self.assertIn("UNKNOWN", result.stdout, name)
 
     def test_summary_fails_on_hold_violation(self):
         result = script("timing_summary.py", "--clocks", "auto", self.hold)
