@@ -112,8 +112,8 @@ data valid after each RXC edge at the FPGA pin                  1.0 ns*
 RXC against RXD and RX_CTL on the board                         +/-0.1 ns*
 IDDRX1F setup at the pins, clock from a PCLKT pin               0.52 ns*
 IDDRX1F hold at the pins, clock from a PCLKT pin                0.52 ns*
-margins                                                         0.38 ns setup,
-                                                                0.38 ns hold
+setup margin                                                    0.38 ns
+hold margin                                                     0.38 ns
 ==============================================================  ==============
 
 The pin setup and hold of the IDDRX1F include the insertion delay of the
@@ -144,8 +144,8 @@ ODDRX1F clock to pad, spread inside a port (routed)             0 ns
 output buffer spread, LVCMOS25 fast slew                        0.03 ns
 core_clk skew between the I/O logic of one port                 0.2 ns*
 TXC against TXD and TX_CTL on the board                         +/-0.1 ns*
-worst skew at the PHY and margin                                0.33 ns, 0.17
-                                                                ns margin
+worst skew at the PHY                                           0.33 ns
+margin                                                          0.17 ns
 ==============================================================  ==============
 
 Every transmit pin of both variants is driven from its ODDRX1F over the
@@ -181,9 +181,10 @@ read margin                                                  25.8 ns
 The read line counts 380 ns from the edge that raises MDC to the sampling edge,
 less two synchronizer cycles (40 ns) and the slowest input route and buffer
 (5.2 ns). The PHY's 300 ns* counts from MDC at its pin, 8.6 ns after that edge
-with 0.5 ns* of board, and another 0.5 ns* of board brings the data back. With a reference 50 ppm* fast,
-MDC is 399.98 ns, 0.02 ns under the 400 ns minimum period of clause 22. PHYs
-accept far faster MDC, but the figure is outside the standard.
+with 0.5 ns* of board, and another 0.5 ns* of board brings the data back.
+With a reference 50 ppm* fast, MDC is 399.98 ns, 0.02 ns under the 400 ns
+minimum period of clause 22. PHYs accept far faster MDC, but the figure is
+outside the standard.
 
 Host SPI port
 -------------
