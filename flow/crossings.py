@@ -16,8 +16,10 @@ from timing_summary import LOG_CONSTRAINT, TARGETS, clock_name, match_expected  
 # CAPTURE AND LAUNCH RULES
 # A crossing may only end in the first stage of a synchronizer (a register
 # declared async_reg), or start at a register that its handshake holds stable
-# while the receiving side reads it. Names are the last component of the
-# register's net, so flat and instance-prefixed netlists match alike.
+# while the receiving side reads it. Registers are matched by the last path
+# component of their flip-flop cell or output net, so flat and instance-prefixed
+# netlists match alike. A register of another unit with one of these names
+# would match too, which review of the crossing list has to catch.
 SYNCHRONIZERS = {
     "meta": "sync_bits",
     "chain": "reset_sync",
