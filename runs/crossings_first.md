@@ -72,6 +72,14 @@ budgets.
 
 ## What was found on the way
 
+- The report's `detailed_net_timings` are not route delays. They give the
+  earliest and latest arrival at each sink from the launching clock edge, and
+  only for some nets (32,384 of 77,841 in the hashed run). The checker
+  therefore takes its delays from the SDF that nextpnr writes for the
+  reloaded routed design, which holds the routed delay of every connection
+  and the delay of every cell arc it times with. The longest sum of these
+  slow-corner figures bounds each path in nextpnr's own model.
+
 - The SDF that nextpnr writes has no write-clock-to-output arc for
   distributed RAM, so nextpnr itself never timed a crossing FIFO's word from
   its write. The checker adds the 0.717 ns arc from the Trellis database.
