@@ -1,9 +1,9 @@
 Clock and reset plan
 ====================
 
-The engine has eleven clocks in four kinds: eight receive clocks from the
-PHYs, and three PLL outputs for the datapath, the lookup engine and the
-register domain. Every clock is on a global buffer (DCCA) and none is made in
+The engine runs on eleven clocks: eight receive clocks from the PHYs and
+three outputs of one PLL, for the datapath, the lookup engine and the register
+domain. Each of them is on a global buffer (DCCA), and none is made in
 fabric. Every pair of clocks is asynchronous, so every path between two of
 them goes through a synchronizer or reads a register that a handshake holds
 stable. Each domain has its own reset synchronizer with asynchronous assertion
@@ -137,7 +137,8 @@ one side cannot corrupt what the other side reads:
 * the host handshake (``xfer_req``, ``xfer_write``, ``xfer_addr``,
   ``xfer_wdata``, ``xfer_ack``, their synchronizers, the event toggles and the
   SRAM done count),
-* the lookup epochs, the stale count and the context count handshake,
+* the lookup epochs, the stale count and the lookup_clk half of the context
+  count handshake,
 * the clock monitor's receive counter,
 * the port configuration, the SRAM address and data phase, the staged
   descriptor, rewrite and imposition entries, the table memories and the
