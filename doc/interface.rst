@@ -89,9 +89,9 @@ interface by hand from three sources: the routed figures that
 ``flow/crossings.py --io`` prints for a run, the Trellis speed 8 timing
 database that nextpnr is built from, and figures marked * that are assumed
 and must be confirmed against the PHY, host and FPGA datasheets. The routed
-figures below come from the first routed runs of both variants (run record
-"Crossings and I/O routes, first runs"). They must be read again from the
-final runs.
+figures below cover three routed runs, the hashed variant on seed 1 and the
+direct variant on seeds 1 and 2 (run record "Crossings and I/O routes"). They
+must be read again from the final runs.
 
 RGMII receive budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +118,7 @@ hold margin                                                     0.38 ns
 
 The pin setup and hold of the IDDRX1F include the insertion delay of the
 primary clock network, which nextpnr cannot give. They hold only for the cell
-arrangement above, and the routed design keeps it. In both variants every RXD
+arrangement above, and the routed design keeps it. In every run each RXD
 and RX_CTL pad reaches its IDDRX1F over the dedicated 0.05 ns wire with no
 fabric between, and every RXC reaches its DCCA in 0.25 ns. ``flow/crossings.py``
 fails a run in which any RGMII pin lacks its I/O register. nextpnr's own arcs
@@ -148,7 +148,7 @@ worst skew at the PHY                                           0.33 ns
 margin                                                          0.17 ns
 ==============================================================  ==============
 
-Every transmit pin of both variants is driven from its ODDRX1F over the
+Every transmit pin of every run is driven from its ODDRX1F over the
 dedicated 0.10 ns wire. The ODDRX1F clock to output (0.74 ns) and the output
 buffer (1.74 to 1.77 ns) are the same for every pin of a port, so only their
 spread counts. nextpnr cannot give the core_clk skew between I/O logic sites,
@@ -166,21 +166,21 @@ taken through the two-flop synchronizer one reg_clk cycle before MDC rises.
 ===========================================================  ===================
 Step                                                         Time
 ===========================================================  ===================
-reg_clk edge to MDC pad input, routed                        3.68 to 6.30 ns
-reg_clk edge to MDIO pad input, data and enable, routed      3.68 to 7.49 ns
+reg_clk edge to MDC pad input, routed                        4.38 to 6.04 ns
+reg_clk edge to MDIO pad input, data and enable, routed      4.09 to 6.89 ns
 output buffer, LVCMOS25                                      1.77 to 1.94 ns
-MDIO change against falling MDC at the pins                  4.0 ns at most
-MDIO setup and hold at rising MDC (10 ns* required)          195 ns each
+MDIO change against falling MDC at the pins                  2.7 ns at most
+MDIO setup and hold at rising MDC (10 ns* required)          196 ns each
 PHY read data valid after MDC rises at the PHY               300 ns* at most
-MDIO pad to synchronizer, routed, with input buffer          3.5 to 5.2 ns
-read data seen at the pin, after MDC leaves its register     334.8 ns or later
-read data valid at the pin, after the same edge              309.1 ns at most
-read margin                                                  25.8 ns
+MDIO pad to synchronizer, routed, with input buffer          3.6 to 4.3 ns
+read data seen at the pin, after MDC leaves its register     335.6 ns or later
+read data valid at the pin, after the same edge              308.8 ns at most
+read margin                                                  26.8 ns
 ===========================================================  ===================
 
 The read line counts 380 ns from the edge that raises MDC to the sampling edge,
 less two synchronizer cycles (40 ns) and the slowest input route and buffer
-(5.2 ns). The PHY's 300 ns* counts from MDC at its pin, 8.6 ns after that edge
+(4.3 ns). The PHY's 300 ns* counts from MDC at its pin, 8.3 ns after that edge
 with 0.5 ns* of board, and another 0.5 ns* of board brings the data back.
 With a reference 50 ppm* fast, MDC is 399.98 ns, 0.02 ns under the 400 ns
 minimum period of clause 22. PHYs accept far faster MDC, but the figure is
@@ -226,12 +226,12 @@ must be stable over that window. MISO is driven from a reg_clk register.
 Step                                                         Time
 ===========================================================  ===================
 input buffer, LVCMOS33                                       0.97 ns at most
-SCK pad to synchronizer, routed                              6.87 to 7.54 ns
-CS# pad to synchronizer, routed                              6.16 to 7.08 ns
-MOSI pad to synchronizer, routed                             6.38 to 6.54 ns
+SCK pad to synchronizer, routed                              5.83 to 7.54 ns
+CS# pad to synchronizer, routed                              6.35 to 7.08 ns
+MOSI pad to synchronizer, routed                             6.38 to 7.09 ns
 MOSI hold margin, SCK high 40 ns, host hold 0 ns*            18.8 ns
-MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   30.3 ns
-CS# low before the first rising SCK                          20 ns required
+MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   29.0 ns
+CS# low before the first rising SCK                          21 ns required
 rising SCK at the pin to MISO at the pin                     78.1 ns at most
 MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      11.4 ns
 ===========================================================  ===================
@@ -241,7 +241,8 @@ edge, two more through the synchronizer and the shift register (60 ns), and
 the register to the pad (7.4 ns routed, 2.2 ns buffer). It leaves 1.9 ns
 inside the 80 ns stated above, without the reg_clk insertion delay that
 nextpnr cannot give, so the 80 ns figure is tight. CS# needs one reg_clk cycle
-of lead because its synchronizer may resolve one cycle later than SCK's.
+of lead because its synchronizer may resolve one cycle later than SCK's, and
+its route was up to 0.5 ns longer than SCK's.
 
 The routed design drives MISO at all times. ``spi_miso`` is declared as a
 plain output, so synthesis drops its high-impedance state, and the pin is
