@@ -276,35 +276,195 @@ is set. A status bit is set by its event and cleared by writing 1 to it.
 Concurrent requests
 -------------------
 
-Where two requests meet on one address or resource, the outcome is as follows.
+Where two requests can meet on one address or resource, the outcome is given
+below. "Free" means that the RTL gives either order and the host must accept
+both. The rows were read from the RTL. Rows marked (a) describe a path that no
+testbench case exercised when the table was written.
+
+SRAM and lookup tables
+~~~~~~~~~~~~~~~~~~~~~~
 
 =============================================  ================================================
 Requests                                       Outcome
 =============================================  ================================================
 A host SRAM word write and a lookup read of    The read returns the whole old or the whole new
-the same word                                  word. Which one is free.
+the same word                                  word, in the order the SRAM controller issues
+                                               them. Reads go first unless the write has waited
+                                               64 cycles, so the order is free.
 A host write and a hashed read pair            No write is issued between the two reads of a
                                                pair, so both buckets are seen at one instant.
 A cuckoo move and a lookup of a moving key     Every word write leaves the key in one of its
                                                two buckets, so the lookup finds it.
-A commit and a read of one imposition entry    The reader sees the whole old or the whole new
-                                               entry. Which one is free.
-A commit and a read of one rewrite entry       The same, one word wide.
-A descriptor commit and a walk using it        Each iteration reads the whole descriptor once.
-                                               Iterations of one walk may see different
-                                               versions.
-Several ingress ports to one egress queue      The bus serializes whole frames in round-robin
-                                               order. Frames of one ingress port keep their
-                                               order, and the order between ports is free. A
-                                               frame that does not fit is dropped as
-                                               EGRESS_FULL.
-Two updates of one tunnel or event counter     Both are counted, in either order.
-A host counter read and an update              The read returns the value before or after the
-                                               update. Which one is free.
-A fence request and traffic                    The fence waits for every frame whose start of
-                                               frame entered the parser before the request.
-                                               Frames entering later are not waited for.
-A second fence request while one is busy       Ignored. The host polls FENCE until bit 0 clears.
-A PORT_CONFIG write and a frame                A frame is parsed with the configuration in
-                                               force at its start of frame.
+A descriptor commit and a walk using that      The descriptor is one block RAM word, written in
+table                                          the lookup_clk cycle in which the engine takes
+                                               the commit from the request crossing. An issue
+                                               in that cycle or earlier reads the old
+                                               descriptor, a later one the new. Iterations of
+                                               one walk may see different versions.
+A descriptor commit and a lookup request       The commit goes first through the holding
+offered in the same cycle                      register. The request waits.
+Lookup requests of several ports               The ingress arbiter takes them in round-robin
+                                               order, and a request takes the lowest free
+                                               context. Decisions of one port leave in request
+                                               order. The order between ports is free.
+=============================================  ================================================
+
+Table commits and header builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A staging register write and its commit never meet, because the register bus
+serves one access at a time and a commit holds the bus until its target takes
+it.
+
+=============================================  ================================================
+Requests                                       Outcome
+=============================================  ================================================
+RW_COMMIT and a header build of the same       The entry is one 72-bit word. The commit is
+rewrite entry                                  written in the cycle after it is accepted, and
+                                               the port does not pop a descriptor in that
+                                               cycle. A frame whose descriptor was popped
+                                               before the write gets the whole old entry, a
+                                               later one the whole new entry.
+Two RW_COMMIT writes in a row                  A commit is accepted at most every second
+                                               cycle. Each is written whole, in order.
+IMP_COMMIT and a header build of the same      A commit accepted while the port fetches an
+imposition entry                               entry waits until the four-word fetch ends, then
+                                               writes its four words in four consecutive
+                                               cycles. A frame that reaches its fetch while the
+                                               commit is pending waits for the write. A header
+                                               is built from the whole old or the whole new
+                                               entry.
+PORT_MAC_LOW or PORT_MAC_HIGH and a header     Each write takes effect on its own in the cycle
+build on that port                             it is served. A PORT_MAC_COMMIT write changes
+                                               nothing. The port samples the whole address
+                                               once per frame, two cycles after it pops the
+                                               frame's descriptor, so a frame built between the two
+                                               writes carries the new half of one and the old
+                                               half of the other. (a)
+PORT_CONFIG and a frame on that port           A frame is parsed with the enable, role and
+                                               top table in force at its start of frame. The
+                                               register is written whole in one cycle.
+=============================================  ================================================
+
+Counters and status
+~~~~~~~~~~~~~~~~~~~
+
+=============================================  ================================================
+Requests                                       Outcome
+=============================================  ================================================
+An EVENT read and an update of that counter    The read takes the port's update slot for one
+                                               cycle. It returns every event applied before
+                                               that slot. An event that arrives in the same
+                                               cycle, or is still pending, waits and is
+                                               counted after the read. No event is lost.
+Two updates of one event counter               Both are counted, in either order.
+A TUNNEL +0 read and an update of that         An admission in the same cycle goes first and is
+counter                                        included. A DROP_RESULT update waits and is
+                                               counted after the read. Updates still in the
+                                               pipeline are forwarded, so packets and bytes
+                                               come from one instant.
+Two updates of one tunnel counter              Both are counted, also in consecutive cycles.
+TUNNEL +1 or +2 after reads of other           They return the bytes latched by the most
+counters                                       recent +0 read of any counter, or of the
+                                               counter that a read burst prefetched past its
+                                               end.
+SRAM_READS or SRAM_WAIT_MAX and an update      The value of the cycle in which the access
+                                               starts. Reads issued in that cycle are counted
+                                               after it.
+LOOKUP_STALE and a discard                     The value of the cycle in which the access
+                                               starts. A discard in the core half is counted
+                                               two cycles after it, one in the engine about
+                                               four core_clk cycles after it, because it
+                                               crosses as a two-bit gray count.
+LOOKUP_STATUS and a new context peak           The read returns the peak since the previous
+                                               read and restarts it from the current count, so
+                                               a peak in the read cycle is kept for the next
+                                               read. The count itself is a few cycles old,
+                                               because it crosses with a toggle handshake.
+SRAM_DONE and a completed word                 A word is counted about four reg_clk cycles
+                                               after its data cycle, because the count crosses
+                                               as a gray code.
+An IRQ_STATUS write of 1 and an event of the   The event wins and the bit stays set.
+same bit in the same cycle
+=============================================  ================================================
+
+Fence and MDIO
+~~~~~~~~~~~~~~
+
+=============================================  ================================================
+Requests                                       Outcome
+=============================================  ================================================
+A FENCE write and traffic                      The fence waits for every frame whose start of
+                                               frame entered the parser before the generation
+                                               flipped. Frames entering later are not waited
+                                               for.
+A FENCE write while SRAM words are pending     The request is held until every accepted word
+                                               has been written, and only then flips the
+                                               generation. FENCE bit 0 reads 1 from the write
+                                               on.
+A second FENCE write while the first is held   Both become one fence.
+for SRAM words
+A FENCE write that reaches the fence while     Ignored, with no flag. Bit 0 clears and IRQ bit
+one is busy                                    0 is set when the first fence completes. The
+                                               host must request again if it needs a fence
+                                               after its later writes.
+An MDIO_COMMAND write while a frame is busy    Ignored, with no flag. A command is accepted
+                                               from the first reg_clk cycle in which
+                                               MDIO_STATUS bit 16 reads 0. The host polls that
+                                               bit or waits for IRQ bit 3.
+=============================================  ================================================
+
+Host accesses and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers at 0x0010 and above are served in core_clk through one request and
+acknowledge handshake, so at most one such access is in progress.
+
+=============================================  ================================================
+Requests                                       Outcome
+=============================================  ================================================
+An SPI word for a core_clk register while an   Dropped, and IRQ bit 4 (HOST_OVERRUN) is set.
+earlier one is still in progress               An SRAM_ADDR or SRAM_WDATA word that is dropped
+                                               also sets SRAM_STATUS bit 0 and IRQ bit 1.
+An SPI word for a reg_clk register while a     Served if the access in progress is a write,
+core_clk access is in progress                 dropped with HOST_OVERRUN if it is a read.
+A core_clk reset and an access raised but not  The access waits through the reset and is served
+yet acknowledged                               again after it. SRAM words and commits write
+                                               the same staged data again.
+A core_clk reset and an access already         Not repeated. SRAM words and IMP_COMMIT complete
+acknowledged                                   through the reset. An RW_COMMIT is lost if the
+                                               reset asserts in the cycle after it was
+                                               accepted, and a DESC_COMMIT is lost if the reset
+                                               asserts before the engine has taken it from the
+                                               request crossing. Neither loss is flagged. (a)
+A lookup_clk reset and a DESC_COMMIT           A commit accepted in the first two core_clk
+                                               cycles after the reset asserts, or accepted
+                                               earlier and not yet taken by the engine, is lost
+                                               without a flag. Later commits wait until the
+                                               engine runs again. (a)
+A lookup_clk reset and lookup requests         A request accepted before the engine is seen
+                                               down, including in the first two core_clk
+                                               cycles after the reset asserts, is answered with
+                                               LOOKUP_RESET. Later requests wait.
+A core_clk reset and a FENCE request           A busy fence ends at the reset, bit 0 clears and
+                                               IRQ bit 0 is set. A request still held for SRAM
+                                               words is dropped, bit 0 clears and no IRQ is
+                                               set. Every frame in flight is lost in that reset,
+                                               so no frame is left unfenced. (a)
+A core_clk reset and a counter read            An access not yet acknowledged is served again
+                                               after the reset. SRAM_READS and SRAM_WAIT_MAX
+                                               restart from zero, and LOOKUP_STATUS bits 5:0
+                                               read 0 until the engine next hands over its
+                                               count. EVENT, TUNNEL and LOOKUP_STALE keep their
+                                               values, and updates in flight are lost.
+A reg_clk reset and an access already raised   It completes whole in core_clk. The data of a
+towards core_clk                               read are lost with the transaction.
+A reg_clk reset and the SPI transaction in     The transaction is abandoned. Bits that the host
+progress                                       clocks after the reset while CS# stays low are
+                                               taken as a new command, so the host must raise
+                                               CS# and repeat the transaction. (a)
+A reg_clk reset and an MDIO frame              The frame stops where it is, MDIO is released
+                                               and no completion is signalled. (a)
+A reg_clk reset and SRAM_DONE                  SRAM_DONE restarts at zero and counts only words
+                                               completed after the reset ends.
 =============================================  ================================================
