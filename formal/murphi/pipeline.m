@@ -1,18 +1,19 @@
 -- Lookup pipeline across core_clk and lookup_clk, one rule per clock edge.
 
 const
-  FAULT        : 0;  -- 0 is the specified design, 1 and 2 each plant one known error
+  FAULT        : 0;  -- 0 is the design, 1 to 5 each plant one known error
   PORTS        : 2;
   CONTEXTS     : 2;
-  CREDITS      : 1;  -- lookups outstanding per port, also release buffer entries
+  CREDITS      : 1;  -- lookups outstanding per port, also release slots
   MAX_ITER     : 2;
-  SRAM_STAGES  : 1;
+  SRAM_STAGES  : 1;  -- between the read crossing and the response register
   LOW_CYCLES   : 4;
   RETRY_CYCLES : 8;
   RESET_STAGES : 3;
   RESETS       : 1;  -- resets of either domain in one run
-  STALLS       : false;  -- host writes may hold SRAM reads back
-  UP_SYNC_RESET : true;   -- reset value of the read side copy of wr_up
+  HOLD_RESETS  : true;   -- a reset may stay asserted for any number of edges
+  EPOCHS       : 4;
+  STALLS       : false;  -- SRAM reads held back by writes and pairs
 
 type
   Port    : 0..PORTS-1;
@@ -20,13 +21,13 @@ type
   Seq     : 0..CREDITS-1;
   Ident   : 0..3;
   Ptr     : 0..3;
-  Epoch   : 0..1;
+  Epoch   : 0..EPOCHS-1;
   Iter    : 1..MAX_ITER;
   Credit  : 0..CREDITS;
 
   Payload : record
     port       : Port;
-    ident      : Ident;   -- request number within its port, checker only
+    ident      : Ident;   -- age of the request within its port, checker only
     ctx        : Ctx;
     lk_epoch   : Epoch;
     core_epoch : Epoch;
@@ -37,6 +38,7 @@ type
     mem        : array [0..1] of Payload;
     wr_up      : boolean;
     wr_started : boolean;
+    wr_ready   : boolean;
     wr_wait    : 0..RETRY_CYCLES;
     wr_bin     : Ptr;
     rd_up_s1   : boolean;
@@ -52,7 +54,7 @@ type
     wr_ptr_s2  : Ptr;
   end;
 
-  CtxState : enum { Free, Issue, Wait };
+  CtxState : enum { Free, Wait };
 
   Context : record
     state : CtxState;
@@ -72,6 +74,18 @@ type
     tag   : Payload;
   end;
 
+  Answer : record
+    valid : boolean;
+    reset : boolean;   -- LOOKUP_RESET from the core half
+    port  : Port;
+    ident : Ident;
+  end;
+
+  Reset : record
+    held  : boolean;    -- asynchronous reset still asserted
+    count : 0..RESET_STAGES;  -- edges until release, 0 when running
+  end;
+
 var
   -- crossings, written on the left side
   requests   : Fifo;   -- core to lookup
@@ -81,37 +95,42 @@ var
 
   -- clocks and resets
   core_since_lookup : 0..2;
-  core_reset : 0..RESET_STAGES;    -- edges until release, 0 when running
-  lk_reset   : 0..RESET_STAGES;
+  core_reset  : Reset;
+  lk_reset    : Reset;
   resets_left : 0..RESETS;
 
   -- core_clk
   core_epoch  : Epoch;
-  outstanding : array [Port] of Credit;
-  draining    : boolean;
-  sram        : array [0..SRAM_STAGES-1] of Stage;
-  next_ident  : array [Port] of Ident;   -- checker only
-  expect_ident : array [Port] of Ident;  -- checker only
+  core_live   : 0..2;
+  lk_epoch_c1 : Epoch;
+  lk_epoch_c2 : Epoch;
+  lost        : boolean;
+  held        : Stage;
+  accept_q    : boolean;
+  accept_port : Port;
+  answer      : Answer;
+  sram        : array [0..SRAM_STAGES] of Stage;   -- the last entry is empty between edges
+  rsp_q       : Stage;   -- valid when current in both epochs
+  outstanding : array [Port] of Credit;  -- pending of lookup_top plus accept_q
 
   -- lookup_clk
   lk_epoch    : Epoch;
-  engine_down : boolean;  -- the engine has flushed and not yet come up
-  epoch_s1    : Epoch;
-  epoch_s2    : Epoch;
+  run_q       : boolean;
+  from_reset  : boolean;   -- no run since the last reset, FAULT 3 only
+  core_epoch_l1 : Epoch;
+  core_epoch_l2 : Epoch;
   contexts    : array [Ctx] of Context;
+  issue       : Stage;   -- issue pipeline, one stage here
+  rsp_take    : Stage;
   seq_next    : array [Port] of Seq;
   head        : array [Port] of Seq;
   release     : array [Port] of array [Seq] of Release;
+  leaving     : Stage;   -- decision between the release buffer and the crossing
 
 -- CROSSING FIFO
 function wr_running(q : Fifo) : boolean;
 begin
   return q.wr_up & q.wr_started;
-end;
-
-function wr_ready(q : Fifo) : boolean;
-begin
-  return wr_running(q) & (q.wr_bin + 4 - q.rd_ptr_s2) % 4 != 2;
 end;
 
 function rd_running(q : Fifo) : boolean;
@@ -128,6 +147,7 @@ procedure wr_reset(var q : Fifo);
 begin
   q.wr_up := false;
   q.wr_started := false;
+  q.wr_ready := false;
   q.wr_wait := 0;
   q.wr_bin := 0;
   q.rd_up_s1 := false;
@@ -141,15 +161,19 @@ begin
   q.rd_up := false;
   q.rd_seen_low := false;
   q.rd_bin := 0;
-  q.wr_up_s1 := UP_SYNC_RESET;
-  q.wr_up_s2 := UP_SYNC_RESET;
+  q.wr_up_s1 := FAULT != 5;   -- high, so only a low really sampled counts
+  q.wr_up_s2 := FAULT != 5;
   q.wr_ptr_s1 := 0;
   q.wr_ptr_s2 := 0;
 end;
 
+-- A write is taken when wr_ready was high before the edge. It is lost if the
+-- write side drops at the same edge, as in the RTL.
 procedure wr_edge(var q : Fifo; push : boolean; data : Payload);
 var up_seen : boolean;
     ptr_seen : Ptr;
+    bin_next : Ptr;
+    ready_next : boolean;
 begin
   up_seen := q.rd_up_s2;
   ptr_seen := q.rd_ptr_s2;
@@ -158,12 +182,20 @@ begin
   q.rd_ptr_s2 := q.rd_ptr_s1;
   q.rd_ptr_s1 := q.rd_bin;
 
+  assert !push | q.wr_ready "crossing written without wr_ready";
+  bin_next := q.wr_bin;
+  if push then bin_next := (bin_next + 1) % 4; endif;
+  ready_next := (q.wr_started | q.wr_up & up_seen & ptr_seen = 0)
+                & (bin_next + 4 - ptr_seen) % 4 != 2;
+
   if q.wr_started & !up_seen then
     q.wr_up := false;
     q.wr_started := false;
+    q.wr_ready := false;
     q.wr_wait := 0;
     q.wr_bin := 0;
   elsif !q.wr_up then
+    q.wr_ready := ready_next;
     if q.wr_wait < LOW_CYCLES then
       q.wr_wait := q.wr_wait + 1;
     elsif !up_seen then
@@ -171,6 +203,7 @@ begin
       q.wr_wait := 0;
     endif;
   elsif !q.wr_started then
+    q.wr_ready := ready_next;
     q.wr_started := up_seen & ptr_seen = 0;
     if !up_seen & q.wr_wait = RETRY_CYCLES then
       q.wr_up := false;
@@ -180,9 +213,12 @@ begin
     else
       q.wr_wait := (q.wr_wait + 1) % (RETRY_CYCLES + 1);
     endif;
-  elsif push then
-    q.mem[q.wr_bin % 2] := data;
-    q.wr_bin := (q.wr_bin + 1) % 4;
+  else
+    q.wr_ready := ready_next;
+    if push then
+      q.mem[q.wr_bin % 2] := data;
+      q.wr_bin := bin_next;
+    endif;
   endif;
 end;
 
@@ -212,6 +248,48 @@ begin
   endif;
 end;
 
+-- REQUEST AGES
+-- A request is known by its age, the number of requests its port has made
+-- since, modulo 4. The oldest outstanding request of a port is as old as the
+-- port's outstanding count. Ages keep the absolute request number out of the
+-- state, which would multiply it by 4 per port and change no comparison.
+procedure age_payload(var x : Payload; p : Port);
+begin
+  if !isundefined(x.port) then
+    if x.port = p & !isundefined(x.ident) then x.ident := (x.ident + 1) % 4; endif;
+  endif;
+end;
+
+procedure age_fifo(var q : Fifo; p : Port);
+begin
+  for i : 0..1 do age_payload(q.mem[i], p); endfor;
+end;
+
+procedure age_port(p : Port);
+begin
+  age_fifo(requests, p);
+  age_fifo(decisions, p);
+  age_fifo(reads, p);
+  age_fifo(responses, p);
+  age_payload(held.tag, p);
+  for s : 0..SRAM_STAGES do age_payload(sram[s].tag, p); endfor;
+  age_payload(rsp_q.tag, p);
+  age_payload(issue.tag, p);
+  age_payload(rsp_take.tag, p);
+  age_payload(leaving.tag, p);
+  if answer.valid then
+    if answer.port = p & !answer.reset then answer.ident := (answer.ident + 1) % 4; endif;
+  endif;
+  for c : Ctx do
+    if contexts[c].state != Free then
+      if contexts[c].port = p then contexts[c].ident := (contexts[c].ident + 1) % 4; endif;
+    endif;
+  endfor;
+  for s : Seq do
+    if release[p][s].full then release[p][s].ident := (release[p][s].ident + 1) % 4; endif;
+  endfor;
+end;
+
 -- DOMAIN RESETS
 procedure reset_core();
 begin
@@ -219,23 +297,37 @@ begin
   rd_reset(decisions);
   rd_reset(reads);
   wr_reset(responses);
-  for p : Port do
-    outstanding[p] := 0;
-    expect_ident[p] := next_ident[p];
-  endfor;
-  draining := false;
-  for s : 0..SRAM_STAGES-1 do
+  core_live := 0;
+  lk_epoch_c1 := 0;
+  lk_epoch_c2 := 0;
+  lost := true;
+  undefine held;
+  held.valid := false;
+  accept_q := false;
+  undefine accept_port;
+  undefine answer;
+  answer.valid := false;
+  for s : 0..SRAM_STAGES do
     undefine sram[s];
     sram[s].valid := false;
   endfor;
+  undefine rsp_q;
+  rsp_q.valid := false;
+  for p : Port do
+    outstanding[p] := 0;
+  endfor;
 end;
 
-procedure flush_engine();
+procedure flush_contexts();
 begin
   for c : Ctx do
     undefine contexts[c];
     contexts[c].state := Free;
   endfor;
+end;
+
+procedure flush_release();
+begin
   for p : Port do
     seq_next[p] := 0;
     head[p] := 0;
@@ -252,7 +344,18 @@ begin
   wr_reset(decisions);
   wr_reset(reads);
   rd_reset(responses);
-  flush_engine();
+  run_q := false;
+  from_reset := FAULT = 3;
+  core_epoch_l1 := 0;
+  core_epoch_l2 := 0;
+  undefine issue;
+  issue.valid := false;
+  undefine rsp_take;
+  rsp_take.valid := false;
+  undefine leaving;
+  leaving.valid := false;
+  flush_contexts();
+  flush_release();
 end;
 
 startstate "power up"
@@ -260,153 +363,197 @@ begin
   undefine requests;   undefine decisions;
   undefine reads;      undefine responses;
   core_since_lookup := 0;
-  core_reset := RESET_STAGES;
-  lk_reset := RESET_STAGES;
+  core_reset.held := false;
+  core_reset.count := RESET_STAGES;
+  lk_reset.held := false;
+  lk_reset.count := RESET_STAGES;
   resets_left := RESETS;
   core_epoch := 0;
   lk_epoch := 0;
-  engine_down := false;
-  epoch_s1 := 0;
-  epoch_s2 := 0;
-  for p : Port do next_ident[p] := 0; endfor;
   reset_core();
   reset_lookup();
 end;
 
 -- ASYNCHRONOUS RESETS
-rule "core reset asserted" resets_left > 0 & core_reset = 0 ==>
+-- A reset is held for any number of edges of either clock, then passes the
+-- reset synchronizer.
+rule "core reset asserted" resets_left > 0 & core_reset.count = 0 ==>
 begin
   resets_left := resets_left - 1;
-  core_reset := RESET_STAGES;
+  core_reset.held := HOLD_RESETS;
+  core_reset.count := RESET_STAGES;
   reset_core();
 end;
 
-rule "lookup reset asserted" resets_left > 0 & lk_reset = 0 ==>
+rule "core reset released" core_reset.held ==>
+begin
+  core_reset.held := false;
+end;
+
+rule "lookup reset asserted" resets_left > 0 & lk_reset.count = 0 ==>
 begin
   resets_left := resets_left - 1;
-  lk_reset := RESET_STAGES;
+  lk_reset.held := HOLD_RESETS;
+  lk_reset.count := RESET_STAGES;
   reset_lookup();
+end;
+
+rule "lookup reset released" lk_reset.held ==>
+begin
+  lk_reset.held := false;
 end;
 
 -- LOOKUP_CLK EDGE
 ruleset final : boolean do
 rule "lookup edge" core_since_lookup >= 1 ==>
-var ready, rsp_pop, issue_push, req_pop, dec_push : boolean;
-    rsp, tag, req, decision : Payload;
-    issue_ctx, alloc_ctx : Ctx;
+var run, rsp_pop, rd_push, req_pop, dec_push, can_pick, live, decoded, have_free, have_drain : boolean;
+    rsp, req, tag, out : Payload;
+    ctx, alloc_ctx : Ctx;
     drain_port : Port;
-    have_issue, have_free, have_drain : boolean;
     epoch_view : Epoch;
 begin
   core_since_lookup := 0;
-  epoch_view := epoch_s2;
-  epoch_s2 := epoch_s1;
-  epoch_s1 := core_epoch;
 
-  if lk_reset > 0 then
-    lk_reset := lk_reset - 1;
+  if lk_reset.count > 0 then
+    if !lk_reset.held then lk_reset.count := lk_reset.count - 1; endif;
   else
-    ready := rd_running(requests) & wr_running(decisions) & wr_running(reads) & rd_running(responses);
+    epoch_view := core_epoch_l2;
+    core_epoch_l2 := core_epoch_l1;
+    core_epoch_l1 := core_epoch;
 
-    -- response
+    run := rd_running(requests) & wr_running(decisions) & wr_running(reads) & rd_running(responses);
+
+    -- responses are drained whether the engine runs or not
     rsp_pop := rd_valid(responses);
     if rsp_pop then rsp := responses.mem[responses.rd_bin % 2]; endif;
 
-    -- issue
-    have_issue := false;
-    for c : Ctx do
-      if !have_issue & contexts[c].state = Issue then
-        have_issue := true;
-        issue_ctx := c;
-      endif;
-    endfor;
-    issue_push := ready & have_issue & wr_ready(reads);
+    -- the decision in flight is written even in the first cycle down
+    dec_push := leaving.valid & decisions.wr_ready;
+    can_pick := !leaving.valid & decisions.wr_ready;
+    undefine out;
+    if dec_push then out := leaving.tag; endif;
+    if leaving.valid & !decisions.wr_ready & run & wr_running(decisions) then
+      error "decision crossing full";
+    endif;
+
+    -- SRAM read from the issue pipeline
+    rd_push := run & issue.valid & reads.wr_ready;
+    if run & issue.valid & !reads.wr_ready & wr_running(reads) then
+      error "SRAM read crossing full";
+    endif;
     undefine tag;
-    if issue_push then
-      tag.ctx := issue_ctx;
+    if rd_push then
+      tag := issue.tag;
       tag.lk_epoch := lk_epoch;
       tag.core_epoch := epoch_view;
-      tag.port := contexts[issue_ctx].port;
-      tag.ident := contexts[issue_ctx].ident;
     endif;
 
-    -- allocation
-    have_free := false;
-    for c : Ctx do
-      if !have_free & contexts[c].state = Free then
-        have_free := true;
-        alloc_ctx := c;
-      endif;
-    endfor;
-    req_pop := ready & have_free & rd_valid(requests);
-    if req_pop then req := requests.mem[requests.rd_bin % 2]; endif;
-
-    -- release in sequence order
-    have_drain := false;
-    for p : Port do
-      if !have_drain & release[p][head[p]].full then
-        have_drain := true;
-        drain_port := p;
-      endif;
-    endfor;
-    dec_push := ready & have_drain & wr_ready(decisions);
-    undefine decision;
-    if dec_push then
-      decision.port := drain_port;
-      decision.ident := release[drain_port][head[drain_port]].ident;
-    endif;
-
-    rd_edge(responses, rsp_pop);
-    wr_edge(reads, issue_push, tag);
-    rd_edge(requests, req_pop);
-    wr_edge(decisions, dec_push, decision);
-
-    -- The lookup epoch advances once per flush, a reset included
-    if !ready then
-      if !engine_down then lk_epoch := 1 - lk_epoch; endif;
-      engine_down := true;
-      if FAULT != 1 then flush_engine(); endif;
-    else
-      engine_down := false;
-      if rsp_pop then
-        if rsp.lk_epoch = lk_epoch & rsp.core_epoch = epoch_view & contexts[rsp.ctx].state != Free then
-          if contexts[rsp.ctx].state != Wait then
-            error "response for a context that has no read outstanding";
-          endif;
-          assert contexts[rsp.ctx].port = rsp.port & contexts[rsp.ctx].ident = rsp.ident
-            "response applied to another request";
-          if final | contexts[rsp.ctx].iter = MAX_ITER then
-            assert !release[rsp.port][contexts[rsp.ctx].seq].full "release entry written twice";
-            release[rsp.port][contexts[rsp.ctx].seq].full := true;
-            release[rsp.port][contexts[rsp.ctx].seq].ident := rsp.ident;
-            undefine contexts[rsp.ctx];
-            contexts[rsp.ctx].state := Free;
-          else
-            contexts[rsp.ctx].iter := contexts[rsp.ctx].iter + 1;
-            contexts[rsp.ctx].state := Issue;
-          endif;
+    req_pop := false;
+    if run then
+      -- response check
+      live := false;
+      decoded := false;
+      if rsp_take.valid then
+        ctx := rsp_take.tag.ctx;
+        live := contexts[ctx].state = Wait & rsp_take.tag.lk_epoch = lk_epoch;
+        if !live & contexts[ctx].state = Wait then
+          error "stale response clears the wait of a current read";
         endif;
       endif;
 
-      if issue_push then
-        contexts[issue_ctx].state := Wait;
+      -- decode: retire or loop back to issue
+      undefine issue;
+      issue.valid := false;
+      if live then
+        decoded := true;
+        assert contexts[ctx].port = rsp_take.tag.port & contexts[ctx].ident = rsp_take.tag.ident
+          "response applied to another request";
+        if final | contexts[ctx].iter = MAX_ITER then
+          assert !release[rsp_take.tag.port][contexts[ctx].seq].full "release entry written twice";
+          release[rsp_take.tag.port][contexts[ctx].seq].full := true;
+          release[rsp_take.tag.port][contexts[ctx].seq].ident := rsp_take.tag.ident;
+          undefine contexts[ctx];
+          contexts[ctx].state := Free;
+        else
+          contexts[ctx].iter := contexts[ctx].iter + 1;
+          issue.valid := true;
+          issue.tag.ctx := ctx;
+          issue.tag.port := contexts[ctx].port;
+          issue.tag.ident := contexts[ctx].ident;
+        endif;
       endif;
 
+      -- a new request waits while a result is decoded
+      have_free := false;
+      for c : Ctx do
+        if !have_free & contexts[c].state = Free then
+          have_free := true;
+          alloc_ctx := c;
+        endif;
+      endfor;
+      req_pop := !decoded & have_free & rd_valid(requests);
       if req_pop then
-        contexts[alloc_ctx].state := Issue;
+        req := requests.mem[requests.rd_bin % 2];
+        contexts[alloc_ctx].state := Wait;
         contexts[alloc_ctx].port := req.port;
         contexts[alloc_ctx].ident := req.ident;
         contexts[alloc_ctx].seq := seq_next[req.port];
         contexts[alloc_ctx].iter := 1;
         seq_next[req.port] := (seq_next[req.port] + 1) % CREDITS;
+        issue.valid := true;
+        issue.tag.ctx := alloc_ctx;
+        issue.tag.port := req.port;
+        issue.tag.ident := req.ident;
       endif;
 
-      if dec_push then
+      -- release in sequence order, one decision in flight
+      undefine leaving;
+      leaving.valid := false;
+      have_drain := false;
+      if can_pick then
+        for p : Port do
+          if !have_drain & release[p][head[p]].full then
+            have_drain := true;
+            drain_port := p;
+          endif;
+        endfor;
+      endif;
+      if have_drain then
+        leaving.valid := true;
+        leaving.tag.port := drain_port;
+        leaving.tag.ident := release[drain_port][head[drain_port]].ident;
         undefine release[drain_port][head[drain_port]];
         release[drain_port][head[drain_port]].full := false;
         head[drain_port] := (head[drain_port] + 1) % CREDITS;
       endif;
+    else
+      undefine issue;
+      issue.valid := false;
+      undefine leaving;
+      leaving.valid := false;
+      if FAULT != 1 then
+        flush_contexts();
+        flush_release();
+      endif;
     endif;
+
+    rd_edge(responses, rsp_pop);
+    wr_edge(reads, rd_push, tag);
+    rd_edge(requests, req_pop);
+    wr_edge(decisions, dec_push, out);
+
+    undefine rsp_take;
+    rsp_take.valid := rsp_pop;
+    if rsp_pop then rsp_take.tag := rsp; endif;
+
+    -- The lookup epoch advances in the first cycle that runs after a flush
+    if FAULT = 3 then
+      if run & !run_q & from_reset then lk_epoch := (lk_epoch + 1) % EPOCHS; endif;
+    elsif run & !run_q then
+      lk_epoch := (lk_epoch + 1) % EPOCHS;
+    endif;
+    run_q := run;
+    if run then from_reset := false; endif;
   endif;
 end;
 end;
@@ -415,85 +562,137 @@ end;
 ruleset source : 0..PORTS do
 ruleset stall : boolean do
 rule "core edge" core_since_lookup < 2 & (STALLS | !stall) ==>
-var ready, dec_pop, req_push, rd_pop, rsp_push, answered : boolean;
-    decision, request, tag : Payload;
-    last : Stage;
+var engine_down, any_pending, accept, dec_rd_ready, dec_pop, req_push, rd_pop, rsp_push : boolean;
+    flush_port : Port;
+    decision : Payload;
+    input, last : Stage;
+    pending : array [Port] of Credit;
 begin
   core_since_lookup := core_since_lookup + 1;
 
-  if core_reset > 0 then
-    core_reset := core_reset - 1;
-    if core_reset = 0 then core_epoch := 1 - core_epoch; endif;
+  if core_reset.count > 0 then
+    if !core_reset.held then core_reset.count := core_reset.count - 1; endif;
   else
-    ready := wr_running(requests) & rd_running(decisions) & rd_running(reads) & wr_running(responses);
-    if !ready then draining := true; endif;
+    engine_down := !(wr_running(requests) & rd_running(decisions) & rd_running(reads) & wr_running(responses));
 
-    -- decisions from the engine
-    dec_pop := (ready & !draining | FAULT = 2) & rd_valid(decisions);
-    if dec_pop then decision := decisions.mem[decisions.rd_bin % 2]; endif;
-
-    -- new request from the shell
-    req_push := source < PORTS & ready & !draining & wr_ready(requests);
-    if req_push then
-      req_push := outstanding[source] < CREDITS;
-    endif;
-    undefine request;
-    if req_push then
-      request.port := source;
-      request.ident := next_ident[source];
-    endif;
-
-    -- SRAM reads, fixed latency
-    rd_pop := rd_valid(reads) & !stall;
-    last := sram[SRAM_STAGES-1];
-    rsp_push := last.valid & wr_ready(responses);
-    if last.valid & wr_running(responses) & !rsp_push & lk_reset = 0 then
-      if contexts[last.tag.ctx].state = Wait & contexts[last.tag.ctx].ident = last.tag.ident
-         & contexts[last.tag.ctx].port = last.tag.port then
-        error "SRAM response lost at a full crossing while its context waits";
-      endif;
-    endif;
-
-    for s : 0..SRAM_STAGES-1 do
-      if s < SRAM_STAGES-1 then
-        sram[SRAM_STAGES-1-s] := sram[SRAM_STAGES-2-s];
+    -- requests counted by lookup_top, one cycle behind the accept
+    any_pending := false;
+    for p : Port do
+      pending[p] := outstanding[p];
+      if accept_q & accept_port = p then pending[p] := pending[p] - 1; endif;
+    endfor;
+    for p : Port do
+      if !any_pending & pending[p] > 0 then
+        any_pending := true;
+        flush_port := p;
       endif;
     endfor;
-    undefine sram[0];
-    sram[0].valid := rd_pop;
-    if rd_pop then sram[0].tag := reads.mem[reads.rd_bin % 2]; endif;
 
-    wr_edge(requests, req_push, request);
-    rd_edge(decisions, dec_pop);
-    rd_edge(reads, rd_pop);
-    wr_edge(responses, rsp_push, last.tag);
+    -- new request from the shell into the holding register
+    accept := source < PORTS & !engine_down & !held.valid & (!lost | FAULT = 4);
+    if accept then accept := outstanding[source] < CREDITS; endif;
 
-    -- outstanding requests
-    if dec_pop then
-      if outstanding[decision.port] = 0 then
+    -- decision output register, loaded only while empty
+    dec_rd_ready := !engine_down & !lost & !answer.valid;
+    if FAULT = 2 then dec_rd_ready := !answer.valid; endif;
+    dec_pop := dec_rd_ready & rd_valid(decisions);
+    if dec_pop then decision := decisions.mem[decisions.rd_bin % 2]; endif;
+
+    if answer.valid then
+      if outstanding[answer.port] = 0 then
         error "decision that no request expects";
       endif;
-      assert decision.ident = expect_ident[decision.port] "decisions of one port out of order";
-      outstanding[decision.port] := outstanding[decision.port] - 1;
-      expect_ident[decision.port] := (expect_ident[decision.port] + 1) % 4;
+      if pending[answer.port] = 0 then
+        error "decision delivered before its request is counted";
+      endif;
+      if !answer.reset then
+        assert answer.ident = outstanding[answer.port] "decisions of one port out of order";
+      endif;
+      outstanding[answer.port] := outstanding[answer.port] - 1;
+      undefine answer;
+      answer.valid := false;
+    elsif dec_pop & (!lost | FAULT = 2) then
+      answer.valid := true;
+      answer.reset := false;
+      answer.port := decision.port;
+      answer.ident := decision.ident;
+    elsif lost & any_pending then
+      answer.valid := true;
+      answer.reset := true;
+      answer.port := flush_port;
+      undefine answer.ident;
     endif;
 
-    if draining then
-      answered := false;
-      for p : Port do
-        if !answered & outstanding[p] > 0 then
-          answered := true;
-          outstanding[p] := outstanding[p] - 1;
-          expect_ident[p] := (expect_ident[p] + 1) % 4;
-        endif;
-      endfor;
-      if !answered & ready then draining := false; endif;
+    -- SRAM reads, fixed latency, and the response register with its epoch check
+    rd_pop := rd_valid(reads) & !stall;
+    rsp_push := rsp_q.valid & responses.wr_ready;
+    if rsp_q.valid & wr_running(responses) & !responses.wr_ready then
+      error "response crossing full";
     endif;
 
-    if req_push then
+    undefine input;
+    input.valid := rd_pop;
+    if rd_pop then input.tag := reads.mem[reads.rd_bin % 2]; endif;
+    for s : 0..SRAM_STAGES do
+      if s < SRAM_STAGES then
+        sram[SRAM_STAGES-s] := sram[SRAM_STAGES-s-1];
+      endif;
+    endfor;
+    sram[0] := input;
+    last := sram[SRAM_STAGES];
+    undefine sram[SRAM_STAGES];
+    sram[SRAM_STAGES].valid := false;
+
+    req_push := held.valid & requests.wr_ready;
+    wr_edge(requests, req_push, held.tag);
+    rd_edge(decisions, dec_pop);
+    rd_edge(reads, rd_pop);
+    wr_edge(responses, rsp_push, rsp_q.tag);
+
+    -- responses of an old epoch are discarded here
+    undefine rsp_q;
+    rsp_q.valid := last.valid;
+    if last.valid then
+      rsp_q.valid := last.tag.core_epoch = core_epoch & last.tag.lk_epoch = lk_epoch_c2;
+    endif;
+    if rsp_q.valid then rsp_q.tag := last.tag; endif;
+
+    -- holding register
+    if engine_down then
+      undefine held;
+      held.valid := false;
+    elsif !held.valid then
+      held.valid := accept;
+      if accept then
+        undefine held.tag;
+        held.tag.port := source;
+        held.tag.ident := 0;
+      endif;
+    elsif req_push then
+      undefine held;
+      held.valid := false;
+    endif;
+
+    if lost then
+      lost := engine_down | any_pending;
+    else
+      lost := engine_down;
+    endif;
+
+    accept_q := accept;
+    undefine accept_port;
+    if accept then
+      accept_port := source;
       outstanding[source] := outstanding[source] + 1;
-      next_ident[source] := (next_ident[source] + 1) % 4;
+      age_port(source);
     endif;
+
+    lk_epoch_c2 := lk_epoch_c1;
+    lk_epoch_c1 := lk_epoch;
+
+    -- the core epoch advances at the second edge after reset
+    if core_live = 1 then core_epoch := (core_epoch + 1) % EPOCHS; endif;
+    if core_live < 2 then core_live := core_live + 1; endif;
   endif;
 end;
 end;
@@ -504,7 +703,7 @@ invariant "outstanding within credits"
   forall p : Port do outstanding[p] <= CREDITS endforall;
 
 liveness "every request answered and both sides running"
-  resets_left = 0 & core_reset = 0 & lk_reset = 0
+  resets_left = 0 & core_reset.count = 0 & lk_reset.count = 0 & !lost
   & forall p : Port do outstanding[p] = 0 endforall
   & wr_running(requests) & rd_running(requests) & wr_running(decisions) & rd_running(decisions)
   & wr_running(reads) & rd_running(reads) & wr_running(responses) & rd_running(responses)

@@ -5,9 +5,10 @@ cd "$(dirname "$0")/../.."
 build=build/murphi
 mkdir -p "$build"
 limit=300
+threads=${MURPHI_THREADS:-4}
 
 # MODEL LIST
-declare -A faults=([update]="1 2 3 4 5 6" [pipeline]="1 2")
+declare -A faults=([update]="1 2 3 4 5 6" [pipeline]="1 2 3 4 5")
 runs=()
 if [ "${1:-}" = --faults ]; then
   shift
@@ -33,7 +34,7 @@ check() {
   sed "s/^\(  FAULT *: \)0;/\1$planted;/" "$source" > "$build/$name.m"
   grep -q "^  FAULT *: $planted;" "$build/$name.m" || { echo "$name: FAIL, FAULT not set"; return 1; }
 
-  rumur --quiet "$build/$name.m" --output "$build/$name.c" || { echo "$name: FAIL, rumur"; return 1; }
+  rumur --quiet --threads "$threads" "$build/$name.m" --output "$build/$name.c" || { echo "$name: FAIL, rumur"; return 1; }
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || { echo "$name: FAIL, cc"; return 1; }
 
   local start=$SECONDS status
