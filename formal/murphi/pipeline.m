@@ -143,6 +143,12 @@ begin
   return rd_running(q) & q.rd_bin != q.wr_ptr_s2;
 end;
 
+-- Every word popped must have been written since the two sides last started
+procedure check_head(q : Fifo);
+begin
+  assert !isundefined(q.mem[q.rd_bin % 2].port) "crossing read a word that was not written";
+end;
+
 procedure wr_reset(var q : Fifo);
 begin
   q.wr_up := false;
@@ -425,7 +431,10 @@ begin
 
     -- responses are drained whether the engine runs or not
     rsp_pop := rd_valid(responses);
-    if rsp_pop then rsp := responses.mem[responses.rd_bin % 2]; endif;
+    if rsp_pop then
+      check_head(responses);
+      rsp := responses.mem[responses.rd_bin % 2];
+    endif;
 
     -- the decision in flight is written even in the first cycle down
     dec_push := leaving.valid & decisions.wr_ready;
@@ -493,6 +502,7 @@ begin
       endfor;
       req_pop := !decoded & have_free & rd_valid(requests);
       if req_pop then
+        check_head(requests);
         req := requests.mem[requests.rd_bin % 2];
         contexts[alloc_ctx].state := Wait;
         contexts[alloc_ctx].port := req.port;
@@ -596,7 +606,10 @@ begin
     dec_rd_ready := !engine_down & !lost & !answer.valid;
     if FAULT = 2 then dec_rd_ready := !answer.valid; endif;
     dec_pop := dec_rd_ready & rd_valid(decisions);
-    if dec_pop then decision := decisions.mem[decisions.rd_bin % 2]; endif;
+    if dec_pop then
+      check_head(decisions);
+      decision := decisions.mem[decisions.rd_bin % 2];
+    endif;
 
     if answer.valid then
       if outstanding[answer.port] = 0 then
@@ -632,7 +645,10 @@ begin
 
     undefine input;
     input.valid := rd_pop;
-    if rd_pop then input.tag := reads.mem[reads.rd_bin % 2]; endif;
+    if rd_pop then
+      check_head(reads);
+      input.tag := reads.mem[reads.rd_bin % 2];
+    endif;
     for s : 0..SRAM_STAGES do
       if s < SRAM_STAGES then
         sram[SRAM_STAGES-s] := sram[SRAM_STAGES-s-1];
