@@ -1,8 +1,9 @@
 Model checking
 ==============
 
-Two Murphi models check the table update protocol and the lookup pipeline. They
-model the specification and ``cdc_fifo``, not the engine RTL. ``make model``
+Two Murphi models check the table update protocol and the lookup pipeline. The
+update model follows the specification. The pipeline model follows the RTL of
+``cdc_fifo``, ``lookup_top`` and ``lookup_engine`` as built. ``make model``
 runs both with rumur and fails on any error, crash or time-out (five minutes per
 model). ``formal/murphi/run_models.sh --faults`` also runs every planted fault
 and fails unless each one is caught.
@@ -62,28 +63,45 @@ which covers the 4:3 ratio of the two clocks at any phase.
 
 The model contains:
 
-* the four ``cdc_fifo`` crossings (requests, decisions, SRAM reads, SRAM
-  responses) with their two-flop synchronizers, restart handshake, low wait and
-  retry, at a depth of two;
-* the core half of ``lookup_top``, which counts outstanding requests per port
-  and answers each of them with LOOKUP_RESET once any crossing is down;
-* the context store, per-port sequence numbers and release buffers, and the
-  issue of one read per lookup_clk cycle;
-* the SRAM read pipeline, the lookup and core epochs carried in the read tag,
-  and the discard of stale responses;
-* resets of core_clk or lookup_clk at any cycle, including power-up, with the
-  three-stage reset synchronizer.
+* the four ``cdc_fifo`` crossings with their two-flop synchronizers, the
+  registered write ready computed from the next write pointer, the restart
+  handshake with its low wait and retry, the read side's copy of ``wr_up``
+  reset high, and the loss of a word written in the cycle in which the write
+  side drops;
+* the core half of ``lookup_top``: the holding register in front of the request
+  crossing, ``lost``, the per-port count of requests taken one cycle after the
+  accept, the decision register that is loaded only while empty, the LOOKUP_RESET
+  answers lowest port first, the response register with its check of both
+  epochs, and the core epoch that advances at the second edge after core_clk
+  reset;
+* the engine: ``run`` from its four crossing ends, the flush of every context,
+  wait flag, release slot, sequence number and pipeline stage while it is low,
+  the response taken into a register even while the engine is down, the check
+  of the wait flag and the lookup epoch, one issue per cycle with a looping
+  context ahead of a new request, release in sequence order, and a decision in
+  flight that is still written in the first cycle down;
+* the lookup epoch, which has no reset and advances in the first cycle that
+  runs after a flush, and the epoch synchronizers, which reset to zero;
+* resets of core_clk or lookup_clk at any edge, including power-up, held for
+  any number of edges and released through the three-stage reset synchronizer.
 
 It checks that a response is applied only to the request that issued it, that
-a response is never dropped at a full crossing while its context waits, that a
-release entry is never written twice, that decisions of one port arrive in
-request order and only for requests that are outstanding, and that from every
-state without a further reset every request is answered and all four crossings
-run again with every context free.
+a stale response never meets a context that waits for a current read (the
+engine would clear the wait flag and lose the context), that no crossing is
+read at a word that was not written since the last restart, that the engine
+never meets a full read or decision crossing and the core half never a full
+response crossing while it runs, that a release entry is never written twice,
+that decisions of one port arrive in request order and only for requests that
+are counted, and that from every state without a further reset every request is
+answered and all four crossings run again with every context free and ``lost``
+low.
 
-The full size (two credits per port, two resets, a two-stage SRAM pipeline, SRAM
-stalls, a low wait of 8 and a retry of 16 cycles) did not finish within five
-minutes, nor did two credits per port without resets. The committed size has:
+A request is known in the model by its age, the number of requests its port
+has made since, modulo four. Comparisons between two requests of a port are the
+same as with absolute numbers, and the state space is about ten times smaller.
+
+Size
+~~~~
 
 =================  =========  ==========================
 Parameter          Model      Design
@@ -92,17 +110,100 @@ Ports              2          8
 Contexts           2          32
 Credits per port   1          8
 Iterations         2          7
-FIFO depth         2          16
-SRAM stages        1          4
-SRAM read stalls   none       up to the 64-cycle write
+FIFO depth         2          16 and 32
+SRAM stages        1          8 with the response register
+SRAM read stalls   none       writes and the second read of a pair
 Low wait, retry    4, 8       16, 255
+Epoch values       4          16
 Resets per run     1          any
 =================  =========  ==========================
 
-With one credit per port, reordering inside a port is not exercised. Two ports
-still collide on two contexts, and their decisions still cross in one FIFO.
+The two ports collide in the crossings, the SRAM stage and the release, and
+their contexts are reused after every retire. With two credits per port, where
+requests of one port also collide on the two contexts, the run passed 8.6
+million states after 140 s with 278 thousand still queued and was stopped.
 
-Result: 4827396 states, no error, in 157 to 202 s on a shared machine.
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The engine's pipelines are shortened. The issue pipeline is one stage instead
+  of three, a response is decoded in the cycle after it leaves the crossing
+  (the RTL takes two more), the release drain is two stages instead of three,
+  and a retire writes its release slot at once.
+* Allocation every second cycle and the registered free flags are left out.
+  The release picks the lowest ready port instead of the round-robin, and the
+  shell offers any port in any cycle, which includes the round-robin.
+* Descriptor writes, which share the request crossing and the holding
+  register, are not modelled, so the window in which a descriptor write is lost
+  is not checked.
+* Walk results are reduced to a free choice between loop and retire.
+* Gray pointers cross as whole values, without skew between bits.
+* Stale counts, the context count and its handshake are left out.
+* The shell always takes a decision, as ``dec_ready`` does outside reset.
+
+Facts the model depends on
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lookup engine's reset ports and its epoch width are being changed. The model
+must be checked again if any of these facts changes:
+
+* ``cdc_fifo``: the write ready, the restart handshake, the reset value of the
+  ``wr_up`` copy, and a low wait that, with the synchronizers, is longer than
+  the SRAM read latency;
+* ``lookup_engine``: ``run`` from all four crossing ends, the flush while it is
+  low, the response check on the wait flag and the lookup epoch only, the wait
+  flag cleared by every response taken, the epoch advance in the first running
+  cycle after a flush, and a decision in flight written regardless of ``run``;
+* ``lookup_top``: ``engine_down`` from its four crossing ends, ``lost`` set on
+  reset and on ``engine_down`` and cleared only when no request is counted,
+  ``lk_ready`` and the decision crossing pop both gated by ``lost``, the
+  holding register dropped on ``engine_down``, and the core epoch advance at the
+  second edge after reset;
+* both epochs without reset, their synchronizers reset by the receiving domain,
+  and an epoch wide enough that it does not wrap within one SRAM read latency;
+* the SRAM read pipeline cleared by core_clk reset.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+=====  =====================================================  ===========
+FAULT  Error                                                  Caught
+=====  =====================================================  ===========
+1      the engine keeps its contexts while a crossing is      yes
+       down
+2      the core half pops the decision crossing while it      no
+       answers with LOOKUP_RESET
+3      the lookup epoch advances only after a lookup_clk      no
+       reset, not after every flush
+4      the core half accepts requests while ``lost`` is set   no
+5      the read side's copy of ``wr_up`` resets low           yes
+=====  =====================================================  ===========
+
+Faults 2, 3 and 4 are not caught, and we take them as equivalent at the RTL's
+timing. A reset of either domain takes down all four crossings at once, so the
+decision crossing restarts empty and no decision can wait in it while ``lost``
+is set. The restart lasts longer than the LOOKUP_RESET answers take, so
+``lost`` is low again before the engine can take a request. It also lasts
+longer than the SRAM read pipeline, so every read issued before a flush has
+returned, or has been dropped at a crossing that is down, before a context can
+be reused. The three rules are therefore not shown to be needed. They guard the
+design against a crossing that restarts alone.
+
+Such a restart needs a low wait too short for the reader to sample. With a low
+wait of 1 cycle and four SRAM stages the design itself fails (decision that no
+request expects, 111 steps). After a core_clk reset the response crossing
+restarts a second time on its own while the request crossing stays up. The core
+half answers both outstanding requests with LOOKUP_RESET, and the engine then
+takes the same two requests from the request crossing and answers them again.
+With a low wait of 2 or 3 cycles and four SRAM stages the design passes, and
+faults 2, 3 and 4 are still not caught. The RTL waits 16 cycles.
+
+Result
+~~~~~~
+
+1,231,306 states, no error, in 61 to 65 s with four checker threads on a
+shared machine. The run record "Model checking runs" gives the other sizes
+and the fault runs.
 
 Decisions from this model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,21 +216,10 @@ Decisions from this model
   every cycle in which any of its four crossing ends is not running.
 * The response crossing can never be back-pressured, so its depth must cover
   every read that can be outstanding, which is one per context.
-
-Open points
-~~~~~~~~~~~
-
-* With a low wait of 2 cycles the restart handshake bounced after a reset. The
-  engine then freed its contexts again without an epoch change, and a response
-  issued before the second flush was applied to the next request. The design
-  now advances the lookup epoch once for every flush, a reset included, and
-  the model does the same, so this no longer depends on the low wait.
-* Turning the epoch check off did not give a counterexample at the checked
-  size, so the epochs are not shown to be needed there.
-* After a read side reset the copy of wr_up in ``cdc_fifo`` used to start at
-  zero, so the reader could take "writer seen low" from the reset value. It
-  now resets high, so only a low really sampled counts, and the model uses the
-  same value (``UP_SYNC_RESET``).
-* The crossing FIFO's write ready is now registered in the RTL. The model
-  still computes it in the same cycle, which accepts the same writes one cycle
-  earlier at most. This difference is not checked.
+* The read side's copy of ``wr_up`` resets high. With a low reset value a
+  reader that is reset alone comes up against a writer that has not restarted
+  and reads words written before the reset.
+* The lookup epoch advances after every flush, a reset included. A flush
+  without a lookup_clk reset follows every core_clk reset, and with a low wait
+  shorter than the SRAM latency a response issued before it can otherwise
+  match the next request of a reused context.

@@ -64,3 +64,72 @@ The pipeline model was changed to match two later design decisions: the lookup e
 | `run_models.sh --faults` | | | 7 of 8 faults caught |
 
 Pipeline FAULT 2 (the core half pops decisions while it answers with LOOKUP_RESET) is no longer caught at this size. With the reset value high, the crossing no longer bounces after a reset at this size, and no decision is left in the crossing when the core half starts answering, so the model no longer shows why the rule is needed. The fault stays listed as not caught. The lookup unit testbench's reset sweeps (two resets 0 to 40 cycles apart in every domain order) exercise the same rule in the RTL.
+
+## Pipeline model brought to the RTL as built
+
+The pipeline model had drifted from the RTL. It computed the crossing FIFO's write ready in the same cycle, while `cdc_fifo` now registers it from the next write pointer and loses a word written in the cycle in which the write side drops. It flipped the lookup epoch at the start of a flush, while `lookup_engine` advances it in the first running cycle after one. Its core half answered and popped in one step, while `lookup_top` now has a holding register in front of the request crossing, a decision register loaded only while empty, `lost`, and request counts taken a cycle after the accept. The engine's response check also differs: the RTL looks only at the wait flag and the lookup epoch, and every response taken clears the wait flag. Planted fault 2 was no longer caught. The read side's copy of `wr_up` already reset high in the model (`d8f522b`), as in the RTL.
+
+We rewrote the model from the RTL at commit `bd28ce3` (`formal/murphi/pipeline.m`, the model note lists what it contains and leaves out). A reset can now be held for any number of edges. Three properties were added: a stale response that meets a context waiting for a current read, a crossing read at a word not written since the restart, and a full read, decision or response crossing met while running. Three planted faults were added: the lookup epoch advanced only after a lookup_clk reset (fault 3), requests accepted while `lost` is set (fault 4), and the `wr_up` copy reset low (fault 5).
+
+The first faithful run had 8,245,677 states and took 307 s, past the limit. Requests are now known by their age within their port instead of by number, which changes no comparison and cut the states to 803,347 (23 s). That left room to put back the SRAM stage and the held resets.
+
+| Run | States | Time | Result |
+|---|---|---|---|
+| first faithful model, 4 epochs, 1 SRAM stage | 8,245,677 | 307 s | no error, over the limit |
+| ages, no SRAM stage, resets of fixed length | 803,347 | 23 s | no error |
+| committed size: ages, 1 SRAM stage, held resets | 1,231,306 | 44 to 65 s | no error |
+| committed size with 2 credits per port, resets of fixed length | over 8.6 M | stopped after 140 s with 278 k queued | undecided |
+| low wait 1, 4 SRAM stages | 433,627 | 6 s | decision that no request expects, 111 steps |
+| low wait 2, 4 SRAM stages | 1,354,990 | 64 s | no error |
+| low wait 3, 4 SRAM stages | 1,180,092 | 47 s | no error |
+
+Times are wall-clock on the shared 15-core machine at a load of 27 to 55, with four checker threads (`MURPHI_THREADS`, default 4). About two thirds of each run is rumur's liveness pass, which runs on one thread.
+
+From `build/murphi/pipeline-f0.log` at the committed size:
+
+```
+	No error found.
+	1231306 states, 4388212 rules fired in 61s.
+```
+
+### Planted faults at the committed size
+
+`formal/murphi/run_models.sh --faults update:0 pipeline:0` at commit `22ae947` took 311 s and exited 1:
+
+```
+pipeline-f1: caught,	Assertion failed: build/murphi/pipeline-f1.m:622.9-91: decisions of one port out of order
+pipeline-f2: FAIL, planted fault not caught (exit 0)
+pipeline-f3: FAIL, planted fault not caught (exit 0)
+pipeline-f4: FAIL, planted fault not caught (exit 0)
+pipeline-f5: caught,	Assertion failed: build/murphi/pipeline-f5.m:149.3-91: crossing read a word that was not written
+update-f0: pass, 4821 states in 0 s
+pipeline-f0: pass, 1231306 states in 44 s
+10 passed, 3 failed
+```
+
+| Fault | Error | Result |
+|---|---|---|
+| pipeline 1 | the engine keeps its contexts while a crossing is down | caught, decisions of one port out of order (in an earlier run of the same model: decision that no request expects) |
+| pipeline 2 | the core half pops the decision crossing while it answers with LOOKUP_RESET | not caught, 1,231,306 states, the same count as the clean model |
+| pipeline 3 | the lookup epoch advances only after a lookup_clk reset | not caught, 1,156,909 states |
+| pipeline 4 | the core half accepts requests while `lost` is set | not caught, 1,235,520 states |
+| pipeline 5 | the `wr_up` copy resets low | caught, crossing read a word that was not written |
+| update 1 to 6 | as in the table above | all caught |
+
+Fault 2 reaches exactly the states of the clean model, so the path it changes is never taken. A reset of either domain stops all four crossings in the same core_clk cycle, so the decision crossing is empty whenever `lost` is set. Faults 3 and 4 fail for the same reason: the restart outlasts the LOOKUP_RESET answers and the SRAM pipeline. With a low wait of 2 and four SRAM stages, where the design still passes, faults 2, 3 and 4 are still not caught (1,354,990, 1,040,788 and 1,779,386 states). With a low wait of 1 the design itself fails, so that size cannot judge them. The three faults stay listed as not caught.
+
+The new stale-response property was shown to fire by a probe copy whose engine compares a response with the next lookup epoch instead of the current one (`stale response clears the wait of a current read`). The full-crossing checks and the check that a decision is not delivered before its request is counted were not shown to fire.
+
+Before the crossing-read property was added, fault 5 ended on a read of an undefined value in the response register's epoch check, which rumur reports as an error but which says nothing about the design. With the property it is caught at the first word the reader takes from a writer that has not restarted.
+
+### Counterexample with a low wait of 1
+
+After a core_clk reset the core side of the response crossing comes up, drops again and restarts while the request crossing stays up. The core half sees the engine down, sets `lost` and answers the two outstanding requests with LOOKUP_RESET. The engine flushes, comes up again, takes the same two requests from the request crossing, and its first decision reaches a port with nothing outstanding. The RTL's low wait is 16 cycles, and the design passes with 2. The rule that the core half depends on is that a reset stops all four crossings together and that no crossing restarts alone.
+
+Testbench case for `cdc_fifo`: shorten the low wait to one writer cycle with the reader on the slower clock, reset the writer alone, and check that the reader sees the drop. It must fail at one cycle and pass at 16.
+
+### Not checked
+
+- Two credits per port, so reordering inside one port and the allocation of more requests than contexts are unchecked.
+- The engine's full pipeline depths, allocation every second cycle, the round-robin release and descriptor writes (see the model note).
+- SRAM read stalls, 32 contexts, 8 ports, crossings of 16 and 32 entries, a retry of 255 cycles and epochs of 16 values.
