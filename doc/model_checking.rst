@@ -103,25 +103,32 @@ same as with absolute numbers, and the state space is about ten times smaller.
 Size
 ~~~~
 
-=================  =========  ==========================
-Parameter          Model      Design
-=================  =========  ==========================
-Ports              2          8
-Contexts           2          32
-Credits per port   1          8
-Iterations         2          7
-FIFO depth         2          16 and 32
-SRAM stages        1          8 with the response register
-SRAM read stalls   none       writes and the second read of a pair
-Low wait, retry    4, 8       16, 255
-Epoch values       4          16
-Resets per run     1          any
-=================  =========  ==========================
+``make model`` checks the model at three sizes. The main size has two ports
+whose requests collide in the crossings, the SRAM stage and the release, and
+whose contexts are reused after every retire. The reorder size has one port
+with two lookups outstanding, which can retire out of order and must be
+released in order. The shared size has two ports and one context, so a request
+waits in the request crossing while the other port's lookup runs.
 
-The two ports collide in the crossings, the SRAM stage and the release, and
-their contexts are reused after every retire. With two credits per port, where
-requests of one port also collide on the two contexts, the run passed 8.6
-million states after 140 s with 278 thousand still queued and was stopped.
+=================  =====  =======  ======  ===================================
+Parameter          Main   Reorder  Shared  Design
+=================  =====  =======  ======  ===================================
+Ports              2      1        2       8
+Contexts           2      2        1       32
+Credits per port   1      2        1       8
+Iterations         2      2        2       7
+FIFO depth         2      2        2       16 and 32
+SRAM stages        1      1        1       8 with the response register
+SRAM read stalls   none   none     none    writes and the second read of a pair
+Low wait, retry    4, 8   4, 8     4, 8    16, 255
+Epoch values       4      4        4       16
+Resets per run     1      1        1       any
+=================  =====  =======  ======  ===================================
+
+Two ports with two credits each, where the requests of one port also collide
+on the two contexts, did not finish: with resets of fixed length, no SRAM stage
+and two epoch values the run passed 16.5 million states after 137 s with 104
+thousand still queued and was stopped.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -144,12 +151,11 @@ What it leaves out
 Facts the model depends on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lookup engine's reset ports and its epoch width are being changed. The model
-must be checked again if any of these facts changes:
+The model must be checked again if any of these facts of the RTL changes:
 
 * ``cdc_fifo``: the write ready, the restart handshake, the reset value of the
-  ``wr_up`` copy, and a low wait that, with the synchronizers, is longer than
-  the SRAM read latency;
+  ``wr_up`` copy, and a low wait long enough for the reader to sample, so that
+  no crossing restarts on its own;
 * ``lookup_engine``: ``run`` from all four crossing ends, the flush while it is
   low, the response check on the wait flag and the lookup epoch only, the wait
   flag cleared by every response taken, the epoch advance in the first running
@@ -201,9 +207,10 @@ faults 2, 3 and 4 are still not caught. The RTL waits 16 cycles.
 Result
 ~~~~~~
 
-1,231,306 states, no error, in 61 to 65 s with four checker threads on a
-shared machine. The run record "Model checking runs" gives the other sizes
-and the fault runs.
+No error at any size: 1,231,306 states at the main size (44 to 65 s),
+659,642 at the reorder size (22 s) and 336,542 at the shared size (13 s), with
+four checker threads on a shared machine. The planted faults are run at the
+main size. The run record "Model checking runs" gives the other runs.
 
 Decisions from this model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +218,9 @@ Decisions from this model
 * The core half must not pop the decision crossing once any crossing is down,
   and must keep lk_ready low until it has answered every outstanding request.
   Otherwise a decision from before the restart can answer a request that it
-  has already dropped.
+  has already dropped. Faults 2 and 4 show that this cannot happen while all
+  four crossings restart together, so the rule guards against a crossing that
+  restarts alone.
 * The lookup engine frees every context, release entry and sequence number in
   every cycle in which any of its four crossing ends is not running.
 * The response crossing can never be back-pressured, so its depth must cover
@@ -219,7 +228,7 @@ Decisions from this model
 * The read side's copy of ``wr_up`` resets high. With a low reset value a
   reader that is reset alone comes up against a writer that has not restarted
   and reads words written before the reset.
-* The lookup epoch advances after every flush, a reset included. A flush
-  without a lookup_clk reset follows every core_clk reset, and with a low wait
-  shorter than the SRAM latency a response issued before it can otherwise
-  match the next request of a reused context.
+* The lookup epoch advances after every flush, a reset included, because a
+  flush without a lookup_clk reset follows every core_clk reset. Fault 3 shows
+  that at the RTL's timing no response issued before a flush reaches a context
+  reused after it, so the per-flush advance is not shown to be needed.

@@ -8,6 +8,8 @@ limit=300
 threads=${MURPHI_THREADS:-4}
 
 # MODEL LIST
+# A size is its model file with some constants replaced.
+declare -A sizes=([update]="" [pipeline]="" [pipeline_reorder]="PORTS=1 CREDITS=2" [pipeline_shared]="CONTEXTS=1")
 declare -A faults=([update]="1 2 3 4 5 6" [pipeline]="1 2 3 4 5")
 runs=()
 if [ "${1:-}" = --faults ]; then
@@ -17,7 +19,7 @@ if [ "${1:-}" = --faults ]; then
   done
 fi
 runs+=("$@")
-[ ${#runs[@]} -gt 0 ] || runs=(update:0 pipeline:0)
+[ ${#runs[@]} -gt 0 ] || runs=(update:0 pipeline:0 pipeline_reorder:0 pipeline_shared:0)
 
 # CHECK ONE MODEL
 # A clean model must end with "No error found". A planted fault must end with a
@@ -28,11 +30,18 @@ check() {
   local planted=$fault
   [ "$fault" = 0 ] && planted=${PLANT:-0}
   local name=$model-f$planted
-  local source=formal/murphi/$model.m
+  local source=formal/murphi/${model%%_*}.m
 
   [ -f "$source" ] || { echo "$name: FAIL, no $source"; return 1; }
+  [ -n "${sizes[$model]+set}" ] || { echo "$name: FAIL, no size $model"; return 1; }
   sed "s/^\(  FAULT *: \)0;/\1$planted;/" "$source" > "$build/$name.m"
   grep -q "^  FAULT *: $planted;" "$build/$name.m" || { echo "$name: FAIL, FAULT not set"; return 1; }
+  local setting constant value
+  for setting in ${sizes[$model]}; do
+    constant=${setting%%=*} value=${setting##*=}
+    sed -i "s/^\(  $constant *: \)[0-9a-z]*;/\1$value;/" "$build/$name.m"
+    grep -q "^  $constant *: $value;" "$build/$name.m" || { echo "$name: FAIL, $constant not set"; return 1; }
+  done
 
   rumur --quiet --threads "$threads" "$build/$name.m" --output "$build/$name.c" || { echo "$name: FAIL, rumur"; return 1; }
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || { echo "$name: FAIL, cc"; return 1; }

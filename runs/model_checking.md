@@ -77,22 +77,35 @@ The first faithful run had 8,245,677 states and took 307 s, past the limit. Requ
 |---|---|---|---|
 | first faithful model, 4 epochs, 1 SRAM stage | 8,245,677 | 307 s | no error, over the limit |
 | ages, no SRAM stage, resets of fixed length | 803,347 | 23 s | no error |
-| committed size: ages, 1 SRAM stage, held resets | 1,231,306 | 44 to 65 s | no error |
-| committed size with 2 credits per port, resets of fixed length | over 8.6 M | stopped after 140 s with 278 k queued | undecided |
+| main size: ages, 1 SRAM stage, held resets | 1,231,306 | 44 to 65 s | no error |
+| main size with 2 credits per port, resets of fixed length | over 8.6 M | stopped after 140 s with 278 k queued | undecided |
+| 2 credits per port, resets of fixed length, no SRAM stage, 2 epoch values | over 16.5 M | stopped after 137 s with 104 k queued | undecided |
+| reorder size: 1 port, 2 credits, 2 contexts | 659,642 | 22 s | no error |
+| shared size: 2 ports, 1 context | 336,542 | 13 s | no error |
 | low wait 1, 4 SRAM stages | 433,627 | 6 s | decision that no request expects, 111 steps |
 | low wait 2, 4 SRAM stages | 1,354,990 | 64 s | no error |
 | low wait 3, 4 SRAM stages | 1,180,092 | 47 s | no error |
 
 Times are wall-clock on the shared 15-core machine at a load of 27 to 55, with four checker threads (`MURPHI_THREADS`, default 4). About two thirds of each run is rumur's liveness pass, which runs on one thread.
 
-From `build/murphi/pipeline-f0.log` at the committed size:
+From `build/murphi/pipeline-f0.log` at the main size:
 
 ```
 	No error found.
 	1231306 states, 4388212 rules fired in 61s.
 ```
 
-### Planted faults at the committed size
+`make model` runs the update model and the pipeline model at its three sizes. At commit `6c19c14` with the size list added to `formal/murphi/run_models.sh` it took 98 s and exited 0:
+
+```
+update-f0: pass, 4821 states in 0 s
+pipeline-f0: pass, 1231306 states in 37 s
+pipeline_reorder-f0: pass, 659642 states in 13 s
+pipeline_shared-f0: pass, 336542 states in 10 s
+4 passed, 0 failed
+```
+
+### Planted faults
 
 `formal/murphi/run_models.sh --faults update:0 pipeline:0` at commit `22ae947` took 311 s and exited 1:
 
@@ -116,7 +129,7 @@ pipeline-f0: pass, 1231306 states in 44 s
 | pipeline 5 | the `wr_up` copy resets low | caught, crossing read a word that was not written |
 | update 1 to 6 | as in the table above | all caught |
 
-Fault 2 reaches exactly the states of the clean model, so the path it changes is never taken. A reset of either domain stops all four crossings in the same core_clk cycle, so the decision crossing is empty whenever `lost` is set. Faults 3 and 4 fail for the same reason: the restart outlasts the LOOKUP_RESET answers and the SRAM pipeline. With a low wait of 2 and four SRAM stages, where the design still passes, faults 2, 3 and 4 are still not caught (1,354,990, 1,040,788 and 1,779,386 states). With a low wait of 1 the design itself fails, so that size cannot judge them. The three faults stay listed as not caught.
+Fault 2 reaches exactly the states of the clean model, so the path it changes is never taken. A reset of either domain stops all four crossings in the same core_clk cycle, so the decision crossing is empty whenever `lost` is set. Faults 3 and 4 fail for the same reason: the restart outlasts the LOOKUP_RESET answers and the SRAM pipeline. With a low wait of 2 and four SRAM stages, where the design still passes, faults 2, 3 and 4 are still not caught (1,354,990, 1,040,788 and 1,779,386 states). With a low wait of 1 the design itself fails, so that size cannot judge them. At the reorder size faults 2, 3 and 4 reach 659,642 (the clean count), 624,275 and 662,456 states, and at the shared size 336,542 (the clean count), 319,751 and 338,244, all without error. The three faults stay listed as not caught.
 
 The new stale-response property was shown to fire by a probe copy whose engine compares a response with the next lookup epoch instead of the current one (`stale response clears the wait of a current read`). The full-crossing checks and the check that a decision is not delivered before its request is counted were not shown to fire.
 
