@@ -295,8 +295,8 @@ A host write and a hashed read pair            No write is issued between the tw
                                                pair, so both buckets are seen at one instant.
 A cuckoo move and a lookup of a moving key     Every word write leaves the key in one of its
                                                two buckets, so the lookup finds it.
-A descriptor commit and a walk using that      The descriptor is one block RAM word, written in
-table                                          the lookup_clk cycle in which the engine takes
+A descriptor commit and a walk using that      The whole descriptor is written in the
+table                                          lookup_clk cycle in which the engine takes
                                                the commit from the request crossing. An issue
                                                in that cycle or earlier reads the old
                                                descriptor, a later one the new. Iterations of
@@ -429,8 +429,8 @@ earlier one is still in progress               An SRAM_ADDR or SRAM_WDATA word t
 An SPI word for a reg_clk register while a     Served if the access in progress is a write,
 core_clk access is in progress                 dropped with HOST_OVERRUN if it is a read.
 A core_clk reset and an access raised but not  The access waits through the reset and is served
-yet acknowledged                               again after it. SRAM words and commits write
-                                               the same staged data again.
+yet acknowledged                               again after it. SRAM words and commits are
+                                               written from the same staged data.
 A core_clk reset and an access already         Not repeated. SRAM words and IMP_COMMIT complete
 acknowledged                                   through the reset. An RW_COMMIT is lost if the
                                                reset asserts in the cycle after it was
@@ -440,8 +440,9 @@ acknowledged                                   through the reset. An RW_COMMIT i
 A lookup_clk reset and a DESC_COMMIT           A commit accepted in the first two core_clk
                                                cycles after the reset asserts, or accepted
                                                earlier and not yet taken by the engine, is lost
-                                               without a flag. Later commits wait until the
-                                               engine runs again. (a)
+                                               without a flag. A later commit waits until the
+                                               engine runs again, and SPI words for core_clk
+                                               registers are dropped meanwhile. (a)
 A lookup_clk reset and lookup requests         A request accepted before the engine is seen
                                                down, including in the first two core_clk
                                                cycles after the reset asserts, is answered with
