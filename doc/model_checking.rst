@@ -128,7 +128,9 @@ Resets per run     1      1        1       any
 Two ports with two credits each, where the requests of one port also collide
 on the two contexts, did not finish: with resets of fixed length, no SRAM stage
 and two epoch values the run passed 16.5 million states after 137 s with 104
-thousand still queued and was stopped.
+thousand still queued and was stopped. Two resets per run passed but took too
+long: 13.2 million states in 517 s at the main size with resets of fixed
+length, and 6.6 million states in 308 s at the shared size.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~

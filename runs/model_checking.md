@@ -82,6 +82,8 @@ The first faithful run had 8,245,677 states and took 307 s, past the limit. Requ
 | 2 credits per port, resets of fixed length, no SRAM stage, 2 epoch values | over 16.5 M | stopped after 137 s with 104 k queued | undecided |
 | reorder size: 1 port, 2 credits, 2 contexts | 659,642 | 22 s | no error |
 | shared size: 2 ports, 1 context | 336,542 | 13 s | no error |
+| main size, 2 resets per run, resets of fixed length | 13,185,239 | 517 s | no error, over the limit |
+| shared size, 2 resets per run, held resets | 6,603,561 | 308 s | no error, over the limit |
 | low wait 1, 4 SRAM stages | 433,627 | 6 s | decision that no request expects, 111 steps |
 | low wait 2, 4 SRAM stages | 1,354,990 | 64 s | no error |
 | low wait 3, 4 SRAM stages | 1,180,092 | 47 s | no error |
@@ -143,6 +145,7 @@ Testbench case for `cdc_fifo`: shorten the low wait to one writer cycle with the
 
 ### Not checked
 
+- Two resets per run in `make model`; the two runs above passed but took longer than five minutes.
 - Two credits per port, so reordering inside one port and the allocation of more requests than contexts are unchecked.
 - The engine's full pipeline depths, allocation every second cycle, the round-robin release and descriptor writes (see the model note).
 - SRAM read stalls, 32 contexts, 8 ports, crossings of 16 and 32 entries, a retry of 255 cycles and epochs of 16 values.
