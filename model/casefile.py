@@ -16,6 +16,8 @@ IPG_MIN = 12
 LOOKUP_NS = 2000                     # a lookup ends within this time of byte 48
 EVENT_CODES = list(Event)
 LABELS_READ = ("labels read",)
+RESET_DOMAINS = ("core", "lookup", "reg") + tuple(f"rx{p}" for p in range(engine.PORTS))
+TRANSFERS = ("sram_write", "imp_commit", "lookup_request", "desc_write")
 
 
 # LOSSES A FRAME MAY SUFFER
@@ -25,6 +27,7 @@ ABORT = "abort"                      # cut on receive
 LOOKUP_RESET = "lookup_reset"
 INGRESS_OVERFLOW = "ingress_overflow"
 EGRESS_FULL = "egress_full"
+FIFO_FULL = "fifo_full"              # started while the receive FIFO was full
 
 
 @dataclass
@@ -46,6 +49,8 @@ class Record:
                 out.append({})
             elif loss == ABORT:
                 out.append({("event", self.port, Event.RX_ABORT): 1})
+            elif loss == FIFO_FULL:
+                out.append({("event", self.port, Event.RX_FIFO_FULL): 1})
             elif loss == LOOKUP_RESET and looked_up:
                 out.append({("event", self.port, Event.RX_OK): 1, ("event", self.port, Event.LOOKUP_RESET): 1})
             elif loss == INGRESS_OVERFLOW and normal.reason not in engine_receive_errors():
@@ -104,6 +109,7 @@ class Case:
         self.sums = []
         self.notes = []
         self.extra_reads = []
+        self.core_reset_windows = []
         self.initial_sram = None
         if variant != "both":
             self.host.read(host.REG_ID, host.ID_VALUE)
@@ -147,17 +153,24 @@ class Case:
         """Idle byte times that make up at least ns on this port, for the next gap."""
         return max(IPG_MIN, int(ns / self.byte_ns(port)) + 1)
 
-    def send(self, port, frame, gap=IPG_MIN, abort_at=None, states=None, losses=()):
+    def send(self, port, frame, gap=IPG_MIN, abort_at=None, states=None, losses=(), fifo_full=False,
+             wait_up_ns=None, cut=False):
+        """One frame on a port. fifo_full drops it whole at the MAC, and cut means that a reset cuts it.
+        wait_up_ns is given for a frame that waits until the receive side comes up again after a reset, and
+        it is the earliest time at which that can be."""
         if gap < IPG_MIN:
             raise ValueError("gap below 12 byte times")
         states = states or [self.engine]
         byte_ns = self.byte_ns(port)
         start = self.cursor_ns[port] + gap * byte_ns
+        if wait_up_ns is not None:
+            start = max(start, wait_up_ns)
         end = start + (PREAMBLE_BYTES + len(frame)) * byte_ns
         self.cursor_ns[port] = end
-        self.rx[port].append((gap, frame, abort_at))
+        self.rx[port].append((gap, frame, abort_at, wait_up_ns is not None))
 
-        outcomes = [state.process(port, frame, abort=abort_at is not None) for state in states]
+        outcomes = [state.process(port, frame, abort=abort_at is not None or cut, fifo_full=fifo_full)
+                    for state in states]
         if self.variant == "both" and any(o.walk for o in outcomes):
             raise ValueError(f"{self.name}: a case for both variants must not reach the SRAM tables")
 
@@ -199,17 +212,19 @@ class Case:
     # EXPECTATIONS
 
     def core_resets(self):
-        return [int(line.split()[1]) for line in self.params if line.startswith("core_reset_at_ns ")]
+        """Windows in which a core_clk reset asserts: exact for a timed reset, as declared for the others."""
+        timed = [int(line.split()[1]) for line in self.params if line.startswith("core_reset_at_ns ")]
+        return [(at, at) for at in timed] + self.core_reset_windows
 
     def reads_near_resets(self, record, alternatives):
         """A core_clk reset clears REG_SRAM_READS. Reads of a lookup that ends before the reset are not
         counted, and a lookup that may overlap it counts anything from none to all of its reads."""
         request_ns = record.start_ns + (PREAMBLE_BYTES + engine.PARSE_BYTES) * self.byte_ns(record.port)
-        for at in self.core_resets():
+        for start, end in self.core_resets():
             cleared = [{k: v for k, v in a.items() if k != LABELS_READ} for a in alternatives]
-            if request_ns + LOOKUP_NS < at:
+            if request_ns + LOOKUP_NS < start:
                 alternatives = cleared
-            elif request_ns < at + LOOKUP_NS:
+            elif request_ns < end + LOOKUP_NS:
                 alternatives = alternatives + cleared
         return alternatives
 
@@ -363,8 +378,9 @@ class Case:
         out["host.txt"] = [HEADER] + self.host.lines()
         for port in range(engine.PORTS):
             rx = []
-            for gap, frame, abort_at in self.rx[port]:
-                rx.append(f"{gap} {frame.hex()}" + (f" er={abort_at}" if abort_at is not None else ""))
+            for gap, frame, abort_at, wait_up in self.rx[port]:
+                rx.append(f"{gap} {frame.hex()}" + (f" er={abort_at}" if abort_at is not None else "")
+                          + (" wait_up" if wait_up else ""))
             out[f"rx_{port}.txt"] = [HEADER] + rx
         for port, lines in self.expected_tx().items():
             out[f"tx_{port}.txt"] = [HEADER] + lines
@@ -402,6 +418,11 @@ def _hex(path, number, token):
     return int(token, 16)
 
 
+def _port(path, number, token):
+    port = _decimal(path, number, token)
+    return port if 0 <= port < engine.PORTS else None
+
+
 def _decimal(path, number, token):
     if not re.match(r"^-?[0-9]+$", token):
         raise CaseFormatError(f"{path}:{number}: not a decimal number: {token}")
@@ -411,7 +432,7 @@ def _decimal(path, number, token):
 def read_case(folder):
     """Parse a case folder. Every line must parse, otherwise CaseFormatError."""
     folder = pathlib.Path(folder)
-    case = {"params": {}, "sram": {}, "host": [], "rx": {}, "tx": {}}
+    case = {"params": {}, "sram": {}, "host": [], "rx": {}, "tx": {}, "wait_up": set()}
     needed = ["params.txt", "sram.txt", "host.txt"] + [f"rx_{p}.txt" for p in range(8)] + [f"tx_{p}.txt" for p in range(8)]
     for name in needed:
         if not (folder / name).is_file():
@@ -422,9 +443,18 @@ def read_case(folder):
         key = tokens[0]
         if key == "variant" and len(tokens) == 2 and tokens[1] in ("direct", "hashed", "both"):
             case["params"]["variant"] = tokens[1]
-        elif key in ("timeout_us", "seed", "core_reset_at_ns", "lookup_reset_at_ns", "reg_reset_at_ns",
-                     "max_latency_ns") and len(tokens) == 2:
+        elif key in ("timeout_us", "seed", "max_latency_ns") and len(tokens) == 2:
             case["params"].setdefault(key, []).append(_decimal(path, number, tokens[1]))
+        elif key in ("core_reset_at_ns", "lookup_reset_at_ns", "reg_reset_at_ns") and len(tokens) in (2, 3):
+            case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
+        elif key == "rx_reset_at_ns" and len(tokens) in (3, 4) and _port(path, number, tokens[1]) is not None:
+            case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
+        elif key == "rx_stall" and len(tokens) == 4 and _port(path, number, tokens[1]) is not None:
+            case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
+        elif (key == "reset_on" and len(tokens) in (5, 6) and tokens[1] in RESET_DOMAINS[:3]
+              and tokens[2] in TRANSFERS):
+            times = tuple(_decimal(path, number, t) for t in tokens[3:])
+            case["params"].setdefault(key, []).append((tokens[1], tokens[2]) + times)
         elif key in ("ppm", "drift") and len(tokens) == 3:
             case["params"].setdefault(key, {})[_decimal(path, number, tokens[1])] = _decimal(path, number, tokens[2])
         elif key == "clock_stop" and len(tokens) == 4:
@@ -463,6 +493,16 @@ def read_case(folder):
             case["host"].append(("WAIT_NS", _decimal(path, number, tokens[1])))
         elif kind == "FENCE" and len(tokens) == 1:
             case["host"].append(("FENCE",))
+        elif kind == "RESET" and len(tokens) >= 3 and tokens[1] in RESET_DOMAINS:
+            checks = []
+            for token in tokens[3:]:
+                when, _, transfer = token.partition("=")
+                if when not in ("first", "later") or transfer not in TRANSFERS or tokens[1] not in RESET_DOMAINS[:3]:
+                    raise CaseFormatError(f"{path}:{number}: cannot parse {token}")
+                checks.append((when, transfer))
+            case["host"].append(("RESET", tokens[1], _decimal(path, number, tokens[2]), checks))
+        elif kind == "WAIT_RESET" and len(tokens) == 2 and tokens[1] in RESET_DOMAINS:
+            case["host"].append(("WAIT_RESET", tokens[1]))
         elif kind == "SRAM_BURST" and len(tokens) == 3:
             burst = _hex(path, number, tokens[2])
             case["host"].append(("SRAM_BURST", _hex(path, number, tokens[1]), []))
@@ -475,18 +515,24 @@ def read_case(folder):
         path = folder / f"rx_{port}.txt"
         frames_in = []
         for number, tokens in _content(path):
-            if len(tokens) not in (2, 3):
-                raise CaseFormatError(f"{path}:{number}: expected gap, bytes and an optional er=")
+            if len(tokens) not in (2, 3, 4):
+                raise CaseFormatError(f"{path}:{number}: expected gap, bytes, an optional er= and wait_up")
             gap = _decimal(path, number, tokens[0])
             if gap < IPG_MIN:
                 raise CaseFormatError(f"{path}:{number}: gap below 12")
             abort_at = None
-            if len(tokens) == 3:
-                if not tokens[2].startswith("er="):
-                    raise CaseFormatError(f"{path}:{number}: cannot parse {tokens[2]}")
-                abort_at = _decimal(path, number, tokens[2][3:])
+            wait_up = False
+            for token in tokens[2:]:
+                if token == "wait_up" and not wait_up:
+                    wait_up = True
+                elif token.startswith("er=") and abort_at is None:
+                    abort_at = _decimal(path, number, token[3:])
+                else:
+                    raise CaseFormatError(f"{path}:{number}: cannot parse {token}")
             if not HEX.match(tokens[1]) or len(tokens[1]) % 2:
                 raise CaseFormatError(f"{path}:{number}: bad frame bytes")
+            if wait_up:
+                case["wait_up"].add((port, len(frames_in)))
             frames_in.append((gap, bytes.fromhex(tokens[1]), abort_at))
         case["rx"][port] = frames_in
 

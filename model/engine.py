@@ -247,8 +247,14 @@ class Engine:
         self.walk(config.top_table, parsed.labels, parsed.bottom, trace)
         return trace
 
-    def process(self, port, frame, abort=False):
+    def process(self, port, frame, abort=False, fifo_full=False):
+        """Outcome of one frame. With fifo_full the frame starts while the receive FIFO is full, so the MAC
+        drops all of it and only RX_FIFO_FULL counts."""
         outcome = Outcome(port)
+        if fifo_full:
+            outcome.reason = Event.RX_FIFO_FULL
+            outcome.events.append((port, Event.RX_FIFO_FULL))
+            return outcome
         outcome.reads = self.lookup_reads(port, frame)
         status = receive_status(frame, abort)
         if status is not None:

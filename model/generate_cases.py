@@ -576,6 +576,42 @@ def full_max_length(variant):
     return case
 
 
+@case()
+def bus_wait_line_rate(variant):
+    rounds = 30
+    case, rng, shadows = network_case("bus_wait_line_rate", variant, timeout_us=200, description=(
+        "Port 0 sends minimum frames with three-label stacks back to back at +100 ppm while ports 1 to 7 send "
+        "1536-byte frames that start and end together. Each time the seven long frames finish, port 0 waits "
+        "about 10.75 us for its bus turn while 16 or more minimum frames arrive behind it. The gap before "
+        "each round of long frames grows by three byte times, so their release sweeps across every phase "
+        "of port 0's frames. No frame may be lost."))
+    used = [set(), set(), set()]
+    stacks = []
+    for k in range(8):
+        labels = [fresh_label(rng, used[0]), inner_label(rng, used[1]), inner_label(rng, used[2])]
+        shadows[0].insert(labels[0], result_next(1))
+        shadows[1].insert(labels[1], result_next(2))
+        shadows[2].insert(labels[2], result_terminate(1, k % 4))
+        stacks.append(labels)
+    long_labels = {}
+    for port in range(1, PORTS):
+        long_labels[port] = fresh_label(rng, used[0])
+        shadows[0].insert(long_labels[port], result_terminate((port + 1) % PORTS, port & 1))
+    case.set_ppm(0, 100)
+    case.go_live()
+
+    # Every egress port takes exactly one source at line rate, so no egress queue fills
+    for k in range(rounds):
+        for port in range(1, PORTS):
+            case.send(port, labeled(port, [long_labels[port]], 1536, rng, seed=k * PORTS + port), gap=12 + 3 * k)
+    until = max(case.cursor_ns[1:])
+    k = 0
+    while case.cursor_ns[0] < until:
+        case.send(0, labeled(0, stacks[k % 8], 64, rng, tc=k & 7, seed=k))
+        k += 1
+    return case
+
+
 # LIVE TABLE CHANGES
 
 @case("both")

@@ -6,6 +6,9 @@ REG_VERSION = 0x0001
 REG_SCRATCH = 0x0002
 REG_IRQ_STATUS = 0x0003
 REG_IRQ_ENABLE = 0x0004
+REG_PHY_CONTROL = 0x0005
+REG_MDIO_COMMAND = 0x0006
+REG_MDIO_STATUS = 0x0007
 REG_SRAM_DONE = 0x0008
 REG_FENCE = 0x0010
 REG_SRAM_ADDR = 0x0011
@@ -42,6 +45,10 @@ CMD_WRITE_FIXED = 0x12
 CMD_READ_FIXED = 0x1B
 
 PHASES = ("setup", "live", "final")
+
+IRQ_MDIO_DONE = 1 << 3
+MDIO_BUSY = 1 << 16
+MDIO_FRAME_NS = 64 * 400             # 32 preamble and 32 frame bits at 2.5 MHz
 
 
 def port_register(port, offset):
@@ -91,6 +98,18 @@ class HostProgram:
     def fence(self):
         self._add("FENCE")
 
+    def reset(self, domain, length_ns, first=(), later=()):
+        """Reset one domain alone for length_ns, without waiting. The transfers named in first must be taken
+        in the first ready cycle after the reset, those in later at some later cycle."""
+        self._add("RESET", domain, int(length_ns), [("first", name) for name in first] + [("later", name) for name in later])
+
+    def wait_reset(self, domain):
+        """Wait until the domain next leaves reset, so that the next operation starts in its first cycle."""
+        self._add("WAIT_RESET", domain)
+
+    def mdio(self, side, phy, register, read=False, data=0):
+        self.write(REG_MDIO_COMMAND, side << 27 | int(read) << 26 | phy << 21 | register << 16 | data & 0xFFFF)
+
     def sram_writes(self, writes):
         """Word writes in their order, with runs of consecutive addresses sent as one burst."""
         run = []
@@ -103,7 +122,19 @@ class HostProgram:
             self._add("SRAM_BURST", run[0][0], [w for _, w in run])
 
     def sram_words(self):
-        return sum(len(op[2]) for ops in self.phases.values() for op in ops if op[0] == "SRAM_BURST")
+        """Words queued. Outside a burst every second REG_SRAM_WDATA write after an address load queues one."""
+        words = halves = 0
+        for ops in self.phases.values():
+            for op in ops:
+                if op[0] == "SRAM_BURST":
+                    words += len(op[2])
+                    halves = 0
+                elif op[0] == "W" and op[1] == REG_SRAM_ADDR:
+                    halves = 0
+                elif op[0] == "W" and op[1] == REG_SRAM_WDATA:
+                    halves += 1
+                    words += halves % 2 == 0
+        return words
 
     # ENTRIES
 
@@ -155,6 +186,10 @@ class HostProgram:
                     out.append(f"WAIT_NS {op[1]}")
                 elif kind == "FENCE":
                     out.append("FENCE")
+                elif kind == "RESET":
+                    out.append(f"RESET {op[1]} {op[2]}" + "".join(f" {when}={name}" for when, name in op[3]))
+                elif kind == "WAIT_RESET":
+                    out.append(f"WAIT_RESET {op[1]}")
                 else:
                     out.append(f"SRAM_BURST {op[1]:05x} {len(op[2]):x}")
                     out += [f"{word:09x}" for word in op[2]]
@@ -229,6 +264,13 @@ def transactions(ops, merge=True):
             out += spi_sram_words(op[1], op[2])
     flush()
     return out
+
+
+def testbench_ns(ops):
+    """Time the top-level testbench's SPI master takes for a run of operations: 10 MHz SCK, 50 ns from CS# low
+    to the first bit and 250 ns after the last. A FENCE is counted as one poll, and WAIT_RESET as no time."""
+    waits = sum(op[1] for op in ops if op[0] == "WAIT_NS")
+    return waits + sum(300 + SCK_MIN_NS * t.sck_cycles for t in transactions(ops))
 
 
 def shortest_ns(ops):

@@ -65,7 +65,7 @@ class RegisterTest(unittest.TestCase):
         entry = ImpositionEntry(labels=(1, 2), egress_port=1, rewrite_index=2, counter_index=3)
         program.imposition(6, 0x7F, entry)
         self.assertEqual(program.lines()[1:], [
-            "W 0150 00000303", "W 0151 56789abc", "W 0152 00001234",
+            "W 0150 00000303", "W 0151 56789abc", "W 0152 00001234", "W 0154 00000000",
             "W 0020 00000007", "W 0021 00012345", "W 0022 00000800", "W 0023 800abcde", "W 0024 00000001",
             "W 0030 000005ff", "W 0031 0c0d0e0f", "W 0032 05000a0b", "W 0033 000000f0", "W 0034 00000001",
             "W 0040 0000037f",

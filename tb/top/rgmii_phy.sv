@@ -84,14 +84,23 @@ module rgmii_phy #(
     edge_ns = edge_ns + 2.0 * half_ns;
   endtask
 
+  int down_count_at_end = 0;
+
   task automatic send_frame(rx_frame frame);
     cut = 0;
     for (int i = 0; i < frame.gap; i++) send_byte(0, 0, 8'h00);
+
+    // The preamble starts at the first byte boundary after the receive side is up again
+    if (frame.wait_up) begin
+      while (rx_down_count[PORT] == down_count_at_end || !rx_up[PORT]) send_byte(0, 0, 8'h00);
+      wait_up_start_ns[PORT] = $realtime;
+    end
     for (int i = 0; i < 7; i++) send_byte(1, 0, 8'h55);
     send_byte(1, 0, 8'hD5);
     foreach (frame.data[i]) send_byte(1, i == frame.error_at, frame.data[i]);
     last_rx_byte_ns[PORT] = $realtime;
     rx_frames_ended[PORT]++;
+    down_count_at_end = rx_down_count[PORT];
   endtask
 
   initial begin

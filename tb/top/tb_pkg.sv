@@ -212,6 +212,50 @@ package tb_pkg;
 
   timed_event reset_events[$];
   timed_event clock_stops[$];
+  timed_event rx_stalls[$];
+
+  // Reset domains: 0 core, 1 lookup, 2 reg, RX_DOMAIN + p the receive side of port p
+  localparam int RX_DOMAIN = 8;
+
+  function automatic int domain_of(string text);
+    if (text == "core") return 0;
+    if (text == "lookup") return 1;
+    if (text == "reg") return 2;
+    if (text.len() == 3 && text.substr(0, 1) == "rx" && text.getc(2) >= "0" && text.getc(2) <= "7")
+      return RX_DOMAIN + int'(text.getc(2) - "0");
+    return -1;
+  endfunction
+
+  function automatic string domain_name(int domain);
+    case (domain)
+      0: return "core";
+      1: return "lookup";
+      2: return "reg";
+      default: return $sformatf("rx%0d", domain - RX_DOMAIN);
+    endcase
+  endfunction
+
+  // A reset that fires a fixed time after a transfer seen at a core_clk edge
+  typedef enum int { TRIGGER_SRAM_WRITE, TRIGGER_IMP_COMMIT, TRIGGER_LOOKUP_REQUEST, TRIGGER_DESC_WRITE } trigger_e;
+
+  function automatic int trigger_of(string text);
+    if (text == "sram_write") return TRIGGER_SRAM_WRITE;
+    if (text == "imp_commit") return TRIGGER_IMP_COMMIT;
+    if (text == "lookup_request") return TRIGGER_LOOKUP_REQUEST;
+    if (text == "desc_write") return TRIGGER_DESC_WRITE;
+    return -1;
+  endfunction
+
+  class triggered_reset;
+    int       domain;
+    trigger_e trigger;
+    real      armed_ns;            // from traffic start
+    real      delay_ns;            // from the core_clk edge of the trigger
+    real      length_ns;
+    real      fired_ns = -1.0;
+  endclass
+
+  triggered_reset triggered_resets[$];
 
   // SRAM IMAGE
   logic [35:0] sram_image [int unsigned];
@@ -220,6 +264,7 @@ package tb_pkg;
   class rx_frame;
     int gap;
     int error_at;                // -1 when RX_ER is not used
+    bit wait_up;                 // start once the receive side has gone down and come up again
     byte unsigned data[$];
   endclass
 
@@ -230,7 +275,7 @@ package tb_pkg;
   frame_list rx_frames [PORTS];
 
   // HOST OPERATIONS
-  typedef enum int { OP_WRITE, OP_READ, OP_RANGE, OP_WAIT, OP_FENCE, OP_BURST, OP_PHASE } op_kind_e;
+  typedef enum int { OP_WRITE, OP_READ, OP_RANGE, OP_WAIT, OP_FENCE, OP_BURST, OP_PHASE, OP_RESET, OP_WAIT_RESET } op_kind_e;
 
   class host_op;
     op_kind_e kind;
@@ -244,10 +289,18 @@ package tb_pkg;
     logic [15:0] addresses[$];
     real wait_ns;
     logic [35:0] words[$];
+    int domain;                  // RESET and WAIT_RESET
+    string first[$];             // RESET: interfaces whose first ready cycle must carry a transfer
+    string later[$];             // RESET: interfaces that must carry a transfer at some later cycle
     string where;
   endclass
 
   host_op host_ops[$];
+
+  // RECEIVE SIDE STATE, kept by the testbench top from the probes
+  int rx_down_count [PORTS];
+  bit rx_up [PORTS];
+  real wait_up_start_ns [PORTS];
 
   // EXPECTED FRAMES
   class expect_entry;
@@ -480,11 +533,49 @@ package tb_pkg;
       end else if (key == "core_reset_at_ns" || key == "lookup_reset_at_ns" || key == "reg_reset_at_ns") begin
         timed_event reset = new();
         reset.target = key == "core_reset_at_ns" ? 0 : key == "lookup_reset_at_ns" ? 1 : 2;
-        reset.at_ns = value;
-        if (tokens.size() != 2 || !parse_decimal(tokens[1], reset.at_ns) || reset.at_ns < 0.0)
+        reset.length_ns = 200.0;
+        if (tokens.size() < 2 || tokens.size() > 3 || !parse_decimal(tokens[1], reset.at_ns) || reset.at_ns < 0.0
+            || tokens.size() == 3 && (!parse_decimal(tokens[2], reset.length_ns) || reset.length_ns <= 0.0))
           parse_error(file, line);
         else
           reset_events.push_back(reset);
+      end else if (key == "rx_reset_at_ns") begin
+        timed_event reset = new();
+        reset.length_ns = 200.0;
+        if (tokens.size() < 3 || tokens.size() > 4 || !parse_port(tokens[1], port)
+            || !parse_decimal(tokens[2], reset.at_ns) || reset.at_ns < 0.0
+            || tokens.size() == 4 && (!parse_decimal(tokens[3], reset.length_ns) || reset.length_ns <= 0.0)) begin
+          parse_error(file, line);
+        end else begin
+          reset.target = RX_DOMAIN + port;
+          reset_events.push_back(reset);
+        end
+      end else if (key == "rx_stall") begin
+        if (tokens.size() != 4 || !parse_port(tokens[1], port) || !parse_decimal(tokens[2], value)
+            || !parse_decimal(tokens[3], length) || value < 0.0 || length <= 0.0) begin
+          parse_error(file, line);
+        end else begin
+          timed_event stall = new();
+          stall.target = port;
+          stall.at_ns = value;
+          stall.length_ns = length;
+          rx_stalls.push_back(stall);
+        end
+      end else if (key == "reset_on") begin
+        triggered_reset reset = new();
+        int domain = tokens.size() >= 2 ? domain_of(tokens[1]) : -1;
+        int trigger = tokens.size() >= 3 ? trigger_of(tokens[2]) : -1;
+        reset.length_ns = 200.0;
+        if (tokens.size() < 5 || tokens.size() > 6 || domain < 0 || domain >= RX_DOMAIN || trigger < 0
+            || !parse_decimal(tokens[3], reset.armed_ns) || reset.armed_ns < 0.0
+            || !parse_decimal(tokens[4], reset.delay_ns) || reset.delay_ns < 0.0
+            || tokens.size() == 6 && (!parse_decimal(tokens[5], reset.length_ns) || reset.length_ns <= 0.0)) begin
+          parse_error(file, line);
+        end else begin
+          reset.domain = domain;
+          reset.trigger = trigger_e'(trigger);
+          triggered_resets.push_back(reset);
+        end
       end else if (key == "clock_stop") begin
         if (tokens.size() != 4 || !parse_port(tokens[1], port) || !parse_decimal(tokens[2], value)
             || !parse_decimal(tokens[3], length) || value < 0.0 || length <= 0.0) begin
@@ -572,6 +663,28 @@ package tb_pkg;
         op.kind = OP_WAIT;
       end else if (key == "FENCE" && tokens.size() == 1) begin
         op.kind = OP_FENCE;
+      end else if (key == "RESET" && tokens.size() >= 3 && domain_of(tokens[1]) >= 0
+                   && parse_decimal(tokens[2], op.wait_ns) && op.wait_ns > 0.0) begin
+        bit bad = 0;
+        op.kind = OP_RESET;
+        op.domain = domain_of(tokens[1]);
+        for (int i = 3; i < tokens.size(); i++) begin
+          if (tokens[i].len() > 6 && tokens[i].substr(0, 5) == "first=")
+            op.first.push_back(tokens[i].substr(6, tokens[i].len() - 1));
+          else if (tokens[i].len() > 6 && tokens[i].substr(0, 5) == "later=")
+            op.later.push_back(tokens[i].substr(6, tokens[i].len() - 1));
+          else
+            bad = 1;
+        end
+        foreach (op.first[i]) if (trigger_of(op.first[i]) < 0) bad = 1;
+        foreach (op.later[i]) if (trigger_of(op.later[i]) < 0) bad = 1;
+        if (bad || op.domain >= RX_DOMAIN && (op.first.size() > 0 || op.later.size() > 0)) begin
+          parse_error(file, line);
+          continue;
+        end
+      end else if (key == "WAIT_RESET" && tokens.size() == 2 && domain_of(tokens[1]) >= 0) begin
+        op.kind = OP_WAIT_RESET;
+        op.domain = domain_of(tokens[1]);
       end else if (key == "SRAM_BURST" && tokens.size() == 3 && parse_hex(tokens[1], 20, first)) begin
         int count;
         op.kind = OP_BURST;
@@ -611,16 +724,23 @@ package tb_pkg;
       rx_frame frame = new();
       byte_string bytes = new();
       frame.error_at = -1;
-      if (tokens.size() < 2 || tokens.size() > 3 || !parse_count(tokens[0], frame.gap) || frame.gap < 12
+      if (tokens.size() < 2 || tokens.size() > 4 || !parse_count(tokens[0], frame.gap) || frame.gap < 12
           || !parse_bytes(tokens[1], bytes)) begin
         parse_error(file, line);
         continue;
       end
       frame.data = bytes.data;
-      if (tokens.size() == 3) begin
-        if (tokens[2].len() < 4 || tokens[2].substr(0, 2) != "er="
-            || !parse_count(tokens[2].substr(3, tokens[2].len() - 1), frame.error_at)
-            || frame.error_at >= frame.data.size()) begin
+      begin
+        bit bad = 0;
+        for (int i = 2; i < tokens.size(); i++) begin
+          if (tokens[i] == "wait_up" && !frame.wait_up)
+            frame.wait_up = 1;
+          else if (tokens[i].len() < 4 || tokens[i].substr(0, 2) != "er=" || frame.error_at >= 0
+                   || !parse_count(tokens[i].substr(3, tokens[i].len() - 1), frame.error_at)
+                   || frame.error_at >= frame.data.size())
+            bad = 1;
+        end
+        if (bad) begin
           parse_error(file, line);
           continue;
         end

@@ -12,7 +12,6 @@ module tb_top;
 
   localparam real SPI_HALF_NS      = 50.0;    // 10 MHz
   localparam real SPI_MISO_NS      = 80.0;
-  localparam real RESET_PULSE_NS   = 200.0;
   localparam real CUT_MARGIN_NS    = 100.0;
   localparam real QUIET_NS         = 20000.0;
   localparam real CLOCK_GOOD_LIMIT_NS = 1.0e6;
@@ -42,7 +41,9 @@ module tb_top;
   wire         spi_miso;
   wire         irq_n;
 
-  assign (weak0, weak1) mdio = 2'b11;
+  // The PHY management models drive MDIO weakly, as the pull-up does when no PHY drives it
+  wire [1:0] mdio_weak;
+  assign (weak0, weak1) mdio = mdio_weak;
 
   always #20.0 clk_ref = ~clk_ref;
 
@@ -67,6 +68,15 @@ module tb_top;
   wire [35:0] sram_weak;
   assign (weak0, weak1) sram_dq = sram_weak;
 
+  for (genvar s = 0; s < 2; s++) begin : g_management
+    mdio_phy #(.SIDE(s)) u_mdio_phy (
+      .mdc        (mdc[s]),
+      .mdio       (mdio[s]),
+      .reset_n    (phy_reset_n[s]),
+      .weak_value (mdio_weak[s])
+    );
+  end
+
   sram_model u_sram_model (
     .sram_clk      (sram_clk),
     .sram_ce_n     (sram_ce_n),
@@ -81,8 +91,33 @@ module tb_top;
   wire core_clk = dut.u_ingress.clk;
   wire [PORTS-1:0] clock_good;
 
+  logic [PORTS-1:0] rx_stall_hold = '0;
+  logic [PORTS-1:0] rx_reset_hold = '0;
+  logic [PORTS-1:0] rx_rst_n;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_probe
     assign clock_good[p] = dut.g_port[p].u_mac.clock_good;
+
+`ifndef ENPING_STUB
+    assign rx_rst_n[p] = dut.g_port[p].u_mac.rx_rst_n;
+
+    // The receive side is up while its FIFO write side runs
+    always @(dut.g_port[p].u_mac.wr_running) begin
+      if (traffic_started && !dut.g_port[p].u_mac.wr_running && rx_up[p]) rx_down_count[p]++;
+      rx_up[p] = dut.g_port[p].u_mac.wr_running;
+    end
+
+    // The parser's ready register is held low, which stalls the consumer of the receive stream
+    always @(rx_stall_hold[p])
+      if (rx_stall_hold[p]) force dut.u_ingress.g_port[p].u_port.u_parser.rx_ready = 1'b0;
+      else release dut.u_ingress.g_port[p].u_port.u_parser.rx_ready;
+
+    always @(rx_reset_hold[p])
+      if (rx_reset_hold[p]) force dut.g_port[p].u_mac.rx_reset.arst_n = 1'b0;
+      else release dut.g_port[p].u_mac.rx_reset.arst_n;
+`else
+    assign rx_rst_n[p] = dut.core_rst_n;
+`endif
   end
 
   longint core_cycles = 0;
@@ -121,6 +156,18 @@ module tb_top;
       end
     end
   end
+
+  // PLACEMENT CHECKS
+  class placement;
+    string where;
+    int    domain;
+    string interface_name;
+    bit    exact;
+    int    offset = -1;              // core_clk cycles from the first ready cycle to the transfer
+    real   ready_ns = -1.0;
+  endclass
+
+  placement placements[$];
 
   // SPI MASTER
   real last_sck_rise_ns = -1.0;
@@ -203,6 +250,18 @@ module tb_top;
     spi_end();
   endtask
 
+  function automatic void add_placement(host_op op, string name, bit exact);
+    placement check = new();
+    check.where = op.where;
+    check.domain = op.domain;
+    check.interface_name = name;
+    check.exact = exact;
+    placements.push_back(check);
+    fork
+      watch_first_transfer(check);
+    join_none
+  endfunction
+
   task automatic run_phase(int phase);
     for (int i = 0; i < host_ops.size(); i++) begin
       automatic host_op op = host_ops[i];
@@ -239,6 +298,15 @@ module tb_top;
         end
         OP_WAIT: #(op.wait_ns);
         OP_FENCE: fence(op.where);
+        OP_RESET: begin
+          foreach (op.first[j]) add_placement(op, op.first[j], 1);
+          foreach (op.later[j]) add_placement(op, op.later[j], 0);
+          fork
+            reset_now(op.domain, op.wait_ns);
+          join_none
+          #0;
+        end
+        OP_WAIT_RESET: wait_domain_released(op.domain);
         OP_BURST: sram_burst(op.data[19:0], op.words);
         default: fail($sformatf("host: %s: unknown operation", op.where));
       endcase
@@ -247,24 +315,140 @@ module tb_top;
 
   // DOMAIN RESETS
   // The synchronizer input is forced low, so only that domain resets.
-  task automatic pulse_reset(int domain, real at_ns);
-    #(traffic_start_ns + at_ns - $realtime);
+  int resets_pulsed [RX_DOMAIN + PORTS];
+
+  task automatic reset_now(int domain, real length_ns);
     if (domain == 0) begin
       core_reset_from_ns = $realtime;
-      core_reset_until_ns = $realtime + RESET_PULSE_NS + CUT_MARGIN_NS;
+      core_reset_until_ns = $realtime + length_ns + CUT_MARGIN_NS;
     end
+    resets_pulsed[domain]++;
     case (domain)
       0: force dut.core_arst_n = 1'b0;
       1: force dut.lookup_arst_n = 1'b0;
-      default: force dut.reg_arst_n = 1'b0;
+      2: force dut.reg_arst_n = 1'b0;
+      default: rx_reset_hold[domain - RX_DOMAIN] = 1'b1;
     endcase
-    #(RESET_PULSE_NS);
+    #(length_ns);
     case (domain)
       0: release dut.core_arst_n;
       1: release dut.lookup_arst_n;
-      default: release dut.reg_arst_n;
+      2: release dut.reg_arst_n;
+      default: rx_reset_hold[domain - RX_DOMAIN] = 1'b0;
     endcase
   endtask
+
+  task automatic pulse_reset(int domain, real at_ns, real length_ns);
+    #(traffic_start_ns + at_ns - $realtime);
+    reset_now(domain, length_ns);
+  endtask
+
+  function automatic bit domain_running(int domain);
+    case (domain)
+      0: return dut.core_rst_n;
+      1: return dut.lookup_rst_n;
+      2: return dut.reg_rst_n;
+      default: return rx_rst_n[domain - RX_DOMAIN];
+    endcase
+  endfunction
+
+  task automatic wait_domain_released(int domain);
+    while (domain_running(domain)) #1.0;
+    while (!domain_running(domain)) #1.0;
+  endtask
+
+  task automatic stall_port(int port, real at_ns, real length_ns);
+    #(traffic_start_ns + at_ns - $realtime);
+    rx_stall_hold[port] = 1'b1;
+    #(length_ns);
+    rx_stall_hold[port] = 1'b0;
+  endtask
+
+  // TRANSFERS AT THE CORE_CLK EDGES
+  // Sampled at the falling edge, so a transfer seen there happens at the next rising edge.
+  real last_core_edge_ns = 0.0;
+
+  always @(posedge core_clk) last_core_edge_ns = $realtime;
+
+  function automatic bit transfer_valid(trigger_e kind);
+`ifndef ENPING_STUB
+    case (kind)
+      TRIGGER_SRAM_WRITE:     return dut.sram_wr_valid;
+      TRIGGER_IMP_COMMIT:     return dut.imp_wr_valid;
+      TRIGGER_LOOKUP_REQUEST: return dut.lk_valid;
+      default:                return dut.desc_wr_valid;
+    endcase
+`else
+    return 0;
+`endif
+  endfunction
+
+  function automatic bit transfer_ready(trigger_e kind);
+`ifndef ENPING_STUB
+    case (kind)
+      TRIGGER_SRAM_WRITE:     return dut.sram_wr_ready;
+      TRIGGER_IMP_COMMIT:     return dut.imp_wr_ready;
+      TRIGGER_LOOKUP_REQUEST: return dut.lk_ready;
+      default:                return dut.desc_wr_ready;
+    endcase
+`else
+    return 0;
+`endif
+  endfunction
+
+  // Write triggers fire on the edge that takes the transfer, request triggers on the edge
+  // that offers a new one, so a delay below one period lands before it can be taken.
+  task automatic triggered(triggered_reset reset);
+    bit was_valid = 0, was_taken = 0;
+    #(traffic_start_ns + reset.armed_ns - $realtime);
+    forever begin
+      bit valid, ready;
+      @(negedge core_clk);
+      valid = transfer_valid(reset.trigger);
+      ready = transfer_ready(reset.trigger);
+      if (reset.trigger inside {TRIGGER_SRAM_WRITE, TRIGGER_IMP_COMMIT}) begin
+        if (valid && ready) begin
+          #(last_core_edge_ns + 8.0 + reset.delay_ns - $realtime);
+          break;
+        end
+      end else if (valid && (!was_valid || was_taken)) begin
+        if (last_core_edge_ns + reset.delay_ns > $realtime) #(last_core_edge_ns + reset.delay_ns - $realtime);
+        break;
+      end
+      was_valid = valid;
+      was_taken = valid && ready;
+    end
+    reset.fired_ns = $realtime - traffic_start_ns;
+    reset_now(reset.domain, reset.length_ns);
+  endtask
+
+  // FIRST TRANSFER AFTER A RESET
+  task automatic watch_first_transfer(placement check);
+    trigger_e kind = trigger_e'(trigger_of(check.interface_name));
+    int cycles = 0;
+    wait_domain_released(check.domain);
+    forever begin
+      @(negedge core_clk);
+      if (check.ready_ns < 0.0 && transfer_ready(kind)) check.ready_ns = $realtime - traffic_start_ns;
+      if (check.ready_ns >= 0.0) begin
+        if (transfer_valid(kind) && transfer_ready(kind)) begin
+          check.offset = cycles;
+          break;
+        end
+        cycles++;
+      end
+    end
+    if (check.exact && check.offset != 0)
+      fail($sformatf("host: %s: the first %s ready cycle after the %s reset carried no transfer, it came %0d cycles later",
+                     check.where, check.interface_name, domain_name(check.domain), check.offset));
+  endtask
+
+  function automatic void placement_final_check();
+    foreach (placements[i])
+      if (placements[i].offset < 0)
+        fail($sformatf("host: %s: no %s transfer after the %s reset", placements[i].where,
+                       placements[i].interface_name, domain_name(placements[i].domain)));
+  endfunction
 
   // REPORT
   function automatic string measured_ppm();
@@ -313,6 +497,19 @@ module tb_top;
               reads_at_last_beat - reads_at_start, (reads_at_last_beat - reads_at_start) * 1000.0 / traffic_ns);
     $fdisplay(handle, "sram pins: %0d reads, %0d writes", sram_reads_seen, sram_writes_seen);
     $fdisplay(handle, "longest sram write wait %0d cycles", dut.u_sram.write_wait_max);
+    $fdisplay(handle, "mdio frames: left %0d, right %0d", g_management[0].u_mdio_phy.frames,
+              g_management[1].u_mdio_phy.frames);
+    foreach (triggered_resets[i])
+      $fdisplay(handle, "reset_on %s fired at %0.1f ns", domain_name(triggered_resets[i].domain),
+                triggered_resets[i].fired_ns);
+    foreach (placements[i])
+      $fdisplay(handle, "%s: %s after the %s reset, first ready at %0.1f ns, transfer %0d cycles later",
+                placements[i].where, placements[i].interface_name, domain_name(placements[i].domain),
+                placements[i].ready_ns, placements[i].offset);
+    for (int p = 0; p < PORTS; p++)
+      if (wait_up_start_ns[p] > 0.0)
+        $fdisplay(handle, "rx_%0d: frame started when the receive side came up, at %0.1f ns", p,
+                  wait_up_start_ns[p] - traffic_start_ns);
     $fdisplay(handle, "");
     $fdisplay(handle, "latency from the last rx bit to the first tx destination address bit: %s", latency_summary());
     if (max_latency_ns >= 0.0) $fdisplay(handle, "latency limit %0.1f ns", max_latency_ns);
@@ -344,6 +541,11 @@ module tb_top;
     if (result_reason != "") fail(result_reason);
     void'(leftover_check());
     latency_final_check();
+    placement_final_check();
+    foreach (triggered_resets[i])
+      if (triggered_resets[i].fired_ns < 0.0)
+        fail($sformatf("reset_on %s: no trigger after %0.1f ns", domain_name(triggered_resets[i].domain),
+                       triggered_resets[i].armed_ns));
     $display("TB_LATENCY %s", latency_summary());
     if (report_path != "") write_report(report_path, case_directory, variant_name, $realtime);
     if (error_count == 0) $display("TB_RESULT PASS");
@@ -405,7 +607,15 @@ module tb_top;
     traffic_started = 1;
     foreach (reset_events[i]) begin
       automatic timed_event reset = reset_events[i];
-      fork pulse_reset(reset.target, reset.at_ns); join_none
+      fork pulse_reset(reset.target, reset.at_ns, reset.length_ns); join_none
+    end
+    foreach (triggered_resets[i]) begin
+      automatic triggered_reset reset = triggered_resets[i];
+      fork triggered(reset); join_none
+    end
+    foreach (rx_stalls[i]) begin
+      automatic timed_event stall = rx_stalls[i];
+      fork stall_port(stall.target, stall.at_ns, stall.length_ns); join_none
     end
     fork
       begin
