@@ -423,6 +423,12 @@ def _port(path, number, token):
     return port if 0 <= port < engine.PORTS else None
 
 
+def _real(path, number, token):
+    if not re.match(r"^[0-9]+(\.[0-9]+)?$", token):
+        raise CaseFormatError(f"{path}:{number}: not a decimal time: {token}")
+    return float(token)
+
+
 def _decimal(path, number, token):
     if not re.match(r"^-?[0-9]+$", token):
         raise CaseFormatError(f"{path}:{number}: not a decimal number: {token}")
@@ -453,7 +459,7 @@ def read_case(folder):
             case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
         elif (key == "reset_on" and len(tokens) in (5, 6) and tokens[1] in RESET_DOMAINS[:3]
               and tokens[2] in TRANSFERS):
-            times = tuple(_decimal(path, number, t) for t in tokens[3:])
+            times = tuple(_real(path, number, t) for t in tokens[3:])
             case["params"].setdefault(key, []).append((tokens[1], tokens[2]) + times)
         elif key in ("ppm", "drift") and len(tokens) == 3:
             case["params"].setdefault(key, {})[_decimal(path, number, tokens[1])] = _decimal(path, number, tokens[2])

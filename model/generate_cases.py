@@ -5,11 +5,12 @@ import shutil
 import sys
 import zlib
 
+import engine
 import frames
 import host
 import tables
 from casefile import (Case, read_case, HEADER, SILENT, ABORT, LOOKUP_RESET, INGRESS_OVERFLOW, EGRESS_FULL,
-                      PREAMBLE_BYTES, IPG_MIN)
+                      FIFO_FULL, PREAMBLE_BYTES, IPG_MIN, LOOKUP_NS)
 from engine import (Event, PortConfig, RewriteEntry, ImpositionEntry, ROLE_NETWORK, ROLE_ATTACHMENT,
                     ET_IPV4, ET_MPLS, ET_IP_VERSION, PORTS)
 from tables import TableDesc, result_next, result_terminate, result_drop
@@ -926,6 +927,465 @@ def reset_reg(variant):
     case.host.phase = "final"
     case.host.write(0x0002, 0x5A5AA5A5)
     case.extra_reads.append((0x0002, 0x5A5AA5A5, 0xFFFFFFFF))
+    return case
+
+
+# RECEIVE FIFO
+
+@case("both")
+def rx_fifo_full(variant):
+    case, rng = new_case("rx_fifo_full", "both", timeout_us=100, description=(
+        "The receive stream consumer of port 2 (minimum frames) and port 5 (200-byte frames) is held for "
+        "10 us while both send at line rate, so the receive FIFO fills. Every frame that starts while it "
+        "is full is dropped and counted once as RX_FIFO_FULL, frames around the fill may also be cut, and "
+        "no frame is lost without a count. Port 0 is held for 1.0 us at a time, which the FIFO absorbs "
+        "without loss."))
+    all_attachment(case, rng)
+    case.go_live()
+
+    held = {2: (20000, 10000, 64), 5: (30000, 10000, 200)}
+    for port, (at, length, size) in held.items():
+        case.params.append(f"rx_stall {port} {at} {length}")
+        full_from = at + 2500                  # 17 beats absorbed, then the frame that filled it
+        full_until = at + length - 200
+        k = 0
+        while case.cursor_ns[port] < at + length + 15000:
+            start = case.cursor_ns[port] + IPG_MIN * case.byte_ns(port)
+            first_byte = start + PREAMBLE_BYTES * case.byte_ns(port)
+            end = first_byte + size * case.byte_ns(port)
+            frame = customer_frame(port, size, seed=k)
+            if full_from <= start and first_byte <= full_until:
+                case.send(port, frame, fifo_full=True)
+            elif end > at and start < full_from:
+                case.send(port, frame, losses={FIFO_FULL, ABORT})
+            elif full_until < first_byte and start < at + length + 1000:
+                case.send(port, frame, losses={FIFO_FULL})
+            else:
+                case.send(port, frame)
+            k += 1
+        egress = (port + 1) % PORTS
+        case.sum_check([("event", egress, Event.TX_OK), ("event", port, Event.RX_FIFO_FULL),
+                        ("event", port, Event.RX_ABORT)],
+                       f"port {egress} TX_OK and port {port} RX_FIFO_FULL and RX_ABORT, one per frame")
+
+    for k in range(4):
+        case.params.append(f"rx_stall 0 {15000 + 8000 * k} 1000")
+    k = 0
+    while case.cursor_ns[0] < 50000:
+        case.send(0, customer_frame(0, 64, seed=k))
+        k += 1
+    return case
+
+
+# PHY MANAGEMENT
+
+def mdio_reset_value(port, register):
+    """Register value of a PHY model after reset, the same as tb/top/mdio_phy.sv."""
+    return port << 13 | register << 8 | 0x5A
+
+
+@case("both")
+def mdio(variant):
+    case, rng = new_case("mdio", "both", timeout_us=100, description=(
+        "Clause 22 reads and writes on the left and the right PHY buses. A command written while a frame "
+        "is busy is ignored, and a read command ignored that way leaves the last read data in place."))
+    program = case.host
+    registers = {}
+
+    def value(side, address, register):
+        port = 4 * side + address - 1
+        if not 1 <= address <= 4:
+            return 0xFFFF
+        return registers.get((port, register), mdio_reset_value(port, register))
+
+    def complete():
+        program.wait_ns(host.MDIO_FRAME_NS + 2000)
+        program.read(host.REG_MDIO_STATUS, 0, host.MDIO_BUSY)
+
+    case.go_live()
+    program.write(host.REG_IRQ_STATUS, 0xFF)
+    for side in (0, 1):
+        # a write, and a second write while it is busy
+        program.mdio(side, 2, 4, data=0x1234 + side)
+        program.read(host.REG_MDIO_STATUS, host.MDIO_BUSY, host.MDIO_BUSY)
+        program.mdio(side, 2, 5, data=0xBEEF)
+        registers[(4 * side + 1, 4)] = 0x1234 + side
+        complete()
+        program.read(host.REG_IRQ_STATUS, host.IRQ_MDIO_DONE, host.IRQ_MDIO_DONE)
+        program.write(host.REG_IRQ_STATUS, host.IRQ_MDIO_DONE)
+        program.read(host.REG_IRQ_STATUS, 0, host.IRQ_MDIO_DONE)
+
+        # reads, one of them with a second read written while it is busy
+        for address, register, busy_read in ((2, 4, (4, 7)), (2, 5, None), (3, 2, None), (9, 1, None),
+                                             (1, 31, None)):
+            program.mdio(side, address, register, read=True)
+            if busy_read:
+                program.mdio(side, busy_read[0], busy_read[1], read=True)
+            complete()
+            program.read(host.REG_MDIO_STATUS, value(side, address, register), 0x1FFFF)
+
+        # a write to every PHY of the side, read back
+        for address in range(1, 5):
+            data = rng.getrandbits(16)
+            program.mdio(side, address, 0x10 + address, data=data)
+            registers[(4 * side + address - 1, 0x10 + address)] = data
+            complete()
+        for address in range(1, 5):
+            program.mdio(side, address, 0x10 + address, read=True)
+            complete()
+            program.read(host.REG_MDIO_STATUS, value(side, address, 0x10 + address), 0x1FFFF)
+
+    # the left write must not have reached the right PHY at the same address, nor the reverse
+    for side in (0, 1):
+        program.mdio(side, 2, 4, read=True)
+        complete()
+        program.read(host.REG_MDIO_STATUS, value(side, 2, 4), 0x1FFFF)
+    return case
+
+
+# FIRST ACCESS AFTER A RESET
+
+def stage_descriptor(case, index, desc):
+    """Descriptor registers without the commit, which the caller writes."""
+    program = case.host
+    program.write(host.REG_DESC_INDEX, index)
+    program.write(host.REG_DESC_BASE, desc.base)
+    program.write(host.REG_DESC_SIZE, desc.size)
+    program.write(host.REG_DESC_SEED, int(desc.valid) << 31 | desc.seed)
+
+
+def stage_imposition(case, port, index, entry):
+    value = entry.pack()
+    case.host.write(host.REG_IMP_SELECT, port << 7 | index)
+    for k in range(5):
+        case.host.write(host.REG_IMP_DATA0 + k, value >> (32 * k) & host.FULL)
+
+
+def live_ns(case):
+    """Time from traffic start at which the live host program written so far ends in the testbench."""
+    return host.testbench_ns(case.host.phases["live"])
+
+
+def request_ns(case, record):
+    return record.start_ns + (PREAMBLE_BYTES + engine.PARSE_BYTES) * case.byte_ns(record.port)
+
+
+@case("both")
+def first_access_rx(variant):
+    case, rng = new_case("first_access_rx", "both", timeout_us=100, description=(
+        "The receive side of each port is reset alone in the middle of a frame while every port sends. "
+        "The cut frame counts RX_ABORT, the next frame starts in the first rx_clk cycle in which the "
+        "receive FIFO runs again and must pass, and the other ports are not disturbed."))
+    all_attachment(case, rng)
+    case.go_live()
+
+    size = 200
+    for port in range(PORTS):
+        k = 0
+        while case.cursor_ns[port] < 20000 + 10000 * port:
+            case.send(port, customer_frame(port, size, seed=k), gap=40)
+            k += 1
+        cut = case.send(port, customer_frame(port, size, seed=k), gap=40, cut=True)
+        at = int((cut.start_ns + cut.end_ns) / 2)
+        case.params.append(f"rx_reset_at_ns {port} {at}")
+        case.send(port, customer_frame(port, size, seed=k + 1), wait_up_ns=at + 200)
+        k += 2
+        while case.cursor_ns[port] < 110000:
+            case.send(port, customer_frame(port, size, seed=k), gap=40)
+            k += 1
+    return case
+
+
+def first_access_setup(name, variant, description):
+    case, rng = new_case(name, variant, timeout_us=200, description=description)
+    attachment_setup(case, rng)
+    shadows = {t: case.table(t, table_desc(case, t, rng)) for t in (0,)}
+    setup_rewrites(case, range(PORTS), range(2))
+    for port in range(4, 8):
+        case.imposition(port, 0, ImpositionEntry(labels=(0x10000 + port,), egress_port=port - 4, rewrite_index=20,
+                                                 counter_index=0x600 + port))
+    return case, rng, shadows
+
+
+@case()
+def first_access_core(variant):
+    case, rng, shadows = first_access_setup("first_access_core", variant, (
+        "Three core_clk resets alone, each with one host access held across it: an imposition commit, a "
+        "descriptor commit and the second half of an SRAM word. Each must be served after the reset. Every "
+        "port then sends its first frame in the first cycle in which its receive side runs again, and "
+        "the frames show the new imposition entry, the new descriptor and the new SRAM word."))
+    used = set()
+    late_table = 5
+    late_desc = table_desc(case, late_table, rng)
+    late_shadow = (tables.HashedTable if case.engine.hashed else tables.DirectTable)(late_desc, case.engine.sram)
+    through, late_label, switched = fresh_label(rng, used), inner_label(rng, set()), fresh_label(rng, used)
+    shadows[0].insert(through, result_next(late_table))
+    late_shadow.insert(late_label, result_terminate(5, 1))
+    shadows[0].insert(switched, result_terminate(6, 0))
+    plain = fresh_label(rng, used)
+    shadows[0].insert(plain, result_terminate(7, 1))
+    case.go_live()
+
+    program = case.host
+    program.wait_ns(5000)
+    new_entry = ImpositionEntry(labels=(0x2A000, 0x2B000), egress_port=0, rewrite_index=21, counter_index=0x640,
+                                tc=5, ttl=33)
+    stage_imposition(case, 4, 0, new_entry)
+    program.reset("core", 10000, later=["imp_commit"])
+    program.write(host.REG_IMP_COMMIT, 1)
+    case.engine.imposition[(4, 0)] = new_entry
+
+    program.wait_ns(20000)
+    stage_descriptor(case, late_table, late_desc)
+    program.reset("core", 10000, later=["desc_write"])
+    program.write(host.REG_DESC_COMMIT, 1)
+    case.engine.descriptors[late_table] = late_desc
+
+    program.wait_ns(20000)
+    (address, word), = shadows[0].insert(switched, result_terminate(6, 1))
+    program.write(host.REG_SRAM_ADDR, address)
+    program.write(host.REG_SRAM_WDATA, word >> 32)
+    program.reset("core", 10000, later=["sram_write"])
+    program.write(host.REG_SRAM_WDATA, word & host.FULL)
+    last_reset = live_ns(case)
+    program.wait_ns(20000)
+
+    # Receive sides run again 131 us after the last reset at the earliest
+    up = last_reset + 131000
+    first = {0: [through, late_label], 1: [switched], 2: [plain], 3: [through, late_label]}
+    for port in range(PORTS):
+        frame = labeled(port, first[port], 64, rng, seed=port) if port < 4 else customer_frame(port, 64, seed=port)
+        case.send(port, frame, wait_up_ns=up)
+        for k in range(6):
+            if port < 4:
+                frame = labeled(port, first[port] if k % 2 else [plain], 100, rng, seed=PORTS * (16 + k) + port)
+            else:
+                frame = customer_frame(port, 100, seed=PORTS * (16 + k) + port)
+            case.send(port, frame, gap=40)
+    return case
+
+
+@case()
+def first_access_lookup(variant):
+    case, rng, shadows = first_access_setup("first_access_lookup", variant, (
+        "Two lookup_clk resets alone while ports 0 to 3 send labeled frames. Requests that wait through a "
+        "reset are taken in the first cycle in which lk_ready is high again and must be resolved, and a "
+        "descriptor commit held through the second reset is taken in its first ready cycle and lands."))
+    used = set()
+    late_table = 6
+    late_desc = table_desc(case, late_table, rng)
+    late_shadow = (tables.HashedTable if case.engine.hashed else tables.DirectTable)(late_desc, case.engine.sram)
+    labels = {}
+    for port in range(4):
+        labels[port] = fresh_label(rng, used)
+        shadows[0].insert(labels[port], result_terminate(port + 4, port & 1))
+    through, late_label = fresh_label(rng, used), inner_label(rng, set())
+    shadows[0].insert(through, result_next(late_table))
+    late_shadow.insert(late_label, result_terminate(7, 0))
+    case.go_live()
+
+    program = case.host
+    program.wait_ns(20000)
+    resets = [(live_ns(case), 3000)]
+    program.reset("lookup", 3000, first=["lookup_request"])
+    program.wait_ns(20000)
+    stage_descriptor(case, late_table, late_desc)
+    resets.append((live_ns(case), 8000))
+    program.reset("lookup", 8000, first=["desc_write", "lookup_request"])
+    program.write(host.REG_DESC_COMMIT, 1)
+    committed = live_ns(case)
+    case.engine.descriptors[late_table] = late_desc
+    before = case.engine.snapshot()
+    del before.descriptors[late_table]
+
+    # Requests issued while the engine is in reset wait and are resolved. Those outstanding when it
+    # asserts may be dropped as LOOKUP_RESET.
+    for port in range(4):
+        k = 0
+        while case.cursor_ns[port] < committed + 30000:
+            record = case.send(port, labeled(port, [labels[port]], 128, rng, seed=k), gap=150)
+            at = request_ns(case, record)
+            if any(start - LOOKUP_NS <= at <= start + 200 for start, _ in resets):
+                record.losses.add(LOOKUP_RESET)
+            k += 1
+        drops = [("event", port, Event.LOOKUP_RESET)]
+        case.sum_check([("event", port + 4, Event.TX_OK)] + drops, f"port {port + 4} TX_OK and port {port} LOOKUP_RESET")
+    for k in range(4):
+        case.send(3, labeled(3, [through, late_label], 100, rng, seed=100 + k), gap=40)
+    return case
+
+
+@case()
+def first_access_reg(variant):
+    case, rng, shadows = first_access_setup("first_access_reg", variant, (
+        "Three reg_clk resets alone while every port sends. After each, the host starts an SPI access in "
+        "the first reg_clk cycle out of reset: a SCRATCH write, a rewrite entry commit, and an SRAM word "
+        "that changes a result. Frames show the new rewrite entry and the new result."))
+    used = set()
+    labels = {}
+    for port in range(4):
+        labels[port] = fresh_label(rng, used)
+        shadows[0].insert(labels[port], result_terminate(port + 4, 0))
+    case.go_live()
+    before = case.engine.snapshot()
+
+    program = case.host
+    program.wait_ns(10000)
+    program.reset("reg", 200)
+    program.wait_reset("reg")
+    program.write(host.REG_SCRATCH, 0x13579BDF)
+    program.read(host.REG_SCRATCH, 0x13579BDF)
+
+    program.wait_ns(5000)
+    program.reset("reg", 200)
+    program.wait_reset("reg")
+    changed = RewriteEntry(dst_mac=0x02000E0000E0, ethertype=ET_IP_VERSION, vlan_enable=True, vid=0x321)
+    case.rewrite(4, 0, changed)
+
+    program.wait_ns(5000)
+    program.reset("reg", 200)
+    program.wait_reset("reg")
+    case.host.sram_writes(shadows[0].insert(labels[1], result_terminate(5, 1)))
+    done = live_ns(case) + 3 * 1000
+    after = case.engine.snapshot()
+
+    for port in range(PORTS):
+        k = 0
+        while case.cursor_ns[port] < done + 20000:
+            frame = (labeled(port, [labels[port]], 128, rng, seed=PORTS * k + port) if port < 4
+                     else customer_frame(port, 128, seed=PORTS * k + port))
+            ending = case.cursor_ns[port] + (150 + PREAMBLE_BYTES + 48) * case.byte_ns(port) + LOOKUP_NS
+            case.send(port, frame, gap=150, states=[after] if ending > done + 5000 else [before, after])
+            k += 1
+    case.extra_reads.append((host.REG_SCRATCH, 0x13579BDF, host.FULL))
+    return case
+
+
+# RESETS INSIDE WRITES
+
+@case()
+def reset_in_writes(variant):
+    points = 8
+    case, rng, shadows = first_access_setup("reset_in_writes", variant, (
+        "core_clk resets alone with traffic running, each fired a set time after the SRAM controller takes a "
+        "host word write (0.5 to 35.5 ns, design review R7) or after the ingress takes an imposition commit "
+        "(0.5 to 28.5 ns, R25). An accepted write completes through the reset, so after the receive sides "
+        "have come back every changed label and entry resolves to its new value, and in the direct variant "
+        "the other label of each written word keeps its result."))
+    used = set()
+    pairs = []
+    for i in range(points):
+        while True:
+            label = rng.randrange(16, 1 << 20) & ~1
+            if label not in used and label | 1 not in used:
+                break
+        used |= {label, label | 1}
+        shadows[0].insert(label, result_terminate(i % 4 + 4, 0))
+        shadows[0].insert(label | 1, result_terminate((i + 1) % 4 + 4, 1))
+        pairs.append(label)
+    entries = []
+    for i in range(points):
+        port, index = 4 + i % 4, 0 if i < 4 else 10
+        old = ImpositionEntry(labels=(0x31000 + i,), egress_port=i % 4, rewrite_index=20, counter_index=0x680 + i,
+                              vid_tagged=index != 0, vid=index)
+        case.imposition(port, index, old)
+        entries.append((port, index, old))
+    case.go_live()
+    before = case.engine.snapshot()
+
+    program = case.host
+    program.wait_ns(10000)
+    windows = []
+    for i in range(points):
+        armed = live_ns(case)
+        writes = shadows[0].insert(pairs[i], result_terminate(i % 4 + 4, 1))
+        program.sram_writes(writes)
+        case.params.append(f"reset_on core sram_write {armed} {0.5 + 5 * i:.1f}")
+        windows.append((armed, live_ns(case) + 1000))
+        program.wait_ns(12000)
+
+        port, index, old = entries[i]
+        new = ImpositionEntry(labels=(0x32000 + i, 0x33000 + i), egress_port=i % 4, rewrite_index=21,
+                              counter_index=0x690 + i, tc=3, ttl=99, vid_tagged=index != 0, vid=index)
+        armed = live_ns(case)
+        case.imposition(port, index, new)
+        case.params.append(f"reset_on core imp_commit {armed} {0.5 + 4 * i:.1f}")
+        windows.append((armed, live_ns(case) + 1000))
+        program.wait_ns(12000)
+    case.core_reset_windows.append((windows[0][0], windows[-1][1]))
+    after = case.engine.snapshot()
+    quiet_from, quiet_until = windows[0][0] - 10000, windows[-1][1] + 160000
+
+    def frame_for(port, k):
+        if port < 4:
+            label = pairs[(k + port) % points] | (k // points) % 2
+            return labeled(port, [label], 128, rng, seed=PORTS * k + port)
+        vid = 10 if k % 2 else None
+        return customer_frame(port, 128, vid=vid, seed=PORTS * k + port)
+
+    for port in range(PORTS):
+        k = 0
+        while case.cursor_ns[port] < quiet_until + 40000:
+            start = case.cursor_ns[port] + 150 * case.byte_ns(port)
+            if start + 5000 < quiet_from:
+                case.send(port, frame_for(port, k), gap=150, states=[before])
+            elif start < quiet_until:
+                case.send(port, frame_for(port, k), gap=150, states=[before, after], losses={SILENT})
+            else:
+                case.send(port, frame_for(port, k), gap=150, states=[after])
+            k += 1
+        case.count_extra(("event", port, Event.CLOCK_LOSS), 0, 2 * points)
+    return case
+
+
+@case()
+def reset_lookup_sweep(variant):
+    points = 16
+    case, rng, shadows = first_access_setup("reset_lookup_sweep", variant, (
+        "lookup_clk resets alone, fired 0.5 to 15.5 ns after a core_clk edge that offers a lookup request or "
+        "a descriptor write, while ports 0 to 3 send labeled frames at line rate. Every request taken is "
+        "answered or counted, and every descriptor write lands: each commit makes a new table valid, "
+        "and frames through every such table pass afterwards."))
+    used = set()
+    labels = {}
+    for port in range(4):
+        labels[port] = fresh_label(rng, used)
+        shadows[0].insert(labels[port], result_terminate(port + 4, port & 1))
+    late = []
+    for i in range(points):
+        table = 10 + i
+        desc = table_desc(case, table, rng)
+        late_shadow = (tables.HashedTable if case.engine.hashed else tables.DirectTable)(desc, case.engine.sram)
+        through, inner = fresh_label(rng, used), inner_label(rng, set())
+        shadows[0].insert(through, result_next(table))
+        late_shadow.insert(inner, result_terminate(4 + i % 4, i & 1))
+        late.append((table, desc, through, inner))
+    case.go_live()
+
+    program = case.host
+    program.wait_ns(10000)
+    for i, (table, desc, _, _) in enumerate(late):
+        stage_descriptor(case, table, desc)
+        armed = live_ns(case)
+        program.write(host.REG_DESC_COMMIT, 1)
+        case.engine.descriptors[table] = desc
+        case.params.append(f"reset_on lookup desc_write {armed} {0.5 + i:.1f}")
+        program.wait_ns(3000)
+        case.params.append(f"reset_on lookup lookup_request {live_ns(case)} {0.5 + i:.1f}")
+        program.wait_ns(3000)
+    sweep_end = live_ns(case) + 5000
+
+    for port in range(4):
+        k = 0
+        while case.cursor_ns[port] < sweep_end + 10000:
+            case.send(port, labeled(port, [labels[port]], 64, rng, seed=k), losses={LOOKUP_RESET, INGRESS_OVERFLOW})
+            k += 1
+        drops = [("event", port, Event.LOOKUP_RESET), ("event", port, Event.INGRESS_OVERFLOW)]
+        case.sum_check([("event", port + 4, Event.TX_OK)] + drops,
+                       f"port {port + 4} TX_OK and port {port} LOOKUP_RESET and INGRESS_OVERFLOW")
+    start = case.idle(0, sweep_end + 20000 - case.cursor_ns[0])
+    for i, (_, _, through, inner) in enumerate(late):
+        case.send(0, labeled(0, [through, inner], 100, rng, seed=1000 + i), gap=start if i == 0 else 40)
     return case
 
 

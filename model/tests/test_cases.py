@@ -8,7 +8,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
 import casefile
 import generate_cases
-from engine import Engine, PortConfig
+import host
+from engine import Engine, Event, PortConfig
 
 
 class GeneratedCaseTest(unittest.TestCase):
@@ -62,7 +63,12 @@ class GeneratedCaseTest(unittest.TestCase):
         for file_name, line in (("host.txt", "X 1 2"), ("rx_0.txt", "8 00"), ("tx_1.txt", "1 0g"),
                                 ("params.txt", "ppm 1"), ("sram.txt", "00001"), ("host.txt", "RANGE 5 4 0201"),
                                 ("host.txt", "RANGE 0 4"), ("host.txt", "RANGE 0 4 02x1"),
-                                ("params.txt", "max_latency_ns"), ("params.txt", "max_latency_ns 2e3")):
+                                ("params.txt", "max_latency_ns"), ("params.txt", "max_latency_ns 2e3"),
+                                ("params.txt", "reset_on core bogus 1 2"), ("params.txt", "reset_on rx3 sram_write 1 2"),
+                                ("params.txt", "rx_stall 8 100 100"), ("params.txt", "rx_reset_at_ns 2"),
+                                ("host.txt", "RESET core 100 first=bogus"), ("host.txt", "RESET rx1 100 later=sram_write"),
+                                ("host.txt", "WAIT_RESET nowhere"), ("rx_0.txt", "12 00 wait_up wait_up"),
+                                ("rx_0.txt", "12 00 er=1 er=2")):
             copy = self.folder / "bad"
             if copy.exists():
                 shutil.rmtree(copy)
@@ -167,6 +173,33 @@ class SramReadTest(unittest.TestCase):
         self.assertEqual(self.reads_line(self.core_reset_case(200000)), ["R 0052 00000000 ffffffff"])
         self.assertEqual(self.reads_line(self.core_reset_case(0)), ["R 0052 00000014 ffffffff"])
         self.assertEqual(self.reads_line(self.core_reset_case(44000)), ["RANGE 0000000a 0000000c 0052"])
+
+
+class NewLossTest(unittest.TestCase):
+    def test_fifo_full_frame_counts_only_its_drop(self):
+        case, rng = generate_cases.new_case("fifo", "both")
+        generate_cases.all_attachment(case, rng)
+        case.go_live()
+        record = case.send(2, generate_cases.customer_frame(2, 64, seed=1), fifo_full=True)
+        self.assertEqual(record.alternatives(), [{("event", 2, Event.RX_FIFO_FULL): 1}])
+        self.assertEqual(case.expected_tx()[3], [])
+
+    def test_sram_words_counts_register_pairs(self):
+        program = host.HostProgram()
+        program.write(host.REG_SRAM_ADDR, 5)
+        program.write(host.REG_SRAM_WDATA, 1)
+        program.write(host.REG_SRAM_WDATA, 2)
+        program.write(host.REG_SRAM_WDATA, 3)
+        program.sram_writes([(9, 0x123456789)])
+        self.assertEqual(program.sram_words(), 2)
+
+    def test_testbench_time(self):
+        program = host.HostProgram()
+        program.phase = "live"
+        program.write(host.REG_SCRATCH, 1)
+        program.wait_ns(1000)
+        program.reset("core", 500)
+        self.assertEqual(host.testbench_ns(program.phases["live"]), 300 + 56 * 100 + 1000)
 
 
 class CommittedCaseTest(unittest.TestCase):
