@@ -23,13 +23,33 @@ Line                                           Meaning
 ``drift <port> <decimal>``                     ppm change per millisecond, default 0
 ``timeout_us <decimal>``                       simulated time limit after the last stimulus
 ``seed <decimal>``                             seed for the testbench's own random choices
-``core_reset_at_ns <decimal>``                 pulse the core_clk reset alone (the testbench
-                                               forces the synchronizer input)
-``lookup_reset_at_ns <decimal>``               the same for lookup_clk
-``reg_reset_at_ns <decimal>``                  the same for reg_clk
+``core_reset_at_ns <decimal> [<length_ns>]``   pulse the core_clk reset alone (the testbench
+                                               forces the synchronizer input), 200 ns by default
+``lookup_reset_at_ns <decimal> [<length_ns>]`` the same for lookup_clk
+``reg_reset_at_ns <decimal> [<length_ns>]``    the same for reg_clk
+``rx_reset_at_ns <port> <decimal> [<len>]``    the same for the receive side (rx_clk) of one port
+``reset_on <domain> <transfer> <from_ns>``     reset core, lookup or reg alone ``delay`` ns after
+``<delay> [<length_ns>]``                      the first core_clk edge from ``from_ns`` on that
+                                               carries the transfer (see below)
+``rx_stall <port> <start_ns> <length_ns>``     hold the consumer of the port's receive stream
 ``clock_stop <port> <start_ns> <length_ns>``   stop that PHY's receive clock
 ``max_latency_ns <decimal>``                   fails the case if any frame's latency exceeds it
 =============================================  =================================================
+
+The transfers are seen at the core_clk ports of the top level.
+
+==================  ===========================  ==========================================
+Transfer            Port                         Edge that ``reset_on`` counts from
+==================  ===========================  ==========================================
+``sram_write``      SRAM controller write port   the edge that takes the word
+``imp_commit``      imposition commit port       the edge that takes the commit
+``lookup_request``  lookup request port          the edge that offers a new request
+``desc_write``      descriptor write port        the edge that offers a new write
+==================  ===========================  ==========================================
+
+A delay below 8 ns after an offering edge therefore asserts the reset before
+the first edge that can take the transfer. A ``reset_on`` line that never
+fires fails the case.
 
 Latency is measured for every frame that the scoreboard matches. It runs from
 the RXC falling edge that carries the last FCS nibble of the ingress frame to
@@ -68,7 +88,18 @@ Line                                    Meaning
 ``FENCE``                               write REG_FENCE and poll it until bit 0 clears
 ``SRAM_BURST <addr> <count>``           the next ``count`` lines are 36-bit words written from
                                         ``addr`` upwards in one SPI burst
+``RESET <domain> <length_ns> [checks]`` start a reset of one domain (``core``, ``lookup``, ``reg``
+                                        or ``rx0`` to ``rx7``) and go on at once
+``WAIT_RESET <domain>``                 wait until the domain next leaves reset, so the next
+                                        operation starts in its first cycle out of reset
 ======================================  =========================================================
+
+A check on a ``RESET`` line is ``first=<transfer>`` or ``later=<transfer>``,
+with the transfers of ``reset_on``. After the domain leaves reset the first
+core_clk cycle in which that port is ready must carry the transfer
+(``first``), or the transfer must come at some later cycle (``later``). The
+report gives the cycle count for both. ``later`` is used where the source of
+the transfer is reset too, so that it restarts on its own time.
 
 The mask of an ``R`` line is never 0. A counter that the model predicts
 exactly is read with mask ``ffffffff``, and any other ``R`` line checks
@@ -88,8 +119,11 @@ rx_<p>.txt
 One frame per line: ``<gap> <bytes>``. ``gap`` is the decimal number of idle
 byte times before the preamble (at least 12). ``bytes`` runs from the
 destination address to the FCS inclusive, so a bad FCS is written as such. An
-optional third field ``er=<decimal>`` asserts RX_ER at that byte. The PHY model
-adds preamble and start delimiter.
+optional field ``er=<decimal>`` asserts RX_ER at that byte. An optional field
+``wait_up`` holds the frame, after its gap, until the port's receive side has
+gone down and come up again since the previous frame began, and starts the
+preamble at the first byte boundary after its receive FIFO write side runs
+again. The PHY model adds preamble and start delimiter.
 
 tx_<p>.txt
 ----------
@@ -125,6 +159,9 @@ Each counter is then checked in one of three ways.
   counters of an old and a new rewrite index. A frame that may be lost without
   counting rules out a sum check.
 * As a range, with a ``RANGE`` line, when neither applies.
+
+A frame that starts while its receive FIFO is full is dropped whole by the
+MAC, so it counts only RX_FIFO_FULL and reads nothing.
 
 The final phase reads every event counter of a port that can count anything,
 so a counter expected to stay at 0 is checked too. CLOCK_LOSS counts once for

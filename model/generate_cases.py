@@ -1219,8 +1219,9 @@ def first_access_lookup(variant):
 def first_access_reg(variant):
     case, rng, shadows = first_access_setup("first_access_reg", variant, (
         "Three reg_clk resets alone while every port sends. After each, the host starts an SPI access in "
-        "the first reg_clk cycle out of reset: a SCRATCH write, a rewrite entry commit, and an SRAM word "
-        "that changes a result. Frames show the new rewrite entry and the new result."))
+        "the first reg_clk cycle out of reset: a SCRATCH write read back at once, a rewrite entry commit, "
+        "and an SRAM word that changes a result. Frames show the new rewrite entry and the new result. "
+        "SCRATCH is not read at the end, because the later resets clear it."))
     used = set()
     labels = {}
     for port in range(4):
@@ -1257,7 +1258,6 @@ def first_access_reg(variant):
             ending = case.cursor_ns[port] + (150 + PREAMBLE_BYTES + 48) * case.byte_ns(port) + LOOKUP_NS
             case.send(port, frame, gap=150, states=[after] if ending > done + 5000 else [before, after])
             k += 1
-    case.extra_reads.append((host.REG_SCRATCH, 0x13579BDF, host.FULL))
     return case
 
 

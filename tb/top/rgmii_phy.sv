@@ -84,7 +84,7 @@ module rgmii_phy #(
     edge_ns = edge_ns + 2.0 * half_ns;
   endtask
 
-  int down_count_at_end = 0;
+  int down_count_at_start = 0;   // receive side drops seen before the previous frame began
 
   task automatic send_frame(rx_frame frame);
     cut = 0;
@@ -92,15 +92,19 @@ module rgmii_phy #(
 
     // The preamble starts at the first byte boundary after the receive side is up again
     if (frame.wait_up) begin
-      while (rx_down_count[PORT] == down_count_at_end || !rx_up[PORT]) send_byte(0, 0, 8'h00);
+      real limit_ns = $realtime + timeout_us * 1000.0;
+      while ((rx_down_count[PORT] == down_count_at_start || !rx_up[PORT]) && $realtime < limit_ns)
+        send_byte(0, 0, 8'h00);
+      if ($realtime >= limit_ns)
+        fail($sformatf("rx_%0d: the receive side did not go down and come up again within %0.1f us", PORT, timeout_us));
       wait_up_start_ns[PORT] = $realtime;
     end
+    down_count_at_start = rx_down_count[PORT];
     for (int i = 0; i < 7; i++) send_byte(1, 0, 8'h55);
     send_byte(1, 0, 8'hD5);
     foreach (frame.data[i]) send_byte(1, i == frame.error_at, frame.data[i]);
     last_rx_byte_ns[PORT] = $realtime;
     rx_frames_ended[PORT]++;
-    down_count_at_end = rx_down_count[PORT];
   endtask
 
   initial begin

@@ -330,6 +330,8 @@ module tb_top;
       default: rx_reset_hold[domain - RX_DOMAIN] = 1'b1;
     endcase
     #(length_ns);
+    if (domain_running(domain))
+      fail($sformatf("reset: the %s domain is not in reset at the end of its pulse", domain_name(domain)));
     case (domain)
       0: release dut.core_arst_n;
       1: release dut.lookup_arst_n;

@@ -48,10 +48,24 @@ We run a case in this order:
    This must happen within `timeout_us` of the last stimulus.
 
 A domain reset forces `core_arst_n`, `lookup_arst_n` or `reg_arst_n` low for
-200 ns. A frame that leaves a port damaged within that pulse plus 100 ns is
+200 ns, or for the length the case gives. A receive-side reset forces the
+input of the port's rx_clk reset synchronizer in `mac_port`. A reset comes
+from a time in `params.txt`, from a `reset_on` line, which waits for a
+transfer at a core_clk port of the top level and fires a set delay after its
+edge, or from a `RESET` line of the host program, which starts it and goes on
+at once. `WAIT_RESET` holds the host program until the domain's synchronized
+reset is released, so the next SPI transaction begins with CS# falling in the
+first reg_clk cycle out of reset when the domain is reg_clk. The testbench
+fails a case whose reset has not reached the domain by the end of its pulse. A frame that leaves a port damaged within that pulse plus 100 ns is
 counted as cut by reset instead of failing the FCS check, because the spec
 allows a core_clk reset to lose frames. The scoreboard then needs the model to
 mark such a frame optional.
+
+A receive stall (`rx_stall`) forces the parser's `rx_ready` register low, so
+the MAC sees a consumer that takes nothing and its receive FIFO fills. A frame
+marked `wait_up` is held until the port's receive FIFO write side (`wr_running`
+in `mac_port`) has dropped and risen again since the previous frame began, and
+its preamble starts at the next byte boundary. A frame that waits longer than `timeout_us` fails the case.
 
 A PHY clock stop holds RXC, RX_CTL and RXD low. Byte times go on passing
 during the stop, so every later frame starts at the time the case gives it. A
@@ -83,6 +97,21 @@ core_clk edge 0 returns data that are valid at the FPGA pins from 28.5 ns to
 Edge 3 sees the previous word or a random value, which the stub's early-capture
 fault shows.
 
+Each MDIO bus has a clause 22 PHY management model for the four PHYs of its
+side. The PHY of port p answers at address 1 + (p mod 4), and its register r
+resets to `{p[2:0], r[4:0], 8'h5A}` whenever its side's PHY reset is asserted.
+An address with no PHY reads as 0xFFFF through the pull-up. The model drives
+MDIO weakly, so a strong FPGA driver always wins, and it finds the FPGA
+driving during the turnaround and data of a read by flipping its own value
+for 1 ps, as the SRAM model does.
+
+| Figure | Value |
+|---|---|
+| MDIO valid after the MDC rising edge (PHY output) | 300 ns |
+| MDIO setup and hold at the MDC rising edge (FPGA output) | 10 ns, 10 ns |
+| MDC period, high time | at least 400 ns, 160 ns |
+| Preamble | 32 ones |
+
 The model drives `sram_dq` with a weak driver from the top module, because
 strengths do not pass through ports in Verilator. At each edge where it
 matters, it flips the weak value for 1 ps and treats the bits that do not
@@ -103,6 +132,10 @@ only at core_clk rising edges.
 | SRAM control | ADV/LD# high, unknown control or address while selected, setup or hold, clock period | not shown |
 | SPI | MISO changing more than 80 ns after the SCK rising edge, register read mismatch | stub faults `MISO`, `EARLY_CAPTURE` |
 | Latency | a frame above `max_latency_ns`, or with the limit set, a frame charged twice, an output with no earlier input, an input never charged, no frame measured | scratch copies of `latency_idle_hashed` (limit 100 ns, 1963 ns, gaps of 12, one bad FCS) |
+| MDIO PHY model | preamble under 32 bits, start or operation bits, write turnaround, the FPGA driving during a read, MDC period or high time, MDIO setup or hold | scratch copy of the model with a 33-bit preamble, see below |
+| Reset placement | a `RESET ... first=` whose first ready cycle carries no transfer, a checked transfer that never comes | scratch copy of `first_access_lookup_direct` |
+| Triggered reset | a `reset_on` line that never fires, a reset that has not reached its domain | scratch copy of `first_access_lookup_direct` |
+| Receive side | a `wait_up` frame whose receive side does not cycle within `timeout_us` | `first_access_rx` before the reset probe was fixed |
 | Run script | build error, crash, time-out | `--timeout 0.05` |
 
 ## Report
@@ -117,6 +150,10 @@ only at core_clk rising edges.
 | reads_issued | `u_sram.reads_issued` advance from traffic start to the last bus beat, per microsecond |
 | sram pins | reads and writes seen by the SRAM model over the whole case |
 | sram write wait | `u_sram.write_wait_max`, the longest wait of a host write since the last core_clk reset |
+| mdio frames | complete management frames seen by each side's PHY model |
+| reset_on | the time after traffic start at which each triggered reset fired |
+| placement | for every `RESET` check, the first ready cycle of the port and the cycles from it to the transfer |
+| rx_p | the start of a `wait_up` frame |
 | latency | count, maximum and mean over the matched frames, then one line per frame with its egress port, ingress port and line of `rx_<p>.txt` |
 
 ## Limits
