@@ -57,7 +57,7 @@ where a budget or a report is wrong.
      - high
      - Both sides of a crossing FIFO restart together through a handshake, and
        the reader discards up to the next start of frame.
-     - Top level: ``rx_clock_stop_even`` and ``rx_clock_stop_odd`` pass. Unit: MAC ``clock_stop`` at FIFO offsets 0 to 15, restart at +/-100 ppm, passes.
+     - Top level: ``rx_clock_stop_even`` and ``rx_clock_stop_odd`` pass. ``first_access_rx`` resets each receive side alone in mid-frame, the cut frame counts RX_ABORT and a frame started in the first rx_clk cycle in which the FIFO runs again passes, both variants. Unit: MAC ``clock_stop`` at FIFO offsets 0 to 15, restart at +/-100 ppm, passes.
    * - R6
      - A core_clk or lookup_clk reset alone loses reads in flight, contexts
        never retire, and a reused context takes an older read's data.
@@ -65,19 +65,19 @@ where a budget or a report is wrong.
      - Tags carry context and both epochs, stale responses are discarded,
        contexts are not reused before their last read, and waiting frames get
        LOOKUP_RESET drops.
-     - Top level: ``reset_core_*`` and ``reset_lookup_*`` pass. Unit: lookup reset sweeps, two resets 0 to 40 cycles apart in every domain order, pass. The pipeline model passes with both resets.
+     - Top level: ``reset_core_*``, ``reset_lookup_*`` and ``first_access_lookup_*`` (requests and a descriptor commit held through a reset and taken in the first ready cycle) pass. ``reset_lookup_sweep_*`` fires the reset 0.5 to 15.5 ns after a core_clk edge that offers a request or a descriptor write and fails in both variants: all 16 descriptor writes are lost and 4 requests per port end without a count. Unit: lookup reset sweeps, two resets 0 to 40 cycles apart in every domain order, pass. The pipeline model passes with both resets.
    * - R7
      - A core_clk reset between an SRAM write's address and its data stores
        zeros and kills the other label of a direct word.
      - high
      - An accepted write completes before reset takes effect. The completion
        count is kept in reg_clk and a sticky flag reports a lost write.
-     - Unit: SRAM controller reset swept over 97 points of a write, every word whole old or whole new, passes. Not run at the top level.
+     - Unit: SRAM controller reset swept over 97 points of a write, every word whole old or whole new, passes. Top level: ``reset_in_writes_*`` fires a core_clk reset 0.5 to 35.5 ns after the controller takes each of eight host words, with traffic running, and afterwards every word has its new value and the other label of each direct word keeps its result, passes. ``first_access_core_*`` holds a word across a reset, passes.
    * - R8
      - A reg_clk reset after a staged request has been raised commits zeros.
      - medium
      - Staged data behind a raised request are not reset.
-     - Unit: host reg_clk reset swept over 81 points of a write handshake, passes. Top level: ``reset_reg_*`` pass.
+     - Unit: host reg_clk reset swept over 81 points of a write handshake, passes. Top level: ``reset_reg_*`` pass, and ``first_access_reg_*`` starts an SPI access in the first reg_clk cycle after each of three resets (SCRATCH, a rewrite commit, an SRAM word), passes.
    * - R9
      - A 'next' on the bottom label reads the IP header as a label, and an
        eight-label stack iterates without limit.
@@ -215,4 +215,8 @@ where a budget or a report is wrong.
        writes do, and reset only blocks a new commit.
      - Unit: ingress ``commit_reset`` sweeps the reset over 26 placements
        around the burst, whole old or whole new entry every time, passes
-       (the old RTL left 10 wrong). Not run at the top level.
+       (the old RTL left 10 wrong). Top level: ``reset_in_writes_*`` fires a
+       core_clk reset 0.5 to 28.5 ns after the ingress takes each of eight
+       commits, with traffic running, and every entry has its new value
+       afterwards, passes. ``first_access_core_*`` holds a commit across a
+       reset, passes.

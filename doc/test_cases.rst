@@ -182,6 +182,33 @@ The following rules fix counts that timing alone would leave open.
   a change to the case breaks that agreement, the generator falls back to an
   exact sum of TX_OK and EGRESS_FULL and says so in ``host.txt``.
 
+Stalls and resets
+-----------------
+
+These rules fix the outcomes of the receive stall and reset cases.
+
+* A receive FIFO holds 16 beats and the stream register one more, so a
+  consumer held for 1.0 us at line rate loses nothing. Held longer, the FIFO
+  is taken to be full from 2.5 us after the hold begins until 200 ns before
+  it ends. A frame whose preamble starts in that time counts exactly one
+  RX_FIFO_FULL and nothing else. A frame that overlaps the first 2.5 us may
+  pass, be cut (RX_ABORT) or count RX_FIFO_FULL, and a frame that starts
+  within 1 us after the hold may pass or count RX_FIFO_FULL. The sum of the
+  egress TX_OK, RX_FIFO_FULL and RX_ABORT is exact, so a frame lost without
+  a count fails the case.
+* A lookup request issued while lookup_clk is in reset waits and is resolved
+  normally. Only a request issued from 2 us before the reset asserts to
+  200 ns after may end as LOOKUP_RESET.
+* An SRAM word taken by the controller, or an imposition commit taken by the
+  ingress, before a core_clk reset asserts completes, so it is expected with
+  its new value after the receive sides have come back. In the direct
+  variant the other label of a written word must keep its result.
+* In a lookup_clk reset sweep every frame of a port either leaves or counts
+  LOOKUP_RESET or INGRESS_OVERFLOW, so their sum is exact, and every
+  descriptor commit must land.
+* A register write that reaches core_clk while it is in reset waits and is
+  served after the reset.
+
 SRAM read count
 ---------------
 
