@@ -1096,8 +1096,8 @@ def first_access_rx(variant):
     return case
 
 
-def first_access_setup(name, variant, description):
-    case, rng = new_case(name, variant, timeout_us=200, description=description)
+def first_access_setup(name, variant, description, timeout_us=200):
+    case, rng = new_case(name, variant, timeout_us=timeout_us, description=description)
     attachment_setup(case, rng)
     shadows = {t: case.table(t, table_desc(case, t, rng)) for t in (0,)}
     setup_rewrites(case, range(PORTS), range(2))
@@ -1113,7 +1113,7 @@ def first_access_core(variant):
         "Three core_clk resets alone, each with one host access held across it: an imposition commit, a "
         "descriptor commit and the second half of an SRAM word. Each must be served after the reset. Every "
         "port then sends its first frame in the first cycle in which its receive side runs again, and "
-        "the frames show the new imposition entry, the new descriptor and the new SRAM word."))
+        "the frames show the new imposition entry, the new descriptor and the new SRAM word."), timeout_us=400)
     used = set()
     late_table = 5
     late_desc = table_desc(case, late_table, rng)

@@ -719,6 +719,8 @@ package tb_pkg;
     case_file file = new($sformatf("%s/rx_%0d.txt", directory, port));
     string tokens[$];
     string line;
+    int error_at;
+    bit bad;
 
     if (!missing(file)) while (file.next(tokens, line)) begin
       rx_frame frame = new();
@@ -730,20 +732,19 @@ package tb_pkg;
         continue;
       end
       frame.data = bytes.data;
-      begin
-        bit bad = 0;
-        for (int i = 2; i < tokens.size(); i++) begin
-          if (tokens[i] == "wait_up" && !frame.wait_up)
-            frame.wait_up = 1;
-          else if (tokens[i].len() < 4 || tokens[i].substr(0, 2) != "er=" || frame.error_at >= 0
-                   || !parse_count(tokens[i].substr(3, tokens[i].len() - 1), frame.error_at)
-                   || frame.error_at >= frame.data.size())
-            bad = 1;
-        end
-        if (bad) begin
-          parse_error(file, line);
-          continue;
-        end
+      bad = 0;
+      for (int i = 2; i < tokens.size(); i++) begin
+        if (tokens[i] == "wait_up" && !frame.wait_up)
+          frame.wait_up = 1;
+        else if (tokens[i].len() >= 4 && tokens[i].substr(0, 2) == "er=" && frame.error_at < 0
+                 && parse_count(tokens[i].substr(3, tokens[i].len() - 1), error_at) && error_at < frame.data.size())
+          frame.error_at = error_at;
+        else
+          bad = 1;
+      end
+      if (bad) begin
+        parse_error(file, line);
+        continue;
       end
       rx_frames[port].items.push_back(frame);
     end
