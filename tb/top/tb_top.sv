@@ -134,6 +134,20 @@ module tb_top;
   real    last_beat_ns = 0.0;
   bit     bus_in_frame = 0;
 
+  // Cycles from a port's frame being offered to the bus arbiter until it is taken
+  longint bus_wait [PORTS];
+  longint longest_bus_wait [PORTS];
+
+`ifndef ENPING_STUB
+  always @(posedge core_clk)
+    if (traffic_started)
+      for (int p = 0; p < PORTS; p++) begin
+        if (dut.u_ingress.u_bus.slot_valid[p] && !dut.u_ingress.u_bus.take[p]) bus_wait[p]++;
+        else bus_wait[p] = 0;
+        if (bus_wait[p] > longest_bus_wait[p]) longest_bus_wait[p] = bus_wait[p];
+      end
+`endif
+
   always @(posedge core_clk) begin
     if (traffic_started) begin
       core_cycles++;
@@ -493,6 +507,9 @@ module tb_top;
                 switches, switches_with_idle, longest_idle_run);
     end
     $fdisplay(handle, "peak ctx_in_use %0d", peak_contexts);
+    $fdisplay(handle, "longest wait of a released frame for the bus (cycles): %0d %0d %0d %0d %0d %0d %0d %0d",
+              longest_bus_wait[0], longest_bus_wait[1], longest_bus_wait[2], longest_bus_wait[3],
+              longest_bus_wait[4], longest_bus_wait[5], longest_bus_wait[6], longest_bus_wait[7]);
     $fdisplay(handle, "rx clock offsets measured after traffic start (ppm): %s", measured_ppm());
     if (first_beat_cycle < 0) reads_at_last_beat = longint'(dut.u_sram.reads_issued);
     $fdisplay(handle, "reads_issued %0d from traffic start to last beat: %0.2f per us",

@@ -146,6 +146,7 @@ only at core_clk rising edges.
 | bus beats | `u_ingress.bus_valid` cycles over the window from the first to the last beat after traffic start |
 | frame switches | start of frame after another frame, with the longest idle run between two frames |
 | peak ctx_in_use | highest `u_lookup.ctx_in_use` after traffic start |
+| bus wait | per port, the longest run of cycles in which the bus arbiter had the port's released frame and did not take it |
 | rx clock offsets | rate of each PHY's rising edges since traffic start |
 | reads_issued | `u_sram.reads_issued` advance from traffic start to the last bus beat, per microsecond |
 | sram pins | reads and writes seen by the SRAM model over the whole case |
