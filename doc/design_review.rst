@@ -65,7 +65,7 @@ where a budget or a report is wrong.
      - Tags carry context and both epochs, stale responses are discarded,
        contexts are not reused before their last read, and waiting frames get
        LOOKUP_RESET drops.
-     - Top level: ``reset_core_*``, ``reset_lookup_*`` and ``first_access_lookup_*`` (requests and a descriptor commit held through a reset and taken in the first ready cycle) pass. ``reset_lookup_sweep_*`` fires the reset 0.5 to 15.5 ns after a core_clk edge that offers a request or a descriptor write and fails in both variants: all 16 descriptor writes are lost and 4 requests per port end without a count. Unit: lookup reset sweeps, two resets 0 to 40 cycles apart in every domain order, pass. The pipeline model passes with both resets.
+     - Top level: ``reset_core_*``, ``reset_lookup_*`` and ``first_access_lookup_*`` (requests and a descriptor commit held through a reset and taken in the first ready cycle) pass. ``reset_lookup_sweep_*`` fires the reset 0.5 to 15.5 ns after a core_clk edge that offers a request or a descriptor write and fails in both variants: all 16 descriptor writes are lost, while every request taken is answered or counted. Unit: lookup reset sweeps, two resets 0 to 40 cycles apart in every domain order, pass. The pipeline model passes with both resets.
    * - R7
      - A core_clk reset between an SRAM write's address and its data stores
        zeros and kills the other label of a direct word.

@@ -1343,9 +1343,9 @@ def reset_lookup_sweep(variant):
     points = 16
     case, rng, shadows = first_access_setup("reset_lookup_sweep", variant, (
         "lookup_clk resets alone, fired 0.5 to 15.5 ns after a core_clk edge that offers a lookup request or "
-        "a descriptor write, while ports 0 to 3 send labeled frames at line rate. Every request taken is "
-        "answered or counted, and every descriptor write lands: each commit makes a new table valid, "
-        "and frames through every such table pass afterwards."))
+        "a descriptor write, while ports 0 to 3 send labeled frames at line rate to ports 4 to 7. Every "
+        "request taken is answered or counted, and every descriptor write lands: each commit makes a new "
+        "table valid, and frames from port 0 through every such table reach ports 1 to 3 afterwards."))
     used = set()
     labels = {}
     for port in range(4):
@@ -1358,7 +1358,7 @@ def reset_lookup_sweep(variant):
         late_shadow = (tables.HashedTable if case.engine.hashed else tables.DirectTable)(desc, case.engine.sram)
         through, inner = fresh_label(rng, used), inner_label(rng, set())
         shadows[0].insert(through, result_next(table))
-        late_shadow.insert(inner, result_terminate(4 + i % 4, i & 1))
+        late_shadow.insert(inner, result_terminate(1 + i % 3, i & 1))
         late.append((table, desc, through, inner))
     case.go_live()
 
