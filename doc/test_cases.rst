@@ -15,26 +15,26 @@ starts once every port has been idle for 20 us, and it reads the counters.
 params.txt
 ----------
 
-=============================================  =================================================
-Line                                           Meaning
-=============================================  =================================================
-``variant direct|hashed|both``                 variants the case applies to
-``ppm <port> <decimal>``                       rx clock offset of a PHY model, default 0
-``drift <port> <decimal>``                     ppm change per millisecond, default 0
-``timeout_us <decimal>``                       simulated time limit after the last stimulus
-``seed <decimal>``                             seed for the testbench's own random choices
-``core_reset_at_ns <decimal> [<length_ns>]``   pulse the core_clk reset alone (the testbench
-                                               forces the synchronizer input), 200 ns by default
-``lookup_reset_at_ns <decimal> [<length_ns>]`` the same for lookup_clk
-``reg_reset_at_ns <decimal> [<length_ns>]``    the same for reg_clk
-``rx_reset_at_ns <port> <decimal> [<len>]``    the same for the receive side (rx_clk) of one port
-``reset_on <domain> <transfer> <from_ns>``     reset core, lookup or reg alone ``delay`` ns after
-``<delay> [<length_ns>]``                      the first core_clk edge from ``from_ns`` on that
-                                               carries the transfer (see below)
-``rx_stall <port> <start_ns> <length_ns>``     hold the consumer of the port's receive stream
-``clock_stop <port> <start_ns> <length_ns>``   stop that PHY's receive clock
-``max_latency_ns <decimal>``                   fails the case if any frame's latency exceeds it
-=============================================  =================================================
+==========================================================  ====================================================
+Line                                                        Meaning
+==========================================================  ====================================================
+``variant direct|hashed|both``                              variants the case applies to
+``ppm <port> <decimal>``                                    rx clock offset of a PHY model, default 0
+``drift <port> <decimal>``                                  ppm change per millisecond, default 0
+``timeout_us <decimal>``                                    simulated time limit after the last stimulus
+``seed <decimal>``                                          seed for the testbench's own random choices
+``core_reset_at_ns <at> [<length>]``                        pulse the core_clk reset alone (the testbench
+                                                            forces the synchronizer input), 200 ns by default
+``lookup_reset_at_ns <at> [<length>]``                      the same for lookup_clk
+``reg_reset_at_ns <at> [<length>]``                         the same for reg_clk
+``rx_reset_at_ns <port> <at> [<length>]``                   the same for the receive side (rx_clk) of one port
+``reset_on <domain> <transfer> <from> <delay> [<length>]``  reset core, lookup or reg alone ``delay`` ns after
+                                                            the first core_clk edge from ``from`` on that
+                                                            carries the transfer (see below)
+``rx_stall <port> <start_ns> <length_ns>``                  hold the consumer of the port's receive stream
+``clock_stop <port> <start_ns> <length_ns>``                stop that PHY's receive clock
+``max_latency_ns <decimal>``                                fails the case if any frame's latency exceeds it
+==========================================================  ====================================================
 
 The transfers are seen at the core_clk ports of the top level.
 
@@ -88,8 +88,8 @@ Line                                    Meaning
 ``FENCE``                               write REG_FENCE and poll it until bit 0 clears
 ``SRAM_BURST <addr> <count>``           the next ``count`` lines are 36-bit words written from
                                         ``addr`` upwards in one SPI burst
-``RESET <domain> <length_ns> [checks]`` start a reset of one domain (``core``, ``lookup``, ``reg``
-                                        or ``rx0`` to ``rx7``) and go on at once
+``RESET <domain> <ns> [<checks>]``      start a reset of one domain (``core``, ``lookup``, ``reg``
+                                        or ``rx0`` to ``rx7``) for ``ns`` and go on at once
 ``WAIT_RESET <domain>``                 wait until the domain next leaves reset, so the next
                                         operation starts in its first cycle out of reset
 ======================================  =========================================================
