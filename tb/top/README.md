@@ -134,7 +134,7 @@ only at core_clk rising edges.
 | Latency | a frame above `max_latency_ns`, or with the limit set, a frame charged twice, an output with no earlier input, an input never charged, no frame measured | scratch copies of `latency_idle_hashed` (limit 100 ns, 1963 ns, gaps of 12, one bad FCS) |
 | MDIO PHY model | preamble under 32 bits, start or operation bits, write turnaround, the FPGA driving during a read, MDC period or high time, MDIO setup or hold | scratch copies of `mdio`: the master releasing MDIO one bit late (FPGA drives during bit 15 of a read), the model expecting 33 preamble bits |
 | Reset placement | a `RESET ... first=` whose first ready cycle carries no transfer, a checked transfer that never comes | scratch copy of `first_access_lookup_direct` with `first=desc_write` on a reset that holds no descriptor write |
-| Triggered reset | a `reset_on` line that never fires, a reset that has not reached its domain | the same copy with `reset_on reg sram_write` and no SRAM write |
+| Triggered reset | a `reset_on` line that never fires, a reset that has not reached its domain | the same copy with `reset_on reg sram_write` and no SRAM write, and `selftest/loopback` with `rx_reset_at_ns` on the stub, which has no receive reset |
 | Receive side | a `wait_up` frame whose receive side does not cycle within `timeout_us` | `first_access_rx` while the wait still counted drops from the end of the previous frame |
 | Run script | build error, crash, time-out | `--timeout 0.05` |
 
