@@ -15,21 +15,41 @@ starts once every port has been idle for 20 us, and it reads the counters.
 params.txt
 ----------
 
-=============================================  =================================================
-Line                                           Meaning
-=============================================  =================================================
-``variant direct|hashed|both``                 variants the case applies to
-``ppm <port> <decimal>``                       rx clock offset of a PHY model, default 0
-``drift <port> <decimal>``                     ppm change per millisecond, default 0
-``timeout_us <decimal>``                       simulated time limit after the last stimulus
-``seed <decimal>``                             seed for the testbench's own random choices
-``core_reset_at_ns <decimal>``                 pulse the core_clk reset alone (the testbench
-                                               forces the synchronizer input)
-``lookup_reset_at_ns <decimal>``               the same for lookup_clk
-``reg_reset_at_ns <decimal>``                  the same for reg_clk
-``clock_stop <port> <start_ns> <length_ns>``   stop that PHY's receive clock
-``max_latency_ns <decimal>``                   fails the case if any frame's latency exceeds it
-=============================================  =================================================
+==========================================================  ====================================================
+Line                                                        Meaning
+==========================================================  ====================================================
+``variant direct|hashed|both``                              variants the case applies to
+``ppm <port> <decimal>``                                    rx clock offset of a PHY model, default 0
+``drift <port> <decimal>``                                  ppm change per millisecond, default 0
+``timeout_us <decimal>``                                    simulated time limit after the last stimulus
+``seed <decimal>``                                          seed for the testbench's own random choices
+``core_reset_at_ns <at> [<length>]``                        pulse the core_clk reset alone (the testbench
+                                                            forces the synchronizer input), 200 ns by default
+``lookup_reset_at_ns <at> [<length>]``                      the same for lookup_clk
+``reg_reset_at_ns <at> [<length>]``                         the same for reg_clk
+``rx_reset_at_ns <port> <at> [<length>]``                   the same for the receive side (rx_clk) of one port
+``reset_on <domain> <transfer> <from> <delay> [<length>]``  reset core, lookup or reg alone ``delay`` ns after
+                                                            the first core_clk edge from ``from`` on that
+                                                            carries the transfer (see below)
+``rx_stall <port> <start_ns> <length_ns>``                  hold the consumer of the port's receive stream
+``clock_stop <port> <start_ns> <length_ns>``                stop that PHY's receive clock
+``max_latency_ns <decimal>``                                fails the case if any frame's latency exceeds it
+==========================================================  ====================================================
+
+The transfers are seen at the core_clk ports of the top level.
+
+==================  ===========================  ==========================================
+Transfer            Port                         Edge that ``reset_on`` counts from
+==================  ===========================  ==========================================
+``sram_write``      SRAM controller write port   the edge that takes the word
+``imp_commit``      imposition commit port       the edge that takes the commit
+``lookup_request``  lookup request port          the edge that offers a new request
+``desc_write``      descriptor write port        the edge that offers a new write
+==================  ===========================  ==========================================
+
+A delay below 8 ns after an offering edge therefore asserts the reset before
+the first edge that can take the transfer. A ``reset_on`` line that never
+fires fails the case.
 
 Latency is measured for every frame that the scoreboard matches. It runs from
 the RXC falling edge that carries the last FCS nibble of the ingress frame to
@@ -68,7 +88,18 @@ Line                                    Meaning
 ``FENCE``                               write REG_FENCE and poll it until bit 0 clears
 ``SRAM_BURST <addr> <count>``           the next ``count`` lines are 36-bit words written from
                                         ``addr`` upwards in one SPI burst
+``RESET <domain> <ns> [<checks>]``      start a reset of one domain (``core``, ``lookup``, ``reg``
+                                        or ``rx0`` to ``rx7``) for ``ns`` and go on at once
+``WAIT_RESET <domain>``                 wait until the domain next leaves reset, so the next
+                                        operation starts in its first cycle out of reset
 ======================================  =========================================================
+
+A check on a ``RESET`` line is ``first=<transfer>`` or ``later=<transfer>``,
+with the transfers of ``reset_on``. After the domain leaves reset the first
+core_clk cycle in which that port is ready must carry the transfer
+(``first``), or the transfer must come at some later cycle (``later``). The
+report gives the cycle count for both. ``later`` is used where the source of
+the transfer is reset too, so that it restarts on its own time.
 
 The mask of an ``R`` line is never 0. A counter that the model predicts
 exactly is read with mask ``ffffffff``, and any other ``R`` line checks
@@ -88,8 +119,11 @@ rx_<p>.txt
 One frame per line: ``<gap> <bytes>``. ``gap`` is the decimal number of idle
 byte times before the preamble (at least 12). ``bytes`` runs from the
 destination address to the FCS inclusive, so a bad FCS is written as such. An
-optional third field ``er=<decimal>`` asserts RX_ER at that byte. The PHY model
-adds preamble and start delimiter.
+optional field ``er=<decimal>`` asserts RX_ER at that byte. An optional field
+``wait_up`` holds the frame, after its gap, until the port's receive side has
+gone down and come up again since the previous frame began, and starts the
+preamble at the first byte boundary after its receive FIFO write side runs
+again. The PHY model adds preamble and start delimiter.
 
 tx_<p>.txt
 ----------
@@ -126,6 +160,9 @@ Each counter is then checked in one of three ways.
   counting rules out a sum check.
 * As a range, with a ``RANGE`` line, when neither applies.
 
+A frame that starts while its receive FIFO is full is dropped whole by the
+MAC, so it counts only RX_FIFO_FULL and reads nothing.
+
 The final phase reads every event counter of a port that can count anything,
 so a counter expected to stay at 0 is checked too. CLOCK_LOSS counts once for
 every clock stop.
@@ -144,6 +181,33 @@ The following rules fix counts that timing alone would leave open.
   frames admitted and 49 dropped, and the case checks these counts exactly. If
   a change to the case breaks that agreement, the generator falls back to an
   exact sum of TX_OK and EGRESS_FULL and says so in ``host.txt``.
+
+Stalls and resets
+-----------------
+
+These rules fix the outcomes of the receive stall and reset cases.
+
+* A receive FIFO holds 16 beats and the stream register one more, so a
+  consumer held for 1.0 us at line rate loses nothing. Held longer, the FIFO
+  is taken to be full from 2.5 us after the hold begins until 200 ns before
+  it ends. A frame whose preamble starts in that time counts exactly one
+  RX_FIFO_FULL and nothing else. A frame that overlaps the first 2.5 us may
+  pass, be cut (RX_ABORT) or count RX_FIFO_FULL, and a frame that starts
+  within 1 us after the hold may pass or count RX_FIFO_FULL. The sum of the
+  egress TX_OK, RX_FIFO_FULL and RX_ABORT is exact, so a frame lost without
+  a count fails the case.
+* A lookup request issued while lookup_clk is in reset waits and is resolved
+  normally. Only a request issued from 2 us before the reset asserts to
+  200 ns after may end as LOOKUP_RESET.
+* An SRAM word taken by the controller, or an imposition commit taken by the
+  ingress, before a core_clk reset asserts completes, so it is expected with
+  its new value after the receive sides have come back. In the direct
+  variant the other label of a written word must keep its result.
+* In a lookup_clk reset sweep every frame of a port either leaves or counts
+  LOOKUP_RESET or INGRESS_OVERFLOW, so their sum is exact, and every
+  descriptor commit must land.
+* A register write that reaches core_clk while it is in reset waits and is
+  served after the reset.
 
 SRAM read count
 ---------------
