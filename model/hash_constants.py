@@ -17,7 +17,7 @@ def _xorshift32(state):
     return state & 0xFFFFFFFF
 
 
-def _rank(rows):
+def rank(rows):
     rows = list(rows)
     rank = 0
     for bit in range(LABEL_BITS):
@@ -40,12 +40,61 @@ def _matrix(start):
         for _ in range(LABEL_BITS):
             state = _xorshift32(state)
             rows.append(state & ((1 << LABEL_BITS) - 1))
-        if _rank(rows) == LABEL_BITS:
+        if rank(rows) == LABEL_BITS:
             return rows
 
 
+def _order(start):
+    """A permutation of the label bits, drawn by Fisher-Yates."""
+    state = start
+    order = list(range(LABEL_BITS))
+    for i in range(LABEL_BITS - 1, 0, -1):
+        state = _xorshift32(state)
+        j = state % (i + 1)
+        order[i], order[j] = order[j], order[i]
+    return order
+
+
+def _nilpotent(start, order):
+    """Rows of a matrix that is strictly triangular when bits are taken in this order.
+
+    Row order[p] may only have bits order[p+1:]. Every column but order[0] gets
+    at least one bit, so every seed bit but one changes the seeded stage.
+    """
+    state = start
+    rows = [0] * LABEL_BITS
+    for p, bit in enumerate(order):
+        state = _xorshift32(state)
+        later = order[p + 1:]
+        rows[bit] = sum(1 << column for n, column in enumerate(later) if state >> n & 1)
+    for p in range(1, LABEL_BITS):
+        column = order[p]
+        if not any(row >> column & 1 for row in rows):
+            rows[order[p - 1]] |= 1 << column
+    return rows
+
+
+def _product(left, right):
+    """Rows of left x right over GF(2), rows as bit masks of columns."""
+    result = []
+    for row in left:
+        value = 0
+        for t in range(LABEL_BITS):
+            if row >> t & 1:
+                value ^= right[t]
+        result.append(value)
+    return result
+
+
+# The seeded stage is BASE x (I + N x diag(seed)). N is strictly triangular in
+# its own bit order, so the second factor is unit triangular for every seed and
+# the stage has full rank whatever the seed. BASE x N x diag(seed) gates column
+# i with seed bit i, so the hardware keeps the form BASE ^ (seed & SEEDED) with
+# SEEDED = BASE x N.
 BASE = [_matrix(0x1F3D5B79 + 0x9E3779B9 * k) for k in range(HASHES)]
-SEEDED = [_matrix(0x2545F491 + 0x6C8E9CF5 * k) for k in range(HASHES)]
+ORDER = [_order(0x61C88647 + 0x2545F491 * k) for k in range(HASHES)]
+NILPOTENT = [_nilpotent(0x2545F491 + 0x6C8E9CF5 * k, ORDER[k]) for k in range(HASHES)]
+SEEDED = [_product(BASE[k], NILPOTENT[k]) for k in range(HASHES)]
 MIX = [_matrix(0x3C6EF372 + 0x4F1BBCDC * k) for k in range(HASHES)]
 
 # A purely linear hash splits a large region into many small independent
@@ -57,11 +106,6 @@ SBOX = [0xC, 0x5, 0x6, 0xB, 0x9, 0x0, 0xA, 0xD, 0x3, 0xE, 0xF, 0x8, 0x4, 0x7, 0x
 def row_masks(which, seed):
     """Label mask of every output bit for one hash under one seed."""
     return [BASE[which][j] ^ (seed & SEEDED[which][j]) for j in range(LABEL_BITS)]
-
-
-def seed_full_rank(seed):
-    """True when the seeded stage of both hashes is a bijection of the label."""
-    return all(_rank(row_masks(which, seed)) == LABEL_BITS for which in range(HASHES))
 
 
 def _parity_rows(rows, value):

@@ -25,12 +25,10 @@ class SubTableTest(unittest.TestCase):
         second = {tables.linear_hash(1, x, seed) & 0xFFFF for x in coset}
         self.assertEqual((len(coset), len(first), len(second)), (256, 16, 16))
 
-        # The S-box spreads the same coset. Seed 0x2265b leaves both seeded stages at rank 19, so labels
-        # pair up on one bucket of each half and only 128 are reached, still far more than 16.
+        # The S-box spreads the same coset over 256 buckets in each half
         first = {tables.bucket_hash(0, x, seed) & 0xFFFF for x in coset}
         second = {tables.bucket_hash(1, x, seed) & 0xFFFF for x in coset}
-        pairs = {(tables.bucket_hash(0, x, seed) & 0xFFFF, tables.bucket_hash(1, x, seed) & 0xFFFF) for x in coset}
-        self.assertEqual((len(first), len(second), len(pairs)), (128, 128, 256))
+        self.assertEqual((len(first), len(second)), (256, 256))
 
     def test_fill_stops_at_failure(self):
         placed, longest, _ = occupancy.fill(16, 7, occupancy.random_labels(3, 33))

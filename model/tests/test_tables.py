@@ -42,6 +42,29 @@ class HashTest(unittest.TestCase):
             values = {hash_constants.bucket_hash(which, x, 0) for x in range(0, 1 << 20, 997)}
             self.assertEqual(len(values), len(range(0, 1 << 20, 997)))
 
+    def test_every_seed_gives_full_rank(self):
+        rng = random.Random(3)
+        seeds = [0, 0xFFFFF] + [1 << bit for bit in range(20)] + [rng.getrandbits(20) for _ in range(3000)]
+        for seed in seeds:
+            for which in range(2):
+                self.assertEqual(hash_constants.rank(hash_constants.row_masks(which, seed)), 20,
+                                 f"seed {seed:05x}, hash {which}")
+
+    def test_rank_check_catches_the_old_construction(self):
+        # Before, SEEDED was drawn at random like BASE, and most seeds lost rank
+        old = [hash_constants._matrix(0x2545F491 + 0x6C8E9CF5 * k) for k in range(2)]
+        rng = random.Random(3)
+        short = 0
+        for seed in [rng.getrandbits(20) for _ in range(200)]:
+            masks = [[hash_constants.BASE[k][j] ^ (seed & old[k][j]) for j in range(20)] for k in range(2)]
+            short += min(hash_constants.rank(m) for m in masks) < 20
+        self.assertGreater(short, 100)
+
+    def test_every_seed_bit_changes_a_hash(self):
+        for bit in range(20):
+            changed = [hash_constants.row_masks(k, 0) != hash_constants.row_masks(k, 1 << bit) for k in range(2)]
+            self.assertTrue(any(changed), f"seed bit {bit} changes neither hash")
+
     def test_seeded_stage_is_linear(self):
         rng = random.Random(1)
         for _ in range(50):
@@ -176,7 +199,7 @@ class SeedTest(unittest.TestCase):
         first = 0x2A5C3
         labels = self.crowded_labels(first)
         self.assertFalse(self.insert_all(first, labels))
-        second = next(seed for seed in range(1, 1 << 20) if seed != first and hash_constants.seed_full_rank(seed))
+        second = 0x5B1E7
         self.assertTrue(self.insert_all(second, labels))
 
     def test_constant_seed_would_keep_the_collision(self):

@@ -7,8 +7,8 @@ package mpls_hash_pkg;
   };
 
   localparam logic [19:0] HASH_SEEDED [2][20] = '{
-    '{20'h4b63a, 20'ha74ab, 20'h1b3ac, 20'h74626, 20'hdbbaf, 20'h75123, 20'h4501a, 20'h51a71, 20'h73f6c, 20'ha7191, 20'h2ea5d, 20'h4cf31, 20'hf4e18, 20'h3c23e, 20'ha56bc, 20'h1f2d2, 20'h01fef, 20'hca751, 20'hbe422, 20'hdf49d},
-    '{20'he5ef4, 20'h0112c, 20'h5acae, 20'h5e1be, 20'he8997, 20'hfc2c1, 20'h76c1a, 20'h58b38, 20'hc0ac9, 20'h49ffb, 20'h09ac6, 20'h16c6a, 20'h6cc44, 20'h7f08b, 20'hda2c8, 20'hfa28a, 20'h6fc4d, 20'h0fc42, 20'hbddfe, 20'hd7354}
+    '{20'h6ec65, 20'hf86ab, 20'hfa6a9, 20'h4bc3c, 20'h53a56, 20'h99a82, 20'hcba36, 20'h86460, 20'h30e3d, 20'hfb64b, 20'hff085, 20'h2fc35, 20'haa4bd, 20'h3c479, 20'ha9e75, 20'h3b0d1, 20'h786ab, 20'hefeaf, 20'h33615, 20'h7e421},
+    '{20'h00ee5, 20'h74529, 20'h4d453, 20'h4dab3, 20'ha98b7, 20'h6941a, 20'h19182, 20'h51b65, 20'h80ae6, 20'h4c8c4, 20'hcc883, 20'h5c168, 20'h84063, 20'h60ceb, 20'h105dd, 20'h88859, 20'h15784, 20'h3dd95, 20'h91119, 20'h94d8f}
   };
 
   localparam logic [19:0] HASH_MIX [2][20] = '{
