@@ -37,10 +37,12 @@ module lookup_engine
   input  logic [EPOCH_W-1:0] core_epoch,    // synchronized gray code
   output logic [EPOCH_W-1:0] lookup_epoch,
   output logic [5:0]         in_use,
-  output logic               stale_event
+  output logic               stale_event,
+  output logic               desc_done      // toggles once per descriptor written
 );
 
-  localparam int SLOTS = PORTS * PORT_CREDITS;
+  localparam int SEQ_W = $clog2(PORT_CREDITS);
+  localparam int SLOTS = PORTS << SEQ_W;
 
   // RUN STATE
   // A crossing end that is not running means that one side was reset or is
@@ -80,10 +82,11 @@ module lookup_engine
 
   logic                retire_valid;
   ctx_t                retire_ctx;
-  logic [2:0]          retire_port, retire_seq;
+  logic [2:0]          retire_port;
+  logic [SEQ_W-1:0]    retire_seq;
   verdict_t            retire_verdict;
 
-  logic [2:0]          next_seq [PORTS];
+  logic [SEQ_W-1:0]    next_seq [PORTS];
 
   // REQUEST HEAD
   lookup_req_t head;
@@ -175,14 +178,14 @@ module lookup_engine
       if (retire_valid) busy[retire_ctx] <= 1'b0;
       if (rsp_take) waiting[rsp_tag.ctx] <= 1'b0;
       if (issue_valid)  waiting[issue_ctx] <= 1'b1;
-      in_use <= in_use + 6'(take_new) - 6'(retire_valid);
+      in_use <= in_use + 6'(alloc_last) - 6'(retire_valid);
     end
 
   // CONTEXT STORE
   // The read is addressed from the crossing output, a cycle ahead of the
   // response register, and its data are registered again before the label
   // select because the block RAM output alone takes over 4 ns.
-  localparam int CONTEXT_W = LABEL_WINDOW * 20 + 9;
+  localparam int CONTEXT_W = LABEL_WINDOW * 20 + 6 + SEQ_W;
 
   (* ram_style = "block" *) logic [CONTEXT_W-1:0] context_mem [CONTEXTS];
   logic [CONTEXT_W-1:0] context_rd, r1_context;
@@ -214,6 +217,16 @@ module lookup_engine
     if (desc_we) desc_mem[head_write.index] <= desc_wd;
     desc_rd <= desc_mem[issue_table];
   end
+
+  // Without a reset, so that a lookup_clk reset never reads as a write done
+  /* verilator lint_off PROCASSINIT */
+  logic desc_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (desc_we) desc_toggle <= !desc_toggle;
+
+  assign desc_done = desc_toggle;
 
   // ISSUE PIPELINE
   logic              i1_valid, i2_valid;
@@ -322,7 +335,8 @@ module lookup_engine
   logic        r1_oor, r2_oor;
   logic [RSP_W-1:$bits(rsp_tag_t)] r1_data;
   logic [19:0] r2_label_next;
-  logic [2:0]  r2_port, r2_seq, r2_bottom;
+  logic [2:0]  r2_port, r2_bottom;
+  logic [SEQ_W-1:0] r2_seq;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -338,7 +352,7 @@ module lookup_engine
   logic [LABEL_WINDOW-1:0][19:0] r1_labels;
   logic [2:0] r1_index_next;
 
-  assign r1_labels = r1_context[CONTEXT_W-1:9];
+  assign r1_labels = r1_context[CONTEXT_W-1:CONTEXT_W-LABEL_WINDOW*20];
 
   always_ff @(posedge clk) begin
     r1_ctx        <= rsp_tag.ctx;
@@ -350,7 +364,7 @@ module lookup_engine
     r2_index      <= r1_index;
     r2_oor        <= r1_oor;
     r2_label_next <= r1_labels[r1_index_next];
-    {r2_port, r2_seq, r2_bottom} <= r1_context[8:0];
+    {r2_port, r2_seq, r2_bottom} <= r1_context[5+SEQ_W:0];
   end
 
   // RESULT SELECT
@@ -438,7 +452,7 @@ module lookup_engine
   (* ram_style = "block" *) verdict_t release_mem [SLOTS];
   verdict_t         release_rd;
   logic [SLOTS-1:0] slot_full;
-  logic [2:0]       head_seq [PORTS];
+  logic [SEQ_W-1:0] head_seq [PORTS];
   logic [PORTS-1:0] port_ready;
   logic [2:0]       last_port, pick_port, grant_port, d1_port;
   logic             pick, grant, d1_valid;

@@ -97,7 +97,7 @@ module lookup_top
   logic [EPOCH_W-1:0] core_epoch_at_lookup;
   logic [EPOCH_W-1:0] lookup_epoch, lookup_epoch_at_core;
   logic [5:0]         in_use;
-  logic               stale_event;
+  logic               stale_event, desc_done;
 
   sync_bits #(.WIDTH(EPOCH_W)) sync_core_epoch (
     .clk(lookup_clk), .rst_n(lookup_rst_n), .in(core_epoch), .out(core_epoch_at_lookup)
@@ -114,7 +114,7 @@ module lookup_top
     .rsp_valid(rsp_rd_valid), .rsp_ready(rsp_rd_ready), .rsp_data(rsp_rd_data), .rsp_running(rsp_rd_running),
     .dec_valid(dec_wr_valid), .dec_ready(dec_wr_ready), .dec_data(dec_wr_data), .dec_running(dec_wr_running),
     .core_epoch(core_epoch_at_lookup), .lookup_epoch(lookup_epoch),
-    .in_use(in_use), .stale_event(stale_event)
+    .in_use(in_use), .stale_event(stale_event), .desc_done(desc_done)
   );
 
   // CORE EPOCH
@@ -127,24 +127,34 @@ module lookup_top
   always_ff @(posedge core_clk)
     if (core_live == 2'b01) core_epoch <= epoch_next(core_epoch);
 
+  // LOOKUP RESET IN CORE_CLK
+  // The ports see the lookup reset through their own synchronizer, which
+  // asserts with lookup_rst_n and releases on core_clk. Ready falls on the
+  // assertion itself, so no transfer is taken at a later edge while the
+  // engine is in reset. The crossings still take two edges to see it.
+  logic lookup_live;
+
+  reset_sync lookup_reset_at_core (.clk(core_clk), .arst_n(lookup_rst_n), .rst_n(lookup_live));
+
   // ENGINE STATE
   // The engine is down while any crossing end here is not running. A
   // lookup_clk reset clears wr_up of the decision and read crossings at once,
   // so their read ends stop running at the second core_clk edge after it
-  // asserts, which is as early as a synchronizer allows. lost is raised in the
-  // next edge and stays up until every request outstanding then has been
-  // answered with LOOKUP_RESET.
-  logic             engine_down, lost;
-  logic [3:0]       pending [PORTS];
-  logic [PORTS-1:0] port_pending;
-  logic [2:0]       flush_port;
+  // asserts. lost is raised in the next edge and stays up until every request
+  // outstanding then has been answered with LOOKUP_RESET.
+  localparam int PENDING_W = $clog2(PORT_CREDITS + 1);
+
+  logic                 engine_down, lost;
+  logic [PENDING_W-1:0] pending [PORTS];
+  logic [PORTS-1:0]     port_pending;
+  logic [2:0]           flush_port;
 
   assign engine_down = !(req_wr_running && dec_rd_running && rd_rd_running && rsp_wr_running);
 
   always_comb begin
     flush_port = '0;
     for (int p = PORTS - 1; p >= 0; p--) begin
-      port_pending[p] = pending[p] != 4'd0;
+      port_pending[p] = pending[p] != '0;
       if (port_pending[p]) flush_port = 3'(p);
     end
   end
@@ -154,29 +164,63 @@ module lookup_top
     else if (engine_down)        lost <= 1'b1;
     else if (port_pending == '0) lost <= 1'b0;
 
-  // REQUESTS AND DESCRIPTOR WRITES
-  // Both pass through one register before the crossing, which keeps the
-  // crossing's full flag off lk_ready. A descriptor write goes first, since the
-  // host writes rarely. A word still held when the engine goes down is
-  // dropped, and a request among them is answered by the flush.
-  desc_write_t      desc_word;
+  // DESCRIPTOR WRITES
+  // An accepted write is kept until the engine reports it written, and it is
+  // sent again after every restart of the engine, so a reset of either domain
+  // never loses it. Writing a descriptor twice is harmless. The saved write
+  // has no reset, so an accepted write also survives a core_clk reset.
+  /* verilator lint_off PROCASSINIT */  // kept through a core_clk reset, see above
+  logic        desc_saved = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic        desc_sent, desc_expect, desc_done_at_core, desc_send;
+  desc_write_t desc_word;
+
+  sync_bits #(.WIDTH(1)) sync_desc_done (
+    .clk(core_clk), .rst_n(core_rst_n), .in(desc_done), .out(desc_done_at_core)
+  );
+
+  assign desc_wr_ready = lookup_live && !engine_down && !desc_saved;
+  assign desc_send     = desc_saved && !desc_sent && !held_valid && !engine_down;
+
+  always_ff @(posedge core_clk)
+    if (desc_wr_valid && desc_wr_ready) begin
+      desc_saved <= 1'b1;
+      desc_word  <= '{index: desc_wr_index, desc: desc_wr_data};
+    end else if (desc_sent && desc_done_at_core == desc_expect)
+      desc_saved <= 1'b0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)      desc_sent <= 1'b0;
+    else if (engine_down) desc_sent <= 1'b0;
+    else if (desc_send)   desc_sent <= 1'b1;
+    else if (desc_done_at_core == desc_expect) desc_sent <= 1'b0;
+
+  // The engine toggles desc_done once per write. Nothing else is in flight
+  // when a write is sent, and a restart takes far longer than the toggle's
+  // synchronizer, so the next value is the one that answers this write.
+  always_ff @(posedge core_clk)
+    if (desc_send) desc_expect <= !desc_done_at_core;
+
+  // REQUESTS
+  // Requests and descriptor writes pass through one register before the
+  // crossing, which keeps the crossing's full flag off lk_ready. A word still
+  // held when the engine goes down is dropped. A request among them is
+  // answered by the flush and a descriptor write is sent again.
   logic             held_valid;
   logic [REQ_W-1:0] held_word;
 
-  assign desc_word     = '{index: desc_wr_index, desc: desc_wr_data};
-  assign desc_wr_ready = !engine_down && !held_valid;
-  assign lk_ready      = !engine_down && !held_valid && !lost && !desc_wr_valid;
+  assign lk_ready = lookup_live && !engine_down && !held_valid && !lost && !(desc_saved && !desc_sent);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)         held_valid <= 1'b0;
     else if (engine_down)    held_valid <= 1'b0;
-    else if (!held_valid)    held_valid <= desc_wr_valid || (lk_valid && !lost);
+    else if (!held_valid)    held_valid <= desc_send || (lk_valid && lk_ready);
     else if (req_wr_ready)   held_valid <= 1'b0;
 
   always_ff @(posedge core_clk)
     if (!held_valid)
-      held_word <= desc_wr_valid ? {1'b1, ($bits(lookup_req_t) - $bits(desc_write_t))'(0), desc_word}
-                                 : {1'b0, lk_req};
+      held_word <= desc_send ? {1'b1, ($bits(lookup_req_t) - $bits(desc_write_t))'(0), desc_word}
+                             : {1'b0, lk_req};
 
   assign req_wr_valid = held_valid;
   assign req_wr_data  = held_word;
@@ -230,7 +274,8 @@ module lookup_top
       accept_q    <= accept;
       accept_port <= lk_req.port;
       for (int p = 0; p < PORTS; p++)
-        pending[p] <= pending[p] + 4'(accept_q && accept_port == 3'(p)) - 4'(deliver && dec.port == 3'(p));
+        pending[p] <= pending[p] + PENDING_W'(accept_q && accept_port == 3'(p))
+                                 - PENDING_W'(deliver && dec.port == 3'(p));
     end
 
   // SRAM READS
@@ -359,9 +404,9 @@ module lookup_top
   // CHECKS
   always_ff @(posedge core_clk)
     if (core_live[0]) begin
-      if (accept_q && pending[accept_port] >= 4'(PORT_CREDITS))
+      if (accept_q && pending[accept_port] >= PENDING_W'(PORT_CREDITS))
         $error("lookup_top: port %0d has more than %0d lookups outstanding", accept_port, PORT_CREDITS);
-      if (deliver && pending[dec.port] == 4'd0)
+      if (deliver && pending[dec.port] == '0)
         $error("lookup_top: decision for port %0d with no lookup outstanding", dec.port);
       if (rsp_q_current && rsp_wr_running && !rsp_wr_ready)
         $error("lookup_top: response crossing full");

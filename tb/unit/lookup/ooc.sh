@@ -10,7 +10,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 sources="rtl/common/mpls_pkg.sv rtl/common/mpls_hash_pkg.sv rtl/lookup/lookup_pkg.sv
-  rtl/common/sync_bits.sv rtl/common/cdc_fifo.sv rtl/lookup/lookup_hash.sv rtl/lookup/lookup_engine.sv
+  rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/lookup/lookup_hash.sv rtl/lookup/lookup_engine.sv
   rtl/lookup/lookup_top.sv"
 
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -G HASHED=$hashed $(echo $sources) --top lookup_top;

@@ -277,27 +277,33 @@ module tb_lookup;
     end
   end
 
-  // No transfer is accepted while the logic behind a port is in reset. A
-  // lookup_clk reset reaches core_clk through a two-flop synchronizer, so
-  // ready may still be seen at the first two edges after it asserts.
-  int lookup_reset_cycles = 0;
+  // No transfer is accepted while the logic behind a port is in reset, from
+  // the edge after lookup_rst_n asserts, whatever its phase.
+  int ready_in_reset = 0;
 
-  always @(posedge core_clk) begin
-    lookup_reset_cycles <= lookup_rst_n ? 0 : lookup_reset_cycles + 1;
-    if (!core_rst_n || lookup_reset_cycles >= 2) begin
+  always @(posedge core_clk)
+    if (!core_rst_n || !lookup_rst_n) begin
       if (lk_ready)      fail("lk_ready asserted during a reset");
       if (desc_wr_ready) fail("desc_wr_ready asserted during a reset");
+      if (lk_ready || desc_wr_ready) ready_in_reset++;
     end
-  end
 
   // STIMULUS HELPERS
+  // A write counts as taken where this block sees valid and ready at an edge,
+  // as the DUT does, and the writer drops valid in the same time step.
+  bit desc_taken = 1'b0;
+
+  always @(posedge core_clk)
+    if (desc_wr_valid && desc_wr_ready) desc_taken = 1'b1;
+
   task automatic write_desc(int index, table_desc_t d);
     desc_model[index] = d;
     @(posedge core_clk);
+    desc_taken = 1'b0;
     desc_wr_valid <= 1'b1;
     desc_wr_index <= 6'(index);
     desc_wr_data  <= d;
-    do @(posedge core_clk); while (!desc_wr_ready);
+    wait (desc_taken);
     desc_wr_valid <= 1'b0;
   endtask
 
@@ -518,8 +524,8 @@ module tb_lookup;
   endtask
 
   // RESETS
-  task automatic pulse_lookup_reset(int cycles);
-    #1234;
+  task automatic pulse_lookup_reset(int cycles, int delay = 1234);
+    #(delay);
     lookup_reset_end = 64'h7fff_ffff_ffff_ffff;
     for (int p = 0; p < PORTS; p++) reset_seen[p] = 1'b0;
     lookup_rst_n = 1'b0;
@@ -535,6 +541,77 @@ module tb_lookup;
     repeat (cycles) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+  endtask
+
+  // DESCRIPTOR TABLE PROBE
+  function automatic logic [60:0] desc_entry(table_desc_t d);
+    if (HASHED) return {d.valid, d.seed, d.size[19:0], d.base};
+    return 61'({d.valid, d.size, d.base});
+  endfunction
+
+  function automatic logic [60:0] desc_held(int index);
+    return 61'(dut.engine.desc_mem[index]);
+  endfunction
+
+  // RESET PORT SWEEP
+  // A descriptor write is offered while the shell keeps offering requests,
+  // and lookup_rst_n asserts at 1 ns steps over eight core_clk cycles around
+  // the first edge at which the write is offered. Every descriptor write that
+  // is accepted must reach the table, and every accepted request must be
+  // answered, which the shell model checks.
+  localparam int SWEEP_TABLE = 40;
+  int     sweep_lost = 0;
+  string  sweep_map = "";
+  longint offered_at = 0, reset_at = 0;
+  longint sweep_first = 0, sweep_last = 0;
+  bit     offered_seen = 1'b0;
+
+  always @(posedge core_clk)
+    if (desc_wr_valid && !offered_seen) begin
+      offered_seen = 1'b1;
+      offered_at   = $time;
+    end
+
+  always @(negedge lookup_rst_n) reset_at = $time;
+
+  task automatic reset_port_sweep();
+    for (int step = 0; step <= 64; step++) begin
+      automatic table_desc_t d = '0;
+      automatic table_desc_t accepted = '0;
+      automatic longint      offset;
+      d.valid = 1'b1;
+      d.base  = 20'(step + 1);
+      d.size  = 21'(1024);
+      d.seed  = 20'($urandom);
+      random_traffic(16);
+      repeat (40) @(posedge core_clk);
+      offered_seen = 1'b0;
+      fork
+        begin
+          repeat (2) @(posedge core_clk);
+          write_desc(SWEEP_TABLE, d);
+          accepted = d;
+        end
+        pulse_lookup_reset(3, step * 1000 + 500);
+      join
+      offset = reset_at - offered_at;
+      if (step == 0)  sweep_first = offset;
+      if (step == 64) sweep_last = offset;
+
+      // the engine has taken the crossing's contents once it has run a while
+      for (int waited = 0, running = 0; waited < 4000 && running < 100; waited++) begin
+        @(posedge core_clk);
+        running = dut.engine.run ? running + 1 : 0;
+      end
+      desc_model[SWEEP_TABLE] = accepted;
+      sweep_map = {sweep_map, desc_held(SWEEP_TABLE) == desc_entry(accepted) ? "." : "x"};
+      if (desc_held(SWEEP_TABLE) != desc_entry(accepted)) begin
+        sweep_lost++;
+        fail($sformatf("reset %0d ps after the write was first offered: accepted descriptor write not in the table",
+                       offset));
+      end
+      checks++;
+    end
   endtask
 
   // SEQUENCE
@@ -643,6 +720,16 @@ module tb_lookup;
     random_traffic(200);
     wait_idle(200000);
     check_contexts_free("second lookup_clk reset");
+
+    // lookup_clk reset swept across the descriptor and request ports
+    send_percent = 90;
+    reset_port_sweep();
+    wait_idle(200000);
+    check_contexts_free("reset port sweep");
+    $display("reset port sweep: 65 resets, %0d descriptor writes lost, ready seen in reset at %0d edges, %0d errors",
+             sweep_lost, ready_in_reset, errors);
+    $display("  descriptor kept (.) or lost (x), reset from %0d to %0d ps after the write is offered: %s",
+             sweep_first, sweep_last, sweep_map);
 
     // A second reset at every offset from 0 to 40 core_clk cycles after the
     // release of the first, while the crossings restart, with lookups in
