@@ -133,6 +133,7 @@ module tb_lookup;
   typedef struct {
     sram_rd_req_t request;
     longint       due;
+    longint       advances;  // lookup epoch advances when the tag was made
   } pending_read_t;
 
   pending_read_t reads [$];
@@ -141,6 +142,7 @@ module tb_lookup;
   bit            keep_late = 1'b0, late_saved = 1'b0;
   longint        late_at = -1;
   sram_rd_req_t  late_request;
+  longint        late_advances = 0, answer_advances = 0;
   int            late_played = 0;
 
   function automatic sram_rd_rsp_t answer(sram_rd_req_t request);
@@ -157,6 +159,7 @@ module tb_lookup;
     if (!core_rst_n) begin
       if (keep_late && !late_saved && reads.size() > 0) begin
         late_request = reads[0].request;
+        late_advances = reads[0].advances;
         late_saved = 1'b1;
       end
       reads.delete();
@@ -169,16 +172,18 @@ module tb_lookup;
         due = core_cycle + latency;
         if (due <= last_due) due = last_due + 1;
         last_due = due;
-        reads.push_back('{request: sram_rd, due: due});
+        reads.push_back('{request: sram_rd, due: due, advances: read_crossing_pop(sram_rd.tag)});
       end
       if (late_saved && late_at >= 0 && core_cycle >= late_at) begin
         sram_rsp_valid <= 1'b1;
         sram_rsp <= answer(late_request);
+        answer_advances <= late_advances;
         late_saved = 1'b0;
         late_played++;
       end else if (reads.size() > 0 && reads[0].due <= core_cycle) begin
         sram_rsp_valid <= 1'b1;
         sram_rsp <= answer(reads[0].request);
+        answer_advances <= reads[0].advances;
         void'(reads.pop_front());
       end
       sram_rd_ready <= $urandom_range(99) < ready_percent;
@@ -614,6 +619,66 @@ module tb_lookup;
     end
   endtask
 
+  // EPOCH WRAP CHECK
+  // Every read is followed with the number of lookup epoch advances seen when
+  // its tag was made, through the read crossing, the SRAM, the core half and
+  // the response crossing, to the engine's epoch check. It must get there
+  // before the epoch has advanced 16 times, or a wrapped epoch could match. A
+  // crossing that is not running on its read side has lost its contents.
+  localparam int EPOCH_WRAP = 1 << lookup_pkg::EPOCH_W;
+
+  typedef struct {
+    logic [15:0] tag;
+    longint      advances;
+  } tracked_read_t;
+
+  tracked_read_t in_read_crossing [$], in_response_crossing [$];
+  longint        epoch_advances = 0, last_advance_at = -1, shortest_advance_gap = -1;
+  longint        most_advances_in_flight = 0;
+  longint        core_advances = 0, taken_advances = 0;
+
+  always @(posedge lookup_clk) begin
+    if (dut.engine.rsp_take) begin
+      automatic longint advances = epoch_advances - taken_advances;
+      if (advances > most_advances_in_flight) most_advances_in_flight = advances;
+      if (advances >= EPOCH_WRAP)
+        fail($sformatf("response of context %0d checked %0d lookup epochs after its read", dut.engine.rsp_tag.ctx, advances));
+    end
+    if (dut.engine.rd_valid && dut.engine.rd_ready)
+      in_read_crossing.push_back('{tag: dut.engine.tag, advances: epoch_advances});
+    if (!dut.rsp_rd_running) in_response_crossing.delete();
+    else if (dut.rsp_rd_valid && dut.rsp_rd_ready) begin
+      if (in_response_crossing.size() == 0) fail("epoch check: response crossing popped with nothing tracked");
+      else taken_advances = in_response_crossing.pop_front().advances;
+    end
+
+    // the epoch register changes at this edge, after the reads above
+    if (dut.engine.run && !dut.engine.run_q) begin
+      if (last_advance_at >= 0 && (shortest_advance_gap < 0 || $time - last_advance_at < shortest_advance_gap))
+        shortest_advance_gap = $time - last_advance_at;
+      last_advance_at = $time;
+      epoch_advances++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!dut.rd_rd_running) in_read_crossing.delete();
+    core_advances <= answer_advances;
+    if (dut.rsp_wr_valid && dut.rsp_wr_ready)
+      in_response_crossing.push_back('{tag: 16'(dut.rsp_q_tag), advances: core_advances});
+  end
+
+  function automatic longint read_crossing_pop(logic [15:0] tag);
+    tracked_read_t head;
+    if (in_read_crossing.size() == 0) begin
+      fail("epoch check: read crossing popped with nothing tracked");
+      return epoch_advances;
+    end
+    head = in_read_crossing.pop_front();
+    if (head.tag != tag) fail($sformatf("epoch check: read crossing gave tag %h, tracked %h", tag, head.tag));
+    return head.advances;
+  endfunction
+
   // SEQUENCE
   string  vectors;
   int     seed;
@@ -758,6 +823,13 @@ module tb_lookup;
       $display("reset pairs of kind %0d: %0d of 41 with lookups in flight, stale %0d, %0d errors",
                kind, loaded, stale_count, errors);
     end
+
+    // The specification bounds a flight at about 1 us and spaces epoch advances
+    // at least 17 core_clk cycles apart, so 16 advances take over 2 us.
+    check(shortest_advance_gap >= 17 * 8000,
+          $sformatf("lookup epoch advanced twice within %0d ps", shortest_advance_gap));
+    $display("epochs: %0d advances, shortest gap %0d ps, at most %0d advances during one read",
+             epoch_advances, shortest_advance_gap, most_advances_in_flight);
 
     for (int r = 0; r < 32; r++)
       if (reason_count[r] > 0) begin
