@@ -172,15 +172,17 @@ module lookup_top
   /* verilator lint_off PROCASSINIT */  // kept through a core_clk reset, see above
   logic        desc_saved = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic        desc_sent, desc_expect, desc_done_at_core, desc_send;
+  logic        desc_sent, desc_expect, desc_done_at_core, desc_send, desc_waiting;
   desc_write_t desc_word;
+  logic        held_valid, held_open;
 
   sync_bits #(.WIDTH(1)) sync_desc_done (
     .clk(core_clk), .rst_n(core_rst_n), .in(desc_done), .out(desc_done_at_core)
   );
 
   assign desc_wr_ready = lookup_live && !engine_down && !desc_saved;
-  assign desc_send     = desc_saved && !desc_sent && !held_valid && !engine_down;
+  assign desc_waiting  = desc_saved && !desc_sent;
+  assign desc_send     = desc_waiting && !held_valid && !engine_down;
 
   always_ff @(posedge core_clk)
     if (desc_wr_valid && desc_wr_ready) begin
@@ -206,21 +208,31 @@ module lookup_top
   // crossing, which keeps the crossing's full flag off lk_ready. A word still
   // held when the engine goes down is dropped. A request among them is
   // answered by the flush and a descriptor write is sent again.
-  logic             held_valid;
   logic [REQ_W-1:0] held_word;
+  logic             held_next;
 
-  assign lk_ready = lookup_live && !engine_down && !held_valid && !lost && !(desc_saved && !desc_sent);
+  assign lk_ready = lookup_live && !engine_down && !held_valid && !lost && !desc_waiting;
 
+  always_comb
+    if (engine_down)      held_next = 1'b0;
+    else if (!held_valid) held_next = desc_send || (lk_valid && lk_ready);
+    else                  held_next = !req_wr_ready;
+
+  // held_open is the inverse of held_valid in a register of its own, so that
+  // the word's enables do not load the flop that starts the crossing's push.
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)         held_valid <= 1'b0;
-    else if (engine_down)    held_valid <= 1'b0;
-    else if (!held_valid)    held_valid <= desc_send || (lk_valid && lk_ready);
-    else if (req_wr_ready)   held_valid <= 1'b0;
+    if (!core_rst_n) begin
+      held_valid <= 1'b0;
+      held_open  <= 1'b1;
+    end else begin
+      held_valid <= held_next;
+      held_open  <= !held_next;
+    end
 
   always_ff @(posedge core_clk)
-    if (!held_valid)
-      held_word <= desc_send ? {1'b1, ($bits(lookup_req_t) - $bits(desc_write_t))'(0), desc_word}
-                             : {1'b0, lk_req};
+    if (held_open)
+      held_word <= desc_waiting ? {1'b1, ($bits(lookup_req_t) - $bits(desc_write_t))'(0), desc_word}
+                                : {1'b0, lk_req};
 
   assign req_wr_valid = held_valid;
   assign req_wr_data  = held_word;
