@@ -263,7 +263,8 @@ core_clk       Every ingress buffer, egress queue and decision queue is
                reset.
 lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
                decision with reason LOOKUP_RESET and are counted. Descriptors
-               are kept.
+               are kept, and a descriptor write accepted before the reset is
+               written after it.
 reg_clk        The SPI transaction in progress is abandoned. SCRATCH,
                IRQ_STATUS, IRQ_ENABLE, PHY_CONTROL and SRAM_DONE are cleared.
                A register access already raised towards core_clk completes
@@ -429,18 +430,61 @@ and core_clk. An epoch register is not cleared by its own domain's reset. The
 core_clk epoch advances when its reset is released. The lookup_clk epoch
 advances each time the engine comes up after a flush, every reset included, so
 a crossing that restarts without a reset cannot let an old response reach a
-context either. The epochs are four bits and wrap after 16 flushes. A response
-whose epochs do not match the current ones, or whose context has since been
-freed, is discarded and counted.
+context either. A response whose epochs do not match the current ones, or
+whose context has since been freed, is discarded and counted.
+
+The epochs are four bits, so a stale response would be taken as current only
+if it reached the engine's check 16 advances of the lookup epoch after its
+tag was made. That cannot happen, because a read is in flight for a shorter
+time than 16 advances take.
+
+* A read waits in the read crossing behind at most 31 others. The SRAM
+  controller takes one read or pair at least every two cycles, and an urgent
+  write delays it by at most three cycles in 64, which with the synchronizer
+  gives at most 70 core_clk cycles. The SRAM pipeline and the core half's
+  response register add 10, and the response crossing, popped in every
+  lookup_clk cycle, at most 36 lookup_clk cycles with the engine's input
+  register. The longest flight is therefore 80 x 8 ns + 36 x 10.67 ns, about
+  1.02 us.
+* The epoch advances only when all four crossing ends run after one of them
+  has stopped. A stopped crossing holds its write side down for at least 17
+  cycles of its clock before it restarts, so two advances are at least
+  17 x 8 ns = 136 ns apart, and 16 advances take at least 15 x 136 ns, about
+  2.04 us.
+
+The margin is a factor of two even in this worst case, which assumes a
+crossing restart that leaves the other crossings running. Every reset restarts
+all four crossings, and a restart drops what the crossing holds, so after a
+reset only reads already inside the SRAM pipeline, at most 10 core_clk cycles
+from the check in the core half, are still in flight. The core_clk epoch
+cannot wrap either, because a core_clk reset also clears the SRAM controller's
+read pipeline. The lookup unit testbench follows every read from the read
+crossing to the engine's check and fails if 16 advances come between them, or
+if two advances come less than 17 core_clk cycles apart.
 
 The core_clk half of the lookup crossings tracks outstanding requests per
 port. When lookup_clk goes not-ready it stops popping the decision crossing,
 holds ``lk_ready`` low and answers each outstanding request in order with a
-LOOKUP_RESET drop. The lookup reset is asynchronous to core_clk, so ``lk_ready``
-can still be high at the first two core_clk edges after it asserts. A request
-accepted then is answered with LOOKUP_RESET, and a descriptor write accepted
-then is lost. The host can read a descriptor back only through the walk, so it
-writes descriptors again after a lookup_clk reset.
+LOOKUP_RESET drop.
+
+``lk_ready`` and ``desc_wr_ready`` see the lookup reset through a reset
+synchronizer of their own in core_clk, which asserts together with
+``lookup_rst_n`` and releases on core_clk. Both ports are therefore low from
+the assertion itself, and no request or descriptor write is accepted at any
+core_clk edge while the engine is in reset. The crossings see the reset two
+core_clk edges later, so a request accepted before the assertion is still
+answered, with its decision or with LOOKUP_RESET. Note that an assertion that
+falls within the routing skew of the ready nets before a core_clk edge can be
+resolved differently by the shell and by the core half, as with any
+asynchronous input.
+
+An accepted descriptor write is kept in the core half until the engine reports
+that it has written it, by toggling a flag that crosses through a two-flop
+synchronizer. The write is sent again after every restart of the engine and
+survives a core_clk reset, so a reset of either domain never loses an accepted
+descriptor write. Writing the same descriptor twice is harmless.
+``desc_wr_ready`` stays low while a write is kept, for about a dozen core_clk
+cycles when the engine runs.
 
 Walk
 ~~~~
@@ -511,7 +555,7 @@ through a fixed 4-bit S-box (the one of the PRESENT block cipher), and bit j of
 are drawn by ``model/hash_constants.py``, which also writes
 ``rtl/common/mpls_hash_pkg.sv``. No multiplier is used.
 
-Two properties decide this form.
+Three properties decide this form.
 
 * The seed selects which label bits enter each XOR, not a constant added to
   the result. A constant would move every bucket by the same amount and keep
@@ -519,17 +563,19 @@ Two properties decide this form.
 * The S-box makes the hash non-linear. With two linear hashes the pair of
   bucket indexes is a linear function of the label, and a large region falls
   apart into many small independent sub-tables. The model measured a first
-  insertion failure at 21 % load for halves of 65,536 words with linear hashes
-  and about 53 % with the S-box stage.
+  insertion failure at 20 % load for halves of 65,536 words with linear hashes
+  and about 55 % with the S-box stage.
+* The seeded stage has full rank for every seed. It is the matrix
+  BASE x (I + N x diag(seed)), where BASE and MIX are drawn to full rank and N
+  is strictly triangular in a fixed order of the label bits. The second factor
+  is then unit triangular for every seed, and SEEDED = BASE x N keeps the
+  gated form above. Every seed therefore makes each hash a bijection of the
+  20-bit label, and the host may use any seed.
 
-Only BASE is drawn to full rank, so a seed can leave the seeded stage with rank
-below 20. The host must choose a seed whose seeded stage has full rank in both
-hashes (``seed_full_rank`` in ``model/hash_constants.py``). About one seed in
-ten qualifies. The hardware accepts any seed. Lookups stay correct under a
-seed below full rank, because a hit needs the stored label, but labels then
-share seeded values in pairs or larger groups. The load at the first failed
-insertion falls, and a group of three or more labels that share both buckets
-cannot be placed at all. The host then chooses another seed and reloads the
+The first bit in the order of N has no effect on its hash, which is seed bit 8
+for h0 and seed bit 13 for h1. Every seed bit changes at least one of the two
+hashes. A group of three labels that share both buckets under one seed cannot
+be placed at all, and the host then chooses another seed and reloads the
 region.
 
 Imposition

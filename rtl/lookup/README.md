@@ -15,9 +15,9 @@ We keep three memories in block RAM, and none of them has a reset.
 
 | Memory | Size | Use |
 |---|---|---|
-| context store | 32 x 149 | labels, port, sequence number and bottom of a context, written once at allocation |
+| context store | 32 x (146 + sequence bits) | labels, port, sequence number and bottom of a context, written once at allocation |
 | descriptor table | 64 x 42 (direct), 64 x 61 (hashed) | base, size, valid and the seed of the hashed variant |
-| release buffer | 64 x 21 | one decision per port and sequence number |
+| release buffer | 8 x `PORT_CREDITS` x 21 | one decision per port and sequence number |
 
 ## Crossings
 
@@ -28,7 +28,11 @@ We keep three memories in block RAM, and none of them has a reset.
 | SRAM reads | lookup to core | 36 / 56 | 32 |
 | SRAM responses | core to lookup | 40 / 80 | 32 |
 
-Requests and descriptor writes pass through one holding register in core_clk before the request crossing, and descriptor writes are marked by the top bit of the word. The core half gives them priority because the host writes rarely. The register keeps the crossing's full flag off `lk_ready`, and it takes one word every other cycle (62.5 M/s against the 11.9 M/s needed).
+Requests and descriptor writes pass through one holding register in core_clk before the request crossing, and descriptor writes are marked by the top bit of the word. The core half gives them priority because the host writes rarely. The register keeps the crossing's full flag off `lk_ready`, and it takes one word every other cycle (62.5 M/s against the 11.9 M/s needed). `lk_ready` depends only on registers and on the core_clk copy of the lookup reset.
+
+A descriptor write is first saved in the core half. It is sent through the holding register and kept until the engine toggles `desc_done`, which crosses back through a two-flop synchronizer, and it is sent again if the engine goes down before that. The saved write has no reset, so it also survives a core_clk reset. `desc_wr_ready` is low while a write is saved.
+
+The crossings assume nothing about `PORT_CREDITS`. Sequence numbers are `$clog2(PORT_CREDITS)` bits, the release buffer has one slot per port and sequence number, and the outstanding counts of the core half are sized from `PORT_CREDITS`, so any credit count up to 32 per port works. With more requests outstanding than the 32 contexts, a request waits in the request crossing until a context is free, and the shell sees `lk_ready` low. The decision crossing is never full when the engine picks a decision, whatever the credit count, because the engine checks its room first.
 
 A context has at most one read outstanding, and the engine never holds off a response. Both SRAM crossings are therefore 32 deep, one entry per context, and neither fills while it is running. No credit counter is needed for `sram_rsp`, which has no ready. The core half drops the bits that the walk ignores (slot bits 17:16 and result bits 13:12) before the response crossing.
 
@@ -66,15 +70,15 @@ Neither epoch register has a reset. The core_clk epoch advances in the second cy
 
 The core half discards a response unless both epochs are current, so stale responses rarely take room in the response crossing. Because the core half sees a new lookup epoch two or three cycles late, the lookup epoch also crosses back with the response, and the engine discards a response of another epoch or for a context that does not wait for a read. Both discards are counted in `stale_count`. The engine count crosses as a 2-bit gray counter, and neither half of the count is reset.
 
-Note that the epochs wrap after 16 advances. A read would have to stay in the SRAM controller across 16 flushes of one domain to be taken as current.
+The epochs wrap after 16 advances, but a read is in flight for at most about 1.02 us, while 16 advances of the lookup epoch take at least 2.04 us, because a stopped crossing stays down for at least 17 cycles. The specification gives the arithmetic. After a reset, which restarts every crossing, only reads inside the SRAM pipeline are still in flight, at most 10 core_clk cycles from the check.
 
 ## Resets
 
 The engine runs only while all four of its crossing ends run. In every cycle in which one of them does not, it frees every context, pipeline entry, release slot and sequence number, drains the response crossing without counting, and keeps the descriptor table.
 
-The core half takes the engine as down while any of its own crossing ends is not running. A lookup_clk reset clears `wr_up` in the lookup-side write ends of the decision and read crossings at once, so their core-side read ends stop running at the second core_clk edge after the reset asserts. While the engine is down, `lk_ready` and `desc_wr_ready` are low, the holding register is emptied and the decision crossing is not popped. In the next cycle `lost` is raised. While `lost` is set the core half accepts no request, pops nothing from the decision crossing, and answers every request still counted for a port with a LOOKUP_RESET drop, lowest port first, until the counts are zero.
+The core half takes the engine as down while any of its own crossing ends is not running. A lookup_clk reset clears `wr_up` in the lookup-side write ends of the decision and read crossings at once, so their core-side read ends stop running at the second core_clk edge after the reset asserts. While the engine is down, the holding register is emptied and the decision crossing is not popped. In the next cycle `lost` is raised. While `lost` is set the core half accepts no request, pops nothing from the decision crossing, and answers every request still counted for a port with a LOOKUP_RESET drop, lowest port first, until the counts are zero.
 
-One window remains. `lookup_rst_n` asserts asynchronously to core_clk, and `lk_ready` feeds synchronous logic in the shell and in the crossing, so the assertion must pass a two-flop synchronizer before it can gate a handshake. A request or a descriptor write can therefore still be accepted at the first and second core_clk edges after `lookup_rst_n` asserts (8 to 16 ns). Such a request is answered with LOOKUP_RESET, and such a descriptor write is lost without indication. An asynchronous gate would close the window but would let the shell and the crossing resolve one handshake differently.
+`lk_ready` and `desc_wr_ready` do not wait for the crossings. They are gated by `lookup_live`, the output of a `reset_sync` in core_clk whose asynchronous input is `lookup_rst_n`, so both fall as the lookup reset asserts and stay low until the core half sees the engine running again. A request accepted before the assertion is answered, and a descriptor write accepted before it is sent again after the restart. Note that the ready nets change asynchronously at the assertion, so an assertion within their routing skew of a core_clk edge can still be resolved differently by the shell and by the core half.
 
 `ctx_in_use` crosses with a toggle handshake whose lookup_clk half has no reset, so a reset in either domain never corrupts the copy.
 
@@ -90,9 +94,10 @@ One window remains. `lookup_rst_n` asserts asynchronously to core_clk, and `lk_r
 | lookup_clk reset | reset with about 30 reads in flight, every request answered once, late responses counted as stale, contexts free afterwards |
 | core_clk reset | reset with reads in flight, one late response played back after the reset and counted, a request offered in the first cycle after the reset |
 | second lookup_clk reset | a request held through the reset and accepted after it, descriptors kept |
+| reset port sweep | a lookup_clk reset at 1 ns steps from 23.5 ns before to 40.5 ns after the edge at which a descriptor write is offered, with requests offered throughout; every accepted descriptor write must reach the table |
 | reset pairs | a second reset 0 to 40 core_clk cycles after the release of the first, for core then core, lookup then lookup, lookup then core and core then lookup, with lookups in flight at the first; contexts free and every port answered afterwards |
 
-Throughout, `lk_ready` and `desc_wr_ready` must be low after the second core_clk edge that follows the assertion of `lookup_rst_n`, and during core_clk reset, and a LOOKUP_RESET decision must have every other field zero.
+Throughout, `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart.
 
 `tb/unit/lookup/ooc.sh` synthesizes `lookup_top` alone and places it out of context with lookup_clk at 125 MHz and core_clk at 166 MHz.
 
