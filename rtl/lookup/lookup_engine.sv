@@ -346,7 +346,7 @@ module lookup_engine
     end else begin
       r1_valid    <= run && rsp_take && rsp_live;
       r2_valid    <= run && r1_valid;
-      stale_event <= run && rsp_take && !rsp_live;
+      stale_event <= run_q && rsp_take && !rsp_live;  // status only, a cycle late is harmless
     end
 
   logic [LABEL_WINDOW-1:0][19:0] r1_labels;
