@@ -130,7 +130,7 @@ where a budget or a report is wrong.
      - high
      - The seed gates which label bits enter each XOR, so each seed gives a
        different matrix and different collisions.
-     - Model: ``SeedTest`` places three labels that share both buckets under a second seed, and shows a constant seed would keep them together. Occupancy study seed demonstration.
+     - Model: ``SeedTest`` places three labels that share both buckets under a second seed, and shows a constant seed would keep them together, and ``test_every_seed_bit_changes_a_hash`` passes with the full-rank seeded stage (R22). Occupancy study seed demonstration.
    * - R16
      - A shell fix re-places most of the design once per variant, giving two
        shell placements and two closures.
@@ -185,9 +185,12 @@ where a budget or a report is wrong.
      - The seeded XOR stage has full rank for only about one seed in ten, and
        a rank-19 seed gives every label a twin with the same two buckets.
      - medium
-     - The host chooses seeds with full rank (``seed_full_rank``).
-     - Model: 202 to 204 of 2,000 random seeds qualify. Not enforced in
-       hardware, listed as a known issue.
+     - The seeded stage is BASE x (I + N x diag(seed)) with N strictly
+       triangular, drawn as SEEDED = BASE x N, so it has full rank for every
+       seed with the same gates in hardware.
+     - Model: ``test_every_seed_gives_full_rank`` (3,022 seeds, all-zero and
+       all-one among them) passes, and fails on the earlier constants. The
+       occupancy survey finds 2,000 of 2,000 random seeds at rank 20.
    * - R23
      - An egress port holds at most 32 frame descriptors, so a backlog of
        short imposed frames is dropped long before its 1536 words are full.
@@ -216,3 +219,41 @@ where a budget or a report is wrong.
      - Unit: ingress ``commit_reset`` sweeps the reset over 26 placements
        around the burst, whole old or whole new entry every time, passes
        (the old RTL left 10 wrong). Not run at the top level.
+   * - R26
+     - ``lk_ready`` and ``desc_wr_ready`` could be high at the first two
+       core_clk edges after a lookup_clk reset asserted. A request taken then
+       was accepted into a domain in reset, and a descriptor write taken then,
+       or a few cycles before, was lost without indication.
+     - high
+     - Both ports are gated by a core_clk reset synchronizer of the lookup
+       reset, so ready falls on the assertion. An accepted descriptor write
+       is kept until the engine reports it written and is sent again after
+       every restart.
+     - Unit: lookup ``reset port sweep`` (reset at 1 ns steps from 23.5 ns
+       before to 40.5 ns after the write is offered, requests throughout)
+       passes on both variants. On the previous RTL 48 of 65 writes were lost
+       and ready was high at 115 edges during reset.
+   * - R27
+     - The lookup epochs are four bits and wrap after 16 flushes, and nothing
+       showed that a stale response cannot meet a matching epoch.
+     - medium
+     - The specification bounds a read's flight at about 1.02 us and the time
+       for 16 advances of the lookup epoch at 2.04 us or more, so the epoch
+       stays four bits.
+     - Unit: the lookup testbench follows every read to the engine's check
+       and fails at 16 advances during one read or two advances closer than
+       17 core_clk cycles. It passes (at most one advance during a read,
+       shortest gap 245 ns), and fails when its limit is set to one advance.
+   * - R28
+     - Out of context, ``lookup_top`` missed core_clk at 166 MHz (157.8 MHz
+       direct, 161.6 MHz hashed) on the write push of its crossings, and
+       lookup_clk passed by little on paths into the context count.
+     - medium
+     - The holding word's enables and select come from registers, and the
+       context and stale counts take registered flags. The remaining loop is
+       the write ready inside ``cdc_fifo``, which a pointer kept one ahead in
+       registers removes.
+     - Out of context, seed 1: direct 167.6 / 152.2 MHz, hashed 160.6 / 138.6
+       MHz (core_clk misses by 0.20 ns). With the ``cdc_fifo`` write ready on a
+       copy of the tree, 185.6 / 152.8 and 198.7 / 142.6 MHz. Open until that
+       change is in ``cdc_fifo``.

@@ -182,3 +182,28 @@ No core_clk logic was changed, so the core_clk figures move with placement only.
 | hashed after | 2337 | 115 | 1869 | 8 |
 
 Most of the saved flip-flops are the fourth issue stage of the hashed variant, which carried two bucket bases and the mask.
+
+### Crossing write ready
+
+Out of context with `flow/ooc/run.sh lookup_top direct|hashed` (seed 1, core_clk at 166 MHz and lookup_clk at 125 MHz), the core_clk side missed on the write push of the request crossing in the hashed variant and of the response crossing in the direct one. Both paths are the same loop inside `cdc_fifo`: the registered `wr_ready` and the valid give `wr_push`, which goes through the pointer increment, the gray conversion and the full compare back into `wr_ready`. That is six LUT levels and a carry chain, with about two thirds of the delay in routing.
+
+We made three changes in the lookup files:
+
+- The holding word loads from `held_open`, an inverted copy of `held_valid` in a register of its own, and its select comes from the saved-descriptor flags. Before, `held_valid` drove the 153 enables as well as the push, and the crossing running flags reached the enables through `lk_ready`.
+- The context count adds the registered allocation flag, which takes the running flags and the request head off its adder.
+- The stale count uses the registered running flag.
+
+They do not shorten the loop inside `cdc_fifo`. That loop is removed by keeping the pointer one ahead in registers, so that the push only selects between two room flags computed from registers. The change is in `cdc_fifo` and was measured on a copy of the tree, and it is not part of these sources.
+
+| Variant | Sources | core_clk MHz | lookup_clk MHz |
+|---|---|---|---|
+| direct | before (bd28ce3) | 157.8 (fails) | 145.5 |
+| direct | lookup changes | 167.6 | 152.2 |
+| direct | lookup changes and the `cdc_fifo` write ready | 185.6 | 152.8 |
+| hashed | before (bd28ce3) | 161.6 (fails) | 142.9 |
+| hashed | lookup changes | 160.6 (fails) | 138.6 |
+| hashed | lookup changes and the `cdc_fifo` write ready | 198.7 | 142.6 |
+
+With the lookup changes alone the direct variant meets core_clk by 0.06 ns and the hashed one misses by 0.20 ns, on the same `cdc_fifo` loop. With the write-ready change both variants meet both clocks with 0.6 to 1.0 ns of slack. The worst lookup_clk paths run from the crossing running flags through `run` into the epoch enable and the issue logic (7.0 to 7.2 ns against 8 ns), and the worst core_clk paths of the copy end on `held_open` and `desc_saved` (5.0 to 5.4 ns). Only seed 1 was run.
+
+No lookup_clk cycle was added to the walk, so the iteration latency is unchanged.
