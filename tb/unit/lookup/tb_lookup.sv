@@ -540,8 +540,8 @@ module tb_lookup;
     lookup_reset_end = core_cycle + 2;
   endtask
 
-  task automatic pulse_core_reset(int cycles);
-    #1234;
+  task automatic pulse_core_reset(int cycles, int delay = 1234);
+    #(delay);
     core_rst_n = 1'b0;
     repeat (cycles) @(posedge core_clk);
     @(negedge core_clk);
@@ -578,9 +578,13 @@ module tb_lookup;
     end
 
   always @(negedge lookup_rst_n) reset_at = $time;
+  always @(negedge core_rst_n)   reset_at = $time;
 
-  task automatic reset_port_sweep();
-    for (int step = 0; step <= 64; step++) begin
+  // A core_clk reset is swept the same way at 4 ns steps. The saved write
+  // has no reset, so it must survive.
+  task automatic reset_port_sweep(bit core);
+    sweep_map = "";
+    for (int step = 0; step <= 64; step += core ? 4 : 1) begin
       automatic table_desc_t d = '0;
       automatic table_desc_t accepted = '0;
       automatic longint      offset;
@@ -597,11 +601,12 @@ module tb_lookup;
           write_desc(SWEEP_TABLE, d);
           accepted = d;
         end
-        pulse_lookup_reset(3, step * 1000 + 500);
+        if (core) pulse_core_reset(3, step * 1000 + 500);
+        else      pulse_lookup_reset(3, step * 1000 + 500);
       join
       offset = reset_at - offered_at;
       if (step == 0)  sweep_first = offset;
-      if (step == 64) sweep_last = offset;
+      sweep_last = offset;
 
       // the engine has taken the crossing's contents once it has run a while
       for (int waited = 0, running = 0; waited < 4000 && running < 100; waited++) begin
@@ -612,8 +617,8 @@ module tb_lookup;
       sweep_map = {sweep_map, desc_held(SWEEP_TABLE) == desc_entry(accepted) ? "." : "x"};
       if (desc_held(SWEEP_TABLE) != desc_entry(accepted)) begin
         sweep_lost++;
-        fail($sformatf("reset %0d ps after the write was first offered: accepted descriptor write not in the table",
-                       offset));
+        fail($sformatf("%s reset %0d ps after the write was first offered: accepted descriptor write not in the table",
+                       core ? "core_clk" : "lookup_clk", offset));
       end
       checks++;
     end
@@ -788,11 +793,18 @@ module tb_lookup;
 
     // lookup_clk reset swept across the descriptor and request ports
     send_percent = 90;
-    reset_port_sweep();
+    reset_port_sweep(1'b0);
     wait_idle(200000);
     check_contexts_free("reset port sweep");
-    $display("reset port sweep: 65 resets, %0d descriptor writes lost, ready seen in reset at %0d edges, %0d errors",
+    $display("reset port sweep: 65 lookup_clk resets, %0d descriptor writes lost, ready seen in reset at %0d edges, %0d errors",
              sweep_lost, ready_in_reset, errors);
+    $display("  descriptor kept (.) or lost (x), reset from %0d to %0d ps after the write is offered: %s",
+             sweep_first, sweep_last, sweep_map);
+    sweep_lost = 0;
+    reset_port_sweep(1'b1);
+    wait_idle(200000);
+    check_contexts_free("core_clk reset port sweep");
+    $display("reset port sweep: 17 core_clk resets, %0d descriptor writes lost, %0d errors", sweep_lost, errors);
     $display("  descriptor kept (.) or lost (x), reset from %0d to %0d ps after the write is offered: %s",
              sweep_first, sweep_last, sweep_map);
 

@@ -94,7 +94,7 @@ The core half takes the engine as down while any of its own crossing ends is not
 | lookup_clk reset | reset with about 30 reads in flight, every request answered once, late responses counted as stale, contexts free afterwards |
 | core_clk reset | reset with reads in flight, one late response played back after the reset and counted, a request offered in the first cycle after the reset |
 | second lookup_clk reset | a request held through the reset and accepted after it, descriptors kept |
-| reset port sweep | a lookup_clk reset at 1 ns steps from 23.5 ns before to 40.5 ns after the edge at which a descriptor write is offered, with requests offered throughout; every accepted descriptor write must reach the table |
+| reset port sweep | a lookup_clk reset at 1 ns steps, and a core_clk reset at 4 ns steps, from 23.5 ns before to 40.5 ns after the edge at which a descriptor write is offered, with requests offered throughout; every accepted descriptor write must reach the table |
 | reset pairs | a second reset 0 to 40 core_clk cycles after the release of the first, for core then core, lookup then lookup, lookup then core and core then lookup, with lookups in flight at the first; contexts free and every port answered afterwards |
 
 Throughout, `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart.
