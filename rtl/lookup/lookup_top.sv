@@ -180,16 +180,24 @@ module lookup_top
     .clk(core_clk), .rst_n(core_rst_n), .in(desc_done), .out(desc_done_at_core)
   );
 
-  assign desc_wr_ready = lookup_live && !engine_down && !desc_saved;
+  // The port sees the engine state a cycle late. A write taken in the first
+  // cycle of a restart is saved and sent after it, like any other.
+  logic engine_up;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) engine_up <= 1'b0;
+    else             engine_up <= !engine_down;
+
+  assign desc_wr_ready = lookup_live && engine_up && !desc_saved;
   assign desc_waiting  = desc_saved && !desc_sent;
   assign desc_send     = desc_waiting && !held_valid && !engine_down;
 
   always_ff @(posedge core_clk)
-    if (desc_wr_valid && desc_wr_ready) begin
-      desc_saved <= 1'b1;
-      desc_word  <= '{index: desc_wr_index, desc: desc_wr_data};
-    end else if (desc_sent && desc_done_at_core == desc_expect)
-      desc_saved <= 1'b0;
+    if (!desc_saved) desc_word <= '{index: desc_wr_index, desc: desc_wr_data};
+
+  always_ff @(posedge core_clk)
+    if (desc_wr_valid && desc_wr_ready)                  desc_saved <= 1'b1;
+    else if (desc_sent && desc_done_at_core == desc_expect) desc_saved <= 1'b0;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)      desc_sent <= 1'b0;
