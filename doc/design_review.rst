@@ -249,11 +249,12 @@ where a budget or a report is wrong.
        direct, 161.6 MHz hashed) on the write push of its crossings, and
        lookup_clk passed by little on paths into the context count.
      - medium
-     - The holding word's enables and select come from registers, and the
-       context and stale counts take registered flags. The remaining loop is
-       the write ready inside ``cdc_fifo``, which a pointer kept one ahead in
-       registers removes.
-     - Out of context, seed 1: direct 167.6 / 152.2 MHz, hashed 160.6 / 138.6
-       MHz (core_clk misses by 0.20 ns). With the ``cdc_fifo`` write ready on a
-       copy of the tree, 185.6 / 152.8 and 198.7 / 142.6 MHz. Open until that
-       change is in ``cdc_fifo``.
+     - The holding word's and the saved descriptor's enables come from
+       registers, and the context and stale counts take registered flags. The
+       remaining loop is the write ready inside ``cdc_fifo``, which a write
+       pointer kept one ahead in registers removes.
+     - Out of context, seed 1: direct 176.4 / 148.8 MHz, hashed 150.6 / 138.8
+       MHz (core_clk misses by 0.62 ns). With the ``cdc_fifo`` write ready on a
+       copy of the tree both variants pass on seeds 1 to 4 (core_clk 170.5 to
+       195.9 MHz, lookup_clk 137.5 to 149.8 MHz). Open until that change is in
+       ``cdc_fifo``.

@@ -28,7 +28,7 @@ We keep three memories in block RAM, and none of them has a reset.
 | SRAM reads | lookup to core | 36 / 56 | 32 |
 | SRAM responses | core to lookup | 40 / 80 | 32 |
 
-Requests and descriptor writes pass through one holding register in core_clk before the request crossing, and descriptor writes are marked by the top bit of the word. The core half gives them priority because the host writes rarely. The register keeps the crossing's full flag off `lk_ready`, and it takes one word every other cycle (62.5 M/s against the 11.9 M/s needed). `lk_ready` depends only on registers and on the core_clk copy of the lookup reset.
+Requests and descriptor writes pass through one holding register in core_clk before the request crossing, and descriptor writes are marked by the top bit of the word. The core half gives them priority because the host writes rarely. The register keeps the crossing's full flag off `lk_ready`, and it takes one word every other cycle (62.5 M/s against the 11.9 M/s needed). `lk_ready` no longer depends on `desc_wr_valid`.
 
 A descriptor write is first saved in the core half. It is sent through the holding register and kept until the engine toggles `desc_done`, which crosses back through a two-flop synchronizer, and it is sent again if the engine goes down before that. The saved write has no reset, so it also survives a core_clk reset. `desc_wr_ready` is low while a write is saved.
 
@@ -185,25 +185,26 @@ Most of the saved flip-flops are the fourth issue stage of the hashed variant, w
 
 ### Crossing write ready
 
-Out of context with `flow/ooc/run.sh lookup_top direct|hashed` (seed 1, core_clk at 166 MHz and lookup_clk at 125 MHz), the core_clk side missed on the write push of the request crossing in the hashed variant and of the response crossing in the direct one. Both paths are the same loop inside `cdc_fifo`: the registered `wr_ready` and the valid give `wr_push`, which goes through the pointer increment, the gray conversion and the full compare back into `wr_ready`. That is six LUT levels and a carry chain, with about two thirds of the delay in routing.
+Out of context with `flow/ooc/run.sh lookup_top direct|hashed` (core_clk at 166 MHz and lookup_clk at 125 MHz), the core_clk side missed on the write push of the request crossing in the hashed variant and of the response crossing in the direct one. Both paths are the same loop inside `cdc_fifo`: the registered `wr_ready` and the valid give `wr_push`, which goes through the pointer increment, the gray conversion and the full compare back into `wr_ready`. That is six LUT levels and a carry chain, with about two thirds of the delay in routing.
 
-We made three changes in the lookup files:
+We made four changes in the lookup files:
 
 - The holding word loads from `held_open`, an inverted copy of `held_valid` in a register of its own, and its select comes from the saved-descriptor flags. Before, `held_valid` drove the 153 enables as well as the push, and the crossing running flags reached the enables through `lk_ready`.
+- `desc_wr_ready` takes a registered copy of the engine state, and the saved descriptor word loads while nothing is saved, so the running flags reach neither its 68 enables nor `desc_saved` directly.
 - The context count adds the registered allocation flag, which takes the running flags and the request head off its adder.
 - The stale count uses the registered running flag.
 
-They do not shorten the loop inside `cdc_fifo`. That loop is removed by keeping the pointer one ahead in registers, so that the push only selects between two room flags computed from registers. The change is in `cdc_fifo` and was measured on a copy of the tree, and it is not part of these sources.
+They do not shorten the loop inside `cdc_fifo`. That loop is removed by keeping the write pointer one ahead in registers, so that the push only selects between two room flags computed from registers. The change belongs in `cdc_fifo`. We measured it on a copy of the tree and it is not part of these sources.
 
-| Variant | Sources | core_clk MHz | lookup_clk MHz |
-|---|---|---|---|
-| direct | before (bd28ce3) | 157.8 (fails) | 145.5 |
-| direct | lookup changes | 167.6 | 152.2 |
-| direct | lookup changes and the `cdc_fifo` write ready | 185.6 | 152.8 |
-| hashed | before (bd28ce3) | 161.6 (fails) | 142.9 |
-| hashed | lookup changes | 160.6 (fails) | 138.6 |
-| hashed | lookup changes and the `cdc_fifo` write ready | 198.7 | 142.6 |
+| Variant | Sources | Seed | core_clk MHz | lookup_clk MHz |
+|---|---|---|---|---|
+| direct | before (bd28ce3) | 1 | 157.8 (fails) | 145.5 |
+| direct | lookup changes (240680e) | 1 | 176.4 | 148.8 |
+| direct | with the `cdc_fifo` write ready | 1 / 2 / 3 / 4 | 178.5 / 192.8 / 193.6 / 195.9 | 140.4 / 137.5 / 144.5 / 149.8 |
+| hashed | before (bd28ce3) | 1 | 161.6 (fails) | 142.9 |
+| hashed | lookup changes (240680e) | 1 | 150.6 (fails) | 138.8 |
+| hashed | with the `cdc_fifo` write ready | 1 / 2 / 3 / 4 | 173.2 / 190.7 / 170.5 / 183.9 | 140.2 / 145.3 / 144.1 / 138.9 |
 
-With the lookup changes alone the direct variant meets core_clk by 0.06 ns and the hashed one misses by 0.20 ns, on the same `cdc_fifo` loop. With the write-ready change both variants meet both clocks with 0.6 to 1.0 ns of slack. The worst lookup_clk paths run from the crossing running flags through `run` into the epoch enable and the issue logic (7.0 to 7.2 ns against 8 ns), and the worst core_clk paths of the copy end on `held_open` and `desc_saved` (5.0 to 5.4 ns). Only seed 1 was run.
+With the lookup changes alone the direct variant meets core_clk by 0.35 ns on seed 1, and the hashed one misses by 0.62 ns on the request crossing's write ready. With the write-ready change both variants meet both clocks on all four seeds, with 0.16 to 0.92 ns of slack on core_clk and 0.73 to 1.33 ns on lookup_clk. The worst core_clk paths then run from the crossing running flags into `held_open` and through the response crossing's push (5.6 to 5.9 ns), and the worst lookup_clk paths from the request crossing's read pointer into the context store write and from the descriptor register into the bucket hash (7.1 to 7.3 ns).
 
-No lookup_clk cycle was added to the walk, so the iteration latency is unchanged.
+No cycle was added to the walk or to the request path. The top-level cases `latency_idle_direct` and `latency_idle_hashed` give a largest seven-label latency of 1822.4 ns and 1894.4 ns at 240680e, against 1828 ns and 1900 ns before.
