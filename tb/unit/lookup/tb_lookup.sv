@@ -133,6 +133,7 @@ module tb_lookup;
   typedef struct {
     sram_rd_req_t request;
     longint       due;
+    longint       advances;  // lookup epoch advances when the tag was made
   } pending_read_t;
 
   pending_read_t reads [$];
@@ -141,6 +142,7 @@ module tb_lookup;
   bit            keep_late = 1'b0, late_saved = 1'b0;
   longint        late_at = -1;
   sram_rd_req_t  late_request;
+  longint        late_advances = 0, answer_advances = 0;
   int            late_played = 0;
 
   function automatic sram_rd_rsp_t answer(sram_rd_req_t request);
@@ -157,6 +159,7 @@ module tb_lookup;
     if (!core_rst_n) begin
       if (keep_late && !late_saved && reads.size() > 0) begin
         late_request = reads[0].request;
+        late_advances = reads[0].advances;
         late_saved = 1'b1;
       end
       reads.delete();
@@ -169,16 +172,18 @@ module tb_lookup;
         due = core_cycle + latency;
         if (due <= last_due) due = last_due + 1;
         last_due = due;
-        reads.push_back('{request: sram_rd, due: due});
+        reads.push_back('{request: sram_rd, due: due, advances: read_crossing_pop(sram_rd.tag)});
       end
       if (late_saved && late_at >= 0 && core_cycle >= late_at) begin
         sram_rsp_valid <= 1'b1;
         sram_rsp <= answer(late_request);
+        answer_advances <= late_advances;
         late_saved = 1'b0;
         late_played++;
       end else if (reads.size() > 0 && reads[0].due <= core_cycle) begin
         sram_rsp_valid <= 1'b1;
         sram_rsp <= answer(reads[0].request);
+        answer_advances <= reads[0].advances;
         void'(reads.pop_front());
       end
       sram_rd_ready <= $urandom_range(99) < ready_percent;
@@ -277,27 +282,33 @@ module tb_lookup;
     end
   end
 
-  // No transfer is accepted while the logic behind a port is in reset. A
-  // lookup_clk reset reaches core_clk through a two-flop synchronizer, so
-  // ready may still be seen at the first two edges after it asserts.
-  int lookup_reset_cycles = 0;
+  // No transfer is accepted while the logic behind a port is in reset, from
+  // the edge after lookup_rst_n asserts, whatever its phase.
+  int ready_in_reset = 0;
 
-  always @(posedge core_clk) begin
-    lookup_reset_cycles <= lookup_rst_n ? 0 : lookup_reset_cycles + 1;
-    if (!core_rst_n || lookup_reset_cycles >= 2) begin
+  always @(posedge core_clk)
+    if (!core_rst_n || !lookup_rst_n) begin
       if (lk_ready)      fail("lk_ready asserted during a reset");
       if (desc_wr_ready) fail("desc_wr_ready asserted during a reset");
+      if (lk_ready || desc_wr_ready) ready_in_reset++;
     end
-  end
 
   // STIMULUS HELPERS
+  // A write counts as taken where this block sees valid and ready at an edge,
+  // as the DUT does, and the writer drops valid in the same time step.
+  bit desc_taken = 1'b0;
+
+  always @(posedge core_clk)
+    if (desc_wr_valid && desc_wr_ready) desc_taken = 1'b1;
+
   task automatic write_desc(int index, table_desc_t d);
     desc_model[index] = d;
     @(posedge core_clk);
+    desc_taken = 1'b0;
     desc_wr_valid <= 1'b1;
     desc_wr_index <= 6'(index);
     desc_wr_data  <= d;
-    do @(posedge core_clk); while (!desc_wr_ready);
+    wait (desc_taken);
     desc_wr_valid <= 1'b0;
   endtask
 
@@ -518,8 +529,8 @@ module tb_lookup;
   endtask
 
   // RESETS
-  task automatic pulse_lookup_reset(int cycles);
-    #1234;
+  task automatic pulse_lookup_reset(int cycles, int delay = 1234);
+    #(delay);
     lookup_reset_end = 64'h7fff_ffff_ffff_ffff;
     for (int p = 0; p < PORTS; p++) reset_seen[p] = 1'b0;
     lookup_rst_n = 1'b0;
@@ -529,13 +540,149 @@ module tb_lookup;
     lookup_reset_end = core_cycle + 2;
   endtask
 
-  task automatic pulse_core_reset(int cycles);
-    #1234;
+  task automatic pulse_core_reset(int cycles, int delay = 1234);
+    #(delay);
     core_rst_n = 1'b0;
     repeat (cycles) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
   endtask
+
+  // DESCRIPTOR TABLE PROBE
+  function automatic logic [60:0] desc_entry(table_desc_t d);
+    if (HASHED) return {d.valid, d.seed, d.size[19:0], d.base};
+    return 61'({d.valid, d.size, d.base});
+  endfunction
+
+  function automatic logic [60:0] desc_held(int index);
+    return 61'(dut.engine.desc_mem[index]);
+  endfunction
+
+  // RESET PORT SWEEP
+  // A descriptor write is offered while the shell keeps offering requests,
+  // and lookup_rst_n asserts at 1 ns steps over eight core_clk cycles around
+  // the first edge at which the write is offered. Every descriptor write that
+  // is accepted must reach the table, and every accepted request must be
+  // answered, which the shell model checks.
+  localparam int SWEEP_TABLE = 40;
+  int     sweep_lost = 0;
+  string  sweep_map = "";
+  longint offered_at = 0, reset_at = 0;
+  longint sweep_first = 0, sweep_last = 0;
+  bit     offered_seen = 1'b0;
+
+  always @(posedge core_clk)
+    if (desc_wr_valid && !offered_seen) begin
+      offered_seen = 1'b1;
+      offered_at   = $time;
+    end
+
+  always @(negedge lookup_rst_n) reset_at = $time;
+  always @(negedge core_rst_n)   reset_at = $time;
+
+  // A core_clk reset is swept the same way at 4 ns steps. The saved write
+  // has no reset, so it must survive.
+  task automatic reset_port_sweep(bit core);
+    sweep_map = "";
+    for (int step = 0; step <= 64; step += core ? 4 : 1) begin
+      automatic table_desc_t d = '0;
+      automatic table_desc_t accepted = '0;
+      automatic longint      offset;
+      d.valid = 1'b1;
+      d.base  = 20'(step + 1);
+      d.size  = 21'(1024);
+      d.seed  = 20'($urandom);
+      random_traffic(16);
+      repeat (40) @(posedge core_clk);
+      offered_seen = 1'b0;
+      fork
+        begin
+          repeat (2) @(posedge core_clk);
+          write_desc(SWEEP_TABLE, d);
+          accepted = d;
+        end
+        if (core) pulse_core_reset(3, step * 1000 + 500);
+        else      pulse_lookup_reset(3, step * 1000 + 500);
+      join
+      offset = reset_at - offered_at;
+      if (step == 0)  sweep_first = offset;
+      sweep_last = offset;
+
+      // the engine has taken the crossing's contents once it has run a while
+      for (int waited = 0, running = 0; waited < 4000 && running < 100; waited++) begin
+        @(posedge core_clk);
+        running = dut.engine.run ? running + 1 : 0;
+      end
+      desc_model[SWEEP_TABLE] = accepted;
+      sweep_map = {sweep_map, desc_held(SWEEP_TABLE) == desc_entry(accepted) ? "." : "x"};
+      if (desc_held(SWEEP_TABLE) != desc_entry(accepted)) begin
+        sweep_lost++;
+        fail($sformatf("%s reset %0d ps after the write was first offered: accepted descriptor write not in the table",
+                       core ? "core_clk" : "lookup_clk", offset));
+      end
+      checks++;
+    end
+  endtask
+
+  // EPOCH WRAP CHECK
+  // Every read is followed with the number of lookup epoch advances seen when
+  // its tag was made, through the read crossing, the SRAM, the core half and
+  // the response crossing, to the engine's epoch check. It must get there
+  // before the epoch has advanced 16 times, or a wrapped epoch could match. A
+  // crossing that is not running on its read side has lost its contents.
+  localparam int EPOCH_WRAP = 1 << lookup_pkg::EPOCH_W;
+
+  typedef struct {
+    logic [15:0] tag;
+    longint      advances;
+  } tracked_read_t;
+
+  tracked_read_t in_read_crossing [$], in_response_crossing [$];
+  longint        epoch_advances = 0, last_advance_at = -1, shortest_advance_gap = -1;
+  longint        most_advances_in_flight = 0;
+  longint        core_advances = 0, taken_advances = 0;
+
+  always @(posedge lookup_clk) begin
+    if (dut.engine.rsp_take) begin
+      automatic longint advances = epoch_advances - taken_advances;
+      if (advances > most_advances_in_flight) most_advances_in_flight = advances;
+      if (advances >= EPOCH_WRAP)
+        fail($sformatf("response of context %0d checked %0d lookup epochs after its read", dut.engine.rsp_tag.ctx, advances));
+    end
+    if (dut.engine.rd_valid && dut.engine.rd_ready)
+      in_read_crossing.push_back('{tag: dut.engine.tag, advances: epoch_advances});
+    if (!dut.rsp_rd_running) in_response_crossing.delete();
+    else if (dut.rsp_rd_valid && dut.rsp_rd_ready) begin
+      if (in_response_crossing.size() == 0) fail("epoch check: response crossing popped with nothing tracked");
+      else taken_advances = in_response_crossing.pop_front().advances;
+    end
+
+    // the epoch register changes at this edge, after the reads above
+    if (dut.engine.run && !dut.engine.run_q) begin
+      if (last_advance_at >= 0 && (shortest_advance_gap < 0 || $time - last_advance_at < shortest_advance_gap))
+        shortest_advance_gap = $time - last_advance_at;
+      last_advance_at = $time;
+      epoch_advances++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!dut.rd_rd_running) in_read_crossing.delete();
+    core_advances <= answer_advances;
+    if (dut.rsp_wr_valid && dut.rsp_wr_ready)
+      in_response_crossing.push_back('{tag: 16'(dut.rsp_q_tag), advances: core_advances});
+  end
+
+  function automatic longint read_crossing_pop(logic [15:0] tag);
+    tracked_read_t head;
+    if (in_read_crossing.size() == 0) begin
+      fail("epoch check: read crossing popped with nothing tracked");
+      return epoch_advances;
+    end
+    head = in_read_crossing.pop_front();
+    if (head.tag != tag) fail($sformatf("epoch check: read crossing gave tag %h, tracked %h", tag, head.tag));
+    return head.advances;
+  endfunction
 
   // SEQUENCE
   string  vectors;
@@ -644,6 +791,23 @@ module tb_lookup;
     wait_idle(200000);
     check_contexts_free("second lookup_clk reset");
 
+    // lookup_clk reset swept across the descriptor and request ports
+    send_percent = 90;
+    reset_port_sweep(1'b0);
+    wait_idle(200000);
+    check_contexts_free("reset port sweep");
+    $display("reset port sweep: 65 lookup_clk resets, %0d descriptor writes lost, ready seen in reset at %0d edges, %0d errors",
+             sweep_lost, ready_in_reset, errors);
+    $display("  descriptor kept (.) or lost (x), reset from %0d to %0d ps after the write is offered: %s",
+             sweep_first, sweep_last, sweep_map);
+    sweep_lost = 0;
+    reset_port_sweep(1'b1);
+    wait_idle(200000);
+    check_contexts_free("core_clk reset port sweep");
+    $display("reset port sweep: 17 core_clk resets, %0d descriptor writes lost, %0d errors", sweep_lost, errors);
+    $display("  descriptor kept (.) or lost (x), reset from %0d to %0d ps after the write is offered: %s",
+             sweep_first, sweep_last, sweep_map);
+
     // A second reset at every offset from 0 to 40 core_clk cycles after the
     // release of the first, while the crossings restart, with lookups in
     // flight at the first. Kinds: core then core, lookup then lookup, lookup
@@ -671,6 +835,13 @@ module tb_lookup;
       $display("reset pairs of kind %0d: %0d of 41 with lookups in flight, stale %0d, %0d errors",
                kind, loaded, stale_count, errors);
     end
+
+    // The specification bounds a flight at about 1 us and spaces epoch advances
+    // at least 17 core_clk cycles apart, so 16 advances take over 2 us.
+    check(shortest_advance_gap >= 17 * 8000,
+          $sformatf("lookup epoch advanced twice within %0d ps", shortest_advance_gap));
+    $display("epochs: %0d advances, shortest gap %0d ps, at most %0d advances during one read",
+             epoch_advances, shortest_advance_gap, most_advances_in_flight);
 
     for (int r = 0; r < 32; r++)
       if (reason_count[r] > 0) begin

@@ -15,9 +15,9 @@ We keep three memories in block RAM, and none of them has a reset.
 
 | Memory | Size | Use |
 |---|---|---|
-| context store | 32 x 149 | labels, port, sequence number and bottom of a context, written once at allocation |
+| context store | 32 x (146 + sequence bits) | labels, port, sequence number and bottom of a context, written once at allocation |
 | descriptor table | 64 x 42 (direct), 64 x 61 (hashed) | base, size, valid and the seed of the hashed variant |
-| release buffer | 64 x 21 | one decision per port and sequence number |
+| release buffer | 8 x `PORT_CREDITS` x 21 | one decision per port and sequence number |
 
 ## Crossings
 
@@ -28,7 +28,11 @@ We keep three memories in block RAM, and none of them has a reset.
 | SRAM reads | lookup to core | 36 / 56 | 32 |
 | SRAM responses | core to lookup | 40 / 80 | 32 |
 
-Requests and descriptor writes pass through one holding register in core_clk before the request crossing, and descriptor writes are marked by the top bit of the word. The core half gives them priority because the host writes rarely. The register keeps the crossing's full flag off `lk_ready`, and it takes one word every other cycle (62.5 M/s against the 11.9 M/s needed).
+Requests and descriptor writes pass through one holding register in core_clk before the request crossing, and descriptor writes are marked by the top bit of the word. The core half gives them priority because the host writes rarely. The register keeps the crossing's full flag off `lk_ready`, and it takes one word every other cycle (62.5 M/s against the 11.9 M/s needed). `lk_ready` no longer depends on `desc_wr_valid`.
+
+A descriptor write is first saved in the core half. It is sent through the holding register and kept until the engine toggles `desc_done`, which crosses back through a two-flop synchronizer, and it is sent again if the engine goes down before that. The saved write has no reset, so it also survives a core_clk reset. `desc_wr_ready` is low while a write is saved.
+
+The crossings assume nothing about `PORT_CREDITS`. Sequence numbers are `$clog2(PORT_CREDITS)` bits, the release buffer has one slot per port and sequence number, and the outstanding counts of the core half are sized from `PORT_CREDITS`, so any credit count up to 32 per port works. With more requests outstanding than the 32 contexts, a request waits in the request crossing until a context is free, and the shell sees `lk_ready` low. The decision crossing is never full when the engine picks a decision, whatever the credit count, because the engine checks its room first.
 
 A context has at most one read outstanding, and the engine never holds off a response. Both SRAM crossings are therefore 32 deep, one entry per context, and neither fills while it is running. No credit counter is needed for `sram_rsp`, which has no ready. The core half drops the bits that the walk ignores (slot bits 17:16 and result bits 13:12) before the response crossing.
 
@@ -66,15 +70,15 @@ Neither epoch register has a reset. The core_clk epoch advances in the second cy
 
 The core half discards a response unless both epochs are current, so stale responses rarely take room in the response crossing. Because the core half sees a new lookup epoch two or three cycles late, the lookup epoch also crosses back with the response, and the engine discards a response of another epoch or for a context that does not wait for a read. Both discards are counted in `stale_count`. The engine count crosses as a 2-bit gray counter, and neither half of the count is reset.
 
-Note that the epochs wrap after 16 advances. A read would have to stay in the SRAM controller across 16 flushes of one domain to be taken as current.
+The epochs wrap after 16 advances, but a read is in flight for at most about 1.02 us, while 16 advances of the lookup epoch take at least 2.04 us, because a stopped crossing stays down for at least 17 cycles. The specification gives the arithmetic. After a reset, which restarts every crossing, only reads inside the SRAM pipeline are still in flight, at most 10 core_clk cycles from the check.
 
 ## Resets
 
 The engine runs only while all four of its crossing ends run. In every cycle in which one of them does not, it frees every context, pipeline entry, release slot and sequence number, drains the response crossing without counting, and keeps the descriptor table.
 
-The core half takes the engine as down while any of its own crossing ends is not running. A lookup_clk reset clears `wr_up` in the lookup-side write ends of the decision and read crossings at once, so their core-side read ends stop running at the second core_clk edge after the reset asserts. While the engine is down, `lk_ready` and `desc_wr_ready` are low, the holding register is emptied and the decision crossing is not popped. In the next cycle `lost` is raised. While `lost` is set the core half accepts no request, pops nothing from the decision crossing, and answers every request still counted for a port with a LOOKUP_RESET drop, lowest port first, until the counts are zero.
+The core half takes the engine as down while any of its own crossing ends is not running. A lookup_clk reset clears `wr_up` in the lookup-side write ends of the decision and read crossings at once, so their core-side read ends stop running at the second core_clk edge after the reset asserts. While the engine is down, the holding register is emptied and the decision crossing is not popped. In the next cycle `lost` is raised. While `lost` is set the core half accepts no request, pops nothing from the decision crossing, and answers every request still counted for a port with a LOOKUP_RESET drop, lowest port first, until the counts are zero.
 
-One window remains. `lookup_rst_n` asserts asynchronously to core_clk, and `lk_ready` feeds synchronous logic in the shell and in the crossing, so the assertion must pass a two-flop synchronizer before it can gate a handshake. A request or a descriptor write can therefore still be accepted at the first and second core_clk edges after `lookup_rst_n` asserts (8 to 16 ns). Such a request is answered with LOOKUP_RESET, and such a descriptor write is lost without indication. An asynchronous gate would close the window but would let the shell and the crossing resolve one handshake differently.
+`lk_ready` and `desc_wr_ready` do not wait for the crossings. They are gated by `lookup_live`, the output of a `reset_sync` in core_clk whose asynchronous input is `lookup_rst_n`, so both fall as the lookup reset asserts and stay low until the core half sees the engine running again. A request accepted before the assertion is answered, and a descriptor write accepted before it is sent again after the restart. Note that the ready nets change asynchronously at the assertion, so an assertion within their routing skew of a core_clk edge can still be resolved differently by the shell and by the core half.
 
 `ctx_in_use` crosses with a toggle handshake whose lookup_clk half has no reset, so a reset in either domain never corrupts the copy.
 
@@ -90,9 +94,10 @@ One window remains. `lookup_rst_n` asserts asynchronously to core_clk, and `lk_r
 | lookup_clk reset | reset with about 30 reads in flight, every request answered once, late responses counted as stale, contexts free afterwards |
 | core_clk reset | reset with reads in flight, one late response played back after the reset and counted, a request offered in the first cycle after the reset |
 | second lookup_clk reset | a request held through the reset and accepted after it, descriptors kept |
+| reset port sweep | a lookup_clk reset at 1 ns steps, and a core_clk reset at 4 ns steps, from 23.5 ns before to 40.5 ns after the edge at which a descriptor write is offered, with requests offered throughout; every accepted descriptor write must reach the table |
 | reset pairs | a second reset 0 to 40 core_clk cycles after the release of the first, for core then core, lookup then lookup, lookup then core and core then lookup, with lookups in flight at the first; contexts free and every port answered afterwards |
 
-Throughout, `lk_ready` and `desc_wr_ready` must be low after the second core_clk edge that follows the assertion of `lookup_rst_n`, and during core_clk reset, and a LOOKUP_RESET decision must have every other field zero.
+Throughout, `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart.
 
 `tb/unit/lookup/ooc.sh` synthesizes `lookup_top` alone and places it out of context with lookup_clk at 125 MHz and core_clk at 166 MHz.
 
@@ -177,3 +182,29 @@ No core_clk logic was changed, so the core_clk figures move with placement only.
 | hashed after | 2337 | 115 | 1869 | 8 |
 
 Most of the saved flip-flops are the fourth issue stage of the hashed variant, which carried two bucket bases and the mask.
+
+### Crossing write ready
+
+Out of context with `flow/ooc/run.sh lookup_top direct|hashed` (core_clk at 166 MHz and lookup_clk at 125 MHz), the core_clk side missed on the write push of the request crossing in the hashed variant and of the response crossing in the direct one. Both paths are the same loop inside `cdc_fifo`: the registered `wr_ready` and the valid give `wr_push`, which goes through the pointer increment, the gray conversion and the full compare back into `wr_ready`. That is six LUT levels and a carry chain, with about two thirds of the delay in routing.
+
+We made four changes in the lookup files:
+
+- The holding word loads from `held_open`, an inverted copy of `held_valid` in a register of its own, and its select comes from the saved-descriptor flags. Before, `held_valid` drove the 153 enables as well as the push, and the crossing running flags reached the enables through `lk_ready`.
+- `desc_wr_ready` takes a registered copy of the engine state, and the saved descriptor word loads while nothing is saved, so the running flags reach neither its 68 enables nor `desc_saved` directly.
+- The context count adds the registered allocation flag, which takes the running flags and the request head off its adder.
+- The stale count uses the registered running flag.
+
+They do not shorten the loop inside `cdc_fifo`. That loop is removed by keeping the write pointer one ahead in registers, so that the push only selects between two room flags computed from registers. The change belongs in `cdc_fifo`. We measured it on a copy of the tree and it is not part of these sources.
+
+| Variant | Sources | Seed | core_clk MHz | lookup_clk MHz |
+|---|---|---|---|---|
+| direct | before (bd28ce3) | 1 | 157.8 (fails) | 145.5 |
+| direct | lookup changes (240680e) | 1 | 176.4 | 148.8 |
+| direct | with the `cdc_fifo` write ready | 1 / 2 / 3 / 4 | 178.5 / 192.8 / 193.6 / 195.9 | 140.4 / 137.5 / 144.5 / 149.8 |
+| hashed | before (bd28ce3) | 1 | 161.6 (fails) | 142.9 |
+| hashed | lookup changes (240680e) | 1 | 150.6 (fails) | 138.8 |
+| hashed | with the `cdc_fifo` write ready | 1 / 2 / 3 / 4 | 173.2 / 190.7 / 170.5 / 183.9 | 140.2 / 145.3 / 144.1 / 138.9 |
+
+With the lookup changes alone the direct variant meets core_clk by 0.35 ns on seed 1, and the hashed one misses by 0.62 ns on the request crossing's write ready. With the write-ready change both variants meet both clocks on all four seeds, with 0.16 to 0.92 ns of slack on core_clk and 0.73 to 1.33 ns on lookup_clk. The worst core_clk paths then run from the crossing running flags into `held_open` and through the response crossing's push (5.6 to 5.9 ns), and the worst lookup_clk paths from the request crossing's read pointer into the context store write and from the descriptor register into the bucket hash (7.1 to 7.3 ns).
+
+No cycle was added to the walk or to the request path. The top-level cases `latency_idle_direct` and `latency_idle_hashed` give a largest seven-label latency of 1822.4 ns and 1894.4 ns at 240680e, against 1828 ns and 1900 ns before.
