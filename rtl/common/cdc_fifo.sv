@@ -40,7 +40,8 @@ module cdc_fifo #(
   logic rd_up_at_wr, wr_up_at_rd;
   logic [7:0] wr_wait;
 
-  logic [ADDR_WIDTH:0] wr_bin, wr_gray, rd_bin, rd_gray;
+  logic [ADDR_WIDTH-1:0] wr_bin;
+  logic [ADDR_WIDTH:0]   wr_gray, rd_bin, rd_gray;
   logic [ADDR_WIDTH:0] rd_gray_at_wr, wr_gray_at_rd;
 
   sync_bits #(.WIDTH(1)) sync_rd_up (.clk(wr_clk), .rst_n(wr_rst_n), .in(rd_up), .out(rd_up_at_wr));
@@ -53,15 +54,18 @@ module cdc_fifo #(
   // Ready is registered from the next pointer and the current synchronized read
   // pointer, so the write enable starts at a flip-flop. The read pointer only
   // moves towards empty, so the older copy is the safe one.
-  logic                wr_push, wr_ready_next;
-  logic [ADDR_WIDTH:0] wr_bin_next, wr_gray_next;
+  // The pointer one ahead is kept in registers, so the push only selects
+  // between two room flags computed from registers.
+  logic                wr_push, wr_ready_next, room_now, room_ahead;
+  logic [ADDR_WIDTH:0] wr_bin_ahead, wr_gray_ahead, wr_full_gray;
 
   assign wr_running    = wr_up && wr_started;
   assign wr_push       = wr_valid && wr_ready;
-  assign wr_bin_next   = wr_bin + ADDR_WIDTH'(wr_push);
-  assign wr_gray_next  = to_gray(wr_bin_next);
+  assign wr_full_gray  = {~rd_gray_at_wr[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_at_wr[ADDR_WIDTH-2:0]};
+  assign room_now      = wr_gray != wr_full_gray;
+  assign room_ahead    = wr_gray_ahead != wr_full_gray;
   assign wr_ready_next = (wr_started ? 1'b1 : wr_up && rd_up_at_wr && rd_gray_at_wr == '0)
-                      && wr_gray_next != {~rd_gray_at_wr[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_at_wr[ADDR_WIDTH-2:0]};
+                      && (wr_push ? room_ahead : room_now);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n)                        wr_ready <= 1'b0;
@@ -70,17 +74,21 @@ module cdc_fifo #(
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
-      wr_up      <= 1'b0;
-      wr_started <= 1'b0;
-      wr_wait    <= '0;
-      wr_bin     <= '0;
-      wr_gray    <= '0;
+      wr_up         <= 1'b0;
+      wr_started    <= 1'b0;
+      wr_wait       <= '0;
+      wr_bin        <= '0;
+      wr_gray       <= '0;
+      wr_bin_ahead  <= (ADDR_WIDTH+1)'(1);
+      wr_gray_ahead <= (ADDR_WIDTH+1)'(1);
     end else if (wr_started && !rd_up_at_wr) begin
-      wr_up      <= 1'b0;
-      wr_started <= 1'b0;
-      wr_wait    <= '0;
-      wr_bin     <= '0;
-      wr_gray    <= '0;
+      wr_up         <= 1'b0;
+      wr_started    <= 1'b0;
+      wr_wait       <= '0;
+      wr_bin        <= '0;
+      wr_gray       <= '0;
+      wr_bin_ahead  <= (ADDR_WIDTH+1)'(1);
+      wr_gray_ahead <= (ADDR_WIDTH+1)'(1);
     end else if (!wr_up) begin
       if (wr_wait < LOW_CYCLES) wr_wait <= wr_wait + 1'b1;
       else if (!rd_up_at_wr) begin
@@ -94,13 +102,15 @@ module cdc_fifo #(
         wr_up   <= 1'b0;
         wr_wait <= '0;
       end
-    end else begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= wr_gray_next;
+    end else if (wr_push) begin
+      wr_bin        <= wr_bin_ahead[ADDR_WIDTH-1:0];
+      wr_gray       <= wr_gray_ahead;
+      wr_bin_ahead  <= wr_bin_ahead + 1'b1;
+      wr_gray_ahead <= to_gray(wr_bin_ahead + 1'b1);
     end
 
   always_ff @(posedge wr_clk)
-    if (wr_push) memory[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
+    if (wr_push) memory[wr_bin] <= wr_data;
 
   // READ SIDE
   logic rd_empty, rd_pop;
