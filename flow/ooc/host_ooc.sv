@@ -86,6 +86,6 @@ module host_ooc
     serial_out <= ^folded;
   end
 
-  host_block #(.HASHED(1'b1)) u_host (.*);
+  host_block u_host (.*, .hashed_variant(1'b1));
 
 endmodule

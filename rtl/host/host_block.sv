@@ -1,13 +1,12 @@
 // SPI host port, register bus, table-update path and MDIO masters.
 module host_block
   import mpls_pkg::*;
-#(
-  parameter bit HASHED = 1'b1
-) (
+(
   input  logic               reg_clk,
   input  logic               reg_rst_n,
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               hashed_variant,   // tied by the top level, read as VERSION bit 0
 
   // host pins
   input  logic               spi_sck,
@@ -122,11 +121,12 @@ module host_block
   logic        xfer_ack   = 1'b0;
   (* async_reg = "true" *) logic [1:0] req_sync = '0;
   (* async_reg = "true" *) logic [1:0] ack_sync = '0;
+  logic [1:0]  req_settled = '0;
   /* verilator lint_on PROCASSINIT */
   logic        req_at_core, ack_at_reg, remote_done;
   logic [31:0] core_rdata;
 
-  assign req_at_core = req_sync[1];
+  assign req_at_core = req_settled[1];
   assign ack_at_reg  = ack_sync[1];
   assign remote_busy    = xfer_req || ack_at_reg;
   assign remote_reading = !xfer_write;
@@ -144,8 +144,14 @@ module host_block
     end
   end
 
-  always_ff @(posedge core_clk)
-    req_sync <= {req_sync[0], xfer_req};
+  // The request is seen two core_clk cycles after the synchronizer. The address
+  // decode, registered from the held address at the first of them, then has the
+  // same two cycles to settle as a decode without a register, and the read select
+  // behind it has one more cycle.
+  always_ff @(posedge core_clk) begin
+    req_sync    <= {req_sync[0], xfer_req};
+    req_settled <= {req_settled[0], req_sync[1]};
+  end
 
   // EVENTS FROM CORE_CLK
   // Toggles and the gray count of completed SRAM words survive every reset, so no
@@ -226,7 +232,7 @@ module host_block
   always_comb
     case (access_addr[3:0])
       REG_ID[3:0]:           local_value = ID_VALUE;
-      REG_VERSION[3:0]:      local_value = {16'd0, VERSION, 7'd0, HASHED};
+      REG_VERSION[3:0]:      local_value = {16'd0, VERSION, 7'd0, hashed_variant};
       REG_SCRATCH[3:0]:      local_value = scratch;
       REG_IRQ_STATUS[3:0]:   local_value = {27'd0, irq_status};
       REG_IRQ_ENABLE[3:0]:   local_value = {27'd0, irq_enable};
@@ -288,38 +294,60 @@ module host_block
 
   // DECODE
   // The address and data come from the reg_clk holding registers, which are stable
-  // while the synchronized request is high.
-  logic is_port, is_event, is_tunnel;
-  logic [2:0] port_index;
+  // from before the request is raised until the acknowledge is seen.
+  logic [PORTS-1:0] port_hit;
+  logic [3:0]       port_offset;
+  logic             is_port, is_tunnel;
+  logic [2:0]       port_index;
+  logic [15:0]      decoded_addr;
 
-  assign is_port    = xfer_addr[15:7] == REG_PORT_BASE[15:7];
-  assign is_event   = xfer_addr[15:8] == REG_EVENT_BASE[15:8];
-  assign is_tunnel  = xfer_addr[15:14] == REG_TUNNEL_BASE[15:14];
-  assign port_index = xfer_addr[6:4];
+  always_ff @(posedge core_clk) begin
+    decoded_addr <= xfer_addr;
+    is_port      <= xfer_addr[15:7] == REG_PORT_BASE[15:7];
+    is_tunnel    <= xfer_addr[15:14] == REG_TUNNEL_BASE[15:14];
+    port_index   <= xfer_addr[6:4];
+    port_offset  <= xfer_addr[3:0];
+    for (int p = 0; p < PORTS; p++)
+      port_hit[p] <= xfer_addr[15:7] == REG_PORT_BASE[15:7] && xfer_addr[6:4] == 3'(p);
+  end
 
   // CONFIGURATION AND STAGING REGISTERS
   // These keep their values through every reset, so traffic and staged entries
   // survive a reset of one domain alone. They start at zero after configuration.
-  port_cfg_t          port_config [PORTS];
+  logic               port_enable [PORTS];
+  port_role_e         port_role [PORTS];
+  logic [5:0]         port_table [PORTS];
+  logic [47:0]        port_mac [PORTS];
   /* verilator lint_off PROCASSINIT */
+  logic [31:0]        mac_low [PORTS];
+  logic [15:0]        mac_high [PORTS];
   logic [SRAM_AW-1:0] sram_addr = '0;
   logic [3:0]         sram_high = '0;
   logic               sram_phase = 1'b0;   // bits 35:32 received, waiting for 31:0
   /* verilator lint_on PROCASSINIT */
   logic [39:0]        latched_bytes;
   logic [5:0]         context_peak;
-  port_cfg_t          selected_port, updated_port;
 
   initial
-    for (int p = 0; p < PORTS; p++) port_config[p] = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_enable[p] = 1'b0;
+      port_role[p]   = ROLE_NETWORK;
+      port_table[p]  = '0;
+      port_mac[p]    = '0;
+      mac_low[p]     = '0;
+      mac_high[p]    = '0;
+    end
 
-  assign port_cfg     = port_config;
+  always_comb
+    for (int p = 0; p < PORTS; p++) port_cfg[p] = {port_enable[p], port_role[p], port_table[p], port_mac[p]};
+
   assign sram_wr_addr = sram_addr;
   assign sram_wr_data = {sram_high, xfer_wdata};
 
   // ACCESS SEQUENCE
-  // Most accesses finish in the cycle they start. SRAM words, commits and counter
-  // reads hold their request until the target takes it.
+  // An access starts when the settled request is seen and is applied one cycle
+  // later. Most accesses finish there. SRAM words, commits and counter reads hold
+  // their request until the target takes it.
   typedef enum int {
     KIND_WORD,
     KIND_DESC,
@@ -331,20 +359,34 @@ module host_block
   } kind_e;
 
   logic [KINDS-1:0] access_kind, serving, target_ready;
-  logic             start, finish;
-  logic [31:0]      core_value;
+  logic             start, finish, applying, apply_write, apply_local;
 
-  assign access_kind[KIND_WORD]       = xfer_write && xfer_addr == REG_SRAM_WDATA && sram_phase;
-  assign access_kind[KIND_DESC]       = xfer_write && xfer_addr == REG_DESC_COMMIT;
-  assign access_kind[KIND_REWRITE]    = xfer_write && xfer_addr == REG_RW_COMMIT;
-  assign access_kind[KIND_IMPOSITION] = xfer_write && xfer_addr == REG_IMP_COMMIT;
-  assign access_kind[KIND_EVENT]      = !xfer_write && is_event;
-  assign access_kind[KIND_TUNNEL]     = !xfer_write && is_tunnel && xfer_addr[1:0] == 2'd0;
+  assign access_kind[KIND_WORD]       = xfer_write && decoded_addr == REG_SRAM_WDATA && sram_phase;
+  assign access_kind[KIND_DESC]       = xfer_write && decoded_addr == REG_DESC_COMMIT;
+  assign access_kind[KIND_REWRITE]    = xfer_write && decoded_addr == REG_RW_COMMIT;
+  assign access_kind[KIND_IMPOSITION] = xfer_write && decoded_addr == REG_IMP_COMMIT;
+  assign access_kind[KIND_EVENT]      = !xfer_write && decoded_addr[15:8] == REG_EVENT_BASE[15:8];
+  assign access_kind[KIND_TUNNEL]     = !xfer_write && is_tunnel && decoded_addr[1:0] == 2'd0;
 
   assign target_ready = {stat_rd_ack, evt_rd_ack, imp_wr_ready, rw_wr_ready, desc_wr_ready, sram_wr_ready};
 
-  assign start  = core_rst_n && req_at_core && !xfer_ack && serving == '0 && !evt_rd_ack && !stat_rd_ack;
+  assign start  = core_rst_n && req_at_core && !xfer_ack && !applying && serving == '0
+               && !evt_rd_ack && !stat_rd_ack;
   assign finish = |(serving & target_ready);
+
+  // The apply stage has no reset, so a write that has started is applied whole
+  // even if core_clk reset asserts in between.
+  /* verilator lint_off PROCASSINIT */
+  logic apply_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) begin
+    apply_valid <= start;
+    apply_local <= access_kind == '0;
+  end
+
+  assign applying    = apply_valid;
+  assign apply_write = apply_valid && xfer_write;
 
   assign sram_wr_valid = serving[KIND_WORD];
   assign desc_wr_valid = serving[KIND_DESC];
@@ -352,8 +394,8 @@ module host_block
   assign imp_wr_valid  = serving[KIND_IMPOSITION];
   assign evt_rd_req    = serving[KIND_EVENT];
   assign stat_rd_req   = serving[KIND_TUNNEL];
-  assign evt_rd_addr   = xfer_addr[7:0];
-  assign stat_rd_index = xfer_addr[13:2];
+  assign evt_rd_addr   = decoded_addr[7:0];
+  assign stat_rd_index = decoded_addr[13:2];
 
   // A fence request waits until every SRAM word accepted before it is written,
   // because a switch word still queued would let a frame that starts after the
@@ -369,80 +411,101 @@ module host_block
       if (start)       serving <= access_kind;
       else if (finish) serving <= '0;
       fence_req <= fence_waiting && !sram_wr_pending && !sram_wr_valid;
-      if (start && xfer_write && xfer_addr == REG_FENCE) fence_waiting <= 1'b1;
-      else if (!sram_wr_pending && !sram_wr_valid)       fence_waiting <= 1'b0;
+      if (apply_write && decoded_addr == REG_FENCE)  fence_waiting <= 1'b1;
+      else if (!sram_wr_pending && !sram_wr_valid)   fence_waiting <= 1'b0;
     end
 
-  // The acknowledge is raised only by a started or finished access, so a core_clk
+  // The acknowledge is raised only by an applied or finished access, so a core_clk
   // reset before that leaves the request to be served again afterwards.
   always_ff @(posedge core_clk)
-    if ((start && access_kind == '0) || finish) xfer_ack <= 1'b1;
-    else if (!req_at_core)                 xfer_ack <= 1'b0;
+    if ((applying && apply_local) || finish) xfer_ack <= 1'b1;
+    else if (!req_at_core)                   xfer_ack <= 1'b0;
 
   // READ VALUES
-  assign selected_port = port_config[port_index];
+  // MAC_LOW and MAC_HIGH read back the staged words, not the address in use.
+  logic [31:0] port_value [PORTS];
 
-  always_comb begin
-    core_value = '0;
-    if (is_port)
-      case (xfer_addr[3:0])
-        4'(PORT_CONFIG):   core_value = {18'd0, selected_port.top_table, 6'd0, selected_port.role, selected_port.enable};
-        4'(PORT_MAC_LOW):  core_value = selected_port.mac[31:0];
-        4'(PORT_MAC_HIGH): core_value = {16'd0, selected_port.mac[47:32]};
-        4'(PORT_STATUS):   core_value = {30'd0, rx_in_reset[port_index], clock_good[port_index]};
-        default: ;
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      case (port_offset)
+        4'(PORT_CONFIG):   port_value[p] = {18'd0, port_table[p], 6'd0, port_role[p], port_enable[p]};
+        4'(PORT_MAC_LOW):  port_value[p] = mac_low[p];
+        4'(PORT_MAC_HIGH): port_value[p] = {16'd0, mac_high[p]};
+        4'(PORT_STATUS):   port_value[p] = {30'd0, rx_in_reset[p], clock_good[p]};
+        default:           port_value[p] = '0;
       endcase
-    else if (is_tunnel)
-      case (xfer_addr[1:0])
-        2'd1:    core_value = latched_bytes[31:0];
-        2'd2:    core_value = {24'd0, latched_bytes[39:32]};
-        default: ;
-      endcase
-    else
-      case (xfer_addr)
-        REG_FENCE:         core_value = {31'd0, fence_busy || fence_waiting || fence_req};
-        REG_SRAM_ADDR:     core_value = {12'd0, sram_addr};
-        REG_SRAM_STATUS:   core_value = {30'd0, sram_wr_pending || sram_wr_valid, 1'b0};
-        REG_LOOKUP_STATUS: core_value = {18'd0, context_peak, 2'd0, ctx_in_use};
-        REG_LOOKUP_STALE:  core_value = stale_count;
-        REG_SRAM_READS:    core_value = sram_reads_issued;
-        REG_SRAM_WAIT_MAX: core_value = {16'd0, sram_write_wait_max};
-        default: ;
-      endcase
-  end
+
+  logic [31:0] port_word, tunnel_word, other_word, core_value_held;
+  logic [5:0]  recent_context [2];
 
   always_ff @(posedge core_clk) begin
-    if (start)
-      core_rdata <= core_value;
+    port_word <= port_value[port_index];
+
+    case (decoded_addr[1:0])
+      2'd1:    tunnel_word <= latched_bytes[31:0];
+      2'd2:    tunnel_word <= {24'd0, latched_bytes[39:32]};
+      default: tunnel_word <= '0;
+    endcase
+
+    case (decoded_addr)
+      REG_FENCE:         other_word <= {31'd0, fence_busy || fence_waiting || fence_req};
+      REG_SRAM_ADDR:     other_word <= {12'd0, sram_addr};
+      REG_SRAM_STATUS:   other_word <= {30'd0, sram_wr_pending || sram_wr_valid, 1'b0};
+      REG_LOOKUP_STATUS: other_word <= {18'd0, context_peak, 2'd0, ctx_in_use};
+      REG_LOOKUP_STALE:  other_word <= stale_count;
+      REG_SRAM_READS:    other_word <= sram_reads_issued;
+      REG_SRAM_WAIT_MAX: other_word <= {16'd0, sram_write_wait_max};
+      default:           other_word <= '0;
+    endcase
+  end
+
+  // The read value is selected in two registered steps from the settled decode, so
+  // it is two cycles old when the access is applied. The context peak restarts from
+  // the counts of those cycles, so none of them is lost between two reads.
+  always_ff @(posedge core_clk) begin
+    core_value_held   <= is_port ? port_word : is_tunnel ? tunnel_word : other_word;
+    recent_context[0] <= ctx_in_use;
+    recent_context[1] <= recent_context[0];
+
+    if (applying)
+      core_rdata <= core_value_held;
     else if (serving[KIND_EVENT] || serving[KIND_TUNNEL])
       core_rdata <= serving[KIND_EVENT] ? evt_rd_data : stat_rd_packets;
 
     if (serving[KIND_TUNNEL]) latched_bytes <= stat_rd_bytes;
 
-    if (start && xfer_addr == REG_LOOKUP_STATUS) context_peak <= ctx_in_use;
-    else if (ctx_in_use > context_peak)          context_peak <= ctx_in_use;
+    if (applying && decoded_addr == REG_LOOKUP_STATUS) begin
+      context_peak <= ctx_in_use;
+      for (int i = 0; i < 2; i++)
+        if (recent_context[i] > ctx_in_use && recent_context[i] >= recent_context[1-i])
+          context_peak <= recent_context[i];
+    end else if (ctx_in_use > context_peak) begin
+      context_peak <= ctx_in_use;
+    end
   end
 
-  // REGISTER WRITES
-  always_comb begin
-    updated_port = selected_port;
-    case (xfer_addr[3:0])
-      4'(PORT_CONFIG): begin
-        updated_port.enable    = xfer_wdata[0];
-        updated_port.role      = port_role_e'(xfer_wdata[1]);
-        updated_port.top_table = xfer_wdata[13:8];
-      end
-      4'(PORT_MAC_LOW):  updated_port.mac[31:0]  = xfer_wdata;
-      4'(PORT_MAC_HIGH): updated_port.mac[47:32] = xfer_wdata[15:0];
-      default: ;
-    endcase
-  end
-
+  // PORT REGISTER WRITES
+  // Each field has its own enable, so no port register is read back to be written.
+  // A MAC commit copies both staged words in one cycle.
   always_ff @(posedge core_clk)
-    if (start && xfer_write) begin
-      if (is_port) port_config[port_index] <= updated_port;
+    for (int p = 0; p < PORTS; p++)
+      if (apply_write && port_hit[p])
+        case (port_offset)
+          4'(PORT_CONFIG): begin
+            port_enable[p] <= xfer_wdata[0];
+            port_role[p]   <= port_role_e'(xfer_wdata[1]);
+            port_table[p]  <= xfer_wdata[13:8];
+          end
+          4'(PORT_MAC_LOW):    mac_low[p]  <= xfer_wdata;
+          4'(PORT_MAC_HIGH):   mac_high[p] <= xfer_wdata[15:0];
+          4'(PORT_MAC_COMMIT): port_mac[p] <= {mac_high[p], mac_low[p]};
+          default: ;
+        endcase
 
-      case (xfer_addr)
+  // OTHER REGISTER WRITES
+  always_ff @(posedge core_clk)
+    if (apply_write) begin
+      case (decoded_addr)
         REG_SRAM_ADDR: begin
           sram_addr  <= xfer_wdata[SRAM_AW-1:0];
           sram_phase <= 1'b0;

@@ -262,11 +262,12 @@ module enping_top
     .sram_dq        (sram_dq)
   );
 
-  host_block #(.HASHED(HASHED)) u_host (
+  host_block u_host (
     .reg_clk             (reg_clk),
     .reg_rst_n           (reg_rst_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .hashed_variant      (HASHED),
     .spi_sck             (spi_sck),
     .spi_cs_n            (spi_cs_n),
     .spi_mosi            (spi_mosi),

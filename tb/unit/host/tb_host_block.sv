@@ -48,8 +48,8 @@ module tb_host_block;
   logic [11:0] stat_rd_index;
   logic [39:0] stat_rd_bytes = '0;
 
-  host_block #(.HASHED(1'b1)) dut (
-    .reg_clk, .reg_rst_n, .core_clk, .core_rst_n,
+  host_block dut (
+    .reg_clk, .reg_rst_n, .core_clk, .core_rst_n, .hashed_variant(1'b1),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n, .mdc, .mdio, .phy_reset_n,
     .port_cfg, .clock_good, .rx_in_reset, .clock_loss,
     .sram_wr_valid, .sram_wr_ready, .sram_wr_addr, .sram_wr_data, .sram_wr_done, .sram_wr_pending,
@@ -192,11 +192,34 @@ module tb_host_block;
     join
     #1000000;
 
-    checked_port = port_cfg[0];
-    seen = checked_port.mac[31:0];
+    seen = dut.mac_low[0];
     if (seen !== old_value && seen !== new_value)
       fail($sformatf("reg reset at +%0d ps: MAC %h is neither old %h nor new", delay, seen, old_value));
     expect_reg(REG_PORT_BASE + PORT_MAC_LOW, seen, '1);
+  endtask
+
+  // SOURCE MAC WATCH
+  // Every core_clk cycle stands for a header built from the port's source MAC, which
+  // must be the old or the new address whole.
+  logic [47:0] mac_old, mac_new;
+  port_cfg_t   watched_port;
+  bit          watching = 1'b0;
+  int          mixed_cycles = 0;
+
+  always @(posedge core_clk)
+    if (watching) begin
+      watched_port = port_cfg[2];
+      if (watched_port.mac !== mac_old && watched_port.mac !== mac_new) begin
+        if (mixed_cycles == 0) fail($sformatf("port 2 source MAC %h is neither old %h nor new %h",
+                                              watched_port.mac, mac_old, mac_new));
+        mixed_cycles++;
+      end
+    end
+
+  task automatic expect_mac(input int port, input logic [47:0] value, input string when);
+    checked_port = port_cfg[port];
+    if (checked_port.mac !== value)
+      fail($sformatf("%s: port %0d source MAC %h, expected %h", when, port, checked_port.mac, value));
   endtask
 
   // MDIO PHY ON THE RIGHT SIDE
@@ -239,7 +262,7 @@ module tb_host_block;
     expect_reg(REG_SCRATCH, 32'hCAFE_F00D, '1);
 
     // INCREMENTING BURSTS OVER THE PORT REGISTERS
-    words = '{32'h0000_0301, 32'h1122_3344, 32'h0000_5566};
+    words = '{32'h0000_0301, 32'h1122_3344, 32'h0000_5566, 32'h0, 32'h1};
     write_words(8'h02, REG_PORT_BASE + 16 * 3);
     read_words(8'h0B, REG_PORT_BASE + 16 * 3, 4);
     if (words[0] !== 32'h0000_0301 || words[1] !== 32'h1122_3344 || words[2] !== 32'h0000_5566 || words[3] !== 32'h1)
@@ -247,6 +270,34 @@ module tb_host_block;
     checked_port = port_cfg[3];
     if (checked_port.enable !== 1'b1 || checked_port.top_table !== 6'd3 || checked_port.mac !== 48'h5566_1122_3344)
       fail("port 3 configuration not applied");
+
+    // SOURCE MAC STAGED AND COMMITTED WHOLE
+    mac_old = 48'hA1A2_B1B2_B3B4;
+    mac_new = 48'h5E5D_4E4D_4C4B;
+    words = '{32'hB1B2_B3B4, 32'h0000_A1A2, 32'h0, 32'h0};
+    write_words(8'h02, REG_PORT_BASE + 16 * 2 + PORT_MAC_LOW);
+    expect_mac(2, mac_old, "first commit");
+    watching = 1'b1;
+    write_reg(REG_PORT_BASE + 16 * 2 + PORT_MAC_LOW, mac_new[31:0]);
+    #2000000;
+    expect_mac(2, mac_old, "low word staged");
+    write_reg(REG_PORT_BASE + 16 * 2 + PORT_MAC_HIGH, {16'd0, mac_new[47:32]});
+    #2000000;
+    expect_mac(2, mac_old, "both words staged");
+    expect_reg(REG_PORT_BASE + 16 * 2 + PORT_MAC_LOW, mac_new[31:0], '1);
+    expect_reg(REG_PORT_BASE + 16 * 2 + PORT_MAC_HIGH, {16'd0, mac_new[47:32]}, '1);
+    write_reg(REG_PORT_BASE + 16 * 2 + PORT_MAC_COMMIT, 32'h0);
+    expect_mac(2, mac_new, "after the commit");
+
+    // the order of the host driver, in one burst
+    mac_old = mac_new;
+    mac_new = 48'h0123_89AB_CDEF;
+    words = '{32'h89AB_CDEF, 32'h0000_0123, 32'h0, 32'h0};
+    write_words(8'h02, REG_PORT_BASE + 16 * 2 + PORT_MAC_LOW);
+    expect_mac(2, mac_new, "after the burst");
+    watching = 1'b0;
+    expect_mac(3, 48'h5566_1122_3344, "port 3 after the port 2 commits");
+    $display("source MAC watch: %0d mixed cycles", mixed_cycles);
 
     // SRAM WORDS IN ONE FIXED-ADDRESS BURST
     write_reg(REG_SRAM_ADDR, 32'h000F_FFFE);
