@@ -216,3 +216,18 @@ where a budget or a report is wrong.
      - Unit: ingress ``commit_reset`` sweeps the reset over 26 placements
        around the burst, whole old or whole new entry every time, passes
        (the old RTL left 10 wrong). Not run at the top level.
+   * - R26
+     - With one idle cycle between a read and a write, the FPGA drove DQ
+       0.5 ns before the SRAM had released it when the SRAM clock left at
+       4.0 ns and the write data at 2.5 ns, the opposite corners of the
+       assumed output delays.
+     - high
+     - A write is never issued in the two cycles after a read. The FPGA then
+       drives DQ at least 5.0 ns after the latest release at every corner.
+       A host write costs three SRAM cycles instead of two.
+     - Unit: SRAM controller at three delay corners (tracking, SRAM clock late
+       against early DQ, and the reverse) checks contention at both ends of
+       the trace and at least three cycles from read to write, and passes. The
+       old controller fails the tracking run on the turnaround check and the
+       opposite-corner run with contention at the SRAM pins. The output-enable
+       delay bound (7.5 ns) waits for the routed design.

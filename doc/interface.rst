@@ -73,10 +73,87 @@ margins                                       4.0 ns setup, 0.5 ns hold
 
 The hold margin depends on the minimum clock-to-pad delay, which no datasheet
 figure bounds here. If the board analysis shrinks it, a DELAYG on the DQ inputs
-moves the eye. A write is never issued in the cycle after a read, which leaves
-about 1.0 ns between the SRAM releasing DQ and the FPGA driving it when the two
-output delays track. At opposite corners of the assumed delays the two
-drivers overlap by up to 0.5 ns, which stays open until board figures are known.
+moves the eye.
+
+Capture margins on routed delays
+''''''''''''''''''''''''''''''''
+
+The table above assumes that the DQ input has no delay from pad to input
+register and that core_clk reaches the SRAM clock output cell and the DQ input
+cells at the same time. With the routed figures the margins are
+
+* hold = 0.5 + (c_out - c_in) + d_in - t_hold
+* setup = 4.0 - (c_out - c_in) - d_in - t_setup
+
+where c_out is the core_clk arrival at the ``sram_clk`` ODDRX1F, c_in the
+arrival at a DQ IDDRX1F, d_in the pad-to-register delay of that DQ input, and
+t_hold and t_setup the input register figures of the timing database. The
+routed values are taken from the routed JSON of each variant and seed (clock
+net delay to each of the 37 cells, input net delay of each DQ pad) and the
+worst DQ bit is entered below. The routed column stays empty until the full
+place and route with the shell placement has run.
+
+=======================  ==============  ================
+Figure                   Assumed         Routed
+=======================  ==============  ================
+c_out - c_in             0               not yet routed
+d_in, smallest           0               not yet routed
+d_in, largest            0               not yet routed
+t_hold, t_setup          0, 0            not yet routed
+hold margin              0.5 ns          not yet routed
+setup margin             4.0 ns          not yet routed
+=======================  ==============  ================
+
+A hold margin below about 0.3 ns on the routed figures, or any figure that the
+board analysis moves, is answered with a DELAYG on the DQ inputs.
+
+Data bus turnaround
+'''''''''''''''''''
+
+A write is never issued in the two cycles after a read, so its address leaves
+the FPGA at least three cycles after the read address. The FPGA enables its DQ
+outputs with the write data two cycles after the write address. The output
+enable comes from a fabric register, not an I/O register, so its delay to the
+pad (t_oe) is a routed figure. The SRAM drives DQ from tKQLZ after edge k + 2
+of the read and releases it by tKQHZ after edge k + 3.
+
+The table gives the times after the edge t at which the read address leaves its
+output register, with the SRAM clock at 2.5 to 4.0 ns clock-to-pad and 0.5 ns
+of trace.
+
+=========================================  =======================================
+Step                                       Time after core edge t
+=========================================  =======================================
+SRAM clock edge k of the read, at the SRAM t + 7.0 to t + 8.5
+SRAM releases DQ (k + 3, tKQHZ 3.0*)       t + 34.0 to t + 35.5 at the SRAM,
+                                           t + 34.5 to t + 36.0 at the FPGA
+write address leaves the FPGA              t + 24
+FPGA drives DQ                             t + 40 + t_oe at the FPGA,
+                                           t + 40.5 + t_oe at the SRAM
+gap, any corner, t_oe >= 0                 5.0 ns at the SRAM, 4.0 ns at the FPGA
+=========================================  =======================================
+
+The gap holds at every combination of the assumed delays, because the SRAM
+clock corner moves only the release and t_oe only the FPGA drive. With one idle
+cycle the FPGA drove DQ from t + 32 + t_oe, and with a 2.5 ns output delay
+against a 4.0 ns SRAM clock it overlapped the release by 0.5 ns.
+
+A read may follow a write in the next cycle. The FPGA releases DQ t_oe after the
+end of the write data cycle, by t + 24 + t_oe for a write address at t, and at
+the SRAM 0.5 ns later. The read address then leaves at t + 8, and the SRAM
+drives DQ from t + 32.0 at the earliest (edge k at t + 15.0, tKQLZ 1.0*). The
+two do not overlap while t_oe stays below 7.5 ns at the SRAM pins, or 8.5 ns at
+the FPGA pads, which the routed design must show.
+
+=====================================  ==============  ================
+Turnaround figure                      Bound           Routed
+=====================================  ==============  ================
+t_oe, largest DQ bit                   below 7.5 ns    not yet routed
+=====================================  ==============  ================
+
+The cost is one SRAM cycle more per host write, three in all. At the SPI
+maximum of 156 K words/s that is 0.47 M cycles/s, against 71.4 M reads/s of
+hashed lookups and a read budget of 87.5 M/s.
 
 Host SPI port
 -------------

@@ -65,17 +65,17 @@ Figure                        Derivation                                    Valu
 Labels resolved               11.90 Mpps x 3                                35.7 M/s
 SRAM reads, direct            one per label                                 35.7 M/s
 SRAM reads, hashed            two per label, as an unsplit pair             71.4 M/s
-Host writes                   156 K words/s, two cycles each                0.3 M/s
+Host writes                   156 K words/s, three cycles each              0.5 M/s
 Read budget                   0.70 x 125 MHz                                87.5 M/s
-Hashed use of the budget      (71.4 + 0.3) / 87.5                           82 %
+Hashed use of the budget      (71.4 + 0.5) / 87.5                           82 %
 Lookup issue                  35.7 M/s of 93.75 M/s, one label a cycle      38 %
 Context allocation            11.9 M/s of 46.9 M/s, one every other cycle   25 %
 Release drain                 11.9 M/s of 31.25 M/s, one every 3 cycles     38 %
 Request arbiter               11.9 M/s of 62.5 M/s, one every other cycle   19 %
 ============================  ============================================  ==========
 
-A host write costs two SRAM cycles because a read is never followed by a write
-in the next cycle. In the FPGA short-read alignment paper by McVicar, Hoshino,
+A host write costs three SRAM cycles because a write never follows a read
+within two cycles. In the FPGA short-read alignment paper by McVicar, Hoshino,
 La Torre, Reh, Ruzzo and Hauck (Sections 3.8 and 4), index lookups in external
 memory are limited by the rate of memory operations, and keeping several reads
 in flight is the remedy. The same holds here, so the engine keeps up to 32
@@ -636,15 +636,17 @@ The controller drives one port at 125 MHz with 36-bit words, address and control
 through output registers and read data through input registers. Reads have
 work-conserving priority over writes, except that a write waiting 64 cycles is
 issued next. A hashed pair occupies two consecutive cycles and is never split.
-A read is never followed by a write in the next cycle, so one idle cycle
-separates them and the data bus never sees both drivers. Writes complete in
-order. Read data are taken from the input register ``SRAM_READ_LATENCY`` (4)
+A write is never issued in the two cycles after a read. The two idle cycles
+keep the FPGA off DQ until the SRAM has released it at every corner of the
+assumed output delays, and a write waiting at the limit is still issued within
+64 cycles because reads are held back three cycles before it. A read may follow
+a write directly. Writes complete in order. Read data are taken from the input register ``SRAM_READ_LATENCY`` (4)
 core_clk cycles after the address register. An accepted write finishes its data
 cycle even if core_clk reset asserts meanwhile.
 
 The SRAM clock is forwarded inverted through ODDRX1F, so its rising edge is at
 the middle of the address and data eyes. The budget that fixes the capture at
-four cycles is in the interface document.
+four cycles and the turnaround is in the interface document.
 
 Host port
 ---------

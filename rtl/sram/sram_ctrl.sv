@@ -40,9 +40,9 @@ module sram_ctrl
   localparam int WRITE_DATA_STAGE = 3;
   localparam int WRITE_WAIT_LIMIT = 64;
 
-  // A pair's second read and the turnaround cycle can each delay an urgent write by
-  // one cycle, so reads are held back from two cycles before the limit.
-  localparam logic [6:0] URGENT_WAIT = 7'(WRITE_WAIT_LIMIT - 2);
+  // A pair's second read and the two turnaround cycles can each delay an urgent
+  // write by one cycle, so reads are held back from three cycles before the limit.
+  localparam logic [6:0] URGENT_WAIT = 7'(WRITE_WAIT_LIMIT - 3);
 
   // ARBITER
   logic               second_pending;           // second read of a pair goes next
@@ -56,6 +56,7 @@ module sram_ctrl
   // write accepted just before a reset is still launched and its data cycle completes.
   /* verilator lint_off PROCASSINIT */
   logic                        issued_read  = 1'b0;
+  logic                        read_before  = 1'b0;     // a read left the address register a cycle ago
   logic                        issued_write = 1'b0;
   logic [SRAM_AW-1:0]          issued_addr  = '0;
   logic [WRITE_DATA_STAGE-1:1] write_stage  = '0;
@@ -66,7 +67,10 @@ module sram_ctrl
 
   assign rd_ready    = rst_n && !second_pending && !write_urgent;
   assign issue_read  = rd_valid && rd_ready;
-  assign wr_ready    = rst_n && !issued_read && (write_urgent || !rd_valid);
+  // A write is never issued in the two cycles after a read. The SRAM can hold DQ
+  // until tKQHZ after the edge that follows its data cycle, and with one idle cycle
+  // the write data could reach DQ before that at opposite delay corners.
+  assign wr_ready    = rst_n && !issued_read && !read_before && (write_urgent || !rd_valid);
   assign issue_write = wr_valid && wr_ready;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -96,6 +100,7 @@ module sram_ctrl
 
   always_ff @(posedge clk) begin
     issued_read  <= issue_read || second_pending;
+    read_before  <= issued_read;
     issued_write <= issue_write;
     if (second_pending)   issued_addr <= second_addr;
     else if (issue_write) issued_addr <= wr_addr;

@@ -4,10 +4,13 @@
 module tb_sram_ctrl;
   import mpls_pkg::*;
 
-  // BOARD FIGURES (assumed: FPGA clock to pad 4.0 ns, traces 0.5 ns)
-  localparam int BOARD_OUT = 4500;
-  localparam int BOARD_IN  = 500;
-  localparam int      POOL      = 64;
+  // BOARD FIGURES (assumed: FPGA clock to pad 2.5 to 4.0 ns, traces 0.5 ns)
+  // The SRAM clock, address and control share one delay and DQ from the FPGA has its
+  // own, so a run can put them at opposite corners.
+  localparam int BOARD_IN = 500;
+  localparam int POOL     = 64;
+  int clock_out = 4500;
+  int dq_out    = 4500;
 
   int seed = 1;
   int cycles = 20000;
@@ -70,16 +73,23 @@ module tb_sram_ctrl;
   logic               fpga_drive_at_sram = 1'b0, sram_drive_at_fpga = 1'b0;
   logic [SRAM_DW-1:0] fpga_word_at_sram, sram_word_at_fpga;
 
-  always @(pin_clk)      board_clk      <= #(BOARD_OUT) pin_clk;
-  always @(pin_ce_n)     board_ce_n     <= #(BOARD_OUT) pin_ce_n;
-  always @(pin_we_n)     board_we_n     <= #(BOARD_OUT) pin_we_n;
-  always @(pin_adv_ld_n) board_adv_ld_n <= #(BOARD_OUT) pin_adv_ld_n;
-  always @(pin_addr)     board_addr     <= #(BOARD_OUT) pin_addr;
+  always @(pin_clk)      board_clk      <= #(clock_out) pin_clk;
+  always @(pin_ce_n)     board_ce_n     <= #(clock_out) pin_ce_n;
+  always @(pin_we_n)     board_we_n     <= #(clock_out) pin_we_n;
+  always @(pin_adv_ld_n) board_adv_ld_n <= #(clock_out) pin_adv_ld_n;
+  always @(pin_addr)     board_addr     <= #(clock_out) pin_addr;
 
-  always @(dut.dq_drive) fpga_drive_at_sram <= #(BOARD_OUT) dut.dq_drive;
-  always @(dut.dq_out)   fpga_word_at_sram  <= #(BOARD_OUT) dut.dq_out;
+  logic fpga_drive_at_pad = 1'b0;
+
+  always @(dut.dq_drive) fpga_drive_at_pad  <= #(dq_out - 500) dut.dq_drive;
+  always @(dut.dq_drive) fpga_drive_at_sram <= #(dq_out) dut.dq_drive;
+  always @(dut.dq_out)   fpga_word_at_sram  <= #(dq_out) dut.dq_out;
   always @(model.drive)       sram_drive_at_fpga <= #(BOARD_IN) model.drive;
   always @(model.output_word) sram_word_at_fpga <= #(BOARD_IN) model.output_word;
+
+  // The SRAM model checks contention at its own pins, this one at the FPGA pads.
+  always @(fpga_drive_at_pad or sram_drive_at_fpga)
+    if (fpga_drive_at_pad && sram_drive_at_fpga) fail("DQ driven by both sides at the FPGA pads");
 
   assign board_dq = fpga_drive_at_sram ? fpga_word_at_sram : 'z;
   assign pin_dq   = sram_drive_at_fpga ? sram_word_at_fpga : 'z;
@@ -162,10 +172,15 @@ module tb_sram_ctrl;
     end
 
   // COMMANDS AT THE SRAM PINS
+  // A write must follow the last read by at least three SRAM cycles.
+  localparam int READ_TO_WRITE = 3;
+
   logic               previous_selected = 1'b0;
   logic [SRAM_AW+1:0] command;
+  int                 since_read = 1000, turnaround_min = 1000;
 
   always @(posedge board_clk) begin
+    since_read++;
     if (board_ce_n === 1'b0) begin
       if (expected_cmd.size() == 0) fail("SRAM command without a request");
       else begin
@@ -173,6 +188,12 @@ module tb_sram_ctrl;
         if ((board_we_n === 1'b0) !== command[SRAM_AW+1] || board_addr !== command[SRAM_AW-1:0])
           fail($sformatf("SRAM command we_n %b addr %h, expected %h", board_we_n, board_addr, command));
         if (command[SRAM_AW] && !previous_selected) fail("pair split at the SRAM");
+      end
+      if (board_we_n === 1'b0) begin
+        if (since_read < turnaround_min) turnaround_min = since_read;
+        if (since_read < READ_TO_WRITE) fail($sformatf("write %0d cycles after a read", since_read));
+      end else begin
+        since_read = 0;
       end
     end
     previous_selected = board_ce_n === 1'b0;
@@ -278,7 +299,10 @@ module tb_sram_ctrl;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
-    $display("seed %0d, %0d cycles per phase", seed, cycles);
+    void'($value$plusargs("clock_out=%d", clock_out));
+    void'($value$plusargs("dq_out=%d", dq_out));
+    $display("seed %0d, %0d cycles per phase, board delay %0d ps clock and control, %0d ps DQ out",
+             seed, cycles, clock_out, dq_out);
 
     for (int i = 0; i < POOL; i++) begin
       pool_addr[i] = (i == 0) ? 20'hfffff : (i == 1) ? 20'h00000 : $random(seed);
@@ -316,6 +340,8 @@ module tb_sram_ctrl;
     errors += model.errors;
     $display("totals: %0d reads, %0d pairs, %0d writes, %0d responses, %0d SRAM model errors",
              reads_accepted, pairs_accepted, writes_accepted, responses, model.errors);
+    $display("shortest read to write: %0d cycles", turnaround_min);
+    if (turnaround_min > READ_TO_WRITE) fail("no write followed a read as closely as allowed");
     if (errors == 0) $display("PASS tb_sram_ctrl");
     else             $display("FAIL tb_sram_ctrl: %0d errors", errors);
     $finish;
