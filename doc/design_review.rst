@@ -231,3 +231,14 @@ where a budget or a report is wrong.
        old controller fails the tracking run on the turnaround check and the
        opposite-corner run with contention at the SRAM pins. The output-enable
        delay bound (7.5 ns) waits for the routed design.
+   * - R27
+     - The source MAC was written as two registers that took effect one at a
+       time, so a header built between the two writes carried the new low
+       word with the old high word.
+     - high
+     - MAC_LOW and MAC_HIGH only stage their words, and PORT_MAC_COMMIT
+       copies both into the port configuration in one cycle. The staged words
+       read back.
+     - Unit: host ``tb_host_block`` samples the address in use every core_clk
+       cycle across a LOW write, a HIGH write and the commit, and passes. The
+       old host block fails it with 1387 mixed cycles.

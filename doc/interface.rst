@@ -242,6 +242,10 @@ Address  Name                Type  Content
                                    +1 bytes 31:0, +2 bytes 39:32
 =======  ==================  ====  =================================================
 
+PORT_MAC_LOW and PORT_MAC_HIGH read back the staged words, not the address in
+use. A write to PORT_MAC_COMMIT copies both staged words into the address in
+use in one core_clk cycle, so the host writes LOW, HIGH and then COMMIT.
+
 Table entries
 -------------
 
@@ -384,4 +388,6 @@ A fence request and traffic                    The fence waits for every frame w
 A second fence request while one is busy       Ignored. The host polls FENCE until bit 0 clears.
 A PORT_CONFIG write and a frame                A frame is parsed with the configuration in
                                                force at its start of frame.
+A PORT_MAC_COMMIT and a frame built at its     The header carries the whole old or the whole
+egress port                                    new source address. Which one is free.
 =============================================  ================================================

@@ -657,6 +657,10 @@ document. Registers 0x0000 to 0x000F live in reg_clk, all others in core_clk.
 
 Accesses reach core_clk through a request and acknowledge handshake whose
 address and data are held stable and are never reset behind a raised request.
+The core_clk side registers the address decode two cycles after the request
+synchronizer and applies the access one cycle later, so the held address still
+has two core_clk periods to settle, and the read value is selected in two
+registered steps from the registered decode.
 An access to a core_clk register waits while core_clk is in reset. If its
 acknowledge was not yet raised when the reset came, it is served again after
 the reset. That is safe because an SRAM word write or a commit only writes the
@@ -665,6 +669,11 @@ is still waiting is dropped and sets HOST_OVERRUN.
 
 SRAM words are written through REG_SRAM_ADDR and REG_SRAM_WDATA as given in
 the interface document, and REG_SRAM_DONE counts completed words in reg_clk.
+
+A port's source MAC is staged in PORT_MAC_LOW and PORT_MAC_HIGH, and
+PORT_MAC_COMMIT copies both words into the port configuration in one core_clk
+cycle. The egress side samples the address once per frame, so every header
+carries one whole address, old or new.
 
 MDIO
 ~~~~
