@@ -100,7 +100,20 @@ module egress_block
   logic        full_valid, full_gen;
   logic [2:0]  full_port;
   logic        desc_push, write_valid, at_payload;
+  logic [PORTS-1:0] frame_port;   // one-hot egress port of the frame being written
+  logic [2:0]  version_byte;
   logic [3:0]  version;
+  logic        beat_ipv4, beat_ipv6;
+
+  // The version nibble is picked from the bus input register, so the per-port
+  // descriptor registers see only two flags.
+  assign version_byte = bus_sof_r ? bus_desc_r.strip[2:0] : frame.strip[2:0];
+  assign version      = 4'(bus_data_r >> (60 - 8 * int'(version_byte)));
+
+  always_ff @(posedge clk) begin
+    beat_ipv4 <= version == 4'd4;
+    beat_ipv6 <= version == 4'd6;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -108,6 +121,7 @@ module egress_block
       beat_eof          <= 1'b0;
       beat_data         <= '0;
       frame             <= '0;
+      frame_port        <= '0;
       frame_admit       <= 1'b0;
       frame_pending     <= 1'b0;
       frame_has_payload <= 1'b0;
@@ -134,6 +148,7 @@ module egress_block
 
       if (sof_in) begin
         frame             <= bus_desc_r;
+        frame_port        <= PORTS'(1) << bus_desc_r.egress_port;
         frame_admit       <= room;
         frame_pending     <= room;
         frame_has_payload <= {5'd0, bus_desc_r.strip} < bus_desc_r.length;
@@ -150,38 +165,40 @@ module egress_block
   // The descriptor is queued with the beat that holds the first payload byte,
   // because the EtherType may come from its version nibble.
   assign at_payload  = frame_strip_beats == '0 && frame_has_payload;
-  assign version     = 4'(beat_data >> (60 - 8 * int'(frame.strip[2:0])));
   assign desc_push   = beat_valid && frame_pending && (frame_strip_beats == '0 || beat_eof);
   assign write_valid = beat_valid && frame_admit && frame_words_left != '0;
 
   // PORT REGISTERS
   // Writes, descriptors and admissions are registered per port, because the
-  // ports are spread over the device and a shared enable does not reach them
-  // in a cycle.
-  logic [PORTS-1:0] port_admit, port_write, port_push;
-  logic [63:0]      write_data;
-  bus_desc_t        push_desc;
-  logic             push_ipv4, push_ipv6;
+  // ports are spread over the device and a shared register does not reach them
+  // in a cycle. The data copies load in every cycle of a frame for their own
+  // port, whether or not it writes, so their enable is one register and they
+  // stay apart in synthesis. Each can then be placed beside its port.
+  logic [PORTS-1:0] port_admit, port_write, port_push, push_ipv4, push_ipv6;
+  logic [63:0]      write_data [PORTS];
+  bus_desc_t        push_desc [PORTS];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       port_admit <= '0;
       port_write <= '0;
       port_push  <= '0;
-      write_data <= '0;
-      push_desc  <= '0;
-      push_ipv4  <= 1'b0;
-      push_ipv6  <= 1'b0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         port_admit[p] <= sof_in && room && bus_desc_r.egress_port == 3'(p);
-        port_write[p] <= write_valid && frame.egress_port == 3'(p);
-        port_push[p]  <= desc_push && frame.egress_port == 3'(p);
+        port_write[p] <= write_valid && frame_port[p];
+        port_push[p]  <= desc_push && frame_port[p];
       end
-      write_data <= beat_data;
-      push_desc  <= frame;
-      push_ipv4  <= at_payload && version == 4'd4;
-      push_ipv6  <= at_payload && version == 4'd6;
+    end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++) begin
+      if (frame_port[p]) begin
+        write_data[p] <= beat_data;
+        push_desc[p] <= frame;
+        push_ipv4[p] <= at_payload && beat_ipv4;
+        push_ipv6[p] <= at_payload && beat_ipv6;
+      end
     end
 
   // PORTS
@@ -239,11 +256,11 @@ module egress_block
       .admit           (port_admit[p]),
       .admit_words     (frame_words_left),
       .write_valid     (port_write[p]),
-      .write_data,
+      .write_data      (write_data[p]),
       .desc_push       (port_push[p]),
-      .desc_in         (push_desc),
-      .desc_ipv4       (push_ipv4),
-      .desc_ipv6       (push_ipv6),
+      .desc_in         (push_desc[p]),
+      .desc_ipv4       (push_ipv4[p]),
+      .desc_ipv6       (push_ipv6[p]),
       .rewrite_write   (staged_write[p]),
       .rewrite_index   (staged_index),
       .rewrite_data    (staged_entry),

@@ -128,7 +128,8 @@ module egress_port
   // no more than 192 descriptors can wait and the queue needs no full check.
   (* no_rw_check *) queued_frame_t descs [DESC_DEPTH];
   queued_frame_t head;
-  logic [7:0]    desc_write, desc_read, desc_written;
+  logic [8:0]    head_index;
+  logic [7:0]    desc_write, desc_read, desc_read_next, desc_written;
   logic          desc_ready;
 
   always_ff @(posedge clk)
@@ -136,24 +137,38 @@ module egress_port
       descs[desc_write] <= {desc_in.length, desc_in.strip, desc_in.rewrite_index, desc_in.tc,
                             desc_in.fence_gen, desc_ipv4, desc_ipv6};
 
+  // A descriptor is ready two cycles after its write: one because a read of the
+  // entry being written returns undefined data, one for the index copy below. The
+  // ready flag is a register and is cleared for the cycle after a pop, which never
+  // pops.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      desc_write   <= '0;
-      desc_read    <= '0;
-      desc_written <= '0;
+      desc_write     <= '0;
+      desc_read      <= '0;
+      desc_read_next <= 8'd1;
+      desc_written   <= '0;
+      desc_ready     <= 1'b0;
     end else begin
       if (desc_push) desc_write <= desc_write + 8'd1;
-      if (desc_pop)  desc_read  <= desc_read + 8'd1;
+      if (desc_pop) begin
+        desc_read      <= desc_read_next;
+        desc_read_next <= desc_read_next + 8'd1;
+      end
       desc_written <= desc_write;
+      desc_ready   <= desc_written != desc_read && !desc_pop;
     end
 
   // The head is read from block RAM a cycle ahead, at the next entry when a pop
-  // is taken. A descriptor is ready only a cycle after its write, because a read
-  // of the entry being written returns undefined data.
-  always_ff @(posedge clk) head <= descs[desc_pop ? desc_read + 8'd1 : desc_read];
+  // is taken, and its rewrite index is copied into a register that addresses the
+  // rewrite table, because the two block RAMs in series leave no time for routing.
+  // A pop is at least four cycles after the one before, so the copy has caught up
+  // by then.
+  always_ff @(posedge clk) begin
+    head       <= descs[desc_pop ? desc_read_next : desc_read];
+    head_index <= head.rewrite_index;
+  end
 
-  assign desc_ready = desc_written != desc_read;
-  assign desc_pop   = state == IDLE && desc_ready && !rewrite_write;
+  assign desc_pop = state == IDLE && desc_ready && !rewrite_write;
 
   // REWRITE TABLE
   // The table is read in every cycle, but only the read in the cycle that pops
@@ -170,12 +185,12 @@ module egress_port
 
   always_ff @(posedge clk) begin
     if (rewrite_write)   rewrites[rewrite_index] <= rewrite_data;
-    entry      <= rewrites[head.rewrite_index];
+    entry      <= rewrites[head_index];
     entry_hold <= entry;
   end
 
   // FRAME IN PROGRESS
-  /* verilator lint_off UNUSEDSIGNAL */  // rewrite index is taken from the head entry
+  /* verilator lint_off UNUSEDSIGNAL */  // rewrite index is taken from the head index copy
   queued_frame_t     frame;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0]       dst_mac, source;   // port MAC, sampled once per frame
