@@ -95,23 +95,48 @@ module egress_event_counters
     end
 
   // COUNTER MEMORY
+  // The update is split over two cycles. The counter is read and its low byte is
+  // added in the first, and the carry reaches the upper bits and the sum is written
+  // in the second. A read of the counter being written takes the sum instead, so
+  // updates of one counter in consecutive cycles all count. The adder on the low
+  // byte also keeps synthesis from folding the read register back into the memory
+  // address, which would put the read, the adder and the write in one cycle again.
   logic [31:0] counters [32];
+  logic [31:0] base, sum;
+  logic [8:0]  low_sum;
+  logic [7:0]  stored_low;
+  logic [23:0] stored_high;
+  logic        stored_carry;
+  logic        add_valid;
+  logic [4:0]  add_code;
 
 `ifndef SYNTHESIS
   // Configured memories start at zero, and simulation must match.
   initial for (int i = 0; i < 32; i++) counters[i] = '0;
 `endif
 
-  always_ff @(posedge clk)
-    if (op_valid && !op_read) counters[op_code] <= counters[op_code] + {29'd0, op_count};
+  assign sum     = {stored_high + {23'd0, stored_carry}, stored_low};
+  assign base    = add_valid && add_code == op_code ? sum : counters[op_code];
+  assign low_sum = {1'b0, base[7:0]} + {6'd0, op_count};
+
+  always_ff @(posedge clk) begin
+    stored_low   <= low_sum[7:0];
+    stored_carry <= low_sum[8];
+    stored_high  <= base[31:8];
+    add_code     <= op_code;
+    if (add_valid) counters[add_code] <= sum;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      host_done  <= 1'b0;
-      host_value <= '0;
+      add_valid <= 1'b0;
+      host_done <= 1'b0;
     end else begin
+      add_valid <= op_valid && !op_read;
       host_done <= op_valid && op_read;
-      if (op_valid && op_read) host_value <= counters[op_code];
     end
+
+  // A host read adds zero, so the stored words are the counter.
+  assign host_value = {stored_high, stored_low};
 
 endmodule
