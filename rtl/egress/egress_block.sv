@@ -202,7 +202,20 @@ module egress_block
     end
 
   // PORTS
+  // The exit pulses reach the event counters through a register, because the
+  // counters need not sit beside their port.
   logic [PORTS-1:0] rewrite_reading, tx_ok, rewrite_invalid, port_exit_gen;
+  logic [PORTS-1:0] counted_tx_ok, counted_invalid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      counted_tx_ok   <= '0;
+      counted_invalid <= '0;
+    end else begin
+      counted_tx_ok   <= tx_ok;
+      counted_invalid <= rewrite_invalid;
+    end
+
   logic [PORTS-1:0] evt_host_done;
   logic [31:0]      evt_host_value [PORTS];
   logic             evt_start, stat_start, stat_taken, stat_done;
@@ -279,9 +292,9 @@ module egress_block
       .ev_valid        (ev_valid[p]),
       .ev_ready        (ev_ready[p]),
       .ev_code         (ev_code[p]),
-      .tx_ok           (tx_ok[p]),
+      .tx_ok           (counted_tx_ok[p]),
       .egress_full     (full_valid && full_port == 3'(p)),
-      .rewrite_invalid (rewrite_invalid[p]),
+      .rewrite_invalid (counted_invalid[p]),
       .clock_loss      (clock_loss[p]),
       .host_read       (evt_start && evt_rd_addr[7:5] == 3'(p)),
       .host_code       (evt_rd_addr[4:0]),

@@ -23,15 +23,22 @@ module egress_drain_fence #(
 
   // CYCLE TOTALS
   // Entries and exits are registered before they are counted, to keep the
-  // exit pulses of all ports out of the adder tree's cycle.
+  // exit pulses of all ports out of the adder tree's cycle. Exits are counted in
+  // two halves and added a cycle later. A late exit only holds the count up, so
+  // the fence can finish late but never early.
+  localparam int HALF = EXITS / 2;
+
   logic [ENTERS-1:0] enter_bits;
-  logic [EXITS-1:0]  exit_bits, exit_bits_gen, exit_gen_low;
+  logic [EXITS-1:0]  exit_bits, exit_bits_gen, exit_gen_low, exit_old, exit_new;
   logic              enter_bits_gen;
   logic [4:0]        enter_count;
   logic              enter_gen;
+  logic [4:0]        exit_part [2][2];
   logic [4:0]        exit_count [2];
 
   assign exit_gen_low = ~exit_bits_gen;
+  assign exit_old     = exit_bits & exit_gen_low;
+  assign exit_new     = exit_bits & exit_bits_gen;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -41,6 +48,10 @@ module egress_drain_fence #(
       exit_bits_gen  <= '0;
       enter_count    <= '0;
       enter_gen      <= 1'b0;
+      for (int g = 0; g < 2; g++) begin
+        exit_part[g][0] <= '0;
+        exit_part[g][1] <= '0;
+      end
       exit_count[0]  <= '0;
       exit_count[1]  <= '0;
     end else begin
@@ -50,8 +61,12 @@ module egress_drain_fence #(
       exit_bits_gen  <= exit_gen;
       enter_count    <= ones(32'(enter_bits));
       enter_gen      <= enter_bits_gen;
-      exit_count[0]  <= ones(32'(exit_bits & exit_gen_low));
-      exit_count[1]  <= ones(32'(exit_bits & exit_bits_gen));
+      exit_part[0][0] <= ones(32'(exit_old[HALF-1:0]));
+      exit_part[0][1] <= ones(32'(exit_old[EXITS-1:HALF]));
+      exit_part[1][0] <= ones(32'(exit_new[HALF-1:0]));
+      exit_part[1][1] <= ones(32'(exit_new[EXITS-1:HALF]));
+      exit_count[0]   <= exit_part[0][0] + exit_part[0][1];
+      exit_count[1]   <= exit_part[1][0] + exit_part[1][1];
     end
 
   // IN FLIGHT
