@@ -242,3 +242,16 @@ where a budget or a report is wrong.
      - Unit: host ``tb_host_block`` samples the address in use every core_clk
        cycle across a LOW write, a HIGH write and the commit, and passes. The
        old host block fails it with 1387 mixed cycles.
+   * - R28
+     - host_block took the ``HASHED`` parameter for VERSION bit 0, so the
+       shell elaborated to a different host_block in each variant, against
+       one shell placement locked for both.
+     - medium
+     - host_block reads the variant from its ``hashed_variant`` input, which
+       the top level ties, and has no parameter left. The flattened
+       synthesis still carries the tie into the VERSION read select, so the
+       lock flow must take the tie from the lookup region or keep host_block
+       as its own hierarchy.
+     - Lint passes on both variants and the host unit test reads VERSION
+       0x0101 through the port. No netlist comparison of the two variants
+       has been run.
