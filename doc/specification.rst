@@ -657,10 +657,10 @@ document. Registers 0x0000 to 0x000F live in reg_clk, all others in core_clk.
 
 Accesses reach core_clk through a request and acknowledge handshake whose
 address and data are held stable and are never reset behind a raised request.
-The core_clk side registers the address decode two cycles after the request
-synchronizer and applies the access one cycle later, so the held address still
-has two core_clk periods to settle, and the read value is selected in two
-registered steps from the registered decode.
+The core_clk side registers the address decode from the held address in every
+cycle and sees the request three cycles after its synchronizer, so the decode
+still has two core_clk periods to settle. The access is applied one cycle after
+it starts, and the read value is selected in registered steps from the decode.
 An access to a core_clk register waits while core_clk is in reset. If its
 acknowledge was not yet raised when the reset came, it is served again after
 the reset. That is safe because an SRAM word write or a commit only writes the

@@ -121,12 +121,12 @@ module host_block
   logic        xfer_ack   = 1'b0;
   (* async_reg = "true" *) logic [1:0] req_sync = '0;
   (* async_reg = "true" *) logic [1:0] ack_sync = '0;
-  logic [1:0]  req_settled = '0;
+  logic [2:0]  req_settled = '0;
   /* verilator lint_on PROCASSINIT */
   logic        req_at_core, ack_at_reg, remote_done;
   logic [31:0] core_rdata;
 
-  assign req_at_core = req_settled[1];
+  assign req_at_core = req_settled[2];
   assign ack_at_reg  = ack_sync[1];
   assign remote_busy    = xfer_req || ack_at_reg;
   assign remote_reading = !xfer_write;
@@ -144,13 +144,13 @@ module host_block
     end
   end
 
-  // The request is seen two core_clk cycles after the synchronizer. The address
+  // The request is seen three core_clk cycles after the synchronizer. The address
   // decode, registered from the held address at the first of them, then has the
   // same two cycles to settle as a decode without a register, and the read select
-  // behind it has one more cycle.
+  // behind it has two more cycles.
   always_ff @(posedge core_clk) begin
     req_sync    <= {req_sync[0], xfer_req};
-    req_settled <= {req_settled[0], req_sync[1]};
+    req_settled <= {req_settled[1:0], req_sync[1]};
   end
 
   // EVENTS FROM CORE_CLK
@@ -300,9 +300,17 @@ module host_block
   logic             is_port, is_tunnel;
   logic [2:0]       port_index;
   logic [15:0]      decoded_addr;
+  logic [6:0]       status_hit;   // FENCE, SRAM_ADDR, SRAM_STATUS and the four lookup and SRAM counts
 
   always_ff @(posedge core_clk) begin
-    decoded_addr <= xfer_addr;
+    decoded_addr  <= xfer_addr;
+    status_hit[0] <= xfer_addr == REG_FENCE;
+    status_hit[1] <= xfer_addr == REG_SRAM_ADDR;
+    status_hit[2] <= xfer_addr == REG_SRAM_STATUS;
+    status_hit[3] <= xfer_addr == REG_LOOKUP_STATUS;
+    status_hit[4] <= xfer_addr == REG_LOOKUP_STALE;
+    status_hit[5] <= xfer_addr == REG_SRAM_READS;
+    status_hit[6] <= xfer_addr == REG_SRAM_WAIT_MAX;
     is_port      <= xfer_addr[15:7] == REG_PORT_BASE[15:7];
     is_tunnel    <= xfer_addr[15:14] == REG_TUNNEL_BASE[15:14];
     port_index   <= xfer_addr[6:4];
@@ -422,24 +430,35 @@ module host_block
     else if (!req_at_core)                   xfer_ack <= 1'b0;
 
   // READ VALUES
-  // MAC_LOW and MAC_HIGH read back the staged words, not the address in use.
-  logic [31:0] port_value [PORTS];
+  // MAC_LOW and MAC_HIGH read back the staged words, not the address in use. The
+  // port is selected first and the register of that port next.
+  logic        chosen_enable;
+  port_role_e  chosen_role;
+  logic [5:0]  chosen_table;
+  logic [31:0] chosen_mac_low;
+  logic [15:0] chosen_mac_high;
+  logic [1:0]  chosen_status;
 
-  always_comb
-    for (int p = 0; p < PORTS; p++)
-      case (port_offset)
-        4'(PORT_CONFIG):   port_value[p] = {18'd0, port_table[p], 6'd0, port_role[p], port_enable[p]};
-        4'(PORT_MAC_LOW):  port_value[p] = mac_low[p];
-        4'(PORT_MAC_HIGH): port_value[p] = {16'd0, mac_high[p]};
-        4'(PORT_STATUS):   port_value[p] = {30'd0, rx_in_reset[p], clock_good[p]};
-        default:           port_value[p] = '0;
-      endcase
+  always_ff @(posedge core_clk) begin
+    chosen_enable   <= port_enable[port_index];
+    chosen_role     <= port_role[port_index];
+    chosen_table    <= port_table[port_index];
+    chosen_mac_low  <= mac_low[port_index];
+    chosen_mac_high <= mac_high[port_index];
+    chosen_status   <= {rx_in_reset[port_index], clock_good[port_index]};
+  end
 
   logic [31:0] port_word, tunnel_word, other_word, core_value_held;
   logic [5:0]  recent_context [2];
 
   always_ff @(posedge core_clk) begin
-    port_word <= port_value[port_index];
+    case (port_offset)
+      4'(PORT_CONFIG):   port_word <= {18'd0, chosen_table, 6'd0, chosen_role, chosen_enable};
+      4'(PORT_MAC_LOW):  port_word <= chosen_mac_low;
+      4'(PORT_MAC_HIGH): port_word <= {16'd0, chosen_mac_high};
+      4'(PORT_STATUS):   port_word <= {30'd0, chosen_status};
+      default:           port_word <= '0;
+    endcase
 
     case (decoded_addr[1:0])
       2'd1:    tunnel_word <= latched_bytes[31:0];
@@ -447,30 +466,27 @@ module host_block
       default: tunnel_word <= '0;
     endcase
 
-    case (decoded_addr)
-      REG_FENCE:         other_word <= {31'd0, fence_busy || fence_waiting || fence_req};
-      REG_SRAM_ADDR:     other_word <= {12'd0, sram_addr};
-      REG_SRAM_STATUS:   other_word <= {30'd0, sram_wr_pending || sram_wr_valid, 1'b0};
-      REG_LOOKUP_STATUS: other_word <= {18'd0, context_peak, 2'd0, ctx_in_use};
-      REG_LOOKUP_STALE:  other_word <= stale_count;
-      REG_SRAM_READS:    other_word <= sram_reads_issued;
-      REG_SRAM_WAIT_MAX: other_word <= {16'd0, sram_write_wait_max};
-      default:           other_word <= '0;
-    endcase
+    other_word <= ({32{status_hit[0]}} & {31'd0, fence_busy || fence_waiting || fence_req})
+                | ({32{status_hit[1]}} & {12'd0, sram_addr})
+                | ({32{status_hit[2]}} & {30'd0, sram_wr_pending || sram_wr_valid, 1'b0})
+                | ({32{status_hit[3]}} & {18'd0, context_peak, 2'd0, ctx_in_use})
+                | ({32{status_hit[4]}} & stale_count)
+                | ({32{status_hit[5]}} & sram_reads_issued)
+                | ({32{status_hit[6]}} & {16'd0, sram_write_wait_max});
   end
 
-  // The read value is selected in two registered steps from the settled decode, so
-  // it is two cycles old when the access is applied. The context peak restarts from
+  // The read value is selected in registered steps from the settled decode, so it
+  // is two or three cycles old when the access is applied. The context peak restarts from
   // the counts of those cycles, so none of them is lost between two reads.
   always_ff @(posedge core_clk) begin
     core_value_held   <= is_port ? port_word : is_tunnel ? tunnel_word : other_word;
     recent_context[0] <= ctx_in_use;
     recent_context[1] <= recent_context[0];
 
-    if (applying)
-      core_rdata <= core_value_held;
-    else if (serving[KIND_EVENT] || serving[KIND_TUNNEL])
+    if (serving[KIND_EVENT] || serving[KIND_TUNNEL])
       core_rdata <= serving[KIND_EVENT] ? evt_rd_data : stat_rd_packets;
+    else if (applying)
+      core_rdata <= core_value_held;
 
     if (serving[KIND_TUNNEL]) latched_bytes <= stat_rd_bytes;
 
@@ -503,8 +519,8 @@ module host_block
         endcase
 
   // OTHER REGISTER WRITES
-  always_ff @(posedge core_clk)
-    if (apply_write) begin
+  always_ff @(posedge core_clk) begin
+    if (apply_write)
       case (decoded_addr)
         REG_SRAM_ADDR: begin
           sram_addr  <= xfer_wdata[SRAM_AW-1:0];
@@ -539,9 +555,13 @@ module host_block
         REG_IMP_DATA0 + 4: imp_wr_data[143:128] <= xfer_wdata[15:0];
         default: ;
       endcase
-    end else if (serving[KIND_WORD] && finish) begin
+
+    // A word can be taken by the SRAM controller in the cycle it is applied, so
+    // the address advance does not wait for the apply stage.
+    if (serving[KIND_WORD] && finish) begin
       sram_addr  <= sram_addr + 1'b1;
       sram_phase <= 1'b0;
     end
+  end
 
 endmodule

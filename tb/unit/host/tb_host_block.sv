@@ -30,7 +30,8 @@ module tb_host_block;
   wire  [1:0] mdio;
   port_cfg_t port_cfg [PORTS];
   logic [PORTS-1:0] clock_good = '1, rx_in_reset = '0, clock_loss = '0;
-  logic sram_wr_valid, sram_wr_ready = 1'b0, sram_wr_done = 1'b0, sram_wr_pending = 1'b0;
+  logic sram_wr_valid, sram_wr_ready, sram_wr_done = 1'b0, sram_wr_pending = 1'b0;
+  logic sram_ready_late = 1'b0, sram_ready_at_once = 1'b0;
   logic [SRAM_AW-1:0] sram_wr_addr;
   logic [SRAM_DW-1:0] sram_wr_data;
   logic desc_wr_valid, desc_wr_ready = 1'b0, rw_wr_valid, rw_wr_ready = 1'b0, imp_wr_valid, imp_wr_ready = 1'b0;
@@ -73,10 +74,15 @@ module tb_host_block;
   logic [SRAM_AW+SRAM_DW-1:0] sram_log [$];
   int evt_reads = 0, commits = 0;
 
+  // The SRAM controller takes a write in its first cycle when no read waits, so
+  // the target is sometimes ready at once and otherwise after a random delay.
+  assign sram_wr_ready = sram_ready_late || sram_ready_at_once;
+
   always @(posedge core_clk) begin
     sram_wr_done <= sram_wr_valid && sram_wr_ready;
     if (sram_wr_valid && sram_wr_ready) sram_log.push_back({sram_wr_addr, sram_wr_data});
-    sram_wr_ready <= sram_wr_valid && !sram_wr_ready && $urandom(seed) % 4 == 0;
+    sram_ready_late    <= sram_wr_valid && !sram_wr_ready && $urandom(seed) % 4 == 0;
+    sram_ready_at_once <= $urandom(seed) % 2 == 0;
     desc_wr_ready <= desc_wr_valid && !desc_wr_ready && $urandom(seed) % 4 == 0;
     rw_wr_ready   <= rw_wr_valid && !rw_wr_ready;
     imp_wr_ready  <= imp_wr_valid && !imp_wr_ready && $urandom(seed) % 2 == 0;
