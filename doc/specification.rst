@@ -123,27 +123,31 @@ parser input register, frame record written and queued                 24 ns
 release (load, decide, resolve, slot)                                  24 ns
 egress bus (pick, switch, three read stages, bus register)             56 ns
 egress input registers, descriptor with the first payload beat         48 ns
-header build (descriptor pop, entry read, check, two words, build)     88 ns
+header build (index copy, pop, entry read, check, two words, build)    96 ns
 MAC transmit (output registers, preamble and start delimiter)          80 ns
-total                                                                  about 380 ns
+total                                                                  about 388 ns
 =====================================================================  ===========
 
 For a minimum frame the lookup runs after the frame has ended. Its request is
 decoded about 28 ns before the last bit is received, and it then passes the
 request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
-decision queue and release (40 ns) before the bus stages above (272 ns). That
-is about 443 + 205 n ns in the direct variant and 443 + 214 n ns in the hashed
-one. The table gives the count and, in parentheses, the largest of eight
-frames measured by ``latency_idle_direct`` and ``latency_idle_hashed`` (commit
-of the iteration change).
+decision queue and release (40 ns) before the bus stages above (280 ns). That
+is about 451 + 205 n ns in the direct variant and 451 + 214 n ns in the hashed
+one. The table gives the count. The cases ``latency_idle_direct`` and
+``latency_idle_hashed`` report only their largest latency, which is that of a
+seven-label frame. At commit 31dfa70 it was 1830.4 ns (direct) and 1902.4 ns
+(hashed), 8 ns more than before the descriptor index copy of the egress port.
+The one- and three-label figures were last measured before that change, at
+0.63 and 1.04 us (direct) and 0.65 and 1.07 us (hashed).
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
 =========================  ==============  ==============
-1                          0.65 (0.63) us  0.66 (0.65) us
-3                          1.06 (1.04) us  1.08 (1.07) us
-7                          1.88 (1.83) us  1.94 (1.90) us
+1                          0.66 us         0.67 us
+3                          1.07 us         1.09 us
+7                          1.89 us         1.95 us
+largest measured           1.83 us         1.90 us
 =========================  ==============  ==============
 
 The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
