@@ -248,10 +248,10 @@ where a budget or a report is wrong.
        one shell placement locked for both.
      - medium
      - host_block reads the variant from its ``hashed_variant`` input, which
-       the top level ties, and has no parameter left. The flattened
-       synthesis still carries the tie into the VERSION read select, so the
-       lock flow must take the tie from the lookup region or keep host_block
-       as its own hierarchy.
-     - Lint passes on both variants and the host unit test reads VERSION
-       0x0101 through the port. No netlist comparison of the two variants
-       has been run.
+       the top level ties, through an instantiated flip-flop that synthesis
+       does not optimize through, and has no parameter left.
+     - Host ``variant_check.sh`` synthesizes host_block flattened with the
+       input tied low and high and passes: the netlists differ only in the
+       flip-flop's input. Without the flip-flop they differ by 9 LUT4s and
+       the check fails. The whole shell has not been compared across the
+       variants.

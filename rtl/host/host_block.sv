@@ -1,4 +1,22 @@
 // SPI host port, register bus, table-update path and MDIO masters.
+
+`ifdef SYNTHESIS
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR    = "DISABLED",
+  parameter CEMUX  = "1",
+  parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR",
+  parameter REGSET = "RESET"
+) (
+  input  logic CLK,
+  input  logic LSR,
+  input  logic DI,
+  output logic Q
+);
+endmodule
+`endif
+
 module host_block
   import mpls_pkg::*;
 (
@@ -72,6 +90,18 @@ module host_block
 
 
   localparam logic [7:0] VERSION = 8'd1;
+
+  // VARIANT
+  // The tie passes an instantiated flip-flop, which synthesis does not optimize
+  // through, so the constant stops here and the register read select below is the
+  // same netlist in both variants.
+  logic variant_bit;
+
+`ifdef SYNTHESIS
+  TRELLIS_FF u_variant (.CLK(reg_clk), .LSR(1'b0), .DI(hashed_variant), .Q(variant_bit));
+`else
+  always_ff @(posedge reg_clk) variant_bit <= hashed_variant;
+`endif
 
   // =========================================================================
   // REG_CLK
@@ -232,7 +262,7 @@ module host_block
   always_comb
     case (access_addr[3:0])
       REG_ID[3:0]:           local_value = ID_VALUE;
-      REG_VERSION[3:0]:      local_value = {16'd0, VERSION, 7'd0, hashed_variant};
+      REG_VERSION[3:0]:      local_value = {16'd0, VERSION, 7'd0, variant_bit};
       REG_SCRATCH[3:0]:      local_value = scratch;
       REG_IRQ_STATUS[3:0]:   local_value = {27'd0, irq_status};
       REG_IRQ_ENABLE[3:0]:   local_value = {27'd0, irq_enable};
