@@ -124,7 +124,7 @@ of trace.
 =========================================  =======================================
 Step                                       Time after core edge t
 =========================================  =======================================
-SRAM clock edge k of the read, at the SRAM t + 7.0 to t + 8.5
+read SRAM clock edge k, at the SRAM        t + 7.0 to t + 8.5
 SRAM releases DQ (k + 3, tKQHZ 3.0*)       t + 34.0 to t + 35.5 at the SRAM,
                                            t + 34.5 to t + 36.0 at the FPGA
 write address leaves the FPGA              t + 24
