@@ -136,7 +136,7 @@ decision queue and release (40 ns) before the bus stages above (280 ns). That
 is about 451 + 205 n ns in the direct variant and 451 + 214 n ns in the hashed
 one. The table gives the count. The cases ``latency_idle_direct`` and
 ``latency_idle_hashed`` report only their largest latency, which is that of a
-seven-label frame. At commit 31dfa70 it was 1830.4 ns (direct) and 1902.4 ns
+seven-label frame. At commit 8ef850e it was 1830.4 ns (direct) and 1902.4 ns
 (hashed), 8 ns more than before the descriptor index copy of the egress port.
 The one- and three-label figures were last measured before that change, at
 0.63 and 1.04 us (direct) and 0.65 and 1.07 us (hashed).
