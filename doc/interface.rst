@@ -104,8 +104,8 @@ hold margin              0.5 ns          not yet routed
 setup margin             4.0 ns          not yet routed
 =======================  ==============  ================
 
-A hold margin below about 0.3 ns on the routed figures, or any figure that the
-board analysis moves, is answered with a DELAYG on the DQ inputs.
+If the routed hold margin is not positive, or the board analysis moves a
+figure against it, a DELAYG on the DQ inputs moves the eye.
 
 Data bus turnaround
 '''''''''''''''''''
