@@ -262,3 +262,42 @@ where a budget or a report is wrong.
        copy of the tree both variants pass on seeds 1 to 4 (core_clk 170.5 to
        195.9 MHz, lookup_clk 137.5 to 149.8 MHz). Open until that change is in
        ``cdc_fifo``.
+   * - R29
+     - With one idle cycle between a read and a write, the FPGA drove DQ
+       0.5 ns before the SRAM had released it when the SRAM clock left at
+       4.0 ns and the write data at 2.5 ns, the opposite corners of the
+       assumed output delays.
+     - high
+     - A write is never issued in the two cycles after a read. The FPGA then
+       drives DQ at least 5.0 ns after the latest release at every corner.
+       A host write costs three SRAM cycles instead of two.
+     - Unit: SRAM controller at three delay corners (tracking, SRAM clock late
+       against early DQ, and the reverse) checks contention at both ends of
+       the trace and at least three cycles from read to write, and passes. The
+       old controller fails the tracking run on the turnaround check and the
+       opposite-corner run with contention at the SRAM pins. The output-enable
+       delay bound (7.5 ns) waits for the routed design.
+   * - R30
+     - The source MAC was written as two registers that took effect one at a
+       time, so a header built between the two writes carried the new low
+       word with the old high word.
+     - high
+     - MAC_LOW and MAC_HIGH only stage their words, and PORT_MAC_COMMIT
+       copies both into the port configuration in one cycle. The staged words
+       read back.
+     - Unit: host ``tb_host_block`` samples the address in use every core_clk
+       cycle across a LOW write, a HIGH write and the commit, and passes. The
+       old host block fails it with 1387 mixed cycles.
+   * - R31
+     - host_block took the ``HASHED`` parameter for VERSION bit 0, so the
+       shell elaborated to a different host_block in each variant, against
+       one shell placement locked for both.
+     - medium
+     - host_block reads the variant from its ``hashed_variant`` input, which
+       the top level ties, through an instantiated flip-flop that synthesis
+       does not optimize through, and has no parameter left.
+     - Host ``variant_check.sh`` synthesizes host_block flattened with the
+       input tied low and high and passes: the netlists differ only in the
+       flip-flop's input. Without the flip-flop they differ by 9 LUT4s and
+       the check fails. The whole shell has not been compared across the
+       variants.

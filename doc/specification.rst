@@ -65,17 +65,17 @@ Figure                        Derivation                                    Valu
 Labels resolved               11.90 Mpps x 3                                35.7 M/s
 SRAM reads, direct            one per label                                 35.7 M/s
 SRAM reads, hashed            two per label, as an unsplit pair             71.4 M/s
-Host writes                   156 K words/s, two cycles each                0.3 M/s
+Host writes                   156 K words/s, three cycles each              0.5 M/s
 Read budget                   0.70 x 125 MHz                                87.5 M/s
-Hashed use of the budget      (71.4 + 0.3) / 87.5                           82 %
+Hashed use of the budget      (71.4 + 0.5) / 87.5                           82 %
 Lookup issue                  35.7 M/s of 93.75 M/s, one label a cycle      38 %
 Context allocation            11.9 M/s of 46.9 M/s, one every other cycle   25 %
 Release drain                 11.9 M/s of 31.25 M/s, one every 3 cycles     38 %
 Request arbiter               11.9 M/s of 62.5 M/s, one every other cycle   19 %
 ============================  ============================================  ==========
 
-A host write costs two SRAM cycles because a read is never followed by a write
-in the next cycle. In the FPGA short-read alignment paper by McVicar, Hoshino,
+A host write costs three SRAM cycles because a write never follows a read
+within two cycles. In the FPGA short-read alignment paper by McVicar, Hoshino,
 La Torre, Reh, Ruzzo and Hauck (Sections 3.8 and 4), index lookups in external
 memory are limited by the rate of memory operations, and keeping several reads
 in flight is the remedy. The same holds here, so the engine keeps up to 32
@@ -123,27 +123,31 @@ parser input register, frame record written and queued                 24 ns
 release (load, decide, resolve, slot)                                  24 ns
 egress bus (pick, switch, three read stages, bus register)             56 ns
 egress input registers, descriptor with the first payload beat         48 ns
-header build (descriptor pop, entry read, check, two words, build)     88 ns
+header build (index copy, pop, entry read, check, two words, build)    96 ns
 MAC transmit (output registers, preamble and start delimiter)          80 ns
-total                                                                  about 380 ns
+total                                                                  about 388 ns
 =====================================================================  ===========
 
 For a minimum frame the lookup runs after the frame has ended. Its request is
 decoded about 28 ns before the last bit is received, and it then passes the
 request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
-decision queue and release (40 ns) before the bus stages above (272 ns). That
-is about 443 + 205 n ns in the direct variant and 443 + 214 n ns in the hashed
-one. The table gives the count and, in parentheses, the largest of eight
-frames measured by ``latency_idle_direct`` and ``latency_idle_hashed`` (commit
-of the iteration change).
+decision queue and release (40 ns) before the bus stages above (280 ns). That
+is about 451 + 205 n ns in the direct variant and 451 + 214 n ns in the hashed
+one. The table gives the count. The cases ``latency_idle_direct`` and
+``latency_idle_hashed`` report only their largest latency, which is that of a
+seven-label frame. At commit 8ef850e it was 1830.4 ns (direct) and 1902.4 ns
+(hashed), 8 ns more than before the descriptor index copy of the egress port.
+The one- and three-label figures were last measured before that change, at
+0.63 and 1.04 us (direct) and 0.65 and 1.07 us (hashed).
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
 =========================  ==============  ==============
-1                          0.65 (0.63) us  0.66 (0.65) us
-3                          1.06 (1.04) us  1.08 (1.07) us
-7                          1.88 (1.83) us  1.94 (1.90) us
+1                          0.66 us         0.67 us
+3                          1.07 us         1.09 us
+7                          1.89 us         1.95 us
+largest measured           1.83 us         1.90 us
 =========================  ==============  ==============
 
 The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
@@ -682,15 +686,17 @@ The controller drives one port at 125 MHz with 36-bit words, address and control
 through output registers and read data through input registers. Reads have
 work-conserving priority over writes, except that a write waiting 64 cycles is
 issued next. A hashed pair occupies two consecutive cycles and is never split.
-A read is never followed by a write in the next cycle, so one idle cycle
-separates them and the data bus never sees both drivers. Writes complete in
-order. Read data are taken from the input register ``SRAM_READ_LATENCY`` (4)
+A write is never issued in the two cycles after a read. The two idle cycles
+keep the FPGA off DQ until the SRAM has released it at every corner of the
+assumed output delays, and a write waiting at the limit is still issued within
+64 cycles because reads are held back three cycles before it. A read may follow
+a write directly. Writes complete in order. Read data are taken from the input register ``SRAM_READ_LATENCY`` (4)
 core_clk cycles after the address register. An accepted write finishes its data
 cycle even if core_clk reset asserts meanwhile.
 
 The SRAM clock is forwarded inverted through ODDRX1F, so its rising edge is at
 the middle of the address and data eyes. The budget that fixes the capture at
-four cycles is in the interface document.
+four cycles and the turnaround is in the interface document.
 
 Host port
 ---------
@@ -701,6 +707,10 @@ document. Registers 0x0000 to 0x000F live in reg_clk, all others in core_clk.
 
 Accesses reach core_clk through a request and acknowledge handshake whose
 address and data are held stable and are never reset behind a raised request.
+The core_clk side registers the address decode from the held address in every
+cycle and sees the request three cycles after its synchronizer, so the decode
+still has two core_clk periods to settle. The access is applied one cycle after
+it starts, and the read value is selected in registered steps from the decode.
 An access to a core_clk register waits while core_clk is in reset. If its
 acknowledge was not yet raised when the reset came, it is served again after
 the reset. That is safe because an SRAM word write or a commit only writes the
@@ -709,6 +719,11 @@ is still waiting is dropped and sets HOST_OVERRUN.
 
 SRAM words are written through REG_SRAM_ADDR and REG_SRAM_WDATA as given in
 the interface document, and REG_SRAM_DONE counts completed words in reg_clk.
+
+A port's source MAC is staged in PORT_MAC_LOW and PORT_MAC_HIGH, and
+PORT_MAC_COMMIT copies both words into the port configuration in one core_clk
+cycle. The egress side samples the address once per frame, so every header
+carries one whole address, old or new.
 
 MDIO
 ~~~~
