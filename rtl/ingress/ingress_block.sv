@@ -65,6 +65,7 @@ module ingress_block
   logic [PORTS-1:0]              st_req, st_ack;
   logic [PORTS-1:0][11:0]        st_port_index;
   logic [PORTS-1:0][10:0]        st_port_bytes;
+  logic                          req_taken;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     assign dec_push[p]  = dec_valid && dec_ready && dec.port == PORT_W'(p);
@@ -117,7 +118,7 @@ module ingress_block
   // leaves at most every other cycle, far above the frame rate of all ports.
   logic [PORTS-1:0][3:0] credits;
   logic [PORTS-1:0]      eligible;
-  logic                  grant_valid, req_load, fetched, req_taken;
+  logic                  grant_valid, req_load, fetched;
   logic [PORT_W-1:0]     grant_port, fetch_port;
   request_t              offer_merged;
 
