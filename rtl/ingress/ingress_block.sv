@@ -10,6 +10,7 @@ module ingress_block
   input  logic [PORTS-1:0]    rx_valid,
   output logic [PORTS-1:0]    rx_ready,
   input  beat_t               rx_beat [PORTS],
+  input  logic [PORTS-1:0]    rx_fifo_full,     // a frame was skipped at the receive FIFO
 
   // lookup engine
   output logic                lk_valid,
@@ -51,8 +52,8 @@ module ingress_block
 
   // PORTS
   request_t                      req_offer [PORTS];
-  logic [PORTS-1:0]              req_empty, req_pop;
-  logic [PORTS-1:0]              dec_push, dec_pop;
+  logic [PORTS-1:0]              eligible, req_pop;
+  logic [PORTS-1:0]              dec_push;
   logic [PORTS-1:0]              imp_we, commit_block, imp_read;
   logic [IMP_AW-1:0]             imp_waddr;
   logic [35:0]                   imp_wdata;
@@ -79,13 +80,13 @@ module ingress_block
       .rx_valid       (rx_valid[p]),
       .rx_ready       (rx_ready[p]),
       .rx_beat        (rx_beat[p]),
+      .rx_fifo_full   (rx_fifo_full[p]),
       .req_offer      (req_offer[p]),
-      .req_empty      (req_empty[p]),
+      .req_eligible   (eligible[p]),
       .req_pop        (req_pop[p]),
       .req_taken      (req_taken),
       .dec_push       (dec_push[p]),
       .dec_data       (dec),
-      .dec_pop        (dec_pop[p]),
       .imp_we         (imp_we[p]),
       .imp_waddr      (imp_waddr),
       .imp_wdata      (imp_wdata),
@@ -111,44 +112,44 @@ module ingress_block
   end
 
   // LOOKUP REQUESTS
-  // A port may hold PORT_CREDITS lookups between issue and the release that
-  // consumes the decision, so its decision queue never fills. The grant is
-  // registered, the granted port pops its request into its own offer register,
-  // and the offers are merged into lk_req a cycle later. A request therefore
-  // leaves at most every other cycle, far above the frame rate of all ports.
-  logic [PORTS-1:0][3:0] credits;
-  logic [PORTS-1:0]      eligible;
-  logic                  grant_valid, req_load, fetched;
-  logic [PORT_W-1:0]     grant_port, fetch_port;
+  // Each port keeps its own credits and room and presents a registered
+  // eligible flag. The grant is a registered one-hot pop, so a port pops its
+  // request into its own offer register straight from a flip-flop. The offers
+  // are merged into lk_req a cycle later, and a new grant waits until the
+  // offer has been taken. A request therefore leaves at most every third
+  // cycle, still more than three times the frame rate of all ports.
+  logic                  fetched;
+  logic [PORT_W-1:0]     last_port;
+  logic [PORTS-1:0]      after, masked, pick;   // after: ports that follow the last grant
   request_t              offer_merged;
 
-  assign req_load  = grant_valid && !fetched;
   assign req_taken = fetched && (!lk_valid || lk_ready);
 
+  // The search works on one-hot vectors from registers: the lowest eligible
+  // port after the last grant, or else the lowest eligible port.
   always_comb begin
-    req_pop = '0;
-    if (req_load) req_pop[grant_port] = 1'b1;
+    masked = eligible & after;
+    pick   = masked != '0 ? masked & (~masked + 1'b1) : eligible & (~eligible + 1'b1);
     offer_merged = '0;
     for (int p = 0; p < PORTS; p++) offer_merged = offer_merged | req_offer[p];
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      lk_valid    <= 1'b0;
-      fetched     <= 1'b0;
-      fetch_port  <= '0;
-      grant_valid <= 1'b0;
-      grant_port  <= '0;
-      eligible    <= '0;
-      for (int p = 0; p < PORTS; p++) credits[p] <= 4'(PORT_CREDITS);
+      lk_valid  <= 1'b0;
+      fetched   <= 1'b0;
+      last_port <= '0;
+      after     <= '0;
+      req_pop   <= '0;
     end else begin
-      if (req_load) begin
-        fetched     <= 1'b1;
-        fetch_port  <= grant_port;
-        grant_valid <= 1'b0;
-      end else if (!grant_valid && |eligible) begin
-        grant_valid <= 1'b1;
-        grant_port  <= round_robin(eligible, grant_port);
+      req_pop <= req_pop == '0 && !fetched ? pick : '0;
+
+      if (req_pop != '0) begin
+        fetched <= 1'b1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (req_pop[p]) last_port <= PORT_W'(p);
+          after[p] <= p != 0 && (req_pop & PORTS'((1 << p) - 1)) != '0;
+        end
       end
 
       if (req_taken) begin
@@ -157,23 +158,18 @@ module ingress_block
       end else if (lk_ready) begin
         lk_valid <= 1'b0;
       end
-
-      for (int p = 0; p < PORTS; p++) begin
-        credits[p]  <= credits[p] - 4'(req_pop[p]) + 4'(dec_pop[p]);
-        eligible[p] <= !req_empty[p] && credits[p] != 4'd0 && !req_pop[p];
-      end
     end
 
   always_ff @(posedge clk)
     if (req_taken) begin
-      lk_req.port     <= fetch_port;
+      lk_req.port     <= last_port;
       lk_req.table_id <= offer_merged.table_id;
       lk_req.bottom   <= offer_merged.bottom;
       lk_req.labels   <= offer_merged.labels;
     end
 
-  // Credits keep every decision queue from filling, so decisions are taken in
-  // every cycle after reset without looking at dec.port.
+  // The room count keeps every decision queue from filling, so decisions are
+  // taken in every cycle after reset without looking at dec.port.
   logic running;
 
   always_ff @(posedge clk or negedge rst_n)

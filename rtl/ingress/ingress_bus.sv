@@ -116,24 +116,27 @@ module ingress_bus
     end
 
   // READ PIPELINE
-  // Two stages follow the issue in the port (block RAM and its output
-  // register), and a third merges the ports in two halves.
-  logic              stage1_valid, stage2_valid, stage3_valid;
-  logic [63:0]       stage1_overlay, stage2_overlay, stage3_overlay;
-  logic [7:0]        stage1_mask, stage2_mask, stage3_mask;
-  bus_desc_t         stage1_desc, stage2_desc, stage3_desc;
+  // Three stages follow the issue in the port (block RAM latch, its output
+  // register and the port register), and a fourth merges the ports in two
+  // halves.
+  logic              stage1_valid, stage2_valid, stage3_valid, stage4_valid;
+  logic [63:0]       stage1_overlay, stage2_overlay, stage3_overlay, stage4_overlay;
+  logic [7:0]        stage1_mask, stage2_mask, stage3_mask, stage4_mask;
+  bus_desc_t         stage1_desc, stage2_desc, stage3_desc, stage4_desc;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
       bus_valid    <= 1'b0;
     end else begin
       stage1_valid <= stream_active;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
-      bus_valid    <= stage3_valid;
+      stage4_valid <= stage3_valid;
+      bus_valid    <= stage4_valid;
     end
 
   always_ff @(posedge clk) begin
@@ -146,6 +149,9 @@ module ingress_bus
     stage3_overlay <= stage2_overlay;
     stage3_mask    <= stage2_mask;
     stage3_desc    <= stage2_desc;
+    stage4_overlay <= stage3_overlay;
+    stage4_mask    <= stage3_mask;
+    stage4_desc    <= stage3_desc;
   end
 
   // OUTPUT
@@ -169,12 +175,12 @@ module ingress_bus
   always_comb begin
     merged = lower | upper;
     for (int b = 0; b < 8; b++)
-      if (stage3_mask[7-b]) merged.data[63 - 8*b -: 8] = stage3_overlay[63 - 8*b -: 8];
+      if (stage4_mask[7-b]) merged.data[63 - 8*b -: 8] = stage4_overlay[63 - 8*b -: 8];
   end
 
   always_ff @(posedge clk) begin
     bus_beat <= merged;
-    bus_desc <= stage3_desc;
+    bus_desc <= stage4_desc;
   end
 
 endmodule

@@ -8,6 +8,7 @@ package ingress_pkg;
   localparam int PTR_W        = $clog2(BUFFER_DEPTH) + 1;  // with wrap bit
   localparam int RECORDS      = 32;                        // complete frames waiting per port
   localparam int REQUESTS     = 8;                         // parsed requests waiting per port
+  localparam int DECISIONS    = 32;                        // decisions waiting for release per port
   localparam int ORPHANS      = 16;                        // events of frames that found no record
   localparam int IMP_WORDS    = 4;                         // 36-bit table words per imposition entry
   localparam int IMP_AW       = $clog2(IMPOSITION_ENTRIES * IMP_WORDS);

@@ -11,15 +11,15 @@ module ingress_port
   input  logic              rx_valid,
   output logic              rx_ready,
   input  beat_t             rx_beat,
+  input  logic              rx_fifo_full,
 
   // lookup requests and decisions
   output request_t          req_offer,      // popped request, zero when none
-  output logic              req_empty,
+  output logic              req_eligible,   // a request waits with a credit and room
   input  logic              req_pop,
   input  logic              req_taken,
   input  logic              dec_push,
   input  lookup_dec_t       dec_data,
-  output logic              dec_pop,        // a decision was consumed
 
   // imposition table
   input  logic              imp_we,
@@ -87,31 +87,37 @@ module ingress_port
   );
 
   // INGRESS BUFFER
-  // The beat is registered once more after the block RAM and cleared whenever
-  // another port streams, so the bus can merge all ports with a plain OR.
-  beat_t buffer [BUFFER_DEPTH];
-  beat_t buffer_q;
-  logic  stream_read;
+  // The beat leaves the block RAM output register and is registered once more,
+  // cleared whenever another port streams, so the bus can merge all ports with
+  // a plain OR.
+  beat_t      buffer_q;
+  logic [1:0] stream_read;
 
-  always_ff @(posedge clk) begin
-    if (buffer_we) buffer[buffer_addr] <= buffer_data;
-    buffer_q <= buffer[stream_addr[PTR_W-2:0]];
-  end
+  ingress_ram #(.WIDTH($bits(beat_t))) u_buffer (
+    .clk   (clk),
+    .we    (buffer_we),
+    .waddr (buffer_addr),
+    .wdata (buffer_data),
+    .re    (streaming),
+    .raddr (stream_addr[PTR_W-2:0]),
+    .rdata (buffer_q)
+  );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      stream_read <= 1'b0;
+      stream_read <= '0;
       read_data   <= '0;
     end else begin
-      stream_read <= streaming;
-      read_data   <= stream_read ? buffer_q : '0;
+      stream_read <= {stream_read[0], streaming};
+      read_data   <= stream_read[1] ? buffer_q : '0;
     end
 
   // QUEUES
   request_t    req_head;
+  logic        req_empty, dec_pop;
   logic        rec_empty, rec_pop, dec_empty, dec_fifo_pop;
   lookup_dec_t dec_head;
-  /* verilator lint_off UNUSEDSIGNAL */  // credits keep the decision queue from filling
+  /* verilator lint_off UNUSEDSIGNAL */  // the room count keeps the decision queue from filling
   logic        dec_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -125,6 +131,25 @@ module ingress_port
     .empty     (req_empty),
     .full      (req_full)
   );
+
+  // CREDITS
+  // A credit covers one lookup in flight, from the request leaving to its
+  // decision arriving, so a frame that waits for the bus holds none. The room
+  // is taken by a request and given back when the release consumes the
+  // decision, which keeps the decisions within their queue.
+  logic [3:0] credits;
+  logic [5:0] room;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      credits      <= 4'(PORT_CREDITS);
+      room         <= 6'(DECISIONS);
+      req_eligible <= 1'b0;
+    end else begin
+      credits      <= credits - 4'(req_pop) + 4'(dec_push);
+      room         <= room - 6'(req_pop) + 6'(dec_pop);
+      req_eligible <= !req_empty && credits != 4'd0 && room != 6'd0 && !req_pop;
+    end
 
   // A popped request waits here until the arbiter takes it. The register is
   // zero otherwise, so the arbiter merges all ports with an OR.
@@ -144,7 +169,7 @@ module ingress_port
     .full      (rec_full)
   );
 
-  ingress_fifo #(.WIDTH($bits(lookup_dec_t)), .DEPTH(PORT_CREDITS)) u_decisions (
+  ingress_fifo #(.WIDTH($bits(lookup_dec_t)), .DEPTH(DECISIONS)) u_decisions (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (dec_push),
@@ -156,17 +181,23 @@ module ingress_port
   );
 
   // IMPOSITION TABLE
-  logic [35:0]       imposition [IMPOSITION_ENTRIES * IMP_WORDS];
   logic [IMP_AW-1:0] imp_addr;
-  logic [35:0]       imp_q, imp_data;
+  logic [35:0]       imp_data;
 
-  always_ff @(posedge clk) begin
-    if (imp_we) imposition[imp_waddr] <= imp_wdata;
-    imp_q    <= imposition[imp_addr];
-    imp_data <= imp_q;
-  end
+  ingress_ram #(.WIDTH(36)) u_imposition (
+    .clk   (clk),
+    .we    (imp_we),
+    .waddr (imp_waddr),
+    .wdata (imp_wdata),
+    .re    (imp_read),
+    .raddr (imp_addr),
+    .rdata (imp_data)
+  );
 
   // RELEASE
+  logic   release_ev_valid, release_ev_ready;
+  event_e release_ev_code;
+
   ingress_release u_release (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -192,15 +223,28 @@ module ingress_port
     .orphan_drop    (orphan_drop),
     .orphan_gen     (orphan_gen),
     .orphan_room    (orphan_room),
-    .ev_valid       (ev_valid),
-    .ev_ready       (ev_ready),
-    .ev_code        (ev_code),
+    .ev_valid       (release_ev_valid),
+    .ev_ready       (release_ev_ready),
+    .ev_code        (release_ev_code),
     .st_req         (st_req),
     .st_index       (st_index),
     .st_bytes       (st_bytes),
     .st_ack         (st_ack),
     .frame_drop     (frame_drop),
     .frame_drop_gen (frame_drop_gen)
+  );
+
+  // EVENTS
+  ingress_events u_events (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rx_fifo_full  (rx_fifo_full),
+    .release_valid (release_ev_valid),
+    .release_ready (release_ev_ready),
+    .release_code  (release_ev_code),
+    .ev_valid      (ev_valid),
+    .ev_ready      (ev_ready),
+    .ev_code       (ev_code)
   );
 
 endmodule

@@ -22,6 +22,7 @@ module mac_port
   output logic       rx_valid,
   input  logic       rx_ready,
   output beat_t      rx_beat,       // always well formed: sof ... eof
+  output logic       rx_fifo_full,  // one-cycle pulse per frame skipped at a full receive FIFO
   input  logic       tx_valid,
   output logic       tx_ready,
   input  beat_t      tx_beat,
@@ -62,6 +63,7 @@ module mac_port
   logic       rx_dv, rx_er;
   logic       wr_valid, wr_ready, wr_running;
   beat_t      wr_beat;
+  logic [3:0] skipped_gray;
 
   rgmii_rx rx_pins (
     .clk    (rx_clk),
@@ -81,7 +83,8 @@ module mac_port
     .wr_valid  (wr_valid),
     .wr_ready  (wr_ready),
     .wr_running(wr_running),
-    .wr_beat   (wr_beat)
+    .wr_beat   (wr_beat),
+    .skipped_gray(skipped_gray)
   );
 
   // RECEIVE CROSSING
@@ -114,6 +117,32 @@ module mac_port
     .rx_ready    (rx_ready),
     .rx_beat     (rx_beat)
   );
+
+  // SKIPPED FRAMES
+  // The gray count of skipped frames is sampled in core_clk, and every step
+  // gives one rx_fifo_full pulse. The count is realigned in the first cycle
+  // after a core_clk reset, so frames skipped during the reset are not counted,
+  // like every other frame lost to it.
+  logic [3:0] skipped_sample, skipped_now, skipped_seen;
+  logic       primed;
+
+  sync_bits #(.WIDTH(4)) sync_skipped (.clk(core_clk), .rst_n(1'b1), .in(skipped_gray), .out(skipped_sample));
+
+  always_comb
+    for (int i = 0; i < 4; i++) skipped_now[i] = ^(skipped_sample >> i);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      primed       <= 1'b0;
+      rx_fifo_full <= 1'b0;
+    end else begin
+      primed       <= 1'b1;
+      rx_fifo_full <= primed && skipped_seen != skipped_now;
+    end
+
+  always_ff @(posedge core_clk)
+    if (!primed)                           skipped_seen <= skipped_now;
+    else if (skipped_seen != skipped_now) skipped_seen <= skipped_seen + 1'b1;
 
   // TRANSMIT
   logic [7:0] tx_byte;

@@ -12,7 +12,8 @@ module mac_rx
   output logic       wr_valid,
   input  logic       wr_ready,
   input  logic       wr_running,
-  output beat_t      wr_beat
+  output beat_t      wr_beat,
+  output logic [3:0] skipped_gray   // frames skipped whole, gray coded
 );
 
   typedef enum logic [1:0] {IDLE, FRAME, SKIP} state_e;
@@ -32,8 +33,7 @@ module mac_rx
   logic        owe_sof;
 
   // FRAME EVENTS
-  // Length thresholds are registered one byte ahead, which keeps the length
-  // compare out of the path to the FIFO write enable.
+  // Length thresholds are registered a byte ahead to keep them off the FIFO write enable.
   logic oversize, frame_end, to_pack, emit, cut;
 
   assign oversize  = state == FRAME && rx_dv && at_limit;
@@ -126,6 +126,22 @@ module mac_rx
   // BEAT PACKING
   always_ff @(posedge clk)
     if (to_pack) pack[63 - 8*pack_count[2:0] -: 8] <= tail[31:24];
+
+  // SKIPPED FRAMES
+  // A frame that starts while the end beat of a cut frame still waits for FIFO
+  // room is skipped whole and counted here. The counter has no reset, so a
+  // reset of either clock domain never shows the core side a jump.
+  /* verilator lint_off PROCASSINIT */  // power-up values only, never reset
+  logic [3:0] skipped_count = '0;
+  logic [3:0] skipped_code  = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && rx_dv && rx_byte == 8'hD5 && wr_running && owe_close) skipped_count <= skipped_count + 1'b1;
+    skipped_code <= skipped_count ^ (skipped_count >> 1);
+  end
+
+  assign skipped_gray = skipped_code;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

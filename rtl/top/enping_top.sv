@@ -57,7 +57,7 @@ module enping_top
   logic [PORTS-1:0] clock_good, rx_in_reset, clock_loss;
 
   // RECEIVE AND TRANSMIT STREAMS
-  logic [PORTS-1:0] rx_valid, rx_ready, tx_valid, tx_ready;
+  logic [PORTS-1:0] rx_valid, rx_ready, tx_valid, tx_ready, rx_fifo_full;
   beat_t            rx_beat [PORTS];
   beat_t            tx_beat [PORTS];
 
@@ -76,6 +76,7 @@ module enping_top
       .rx_valid     (rx_valid[p]),
       .rx_ready     (rx_ready[p]),
       .rx_beat      (rx_beat[p]),
+      .rx_fifo_full (rx_fifo_full[p]),
       .tx_valid     (tx_valid[p]),
       .tx_ready     (tx_ready[p]),
       .tx_beat      (tx_beat[p]),
@@ -147,6 +148,7 @@ module enping_top
     .rx_valid       (rx_valid),
     .rx_ready       (rx_ready),
     .rx_beat        (rx_beat),
+    .rx_fifo_full   (rx_fifo_full),
     .lk_valid       (lk_valid),
     .lk_ready       (lk_ready),
     .lk_req         (lk_req),

@@ -16,6 +16,7 @@ module tb_ingress;
   port_cfg_t          port_cfg [PORTS];
   logic [PORTS-1:0]   rx_valid, rx_ready;
   beat_t              rx_beat [PORTS];
+  logic [PORTS-1:0]   rx_fifo_full;
   logic               lk_valid, lk_ready;
   lookup_req_t        lk_req;
   logic               dec_valid, dec_ready;
@@ -376,6 +377,23 @@ module tb_ingress;
     end
   end
 
+  // SKIPPED FRAMES
+  // Each pulse stands for a frame that the MAC skipped at a full receive FIFO
+  // and must count once as RX_FIFO_FULL on its port.
+  int skipped_sent [PORTS];
+  bit skipping = 1;
+
+  task automatic skip_frames(input int p, input int count);
+    for (int i = 0; i < count; i++) begin
+      #1;
+      rx_fifo_full[p] <= 1'b1;
+      skipped_sent[p]++;
+      @(posedge clk);
+      #1;
+      rx_fifo_full[p] <= 1'b0;
+    end
+  endtask
+
   // IMPOSITION COMMITS
   // Inputs change 1 ns after the clock edge and ready is sampled at the falling
   // edge, so the handshakes do not race the design in Verilator.
@@ -552,6 +570,7 @@ module tb_ingress;
       if (f.st) expect_st[{f.st_index, 11'(f.bytes.size())}]++;
       if (!f.entered) fail($sformatf("port %0d seq %0d never entered", f.port, f.seq));
     end
+    for (int p = 0; p < PORTS; p++) expect_ev[p][int'(EV_RX_FIFO_FULL)] += skipped_sent[p];
     for (int p = 0; p < PORTS; p++) begin
       if (fwd_q[p].size() != 0) fail($sformatf("port %0d: %0d forwarded frames missing", p, fwd_q[p].size()));
       if (req_q[p].size() != 0) fail($sformatf("port %0d: %0d requests missing", p, req_q[p].size()));
@@ -680,6 +699,12 @@ module tb_ingress;
     f = make_frame(1, 1, 12'd4, 16'h0800, words, 64);
     f.status = RX_FCS;
     queue_frame(f);
+    skip_frames(0, 1);
+    skip_frames(2, 3);
+    fork
+      skip_frames(5, 2);
+      skip_frames(6, 1);
+    join
   endtask
 
   // Decisions are held back so the request queue, the buffer and the record queue fill.
@@ -791,6 +816,7 @@ module tb_ingress;
       for (int c = 0; c < 32; c++) ev_count[p][c] = 0;
       drops_seen[p][0] = 0;
       drops_seen[p][1] = 0;
+      skipped_sent[p] = 0;
     end
     all_frames.delete();
     st_seen.delete();
@@ -966,12 +992,52 @@ module tb_ingress;
              100.0 * bus_beats / real'(bus_last_eof - bus_first_sof + 1), peak);
   endtask
 
+  // Port 0 sends minimum frames at line rate beside seven ports whose maximum
+  // frames end together. Port 0 last used the bus, so its next frame waits for
+  // all seven, and the frames arriving meanwhile and during the lookup of the
+  // waiting frame must all be kept. The start of port 0 is moved against the
+  // others in steps of 12 cycles.
+  int wait_peak, held_peak;
+  longint unsigned wait_start;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.slot_valid[0] && wait_start == 0) wait_start = cycle;
+      if (dut.take[0]) begin
+        if (wait_start != 0 && int'(cycle - wait_start) > wait_peak) wait_peak = int'(cycle - wait_start);
+        wait_start = 0;
+      end
+      if (int'(dut.g_port[0].u_port.u_records.count) > held_peak) held_peak = int'(dut.g_port[0].u_port.u_records.count);
+    end
+
+  task automatic test_bus_wait();
+    for (int p = 0; p < PORTS; p++) port_cfg[p].role = ROLE_NETWORK;
+    ppm = 100.0;
+    scale = 1.0 / (1.0 + ppm * 1.0e-6);
+    // Decisions take 1.2 to 2 us, as a lookup of three to seven labels does at idle
+    dec_delay_min = 150;
+    dec_delay_max = 250;
+    void'($value$plusargs("dec_min=%d", dec_delay_min));
+    void'($value$plusargs("dec_max=%d", dec_delay_max));
+    for (int phase = 0; phase < 7; phase++) begin
+      for (int p = 1; p < PORTS; p++)
+        for (int r = 0; r < 3; r++) queue_frame(mpls_frame(p, forward_label(p, r), 1536));
+      repeat (12 * phase) @(posedge clk);
+      for (int i = 0; i < 56; i++) queue_frame(mpls_frame(0, forward_label(i % 8, i), 64));
+      wait_idle();
+    end
+    $display("bus wait: port 0 waited up to %0d cycles for the bus with up to %0d frame records held, %0d dropped as INGRESS_OVERFLOW",
+             wait_peak, held_peak, ev_count[0][int'(EV_INGRESS_OVERFLOW)]);
+    if (wait_peak < 7 * 192 - 8) fail("port 0 never waited for seven maximum frames");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "parse";
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     scale = 1.0;
     rx_valid = '0;
+    rx_fifo_full = '0;
     imp_wr_valid = 1'b0;
     lk_ready = 1'b1;
     ev_ready = '1;
@@ -1009,7 +1075,12 @@ module tb_ingress;
             repeat ($urandom_range(500, 100)) @(posedge clk);
             fence_gen = ~fence_gen;
           end
+          while (skipping) begin
+            repeat ($urandom_range(300, 20)) @(posedge clk);
+            skip_frames($urandom_range(3), $urandom_range(3, 1));
+          end
         join_any
+        skipping = 0;
       end
       "drops":    test_drops();
       "overflow": test_overflow();
@@ -1020,6 +1091,7 @@ module tb_ingress;
       "bus_1529": test_bus_line(1529, 0, 12);
       "bus_1533": test_bus_line(1533, 1, 12);
       "bus_65":   test_bus_line(65, 0, 150);
+      "bus_wait": test_bus_wait();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_idle();

@@ -11,7 +11,7 @@ export TMPDIR=/tmp
 sources="rtl/common/mpls_pkg.sv $mac/mac_crc_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv
   rtl/common/cdc_fifo.sv $mac/ddr_in.sv $mac/ddr_out.sv $mac/rgmii_rx.sv $mac/rgmii_tx.sv
   $mac/mac_rx.sv $mac/mac_rx_stream.sv $mac/mac_tx.sv $mac/clock_monitor.sv $mac/mac_port.sv"
-tests=${*:-"lint synth frames transmit underrun resets clock_stop clocks clocks_full"}
+tests=${*:-"lint synth frames fifo_full transmit underrun resets clock_stop clocks clocks_full"}
 failed=0
 
 report() {

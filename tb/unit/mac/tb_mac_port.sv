@@ -24,6 +24,7 @@ module tb_mac_port
   logic       rx_valid, rx_ready, tx_valid, tx_ready;
   beat_t      rx_beat, tx_beat;
   logic       clock_good, rx_in_reset, clock_loss;
+  logic       rx_fifo_full;
 
   mac_port #(
     .CLOCK_WINDOW      (CLOCK_WINDOW),
@@ -172,6 +173,15 @@ module tb_mac_port
       fail($sformatf("%s frame of %0d bytes received with %0d bytes or wrong data", status.name(),
                      head.data.size() + 4, received.size()));
   endfunction
+
+  // Every frame skipped at a full FIFO must give exactly one rx_fifo_full pulse
+  int skipped_pulses = 0, skipped_expected = 0;
+
+  always @(posedge core_clk)
+    if (rx_fifo_full) begin
+      skipped_pulses++;
+      if (!core_rst_n) fail("rx_fifo_full during core reset");
+    end
 
   task automatic wait_rx_idle();
     wait (rx_line.size() == 0);
@@ -343,11 +353,37 @@ module tb_mac_port
     send(frame);
     frame.status = RX_ABORT;
     send(make_frame(300), 0, -1, 12, 0);
+    skipped_expected++;
     wait (rx_line.size() == 0);
     hold_ready = 1'b0;
     send(make_frame(80));
     wait_rx_idle();
     expect_drained("overflow");
+    if (aborts_received != 3) fail($sformatf("%0d abort frames, expected 3", aborts_received));
+  endtask
+
+  // The consumer stops while frames keep arriving. The first frame is cut and
+  // ends as RX_ABORT, and every later one that starts before its end beat is
+  // written is skipped and counted.
+  task automatic scenario_fifo_full();
+    Frame frame;
+    for (int round = 0; round < 3; round++) begin
+      int skips = 2 + 3 * round;
+      hold_ready = 1'b1;
+      frame = make_frame(400 + 100 * round);
+      send(frame);
+      frame.status = RX_ABORT;
+      for (int i = 0; i < skips; i++) send(make_frame(64 + 40 * i), 0, -1, 12 + i, 0);
+      skipped_expected += skips;
+      wait (rx_line.size() == 0);
+      repeat (50) @(posedge core_clk);
+      if (skipped_pulses != skipped_expected)
+        fail($sformatf("round %0d: %0d pulses for %0d skipped frames", round, skipped_pulses, skipped_expected));
+      hold_ready = 1'b0;
+      for (int i = 0; i < 4; i++) send(make_frame(64 + 300 * i));
+      wait_rx_idle();
+      expect_drained($sformatf("fifo full round %0d", round));
+    end
     if (aborts_received != 3) fail($sformatf("%0d abort frames, expected 3", aborts_received));
   endtask
 
@@ -561,6 +597,7 @@ module tb_mac_port
 
     case (test)
       "frames":     scenario_frames();
+      "fifo_full":  scenario_fifo_full();
       "transmit":   scenario_transmit();
       "underrun":   scenario_underrun();
       "clock_stop": scenario_clock_stop();
@@ -569,8 +606,10 @@ module tb_mac_port
       default:      fail({"unknown test ", test});
     endcase
 
-    $display("%s: %0d frames received, %0d aborted, %0d transmitted, %0d clock losses", test,
-             frames_received, aborts_received, tx_frames, losses);
+    if (skipped_pulses != skipped_expected)
+      fail($sformatf("%0d rx_fifo_full pulses, expected %0d", skipped_pulses, skipped_expected));
+    $display("%s: %0d frames received, %0d aborted, %0d skipped, %0d transmitted, %0d clock losses", test,
+             frames_received, aborts_received, skipped_pulses, tx_frames, losses);
     if (errors == 0) $display("PASS %s", test);
     else             $display("FAIL %s with %0d errors", test, errors);
     $finish;
