@@ -26,11 +26,13 @@ module ingress_bus
   // that become ready late still get their turn. Every released frame has at
   // least eight beats, more than the three cycles from a switch to a choice.
   // The slot flags are registered before the round-robin search, with the
-  // slot taken in the same cycle already removed.
+  // slot taken in the same cycle already removed. The search works on one-hot
+  // vectors: the lowest offered port after the streaming one, or else the
+  // lowest offered port, so the streaming port itself comes last.
   logic              pick_valid, next_valid;
-  logic [PORT_W-1:0] pick_port, next_port;
-  logic [PORTS-1:0]  offered;
-  slot_t             next_slot;
+  logic [PORTS-1:0]  pick_hot, offered, after, masked, pick;
+  logic [PORT_W-1:0] next_port;
+  slot_t             picked_slot, next_slot;
   logic              switch_now, final_beat, repick;
   logic [7:0]        left;
 
@@ -40,28 +42,36 @@ module ingress_bus
   always_comb begin
     take = '0;
     if (switch_now) take[next_port] = 1'b1;
+    masked = offered & after;
+    pick   = masked != '0 ? masked & (~masked + 1'b1) : offered & (~offered + 1'b1);
+    picked_slot = '0;
+    for (int p = 0; p < PORTS; p++) if (pick_hot[p]) picked_slot = picked_slot | slot[p];
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       offered    <= '0;
       pick_valid <= 1'b0;
-      pick_port  <= '0;
+      pick_hot   <= '0;
       next_valid <= 1'b0;
       next_port  <= '0;
+      after      <= ~PORTS'(1);
     end else begin
       offered    <= slot_valid & ~take;
       pick_valid <= repick;
-      if (repick) pick_port <= round_robin(offered, stream_port);
+      if (repick) pick_hot <= pick;
       if (pick_valid) begin
         next_valid <= 1'b1;
-        next_port  <= pick_port;
+        for (int p = 0; p < PORTS; p++) if (pick_hot[p]) next_port <= PORT_W'(p);
       end
-      if (switch_now) next_valid <= 1'b0;
+      if (switch_now) begin
+        next_valid <= 1'b0;
+        for (int p = 0; p < PORTS; p++) after[p] <= PORT_W'(p) > next_port;
+      end
     end
 
   always_ff @(posedge clk)
-    if (pick_valid) next_slot <= slot[pick_port];
+    if (pick_valid) next_slot <= picked_slot;
 
   // LABEL OVERLAY
   // The imposed labels end at the last byte of the customer header (byte 13, or

@@ -87,17 +87,30 @@ module ingress_port
   );
 
   // INGRESS BUFFER
-  // The beat leaves the block RAM output register and is registered once more,
-  // cleared whenever another port streams, so the bus can merge all ports with
-  // a plain OR.
-  beat_t      buffer_q;
-  logic [1:0] stream_read;
+  // Writes are registered once before the block RAM, which may sit far from
+  // the parser. A beat is read only after its frame is released, several
+  // cycles after its write. The beat leaves the block RAM output register and
+  // is registered once more, cleared whenever another port streams, so the bus
+  // can merge all ports with a plain OR.
+  beat_t            buffer_q, write_data;
+  logic [1:0]       stream_read;
+  logic             write_enable;
+  logic [PTR_W-2:0] write_addr;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) write_enable <= 1'b0;
+    else        write_enable <= buffer_we;
+
+  always_ff @(posedge clk) begin
+    write_addr <= buffer_addr;
+    write_data <= buffer_data;
+  end
 
   ingress_ram #(.WIDTH($bits(beat_t))) u_buffer (
     .clk   (clk),
-    .we    (buffer_we),
-    .waddr (buffer_addr),
-    .wdata (buffer_data),
+    .we    (write_enable),
+    .waddr (write_addr),
+    .wdata (write_data),
     .re    (streaming),
     .raddr (stream_addr[PTR_W-2:0]),
     .rdata (buffer_q)

@@ -79,12 +79,13 @@ module ingress_release
 
   // IMPOSITION FETCH
   logic [6:0] imp_index;
-  assign imp_index = head.vlan && head.vid != 12'd0 ? head.vid[6:0] : 7'd0;
+  logic       with_vid, entry_live, vid_low, tag_match;
+  assign with_vid  = head.vlan && head.vid != 12'd0;
+  assign imp_index = with_vid ? head.vid[6:0] : 7'd0;
   assign imp_read  = state == FETCH;
   assign imp_addr  = {imp_index, word};
 
-  // The table read has two register stages, the block RAM output register and
-  // one more, because the unregistered block RAM output costs 4.3 ns.
+  // The table read passes the array latch and the output register of the EBR.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) capture <= '0;
     else        capture <= {capture[0], imp_read};
@@ -99,14 +100,13 @@ module ingress_release
   // the RESOLVED state, so the completion terms all start at flops.
   logic       resolve, forward, drop, st_needed;
   event_e     reason;
-  logic       vid_match, imp_ok;
+  logic       imp_ok;
   logic [7:0] beats;
   logic [5:0] header_bytes;
   slot_t      next_slot;
 
-  assign vid_match    = head.vlan && head.vid != 12'd0 ? entry.vid_tagged && entry.vid == head.vid
-                                                       : !entry.vid_tagged;
-  assign imp_ok       = entry.valid && entry.count != 2'd0 && vid_match;
+  // The imposition entry is judged from registered checks (ENTRY CHECKS)
+  assign imp_ok       = entry_live && vid_low && tag_match;
   assign beats        = 8'((head.length + 11'd7) >> 3);
   assign header_bytes = head.vlan ? 6'd18 : 6'd14;
 
@@ -246,6 +246,27 @@ module ingress_release
     else if (streaming)  free_ptr <= stream_addr;
     else if (slot_valid) free_ptr <= slot.start;
     else                 free_ptr <= next_start;
+
+  // ENTRY CHECKS
+  // Each check is registered from the table output as its word arrives, so
+  // MATCH only combines three flags. The VID spans words 2 and 3.
+  /* verilator lint_off UNUSEDSIGNAL */  // each view holds one word of the entry
+  imposition_entry_t word1_view, word2_view, word3_view;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign word1_view = imposition_entry_t'({72'd0, imp_data, 36'd0});
+  assign word2_view = imposition_entry_t'({36'd0, imp_data, 72'd0});
+  assign word3_view = imposition_entry_t'({imp_data, 108'd0});
+
+  always_ff @(posedge clk)
+    if (capture[1])
+      case (capture_word[1])
+        2'd1:    entry_live <= word1_view.valid && word1_view.count != 2'd0;
+        2'd2:    vid_low    <= !with_vid || word2_view.vid[0] == head.vid[0];
+        2'd3:    tag_match  <= word3_view.vid_tagged ? with_vid && word3_view.vid[11:1] == head.vid[11:1]
+                                                     : !with_vid;
+        default: ;
+      endcase
 
   // ORPHAN QUEUE
   // The parser withdraws rx_ready while fewer than four entries are free. Up to
