@@ -123,6 +123,7 @@ module ingress_parser
   // DECODE REGISTER
   logic parsed;       // decode result is acted on in this cycle
   logic parsed_mpls, parsed_expired;
+  logic parsed_lookup;  // network port, MPLS and TTL above 1
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) parsed <= 1'b0;
@@ -134,6 +135,8 @@ module ingress_parser
   always_ff @(posedge clk) begin
     parsed_mpls    <= is_tagged ? tagged_mpls : untagged_mpls;
     parsed_expired <= label_word[0][7:1] == 7'd0;
+    parsed_lookup  <= role == ROLE_NETWORK && (is_tagged ? tagged_mpls : untagged_mpls)
+                   && label_word[0][7:1] != 7'd0;
     req_data       <= request;
     if (in_valid && in_frame && !in_beat.sof && index == 3'd5) begin
       vlan <= is_tagged;
@@ -167,6 +170,10 @@ module ingress_parser
   assign buffer_data = in_beat;
 
   // DROP AND REQUEST
+  // The push starts from one register of its own, so the request queue count
+  // is two levels from the decode registers.
+  assign req_push = parsed && parsed_lookup && !req_full;
+
   logic   drop_next, lookup_next;
   event_e reason_next;
 
@@ -174,7 +181,6 @@ module ingress_parser
     drop_next   = cur_drop;
     reason_next = reason;
     lookup_next = sof ? 1'b0 : lookup;
-    req_push    = 1'b0;
 
     if (parsed && role == ROLE_NETWORK) begin
       if (!parsed_mpls) begin
@@ -188,7 +194,6 @@ module ingress_parser
         reason_next = EV_INGRESS_OVERFLOW;
       end else begin
         lookup_next = 1'b1;
-        req_push    = 1'b1;
       end
     end
 
@@ -292,8 +297,11 @@ module ingress_parser
       gen       <= fence_gen;
     end
 
-    if (beat)
-      case (cur_index)
+    // Header words load on the registered index alone, which keeps sof off
+    // their enables. A start beat may overwrite one of them, and beats 1 to 4
+    // of its frame load them again before the decode.
+    if (in_valid)
+      case (index)
         3'd1: begin
           header1       <= in_beat.data[31:0];
           is_tagged     <= in_beat.data[31:16] == TPID_VLAN;
