@@ -179,16 +179,28 @@ module ingress_block
   assign dec_ready = running;
 
   // DROP STATISTICS
-  // The round-robin pick is registered before the record is read out, because
-  // a statistics record is rare and the pick spans all ports.
-  logic [PORT_W-1:0] st_last, st_pick;
+  // The round-robin pick is registered as a one-hot vector before the record
+  // is read out, because a statistics record is rare and the pick spans all
+  // ports. The search runs against a registered mask of the ports after the
+  // last one served.
+  logic [PORTS-1:0]  st_pick, st_after, st_masked, st_search;
   logic              st_picked, st_load;
+  logic [11:0]       st_index_pick;
+  logic [10:0]       st_bytes_pick;
 
   assign st_load = st_picked && (!st_valid || st_ready);
+  assign st_ack  = st_load ? st_pick : '0;
 
   always_comb begin
-    st_ack = '0;
-    if (st_load) st_ack[st_pick] = 1'b1;
+    st_masked = st_req & st_after;
+    st_search = st_masked != '0 ? st_masked & (~st_masked + 1'b1) : st_req & (~st_req + 1'b1);
+    st_index_pick = '0;
+    st_bytes_pick = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (st_pick[p]) begin
+        st_index_pick = st_index_pick | st_port_index[p];
+        st_bytes_pick = st_bytes_pick | st_port_bytes[p];
+      end
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -196,16 +208,16 @@ module ingress_block
       st_valid  <= 1'b0;
       st_picked <= 1'b0;
       st_pick   <= '0;
-      st_last   <= '0;
+      st_after  <= ~PORTS'(1);
     end else begin
       if (!st_picked && |st_req) begin
         st_picked <= 1'b1;
-        st_pick   <= round_robin(st_req, st_last);
+        st_pick   <= st_search;
       end
       if (st_load) begin
         st_picked <= 1'b0;
         st_valid  <= 1'b1;
-        st_last   <= st_pick;
+        for (int p = 0; p < PORTS; p++) st_after[p] <= p != 0 && (st_pick & PORTS'((1 << p) - 1)) != '0;
       end else if (st_ready) begin
         st_valid <= 1'b0;
       end
@@ -213,8 +225,8 @@ module ingress_block
 
   always_ff @(posedge clk)
     if (st_load) begin
-      st_index <= st_port_index[st_pick];
-      st_bytes <= st_port_bytes[st_pick];
+      st_index <= st_index_pick;
+      st_bytes <= st_bytes_pick;
     end
 
   // IMPOSITION COMMITS

@@ -19,13 +19,14 @@ module ingress_events
   // The pulse is registered at the MAC boundary and counted until the event
   // leaves. Skipped frames go first, so the count drains whenever the output
   // moves and never comes near its limit.
-  logic       skipped;
-  logic [5:0] skipped_count;
+  logic       skipped, none_skipped;
+  logic [5:0] skipped_count, skipped_next;
   logic       spare_valid, produce, take_skipped;
   event_e     spare_code, next_code;
 
-  assign take_skipped  = !spare_valid && skipped_count != 6'd0;
-  assign release_ready = !spare_valid && skipped_count == 6'd0;
+  assign take_skipped  = !spare_valid && !none_skipped;
+  assign release_ready = !spare_valid && none_skipped;
+  assign skipped_next  = skipped_count + 6'(skipped) - 6'(take_skipped);
   assign produce       = take_skipped || (release_valid && release_ready);
   assign next_code     = take_skipped ? EV_RX_FIFO_FULL : release_code;
 
@@ -33,9 +34,11 @@ module ingress_events
     if (!rst_n) begin
       skipped       <= 1'b0;
       skipped_count <= '0;
+      none_skipped  <= 1'b1;
     end else begin
       skipped       <= rx_fifo_full;
-      skipped_count <= skipped_count + 6'(skipped) - 6'(take_skipped);
+      skipped_count <= skipped_next;
+      none_skipped  <= skipped_next == 6'd0;
     end
 
   // OUTPUT SKID

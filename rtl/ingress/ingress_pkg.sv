@@ -57,17 +57,4 @@ package ingress_pkg;
     endcase
   endfunction
 
-  // First requester after last, going round; last itself comes last.
-  function automatic logic [PORT_W-1:0] round_robin(input logic [PORTS-1:0] request,
-                                                    input logic [PORT_W-1:0] last);
-    logic [PORT_W-1:0] pick;
-    logic [PORT_W-1:0] candidate;
-    pick = last;
-    for (int step = PORTS; step >= 1; step--) begin
-      candidate = last + PORT_W'(step);
-      if (request[candidate]) pick = candidate;
-    end
-    return pick;
-  endfunction
-
 endpackage
