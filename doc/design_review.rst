@@ -216,3 +216,54 @@ where a budget or a report is wrong.
      - Unit: ingress ``commit_reset`` sweeps the reset over 26 placements
        around the burst, whole old or whole new entry every time, passes
        (the old RTL left 10 wrong). Not run at the top level.
+   * - R26
+     - A port sending minimum frames waits up to 1351 cycles (10.8 us) for the
+       bus behind seven maximum frames, after a lookup of up to 2 us. The
+       frames behind it held all 8 credits and 8 request queue entries, so
+       with the lookup time a 19th frame was dropped as INGRESS_OVERFLOW at
+       line rate.
+     - high
+     - A credit is given back when the decision arrives, so only lookups in
+       flight hold one. Decisions wait in a 32-entry queue guarded by a room
+       count, as deep as the frame records. The specification derives the
+       longest bus wait and the 21 frames it leaves held.
+     - Unit: ingress ``bus_wait`` (port 0 beside seven ports whose maximum
+       frames end together, seven phases, decisions after 1.2 to 2 us).
+       Failed on the old RTL (frames of port 0 dropped, requests out of
+       step), passes now with all 539 frames forwarded, a longest wait of
+       1347 cycles and up to 17 records held. No top-level case yet.
+   * - R27
+     - A frame whose start delimiter arrives while the end beat of a cut frame
+       still waits for receive FIFO room is skipped whole and counted nowhere.
+     - medium
+     - The MAC counts skipped frames in a gray counter in rx_clk that no reset
+       clears, core_clk turns each step into a pulse, and the ingress port
+       counts RX_FIFO_FULL for it through its event path.
+     - Unit: MAC ``fifo_full`` and ``frames`` count one pulse per skipped
+       frame, and ingress ``drops`` and ``order`` count one RX_FIFO_FULL per
+       pulse. The MAC tests failed on the old RTL (no pulse for 1 and for 15
+       skipped frames) and all pass now. No top-level case yet.
+   * - R28
+     - The full design misses core_clk by 0.35 ns on a path from the MAC of
+       port 1 into the ingress orphan count, with no register at the
+       MAC-to-ingress boundary, and ingress_block alone misses 166 MHz on
+       block RAM reads that go straight into fabric.
+     - medium
+     - The MAC stream output is a two-entry skid, so ``rx_ready`` only enables
+       its output register, and the event output of each ingress port is one
+       too. The ingress buffers and imposition tables use the EBR output
+       register.
+     - Out of context (``flow/ooc/run.sh``, 166 MHz): ingress_block 168.07
+       MHz on seed 1 and 169.72 MHz on seed 2, from 143.7 MHz for the first
+       version of these changes. mac_port 175.5 MHz (rx_clk) and 179.6 MHz
+       (core_clk). The full design was not placed and routed again.
+   * - R29
+     - ``req_taken`` was declared after its first use in ``ingress_block``, so
+       synthesis made an undriven net of it in every port. No offer register
+       was cleared in the netlist, and stale requests of other ports were
+       merged into ``lk_req``. Verilator resolved the name and hid it.
+     - high
+     - The signal is declared before the port loop. Yosys no longer warns
+       about an undriven ``req_taken``.
+     - Synthesis log of ``ingress_block``. The netlist smoke test that would
+       catch it is not built.

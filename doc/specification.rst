@@ -85,10 +85,11 @@ One iteration (issue, SRAM read and decode) takes about 205 ns in the direct
 variant and 214 ns in the hashed one at idle, counted from the RTL in the
 table below. The testbench measured about 198 ns and 208 ns. Queueing at the SRAM adds little at 57 % of its cycles. By Little's
 law a three-label walk holds its context for about 0.70 us, so 11.9 Mpps need
-about 9 of the 32 contexts. A port holds a credit from its request until its
-frame's decision is consumed at release. At idle that is about 0.9 us for a
-minimum frame with three labels, or 1.3 of its 8 credits. The longest wait for
-the bus sets the real depth (see Buffer depths).
+about 9 of the 32 contexts. A port holds a credit from its request until the
+decision arrives, about 0.8 us for three labels at idle, or 1.2 of its 8
+credits. A frame that then waits for the bus holds no credit, so the longest
+bus wait sizes the frame records and the decision queue instead (see Longest
+bus wait).
 
 =============================================================  ===============  ===============
 Iteration step                                                 Direct           Hashed
@@ -121,29 +122,31 @@ MAC receive (input cell, end of RX_DV, FCS check, end beat written)    24 ns
 receive crossing FIFO and stream output register                       36 ns
 parser input register, frame record written and queued                 24 ns
 release (load, decide, resolve, slot)                                  24 ns
-egress bus (pick, switch, three read stages, bus register)             56 ns
+egress bus (pick, switch, four read stages, bus register)              64 ns
 egress input registers, descriptor with the first payload beat         48 ns
 header build (descriptor pop, entry read, check, two words, build)     88 ns
 MAC transmit (output registers, preamble and start delimiter)          80 ns
-total                                                                  about 380 ns
+total                                                                  about 388 ns
 =====================================================================  ===========
 
 For a minimum frame the lookup runs after the frame has ended. Its request is
 decoded about 28 ns before the last bit is received, and it then passes the
 request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
-decision queue and release (40 ns) before the bus stages above (272 ns). That
-is about 443 + 205 n ns in the direct variant and 443 + 214 n ns in the hashed
-one. The table gives the count and, in parentheses, the largest of eight
-frames measured by ``latency_idle_direct`` and ``latency_idle_hashed`` (commit
-of the iteration change).
+decision queue and release (40 ns) before the bus stages above (280 ns). That
+is about 451 + 205 n ns in the direct variant and 451 + 214 n ns in the hashed
+one. The EBR output register of the ingress buffer adds one core_clk cycle
+(8 ns) to the bus stages. The table gives the count and, in parentheses, the largest of eight
+frames measured by ``latency_idle_direct`` and ``latency_idle_hashed`` with
+the EBR output registers in place. Each measured figure is exactly 8 ns above
+the one before that change.
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
 =========================  ==============  ==============
-1                          0.65 (0.63) us  0.66 (0.65) us
-3                          1.06 (1.04) us  1.08 (1.07) us
-7                          1.88 (1.83) us  1.94 (1.90) us
+1                          0.66 (0.65) us  0.67 (0.66) us
+3                          1.07 (1.04) us  1.09 (1.08) us
+7                          1.89 (1.83) us  1.95 (1.90) us
 =========================  ==============  ==============
 
 The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
@@ -157,18 +160,23 @@ Buffer depths
 =========================  ================  ==================================================
 Buffer                     Depth             Reason
 =========================  ================  ==================================================
-receive crossing FIFO      16 beats          absorbs 17 beats (1.09 us) while the parser holds
+receive crossing FIFO      16 beats          with the stream output register and its spare it
+                                             absorbs 18 beats (1.15 us) while the parser holds
                                              ``rx_ready`` low. Otherwise it holds only the
                                              beats still in the synchronizer.
 ingress buffer             512 beats         one maximum frame waiting (192) plus what arrives
                                              while seven other ports send maximum frames
                                              (7 x 192 cycles, 168 beats) plus 2 us of lookup
                                              (32 beats) is 392 beats
-frame records              32                17 minimum frames arrive in the longest bus wait
-                                             (10.75 us)
-request queue and credits  8 + 8             16 minimum frames waiting behind a frame that
-                                             waits 10.75 us for the bus, see below
-decision queue             8                 equal to ``PORT_CREDITS``, so it never fills
+frame records              32                21 frames held at the end of the longest bus wait,
+                                             see below
+decision queue             32                as many as the records. A room count per port
+                                             keeps requests from outrunning it, so it never
+                                             fills
+lookup credits             8                 lookups in flight per port, from the request
+                                             leaving to the decision arriving
+request queue              8                 parsed requests waiting for a credit or the
+                                             arbiter
 lookup request crossing    16                written at most every other core_clk cycle and
                                              read at most every other lookup_clk cycle
 lookup decision crossing   16                written at most every third lookup_clk cycle
@@ -180,12 +188,53 @@ egress descriptor queue    256               a 1536-word queue holds at most 192
                                              60 bytes, so admission is limited by words only
 =========================  ================  ==================================================
 
-The request queue and credits have no margin in one case. A port sending
-minimum frames can wait up to 7 x 192 cycles (10.75 us) for its bus turn while
-the other seven ports send maximum frames that complete together. The frames
-arriving behind it meanwhile hold all 8 credits and all 8 request queue
-entries, and the line delivers 16.0 frame times in that wait, so a 17th
-arrival in the window is dropped as INGRESS_OVERFLOW. This is an open point.
+Longest bus wait
+~~~~~~~~~~~~~~~~
+
+A port whose frame is ready waits for the frames that the round-robin serves
+before it. The arbiter renews its choice every other cycle until four beats of
+the current frame remain and then holds it. The worst case is a port whose
+frame becomes ready just after that point, with the frame already chosen from
+the port that follows it in the round-robin order. It then waits for the rest
+of the current frame, the chosen frame and one frame from each of the other six
+ports. Every port is served once per round, so no port goes twice ahead of it.
+
+=========================================  =========================  ==========
+Step                                       Derivation                 Cycles
+=========================================  =========================  ==========
+rest of the current frame                  choice held at four beats  4
+frame already chosen                       1532 bus bytes             192
+one frame from each of six other ports     6 x 192                    1152
+slot flag, pick and switch registers                                  3
+longest wait                               10.81 us                   1351
+=========================================  =========================  ==========
+
+The ingress unit test ``bus_wait`` builds this case with seven phases of the
+waiting port against the others and measured a longest wait of 1347 cycles.
+
+The release is in arrival order, so a frame is held for its lookup and then for
+the bus. With sources at +100 ppm and core_clk at -100 ppm a minimum frame
+arrives every 83.98 cycles. At the end of a 1351-cycle wait whose frame took
+2 us for its lookup (250 cycles), 20 frames have ended behind it, so the port
+holds 21 complete frames, each with a record and a decision. We size the
+records and the decision queue at 32, about half again as many. A frame whose
+decision has arrived holds no credit, so the 8 credits only cover lookups in
+flight. At idle a port has about 3 in flight (2 us of lookup at 0.67 us per
+frame). A lookup may take 5.4 us before requests queue and 10.8 us before the
+request queue is full and a frame is dropped as INGRESS_OVERFLOW.
+
+A second long wait cannot follow at once. The other ports receive their next
+maximum frames 1556 byte times after the last ones, and in the 205 cycles
+between the two rounds the port sends the 20 frames it holds and the 3 that
+arrive meanwhile (184 cycles). With frames of 65 to 1536 bytes the port holds
+fewer frames and more beats, which the ingress buffer covers as given above.
+
+The lookup side is unchanged by this. A port still has at most 8 lookups in
+flight, so the 8-entry release buffer of each port and the request and decision
+crossings keep their sizes. A port whose frames wait for the bus now keeps
+issuing, so all eight ports can have 8 lookups in flight at once, 64 against 32
+contexts. The engine holds the rest back through the request crossing and
+``lk_ready``, as before.
 
 Block RAM
 ~~~~~~~~~
@@ -327,6 +376,20 @@ order:
 A runt therefore wins over a bad FCS, and an over-length frame is OVERSIZE
 whatever its FCS.
 
+The line cannot be stalled. When a beat must be written and the receive FIFO
+is full, the frame is cut and its end beat (ABORT) is written as soon as there
+is room. A frame whose start delimiter arrives while that end beat still waits
+is skipped whole. The MAC counts such frames in a four-bit gray counter in
+rx_clk that no reset clears, and core_clk turns every step of it into one
+pulse, which counts RX_FIFO_FULL on the port. Frames skipped while core_clk is
+in reset are not counted, like every other frame lost to that reset.
+
+On the core_clk side the stream leaves through a two-entry skid, the output
+register and a spare. ``rx_ready`` is a register in the parser and only enables
+the output register, and the beat and ``rx_valid`` are registered again in the
+parser, so no logic path crosses between the MAC and the ingress port. With
+``rx_ready`` low the port absorbs 18 beats before it cuts a frame.
+
 Transmit takes beats from the egress queue, pads the frame to 60 bytes, appends
 the FCS, and sends preamble, start delimiter and a 12-byte gap through ODDRX1F
 with TXC edge-aligned. Once a frame has started its beats must arrive in time.
@@ -365,9 +428,11 @@ labels (``lookup_req_t``), the window index of the first label with S=1
 (``bottom``, 7 when none of the seven has it) and the top label's TC. The
 lookup request is issued when byte 48 has arrived and the frame goes on. A
 frame of 48 bytes or fewer before its FCS is shorter than the minimum frame, so
-it gets no lookup and is dropped as a runt. A port has at most 8 lookups outstanding, and up to 8 parsed
-requests wait in its request queue. A frame that finds the request queue full
-is dropped as INGRESS_OVERFLOW.
+it gets no lookup and is dropped as a runt. A port has at most 8 lookups in
+flight, counted from the request leaving to its decision arriving, and at most
+32 decisions waiting for release. Up to 8 parsed requests wait in its request
+queue. A frame that finds the request queue full is dropped as
+INGRESS_OVERFLOW.
 
 Ingress buffer and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -605,6 +670,8 @@ ports never queue behind each other for one memory port. Tunnel counters are
   counter and keeps that count.
 * A DROP_RESULT frame counts on the result's counter at release, also in bus
   bytes.
+* A frame skipped whole at a full receive FIFO counts RX_FIFO_FULL on its
+  ingress port and nothing else, because it never reaches the parser.
 
 Drain fence
 -----------
