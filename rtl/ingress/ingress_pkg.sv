@@ -8,6 +8,7 @@ package ingress_pkg;
   localparam int PTR_W        = $clog2(BUFFER_DEPTH) + 1;  // with wrap bit
   localparam int RECORDS      = 32;                        // complete frames waiting per port
   localparam int REQUESTS     = 8;                         // parsed requests waiting per port
+  localparam int DECISIONS    = 32;                        // decisions waiting for release per port
   localparam int ORPHANS      = 16;                        // events of frames that found no record
   localparam int IMP_WORDS    = 4;                         // 36-bit table words per imposition entry
   localparam int IMP_AW       = $clog2(IMPOSITION_ENTRIES * IMP_WORDS);
@@ -54,19 +55,6 @@ package ingress_pkg;
       RX_OVERSIZE: return EV_OVERSIZE;
       default:     return EV_RX_ABORT;
     endcase
-  endfunction
-
-  // First requester after last, going round; last itself comes last.
-  function automatic logic [PORT_W-1:0] round_robin(input logic [PORTS-1:0] request,
-                                                    input logic [PORT_W-1:0] last);
-    logic [PORT_W-1:0] pick;
-    logic [PORT_W-1:0] candidate;
-    pick = last;
-    for (int step = PORTS; step >= 1; step--) begin
-      candidate = last + PORT_W'(step);
-      if (request[candidate]) pick = candidate;
-    end
-    return pick;
   endfunction
 
 endpackage
