@@ -46,7 +46,7 @@ def main():
         cells = total(module)
         indent = "  " * depth
         print(f"{indent + short_name(module):44s} {count:5d} {count * lut_equivalents(cells):8d} "
-              f"{count * cells.get('TRELLIS_FF', 0):7d} {count * cells.get('DP16KD', 0):4d}")
+              f"{count * cells.get('TRELLIS_FF', 0):7d} {count * (cells.get('DP16KD', 0) + cells.get('PDPW16KD', 0)):4d}")
         if depth < args.depth:
             for kind, number in sorted(modules[module].items()):
                 if kind in modules:

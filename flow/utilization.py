@@ -27,12 +27,12 @@ def main(path):
         sys.exit(f"{path}: no LUT4 or TRELLIS_FF count found")
 
     luts = lut_equivalents(cells)
-    ebr = cells.get("DP16KD", 0)
+    ebr = cells.get("DP16KD", 0) + cells.get("PDPW16KD", 0)
     print(f"{path}")
     print(f"  LUT4 equivalents {luts:6d} of {DEVICE_LUTS} ({100.0 * luts / DEVICE_LUTS:.1f} %)"
           f"  [LUT4 {cells['LUT4']}, CCU2C {cells.get('CCU2C', 0)}, DPR16X4 {cells.get('TRELLIS_DPR16X4', 0)}]")
     print(f"  flip-flops       {cells['TRELLIS_FF']:6d}")
-    print(f"  EBR (DP16KD)     {ebr:6d} of {DEVICE_EBR}")
+    print(f"  EBR              {ebr:6d} of {DEVICE_EBR}  [DP16KD {cells.get('DP16KD', 0)}, PDPW16KD {cells.get('PDPW16KD', 0)}]")
 
 
 if __name__ == "__main__":
