@@ -135,22 +135,23 @@ request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
 decision queue and release (40 ns) before the bus stages above (280 ns). That
 is about 451 + 205 n ns in the direct variant and 451 + 214 n ns in the hashed
-one. The EBR output register of the ingress buffer adds one core_clk cycle
-(8 ns) to the bus stages. The table gives the count and, in parentheses, the largest of eight
-frames measured by ``latency_idle_direct`` and ``latency_idle_hashed`` with
-the EBR output registers in place. Each measured figure is exactly 8 ns above
-the one before that change.
+one. The EBR output register of the ingress buffer and the head index copy of
+the egress port each add one core_clk cycle (8 ns). The table gives the count.
+The ``latency_idle`` cases report only their largest latency, that of a
+seven-label frame, which at commit 705e9f1 was 1838.4 ns (direct) and
+1910.4 ns (hashed).
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
 =========================  ==============  ==============
-1                          0.66 (0.65) us  0.67 (0.66) us
-3                          1.07 (1.04) us  1.09 (1.08) us
-7                          1.89 (1.83) us  1.95 (1.90) us
+1                          0.67 us         0.68 us
+3                          1.08 us         1.10 us
+7                          1.90 us         1.96 us
+largest measured           1.84 us         1.91 us
 =========================  ==============  ==============
 
 The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
-labels. A seven-label stack on a minimum frame keeps only about 0.1 us, so
+labels. A seven-label stack on a minimum frame keeps only about 0.09 us, so
 the iteration must not grow. A frame that waits behind traffic is not at idle
 and may take longer.
 
