@@ -69,11 +69,38 @@ tb-%:
 	python3 flow/known_misses.py build/tb_$*.log
 
 # SYNTHESIS AND PACKING
+# Each unit is synthesized in its own Yosys run from its own folder, the common folder and the
+# packages, so its cell names never move when another unit changes. The lookup engine and,
+# while its HASHED parameter remains, the host block are synthesized once per variant.
+SHELL_UNITS   := mac_port ingress_block egress_block sram_ctrl
+VARIANT_UNITS := lookup_top host_block
+unit_folder    = rtl/$(firstword $(subst _, ,$(1)))
+unit_files     = $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/common/*.sv $(call unit_folder,$(1))/*.sv) rtl/mac/ddr_in.sv rtl/mac/ddr_out.sv))
+synth_unit     = UNIT=$(1) UNIT_FILES="$(call unit_files,$(1))" OUT=$(2) flow/stage.sh $(2) $(call unit_files,$(1)) flow/synth_unit.tcl -- \
+                   yosys -q -l $(2)/yosys.log -c flow/synth_unit.tcl
+variant_jsons  = build/glue/glue.json $(foreach unit,$(SHELL_UNITS),build/unit_$(unit)/$(unit).json) \
+                 $(foreach unit,$(VARIANT_UNITS),build/unit_$(unit)_$(1)/$(unit).json)
+
+.PHONY: glue $(addprefix unit-,$(SHELL_UNITS))
+
 synth: $(addprefix synth-,$(VARIANTS))
 
-synth-%:
-	HASHED=$(call hashed_of,$*) OUT=build/synth_$* flow/stage.sh build/synth_$* $(RTL_FILES) flow/synth.tcl -- \
-	  yosys -q -l build/synth_$*/yosys.log -c flow/synth.tcl
+$(addprefix unit-,$(SHELL_UNITS)): unit-%:
+	$(call synth_unit,$*,build/unit_$*)
+
+$(foreach variant,$(VARIANTS),$(addsuffix -$(variant),$(addprefix unit-,$(VARIANT_UNITS)))):
+	HASHED=$(call hashed_of,$(lastword $(subst -, ,$@))) \
+	  $(call synth_unit,$(word 2,$(subst -, ,$@)),build/unit_$(word 2,$(subst -, ,$@))_$(lastword $(subst -, ,$@)))
+
+glue:
+	UNITS="$(SHELL_UNITS) $(VARIANT_UNITS)" OUT=build/glue flow/stage.sh build/glue $(RTL_FILES) flow/synth_glue.tcl -- \
+	  yosys -q -l build/glue/yosys.log -c flow/synth_glue.tcl
+
+# The unit netlists are joined as they are, and nextpnr flattens them with instance-path prefixes.
+synth-%: glue $(addprefix unit-,$(SHELL_UNITS)) $(addsuffix -%,$(addprefix unit-,$(VARIANT_UNITS)))
+	flow/stage.sh build/synth_$* $(call variant_jsons,$*) flow/assemble.py -- \
+	  python3 flow/assemble.py build/synth_$*/enping.json $(call variant_jsons,$*)
+	yosys -q -p "read_json build/synth_$*/enping.json; hierarchy -top enping_top; tee -q -o build/synth_$*/utilization.txt stat"
 	python3 flow/utilization.py build/synth_$*/utilization.txt
 
 # Hierarchy is kept here to size each unit, so these counts miss cross-boundary optimization.
@@ -92,22 +119,74 @@ pack-%: synth-%
 mutants:
 	python3 flow/mutants.py run
 
-# FULL-SIZE RUNS
-# nextpnr uses one core, so both variants are placed and routed side by side
-full:
-	status=0; \
-	$(MAKE) --no-print-directory -j2 $(addprefix pnr-,$(VARIANTS)) || status=1; \
-	$(MAKE) --no-print-directory tb-full || status=1; \
-	exit $$status
+# PLACE AND ROUTE
+# The shell is placed once from the hashed variant and kept in constraints/shell_lock. Each
+# variant binds every shell cell from there and places only the lookup engine and the units
+# that are still synthesized per variant.
+SHELL_SEED       := 1
+VARIANT_INSTANCES := u_lookup u_host
+FLOORPLAN_FILES  := flow/pnr.sh flow/floorplan.py flow/floorplan_check.py flow/lock_write.py constraints/enping.lpf
+LOCK_FILES        = $(sort $(wildcard constraints/shell_lock/*.lock))
+export FLOORPLAN_VARIANT := $(VARIANT_INSTANCES)
+
+.PHONY: shell replace-unit pnr-checks
+
+# Hooks for the routed-design checks. Each takes the place and route folder.
+timing_check   = python3 flow/timing_summary.py --require-met $(1)/report.json
+hold_check     = $(if $(wildcard flow/hold_check.py),python3 flow/hold_check.py $(1),echo "hold check: flow/hold_check.py missing" >&2; false)
+crossing_check = $(if $(wildcard flow/crossings.py),python3 flow/crossings.py $(1),echo "crossing check: flow/crossings.py missing" >&2; false)
 
 # nextpnr exits non-zero when a clock misses its target but still writes the report and the
 # routed JSON, so the figures are printed before the target fails.
+define routed_checks
+	$(call timing_check,$(1)) || status=1; \
+	python3 flow/placement_png.py $(1)/routed.json $(1)/placement.png --floorplan $(1)/floorplan.json || status=1;
+endef
+
+shell: synth-hashed
+	status=0; \
+	flow/stage.sh build/shell build/synth_hashed/enping.json $(FLOORPLAN_FILES) -- \
+	  flow/pnr.sh build/synth_hashed build/shell $(SHELL_SEED) shell || status=1; \
+	$(call routed_checks,build/shell) \
+	[ -d build/shell/lock ] || { echo "shell: no lock written" >&2; exit 1; }; \
+	rm -f constraints/shell_lock/*.lock; mkdir -p constraints/shell_lock; \
+	cp build/shell/lock/*.lock constraints/shell_lock/; \
+	exit $$status
+
+UNIT ?=
+replace-unit: synth-hashed
+	[ -n "$(UNIT)" ] && [ -f constraints/shell_lock/$(UNIT).lock ] || { echo "replace-unit: UNIT must name a locked shell unit" >&2; exit 1; }
+	status=0; \
+	flow/stage.sh build/replace_$(UNIT) build/synth_hashed/enping.json $(FLOORPLAN_FILES) $(LOCK_FILES) -- \
+	  flow/pnr.sh build/synth_hashed build/replace_$(UNIT) $(SHELL_SEED) unit '$(UNIT)' || status=1; \
+	$(call routed_checks,build/replace_$(UNIT)) \
+	[ -f 'build/replace_$(UNIT)/lock/$(UNIT).lock' ] || { echo "replace-unit: no lock written" >&2; exit 1; }; \
+	cp 'build/replace_$(UNIT)/lock/$(UNIT).lock' constraints/shell_lock/; \
+	exit $$status
+
 pnr-%: synth-%
 	status=0; \
-	flow/stage.sh build/pnr_$*_s$(SEED) build/synth_$*/enping.json constraints/enping.lpf flow/pnr.sh -- \
-	  flow/pnr.sh build/synth_$* build/pnr_$*_s$(SEED) $(SEED) || status=1; \
-	python3 flow/timing_summary.py --require-met build/pnr_$*_s$(SEED)/report.json || status=1; \
-	python3 flow/placement_png.py build/pnr_$*_s$(SEED)/routed.json build/pnr_$*_s$(SEED)/placement.png || status=1; \
+	flow/stage.sh build/pnr_$*_s$(SEED) build/synth_$*/enping.json $(FLOORPLAN_FILES) $(LOCK_FILES) -- \
+	  flow/pnr.sh build/synth_$* build/pnr_$*_s$(SEED) $(SEED) locked || status=1; \
+	$(call routed_checks,build/pnr_$*_s$(SEED)) \
+	exit $$status
+
+# Both variants on every seed, at most two nextpnr runs at a time.
+PNR_RUNS := $(foreach seed,$(SEEDS),$(foreach variant,$(VARIANTS),pnr-run-$(variant)-$(seed)))
+
+pnr-run-%:
+	$(MAKE) --no-print-directory pnr-$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+
+full: synth
+	status=0; \
+	$(MAKE) --no-print-directory -j2 $(PNR_RUNS) || status=1; \
+	for seed in $(SEEDS); do for variant in $(VARIANTS); do \
+	  run=build/pnr_$${variant}_s$$seed; \
+	  $(call hold_check,$$run) || status=1; \
+	  $(call crossing_check,$$run) || status=1; \
+	  ecppack --compress $$run/enping.config $$run/enping.bit || status=1; \
+	done; done; \
+	$(MAKE) --no-print-directory tb-full || status=1; \
 	exit $$status
 
 # OUT-OF-CONTEXT UNITS

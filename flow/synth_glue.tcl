@@ -1,0 +1,12 @@
+yosys -import
+
+set out $::env(OUT)
+set sources [split [string trim $::env(RTL_FILES)]]
+
+# Units become black boxes here and are bound to their own netlists at assembly.
+read_slang -D SYNTHESIS --best-effort-hierarchy --top enping_top {*}$sources
+hierarchy -top enping_top
+foreach unit [split [string trim $::env(UNITS)]] {
+  blackbox "$unit\$*"
+}
+synth_ecp5 -top enping_top -nowidelut -json $out/glue.json
