@@ -81,7 +81,7 @@ synth_unit     = UNIT=$(1) UNIT_FILES="$(call unit_files,$(1))" OUT=$(2) flow/st
 variant_jsons  = build/glue/glue.json $(foreach unit,$(SHELL_UNITS),build/unit_$(unit)/$(unit).json) \
                  $(foreach unit,$(VARIANT_UNITS),build/unit_$(unit)_$(1)/$(unit).json)
 
-.PHONY: glue $(addprefix unit-,$(SHELL_UNITS))
+.PHONY: glue shell-names $(addprefix unit-,$(SHELL_UNITS))
 
 synth: $(addprefix synth-,$(VARIANTS))
 
@@ -102,6 +102,10 @@ synth-%: glue $(addprefix unit-,$(SHELL_UNITS)) $(addsuffix -%,$(addprefix unit-
 	  python3 flow/assemble.py build/synth_$*/enping.json $(call variant_jsons,$*)
 	yosys -q -p "read_json build/synth_$*/enping.json; hierarchy -top enping_top; tee -q -o build/synth_$*/utilization.txt stat"
 	python3 flow/utilization.py build/synth_$*/utilization.txt
+
+# Every shell unit must keep exactly its cell names in both variants.
+shell-names: synth
+	python3 flow/shell_names.py build/synth_hashed/enping.json build/synth_direct/enping.json --skip $(VARIANT_INSTANCES)
 
 # Hierarchy is kept here to size each unit, so these counts miss cross-boundary optimization.
 units-%:

@@ -1,14 +1,16 @@
 #!/bin/sh
-# Usage: flow/pnr.sh <synth dir> <out dir> <seed> [pack]
+# Usage: flow/pnr.sh <synth dir> <out dir> <seed> <pack | shell | locked | unit> [shell unit]
+#   shell   every cell is placed inside its region and the lock of the whole shell is written
+#   locked  every shell cell is bound from constraints/shell_lock and only the rest is placed
+#   unit    one shell unit is placed again with the rest of the shell locked, and its lock written
 set -eu
 synth=$1
 out=$2
 seed=$3
-mode=${4:-full}
+mode=$4
+unit=${5:-}
 mkdir -p "$out"
 
-# Paths between different clocks are left out with --ignore-rel-clk because the LPF
-# cannot declare them false. Every crossing goes through cdc_fifo or sync_bits.
 if [ "$mode" = pack ]; then
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$synth/enping.json" --lpf constraints/enping.lpf \
@@ -16,8 +18,28 @@ if [ "$mode" = pack ]; then
   exit 0
 fi
 
+export FLOORPLAN_OUT="$out"
+write_lock=""
+case "$mode" in
+  shell)
+    export LOCK_OUT="$out/lock"
+    write_lock="--post-route flow/lock_write.py" ;;
+  locked)
+    export FLOORPLAN_LOCK=constraints/shell_lock ;;
+  unit)
+    export FLOORPLAN_LOCK=constraints/shell_lock FLOORPLAN_FREE="$unit" LOCK_OUT="$out/lock" LOCK_UNITS="$unit"
+    write_lock="--post-route flow/lock_write.py" ;;
+  *)
+    echo "pnr.sh: unknown mode $mode" >&2
+    exit 2 ;;
+esac
+rm -rf "$out/lock"
+
+# Paths between different clocks are left out with --ignore-rel-clk because the LPF
+# cannot declare them false. Every crossing goes through cdc_fifo or sync_bits.
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/enping.json" --lpf constraints/enping.lpf \
+  --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py $write_lock \
   --placer static --seed "$seed" --ignore-rel-clk \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/enping.config" \

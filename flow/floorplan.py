@@ -1,0 +1,215 @@
+"""Floorplan regions and shell lock of the LFE5U-85F, applied as a nextpnr-ecp5 pre-place script.
+
+Run inside nextpnr with --pre-place. The environment selects what is done:
+  FLOORPLAN_OUT     folder for the region and lock records that the post-place check reads
+  FLOORPLAN_LOCK    folder of lock files, one per shell unit; every shell cell is bound from it
+  FLOORPLAN_FREE    shell unit left unlocked and placed inside its own regions
+  FLOORPLAN_VARIANT units synthesized per variant, placed in their regions and never locked
+"""
+
+import json
+import os
+import re
+
+# REGIONS
+# Tile rectangles (x0, y0, x1, y1), both corners included. The logic tiles span X 2 to 124 and
+# Y 2 to 93, with block RAM rows at Y 22, 46, 70 and 82. Y grows towards the bottom bank.
+LOOKUP = [(50, 37, 76, 57)]
+REGIONS = {
+    "lookup": LOOKUP,
+    "port3": [(2, 2, 44, 30)],
+    "port2": [(2, 31, 44, 47)],
+    "port0": [(2, 48, 44, 72)],
+    "port1": [(2, 73, 44, 84), (2, 85, 19, 93)],
+    "port5": [(82, 2, 124, 30)],
+    "port4": [(82, 31, 124, 47)],
+    "port6": [(82, 48, 124, 72)],
+    "port7": [(82, 73, 124, 93)],
+    "sram": [(45, 2, 81, 12)],
+    "ingress_shared": [(45, 13, 81, 36)],
+    "egress_shared": [(45, 58, 81, 84)],
+    "host": [(20, 85, 81, 93)],
+}
+
+# Only fabric cells follow regions. I/O, I/O register, clock and PLL cells sit where their pins are.
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+
+INSTANCES = {"u_ingress", "u_egress", "u_sram", "u_host", "u_lookup"}
+PORT_UNIT = re.compile(r"^(g_port\[(\d)\]\.u_mac)\.")
+BLOCK_PORT = re.compile(r"^(u_ingress|u_egress)\.g_port\[(\d)\]\.")
+FEED_CELL = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB([01])$")
+
+
+def unit_of(key):
+    """Lock unit of a cell key: a top-level instance, one MAC, or 'top' for the glue and pins."""
+    match = PORT_UNIT.match(key)
+    if match:
+        return match[1]
+    instance = key.split(".", 1)[0]
+    return instance if instance in INSTANCES else "top"
+
+
+def region_of(key):
+    match = PORT_UNIT.match(key) or BLOCK_PORT.match(key)
+    if match:
+        return "port" + match[2]
+    unit = unit_of(key)
+    return {"u_lookup": "lookup", "u_ingress": "ingress_shared", "u_egress": "egress_shared",
+            "u_sram": "sram", "u_host": "host"}.get(unit)
+
+
+def net_name(cell, port):
+    for item in cell.ports:
+        if item.first == port:
+            net = item.second.net
+            return None if net is None else net
+    return None
+
+
+def cell_keys(ctx):
+    """Map every cell to a name that does not depend on the packer's own numbering.
+
+    Carry feed cells that the packer inserts are numbered in packing order, which changes with
+    the lookup engine. Each one is named after the chain cell it extends instead.
+    """
+    keys = {}
+    feeds = {}
+    for name, cell in ctx.cells:
+        match = FEED_CELL.match(name)
+        if match:
+            feeds.setdefault(name[:name.index("$CCU2_COMB")], {})[int(match[1])] = cell
+        else:
+            keys[name] = name
+    for group, halves in feeds.items():
+        anchor = None
+        if 0 in halves:
+            net = net_name(halves[0], "FCI")
+            if net is not None and net.driver.cell is not None and net.driver.cell.name in keys:
+                anchor = "after:" + net.driver.cell.name
+        if anchor is None and 1 in halves:
+            net = net_name(halves[1], "FCO")
+            if net is not None:
+                for user in net.users:
+                    if user.cell is not None and user.cell.name in keys:
+                        anchor = "before:" + user.cell.name
+                        break
+        if anchor is None:
+            raise RuntimeError(f"carry feed cell {group} has no named neighbour")
+        for half, cell in halves.items():
+            keys[cell.name] = f"{anchor}${half}"
+    return keys
+
+
+def key_unit(key):
+    return unit_of(key.split(":", 1)[1] if key.startswith(("after:", "before:")) else key)
+
+
+def key_region(key):
+    return region_of(key.split(":", 1)[1] if key.startswith(("after:", "before:")) else key)
+
+
+def fixed_site(cell):
+    """Site given by the pin file, which the placer binds itself."""
+    for item in cell.attrs:
+        if item.first == "BEL":
+            return str(item.second)
+    return None
+
+
+def read_lock(folder):
+    sites = {}
+    for file_name in sorted(os.listdir(folder)):
+        if not file_name.endswith(".lock"):
+            continue
+        for line in open(os.path.join(folder, file_name)):
+            if line.startswith("#") or not line.strip():
+                continue
+            key, bel = line.rstrip("\n").rsplit(" ", 1)
+            sites[key] = (file_name[:-len(".lock")], bel)
+    return sites
+
+
+def apply(ctx):
+    out = os.environ["FLOORPLAN_OUT"]
+    lock_folder = os.environ.get("FLOORPLAN_LOCK", "")
+    free_unit = os.environ.get("FLOORPLAN_FREE", "")
+    variant_units = set(os.environ.get("FLOORPLAN_VARIANT", "").split())
+    os.makedirs(out, exist_ok=True)
+
+    # REGION CREATION
+    for name, rectangles in REGIONS.items():
+        x0, y0, x1, y1 = rectangles[0]
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+        if len(rectangles) > 1:
+            for bel in ctx.getBels():
+                location = ctx.getBelLocation(bel)
+                if any(ax0 <= location.x <= ax1 and ay0 <= location.y <= ay1
+                       for ax0, ay0, ax1, ay1 in rectangles[1:]):
+                    ctx.addBelToRegion(name, bel)
+
+    # LOCK
+    keys = cell_keys(ctx)
+    sites = read_lock(lock_folder) if lock_folder else {}
+    bound = {}
+    total = {}
+    missing = []
+    for name, cell in ctx.cells:
+        key = keys[name]
+        unit = key_unit(key)
+        if unit in variant_units or unit == free_unit:
+            continue
+        total[unit] = total.get(unit, 0) + 1
+        if not lock_folder:
+            continue
+        if key not in sites:
+            missing.append(key)
+            continue
+        bel = sites[key][1]
+        pinned = fixed_site(cell)
+        if pinned is not None:
+            if pinned != bel:
+                missing.append(f"{key} (pin file gives {pinned})")
+                continue
+            bound[unit] = bound.get(unit, 0) + 1
+            continue
+        if cell.bel is not None:
+            if str(cell.bel) == bel:
+                bound[unit] = bound.get(unit, 0) + 1
+                continue
+            ctx.unbindBel(cell.bel)
+        ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+        bound[unit] = bound.get(unit, 0) + 1
+
+    # REGION CONSTRAINTS
+    constrained = {}
+    for name, cell in ctx.cells:
+        key = keys[name]
+        region = key_region(key)
+        if region is None or cell.type not in FABRIC or cell.bel is not None:
+            continue
+        ctx.constrainCellToRegion(name, region)
+        constrained[name] = region
+
+    json.dump({"regions": REGIONS, "constrained": constrained, "keys": keys,
+               "lock": lock_folder, "free": free_unit, "variant_units": sorted(variant_units),
+               "bound": bound, "total": total, "missing": missing},
+              open(os.path.join(out, "floorplan.json"), "w"))
+    if lock_folder:
+        lines = [f"{unit}: {bound.get(unit, 0)} of {total[unit]} bound" for unit in sorted(total)]
+        lines.append(f"shell: {sum(bound.values())} of {sum(total.values())} bound")
+        lines += [f"variant unit {unit}: placed in its regions, not locked" for unit in sorted(variant_units)]
+        if free_unit:
+            lines.append(f"free unit {free_unit}: placed in its regions, not locked")
+        with open(os.path.join(out, "lock_bound.txt"), "w") as report:
+            report.writelines(line + "\n" for line in lines)
+        for line in lines:
+            print("Info: lock " + line)
+        if missing or sum(bound.values()) != sum(total.values()):
+            shown = ", ".join(missing[:5])
+            raise RuntimeError(f"{len(missing)} shell cells have no locked site (first: {shown}); "
+                               "place the changed unit again with make replace-unit")
+    print(f"Info: {len(constrained)} cells constrained to {len(REGIONS)} regions")
+
+
+if __name__ == "__main__" or "ctx" in globals():
+    apply(ctx)

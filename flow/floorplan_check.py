@@ -1,0 +1,49 @@
+"""Check after placement that every region and lock constraint held (nextpnr --pre-route script)."""
+
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, "flow")
+import floorplan  # noqa: E402
+
+record = json.load(open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan.json")))
+sites = floorplan.read_lock(record["lock"]) if record["lock"] else {}
+location = re.compile(r"^X(\d+)/Y(\d+)/")
+
+# REGIONS
+outside = {}
+inside = {}
+for name, region in record["constrained"].items():
+    bel = ctx.cells[name].bel
+    match = location.match(str(bel)) if bel is not None else None
+    x, y = (int(match[1]), int(match[2])) if match else (-1, -1)
+    if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in record["regions"][region]):
+        inside[region] = inside.get(region, 0) + 1
+    else:
+        outside.setdefault(region, []).append(f"{name} at {bel}")
+
+# LOCK
+moved = []
+for name, cell in ctx.cells:
+    key = record["keys"].get(name)
+    if key in sites and floorplan.key_unit(key) != record["free"] \
+            and floorplan.key_unit(key) not in record["variant_units"] and str(cell.bel) != sites[key][1]:
+        moved.append(f"{name} at {cell.bel}, locked to {sites[key][1]}")
+
+with open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan_check.txt"), "w") as report:
+    for region in sorted(record["regions"]):
+        line = f"region {region}: {inside.get(region, 0)} inside, {len(outside.get(region, []))} outside"
+        report.write(line + "\n")
+        print("Info: " + line)
+    report.write(f"locked cells moved: {len(moved)}\n")
+    for region, cells in sorted(outside.items()):
+        for cell in cells[:20]:
+            report.write(f"outside {region}: {cell}\n")
+    for cell in moved[:20]:
+        report.write(f"moved: {cell}\n")
+
+if outside or moved:
+    raise RuntimeError(f"{sum(len(cells) for cells in outside.values())} cells outside their regions, "
+                       f"{len(moved)} locked cells moved")
