@@ -714,34 +714,99 @@ out resets, SRAM timing, imposition entries and the two-part staging of a word.
 Floorplan and flow
 ------------------
 
-The design is synthesized with Yosys (``read_slang``, ``synth_ecp5
--nowidelut``) and placed and routed with nextpnr-ecp5 on the static placer.
-Every unit is first timed out of context with its clocks a third above their
-system frequency. The first pass missed that margin in five of seven units (run
-record "Out-of-context timing, first pass").
+Each unit is synthesized in its own Yosys run (``read_slang``, ``synth_ecp5
+-nowidelut``) from its own folder, ``rtl/common`` and the packages. The top
+level is synthesized with the units as black boxes, and the unit netlists are
+joined unchanged into one hierarchical netlist, which nextpnr-ecp5 flattens
+with instance-path prefixes (``u_egress.g_port[4].u_port...``). A shell cell
+therefore has the same name in both variants, and its name changes only when
+its own unit changes. ``make shell-names`` compares the two variants unit by
+unit. The units synthesized per variant are ``lookup_top`` and, while it still
+takes the ``HASHED`` parameter, ``host_block``. Every unit is also timed out of
+context with its clocks a third above their system frequency. The first pass
+missed that margin in five of seven units (run record "Out-of-context timing,
+first pass").
 
-The floorplan has these regions.
+Regions
+~~~~~~~
 
-* The lookup engine takes one central rectangle. It is sized from the hashed
-  engine out of context (3,182 LUT4 equivalents, 2,064 flip-flops, 8 EBR) with
-  about 30 % spare, which gives 4,140 LUT4, 2,680 flip-flops and 11 EBR sites,
-  or about 520 logic tiles at eight LUT4 each. The direct engine (2,307 LUT4
-  equivalents) fits the same rectangle.
-* Each port group (MAC, ingress port and egress port) is placed near its pins,
-  PHY 0 to 3 on the left and PHY 4 to 7 on the right, with room for the parser
-  to grow by a tenth.
-* The SRAM controller is placed under the top banks and the host block beside
-  the bottom bank.
+We place with the static placer inside fixed regions. Coordinates are nextpnr
+tiles, both corners included. Logic tiles span X 2 to 124 and Y 2 to 93, Y grows
+towards the bottom bank, and block RAM rows lie at Y 22, 46, 70 and 82. Only
+logic cells (LUTs outside carry chains and distributed RAM) are held to their
+region. With flip-flops, carry chains, distributed RAM or block RAM held as
+well, the static placer of nextpnr-ecp5 0.11.1 did not finish legalising in
+any of our attempts, and the heap placer stopped with "Unable to find legal
+placement" (run record "Floorplan and shell lock"). Those cells therefore
+follow the logic they connect to, and the region capacities below are sized
+for all of them. I/O registers, clock buffers and the PLL stay at their pins.
 
-The shell is placed once. A committed script writes a lock file from that
-placement, and the committed lock file binds every shell cell to its site in
-both variants. Lock data are kept per shell unit. A shell fix places only the
-changed unit again, once, outside the lookup rectangle and with every other
-shell cell locked, and the new lock file is applied to both variants. Each
-variant's lookup engine is then placed inside its rectangle.
+==============  ==============================  ==========  =====  ===========================================
+Region          Tiles (X0, Y0 to X1, Y1)        LUT4 sites  EBR    Contents
+==============  ==============================  ==========  =====  ===========================================
+lookup          50, 37 to 76, 57                4,320       11     ``u_lookup``
+port3           2, 2 to 44, 30                  9,288       19     MAC, ingress and egress port 3
+port2           2, 31 to 44, 47                 5,160       19     port 2
+port0           2, 48 to 44, 72                 7,912       19     port 0
+port1           2, 73 to 44, 84 and             5,080       19     port 1
+                2, 85 to 19, 93
+port5           82, 2 to 124, 30                9,288       18     port 5
+port4           82, 31 to 124, 47               5,160       18     port 4
+port6           82, 48 to 124, 72               7,912       18     port 6
+port7           82, 73 to 124, 93               6,880       18     port 7
+sram            45, 2 to 81, 12                 2,960       0      ``u_sram``
+ingress_shared  45, 13 to 81, 36                6,512       15     ``u_ingress`` outside ``g_port``
+egress_shared   45, 58 to 81, 84                7,104       30     ``u_egress`` outside ``g_port``
+host            20, 85 to 81, 93                4,464       0      ``u_host``
+==============  ==============================  ==========  =====  ===========================================
 
-This lock flow is not built yet. The first place and route runs without
-regions and locks.
+The lookup rectangle is sized from the hashed ``lookup_top`` as synthesized on
+its own: 2,337 LUT4, 115 CCU2C and 113 distributed RAMs, or 3,245 LUT4
+equivalents, with 1,869 flip-flops and 8 EBR. With 30 % spare that asks for
+4,220 LUT4 sites, 2,430 flip-flops and 10.4 EBR. The rectangle is 27 columns by
+20 logic rows, 540 tiles, and its stretch of the Y 46 block RAM row has 11 EBR.
+The direct engine (2,309 LUT4 equivalents, 1,653 flip-flops, 8 EBR) fits the
+same rectangle. The lookup rectangle's neighbours to the left and right (X 45
+to 49 and 77 to 81) belong to no region and stay empty.
+
+A port group is the port's MAC (``g_port[p].u_mac``) and its slices of the
+ingress and egress blocks (``u_ingress.g_port[p]`` and
+``u_egress.g_port[p]``). Each group takes one band of its side, from the edge to
+column 44 on the left or from column 82 on the right. The bands follow the
+pins, whose receive clocks all sit at Y 44 and 47: PHY 3 and 5 have most of
+their pins at Y 17 to 44, PHY 2 and 4 at Y 35 to 44, PHY 0 and 6 at Y 47 to 56,
+and PHY 1 and 7 at Y 47 to 86. Each band contains one block RAM row, because a
+group needs 11 EBR (8 in its egress queue and rewrite table, 3 in its ingress
+buffer and imposition table). The shared halves of the ingress and egress
+blocks (request arbiter, release merge, bus arbiter, tunnel statistics, event
+counters, drain fence) sit in the centre column above and below the lookup
+rectangle, the SRAM controller under the top banks and the host block along
+the bottom, next to the SPI pins of bank 8.
+
+Shell lock
+~~~~~~~~~~
+
+The shell is placed once, from the hashed variant on the committed seed with
+the regions applied (``make shell``). After routing, ``flow/lock_write.py``
+writes one lock file per shell unit to ``constraints/shell_lock`` (the top
+level, ``u_ingress``, ``u_egress``, ``u_sram`` and the eight MACs), each line a
+cell name and its site. The lock files are generated and committed.
+
+``make pnr-direct`` and ``make pnr-hashed`` bind every shell cell to its locked
+site before placement and place only the lookup engine, inside its rectangle,
+and the host block inside its region. Cells that the pin file places are
+compared with the lock instead of bound again. The run writes
+``lock_bound.txt`` with the bound and total count of every unit and stops
+before placement unless every shell cell is bound. ``flow/floorplan_check.py``
+runs between placement and routing and stops the run if any held cell lies
+outside its region or any locked cell has moved.
+
+A change inside one shell unit renames part of that unit's cells, so its lock
+no longer covers it and both variants stop at the lock count.
+``make replace-unit UNIT=u_sram`` then places that unit alone again, once,
+inside its own regions with every other shell cell locked, and rewrites only
+its lock file. The other units keep their sites, so both variants are closed
+again without placing the shell from scratch.
 
 nextpnr times paths between clocks that it believes related, and the LPF cannot
 declare them false. We therefore exclude every crossing path with

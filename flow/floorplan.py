@@ -31,8 +31,10 @@ REGIONS = {
     "host": [(20, 85, 81, 93)],
 }
 
-# Only fabric cells follow regions. I/O, I/O register, clock and PLL cells sit where their pins are.
-FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+# Only logic cells are held to regions. The static placer of nextpnr-ecp5 0.11.1 never finishes
+# legalising this design when flip-flops, block RAM or distributed RAM are held as well (see the
+# floorplan run record), so those follow the logic they connect to.
+FABRIC = {"TRELLIS_COMB"}
 
 INSTANCES = {"u_ingress", "u_egress", "u_sram", "u_host", "u_lookup"}
 PORT_UNIT = re.compile(r"^(g_port\[(\d)\]\.u_mac)\.")
@@ -98,6 +100,31 @@ def cell_keys(ctx):
         for half, cell in halves.items():
             keys[cell.name] = f"{anchor}${half}"
     return keys
+
+
+def carry_chains(ctx):
+    """Cells joined by carry nets, as lists of cell names."""
+    parent = {}
+
+    def root(name):
+        while parent.setdefault(name, name) != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_COMB":
+            continue
+        net = net_name(cell, "FCO")
+        if net is None:
+            continue
+        for user in net.users:
+            if user.cell is not None and str(user.port) == "FCI":
+                parent[root(user.cell.name)] = root(name)
+    chains = {}
+    for name in parent:
+        chains.setdefault(root(name), []).append(name)
+    return list(chains.values())
 
 
 def key_unit(key):
@@ -181,11 +208,14 @@ def apply(ctx):
         bound[unit] = bound.get(unit, 0) + 1
 
     # REGION CONSTRAINTS
+    # Carry chains and distributed RAM are placed as clusters and stay unconstrained for the same
+    # reason. They follow the rest of their logic.
+    in_chain = {name for chain in carry_chains(ctx) for name in chain}
     constrained = {}
     for name, cell in ctx.cells:
-        key = keys[name]
-        region = key_region(key)
-        if region is None or cell.type not in FABRIC or cell.bel is not None:
+        region = key_region(keys[name])
+        if region is None or cell.type not in FABRIC or cell.bel is not None or name in in_chain \
+                or "$DPRAM_COMB" in name:
             continue
         ctx.constrainCellToRegion(name, region)
         constrained[name] = region
