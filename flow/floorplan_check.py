@@ -12,14 +12,50 @@ record = json.load(open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan.jso
 sites = floorplan.read_lock(record["lock"]) if record["lock"] else {}
 location = re.compile(r"^X(\d+)/Y(\d+)/")
 
+
+
+def position(bel):
+    match = location.match(str(bel)) if bel is not None else None
+    return (int(match[1]), int(match[2])) if match else (-1, -1)
+
+
+def within(region, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in record["regions"][region])
+
+
+# REPAIR
+# The static placer leaves a few held cells just outside their region. Each is moved to the
+# nearest free and legal site of its region, and the count is reported with the result.
+repaired = []
+sites_by_type = {}
+for name, region in record["constrained"].items():
+    cell = ctx.cells[name]
+    x, y = position(cell.bel)
+    if within(region, x, y):
+        continue
+    if not sites_by_type:
+        for bel in ctx.getBels():
+            sites_by_type.setdefault(str(ctx.getBelType(bel)), []).append((bel, position(bel)))
+    old_bel = cell.bel
+    candidates = sorted((bel for bel, (bx, by) in sites_by_type.get(str(cell.type), [])
+                         if within(region, bx, by) and ctx.checkBelAvail(bel)),
+                        key=lambda bel: abs(position(bel)[0] - x) + abs(position(bel)[1] - y))
+    ctx.unbindBel(old_bel)
+    for bel in candidates[:200]:
+        ctx.bindBel(bel, cell, STRENGTH_WEAK)
+        if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old_bel, False):
+            repaired.append(f"{name} from {old_bel} to {bel}")
+            break
+        ctx.unbindBel(bel)
+    else:
+        ctx.bindBel(old_bel, cell, STRENGTH_WEAK)
+
 # REGIONS
 outside = {}
 inside = {}
 for name, region in record["constrained"].items():
     bel = ctx.cells[name].bel
-    match = location.match(str(bel)) if bel is not None else None
-    x, y = (int(match[1]), int(match[2])) if match else (-1, -1)
-    if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in record["regions"][region]):
+    if within(region, *position(bel)):
         inside[region] = inside.get(region, 0) + 1
     else:
         outside.setdefault(region, []).append(f"{name} at {bel}")
@@ -38,6 +74,10 @@ with open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan_check.txt"), "w")
         report.write(line + "\n")
         print("Info: " + line)
     report.write(f"locked cells moved: {len(moved)}\n")
+    report.write(f"held cells moved back into their region: {len(repaired)}\n")
+    for line in repaired:
+        report.write(f"repaired: {line}\n")
+        print(f"Info: region repair: {line}")
     for region, cells in sorted(outside.items()):
         for cell in cells[:20]:
             report.write(f"outside {region}: {cell}\n")
