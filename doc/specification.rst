@@ -798,8 +798,10 @@ and the host block inside its region. Cells that the pin file places are
 compared with the lock instead of bound again. The run writes
 ``lock_bound.txt`` with the bound and total count of every unit and stops
 before placement unless every shell cell is bound. ``flow/floorplan_check.py``
-runs between placement and routing and stops the run if any held cell lies
-outside its region or any locked cell has moved.
+runs between placement and routing. The static placer can leave a held cell
+just outside its region, and the check moves each such cell to the nearest
+free, legal site of its region and lists it in ``floorplan_check.txt``. It
+stops the run if a held cell cannot be moved in or any locked cell has moved.
 
 A change inside one shell unit renames part of that unit's cells, so its lock
 no longer covers it and both variants stop at the lock count.
