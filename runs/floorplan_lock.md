@@ -47,3 +47,63 @@ RuntimeError: 1 cells outside their regions, 0 locked cells moved
 
 The check now moves such a cell to the nearest free and legal site of its
 region and reports it.
+
+## Shell placement
+
+Run 9 was repeated with the committed scripts (`make shell`, now with the
+repair). The repair moved the same cell from X68/Y84 to X68/Y88, every held
+cell was then inside its region, and routing started.
+
+```
+region host: 1116 inside, 0 outside
+region lookup: 2563 inside, 0 outside
+region port5: 2508 inside, 0 outside
+region repair: u_host.updated_port_LUT4_Z_14_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z_2 from X68/Y84/SLICED.K1 to X68/Y88/SLICEB.K1
+```
+
+The router was far slower on this placement than on the one without regions
+(42,000 iterations in 729 s with 153,335 arcs left, against 123,000 in 235 s
+for run 8), so the lock was taken from a second, identical run that stopped
+right after the region check and wrote the lock there. Its annealing log is
+line for line the same as the routed run's, so the placement is the same. The
+routed shell run was stopped after 26 minutes and has no routed timing. Its
+estimate after placement was core_clk 63.6 MHz, against 87.7 MHz for run 8 at
+the same point.
+
+The lock has 57,436 shell cells in 12 files: the top level (379), `u_ingress`
+(28,487), `u_egress` (17,984), `u_sram` (658) and each MAC (1,241).
+
+## Lock checks
+
+| Run | Bound | Result |
+|---|---|---|
+| hashed variant, committed lock | 57,436 of 57,436 | placed |
+| direct variant, committed lock | 57,436 of 57,436 | placed |
+| hashed, lock of run 8 | 57,436 of 57,436 | lookup had no room left in the shell of run 8, global placement stalled at 33 % overlap, stopped |
+| hashed, lock of run 8 without `u_sram.lock` | 56,778 of 57,436, `u_sram: 0 of 658` | stopped before placement, exit 125 |
+
+The region check was shown to stop a run on a small two-instance design whose
+cells were held to one rectangle and recorded against another (25 cells
+outside, exit 125), and on the shell placement above before the repair.
+
+## Routed result without regions (run 8)
+
+Run 8 routed in about 13 minutes. It is the per-unit netlist placed without
+regions, the same setting as the second full run, and shows what limits timing
+once the floorplan is taken away.
+
+| Clock | Target MHz | MHz | Slack ns |
+|---|---|---|---|
+| core_clk | 125 | 95.7 | -2.45 |
+| lookup_clk | 93.75 | 123.2 | 2.55 |
+| reg_clk | 50 | 171.4 | 14.16 |
+| rgmii_rxc[0] to [7] | 125 | 130.3 to 155.0 | 0.32 to 1.55 |
+
+```
+core_clk: 10.45 ns (7.51 ns routing), slack -2.45 ns, 33 steps
+  from u_egress.full_valid_LUT4_A_1_Z_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_Z_D_TRELLIS_FF_Q (87, 35)
+  to   u_ingress.g_port[1].u_port.u_release.orphan_room_TRELLIS_FF_Q_DI_LUT4_Z_C_TRELLIS_FF_Q (64, 69)
+```
+
+The worst core_clk path is 33 logic levels from the egress queue's fill state
+to the release logic of an ingress port, so placement alone cannot close it.
