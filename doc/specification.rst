@@ -794,7 +794,9 @@ cell name and its site. The lock files are generated and committed.
 
 ``make pnr-direct`` and ``make pnr-hashed`` bind every shell cell to its locked
 site before placement and place only the lookup engine, inside its rectangle,
-and the host block inside its region. Cells that the pin file places are
+and the host block inside its region. The site is given to each cell as a
+``BEL`` attribute, as the pin file does, so the placer binds it at user
+strength and never moves it. Cells that the pin file places are
 compared with the lock instead of bound again. The run writes
 ``lock_bound.txt`` with the bound and total count of every unit and stops
 before placement unless every shell cell is bound. ``flow/floorplan_check.py``

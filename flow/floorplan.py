@@ -202,9 +202,14 @@ def apply(ctx):
         if cell.bel is not None:
             if str(cell.bel) == bel:
                 bound[unit] = bound.get(unit, 0) + 1
-                continue
-            ctx.unbindBel(cell.bel)
-        ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+            else:
+                missing.append(f"{key} (packed at {cell.bel})")
+            continue
+
+        # The site is given as a BEL attribute, as the pin file does, and the placer binds it
+        # at user strength. Binding it here instead crashed the annealing refinement of 0.11.1
+        # on an occupied site.
+        cell.setAttr("BEL", bel)
         bound[unit] = bound.get(unit, 0) + 1
 
     # REGION CONSTRAINTS
