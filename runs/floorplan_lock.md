@@ -77,8 +77,8 @@ The lock has 57,436 shell cells in 12 files: the top level (379), `u_ingress`
 
 | Run | Bound | Result |
 |---|---|---|
-| hashed variant, committed lock | 57,436 of 57,436 | placed |
-| direct variant, committed lock | 57,436 of 57,436 | placed |
+| hashed variant, committed lock (`make pnr-hashed SEED=1`) | 57,436 of 57,436 | legalised 5,669 cells, then nextpnr aborted in the annealing refinement |
+| direct variant, committed lock (`make pnr-direct SEED=1`) | 57,436 of 57,436 | legalised 4,866 cells, then the same abort |
 | hashed, lock of run 8 | 57,436 of 57,436 | lookup had no room left in the shell of run 8, global placement stalled at 33 % overlap, stopped |
 | hashed, lock of run 8 without `u_sram.lock` | 56,778 of 57,436, `u_sram: 0 of 658` | stopped before placement, exit 125 |
 
@@ -107,3 +107,22 @@ core_clk: 10.45 ns (7.51 ns routing), slack -2.45 ns, 33 steps
 
 The worst core_clk path is 33 logic levels from the egress queue's fill state
 to the release logic of an ingress port, so placement alone cannot close it.
+
+## Variants on the locked shell
+
+Both variants bound every shell cell and were legalised inside their regions,
+and then nextpnr stopped between the first and the fifth iteration of the
+annealing refinement that the static placer runs last:
+
+```
+Info:   at iteration #1: temp = 0.000000, timing cost = 1237, wirelen = 392940
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+```
+
+This happened with the shell bound from the pre-place script at locked
+strength and again with the sites given as `BEL` attributes, which the placer
+binds itself. The shell placement, where nothing is bound, passed the same
+refinement. Neither variant has been routed on the locked shell, so there are
+no timing figures for them, and `make full`, `make replace-unit` and the
+ecppack step on a locked design have not been run.
