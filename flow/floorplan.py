@@ -1,11 +1,4 @@
-"""Floorplan regions and shell lock of the LFE5U-85F, applied as a nextpnr-ecp5 pre-place script.
-
-Run inside nextpnr with --pre-place. The environment selects what is done:
-  FLOORPLAN_OUT     folder for the region and lock records that the post-place check reads
-  FLOORPLAN_LOCK    folder of lock files, one per shell unit; every shell cell is bound from it
-  FLOORPLAN_FREE    shell unit left unlocked and placed inside its own regions
-  FLOORPLAN_VARIANT units synthesized per variant, placed in their regions and never locked
-"""
+"""Floorplan regions and shell lock of the LFE5U-85F, applied as a nextpnr-ecp5 pre-place script."""
 
 import json
 import os
@@ -157,6 +150,7 @@ def read_lock(folder):
 
 
 def apply(ctx):
+    # FLOORPLAN_FREE names a shell unit placed again, FLOORPLAN_VARIANT the units never locked
     out = os.environ["FLOORPLAN_OUT"]
     lock_folder = os.environ.get("FLOORPLAN_LOCK", "")
     free_unit = os.environ.get("FLOORPLAN_FREE", "")

@@ -1,7 +1,4 @@
-"""Write the shell lock from a placed design, one file per shell unit (nextpnr --post-route script).
-
-LOCK_OUT names the folder written. LOCK_UNITS, when set, limits the files to those units.
-"""
+"""Write the shell lock from a placed design, one file per shell unit (nextpnr --post-route script)."""
 
 import os
 import sys
