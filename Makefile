@@ -97,7 +97,11 @@ glue:
 	  yosys -q -l build/glue/yosys.log -c flow/synth_glue.tcl
 
 # The unit netlists are joined as they are, and nextpnr flattens them with instance-path prefixes.
-synth-%: glue $(addprefix unit-,$(SHELL_UNITS)) $(addsuffix -%,$(addprefix unit-,$(VARIANT_UNITS)))
+# CI synthesizes both variants at once, so the shared units are built under a lock.
+synth-%:
+	mkdir -p build
+	flock build/.shell_units.lock $(MAKE) --no-print-directory glue $(addprefix unit-,$(SHELL_UNITS))
+	$(MAKE) --no-print-directory $(addsuffix -$*,$(addprefix unit-,$(VARIANT_UNITS)))
 	flow/stage.sh build/synth_$* $(call variant_jsons,$*) flow/assemble.py -- \
 	  python3 flow/assemble.py build/synth_$*/enping.json $(call variant_jsons,$*)
 	yosys -q -p "read_json build/synth_$*/enping.json; hierarchy -top enping_top; tee -q -o build/synth_$*/utilization.txt stat"
