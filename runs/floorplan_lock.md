@@ -127,7 +127,8 @@ after legalising in about two minutes). The shell placement, where nothing is
 bound, passed the same refinement. The abort therefore comes from the placer's
 refinement on a design whose shell is bound, not from the regions. Leaving
 the carry chains and distributed RAM of the shell unbound (direct variant, no
-regions, 48,558 cells bound) did not avoid it either. The next step is to find
+regions, 48,558 cells bound) did not avoid it either, nor did `--parallel-refine`, which the static placer
+ignores. The next step is to find
 which move the refinement makes onto a bound site. Neither variant has been routed on the locked shell, so there are
 no timing figures for them, and `make full`, `make replace-unit` and the
 ecppack step on a locked design have not been run.
