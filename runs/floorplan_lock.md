@@ -1,0 +1,134 @@
+# Floorplan and shell lock
+
+We built per-unit synthesis, the region script, the shell lock and the lock
+checks, and placed the shell on them. All runs used nextpnr-ecp5 0.11.1 with
+`--placer static`, `--seed 1` and `--ignore-rel-clk`, on the hashed netlist
+from `make synth-hashed` at commit 223f03c (RTL of bd28ce3), on a machine
+shared with other jobs (load average about 20 on 15 cores).
+
+## Synthesis
+
+Per-unit synthesis gives the same totals as the flattened run before it
+(LUT4 equivalents 33,219, flip-flops 29,136, DP16KD 120 in the hashed
+variant). `make shell-names` shows every shell unit with the same cell names
+in both variants. The host block differs (2,473 and 2,507 cells, 1,607 in
+common) because it still takes `HASHED`. In a scratch copy, one constant of
+the host block's version register was changed and every unit synthesized
+again. 1,001 of the host block's 2,473 cell names changed and no other unit
+changed (`flow/shell_names.py ... --changed u_host`, exit 0, and exit 1
+without `--changed`).
+
+## Regions and the static placer
+
+The first shell placements held every fabric cell to its region. None of
+them finished.
+
+| Run | Held to regions | Result |
+|---|---|---|
+| 1 | all fabric cells, 13 regions | static placer in "Strict legalising 40842 cells" for more than 13 min, stopped |
+| 2 | same, heap placer | `ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_455$CCU2_COMB0'` |
+| 3 | carry chains free, heap placer | same error on `$nextpnr_CCU2C_476$CCU2_COMB0`, a free chain |
+| 4 | carry chains free | legalising for more than 10 min, stopped |
+| 5 | carry chains and distributed RAM free | legalising for more than 8 min, stopped |
+| 6 | lookup rectangle 33 columns wide | legalising for more than 4 min, stopped |
+| 7 | two regions only (lookup and the rest) | legalising for more than 12 min, stopped |
+| 8 | no region | legalised, placed and routed |
+| 9 | LUTs only, chains and distributed RAM free | legalised in the usual time |
+
+Run 9 is the region rule we kept. Its placement left one of 25,797 held cells
+(`u_host.updated_port_LUT4_Z_14_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z_2`, at X68/Y84)
+one row outside the host region, and the region check stopped the run before
+routing:
+
+```
+region host: 1115 inside, 1 outside
+RuntimeError: 1 cells outside their regions, 0 locked cells moved
+```
+
+The check now moves such a cell to the nearest free and legal site of its
+region and reports it.
+
+## Shell placement
+
+Run 9 was repeated with the committed scripts (`make shell`, now with the
+repair). The repair moved the same cell from X68/Y84 to X68/Y88, every held
+cell was then inside its region, and routing started.
+
+```
+region host: 1116 inside, 0 outside
+region lookup: 2563 inside, 0 outside
+region port5: 2508 inside, 0 outside
+region repair: u_host.updated_port_LUT4_Z_14_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z_2 from X68/Y84/SLICED.K1 to X68/Y88/SLICEB.K1
+```
+
+The router was far slower on this placement than on the one without regions
+(42,000 iterations in 729 s with 153,335 arcs left, against 123,000 in 235 s
+for run 8), so the lock was taken from a second, identical run that stopped
+right after the region check and wrote the lock there. Its annealing log is
+line for line the same as the routed run's, so the placement is the same. The
+routed shell run was stopped after 26 minutes and has no routed timing. Its
+estimate after placement was core_clk 63.6 MHz, against 87.7 MHz for run 8 at
+the same point.
+
+The lock has 57,436 shell cells in 12 files: the top level (379), `u_ingress`
+(28,487), `u_egress` (17,984), `u_sram` (658) and each MAC (1,241).
+
+## Lock checks
+
+| Run | Bound | Result |
+|---|---|---|
+| hashed variant, committed lock (`make pnr-hashed SEED=1`) | 57,436 of 57,436 | legalised 5,669 cells, then nextpnr aborted in the annealing refinement |
+| direct variant, committed lock (`make pnr-direct SEED=1`) | 57,436 of 57,436 | legalised 4,866 cells, then the same abort |
+| hashed, lock of run 8 | 57,436 of 57,436 | lookup had no room left in the shell of run 8, global placement stalled at 33 % overlap, stopped |
+| hashed, lock of run 8 without `u_sram.lock` | 56,778 of 57,436, `u_sram: 0 of 658` | stopped before placement, exit 125 |
+
+The region check was shown to stop a run on a small two-instance design whose
+cells were held to one rectangle and recorded against another (25 cells
+outside, exit 125), and on the shell placement above before the repair.
+
+## Routed result without regions (run 8)
+
+Run 8 routed in about 13 minutes. It is the per-unit netlist placed without
+regions, the same setting as the second full run, and shows what limits timing
+once the floorplan is taken away.
+
+| Clock | Target MHz | MHz | Slack ns |
+|---|---|---|---|
+| core_clk | 125 | 95.7 | -2.45 |
+| lookup_clk | 93.75 | 123.2 | 2.55 |
+| reg_clk | 50 | 171.4 | 14.16 |
+| rgmii_rxc[0] to [7] | 125 | 130.3 to 155.0 | 0.32 to 1.55 |
+
+```
+core_clk: 10.45 ns (7.51 ns routing), slack -2.45 ns, 33 steps
+  from u_egress.full_valid_LUT4_A_1_Z_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_Z_D_TRELLIS_FF_Q (87, 35)
+  to   u_ingress.g_port[1].u_port.u_release.orphan_room_TRELLIS_FF_Q_DI_LUT4_Z_C_TRELLIS_FF_Q (64, 69)
+```
+
+The worst core_clk path is 33 logic levels from the egress queue's fill state
+to the release logic of an ingress port, so placement alone cannot close it.
+
+## Variants on the locked shell
+
+Both variants bound every shell cell and were legalised inside their regions,
+and then nextpnr stopped between the first and the fifth iteration of the
+annealing refinement that the static placer runs last:
+
+```
+Info:   at iteration #1: temp = 0.000000, timing cost = 1237, wirelen = 392940
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+```
+
+This happened with the shell bound from the pre-place script at locked
+strength, again with the sites given as `BEL` attributes, which the placer
+binds itself, and again with the lock but no region at all (both variants,
+after legalising in about two minutes). The shell placement, where nothing is
+bound, passed the same refinement. The abort therefore comes from the placer's
+refinement on a design whose shell is bound, not from the regions. Leaving
+the carry chains and distributed RAM of the shell unbound (direct variant, no
+regions, 48,558 cells bound) did not avoid it either, nor did `--parallel-refine`, which the static placer
+ignores. The next step is to find
+which move the refinement makes onto a bound site. Neither variant has been routed on the locked shell, so there are
+no timing figures for them, and `make full`, `make replace-unit` and the
+ecppack step on a locked design have not been run.
