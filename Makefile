@@ -70,10 +70,10 @@ tb-%:
 
 # SYNTHESIS AND PACKING
 # Each unit is synthesized in its own Yosys run from its own folder, the common folder and the
-# packages, so its cell names never move when another unit changes. The lookup engine and,
-# while its HASHED parameter remains, the host block are synthesized once per variant.
-SHELL_UNITS   := mac_port ingress_block egress_block sram_ctrl
-VARIANT_UNITS := lookup_top host_block
+# packages, so its cell names never move when another unit changes. Only the lookup engine is
+# synthesized once per variant.
+SHELL_UNITS   := mac_port ingress_block egress_block sram_ctrl host_block
+VARIANT_UNITS := lookup_top
 unit_folder    = rtl/$(firstword $(subst _, ,$(1)))
 unit_files     = $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/common/*.sv $(call unit_folder,$(1))/*.sv) rtl/mac/ddr_in.sv rtl/mac/ddr_out.sv))
 synth_unit     = UNIT=$(1) UNIT_FILES="$(call unit_files,$(1))" OUT=$(2) flow/stage.sh $(2) $(call unit_files,$(1)) flow/synth_unit.tcl -- \
@@ -129,10 +129,9 @@ mutants:
 
 # PLACE AND ROUTE
 # The shell is placed once from the hashed variant and kept in constraints/shell_lock. Each
-# variant binds every shell cell from there and places only the lookup engine and the units
-# that are still synthesized per variant.
+# variant binds every shell cell from there and places only the lookup engine.
 SHELL_SEED       := 1
-VARIANT_INSTANCES := u_lookup u_host
+VARIANT_INSTANCES := u_lookup
 FLOORPLAN_FILES  := flow/pnr.sh flow/floorplan.py flow/floorplan_check.py flow/lock_write.py constraints/enping.lpf
 LOCK_FILES        = $(sort $(wildcard constraints/shell_lock/*.lock))
 export FLOORPLAN_VARIANT := $(VARIANT_INSTANCES)
