@@ -2,7 +2,7 @@
 set -u
 
 usage="usage: $0 [--dut rtl|stub] [--variant direct|hashed|both] [--jobs N] [--timeout SECONDS]
-       [--build FOLDER] [--define NAME]... [--tag NAME] [--trace] [--parse-only] [--stop-on-fail] [--verbose]
+       [--build FOLDER] [--define NAME]... [--tag NAME] [--trace] [--coverage] [--parse-only] [--stop-on-fail] [--verbose]
        [direct|hashed|both] CASE_FOLDER..."
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,6 +16,7 @@ tag=""
 verbose=0
 stop_on_fail=0
 trace=()
+coverage=()
 run_flags=()
 cases=()
 
@@ -32,6 +33,7 @@ while [ $# -gt 0 ]; do
     --stop-on-fail) stop_on_fail=1; shift ;;
     --parse-only) run_flags+=(+parse_only); shift ;;
     --trace) trace=(--trace-fst); run_flags+=(+trace); tag="${tag}_trace"; shift ;;
+    --coverage) coverage=(--coverage-line); tag="${tag}_coverage"; shift ;;
     -*) echo "$usage" >&2; exit 2 ;;
     direct|hashed) [ ${#cases[@]} -eq 0 ] && variants=$1 || cases+=("$1"); shift ;;
     both) [ ${#cases[@]} -eq 0 ] && variants="direct hashed" || cases+=("$1"); shift ;;
@@ -45,7 +47,8 @@ if [ ${#cases[@]} -eq 0 ]; then
 fi
 
 # FILE LISTS
-tb_files=(tb/top/tb_pkg.sv tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv tb/top/sram_model.sv tb/top/tb_top.sv)
+tb_files=(tb/top/tb_pkg.sv tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv tb/top/sram_model.sv tb/top/tb_top.sv
+          tb/top/rate_meter.sv)
 case "$dut" in
   stub)
     dut_files=(rtl/common/mpls_pkg.sv rtl/common/reset_sync.sv tb/top/stub/stub_pkg.sv tb/top/stub/enping_top.sv)
@@ -72,7 +75,7 @@ for variant in $variants; do
   build_dir=$build_root/tb_$variant$tag
   mkdir -p "$build_dir"
   if (cd "$root" && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_top -GHASHED=$hashed "${defines[@]}" "${trace[@]}" \
+        --top-module tb_top -GHASHED=$hashed "${defines[@]}" "${trace[@]}" "${coverage[@]}" \
         -Mdir "$build_dir/obj" --build-jobs "$jobs" -o Vtb \
         "${dut_files[@]}" "${tb_files[@]}") > "$build_dir/build.log" 2>&1; then
     built[$variant]=1
@@ -101,7 +104,8 @@ run_one() {
   fi
   started=$SECONDS
   timeout "$case_timeout" "$build_dir/obj/Vtb" "+case=$(cd "$folder" && pwd)" \
-    "+report=$build_dir/cases/$name.report" "${run_flags[@]}" > "$log" 2>&1
+    "+report=$build_dir/cases/$name.report" "${run_flags[@]}" \
+    ${coverage[@]:+"+verilator+coverage+file+$build_dir/cases/$name.dat"} > "$log" 2>&1
   status=$?
   elapsed="($((SECONDS - started)) s)"
   line=$(grep -m 1 '^TB_RESULT ' "$log")
