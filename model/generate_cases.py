@@ -893,6 +893,9 @@ def reset_reg(variant):
     return case
 
 
+import cases_full  # noqa: E402,F401  registers the full-length cases
+
+
 # WRITING
 
 def build_all(selected=None):

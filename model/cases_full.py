@@ -1,0 +1,102 @@
+"""Full-length rate cases, run outside CI by make tb-full, and cases that reach RTL lines the others miss."""
+
+import sys
+
+from engine import ImpositionEntry, PORTS
+from tables import result_next, result_terminate
+
+
+def _generator():
+    # The generator imports this module while it is itself being run as a script or imported
+    main = sys.modules.get("__main__")
+    if getattr(main, "__file__", "").endswith("generate_cases.py"):
+        return main
+    return sys.modules["generate_cases"]
+
+
+generator = _generator()
+case = generator.case
+
+FRAMES_AT_LINE_RATE = 2000      # per port, 1.34 ms of minimum frames
+UNUSED_REGION = 0xF0000         # above every table of both variants
+HOST_WORDS = 160                # about 1 ms of SPI word writes at 10 MHz
+
+
+def three_label_stacks(rng, shadows, used, egress, count):
+    """Stacks of next, next and terminate on fresh labels, terminated on egress."""
+    stacks = []
+    for k in range(count):
+        top = generator.fresh_label(rng, used[0])
+        middle = generator.inner_label(rng, used[1])
+        bottom = generator.inner_label(rng, used[2])
+        shadows[0].insert(top, result_next(1))
+        shadows[1].insert(middle, result_next(2))
+        shadows[2].insert(bottom, result_terminate(egress, k))
+        stacks.append([top, middle, bottom])
+    return stacks
+
+
+# LINE RATE
+
+@case()
+def full_line_rate_labels(variant):
+    case_, rng, shadows = generator.network_case("full_line_rate_labels", variant, timeout_us=200, description=(
+        "Minimum frames with three-label stacks back to back on all eight ports for 1.34 ms, each port "
+        "terminating to its neighbour, so every port receives and sends at line rate (11.9 Mpps in all) "
+        "while the host writes SRAM words at the SPI maximum into a region no lookup uses."))
+    used = [set(), set(), set()]
+    stacks = {port: three_label_stacks(rng, shadows, used, port ^ 1, 8) for port in range(PORTS)}
+    case_.go_live()
+
+    case_.host.sram_writes([(UNUSED_REGION + k, rng.getrandbits(36)) for k in range(HOST_WORDS)])
+    for k in range(FRAMES_AT_LINE_RATE):
+        for port in range(PORTS):
+            case_.send(port, generator.labeled(port, stacks[port][k % 8], 64, rng, tc=k & 7, seed=k))
+    return case_
+
+
+@case()
+def full_line_rate_imposed(variant):
+    case_, rng = generator.new_case("full_line_rate_imposed", variant, timeout_us=200, description=(
+        "Network ports 0 to 3 receive minimum frames with three-label stacks back to back and terminate "
+        "them to ports 4 to 7. Attachment ports 4 to 7 receive 64-byte frames that three imposed labels "
+        "lengthen to 76 bytes, spaced so that the labeled side, ports 0 to 3, sends back to back. Every "
+        "port then sends at line rate for 1.34 ms."))
+    generator.attachment_setup(case_, rng)
+    shadows = {t: case_.table(t, generator.table_desc(case_, t, rng)) for t in (0, 1, 2)}
+    generator.setup_rewrites(case_, range(4, 8), range(8))
+    used = [set(), set(), set()]
+    stacks = {port: three_label_stacks(rng, shadows, used, port + 4, 8) for port in range(4)}
+    for port in range(4, 8):
+        case_.imposition(port, 0, ImpositionEntry(labels=(0x10000 + port, 0x20000 + port, 0x30000 + port),
+                                                  egress_port=port - 4, rewrite_index=20,
+                                                  counter_index=0x600 + port, tc=5, ttl=64))
+    case_.go_live()
+
+    # A 64-byte frame leaves with 12 more bytes, so its ingress gap grows by 12 byte times
+    for k in range(FRAMES_AT_LINE_RATE):
+        for port in range(4):
+            case_.send(port, generator.labeled(port, stacks[port][k % 8], 64, rng, tc=k & 7, seed=k))
+        for port in range(4, 8):
+            case_.send(port, generator.customer_frame(port, 64, seed=k), gap=24)
+    return case_
+
+
+# BUS WORST CASE
+
+@case()
+def full_bus_worst(variant):
+    frames_per_port = 100
+    case_, rng, shadows = generator.network_case("full_bus_worst", variant, timeout_us=400, description=(
+        "1533-byte frames with three-label stacks back to back on all eight ports at +100 ppm, the "
+        "largest bus load of the specification (192 beats each, 98.93 % of the bus)."))
+    used = [set(), set(), set()]
+    stacks = {port: three_label_stacks(rng, shadows, used, port ^ 1, 4) for port in range(PORTS)}
+    for port in range(PORTS):
+        case_.set_ppm(port, 100)
+    case_.go_live()
+
+    for k in range(frames_per_port):
+        for port in range(PORTS):
+            case_.send(port, generator.labeled(port, stacks[port][k % 4], 1533, rng, seed=k))
+    return case_
