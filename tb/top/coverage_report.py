@@ -65,9 +65,13 @@ def main():
         lines = counts.get(path.resolve())
         name = path.relative_to(ROOT).as_posix()
         if not lines:
-            # Packages with only types and constants carry no coverage point
-            if re.search(r"\b(always|assign)\b", path.read_text()):
+            # Verilator counts procedural lines of modules only, so packages and files of
+            # continuous assignments and instances carry no point
+            if not name.endswith("_pkg.sv") and re.search(r"^\s*(always\w*|initial|function|task)\b",
+                                                          path.read_text(), re.MULTILINE):
                 missing.append(name)
+            else:
+                print(f"{name:44s} {'-':>6s} {'-':>6s}  no procedural line")
             continue
         hit = sum(1 for value in lines.values() if value > 0)
         total_lines += len(lines)
