@@ -12,7 +12,7 @@ FULL_CASES := $(sort $(wildcard tests/cases/full_*))
 SEED      ?= 1
 SEEDS     ?= 1 2 3 4
 
-.PHONY: ci lint model-test cases-check pins tb synth pack mutants model full ooc clean
+.PHONY: ci lint model-test cases-check pins tb synth pack mutants model full ooc clean coverage netlist-smoke fourstate tb-full
 
 # CI
 # Every stage runs in parallel and its log is printed whole at the end.
@@ -22,7 +22,7 @@ ci:
 	rm -rf build/ci
 	mkdir -p build/ci
 	for stage in $(CI_STAGES); do \
-	  ( start=$$(date +%s); $(MAKE) --no-print-directory $$stage > build/ci/$$stage.log 2>&1; \
+	  ( start=$$(date +%s); $(MAKE) --no-print-directory $$stage MUTANT_BASELINE=build/ci > build/ci/$$stage.log 2>&1; \
 	    echo $$? > build/ci/$$stage.status; echo $$(( $$(date +%s) - start )) > build/ci/$$stage.seconds ) & \
 	done; wait
 	passed=0; failed=0; \
@@ -89,8 +89,10 @@ pack-%: synth-%
 	  flow/pnr.sh build/synth_$* build/pack_$* 0 pack
 
 # MUTANTS
+# Within make ci the unmodified RTL is judged from the tb-direct and tb-hashed stages of the same
+# run, which cover the same case folders, instead of running every case a third time.
 mutants:
-	python3 flow/mutants.py run
+	python3 flow/mutants.py run $(if $(MUTANT_BASELINE),--baseline-from $(MUTANT_BASELINE))
 
 # FULL-SIZE RUNS
 # nextpnr uses one core, so both variants are placed and routed side by side
@@ -98,6 +100,9 @@ full:
 	status=0; \
 	$(MAKE) --no-print-directory -j2 $(addprefix pnr-,$(VARIANTS)) || status=1; \
 	$(MAKE) --no-print-directory tb-full || status=1; \
+	$(MAKE) --no-print-directory coverage || status=1; \
+	$(MAKE) --no-print-directory netlist-smoke || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
 
 # nextpnr exits non-zero when a clock misses its target but still writes the report and the
@@ -129,9 +134,27 @@ ooc:
 	echo "$$failed of $(words $(OOC_RUNS)) out-of-context runs failed"; [ $$failed = 0 ]
 
 tb-full:
+	mkdir -p build
 	for variant in $(VARIANTS); do \
-	  tb/top/run_cases.sh --variant $$variant $(FULL_CASES) || status=1; \
-	done; exit $${status:-0}
+	  tb/top/run_cases.sh --variant $$variant $(FULL_CASES) 2>&1 | tee build/tb_full_$$variant.log; \
+	  python3 flow/known_misses.py build/tb_full_$$variant.log || status=1; \
+	done; \
+	python3 tb/top/check_rates.py $(FULL_CASES) || status=1; \
+	exit $${status:-0}
+
+# Line coverage of the RTL over the CI cases, both variants merged, at least 90 %
+coverage:
+	tb/top/coverage.sh $(CI_CASES)
+
+# A short case on the synthesized netlist of each variant with the ECP5 cell models
+NETLIST_CASE := labels_one
+
+netlist-smoke: $(addprefix synth-,$(VARIANTS))
+	tb/netlist/run.sh $(NETLIST_CASE) $(VARIANTS)
+
+# No unknown control output after reset, in Icarus
+fourstate:
+	tb/fourstate/run.sh $(VARIANTS)
 
 clean:
 	rm -rf build/*

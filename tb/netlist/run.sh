@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Usage: tb/netlist/run.sh CASE_NAME [direct|hashed]...
+# Expects build/synth_<variant>/enping.json from make synth-<variant>.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+case_name=$1
+shift
+variants=${*:-direct hashed}
+cells=$(yosys-config --datdir)/ecp5
+out=build/netlist
+mkdir -p "$out"
+
+status=0
+for variant in $variants; do
+  folder=tests/cases/${case_name}_$variant
+  [ -d "$folder" ] || folder=tests/cases/$case_name
+  dir=$out/$variant
+  mkdir -p "$dir"
+  if [ ! -f "build/synth_$variant/enping.json" ] || [ ! -d "$folder" ]; then
+    echo "FAIL netlist $variant: missing build/synth_$variant/enping.json or $folder"
+    status=1
+    continue
+  fi
+
+  # NETLIST AS VERILOG
+  if ! yosys -q -p "read_json build/synth_$variant/enping.json; rename enping_top enping_netlist; \
+        write_verilog -noattr $dir/enping_netlist.v" > "$dir/yosys.log" 2>&1; then
+    echo "FAIL netlist $variant: Yosys could not write the netlist, see $dir/yosys.log"
+    status=1
+    continue
+  fi
+
+  # BUILD
+  # The ECP5 cell models and the generic tristate buffer are used where Yosys installs them.
+  # The PLL and the double-rate cells have no model there and come from tb/netlist/ecp5_models.v.
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_top -GHASHED=$([ "$variant" = hashed ] && echo 1 || echo 0) \
+        -I"$cells" -Mdir "$dir/obj" --build-jobs 4 -o Vtb \
+        rtl/common/mpls_pkg.sv "$cells/cells_sim.v" "$cells/../simcells.v" tb/netlist/ecp5_models.v "$dir/enping_netlist.v" \
+        tb/netlist/enping_top.sv tb/top/tb_pkg.sv tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv \
+        tb/top/sram_model.sv tb/top/tb_top.sv > "$dir/build.log" 2>&1; then
+    echo "FAIL netlist $variant: build failed, see $dir/build.log"
+    status=1
+    continue
+  fi
+
+  # RUN
+  started=$SECONDS
+  timeout 3600 "$dir/obj/Vtb" "+case=$root/$folder" "+report=$dir/$case_name.report" > "$dir/$case_name.log" 2>&1
+  code=$?
+  result=$(grep -m 1 '^TB_RESULT ' "$dir/$case_name.log")
+  if [ $code -eq 0 ] && [ "$result" = "TB_RESULT PASS" ]; then
+    echo "PASS netlist $variant $(basename "$folder") ($((SECONDS - started)) s)"
+  else
+    echo "FAIL netlist $variant $(basename "$folder") ($((SECONDS - started)) s): exit $code, ${result:-no result}"
+    status=1
+  fi
+done
+exit $status
