@@ -11,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = pathlib.Path(os.environ.get("MUTANTS_TABLE", ROOT / "tests" / "mutants.tsv"))
@@ -118,18 +119,53 @@ def draw(args):
     write_table(rows)
 
 
+def fault_cases():
+    # Listed known misses fail on the unmodified design too, so they cannot tell a fault apart
+    misses = {line.split()[0] for line in (ROOT / "tests" / "known_misses.txt").read_text().splitlines()
+              if line.strip() and not line.startswith("#")}
+    return sorted(str(p) for p in (ROOT / "tests" / "cases").iterdir()
+                  if p.is_dir() and not p.name.startswith("full_") and p.name != "selftest"
+                  and p.name not in misses)
+
+
 def checks_for(row):
     if row["kind"] == "constraints":
         return [["python3", "flow/check_pins.py", "constraints/enping.lpf", "rtl/top/enping_top.sv"]]
     # A file whose logic depends on the variant is tested in both
     variant = "both" if not row["file"] or "HASHED" in (ROOT / row["file"]).read_text() else "hashed"
-    # Listed known misses fail on the unmodified design too, so they cannot tell a fault apart
-    misses = {line.split()[0] for line in (ROOT / "tests" / "known_misses.txt").read_text().splitlines()
-              if line.strip() and not line.startswith("#")}
-    cases = sorted(str(p) for p in (ROOT / "tests" / "cases").iterdir()
-                   if p.is_dir() and not p.name.startswith("full_") and p.name != "selftest"
-                   and p.name not in misses)
-    return [["tb/top/run_cases.sh", "--variant", variant, "--jobs", "4", "--stop-on-fail"] + cases]
+    return [["tb/top/run_cases.sh", "--variant", variant, "--jobs", "4", "--stop-on-fail"] + fault_cases()]
+
+
+def baseline_from_ci(folder, wait_s):
+    """Judge the unmodified RTL from the testbench stages of the same CI run, which run the same
+    case folders on the same tree. Waits for both stages to finish."""
+    folder = ROOT / folder
+    deadline = time.time() + wait_s
+    stages = [folder / f"tb-{variant}.status" for variant in ("direct", "hashed")]
+    while not all(path.exists() for path in stages):
+        if time.time() > deadline:
+            return "time-out", f"the testbench stages did not finish within {wait_s} s"
+        time.sleep(5)
+
+    results = {}
+    for variant in ("direct", "hashed"):
+        log = ROOT / "build" / f"tb_{variant}.log"
+        if not log.exists():
+            return "no-log", f"{log} is missing"
+        text = log.read_text()
+        if not re.search(r"^\d+ passed, \d+ failed$", text, re.MULTILINE):
+            return "no-log", f"{log} has no closing count"
+        for match in re.finditer(r"^(PASS|FAIL) (\S+) (direct|hashed)\b", text, re.MULTILINE):
+            results[(match[2], match[3])] = match[1]
+
+    # Every fault case that applies to a variant must have passed there
+    needed = [pathlib.Path(case).name for case in fault_cases()]
+    failed = sorted(f"{name} {variant}" for (name, variant), outcome in results.items()
+                    if name in needed and outcome != "PASS")
+    absent = [name for name in needed if not any((name, variant) in results for variant in ("direct", "hashed"))]
+    if failed or absent:
+        return "fails", f"failed: {' '.join(failed) or 'none'}; not run: {' '.join(absent) or 'none'}"
+    return "missed", f"{len(results)} case runs of the testbench stages passed"
 
 
 def run_one(row):
@@ -176,8 +212,10 @@ def run(args):
     caught = {"rtl": 0, "constraints": 0}
 
     # Unmodified copies must pass every check, or each fault would look caught
+    # With --baseline-from the RTL baseline is taken from the testbench stages of the same CI run
+    kinds = ("constraints",) if args.baseline_from else ("rtl", "constraints")
     baselines = [dict(id=f"unmodified-{kind}", kind=kind, file="", line="0", operator="none",
-                      original="", mutated="", note="") for kind in ("rtl", "constraints")]
+                      original="", mutated="", note="") for kind in kinds]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for row, outcome, detail in pool.map(run_one, baselines + rows):
             if not row["file"]:
@@ -193,6 +231,12 @@ def run(args):
                 missed += 1
             elif outcome in ("gone", "no-build"):
                 print(f"  row {row['id']} leaves the table at the next draw: {outcome}")
+
+    if args.baseline_from:
+        outcome, detail = baseline_from_ci(args.baseline_from, args.baseline_wait)
+        print(f"unmodified-rtl (testbench stages in {args.baseline_from}): "
+              f"{'passes' if outcome == 'missed' else 'FAILS ' + outcome} {detail}")
+        missed += outcome != "missed"
 
     # At least three caught, one of them in the constraints
     short = 0 if sum(caught.values()) >= 3 and caught["constraints"] >= 1 else 1
@@ -212,6 +256,9 @@ def main():
     running = sub.add_parser("run")
     running.add_argument("--jobs", type=int, default=8)
     running.add_argument("--only", nargs="*")
+    running.add_argument("--baseline-from", metavar="FOLDER",
+                         help="CI stage folder whose tb-direct and tb-hashed results stand for the RTL baseline")
+    running.add_argument("--baseline-wait", type=int, default=3600, help="seconds to wait for those stages")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 
