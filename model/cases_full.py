@@ -2,6 +2,7 @@
 
 import sys
 
+import host
 from engine import ImpositionEntry, PORTS
 from tables import result_next, result_terminate
 
@@ -20,6 +21,10 @@ case = generator.case
 FRAMES_AT_LINE_RATE = 2000      # per port, 1.34 ms of minimum frames
 UNUSED_REGION = 0xF0000         # above every table of both variants
 HOST_WORDS = 160                # about 1 ms of SPI word writes at 10 MHz
+PORT_STATUS = 3                 # port register offset: [0] clock good, [1] held in reset
+REG_PHY_CONTROL = 0x0005
+REG_MDIO_COMMAND = 0x0006
+REG_MDIO_STATUS = 0x0007
 
 
 def three_label_stacks(rng, shadows, used, egress, count):
@@ -99,4 +104,41 @@ def full_bus_worst(variant):
     for k in range(frames_per_port):
         for port in range(PORTS):
             case_.send(port, generator.labeled(port, stacks[port][k % 4], 1533, rng, seed=k))
+    return case_
+
+
+# HOST PORT
+
+@case("both")
+def host_registers(variant):
+    case_, rng = generator.new_case("host_registers", "both", timeout_us=100, description=(
+        "Register paths that no traffic case reaches: an MDIO write on the left side and a read on the "
+        "right side with its interrupt, the interrupt enable and clear, PHY control, port status, lookup "
+        "status and the write-lost flag of SRAM_STATUS. The MDIO lines are pulled up and no PHY answers."))
+    program = case_.host
+    case_.go_live()
+
+    program.write(host.REG_IRQ_ENABLE, 0x08)
+    program.write(REG_PHY_CONTROL, 0x3)
+    program.read(REG_PHY_CONTROL, 0x3)
+    program.write(REG_MDIO_COMMAND, 2 << 21 | 4 << 16 | 0x1234)
+    program.read(REG_MDIO_STATUS, 1 << 16, 1 << 16)
+    program.wait_ns(30000)
+    program.read(host.REG_IRQ_STATUS, 0x08, 0x08)
+    program.write(host.REG_IRQ_STATUS, 0x08)
+    program.read(host.REG_IRQ_STATUS, 0x00, 0x08)
+
+    program.write(REG_MDIO_COMMAND, 1 << 27 | 1 << 26 | 3 << 21 | 2 << 16)
+    program.read(REG_MDIO_STATUS, 1 << 16, 1 << 16)
+    program.wait_ns(30000)
+    program.read(REG_MDIO_STATUS, 0xFFFF, 0x1FFFF)
+    program.read(host.REG_IRQ_STATUS, 0x08, 0x08)
+    program.write(host.REG_IRQ_STATUS, 0x1F)
+    program.write(host.REG_IRQ_ENABLE, 0x00)
+    program.write(REG_PHY_CONTROL, 0x0)
+
+    for port in (0, 7):
+        program.read(host.port_register(port, PORT_STATUS), 0x1, 0x3)
+    program.read(host.REG_LOOKUP_STATUS, 0x0000, 0x3F3F)
+    program.write(host.REG_SRAM_STATUS, 0x1)
     return case_
