@@ -147,7 +147,7 @@ coverage:
 	tb/top/coverage.sh $(CI_CASES)
 
 # A short case on the synthesized netlist of each variant with the ECP5 cell models
-NETLIST_CASE := labels_one
+NETLIST_CASE := smoke_short
 
 netlist-smoke: $(addprefix synth-,$(VARIANTS))
 	tb/netlist/run.sh $(NETLIST_CASE) $(VARIANTS)

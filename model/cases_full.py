@@ -142,3 +142,32 @@ def host_registers(variant):
     program.read(host.REG_LOOKUP_STATUS, 0x0000, 0x3F3F)
     program.write(host.REG_SRAM_STATUS, 0x1)
     return case_
+
+
+# SHORT CASES
+
+@case()
+def smoke_short(variant):
+    case_, rng = generator.new_case("smoke_short", variant, timeout_us=100, description=(
+        "Ports 0 and 1 exchange three frames each with one-label stacks, untagged and tagged rewrites and "
+        "both IP versions, with as few register accesses as a case allows. It is short enough for the "
+        "synthesized netlist."))
+    generator.setup_ports(case_, [generator.ROLE_NETWORK] * PORTS)
+    shadow = case_.table(0, generator.table_desc(case_, 0, rng))
+    generator.setup_rewrites(case_, (0, 1), (0, 1))
+    used = set()
+    stacks = {}
+    for port in (0, 1):
+        stacks[port] = []
+        for k in range(3):
+            label = generator.fresh_label(rng, used)
+            shadow.insert(label, result_terminate(port ^ 1, k & 1))
+            stacks[port].append(label)
+    case_.go_live()
+
+    for k in range(3):
+        for port in (0, 1):
+            frame = generator.labeled(port, [stacks[port][k]], (64, 100, 200)[k], rng, tagged=k == 1,
+                                      tc=k, ip_version=6 if k == 2 else 4, seed=port * 16 + k)
+            case_.send(port, frame, gap=40)
+    return case_

@@ -11,6 +11,29 @@ cells=$(yosys-config --datdir)/ecp5
 out=build/netlist
 mkdir -p "$out"
 
+tb_files=(rtl/common/mpls_pkg.sv tb/netlist/ecp5_models.v tb/netlist/enping_top.sv tb/top/tb_pkg.sv
+          tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv tb/top/sram_model.sv tb/top/tb_top.sv)
+
+# The ECP5 cell models and the generic tristate buffer are used where Yosys installs them.
+# The PLL and the double-rate cells have no model there and come from tb/netlist/ecp5_models.v.
+# The netlist gives about 100 MB of C++, so it is compiled at -O1 and its setup code at -O0.
+build() {
+  local variant=$1 dir=$2
+  yosys -q -p "read_json build/synth_$variant/enping.json; rename enping_top enping_netlist; \
+      write_verilog -noattr $dir/enping_netlist.v" > "$dir/yosys.log" 2>&1 || {
+    echo "FAIL netlist $variant: Yosys could not write the netlist, see $dir/yosys.log"
+    return 1
+  }
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --top-module tb_top -GHASHED=$([ "$variant" = hashed ] && echo 1 || echo 0) \
+      -I"$cells" -Mdir "$dir/obj" --build-jobs 6 -o Vtb -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+      "$cells/cells_sim.v" "$cells/../simcells.v" "$dir/enping_netlist.v" "${tb_files[@]}" \
+      > "$dir/build.log" 2>&1 || {
+    echo "FAIL netlist $variant: build failed, see $dir/build.log"
+    return 1
+  }
+}
+
 status=0
 for variant in $variants; do
   folder=tests/cases/${case_name}_$variant
@@ -23,26 +46,15 @@ for variant in $variants; do
     continue
   fi
 
-  # NETLIST AS VERILOG
-  if ! yosys -q -p "read_json build/synth_$variant/enping.json; rename enping_top enping_netlist; \
-        write_verilog -noattr $dir/enping_netlist.v" > "$dir/yosys.log" 2>&1; then
-    echo "FAIL netlist $variant: Yosys could not write the netlist, see $dir/yosys.log"
-    status=1
-    continue
-  fi
-
   # BUILD
-  # The ECP5 cell models and the generic tristate buffer are used where Yosys installs them.
-  # The PLL and the double-rate cells have no model there and come from tb/netlist/ecp5_models.v.
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_top -GHASHED=$([ "$variant" = hashed ] && echo 1 || echo 0) \
-        -I"$cells" -Mdir "$dir/obj" --build-jobs 4 -o Vtb \
-        rtl/common/mpls_pkg.sv "$cells/cells_sim.v" "$cells/../simcells.v" tb/netlist/ecp5_models.v "$dir/enping_netlist.v" \
-        tb/netlist/enping_top.sv tb/top/tb_pkg.sv tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv \
-        tb/top/sram_model.sv tb/top/tb_top.sv > "$dir/build.log" 2>&1; then
-    echo "FAIL netlist $variant: build failed, see $dir/build.log"
-    status=1
-    continue
+  # It takes the better part of an hour, so it is kept while its inputs are unchanged
+  stamp=$( (sha256sum "build/synth_$variant/enping.json" "${tb_files[@]}" "$0"; verilator --version) | sha256sum)
+  if [ -x "$dir/obj/Vtb" ] && [ "$(cat "$dir/stamp" 2>/dev/null)" = "$stamp" ]; then
+    echo "netlist $variant: build up to date"
+  else
+    rm -f "$dir/stamp"
+    build "$variant" "$dir" || { status=1; continue; }
+    echo "$stamp" > "$dir/stamp"
   fi
 
   # RUN

@@ -1,0 +1,46 @@
+# Netlist smoke test
+
+The top-level testbench runs one short case on the synthesized netlist of
+each variant. Yosys writes the `synth_ecp5` result (`build/synth_<variant>/enping.json`)
+back as Verilog under the name `enping_netlist`, and `enping_top.sv` here
+wraps it under the top-level name with the pins of the RTL. Verilator then
+builds the testbench with the ECP5 cell models where Yosys installs them
+(`ecp5/cells_sim.v` and `simcells.v` for the tristate buffers under
+`yosys-config --datdir`).
+
+```
+make netlist-smoke                    # synthesizes if needed, then both variants
+tb/netlist/run.sh smoke_short hashed  # one variant, after make synth-hashed
+```
+
+The case is `smoke_short`: ports 0 and 1 exchange three frames each with
+one-label stacks, and the final phase reads every counter that the model
+predicts. It passes only if every frame matches the model and every register
+read matches.
+
+## Models
+
+Yosys ships EHXPLLL, IDDRX1F and ODDRX1F only as black boxes, so
+`ecp5_models.v` gives them behavioural models.
+
+| Cell | Model |
+|---|---|
+| EHXPLLL | the reference period is measured and the outputs run at the divided VCO frequency from lock, which comes 16 reference edges after start. Phase settings are ignored, so the PLL stands in for the testbench clocks of the RTL runs |
+| IDDRX1F | Q0 is the rising-edge sample and Q1 the following falling-edge sample, both registered at the next rising edge, as in the RTL stand-in |
+| ODDRX1F | D0 and D1 are registered at the rising edge and leave in the high and low half of the clock |
+
+## Probes
+
+Synthesis renames most registers, so the wrapper gives the testbench only
+what survives it. The core_clk, the three domain resets and the receive reset
+of every port come from the netlist, and a port counts as clock good once its
+receive domain has left reset. Bus beats, context count, SRAM read count and
+write wait read zero in the report, and the domain reset cases cannot run on
+the netlist.
+
+## Limits
+
+- Verilator is two-state and the cell models carry no delays, so this shows
+  the function of the netlist, not its timing.
+- The build takes the better part of an hour on a loaded machine and is kept
+  while the netlist and the testbench files are unchanged.
