@@ -28,15 +28,27 @@ module enping_top
   output logic        irq_n
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   enping_netlist u_net (.*);
 
   // PROBES
-  // Synthesis renames most registers, so only names that survive it are used. A port counts
-  // as clock good once its receive domain leaves reset, which follows clock_good by a few
-  // rx_clk cycles. The report figures that need other signals read zero.
-  wire core_arst_n   = 1'b1;   // forced by domain reset cases, which this test does not run
+  // Synthesis renames most registers and leaves some old names on dead wires, so only
+  // core_clk, the PLL lock and the receive resets are taken from the netlist. A port counts
+  // as clock good once its receive domain leaves reset, a few rx_clk cycles after
+  // clock_good. The domain resets are taken as released 1 us after the board reset and the
+  // lock, against three cycles of the slowest clock. The report figures that need other
+  // signals read zero.
+  wire core_arst_n   = 1'b1;   // forced by domain reset cases, which cannot run here
   wire lookup_arst_n = 1'b1;
   wire reg_arst_n    = 1'b1;
+  logic released = 1'b0;
+
+  initial begin
+    wait (reset_n && u_net.\u_clocks.locked );
+    #1000.0 released = 1'b1;
+  end
 
   wire [PORTS-1:0] port_good = {
     u_net.\g_port[7].u_mac.rx.rst_n , u_net.\g_port[6].u_mac.rx.rst_n ,
@@ -46,19 +58,19 @@ module enping_top
 
   if (1) begin : u_ingress
     wire   clk       = u_net.core_clk;
-    wire   rst_n     = u_net.core_rst_n;
+    wire   rst_n     = released;
     wire   bus_valid = 1'b0;
     beat_t bus_beat;
     assign bus_beat = '0;
   end
 
   if (1) begin : u_lookup
-    wire       lookup_rst_n = u_net.lookup_rst_n;
+    wire       lookup_rst_n = released;
     wire [5:0] ctx_in_use   = '0;
   end
 
   if (1) begin : u_host
-    wire reg_rst_n = u_net.reg_rst_n;
+    wire reg_rst_n = released;
   end
 
   if (1) begin : u_sram
