@@ -113,3 +113,172 @@ module EHXPLLL #(
     if (CLKOS3_ENABLE == "ENABLED") forever #(vco_ns * CLKOS3_DIV / 2.0) CLKOS3 = ~CLKOS3;
   end
 endmodule
+
+// BLOCK RAM
+// Only the two shapes that Yosys maps memories to are modelled: 512 x 36 written on port A
+// and read on port B, and 1024 x 18 on two read-write ports that read before they write.
+// Any other setting, or an initial value, stops the simulation rather than run wrong.
+module DP16KD (
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  CEA, OCEA, CLKA, WEA, RSTA,
+  input  CSA2, CSA1, CSA0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  CEB, OCEB, CLKB, WEB, RSTB,
+  input  CSB2, CSB1, CSB0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+  parameter DATA_WIDTH_A = 18;
+  parameter DATA_WIDTH_B = 18;
+  parameter REGMODE_A = "NOREG";
+  parameter REGMODE_B = "NOREG";
+  parameter RESETMODE = "SYNC";
+  parameter ASYNC_RESET_RELEASE = "SYNC";
+  parameter CSDECODE_A = "0b000";
+  parameter CSDECODE_B = "0b000";
+  parameter WRITEMODE_A = "NORMAL";
+  parameter WRITEMODE_B = "NORMAL";
+  parameter CLKAMUX = "CLKA";
+  parameter CLKBMUX = "CLKB";
+  parameter GSR = "ENABLED";
+  parameter INITVAL_00 = 320'h0;
+  parameter INITVAL_01 = 320'h0;
+  parameter INITVAL_02 = 320'h0;
+  parameter INITVAL_03 = 320'h0;
+  parameter INITVAL_04 = 320'h0;
+  parameter INITVAL_05 = 320'h0;
+  parameter INITVAL_06 = 320'h0;
+  parameter INITVAL_07 = 320'h0;
+  parameter INITVAL_08 = 320'h0;
+  parameter INITVAL_09 = 320'h0;
+  parameter INITVAL_0A = 320'h0;
+  parameter INITVAL_0B = 320'h0;
+  parameter INITVAL_0C = 320'h0;
+  parameter INITVAL_0D = 320'h0;
+  parameter INITVAL_0E = 320'h0;
+  parameter INITVAL_0F = 320'h0;
+  parameter INITVAL_10 = 320'h0;
+  parameter INITVAL_11 = 320'h0;
+  parameter INITVAL_12 = 320'h0;
+  parameter INITVAL_13 = 320'h0;
+  parameter INITVAL_14 = 320'h0;
+  parameter INITVAL_15 = 320'h0;
+  parameter INITVAL_16 = 320'h0;
+  parameter INITVAL_17 = 320'h0;
+  parameter INITVAL_18 = 320'h0;
+  parameter INITVAL_19 = 320'h0;
+  parameter INITVAL_1A = 320'h0;
+  parameter INITVAL_1B = 320'h0;
+  parameter INITVAL_1C = 320'h0;
+  parameter INITVAL_1D = 320'h0;
+  parameter INITVAL_1E = 320'h0;
+  parameter INITVAL_1F = 320'h0;
+  parameter INITVAL_20 = 320'h0;
+  parameter INITVAL_21 = 320'h0;
+  parameter INITVAL_22 = 320'h0;
+  parameter INITVAL_23 = 320'h0;
+  parameter INITVAL_24 = 320'h0;
+  parameter INITVAL_25 = 320'h0;
+  parameter INITVAL_26 = 320'h0;
+  parameter INITVAL_27 = 320'h0;
+  parameter INITVAL_28 = 320'h0;
+  parameter INITVAL_29 = 320'h0;
+  parameter INITVAL_2A = 320'h0;
+  parameter INITVAL_2B = 320'h0;
+  parameter INITVAL_2C = 320'h0;
+  parameter INITVAL_2D = 320'h0;
+  parameter INITVAL_2E = 320'h0;
+  parameter INITVAL_2F = 320'h0;
+  parameter INITVAL_30 = 320'h0;
+  parameter INITVAL_31 = 320'h0;
+  parameter INITVAL_32 = 320'h0;
+  parameter INITVAL_33 = 320'h0;
+  parameter INITVAL_34 = 320'h0;
+  parameter INITVAL_35 = 320'h0;
+  parameter INITVAL_36 = 320'h0;
+  parameter INITVAL_37 = 320'h0;
+  parameter INITVAL_38 = 320'h0;
+  parameter INITVAL_39 = 320'h0;
+  parameter INITVAL_3A = 320'h0;
+  parameter INITVAL_3B = 320'h0;
+  parameter INITVAL_3C = 320'h0;
+  parameter INITVAL_3D = 320'h0;
+  parameter INITVAL_3E = 320'h0;
+  parameter INITVAL_3F = 320'h0;
+
+  localparam WIDE = DATA_WIDTH_A == 36;
+
+  wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+  wire [17:0] dib = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+  wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+  wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+  wire [35:0] wide_in = {dib, dia};
+
+  reg  [8:0]  mem [0:2047];   // 9-bit bytes
+  reg  [17:0] read_a, read_b;
+  reg  [35:0] read_wide;
+  integer     k;
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? read_wide[17:0] : read_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? read_wide[35:18] : read_b;
+
+  initial begin
+    if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) ||
+          (DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18 && WRITEMODE_A == "READBEFOREWRITE"
+           && WRITEMODE_B == "READBEFOREWRITE")) ||
+        REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" ||
+        CSDECODE_A != "0b000" || CSDECODE_B != "0b000") begin
+      $display("DP16KD model: %m uses a setting that is not modelled");
+      $finish;
+    end
+    if (|INITVAL_00 | |INITVAL_01 | |INITVAL_02 | |INITVAL_03 | |INITVAL_04 | |INITVAL_05 | |INITVAL_06 | |INITVAL_07 |
+      |INITVAL_08 | |INITVAL_09 | |INITVAL_0A | |INITVAL_0B | |INITVAL_0C | |INITVAL_0D | |INITVAL_0E | |INITVAL_0F |
+      |INITVAL_10 | |INITVAL_11 | |INITVAL_12 | |INITVAL_13 | |INITVAL_14 | |INITVAL_15 | |INITVAL_16 | |INITVAL_17 |
+      |INITVAL_18 | |INITVAL_19 | |INITVAL_1A | |INITVAL_1B | |INITVAL_1C | |INITVAL_1D | |INITVAL_1E | |INITVAL_1F |
+      |INITVAL_20 | |INITVAL_21 | |INITVAL_22 | |INITVAL_23 | |INITVAL_24 | |INITVAL_25 | |INITVAL_26 | |INITVAL_27 |
+      |INITVAL_28 | |INITVAL_29 | |INITVAL_2A | |INITVAL_2B | |INITVAL_2C | |INITVAL_2D | |INITVAL_2E | |INITVAL_2F |
+      |INITVAL_30 | |INITVAL_31 | |INITVAL_32 | |INITVAL_33 | |INITVAL_34 | |INITVAL_35 | |INITVAL_36 | |INITVAL_37 |
+      |INITVAL_38 | |INITVAL_39 | |INITVAL_3A | |INITVAL_3B | |INITVAL_3C | |INITVAL_3D | |INITVAL_3E | |INITVAL_3F) begin
+      $display("DP16KD model: %m has an initial value, which is not modelled");
+      $finish;
+    end
+    for (k = 0; k < 2048; k = k + 1) mem[k] = 9'd0;
+    read_a = 18'd0;
+    read_b = 18'd0;
+    read_wide = 36'd0;
+  end
+
+  // PORT A
+  always @(posedge CLKA or posedge RSTA)
+    if (RSTA) read_a <= 18'd0;
+    else if (CEA) begin
+      if (WIDE) begin
+        if (WEA)
+          for (k = 0; k < 4; k = k + 1)
+            if (ada[k]) mem[{ada[13:5], 2'd0} + k] <= wide_in[9*k +: 9];
+      end else begin
+        read_a <= {mem[{ada[13:4], 1'b1}], mem[{ada[13:4], 1'b0}]};
+        if (WEA)
+          for (k = 0; k < 2; k = k + 1)
+            if (ada[k]) mem[{ada[13:4], 1'b0} + k] <= dia[9*k +: 9];
+      end
+    end
+
+  // PORT B
+  always @(posedge CLKB or posedge RSTB)
+    if (RSTB) begin
+      read_b    <= 18'd0;
+      read_wide <= 36'd0;
+    end else if (CEB) begin
+      if (WIDE) begin
+        read_wide <= {mem[{adb[13:5], 2'd3}], mem[{adb[13:5], 2'd2}], mem[{adb[13:5], 2'd1}], mem[{adb[13:5], 2'd0}]};
+      end else begin
+        read_b <= {mem[{adb[13:4], 1'b1}], mem[{adb[13:4], 1'b0}]};
+        if (WEB)
+          for (k = 0; k < 2; k = k + 1)
+            if (adb[k]) mem[{adb[13:4], 1'b0} + k] <= dib[9*k +: 9];
+      end
+    end
+endmodule

@@ -15,8 +15,10 @@ tb_files=(rtl/common/mpls_pkg.sv tb/netlist/ecp5_models.v tb/netlist/enping_top.
           tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv tb/top/sram_model.sv tb/top/tb_top.sv)
 
 # The ECP5 cell models and the generic tristate buffer are used where Yosys installs them.
-# The PLL and the double-rate cells have no model there and come from tb/netlist/ecp5_models.v.
-# The netlist gives about 100 MB of C++, so it is compiled at -O1 and its setup code at -O0.
+# The PLL, the double-rate cells and the block RAM are black boxes there, so their models come
+# from tb/netlist/ecp5_models.v, which is read first because Verilator keeps the first of two
+# definitions. The netlist gives about 100 MB of C++, so it is compiled at -O1 and its setup
+# code at -O0.
 build() {
   local variant=$1 dir=$2
   yosys -q -p "read_json build/synth_$variant/enping.json; rename enping_top enping_netlist; \
@@ -27,7 +29,7 @@ build() {
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_top -GHASHED=$([ "$variant" = hashed ] && echo 1 || echo 0) \
       -I"$cells" -Mdir "$dir/obj" --build-jobs 6 -o Vtb -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-      "$cells/cells_sim.v" "$cells/../simcells.v" "$dir/enping_netlist.v" "${tb_files[@]}" \
+      "${tb_files[@]:0:2}" "$cells/cells_sim.v" "$cells/../simcells.v" "$dir/enping_netlist.v" "${tb_files[@]:2}" \
       > "$dir/build.log" 2>&1 || {
     echo "FAIL netlist $variant: build failed, see $dir/build.log"
     return 1
