@@ -49,7 +49,7 @@ for variant in $variants; do
   fi
 
   # BUILD
-  # It takes the better part of an hour, so it is kept while its inputs are unchanged
+  # It takes 10 to 20 minutes, so it is kept while its inputs are unchanged
   stamp=$( (sha256sum "build/synth_$variant/enping.json" "${tb_files[@]}" "$0"; verilator --version) | sha256sum)
   if [ -x "$dir/obj/Vtb" ] && [ "$(cat "$dir/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "netlist $variant: build up to date"

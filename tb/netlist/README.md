@@ -44,5 +44,6 @@ the netlist.
 
 - Verilator is two-state and the cell models carry no delays, so this shows
   the function of the netlist, not its timing.
-- The build takes the better part of an hour on a loaded machine and is kept
-  while the netlist and the testbench files are unchanged.
+- The build takes 10 to 20 minutes per variant and is kept while the netlist
+  and the testbench files are unchanged. The case itself takes under a
+  minute (645 us simulated at about 13 us/s).
