@@ -18,12 +18,13 @@ packages=(rtl/common/mpls_pkg.sv rtl/common/mpls_hash_pkg.sv)
 mapfile -t -O 2 packages < <(ls rtl/*/*_pkg.sv | grep -v '^rtl/common/' | LC_ALL=C sort)
 mapfile -t modules < <(ls rtl/*/*.sv | grep -v '_pkg\.sv$' | LC_ALL=C sort)
 
-status=0
-for variant in $variants; do
+# Each variant runs on one core, so both run side by side
+run_variant() {
+  local variant=$1 hashed code
   case $variant in
     direct) hashed=0 ;;
     hashed) hashed=1 ;;
-    *) echo "unknown variant $variant"; exit 2 ;;
+    *) echo "FAIL fourstate $variant: unknown variant"; return 1 ;;
   esac
 
   # Icarus cannot read the RTL's SystemVerilog, so Yosys elaborates it and writes it back as
@@ -33,15 +34,13 @@ for variant in $variants; do
         ${packages[*]} ${modules[*]}; hierarchy -top enping_top; bwmuxmap; \
         write_verilog -noattr $out/enping_rtl_$variant.v" > "$out/yosys_$variant.out" 2>&1; then
     echo "FAIL fourstate $variant: Yosys could not elaborate the RTL, see $out/yosys_$variant.log"
-    status=1
-    continue
+    return 1
   fi
 
   if ! iverilog -g2012 -o "$out/tb_$variant.vvp" -s tb_fourstate "$out/enping_rtl_$variant.v" \
         "$root/tb/netlist/ecp5_models.v" "$root/tb/fourstate/tb_fourstate.sv" > "$out/iverilog_$variant.log" 2>&1; then
     echo "FAIL fourstate $variant: Icarus build failed, see $out/iverilog_$variant.log"
-    status=1
-    continue
+    return 1
   fi
 
   timeout 3600 vvp -n "$out/tb_$variant.vvp" > "$out/run_$variant.log" 2>&1
@@ -49,12 +48,23 @@ for variant in $variants; do
   grep '^FOURSTATE' "$out/run_$variant.log" | head -25
   if [ $code -ne 0 ]; then
     echo "FAIL fourstate $variant: vvp exited with $code"
-    status=1
+    return 1
   elif grep -q '^FOURSTATE PASS$' "$out/run_$variant.log"; then
     echo "PASS fourstate $variant"
   else
     echo "FAIL fourstate $variant"
-    status=1
+    return 1
   fi
+}
+
+for variant in $variants; do
+  run_variant "$variant" > "$out/$variant.result" 2>&1 &
+done
+status=0
+for job in $(jobs -p); do
+  wait "$job" || status=1
+done
+for variant in $variants; do
+  cat "$out/$variant.result"
 done
 exit $status

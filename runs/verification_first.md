@@ -159,3 +159,48 @@ Two attempts failed first, and both failures were in the flow.
 Not checked on the netlist: the domain reset cases, the report figures that
 need internal probes (bus beats, contexts, read count), and timing, because
 the cell models carry no delays.
+
+## CI time
+
+The fault stage used to run every case of both variants a third time, for
+the unmodified design, beside the tb-direct and tb-hashed stages that run
+the same case folders on the same tree. Within `make ci` it now judges the
+unmodified RTL from those two stages' logs instead. It starts its faults at
+once, waits for both stages to finish, and fails if any case of its own list
+did not pass there. Run alone (`make mutants`) it still runs the baseline
+itself. The judging was shown to fail on fake stage logs: a failed case, a
+missing case and a missing stage status each made the baseline fail.
+
+`.ci/run` on a fresh clone of 042a3d9, with an empty HOME, at load averages
+of 30 to 46 from other work on the machine, took 13 min 27 s.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| lint | pass | 10 |
+| model-test | FAIL | 140 |
+| cases-check | pass | 130 |
+| pins | pass | 1 |
+| tb-direct | pass (28 of 28) | 597 |
+| tb-hashed | pass (30 of 30) | 622 |
+| pack-direct | pass | 769 |
+| pack-hashed | pass | 769 |
+| mutants | pass | 807 |
+| fourstate | pass | 804 |
+
+```
+unmodified-constraints: passes every check passed
+fault   1 rtl         rtl/mac/mac_rx.sv:43 and-to-or: caught 0 passed, 4 failed
+fault   2 rtl         rtl/egress/egress_block.sv:108 zero-to-one: missed (listed as equivalent) every check passed
+fault   3 rtl         rtl/sram/sram_ctrl.sv:94 one-to-zero: caught 0 passed, 4 failed
+fault   4 constraints constraints/enping.lpf:346 swap-iotype: caught check_pins: FAIL, 1 errors
+fault   5 rtl         rtl/ingress/ingress_release.sv:205 zero-to-one: caught 23 passed, 1 failed
+unmodified-rtl (testbench stages in build/ci): passes 58 case runs of the testbench stages passed
+faults: 4 passed, 0 failed
+```
+
+model-test fails on `test_host.RegisterTest.test_entry_writes`, which still
+expects a port configuration without the PORT_MAC_COMMIT write that bd28ce3
+added. The four-state stage ran its two variants one after the other and
+took as long as the fault stage, so the variants now run side by side. The
+run was not repeated at the load of 60 to 78 under which the earlier record
+took 20 minutes.
