@@ -204,3 +204,19 @@ added. The four-state stage ran its two variants one after the other and
 took as long as the fault stage, so the variants now run side by side. The
 run was not repeated at the load of 60 to 78 under which the earlier record
 took 20 minutes.
+
+## Other findings
+
+- Synthesis warns 16 times, in both variants, that
+  `u_ingress.g_port[N].req_taken` is used but has no driver. In
+  `rtl/ingress/ingress_block.sv` the port instances inside the `g_port` loop
+  connect `req_taken` before the module declares it further down, so
+  `read_slang` makes an implicit net in each loop scope, and the synthesis
+  JSON carries `x` on it. Verilator resolves the later declaration, so the
+  RTL runs and the netlist can differ where `ingress_port` clears its
+  request offer. The six frames of the netlist smoke test did not show a
+  difference.
+- In the synthesized netlist several RTL names (`core_rst_n`,
+  `lookup_rst_n`, `reg_rst_n` and their copies in the units) sit on wires
+  that nothing drives, while the real nets carry generated names. Anything
+  that probes the netlist by RTL name must check that the name is driven.
