@@ -97,7 +97,10 @@ transmit line edited down to 99.50 % and the read rate to 70.90 M/s it
 reported both misses, with the rates file of the other case removed it
 reported that file missing, and it exited 1.
 
-`full_rx_clock_ppm` was not run again.
+`make tb-full` at commit a159f02 then ran all five full-length cases in both
+variants in 10 min 21 s: 10 of 10 passed with no known miss, the rates were
+the same to the last digit, and `full_rx_clock_ppm` passed in both variants
+(274 s and 249 s, latency at most 865 ns).
 
 ## Four-state run
 
