@@ -141,6 +141,9 @@ pass at commit 042a3d9 with the synthesis of bd28ce3.
 | direct | pass | 6 of 6, every counter exact | 706 ns, 536.7 ns | 702 ns, 532.7 ns | 12 min 24 s | 47 s |
 | hashed | pass | 6 of 6, every counter exact | 714 ns, 539.3 ns | 710 ns, 535.3 ns | 12 min 36 s | 49 s |
 
+`make netlist-smoke` at dffd0f9 rebuilt both variants and passed them again
+in 15 min 49 s in all, at a load average of about 7.
+
 The latency is 4 ns above the RTL run because the PLL model starts its clocks
 at lock rather than at time 0, which shifts the core_clk phase against the
 receive clocks.
