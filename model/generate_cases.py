@@ -1388,6 +1388,8 @@ def reset_lookup_sweep(variant):
         case.send(0, labeled(0, [through, inner], 100, rng, seed=1000 + i), gap=start if i == 0 else 40)
     return case
 
+import cases_full  # noqa: E402,F401  registers the full-length cases
+
 
 # WRITING
 
