@@ -316,7 +316,8 @@ where a budget or a report is wrong.
        frames end together, seven phases, decisions after 1.2 to 2 us).
        Failed on the old RTL (frames of port 0 dropped, requests out of
        step), passes now with all 539 frames forwarded, a longest wait of
-       1347 cycles and up to 17 records held. No top-level case yet.
+       1347 cycles and up to 17 records held. Top level:
+       ``bus_wait_line_rate_*`` (longest wait 1344 cycles, no loss) passes.
    * - R33
      - A frame whose start delimiter arrives while the end beat of a cut frame
        still waits for receive FIFO room is skipped whole and counted nowhere.
@@ -327,7 +328,8 @@ where a budget or a report is wrong.
      - Unit: MAC ``fifo_full`` and ``frames`` count one pulse per skipped
        frame, and ingress ``drops`` and ``order`` count one RX_FIFO_FULL per
        pulse. The MAC tests failed on the old RTL (no pulse for 1 and for 15
-       skipped frames) and all pass now. No top-level case yet.
+       skipped frames) and all pass now. Top level: ``rx_fifo_full_*``
+       failed before the fix (18 frames lost without a count) and passes.
    * - R34
      - The full design misses core_clk by 0.35 ns on a path from the MAC of
        port 1 into the ingress orphan count, with no register at the
@@ -350,5 +352,35 @@ where a budget or a report is wrong.
      - high
      - The signal is declared before the port loop. Yosys no longer warns
        about an undriven ``req_taken``.
-     - Synthesis log of ``ingress_block``. The netlist smoke test that would
-       catch it is not built.
+     - Synthesis log of ``ingress_block``. The netlist smoke test
+       (``make netlist-smoke``) runs one short case on the netlist.
+   * - R36
+     - ``lk_ready`` and ``desc_wr_ready`` were gated by an asynchronously
+       asserted copy of the lookup reset. An assertion within the routing
+       skew of the ready nets before a core_clk edge could be taken by the
+       shell and refused by the core half, or the reverse, which loses a
+       request (the port waits for its decision for ever), repeats one (every
+       later frame of the port takes its predecessor's decision) or loses a
+       descriptor write.
+     - medium
+     - Ready is gated by a two-flop synchronizer of the lookup reset, so it
+       changes only on core_clk edges. It may stay high for the first two
+       edges of a lookup reset, where the core half, which is not in reset,
+       takes the transfer and answers it with LOOKUP_RESET or keeps the
+       descriptor write.
+     - Unit: lookup ``reset port sweep`` passes on both variants and checks
+       that ready is low from the third edge of a lookup reset. Top level:
+       ``reset_lookup_sweep_*`` passes. Zero-delay simulation cannot show the
+       skew race itself.
+   * - R37
+     - With one flattened synthesis run, the direct lookup engine's constant
+       second read address and unused second word were carried into the SRAM
+       controller, which came out 52 LUT4 and 360 FF in the direct variant
+       against 148 and 476 in the hashed one, so one shell placement could not
+       serve both variants.
+     - high
+     - Each shell unit is synthesized in its own Yosys run and the netlists
+       are joined as they are, so no constant crosses a unit boundary.
+     - ``make shell-names`` compares every shell unit's cell names across the
+       two variants and passes (u_sram 778 cells in both). It fails when a
+       unit differs.

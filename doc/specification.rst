@@ -533,16 +533,17 @@ port. When lookup_clk goes not-ready it stops popping the decision crossing,
 holds ``lk_ready`` low and answers each outstanding request in order with a
 LOOKUP_RESET drop.
 
-``lk_ready`` and ``desc_wr_ready`` see the lookup reset through a reset
-synchronizer of their own in core_clk, which asserts together with
-``lookup_rst_n`` and releases on core_clk. Both ports are therefore low from
-the assertion itself, and no request or descriptor write is accepted at any
-core_clk edge while the engine is in reset. The crossings see the reset two
-core_clk edges later, so a request accepted before the assertion is still
-answered, with its decision or with LOOKUP_RESET. Note that an assertion that
-falls within the routing skew of the ready nets before a core_clk edge can be
-resolved differently by the shell and by the core half, as with any
-asynchronous input.
+``lk_ready`` and ``desc_wr_ready`` see the lookup reset through a two-flop
+synchronizer in core_clk, so they change only on core_clk edges and the shell
+and the core half always agree about a transfer. The logic behind both ports is
+the core half, which runs on core_clk and is not in reset. Ready can stay high
+for the first two core_clk edges after ``lookup_rst_n`` asserts (three when the
+first stage misses the assertion), and never later. A request accepted then is
+counted as outstanding and answered with LOOKUP_RESET, and a descriptor write
+accepted then is kept as below. An earlier version gated ready with an
+asynchronously asserted reset, which could be resolved differently by the shell
+and by the core half within the routing skew of the ready nets, and so lose or
+repeat a request (design review R36).
 
 An accepted descriptor write is kept in the core half until the engine reports
 that it has written it, by toggling a flag that crosses through a two-flop

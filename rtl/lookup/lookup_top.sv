@@ -8,7 +8,10 @@ module lookup_top
   input  logic          core_clk,
   input  logic          core_rst_n,
   input  logic          lookup_clk,
+  // The lookup reset is also sampled as data by the core_clk ports
+  /* verilator lint_off SYNCASYNCNET */
   input  logic          lookup_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // requests and decisions, core_clk
   input  logic          lk_valid,
@@ -128,13 +131,19 @@ module lookup_top
     if (core_live == 2'b01) core_epoch <= epoch_next(core_epoch);
 
   // LOOKUP RESET IN CORE_CLK
-  // The ports see the lookup reset through their own synchronizer, which
-  // asserts with lookup_rst_n and releases on core_clk. Ready falls on the
-  // assertion itself, so no transfer is taken at a later edge while the
-  // engine is in reset. The crossings still take two edges to see it.
+  // The ports see the lookup reset through a two-flop synchronizer, so ready
+  // changes only on core_clk edges and every register that decides a transfer
+  // sees the same value. An asynchronous gate would let the shell and this
+  // block disagree about a transfer taken within the routing skew of the
+  // assertion. Ready can therefore stay high for the first two edges of a
+  // lookup reset. A request taken then is counted in pending and answered with
+  // LOOKUP_RESET, and a descriptor write taken then is saved and sent after the
+  // restart, both by this block in core_clk, which is not in reset.
   logic lookup_live;
 
-  reset_sync lookup_reset_at_core (.clk(core_clk), .arst_n(lookup_rst_n), .rst_n(lookup_live));
+  sync_bits #(.WIDTH(1)) sync_lookup_live (
+    .clk(core_clk), .rst_n(core_rst_n), .in(lookup_rst_n), .out(lookup_live)
+  );
 
   // ENGINE STATE
   // The engine is down while any crossing end here is not running. A
