@@ -301,3 +301,15 @@ where a budget or a report is wrong.
        flip-flop's input. Without the flip-flop they differ by 9 LUT4s and
        the check fails. The whole shell has not been compared across the
        variants.
+   * - R32
+     - A core_clk reset that asserted in the cycle after an RW_COMMIT was
+       accepted cleared the staged rewrite write, so the acknowledged commit
+       was never written and the host was not told.
+     - medium
+     - The egress staging registers for rewrite commits have no reset. A
+       commit accepted before reset is written in the next cycle, as SRAM
+       words and imposition commits are (R7, R25).
+     - Unit: egress ``commit_reset`` sweeps the reset from 16 ns before to
+       24 ns after the acceptance edge in 2 ns steps and checks the table
+       entry, and passes. The old staging fails it at 0 to 6 ns after the
+       edge.

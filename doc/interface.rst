@@ -656,12 +656,11 @@ core_clk access is in progress                 dropped with HOST_OVERRUN if it i
 A core_clk reset and an access raised but not  The access waits through the reset and is served
 yet acknowledged                               again after it. SRAM words and commits are
                                                written from the same staged data.
-A core_clk reset and an access already         Not repeated. SRAM words and IMP_COMMIT complete
-acknowledged                                   through the reset. An RW_COMMIT is lost if the
-                                               reset asserts in the cycle after it was
-                                               accepted, and a DESC_COMMIT is lost if the reset
-                                               asserts before the engine has taken it from the
-                                               request crossing. Neither loss is flagged. (a)
+A core_clk reset and an access already         Not repeated. SRAM words, IMP_COMMIT and
+acknowledged                                   RW_COMMIT complete through the reset. A
+                                               DESC_COMMIT is lost if the reset asserts before
+                                               the engine has taken it from the request
+                                               crossing, and the loss is not flagged. (a)
 A lookup_clk reset and a DESC_COMMIT           A commit accepted in the first two core_clk
                                                cycles after the reset asserts, or accepted
                                                earlier and not yet taken by the engine, is lost

@@ -257,7 +257,8 @@ rx_clk[p]      The port's partial frame is dropped and counted as RX_ABORT. The
 core_clk       Every ingress buffer, egress queue and decision queue is
                cleared, and frames in them are lost without counting. Accepted
                SRAM writes complete first. An accepted imposition commit writes
-               all four words of its entry through the reset. All crossings to
+               all four words of its entry through the reset, and an accepted
+               rewrite commit is written in the cycle after it. All crossings to
                rx_clk, lookup_clk and reg_clk restart, and the lookup engine
                frees every context. Every receive side is held in reset until
                its clock has been qualified again (16 windows, 131 us), while

@@ -223,11 +223,16 @@ module egress_block
   // REWRITE COMMITS
   // A commit is staged and written in the next cycle, when the port's reader
   // does not pop. Each port has its own registered write enable, because the
-  // tables are spread over the device.
-  logic             staged_valid, running;
-  logic [PORTS-1:0] staged_write;
-  logic [8:0]       staged_index;
-  rewrite_entry_t   staged_entry;
+  // tables are spread over the device. The staging registers have no reset, so
+  // a commit that was accepted is written even if reset asserts before its
+  // write cycle. They start at zero after configuration.
+  logic             running;
+  /* verilator lint_off PROCASSINIT */
+  logic             staged_valid = 1'b0;
+  logic [PORTS-1:0] staged_write = '0;
+  logic [8:0]       staged_index = '0;
+  rewrite_entry_t   staged_entry = '0;
+  /* verilator lint_on PROCASSINIT */
 
   // Commits are refused in reset and in the cycle after it.
   always_ff @(posedge clk or negedge rst_n)
@@ -236,21 +241,15 @@ module egress_block
 
   assign rw_wr_ready = running && !staged_valid;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      staged_valid <= 1'b0;
-      staged_write <= '0;
-      staged_index <= '0;
-      staged_entry <= '0;
-    end else begin
-      staged_valid <= rw_wr_valid && rw_wr_ready;
-      for (int p = 0; p < PORTS; p++)
-        staged_write[p] <= rw_wr_valid && rw_wr_ready && rw_wr_port == 3'(p);
-      if (rw_wr_ready) begin
-        staged_index <= rw_wr_index;
-        staged_entry <= rw_wr_data;
-      end
+  always_ff @(posedge clk) begin
+    staged_valid <= rw_wr_valid && rw_wr_ready;
+    for (int p = 0; p < PORTS; p++)
+      staged_write[p] <= rw_wr_valid && rw_wr_ready && rw_wr_port == 3'(p);
+    if (rw_wr_ready) begin
+      staged_index <= rw_wr_index;
+      staged_entry <= rw_wr_data;
     end
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     // A whole element is copied because Icarus cannot select a member of an array element here.

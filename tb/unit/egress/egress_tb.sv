@@ -816,6 +816,56 @@ module egress_tb;
     end_test();
   endtask
 
+  // COMMIT THROUGH RESET
+  // A commit is accepted and reset falls at a sweep of times from two cycles
+  // before the acceptance to three after it. An accepted commit must be in the
+  // table after the reset, and one that was not accepted must leave the old entry.
+  task automatic test_commit_reset();
+    rewrite_entry_t old_entry = random_entry(ET_IPV4, 1'b0);
+    rewrite_entry_t new_entry, seen;
+    int accepted_at, reset_at, accepted_count = 0;
+    begin_test("commit_reset");
+    for (int offset = -16; offset <= 24; offset += 2) begin
+      new_entry = ~old_entry;
+      write_rewrite(3, 40, old_entry);
+      end_writes();
+      accepted_at = -1;
+      reset_at    = -1;
+      @(negedge clk);
+      fork
+        begin
+          repeat (2) @(negedge clk);
+          rw_wr_valid = 1'b1;
+          rw_wr_port  = 3'd3;
+          rw_wr_index = 9'd40;
+          rw_wr_data  = new_entry;
+          do @(posedge clk); while (!rw_wr_ready && rst_n);
+          if (rw_wr_ready) accepted_at = int'($time);
+          #1 rw_wr_valid = 1'b0;
+        end
+        begin
+          #(20 + offset) rst_n = 1'b0;
+          reset_at = int'($time);
+          #20 rst_n = 1'b1;
+        end
+      join
+      repeat (4) @(posedge clk);
+      seen = dut.g_port[3].u_port.rewrites[40];
+      if (accepted_at >= 0) begin
+        accepted_count++;
+        if (seen !== new_entry)
+          fail($sformatf("commit accepted at %0d ns, reset at %0d ns: entry %h, expected the new %h",
+                         accepted_at, reset_at, seen, new_entry));
+      end else if (seen !== old_entry)
+        fail($sformatf("commit refused, reset at %0d ns: entry %h, expected the old %h", reset_at, seen, old_entry));
+      old_entry = seen;
+      $display("reset %0d ns from the acceptance edge: %s", offset, accepted_at >= 0 ? "accepted" : "refused");
+    end
+    $display("%0d of 21 reset times after the acceptance", accepted_count);
+    if (accepted_count == 0 || accepted_count == 21) fail("the sweep must cover both sides of the acceptance");
+    end_test();
+  endtask
+
   // MAIN
   initial begin
     string only;
@@ -842,6 +892,7 @@ module egress_tb;
     if (only == "all" || only == "admission") test_admission();
     if (only == "all" || only == "fence")     test_fence();
     if (only == "all" || only == "reset")     test_reset();
+    if (only == "all" || only == "commit_reset") test_commit_reset();
 
     if (errors != 0) $fatal(1, "egress_tb: %0d errors", errors);
     $display("egress_tb: all checks passed");
