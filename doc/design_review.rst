@@ -313,3 +313,14 @@ where a budget or a report is wrong.
        24 ns after the acceptance edge in 2 ns steps and checks the table
        entry, and passes. The old staging fails it at 0 to 6 ns after the
        edge.
+   * - R33
+     - A reg_clk reset while CS# was low left the SPI slave expecting a
+       command, so the rest of the cut transaction was decoded as a new one
+       and could write a register.
+     - medium
+     - CS# leaves its synchronizer low after reset, and the slave ignores SCK
+       until it has sampled CS# high.
+     - Unit: host ``tb_host_block`` resets reg_clk after two bytes with CS#
+       held low, then clocks a whole SCRATCH write, and checks that SCRATCH
+       keeps its reset value and that the next framed write works. Passes.
+       The old slave fails it with SCRATCH reading 0xBAD0BAD0.

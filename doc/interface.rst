@@ -685,9 +685,9 @@ A core_clk reset and a counter read            An access not yet acknowledged is
 A reg_clk reset and an access already raised   It completes whole in core_clk. The data of a
 towards core_clk                               read are lost with the transaction.
 A reg_clk reset and the SPI transaction in     The transaction is abandoned. Bits that the host
-progress                                       clocks after the reset while CS# stays low are
-                                               taken as a new command, so the host must raise
-                                               CS# and repeat the transaction. (a)
+progress                                       clocks after the reset are ignored until CS# has
+                                               been high for at least 40 ns, so the host must
+                                               raise CS# and repeat the transaction.
 A reg_clk reset and an MDIO frame              The frame stops where it is, MDIO is released
                                                and no completion is signalled. (a)
 A reg_clk reset and SRAM_DONE                  SRAM_DONE restarts at zero and counts only words

@@ -270,7 +270,8 @@ lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
                decision with reason LOOKUP_RESET and are counted. Descriptors
                are kept, and a descriptor write accepted before the reset is
                written after it.
-reg_clk        The SPI transaction in progress is abandoned. SCRATCH,
+reg_clk        The SPI transaction in progress is abandoned, and SCK is
+               ignored until CS# has been seen high. SCRATCH,
                IRQ_STATUS, IRQ_ENABLE, PHY_CONTROL and SRAM_DONE are cleared.
                A register access already raised towards core_clk completes
                whole or not at all.

@@ -35,9 +35,11 @@ module spi_slave (
   } phase_e;
 
   // PIN SYNCHRONIZERS
+  // CS# leaves reset low, so only a high really sampled from the pin frames the
+  // first transaction after a reset.
   logic sck, cs_n, mosi, sck_last, sck_rise;
 
-  sync_bits #(.WIDTH(3), .RESET_VALUE(3'b010)) u_sync (
+  sync_bits #(.WIDTH(3), .RESET_VALUE(3'b000)) u_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .in    ({spi_sck, spi_cs_n, spi_mosi}),
@@ -56,6 +58,7 @@ module spi_slave (
   logic [31:0] fetched;
   logic [31:0] word_in;
   logic        last_bit;
+  logic        framed;   // CS# seen high since reset
 
   assign word_in  = {shift_in[30:0], mosi};
   assign last_bit = sck_rise && bit_count == 5'd31;
@@ -73,7 +76,7 @@ module spi_slave (
     need_access = 1'b0;
     need_write  = 1'b0;
     need_addr   = address;
-    if (sck_rise && !cs_n)
+    if (sck_rise && !cs_n && framed)
       case (phase)
         PHASE_ADDRESS: if (bit_count == 5'd15 && is_read) begin
           need_access = 1'b1;
@@ -91,6 +94,7 @@ module spi_slave (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sck_last       <= 1'b0;
+      framed         <= 1'b0;
       phase          <= PHASE_COMMAND;
       bit_count      <= '0;
       shift_in       <= '0;
@@ -119,7 +123,11 @@ module spi_slave (
       if (read_valid) fetched <= read_data;
 
       // BIT ENGINE
-      if (cs_n) begin
+      // After a reset with CS# low the bits belong to a transaction whose start
+      // was lost, so they are ignored until CS# rises.
+      if (cs_n) framed <= 1'b1;
+
+      if (cs_n || !framed) begin
         phase     <= PHASE_COMMAND;
         bit_count <= '0;
       end else if (sck_rise) begin

@@ -399,6 +399,26 @@ module tb_host_block;
     write_reg(REG_SRAM_STATUS, 32'h1);
     expect_reg(REG_SRAM_STATUS, 32'h0, 32'h1);
 
+    // REG_CLK RESET WITHIN A TRANSACTION
+    // Bits clocked after the reset while CS# stays low must be ignored until CS#
+    // has been seen high, so a complete write command sent then has no effect.
+    write_reg(REG_SCRATCH, 32'h1234_ABCD);
+    spi_cs_n = 1'b0;
+    #(SCK_HALF);
+    spi_byte(8'h02);
+    spi_byte(8'h00);
+    reg_rst_n = 1'b0;
+    #60000 reg_rst_n = 1'b1;
+    #200000;
+    spi_byte(8'h02);
+    spi_byte(8'h00);
+    spi_byte(8'h02);
+    spi_word(32'hBAD0_BAD0, words[0]);
+    spi_end();
+    expect_reg(REG_SCRATCH, 32'h0, '1);
+    write_reg(REG_SCRATCH, 32'h600D_600D);
+    expect_reg(REG_SCRATCH, 32'h600D_600D, '1);
+
     // REG_CLK RESET ACROSS A HANDSHAKE
     for (int delay = 0; delay <= 400000; delay += 5000) reg_reset_point(delay);
 
