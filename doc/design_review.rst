@@ -324,3 +324,15 @@ where a budget or a report is wrong.
        held low, then clocks a whole SCRATCH write, and checks that SCRATCH
        keeps its reset value and that the next framed write works. Passes.
        The old slave fails it with SCRATCH reading 0xBAD0BAD0.
+   * - R34
+     - A fence request held for SRAM words was cleared by a core_clk reset
+       without raising IRQ bit 0, so a host waiting for the fence interrupt
+       before freeing an old index waited for ever.
+     - medium
+     - The host block raises the fence event when a held request is cut by
+       the reset, as a busy fence already did. The reset loses every frame
+       the fence would wait for, so the fence is complete.
+     - Unit: host ``tb_host_block`` holds a fence behind a pending SRAM word,
+       resets core_clk, and expects FENCE to read 0 and IRQ bit 0 set; it
+       does the same for a busy fence. Passes. The old host block fails the
+       held case with IRQ_STATUS reading 0.

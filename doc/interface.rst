@@ -671,11 +671,11 @@ A lookup_clk reset and lookup requests         A request accepted before the eng
                                                down, including in the first two core_clk
                                                cycles after the reset asserts, is answered with
                                                LOOKUP_RESET. Later requests wait.
-A core_clk reset and a FENCE request           A busy fence ends at the reset, bit 0 clears and
-                                               IRQ bit 0 is set. A request still held for SRAM
-                                               words is dropped, bit 0 clears and no IRQ is
-                                               set. Every frame in flight is lost in that reset,
-                                               so no frame is left unfenced. (a)
+A core_clk reset and a FENCE request           A busy fence and a request still held for SRAM
+                                               words both end at the reset. Bit 0 clears and
+                                               IRQ bit 0 is set once. Every frame in flight is
+                                               lost in that reset, so no frame is left
+                                               unfenced, and the held words are still written.
 A core_clk reset and a counter read            An access not yet acknowledged is served again
                                                after the reset. SRAM_READS and SRAM_WAIT_MAX
                                                restart from zero, and LOOKUP_STATUS bits 5:0

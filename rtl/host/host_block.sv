@@ -185,9 +185,12 @@ module host_block
 
   // EVENTS FROM CORE_CLK
   // Toggles and the gray count of completed SRAM words survive every reset, so no
-  // reset on either side can fake an event.
+  // reset on either side can fake an event. A fence still held for SRAM words
+  // ends at a core_clk reset like a busy one, and raises the same event, because
+  // the reset loses every frame that the fence would wait for.
   /* verilator lint_off PROCASSINIT */
   logic       fence_toggle = 1'b0, clock_toggle = 1'b0, fence_busy_last = 1'b0;
+  logic       fence_held_last = 1'b0;
   logic [3:0] done_binary = '0, done_gray = '0;
   (* async_reg = "true" *) logic [1:0] fence_sync = '0, clock_sync = '0;
   (* async_reg = "true" *) logic [3:0] done_meta = '0, done_stable = '0;
@@ -195,10 +198,12 @@ module host_block
   logic [3:0] done_seen = '0;
   /* verilator lint_on PROCASSINIT */
   logic [3:0] done_count;
+  logic       fence_waiting;
 
   always_ff @(posedge core_clk) begin
     fence_busy_last <= fence_busy;
-    fence_toggle    <= fence_toggle ^ (fence_busy_last && !fence_busy);
+    fence_held_last <= fence_waiting || fence_req;
+    fence_toggle    <= fence_toggle ^ ((fence_busy_last && !fence_busy) || (fence_held_last && !core_rst_n));
     clock_toggle    <= clock_toggle ^ (|clock_loss);
     done_binary     <= done_binary + {3'd0, sram_wr_done};
     done_gray       <= done_binary ^ (done_binary >> 1);
@@ -438,7 +443,6 @@ module host_block
   // A fence request waits until every SRAM word accepted before it is written,
   // because a switch word still queued would let a frame that starts after the
   // generation flip read the old result under the new generation.
-  logic fence_waiting;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin

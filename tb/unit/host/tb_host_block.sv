@@ -399,6 +399,39 @@ module tb_host_block;
     write_reg(REG_SRAM_STATUS, 32'h1);
     expect_reg(REG_SRAM_STATUS, 32'h0, 32'h1);
 
+    // FENCE HELD FOR SRAM WORDS ACROSS A CORE_CLK RESET
+    // The held request ends at the reset like a busy fence, with the interrupt.
+    write_reg(REG_IRQ_STATUS, 32'h1F);
+    write_reg(REG_IRQ_ENABLE, 32'h1);
+    sram_wr_pending = 1'b1;
+    write_reg(REG_FENCE, 32'h1);
+    expect_reg(REG_FENCE, 32'h1, '1);
+    if (irq_n !== 1'b1) fail("IRQ# asserted while the fence is held for SRAM words");
+    @(posedge core_clk) core_rst_n <= 1'b0;
+    #100000 sram_wr_pending = 1'b0;
+    @(posedge core_clk) core_rst_n <= 1'b1;
+    #1000000;
+    expect_reg(REG_FENCE, 32'h0, '1);
+    expect_reg(REG_IRQ_STATUS, 32'h1, 32'h1);
+    if (irq_n !== 1'b0) fail("IRQ# not asserted after a fence held for SRAM words met a core_clk reset");
+    write_reg(REG_IRQ_STATUS, 32'h1F);
+
+    // a busy fence, whose busy flag the egress clears in reset
+    write_reg(REG_FENCE, 32'h1);
+    expect_reg(REG_FENCE, 32'h1, '1);
+    if (!fence_busy) fail("fence not busy before the core_clk reset");
+    @(posedge core_clk) begin
+      core_rst_n <= 1'b0;
+      fence_busy <= 1'b0;
+    end
+    #100000;
+    @(posedge core_clk) core_rst_n <= 1'b1;
+    #1000000;
+    expect_reg(REG_FENCE, 32'h0, '1);
+    expect_reg(REG_IRQ_STATUS, 32'h1, 32'h1);
+    write_reg(REG_IRQ_STATUS, 32'h1F);
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+
     // REG_CLK RESET WITHIN A TRANSACTION
     // Bits clocked after the reset while CS# stays low must be ignored until CS#
     // has been seen high, so a complete write command sent then has no effect.
