@@ -336,3 +336,15 @@ where a budget or a report is wrong.
        resets core_clk, and expects FENCE to read 0 and IRQ bit 0 set; it
        does the same for a busy fence. Passes. The old host block fails the
        held case with IRQ_STATUS reading 0.
+   * - R35
+     - MDC was reg_clk / 20, exactly the 400 ns minimum period of clause 22,
+       so a reference 50 ppm fast gave 399.98 ns. The high phase was also
+       180 ns, not the 200 ns stated.
+     - low
+     - MDC is reg_clk / 22 with 11 cycles high and 11 low, 440 ns nominal and
+       439.96 ns at +100 ppm. The read sampling point moves with the rising
+       edge and the read margin grows to 66.9 ns.
+     - Unit: host ``tb_host_block`` measures every MDC period and phase of a
+       read frame and fails under 420.042 ns (420 ns at +100 ppm) or 160 ns.
+       Passes with 440, 220 and 220 ns. The old divider fails it with 400 ns.
+       The MDIO route figures were not taken again from a routed run.

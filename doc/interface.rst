@@ -235,7 +235,7 @@ inputs are ordinary core_clk paths and are timed by nextpnr.
 MDIO budget
 ~~~~~~~~~~~
 
-MDC is reg_clk / 20, 400 ns with 200 ns high and low. MDC, MDIO and the MDIO
+MDC is reg_clk / 22, 440 ns with 220 ns high and low. MDC, MDIO and the MDIO
 output enable are driven from reg_clk registers through one LUT each, on fabric
 routes. MDIO changes on the reg_clk edge that lowers MDC, and read data are
 taken through the two-flop synchronizer one reg_clk cycle before MDC rises.
@@ -247,21 +247,26 @@ reg_clk edge to MDC pad input, routed                        4.38 to 6.04 ns
 reg_clk edge to MDIO pad input, data and enable, routed      4.09 to 6.89 ns
 output buffer, LVCMOS25                                      1.77 to 1.94 ns
 MDIO change against falling MDC at the pins                  2.7 ns at most
-MDIO setup and hold at rising MDC (10 ns* required)          196 ns each
+MDIO setup and hold at rising MDC (10 ns* required)          217 ns each
 PHY read data valid after MDC rises at the PHY               300 ns* at most
 MDIO pad to synchronizer, routed, with input buffer          3.6 to 4.3 ns
-read data seen at the pin, after MDC leaves its register     335.6 ns or later
+read data seen at the pin, after MDC leaves its register     375.7 ns or later
 read data valid at the pin, after the same edge              308.8 ns at most
-read margin                                                  26.8 ns
+read margin                                                  66.9 ns
 ===========================================================  ===================
 
-The read line counts 380 ns from the edge that raises MDC to the sampling edge,
-less two synchronizer cycles (40 ns) and the slowest input route and buffer
-(4.3 ns). The PHY's 300 ns* counts from MDC at its pin, 8.3 ns after that edge
-with 0.5 ns* of board, and another 0.5 ns* of board brings the data back.
-With a reference 50 ppm* fast, MDC is 399.98 ns, 0.02 ns under the 400 ns
-minimum period of clause 22. PHYs accept far faster MDC, but the figure is
-outside the standard.
+Setup and hold are each half period less the 2.7 ns by which MDIO can move
+against MDC at the pins. The read line counts 420 ns from the edge that raises
+MDC to the sampling edge, less two synchronizer cycles (40 ns) and the slowest
+input route and buffer (4.3 ns). The PHY's 300 ns* counts from MDC at its pin,
+8.3 ns after that edge with 0.5 ns* of board, and another 0.5 ns* of board
+brings the data back.
+
+The period leaves margin for the reference. With reg_clk 100 ppm* fast, MDC is
+439.96 ns, 40 ns above the 400 ns minimum of clause 22, and each phase is
+219.98 ns against 160 ns. The route and buffer figures are those of the routed
+run with reg_clk / 20. The divider changes only the counter compare, not the
+output registers, and a new routed run has not been taken.
 
 Host SPI port
 -------------

@@ -736,8 +736,9 @@ MDIO
 ~~~~
 
 One clause 22 master serves the two PHY sides, one frame at a time. MDC is
-reg_clk / 20 (2.5 MHz). A frame has 32 preamble bits and 32 frame bits, so it
-takes 25.6 us. MDIO changes after the falling MDC edge and read data are
+reg_clk / 22 (2.27 MHz), so it stays above the 400 ns minimum period of clause 22
+with a fast reference. A frame has 32 preamble bits and 32 frame bits, so it
+takes 28.16 us. MDIO changes after the falling MDC edge and read data are
 sampled one reg_clk cycle before the rising edge. A write to MDIO_COMMAND
 starts a frame on the side that its bit 27 selects, and it is ignored while a
 frame is busy. Completion sets IRQ bit 3, and MDIO_STATUS holds the data of

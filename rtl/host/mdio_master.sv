@@ -17,11 +17,13 @@ module mdio_master (
   inout  wire  [1:0]  mdio
 );
 
-  // MDC is clk / 20, high for the second half of each period. MDIO changes with the
-  // falling edge and read data are sampled one cycle before the rising edge.
-  localparam int PERIOD = 20;
-  localparam logic [4:0] RISE_COUNT   = 5'(PERIOD / 2);
-  localparam logic [4:0] SAMPLE_COUNT = 5'(PERIOD / 2 - 1);
+  // MDC is clk / 22, high for the second half of each period. MDIO changes with the
+  // falling edge and read data are sampled one cycle before the rising edge. The
+  // period is 440 ns at 50 MHz, so a fast reference still leaves it well above
+  // the 400 ns minimum of clause 22.
+  localparam int PERIOD = 22;
+  localparam logic [4:0] RISE_COUNT   = 5'(PERIOD / 2 - 1);
+  localparam logic [4:0] SAMPLE_COUNT = 5'(PERIOD / 2 - 2);
 
   logic [4:0]  divider;
   logic [5:0]  bit_index;             // 0 to 31 preamble, 32 to 63 frame

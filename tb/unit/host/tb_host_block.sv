@@ -228,6 +228,22 @@ module tb_host_block;
       fail($sformatf("%s: port %0d source MAC %h, expected %h", when, port, checked_port.mac, value));
   endtask
 
+  // MDC PERIOD
+  // Clause 22 asks for at least 400 ns, and the design keeps 420 ns with reg_clk
+  // 100 ppm fast, so at the nominal reg_clk the period must be 420.042 ns or more.
+  longint mdc_rise = 0, mdc_fall = 0, mdc_period_min = 0, mdc_high_min = 0, mdc_low_min = 0;
+
+  always @(posedge mdc[1]) begin
+    if (mdc_rise != 0 && (mdc_period_min == 0 || $time - mdc_rise < mdc_period_min)) mdc_period_min = $time - mdc_rise;
+    if (mdc_fall != 0 && (mdc_low_min == 0 || $time - mdc_fall < mdc_low_min)) mdc_low_min = $time - mdc_fall;
+    mdc_rise = $time;
+  end
+
+  always @(negedge mdc[1]) begin
+    if (mdc_high_min == 0 || $time - mdc_rise < mdc_high_min) mdc_high_min = $time - mdc_rise;
+    mdc_fall = $time;
+  end
+
   // MDIO PHY ON THE RIGHT SIDE
   // It answers every read with 0xBEEF and records the last frame it saw.
   logic [63:0] mdio_frame;
@@ -384,6 +400,9 @@ module tb_host_block;
     write_reg(REG_MDIO_COMMAND, {4'd0, 1'b1, 1'b1, 5'd3, 5'd2, 16'd0});
     #30000000;
     expect_reg(REG_MDIO_STATUS, 32'h0000_BEEF, '1);
+    $display("MDC period %0d ps, high %0d ps, low %0d ps at least", mdc_period_min, mdc_high_min, mdc_low_min);
+    if (mdc_period_min < 420042 || mdc_high_min < 160000 || mdc_low_min < 160000)
+      fail("MDC period under 420 ns at reg_clk +100 ppm, or a phase under 160 ns");
     expect_reg(REG_IRQ_STATUS, 32'h8, '1);
     write_reg(REG_IRQ_STATUS, 32'h1F);
 
