@@ -375,8 +375,9 @@ Address  Name                Type  Content
 0x0046   IMP_COMMIT          WO    commits the staged imposition entry
 0x0050   LOOKUP_STATUS       RO    [5:0] contexts in use, [13:8] peak since last read
 0x0051   LOOKUP_STALE        RO    SRAM responses discarded as stale
-0x0052   SRAM_READS          RO    SRAM reads issued
-0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles
+0x0052   SRAM_READS          RO    SRAM reads issued since core_clk reset
+0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles since
+                                   core_clk reset
 0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
                                    [13:8] table of the top label
 0x0101   PORT_MAC_LOW        RW    (+ 16 x port) staged source MAC bits 31:0
@@ -682,11 +683,12 @@ A core_clk reset and a FENCE request           A busy fence and a request still 
                                                lost in that reset, so no frame is left
                                                unfenced, and the held words are still written.
 A core_clk reset and a counter read            An access not yet acknowledged is served again
-                                               after the reset. SRAM_READS and SRAM_WAIT_MAX
+                                               after the reset. EVENT, TUNNEL, LOOKUP_STALE
+                                               and SRAM_DONE keep their values, and updates in
+                                               flight are lost. SRAM_READS and SRAM_WAIT_MAX
                                                restart from zero, and LOOKUP_STATUS bits 5:0
                                                read 0 until the engine next hands over its
-                                               count. EVENT, TUNNEL and LOOKUP_STALE keep their
-                                               values, and updates in flight are lost.
+                                               count. See the note below.
 A reg_clk reset and an access already raised   It completes whole in core_clk. The data of a
 towards core_clk                               read are lost with the transaction.
 A reg_clk reset and the SPI transaction in     The transaction is abandoned. Bits that the host
@@ -698,3 +700,17 @@ A reg_clk reset and an MDIO frame              The frame stops where it is, MDIO
 A reg_clk reset and SRAM_DONE                  SRAM_DONE restarts at zero and counts only words
                                                completed after the reset ends.
 =============================================  ================================================
+
+The counters that keep their values through a core_clk reset are the ones the
+host accounts with: the per-port events, the per-tunnel packets and bytes, the
+stale responses and the completed SRAM words. SRAM_READS and SRAM_WAIT_MAX are
+performance figures of the SRAM controller and restart with it, which we keep
+because they describe the controller since it last started. The host must
+treat them as follows:
+
+* The count wraps after about 60 s at the hashed variant's 71 M reads/s, so
+  the host reads SRAM_READS more often than that and takes differences
+  modulo 2^32. A difference over an interval that contains a core_clk reset
+  is too small, and no register tells the host that the reset happened.
+* SRAM_WAIT_MAX holds the longest wait since the last core_clk reset, so a
+  wait before that reset is no longer seen.
