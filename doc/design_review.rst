@@ -348,3 +348,18 @@ where a budget or a report is wrong.
        read frame and fails under 420.042 ns (420 ns at +100 ppm) or 160 ns.
        Passes with 440, 220 and 220 ns. The old divider fails it with 400 ns.
        The MDIO route figures were not taken again from a routed run.
+   * - R36
+     - MISO was high impedance only inside host_block. Synthesis keeps a
+       high-impedance state only at a top-level port, so it dropped the
+       enable and the routed design drove the pin while CS# was high.
+     - medium
+     - host_block gives MISO data and an enable register set from the
+       synchronized CS#, and the top level drives the pin through a tristate
+       buffer. The pin is released at most 77.7 ns after CS# rises, with the
+       enable route assumed equal to the data route.
+     - The pin check with ``--netlist`` passes on the direct synthesis of
+       this change (MISO and both MDIO bits driven by ``$_TBUF_`` cells whose
+       enables are registers) and fails on the netlist before it ("spi_miso[0]:
+       not driven by a tristate buffer"). Unit: host ``tb_host_block`` fails
+       if MISO is still driven 80 ns after CS# rises, shown by tying the
+       enable high. Passes.

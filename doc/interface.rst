@@ -275,7 +275,9 @@ The host port is an SPI slave in mode 0 (SCK idle low, data sampled on the
 rising edge by both sides), most significant bit first, with SCK at most 10 MHz.
 It is oversampled by the 50 MHz reg_clk, so SCK must stay high and low for at
 least 40 ns each. MISO changes within 80 ns after the rising SCK edge that
-sampled the previous bit and is high impedance while CS# is high.
+sampled the previous bit. It is driven from at most 80 ns after CS# falls and
+is high impedance from at most 80 ns after CS# rises, so another device on the
+line must wait that long before it drives MISO.
 
 ============  =================================================================
 Byte          Content
@@ -302,7 +304,8 @@ SPI timing budget
 SCK, CS# and MOSI pass through one three-bit synchronizer in reg_clk, and the
 slave takes MOSI in the reg_clk cycle that first sees SCK high. The sampling
 edge therefore falls 0 to 20 ns after SCK reaches its synchronizer, and MOSI
-must be stable over that window. MISO is driven from a reg_clk register.
+must be stable over that window. MISO and its output enable are driven from
+reg_clk registers through a tristate buffer at the pin.
 
 ===========================================================  ===================
 Step                                                         Time
@@ -316,6 +319,7 @@ MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   29.0 ns
 CS# low before the first rising SCK                          21 ns required
 rising SCK at the pin to MISO at the pin                     78.1 ns at most
 MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      11.4 ns
+rising CS# at the pin to MISO released at the pin            77.7 ns* at most
 ===========================================================  ===================
 
 The MISO line adds the SCK route and buffer (8.5 ns), one cycle to catch the
@@ -326,9 +330,16 @@ nextpnr cannot give, so the 80 ns figure is tight. CS# needs one reg_clk cycle
 of lead because its synchronizer may resolve one cycle later than SCK's, and
 its route was up to 0.5 ns longer than SCK's.
 
-The routed design drives MISO at all times. ``spi_miso`` is declared as a
-plain output, so synthesis drops its high-impedance state, and the pin is
-not high impedance while CS# is high as stated above.
+The output enable follows CS# by the same steps as MISO follows SCK. CS#
+reaches its synchronizer in 8.1 ns with the buffer, and then takes one cycle
+to catch, two through the synchronizer and the enable register (60 ns). The
+route from the enable register to the pad's tristate input is assumed equal to
+the MISO data route (7.4 ns* and 2.2 ns*), because the routed run that gave the
+figures above had no enable. Synthesis keeps a high-impedance state only at a
+top-level port, so the buffer is placed in the top level. The pin check
+(``flow/check_pins.py`` with ``--netlist``) fails unless MISO and both MDIO
+pins are driven by a tristate buffer with a live enable in the synthesized
+netlist.
 
 Register map
 ------------

@@ -711,6 +711,9 @@ Host port
 The SPI slave runs in reg_clk, which oversamples SCK, CS# and MOSI through
 two-flop synchronizers. The protocol and register map are in the interface
 document. Registers 0x0000 to 0x000F live in reg_clk, all others in core_clk.
+MISO leaves through a tristate buffer in the top level, whose enable is a
+reg_clk register set from the synchronized CS#, so the pin is released while
+CS# is high.
 
 Accesses reach core_clk through a request and acknowledge handshake whose
 address and data are held stable and are never reset behind a raised request.

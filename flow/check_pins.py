@@ -17,6 +17,9 @@ CONFIG_FUNCTIONS = {"CSSPIN", "MOSI", "MISO", "D2", "D3"}
 
 CLOCK_PORTS = {"clk_ref": 25.0, "rgmii_rxc": 125.0}
 
+# Pins that must keep an output enable after synthesis
+TRISTATE_PORTS = {"spi_miso", "mdio"}
+
 
 def fail(errors, message):
     errors.append(message)
@@ -127,11 +130,34 @@ def expected_side(port, index):
     return "bottom"
 
 
+def check_tristates(path, errors):
+    module = json.load(open(path))["modules"].get("enping_top")
+    if module is None:
+        fail(errors, f"{path}: no enping_top module")
+        return
+    drivers = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] == "$_TBUF_":
+            drivers[cell["connections"]["Y"][0]] = (name, cell["connections"]["E"][0])
+        elif cell["type"] == "TRELLIS_IO":
+            drivers[cell["connections"]["B"][0]] = (name, cell["connections"].get("T", ["0"])[0])
+    for port in sorted(TRISTATE_PORTS):
+        if port not in module["ports"]:
+            fail(errors, f"{port}: not a port of the synthesized enping_top")
+            continue
+        for index, bit in enumerate(module["ports"][port]["bits"]):
+            if bit not in drivers:
+                fail(errors, f"{port}[{index}]: not driven by a tristate buffer in {path}")
+            elif not isinstance(drivers[bit][1], int):
+                fail(errors, f"{port}[{index}]: the enable of {drivers[bit][0]} is tied to {drivers[bit][1]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lpf")
     parser.add_argument("top")
     parser.add_argument("--iodb", default=IODB)
+    parser.add_argument("--netlist", help="synthesized JSON, to check that tristate pins kept their enables")
     args = parser.parse_args()
 
     errors = []
@@ -189,6 +215,10 @@ def main():
     for name, (port, _, _) in bits.items():
         if port in CLOCK_PORTS and frequency.get(name) != [CLOCK_PORTS[port]]:
             fail(errors, f"{name}: needs one FREQUENCY of {CLOCK_PORTS[port]} MHz")
+
+    # OUTPUT ENABLES
+    if args.netlist:
+        check_tristates(args.netlist, errors)
 
     for message in errors:
         print(f"check_pins: {message}")

@@ -31,6 +31,7 @@ module host_block
   input  logic               spi_cs_n,
   input  logic               spi_mosi,
   output logic               spi_miso,
+  output logic               spi_miso_enable,
   output logic               irq_n,
   output logic [1:0]         mdc,
   inout  wire  [1:0]         mdio,
@@ -117,19 +118,20 @@ module host_block
   spi_slave u_spi (
     .clk            (reg_clk),
     .rst_n          (reg_rst_n),
-    .spi_sck        (spi_sck),
-    .spi_cs_n       (spi_cs_n),
-    .spi_mosi       (spi_mosi),
-    .spi_miso       (spi_miso),
-    .access_valid   (access_valid),
-    .access_dropped (access_dropped),
-    .access_write   (access_write),
-    .access_addr    (access_addr),
-    .access_wdata   (access_wdata),
-    .remote_busy    (remote_busy),
-    .remote_reading (remote_reading),
-    .read_valid     (read_valid),
-    .read_data      (read_data)
+    .spi_sck         (spi_sck),
+    .spi_cs_n        (spi_cs_n),
+    .spi_mosi        (spi_mosi),
+    .spi_miso        (spi_miso),
+    .spi_miso_enable (spi_miso_enable),
+    .access_valid    (access_valid),
+    .access_dropped  (access_dropped),
+    .access_write    (access_write),
+    .access_addr     (access_addr),
+    .access_wdata    (access_wdata),
+    .remote_busy     (remote_busy),
+    .remote_reading  (remote_reading),
+    .read_valid      (read_valid),
+    .read_data       (read_data)
   );
 
   logic local_access, local_write, local_read, remote_start;

@@ -8,6 +8,7 @@ module spi_slave (
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
+  output logic        spi_miso_enable, // drives the pin's tristate buffer
 
   // register accesses
   output logic        access_valid,    // one-cycle pulse
@@ -93,8 +94,9 @@ module spi_slave (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      sck_last       <= 1'b0;
-      framed         <= 1'b0;
+      sck_last        <= 1'b0;
+      spi_miso_enable <= 1'b0;
+      framed          <= 1'b0;
       phase          <= PHASE_COMMAND;
       bit_count      <= '0;
       shift_in       <= '0;
@@ -109,7 +111,8 @@ module spi_slave (
       access_addr    <= '0;
       access_wdata   <= '0;
     end else begin
-      sck_last       <= sck;
+      sck_last        <= sck;
+      spi_miso_enable <= !cs_n && framed;
       access_valid   <= need_access && !busy;
       access_dropped <= need_access && busy;
 
@@ -170,6 +173,6 @@ module spi_slave (
       end
     end
 
-  assign spi_miso = spi_cs_n ? 1'bz : shift_out[31];
+  assign spi_miso = shift_out[31];
 
 endmodule

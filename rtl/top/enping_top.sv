@@ -24,7 +24,7 @@ module enping_top
   input  logic        spi_sck,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
+  output wire         spi_miso,
   output logic        irq_n
 );
 
@@ -262,6 +262,12 @@ module enping_top
     .sram_dq        (sram_dq)
   );
 
+  // MISO is high impedance while CS# is high. The buffer sits in the top level,
+  // because synthesis keeps a high-impedance state only at a top-level port.
+  logic spi_miso_data, spi_miso_enable;
+
+  assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
+
   host_block u_host (
     .reg_clk             (reg_clk),
     .reg_rst_n           (reg_rst_n),
@@ -271,7 +277,8 @@ module enping_top
     .spi_sck             (spi_sck),
     .spi_cs_n            (spi_cs_n),
     .spi_mosi            (spi_mosi),
-    .spi_miso            (spi_miso),
+    .spi_miso            (spi_miso_data),
+    .spi_miso_enable     (spi_miso_enable),
     .irq_n               (irq_n),
     .mdc                 (mdc),
     .mdio                (mdio),

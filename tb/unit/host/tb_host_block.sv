@@ -25,6 +25,7 @@ module tb_host_block;
   // DUT
   logic spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
   wire  spi_miso;
+  logic spi_miso_data, spi_miso_enable;
   logic irq_n;
   logic [1:0] mdc, phy_reset_n;
   wire  [1:0] mdio;
@@ -49,9 +50,11 @@ module tb_host_block;
   logic [11:0] stat_rd_index;
   logic [39:0] stat_rd_bytes = '0;
 
+  assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
+
   host_block dut (
     .reg_clk, .reg_rst_n, .core_clk, .core_rst_n, .hashed_variant(1'b1),
-    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n, .mdc, .mdio, .phy_reset_n,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(spi_miso_data), .spi_miso_enable, .irq_n, .mdc, .mdio, .phy_reset_n,
     .port_cfg, .clock_good, .rx_in_reset, .clock_loss,
     .sram_wr_valid, .sram_wr_ready, .sram_wr_addr, .sram_wr_data, .sram_wr_done, .sram_wr_pending,
     .sram_reads_issued(32'h1234_5678), .sram_write_wait_max(16'd42),
@@ -110,8 +113,24 @@ module tb_host_block;
   always @(posedge spi_sck) last_rise = $time;
   always @(spi_cs_n) last_rise = 0;
   always @(spi_miso)
-    if (!spi_cs_n && $time - last_rise > 80000 && last_rise != 0)
+    if (!spi_cs_n && spi_miso !== 1'bz && $time - last_rise > 80000 && last_rise != 0)
       fail($sformatf("MISO changed %0d ps after the rising edge", $time - last_rise));
+
+  // MISO RELEASE
+  // MISO must be high impedance within 80 ns after CS# rises and stay so.
+  longint released_late = 0, cs_rise = 0;
+
+  always @(posedge spi_cs_n) cs_rise = $time;
+
+  always @(posedge spi_cs_n) begin
+    #80000;
+    if (spi_cs_n && spi_miso !== 1'bz && released_late++ == 0)
+      fail("MISO still driven 80 ns after CS# rose");
+  end
+
+  always @(spi_miso)
+    if (spi_cs_n && spi_miso !== 1'bz && $time > 200000 && $time - cs_rise > 80000)
+      fail("MISO driven while CS# is high");
 
   // SPI MASTER
   logic [31:0] words [$];
