@@ -318,12 +318,18 @@ where a budget or a report is wrong.
        command, so the rest of the cut transaction was decoded as a new one
        and could write a register.
      - medium
-     - CS# leaves its synchronizer low after reset, and the slave ignores SCK
-       until it has sampled CS# high.
+     - CS# is synchronized without reset, and a framing flag follows it
+       while reset is asserted and then stays set once CS# has been high. The
+       slave ignores SCK while the flag is clear. A first version cleared the
+       flag in reset and also ignored a transaction whose CS# fell in the first
+       reg_clk cycle out of reset, which ``first_access_reg_direct`` and
+       ``first_access_reg_hashed`` caught.
      - Unit: host ``tb_host_block`` resets reg_clk after two bytes with CS#
        held low, then clocks a whole SCRATCH write, and checks that SCRATCH
-       keeps its reset value and that the next framed write works. Passes.
-       The old slave fails it with SCRATCH reading 0xBAD0BAD0.
+       keeps its reset value and that the next framed write works. It also
+       starts a SCRATCH write 1 ns after the reset is released at a reg_clk
+       edge and reads it back. Both pass. The old slave fails the first with
+       SCRATCH reading 0xBAD0BAD0, and the first version fails the second.
    * - R34
      - A fence request held for SRAM words was cleared by a core_clk reset
        without raising IRQ bit 0, so a host waiting for the fence interrupt

@@ -271,7 +271,9 @@ lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
                are kept, and a descriptor write accepted before the reset is
                written after it.
 reg_clk        The SPI transaction in progress is abandoned, and SCK is
-               ignored until CS# has been seen high. SCRATCH,
+               ignored until CS# has been seen high. A transaction whose CS#
+               falls after the reset ends is served, if CS# was high at the
+               end of the reset. SCRATCH,
                IRQ_STATUS, IRQ_ENABLE, PHY_CONTROL and SRAM_DONE are cleared.
                A register access already raised towards core_clk completes
                whole or not at all.

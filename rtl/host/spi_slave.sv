@@ -36,16 +36,32 @@ module spi_slave (
   } phase_e;
 
   // PIN SYNCHRONIZERS
-  // CS# leaves reset low, so only a high really sampled from the pin frames the
-  // first transaction after a reset.
+  // CS# is synchronized without reset, so it follows the pin during a reset too.
   logic sck, cs_n, mosi, sck_last, sck_rise;
 
-  sync_bits #(.WIDTH(3), .RESET_VALUE(3'b000)) u_sync (
+  sync_bits #(.WIDTH(2)) u_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .in    ({spi_sck, spi_cs_n, spi_mosi}),
-    .out   ({sck, cs_n, mosi})
+    .in    ({spi_sck, spi_mosi}),
+    .out   ({sck, mosi})
   );
+
+  sync_bits u_cs_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .in    (spi_cs_n),
+    .out   (cs_n)
+  );
+
+  // FRAMING
+  // A transaction is framed once CS# has been high after the last reset began.
+  // The flag follows CS# while reset is asserted, so a transaction that starts in
+  // the first cycle out of reset is served, and one cut by the reset is ignored
+  // until CS# rises. The reset assertion reaches it as data, and a metastable
+  // value is overwritten in the next cycle of the reset.
+  logic framed;
+
+  always_ff @(posedge clk) framed <= cs_n || (framed && rst_n);
 
   assign sck_rise = sck && !sck_last;
 
@@ -59,7 +75,6 @@ module spi_slave (
   logic [31:0] fetched;
   logic [31:0] word_in;
   logic        last_bit;
-  logic        framed;   // CS# seen high since reset
 
   assign word_in  = {shift_in[30:0], mosi};
   assign last_bit = sck_rise && bit_count == 5'd31;
@@ -96,7 +111,6 @@ module spi_slave (
     if (!rst_n) begin
       sck_last        <= 1'b0;
       spi_miso_enable <= 1'b0;
-      framed          <= 1'b0;
       phase          <= PHASE_COMMAND;
       bit_count      <= '0;
       shift_in       <= '0;
@@ -126,10 +140,6 @@ module spi_slave (
       if (read_valid) fetched <= read_data;
 
       // BIT ENGINE
-      // After a reset with CS# low the bits belong to a transaction whose start
-      // was lost, so they are ignored until CS# rises.
-      if (cs_n) framed <= 1'b1;
-
       if (cs_n || !framed) begin
         phase     <= PHASE_COMMAND;
         bit_count <= '0;

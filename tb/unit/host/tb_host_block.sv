@@ -490,6 +490,14 @@ module tb_host_block;
     write_reg(REG_SCRATCH, 32'h600D_600D);
     expect_reg(REG_SCRATCH, 32'h600D_600D, '1);
 
+    // a transaction whose CS# falls in the first reg_clk cycle out of reset is served
+    @(negedge reg_clk) reg_rst_n = 1'b0;
+    #60000;
+    @(posedge reg_clk) reg_rst_n <= 1'b1;
+    #1000;
+    write_reg(REG_SCRATCH, 32'h0F1E_2D3C);
+    expect_reg(REG_SCRATCH, 32'h0F1E_2D3C, '1);
+
     // REG_CLK RESET ACROSS A HANDSHAKE
     for (int delay = 0; delay <= 400000; delay += 5000) reg_reset_point(delay);
 
