@@ -705,7 +705,9 @@ towards core_clk                               read are lost with the transactio
 A reg_clk reset and the SPI transaction in     The transaction is abandoned. Bits that the host
 progress                                       clocks after the reset are ignored until CS# has
                                                been high for at least 40 ns, so the host must
-                                               raise CS# and repeat the transaction.
+                                               raise CS# and repeat the transaction. A
+                                               transaction whose CS# was high at the end of the
+                                               reset is served from the first reg_clk cycle.
 A reg_clk reset and an MDIO frame              The frame stops where it is, MDIO is released
                                                and no completion is signalled. (a)
 A reg_clk reset and SRAM_DONE                  SRAM_DONE restarts at zero and counts only words
