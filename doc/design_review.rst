@@ -361,8 +361,8 @@ where a budget or a report is wrong.
      - medium
      - host_block gives MISO data and an enable register set from the
        synchronized CS#, and the top level drives the pin through a tristate
-       buffer. The pin is released at most 77.7 ns after CS# rises, with the
-       enable route assumed equal to the data route.
+       buffer. The pin is released at most 77.6 ns after CS# rises, with the
+       enable routed in 7.33 ns (direct, seed 1).
      - The pin check with ``--netlist`` passes on the direct synthesis of
        this change (MISO and both MDIO bits driven by ``$_TBUF_`` cells whose
        enables are registers) and fails on the netlist before it ("spi_miso[0]:

@@ -319,7 +319,7 @@ MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   29.0 ns
 CS# low before the first rising SCK                          21 ns required
 rising SCK at the pin to MISO at the pin                     78.1 ns at most
 MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      11.4 ns
-rising CS# at the pin to MISO released at the pin            77.7 ns* at most
+rising CS# at the pin to MISO released at the pin            77.6 ns at most
 ===========================================================  ===================
 
 The MISO line adds the SCK route and buffer (8.5 ns), one cycle to catch the
@@ -333,9 +333,11 @@ its route was up to 0.5 ns longer than SCK's.
 The output enable follows CS# by the same steps as MISO follows SCK. CS#
 reaches its synchronizer in 8.1 ns with the buffer, and then takes one cycle
 to catch, two through the synchronizer and the enable register (60 ns). The
-route from the enable register to the pad's tristate input is assumed equal to
-the MISO data route (7.4 ns* and 2.2 ns*), because the routed run that gave the
-figures above had no enable. Synthesis keeps a high-impedance state only at a
+route from the enable register to the pad's tristate input was 7.33 ns in the
+direct run at seed 1 of the commit that added the enable (``flow/pnr.sh`` and
+``flow/crossings.py --io``), and the buffer adds 2.2 ns. That run routed MISO
+in 6.37 ns and SCK in 6.63 ns, inside the figures above, so the 78.1 ns of the
+MISO line still holds. Synthesis keeps a high-impedance state only at a
 top-level port, so the buffer is placed in the top level. The pin check
 (``flow/check_pins.py`` with ``--netlist``) fails unless MISO and both MDIO
 pins are driven by a tristate buffer with a live enable in the synthesized
