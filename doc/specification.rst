@@ -263,7 +263,8 @@ core_clk       Every ingress buffer, egress queue and decision queue is
                frees every context. Every receive side is held in reset until
                its clock has been qualified again (16 windows, 131 us), while
                transmit resumes 12 cycles after the reset. Counters keep their
-               contents, but updates in flight are lost. A register access
+               contents, but updates in flight are lost. SRAM_READS and
+               SRAM_WAIT_MAX are the exception and restart at zero. A register access
                whose acknowledge was not yet raised is served again after the
                reset.
 lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
