@@ -187,12 +187,9 @@ module host_block
 
   // EVENTS FROM CORE_CLK
   // Toggles and the gray count of completed SRAM words survive every reset, so no
-  // reset on either side can fake an event. A fence still held for SRAM words
-  // ends at a core_clk reset like a busy one, and raises the same event, because
-  // the reset loses every frame that the fence would wait for.
+  // reset on either side can fake an event.
   /* verilator lint_off PROCASSINIT */
-  logic       fence_toggle = 1'b0, clock_toggle = 1'b0, fence_busy_last = 1'b0;
-  logic       fence_held_last = 1'b0;
+  logic       fence_toggle = 1'b0, clock_toggle = 1'b0;
   logic [3:0] done_binary = '0, done_gray = '0;
   (* async_reg = "true" *) logic [1:0] fence_sync = '0, clock_sync = '0;
   (* async_reg = "true" *) logic [3:0] done_meta = '0, done_stable = '0;
@@ -200,12 +197,8 @@ module host_block
   logic [3:0] done_seen = '0;
   /* verilator lint_on PROCASSINIT */
   logic [3:0] done_count;
-  logic       fence_waiting;
 
   always_ff @(posedge core_clk) begin
-    fence_busy_last <= fence_busy;
-    fence_held_last <= fence_waiting || fence_req;
-    fence_toggle    <= fence_toggle ^ ((fence_busy_last && !fence_busy) || (fence_held_last && !core_rst_n));
     clock_toggle    <= clock_toggle ^ (|clock_loss);
     done_binary     <= done_binary + {3'd0, sram_wr_done};
     done_gray       <= done_binary ^ (done_binary >> 1);
@@ -445,6 +438,7 @@ module host_block
   // A fence request waits until every SRAM word accepted before it is written,
   // because a switch word still queued would let a frame that starts after the
   // generation flip read the old result under the new generation.
+  logic fence_waiting;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -458,6 +452,31 @@ module host_block
       if (apply_write && decoded_addr == REG_FENCE)  fence_waiting <= 1'b1;
       else if (!sram_wr_pending && !sram_wr_valid)   fence_waiting <= 1'b0;
     end
+
+  // FENCE DONE EVENT
+  // A fence is open from its FENCE write until the egress shows it busy, and
+  // active while open or busy. The event is the end of an active stretch. A
+  // core_clk reset closes an open fence, because it loses every frame that the
+  // fence would wait for, so a request still held for SRAM words also ends with
+  // the event. These registers have no reset and see the reset and the busy flag
+  // through their own flops, so an assertion at a clock edge cannot close the
+  // fence in one of them and miss the event in another.
+  /* verilator lint_off PROCASSINIT */
+  logic       fence_open = 1'b0, fence_busy_seen = 1'b0, fence_active_last = 1'b0;
+  logic [1:0] core_reset_seen = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       fence_active;
+
+  assign fence_active = fence_open || fence_busy_seen;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_seen   <= {core_reset_seen[0], !core_rst_n};
+    fence_busy_seen   <= fence_busy;
+    fence_active_last <= fence_active;
+    if (apply_write && decoded_addr == REG_FENCE)    fence_open <= 1'b1;
+    else if (core_reset_seen[1] || fence_busy_seen) fence_open <= 1'b0;
+    fence_toggle <= fence_toggle ^ (fence_active_last && !fence_active);
+  end
 
   // The acknowledge is raised only by an applied or finished access, so a core_clk
   // reset before that leaves the request to be served again afterwards.
