@@ -335,9 +335,12 @@ where a budget or a report is wrong.
        without raising IRQ bit 0, so a host waiting for the fence interrupt
        before freeing an old index waited for ever.
      - medium
-     - The host block raises the fence event when a held request is cut by
-       the reset, as a busy fence already did. The reset loses every frame
-       the fence would wait for, so the fence is complete.
+     - The host block keeps a fence open from its FENCE write until the
+       egress shows it busy, and raises the event when the fence is neither
+       open nor busy any more. A core_clk reset closes an open fence. The
+       reset loses every frame the fence would wait for, so the fence is
+       complete. The flags have no reset and sample the reset and the busy
+       flag through their own flops, so one stretch gives exactly one event.
      - Unit: host ``tb_host_block`` holds a fence behind a pending SRAM word,
        resets core_clk, and expects FENCE to read 0 and IRQ bit 0 set; it
        does the same for a busy fence. Passes. The old host block fails the
