@@ -124,7 +124,10 @@ units-%:
 
 pack: $(addprefix pack-,$(VARIANTS))
 
+# The tristate enables of the host pins are checked on a flattened copy of the netlist.
 pack-%: synth-%
+	yosys -q -p "read_json build/synth_$*/enping.json; hierarchy -top enping_top; flatten; write_json build/synth_$*/flat.json"
+	python3 flow/check_pins.py --netlist build/synth_$*/flat.json constraints/enping.lpf rtl/top/enping_top.sv
 	flow/stage.sh build/pack_$* build/synth_$*/enping.json constraints/enping.lpf -- \
 	  flow/pnr.sh build/synth_$* build/pack_$* 0 pack
 

@@ -32,7 +32,7 @@ reg_clk             PLL CLKOS2, VCO / 15           50 MHz              DCCA, pri
                                                                                                    masters
 ==================  =============================  ==================  ==========================  ==========================================
 
-The routed design uses 11 of the 56 DCCAs and one EHXPLLL. MDC (reg_clk / 20)
+The routed design uses 11 of the 56 DCCAs and one EHXPLLL. MDC (reg_clk / 22)
 and SPI sampling are clock enables in reg_clk, and no clock is divided or
 gated in logic. The SRAM clock pin is driven by an ODDRX1F in core_clk, so it
 is data to the FPGA and not a clock of its own.

@@ -384,3 +384,74 @@ where a budget or a report is wrong.
      - ``make shell-names`` compares every shell unit's cell names across the
        two variants and passes (u_sram 778 cells in both). It fails when a
        unit differs.
+   * - R38
+     - A core_clk reset that asserted in the cycle after an RW_COMMIT was
+       accepted cleared the staged rewrite write, so the acknowledged commit
+       was never written and the host was not told.
+     - medium
+     - The egress staging registers for rewrite commits have no reset. A
+       commit accepted before reset is written in the next cycle, as SRAM
+       words and imposition commits are (R7, R25).
+     - Unit: egress ``commit_reset`` sweeps the reset from 16 ns before to
+       24 ns after the acceptance edge in 2 ns steps and checks the table
+       entry, and passes. The old staging fails it at 0 to 6 ns after the
+       edge.
+   * - R39
+     - A reg_clk reset while CS# was low left the SPI slave expecting a
+       command, so the rest of the cut transaction was decoded as a new one
+       and could write a register.
+     - medium
+     - CS# is synchronized without reset, and a framing flag follows it
+       while reset is asserted and then stays set once CS# has been high. The
+       slave ignores SCK while the flag is clear. A first version cleared the
+       flag in reset and also ignored a transaction whose CS# fell in the first
+       reg_clk cycle out of reset, which ``first_access_reg_direct`` and
+       ``first_access_reg_hashed`` caught.
+     - Unit: host ``tb_host_block`` resets reg_clk after two bytes with CS#
+       held low, then clocks a whole SCRATCH write, and checks that SCRATCH
+       keeps its reset value and that the next framed write works. It also
+       starts a SCRATCH write 1 ns after the reset is released at a reg_clk
+       edge and reads it back. Both pass. The old slave fails the first with
+       SCRATCH reading 0xBAD0BAD0, and the first version fails the second.
+   * - R40
+     - A fence request held for SRAM words was cleared by a core_clk reset
+       without raising IRQ bit 0, so a host waiting for the fence interrupt
+       before freeing an old index waited for ever.
+     - medium
+     - The host block keeps a fence open from its FENCE write until the
+       egress shows it busy, and raises the event when the fence is neither
+       open nor busy any more. A core_clk reset closes an open fence. The
+       reset loses every frame the fence would wait for, so the fence is
+       complete. The flags have no reset and sample the reset and the busy
+       flag through their own flops, so one stretch gives exactly one event.
+     - Unit: host ``tb_host_block`` holds a fence behind a pending SRAM word,
+       resets core_clk, and expects FENCE to read 0 and IRQ bit 0 set; it
+       does the same for a busy fence. Passes. The old host block fails the
+       held case with IRQ_STATUS reading 0.
+   * - R41
+     - MDC was reg_clk / 20, exactly the 400 ns minimum period of clause 22,
+       so a reference 50 ppm fast gave 399.98 ns. The high phase was also
+       180 ns, not the 200 ns stated.
+     - low
+     - MDC is reg_clk / 22 with 11 cycles high and 11 low, 440 ns nominal and
+       439.96 ns at +100 ppm. The read sampling point moves with the rising
+       edge and the read margin grows to 66.9 ns.
+     - Unit: host ``tb_host_block`` measures every MDC period and phase of a
+       read frame and fails under 420.042 ns (420 ns at +100 ppm) or 160 ns.
+       Passes with 440, 220 and 220 ns. The old divider fails it with 400 ns.
+       The MDIO route figures were not taken again from a routed run.
+   * - R42
+     - MISO was high impedance only inside host_block. Synthesis keeps a
+       high-impedance state only at a top-level port, so it dropped the
+       enable and the routed design drove the pin while CS# was high.
+     - medium
+     - host_block gives MISO data and an enable register set from the
+       synchronized CS#, and the top level drives the pin through a tristate
+       buffer. The pin is released at most 77.6 ns after CS# rises, with the
+       enable routed in 7.33 ns (direct, seed 1).
+     - The pin check with ``--netlist`` passes on the direct synthesis of
+       this change (MISO and both MDIO bits driven by ``$_TBUF_`` cells whose
+       enables are registers) and fails on the netlist before it ("spi_miso[0]:
+       not driven by a tristate buffer"). Unit: host ``tb_host_block`` fails
+       if MISO is still driven 80 ns after CS# rises, shown by tying the
+       enable high. Passes.

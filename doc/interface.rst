@@ -235,7 +235,7 @@ inputs are ordinary core_clk paths and are timed by nextpnr.
 MDIO budget
 ~~~~~~~~~~~
 
-MDC is reg_clk / 20, 400 ns with 200 ns high and low. MDC, MDIO and the MDIO
+MDC is reg_clk / 22, 440 ns with 220 ns high and low. MDC, MDIO and the MDIO
 output enable are driven from reg_clk registers through one LUT each, on fabric
 routes. MDIO changes on the reg_clk edge that lowers MDC, and read data are
 taken through the two-flop synchronizer one reg_clk cycle before MDC rises.
@@ -247,21 +247,26 @@ reg_clk edge to MDC pad input, routed                        4.38 to 6.04 ns
 reg_clk edge to MDIO pad input, data and enable, routed      4.09 to 6.89 ns
 output buffer, LVCMOS25                                      1.77 to 1.94 ns
 MDIO change against falling MDC at the pins                  2.7 ns at most
-MDIO setup and hold at rising MDC (10 ns* required)          196 ns each
+MDIO setup and hold at rising MDC (10 ns* required)          217 ns each
 PHY read data valid after MDC rises at the PHY               300 ns* at most
 MDIO pad to synchronizer, routed, with input buffer          3.6 to 4.3 ns
-read data seen at the pin, after MDC leaves its register     335.6 ns or later
+read data seen at the pin, after MDC leaves its register     375.7 ns or later
 read data valid at the pin, after the same edge              308.8 ns at most
-read margin                                                  26.8 ns
+read margin                                                  66.9 ns
 ===========================================================  ===================
 
-The read line counts 380 ns from the edge that raises MDC to the sampling edge,
-less two synchronizer cycles (40 ns) and the slowest input route and buffer
-(4.3 ns). The PHY's 300 ns* counts from MDC at its pin, 8.3 ns after that edge
-with 0.5 ns* of board, and another 0.5 ns* of board brings the data back.
-With a reference 50 ppm* fast, MDC is 399.98 ns, 0.02 ns under the 400 ns
-minimum period of clause 22. PHYs accept far faster MDC, but the figure is
-outside the standard.
+Setup and hold are each half period less the 2.7 ns by which MDIO can move
+against MDC at the pins. The read line counts 420 ns from the edge that raises
+MDC to the sampling edge, less two synchronizer cycles (40 ns) and the slowest
+input route and buffer (4.3 ns). The PHY's 300 ns* counts from MDC at its pin,
+8.3 ns after that edge with 0.5 ns* of board, and another 0.5 ns* of board
+brings the data back.
+
+The period leaves margin for the reference. With reg_clk 100 ppm* fast, MDC is
+439.96 ns, 40 ns above the 400 ns minimum of clause 22, and each phase is
+219.98 ns against 160 ns. The route and buffer figures are those of the routed
+run with reg_clk / 20. The divider changes only the counter compare, not the
+output registers, and a new routed run has not been taken.
 
 Host SPI port
 -------------
@@ -270,7 +275,9 @@ The host port is an SPI slave in mode 0 (SCK idle low, data sampled on the
 rising edge by both sides), most significant bit first, with SCK at most 10 MHz.
 It is oversampled by the 50 MHz reg_clk, so SCK must stay high and low for at
 least 40 ns each. MISO changes within 80 ns after the rising SCK edge that
-sampled the previous bit and is high impedance while CS# is high.
+sampled the previous bit. It is driven from at most 80 ns after CS# falls and
+is high impedance from at most 80 ns after CS# rises, so another device on the
+line must wait that long before it drives MISO.
 
 ============  =================================================================
 Byte          Content
@@ -297,7 +304,8 @@ SPI timing budget
 SCK, CS# and MOSI pass through one three-bit synchronizer in reg_clk, and the
 slave takes MOSI in the reg_clk cycle that first sees SCK high. The sampling
 edge therefore falls 0 to 20 ns after SCK reaches its synchronizer, and MOSI
-must be stable over that window. MISO is driven from a reg_clk register.
+must be stable over that window. MISO and its output enable are driven from
+reg_clk registers through a tristate buffer at the pin.
 
 ===========================================================  ===================
 Step                                                         Time
@@ -311,6 +319,7 @@ MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   29.0 ns
 CS# low before the first rising SCK                          21 ns required
 rising SCK at the pin to MISO at the pin                     78.1 ns at most
 MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      11.4 ns
+rising CS# at the pin to MISO released at the pin            77.6 ns at most
 ===========================================================  ===================
 
 The MISO line adds the SCK route and buffer (8.5 ns), one cycle to catch the
@@ -321,9 +330,18 @@ nextpnr cannot give, so the 80 ns figure is tight. CS# needs one reg_clk cycle
 of lead because its synchronizer may resolve one cycle later than SCK's, and
 its route was up to 0.5 ns longer than SCK's.
 
-The routed design drives MISO at all times. ``spi_miso`` is declared as a
-plain output, so synthesis drops its high-impedance state, and the pin is
-not high impedance while CS# is high as stated above.
+The output enable follows CS# by the same steps as MISO follows SCK. CS#
+reaches its synchronizer in 8.1 ns with the buffer, and then takes one cycle
+to catch, two through the synchronizer and the enable register (60 ns). The
+route from the enable register to the pad's tristate input was 7.33 ns in the
+direct run at seed 1 of the commit that added the enable (``flow/pnr.sh`` and
+``flow/crossings.py --io``), and the buffer adds 2.2 ns. That run routed MISO
+in 6.37 ns and SCK in 6.63 ns, inside the figures above, so the 78.1 ns of the
+MISO line still holds. Synthesis keeps a high-impedance state only at a
+top-level port, so the buffer is placed in the top level. The pin check
+(``flow/check_pins.py`` with ``--netlist``) fails unless MISO and both MDIO
+pins are driven by a tristate buffer with a live enable in the synthesized
+netlist.
 
 Register map
 ------------
@@ -370,8 +388,9 @@ Address  Name                Type  Content
 0x0046   IMP_COMMIT          WO    commits the staged imposition entry
 0x0050   LOOKUP_STATUS       RO    [5:0] contexts in use, [13:8] peak since last read
 0x0051   LOOKUP_STALE        RO    SRAM responses discarded as stale
-0x0052   SRAM_READS          RO    SRAM reads issued
-0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles
+0x0052   SRAM_READS          RO    SRAM reads issued since core_clk reset
+0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles since
+                                   core_clk reset
 0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
                                    [13:8] table of the top label
 0x0101   PORT_MAC_LOW        RW    (+ 16 x port) staged source MAC bits 31:0
@@ -656,12 +675,11 @@ core_clk access is in progress                 dropped with HOST_OVERRUN if it i
 A core_clk reset and an access raised but not  The access waits through the reset and is served
 yet acknowledged                               again after it. SRAM words and commits are
                                                written from the same staged data.
-A core_clk reset and an access already         Not repeated. SRAM words and IMP_COMMIT complete
-acknowledged                                   through the reset. An RW_COMMIT is lost if the
-                                               reset asserts in the cycle after it was
-                                               accepted, and a DESC_COMMIT is lost if the reset
-                                               asserts before the engine has taken it from the
-                                               request crossing. Neither loss is flagged. (a)
+A core_clk reset and an access already         Not repeated. SRAM words, IMP_COMMIT and
+acknowledged                                   RW_COMMIT complete through the reset. A
+                                               DESC_COMMIT is lost if the reset asserts before
+                                               the engine has taken it from the request
+                                               crossing, and the loss is not flagged. (a)
 A lookup_clk reset and a DESC_COMMIT           A commit accepted in the first two core_clk
                                                cycles after the reset asserts, or accepted
                                                earlier and not yet taken by the engine, is lost
@@ -672,25 +690,42 @@ A lookup_clk reset and lookup requests         A request accepted before the eng
                                                down, including in the first two core_clk
                                                cycles after the reset asserts, is answered with
                                                LOOKUP_RESET. Later requests wait.
-A core_clk reset and a FENCE request           A busy fence ends at the reset, bit 0 clears and
-                                               IRQ bit 0 is set. A request still held for SRAM
-                                               words is dropped, bit 0 clears and no IRQ is
-                                               set. Every frame in flight is lost in that reset,
-                                               so no frame is left unfenced. (a)
+A core_clk reset and a FENCE request           A busy fence and a request still held for SRAM
+                                               words both end at the reset. Bit 0 clears and
+                                               IRQ bit 0 is set once. Every frame in flight is
+                                               lost in that reset, so no frame is left
+                                               unfenced, and the held words are still written.
 A core_clk reset and a counter read            An access not yet acknowledged is served again
-                                               after the reset. SRAM_READS and SRAM_WAIT_MAX
+                                               after the reset. EVENT, TUNNEL, LOOKUP_STALE
+                                               and SRAM_DONE keep their values, and updates in
+                                               flight are lost. SRAM_READS and SRAM_WAIT_MAX
                                                restart from zero, and LOOKUP_STATUS bits 5:0
                                                read 0 until the engine next hands over its
-                                               count. EVENT, TUNNEL and LOOKUP_STALE keep their
-                                               values, and updates in flight are lost.
+                                               count. See the note below.
 A reg_clk reset and an access already raised   It completes whole in core_clk. The data of a
 towards core_clk                               read are lost with the transaction.
 A reg_clk reset and the SPI transaction in     The transaction is abandoned. Bits that the host
-progress                                       clocks after the reset while CS# stays low are
-                                               taken as a new command, so the host must raise
-                                               CS# and repeat the transaction. (a)
+progress                                       clocks after the reset are ignored until CS# has
+                                               been high for at least 40 ns, so the host must
+                                               raise CS# and repeat the transaction. A
+                                               transaction whose CS# was high at the end of the
+                                               reset is served from the first reg_clk cycle.
 A reg_clk reset and an MDIO frame              The frame stops where it is, MDIO is released
                                                and no completion is signalled. (a)
 A reg_clk reset and SRAM_DONE                  SRAM_DONE restarts at zero and counts only words
                                                completed after the reset ends.
 =============================================  ================================================
+
+The counters that keep their values through a core_clk reset are the ones the
+host accounts with: the per-port events, the per-tunnel packets and bytes, the
+stale responses and the completed SRAM words. SRAM_READS and SRAM_WAIT_MAX are
+performance figures of the SRAM controller and restart with it, which we keep
+because they describe the controller since it last started. The host must
+treat them as follows:
+
+* The count wraps after about 60 s at the hashed variant's 71 M reads/s, so
+  the host reads SRAM_READS more often than that and takes differences
+  modulo 2^32. A difference over an interval that contains a core_clk reset
+  is too small, and no register tells the host that the reset happened.
+* SRAM_WAIT_MAX holds the longest wait since the last core_clk reset, so a
+  wait before that reset is no longer seen.

@@ -303,19 +303,24 @@ rx_clk[p]      The port's partial frame is dropped and counted as RX_ABORT. The
 core_clk       Every ingress buffer, egress queue and decision queue is
                cleared, and frames in them are lost without counting. Accepted
                SRAM writes complete first. An accepted imposition commit writes
-               all four words of its entry through the reset. All crossings to
+               all four words of its entry through the reset, and an accepted
+               rewrite commit is written in the cycle after it. All crossings to
                rx_clk, lookup_clk and reg_clk restart, and the lookup engine
                frees every context. Every receive side is held in reset until
                its clock has been qualified again (16 windows, 131 us), while
                transmit resumes 12 cycles after the reset. Counters keep their
-               contents, but updates in flight are lost. A register access
+               contents, but updates in flight are lost. SRAM_READS and
+               SRAM_WAIT_MAX are the exception and restart at zero. A register access
                whose acknowledge was not yet raised is served again after the
                reset.
 lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
                decision with reason LOOKUP_RESET and are counted. Descriptors
                are kept, and a descriptor write accepted before the reset is
                written after it.
-reg_clk        The SPI transaction in progress is abandoned. SCRATCH,
+reg_clk        The SPI transaction in progress is abandoned, and SCK is
+               ignored until CS# has been seen high. A transaction whose CS#
+               falls after the reset ends is served, if CS# was high at the
+               end of the reset. SCRATCH,
                IRQ_STATUS, IRQ_ENABLE, PHY_CONTROL and SRAM_DONE are cleared.
                A register access already raised towards core_clk completes
                whole or not at all.
@@ -744,6 +749,11 @@ To retarget a label the host writes a new rewrite or imposition entry at a free
 index, switches the SRAM result to it, requests a fence, and frees the old index
 when the fence completes.
 
+A core_clk reset completes a busy fence and a request still held for SRAM
+words alike, and IRQ bit 0 is set once. The reset loses every frame in flight,
+so nothing is left for the fence to wait for, and the held words are still
+written because accepted SRAM writes complete through the reset.
+
 SRAM controller
 ---------------
 
@@ -769,6 +779,9 @@ Host port
 The SPI slave runs in reg_clk, which oversamples SCK, CS# and MOSI through
 two-flop synchronizers. The protocol and register map are in the interface
 document. Registers 0x0000 to 0x000F live in reg_clk, all others in core_clk.
+MISO leaves through a tristate buffer in the top level, whose enable is a
+reg_clk register set from the synchronized CS#, so the pin is released while
+CS# is high.
 
 Accesses reach core_clk through a request and acknowledge handshake whose
 address and data are held stable and are never reset behind a raised request.
@@ -794,8 +807,9 @@ MDIO
 ~~~~
 
 One clause 22 master serves the two PHY sides, one frame at a time. MDC is
-reg_clk / 20 (2.5 MHz). A frame has 32 preamble bits and 32 frame bits, so it
-takes 25.6 us. MDIO changes after the falling MDC edge and read data are
+reg_clk / 22 (2.27 MHz), so it stays above the 400 ns minimum period of clause 22
+with a fast reference. A frame has 32 preamble bits and 32 frame bits, so it
+takes 28.16 us. MDIO changes after the falling MDC edge and read data are
 sampled one reg_clk cycle before the rising edge. A write to MDIO_COMMAND
 starts a frame on the side that its bit 27 selects, and it is ignored while a
 frame is busy. Completion sets IRQ bit 3, and MDIO_STATUS holds the data of

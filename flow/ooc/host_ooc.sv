@@ -10,7 +10,7 @@ module host_ooc
   input  logic       spi_sck,
   input  logic       spi_cs_n,
   input  logic       spi_mosi,
-  output logic       spi_miso,
+  output wire        spi_miso,
   output logic       irq_n,
   output logic [1:0] mdc,
   inout  wire  [1:0] mdio,
@@ -86,6 +86,10 @@ module host_ooc
     serial_out <= ^folded;
   end
 
-  host_block u_host (.*, .hashed_variant(1'b1));
+  logic spi_miso_data, spi_miso_enable;
+
+  assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
+
+  host_block u_host (.*, .spi_miso(spi_miso_data), .hashed_variant(1'b1));
 
 endmodule

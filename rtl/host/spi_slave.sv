@@ -8,6 +8,7 @@ module spi_slave (
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
+  output logic        spi_miso_enable, // drives the pin's tristate buffer
 
   // register accesses
   output logic        access_valid,    // one-cycle pulse
@@ -35,14 +36,32 @@ module spi_slave (
   } phase_e;
 
   // PIN SYNCHRONIZERS
+  // CS# is synchronized without reset, so it follows the pin during a reset too.
   logic sck, cs_n, mosi, sck_last, sck_rise;
 
-  sync_bits #(.WIDTH(3), .RESET_VALUE(3'b010)) u_sync (
+  sync_bits #(.WIDTH(2)) u_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .in    ({spi_sck, spi_cs_n, spi_mosi}),
-    .out   ({sck, cs_n, mosi})
+    .in    ({spi_sck, spi_mosi}),
+    .out   ({sck, mosi})
   );
+
+  sync_bits u_cs_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .in    (spi_cs_n),
+    .out   (cs_n)
+  );
+
+  // FRAMING
+  // A transaction is framed once CS# has been high after the last reset began.
+  // The flag follows CS# while reset is asserted, so a transaction that starts in
+  // the first cycle out of reset is served, and one cut by the reset is ignored
+  // until CS# rises. The reset assertion reaches it as data, and a metastable
+  // value is overwritten in the next cycle of the reset.
+  logic framed;
+
+  always_ff @(posedge clk) framed <= cs_n || (framed && rst_n);
 
   assign sck_rise = sck && !sck_last;
 
@@ -73,7 +92,7 @@ module spi_slave (
     need_access = 1'b0;
     need_write  = 1'b0;
     need_addr   = address;
-    if (sck_rise && !cs_n)
+    if (sck_rise && !cs_n && framed)
       case (phase)
         PHASE_ADDRESS: if (bit_count == 5'd15 && is_read) begin
           need_access = 1'b1;
@@ -90,7 +109,8 @@ module spi_slave (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      sck_last       <= 1'b0;
+      sck_last        <= 1'b0;
+      spi_miso_enable <= 1'b0;
       phase          <= PHASE_COMMAND;
       bit_count      <= '0;
       shift_in       <= '0;
@@ -105,7 +125,8 @@ module spi_slave (
       access_addr    <= '0;
       access_wdata   <= '0;
     end else begin
-      sck_last       <= sck;
+      sck_last        <= sck;
+      spi_miso_enable <= !cs_n && framed;
       access_valid   <= need_access && !busy;
       access_dropped <= need_access && busy;
 
@@ -119,7 +140,7 @@ module spi_slave (
       if (read_valid) fetched <= read_data;
 
       // BIT ENGINE
-      if (cs_n) begin
+      if (cs_n || !framed) begin
         phase     <= PHASE_COMMAND;
         bit_count <= '0;
       end else if (sck_rise) begin
@@ -162,6 +183,6 @@ module spi_slave (
       end
     end
 
-  assign spi_miso = spi_cs_n ? 1'bz : shift_out[31];
+  assign spi_miso = shift_out[31];
 
 endmodule

@@ -38,7 +38,7 @@ run_variant() {
   fi
 
   if ! iverilog -g2012 -o "$out/tb_$variant.vvp" -s tb_fourstate "$out/enping_rtl_$variant.v" \
-        "$root/tb/netlist/ecp5_models.v" "$root/tb/fourstate/tb_fourstate.sv" > "$out/iverilog_$variant.log" 2>&1; then
+        "$root/tb/netlist/ecp5_models.v" "$root/tb/fourstate/trellis_ff.v" "$root/tb/fourstate/tb_fourstate.sv" > "$out/iverilog_$variant.log" 2>&1; then
     echo "FAIL fourstate $variant: Icarus build failed, see $out/iverilog_$variant.log"
     return 1
   fi

@@ -282,3 +282,68 @@ module DP16KD (
       end
     end
 endmodule
+
+// PSEUDO DUAL-PORT BLOCK RAM
+// Only the 512 x 36 shape with the output register, as the ingress buffers use it. Configured
+// block RAMs start at zero. Any other setting stops the simulation rather than run wrong.
+module PDPW16KD (
+  input  DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24,
+  input  DI23, DI22, DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12,
+  input  DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3, DI2, DI1, DI0,
+  input  ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0,
+  input  BE3, BE2, BE1, BE0, CEW, CLKW, CSW2, CSW1, CSW0,
+  input  ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5,
+  input  ADR4, ADR3, ADR2, ADR1, ADR0,
+  input  CER, OCER, CLKR, CSR2, CSR1, CSR0, RST,
+  output DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24,
+  output DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12,
+  output DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0
+);
+  parameter DATA_WIDTH_W = 36;
+  parameter DATA_WIDTH_R = 36;
+  parameter GSR = "ENABLED";
+  parameter REGMODE = "NOREG";
+  parameter RESETMODE = "SYNC";
+  parameter ASYNC_RESET_RELEASE = "SYNC";
+  parameter CSDECODE_W = "0b000";
+  parameter CSDECODE_R = "0b000";
+
+  reg [35:0] memory [0:511];
+  reg [35:0] latch, out_reg;
+  integer i;
+
+  wire [35:0] di = {DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24,
+                    DI23, DI22, DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12,
+                    DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3, DI2, DI1, DI0};
+  wire [8:0] write_address = {ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0};
+  wire [8:0] read_address  = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5};
+  wire [35:0] dout = REGMODE == "OUTREG" ? out_reg : latch;
+
+  assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24,
+          DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12,
+          DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0} = dout;
+
+  initial begin
+    if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36 || (REGMODE != "OUTREG" && REGMODE != "NOREG")) begin
+      $display("PDPW16KD model: unsupported setting DATA_WIDTH_W=%0d DATA_WIDTH_R=%0d REGMODE=%s",
+               DATA_WIDTH_W, DATA_WIDTH_R, REGMODE);
+      $finish;
+    end
+    for (i = 0; i < 512; i = i + 1) memory[i] = 36'd0;
+    latch = 36'd0;
+    out_reg = 36'd0;
+  end
+
+  always @(posedge CLKW)
+    if (CEW && {CSW2, CSW1, CSW0} == 3'b000) begin
+      if (BE0) memory[write_address][8:0]   <= di[8:0];
+      if (BE1) memory[write_address][17:9]  <= di[17:9];
+      if (BE2) memory[write_address][26:18] <= di[26:18];
+      if (BE3) memory[write_address][35:27] <= di[35:27];
+    end
+
+  always @(posedge CLKR) begin
+    if (CER && {CSR2, CSR1, CSR0} == 3'b000) latch <= memory[read_address];
+    if (OCER) out_reg <= RST ? 36'd0 : latch;
+  end
+endmodule

@@ -25,6 +25,7 @@ module tb_host_block;
   // DUT
   logic spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
   wire  spi_miso;
+  logic spi_miso_data, spi_miso_enable;
   logic irq_n;
   logic [1:0] mdc, phy_reset_n;
   wire  [1:0] mdio;
@@ -49,9 +50,11 @@ module tb_host_block;
   logic [11:0] stat_rd_index;
   logic [39:0] stat_rd_bytes = '0;
 
+  assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
+
   host_block dut (
     .reg_clk, .reg_rst_n, .core_clk, .core_rst_n, .hashed_variant(1'b1),
-    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n, .mdc, .mdio, .phy_reset_n,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(spi_miso_data), .spi_miso_enable, .irq_n, .mdc, .mdio, .phy_reset_n,
     .port_cfg, .clock_good, .rx_in_reset, .clock_loss,
     .sram_wr_valid, .sram_wr_ready, .sram_wr_addr, .sram_wr_data, .sram_wr_done, .sram_wr_pending,
     .sram_reads_issued(32'h1234_5678), .sram_write_wait_max(16'd42),
@@ -110,8 +113,24 @@ module tb_host_block;
   always @(posedge spi_sck) last_rise = $time;
   always @(spi_cs_n) last_rise = 0;
   always @(spi_miso)
-    if (!spi_cs_n && $time - last_rise > 80000 && last_rise != 0)
+    if (!spi_cs_n && spi_miso !== 1'bz && $time - last_rise > 80000 && last_rise != 0)
       fail($sformatf("MISO changed %0d ps after the rising edge", $time - last_rise));
+
+  // MISO RELEASE
+  // MISO must be high impedance within 80 ns after CS# rises and stay so.
+  longint released_late = 0, cs_rise = 0;
+
+  always @(posedge spi_cs_n) cs_rise = $time;
+
+  always @(posedge spi_cs_n) begin
+    #80000;
+    if (spi_cs_n && spi_miso !== 1'bz && released_late++ == 0)
+      fail("MISO still driven 80 ns after CS# rose");
+  end
+
+  always @(spi_miso)
+    if (spi_cs_n && spi_miso !== 1'bz && $time > 200000 && $time - cs_rise > 80000)
+      fail("MISO driven while CS# is high");
 
   // SPI MASTER
   logic [31:0] words [$];
@@ -227,6 +246,22 @@ module tb_host_block;
     if (checked_port.mac !== value)
       fail($sformatf("%s: port %0d source MAC %h, expected %h", when, port, checked_port.mac, value));
   endtask
+
+  // MDC PERIOD
+  // Clause 22 asks for at least 400 ns, and the design keeps 420 ns with reg_clk
+  // 100 ppm fast, so at the nominal reg_clk the period must be 420.042 ns or more.
+  longint mdc_rise = 0, mdc_fall = 0, mdc_period_min = 0, mdc_high_min = 0, mdc_low_min = 0;
+
+  always @(posedge mdc[1]) begin
+    if (mdc_rise != 0 && (mdc_period_min == 0 || $time - mdc_rise < mdc_period_min)) mdc_period_min = $time - mdc_rise;
+    if (mdc_fall != 0 && (mdc_low_min == 0 || $time - mdc_fall < mdc_low_min)) mdc_low_min = $time - mdc_fall;
+    mdc_rise = $time;
+  end
+
+  always @(negedge mdc[1]) begin
+    if (mdc_high_min == 0 || $time - mdc_rise < mdc_high_min) mdc_high_min = $time - mdc_rise;
+    mdc_fall = $time;
+  end
 
   // MDIO PHY ON THE RIGHT SIDE
   // It answers every read with 0xBEEF and records the last frame it saw.
@@ -384,6 +419,9 @@ module tb_host_block;
     write_reg(REG_MDIO_COMMAND, {4'd0, 1'b1, 1'b1, 5'd3, 5'd2, 16'd0});
     #30000000;
     expect_reg(REG_MDIO_STATUS, 32'h0000_BEEF, '1);
+    $display("MDC period %0d ps, high %0d ps, low %0d ps at least", mdc_period_min, mdc_high_min, mdc_low_min);
+    if (mdc_period_min < 420042 || mdc_high_min < 160000 || mdc_low_min < 160000)
+      fail("MDC period under 420 ns at reg_clk +100 ppm, or a phase under 160 ns");
     expect_reg(REG_IRQ_STATUS, 32'h8, '1);
     write_reg(REG_IRQ_STATUS, 32'h1F);
 
@@ -398,6 +436,67 @@ module tb_host_block;
     expect_reg(REG_SRAM_STATUS, 32'h1, 32'h1);
     write_reg(REG_SRAM_STATUS, 32'h1);
     expect_reg(REG_SRAM_STATUS, 32'h0, 32'h1);
+
+    // FENCE HELD FOR SRAM WORDS ACROSS A CORE_CLK RESET
+    // The held request ends at the reset like a busy fence, with the interrupt.
+    write_reg(REG_IRQ_STATUS, 32'h1F);
+    write_reg(REG_IRQ_ENABLE, 32'h1);
+    sram_wr_pending = 1'b1;
+    write_reg(REG_FENCE, 32'h1);
+    expect_reg(REG_FENCE, 32'h1, '1);
+    if (irq_n !== 1'b1) fail("IRQ# asserted while the fence is held for SRAM words");
+    @(posedge core_clk) core_rst_n <= 1'b0;
+    #100000 sram_wr_pending = 1'b0;
+    @(posedge core_clk) core_rst_n <= 1'b1;
+    #1000000;
+    expect_reg(REG_FENCE, 32'h0, '1);
+    expect_reg(REG_IRQ_STATUS, 32'h1, 32'h1);
+    if (irq_n !== 1'b0) fail("IRQ# not asserted after a fence held for SRAM words met a core_clk reset");
+    write_reg(REG_IRQ_STATUS, 32'h1F);
+
+    // a busy fence, whose busy flag the egress clears in reset
+    write_reg(REG_FENCE, 32'h1);
+    expect_reg(REG_FENCE, 32'h1, '1);
+    if (!fence_busy) fail("fence not busy before the core_clk reset");
+    @(posedge core_clk) begin
+      core_rst_n <= 1'b0;
+      fence_busy <= 1'b0;
+    end
+    #100000;
+    @(posedge core_clk) core_rst_n <= 1'b1;
+    #1000000;
+    expect_reg(REG_FENCE, 32'h0, '1);
+    expect_reg(REG_IRQ_STATUS, 32'h1, 32'h1);
+    write_reg(REG_IRQ_STATUS, 32'h1F);
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+
+    // REG_CLK RESET WITHIN A TRANSACTION
+    // Bits clocked after the reset while CS# stays low must be ignored until CS#
+    // has been seen high, so a complete write command sent then has no effect.
+    write_reg(REG_SCRATCH, 32'h1234_ABCD);
+    spi_cs_n = 1'b0;
+    #(SCK_HALF);
+    spi_byte(8'h02);
+    spi_byte(8'h00);
+    reg_rst_n = 1'b0;
+    #60000 reg_rst_n = 1'b1;
+    #200000;
+    spi_byte(8'h02);
+    spi_byte(8'h00);
+    spi_byte(8'h02);
+    spi_word(32'hBAD0_BAD0, words[0]);
+    spi_end();
+    expect_reg(REG_SCRATCH, 32'h0, '1);
+    write_reg(REG_SCRATCH, 32'h600D_600D);
+    expect_reg(REG_SCRATCH, 32'h600D_600D, '1);
+
+    // a transaction whose CS# falls in the first reg_clk cycle out of reset is served
+    @(negedge reg_clk) reg_rst_n = 1'b0;
+    #60000;
+    @(posedge reg_clk) reg_rst_n <= 1'b1;
+    #1000;
+    write_reg(REG_SCRATCH, 32'h0F1E_2D3C);
+    expect_reg(REG_SCRATCH, 32'h0F1E_2D3C, '1);
 
     // REG_CLK RESET ACROSS A HANDSHAKE
     for (int delay = 0; delay <= 400000; delay += 5000) reg_reset_point(delay);

@@ -107,8 +107,9 @@ budgets.
 - Synthesis merges the held registers' nets into port names
   (`xfer_addr` becomes `evt_rd_addr`), so the checker names a register after
   its flip-flop cell, which keeps the register name.
-- `spi_miso` has no output enable in the routed design (see the SPI timing
-  budget).
+- `spi_miso` had no output enable in these routed designs. The pin has been a
+  tristate with a registered enable since, which a later routed run of the
+  direct variant showed with the enable routed in 7.33 ns (SPI timing budget).
 - Only the SRAM DQ bits whose read data are used keep an input register: 34
   of 36 in the hashed run (DQ12 and DQ13 have none) and 28 in the direct runs.
   The SRAM budget assumes a register on every bit it times.
