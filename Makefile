@@ -252,3 +252,21 @@ fourstate:
 
 clean:
 	rm -rf build/*
+
+# UNLOCKED PLACE AND ROUTE
+# Each variant placed without regions or lock, to compare with the locked shell.
+free-%: synth-%
+	status=0; \
+	flow/stage.sh build/unlocked_$*_s$(SEED) build/synth_$*/enping.json constraints/enping.lpf flow/pnr_free.sh -- \
+	  flow/pnr_free.sh build/synth_$* build/unlocked_$*_s$(SEED) $(SEED) || status=1; \
+	python3 flow/timing_summary.py --require-met build/unlocked_$*_s$(SEED)/report.json || status=1; \
+	python3 flow/placement_png.py build/unlocked_$*_s$(SEED)/routed.json build/unlocked_$*_s$(SEED)/placement.png || status=1; \
+	exit $$status
+
+FREE_RUNS := $(foreach seed,$(SEEDS),$(foreach variant,$(VARIANTS),free-run-$(variant)-$(seed)))
+
+free-run-%:
+	$(MAKE) --no-print-directory free-$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+
+free-all: synth
+	$(MAKE) --no-print-directory -k -j8 $(FREE_RUNS)
