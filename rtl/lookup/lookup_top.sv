@@ -228,7 +228,11 @@ module lookup_top
   logic [REQ_W-1:0] held_word;
   logic             held_next;
 
-  assign lk_ready = lookup_live && !engine_down && !held_valid && !lost && !desc_waiting;
+  // Ready is an AND of registers only, because it fans out across the ingress
+  // request mux. It sees the engine state a cycle late, and a request taken in
+  // the cycle the engine goes down is dropped from the holding register and
+  // answered by the flush.
+  assign lk_ready = lookup_live && engine_up && !held_valid && !lost && !desc_waiting;
 
   always_comb
     if (engine_down)      held_next = 1'b0;
