@@ -222,16 +222,12 @@ module lookup_top
 
   // REQUESTS
   // Requests and descriptor writes pass through one register before the
-  // crossing, which keeps the crossing's full flag off lk_ready. A word still
-  // held when the engine goes down is dropped. A request among them is
-  // answered by the flush and a descriptor write is sent again.
+  // crossing, and lk_ready is an AND of registers with the engine state a cycle
+  // late, because it fans out across the ingress request mux. A word held when
+  // the engine goes down is dropped, a request by the flush and a write resent.
   logic [REQ_W-1:0] held_word;
   logic             held_next;
 
-  // Ready is an AND of registers only, because it fans out across the ingress
-  // request mux. It sees the engine state a cycle late, and a request taken in
-  // the cycle the engine goes down is dropped from the holding register and
-  // answered by the flush.
   assign lk_ready = lookup_live && engine_up && !held_valid && !lost && !desc_waiting;
 
   always_comb
