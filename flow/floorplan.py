@@ -206,22 +206,56 @@ def apply(ctx):
         cell.setAttr("BEL", bel)
         bound[unit] = bound.get(unit, 0) + 1
 
+    # PAIRED LUTS AND FLIP-FLOPS
+    # The packer pairs a flip-flop with the LUT that drives its DI, and the placers move the pair
+    # as one cluster. Where one half is locked and the other belongs to an unlocked unit, the
+    # unlocked half gets the other site of the same slice half. Left free, it drags the locked
+    # half away (HeAP) or aborts the static placer's annealing refinement on a bound site.
+    in_chain = {name for chain in carry_chains(ctx) for name in chain}
+    unlocked = variant_units | {free_unit}
+    claimed = {bel for _, bel in sites.values()}
+    paired = {}
+    pair_conflicts = []
+    for name, cell in ctx.cells if lock_folder else []:
+        net = net_name(cell, "DI") if cell.type == "TRELLIS_FF" else None
+        if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB" \
+                or str(net.driver.port) != "F":
+            continue
+        driver = net.driver.cell
+        flop_locked = key_unit(keys[name]) not in unlocked
+        lut_locked = key_unit(keys[driver.name]) not in unlocked
+        if flop_locked == lut_locked:
+            continue
+        if flop_locked:
+            locked_cell, free_cell, site = cell, driver, sites.get(keys[name], (None, ""))[1]
+            target = site.replace(".FF", ".K")
+        else:
+            locked_cell, free_cell, site = driver, cell, sites.get(keys[driver.name], (None, ""))[1]
+            target = site.replace(".K", ".FF")
+        if not site or target in claimed or free_cell.name in in_chain or "$DPRAM_COMB" in free_cell.name \
+                or fixed_site(free_cell) is not None:
+            pair_conflicts.append(f"{free_cell.name} beside {locked_cell.name} at {site or 'no site'}")
+            continue
+        free_cell.setAttr("BEL", target)
+        claimed.add(target)
+        paired[free_cell.name] = target
+
     # REGION CONSTRAINTS
     # Carry chains and distributed RAM are placed as clusters and stay unconstrained for the same
     # reason. They follow the rest of their logic.
-    in_chain = {name for chain in carry_chains(ctx) for name in chain}
     constrained = {}
     for name, cell in ctx.cells:
         region = key_region(keys[name])
         if region is None or cell.type not in FABRIC or cell.bel is not None or name in in_chain \
-                or "$DPRAM_COMB" in name:
+                or "$DPRAM_COMB" in name or name in paired:
             continue
         ctx.constrainCellToRegion(name, region)
         constrained[name] = region
 
     json.dump({"regions": REGIONS, "constrained": constrained, "keys": keys,
                "lock": lock_folder, "free": free_unit, "variant_units": sorted(variant_units),
-               "bound": bound, "total": total, "missing": missing},
+               "bound": bound, "total": total, "missing": missing, "paired": paired,
+               "pair_conflicts": pair_conflicts},
               open(os.path.join(out, "floorplan.json"), "w"))
     if lock_folder:
         lines = [f"{unit}: {bound.get(unit, 0)} of {total[unit]} bound" for unit in sorted(total)]
@@ -229,6 +263,9 @@ def apply(ctx):
         lines += [f"variant unit {unit}: placed in its regions, not locked" for unit in sorted(variant_units)]
         if free_unit:
             lines.append(f"free unit {free_unit}: placed in its regions, not locked")
+        lines.append(f"unlocked cells held beside a locked pair half: {len(paired)}")
+        lines.append(f"pairs that cannot be held: {len(pair_conflicts)}")
+        lines += [f"pair conflict: {line}" for line in pair_conflicts[:20]]
         with open(os.path.join(out, "lock_bound.txt"), "w") as report:
             report.writelines(line + "\n" for line in lines)
         for line in lines:
@@ -237,6 +274,9 @@ def apply(ctx):
             shown = ", ".join(missing[:5])
             raise RuntimeError(f"{len(missing)} shell cells have no locked site (first: {shown}); "
                                "place the changed unit again with make replace-unit")
+        if pair_conflicts:
+            raise RuntimeError(f"{len(pair_conflicts)} LUT and flip-flop pairs cross the lock boundary "
+                               f"and cannot be held (first: {pair_conflicts[0]})")
     print(f"Info: {len(constrained)} cells constrained to {len(REGIONS)} regions")
 
 

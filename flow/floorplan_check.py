@@ -7,11 +7,11 @@ import sys
 
 sys.path.insert(0, "flow")
 import floorplan  # noqa: E402
+import lock_write  # noqa: E402
 
 record = json.load(open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan.json")))
 sites = floorplan.read_lock(record["lock"]) if record["lock"] else {}
 location = re.compile(r"^X(\d+)/Y(\d+)/")
-
 
 
 def position(bel):
@@ -68,6 +68,11 @@ for name, cell in ctx.cells:
             and floorplan.key_unit(key) not in record["variant_units"] and str(cell.bel) != sites[key][1]:
         moved.append(f"{name} at {cell.bel}, locked to {sites[key][1]}")
 
+# PAIRS
+for name, bel in record.get("paired", {}).items():
+    if str(ctx.cells[name].bel) != bel:
+        moved.append(f"{name} at {ctx.cells[name].bel}, held beside its locked pair half at {bel}")
+
 with open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan_check.txt"), "w") as report:
     for region in sorted(record["regions"]):
         line = f"region {region}: {inside.get(region, 0)} inside, {len(outside.get(region, []))} outside"
@@ -87,3 +92,8 @@ with open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan_check.txt"), "w")
 if outside or moved:
     raise RuntimeError(f"{sum(len(cells) for cells in outside.values())} cells outside their regions, "
                        f"{len(moved)} locked cells moved")
+
+# LOCK OUTPUT
+# The lock is written once the placement has passed the checks, so it never waits for routing.
+if "LOCK_OUT" in os.environ:
+    lock_write.write(ctx)

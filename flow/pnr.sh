@@ -19,16 +19,13 @@ if [ "$mode" = pack ]; then
 fi
 
 export FLOORPLAN_OUT="$out"
-write_lock=""
 case "$mode" in
   shell)
-    export LOCK_OUT="$out/lock"
-    write_lock="--post-route flow/lock_write.py" ;;
+    export LOCK_OUT="$out/lock" ;;
   locked)
     export FLOORPLAN_LOCK=constraints/shell_lock ;;
   unit)
-    export FLOORPLAN_LOCK=constraints/shell_lock FLOORPLAN_FREE="$unit" LOCK_OUT="$out/lock" LOCK_UNITS="$unit"
-    write_lock="--post-route flow/lock_write.py" ;;
+    export FLOORPLAN_LOCK=constraints/shell_lock FLOORPLAN_FREE="$unit" LOCK_OUT="$out/lock" LOCK_UNITS="$unit" ;;
   *)
     echo "pnr.sh: unknown mode $mode" >&2
     exit 2 ;;
@@ -39,7 +36,7 @@ rm -rf "$out/lock"
 # cannot declare them false. Every crossing goes through cdc_fifo or sync_bits.
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/enping.json" --lpf constraints/enping.lpf \
-  --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py $write_lock \
+  --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py \
   --placer static --seed "$seed" --ignore-rel-clk \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/enping.config" \
