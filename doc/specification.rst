@@ -846,8 +846,8 @@ joined unchanged into one hierarchical netlist, which nextpnr-ecp5 flattens
 with instance-path prefixes (``u_egress.g_port[4].u_port...``). A shell cell
 therefore has the same name in both variants, and its name changes only when
 its own unit changes. ``make shell-names`` compares the two variants unit by
-unit. The units synthesized per variant are ``lookup_top`` and, while it still
-takes the ``HASHED`` parameter, ``host_block``. Every unit is also timed out of
+unit. Only ``lookup_top`` is synthesized per variant. The host block reads the
+variant from an input port and is a shell unit. Every unit is also timed out of
 context with its clocks a third above their system frequency. The first pass
 missed that margin in five of seven units (run record "Out-of-context timing,
 first pass").
@@ -912,23 +912,35 @@ Shell lock
 ~~~~~~~~~~
 
 The shell is placed once, from the hashed variant on the committed seed with
-the regions applied (``make shell``). After routing, ``flow/lock_write.py``
-writes one lock file per shell unit to ``constraints/shell_lock`` (the top
-level, ``u_ingress``, ``u_egress``, ``u_sram`` and the eight MACs), each line a
-cell name and its site. The lock files are generated and committed.
+the regions applied (``make shell``). Once the placement has passed the checks
+below, and before routing, ``flow/lock_write.py`` writes one lock file per
+shell unit to ``constraints/shell_lock`` (the top level, ``u_ingress``,
+``u_egress``, ``u_sram``, ``u_host`` and the eight MACs), each line a cell name
+and its site. The lock files are generated and committed.
 
 ``make pnr-direct`` and ``make pnr-hashed`` bind every shell cell to its locked
-site before placement and place only the lookup engine, inside its rectangle,
-and the host block inside its region. The site is given to each cell as a
-``BEL`` attribute, as the pin file does, so the placer binds it at user
-strength and never moves it. Cells that the pin file places are
-compared with the lock instead of bound again. The run writes
+site before placement and place only the lookup engine, inside its rectangle.
+The site is given to each cell as a ``BEL`` attribute, as the pin file does, so
+the placer binds it at user strength and never moves it. Cells that the pin
+file places are compared with the lock instead of bound again. The run writes
 ``lock_bound.txt`` with the bound and total count of every unit and stops
-before placement unless every shell cell is bound. ``flow/floorplan_check.py``
+before placement unless every shell cell is bound.
+
+The packer pairs a flip-flop with the LUT that drives its DI, and every placer
+moves such a pair as one cluster. A pair can cross the lock boundary, for
+example the ``u_sram`` flip-flops that register ``rd_req`` straight from a
+lookup LUT. The unlocked half of such a pair is given the other site of the
+same slice half (``SLICEA.FF0`` with ``SLICEA.K0``), outside the region rule.
+Left free, it drags the locked half along in HeAP and aborts the annealing
+refinement of the static placer. The run stops before placement if that site is
+taken by another shell cell or the unlocked half is in a carry chain or
+distributed RAM, and ``lock_bound.txt`` lists every such pair.
+``flow/floorplan_check.py``
 runs between placement and routing. The static placer can leave a held cell
 just outside its region, and the check moves each such cell to the nearest
 free, legal site of its region and lists it in ``floorplan_check.txt``. It
-stops the run if a held cell cannot be moved in or any locked cell has moved.
+stops the run if a held cell cannot be moved in, or if any locked cell or held
+pair half is off its site.
 
 A change inside one shell unit renames part of that unit's cells, so its lock
 no longer covers it and both variants stop at the lock count.
@@ -943,8 +955,8 @@ declare them false. We therefore exclude every crossing path with
 a project script. A path into a synchronizer (gray pointer or single bit) must
 be shorter than the smaller clock period (8 ns), and a held data path (FIFO
 memory to its reader, register handshake address and data) shorter than two
-periods of the receiving clock. That script is not built yet either, so no
-crossing is bounded today.
+periods of the receiving clock. ``flow/crossings.py`` applies these bounds and
+``flow/hold_check.py`` the routed hold margins, both from the ``full`` target.
 
 Test cases
 ----------

@@ -121,14 +121,57 @@ terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
 ```
 
 This happened with the shell bound from the pre-place script at locked
-strength, again with the sites given as `BEL` attributes, which the placer
-binds itself, and again with the lock but no region at all (both variants,
-after legalising in about two minutes). The shell placement, where nothing is
-bound, passed the same refinement. The abort therefore comes from the placer's
-refinement on a design whose shell is bound, not from the regions. Leaving
-the carry chains and distributed RAM of the shell unbound (direct variant, no
-regions, 48,558 cells bound) did not avoid it either, nor did `--parallel-refine`, which the static placer
-ignores. The next step is to find
-which move the refinement makes onto a bound site. Neither variant has been routed on the locked shell, so there are
-no timing figures for them, and `make full`, `make replace-unit` and the
-ecppack step on a locked design have not been run.
+strength, again with the sites given as `BEL` attributes, again with the lock
+and no region at all, with the carry chains and distributed RAM of the shell
+left unbound, and with `--parallel-refine`, which the static placer ignores.
+The shell placement, where nothing is bound, passed the same refinement.
+
+## Cause of the refinement abort
+
+The packer pairs a flip-flop with the LUT that drives its DI (13,771 pairs in
+the direct variant) and every placer moves the pair as one cluster. A pair can
+cross the lock boundary. Sixteen `u_sram` flip-flops register `rd_req`
+straight from the lookup engine, whose LUTs drive them, so each of them is the
+locked half of a cluster whose other half is free. The HeAP placer showed this
+directly: it placed the variant but carried the locked flip-flops along, and the
+lock check stopped it.
+
+```
+region lookup: 1787 inside, 0 outside
+moved: u_sram.read_tag_TRELLIS_FF_Q_1_DI_LUT4_Z_B_TRELLIS_FF_Q at X58/Y40/SLICEA.FF1, locked to X62/Y37/SLICEA.FF0
+RuntimeError: 0 cells outside their regions, 16 locked cells moved
+```
+
+The static placer keeps the bound half in place, and its refinement then moves
+the cluster onto a site that the bound half still holds, which is the
+assertion in `bindBel`.
+
+The pre-place script now gives the free half of every such pair the other site
+of the same slice half (`SLICEA.K0` beside `SLICEA.FF0`) as a `BEL` attribute
+and leaves it out of the region rule. Both halves are then bound and the
+cluster never moves. The script stops before placement when that site is taken
+by another shell cell or the free half is in a carry chain or distributed RAM,
+and the pre-route check also fails if a held pair half is off its site. The
+lock is now written by the pre-route check once the placement has passed, so
+it does not wait for routing.
+
+| Run (direct netlist of the old lock, seed 1) | Result |
+|---|---|
+| static, locked strength from the pre-place script | refinement abort |
+| static, `BEL` attributes | refinement abort |
+| static, `BEL` attributes, no regions | refinement abort |
+| static, shell chains and distributed RAM unbound | refinement abort |
+| static, `--parallel-refine` | refinement abort (option ignored) |
+| SA placer | annealing still running at iteration 60 after 3 min, stopped |
+| HeAP | placed in 73 s, 16 locked flip-flops moved, stopped by the lock check |
+| HeAP, `--parallel-refine` | refinement on 8 threads, stopped unchecked |
+| static, pair halves held | 16 pair halves held, legalised 4,850 cells, refinement passed, 0 locked cells moved, routed |
+| HeAP, pair halves held | refinement passed, routing started, stopped |
+
+Both new checks were seen to fail. A copy of the old lock with one
+`u_sram` LUT moved onto `X62/Y37/SLICEA.K0` stopped the run before placement
+(exit 125, `1 LUT and flip-flop pairs cross the lock boundary and cannot be
+held (first: u_lookup.sram_rd_LUT4_Z_12 beside
+u_sram.read_tag_TRELLIS_FF_Q_1_DI_LUT4_Z_B_TRELLIS_FF_Q at
+X62/Y37/SLICEA.FF0)`), and a pre-route wrapper that altered one recorded pair
+site before the check made it report `1 locked cells moved` (exit 125).
