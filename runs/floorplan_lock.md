@@ -175,3 +175,58 @@ held (first: u_lookup.sram_rd_LUT4_Z_12 beside
 u_sram.read_tag_TRELLIS_FF_Q_1_DI_LUT4_Z_B_TRELLIS_FF_Q at
 X62/Y37/SLICEA.FF0)`), and a pre-route wrapper that altered one recorded pair
 site before the check made it report `1 locked cells moved` (exit 125).
+
+## Shell on the current RTL
+
+`make shell` was run on the RTL of 6244901, where the host block is a shell
+unit, with the flow scripts of d8e4e74 (the pair holding acts only when a lock
+is read).
+The static placer took 11.5 minutes from the start of the run to the written
+lock, 402 s of it in the annealing refinement. The region check moved six held
+cells back into their regions (three of `u_host`, three of ingress port 7) and
+no locked cell moved.
+
+```
+region host: 1223 inside, 0 outside
+region lookup: 2626 inside, 0 outside
+repaired: u_host.mac_low[5]_TRELLIS_FF_Q_CE_LUT4_Z from X76/Y84/SLICEC.K1 to X76/Y88/SLICEC.K1
+locked cells moved: 0
+```
+
+The lock has 64,405 shell cells in 13 files: the top level (379), `u_ingress`
+(28,862), `u_egress` (19,427), `u_host` (3,303), `u_sram` (682) and each MAC
+(1,469). Its estimate before routing was core_clk 65.5 MHz, lookup_clk 118.8
+MHz and every receive clock above 145 MHz.
+
+## Variants and unit replacement on the new lock
+
+Both variants were run with `make pnr-direct SEED=1` and `make pnr-hashed
+SEED=1` at commit 74d16ac, and `make replace-unit UNIT=u_host` on the same
+netlist and lock with no RTL change. All three bound every shell cell they had
+to bind, passed the static placer's refinement, and passed the region and lock
+checks with no locked cell moved.
+
+| Run | Bound | Pair halves held | Cells legalised | Refinement | Start to routing |
+|---|---|---|---|---|---|
+| direct | 64,405 of 64,405 | 16 | 2,893 | 2 iterations, 7.5 s | 3 min 15 s |
+| hashed | 64,405 of 64,405 | 36 | 3,697 | 7 iterations, 18.2 s | 3 min 52 s |
+| replace `u_host` (hashed) | 61,102 of 61,102 | 36 | | | 4 min 3 s |
+
+The replacement placed `u_host` again inside the host region and wrote a new
+`u_host.lock` of 3,303 cells, 3,240 of them on new sites. That lock was not
+committed, so the variants above and the committed lock stay consistent.
+
+The estimates before routing were the same in both variants for the shell
+clocks (core_clk 60.6 MHz, reg_clk 166.6 MHz, every receive clock from 145.6 to
+173.9 MHz). lookup_clk was estimated at 127.7 MHz (direct) and 121.5 MHz
+(hashed), against 93.75 MHz.
+
+The router is the limit now. router1 needs 17 to 26 s per 1,000 iterations on
+these placements, and had 163,321 of 182,446 arcs left in the direct variant
+after 276 s, so each variant is expected to take more than an hour to route.
+Run 8 without regions routed 123,000 iterations in 235 s. router2 stopped at
+once on the direct variant of the old lock:
+
+```
+ERROR: Failed to route arc 96.0 of net '$PACKER_GND_NET', from X64/Y23/F0_SLICE to X52/Y38/DI1_SLICE.
+```
