@@ -142,9 +142,11 @@ moved: u_sram.read_tag_TRELLIS_FF_Q_1_DI_LUT4_Z_B_TRELLIS_FF_Q at X58/Y40/SLICEA
 RuntimeError: 0 cells outside their regions, 16 locked cells moved
 ```
 
-The static placer keeps the bound half in place, and its refinement then moves
-the cluster onto a site that the bound half still holds, which is the
-assertion in `bindBel`.
+The static placer keeps the bound half in place, and we take it that its
+refinement then moves the cluster onto a site that the bound half still holds,
+which is the assertion in `bindBel`. The exact move was not traced (a run with
+`--debug-placer` left no usable log), but the abort is gone once the pairs are
+held, in both placers.
 
 The pre-place script now gives the free half of every such pair the other site
 of the same slice half (`SLICEA.K0` beside `SLICEA.FF0`) as a `BEL` attribute
@@ -165,7 +167,7 @@ it does not wait for routing.
 | SA placer | annealing still running at iteration 60 after 3 min, stopped |
 | HeAP | placed in 73 s, 16 locked flip-flops moved, stopped by the lock check |
 | HeAP, `--parallel-refine` | refinement on 8 threads, stopped unchecked |
-| static, pair halves held | 16 pair halves held, legalised 4,850 cells, refinement passed, 0 locked cells moved, routed |
+| static, pair halves held | 16 pair halves held, legalised 4,850 cells, refinement passed, 0 locked cells moved, 150,543 of 171,134 arcs left after 573 s of routing, stopped |
 | HeAP, pair halves held | refinement passed, routing started, stopped |
 
 Both new checks were seen to fail. A copy of the old lock with one
@@ -180,8 +182,7 @@ site before the check made it report `1 locked cells moved` (exit 125).
 
 `make shell` was run on the RTL of 6244901, where the host block is a shell
 unit, with the flow scripts of d8e4e74 (the pair holding acts only when a lock
-is read).
-The static placer took 11.5 minutes from the start of the run to the written
+is read). The static placer took 11.5 minutes from the start of the run to the written
 lock, 402 s of it in the annealing refinement. The region check moved six held
 cells back into their regions (three of `u_host`, three of ingress port 7) and
 no locked cell moved.
@@ -210,7 +211,7 @@ checks with no locked cell moved.
 |---|---|---|---|---|---|
 | direct | 64,405 of 64,405 | 16 | 2,893 | 2 iterations, 7.5 s | 3 min 15 s |
 | hashed | 64,405 of 64,405 | 36 | 3,697 | 7 iterations, 18.2 s | 3 min 52 s |
-| replace `u_host` (hashed) | 61,102 of 61,102 | 36 | | | 4 min 3 s |
+| replace `u_host` (hashed) | 61,102 of 61,102 | 36 | 6,344 | 2 iterations, 8.0 s | 4 min 3 s |
 
 The replacement placed `u_host` again inside the host region and wrote a new
 `u_host.lock` of 3,303 cells, 3,240 of them on new sites. That lock was not
