@@ -222,12 +222,27 @@ clocks (core_clk 60.6 MHz, reg_clk 166.6 MHz, every receive clock from 145.6 to
 173.9 MHz). lookup_clk was estimated at 127.7 MHz (direct) and 121.5 MHz
 (hashed), against 93.75 MHz.
 
-The router is the limit now. router1 needs 17 to 26 s per 1,000 iterations on
-these placements, and had 163,321 of 182,446 arcs left in the direct variant
-after 276 s, so each variant is expected to take more than an hour to route.
-Run 8 without regions routed 123,000 iterations in 235 s. router2 stopped at
-once on the direct variant of the old lock:
+The router is now the limit. router1 slows as it goes, from 17 to 26 s per
+1,000 iterations at the start to 29 to 36 s after 20 minutes, with about a
+quarter of each batch ripped up. Run 8 without regions routed 123,000
+iterations in 235 s.
+
+| Run | Arcs | Left after 22 min of routing | Time per 1,000 iterations |
+|---|---|---|---|
+| direct | 182,446 | 145,369 | 36.4 s |
+| hashed | 186,244 | 150,096 | 29.0 s |
+| replace `u_host` | 186,505 | 150,689 (after 19 min) | 25.2 s |
+| shell (`make shell`) | 186,256 | 158,721 (after 11 min), stopped | 21.1 s |
+
+router2 (`--router router2 --threads 2`) stopped at the start of its main loop
+on the direct variant of the new lock, as it had on the old one:
 
 ```
-ERROR: Failed to route arc 96.0 of net '$PACKER_GND_NET', from X64/Y23/F0_SLICE to X52/Y38/DI1_SLICE.
+ERROR: Failed to route arc 97.0 of net '$PACKER_GND_NET', from X65/Y66/F0_SLICE to X52/Y38/DI0_SLICE.
 ```
+
+No variant has been routed on the locked shell, so there are still no routed
+clock figures, and the hold check, the crossing check, `ecppack` and `make
+full` have not been run on a locked design. The slow routing comes with the
+regions, since the shell placement routed just as slowly before any lock was
+read. The next step is to find where the region placement is congested.
