@@ -914,9 +914,10 @@ Shell lock
 The shell is placed once, from the hashed variant on the committed seed with
 the regions applied (``make shell``). Once the placement has passed the checks
 below, and before routing, ``flow/lock_write.py`` writes one lock file per
-shell unit to ``constraints/shell_lock`` (the top level, ``u_ingress``,
-``u_egress``, ``u_sram``, ``u_host`` and the eight MACs), each line a cell name
-and its site. The lock files are generated and committed.
+shell unit (the top level, ``u_ingress``, ``u_egress``, ``u_sram``, ``u_host``
+and the eight MACs), each line a cell name and its site. ``make shell`` copies
+them to ``constraints/shell_lock`` when the run ends. The lock files are
+generated and committed.
 
 ``make pnr-direct`` and ``make pnr-hashed`` bind every shell cell to its locked
 site before placement and place only the lookup engine, inside its rectangle.
