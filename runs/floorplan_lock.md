@@ -245,4 +245,22 @@ No variant has been routed on the locked shell, so there are still no routed
 clock figures, and the hold check, the crossing check, `ecppack` and `make
 full` have not been run on a locked design. The slow routing comes with the
 regions, since the shell placement routed just as slowly before any lock was
-read. The next step is to find where the region placement is congested.
+read. The lock itself shows two likely causes, counted per tile from the
+committed lock files:
+
+| Region | Tiles with shell cells | Shell LUTs | Shell flip-flops | Tiles with all 8 LUTs used |
+|---|---|---|---|---|
+| port1 | 459 | 3,226 | 2,030 | 301 |
+| port5 | 721 | 3,837 | 2,525 | 232 |
+| lookup | 154 | 46 | 643 | 5 |
+| no region (X 45 to 49, 77 to 81) | 169 | 162 | 688 | 17 |
+
+- The held LUTs sit at 5.3 to 7.0 per used tile in the port regions, and port1
+  is the densest, with two thirds of its used tiles full.
+- Flip-flops, carry chains and distributed RAM are not held, so 689 shell cells
+  are locked inside the lookup rectangle and 850 in the columns that should
+  stay empty. Each variant has to place its lookup engine around them.
+
+Holding the shell out of the lookup rectangle needs flip-flops held as well,
+which the static placer could not legalise (runs 1 to 7), so it was not tried
+again here.
