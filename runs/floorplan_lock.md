@@ -223,16 +223,16 @@ clocks (core_clk 60.6 MHz, reg_clk 166.6 MHz, every receive clock from 145.6 to
 (hashed), against 93.75 MHz.
 
 The router is now the limit. router1 slows as it goes, from 17 to 26 s per
-1,000 iterations at the start to 29 to 36 s after 20 minutes, with about a
+1,000 iterations at the start to 60 to 120 s after half an hour, with about a
 quarter of each batch ripped up. Run 8 without regions routed 123,000
-iterations in 235 s.
+iterations in 235 s. Every run below was stopped by hand.
 
-| Run | Arcs | Left after 22 min of routing | Time per 1,000 iterations |
-|---|---|---|---|
-| direct | 182,446 | 145,369 | 36.4 s |
-| hashed | 186,244 | 150,096 | 29.0 s |
-| replace `u_host` | 186,505 | 150,689 (after 19 min) | 25.2 s |
-| shell (`make shell`) | 186,256 | 158,721 (after 11 min), stopped | 21.1 s |
+| Run | Arcs | Routing time | Arcs left | Last 1,000 iterations |
+|---|---|---|---|---|
+| direct | 182,446 | 2,004 s | 141,676 | 120.9 s |
+| hashed | 186,244 | 1,942 s | 145,506 | 60.8 s |
+| replace `u_host` | 186,505 | 1,217 s | 150,430 | 87.5 s |
+| shell (`make shell`) | 186,256 | 651 s | 158,721 | 21.1 s |
 
 router2 (`--router router2 --threads 2`) stopped at the start of its main loop
 on the direct variant of the new lock, as it had on the old one:
