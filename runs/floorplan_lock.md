@@ -258,8 +258,9 @@ committed lock files:
 - The held LUTs sit at 5.3 to 7.0 per used tile in the port regions, and port1
   is the densest, with two thirds of its used tiles full.
 - Flip-flops, carry chains and distributed RAM are not held, so 689 shell cells
-  are locked inside the lookup rectangle and 850 in the columns that should
-  stay empty. Each variant has to place its lookup engine around them.
+  are locked inside the lookup rectangle (578 of `u_ingress`, 59 of `u_sram`,
+  52 of `u_egress`, 1 of `u_host`) and 850 in the columns that should stay
+  empty. Each variant has to place its lookup engine around them.
 
 Holding the shell out of the lookup rectangle needs flip-flops held as well,
 which the static placer could not legalise (runs 1 to 7), so it was not tried
