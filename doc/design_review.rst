@@ -455,3 +455,13 @@ where a budget or a report is wrong.
        not driven by a tristate buffer"). Unit: host ``tb_host_block`` fails
        if MISO is still driven 80 ns after CS# rises, shown by tying the
        enable high. Passes.
+   * - R43
+     - PHY_CONTROL reset to 0, so the PHYs left reset as soon as the FPGA was
+       configured or its reset ended, before the host could set them up.
+     - medium
+     - PHY_CONTROL resets to 3, and both PHY sides stay in reset until the
+       host writes it.
+     - Unit: host ``tb_host_block`` checks both PHY reset pins low after
+       reset and after the reg_clk reset sweep, and each side released by its
+       bit, and passes. The previous host block fails it. The host driver of
+       the model does not write PHY_CONTROL yet.

@@ -361,7 +361,7 @@ Address  Name                Type  Content
                                    event, [3] MDIO done, [4] host overrun
 0x0004   IRQ_ENABLE          RW    same bits as IRQ_STATUS
 0x0005   PHY_CONTROL         RW    [0] left PHY reset, [1] right PHY reset (1 holds
-                                   the PHYs in reset)
+                                   the PHYs in reset), resets to 3
 0x0006   MDIO_COMMAND        WO    [15:0] write data, [20:16] register, [25:21] PHY,
                                    [26] read, [27] side (1 right). A write starts a
                                    clause 22 frame and is ignored while one is busy

@@ -320,10 +320,10 @@ lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
 reg_clk        The SPI transaction in progress is abandoned, and SCK is
                ignored until CS# has been seen high. A transaction whose CS#
                falls after the reset ends is served, if CS# was high at the
-               end of the reset. SCRATCH,
-               IRQ_STATUS, IRQ_ENABLE, PHY_CONTROL and SRAM_DONE are cleared.
-               A register access already raised towards core_clk completes
-               whole or not at all.
+               end of the reset. SCRATCH, IRQ_STATUS, IRQ_ENABLE and SRAM_DONE
+               are cleared. PHY_CONTROL returns to 3, which holds both PHY
+               sides in reset until the host releases them. A register access
+               already raised towards core_clk completes whole or not at all.
 =============  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Every crossing

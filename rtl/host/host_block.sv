@@ -277,7 +277,7 @@ module host_block
       scratch     <= '0;
       irq_status  <= '0;
       irq_enable  <= '0;
-      phy_control <= '0;
+      phy_control <= 2'b11;   // both PHYs stay in reset until the host releases them
       sram_done   <= '0;
       write_lost  <= 1'b0;
       irq_n       <= 1'b1;

@@ -296,6 +296,14 @@ module tb_host_block;
     core_rst_n = 1'b1;
     #200000;
 
+    // PHYS HELD IN RESET UNTIL RELEASED
+    if (phy_reset_n !== 2'b00) fail($sformatf("PHY reset pins %b after reset, expected both held", phy_reset_n));
+    expect_reg(REG_PHY_CONTROL, 32'h3, '1);
+    write_reg(REG_PHY_CONTROL, 32'h2);
+    if (phy_reset_n !== 2'b01) fail($sformatf("PHY reset pins %b with the left side released", phy_reset_n));
+    write_reg(REG_PHY_CONTROL, 32'h0);
+    if (phy_reset_n !== 2'b11) fail($sformatf("PHY reset pins %b with both sides released", phy_reset_n));
+
     // IDENTITY AND SCRATCH
     expect_reg(REG_ID, ID_VALUE, '1);
     expect_reg(REG_VERSION, 32'h0000_0101, '1);
@@ -500,6 +508,7 @@ module tb_host_block;
 
     // REG_CLK RESET ACROSS A HANDSHAKE
     for (int delay = 0; delay <= 400000; delay += 5000) reg_reset_point(delay);
+    if (phy_reset_n !== 2'b00) fail($sformatf("PHY reset pins %b after a reg_clk reset, expected both held", phy_reset_n));
 
     #1000000;
     $display("%0d SRAM words, %0d commits, %0d event reads", sram_log.size(), commits, evt_reads);
