@@ -1003,6 +1003,7 @@ def mdio(variant):
         program.read(host.REG_MDIO_STATUS, 0, host.MDIO_BUSY)
 
     case.go_live()
+    program.write(host.REG_PHY_CONTROL, 0)   # both PHY sides leave reset
     program.write(host.REG_IRQ_STATUS, 0xFF)
     for side in (0, 1):
         # a write, and a second write while it is busy

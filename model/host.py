@@ -48,7 +48,7 @@ PHASES = ("setup", "live", "final")
 
 IRQ_MDIO_DONE = 1 << 3
 MDIO_BUSY = 1 << 16
-MDIO_FRAME_NS = 64 * 400             # 32 preamble and 32 frame bits at 2.5 MHz
+MDIO_FRAME_NS = 64 * 440             # 32 preamble and 32 frame bits, MDC at reg_clk / 22
 
 
 def port_register(port, offset):

@@ -59,7 +59,10 @@ module spi_slave (
   // the first cycle out of reset is served, and one cut by the reset is ignored
   // until CS# rises. The reset assertion reaches it as data, and a metastable
   // value is overwritten in the next cycle of the reset.
-  logic framed;
+  // The flag starts low from the configuration, as the hardware does.
+  /* verilator lint_off PROCASSINIT */
+  logic framed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) framed <= cs_n || (framed && rst_n);
 

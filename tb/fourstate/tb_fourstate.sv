@@ -61,6 +61,13 @@ module tb_fourstate;
     end
   endtask
 
+  // The MISO enable follows CS# through a reg_clk synchronizer, so the pin is released
+  // within the interface document's 80 ns after CS# rises, not at once.
+  localparam real MISO_RELEASE_NS = 80.0;
+  real cs_high_ns = 0.0;
+
+  always @(posedge spi_cs_n) cs_high_ns = $realtime;
+
   // Control outputs and enables are sampled on both edges of every clock that drives them
   always @(dut.core_clk or dut.reg_clk) if (checking) begin
     samples = samples + 1;
@@ -77,8 +84,10 @@ module tb_fourstate;
     if (^mdio === 1'bx)             unknown("mdio", mdio, 2);
     if (^irq_n === 1'bx)            unknown("irq_n", irq_n, 1);
     if (^phy_reset_n === 1'bx)      unknown("phy_reset_n", phy_reset_n, 2);
-    if (spi_cs_n && spi_miso !== 1'bz) unknown("spi_miso enable", spi_miso, 1);
+    if (spi_cs_n && $realtime - cs_high_ns > MISO_RELEASE_NS && spi_miso !== 1'bz)
+      unknown("spi_miso enable", spi_miso, 1);
   end
+
 
   // Read data are not a control output. Counter memories start at zero from the configuration,
   // which the RTL does not model, so an unwritten counter reads unknown here and is only noted.
