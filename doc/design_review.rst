@@ -42,7 +42,7 @@ where a budget or a report is wrong.
      - No capture clock is used. The budget captures read data in the input
        register on the fourth core_clk edge after the address, with the SRAM
        clock forwarded inverted.
-     - Budget in the interface document with assumed figures (4.0 ns setup, 0.5 ns hold). The testbench SRAM model fails a capture on the third edge. No board figures, and the crossing-bound script is not built.
+     - Budget in the interface document with assumed figures (4.0 ns setup, 0.5 ns hold). The testbench SRAM model fails a capture on the third edge. No board figures. ``flow/crossings.py`` bounds the routed crossings (``runs/pnr_third.md``).
    * - R4
      - Six EBR shared by an egress queue and its rewrite table overflow when six
        ports send aligned 1536-byte frames to one port, and the descriptor had
@@ -138,7 +138,12 @@ where a budget or a report is wrong.
      - Lock data are kept per shell unit. A changed unit is placed again once
        with every other shell cell locked, and the new lock file is applied to
        both variants.
-     - Not built yet. The rule is in the specification's floorplan section. Test plan: change one shell unit, re-place it alone with the rest locked, and compare every other shell cell's site in both variants.
+     - Placement only. After the PHY_CONTROL fix (R43), ``make
+       replace-unit UNIT=u_host`` bound 61,098 of 61,098 other shell cells
+       and placed the host block again with no locked cell moved, and both
+       variants then bound 64,413 of 64,413 shell cells on the new lock with
+       no locked cell moved (``runs/pnr_third.md``). No locked design has
+       been routed, so timing on the lock is not shown.
    * - R17
      - 'terminate' on a label above the bottom of the stack had no defined
        result and no defined strip length.

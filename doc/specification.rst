@@ -835,12 +835,12 @@ models, their sizes and counterexamples. What they found and what we decided:
   because it cannot be back-pressured.
 * With a low wait of 2 cycles a restart bounced after a reset, and a response
   issued before the second flush matched the next request. We advance the
-  lookup epoch on every flush, reset or not, so the design no longer relies on
-  the low wait being long. The model still flips its one-bit epoch on resets
-  only, so the per-flush epoch is not model-checked.
-* The read side of ``cdc_fifo`` resets its copy of the writer's up flag high
-  (see Crossing FIFOs). The pipeline model was checked with that copy reset
-  low, so the RTL's reset value is not the one checked.
+  lookup epoch on every flush, reset or not. The model now advances its epoch
+  in the first running cycle after every flush, as the RTL does, and resets the
+  read side's copy of the writer's up flag high. It still depends on the low
+  wait: with a wait of one cycle the design fails the model, and planted
+  faults 2 to 4 are caught only if a crossing restarts alone, which the 16-cycle
+  wait prevents (protocol model note).
 * Turning the epoch check off gave no counterexample at the checked size, so
   the epochs are not shown to be needed there.
 

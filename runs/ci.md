@@ -36,3 +36,33 @@ fault   5 rtl         rtl/ingress/ingress_release.sv:205 zero-to-one: caught 22 
 
 Not run in CI: `make model`, the full-length cases, place and route, and the
 out-of-context runs.
+
+# CI run at 5aa6892
+
+`.ci/run` on a fresh clone of 5aa6892 with an empty HOME, beside two stopped
+place-and-route runs, took 8 min 38 s. All eleven stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 8 | Verilator `-Wall`, both variants |
+| model-test | pass | 79 | model unit tests |
+| cases-check | pass | 69 | hash package and cases match their generators |
+| pins | pass | 1 | 169 port bits placed |
+| flow-checks | pass | 47 | hold, timing and crossing checks fail on their probes and doctored reports |
+| tb-direct | pass | 330 | 37 of 37 cases, no known misses |
+| tb-hashed | pass | 346 | 39 of 39 cases, no known misses |
+| pack-direct | pass | 385 | per-unit synthesis, tristate enables of MISO and MDIO, packing |
+| pack-hashed | pass | 386 | the same for the hashed variant |
+| mutants | pass | 518 | baseline from the two testbench stages; faults 1, 4, 5, 6 and 7 caught |
+| fourstate | pass | 373 | no unknown control output after reset in either variant |
+
+The run before it, at 224c78a, failed three stages: the `mdio` case read
+0xFFFF from every PHY because PHY_CONTROL now resets to 3 and holds the PHYs in
+reset, the four-state run flagged MISO still driven in the 80 ns after CS#
+rose, which the synchronized enable allows, and the fault stage failed its
+baseline on the same `mdio` runs. 5aa6892 releases the PHYs in that case,
+times MDIO frames at the new MDC period and lets the four-state check allow
+the release time.
+
+Rows 2 and 3 of the fault table left it because their lines changed, and rows
+6 and 7 were drawn with seed 7 before this run.
