@@ -46,7 +46,8 @@ The CI figures come from `.ci/run` on a fresh clone of commit 5aa6892. The
 routed figures come from the unlocked runs of commit 9b572a0 and the locked
 placements of commit 224c78a (`runs/pnr_third.md`). The synthesis figures
 are from 9b572a0, whose netlist differs from the final RTL only in two
-host flip-flops' reset and initial values. The out-of-context figures come from the unit records named below.
+host flip-flops' reset and initial values. The out-of-context figures come
+from the unit records named below.
 
 ### Met
 
@@ -60,8 +61,9 @@ host flip-flops' reset and initial values. The out-of-context figures come from 
   MDIO pins are driven by tristate buffers with registered enables
   (`make pins` and the pack stage).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model: 37 of 37 direct and 39 of 39 hashed runs. Besides the earlier cases they cover a port
-  waiting 10.75 us for the bus at line rate with no loss, frames skipped at a
+  bit-exact model: 37 of 37 direct and 39 of 39 hashed runs. Besides the
+  earlier cases they cover a port waiting 10.75 us for the bus at line rate
+  with no loss, frames skipped at a
   full receive FIFO counted as RX_FIFO_FULL, the first access after each
   domain's reset, core_clk resets inside SRAM writes and imposition commits
   with traffic running, a lookup_clk reset swept over the request and
@@ -135,7 +137,7 @@ Timing and implementation
   lock and pass the region and lock checks with no locked cell moved, but the
   router needs far longer on the regioned placement than on a free one (about
   a fifth of the arcs routed after 22 minutes), and its placement estimate for
-  core_clk is worse (about 61 MHz against 72 to 90 MHz unplaced by regions).
+  core_clk is worse (63 MHz against 76 to 89 MHz without regions).
   So no routed figure, hold result, crossing list or bitstream exists for a
   locked design, and the shell fix of design review R16 is shown for placement
   only (`runs/floorplan_lock.md`).
@@ -155,7 +157,10 @@ Timing and implementation
 - The crossing checker recognizes synchronizers and held registers by name,
   and cannot tell whether a multi-bit value through `sync_bits` is a gray
   code. The crossing lists in `runs/` come from the runs named there, not
-  from the final RTL.
+  from the final RTL. On the unlocked runs other than seed 3 the checker
+  stopped, because the SDF's route to one reset synchronizer on direct seed 1
+  (0.148 ns) disagreed with the report (0.130 ns), so those six runs have no
+  crossing result.
 - The routed SRAM capture figures and the output-enable delay bound (7.5 ns)
   of the interface document's SRAM budget are not yet filled from a routed
   run; the MISO enable figure comes from one direct run, and the MDIO routes
