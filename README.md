@@ -71,12 +71,12 @@ from the unit records named below.
 - Idle latency, last FCS bit in to first destination-address bit out, minimum
   frames with seven labels: 1.84 us (direct) and 1.91 us (hashed), against
   2 us (`latency_idle_*` in the CI run at 5aa6892).
-- Full-length runs (`make tb-full`, at a159f02 before the last RTL changes):
-  all eight ports at line rate in both directions with minimum frames and
+- Full-length runs (`make tb-full` at ff86a43, the RTL of 5aa6892): all
+  eight ports at line rate in both directions with minimum frames and
   three-label stacks, 11.90 Mpps in and out with no loss, 71.43 M SRAM reads/s
   in the hashed variant, the labeled side at line rate behind imposition, the
   long-frame bus worst case at 98.93 % bus use, `full_max_length` and
-  `full_rx_clock_ppm` (`runs/verification_first.md`).
+  `full_rx_clock_ppm` (`runs/tb_full_third.md`).
 - Line coverage of the RTL by the CI cases, both variants merged: 99.1 % of
   procedural lines (`make coverage` at 224c78a, where the two `mdio` runs
   still failed; 99.0 % at fa7f146 in `runs/verification_first.md`).
