@@ -878,27 +878,31 @@ region. With flip-flops, carry chains, distributed RAM or block RAM held as
 well, the static placer of nextpnr-ecp5 0.11.1 did not finish legalising in
 any of our attempts, and the heap placer stopped with "Unable to find legal
 placement" (run record "Floorplan and shell lock"). Those cells therefore
-follow the logic they connect to, and the region capacities below are sized
-for all of them. I/O registers, clock buffers and the PLL stay at their pins.
+follow the logic they connect to. I/O registers, clock buffers and the PLL stay
+at their pins. Regions of different units may overlap, and only the lookup
+rectangle is closed to the shell's logic.
 
-==============  ==============================  ==========  =====  ===========================================
-Region          Tiles (X0, Y0 to X1, Y1)        LUT4 sites  EBR    Contents
-==============  ==============================  ==========  =====  ===========================================
-lookup          50, 37 to 76, 57                4,320       11     ``u_lookup``
-port3           2, 2 to 44, 30                  9,288       19     MAC, ingress and egress port 3
-port2           2, 31 to 44, 47                 5,160       19     port 2
-port0           2, 48 to 44, 72                 7,912       19     port 0
-port1           2, 73 to 44, 84 and             5,080       19     port 1
-                2, 85 to 19, 93
-port5           82, 2 to 124, 30                9,288       18     port 5
-port4           82, 31 to 124, 47               5,160       18     port 4
-port6           82, 48 to 124, 72               7,912       18     port 6
-port7           82, 73 to 124, 93               6,880       18     port 7
-sram            45, 2 to 81, 12                 2,960       0      ``u_sram``
-ingress_shared  45, 13 to 81, 36                6,512       15     ``u_ingress`` outside ``g_port``
-egress_shared   45, 58 to 81, 84                7,104       30     ``u_egress`` outside ``g_port``
-host            20, 85 to 81, 93                4,464       0      ``u_host``
-==============  ==============================  ==========  =====  ===========================================
+==========  =============================================  ==========  =====  ==========================================
+Region      Tiles (X0, Y0 to X1, Y1)                       LUT4 sites  EBR    Contents
+==========  =============================================  ==========  =====  ==========================================
+lookup      50, 37 to 76, 57                               4,320       11     ``u_lookup``
+mac3        2, 2 to 30, 30                                 6,264       12     ``g_port[3].u_mac``
+mac2        2, 31 to 30, 47                                3,480       12     ``g_port[2].u_mac``
+mac0        2, 48 to 30, 72                                5,336       12     ``g_port[0].u_mac``
+mac1        2, 73 to 30, 93                                4,640       12     ``g_port[1].u_mac``
+mac5        96, 2 to 124, 30                               6,264       12     ``g_port[5].u_mac``
+mac4        96, 31 to 124, 47                              3,480       12     ``g_port[4].u_mac``
+mac6        96, 48 to 124, 72                              5,336       12     ``g_port[6].u_mac``
+mac7        96, 73 to 124, 93                              4,640       12     ``g_port[7].u_mac``
+left        2, 2 to 62, 36; 2, 37 to 49, 57;               39,400      102    ingress and egress ports 0 to 3
+            2, 58 to 62, 93
+right       63, 2 to 124, 36; 77, 37 to 124, 57;           39,920      95     ingress and egress ports 4 to 7
+            63, 58 to 124, 93
+sram        30, 2 to 96, 24                                11,256      29     ``u_sram``
+host        20, 70 to 100, 93                              14,256      70     ``u_host``
+shared      the die outside the lookup rectangle           79,320      197    ``u_ingress`` and ``u_egress`` outside
+                                                                              ``g_port``
+==========  =============================================  ==========  =====  ==========================================
 
 The lookup rectangle is sized from the hashed ``lookup_top`` as synthesized on
 its own: 2,337 LUT4, 115 CCU2C and 113 distributed RAMs, or 3,245 LUT4
@@ -906,22 +910,28 @@ equivalents, with 1,869 flip-flops and 8 EBR. With 30 % spare that asks for
 4,220 LUT4 sites, 2,430 flip-flops and 10.4 EBR. The rectangle is 27 columns by
 20 logic rows, 540 tiles, and its stretch of the Y 46 block RAM row has 11 EBR.
 The direct engine (2,309 LUT4 equivalents, 1,653 flip-flops, 8 EBR) fits the
-same rectangle. The lookup rectangle's neighbours to the left and right (X 45
-to 49 and 77 to 81) belong to no region and stay empty.
+same rectangle.
 
-A port group is the port's MAC (``g_port[p].u_mac``) and its slices of the
-ingress and egress blocks (``u_ingress.g_port[p]`` and
-``u_egress.g_port[p]``). Each group takes one band of its side, from the edge to
-column 44 on the left or from column 82 on the right. The bands follow the
-pins, whose receive clocks all sit at Y 44 and 47: PHY 3 and 5 have most of
-their pins at Y 17 to 44, PHY 2 and 4 at Y 35 to 44, PHY 0 and 6 at Y 47 to 56,
-and PHY 1 and 7 at Y 47 to 86. Each band contains one block RAM row, because a
-group needs 11 EBR (8 in its egress queue and rewrite table, 3 in its ingress
-buffer and imposition table). The shared halves of the ingress and egress
-blocks (request arbiter, release merge, bus arbiter, tunnel statistics, event
-counters, drain fence) sit in the centre column above and below the lookup
-rectangle, the SRAM controller under the top banks and the host block along
-the bottom, next to the SPI pins of bank 8.
+Each MAC sits in a band at its own pins, from the die edge to column 30 on the
+left or from column 96 on the right, so the receive FIFO's write side and the
+transmit path stay beside the I/O registers. The bands follow the pins, whose
+receive clocks all sit at Y 44 and 47: PHY 3 and 5 have most of their pins at
+Y 17 to 44, PHY 2 and 4 at Y 35 to 44, PHY 0 and 6 at Y 47 to 56, and PHY 1 and
+7 at Y 47 to 86. The ingress and egress slices of a port (``u_ingress.g_port[p]``
+and ``u_egress.g_port[p]``) stay on the half of the die of their pins, left or
+right of column 62, and the shared halves of both blocks (request arbiter,
+release merge, bus arbiter, tunnel statistics, event counters, drain fence)
+may use the whole die outside the lookup rectangle. The SRAM controller sits
+under the top banks and the host block along the bottom, beside the SPI pins of
+bank 8.
+
+A first floorplan gave each port group (MAC, ingress port and egress port) one
+band of 43 columns on its side, and the shared halves two rectangles above and
+below the lookup. Its placement estimate for core_clk was 63 MHz against 76 to
+89 MHz without regions, and the router had 153,335 of 186,571 arcs left after
+12 minutes, because every path between a port's slice and the shared logic
+crossed half the die. With the bands above (run record "Floorplan, second
+pass"), the estimate was 78.4 MHz and routing finished in 20 minutes.
 
 Shell lock
 ~~~~~~~~~~

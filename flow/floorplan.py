@@ -7,21 +7,24 @@ import re
 # REGIONS
 # Tile rectangles (x0, y0, x1, y1), both corners included. The logic tiles span X 2 to 124 and
 # Y 2 to 93, with block RAM rows at Y 22, 46, 70 and 82. Y grows towards the bottom bank.
+# Regions of different units may overlap. Only the lookup rectangle is kept free of the shell.
 LOOKUP = [(50, 37, 76, 57)]
+OUTSIDE = [(2, 2, 124, 36), (2, 58, 124, 93), (2, 37, 49, 57), (77, 37, 124, 57)]
 REGIONS = {
     "lookup": LOOKUP,
-    "port3": [(2, 2, 44, 30)],
-    "port2": [(2, 31, 44, 47)],
-    "port0": [(2, 48, 44, 72)],
-    "port1": [(2, 73, 44, 84), (2, 85, 19, 93)],
-    "port5": [(82, 2, 124, 30)],
-    "port4": [(82, 31, 124, 47)],
-    "port6": [(82, 48, 124, 72)],
-    "port7": [(82, 73, 124, 93)],
-    "sram": [(45, 2, 81, 12)],
-    "ingress_shared": [(45, 13, 81, 36)],
-    "egress_shared": [(45, 58, 81, 84)],
-    "host": [(20, 85, 81, 93)],
+    "mac3": [(2, 2, 30, 30)],
+    "mac2": [(2, 31, 30, 47)],
+    "mac0": [(2, 48, 30, 72)],
+    "mac1": [(2, 73, 30, 93)],
+    "mac5": [(96, 2, 124, 30)],
+    "mac4": [(96, 31, 124, 47)],
+    "mac6": [(96, 48, 124, 72)],
+    "mac7": [(96, 73, 124, 93)],
+    "left": [(2, 2, 62, 36), (2, 37, 49, 57), (2, 58, 62, 93)],
+    "right": [(63, 2, 124, 36), (77, 37, 124, 57), (63, 58, 124, 93)],
+    "sram": [(30, 2, 96, 24)],
+    "host": [(20, 70, 100, 93)],
+    "shared": OUTSIDE,
 }
 
 # Only logic cells are held to regions. The static placer of nextpnr-ecp5 0.11.1 never finishes
@@ -45,11 +48,14 @@ def unit_of(key):
 
 
 def region_of(key):
-    match = PORT_UNIT.match(key) or BLOCK_PORT.match(key)
+    match = PORT_UNIT.match(key)
     if match:
-        return "port" + match[2]
+        return "mac" + match[2]
+    match = BLOCK_PORT.match(key)
+    if match:
+        return "left" if int(match[2]) < 4 else "right"
     unit = unit_of(key)
-    return {"u_lookup": "lookup", "u_ingress": "ingress_shared", "u_egress": "egress_shared",
+    return {"u_lookup": "lookup", "u_ingress": "shared", "u_egress": "shared",
             "u_sram": "sram", "u_host": "host"}.get(unit)
 
 
