@@ -188,7 +188,8 @@ pnr-%: synth-%
 	$(call routed_checks,build/pnr_$*_s$(SEED)) \
 	exit $$status
 
-# Both variants on every seed, at most two nextpnr runs at a time.
+# Both variants on every seed side by side. nextpnr uses one core and about 1.5 GB per run.
+PNR_JOBS ?= 8
 PNR_RUNS := $(foreach seed,$(SEEDS),$(foreach variant,$(VARIANTS),pnr-run-$(variant)-$(seed)))
 
 pnr-run-%:
@@ -196,7 +197,7 @@ pnr-run-%:
 
 full: synth
 	status=0; \
-	$(MAKE) --no-print-directory -j2 $(PNR_RUNS) || status=1; \
+	$(MAKE) --no-print-directory -k -j$(PNR_JOBS) $(PNR_RUNS) || status=1; \
 	for seed in $(SEEDS); do for variant in $(VARIANTS); do \
 	  run=build/pnr_$${variant}_s$$seed; \
 	  $(call hold_check,$$run) || status=1; \
