@@ -51,9 +51,21 @@ module sram_ctrl
   logic               write_urgent;
   logic               issue_read, issue_write;
 
+  // WRITE BUFFER
+  // The host write lands here first, so the host sees a registered ready and no
+  // lookup or arbiter term reaches it in the same cycle. The buffer has no reset,
+  // so a word taken just before a reset is still issued, during the reset if need be.
+  /* verilator lint_off PROCASSINIT */
+  logic                        buffer_full  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [SRAM_AW-1:0]          buffer_addr;
+  logic [SRAM_DW-1:0]          buffer_data;
+  logic                        write_ready;
+  logic                        accept;
+
   // ISSUE AND WRITE DATA REGISTERS
   // These take their power-up value from the configuration and have no reset, so a
-  // write accepted just before a reset is still launched and its data cycle completes.
+  // write issued just before a reset still completes its data cycle.
   /* verilator lint_off PROCASSINIT */
   logic                        issued_read  = 1'b0;
   logic                        read_before  = 1'b0;     // a read left the address register a cycle ago
@@ -65,13 +77,27 @@ module sram_ctrl
   logic [SRAM_DW-1:0]          issued_data;
   logic [SRAM_DW-1:0]          write_delay [WRITE_DATA_STAGE-1:1];
 
+  assign wr_ready = write_ready;
+  assign accept   = wr_valid && write_ready;
+
+  always_ff @(posedge clk) begin
+    buffer_full <= accept || (buffer_full && !issue_write);
+    if (accept) begin
+      buffer_addr <= wr_addr;
+      buffer_data <= wr_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) write_ready <= 1'b0;
+    else        write_ready <= !accept && !(buffer_full && !issue_write);
+
   assign rd_ready    = rst_n && !second_pending && !write_urgent;
   assign issue_read  = rd_valid && rd_ready;
   // A write is never issued in the two cycles after a read. The SRAM can hold DQ
   // until tKQHZ after the edge that follows its data cycle, and with one idle cycle
   // the write data could reach DQ before that at opposite delay corners.
-  assign wr_ready    = rst_n && !issued_read && !read_before && (write_urgent || !rd_valid);
-  assign issue_write = wr_valid && wr_ready;
+  assign issue_write = buffer_full && !issue_read && !issued_read && !read_before;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -85,7 +111,8 @@ module sram_ctrl
       second_pending <= issue_read && rd_req.pair;
       if (issue_read) second_addr <= rd_req.addr1;
 
-      if (issue_write || !wr_valid) begin
+      // the wait of a buffered word counts from the edge that took it
+      if (issue_write || !buffer_full) begin
         write_wait   <= '0;
         write_urgent <= 1'b0;
       end else begin
@@ -103,9 +130,9 @@ module sram_ctrl
     read_before  <= issued_read;
     issued_write <= issue_write;
     if (second_pending)   issued_addr <= second_addr;
-    else if (issue_write) issued_addr <= wr_addr;
+    else if (issue_write) issued_addr <= buffer_addr;
     else if (issue_read)  issued_addr <= rd_req.addr0;
-    if (issue_write) issued_data <= wr_data;
+    if (issue_write) issued_data <= buffer_data;
   end
 
   // WRITE DATA STAGES
@@ -120,7 +147,7 @@ module sram_ctrl
   end
 
   assign wr_done    = dq_drive;
-  assign wr_pending = issued_write || |write_stage || dq_drive;
+  assign wr_pending = buffer_full || issued_write || |write_stage || dq_drive;
 
   // READ RESPONSE STAGES
   // One stage per SRAM read: valid, last read of its request, second read of a pair, tag.

@@ -115,11 +115,21 @@ module tb_sram_ctrl;
   endfunction
 
   // SCOREBOARD QUEUES
-  logic [SRAM_TAG_W + 2*SRAM_DW:0] expected_rsp [$];    // {pair, tag, data0, data1}
-  logic [SRAM_AW+1:0]              expected_cmd [$];    // {write, follows previous, addr}
+  // Reads and writes are checked in their own order at the SRAM pins, because the
+  // controller may issue a buffered write after reads accepted later. Read data are
+  // expected from the reference as it stands when the read reaches the pins.
+  logic [SRAM_TAG_W:0]          expected_rsp [$];     // {pair, tag}
+  logic [SRAM_DW-1:0]           expected_data [$];    // one per SRAM read
+  logic [SRAM_AW:0]             expected_read [$];    // {follows previous, addr}
+  logic [SRAM_AW+SRAM_DW-1:0]   expected_write [$];   // {addr, data}
 
   int reads_accepted = 0, pairs_accepted = 0, writes_accepted = 0, responses = 0;
-  int done_pulses = 0, wait_now = 0, wait_seen_max = 0;
+  int done_pulses = 0, wait_seen_max = 0, cycle = 0;
+  int accept_cycle [$];
+
+  // A write is issued at the earliest one edge after its acceptance, and wr_done is
+  // seen here four edges after the issue.
+  localparam int DONE_AFTER_ISSUE = 4;
 
   task automatic fail(input string message);
     errors++;
@@ -127,7 +137,9 @@ module tb_sram_ctrl;
   endtask
 
   // ACCEPTANCE
-  int i0, i1;
+  int      i0, i1, write_wait;
+  logic    accepted_before = 1'b0;
+  realtime last_accept_time = -1;
 
   always @(posedge clk) begin
     if (rd_valid && rd_ready) begin
@@ -135,28 +147,52 @@ module tb_sram_ctrl;
       i1 = pool_index(rd_req.addr1);
       reads_accepted++;
       if (rd_req.pair) pairs_accepted++;
-      expected_rsp.push_back({rd_req.pair, rd_req.tag, reference[i0], rd_req.pair ? reference[i1] : reference[i0]});
-      expected_cmd.push_back({2'b00, rd_req.addr0});
-      if (rd_req.pair) expected_cmd.push_back({2'b01, rd_req.addr1});
+      if (i0 < 0 || (rd_req.pair && i1 < 0)) fail("read outside the address pool");
+      expected_rsp.push_back({rd_req.pair, rd_req.tag});
+      expected_read.push_back({1'b0, rd_req.addr0});
+      if (rd_req.pair) expected_read.push_back({1'b1, rd_req.addr1});
     end
+
+    cycle++;
+    if (accepted_before && wr_ready !== 1'b0) fail("write ready in the cycle after an accept");
+    accepted_before = wr_valid && wr_ready;
 
     if (wr_valid && wr_ready) begin
       writes_accepted++;
-      reference[pool_index(wr_addr)] = wr_data;
-      expected_cmd.push_back({2'b10, wr_addr});
-      if (wait_now > wait_seen_max) wait_seen_max = wait_now;
-      if (wait_now > 64) fail($sformatf("write waited %0d cycles", wait_now));
-      wait_now = 0;
-    end else begin
-      wait_now = wr_valid && rst_n ? wait_now + 1 : 0;
+      expected_write.push_back({wr_addr, wr_data});
+      accept_cycle.push_back(cycle);
+      last_accept_time = $time;
     end
 
-    if (wr_done === 1'b1) done_pulses++;
+    // wait from acceptance to issue, taken from the completion pulse
+    if (wr_done === 1'b1) begin
+      done_pulses++;
+      if (accept_cycle.size() == 0) fail("wr_done without an accepted write");
+      else begin
+        write_wait = cycle - accept_cycle.pop_front() - 1 - DONE_AFTER_ISSUE;
+        if (write_wait > wait_seen_max) wait_seen_max = write_wait;
+        if (write_wait < 0 || write_wait > 64) fail($sformatf("write waited %0d cycles after its acceptance", write_wait));
+      end
+    end
   end
 
+  // REGISTERED READY OUTPUTS
+  // Both readies may change only at a clock edge or when reset asserts, so no input of
+  // the controller reaches them in the same cycle.
+  realtime last_edge_time = 0;
+
+  realtime last_reset_time = 0;
+
+  always @(posedge clk) last_edge_time = $realtime;
+  always @(rst_n)       last_reset_time = $realtime;
+
+  always @(wr_ready or rd_ready)
+    if (reset_seen && $realtime != last_edge_time && $realtime != last_reset_time)
+      fail($sformatf("ready changed %0t ps after the clock edge", $realtime - last_edge_time));
+
   // RESPONSES
-  logic [SRAM_TAG_W + 2*SRAM_DW:0] expected;
-  logic                            pair;
+  logic [SRAM_TAG_W:0] expected;
+  logic [SRAM_DW-1:0]  data0, data1;
 
   always @(posedge clk)
     if (rsp_valid === 1'b1) begin
@@ -164,10 +200,12 @@ module tb_sram_ctrl;
       if (expected_rsp.size() == 0) fail("response without a request");
       else begin
         expected = expected_rsp.pop_front();
-        pair     = expected[SRAM_TAG_W + 2*SRAM_DW];
-        if (rsp.tag !== expected[2*SRAM_DW +: SRAM_TAG_W] || rsp.data0 !== expected[SRAM_DW +: SRAM_DW]
-            || (pair && rsp.data1 !== expected[0 +: SRAM_DW]))
-          fail($sformatf("response tag %h data %h %h, expected %h", rsp.tag, rsp.data0, rsp.data1, expected));
+        data0 = expected_data.size() > 0 ? expected_data.pop_front() : 'x;
+        data1 = !expected[SRAM_TAG_W] ? data0 : expected_data.size() > 0 ? expected_data.pop_front() : 'x;
+        if (rsp.tag !== expected[SRAM_TAG_W-1:0] || rsp.data0 !== data0
+            || (expected[SRAM_TAG_W] && rsp.data1 !== data1))
+          fail($sformatf("response tag %h data %h %h, expected %h %h %h", rsp.tag, rsp.data0, rsp.data1,
+                         expected[SRAM_TAG_W-1:0], data0, data1));
       end
     end
 
@@ -175,26 +213,33 @@ module tb_sram_ctrl;
   // A write must follow the last read by at least three SRAM cycles.
   localparam int READ_TO_WRITE = 3;
 
-  logic               previous_selected = 1'b0;
-  logic [SRAM_AW+1:0] command;
-  int                 since_read = 1000, turnaround_min = 1000;
+  logic                       previous_selected = 1'b0;
+  logic [SRAM_AW:0]           read_command;
+  logic [SRAM_AW+SRAM_DW-1:0] write_command;
+  int                         since_read = 1000, turnaround_min = 1000;
 
   always @(posedge board_clk) begin
     since_read++;
-    if (board_ce_n === 1'b0) begin
-      if (expected_cmd.size() == 0) fail("SRAM command without a request");
+    if (board_ce_n === 1'b0 && board_we_n === 1'b0) begin
+      if (expected_write.size() == 0) fail("SRAM write without an accepted write");
       else begin
-        command = expected_cmd.pop_front();
-        if ((board_we_n === 1'b0) !== command[SRAM_AW+1] || board_addr !== command[SRAM_AW-1:0])
-          fail($sformatf("SRAM command we_n %b addr %h, expected %h", board_we_n, board_addr, command));
-        if (command[SRAM_AW] && !previous_selected) fail("pair split at the SRAM");
+        write_command = expected_write.pop_front();
+        if (board_addr !== write_command[SRAM_DW +: SRAM_AW])
+          fail($sformatf("SRAM write to %h, expected %h", board_addr, write_command[SRAM_DW +: SRAM_AW]));
+        reference[pool_index(board_addr)] = write_command[SRAM_DW-1:0];
       end
-      if (board_we_n === 1'b0) begin
-        if (since_read < turnaround_min) turnaround_min = since_read;
-        if (since_read < READ_TO_WRITE) fail($sformatf("write %0d cycles after a read", since_read));
-      end else begin
-        since_read = 0;
+      if (since_read < turnaround_min) turnaround_min = since_read;
+      if (since_read < READ_TO_WRITE) fail($sformatf("write %0d cycles after a read", since_read));
+    end else if (board_ce_n === 1'b0) begin
+      if (expected_read.size() == 0) fail("SRAM read without an accepted read");
+      else begin
+        read_command = expected_read.pop_front();
+        if (board_we_n !== 1'b1 || board_addr !== read_command[SRAM_AW-1:0])
+          fail($sformatf("SRAM read we_n %b addr %h, expected %h", board_we_n, board_addr, read_command[SRAM_AW-1:0]));
+        if (read_command[SRAM_AW] && !previous_selected) fail("pair split at the SRAM");
+        expected_data.push_back(reference[pool_index(board_addr)]);
       end
+      since_read = 0;
     end
     previous_selected = board_ce_n === 1'b0;
   end
@@ -250,10 +295,13 @@ module tb_sram_ctrl;
   // A write of a word that differs from the old one in every bit is presented, and
   // rst_n falls at a sweep of offsets around its acceptance edge. The word must read
   // whole old or whole new, new exactly when the write was accepted.
+  int accepted_last_cycle = 0;
+
   task automatic reset_sweep_point(input int offset);
     localparam logic [SRAM_DW-1:0] OLD_WORD = 36'h5_A5C3_0F96;
     logic [SRAM_AW-1:0] addr;
     int writes_before;
+    realtime reset_time;
 
     addr = pool_addr[0];
     model.memory[addr] = OLD_WORD;
@@ -276,6 +324,9 @@ module tb_sram_ctrl;
         wr_valid = 1'b0;
       end
     join
+
+    reset_time = $realtime;
+    if (writes_accepted != writes_before && reset_time - last_accept_time < 8000) accepted_last_cycle++;
 
     repeat (5) @(posedge clk);
     #1000 rst_n = 1'b1;
@@ -322,19 +373,37 @@ module tb_sram_ctrl;
     $display("mixed: %0d reads (%0d pairs), %0d writes, write wait max %0d", reads_accepted,
              pairs_accepted, writes_accepted, wait_seen_max);
 
+    // CONTINUOUS READS, NO WRITES
+    // Every cycle must issue a read, either a new one or the second of a pair.
+    drain();
+    begin
+      int reads_start;
+      repeat (10) traffic_cycle(100, 50, 0);
+      reads_start = reads_issued;
+      repeat (cycles) traffic_cycle(100, 50, 0);
+      $display("reads only: %0d reads issued in %0d cycles", reads_issued - reads_start, cycles);
+      if (reads_issued - reads_start != cycles) fail("read issue rate below one per cycle without writes");
+    end
+    drain();
+
     // CONTINUOUS READS WITH WAITING WRITES
     wait_seen_max = 0;
     repeat (cycles) traffic_cycle(100, 50, 100);
     drain();
     $display("saturated: write wait max %0d, controller reports %0d", wait_seen_max, write_wait_max);
+    if (wait_seen_max < 61) fail("no write reached the urgent wait under continuous reads");
     if (write_wait_max != wait_seen_max) fail("write_wait_max differs from the observed wait");
     if (reads_issued != reads_accepted + pairs_accepted) fail("reads_issued differs from the reads accepted");
 
     // RESET SWEEP
     for (int step = -16; step <= 80; step++) reset_sweep_point(step * 500);
     drain();
+    $display("reset sweep: %0d writes accepted in the cycle before reset asserted", accepted_last_cycle);
+    if (accepted_last_cycle == 0) fail("no write was accepted in the cycle before a reset");
 
     if (expected_rsp.size() != 0) fail($sformatf("%0d responses missing", expected_rsp.size()));
+    if (expected_write.size() != 0) fail($sformatf("%0d accepted writes never reached the SRAM", expected_write.size()));
+    if (expected_read.size() != 0) fail($sformatf("%0d accepted reads never reached the SRAM", expected_read.size()));
     if (done_pulses != writes_accepted) fail($sformatf("%0d wr_done pulses for %0d writes", done_pulses, writes_accepted));
 
     errors += model.errors;
