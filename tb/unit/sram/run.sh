@@ -15,4 +15,7 @@ for corner in "4500 4500" "4500 3000" "3000 4500"; do
   vvp -n "$out/tb_sram_ctrl.vvp" +seed="$1" +clock_out="$2" +dq_out="$3" | tee "$log"
   grep -q "^PASS tb_sram_ctrl" "$log" || status=1
 done
+
+# Neither ready may see the other port through gates alone
+python3 tb/unit/sram/check_ready_cones.py || status=1
 exit $status
