@@ -390,7 +390,8 @@ Address  Name                Type  Content
 0x0051   LOOKUP_STALE        RO    SRAM responses discarded as stale
 0x0052   SRAM_READS          RO    SRAM reads issued since core_clk reset
 0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles since
-                                   core_clk reset
+                                   core_clk reset, from the edge at which the SRAM
+                                   controller takes the word to its issue (at most 64)
 0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
                                    [13:8] table of the top label
 0x0101   PORT_MAC_LOW        RW    (+ 16 x port) staged source MAC bits 31:0
@@ -532,7 +533,9 @@ Requests                                       Outcome
 A host SRAM word write and a lookup read of    The read returns the whole old or the whole new
 the same word                                  word, in the order the SRAM controller issues
                                                them. Reads go first unless the write has waited
-                                               64 cycles, so the order is free.
+                                               64 cycles in the controller's write buffer, so
+                                               the order is free. A read accepted after the
+                                               write can return the old word.
 A host write and a hashed read pair            No write is issued between the two reads of a
                                                pair, so both buckets are seen at one instant.
 A cuckoo move and a lookup of a moving key     Every word write leaves the key in one of its

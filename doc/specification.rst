@@ -766,8 +766,27 @@ keep the FPGA off DQ until the SRAM has released it at every corner of the
 assumed output delays, and a write waiting at the limit is still issued within
 64 cycles because reads are held back three cycles before it. A read may follow
 a write directly. Writes complete in order. Read data are taken from the input register ``SRAM_READ_LATENCY`` (4)
-core_clk cycles after the address register. An accepted write finishes its data
-cycle even if core_clk reset asserts meanwhile.
+core_clk cycles after the address register.
+
+A host write is first taken into a one-word write buffer, and the arbiter
+issues it from there. The write ready given to the host block is a register
+that is high while the buffer is empty, so it is low in the cycle after every
+accept and while core_clk is in reset. We added the buffer because the ready
+used to be a gate term of the lookup read request, and that path crossed from
+the lookup region through the controller into the host block in one cycle.
+rd_ready is built from controller registers and the reset alone, so no host
+input reaches the lookup side in the same cycle either. One word is enough,
+because the SPI port supplies a word at most every 6.4 us, and the buffer
+costs a host word one cycle of latency.
+
+The 64-cycle bound and SRAM_WAIT_MAX count from the edge at which the buffer
+takes the word to the edge at which the word is issued. The buffer, the issue
+registers and the write data stages have no reset. A word taken before core_clk
+reset asserts is therefore still written, during the reset if need be, and an
+issued write finishes its data cycle. Reads are not issued in reset, so a
+buffered word is issued at most three cycles after the assertion.
+``wr_pending`` is high from the accept until the data cycle ends, buffered
+words included, and ``wr_done`` pulses once per completed write.
 
 The SRAM clock is forwarded inverted through ODDRX1F, so its rising edge is at
 the middle of the address and data eyes. The budget that fixes the capture at
