@@ -470,3 +470,31 @@ where a budget or a report is wrong.
        reset and after the reg_clk reset sweep, and each side released by its
        bit, and passes. The previous host block fails it. The host driver of
        the model does not write PHY_CONTROL yet.
+   * - R44
+     - The write ready that sram_ctrl gave the host block was a gate term of
+       the lookup read request, whose valid is a pointer compare in the
+       lookup read crossing. In six of the eight runs of the third place and
+       route record, the worst core_clk path (8.33 to 9.31 ns, 8 to 10 LUTs,
+       about three quarters routing) ran from that crossing through the
+       arbiter into ``u_host.sram_phase`` or ``u_host.sram_addr``, across
+       three regions.
+     - medium
+     - Host writes are taken into a one-word buffer in sram_ctrl, and the
+       host sees a ready register that is high while the buffer is empty.
+       The arbiter issues the buffered word with the same rules, and the
+       64-cycle bound and SRAM_WAIT_MAX count from the edge that takes the
+       word. The buffer has no reset, so a word taken before a core_clk reset
+       is still written, and ``wr_pending`` includes it. ``rd_ready`` uses
+       no host input.
+     - Unit: sram ``tb_sram_ctrl`` passes at all three delay corners. It
+       checks both readies change only at a clock edge or a reset, write
+       ready low after an accept and in reset, writes accepted in the cycle
+       before a reset (16 sweep points) reaching the SRAM model, the wait
+       from acceptance to issue (at most 64, reached 64 under continuous
+       reads), one read per cycle without writes, and no DQ overlap. A copy
+       whose buffer is reset fails the sweep at 16 points. sram
+       ``check_ready_cones.py`` passes (no gate between the ready flip-flop
+       and ``wr_ready``) and fails on the previous controller. Top level:
+       all CI cases pass, 37 direct and 39 hashed. Out of context sram_ctrl
+       reaches 221.6 MHz against 218.8 MHz before (seed 1). No routed run of
+       the whole design has been made with the change yet.
