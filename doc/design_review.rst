@@ -496,5 +496,8 @@ where a budget or a report is wrong.
        ``check_ready_cones.py`` passes (no gate between the ready flip-flop
        and ``wr_ready``) and fails on the previous controller. Top level:
        all CI cases pass, 37 direct and 39 hashed. Out of context sram_ctrl
-       reaches 221.6 MHz against 218.8 MHz before (seed 1). No routed run of
-       the whole design has been made with the change yet.
+       reaches 221.6 MHz against 218.8 MHz before (seed 1). The shell lock
+       of ``u_sram`` must be written again. One replacement of ``u_sram`` on
+       the lock (hashed, seed 1) was stopped after 24 minutes with 150,344 of
+       186,605 arcs unrouted, so no routed figure has been taken with the
+       change.
