@@ -494,7 +494,11 @@ where a budget or a report is wrong.
        reads), one read per cycle without writes, and no DQ overlap. A copy
        whose buffer is reset fails the sweep at 16 points. sram
        ``check_ready_cones.py`` passes (no gate between the ready flip-flop
-       and ``wr_ready``) and fails on the previous controller. Top level:
+       and ``wr_ready``) and fails on the previous controller. With
+       ``--assembled`` on the hashed netlist it finds no gate-only path from
+       the lookup read crossing to the host's SRAM write registers, or from
+       the host to that crossing. The netlist before the change fails it
+       from ``u_lookup.read_fifo.rd_gray`` (14 registers). Top level:
        all CI cases pass, 37 direct and 39 hashed. Out of context sram_ctrl
        reaches 221.6 MHz against 218.8 MHz before (seed 1). The shell lock
        of ``u_sram`` must be written again. One replacement of ``u_sram`` on
