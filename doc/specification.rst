@@ -758,10 +758,12 @@ SRAM controller
 ---------------
 
 The controller drives one port at 125 MHz with 36-bit words, address and control
-through output registers and read data through input registers. Reads have
-work-conserving priority over writes, except that a write waiting 64 cycles is
-issued next. A hashed pair occupies two consecutive cycles and is never split.
-A write is never issued in the two cycles after a read. The two idle cycles
+through output registers and read data through input registers. The arbiter is
+work-conserving. A buffered write is issued in the first cycle that is at least
+two cycles after the last read, and reads take every other cycle. Under a
+continuous read stream no such cycle comes, so reads are held back once a write
+has waited 61 cycles. A hashed pair occupies two consecutive cycles and is
+never split. A write is never issued in the two cycles after a read. The two idle cycles
 keep the FPGA off DQ until the SRAM has released it at every corner of the
 assumed output delays, and a write waiting at the limit is still issued within
 64 cycles because reads are held back three cycles before it. A read may follow
@@ -775,7 +777,12 @@ accept and while core_clk is in reset. We added the buffer because the ready
 used to be a gate term of the lookup read request, and that path crossed from
 the lookup region through the controller into the host block in one cycle.
 rd_ready is built from controller registers and the reset alone, so no host
-input reaches the lookup side in the same cycle either. One word is enough,
+input reaches the lookup side in the same cycle either. The write's turn is
+decided from registers only (buffer full, no read in the last two cycles), and
+the read address is loaded whenever no write or second read takes the cycle, so
+the lookup's read request reaches only the read-valid pipeline, the issue
+flag and the pop of the read crossing, each through one gate. SRAM_READS counts
+the issue flag a cycle later for the same reason. One word is enough,
 because the SPI port supplies a word at most every 6.4 us, and the buffer
 costs a host word one cycle of latency.
 

@@ -92,12 +92,14 @@ module sram_ctrl
     if (!rst_n) write_ready <= 1'b0;
     else        write_ready <= !accept && !(buffer_full && !issue_write);
 
-  assign rd_ready    = rst_n && !second_pending && !write_urgent;
-  assign issue_read  = rd_valid && rd_ready;
   // A write is never issued in the two cycles after a read. The SRAM can hold DQ
   // until tKQHZ after the edge that follows its data cycle, and with one idle cycle
   // the write data could reach DQ before that at opposite delay corners.
-  assign issue_write = buffer_full && !issue_read && !issued_read && !read_before;
+  // A buffered word takes the first cycle that this allows, decided from registers
+  // only, so the read request reaches no address or enable through the arbiter.
+  assign issue_write = buffer_full && !issued_read && !read_before;
+  assign rd_ready    = rst_n && !second_pending && !write_urgent && !issue_write;
+  assign issue_read  = rd_valid && rd_ready;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -109,7 +111,7 @@ module sram_ctrl
       reads_issued   <= '0;
     end else begin
       second_pending <= issue_read && rd_req.pair;
-      if (issue_read) second_addr <= rd_req.addr1;
+      if (!second_pending) second_addr <= rd_req.addr1;
 
       // the wait of a buffered word counts from the edge that took it
       if (issue_write || !buffer_full) begin
@@ -122,7 +124,7 @@ module sram_ctrl
 
       if (issue_write && 16'(write_wait) > write_wait_max) write_wait_max <= 16'(write_wait);
 
-      if (issue_read || second_pending) reads_issued <= reads_issued + 1'b1;
+      if (issued_read) reads_issued <= reads_issued + 1'b1;
     end
 
   always_ff @(posedge clk) begin
@@ -131,7 +133,7 @@ module sram_ctrl
     issued_write <= issue_write;
     if (second_pending)   issued_addr <= second_addr;
     else if (issue_write) issued_addr <= buffer_addr;
-    else if (issue_read)  issued_addr <= rd_req.addr0;
+    else                  issued_addr <= rd_req.addr0;
     if (issue_write) issued_data <= buffer_data;
   end
 
@@ -171,7 +173,7 @@ module sram_ctrl
       read_last   <= {read_last[LAST-1:1], second_pending || !rd_req.pair};
       read_second <= {read_second[LAST-1:1], second_pending};
       read_tag    <= {read_tag[LAST-1:1], second_pending ? pair_tag : rd_req.tag};
-      if (issue_read) pair_tag <= rd_req.tag;
+      if (!second_pending) pair_tag <= rd_req.tag;
       rsp_valid <= read_valid[LAST] && read_last[LAST];
     end
 
