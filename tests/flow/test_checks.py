@@ -190,6 +190,20 @@ class Probes(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("unparsed SDF line", result.stdout)
 
+    def test_sdf_disagreeing_with_report_fails(self):
+        def lengthen(text):
+            report = json.loads(text)
+            for entry in report["critical_paths"]:
+                for step in entry["path"]:
+                    if step["type"] == "routing":
+                        step["delay"] += 0.1
+                        return json.dumps(report)
+            raise AssertionError("probe report has no routed step")
+        broken = doctored(self.clean, "report_longer", edit_report=lengthen)
+        result = script("crossings.py", "--work", BUILD / "crossings", broken)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("the report", result.stdout)
+
     def test_missing_routed_design_fails(self):
         empty = BUILD / "empty_run"
         empty.mkdir(parents=True, exist_ok=True)
