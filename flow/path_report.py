@@ -4,13 +4,14 @@
 import argparse
 import collections
 import json
+import os
 import pathlib
 import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from crossings import (CLOCK_PINS, CheckError, clock_domains, ensure_sdf,  # noqa: E402
-                       load_netlist, read_sdf, trellis_arcs)
+from crossings import (CLOCK_PINS, TRELLIS_DB, CheckError, clock_domains,  # noqa: E402
+                       ensure_sdf, load_netlist, read_sdf, trellis_arcs)
 from floorplan import BLOCK_PORT, unit_of  # noqa: E402
 from timing_summary import clock_name  # noqa: E402
 
@@ -21,6 +22,20 @@ TIMED = {"TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "IOLOGIC", "SIO
 AGREEMENT_NS = 0.05
 LOG_PATH = re.compile(r"^Info: Critical path report for clock '([^']+)' \(posedge -> posedge\):$")
 LOG_STEP = re.compile(r"^Info:\s+(clk-to-q|routing|logic|setup|source)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(?:Source|Net)\s+(\S+)")
+
+
+def carry_arcs():
+    for root in [os.environ.get("TRELLIS_DB", "")] + list(TRELLIS_DB):
+        path = pathlib.Path(root) / "ECP5" / "timing" / "speed_8" / "cells.json"
+        if root and path.is_file():
+            arcs = {(arc["from_pin"], arc["to_pin"]): max(arc["rising"] + arc["falling"]) / 1000.0
+                    for arc in json.loads(path.read_text()).get("SCCU2C", []) if arc.get("type") == "IOPath"}
+            break
+    else:
+        raise CheckError("no Trellis speed 8 timing database")
+    if ("FCI", "F1") not in arcs or ("FCI", "FCO") not in arcs:
+        raise CheckError("Trellis database has no SCCU2C carry arcs")
+    return arcs[("FCI", "F1")], arcs[("FCI", "FCO")]
 
 
 def unit(cell):
@@ -80,6 +95,7 @@ def analyse(run, work, clock, period):
         raise CheckError(f"clock {clock} not found in {run / 'routed.json'} (clocks: {', '.join(sorted(set(domains.values())))})")
     wires, arcs, checks = read_sdf(ensure_sdf(run, work))
     fallback = trellis_arcs()
+    carry_to_f1, carry_through = carry_arcs()
 
     def in_clock(cell_name, pin):
         bits = cells[cell_name]["connections"].get(pin, [])
@@ -97,6 +113,11 @@ def analyse(run, work, clock, period):
                 if in_clock(instance, source):
                     launch[(instance, output)] = max(delay, launch.get((instance, output), 0.0))
             elif kind != "DCCA":
+                # The SDF gives each half of a CCU2C the carry arcs of the whole cell. nextpnr
+                # charges FCI to FCO once, in the lower half, and times F1 from the point between
+                # the halves, so the upper half is corrected to agree with its critical path.
+                if source == "FCI" and instance.endswith("$CCU2_COMB1"):
+                    delay = 0.0 if output == "FCO" else carry_to_f1 - carry_through
                 combinational[(instance, output)].append((source, delay))
     # The SDF leaves out the distributed RAM read from the write clock and the I/O register outputs
     for cell_name, cell in cells.items():
