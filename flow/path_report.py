@@ -74,6 +74,8 @@ def nextpnr_path(run, clock):
             match = LOG_PATH.match(line)
             if match:
                 inside = clock_name(match[1]) == clock
+                if inside:
+                    logged = None
                 continue
             step = LOG_STEP.match(line) if inside else None
             if step and step[1] == "setup":
@@ -192,18 +194,19 @@ def trace(end, previous, arrival, wires):
     while previous.get(pins[-1]) is not None:
         pins.append(previous[pins[-1]])
     pins.reverse()
-    steps = [("clk-to-q", pins[0], arrival[pins[0]])]
+    steps = [("clk-to-q", pins[0], pins[0], arrival[pins[0]])]
     for source, sink in zip(pins, pins[1:]):
         kind = "routing" if sink in wires else "logic"
-        steps.append((kind, sink, arrival[sink] - arrival[source]))
+        steps.append((kind, source, sink, arrival[sink] - arrival[source]))
     return steps
 
 
 def summary(endpoint):
     steps = endpoint["path"]
-    routing = sum(delay for kind, _, delay in steps if kind == "routing")
-    levels = sum(1 for kind, _, _ in steps if kind == "logic")
-    return {"start": steps[0][1], "end": endpoint["pin"], "levels": levels,
+    routing = sum(delay for kind, _, _, delay in steps if kind == "routing")
+    # A carry chain counts as one level where it is entered, not one per bit it ripples through
+    levels = sum(1 for kind, source, _, _ in steps if kind == "logic" and source[1] != "FCI")
+    return {"start": steps[0][1], "levels": levels,
             "routing_share": routing / (endpoint["arrival"] + endpoint["setup"])}
 
 
@@ -261,7 +264,7 @@ def write_report(out, run, clock, endpoints, period, top, reference, problems):
     print(f"\nWorst path, slack {worst['slack']:.3f} ns", file=out)
     print(f"  {'type':8s} {'incr':>6s} {'total':>6s}  pin", file=out)
     total = 0.0
-    for kind, pin, delay in worst["path"]:
+    for kind, _, pin, delay in worst["path"]:
         total += delay
         print(f"  {kind:8s} {delay:6.3f} {total:6.3f}  {'/'.join(pin)}", file=out)
     print(f"  {'setup':8s} {worst['setup']:6.3f} {worst['arrival'] + worst['setup']:6.3f}  {'/'.join(worst['pin'])}",

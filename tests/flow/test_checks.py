@@ -2,6 +2,7 @@
 
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -196,6 +197,104 @@ class Probes(unittest.TestCase):
         result = script("crossings.py", "--work", BUILD / "crossings", empty)
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("UNKNOWN", result.stdout)
+
+
+class PathReport(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.work = BUILD / "path_report"
+        shutil.rmtree(cls.work, ignore_errors=True)
+        shutil.rmtree(BUILD / "carry", ignore_errors=True)
+        cls.carry = build_probe("carry", "carry_probe", ["tests/flow/carry_probe.sv"], "tests/flow/carry_probe.lpf",
+                                extra=("--lpf-allow-unconstrained",))
+        cls.clean = cls.report(cls.carry)
+        cls.sdf = (cls.work / "carry" / "routed.sdf").read_text()
+        steps = [entry for entry in json.loads((cls.carry / "report.json").read_text())["critical_paths"]
+                 if entry["from"] == entry["to"]][0]["path"]
+        cls.end = (steps[-1]["to"]["cell"], steps[-1]["to"]["port"])
+        cls.logic = next(step["to"]["cell"] for step in steps if step["type"] == "logic")
+
+    @classmethod
+    def report(cls, folder, *options):
+        return script("path_report.py", "--work", cls.work, "--clock", "clk", "--period-ns", "2.0", *options, folder)
+
+    def doctored_sdf(self, name, edit):
+        # The SDF beside routed.json is newer than it, so the report reads it instead of writing its own
+        target = doctored(self.carry, name)
+        (target / "routed.sdf").write_text(edit(self.sdf))
+        return target
+
+    def test_worst_path_agrees_with_nextpnr(self):
+        result = self.clean
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        figures = re.search(r"nextpnr critical path ([\d.]+) ns to (\S+), worst here ([\d.]+) ns", result.stdout)
+        self.assertIsNotNone(figures, result.stdout)
+        self.assertEqual(figures[1], figures[3])
+        self.assertEqual(figures[2], "/".join(self.end))
+        self.assertRegex(result.stdout, r"failing endpoints [1-9]\d*, total negative slack -")
+        self.assertRegex(result.stdout, r"\n  top +top +[1-9]")
+        self.assertIn("FCO", result.stdout)
+
+    def test_changed_interconnect_fails(self):
+        sink = re.escape("/".join(self.end))
+        line = re.compile(r"(\(INTERCONNECT \S+ " + sink + r" )\(([\d:]+)\) \(([\d:]+)\)\)")
+
+        def slower(text):
+            self.assertIsNotNone(line.search(text), f"no route to {sink} in the SDF")
+            return line.sub(lambda match: match[1] + "(300:300:300) (300:300:300))", text, count=1)
+
+        result = self.report(self.doctored_sdf("path_slow_route", slower))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("path report FAIL", result.stderr)
+        self.assertIn("SELF-CHECK FAIL", result.stdout)
+
+    def test_changed_report_figure_fails(self):
+        def longer(text):
+            report = json.loads(text)
+            for entry in report["critical_paths"]:
+                if entry["from"] == entry["to"]:
+                    entry["path"][-1]["delay"] += 0.2
+            return json.dumps(report)
+
+        result = self.report(doctored(self.carry, "path_long_report", edit_report=longer))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("and the log", result.stdout)
+        self.assertIn("nextpnr's is", result.stdout)
+
+    def test_unknown_clock_fails(self):
+        result = script("path_report.py", "--work", self.work, "--clock", "core_clk", self.carry)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("UNKNOWN, clock core_clk not found", result.stderr)
+
+    def test_missing_log_fails(self):
+        target = doctored(self.carry, "path_no_log")
+        (target / "nextpnr.log").unlink()
+        result = self.report(target)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("nextpnr.log missing", result.stderr)
+
+    def test_log_without_critical_path_fails(self):
+        cut = doctored(self.carry, "path_cut_log", edit_log=lambda text: text[:text.index("Info: Critical path report")])
+        result = self.report(cut)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no critical path report for clock clk", result.stderr)
+
+    def test_unparsed_sdf_line_fails(self):
+        result = self.report(self.doctored_sdf("path_odd_sdf", lambda text: text.replace("(IOPATH ", "(IOPATH odd ", 1)))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("unparsed SDF line", result.stderr)
+
+    def test_unknown_cell_type_fails(self):
+        target = doctored(self.carry, "path_odd_cell")
+        routed = target / "routed.json"
+        design = json.loads(routed.read_text())
+        cells = next(iter(design["modules"].values()))["cells"]
+        cells[self.logic]["type"] = "MULT18X18D"
+        routed.write_text(json.dumps(design))
+        (target / "routed.sdf").write_text(self.sdf)
+        result = self.report(target)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("unknown cell type MULT18X18D", result.stderr)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,3 @@
+LOCATE COMP "clk" SITE "H2";
+IOBUF PORT "clk" IO_TYPE=LVCMOS33;
+FREQUENCY PORT "clk" 125 MHZ;
