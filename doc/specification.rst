@@ -974,6 +974,18 @@ memory to its reader, register handshake address and data) shorter than two
 periods of the receiving clock. ``flow/crossings.py`` applies these bounds and
 ``flow/hold_check.py`` the routed hold margins, both from the ``full`` target.
 
+nextpnr-ecp5 prints only the worst path of each clock. ``flow/path_report.py``
+times a routed run again from its SDF and lists every failing endpoint of one
+clock (``core_clk`` at 8 ns unless told otherwise), grouped by the units in
+which its worst path starts and ends, with a port slice kept apart
+(``u_ingress.g_port[3]``). Its delays follow nextpnr's own model, so the SDF is
+corrected where it differs. The upper half of a CCU2C adds no carry delay and
+times F1 from the middle of the cell, and the distributed RAM and I/O register
+outputs come from the Trellis database. A carry chain counts as one logic
+level. The script stops with an error unless its worst path has the length of
+nextpnr's critical path for that clock within 0.05 ns, in both ``report.json``
+and the log, and times nextpnr's end pin to the same length.
+
 Test cases
 ----------
 
