@@ -984,7 +984,10 @@ times F1 from the middle of the cell, and the distributed RAM and I/O register
 outputs come from the Trellis database. A carry chain counts as one logic
 level. The script stops with an error unless its worst path has the length of
 nextpnr's critical path for that clock within 0.05 ns, in both ``report.json``
-and the log, and times nextpnr's end pin to the same length.
+and the log, and times nextpnr's end pin to the same length. Note that
+nextpnr 0.11.1 does not time a distributed RAM from its write clock to its
+read output. Those paths are listed and counted, and the comparison with
+nextpnr is made on a second pass without them.
 
 Test cases
 ----------

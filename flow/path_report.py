@@ -122,22 +122,18 @@ def analyse(run, work, clock, period):
                     delay = 0.0 if output == "FCO" else carry_to_f1 - carry_through
                 combinational[(instance, output)].append((source, delay))
     # The SDF leaves out the distributed RAM read from the write clock and the I/O register outputs
+    write_through = set()
     for cell_name, cell in cells.items():
         kind = cell["type"]
         if kind == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM" and in_clock(cell_name, "WCK"):
             for output in ("F", "OFX"):
-                if cell["connections"].get(output):
-                    launch.setdefault((cell_name, output), fallback["DPRAM"])
+                if cell["connections"].get(output) and (cell_name, output) not in launch:
+                    launch[(cell_name, output)] = fallback["DPRAM"]
+                    write_through.add((cell_name, output))
         elif kind in ("IOLOGIC", "SIOLOGIC") and in_clock(cell_name, "CLK"):
             for output, bits in cell["connections"].items():
                 if output.startswith("RXDATA") and bits:
                     launch.setdefault((cell_name, output), fallback["IOLOGIC"])
-
-    # Worst arrival at every pin, with the pin it came from, in one pass over the timing graph.
-    # The walk is iterative because a carry chain is thousands of pins deep.
-    arrival = {}
-    previous = {}
-    pending = set()
 
     def sources(pin):
         if pin in wires:
@@ -145,48 +141,57 @@ def analyse(run, work, clock, period):
             return [(source, delay)]
         return [((pin[0], source), delay) for source, delay in combinational.get(pin, ())]
 
-    def solve(root):
-        stack = [root]
-        while stack:
-            pin = stack[-1]
-            if pin in arrival:
+    def propagate(starts):
+        # Worst arrival at every pin, with the pin it came from, in one pass over the timing graph.
+        # The walk is iterative because a carry chain is thousands of pins deep.
+        arrival, previous, pending = {}, {}, set()
+        for root in endpoint_pins:
+            stack = [root]
+            while stack:
+                pin = stack[-1]
+                if pin in arrival:
+                    stack.pop()
+                    continue
+                waiting = [source for source, _ in sources(pin) if source not in arrival]
+                if waiting:
+                    if pin in pending:
+                        raise CheckError(f"combinational loop through {pin[0]}/{pin[1]}")
+                    pending.add(pin)
+                    stack.extend(waiting)
+                    continue
+                pending.discard(pin)
                 stack.pop()
-                continue
-            waiting = [source for source, _ in sources(pin) if source not in arrival]
-            if waiting:
-                if pin in pending:
-                    raise CheckError(f"combinational loop through {pin[0]}/{pin[1]}")
-                pending.add(pin)
-                stack.extend(waiting)
-                continue
-            pending.discard(pin)
-            stack.pop()
-            best, came_from = launch.get(pin), None
-            kind = cells.get(pin[0], {}).get("type")
-            if kind is None:
-                raise CheckError(f"{pin[0]} is in the SDF but not in routed.json")
-            if kind not in TIMED and kind not in UNTIMED:
-                raise CheckError(f"unknown cell type {kind} at {pin[0]}/{pin[1]}")
-            for source, delay in sources(pin):
-                if arrival[source] is not None and (best is None or arrival[source] + delay > best):
-                    best, came_from = arrival[source] + delay, source
-            arrival[pin] = best
-            previous[pin] = came_from
+                kind = cells.get(pin[0], {}).get("type")
+                if kind is None:
+                    raise CheckError(f"{pin[0]} is in the SDF but not in routed.json")
+                if kind not in TIMED and kind not in UNTIMED:
+                    raise CheckError(f"unknown cell type {kind} at {pin[0]}/{pin[1]}")
+                best, came_from = starts.get(pin), None
+                for source, delay in sources(pin):
+                    if arrival[source] is not None and (best is None or arrival[source] + delay > best):
+                        best, came_from = arrival[source] + delay, source
+                arrival[pin] = best
+                previous[pin] = came_from
+        found = [{"pin": pin, "arrival": arrival[pin], "setup": checks[pin][1],
+                  "slack": period - arrival[pin] - checks[pin][1]}
+                 for pin in endpoint_pins if arrival[pin] is not None]
+        if not found:
+            raise CheckError(f"no timed endpoint in clock {clock}")
+        found.sort(key=lambda item: item["slack"])
+        return found, arrival, previous
 
-    endpoints = []
-    for (instance, pin), (clock_pin, setup) in checks.items():
-        if not in_clock(instance, clock_pin):
-            continue
-        solve((instance, pin))
-        if arrival[(instance, pin)] is not None:
-            endpoints.append({"pin": (instance, pin), "arrival": arrival[(instance, pin)], "setup": setup,
-                              "slack": period - arrival[(instance, pin)] - setup})
-    if not endpoints:
-        raise CheckError(f"no timed endpoint in clock {clock}")
-    endpoints.sort(key=lambda item: item["slack"])
+    endpoint_pins = [pin for pin, (clock_pin, _) in checks.items() if in_clock(pin[0], clock_pin)]
+    endpoints, arrival, previous = propagate(launch)
     for endpoint in endpoints:
         endpoint["path"] = trace(endpoint["pin"], previous, arrival, wires)
-    return endpoints
+        endpoint["write_through"] = endpoint["path"][0][1] in write_through
+    # nextpnr does not time a distributed RAM from its write clock, so the agreement with its
+    # critical path is checked on a second pass without those launch points
+    if write_through:
+        reference, _, _ = propagate({pin: delay for pin, delay in launch.items() if pin not in write_through})
+    else:
+        reference = endpoints
+    return endpoints, reference
 
 
 def trace(end, previous, arrival, wires):
@@ -211,9 +216,9 @@ def summary(endpoint):
 
 
 # SELF-CHECK
-def self_check(run, clock, endpoints):
+def self_check(run, clock, reference):
     (report_end, report_total, _), (log_end, log_total) = nextpnr_path(run, clock)
-    ours = endpoints[0]
+    ours = reference[0]
     total = ours["arrival"] + ours["setup"]
     problems = []
     if abs(report_total - log_total) > AGREEMENT_NS or report_end != log_end:
@@ -223,7 +228,7 @@ def self_check(run, clock, endpoints):
         problems.append(f"worst path here is {total:.3f} ns to {'/'.join(ours['pin'])}, "
                         f"nextpnr's is {report_total:.3f} ns to {'/'.join(report_end)}")
     # Another endpoint may tie with nextpnr's, so its own end pin is checked rather than the order
-    at_end = next((item for item in endpoints if item["pin"] == report_end), None)
+    at_end = next((item for item in reference if item["pin"] == report_end), None)
     if at_end is None:
         problems.append(f"nextpnr's end pin {'/'.join(report_end)} is no timed endpoint here")
     elif abs(at_end["arrival"] + at_end["setup"] - report_total) > AGREEMENT_NS:
@@ -233,15 +238,19 @@ def self_check(run, clock, endpoints):
 
 
 # REPORT
-def write_report(out, run, clock, endpoints, period, top, reference, problems):
+def write_report(out, run, clock, endpoints, reference, period, top, nextpnr, problems):
+    report_end, report_total = nextpnr
     failing = [item for item in endpoints if item["slack"] < 0]
     print(f"{run}: clock {clock} at {period:.3f} ns, {len(endpoints)} endpoints timed", file=out)
     print(f"failing endpoints {len(failing)}, total negative slack {sum(item['slack'] for item in failing):.3f} ns, "
           f"worst slack {endpoints[0]['slack']:.3f} ns", file=out)
-    report_end, report_total = reference
     print(f"nextpnr critical path {report_total:.3f} ns to {'/'.join(report_end)}, "
-          f"worst here {endpoints[0]['arrival'] + endpoints[0]['setup']:.3f} ns to {'/'.join(endpoints[0]['pin'])}",
+          f"worst here {reference[0]['arrival'] + reference[0]['setup']:.3f} ns to {'/'.join(reference[0]['pin'])}",
           file=out)
+    written = sum(1 for item in failing if item["write_through"])
+    if written:
+        print(f"{written} failing endpoint(s) reached from a distributed RAM write clock, which nextpnr does not time",
+              file=out)
 
     groups = collections.defaultdict(list)
     for item in failing:
@@ -284,14 +293,16 @@ def main():
     args = parser.parse_args()
     run = pathlib.Path(args.run)
     try:
-        endpoints = analyse(run, pathlib.Path(args.work) / run.name, args.clock, args.period_ns)
-        report_end, report_total, problems = self_check(run, args.clock, endpoints)
+        endpoints, reference = analyse(run, pathlib.Path(args.work) / run.name, args.clock, args.period_ns)
+        report_end, report_total, problems = self_check(run, args.clock, reference)
     except (CheckError, OSError, ValueError, KeyError) as error:
         sys.exit(f"{run}: path report UNKNOWN, {error}")
-    write_report(sys.stdout, run, args.clock, endpoints, args.period_ns, args.top, (report_end, report_total), problems)
+    write_report(sys.stdout, run, args.clock, endpoints, reference, args.period_ns, args.top,
+                 (report_end, report_total), problems)
     if args.out:
         with open(args.out, "w") as out:
-            write_report(out, run, args.clock, endpoints, args.period_ns, args.top, (report_end, report_total), problems)
+            write_report(out, run, args.clock, endpoints, reference, args.period_ns, args.top,
+                         (report_end, report_total), problems)
     if problems:
         sys.exit(f"{run}: path report FAIL, the worst path does not agree with nextpnr's")
 

@@ -204,8 +204,11 @@ class PathReport(unittest.TestCase):
     def setUpClass(cls):
         cls.work = BUILD / "path_report"
         shutil.rmtree(cls.work, ignore_errors=True)
-        shutil.rmtree(BUILD / "carry", ignore_errors=True)
-        cls.carry = build_probe("carry", "carry_probe", ["tests/flow/carry_probe.sv"], "tests/flow/carry_probe.lpf",
+        for name in ("carry", "dpram"):
+            shutil.rmtree(BUILD / name, ignore_errors=True)
+        cls.carry = build_probe("carry", "carry_probe", ["tests/flow/carry_probe.sv"], "tests/flow/probe_clock.lpf",
+                                extra=("--lpf-allow-unconstrained",))
+        cls.dpram = build_probe("dpram", "dpram_probe", ["tests/flow/dpram_probe.sv"], "tests/flow/probe_clock.lpf",
                                 extra=("--lpf-allow-unconstrained",))
         cls.clean = cls.report(cls.carry)
         cls.sdf = (cls.work / "carry" / "routed.sdf").read_text()
@@ -234,6 +237,14 @@ class PathReport(unittest.TestCase):
         self.assertRegex(result.stdout, r"failing endpoints [1-9]\d*, total negative slack -")
         self.assertRegex(result.stdout, r"\n  top +top +[1-9]")
         self.assertIn("FCO", result.stdout)
+
+    def test_write_through_is_listed_but_not_compared(self):
+        result = self.report(self.dpram)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"[1-9]\d* failing endpoint\(s\) reached from a distributed RAM write clock")
+        worst = re.search(r"Worst path, slack -[\d.]+ ns\n.*\n  clk-to-q +[\d.]+ +[\d.]+  (\S+)", result.stdout)
+        self.assertIsNotNone(worst, result.stdout)
+        self.assertIn("$DPRAM_COMB", worst[1])
 
     def test_changed_interconnect_fails(self):
         sink = re.escape("/".join(self.end))
