@@ -135,6 +135,16 @@ def analyse(run, work, clock, period):
                 if output.startswith("RXDATA") and bits:
                     launch.setdefault((cell_name, output), fallback["IOLOGIC"])
 
+    # Every routed input of a timed cell must feed an arc or end a path, so no endpoint is lost.
+    # Pad inputs of I/O registers are not clocked paths, and a carry feed half with no load has no arcs.
+    arc_inputs = {(instance, source) for (instance, _), inputs in arcs.items() for source, _ in inputs}
+    loaded = {source[0] for source, _ in wires.values()}
+    for sink in wires:
+        kind = cells[sink[0]]["type"]
+        if (kind in TIMED and sink not in checks and sink not in arc_inputs and sink[0] in loaded
+                and sink[1] not in CLOCK_PINS.get(kind, ()) and sink[1] != "PADDI"):
+            raise CheckError(f"routed input {sink[0]}/{sink[1]} of a {kind} has no timing arc and no setup check")
+
     def sources(pin):
         if pin in wires:
             source, delay = wires[pin]

@@ -295,6 +295,16 @@ class PathReport(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("unparsed SDF line", result.stderr)
 
+    def test_input_without_setup_check_fails(self):
+        def unchecked(text):
+            lines = [line for line in text.splitlines(keepends=True) if "edge DI) (posedge CLK)" not in line]
+            self.assertLess(len(lines), len(text.splitlines()))
+            return "".join(lines)
+
+        result = self.report(self.doctored_sdf("path_no_check", unchecked))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("has no timing arc and no setup check", result.stderr)
+
     def test_unknown_cell_type_fails(self):
         target = doctored(self.carry, "path_odd_cell")
         routed = target / "routed.json"
