@@ -220,9 +220,9 @@ class PathReport(unittest.TestCase):
         shutil.rmtree(cls.work, ignore_errors=True)
         for name in ("carry", "dpram"):
             shutil.rmtree(BUILD / name, ignore_errors=True)
-        cls.carry = build_probe("carry", "carry_probe", ["tests/flow/carry_probe.sv"], "tests/flow/probe_clock.lpf",
+        cls.carry = build_probe("carry", "carry_probe", ["flow/probes/carry_probe.sv"], "flow/probes/probe_clock.lpf",
                                 extra=("--lpf-allow-unconstrained",))
-        cls.dpram = build_probe("dpram", "dpram_probe", ["tests/flow/dpram_probe.sv"], "tests/flow/probe_clock.lpf",
+        cls.dpram = build_probe("dpram", "dpram_probe", ["flow/probes/dpram_probe.sv"], "flow/probes/probe_clock.lpf",
                                 extra=("--lpf-allow-unconstrained",))
         cls.clean = cls.report(cls.carry)
         cls.sdf = (cls.work / "carry" / "routed.sdf").read_text()
