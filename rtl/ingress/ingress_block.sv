@@ -54,6 +54,7 @@ module ingress_block
   request_t                      req_offer [PORTS];
   logic [PORTS-1:0]              eligible, req_pop;
   logic [PORTS-1:0]              dec_push;
+  lookup_dec_t                   dec_held [PORTS];
   logic [PORTS-1:0]              imp_we, commit_block, imp_read;
   logic [IMP_AW-1:0]             imp_waddr;
   logic [35:0]                   imp_wdata;
@@ -66,11 +67,25 @@ module ingress_block
   logic [PORTS-1:0]              st_req, st_ack;
   logic [PORTS-1:0][11:0]        st_port_index;
   logic [PORTS-1:0][10:0]        st_port_bytes;
-  logic                          req_taken;
+  logic                          req_taken, offer_clear;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    assign dec_push[p]  = dec_valid && dec_ready && dec.port == PORT_W'(p);
+    logic dec_here;
+
     assign streaming[p] = stream_active && stream_port == PORT_W'(p);
+
+    // The decision is registered in every port, so the queue write starts at
+    // flops beside the port and not in the lookup engine across the die. A
+    // copy loads only decisions for its port, which also keeps synthesis from
+    // merging the copies.
+    assign dec_here = dec.port == PORT_W'(p);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) dec_push[p] <= 1'b0;
+      else        dec_push[p] <= dec_valid && dec_ready && dec_here;
+
+    always_ff @(posedge clk)
+      if (dec_here) dec_held[p] <= dec;
 
     ingress_port u_port (
       .clk            (clk),
@@ -84,9 +99,9 @@ module ingress_block
       .req_offer      (req_offer[p]),
       .req_eligible   (eligible[p]),
       .req_pop        (req_pop[p]),
-      .req_taken      (req_taken),
+      .req_taken      (offer_clear),
       .dec_push       (dec_push[p]),
-      .dec_data       (dec),
+      .dec_data       (dec_held[p]),
       .imp_we         (imp_we[p]),
       .imp_waddr      (imp_waddr),
       .imp_wdata      (imp_wdata),
@@ -123,6 +138,10 @@ module ingress_block
   logic [PORTS-1:0]      after, masked, pick;   // after: ports that follow the last grant
   request_t              offer_merged;
 
+  // lk_ready is a flop in the lookup engine, so req_taken is one LUT from
+  // flops. The ports clear their offers a cycle after the take, which keeps
+  // lk_ready off the routes to the ports. The next pop loads an offer two
+  // edges after the take at the earliest.
   assign req_taken = fetched && (!lk_valid || lk_ready);
 
   // The search works on one-hot vectors from registers: the lowest eligible
@@ -136,13 +155,15 @@ module ingress_block
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      lk_valid  <= 1'b0;
-      fetched   <= 1'b0;
-      last_port <= '0;
-      after     <= '0;
-      req_pop   <= '0;
+      lk_valid    <= 1'b0;
+      fetched     <= 1'b0;
+      last_port   <= '0;
+      after       <= '0;
+      req_pop     <= '0;
+      offer_clear <= 1'b0;
     end else begin
-      req_pop <= req_pop == '0 && !fetched ? pick : '0;
+      req_pop     <= req_pop == '0 && !fetched ? pick : '0;
+      offer_clear <= req_taken;
 
       if (req_pop != '0) begin
         fetched <= 1'b1;
@@ -169,7 +190,9 @@ module ingress_block
     end
 
   // The room count keeps every decision queue from filling, so decisions are
-  // taken in every cycle after reset without looking at dec.port.
+  // taken in every cycle after reset without looking at dec.port. A decision
+  // reaches its queue a cycle after it is taken here. Its credit comes back
+  // that cycle later too, and its room is held until the release consumes it.
   logic running;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -293,5 +316,12 @@ module ingress_block
     .bus_beat      (bus_beat),
     .bus_desc      (bus_desc)
   );
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk)
+    if (rst_n && offer_clear && req_pop != '0)
+      $error("ingress_block: an offer is loaded in the cycle it is cleared");
+`endif
 
 endmodule

@@ -131,29 +131,28 @@ module lookup_top
     if (core_live == 2'b01) core_epoch <= epoch_next(core_epoch);
 
   // LOOKUP RESET IN CORE_CLK
-  // The ports see the lookup reset through a two-flop synchronizer, so ready
-  // changes only on core_clk edges and every register that decides a transfer
-  // sees the same value. An asynchronous gate would let the shell and this
-  // block disagree about a transfer taken within the routing skew of the
-  // assertion. Ready can therefore stay high for the first two edges of a
-  // lookup reset. A request taken then is counted in pending and answered with
-  // LOOKUP_RESET, and a descriptor write taken then is saved and sent after the
-  // restart, both by this block in core_clk, which is not in reset.
-  logic lookup_live;
+  // The ports see the lookup reset through a two-flop synchronizer, so the
+  // shell and this block agree on every transfer. Ready can stay high for the
+  // first two edges of a lookup reset, and a request taken then is answered
+  // with LOOKUP_RESET. lk_ready is loaded from the first stage through one LUT.
+  logic lookup_live, live_next;
 
-  sync_bits #(.WIDTH(1)) sync_lookup_live (
-    .clk(core_clk), .rst_n(core_rst_n), .in(lookup_rst_n), .out(lookup_live)
-  );
+  if (1) begin : sync_lookup_live
+    (* async_reg = "true" *) logic meta, stable;
+    always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) {meta, stable} <= 2'b00;
+      else             {meta, stable} <= {lookup_rst_n, meta};
+    assign {live_next, lookup_live} = {meta, stable};
+  end
 
   // ENGINE STATE
   // The engine is down while any crossing end here is not running. A
-  // lookup_clk reset clears wr_up of the decision and read crossings at once,
-  // so their read ends stop running at the second core_clk edge after it
-  // asserts. lost is raised in the next edge and stays up until every request
+  // lookup_clk reset stops the decision and read crossings here at the second
+  // core_clk edge. lost rises at the next edge and stays up until every request
   // outstanding then has been answered with LOOKUP_RESET.
   localparam int PENDING_W = $clog2(PORT_CREDITS + 1);
 
-  logic                 engine_down, lost;
+  logic                 engine_down, lost, lost_next;
   logic [PENDING_W-1:0] pending [PORTS];
   logic [PORTS-1:0]     port_pending;
   logic [2:0]           flush_port;
@@ -168,22 +167,23 @@ module lookup_top
     end
   end
 
+  assign lost_next = engine_down || lost && port_pending != '0;
+
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)             lost <= 1'b1;
-    else if (engine_down)        lost <= 1'b1;
-    else if (port_pending == '0) lost <= 1'b0;
+    if (!core_rst_n) lost <= 1'b1;
+    else             lost <= lost_next;
 
   // DESCRIPTOR WRITES
-  // An accepted write is kept until the engine reports it written, and it is
-  // sent again after every restart of the engine, so a reset of either domain
-  // never loses it. Writing a descriptor twice is harmless. The saved write
-  // has no reset, so an accepted write also survives a core_clk reset.
+  // An accepted write is kept until the engine reports it written and is sent
+  // again after every restart, so a reset of either domain never loses it.
+  // Writing a descriptor twice is harmless. The saved write has no reset, so an
+  // accepted write also survives a core_clk reset.
   /* verilator lint_off PROCASSINIT */  // kept through a core_clk reset, see above
   logic        desc_saved = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic        desc_sent, desc_expect, desc_done_at_core, desc_send, desc_waiting;
+  logic        desc_sent, desc_expect, desc_done_at_core, desc_send, desc_waiting, desc_kept, sent_next;
   desc_write_t desc_word;
-  logic        held_valid, held_open;
+  logic        held_valid, held_open, engine_up;
 
   sync_bits #(.WIDTH(1)) sync_desc_done (
     .clk(core_clk), .rst_n(core_rst_n), .in(desc_done), .out(desc_done_at_core)
@@ -191,8 +191,6 @@ module lookup_top
 
   // The port sees the engine state a cycle late. A write taken in the first
   // cycle of a restart is saved and sent after it, like any other.
-  logic engine_up;
-
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) engine_up <= 1'b0;
     else             engine_up <= !engine_down;
@@ -204,15 +202,14 @@ module lookup_top
   always_ff @(posedge core_clk)
     if (!desc_saved) desc_word <= '{index: desc_wr_index, desc: desc_wr_data};
 
-  always_ff @(posedge core_clk)
-    if (desc_wr_valid && desc_wr_ready)                  desc_saved <= 1'b1;
-    else if (desc_sent && desc_done_at_core == desc_expect) desc_saved <= 1'b0;
+  assign desc_kept = desc_saved && !(desc_sent && desc_done_at_core == desc_expect);
+  assign sent_next = !engine_down && (desc_send || desc_sent && desc_done_at_core != desc_expect);
+
+  always_ff @(posedge core_clk) desc_saved <= desc_wr_valid && desc_wr_ready || desc_kept;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)      desc_sent <= 1'b0;
-    else if (engine_down) desc_sent <= 1'b0;
-    else if (desc_send)   desc_sent <= 1'b1;
-    else if (desc_done_at_core == desc_expect) desc_sent <= 1'b0;
+    if (!core_rst_n) desc_sent <= 1'b0;
+    else             desc_sent <= sent_next;
 
   // The engine toggles desc_done once per write. Nothing else is in flight
   // when a write is sent, and a restart takes far longer than the toggle's
@@ -222,18 +219,21 @@ module lookup_top
 
   // REQUESTS
   // Requests and descriptor writes pass through one register before the
-  // crossing, and lk_ready is an AND of registers with the engine state a cycle
-  // late, because it fans out across the ingress request mux. A word held when
-  // the engine goes down is dropped, a request by the flush and a write resent.
+  // crossing, and lk_ready is one flop loaded with the next values of its terms
+  // because it crosses the die to the ingress request mux. A word held when the
+  // engine goes down is dropped, a request by the flush and a write resent.
   logic [REQ_W-1:0] held_word;
   logic             held_next;
-
-  assign lk_ready = lookup_live && engine_up && !held_valid && !lost && !desc_waiting;
 
   always_comb
     if (engine_down)      held_next = 1'b0;
     else if (!held_valid) held_next = desc_send || (lk_valid && lk_ready);
     else                  held_next = !req_wr_ready;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) lk_ready <= 1'b0;
+    else             lk_ready <= live_next && !engine_down && !held_next && !lost_next
+                                 && !((desc_wr_valid && desc_wr_ready || desc_kept) && !sent_next);
 
   // held_open is the inverse of held_valid in a register of its own, so that
   // the word's enables do not load the flop that starts the crossing's push.
@@ -440,6 +440,10 @@ module lookup_top
       if (rsp_q_current && rsp_wr_running && !rsp_wr_ready)
         $error("lookup_top: response crossing full");
     end
+
+  always_ff @(posedge core_clk)
+    if (core_rst_n && lk_ready != (lookup_live && engine_up && !held_valid && !lost && !desc_waiting))
+      $error("lookup_top: lk_ready differs from the state it is loaded from");
 `endif
 
 endmodule

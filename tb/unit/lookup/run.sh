@@ -33,9 +33,15 @@ for hashed in 0 1; do
   [ "$own" -eq 0 ]
   result "verilator lint HASHED=$hashed" $?
 
+  rm -f "$out/lookup_h$hashed.json"
   yosys -q -l "$out/yosys_h$hashed.log" -p "read_slang -D SYNTHESIS -G HASHED=$hashed $(echo $rtl) --top lookup_top;
-    synth_ecp5 -top lookup_top -nowidelut" > /dev/null 2>&1
+    synth_ecp5 -top lookup_top -nowidelut -json $out/lookup_h$hashed.json" > /dev/null 2>&1
   result "yosys synth_ecp5 HASHED=$hashed" $?
+
+  # lk_ready must be the Q output of one flip-flop in the netlist
+  yosys -q -l "$out/ready_h$hashed.log" -p "read_json $out/lookup_h$hashed.json;
+    select -assert-count 1 w:lk_ready %ci1:+[Q] t:TRELLIS_FF %i" > /dev/null 2>&1
+  result "lk_ready driven by a flip-flop HASHED=$hashed" $?
 done
 
 for hashed in 0 1; do

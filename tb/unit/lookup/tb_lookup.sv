@@ -298,6 +298,20 @@ module tb_lookup;
     end
   end
 
+  // lk_ready is a register, so it changes only at a core_clk edge or when
+  // core_rst_n asserts. The netlist check in the run script shows the flop.
+  longint core_edge_at = -1, core_reset_at = -1;
+  int     ready_changes = 0;
+
+  always @(posedge core_clk) core_edge_at = $time;
+  always @(negedge core_rst_n) core_reset_at = $time;
+
+  always @(lk_ready) begin
+    ready_changes++;
+    if ($time != 0 && $time != core_edge_at && $time != core_reset_at)
+      fail($sformatf("lk_ready changed at %0t, between core_clk edges", $time));
+  end
+
   // STIMULUS HELPERS
   // A write counts as taken where this block sees valid and ready at an edge,
   // as the DUT does, and the writer drops valid in the same time step.
@@ -853,6 +867,8 @@ module tb_lookup;
         automatic event_e reason = event_e'(r);
         $display("  %s %0d", reason.name(), reason_count[r]);
       end
+    check(ready_changes > 0, "lk_ready never changed");
+    $display("lk_ready: %0d changes, each at a core_clk edge or a core_clk reset", ready_changes);
     $display("tb_lookup HASHED=%0d seed=%0d: %0d decisions, %0d checks", HASHED, seed, answered, checks);
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
