@@ -320,7 +320,7 @@ module ingress_block
 `ifndef SYNTHESIS
   // CHECKS
   always_ff @(posedge clk)
-    if (rst_n && offer_clear && req_pop != '0)
+    if (offer_clear && req_pop != '0)
       $error("ingress_block: an offer is loaded in the cycle it is cleared");
 `endif
 

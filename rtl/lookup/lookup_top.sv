@@ -442,7 +442,7 @@ module lookup_top
     end
 
   always_ff @(posedge core_clk)
-    if (core_rst_n && lk_ready != (lookup_live && engine_up && !held_valid && !lost && !desc_waiting))
+    if (lk_ready != (lookup_live && engine_up && !held_valid && !lost && !desc_waiting))
       $error("lookup_top: lk_ready differs from the state it is loaded from");
 `endif
 
