@@ -133,25 +133,28 @@ For a minimum frame the lookup runs after the frame has ended. Its request is
 decoded about 28 ns before the last bit is received, and it then passes the
 request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
-decision queue and release (40 ns) before the bus stages above (280 ns). That
-is about 451 + 205 n ns in the direct variant and 451 + 214 n ns in the hashed
-one. The EBR output register of the ingress buffer and the head index copy of
-the egress port each add one core_clk cycle (8 ns). The table gives the count.
+decision register, decision queue and release (48 ns) before the bus stages
+above (280 ns). That is about 459 + 205 n ns in the direct variant and
+459 + 214 n ns in the hashed one. The EBR output register of the ingress
+buffer and the head index copy of the egress port each add one core_clk cycle
+(8 ns). The table gives the count.
 The ``latency_idle`` cases report only their largest latency, that of a
-seven-label frame, which at commit 705e9f1 was 1838.4 ns (direct) and
-1910.4 ns (hashed).
+seven-label frame. In the CI cases of both variants at commit 65e20d8
+(``tb/top/run_cases.sh`` on every case but the full-length ones and the
+self-test) it was 1846.4 ns (direct) and 1918.4 ns (hashed), 8 ns more than
+before the decision register.
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
 =========================  ==============  ==============
-1                          0.67 us         0.68 us
-3                          1.08 us         1.10 us
-7                          1.90 us         1.96 us
-largest measured           1.84 us         1.91 us
+1                          0.68 us         0.69 us
+3                          1.09 us         1.11 us
+7                          1.91 us         1.97 us
+largest measured           1.85 us         1.92 us
 =========================  ==============  ==============
 
 The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
-labels. A seven-label stack on a minimum frame keeps only about 0.09 us, so
+labels. A seven-label stack on a minimum frame keeps only about 0.08 us, so
 the iteration must not grow. A frame that waits behind traffic is not at idle
 and may take longer.
 
@@ -557,6 +560,30 @@ survives a core_clk reset, so a reset of either domain never loses an accepted
 descriptor write. Writing the same descriptor twice is harmless.
 ``desc_wr_ready`` stays low while a write is kept, for about a dozen core_clk
 cycles when the engine runs.
+
+The lookup engine is placed in the centre of the die and each ingress port
+beside its pins, so both directions of the boundary between them start at a
+register.
+
+* ``lk_ready`` is one register in the core half. It is loaded with the next
+  values of the terms it stands for (the synchronized lookup reset, taken from
+  the synchronizer's first stage, the engine state, the holding register, the
+  flush and a waiting descriptor write). It therefore has the value of their
+  AND in every cycle and falls on the same edge after ``lookup_rst_n``
+  asserts. A simulation check compares the two in every cycle.
+* In ingress_block ``req_taken`` is one LUT from registers, and the ports clear
+  their offers from a registered copy of it.
+* Each ingress port registers its decisions (a push flag and a copy of the
+  decision) before its decision queue, so a decision reaches the queue one
+  core_clk cycle after the core half hands it over. ``dec_ready`` is high in
+  every cycle after reset, so the engine is never held by this.
+
+The credit of a decision comes back to its port in that later cycle, so the
+port counts a lookup as in flight for one cycle longer than the core half does,
+and the core half still never sees more than 8 from one port. The room in
+the decision queue is taken with the request and given back only when the
+release consumes the decision, so a decision in the register keeps its room
+and the queue cannot overflow.
 
 Walk
 ~~~~
