@@ -133,7 +133,7 @@ module ingress_block
   // are merged into lk_req a cycle later, and a new grant waits until the
   // offer has been taken. A request therefore leaves at most every third
   // cycle, still more than three times the frame rate of all ports.
-  logic                  fetched;
+  logic                  fetched, popping;     // popping: req_pop is not zero
   logic [PORT_W-1:0]     last_port;
   logic [PORTS-1:0]      after, masked, pick;   // after: ports that follow the last grant
   request_t              offer_merged;
@@ -160,13 +160,17 @@ module ingress_block
       last_port   <= '0;
       after       <= '0;
       req_pop     <= '0;
+      popping     <= 1'b0;
       offer_clear <= 1'b0;
     end else begin
       req_pop     <= req_pop == '0 && !fetched ? pick : '0;
+      popping     <= req_pop == '0 && !fetched && pick != '0;
       offer_clear <= req_taken;
 
+      // Written without an enable, so lk_ready reaches fetched through one LUT
+      fetched <= popping || fetched && !req_taken;
+
       if (req_pop != '0) begin
-        fetched <= 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           if (req_pop[p]) last_port <= PORT_W'(p);
           after[p] <= p != 0 && (req_pop & PORTS'((1 << p) - 1)) != '0;
@@ -174,7 +178,6 @@ module ingress_block
       end
 
       if (req_taken) begin
-        fetched  <= 1'b0;
         lk_valid <= 1'b1;
       end else if (lk_ready) begin
         lk_valid <= 1'b0;
@@ -322,6 +325,10 @@ module ingress_block
   always_ff @(posedge clk)
     if (offer_clear && req_pop != '0)
       $error("ingress_block: an offer is loaded in the cycle it is cleared");
+
+  always_ff @(posedge clk)
+    if (popping != (req_pop != '0))
+      $error("ingress_block: popping differs from the pop vector");
 `endif
 
 endmodule
