@@ -167,20 +167,15 @@ module ingress_block
       popping     <= req_pop == '0 && !fetched && pick != '0;
       offer_clear <= req_taken;
 
-      // Written without an enable, so lk_ready reaches fetched through one LUT
-      fetched <= popping || fetched && !req_taken;
+      // Written without enables, so lk_ready reaches each of them through one LUT
+      fetched  <= popping || fetched && !req_taken;
+      lk_valid <= req_taken || lk_valid && !lk_ready;
 
       if (req_pop != '0) begin
         for (int p = 0; p < PORTS; p++) begin
           if (req_pop[p]) last_port <= PORT_W'(p);
           after[p] <= p != 0 && (req_pop & PORTS'((1 << p) - 1)) != '0;
         end
-      end
-
-      if (req_taken) begin
-        lk_valid <= 1'b1;
-      end else if (lk_ready) begin
-        lk_valid <= 1'b0;
       end
     end
 
