@@ -133,7 +133,7 @@ module ingress_block
   // are merged into lk_req a cycle later, and a new grant waits until the
   // offer has been taken. A request therefore leaves at most every third
   // cycle, still more than three times the frame rate of all ports.
-  logic                  fetched, popping;     // popping: req_pop is not zero
+  logic                  fetched, popping;     // popping: req_pop is not zero, as pick is not when any port is eligible
   logic [PORT_W-1:0]     last_port;
   logic [PORTS-1:0]      after, masked, pick;   // after: ports that follow the last grant
   request_t              offer_merged;
@@ -164,7 +164,7 @@ module ingress_block
       offer_clear <= 1'b0;
     end else begin
       req_pop     <= req_pop == '0 && !fetched ? pick : '0;
-      popping     <= req_pop == '0 && !fetched && pick != '0;
+      popping     <= req_pop == '0 && !fetched && eligible != '0;
       offer_clear <= req_taken;
 
       // Written without enables, so lk_ready reaches each of them through one LUT
