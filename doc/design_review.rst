@@ -470,3 +470,42 @@ where a budget or a report is wrong.
        reset and after the reg_clk reset sweep, and each side released by its
        bit, and passes. The previous host block fails it. The host driver of
        the model does not write PHY_CONTROL yet.
+   * - R45
+     - The lookup engine is placed in the central region and the ingress
+       logic of each port beside its pins. In two of the eight unlocked runs
+       of the third place and route (direct, seeds 2 and 3) the worst
+       core_clk path crossed the die: from ``u_lookup.dec`` through the port
+       select of ``dec_push`` into the decision queue of port 1 (9.26 ns,
+       4 LUTs, 7.88 ns of routing), and from ``desc_expect``, one of the five
+       registers of the ``lk_ready`` AND, through ``req_taken`` to the
+       request enables (8.30 ns, 5 LUTs).
+     - medium
+     - ingress_block registers each port's decisions (a push flag and a copy
+       loaded only for that port) before the queue. ``lk_ready`` is one flop
+       loaded with the next values of its terms, the lookup reset from the
+       synchronizer's first stage, so it equals the old AND in every cycle
+       and R26 and R36 are unchanged. In ingress_block it reaches every
+       request enable through one LUT, and the ports clear their offers from
+       a registered ``req_taken``. A decision reaches its queue 8 ns later. Its
+       credit returns a cycle later and its room is held until the release,
+       so neither count can be overrun.
+     - Unit: the lookup run script asserts in the synthesized netlist of both
+       variants that ``lk_ready`` is the Q of one flip-flop (the previous
+       lookup_top has none), the testbench checks that it changes only at a
+       core_clk edge or reset, and a simulation check compares it with the
+       AND of its terms in every cycle (fails when the flush term is left
+       out). All pass with the reset port sweeps. Ingress: 13 of 13 pass at
+       e5a897b.
+       In the ingress_block netlist ``lk_ready`` reaches 152 enables and 3
+       data inputs, each through one LUT. Top level at 0301117: direct 37 of 37,
+       hashed 39 of 39, idle latency 1846.4 ns (direct) and 1918.4 ns (hashed).
+       Out of context (``flow/ooc/run.sh``, seed 1): lookup_top hashed meets
+       both clocks, core_clk at 188.64 MHz with its worst path ending at the
+       ``lk_ready`` flop (5.30 ns, 6 LUTs). ingress_block gave 168.07 MHz
+       before the change (a12073b), 165.59 and 164.50 MHz on the first two
+       versions (paths into the statistics pick and a port's release) and
+       159.59 MHz on e5a897b, whose pop flag was taken through the pick's
+       carry chain. 0301117 takes it from the eligible flags and has not been
+       timed out of context. The full design was
+       not placed and routed again, so the cross-die paths themselves are not
+       yet measured.

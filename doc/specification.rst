@@ -139,7 +139,7 @@ above (280 ns). That is about 459 + 205 n ns in the direct variant and
 buffer and the head index copy of the egress port each add one core_clk cycle
 (8 ns). The table gives the count.
 The ``latency_idle`` cases report only their largest latency, that of a
-seven-label frame. In the CI cases of both variants at commit 65e20d8
+seven-label frame. In the CI cases of both variants at commit 0301117
 (``tb/top/run_cases.sh`` on every case but the full-length ones and the
 self-test) it was 1846.4 ns (direct) and 1918.4 ns (hashed), 8 ns more than
 before the decision register.
@@ -571,8 +571,9 @@ register.
   flush and a waiting descriptor write). It therefore has the value of their
   AND in every cycle and falls on the same edge after ``lookup_rst_n``
   asserts. A simulation check compares the two in every cycle.
-* In ingress_block ``req_taken`` is one LUT from registers, and the ports clear
-  their offers from a registered copy of it.
+* In ingress_block ``lk_ready`` reaches the enables of ``lk_req``,
+  ``lk_valid`` and ``fetched`` through one LUT, and the ports clear their
+  offers from a registered copy of ``req_taken``.
 * Each ingress port registers its decisions (a push flag and a copy of the
   decision) before its decision queue, so a decision reaches the queue one
   core_clk cycle after the core half hands it over. ``dec_ready`` is high in
