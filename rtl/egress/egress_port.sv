@@ -127,8 +127,7 @@ module egress_port
   // Admission counts words only. A bus frame is at least 60 bytes (8 words), so
   // no more than 192 descriptors can wait and the queue needs no full check.
   (* no_rw_check *) queued_frame_t descs [DESC_DEPTH];
-  queued_frame_t head;
-  logic [8:0]    head_index;
+  queued_frame_t head, head_hold;
   logic [7:0]    desc_write, desc_read, desc_read_next, desc_written;
   logic          desc_ready;
 
@@ -138,7 +137,7 @@ module egress_port
                             desc_in.fence_gen, desc_ipv4, desc_ipv6};
 
   // A descriptor is ready two cycles after its write: one because a read of the
-  // entry being written returns undefined data, one for the index copy below. The
+  // entry being written returns undefined data, one for the held copy below. The
   // ready flag is a register and is cleared for the cycle after a pop, which never
   // pops.
   always_ff @(posedge clk or negedge rst_n)
@@ -159,13 +158,14 @@ module egress_port
     end
 
   // The head is read from block RAM a cycle ahead, at the next entry when a pop
-  // is taken, and its rewrite index is copied into a register that addresses the
-  // rewrite table, because the two block RAMs in series leave no time for routing.
-  // A pop is at least four cycles after the one before, so the copy has caught up
-  // by then.
+  // is taken, and held in a register beside the RAM. The reader and the rewrite
+  // table address take the held copy, because the block RAM clock-to-output
+  // leaves no time for a long route. The copy is one cycle behind the RAM, as the
+  // ready flag is, and a pop is at least four cycles after the one before, so
+  // the copy has caught up by then.
   always_ff @(posedge clk) begin
-    head       <= descs[desc_pop ? desc_read_next : desc_read];
-    head_index <= head.rewrite_index;
+    head      <= descs[desc_pop ? desc_read_next : desc_read];
+    head_hold <= head;
   end
 
   assign desc_pop = state == IDLE && desc_ready && !rewrite_write;
@@ -185,12 +185,12 @@ module egress_port
 
   always_ff @(posedge clk) begin
     if (rewrite_write)   rewrites[rewrite_index] <= rewrite_data;
-    entry      <= rewrites[head_index];
+    entry      <= rewrites[head_hold.rewrite_index];
     entry_hold <= entry;
   end
 
   // FRAME IN PROGRESS
-  /* verilator lint_off UNUSEDSIGNAL */  // rewrite index is taken from the head index copy
+  /* verilator lint_off UNUSEDSIGNAL */  // rewrite index is taken from the held head
   queued_frame_t     frame;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0]       dst_mac, source;   // port MAC, sampled once per frame
@@ -294,7 +294,7 @@ module egress_port
       case (state)
         IDLE:
           if (desc_pop) begin
-            frame <= head;
+            frame <= head_hold;
             state <= LOAD;
           end
 
