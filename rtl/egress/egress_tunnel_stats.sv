@@ -28,24 +28,75 @@ module egress_tunnel_stats (
     logic [39:0] bytes;
   } tally_t;
 
+  // DROP STATISTICS BUFFER
+  // st_ready comes straight from a register, because the ingress block is
+  // placed apart from the scheduler. Two entries keep one update per cycle.
+  logic [11:0] stream_index [2];
+  logic [10:0] stream_bytes [2];
+  logic [1:0]  stream_count, stream_count_next;
+  logic        stream_push, stream_pop;
+
+  assign stream_push       = st_valid && st_ready;
+  assign stream_pop        = stream_count != 2'd0 && !admit_valid && !host_read;
+  assign stream_count_next = stream_count + {1'b0, stream_push} - {1'b0, stream_pop};
+
+  // The buffer is refused in reset and in the cycle after it.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stream_count <= '0;
+      st_ready     <= 1'b0;
+    end else begin
+      stream_count <= stream_count_next;
+      st_ready     <= stream_count_next != 2'd2;
+    end
+
+  always_ff @(posedge clk) begin
+    if (stream_pop) begin
+      stream_index[0] <= stream_index[1];
+      stream_bytes[0] <= stream_bytes[1];
+    end
+    if (stream_push && (stream_count == 2'd0 || stream_pop)) begin
+      stream_index[0] <= st_index;
+      stream_bytes[0] <= st_bytes;
+    end else if (stream_push) begin
+      stream_index[1] <= st_index;
+      stream_bytes[1] <= st_bytes;
+    end
+  end
+
   // SELECT
   logic        select_valid, select_packet;
   logic [11:0] select_index;
   logic [10:0] select_bytes;
 
-  // The stream is refused in reset and in the cycle after it.
-  logic running;
+  assign host_taken    = host_read && !admit_valid;
+  assign select_valid  = admit_valid || host_read || stream_count != 2'd0;
+  assign select_index  = admit_valid ? admit_index : host_read ? host_index : stream_index[0];
+  assign select_packet = !host_taken;
+  assign select_bytes  = admit_valid ? admit_bytes : host_read ? 11'd0 : stream_bytes[0];
+
+  // READ ADDRESS
+  // The selection is registered before it addresses the banks, and each bank
+  // has its own address copy, loaded only for its own operations, so the copies
+  // stay apart in synthesis and each can sit beside its block RAMs.
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] index;
+    logic        packet;
+    logic [10:0] bytes;
+    logic        host;
+  } operation_t;
+
+  operation_t select_op;
+  logic [9:0] bank_address [4];
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) running <= 1'b0;
-    else        running <= 1'b1;
+    if (!rst_n) select_op <= '0;
+    else        select_op <= {select_valid, select_index, select_packet, select_bytes, host_taken};
 
-  assign host_taken    = host_read && !admit_valid;
-  assign st_ready      = running && !admit_valid && !host_read;
-  assign select_valid  = admit_valid || host_read || (st_valid && st_ready);
-  assign select_index  = admit_valid ? admit_index : host_read ? host_index : st_index;
-  assign select_packet = !host_taken;
-  assign select_bytes  = admit_valid ? admit_bytes : host_read ? 11'd0 : st_bytes;
+  always_ff @(posedge clk)
+    for (int b = 0; b < 4; b++)
+      if (select_valid && select_index[11:10] == 2'(b)) bank_address[b] <= select_index[9:0];
 
   // BANKS
   // Each bank output is registered before the bank select, because the block
@@ -67,24 +118,16 @@ module egress_tunnel_stats (
 
     always_ff @(posedge clk) begin
       if (write_valid && write_index[11:10] == 2'(b)) tallies[write_index[9:0]] <= write_tally;
-      read_tally    <= tallies[select_index[9:0]];
+      read_tally    <= tallies[bank_address[b]];
       bank_tally[b] <= read_tally;
     end
   end
 
   // PIPELINE
-  // An operation reads at the end of its select cycle, adds three cycles later
+  // An operation reads at the end of its address cycle, adds three cycles later
   // and is written in the cycle after that, so four sums are not yet in the
   // bank when it reads. The newest is forwarded into the adder and the other
   // three into the held value a cycle earlier, from the slots they occupy then.
-  typedef struct packed {
-    logic        valid;
-    logic [11:0] index;
-    logic        packet;
-    logic [10:0] bytes;
-    logic        host;
-  } operation_t;
-
   operation_t  read_op, bank_op, update_op;
   tally_t      held_tally, base, sum;
   tally_t      sum_tally [3];         // newest first
@@ -108,7 +151,7 @@ module egress_tunnel_stats (
       sum_valid <= '0;
       host_done <= 1'b0;
     end else begin
-      read_op   <= {select_valid, select_index, select_packet, select_bytes, host_taken};
+      read_op   <= select_op;
       bank_op   <= read_op;
       update_op <= bank_op;
       sum_valid <= {sum_valid[0], update_op.valid};

@@ -584,6 +584,89 @@ module egress_tb;
     end_test();
   endtask
 
+  // TUNNEL READS IN TRAFFIC
+  // Counter 519 takes admissions only and counters 4000 and 4001 take the drop
+  // stream only, back to back, while the host reads all three at random gaps.
+  // Every read must return a count of whole updates in arrival order, with
+  // the bytes of exactly those updates.
+  int  pair_updates, update_then_read, read_then_update, admit_with_read;
+
+  always @(posedge clk) begin
+    if (dut.u_stats.read_op.valid && dut.u_stats.bank_op.valid
+        && dut.u_stats.read_op.index == dut.u_stats.bank_op.index) begin
+      if (dut.u_stats.read_op.packet && dut.u_stats.bank_op.packet) pair_updates++;
+      if (dut.u_stats.read_op.host && dut.u_stats.bank_op.packet)   update_then_read++;
+      if (dut.u_stats.read_op.packet && dut.u_stats.bank_op.host)   read_then_update++;
+    end
+    if (dut.u_stats.host_read && dut.u_stats.admit_valid && dut.u_stats.admit_index == dut.u_stats.host_index)
+      admit_with_read++;
+  end
+
+  task automatic test_stats_reads();
+    int          indices[$] = '{519, 4000, 4001};
+    longint      updates [3][1024];   // bytes after each update, from zero
+    int          made [3];
+    longint      first_packets [3], first_bytes [3], last_packets [3];
+    logic [31:0] packets;
+    logic [39:0] bytes;
+    int          which, count, reads = 0;
+    longint      sum;
+    rewrite_entry_t entry = random_entry(ET_IPV4, 1'b1);
+    begin_test("stats_reads");
+    write_rewrite(1, 7, entry);
+    end_writes();
+    foreach (indices[i]) begin
+      read_stat(indices[i], packets, bytes);
+      first_packets[i] = packets;
+      first_bytes[i]   = bytes;
+      last_packets[i]  = packets;
+      made[i]          = 0;
+      updates[i][0]    = 0;
+    end
+    pair_updates = 0; update_then_read = 0; read_then_update = 0; admit_with_read = 0;
+
+    for (int i = 0; i < 60; i++) begin
+      Frame f = make_frame(0, 1, 64 + i, 18, 7);
+      f.gap = $urandom_range(3);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+      made[0]++;
+      updates[0][made[0]] = updates[0][made[0] - 1] + f.data.size();
+    end
+    for (int i = 0; i < 600; i++) begin
+      which = $urandom_range(9) < 7 ? 1 : 2;
+      sum = $urandom_range(2047, 1);
+      queue_stat(indices[which], int'(sum));
+      made[which]++;
+      updates[which][made[which]] = updates[which][made[which] - 1] + sum;
+    end
+
+    while (!all_sent()) begin
+      which = $urandom_range(2);
+      repeat ($urandom_range(7)) @(posedge clk);
+      read_stat(indices[which], packets, bytes);
+      reads++;
+      count = int'(longint'(packets) - first_packets[which]);
+      if (longint'(packets) < last_packets[which] || count > made[which])
+        fail($sformatf("tunnel counter %0d reads %0d packets after %0d", indices[which], packets,
+                       last_packets[which]));
+      else begin
+        sum = updates[which][count];
+        if (longint'(bytes) - first_bytes[which] != sum)
+          fail($sformatf("tunnel counter %0d reads %0d packets with %0d bytes, expected %0d", indices[which],
+                         packets, bytes, first_bytes[which] + sum));
+      end
+      last_packets[which] = packets;
+    end
+    $display("%0d reads; same-counter pairs: %0d updates, %0d update then read, %0d read then update, %0d admission with read",
+             reads, pair_updates, update_then_read, read_then_update, admit_with_read);
+    if (pair_updates == 0 || update_then_read == 0 || read_then_update == 0 || admit_with_read == 0)
+      fail("a collision of updates and reads on one counter was never seen");
+    wait_all_sent();
+    check_stats(indices);
+    end_test();
+  endtask
+
   // ADMISSION
   // Port 3 is held. The reader has taken the first descriptor and loaded the two
   // words its first beat needs (strip 18, no tag), so 1534 words are reserved
@@ -889,6 +972,7 @@ module egress_tb;
     if (only == "all" || only == "commit")    test_commit();
     if (only == "all" || only == "source")    test_source();
     if (only == "all" || only == "counters")  test_counters();
+    if (only == "all" || only == "stats_reads") test_stats_reads();
     if (only == "all" || only == "admission") test_admission();
     if (only == "all" || only == "fence")     test_fence();
     if (only == "all" || only == "reset")     test_reset();
