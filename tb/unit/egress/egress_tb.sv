@@ -602,67 +602,86 @@ module egress_tb;
       admit_with_read++;
   end
 
-  task automatic test_stats_reads();
-    int          indices[$] = '{519, 4000, 4001};
-    longint      updates [3][1024];   // bytes after each update, from zero
-    int          made [3];
-    longint      first_packets [3], first_bytes [3], last_packets [3];
+  int          tunnel_indices [3] = '{519, 4000, 4001};
+  longint      tunnel_updates [3][1024];   // bytes after each update, from zero
+  int          tunnel_made [3];
+  longint      tunnel_first_packets [3], tunnel_first_bytes [3], tunnel_last_packets [3];
+
+  function automatic void add_tunnel_update(int which, longint bytes);
+    tunnel_made[which]++;
+    tunnel_updates[which][tunnel_made[which]] = tunnel_updates[which][tunnel_made[which] - 1] + bytes;
+  endfunction
+
+  task automatic read_tunnel(int which);
     logic [31:0] packets;
     logic [39:0] bytes;
-    int          which, count, reads = 0;
-    longint      sum;
+    int          count;
+    read_stat(tunnel_indices[which], packets, bytes);
+    count = int'(longint'(packets) - tunnel_first_packets[which]);
+    if (longint'(packets) < tunnel_last_packets[which] || count > tunnel_made[which])
+      fail($sformatf("tunnel counter %0d reads %0d packets after %0d", tunnel_indices[which], packets,
+                     tunnel_last_packets[which]));
+    else if (longint'(bytes) - tunnel_first_bytes[which] != tunnel_updates[which][count])
+      fail($sformatf("tunnel counter %0d reads %0d packets with %0d bytes, expected %0d", tunnel_indices[which],
+                     packets, bytes, tunnel_first_bytes[which] + tunnel_updates[which][count]));
+    tunnel_last_packets[which] = packets;
+  endtask
+
+  task automatic test_stats_reads();
+    int          indices[$];
+    logic [31:0] packets;
+    logic [39:0] bytes;
+    int          which, reads = 0;
     rewrite_entry_t entry = random_entry(ET_IPV4, 1'b1);
     begin_test("stats_reads");
     write_rewrite(1, 7, entry);
     end_writes();
-    foreach (indices[i]) begin
-      read_stat(indices[i], packets, bytes);
-      first_packets[i] = packets;
-      first_bytes[i]   = bytes;
-      last_packets[i]  = packets;
-      made[i]          = 0;
-      updates[i][0]    = 0;
+    for (int i = 0; i < 3; i++) begin
+      indices.push_back(tunnel_indices[i]);
+      read_stat(tunnel_indices[i], packets, bytes);
+      tunnel_first_packets[i] = packets;
+      tunnel_first_bytes[i]   = bytes;
+      tunnel_last_packets[i]  = packets;
+      tunnel_made[i]          = 0;
+      tunnel_updates[i][0]    = 0;
     end
     pair_updates = 0; update_then_read = 0; read_then_update = 0; admit_with_read = 0;
 
+    // random traffic and reads
     for (int i = 0; i < 60; i++) begin
       Frame f = make_frame(0, 1, 64 + i, 18, 7);
       f.gap = $urandom_range(3);
       expect_frame(f, SENT);
       enter_list.push_back(f);
-      made[0]++;
-      updates[0][made[0]] = updates[0][made[0] - 1] + f.data.size();
+      add_tunnel_update(0, f.data.size());
     end
     for (int i = 0; i < 600; i++) begin
       which = $urandom_range(9) < 7 ? 1 : 2;
-      sum = $urandom_range(2047, 1);
-      queue_stat(indices[which], int'(sum));
-      made[which]++;
-      updates[which][made[which]] = updates[which][made[which] - 1] + sum;
+      queue_stat(tunnel_indices[which], int'(longint'($urandom_range(2047, 1))));
+      add_tunnel_update(which, longint'(st_queue[$][10:0]));
+    end
+    while (!all_sent()) begin
+      repeat ($urandom_range(7)) @(posedge clk);
+      read_tunnel($urandom_range(2));
+      reads++;
     end
 
-    while (!all_sent()) begin
-      which = $urandom_range(2);
-      repeat ($urandom_range(7)) @(posedge clk);
-      read_stat(indices[which], packets, bytes);
+    // a read swept across the admission of a single frame
+    for (int delay = 0; delay < 24; delay++) begin
+      Frame f = make_frame(0, 1, 64 + delay, 18, 7);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+      add_tunnel_update(0, f.data.size());
+      repeat (delay) @(posedge clk);
+      read_tunnel(0);
       reads++;
-      count = int'(longint'(packets) - first_packets[which]);
-      if (longint'(packets) < last_packets[which] || count > made[which])
-        fail($sformatf("tunnel counter %0d reads %0d packets after %0d", indices[which], packets,
-                       last_packets[which]));
-      else begin
-        sum = updates[which][count];
-        if (longint'(bytes) - first_bytes[which] != sum)
-          fail($sformatf("tunnel counter %0d reads %0d packets with %0d bytes, expected %0d", indices[which],
-                         packets, bytes, first_bytes[which] + sum));
-      end
-      last_packets[which] = packets;
+      wait_all_sent();
     end
+
     $display("%0d reads; same-counter pairs: %0d updates, %0d update then read, %0d read then update, %0d admission with read",
              reads, pair_updates, update_then_read, read_then_update, admit_with_read);
     if (pair_updates == 0 || update_then_read == 0 || read_then_update == 0 || admit_with_read == 0)
       fail("a collision of updates and reads on one counter was never seen");
-    wait_all_sent();
     check_stats(indices);
     end_test();
   endtask
