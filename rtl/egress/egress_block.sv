@@ -334,8 +334,8 @@ module egress_block
   );
 
   // HOST READS
-  // Requests are registered before they reach the schedulers, so ev_ready and
-  // st_ready never depend on the host port combinationally.
+  // Requests are registered before they reach the schedulers, because the
+  // host block is placed apart from the counters.
   logic evt_req, evt_issued, stat_req, stat_issued;
 
   assign evt_start  = evt_req && !evt_issued && !evt_rd_ack;

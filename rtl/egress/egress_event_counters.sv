@@ -55,15 +55,34 @@ module egress_event_counters
     end
   end
 
-  // The stream is refused in reset and in the cycle after it.
-  logic running;
+  assign serve = host_read ? 4'b0000 : waiting & (~waiting + 4'd1);
 
+  // EVENT BUFFER
+  // ev_ready comes straight from a register, because the ingress port is placed
+  // apart from the scheduler. Two entries keep one event per cycle moving.
+  event_e     stream_code [2];
+  logic [1:0] stream_count, stream_count_next;
+  logic       stream_push, stream_pop;
+
+  assign stream_push       = ev_valid && ev_ready;
+  assign stream_pop        = stream_count != 2'd0 && !host_read && waiting == 4'b0000;
+  assign stream_count_next = stream_count + {1'b0, stream_push} - {1'b0, stream_pop};
+
+  // The buffer is refused in reset and in the cycle after it.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) running <= 1'b0;
-    else        running <= 1'b1;
+    if (!rst_n) begin
+      stream_count <= '0;
+      ev_ready     <= 1'b0;
+    end else begin
+      stream_count <= stream_count_next;
+      ev_ready     <= stream_count_next != 2'd2;
+    end
 
-  assign serve    = host_read ? 4'b0000 : waiting & (~waiting + 4'd1);
-  assign ev_ready = running && !host_read && waiting == 4'b0000;
+  always_ff @(posedge clk) begin
+    if (stream_pop) stream_code[0] <= stream_code[1];
+    if (stream_push && (stream_count == 2'd0 || stream_pop)) stream_code[0] <= ev_code;
+    else if (stream_push)                                    stream_code[1] <= ev_code;
+  end
 
   // UPDATE STAGE
   logic       op_valid, op_read;
@@ -80,7 +99,7 @@ module egress_event_counters
     end else begin
       for (int i = 0; i < 4; i++)
         pending[i] <= (serve[i] ? 3'd0 : pending[i]) + {2'd0, arrival[i]};
-      op_valid <= host_read || waiting != 4'b0000 || (ev_valid && ev_ready);
+      op_valid <= host_read || waiting != 4'b0000 || stream_count != 2'd0;
       op_read  <= host_read;
       if (host_read) begin
         op_code  <= host_code;
@@ -89,7 +108,7 @@ module egress_event_counters
         op_code  <= serve_code;
         op_count <= serve_count;
       end else begin
-        op_code  <= ev_code;
+        op_code  <= stream_code[0];
         op_count <= 3'd1;
       end
     end

@@ -8,7 +8,7 @@ TEST    ?= all
 SEED    ?= 1
 export TMPDIR ?= /tmp
 
-.PHONY: test lint synth timing clean
+.PHONY: test lint synth ready timing clean
 
 test: $(SIM)/Vegress_tb
 	$(SIM)/Vegress_tb +test=$(TEST) +verilator+seed+$(SEED)
@@ -29,6 +29,10 @@ $(BUILD)/egress.json: $(RTL)
 	  -p "synth_ecp5 -top egress_block -nowidelut -json $@" \
 	  -p "tee -q -o $(BUILD)/utilization.txt stat"
 	python3 $(ROOT)/flow/utilization.py $(BUILD)/utilization.txt
+
+# The readies into the ingress block must come straight from a flip-flop.
+ready: $(BUILD)/egress.json
+	python3 ready_check.py $< egress_block ev_ready st_ready
 
 # Out of context with a third of margin over the 125 MHz core clock.
 timing: $(BUILD)/egress.json

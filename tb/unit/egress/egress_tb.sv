@@ -686,6 +686,83 @@ module egress_tb;
     end_test();
   endtask
 
+  // EVENTS UNDER BACK-PRESSURE
+  // Every port has a long event stream while clock losses and host reads take
+  // update slots. The counters' stream updates must follow the accepted events
+  // one for one and in order, and ev_ready must have been low with events waiting.
+  bit order_check = 0;
+  int accepted [PORTS][$];
+  int refused [PORTS];
+
+  function automatic bit pulse_code(logic [4:0] code);
+    return code == EV_TX_OK || code == EV_EGRESS_FULL || code == EV_REWRITE_INVALID || code == EV_CLOCK_LOSS;
+  endfunction
+
+  always @(posedge clk)
+    if (order_check)
+      for (int p = 0; p < PORTS; p++) begin
+        if (ev_valid[p] && ev_ready[p]) accepted[p].push_back(int'(ev_code[p]));
+        if (ev_valid[p] && !ev_ready[p]) refused[p]++;
+      end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_order
+    always @(posedge clk)
+      if (order_check && dut.g_port[p].u_events.op_valid && !dut.g_port[p].u_events.op_read
+          && !pulse_code(dut.g_port[p].u_events.op_code)) begin
+        if (accepted[p].size() == 0)
+          fail($sformatf("port %0d counts event %0d that was never accepted", p, dut.g_port[p].u_events.op_code));
+        else begin
+          if (int'(dut.g_port[p].u_events.op_code) != accepted[p][0])
+            fail($sformatf("port %0d counts event %0d where %0d is next", p, dut.g_port[p].u_events.op_code,
+                           accepted[p][0]));
+          void'(accepted[p].pop_front());
+        end
+      end
+  end
+
+  task automatic test_event_pressure();
+    int          codes[$] = '{0, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 19};
+    logic [31:0] value;
+    bit          stream_done = 0;
+    begin_test("event_pressure");
+    for (int p = 0; p < PORTS; p++) begin
+      accepted[p] = {};
+      refused[p]  = 0;
+      for (int i = 0; i < 300; i++) queue_event(p, event_e'(codes[$urandom_range(codes.size() - 1)]));
+    end
+    order_check = 1;
+    fork
+      begin
+        for (int i = 0; ev_queue_busy(); i++) begin
+          @(negedge clk);
+          for (int p = 0; p < PORTS; p++) begin
+            clock_loss[p] = (i + p) % 8 == 0 && $urandom_range(3) != 0;
+            if (clock_loss[p]) event_model[p][EV_CLOCK_LOSS]++;
+          end
+        end
+        @(negedge clk);
+        clock_loss = '0;
+        stream_done = 1;
+      end
+      while (!stream_done) read_event($urandom_range(PORTS - 1), codes[$urandom_range(codes.size() - 1)], value);
+    join
+    wait_all_sent();
+    order_check = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (accepted[p].size() != 0) fail($sformatf("port %0d: %0d accepted events never counted", p, accepted[p].size()));
+      if (refused[p] == 0) fail($sformatf("port %0d never refused a waiting event", p));
+    end
+    $display("cycles with an event refused, per port: %0d %0d %0d %0d %0d %0d %0d %0d", refused[0], refused[1],
+             refused[2], refused[3], refused[4], refused[5], refused[6], refused[7]);
+    check_events();
+    end_test();
+  endtask
+
+  function automatic bit ev_queue_busy();
+    for (int p = 0; p < PORTS; p++) if (ev_queue[p].size() != 0) return 1;
+    return 0;
+  endfunction
+
   // ADMISSION
   // Port 3 is held. The reader has taken the first descriptor and loaded the two
   // words its first beat needs (strip 18, no tag), so 1534 words are reserved
@@ -992,6 +1069,7 @@ module egress_tb;
     if (only == "all" || only == "source")    test_source();
     if (only == "all" || only == "counters")  test_counters();
     if (only == "all" || only == "stats_reads") test_stats_reads();
+    if (only == "all" || only == "event_pressure") test_event_pressure();
     if (only == "all" || only == "admission") test_admission();
     if (only == "all" || only == "fence")     test_fence();
     if (only == "all" || only == "reset")     test_reset();
