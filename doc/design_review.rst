@@ -470,3 +470,26 @@ where a budget or a report is wrong.
        reset and after the reg_clk reset sweep, and each side released by its
        bit, and passes. The previous host block fails it. The host driver of
        the model does not write PHY_CONTROL yet.
+   * - R47
+     - A routed full design on the regioned floorplan missed core_clk on three
+       egress paths. The tunnel statistics select logic ran from
+       ``admit_valid`` to the address pins of all 16 statistics block RAMs,
+       which are spread over the die (-1.64 ns). The descriptor block RAM of
+       port 6 drove the reader's frame register over a long route
+       (-0.57 ns). ``ev_ready`` reached the ingress event registers through
+       the event counters' arbitration and the host read start (-0.51 ns).
+     - medium
+     - The selected statistics operation is registered, and each bank has its
+       own read address register, loaded only for its own operations. The
+       descriptor head is held in a register beside its block RAM, and the
+       reader and the rewrite address take that copy. ``ev_ready`` and
+       ``st_ready`` are registers in front of a two-entry buffer. The frame
+       path gains no cycle. A tunnel read is acknowledged one cycle later
+       and an event reaches its counter one cycle later.
+     - Unit: egress ``stats_reads`` (host reads in back-to-back updates and
+       admissions, each checked against the updates in arrival order) fails
+       on a copy without one forward, and ``event_pressure`` (stream updates
+       against accepted events, in order) fails on a buffer that accepts when
+       full. ``make ready`` in ``tb/unit/egress`` fails on the previous RTL
+       with all nine ready bits from LUT4s and passes now. All unit tests pass
+       with seeds 1 to 3. The full design has not been routed again.

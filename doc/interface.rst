@@ -599,14 +599,16 @@ Requests                                       Outcome
 An EVENT read and an update of that counter    The read takes the port's update slot for one
                                                cycle. It returns every event applied before
                                                that slot. An event that arrives in the same
-                                               cycle, or is still pending, waits and is
-                                               counted after the read. No event is lost.
+                                               cycle, is still pending or waits in the
+                                               port's two-entry event buffer is counted after
+                                               the read. No event is lost.
 Two updates of one event counter               Both are counted, in either order.
 A TUNNEL +0 read and an update of that         An admission in the same cycle goes first and is
-counter                                        included. A DROP_RESULT update waits and is
-                                               counted after the read. Updates still in the
-                                               pipeline are forwarded, so packets and bytes
-                                               come from one instant.
+counter                                        included. A DROP_RESULT update that waits in
+                                               the two-entry drop buffer is counted after the
+                                               read. Updates still in the pipeline are
+                                               forwarded, so packets and bytes come from one
+                                               instant.
 Two updates of one tunnel counter              Both are counted, also in consecutive cycles.
 TUNNEL +1 or +2 after reads of other           They return the bytes latched by the most
 counters                                       recent +0 read of any counter, or of the
@@ -698,7 +700,7 @@ A core_clk reset and a FENCE request           A busy fence and a request still 
 A core_clk reset and a counter read            An access not yet acknowledged is served again
                                                after the reset. EVENT, TUNNEL, LOOKUP_STALE
                                                and SRAM_DONE keep their values, and updates in
-                                               flight are lost. SRAM_READS and SRAM_WAIT_MAX
+                                               flight or in the egress input buffers are lost. SRAM_READS and SRAM_WAIT_MAX
                                                restart from zero, and LOOKUP_STATUS bits 5:0
                                                read 0 until the engine next hands over its
                                                count. See the note below.

@@ -124,7 +124,7 @@ parser input register, frame record written and queued                 24 ns
 release (load, decide, resolve, slot)                                  24 ns
 egress bus (pick, switch, four read stages, bus register)              64 ns
 egress input registers, descriptor with the first payload beat         48 ns
-header build (index copy, pop, entry read, check, two words, build)    96 ns
+header build (head copy, pop, entry read, check, two words, build)     96 ns
 MAC transmit (output registers, preamble and start delimiter)          80 ns
 total                                                                  about 388 ns
 =====================================================================  ===========
@@ -135,8 +135,8 @@ request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
 decision queue and release (40 ns) before the bus stages above (280 ns). That
 is about 451 + 205 n ns in the direct variant and 451 + 214 n ns in the hashed
-one. The EBR output register of the ingress buffer and the head index copy of
-the egress port each add one core_clk cycle (8 ns). The table gives the count.
+one. The EBR output register of the ingress buffer and the held descriptor
+head of the egress port each add one core_clk cycle (8 ns). The table gives the count.
 The ``latency_idle`` cases report only their largest latency, that of a
 seven-label frame, which at commit 705e9f1 was 1838.4 ns (direct) and
 1910.4 ns (hashed).
@@ -725,6 +725,13 @@ ports never queue behind each other for one memory port. Tunnel counters are
   bytes.
 * A frame skipped whole at a full receive FIFO counts RX_FIFO_FULL on its
   ingress port and nothing else, because it never reaches the parser.
+
+The event stream of each port and the drop statistics stream enter the egress
+block through a two-entry buffer whose ready is a register, because the
+ingress ports are placed apart from the counters. A buffered event or update
+keeps its order within its stream and is never lost or counted twice, but it
+is counted after any host read, pending egress pulse or admission that meets
+it.
 
 Drain fence
 -----------
