@@ -584,6 +584,185 @@ module egress_tb;
     end_test();
   endtask
 
+  // TUNNEL READS IN TRAFFIC
+  // Counter 519 takes admissions only and counters 4000 and 4001 take the drop
+  // stream only, back to back, while the host reads all three at random gaps.
+  // Every read must return a count of whole updates in arrival order, with
+  // the bytes of exactly those updates.
+  int  pair_updates, update_then_read, read_then_update, admit_with_read;
+
+  always @(posedge clk) begin
+    if (dut.u_stats.read_op.valid && dut.u_stats.bank_op.valid
+        && dut.u_stats.read_op.index == dut.u_stats.bank_op.index) begin
+      if (dut.u_stats.read_op.packet && dut.u_stats.bank_op.packet) pair_updates++;
+      if (dut.u_stats.read_op.host && dut.u_stats.bank_op.packet)   update_then_read++;
+      if (dut.u_stats.read_op.packet && dut.u_stats.bank_op.host)   read_then_update++;
+    end
+    if (dut.u_stats.host_read && dut.u_stats.admit_valid && dut.u_stats.admit_index == dut.u_stats.host_index)
+      admit_with_read++;
+  end
+
+  int          tunnel_indices [3] = '{519, 4000, 4001};
+  longint      tunnel_updates [3][1024];   // bytes after each update, from zero
+  int          tunnel_made [3];
+  longint      tunnel_first_packets [3], tunnel_first_bytes [3], tunnel_last_packets [3];
+
+  function automatic void add_tunnel_update(int which, longint bytes);
+    tunnel_made[which]++;
+    tunnel_updates[which][tunnel_made[which]] = tunnel_updates[which][tunnel_made[which] - 1] + bytes;
+  endfunction
+
+  task automatic read_tunnel(int which);
+    logic [31:0] packets;
+    logic [39:0] bytes;
+    int          count;
+    read_stat(tunnel_indices[which], packets, bytes);
+    count = int'(longint'(packets) - tunnel_first_packets[which]);
+    if (longint'(packets) < tunnel_last_packets[which] || count > tunnel_made[which])
+      fail($sformatf("tunnel counter %0d reads %0d packets after %0d", tunnel_indices[which], packets,
+                     tunnel_last_packets[which]));
+    else if (longint'(bytes) - tunnel_first_bytes[which] != tunnel_updates[which][count])
+      fail($sformatf("tunnel counter %0d reads %0d packets with %0d bytes, expected %0d", tunnel_indices[which],
+                     packets, bytes, tunnel_first_bytes[which] + tunnel_updates[which][count]));
+    tunnel_last_packets[which] = packets;
+  endtask
+
+  task automatic test_stats_reads();
+    int          indices[$];
+    logic [31:0] packets;
+    logic [39:0] bytes;
+    int          which, reads = 0;
+    rewrite_entry_t entry = random_entry(ET_IPV4, 1'b1);
+    begin_test("stats_reads");
+    write_rewrite(1, 7, entry);
+    end_writes();
+    for (int i = 0; i < 3; i++) begin
+      indices.push_back(tunnel_indices[i]);
+      read_stat(tunnel_indices[i], packets, bytes);
+      tunnel_first_packets[i] = packets;
+      tunnel_first_bytes[i]   = bytes;
+      tunnel_last_packets[i]  = packets;
+      tunnel_made[i]          = 0;
+      tunnel_updates[i][0]    = 0;
+    end
+    pair_updates = 0; update_then_read = 0; read_then_update = 0; admit_with_read = 0;
+
+    // random traffic and reads
+    for (int i = 0; i < 60; i++) begin
+      Frame f = make_frame(0, 1, 64 + i, 18, 7);
+      f.gap = $urandom_range(3);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+      add_tunnel_update(0, f.data.size());
+    end
+    for (int i = 0; i < 600; i++) begin
+      which = $urandom_range(9) < 7 ? 1 : 2;
+      queue_stat(tunnel_indices[which], int'(longint'($urandom_range(2047, 1))));
+      add_tunnel_update(which, longint'(st_queue[$][10:0]));
+    end
+    while (!all_sent()) begin
+      repeat ($urandom_range(7)) @(posedge clk);
+      read_tunnel($urandom_range(2));
+      reads++;
+    end
+
+    // a read swept across the admission of a single frame
+    for (int delay = 0; delay < 24; delay++) begin
+      Frame f = make_frame(0, 1, 64 + delay, 18, 7);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+      add_tunnel_update(0, f.data.size());
+      repeat (delay) @(posedge clk);
+      read_tunnel(0);
+      reads++;
+      wait_all_sent();
+    end
+
+    $display("%0d reads; same-counter pairs: %0d updates, %0d update then read, %0d read then update, %0d admission with read",
+             reads, pair_updates, update_then_read, read_then_update, admit_with_read);
+    if (pair_updates == 0 || update_then_read == 0 || read_then_update == 0 || admit_with_read == 0)
+      fail("a collision of updates and reads on one counter was never seen");
+    check_stats(indices);
+    end_test();
+  endtask
+
+  // EVENTS UNDER BACK-PRESSURE
+  // Every port has a long event stream while clock losses and host reads take
+  // update slots. The counters' stream updates must follow the accepted events
+  // one for one and in order, and ev_ready must have been low with events waiting.
+  bit order_check = 0;
+  int accepted [PORTS][$];
+  int refused [PORTS];
+
+  function automatic bit pulse_code(logic [4:0] code);
+    return code == EV_TX_OK || code == EV_EGRESS_FULL || code == EV_REWRITE_INVALID || code == EV_CLOCK_LOSS;
+  endfunction
+
+  always @(posedge clk)
+    if (order_check)
+      for (int p = 0; p < PORTS; p++) begin
+        if (ev_valid[p] && ev_ready[p]) accepted[p].push_back(int'(ev_code[p]));
+        if (ev_valid[p] && !ev_ready[p]) refused[p]++;
+      end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_order
+    always @(posedge clk)
+      if (order_check && dut.g_port[p].u_events.op_valid && !dut.g_port[p].u_events.op_read
+          && !pulse_code(dut.g_port[p].u_events.op_code)) begin
+        if (accepted[p].size() == 0)
+          fail($sformatf("port %0d counts event %0d that was never accepted", p, dut.g_port[p].u_events.op_code));
+        else begin
+          if (int'(dut.g_port[p].u_events.op_code) != accepted[p][0])
+            fail($sformatf("port %0d counts event %0d where %0d is next", p, dut.g_port[p].u_events.op_code,
+                           accepted[p][0]));
+          void'(accepted[p].pop_front());
+        end
+      end
+  end
+
+  task automatic test_event_pressure();
+    int          codes[$] = '{0, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 19};
+    logic [31:0] value;
+    bit          stream_done = 0;
+    begin_test("event_pressure");
+    for (int p = 0; p < PORTS; p++) begin
+      accepted[p] = {};
+      refused[p]  = 0;
+      for (int i = 0; i < 300; i++) queue_event(p, event_e'(codes[$urandom_range(codes.size() - 1)]));
+    end
+    order_check = 1;
+    fork
+      begin
+        for (int i = 0; ev_queue_busy(); i++) begin
+          @(negedge clk);
+          for (int p = 0; p < PORTS; p++) begin
+            clock_loss[p] = (i + p) % 8 == 0 && $urandom_range(3) != 0;
+            if (clock_loss[p]) event_model[p][EV_CLOCK_LOSS]++;
+          end
+        end
+        @(negedge clk);
+        clock_loss = '0;
+        stream_done = 1;
+      end
+      while (!stream_done) read_event($urandom_range(PORTS - 1), codes[$urandom_range(codes.size() - 1)], value);
+    join
+    wait_all_sent();
+    order_check = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (accepted[p].size() != 0) fail($sformatf("port %0d: %0d accepted events never counted", p, accepted[p].size()));
+      if (refused[p] == 0) fail($sformatf("port %0d never refused a waiting event", p));
+    end
+    $display("cycles with an event refused, per port: %0d %0d %0d %0d %0d %0d %0d %0d", refused[0], refused[1],
+             refused[2], refused[3], refused[4], refused[5], refused[6], refused[7]);
+    check_events();
+    end_test();
+  endtask
+
+  function automatic bit ev_queue_busy();
+    for (int p = 0; p < PORTS; p++) if (ev_queue[p].size() != 0) return 1;
+    return 0;
+  endfunction
+
   // ADMISSION
   // Port 3 is held. The reader has taken the first descriptor and loaded the two
   // words its first beat needs (strip 18, no tag), so 1534 words are reserved
@@ -889,6 +1068,8 @@ module egress_tb;
     if (only == "all" || only == "commit")    test_commit();
     if (only == "all" || only == "source")    test_source();
     if (only == "all" || only == "counters")  test_counters();
+    if (only == "all" || only == "stats_reads") test_stats_reads();
+    if (only == "all" || only == "event_pressure") test_event_pressure();
     if (only == "all" || only == "admission") test_admission();
     if (only == "all" || only == "fence")     test_fence();
     if (only == "all" || only == "reset")     test_reset();
