@@ -492,4 +492,8 @@ where a budget or a report is wrong.
        against accepted events, in order) fails on a buffer that accepts when
        full. ``make ready`` in ``tb/unit/egress`` fails on the previous RTL
        with all nine ready bits from LUT4s and passes now. All unit tests pass
-       with seeds 1 to 3. The full design has not been routed again.
+       with seeds 1 to 3. Top level at 3bb7b91: 37 direct and 39 hashed
+       cases pass, ``latency_idle`` 1838.4 and 1910.4 ns as before. Out of
+       context the block reaches 172.15 MHz on seed 2 and 165.67 MHz on
+       seed 3 (on the untouched rewrite table output), and the placer did not
+       converge on seed 1. The full design has not been routed again.
