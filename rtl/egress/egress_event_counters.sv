@@ -68,7 +68,7 @@ module egress_event_counters
   assign stream_pop        = stream_count != 2'd0 && !host_read && waiting == 4'b0000;
   assign stream_count_next = stream_count + {1'b0, stream_push} - {1'b0, stream_pop};
 
-  // The buffer is refused in reset and in the cycle after it.
+  // Input is refused in reset and in the first cycle after it.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       stream_count <= '0;
