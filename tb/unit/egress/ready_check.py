@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Fail unless every bit of the named output ports is driven by a flip-flop output."""
 import json
 import sys
 
