@@ -4,6 +4,7 @@ module egress_block
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic [PORTS-1:0]    port_rst_n,       // the same reset, one copy per port slice
   input  port_cfg_t           port_cfg [PORTS],
 
   // egress bus
@@ -261,7 +262,7 @@ module egress_block
 
     egress_port u_port (
       .clk,
-      .rst_n,
+      .rst_n           (port_rst_n[p]),
       .source_mac      (config_of_port.mac),
       .room_words      (bus_words),
       .has_room        (has_room[p]),
@@ -287,7 +288,7 @@ module egress_block
 
     egress_event_counters u_events (
       .clk,
-      .rst_n,
+      .rst_n           (port_rst_n[p]),
       .ev_valid        (ev_valid[p]),
       .ev_ready        (ev_ready[p]),
       .ev_code         (ev_code[p]),

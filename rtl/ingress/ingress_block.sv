@@ -4,6 +4,7 @@ module ingress_block
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic [PORTS-1:0]    port_rst_n,       // the same reset, one copy per port slice
   input  port_cfg_t           port_cfg [PORTS],
 
   // receive streams
@@ -80,8 +81,8 @@ module ingress_block
     // merging the copies.
     assign dec_here = dec.port == PORT_W'(p);
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) dec_push[p] <= 1'b0;
+    always_ff @(posedge clk or negedge port_rst_n[p])
+      if (!port_rst_n[p]) dec_push[p] <= 1'b0;
       else        dec_push[p] <= dec_valid && dec_ready && dec_here;
 
     always_ff @(posedge clk)
@@ -89,7 +90,7 @@ module ingress_block
 
     ingress_port u_port (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (port_rst_n[p]),
       .cfg            (port_cfg[p]),
       .fence_gen      (fence_gen),
       .rx_valid       (rx_valid[p]),

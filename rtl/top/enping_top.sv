@@ -48,7 +48,18 @@ module enping_top
 
   logic core_rst_n, lookup_rst_n, reg_rst_n;
 
-  reset_sync u_core_reset   (.clk(core_clk),   .arst_n(core_arst_n),   .rst_n(core_rst_n));
+  // core_clk has one reset copy per MAC, per ingress and egress port slice and
+  // per shared unit, so no reset net spans the die.
+  localparam int CORE_MAC     = 0;
+  localparam int CORE_INGRESS = PORTS;
+  localparam int CORE_EGRESS  = 2 * PORTS;
+  localparam int CORE_SHARED  = 3 * PORTS;     // ingress, egress, lookup, SRAM, host
+  localparam int CORE_COPIES  = 3 * PORTS + 5;
+
+  logic [CORE_COPIES-1:0] core_rst_copy;
+
+  reset_sync #(.COPIES(CORE_COPIES)) u_core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_copy));
+  assign core_rst_n = core_rst_copy[CORE_SHARED];
   reset_sync u_lookup_reset (.clk(lookup_clk), .arst_n(lookup_arst_n), .rst_n(lookup_rst_n));
   reset_sync u_reg_reset    (.clk(reg_clk),    .arst_n(reg_arst_n),    .rst_n(reg_rst_n));
 
@@ -72,7 +83,7 @@ module enping_top
       .rgmii_tx_ctl (rgmii_tx_ctl[p]),
       .rgmii_txd    (rgmii_txd[4*p +: 4]),
       .core_clk     (core_clk),
-      .core_rst_n   (core_rst_n),
+      .core_rst_n   (core_rst_copy[CORE_MAC + p]),
       .rx_valid     (rx_valid[p]),
       .rx_ready     (rx_ready[p]),
       .rx_beat      (rx_beat[p]),
@@ -143,7 +154,8 @@ module enping_top
 
   ingress_block u_ingress (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_copy[CORE_SHARED]),
+    .port_rst_n     (core_rst_copy[CORE_INGRESS +: PORTS]),
     .port_cfg       (port_cfg),
     .rx_valid       (rx_valid),
     .rx_ready       (rx_ready),
@@ -178,7 +190,7 @@ module enping_top
 
   lookup_top #(.HASHED(HASHED)) u_lookup (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_copy[CORE_SHARED + 2]),
     .lookup_clk     (lookup_clk),
     .lookup_rst_n   (lookup_rst_n),
     .lk_valid       (lk_valid),
@@ -202,7 +214,8 @@ module enping_top
 
   egress_block u_egress (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_copy[CORE_SHARED + 1]),
+    .port_rst_n      (core_rst_copy[CORE_EGRESS +: PORTS]),
     .port_cfg        (port_cfg),
     .bus_valid       (bus_valid),
     .bus_beat        (bus_beat),
@@ -242,7 +255,7 @@ module enping_top
 
   sram_ctrl u_sram (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_copy[CORE_SHARED + 3]),
     .rd_valid       (sram_rd_valid),
     .rd_ready       (sram_rd_ready),
     .rd_req         (sram_rd),
@@ -274,7 +287,7 @@ module enping_top
     .reg_clk             (reg_clk),
     .reg_rst_n           (reg_rst_n),
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (core_rst_copy[CORE_SHARED + 4]),
     .hashed_variant      (HASHED),
     .spi_sck             (spi_sck),
     .spi_cs_n            (spi_cs_n),

@@ -8,6 +8,7 @@ module egress_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  wire [PORTS-1:0] port_rst_n = {PORTS{rst_n}};
 
   always #4 clk = ~clk;
 

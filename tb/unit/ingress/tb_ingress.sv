@@ -8,6 +8,7 @@ module tb_ingress;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   always #3 clk = ~clk;
+  wire [PORTS-1:0] port_rst_n = {PORTS{rst_n}};
 
   longint unsigned cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
