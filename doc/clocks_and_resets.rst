@@ -109,6 +109,16 @@ rx_rst_n[p]     RESET#, PLL lock and          ``rx_reset``        asynchronous, 
                 ``clock_good[p]`` (core_clk)                      when the clock stops            clock is qualified (131 us)
 ==============  ============================  ==================  ==============================  =============================
 
+The core_clk synchronizer keeps its first two flops once and repeats the third
+for each consumer: one copy per MAC, per ingress port slice and per egress port
+slice, and one each for the shared ingress logic, the shared egress logic, the
+lookup engine's core half, the SRAM controller and the host block's core side
+(29 copies). Every copy loads from the same second stage and releases on the
+same edge, so the domain still leaves reset in one cycle, while each copy is
+placed beside the flops it resets. With one flop driving every core_clk reset
+pin, that net was the worst core_clk path of a regioned run (-0.28 ns into the
+ingress port slices, record "Fourth place and route").
+
 Global set/reset (GSR) is not used. Registers without a reset take their value
 from the configuration, which is zero unless the RTL gives another.
 
