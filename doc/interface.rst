@@ -685,14 +685,14 @@ acknowledged                                   RW_COMMIT complete through the re
                                                DESC_COMMIT is lost if the reset asserts before
                                                the engine has taken it from the request
                                                crossing, and the loss is not flagged. (a)
-A lookup_clk reset and a DESC_COMMIT           A commit accepted in the first two core_clk
+A lookup_clk reset and a DESC_COMMIT           A commit accepted in the first three core_clk
                                                cycles after the reset asserts, or accepted
                                                earlier and not yet taken by the engine, is lost
                                                without a flag. A later commit waits until the
                                                engine runs again, and SPI words for core_clk
                                                registers are dropped meanwhile. (a)
 A lookup_clk reset and lookup requests         A request accepted before the engine is seen
-                                               down, including in the first two core_clk
+                                               down, including in the first three core_clk
                                                cycles after the reset asserts, is answered with
                                                LOOKUP_RESET. Later requests wait.
 A core_clk reset and a FENCE request           A busy fence and a request still held for SRAM

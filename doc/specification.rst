@@ -541,12 +541,14 @@ port. When lookup_clk goes not-ready it stops popping the decision crossing,
 holds ``lk_ready`` low and answers each outstanding request in order with a
 LOOKUP_RESET drop.
 
-``lk_ready`` and ``desc_wr_ready`` see the lookup reset through a two-flop
+``lk_ready`` and ``desc_wr_ready`` see the lookup reset through a three-flop
 synchronizer in core_clk, so they change only on core_clk edges and the shell
 and the core half always agree about a transfer. The logic behind both ports is
 the core half, which runs on core_clk and is not in reset. Ready can stay high
-for the first two core_clk edges after ``lookup_rst_n`` asserts (three when the
-first stage misses the assertion), and never later. A request accepted then is
+for the first three core_clk edges after ``lookup_rst_n`` asserts (four when the
+first stage misses the assertion), and never later. The registered ``lk_ready`` is
+loaded from the second stage and ``desc_wr_ready`` reads the third, so the two
+ports see the reset at the same edge and no logic reads the first stage. A request accepted then is
 counted as outstanding and answered with LOOKUP_RESET, and a descriptor write
 accepted then is kept as below. An earlier version gated ready with an
 asynchronously asserted reset, which could be resolved differently by the shell

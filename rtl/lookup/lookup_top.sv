@@ -131,18 +131,18 @@ module lookup_top
     if (core_live == 2'b01) core_epoch <= epoch_next(core_epoch);
 
   // LOOKUP RESET IN CORE_CLK
-  // The ports see the lookup reset through a two-flop synchronizer, so the
-  // shell and this block agree on every transfer. Ready can stay high for the
-  // first two edges of a lookup reset, and a request taken then is answered
-  // with LOOKUP_RESET. lk_ready is loaded from the first stage through one LUT.
+  // The ports see the lookup reset through a synchronizer, so the shell and this
+  // block agree on every transfer. Ready can stay high for the first three edges
+  // of a lookup reset, and a request taken then is answered with LOOKUP_RESET.
+  // lk_ready is loaded from the second stage, so both readers see one value.
   logic lookup_live, live_next;
 
   if (1) begin : sync_lookup_live
-    (* async_reg = "true" *) logic meta, stable;
+    (* async_reg = "true" *) logic meta, settled, stable;
     always_ff @(posedge core_clk or negedge core_rst_n)
-      if (!core_rst_n) {meta, stable} <= 2'b00;
-      else             {meta, stable} <= {lookup_rst_n, meta};
-    assign {live_next, lookup_live} = {meta, stable};
+      if (!core_rst_n) {meta, settled, stable} <= 3'b000;
+      else             {meta, settled, stable} <= {lookup_rst_n, meta, settled};
+    assign {live_next, lookup_live} = {settled, stable};
   end
 
   // ENGINE STATE

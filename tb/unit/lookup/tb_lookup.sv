@@ -283,15 +283,15 @@ module tb_lookup;
   end
 
   // No transfer is accepted while the logic behind a port is in reset. The
-  // ports see the lookup reset through a two-flop synchronizer, so ready may
-  // stay high for the first two core_clk edges after lookup_rst_n asserts,
+  // ports see the lookup reset through a three-flop synchronizer, so ready may
+  // stay high for the first three core_clk edges after lookup_rst_n asserts,
   // where the core half takes the transfer, and never later.
   int ready_in_reset = 0;
   int lookup_reset_edges = 0;
 
   always @(posedge core_clk) begin
     lookup_reset_edges <= lookup_rst_n ? 0 : lookup_reset_edges + 1;
-    if (!core_rst_n || (!lookup_rst_n && lookup_reset_edges >= 2)) begin
+    if (!core_rst_n || (!lookup_rst_n && lookup_reset_edges >= 3)) begin
       if (lk_ready)      fail("lk_ready asserted during a reset");
       if (desc_wr_ready) fail("desc_wr_ready asserted during a reset");
       if (lk_ready || desc_wr_ready) ready_in_reset++;

@@ -177,7 +177,7 @@ Function
   latency (1.91 us measured in the hashed variant), and eight frames per
   depth are a sample, not a worst case.
 - Ready of the lookup request and descriptor ports can stay high for the first
-  two core_clk edges of a lookup_clk reset (three in hardware when the
+  three core_clk edges of a lookup_clk reset (four in hardware when the
   synchronizer misses the assertion); the core half takes those transfers and
   answers or keeps them (R36). Zero-delay simulation cannot show the skew race
   that the synchronous gate removes.

@@ -78,7 +78,7 @@ The engine runs only while all four of its crossing ends run. In every cycle in 
 
 The core half takes the engine as down while any of its own crossing ends is not running. A lookup_clk reset clears `wr_up` in the lookup-side write ends of the decision and read crossings at once, so their core-side read ends stop running at the second core_clk edge after the reset asserts. While the engine is down, the holding register is emptied and the decision crossing is not popped. In the next cycle `lost` is raised. While `lost` is set the core half accepts no request, pops nothing from the decision crossing, and answers every request still counted for a port with a LOOKUP_RESET drop, lowest port first, until the counts are zero.
 
-`lk_ready` and `desc_wr_ready` do not wait for the crossings. They are gated by `lookup_live`, a two-flop `sync_bits` copy of `lookup_rst_n` in core_clk, so they change only on core_clk edges and stay high for at most the first two edges of a lookup reset (three in hardware when the first stage misses the assertion). A request accepted in those edges is counted in `pending` and answered with LOOKUP_RESET, and a descriptor write accepted then is saved and sent again after the restart.
+`lk_ready` and `desc_wr_ready` do not wait for the crossings. They are gated by `lookup_live`, a three-flop synchronized copy of `lookup_rst_n` in core_clk, so they change only on core_clk edges and stay high for at most the first three edges of a lookup reset (four in hardware when the first stage misses the assertion). `lk_ready` is a register of its own, loaded from the next values of its terms with the synchronizer's second stage as the next value of `lookup_live`. A request accepted in those edges is counted in `pending` and answered with LOOKUP_RESET, and a descriptor write accepted then is saved and sent again after the restart.
 
 `ctx_in_use` crosses with a toggle handshake whose lookup_clk half has no reset, so a reset in either domain never corrupts the copy.
 
