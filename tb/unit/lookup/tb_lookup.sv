@@ -692,6 +692,18 @@ module tb_lookup;
       in_response_crossing.push_back('{tag: 16'(dut.rsp_q_tag), advances: core_advances});
   end
 
+  // CONTEXT LIVENESS
+  // A busy context leaves the wait for its read only for the few cycles that
+  // its result takes to loop or retire. Longer means that its read was lost.
+  int stranded_cycles [CONTEXTS];
+
+  always @(posedge lookup_clk)
+    for (int c = 0; c < CONTEXTS; c++)
+      if (!(dut.engine.run && dut.engine.busy[c] && !dut.engine.waiting[c]))
+        stranded_cycles[c] = 0;
+      else if (++stranded_cycles[c] == 16)
+        fail($sformatf("context %0d busy with no read outstanding for 16 lookup_clk cycles", c));
+
   function automatic longint read_crossing_pop(logic [15:0] tag);
     tracked_read_t head;
     if (in_read_crossing.size() == 0) begin
