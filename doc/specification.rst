@@ -505,7 +505,10 @@ core_clk epoch advances when its reset is released. The lookup_clk epoch
 advances each time the engine comes up after a flush, every reset included, so
 a crossing that restarts without a reset cannot let an old response reach a
 context either. A response whose epochs do not match the current ones, or
-whose context has since been freed, is discarded and counted.
+whose context has since been freed, is discarded and counted. A discarded
+response leaves its context untouched. The core half sees a new lookup epoch
+a few cycles late, so a response of the old epoch can reach the engine after
+its context has been reused, and it must not end the wait of the new read.
 
 The epochs are four bits, so a stale response would be taken as current only
 if it reached the engine's check 16 advances of the lookup epoch after its

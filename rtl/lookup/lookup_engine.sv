@@ -176,9 +176,9 @@ module lookup_engine
     end else begin
       if (take_new)     busy[free_ctx]   <= 1'b1;
       if (retire_valid) busy[retire_ctx] <= 1'b0;
-      // Only a live response ends the wait. A stale one can name a context that
-      // has been reused since, and clearing it would strand that context's read.
-      if (rsp_take && rsp_live) waiting[rsp_tag.ctx] <= 1'b0;
+      // Only a response of this epoch ends the wait. An older one can name a
+      // context that has been reused since, and would strand its new read.
+      if (rsp_take && rsp_tag.lookup_epoch == epoch) waiting[rsp_tag.ctx] <= 1'b0;
       if (issue_valid)  waiting[issue_ctx] <= 1'b1;
       in_use <= in_use + 6'(alloc_last) - 6'(retire_valid);
     end

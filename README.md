@@ -184,10 +184,12 @@ Function
 - The lookup epoch bound (about 1.02 us of flight against at least 2.04 us for
   16 advances) relies on the crossing FIFO's 16-cycle restart hold and on the
   SRAM controller's fixed pipeline.
-- The lookup engine clears a context's wait flag on every response, stale ones
-  too; the protocol model cannot reach that case. Registering `engine_down` in
-  the core half hung the lookup unit testbench in the core-then-lookup reset
-  pairs for a reason not found, so it stays unregistered.
+- The pipeline model cannot reach the case of design review R48 (a response of
+  an old lookup epoch that passes the core half and names a reused context),
+  so only the random reset pairs of the lookup unit testbench cover it. A
+  registered `engine_down` in the core half strands contexts in that
+  testbench without the fix and passes with it (direct, seeds 1 to 6), but is
+  not part of the sources.
 - An out-of-range direct label still spends an SRAM read.
 - New lookup requests wait in every cycle a result is decoded, so request
   admission is slower under a full engine; no lookup-saturation case has been

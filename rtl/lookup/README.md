@@ -68,7 +68,7 @@ Note that OUT_OF_RANGE also counts the label that was out of range, because its 
 
 Neither epoch register has a reset. The core_clk epoch advances in the second cycle after core_clk reset is released. The lookup_clk epoch advances in the first cycle in which the engine runs after a flush, which includes every lookup_clk reset. A crossing can restart without a reset of this domain (a restart that bounces after a reset of the other side), and the epoch keeps a read issued before that flush from matching a context reused after it. Each domain sees the other epoch through a two-flop synchronizer.
 
-The core half discards a response unless both epochs are current, so stale responses rarely take room in the response crossing. Because the core half sees a new lookup epoch two or three cycles late, the lookup epoch also crosses back with the response, and the engine discards a response of another epoch or for a context that does not wait for a read. Both discards are counted in `stale_count`. The engine count crosses as a 2-bit gray counter, and neither half of the count is reset.
+The core half discards a response unless both epochs are current, so stale responses rarely take room in the response crossing. Because the core half sees a new lookup epoch two or three cycles late, the lookup epoch also crosses back with the response, and the engine discards a response of another epoch or for a context that does not wait for a read. A discarded response changes no context state. An old-epoch response can pass the core half just before the engine comes up and reach the engine after its context has been reused, so only a response of the current epoch clears a context's `waiting` flag. Both discards are counted in `stale_count`. The engine count crosses as a 2-bit gray counter, and neither half of the count is reset.
 
 The epochs wrap after 16 advances, but a read is in flight for at most about 1.02 us, while 16 advances of the lookup epoch take at least 2.04 us, because a stopped crossing stays down for at least 17 cycles. The specification gives the arithmetic. After a reset, which restarts every crossing, only reads inside the SRAM pipeline are still in flight, at most 10 core_clk cycles from the check.
 
@@ -97,7 +97,7 @@ The core half takes the engine as down while any of its own crossing ends is not
 | reset port sweep | a lookup_clk reset at 1 ns steps, and a core_clk reset at 4 ns steps, from 23.5 ns before to 40.5 ns after the edge at which a descriptor write is offered, with requests offered throughout; every accepted descriptor write must reach the table |
 | reset pairs | a second reset 0 to 40 core_clk cycles after the release of the first, for core then core, lookup then lookup, lookup then core and core then lookup, with lookups in flight at the first; contexts free and every port answered afterwards |
 
-Throughout, `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart.
+Throughout, `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart. A context that is busy with no read outstanding for 16 lookup_clk cycles while the engine runs fails the run, because its read has been lost.
 
 `tb/unit/lookup/ooc.sh` synthesizes `lookup_top` alone and places it out of context with lookup_clk at 125 MHz and core_clk at 166 MHz.
 
