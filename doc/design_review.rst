@@ -570,3 +570,31 @@ where a budget or a report is wrong.
        context the block reaches 172.15 MHz on seed 2 and 165.67 MHz on
        seed 3 (on the untouched rewrite table output), and the placer did not
        converge on seed 1. The full design has not been routed again.
+   * - R48
+     - The core half sees a new lookup epoch through its synchronizer, so a
+       response of the old epoch can pass its check in the cycles before the
+       engine comes up. When that response reached the engine after the
+       context it names had been reused, it cleared the context's
+       ``waiting`` flag. The context's own response was then discarded as
+       stale and the context never retired, which stopped its port's release
+       order until the next flush. With the lookup reset reaching the core
+       half one edge later, the direct unit test hung in the core-then-lookup
+       reset pairs.
+     - high
+     - Only a response of the current lookup epoch clears a ``waiting``
+       flag, so a discarded response leaves every context as it was.
+     - Unit: the testbench fails when a busy context has no read outstanding
+       for 16 lookup_clk cycles. With the old flag clear it fails on 7 of
+       seeds 1 to 12 in each variant, and on direct seeds 2, 4 and 6 of 1
+       to 8 with the two-flop synchronizer of dd3b990. At 99fa404 the lookup
+       run script passes both variants with seeds 1, 2 and 3, and the unit
+       testbench alone passes seeds 1 to 20 in both. Top level at
+       99fa404: ``reset_lookup_*``, ``reset_core_*``,
+       ``first_access_lookup_*`` and ``latency_idle_*`` pass on both
+       variants (5 of 5 each), ``latency_idle`` 1846.4 ns (direct) and
+       1918.4 ns (hashed), both as at dd3b990. Out of context
+       (``flow/ooc/run.sh``, seed 1) lookup_top meets both clocks, hashed at
+       145.12 MHz lookup_clk and 190.15 MHz core_clk (147.71 and 188.39 MHz
+       at dc10826), direct at 145.01 and 196.54 MHz. The worst hashed
+       lookup_clk path now runs from the walk rules through the issue
+       context into a ``waiting`` flag (6.89 ns, 6 LUTs).
