@@ -505,7 +505,10 @@ core_clk epoch advances when its reset is released. The lookup_clk epoch
 advances each time the engine comes up after a flush, every reset included, so
 a crossing that restarts without a reset cannot let an old response reach a
 context either. A response whose epochs do not match the current ones, or
-whose context has since been freed, is discarded and counted.
+whose context has since been freed, is discarded and counted. A discarded
+response leaves its context untouched. The core half sees a new lookup epoch
+a few cycles late, so a response of the old epoch can reach the engine after
+its context has been reused, and it must not end the wait of the new read.
 
 The epochs are four bits, so a stale response would be taken as current only
 if it reached the engine's check 16 advances of the lookup epoch after its
@@ -541,12 +544,14 @@ port. When lookup_clk goes not-ready it stops popping the decision crossing,
 holds ``lk_ready`` low and answers each outstanding request in order with a
 LOOKUP_RESET drop.
 
-``lk_ready`` and ``desc_wr_ready`` see the lookup reset through a two-flop
+``lk_ready`` and ``desc_wr_ready`` see the lookup reset through a three-flop
 synchronizer in core_clk, so they change only on core_clk edges and the shell
 and the core half always agree about a transfer. The logic behind both ports is
 the core half, which runs on core_clk and is not in reset. Ready can stay high
-for the first two core_clk edges after ``lookup_rst_n`` asserts (three when the
-first stage misses the assertion), and never later. A request accepted then is
+for the first three core_clk edges after ``lookup_rst_n`` asserts (four when the
+first stage misses the assertion), and never later. The registered ``lk_ready`` is
+loaded from the second stage and ``desc_wr_ready`` reads the third, so the two
+ports see the reset at the same edge and no logic reads the first stage. A request accepted then is
 counted as outstanding and answered with LOOKUP_RESET, and a descriptor write
 accepted then is kept as below. An earlier version gated ready with an
 asynchronously asserted reset, which could be resolved differently by the shell

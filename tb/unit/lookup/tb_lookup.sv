@@ -283,15 +283,15 @@ module tb_lookup;
   end
 
   // No transfer is accepted while the logic behind a port is in reset. The
-  // ports see the lookup reset through a two-flop synchronizer, so ready may
-  // stay high for the first two core_clk edges after lookup_rst_n asserts,
+  // ports see the lookup reset through a three-flop synchronizer, so ready may
+  // stay high for the first three core_clk edges after lookup_rst_n asserts,
   // where the core half takes the transfer, and never later.
   int ready_in_reset = 0;
   int lookup_reset_edges = 0;
 
   always @(posedge core_clk) begin
     lookup_reset_edges <= lookup_rst_n ? 0 : lookup_reset_edges + 1;
-    if (!core_rst_n || (!lookup_rst_n && lookup_reset_edges >= 2)) begin
+    if (!core_rst_n || (!lookup_rst_n && lookup_reset_edges >= 3)) begin
       if (lk_ready)      fail("lk_ready asserted during a reset");
       if (desc_wr_ready) fail("desc_wr_ready asserted during a reset");
       if (lk_ready || desc_wr_ready) ready_in_reset++;
@@ -691,6 +691,18 @@ module tb_lookup;
     if (dut.rsp_wr_valid && dut.rsp_wr_ready)
       in_response_crossing.push_back('{tag: 16'(dut.rsp_q_tag), advances: core_advances});
   end
+
+  // CONTEXT LIVENESS
+  // A busy context leaves the wait for its read only for the few cycles that
+  // its result takes to loop or retire. Longer means that its read was lost.
+  int stranded_cycles [CONTEXTS];
+
+  always @(posedge lookup_clk)
+    for (int c = 0; c < CONTEXTS; c++)
+      if (!(dut.engine.run && dut.engine.busy[c] && !dut.engine.waiting[c]))
+        stranded_cycles[c] = 0;
+      else if (++stranded_cycles[c] == 16)
+        fail($sformatf("context %0d busy with no read outstanding for 16 lookup_clk cycles", c));
 
   function automatic longint read_crossing_pop(logic [15:0] tag);
     tracked_read_t head;
