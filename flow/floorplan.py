@@ -219,7 +219,8 @@ def apply(ctx):
     # half away (HeAP) or aborts the static placer's annealing refinement on a bound site.
     in_chain = {name for chain in carry_chains(ctx) for name in chain}
     unlocked = variant_units | {free_unit}
-    claimed = {bel for _, bel in sites.values()}
+    # Sites of the unit being placed again are free, so its old lock claims none
+    claimed = {bel for unit, bel in sites.values() if unit not in unlocked}
     paired = {}
     pair_conflicts = []
     for name, cell in ctx.cells if lock_folder else []:
