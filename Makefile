@@ -195,19 +195,26 @@ PNR_RUNS := $(foreach seed,$(SEEDS),$(foreach variant,$(VARIANTS),pnr-run-$(vari
 pnr-run-%:
 	$(MAKE) --no-print-directory pnr-$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
+# The simulations need no routed design, so they run beside place and route.
+FULL_SIMS := tb-full coverage netlist-smoke fourstate
+
 full: synth
+	mkdir -p build
 	status=0; \
+	( s=0; for target in $(FULL_SIMS); do $(MAKE) --no-print-directory $$target || { s=1; echo "full: $$target FAILED"; }; done; \
+	  exit $$s ) > build/full_sims.log 2>&1 & sims=$$!; \
 	$(MAKE) --no-print-directory -k -j$(PNR_JOBS) $(PNR_RUNS) || status=1; \
+	python3 flow/timing_summary.py $(foreach seed,$(SEEDS),$(foreach variant,$(VARIANTS),build/pnr_$(variant)_s$(seed))) \
+	  | tee build/full_timing.txt || status=1; \
 	for seed in $(SEEDS); do for variant in $(VARIANTS); do \
 	  run=build/pnr_$${variant}_s$$seed; \
 	  $(call hold_check,$$run) || status=1; \
 	  $(call crossing_check,$$run) || status=1; \
+	  python3 flow/path_report.py $$run --out $$run/path_report.txt > /dev/null || status=1; \
 	  ecppack --compress $$run/enping.config $$run/enping.bit || status=1; \
 	done; done; \
-	$(MAKE) --no-print-directory tb-full || status=1; \
-	$(MAKE) --no-print-directory coverage || status=1; \
-	$(MAKE) --no-print-directory netlist-smoke || status=1; \
-	$(MAKE) --no-print-directory fourstate || status=1; \
+	wait $$sims || status=1; \
+	cat build/full_sims.log; \
 	exit $$status
 
 # OUT-OF-CONTEXT UNITS
