@@ -225,8 +225,9 @@ def apply(ctx):
     pair_conflicts = []
     for name, cell in ctx.cells if lock_folder else []:
         net = net_name(cell, "DI") if cell.type == "TRELLIS_FF" else None
+        # The constant drivers feed every flop with a tied input and are never paired with one
         if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB" \
-                or str(net.driver.port) != "F":
+                or str(net.driver.port) != "F" or net.driver.cell.name.startswith("$PACKER_"):
             continue
         driver = net.driver.cell
         flop_locked = key_unit(keys[name]) not in unlocked
