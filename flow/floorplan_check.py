@@ -50,6 +50,35 @@ for name, region in record["constrained"].items():
     else:
         ctx.bindBel(old_bel, cell, STRENGTH_WEAK)
 
+# UNPLACED CELLS
+# A flop tied to a constant can be packed with the constant's LUT. When that LUT is locked
+# beside another flop, the static placer leaves the tied flop unplaced without a message, so
+# each such cell is bound to the free legal site nearest to the cells it drives.
+unplaced = []
+for name, cell in ctx.cells:
+    if cell.bel is not None:
+        continue
+    if not sites_by_type:
+        for bel in ctx.getBels():
+            sites_by_type.setdefault(str(ctx.getBelType(bel)), []).append((bel, position(bel)))
+    driven = [port.second.net for port in cell.ports if port.second.net is not None
+              and port.second.net.driver.cell is not None and port.second.net.driver.cell.name == name]
+    anchors = [position(user.cell.bel) for net in driven for user in net.users
+               if user.cell is not None and user.cell.bel is not None]
+    x, y = anchors[0] if anchors else (64, 48)
+    region = record["constrained"].get(name) or floorplan.key_region(record["keys"].get(name, name))
+    candidates = sorted((bel for bel, (bx, by) in sites_by_type.get(str(cell.type), [])
+                         if (region is None or within(region, bx, by)) and ctx.checkBelAvail(bel)),
+                        key=lambda bel: abs(position(bel)[0] - x) + abs(position(bel)[1] - y))
+    for bel in candidates[:400]:
+        ctx.bindBel(bel, cell, STRENGTH_WEAK)
+        if ctx.isBelLocationValid(bel, False):
+            unplaced.append(f"{name} at {bel}")
+            break
+        ctx.unbindBel(bel)
+    else:
+        raise RuntimeError(f"{name} was left unplaced and no legal site was found for it")
+
 # REGIONS
 outside = {}
 inside = {}
@@ -80,6 +109,10 @@ with open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan_check.txt"), "w")
         print("Info: " + line)
     report.write(f"locked cells moved: {len(moved)}\n")
     report.write(f"held cells moved back into their region: {len(repaired)}\n")
+    report.write(f"cells left unplaced and bound here: {len(unplaced)}\n")
+    for line in unplaced:
+        report.write(f"unplaced: {line}\n")
+        print(f"Info: unplaced cell bound: {line}")
     for line in repaired:
         report.write(f"repaired: {line}\n")
         print(f"Info: region repair: {line}")
