@@ -61,10 +61,14 @@ for name, cell in ctx.cells:
     if not sites_by_type:
         for bel in ctx.getBels():
             sites_by_type.setdefault(str(ctx.getBelType(bel)), []).append((bel, position(bel)))
-    driven = [port.second.net for port in cell.ports if port.second.net is not None
-              and port.second.net.driver.cell is not None and port.second.net.driver.cell.name == name]
-    anchors = [position(user.cell.bel) for net in driven for user in net.users
-               if user.cell is not None and user.cell.bel is not None]
+    anchors = []
+    for output in ("Q", "F", "OFX"):
+        net = floorplan.net_name(cell, output)
+        if net is None:
+            continue
+        for user in net.users:
+            if user.cell is not None and user.cell.bel is not None:
+                anchors.append(position(user.cell.bel))
     x, y = anchors[0] if anchors else (64, 48)
     region = record["constrained"].get(name) or floorplan.key_region(record["keys"].get(name, name))
     candidates = sorted((bel for bel, (bx, by) in sites_by_type.get(str(cell.type), [])
