@@ -83,6 +83,25 @@ for name, cell in ctx.cells:
     else:
         raise RuntimeError(f"{name} was left unplaced and no legal site was found for it")
 
+# SPLIT PAIRS
+# The packer connects DI of one flop per LUT, and only the LUT beside the flop reaches DI.
+# Which flop it takes can differ between the two variants' netlists, so the lock can put
+# that flop away from its LUT. Each such flop is moved to its M input, which the general
+# routing reaches, as the packer does for every other flop.
+rewired = []
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or cell.bel is None:
+        continue
+    net = floorplan.net_name(cell, "DI")
+    if net is None or net.driver.cell is None or net.driver.cell.bel is None:
+        continue
+    if str(net.driver.cell.bel) == str(cell.bel).replace(".FF", ".K"):
+        continue
+    ctx.disconnectPort(name, "DI")
+    ctx.connectPort(net.name, name, "M")
+    cell.setParam("SD", "0")
+    rewired.append(f"{name} at {cell.bel}, fed from {net.driver.cell.name} at {net.driver.cell.bel}")
+
 # REGIONS
 outside = {}
 inside = {}
@@ -114,6 +133,10 @@ with open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan_check.txt"), "w")
     report.write(f"locked cells moved: {len(moved)}\n")
     report.write(f"held cells moved back into their region: {len(repaired)}\n")
     report.write(f"cells left unplaced and bound here: {len(unplaced)}\n")
+    report.write(f"flops moved from DI to M, away from their LUT: {len(rewired)}\n")
+    for line in rewired:
+        report.write(f"rewired: {line}\n")
+        print(f"Info: flop moved to its M input: {line}")
     for line in unplaced:
         report.write(f"unplaced: {line}\n")
         print(f"Info: unplaced cell bound: {line}")
