@@ -184,6 +184,7 @@ package mpls_pkg;
   localparam logic [15:0] REG_MDIO_COMMAND  = 16'h0006;
   localparam logic [15:0] REG_MDIO_STATUS   = 16'h0007;
   localparam logic [15:0] REG_SRAM_DONE     = 16'h0008;  // words written to SRAM, kept in reg_clk
+  localparam logic [15:0] REG_RESET_SEEN    = 16'h0009;  // [0] core_clk, [1] lookup_clk reset seen, write 1 to clear
 
   localparam logic [15:0] REG_FENCE         = 16'h0010;  // write requests, read [0] busy
   localparam logic [15:0] REG_SRAM_ADDR     = 16'h0011;

@@ -24,6 +24,7 @@ module host_block
   input  logic               reg_rst_n,
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               lookup_rst_n = 1'b1,   // read only as RESET_SEEN bit 1
   input  logic               hashed_variant,   // tied by the top level, read as VERSION bit 0
 
   // host pins
@@ -239,13 +240,30 @@ module host_block
     .mdio        (mdio)
   );
 
+  // RESETS SEEN
+  // A core_clk or lookup_clk reset sets both flops of its synchronizer
+  // asynchronously, however short it is, and they clear at the second reg_clk
+  // edge after its release. The sticky bits below therefore see every reset at
+  // one edge or more.
+  logic core_reset_at_reg, lookup_reset_at_reg;
+
+  sync_bits #(.RESET_VALUE(1'b1)) sync_core_reset (
+    .clk(reg_clk), .rst_n(core_rst_n), .in(1'b0), .out(core_reset_at_reg)
+  );
+
+  sync_bits #(.RESET_VALUE(1'b1)) sync_lookup_reset (
+    .clk(reg_clk), .rst_n(lookup_rst_n), .in(1'b0), .out(lookup_reset_at_reg)
+  );
+
   // REG_CLK REGISTERS
   logic [31:0] scratch, sram_done;
   logic [4:0]  irq_status, irq_enable, irq_events;
-  logic [1:0]  phy_control;
+  logic [1:0]  phy_control, reset_seen, resets_now;
   logic        write_lost;
   logic        sram_word_dropped;
   logic [31:0] local_value;
+
+  assign resets_now = {lookup_reset_at_reg, core_reset_at_reg};
 
   assign sram_word_dropped = access_dropped && access_write
                           && (access_addr == REG_SRAM_ADDR || access_addr == REG_SRAM_WDATA);
@@ -269,6 +287,7 @@ module host_block
       REG_PHY_CONTROL[3:0]:  local_value = {30'd0, phy_control};
       REG_MDIO_STATUS[3:0]:  local_value = {15'd0, mdio_busy, mdio_read_data};
       REG_SRAM_DONE[3:0]:    local_value = sram_done;
+      REG_RESET_SEEN[3:0]:   local_value = {30'd0, reset_seen};
       default:               local_value = '0;
     endcase
 
@@ -278,6 +297,7 @@ module host_block
       irq_status  <= '0;
       irq_enable  <= '0;
       phy_control <= 2'b11;   // both PHYs stay in reset until the host releases them
+      reset_seen  <= 2'b11;   // unknown after a reg_clk reset, so taken as seen
       sram_done   <= '0;
       write_lost  <= 1'b0;
       irq_n       <= 1'b1;
@@ -296,6 +316,12 @@ module host_block
         irq_status <= (irq_status & ~access_wdata[4:0]) | irq_events;
       else
         irq_status <= irq_status | irq_events;
+
+      // A reset seen in the cycle of the clearing write wins, so it is never lost
+      if (local_write && access_addr[3:0] == REG_RESET_SEEN[3:0])
+        reset_seen <= (reset_seen & ~access_wdata[1:0]) | resets_now;
+      else
+        reset_seen <= reset_seen | resets_now;
 
       if (remote_start && access_write && access_addr == REG_SRAM_STATUS && access_wdata[0])
         write_lost <= 1'b0;

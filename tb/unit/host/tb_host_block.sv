@@ -12,14 +12,15 @@ module tb_host_block;
   int first_event;
 
   logic reg_clk = 1'b0, core_clk = 1'b0;
-  logic reg_rst_n, core_rst_n;
+  logic reg_rst_n, core_rst_n, lookup_rst_n;
 
   always #10000 reg_clk = ~reg_clk;
   always #4000  core_clk = ~core_clk;
 
   initial begin
-    reg_rst_n  = 1'b0;
-    core_rst_n = 1'b0;
+    reg_rst_n    = 1'b0;
+    core_rst_n   = 1'b0;
+    lookup_rst_n = 1'b0;
   end
 
   // DUT
@@ -53,7 +54,7 @@ module tb_host_block;
   assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
 
   host_block dut (
-    .reg_clk, .reg_rst_n, .core_clk, .core_rst_n, .hashed_variant(1'b1),
+    .reg_clk, .reg_rst_n, .core_clk, .core_rst_n, .lookup_rst_n, .hashed_variant(1'b1),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(spi_miso_data), .spi_miso_enable, .irq_n, .mdc, .mdio, .phy_reset_n,
     .port_cfg, .clock_good, .rx_in_reset, .clock_loss,
     .sram_wr_valid, .sram_wr_ready, .sram_wr_addr, .sram_wr_data, .sram_wr_done, .sram_wr_pending,
@@ -223,6 +224,63 @@ module tb_host_block;
     expect_reg(REG_PORT_BASE + PORT_MAC_LOW, seen, '1);
   endtask
 
+  // RESET SEEN AT THE CLEARING WRITE
+  // The bit must survive a clearing write if the reset was still asserted at the
+  // reg_clk edge that applies the write, asserted after it, or released fewer than
+  // three reg_clk edges before it (the edge of the write counted).
+  longint core_reset_fall = 0, clear_time = 0;
+  int     edges_since_release = 0, edges_at_clear = 0;
+
+  always @(negedge core_rst_n) core_reset_fall = $time;
+  always @(posedge core_rst_n) edges_since_release = 0;
+
+  always @(posedge reg_clk) begin
+    if (core_rst_n) edges_since_release++;
+    else            edges_since_release = 0;
+    if (dut.local_write && dut.access_addr == REG_RESET_SEEN) begin
+      clear_time     = $time;
+      edges_at_clear = edges_since_release;
+    end
+  end
+
+  task automatic pulse_reset(input bit lookup, input longint width);
+    if (lookup) lookup_rst_n = 1'b0;
+    else        core_rst_n   = 1'b0;
+    #(width);
+    lookup_rst_n = 1'b1;
+    core_rst_n   = 1'b1;
+  endtask
+
+  int clears_kept = 0, clears_done = 0;
+
+  task automatic clear_race_point(input longint delay);
+    logic        expect_set;
+    logic [31:0] seen;
+    pulse_reset(1'b0, 5000);
+    #1000000;
+    expect_reg(REG_RESET_SEEN, 32'h3, 32'h3);
+
+    words.delete();
+    words.push_back(32'h1);
+    fork
+      write_words(8'h02, REG_RESET_SEEN);
+      begin
+        repeat (55) @(posedge spi_sck);
+        #(delay) pulse_reset(1'b0, 5000);
+      end
+    join
+    #1000000;
+
+    expect_set = core_reset_fall > clear_time || edges_at_clear <= 2;
+    read_words(8'h0B, REG_RESET_SEEN, 1);
+    seen = words[0];
+    if (seen[0] !== expect_set || seen[1] !== 1'b1)
+      fail($sformatf("reset %0d ps into the last data bit, %0d edges before the clear: RESET_SEEN %h, expected bit 0 = %b",
+                     delay, edges_at_clear, seen, expect_set));
+    clears_kept += expect_set;
+    clears_done += !expect_set;
+  endtask
+
   // SOURCE MAC WATCH
   // Every core_clk cycle stands for a header built from the port's source MAC, which
   // must be the old or the new address whole.
@@ -292,8 +350,9 @@ module tb_host_block;
     void'($value$plusargs("seed=%d", seed));
 
     #100000;
-    reg_rst_n  = 1'b1;
-    core_rst_n = 1'b1;
+    reg_rst_n    = 1'b1;
+    core_rst_n   = 1'b1;
+    lookup_rst_n = 1'b1;
     #200000;
 
     // PHYS HELD IN RESET UNTIL RELEASED
@@ -309,6 +368,11 @@ module tb_host_block;
     expect_reg(REG_VERSION, 32'h0000_0101, '1);
     write_reg(REG_SCRATCH, 32'hCAFE_F00D);
     expect_reg(REG_SCRATCH, 32'hCAFE_F00D, '1);
+
+    // RESETS SEEN AFTER THE BOARD RESET
+    expect_reg(REG_RESET_SEEN, 32'h3, '1);
+    write_reg(REG_RESET_SEEN, 32'h3);
+    expect_reg(REG_RESET_SEEN, 32'h0, '1);
 
     // INCREMENTING BURSTS OVER THE PORT REGISTERS
     words = '{32'h0000_0301, 32'h1122_3344, 32'h0000_5566, 32'h0, 32'h1};
@@ -478,6 +542,42 @@ module tb_host_block;
     write_reg(REG_IRQ_STATUS, 32'h1F);
     write_reg(REG_IRQ_ENABLE, 32'h0);
 
+    // RESETS SEEN
+    // Pulses of 5 ns are shorter than a reg_clk period and are not aligned to it.
+    write_reg(REG_RESET_SEEN, 32'h3);
+    expect_reg(REG_RESET_SEEN, 32'h0, '1);
+    #1237 pulse_reset(1'b0, 5000);
+    #1000000;
+    expect_reg(REG_RESET_SEEN, 32'h1, '1);
+    #3411 pulse_reset(1'b1, 5000);
+    #1000000;
+    expect_reg(REG_RESET_SEEN, 32'h3, '1);
+    #5000000;
+    expect_reg(REG_RESET_SEEN, 32'h3, '1);
+    write_reg(REG_RESET_SEEN, 32'h1);
+    expect_reg(REG_RESET_SEEN, 32'h2, '1);
+    pulse_reset(1'b0, 5000);
+    #1000000;
+    write_reg(REG_RESET_SEEN, 32'h2);
+    expect_reg(REG_RESET_SEEN, 32'h1, '1);
+    write_reg(REG_RESET_SEEN, 32'h1);
+    expect_reg(REG_RESET_SEEN, 32'h0, '1);
+
+    // a reset held longer than the clearing write is seen again at once
+    lookup_rst_n = 1'b0;
+    write_reg(REG_RESET_SEEN, 32'h2);
+    expect_reg(REG_RESET_SEEN, 32'h2, '1);
+    lookup_rst_n = 1'b1;
+    #1000000;
+    expect_reg(REG_RESET_SEEN, 32'h2, '1);
+
+    // a core_clk reset swept across the clearing write
+    for (longint delay = 0; delay <= 600000; delay += 7300) clear_race_point(delay);
+    $display("clearing write: %0d resets kept, %0d cleared", clears_kept, clears_done);
+    if (clears_kept == 0 || clears_done == 0) fail("the clearing sweep did not reach both outcomes");
+    write_reg(REG_RESET_SEEN, 32'h3);
+    expect_reg(REG_RESET_SEEN, 32'h0, '1);
+
     // REG_CLK RESET WITHIN A TRANSACTION
     // Bits clocked after the reset while CS# stays low must be ignored until CS#
     // has been seen high, so a complete write command sent then has no effect.
@@ -509,6 +609,7 @@ module tb_host_block;
     // REG_CLK RESET ACROSS A HANDSHAKE
     for (int delay = 0; delay <= 400000; delay += 5000) reg_reset_point(delay);
     if (phy_reset_n !== 2'b00) fail($sformatf("PHY reset pins %b after a reg_clk reset, expected both held", phy_reset_n));
+    expect_reg(REG_RESET_SEEN, 32'h3, '1);
 
     #1000000;
     $display("%0d SRAM words, %0d commits, %0d event reads", sram_log.size(), commits, evt_reads);
