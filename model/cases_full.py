@@ -114,9 +114,16 @@ def host_registers(variant):
     case_, rng = generator.new_case("host_registers", "both", timeout_us=100, description=(
         "Register paths that no traffic case reaches: an MDIO write on the left side and a read on the "
         "right side with its interrupt, the interrupt enable and clear, PHY control, port status, lookup "
-        "status and the write-lost flag of SRAM_STATUS. The MDIO lines are pulled up and no PHY answers."))
+        "status, the write-lost flag of SRAM_STATUS and the reset flags of RESET_SEEN, which read 1 after "
+        "the board reset and 0 once cleared. The MDIO lines are pulled up and no PHY answers."))
     program = case_.host
     case_.go_live()
+
+    program.read(host.REG_RESET_SEEN, host.RESET_SEEN_BOTH, host.RESET_SEEN_BOTH)
+    program.write(host.REG_RESET_SEEN, host.RESET_SEEN_CORE)
+    program.read(host.REG_RESET_SEEN, host.RESET_SEEN_LOOKUP, host.RESET_SEEN_BOTH)
+    program.write(host.REG_RESET_SEEN, host.RESET_SEEN_LOOKUP)
+    program.read(host.REG_RESET_SEEN, 0, host.RESET_SEEN_BOTH)
 
     program.write(host.REG_IRQ_ENABLE, 0x08)
     program.write(REG_PHY_CONTROL, 0x3)
