@@ -241,29 +241,27 @@ module host_block
   );
 
   // RESETS SEEN
-  // A core_clk or lookup_clk reset sets both flops of its synchronizer
-  // asynchronously, however short it is, and they clear at the second reg_clk
-  // edge after its release. The sticky bits below therefore see every reset at
-  // one edge or more.
-  logic core_reset_at_reg, lookup_reset_at_reg;
+  // Each core_clk or lookup_clk reset drives a reset synchronizer in reg_clk, so
+  // a reset of any length holds its output low until the third reg_clk edge after
+  // the release. That output asserts asynchronously and is therefore sampled
+  // through two more flops before it sets the sticky bit.
+  logic core_reset_stretched_n, lookup_reset_stretched_n;
+  logic [1:0] resets_now;
 
-  sync_bits #(.RESET_VALUE(1'b1)) sync_core_reset (
-    .clk(reg_clk), .rst_n(core_rst_n), .in(1'b0), .out(core_reset_at_reg)
-  );
+  reset_sync u_core_reset_seen   (.clk(reg_clk), .arst_n(core_rst_n),   .rst_n(core_reset_stretched_n));
+  reset_sync u_lookup_reset_seen (.clk(reg_clk), .arst_n(lookup_rst_n), .rst_n(lookup_reset_stretched_n));
 
-  sync_bits #(.RESET_VALUE(1'b1)) sync_lookup_reset (
-    .clk(reg_clk), .rst_n(lookup_rst_n), .in(1'b0), .out(lookup_reset_at_reg)
+  sync_bits #(.WIDTH(2)) sync_resets_seen (
+    .clk(reg_clk), .rst_n(reg_rst_n), .in({!lookup_reset_stretched_n, !core_reset_stretched_n}), .out(resets_now)
   );
 
   // REG_CLK REGISTERS
   logic [31:0] scratch, sram_done;
   logic [4:0]  irq_status, irq_enable, irq_events;
-  logic [1:0]  phy_control, reset_seen, resets_now;
+  logic [1:0]  phy_control, reset_seen;
   logic        write_lost;
   logic        sram_word_dropped;
   logic [31:0] local_value;
-
-  assign resets_now = {lookup_reset_at_reg, core_reset_at_reg};
 
   assign sram_word_dropped = access_dropped && access_write
                           && (access_addr == REG_SRAM_ADDR || access_addr == REG_SRAM_WDATA);

@@ -226,8 +226,8 @@ module tb_host_block;
 
   // RESET SEEN AT THE CLEARING WRITE
   // The bit must survive a clearing write if the reset was still asserted at the
-  // reg_clk edge that applies the write, asserted after it, or released fewer than
-  // three reg_clk edges before it (the edge of the write counted).
+  // reg_clk edge that applies the write, asserted after it, or released at most
+  // five reg_clk edges before it (the edge of the write counted).
   longint core_reset_fall = 0, clear_time = 0;
   int     edges_since_release = 0, edges_at_clear = 0;
 
@@ -271,7 +271,7 @@ module tb_host_block;
     join
     #1000000;
 
-    expect_set = core_reset_fall > clear_time || edges_at_clear <= 2;
+    expect_set = core_reset_fall > clear_time || edges_at_clear <= 5;
     read_words(8'h0B, REG_RESET_SEEN, 1);
     seen = words[0];
     if (seen[0] !== expect_set || seen[1] !== 1'b1)
@@ -572,7 +572,7 @@ module tb_host_block;
     expect_reg(REG_RESET_SEEN, 32'h2, '1);
 
     // a core_clk reset swept across the clearing write
-    for (longint delay = 0; delay <= 600000; delay += 7300) clear_race_point(delay);
+    for (longint delay = 370; delay <= 700000; delay += 7300) clear_race_point(delay);
     $display("clearing write: %0d resets kept, %0d cleared", clears_kept, clears_done);
     if (clears_kept == 0 || clears_done == 0) fail("the clearing sweep did not reach both outcomes");
     write_reg(REG_RESET_SEEN, 32'h3);

@@ -5,7 +5,7 @@
 set -eu
 out=build/host/variant
 mkdir -p "$out"
-sources="rtl/common/mpls_pkg.sv rtl/common/sync_bits.sv rtl/host/spi_slave.sv rtl/host/mdio_master.sv"
+sources="rtl/common/mpls_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/host/spi_slave.sv rtl/host/mdio_master.sv"
 sources="$sources rtl/host/host_block.sv tb/unit/host/host_tie.sv"
 for variant in 0 1; do
   yosys -q -l "$out/yosys_$variant.log" \
