@@ -470,3 +470,26 @@ where a budget or a report is wrong.
        reset and after the reg_clk reset sweep, and each side released by its
        bit, and passes. The previous host block fails it. The host driver of
        the model does not write PHY_CONTROL yet.
+   * - R46
+     - SRAM_READS, SRAM_WAIT_MAX and the context count restart at a core_clk
+       or lookup_clk reset, and no register told the host that such a reset
+       had happened, so a difference over a reset read as a quiet interval.
+     - medium
+     - RESET_SEEN (0x0009) holds a sticky bit for each of the two domains in
+       reg_clk, which neither reset clears. Each internal reset drives a reset
+       synchronizer in reg_clk, whose output is sampled by sync_bits, so a
+       reset shorter than a reg_clk period is kept until the third reg_clk
+       edge after it ends and then sets the bit. The host clears a bit by
+       writing 1, and a reset at the clearing write wins. Both bits read 1
+       after a reg_clk reset. No interrupt is raised.
+     - Unit: host ``tb_host_block`` reads both bits after reset, pulses each
+       reset for 5 ns, checks that each bit stays until cleared and that a
+       write clears only its own bit, holds a reset through a clearing write,
+       and sweeps a 5 ns core_clk reset across the clearing write in 7.3 ns
+       steps. A reset released at most five reg_clk edges before the write
+       must survive it, and later ones must not. Passes. A copy in which the
+       clear wins fails the sweep, and a copy that samples core_rst_n without
+       the reset synchronizer misses the 5 ns pulses. Top level:
+       ``host_registers`` reads and clears both bits after setup. The
+       lookup_clk bit needs the top level to connect lookup_rst_n to the host
+       block, which it does not yet do.

@@ -367,6 +367,8 @@ Address  Name                Type  Content
                                    clause 22 frame and is ignored while one is busy
 0x0007   MDIO_STATUS         RO    [16] busy, [15:0] last read data
 0x0008   SRAM_DONE           RO    SRAM words written since reg_clk reset
+0x0009   RESET_SEEN          W1C   [0] core_clk reset seen, [1] lookup_clk reset
+                                   seen, both set by a reg_clk reset
 0x0010   FENCE               RW    [0] busy. A write requests a drain fence
 0x0011   SRAM_ADDR           RW    [19:0] next SRAM word address. A write also
                                    restarts the data pair
@@ -714,6 +716,19 @@ A reg_clk reset and an MDIO frame              The frame stops where it is, MDIO
                                                and no completion is signalled. (a)
 A reg_clk reset and SRAM_DONE                  SRAM_DONE restarts at zero and counts only words
                                                completed after the reset ends.
+A core_clk or lookup_clk reset and RESET_SEEN  The bit of that domain is set by every reset,
+                                               however short, at the latest on the fifth
+                                               reg_clk edge after the domain's internal reset
+                                               is released. A write of 1 does not clear it
+                                               while that reset is still asserted.
+A RESET_SEEN write of 1 and a reset of that    The reset wins. The bit stays set if the
+domain                                         internal reset is asserted at the reg_clk edge
+                                               that applies the write, or was released at most
+                                               five reg_clk edges before it, that edge counted.
+A reg_clk reset and RESET_SEEN                 Both bits read 1 afterwards. After the board
+                                               reset every domain has been reset, and after a
+                                               reg_clk reset alone the host block cannot tell
+                                               whether the others were reset too.
 =============================================  ================================================
 
 The counters that keep their values through a core_clk reset are the ones the
@@ -726,6 +741,24 @@ treat them as follows:
 * The count wraps after about 60 s at the hashed variant's 71 M reads/s, so
   the host reads SRAM_READS more often than that and takes differences
   modulo 2^32. A difference over an interval that contains a core_clk reset
-  is too small, and no register tells the host that the reset happened.
+  is too small. RESET_SEEN bit 0 marks such an interval.
 * SRAM_WAIT_MAX holds the longest wait since the last core_clk reset, so a
   wait before that reset is no longer seen.
+
+The host reads SRAM_READS and then RESET_SEEN. If bit 0 is set, it drops the
+difference, writes 1 to bit 0 and reads SRAM_READS again as the base of the
+next difference. A bit is cleared only before the read that becomes the base,
+so every reset after that read is still flagged at the next sample. The same
+order serves SRAM_WAIT_MAX. Bit 1 is read in the same way by a host that needs
+to know that the lookup engine restarted and freed every context.
+
+The reset flags live in reg_clk, which neither reset clears. Each domain's
+internal reset drives a reset synchronizer in reg_clk, so a reset shorter than
+a reg_clk period still holds that synchronizer's output until the third
+reg_clk edge after it ends. The output is then sampled by sync_bits before it
+sets the bit. A domain's own reset synchronizer keeps its internal reset for
+at least two cycles of its clock after the board-side reset ends, 16 ns for
+core_clk and 21.3 ns for lookup_clk, which is far above the minimum pulse of
+the asynchronous set. Note that the top level must connect lookup_rst_n to
+the host block. Left open, the input reads as out of reset and bit 1 is set
+only by a reg_clk reset.

@@ -204,10 +204,12 @@ Function
   are idempotent). Configuration and staging registers are not cleared by any
   reset, the board reset included. A descriptor commit that meets a core_clk
   reset before the lookup engine takes it has not been simulated.
-- SRAM_READS and SRAM_WAIT_MAX restart at a core_clk reset and no register
-  tells the host that a reset happened. Each register access takes three more
-  core_clk cycles than before the registered host decode, and after a
-  LOOKUP_STATUS read the peak restarts from the last three cycles.
+- SRAM_READS and SRAM_WAIT_MAX restart at a core_clk reset. RESET_SEEN bit 0
+  tells the host that such a reset happened, and bit 1 does the same for a
+  lookup_clk reset once the top level connects lookup_rst_n to the host
+  block. Until then bit 1 is set only by a reg_clk reset. Each register access
+  takes three more core_clk cycles than before the registered host decode,
+  and after a LOOKUP_STATUS read the peak restarts from the last three cycles.
 - The fence event at a reset edge is argued from the design, not simulated.
 - An incrementing read burst that ends on a tunnel counter's +2 word prefetches
   the next counter and re-latches its bytes.
