@@ -24,7 +24,7 @@ module host_block
   input  logic               reg_rst_n,
   input  logic               core_clk,
   input  logic               core_rst_n,
-  input  logic               lookup_rst_n = 1'b1,   // read only as RESET_SEEN bit 1
+  input  logic               lookup_rst_n = 1'b1,   // RESET_SEEN bit 1 only, out of reset if left open
   input  logic               hashed_variant,   // tied by the top level, read as VERSION bit 0
 
   // host pins
@@ -315,7 +315,7 @@ module host_block
       else
         irq_status <= irq_status | irq_events;
 
-      // A reset seen in the cycle of the clearing write wins, so it is never lost
+      // A reset seen in the cycle of the clearing write wins, so it is not lost
       if (local_write && access_addr[3:0] == REG_RESET_SEEN[3:0])
         reset_seen <= (reset_seen & ~access_wdata[1:0]) | resets_now;
       else
