@@ -79,6 +79,10 @@ register access                reg_clk to core_clk     request level            
                                                        held read data                 ``core_rdata``                              40 ns
 host events                    core_clk to reg_clk     fence and clock-loss toggles,  ``fence_sync``, ``clock_sync``,             8 ns
                                                        4-bit gray SRAM done count     ``done_meta``
+reset flags                    core_clk to reg_clk     asynchronous reset             ``u_core_reset_seen`` (reset_sync,          8 ns
+                                                                                      3 flops), then ``sync_resets_seen``
+                               lookup_clk to reg_clk   asynchronous reset             ``u_lookup_reset_seen``, then               8 ns
+                                                                                      ``sync_resets_seen``
 =============================  ======================  =============================  ==========================================  =======
 
 The pins are asynchronous to every clock as well. SCK, CS# and MOSI enter
@@ -127,8 +131,8 @@ core_rst_n      Ingress buffers, egress queues and decision queues are cleared w
 lookup_rst_n    Every context is freed. Frames waiting for a decision are dropped as LOOKUP_RESET and
                 counted. Descriptors are kept.
 reg_rst_n       The SPI transaction in progress is abandoned, and SCRATCH, IRQ_STATUS, IRQ_ENABLE,
-                PHY_CONTROL and SRAM_DONE are cleared. A register access already raised towards
-                core_clk completes whole or not at all.
+                PHY_CONTROL and SRAM_DONE are cleared, and RESET_SEEN is set to 3. A register
+                access already raised towards core_clk completes whole or not at all.
 ==============  ====================================================================================
 
 Several registers are deliberately left without a reset, so that a reset of

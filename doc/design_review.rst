@@ -564,9 +564,8 @@ where a budget or a report is wrong.
        must survive it, and later ones must not. Passes. A copy in which the
        clear wins fails the sweep, and a copy that samples core_rst_n without
        the reset synchronizer misses the 5 ns pulses. Top level:
-       ``host_registers`` reads and clears both bits after setup. The
-       lookup_clk bit needs the top level to connect lookup_rst_n to the host
-       block, which it does not yet do.
+       ``host_registers`` reads and clears both bits after setup. The top
+       level connects lookup_rst_n to the host block.
    * - R47
      - A routed full design on the regioned floorplan missed core_clk on three
        egress paths. The tunnel statistics select logic ran from

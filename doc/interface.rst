@@ -764,6 +764,4 @@ reg_clk edge after it ends. The output is then sampled by sync_bits before it
 sets the bit. A domain's own reset synchronizer keeps its internal reset for
 at least two cycles of its clock after the board-side reset ends, 16 ns for
 core_clk and 21.3 ns for lookup_clk, which is far above the minimum pulse of
-the asynchronous set. Note that the top level must connect lookup_rst_n to
-the host block. Left open, the input reads as out of reset and bit 1 is set
-only by a reg_clk reset.
+the asynchronous set.

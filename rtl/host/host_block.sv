@@ -24,7 +24,7 @@ module host_block
   input  logic               reg_rst_n,
   input  logic               core_clk,
   input  logic               core_rst_n,
-  input  logic               lookup_rst_n = 1'b1,   // RESET_SEEN bit 1 only, out of reset if left open
+  input  logic               lookup_rst_n,          // sets RESET_SEEN bit 1
   input  logic               hashed_variant,   // tied by the top level, read as VERSION bit 0
 
   // host pins

@@ -275,6 +275,7 @@ module enping_top
     .reg_rst_n           (reg_rst_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .lookup_rst_n        (lookup_rst_n),
     .hashed_variant      (HASHED),
     .spi_sck             (spi_sck),
     .spi_cs_n            (spi_cs_n),

@@ -206,8 +206,9 @@ Function
   reset before the lookup engine takes it has not been simulated.
 - SRAM_READS and SRAM_WAIT_MAX restart at a core_clk reset. RESET_SEEN bit 0
   tells the host that such a reset happened, and bit 1 does the same for a
-  lookup_clk reset once the top level connects lookup_rst_n to the host
-  block. Until then bit 1 is set only by a reg_clk reset. Each register access
+  lookup_clk reset. No top-level case reads the bits after a core_clk or
+  lookup_clk reset, and a read within about 100 ns of a reset's end may not
+  see its bit yet. Each register access
   takes three more core_clk cycles than before the registered host decode,
   and after a LOOKUP_STATUS read the peak restarts from the last three cycles.
 - The fence event at a reset edge is argued from the design, not simulated.
