@@ -530,8 +530,7 @@ where a budget or a report is wrong.
        core_clk edge or reset, and a simulation check compares it with the
        AND of its terms in every cycle (fails when the flush term is left
        out). All pass with the reset port sweeps. Ingress: 13 of 13 pass at
-       e5a897b.
-       In the ingress_block netlist ``lk_ready`` reaches 152 enables and 3
+       0301117. In the ingress_block netlist ``lk_ready`` reaches 152 enables and 3
        data inputs, each through one LUT. Top level at 0301117: direct 37 of 37,
        hashed 39 of 39, idle latency 1846.4 ns (direct) and 1918.4 ns (hashed).
        Out of context (``flow/ooc/run.sh``, seed 1): lookup_top hashed meets
@@ -540,10 +539,10 @@ where a budget or a report is wrong.
        before the change (a12073b), 165.59 and 164.50 MHz on the first two
        versions (paths into the statistics pick and a port's release) and
        159.59 MHz on e5a897b, whose pop flag was taken through the pick's
-       carry chain. 0301117 takes it from the eligible flags and has not been
-       timed out of context. The full design was
-       not placed and routed again, so the cross-die paths themselves are not
-       yet measured.
+       carry chain. 0301117 takes it from the eligible flags and meets
+       166 MHz at 172.50 MHz with no hold violation. The full design was not
+       placed and routed again, so the cross-die paths themselves are not yet
+       measured.
    * - R46
      - SRAM_READS, SRAM_WAIT_MAX and the context count restart at a core_clk
        or lookup_clk reset, and no register told the host that such a reset
@@ -588,4 +587,8 @@ where a budget or a report is wrong.
        against accepted events, in order) fails on a buffer that accepts when
        full. ``make ready`` in ``tb/unit/egress`` fails on the previous RTL
        with all nine ready bits from LUT4s and passes now. All unit tests pass
-       with seeds 1 to 3. The full design has not been routed again.
+       with seeds 1 to 3. Top level at 3bb7b91: 37 direct and 39 hashed
+       cases pass, ``latency_idle`` 1838.4 and 1910.4 ns as before. Out of
+       context the block reaches 172.15 MHz on seed 2 and 165.67 MHz on
+       seed 3 (on the untouched rewrite table output), and the placer did not
+       converge on seed 1. The full design has not been routed again.
