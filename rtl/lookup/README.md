@@ -68,7 +68,7 @@ Note that OUT_OF_RANGE also counts the label that was out of range, because its 
 
 Neither epoch register has a reset. The core_clk epoch advances in the second cycle after core_clk reset is released. The lookup_clk epoch advances in the first cycle in which the engine runs after a flush, which includes every lookup_clk reset. A crossing can restart without a reset of this domain (a restart that bounces after a reset of the other side), and the epoch keeps a read issued before that flush from matching a context reused after it. Each domain sees the other epoch through a two-flop synchronizer.
 
-The core half discards a response unless both epochs are current, so stale responses rarely take room in the response crossing. Because the core half sees a new lookup epoch two or three cycles late, the lookup epoch also crosses back with the response, and the engine discards a response of another epoch or for a context that does not wait for a read. Both discards are counted in `stale_count`. The engine count crosses as a 2-bit gray counter, and neither half of the count is reset.
+The core half discards a response unless both epochs are current, so stale responses rarely take room in the response crossing. Because the core half sees a new lookup epoch two or three cycles late, the lookup epoch also crosses back with the response, and the engine discards a response of another epoch or for a context that does not wait for a read. A discarded response changes no context state. An old-epoch response can pass the core half just before the engine comes up and reach the engine after its context has been reused, so only a response of the current epoch clears a context's `waiting` flag. Both discards are counted in `stale_count`. The engine count crosses as a 2-bit gray counter, and neither half of the count is reset.
 
 The epochs wrap after 16 advances, but a read is in flight for at most about 1.02 us, while 16 advances of the lookup epoch take at least 2.04 us, because a stopped crossing stays down for at least 17 cycles. The specification gives the arithmetic. After a reset, which restarts every crossing, only reads inside the SRAM pipeline are still in flight, at most 10 core_clk cycles from the check.
 
@@ -78,7 +78,7 @@ The engine runs only while all four of its crossing ends run. In every cycle in 
 
 The core half takes the engine as down while any of its own crossing ends is not running. A lookup_clk reset clears `wr_up` in the lookup-side write ends of the decision and read crossings at once, so their core-side read ends stop running at the second core_clk edge after the reset asserts. While the engine is down, the holding register is emptied and the decision crossing is not popped. In the next cycle `lost` is raised. While `lost` is set the core half accepts no request, pops nothing from the decision crossing, and answers every request still counted for a port with a LOOKUP_RESET drop, lowest port first, until the counts are zero.
 
-`lk_ready` and `desc_wr_ready` do not wait for the crossings. They are gated by `lookup_live`, a two-flop `sync_bits` copy of `lookup_rst_n` in core_clk, so they change only on core_clk edges and stay high for at most the first two edges of a lookup reset (three in hardware when the first stage misses the assertion). A request accepted in those edges is counted in `pending` and answered with LOOKUP_RESET, and a descriptor write accepted then is saved and sent again after the restart.
+`lk_ready` and `desc_wr_ready` do not wait for the crossings. They are gated by `lookup_live`, a three-flop synchronized copy of `lookup_rst_n` in core_clk, so they change only on core_clk edges and stay high for at most the first three edges of a lookup reset (four in hardware when the first stage misses the assertion). `lk_ready` is a register of its own, loaded from the next values of its terms with the synchronizer's second stage as the next value of `lookup_live`. A request accepted in those edges is counted in `pending` and answered with LOOKUP_RESET, and a descriptor write accepted then is saved and sent again after the restart.
 
 `ctx_in_use` crosses with a toggle handshake whose lookup_clk half has no reset, so a reset in either domain never corrupts the copy.
 
@@ -97,7 +97,7 @@ The core half takes the engine as down while any of its own crossing ends is not
 | reset port sweep | a lookup_clk reset at 1 ns steps, and a core_clk reset at 4 ns steps, from 23.5 ns before to 40.5 ns after the edge at which a descriptor write is offered, with requests offered throughout; every accepted descriptor write must reach the table |
 | reset pairs | a second reset 0 to 40 core_clk cycles after the release of the first, for core then core, lookup then lookup, lookup then core and core then lookup, with lookups in flight at the first; contexts free and every port answered afterwards |
 
-Throughout, `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart.
+Throughout, `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart. A context that is busy with no read outstanding for 16 lookup_clk cycles while the engine runs fails the run, because its read has been lost.
 
 `tb/unit/lookup/ooc.sh` synthesizes `lookup_top` alone and places it out of context with lookup_clk at 125 MHz and core_clk at 166 MHz.
 
