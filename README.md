@@ -206,10 +206,13 @@ Function
   are idempotent). Configuration and staging registers are not cleared by any
   reset, the board reset included. A descriptor commit that meets a core_clk
   reset before the lookup engine takes it has not been simulated.
-- SRAM_READS and SRAM_WAIT_MAX restart at a core_clk reset and no register
-  tells the host that a reset happened. Each register access takes three more
-  core_clk cycles than before the registered host decode, and after a
-  LOOKUP_STATUS read the peak restarts from the last three cycles.
+- SRAM_READS and SRAM_WAIT_MAX restart at a core_clk reset. RESET_SEEN bit 0
+  tells the host that such a reset happened, and bit 1 does the same for a
+  lookup_clk reset. No top-level case reads the bits after a core_clk or
+  lookup_clk reset, and a read within about 100 ns of a reset's end may not
+  see its bit yet. Each register access
+  takes three more core_clk cycles than before the registered host decode,
+  and after a LOOKUP_STATUS read the peak restarts from the last three cycles.
 - The fence event at a reset edge is argued from the design, not simulated.
 - An incrementing read burst that ends on a tunnel counter's +2 word prefetches
   the next counter and re-latches its bytes.
