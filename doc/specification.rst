@@ -1027,6 +1027,19 @@ Left free, it drags the locked half along in HeAP and aborts the annealing
 refinement of the static placer. The run stops before placement if that site is
 taken by another shell cell or the unlocked half is in a carry chain or
 distributed RAM, and ``lock_bound.txt`` lists every such pair.
+A flop whose input is tied to a constant is never held beside the packer's
+constant driver, because that driver feeds every such flop.
+
+Which of several flops fed by one LUT the packer pairs with that LUT can differ
+between the two variants' netlists, although the shell netlist is the same.
+The lock can then put the paired flop away from its LUT, where its DI input,
+which only the LUT beside it reaches, cannot be routed. The check below moves
+every such flop to its M input, which the general routing reaches, as the
+packer does for the other flops of that LUT. For the same reason a flop tied
+to a constant can be packed with the locked constant driver and left unplaced
+by the static placer without a message, and the check binds it to the free
+legal site nearest its loads.
+
 ``flow/floorplan_check.py``
 runs between placement and routing. The static placer can leave a held cell
 just outside its region, and the check moves each such cell to the nearest
