@@ -67,6 +67,20 @@ def net_name(cell, port):
     return None
 
 
+def move_to_m(ctx, cell, net):
+    """Feed a flop from its M input instead of DI, as the packer does for an unpaired flop."""
+    has_m = False
+    for item in cell.ports:
+        if str(item.first) == "M":
+            has_m = True
+    if not has_m:
+        cell.addInput("M")
+    net_id = str(net.name)
+    ctx.disconnectPort(str(cell.name), "DI")
+    ctx.connectPort(net_id, str(cell.name), "M")
+    cell.setParam("SD", "0")
+
+
 def cell_keys(ctx):
     """Map every cell to a name that does not depend on the packer's own numbering.
 

@@ -97,9 +97,7 @@ for name, cell in ctx.cells:
         continue
     if str(net.driver.cell.bel) == str(cell.bel).replace(".FF", ".K"):
         continue
-    ctx.disconnectPort(name, "DI")
-    ctx.connectPort(net.name, name, "M")
-    cell.setParam("SD", "0")
+    floorplan.move_to_m(ctx, cell, net)
     rewired.append(f"{name} at {cell.bel}, fed from {net.driver.cell.name} at {net.driver.cell.bel}")
 
 # REGIONS
