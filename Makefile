@@ -103,8 +103,12 @@ glue:
 
 # The unit netlists are joined as they are, and nextpnr flattens them with instance-path prefixes.
 # CI synthesizes both variants at once, so the shared units are built under a lock.
+# Parallel place and route runs each ask for their variant's netlist, so it is built under a lock.
 synth-%:
 	mkdir -p build
+	flock build/.synth_$*.lock $(MAKE) --no-print-directory synth-locked-$*
+
+synth-locked-%:
 	flock build/.shell_units.lock $(MAKE) --no-print-directory glue $(addprefix unit-,$(SHELL_UNITS))
 	$(MAKE) --no-print-directory $(addsuffix -$*,$(addprefix unit-,$(VARIANT_UNITS)))
 	flow/stage.sh build/synth_$* $(call variant_jsons,$*) flow/assemble.py -- \
