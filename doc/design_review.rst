@@ -138,12 +138,16 @@ where a budget or a report is wrong.
      - Lock data are kept per shell unit. A changed unit is placed again once
        with every other shell cell locked, and the new lock file is applied to
        both variants.
-     - Placement only. After the PHY_CONTROL fix (R43), ``make
-       replace-unit UNIT=u_host`` bound 61,098 of 61,098 other shell cells
-       and placed the host block again with no locked cell moved, and both
-       variants then bound 64,413 of 64,413 shell cells on the new lock with
-       no locked cell moved (``runs/pnr_third.md``). No locked design has
-       been routed, so timing on the lock is not shown.
+     - Run with the RESET_SEEN fix (R46) as the shell change. The shell was
+       placed once (``make shell``, RTL of 8e3b6a8, lock at 99e55f1). The fix
+       changed only the host block's netlist (``flow/shell_names.py
+       --changed u_host``), and ``make replace-unit UNIT=u_host`` bound
+       61,980 of 61,980 other shell cells, moved none, and placed the host
+       block again once (723606b). Only ``u_host.lock`` changed. Both
+       variants then bound all 65,321 shell cells on the new lock with no
+       locked cell moved, on seeds 1 to 4, and every clock met its target
+       with no hold violation in every run that finished
+       (``runs/pnr_fifth.md``).
    * - R17
      - 'terminate' on a label above the bottom of the stack had no defined
        result and no defined strip length.

@@ -90,19 +90,23 @@ arrival at a DQ IDDRX1F, d_in the pad-to-register delay of that DQ input, and
 t_hold and t_setup the input register figures of the timing database. The
 routed values are taken from the routed JSON of each variant and seed (clock
 net delay to each of the 37 cells, input net delay of each DQ pad) and the
-worst DQ bit is entered below. The routed column stays empty until the full
-place and route with the shell placement has run.
+worst DQ bit is entered below, from ``flow/crossings.py --io`` on the locked
+runs direct seeds 1 and 3 and hashed seed 1 of the run record "Fifth place and
+route" (all three gave the same figures). nextpnr gives every global clock
+network zero delay, so c_out - c_in is 0 in its model and is not measured
+here. The board analysis must bound the skew of the core_clk network between
+the two I/O cells, which sit in the same top bank.
 
-=======================  ==============  ================
+=======================  ==============  =========================================
 Figure                   Assumed         Routed
-=======================  ==============  ================
-c_out - c_in             0               not yet routed
-d_in, smallest           0               not yet routed
-d_in, largest            0               not yet routed
-t_hold, t_setup          0, 0            not yet routed
-hold margin              0.5 ns          not yet routed
-setup margin             4.0 ns          not yet routed
-=======================  ==============  ================
+=======================  ==============  =========================================
+c_out - c_in             0               0 (nextpnr's model, not measured)
+d_in, smallest           0               0.05 ns
+d_in, largest            0               0.05 ns
+t_hold, t_setup          0, 0            0.197, 0.305 ns (IDDRX1F, Trellis speed 8)
+hold margin              0.5 ns          0.35 ns
+setup margin             4.0 ns          3.65 ns
+=======================  ==============  =========================================
 
 If the routed hold margin is not positive, or the board analysis moves a
 figure against it, a DELAYG on the DQ inputs moves the eye.
@@ -145,11 +149,17 @@ drives DQ from t + 32.0 at the earliest (edge k at t + 15.0, tKQLZ 1.0*). The
 two do not overlap while t_oe stays below 7.5 ns at the SRAM pins, or 8.5 ns at
 the FPGA pads, which the routed design must show.
 
-=====================================  ==============  ================
+=====================================  ==============  ==========================
 Turnaround figure                      Bound           Routed
-=====================================  ==============  ================
-t_oe, largest DQ bit                   below 7.5 ns    not yet routed
-=====================================  ==============  ================
+=====================================  ==============  ==========================
+t_oe, largest DQ bit                   below 7.5 ns    5.21 ns to the buffer's T
+                                                       input, 2.76 ns smallest
+=====================================  ==============  ==========================
+
+The routed figure runs from the ``dq_drive`` flop to the T input of each DQ
+buffer (the same three runs, largest 5.21 ns in direct seed 1). The buffer's
+own enable-to-pad delay is not in nextpnr's model and is assumed to fit in
+the remaining 2.3 ns.
 
 The cost is one SRAM cycle more per host write, three in all. At the SPI
 maximum of 156 K words/s that is 0.47 M cycles/s, against 71.4 M reads/s of
@@ -167,8 +177,11 @@ interface by hand from three sources: the routed figures that
 database that nextpnr is built from, and figures marked * that are assumed
 and must be confirmed against the PHY, host and FPGA datasheets. The routed
 figures below cover three routed runs, the hashed variant on seed 1 and the
-direct variant on seeds 1 and 2 (run record "Crossings and I/O routes"). They
-must be read again from the final runs.
+direct variant on seeds 1 and 2 (run record "Crossings and I/O routes"), made
+before the shell lock. The SRAM figures above and the MISO and MDIO figures of
+the run record "Fifth place and route" come from the locked runs, where the
+MISO enable route is 3.05 to 3.20 ns and the MDIO enable routes 7.86 to
+9.20 ns. The other pin figures were not read again from the locked runs.
 
 RGMII receive budget
 ~~~~~~~~~~~~~~~~~~~~

@@ -34,7 +34,8 @@ module enping_top
   enping_netlist u_net (.*);
 
   // PROBES
-  // Synthesis renames most registers and leaves some old names on dead wires, so only
+  // Each unit keeps its own module in the netlist, so a probe names the escaped instance and
+  // then the escaped net inside it. Synthesis renames most registers and leaves some old names on dead wires, so only
   // core_clk, the PLL lock and the receive resets are taken from the netlist. A port counts
   // as clock good once its receive domain leaves reset, a few rx_clk cycles after
   // clock_good. The domain resets are taken as released 1 us after the board reset and the
@@ -44,6 +45,9 @@ module enping_top
   wire lookup_arst_n = 1'b1;
   wire reg_arst_n    = 1'b1;
   logic released = 1'b0;
+  wire  core_rst_n   = released;
+  wire  lookup_rst_n = released;
+  wire  reg_rst_n    = released;
 
   initial begin
     wait (reset_n && u_net.\u_clocks.locked );
@@ -51,10 +55,10 @@ module enping_top
   end
 
   wire [PORTS-1:0] port_good = {
-    u_net.\g_port[7].u_mac.rx.rst_n , u_net.\g_port[6].u_mac.rx.rst_n ,
-    u_net.\g_port[5].u_mac.rx.rst_n , u_net.\g_port[4].u_mac.rx.rst_n ,
-    u_net.\g_port[3].u_mac.rx.rst_n , u_net.\g_port[2].u_mac.rx.rst_n ,
-    u_net.\g_port[1].u_mac.rx.rst_n , u_net.\g_port[0].u_mac.rx.rst_n };
+    u_net.\g_port[7].u_mac .\rx.rst_n , u_net.\g_port[6].u_mac .\rx.rst_n ,
+    u_net.\g_port[5].u_mac .\rx.rst_n , u_net.\g_port[4].u_mac .\rx.rst_n ,
+    u_net.\g_port[3].u_mac .\rx.rst_n , u_net.\g_port[2].u_mac .\rx.rst_n ,
+    u_net.\g_port[1].u_mac .\rx.rst_n , u_net.\g_port[0].u_mac .\rx.rst_n };
 
   if (1) begin : u_ingress
     wire   clk       = u_net.core_clk;

@@ -12,7 +12,8 @@ out=build/netlist
 mkdir -p "$out"
 
 tb_files=(rtl/common/mpls_pkg.sv tb/netlist/ecp5_models.v tb/netlist/enping_top.sv tb/top/tb_pkg.sv
-          tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv tb/top/sram_model.sv tb/top/tb_top.sv)
+          tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv tb/top/sram_model.sv tb/top/mdio_phy.sv
+          tb/top/rate_meter.sv tb/top/tb_top.sv)
 
 # The ECP5 cell models and the generic tristate buffer are used where Yosys installs them.
 # The PLL, the double-rate cells and the block RAM are black boxes there, so their models come
@@ -27,7 +28,7 @@ build() {
     return 1
   }
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --top-module tb_top -GHASHED=$([ "$variant" = hashed ] && echo 1 || echo 0) \
+      --top-module tb_top -GHASHED=$([ "$variant" = hashed ] && echo 1 || echo 0) +define+ENPING_STUB \
       -I"$cells" -Mdir "$dir/obj" --build-jobs 6 -o Vtb -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
       "${tb_files[@]:0:2}" "$cells/cells_sim.v" "$cells/../simcells.v" "$dir/enping_netlist.v" "${tb_files[@]:2}" \
       > "$dir/build.log" 2>&1 || {
