@@ -83,10 +83,10 @@ unit_folder    = rtl/$(firstword $(subst _, ,$(1)))
 unit_files     = $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/common/*.sv $(call unit_folder,$(1))/*.sv) rtl/mac/ddr_in.sv rtl/mac/ddr_out.sv))
 synth_unit     = UNIT=$(1) UNIT_FILES="$(call unit_files,$(1))" OUT=$(2) flow/stage.sh $(2) $(call unit_files,$(1)) flow/synth_unit.tcl -- \
                    yosys -q -l $(2)/yosys.log -c flow/synth_unit.tcl
-variant_jsons  = build/glue/glue.json $(foreach unit,$(SHELL_UNITS),build/unit_$(unit)/$(unit).json) \
+variant_jsons  = build/glue_$(1)/glue.json $(foreach unit,$(SHELL_UNITS),build/unit_$(unit)/$(unit).json) \
                  $(foreach unit,$(VARIANT_UNITS),build/unit_$(unit)_$(1)/$(unit).json)
 
-.PHONY: glue shell-names $(addprefix unit-,$(SHELL_UNITS))
+.PHONY: shell-names $(addprefix unit-,$(SHELL_UNITS))
 
 synth: $(addprefix synth-,$(VARIANTS))
 
@@ -97,9 +97,10 @@ $(foreach variant,$(VARIANTS),$(addsuffix -$(variant),$(addprefix unit-,$(VARIAN
 	HASHED=$(call hashed_of,$(lastword $(subst -, ,$@))) \
 	  $(call synth_unit,$(word 2,$(subst -, ,$@)),build/unit_$(word 2,$(subst -, ,$@))_$(lastword $(subst -, ,$@)))
 
-glue:
-	UNITS="$(SHELL_UNITS) $(VARIANT_UNITS)" OUT=build/glue flow/stage.sh build/glue $(RTL_FILES) flow/synth_glue.tcl -- \
-	  yosys -q -l build/glue/yosys.log -c flow/synth_glue.tcl
+glue-%:
+	HASHED=$(if $(filter hashed,$*),1,0) UNITS="$(SHELL_UNITS) $(VARIANT_UNITS)" OUT=build/glue_$* \
+	  flow/stage.sh build/glue_$* $(RTL_FILES) flow/synth_glue.tcl -- \
+	  yosys -q -l build/glue_$*/yosys.log -c flow/synth_glue.tcl
 
 # The unit netlists are joined as they are, and nextpnr flattens them with instance-path prefixes.
 # CI synthesizes both variants at once, so the shared units are built under a lock.
@@ -109,7 +110,7 @@ synth-%:
 	flock build/.synth_$*.lock $(MAKE) --no-print-directory synth-locked-$*
 
 synth-locked-%:
-	flock build/.shell_units.lock $(MAKE) --no-print-directory glue $(addprefix unit-,$(SHELL_UNITS))
+	flock build/.shell_units.lock $(MAKE) --no-print-directory glue-$* $(addprefix unit-,$(SHELL_UNITS))
 	$(MAKE) --no-print-directory $(addsuffix -$*,$(addprefix unit-,$(VARIANT_UNITS)))
 	flow/stage.sh build/synth_$* $(call variant_jsons,$*) flow/assemble.py -- \
 	  python3 flow/assemble.py build/synth_$*/enping.json $(call variant_jsons,$*)
