@@ -39,7 +39,7 @@ ci:
 # LINT
 lint:
 	for variant in $(VARIANTS); do \
-	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-MULTITOP \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-MULTITOP flow/lint.vlt \
 	    -GHASHED=$$( [ $$variant = hashed ] && echo 1 || echo 0 ) \
 	    --top-module enping_top $(RTL_FILES) || exit 1; \
 	done

@@ -624,3 +624,19 @@ where a budget or a report is wrong.
        at dc10826), direct at 145.01 and 196.54 MHz. The worst hashed
        lookup_clk path now runs from the walk rules through the issue
        context into a ``waiting`` flag (6.89 ns, 6 LUTs).
+   * - R49
+     - The top level was synthesized once for both variants, with the
+       default ``HASHED`` of 1, and it ties the host block's
+       ``hashed_variant`` input. The direct image therefore read 1 in
+       VERSION bit 0. The RTL testbench elaborates the top level per
+       variant and could not see it.
+     - medium
+     - The top level is synthesized per variant (``build/glue_<variant>``).
+       Its cells keep the same names in both, so the shell lock still binds,
+       and the hashed netlist is byte for byte the one before.
+     - The netlist smoke test failed on the direct netlist (``read 0001
+       gave 00000101, expected 00000000 under mask 00000001``) at b87d54d
+       and is run again after the fix (run record "Fifth place and
+       route"). ``make shell-names`` shows the top level's 41 cells in both
+       variants, and the glue ties ``hashed_variant`` to 0 in the direct
+       and 1 in the hashed netlist.

@@ -17,7 +17,7 @@ module host_ooc
   output logic [1:0] phy_reset_n
 );
 
-  logic core_rst_n, reg_rst_n;
+  logic core_rst_n, reg_rst_n, lookup_rst_n;
   port_cfg_t port_cfg [PORTS];
   logic [PORTS-1:0] clock_good, rx_in_reset, clock_loss;
   logic sram_wr_valid, sram_wr_ready, sram_wr_done, sram_wr_pending;
@@ -49,6 +49,7 @@ module host_ooc
 
   reset_sync u_core_reset (.clk(core_clk), .arst_n(arst_n), .rst_n(core_rst_n));
   reset_sync u_reg_reset (.clk(reg_clk), .arst_n(arst_n), .rst_n(reg_rst_n));
+  assign lookup_rst_n = core_rst_n;   // only RESET_SEEN bit 1 reads it
 
   // INPUT SHIFT REGISTER
   localparam int IN_WIDTH = $bits({clock_good, rx_in_reset, clock_loss, sram_wr_ready, sram_wr_done,

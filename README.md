@@ -42,63 +42,59 @@ stages rerun only when the content of their inputs changes.
 
 ## Status
 
-The CI figures come from `.ci/run` on a fresh clone of commit 5aa6892. The
-routed figures come from the unlocked runs of commit 9b572a0 and the locked
-placements of commit 224c78a (`runs/pnr_third.md`). The synthesis figures
-are from 9b572a0, whose netlist differs from the final RTL only in two
-host flip-flops' reset and initial values. The out-of-context figures come
-from the unit records named below.
+Figures come from these runs, each named again where it is used:
+
+- CI: `.ci/run` on a fresh clone of commit b87d54d with an empty HOME
+  (`runs/ci.md`).
+- Full-size: `make full` at c399117, the RTL of aec9ffb, which placed and
+  routed seven of the eight runs, ran the full-length cases, coverage and the
+  four-state run; direct seed 3 ran by `make pnr-direct SEED=3` at 3a598ba
+  (same RTL, lock and scripts) after a race between parallel runs stopped it
+  there (`runs/pnr_fifth.md`). The netlist smoke test ran at b87d54d.
+- Synthesis: `make synth` at aec9ffb.
 
 ### Met
 
 - Both variants lint clean (Verilator `-Wall`), synthesize one unit at a time
-  (hashed 35,605 LUT4 equivalents, 30,997 flip-flops, 120 of 208 EBR; direct
-  34,688, 30,781, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
+  (hashed 35,749 LUT4 equivalents, 31,782 flip-flops, 120 of 208 EBR; direct
+  34,830, 31,566, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
   Every shell unit has the same cell names in both variants
   (`make shell-names`).
-- Every top-level port has a site and an I/O standard on a side and bank that
-  allow it, every RXC is on a PCLKT pin of its side, and SPI MISO and both
-  MDIO pins are driven by tristate buffers with registered enables
-  (`make pins` and the pack stage).
+- Every clock meets its target in both variants on all four seeds, placed and
+  routed on one locked shell placement, with no hold violation in nextpnr's
+  model: core_clk 138.52 to 144.82 MHz (direct) and 137.31 to 144.38 MHz
+  (hashed) against 125 MHz, lookup_clk 133.69 to 150.24 MHz against 93.75,
+  reg_clk 142.61 to 155.45 MHz against 50, and every rgmii_rxc 195.01 to
+  256.15 MHz against 125 (`runs/pnr_fifth.md`). Every run bound all 65,321
+  shell cells from `constraints/shell_lock` and moved none, and a bitstream
+  was packed from each run.
+- The shell was placed once (`make shell`) and a host block fix was placed
+  again alone on the lock (`make replace-unit UNIT=u_host`) with every other
+  shell cell kept on its site; both variants then met timing on the new lock
+  (design review R16, `runs/pnr_fifth.md`).
+- Every path between clocks in the eight locked runs is synchronized or held
+  and within the specification's bound (`flow/crossings.py`, lists of seed 1
+  in `runs/crossings_locked_*_s1.tsv`).
+- SRAM capture on the routed design: 0.35 ns hold and 3.65 ns setup margin
+  with nextpnr's zero clock skew, and the DQ output enable reaches its buffers
+  within 5.21 ns against the 7.5 ns turnaround bound (interface document).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model: 37 of 37 direct and 39 of 39 hashed runs. Besides the
-  earlier cases they cover a port waiting 10.75 us for the bus at line rate
-  with no loss, frames skipped at a
-  full receive FIFO counted as RX_FIFO_FULL, the first access after each
-  domain's reset, core_clk resets inside SRAM writes and imposition commits
-  with traffic running, a lookup_clk reset swept over the request and
-  descriptor ports, and MDIO on both buses.
+  bit-exact model: 37 of 37 direct and 39 of 39 hashed runs.
 - Idle latency, last FCS bit in to first destination-address bit out, minimum
-  frames with seven labels: 1.84 us (direct) and 1.91 us (hashed), against
-  2 us (`latency_idle_*` in the CI run at 5aa6892).
-- Full-length runs (`make tb-full` at ff86a43, the RTL of 5aa6892): all
-  eight ports at line rate in both directions with minimum frames and
-  three-label stacks, 11.90 Mpps in and out with no loss, 71.43 M SRAM reads/s
-  in the hashed variant, the labeled side at line rate behind imposition, the
-  long-frame bus worst case at 98.93 % bus use, `full_max_length` and
-  `full_rx_clock_ppm` (`runs/tb_full_third.md`).
-- Line coverage of the RTL by the CI cases, both variants merged: 99.1 % of
-  procedural lines (`make coverage` at 224c78a, where the two `mdio` runs
-  still failed; 99.0 % at fa7f146 in `runs/verification_first.md`).
-- Netlist smoke test: `smoke_short` passes on the synthesized netlist of both
-  variants with the ECP5 cell models (`make netlist-smoke` at da26add).
+  frames with seven labels: 1846.4 ns (direct) and 1918.4 ns (hashed), against
+  2 us (`latency_idle_*` in CI at b87d54d).
+- Full-length runs (`make full` at c399117): all eight ports at line rate in
+  both directions with minimum frames and three-label stacks, 11.90 Mpps in
+  and out with no loss, 71.43 M SRAM reads/s in the hashed variant, the
+  labeled side at line rate behind imposition, the long-frame bus worst case
+  at 98.93 % bus use, `full_max_length` and `full_rx_clock_ppm`.
+- Line coverage of the RTL by the CI cases, both variants merged: 99.0 % of
+  procedural lines (`make coverage` within `make full` at c399117).
 - Four-state run: no unknown control output after reset in either variant
-  (`make fourstate`, part of CI).
+  (`make fourstate`, in CI and in `make full`).
 - The planted faults are caught: four RTL faults and one constraint fault
   (`tests/mutants.tsv`; rows 2 and 3 left the table when their lines changed,
   and rows 6 and 7 were drawn).
-- Every clock but core_clk meets its target on all four seeds of both
-  variants without regions, with hold clean in nextpnr's model, and every
-  crossing of seed 3 of both variants is synchronized or held and within its
-  bound (`runs/pnr_third.md`, `runs/crossings_unlocked_*_s3.tsv`).
-- Out of context, every unit reaches the one-third margin on its own:
-  lookup_top 170.5 to 195.9 MHz core_clk and 137.5 to 149.8 MHz lookup_clk
-  over seeds 1 to 4 (`rtl/lookup/README.md`), ingress_block 168.1 and
-  169.7 MHz (`rtl/ingress/README.rst`), egress_block 172.7 and 168.6 MHz
-  (`rtl/egress/README.rst`), host_block 184.6 and 195.7 MHz (commit
-  31dfa70), mac_port 175.5 and 179.6 MHz (`rtl/mac/mac_port.rst`), sram_ctrl
-  201.7 MHz before its turnaround change (`runs/ooc_first.md`). These were
-  measured on the units' own commits, not rerun on the final RTL.
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
@@ -107,16 +103,11 @@ from the unit records named below.
 
 ### Open
 
-- core_clk misses 125 MHz in every run: 107.4 to 120.5 MHz over four seeds
-  of the direct variant and 108.5 to 120.1 MHz of the hashed one, best slack
-  -0.30 ns (direct seed 3) and -0.33 ns (hashed seed 3).
-- The locked shell places both variants and a re-placed host block with every
-  other shell cell on its site, but no locked design has been routed: the
-  regioned placement routes too slowly, and its placement estimate for
-  core_clk is 63 MHz. Design review R16 is shown for placement only, and
-  `make full` (which routes on the lock) has not completed.
-- The SRAM capture and output-enable figures of the interface budget wait
-  for a routed run.
+- The direct variant's four locked runs are being repeated on the per-variant
+  top level (design review R49); the direct figures above come from the runs
+  before that fix, whose netlist differed only in the constant that the
+  VERSION register reads.
+- The netlist smoke test on the fixed netlists has not finished.
 
 ## Known issues
 
@@ -124,58 +115,68 @@ Each item was found by a run, a probe, a review or by reasoning, and stays
 listed until it is fixed.
 
 Timing and implementation
-- Timing is not closed in either variant (see Status). In six of the eight
-  unlocked runs the worst core_clk path runs from the lookup engine's SRAM
-  read request through the SRAM controller's arbitration into the host
-  block's SRAM write state (8 to 10 LUTs, three quarters routing); in the
-  other two it runs from lookup registers into the ingress request mux or
-  decision queue. Registering the SRAM controller's write ready towards the
-  host block and giving `lk_ready` its own register are the next fixes
-  (`runs/pnr_third.md`).
-- The locked shell places but does not route in useful time. Both variants and
-  a re-placement of the host block bind every shell cell from the committed
-  lock and pass the region and lock checks with no locked cell moved, but the
-  router needs far longer on the regioned placement than on a free one (about
-  a fifth of the arcs routed after 22 minutes), and its placement estimate for
-  core_clk is worse (63 MHz against 76 to 89 MHz without regions).
-  So no routed figure, hold result, crossing list or bitstream exists for a
-  locked design, and the shell fix of design review R16 is shown for placement
-  only (`runs/floorplan_lock.md`).
+- The figures of the Status section are nextpnr-ecp5 0.11.1's slow model of
+  the LFE5U-85F-8 with no on-chip variation and zero clock network delay. The
+  worst core_clk slack on the lock is +0.72 ns (hashed seed 2).
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
-  them, because the static placer did not finish legalising when those were
-  held too, and the placer leaves a few held cells just outside their region,
-  which the region check moves back in.
-- A small change inside one unit renames about 40 % of that unit's cells, so
-  its lock must be rewritten with `make replace-unit`.
-- router2 fails on the locked design (`Failed to route arc ... of net
-  '$PACKER_GND_NET'`).
+  them, because the static placer did not finish legalising when flip-flops
+  were held too, so about 1,100 shell flip-flops and 94 shell carry cells sit
+  inside the lookup rectangle of the committed lock. Both lookup engines fit
+  beside them; a larger engine might not. The placer also leaves a few held
+  cells just outside their region (39 in the shell placement), which the
+  region check moves back in.
+- The packer can pair a LUT with a different flop in each variant's netlist,
+  although the shell netlist is the same. The region check moves every locked
+  flop that lost its LUT to its M input (four per direct run, one per hashed
+  run), and binds a flop left unplaced by the placer (one in the host block's
+  replacement). The replacement run itself stopped in routing on such a flop,
+  before the M rule existed, so its lock comes from its checked placement and
+  the new lock was first routed by the variant runs.
+- `make full` has not yet completed all eight runs in one pass. In its last
+  pass direct seed 3 stopped before placement on a race that parallel runs had
+  on the direct netlist (since fixed), and the direct runs were then repeated
+  by `make pnr-direct` after the top level became per-variant (design review
+  R49).
+- A small change inside one unit renames about a quarter of that unit's cells
+  (743 of 3,248 in the host block fix), so its lock must be rewritten with
+  `make replace-unit`.
+- router2 fails on a locked design (`Failed to route arc ... of net
+  '$PACKER_GND_NET'`); router1 is used.
 - Hold: nextpnr-ecp5 analyses hold, but gives the global clock networks zero
   delay and times a clock made in fabric with the wrong sign
   (`runs/hold_probe.md`). A same-clock hold violation could not be built, so
   the zero-violation results only hold within that model. Pin timing is
-  budgeted by hand in the interface document.
+  budgeted by hand in the interface document, and the SRAM capture hold
+  margin (0.35 ns) takes the core_clk skew between the SRAM clock cell and
+  the DQ input cells as zero, which the board analysis must confirm.
 - The crossing checker recognizes synchronizers and held registers by name,
   and cannot tell whether a multi-bit value through `sync_bits` is a gray
-  code. The crossing lists in `runs/` come from the runs named there, not
-  from the final RTL. On the unlocked runs other than seed 3 the checker
-  stopped, because the SDF's route to one reset synchronizer on direct seed 1
-  (0.148 ns) disagreed with the report (0.130 ns), so those six runs have no
-  crossing result.
-- The routed SRAM capture figures and the output-enable delay bound (7.5 ns)
-  of the interface document's SRAM budget are not yet filled from a routed
-  run; the MISO enable figure comes from one direct run, and the MDIO routes
-  were not measured again after MDC became reg_clk / 22.
-- Out of context, ingress_block meets 166 MHz by 0.07 to 0.13 ns and
-  egress_block by 0.09 to 0.23 ns; one egress seed did not converge in the
-  placer. In egress, the bus word count still feeds each port's room compare
-  and a central room register in one cycle.
+  code. It accepts up to 0.05 ns between a route in the reloaded SDF and the
+  run's report. The committed crossing lists are those of seed 1.
+- The DQ output-enable figure (5.21 ns) ends at the buffer's T input; the
+  buffer's enable-to-pad delay is not modelled and is assumed below 2.3 ns.
+  The MDIO and RGMII pin figures of the interface document were not read
+  again from the locked runs.
+- The path report compares only its worst path with nextpnr's, models no
+  clock skew and counts the units where a path starts and ends, not those it
+  crosses.
+- Out of context at c5c458b, seed 1: ingress_block meets its one-third
+  margin by 0.02 ns (166.47 MHz against 166); mac_port, both lookup engines,
+  sram_ctrl and host_block meet it with room; the egress_block placer did not
+  converge on seed 1 (block RAM overlap), as on earlier commits, and seeds 2
+  and 3 are still running.
+- Lint waives two warnings in `flow/lint.vlt`: SYNCASYNCNET on the reset
+  synchronizer's output copies, because some consumers also sample their
+  reset as data through a synchronizer, and UNUSEDSIGNAL on the top level's
+  `core_rst_n`, which only the testbench reads.
 - The IDDRX1F simulation model pairs the rising-edge nibble with the following
   falling edge; this is not checked against hardware.
 
 Function
-- A minimum frame with seven labels keeps only about 0.09 us of the 2 us idle
-  latency (1.91 us measured in the hashed variant), and eight frames per
-  depth are a sample, not a worst case.
+- A minimum frame with seven labels keeps only about 0.08 us of the 2 us idle
+  latency (1918.4 ns measured in the hashed variant, 8 ns more since the
+  decision register of R45), and eight frames per depth are a sample, not a
+  worst case.
 - Ready of the lookup request and descriptor ports can stay high for the first
   three core_clk edges of a lookup_clk reset (four in hardware when the
   synchronizer misses the assertion); the core half takes those transfers and
@@ -210,9 +211,14 @@ Function
   tells the host that such a reset happened, and bit 1 does the same for a
   lookup_clk reset. No top-level case reads the bits after a core_clk or
   lookup_clk reset, and a read within about 100 ns of a reset's end may not
-  see its bit yet. Each register access
-  takes three more core_clk cycles than before the registered host decode,
-  and after a LOOKUP_STATUS read the peak restarts from the last three cycles.
+  see its bit yet. Each register access takes three more core_clk cycles
+  than before the registered host decode, and after a LOOKUP_STATUS read the
+  peak restarts from the last three cycles.
+- A host SRAM word now waits one cycle in the controller's write buffer, and
+  a buffered write takes the first cycle at least two cycles after a read, so
+  a read that arrives in that cycle waits one cycle. Tunnel counter reads are
+  acknowledged one cycle later and events are counted one cycle later than
+  before R47.
 - The fence event at a reset edge is argued from the design, not simulated.
 - An incrementing read burst that ends on a tunnel counter's +2 word prefetches
   the next counter and re-latches its bytes.
@@ -227,6 +233,9 @@ Function
 
 Verification
 - The pipeline model is checked at three small sizes with one reset per run.
+  It does not model the decision register of R45, the core half's late view
+  of the lookup epoch (R48) or the three-flop reset synchronizer of the
+  lookup ports.
   Planted faults 2, 3 and 4 are not caught: the rules they break matter only
   if a crossing restarts alone, which the 16-cycle low wait prevents. With a
   low wait of one cycle the design itself fails the model. The model checks
@@ -240,7 +249,12 @@ Verification
   assignments are not in the figure.
 - The netlist smoke test takes the domain resets as released 1 us after reset
   and lock, uses block RAM and PLL models written here (the PLL ignores
-  phases), and reads zero for some testbench figures on the netlist.
+  phases), and reads zero for some testbench figures on the netlist. It had
+  not been run since the netlist became hierarchical and the testbench gained
+  the MDIO PHY model, and is not part of CI, so the per-variant top level
+  (R49) went unseen until `make full`.
+- The unit testbenches (`tb/unit/*`) are not part of CI; they were run by hand
+  on the commits named in the design review rows.
 - The testbench forces the parser's `rx_ready` and mac_port's receive reset in
   some cases. The scoreboard matches frames greedily by bytes, so the
   generator refuses cases in which two ingress ports send identical bytes to
