@@ -146,8 +146,7 @@ where a budget or a report is wrong.
        block again once (723606b). Only ``u_host.lock`` changed. Both
        variants then bound all 65,321 shell cells on the new lock with no
        locked cell moved, on seeds 1 to 4, and every clock met its target
-       with no hold violation in every run that finished
-       (``runs/pnr_fifth.md``).
+       with no hold violation in all eight runs (``runs/pnr_fifth.md``).
    * - R17
      - 'terminate' on a label above the bottom of the stack had no defined
        result and no defined strip length.

@@ -152,14 +152,14 @@ the FPGA pads, which the routed design must show.
 =====================================  ==============  ==========================
 Turnaround figure                      Bound           Routed
 =====================================  ==============  ==========================
-t_oe, largest DQ bit                   below 7.5 ns    5.21 ns to the buffer's T
-                                                       input, 2.76 ns smallest
+t_oe, largest DQ bit                   below 7.5 ns    5.56 ns to the buffer's T
+                                                       input, 2.74 ns smallest
 =====================================  ==============  ==========================
 
 The routed figure runs from the ``dq_drive`` flop to the T input of each DQ
-buffer (the same three runs, largest 5.21 ns in direct seed 1). The buffer's
+buffer (the same three runs, largest 5.56 ns in direct seed 3). The buffer's
 own enable-to-pad delay is not in nextpnr's model and is assumed to fit in
-the remaining 2.3 ns.
+the remaining 1.9 ns.
 
 The cost is one SRAM cycle more per host write, three in all. At the SPI
 maximum of 156 K words/s that is 0.47 M cycles/s, against 71.4 M reads/s of
@@ -180,8 +180,7 @@ figures below cover three routed runs, the hashed variant on seed 1 and the
 direct variant on seeds 1 and 2 (run record "Crossings and I/O routes"), made
 before the shell lock. The SRAM figures above and the MISO and MDIO figures of
 the run record "Fifth place and route" come from the locked runs, where the
-MISO enable route is 3.05 to 3.20 ns and the MDIO enable routes 7.86 to
-9.20 ns. The other pin figures were not read again from the locked runs.
+MISO enable route is 3.05 ns and the MDIO enable routes 7.42 to 10.11 ns. The other pin figures were not read again from the locked runs.
 
 RGMII receive budget
 ~~~~~~~~~~~~~~~~~~~~

@@ -44,14 +44,15 @@ stages rerun only when the content of their inputs changes.
 
 Figures come from these runs, each named again where it is used:
 
-- CI: `.ci/run` on a fresh clone of commit b87d54d with an empty HOME
+- CI: `.ci/run` on a fresh clone of commit b6890f8 with an empty HOME
   (`runs/ci.md`).
-- Full-size: `make full` at c399117, the RTL of aec9ffb, which placed and
-  routed seven of the eight runs, ran the full-length cases, coverage and the
-  four-state run; direct seed 3 ran by `make pnr-direct SEED=3` at 3a598ba
-  (same RTL, lock and scripts) after a race between parallel runs stopped it
-  there (`runs/pnr_fifth.md`). The netlist smoke test ran at b87d54d.
-- Synthesis: `make synth` at aec9ffb.
+- Full-size: `make full` at c399117 (RTL of aec9ffb) for the four hashed
+  runs, the full-length cases, coverage and the four-state run; the four
+  direct runs, their checks and the netlist smoke test at c5c458b, after the
+  per-variant top level (design review R49), which left the hashed netlist
+  byte for byte the same (`runs/pnr_fifth.md`).
+- Synthesis: `make synth` at c5c458b.
+- Out of context: `make ooc` and `flow/ooc/run.sh` at c5c458b.
 
 ### Met
 
@@ -62,10 +63,10 @@ Figures come from these runs, each named again where it is used:
   (`make shell-names`).
 - Every clock meets its target in both variants on all four seeds, placed and
   routed on one locked shell placement, with no hold violation in nextpnr's
-  model: core_clk 138.52 to 144.82 MHz (direct) and 137.31 to 144.38 MHz
-  (hashed) against 125 MHz, lookup_clk 133.69 to 150.24 MHz against 93.75,
+  model: core_clk 139.88 to 144.15 MHz (direct) and 137.31 to 144.38 MHz
+  (hashed) against 125 MHz, lookup_clk 133.69 to 141.18 MHz against 93.75,
   reg_clk 142.61 to 155.45 MHz against 50, and every rgmii_rxc 195.01 to
-  256.15 MHz against 125 (`runs/pnr_fifth.md`). Every run bound all 65,321
+  247.16 MHz against 125 (`runs/pnr_fifth.md`). Every run bound all 65,321
   shell cells from `constraints/shell_lock` and moved none, and a bitstream
   was packed from each run.
 - The shell was placed once (`make shell`) and a host block fix was placed
@@ -77,12 +78,12 @@ Figures come from these runs, each named again where it is used:
   in `runs/crossings_locked_*_s1.tsv`).
 - SRAM capture on the routed design: 0.35 ns hold and 3.65 ns setup margin
   with nextpnr's zero clock skew, and the DQ output enable reaches its buffers
-  within 5.21 ns against the 7.5 ns turnaround bound (interface document).
+  within 5.56 ns against the 7.5 ns turnaround bound (interface document).
 - The self-checking top-level testbench passes every CI case against the
   bit-exact model: 37 of 37 direct and 39 of 39 hashed runs.
 - Idle latency, last FCS bit in to first destination-address bit out, minimum
   frames with seven labels: 1846.4 ns (direct) and 1918.4 ns (hashed), against
-  2 us (`latency_idle_*` in CI at b87d54d).
+  2 us (`latency_idle_*` in CI at b6890f8).
 - Full-length runs (`make full` at c399117): all eight ports at line rate in
   both directions with minimum frames and three-label stacks, 11.90 Mpps in
   and out with no loss, 71.43 M SRAM reads/s in the hashed variant, the
@@ -90,6 +91,8 @@ Figures come from these runs, each named again where it is used:
   at 98.93 % bus use, `full_max_length` and `full_rx_clock_ppm`.
 - Line coverage of the RTL by the CI cases, both variants merged: 99.0 % of
   procedural lines (`make coverage` within `make full` at c399117).
+- Netlist smoke test: `smoke_short` passes on the synthesized netlist of both
+  variants with the ECP5 cell models (`make netlist-smoke` at c5c458b).
 - Four-state run: no unknown control output after reset in either variant
   (`make fourstate`, in CI and in `make full`).
 - The planted faults are caught: four RTL faults and one constraint fault
@@ -98,16 +101,17 @@ Figures come from these runs, each named again where it is used:
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
-- `make model` passes both Murphi models at three pipeline sizes
-  (`runs/model_checking.md`), and the model's unit tests pass.
+- `make model` passes both Murphi models at three pipeline sizes (again at
+  b6890f8, 137 s), and the model's unit tests pass; the pipeline model is
+  written from the RTL of bd28ce3 (`runs/model_checking.md`).
 
 ### Open
 
-- The direct variant's four locked runs are being repeated on the per-variant
-  top level (design review R49); the direct figures above come from the runs
-  before that fix, whose netlist differed only in the constant that the
-  VERSION register reads.
-- The netlist smoke test on the fixed netlists has not finished.
+- `make full` has not completed every part in one pass on the final commit
+  (see the known issues); its parts were run as listed above.
+- egress_block misses its one-third margin out of context (146.97 MHz
+  against 166 on the one seed that placed), although it meets core_clk in
+  every full-design run (see the known issues).
 
 ## Known issues
 
@@ -135,7 +139,7 @@ Timing and implementation
 - `make full` has not yet completed all eight runs in one pass. In its last
   pass direct seed 3 stopped before placement on a race that parallel runs had
   on the direct netlist (since fixed), and the direct runs were then repeated
-  by `make pnr-direct` after the top level became per-variant (design review
+  with the same targets after the top level became per-variant (design review
   R49).
 - A small change inside one unit renames about a quarter of that unit's cells
   (743 of 3,248 in the host block fix), so its lock must be rewritten with
@@ -153,18 +157,22 @@ Timing and implementation
   and cannot tell whether a multi-bit value through `sync_bits` is a gray
   code. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
-- The DQ output-enable figure (5.21 ns) ends at the buffer's T input; the
-  buffer's enable-to-pad delay is not modelled and is assumed below 2.3 ns.
+- The DQ output-enable figure (5.56 ns) ends at the buffer's T input; the
+  buffer's enable-to-pad delay is not modelled and is assumed below 1.9 ns.
   The MDIO and RGMII pin figures of the interface document were not read
   again from the locked runs.
 - The path report compares only its worst path with nextpnr's, models no
   clock skew and counts the units where a path starts and ends, not those it
   crosses.
-- Out of context at c5c458b, seed 1: ingress_block meets its one-third
-  margin by 0.02 ns (166.47 MHz against 166); mac_port, both lookup engines,
-  sram_ctrl and host_block meet it with room; the egress_block placer did not
-  converge on seed 1 (block RAM overlap), as on earlier commits, and seeds 2
-  and 3 are still running.
+- Out of context at c5c458b: egress_block misses its one-third margin
+  (146.97 MHz against 166 on seed 3, from `admit_valid` through the
+  statistics pick into the new per-bank address enables, 5 LUTs, 5.5 ns of
+  routing), and its placer did not converge on seeds 1 and 2 (block RAM
+  overlap). ingress_block meets the margin by 0.02 ns (166.47 MHz, seed 1).
+  mac_port (220.31 MHz core_clk), lookup_top (190.15 and 196.54 MHz core_clk,
+  145.12 and 145.01 MHz lookup_clk), sram_ctrl (226.40 MHz) and host_block
+  (181.72 MHz) meet it on seed 1. In the full design core_clk meets 125 MHz
+  with 0.72 ns or more in every locked run.
 - Lint waives two warnings in `flow/lint.vlt`: SYNCASYNCNET on the reset
   synchronizer's output copies, because some consumers also sample their
   reset as data through a synchronizer, and UNUSEDSIGNAL on the top level's

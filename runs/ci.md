@@ -1,3 +1,31 @@
+# CI run at b6890f8
+
+`.ci/run` on a fresh clone of b6890f8 with an empty HOME, beside four place
+and route runs, took 12 min 29 s. All eleven stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 13 | Verilator `-Wall`, both variants, with the waivers of `flow/lint.vlt` |
+| model-test | pass | 133 | 86 model unit tests |
+| cases-check | pass | 119 | hash package and cases match their generators |
+| pins | pass | 0 | 169 port bits placed |
+| flow-checks | pass | 135 | 29 tests: hold, timing, crossing and path checks fail on their probes and doctored reports |
+| tb-direct | pass | 490 | 37 of 37 cases, no known misses, `latency_idle_direct` 1846.4 ns |
+| tb-hashed | pass | 519 | 39 of 39 cases, no known misses, `latency_idle_hashed` 1918.4 ns |
+| pack-direct | pass | 568 | 34,830 LUT4 equivalents, 31,566 FF, 120 EBR; tristate enables; packing |
+| pack-hashed | pass | 583 | 35,749 LUT4 equivalents, 31,782 FF, 120 EBR |
+| mutants | pass | 748 | baseline from the testbench stages; faults 1, 4, 5, 6 and 7 caught |
+| fourstate | pass | 572 | no unknown control output after reset in either variant |
+
+The run before it, at c5c458b, passed ten stages and failed lint: the new
+copies of the reset synchronizer's last stage carried the SYNCASYNCNET warning
+that the old waivers had held at their consumers, and the top level's
+`core_rst_n` became a testbench-only name. `flow/lint.vlt` now waives both
+with their reasons.
+
+Not run in CI: `make model`, the unit testbenches, the full-length cases,
+place and route, the netlist smoke test and the out-of-context runs.
+
 # CI run at c611fe9
 
 `.ci/run` ran on a fresh clone of commit c611fe9 with an empty HOME, as CI
