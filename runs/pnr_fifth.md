@@ -109,7 +109,10 @@ shell flip-flops and 94 carry cells, because only LUTs are held to regions.
   `crossings_locked_hashed_s1.tsv`.
 - Bitstreams: `ecppack --compress` packed every run.
 - Path report: `flow/path_report.py` agreed with nextpnr's worst core_clk path
-  in every run and found no failing endpoint.
+  in every run and found no failing endpoint. Every worst core_clk path now
+  ends in the host block, at the staged source MAC (`chosen_mac_high`, six
+  runs) or the descriptor write register (`desc_wr_data`, direct seeds 3 and
+  4), at 6.93 to 7.28 ns.
 - SRAM and pin figures (`flow/crossings.py --io` on direct seeds 1 and 3 and
   hashed seed 1) are in the interface document's budgets: DQ input route
   0.05 ns, DQ output-enable routes 2.74 to 5.56 ns against the 7.5 ns bound,
