@@ -11,6 +11,7 @@ hashed=$([ "$variant" = hashed ] && echo 1 || echo 0)
 top=$unit
 prepare=""
 constraints="--out-of-context --pre-pack flow/ooc/$unit.py"
+placer=static
 out=build/ooc/$unit
 case $unit in
   mac_port)
@@ -18,7 +19,13 @@ case $unit in
     prepare="techmap -autoproc -map flow/ooc/ddr_cells.v" ;;
   lookup_top)
     out=build/ooc/lookup_$variant ;;
-  ingress_block | egress_block) ;;
+  ingress_block) ;;
+  egress_block)
+    # Alone, the static placer leaves this unit's 88 block RAMs overlapping (18.2 %) for
+    # thousands of iterations on every seed tried since the EBR output registers, and on
+    # two of three seeds before them; the heap placer converges. The full design places
+    # the unit with the static placer inside its regions.
+    placer=heap ;;
   sram_ctrl)
     top=sram_ooc; constraints="--lpf constraints/enping.lpf --lpf flow/ooc/$unit.lpf" ;;
   host_block)
@@ -26,6 +33,8 @@ case $unit in
   *)
     echo "unknown unit $unit" >&2; exit 2 ;;
 esac
+# Seeds other than the first get a folder of their own, so seeds can run side by side.
+[ "$seed" = 1 ] || out=${out}_s$seed
 mkdir -p "$out"
 
 # SYNTHESIS
@@ -41,7 +50,7 @@ python3 flow/utilization.py "$out/utilization.txt" || exit 1
 
 # PLACE AND ROUTE
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed "$seed" --ignore-rel-clk \
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer "$placer" --seed "$seed" --ignore-rel-clk \
   --json "$out/$top.json" $constraints \
   --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log" > /dev/null 2>&1 || status=1
 grep -E "^(ERROR|Info: Max frequency)" "$out/nextpnr.log"

@@ -220,6 +220,7 @@ module egress_block
   logic [PORTS-1:0] evt_host_done;
   logic [31:0]      evt_host_value [PORTS];
   logic             evt_start, stat_start, stat_taken, stat_done;
+  logic [11:0]      stat_index;   // registered host index, see HOST READS
 
   // REWRITE COMMITS
   // A commit is staged and written in the next cycle, when the port's reader
@@ -315,7 +316,7 @@ module egress_block
     .st_index,
     .st_bytes,
     .host_read    (stat_start),
-    .host_index   (stat_rd_index),
+    .host_index   (stat_index),
     .host_taken   (stat_taken),
     .host_done    (stat_done),
     .host_packets (stat_rd_packets),
@@ -336,11 +337,21 @@ module egress_block
 
   // HOST READS
   // Requests are registered before they reach the schedulers, because the
-  // host block is placed apart from the counters.
-  logic evt_req, evt_issued, stat_req, stat_issued;
+  // host block is placed apart from the counters. The tunnel read start is a
+  // register of its own, loaded with the value the old three-term start would
+  // have in the next cycle, and the index is registered beside the request:
+  // the host holds the index from a cycle before the request until the
+  // acknowledge. This keeps both off the statistics bank address, which is
+  // the unit's longest path.
+  logic        evt_req, evt_issued, stat_req, stat_issued, stat_start_r;
+  logic        stat_issued_next, stat_ack_next;
 
-  assign evt_start  = evt_req && !evt_issued && !evt_rd_ack;
-  assign stat_start = stat_req && !stat_issued && !stat_rd_ack;
+  assign evt_start        = evt_req && !evt_issued && !evt_rd_ack;
+  assign stat_issued_next = stat_req && (stat_issued || stat_taken);
+  assign stat_ack_next    = stat_req && (stat_rd_ack || stat_done);
+  assign stat_start       = stat_start_r;
+
+  always_ff @(posedge clk) stat_index <= stat_rd_index;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -351,14 +362,16 @@ module egress_block
       stat_req    <= 1'b0;
       stat_issued <= 1'b0;
       stat_rd_ack <= 1'b0;
+      stat_start_r <= 1'b0;
     end else begin
       evt_req     <= evt_rd_req;
       evt_issued  <= evt_req && (evt_issued || evt_start);
       evt_rd_ack  <= evt_req && (evt_rd_ack || evt_host_done != '0);
       if (evt_host_done != '0) evt_rd_data <= evt_host_value[evt_rd_addr[7:5]];
       stat_req    <= stat_rd_req;
-      stat_issued <= stat_req && (stat_issued || stat_taken);
-      stat_rd_ack <= stat_req && (stat_rd_ack || stat_done);
+      stat_issued <= stat_issued_next;
+      stat_rd_ack <= stat_ack_next;
+      stat_start_r <= stat_rd_req && !stat_issued_next && !stat_ack_next;
     end
 
 `ifndef SYNTHESIS
@@ -366,6 +379,12 @@ module egress_block
   always_ff @(posedge clk)
     if ((staged_write & rewrite_reading) != '0)
       $error("egress_block: rewrite commit in a cycle that reads the table");
+
+  // The tunnel read index is registered beside the request, which holds only
+  // if the host keeps the index while the request stays high.
+  always_ff @(posedge clk)
+    if (stat_req && stat_rd_req && stat_rd_index != stat_index)
+      $error("egress_block: tunnel read index changed during a read");
 `endif
 
 endmodule

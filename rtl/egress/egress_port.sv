@@ -38,7 +38,11 @@ module egress_port
 );
 
   localparam int QUEUE_WORDS = 1536;
-  localparam int DESC_DEPTH  = 256;  // one EBR, above the 192 minimum frames that fit in the queue
+  localparam int DESC_DEPTH  = 256;  // half an EBR, above the 192 minimum frames that fit in the queue
+
+  if ($clog2(DESC_DEPTH) != 8) begin : bad_desc_depth
+    $error("egress_port: the descriptor pointers are 8 bits wide");
+  end
 
   typedef struct packed {
     logic [10:0] length;
@@ -97,23 +101,31 @@ module egress_port
     end
 
   // QUEUE MEMORY
-  // Three banks of 512 words, read in every cycle and registered before the
-  // bank select, because the block RAM clock-to-output delay leaves no room
-  // for logic. Only the word read in a FILL cycle is used, and it is never the
-  // word being written, so read and write collisions are left undefined.
+  // Three banks of 512 words, read in every cycle. The read data comes from
+  // the EBR output register (ebr_ram), because the array clock-to-output
+  // delay leaves no room for logic or a long route, and the banks are
+  // selected after it. Only the word read in a FILL or DISCARD cycle is used,
+  // and it is never the word being written.
   logic [63:0] bank_word [3];
   logic [63:0] queue_word;
   logic [1:0]  read_bank, word_bank;
 
   for (genvar b = 0; b < 3; b++) begin : g_bank
-    (* no_rw_check *) logic [63:0] words [512];
-    logic [63:0] read_data;
+    /* verilator lint_off UNUSEDSIGNAL */  // padding to the EBR width
+    logic [71:0] read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk) begin
-      if (write_valid && write_address[10:9] == 2'(b)) words[write_address[8:0]] <= write_data;
-      read_data    <= words[read_address[8:0]];
-      bank_word[b] <= read_data;
-    end
+    ebr_ram #(.WIDTH(72)) u_words (
+      .clk   (clk),
+      .we    (write_valid && write_address[10:9] == 2'(b)),
+      .waddr (write_address[8:0]),
+      .wdata ({8'd0, write_data}),
+      .re    (read_word && read_address[10:9] == 2'(b)),
+      .raddr (read_address[8:0]),
+      .rdata (read_data)
+    );
+
+    assign bank_word[b] = read_data[63:0];
   end
 
   always_ff @(posedge clk) begin
@@ -126,15 +138,29 @@ module egress_port
   // DESCRIPTOR QUEUE
   // Admission counts words only. A bus frame is at least 60 bytes (8 words), so
   // no more than 192 descriptors can wait and the queue needs no full check.
-  (* no_rw_check *) queued_frame_t descs [DESC_DEPTH];
-  queued_frame_t head, head_hold;
+  queued_frame_t head_hold;
   logic [7:0]    desc_write, desc_read, desc_read_next, desc_written;
   logic          desc_ready;
 
-  always_ff @(posedge clk)
-    if (desc_push)
-      descs[desc_write] <= {desc_in.length, desc_in.strip, desc_in.rewrite_index, desc_in.tc,
-                            desc_in.fence_gen, desc_ipv4, desc_ipv6};
+  // Only 256 of the 512 words are used. A read of the entry being written
+  // returns undefined data, which the ready flag below never lets the reader
+  // take, so the read is not marked as used.
+  /* verilator lint_off UNUSEDSIGNAL */  // padding to the EBR width
+  logic [35:0] desc_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ebr_ram #(.WIDTH(36)) u_descs (
+    .clk   (clk),
+    .we    (desc_push),
+    .waddr ({1'b0, desc_write}),
+    .wdata ({4'd0, desc_in.length, desc_in.strip, desc_in.rewrite_index, desc_in.tc,
+             desc_in.fence_gen, desc_ipv4, desc_ipv6}),
+    .re    (1'b0),
+    .raddr ({1'b0, desc_pop ? desc_read_next : desc_read}),
+    .rdata (desc_word)
+  );
+
+  assign head_hold = queued_frame_t'(desc_word[31:0]);
 
   // A descriptor is ready two cycles after its write: one because a read of the
   // entry being written returns undefined data, one for the held copy below. The
@@ -158,36 +184,36 @@ module egress_port
     end
 
   // The head is read from block RAM a cycle ahead, at the next entry when a pop
-  // is taken, and held in a register beside the RAM. The reader and the rewrite
-  // table address take the held copy, because the block RAM clock-to-output
-  // leaves no time for a long route. The copy is one cycle behind the RAM, as the
+  // is taken, and held in the EBR output register. The reader and the rewrite
+  // table address take the held copy, because the array clock-to-output leaves
+  // no time for a long route. The copy is one cycle behind the array, as the
   // ready flag is, and a pop is at least four cycles after the one before, so
   // the copy has caught up by then.
-  always_ff @(posedge clk) begin
-    head      <= descs[desc_pop ? desc_read_next : desc_read];
-    head_hold <= head;
-  end
 
   assign desc_pop = state == IDLE && desc_ready && !rewrite_write;
 
   // REWRITE TABLE
   // The table is read in every cycle, but only the read in the cycle that pops
   // a descriptor is used. A commit takes priority and delays the pop by a cycle,
-  // so the write enable comes straight from a register. The entry is held for a
-  // cycle (LOAD) before the reader uses it, because the block RAM clock-to-output
-  // delay leaves too little time to reach the reader registers.
-  (* no_rw_check *) rewrite_entry_t rewrites [REWRITE_ENTRIES];
+  // so the write enable comes straight from a register. The entry is held in
+  // the EBR output register for a cycle (LOAD) before the reader uses it,
+  // because the array clock-to-output delay leaves too little time to reach
+  // the reader registers.
   /* verilator lint_off UNUSEDSIGNAL */  // spare bits
-  rewrite_entry_t entry, entry_hold;
+  rewrite_entry_t entry_hold;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign rewrite_reading = desc_pop;
 
-  always_ff @(posedge clk) begin
-    if (rewrite_write)   rewrites[rewrite_index] <= rewrite_data;
-    entry      <= rewrites[head_hold.rewrite_index];
-    entry_hold <= entry;
-  end
+  ebr_ram #(.WIDTH($bits(rewrite_entry_t))) u_rewrites (
+    .clk   (clk),
+    .we    (rewrite_write),
+    .waddr (rewrite_index),
+    .wdata (rewrite_data),
+    .re    (desc_pop),
+    .raddr (head_hold.rewrite_index),
+    .rdata (entry_hold)
+  );
 
   // FRAME IN PROGRESS
   /* verilator lint_off UNUSEDSIGNAL */  // rewrite index is taken from the held head

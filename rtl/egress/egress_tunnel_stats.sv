@@ -76,9 +76,12 @@ module egress_tunnel_stats (
   assign select_bytes  = admit_valid ? admit_bytes : host_read ? 11'd0 : stream_bytes[0];
 
   // READ ADDRESS
-  // The selection is registered before it addresses the banks, and each bank
-  // has its own address copy, loaded only for its own operations, so the copies
-  // stay apart in synthesis and each can sit beside its block RAMs.
+  // The selection is registered before it addresses the banks, and each of
+  // the eight banks has its own address copy so that each can sit beside its
+  // block RAMs. The copies load the selected index in every cycle with no
+  // enable: a bank's read is used only for an operation of its own bank, so
+  // the address it holds in other cycles does not matter. keep stops
+  // synthesis from merging the copies into one.
   typedef struct packed {
     logic        valid;
     logic [11:0] index;
@@ -88,39 +91,37 @@ module egress_tunnel_stats (
   } operation_t;
 
   operation_t select_op;
-  logic [9:0] bank_address [4];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) select_op <= '0;
     else        select_op <= {select_valid, select_index, select_packet, select_bytes, host_taken};
 
-  always_ff @(posedge clk)
-    for (int b = 0; b < 4; b++)
-      if (select_valid && select_index[11:10] == 2'(b)) bank_address[b] <= select_index[9:0];
-
   // BANKS
-  // Each bank output is registered before the bank select, because the block
-  // RAM clock-to-output delay leaves no room for a multiplexer at 166 MHz.
-  tally_t      bank_tally [4];
+  // Eight banks of 512 counters, each an ebr_ram whose read data comes from
+  // the EBR output register, two cycles after the address, so the array
+  // clock-to-output delay is kept out of the bank select. A read that meets a
+  // write of its counter is replaced by forwarding below, so no read is marked
+  // as used for the collision check.
+  tally_t      bank_tally [8];
   tally_t      write_tally;
   logic        write_valid;
   logic [11:0] write_index;
 
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    // A read that meets a write of its counter is replaced by forwarding.
-    (* no_rw_check *) tally_t tallies [1024];
-    tally_t read_tally;
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    (* keep = "true" *) logic [8:0] address;
 
-`ifndef SYNTHESIS
-    // Configured memories start at zero, and simulation must match.
-    initial for (int i = 0; i < 1024; i++) tallies[i] = '0;
-`endif
+    (* keep = "true" *)
+    always_ff @(posedge clk) address <= select_index[8:0];
 
-    always_ff @(posedge clk) begin
-      if (write_valid && write_index[11:10] == 2'(b)) tallies[write_index[9:0]] <= write_tally;
-      read_tally    <= tallies[bank_address[b]];
-      bank_tally[b] <= read_tally;
-    end
+    ebr_ram #(.WIDTH($bits(tally_t))) u_tallies (
+      .clk   (clk),
+      .we    (write_valid && write_index[11:9] == 3'(b)),
+      .waddr (write_index[8:0]),
+      .wdata (write_tally),
+      .re    (1'b0),
+      .raddr (address),
+      .rdata (bank_tally[b])
+    );
   end
 
   // PIPELINE
@@ -169,7 +170,7 @@ module egress_tunnel_stats (
     if      (held_match[0]) held_tally <= sum_tally[0];
     else if (held_match[1]) held_tally <= sum_tally[1];
     else if (held_match[2]) held_tally <= sum_tally[2];
-    else                    held_tally <= bank_tally[bank_op.index[11:10]];
+    else                    held_tally <= bank_tally[bank_op.index[11:9]];
 
     sum_tally[0] <= sum;
     sum_tally[1] <= sum_tally[0];

@@ -106,7 +106,7 @@ module ingress_port
     write_data <= buffer_data;
   end
 
-  ingress_ram #(.WIDTH($bits(beat_t))) u_buffer (
+  ebr_ram #(.WIDTH($bits(beat_t))) u_buffer (
     .clk   (clk),
     .we    (write_enable),
     .waddr (write_addr),
@@ -197,7 +197,7 @@ module ingress_port
   logic [IMP_AW-1:0] imp_addr;
   logic [35:0]       imp_data;
 
-  ingress_ram #(.WIDTH(36)) u_imposition (
+  ebr_ram #(.WIDTH(36)) u_imposition (
     .clk   (clk),
     .we    (imp_we),
     .waddr (imp_waddr),

@@ -1,7 +1,7 @@
 ROOT    := ../../..
 BUILD   := $(ROOT)/build/egress
 RTL_DIR ?= $(ROOT)/rtl/egress
-RTL     := $(ROOT)/rtl/common/mpls_pkg.sv $(RTL_DIR)/egress_block.sv $(RTL_DIR)/egress_port.sv \
+RTL     := $(ROOT)/rtl/common/mpls_pkg.sv $(ROOT)/rtl/common/ebr_ram.sv $(RTL_DIR)/egress_block.sv $(RTL_DIR)/egress_port.sv \
            $(RTL_DIR)/egress_event_counters.sv $(RTL_DIR)/egress_tunnel_stats.sv $(RTL_DIR)/egress_drain_fence.sv
 SIM     ?= $(BUILD)/sim
 TEST    ?= all

@@ -1030,7 +1030,7 @@ module egress_tb;
         end
       join
       repeat (4) @(posedge clk);
-      seen = dut.g_port[3].u_port.rewrites[40];
+      seen = dut.g_port[3].u_port.u_rewrites.memory[40];
       if (accepted_at >= 0) begin
         accepted_count++;
         if (seen !== new_entry)

@@ -6,7 +6,7 @@ out=${OUT:-$root/build/ingress/tb}
 mkdir -p "$out"
 
 unit=${RTL_DIR:-$root/rtl/ingress}
-rtl="$root/rtl/common/mpls_pkg.sv $unit/ingress_pkg.sv $unit/ingress_fifo.sv $unit/ingress_ram.sv $unit/ingress_parser.sv
+rtl="$root/rtl/common/mpls_pkg.sv $unit/ingress_pkg.sv $unit/ingress_fifo.sv $root/rtl/common/ebr_ram.sv $unit/ingress_parser.sv
   $unit/ingress_release.sv $unit/ingress_events.sv $unit/ingress_port.sv $unit/ingress_bus.sv $unit/ingress_block.sv"
 
 verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style --top-module tb_ingress \

@@ -27,14 +27,14 @@ module PDPW16KD #(
 endmodule
 `endif
 
-module ingress_ram #(
+module ebr_ram #(
   parameter int WIDTH = 72         // a multiple of 36
 ) (
   input  logic             clk,
   input  logic             we,
   input  logic [8:0]       waddr,
   input  logic [WIDTH-1:0] wdata,
-  input  logic             re,      // checked in simulation only
+  input  logic             re,      // the read is used; checked in simulation only
   input  logic [8:0]       raddr,
   output logic [WIDTH-1:0] rdata   // two cycles after raddr
 );
@@ -42,7 +42,7 @@ module ingress_ram #(
   localparam int SLICES = WIDTH / 36;
 
   if (WIDTH != 36 * SLICES) begin : bad_width
-    $error("ingress_ram: WIDTH must be a multiple of 36");
+    $error("ebr_ram: WIDTH must be a multiple of 36");
   end
 
 `ifdef SYNTHESIS
@@ -52,8 +52,9 @@ module ingress_ram #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // The output register is placed in the EBR, which keeps the 4.3 ns clock to
-  // output of the array latch out of the fabric paths. Every user keeps its
-  // reads and writes on different addresses, so no collision logic is built.
+  // output of the array latch out of the fabric paths. Every user keeps the
+  // reads it uses (re) and its writes on different addresses, so no collision
+  // logic is built.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic [35:0] di, dout;
 
@@ -105,7 +106,7 @@ module ingress_ram #(
 
   // The EBR returns undefined data when one address is written and read in the same cycle
   always_ff @(posedge clk)
-    if (we && re && waddr == raddr) $error("ingress_ram: read and write of word %0d in one cycle", waddr);
+    if (we && re && waddr == raddr) $error("ebr_ram: read and write of word %0d in one cycle", waddr);
 `endif
 
 endmodule
