@@ -169,6 +169,52 @@ def read_lock(folder):
     return sites
 
 
+# Memory name of a block RAM cell, the same for a Yosys-mapped memory ("mem.0.1") and an
+# ebr_ram instance ("u_mem.g_slice[1].ram" or "u_mem.g_deep_slice[1].ram").
+MAPPED_RAM = re.compile(r"^(.*?)\.(\w+)\.0\.(\d+)$")
+EBR_RAM = re.compile(r"^(.*?)\.u_(\w+)\.g_(?:deep_)?slice\[(\d+)\]\.ram$")
+
+
+def memory_name(key):
+    match = EBR_RAM.match(key) or MAPPED_RAM.match(key)
+    return f"{match[1]}.{match[2]}.{match[3]}" if match else key
+
+
+def ram_group(key):
+    match = BLOCK_PORT.match(key)
+    return match[0] if match else unit_of(key)
+
+
+def assign_block_ram(ctx, keys, sites, free_unit):
+    """Bind every block RAM of the free unit to a site its old lock gave the unit's block RAMs."""
+    old = {memory_name(key): bel for key, (unit, bel) in sites.items()
+           if unit == free_unit and "/EBR" in bel}
+    cells = []
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and key_unit(keys[name]) == free_unit and cell.bel is None:
+            cells.append((keys[name], cell))
+    cells.sort(key=lambda item: item[0])
+    assigned, waiting = {}, []
+    for key, cell in cells:
+        bel = old.pop(memory_name(key), None)
+        if bel is None:
+            waiting.append((key, cell))
+        else:
+            assigned[key] = (cell, bel)
+    # Memories that changed name take the sites left in their port group, in name order
+    left = sorted(old.items())
+    for key, cell in waiting:
+        group = [item for item in left if ram_group(item[0]) == ram_group(key)] or left
+        if not group:
+            raise RuntimeError(f"no block RAM site left in the old lock of {free_unit} for {key}")
+        item = group[0]
+        left.remove(item)
+        assigned[key] = (cell, item[1])
+    for key, (cell, bel) in assigned.items():
+        cell.setAttr("BEL", bel)
+    return {key: bel for key, (cell, bel) in assigned.items()}
+
+
 def apply(ctx):
     # FLOORPLAN_FREE names a shell unit placed again, FLOORPLAN_VARIANT the units never locked
     out = os.environ["FLOORPLAN_OUT"]
@@ -226,6 +272,13 @@ def apply(ctx):
         cell.setAttr("BEL", bel)
         bound[unit] = bound.get(unit, 0) + 1
 
+    # BLOCK RAM OF THE UNIT PLACED AGAIN
+    # The static placer of 0.11.1 did not legalise the egress block's block RAMs when that unit
+    # alone was placed again (overlap stuck at 25 % after 1,000 iterations), so the block RAMs of
+    # the free unit are given sites here: each takes the site its memory had in the unit's old
+    # lock, matched by memory name, then by port group and name order.
+    ebr_sites = assign_block_ram(ctx, keys, sites, free_unit) if lock_folder and free_unit else {}
+
     # PAIRED LUTS AND FLIP-FLOPS
     # The packer pairs a flip-flop with the LUT that drives its DI, and the placers move the pair
     # as one cluster. Where one half is locked and the other belongs to an unlocked unit, the
@@ -274,7 +327,7 @@ def apply(ctx):
         ctx.constrainCellToRegion(name, region)
         constrained[name] = region
 
-    json.dump({"regions": REGIONS, "constrained": constrained, "keys": keys,
+    json.dump({"regions": REGIONS, "constrained": constrained, "keys": keys, "block_ram": ebr_sites,
                "lock": lock_folder, "free": free_unit, "variant_units": sorted(variant_units),
                "bound": bound, "total": total, "missing": missing, "paired": paired,
                "pair_conflicts": pair_conflicts},
@@ -285,6 +338,8 @@ def apply(ctx):
         lines += [f"variant unit {unit}: placed in its regions, not locked" for unit in sorted(variant_units)]
         if free_unit:
             lines.append(f"free unit {free_unit}: placed in its regions, not locked")
+        if free_unit:
+            lines.append(f"free unit {free_unit}: {len(ebr_sites)} block RAMs on the sites of its old lock")
         lines.append(f"unlocked cells held beside a locked pair half: {len(paired)}")
         lines.append(f"pairs that cannot be held: {len(pair_conflicts)}")
         lines += [f"pair conflict: {line}" for line in pair_conflicts[:20]]

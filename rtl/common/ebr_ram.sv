@@ -1,4 +1,5 @@
-// Simple dual-port block RAM of 512 words with the read data in the EBR output register.
+// Simple dual-port block RAM of 512 or 1024 words with the read data in the EBR output register.
+// 512 words take PDPW16KD slices of 36 bits, 1024 words DP16KD slices of 18 bits.
 
 `ifdef SYNTHESIS
 (* blackbox *)
@@ -25,24 +26,59 @@ module PDPW16KD #(
   output logic DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0
 );
 endmodule
+
+(* blackbox *)
+module DP16KD #(
+  parameter int    DATA_WIDTH_A        = 18,
+  parameter int    DATA_WIDTH_B        = 18,
+  parameter string REGMODE_A           = "NOREG",
+  parameter string REGMODE_B           = "NOREG",
+  parameter string RESETMODE           = "SYNC",
+  parameter string ASYNC_RESET_RELEASE = "SYNC",
+  parameter string CSDECODE_A          = "0b000",
+  parameter string CSDECODE_B          = "0b000",
+  parameter string WRITEMODE_A         = "NORMAL",
+  parameter string WRITEMODE_B         = "NORMAL",
+  parameter string GSR                 = "ENABLED"
+) (
+  input  logic DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+  input  logic DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  logic ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  logic CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+  output logic DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+  output logic DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  input  logic DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+  input  logic DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  logic ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  logic CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+  output logic DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+  output logic DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+endmodule
 `endif
 
 module ebr_ram #(
-  parameter int WIDTH = 72         // a multiple of 36
+  parameter int WIDTH = 72,        // a multiple of 36 for 512 words, of 18 for 1024
+  parameter int DEPTH = 512,       // 512 or 1024
+  localparam int AW   = $clog2(DEPTH)
 ) (
   input  logic             clk,
   input  logic             we,
-  input  logic [8:0]       waddr,
+  input  logic [AW-1:0]    waddr,
   input  logic [WIDTH-1:0] wdata,
   input  logic             re,      // the read is used; checked in simulation only
-  input  logic [8:0]       raddr,
+  input  logic [AW-1:0]    raddr,
   output logic [WIDTH-1:0] rdata   // two cycles after raddr
 );
 
-  localparam int SLICES = WIDTH / 36;
+  localparam int SLICE_WIDTH = DEPTH == 512 ? 36 : 18;
+  localparam int SLICES      = WIDTH / SLICE_WIDTH;
 
-  if (WIDTH != 36 * SLICES) begin : bad_width
-    $error("ebr_ram: WIDTH must be a multiple of 36");
+  if (DEPTH != 512 && DEPTH != 1024) begin : bad_depth
+    $error("ebr_ram: DEPTH must be 512 or 1024");
+  end
+  if (WIDTH != SLICE_WIDTH * SLICES) begin : bad_width
+    $error("ebr_ram: WIDTH must be a multiple of 36 for 512 words and of 18 for 1024");
   end
 
 `ifdef SYNTHESIS
@@ -55,7 +91,9 @@ module ebr_ram #(
   // output of the array latch out of the fabric paths. Every user keeps the
   // reads it uses (re) and its writes on different addresses, so no collision
   // logic is built.
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+  // The slice loops are not nested in a generate block, so the 512-word
+  // instance names stay g_slice[n].ram.
+  for (genvar s = 0; s < (DEPTH == 512 ? SLICES : 0); s++) begin : g_slice
     logic [35:0] di, dout;
 
     assign di = wdata[36*s +: 36];
@@ -91,12 +129,58 @@ module ebr_ram #(
       .DO5(dout[5]), .DO4(dout[4]), .DO3(dout[3]), .DO2(dout[2]), .DO1(dout[1]), .DO0(dout[0])
     );
   end
+
+  // 1024 x 18 per slice: port A writes both bytes (ADA1 and ADA0 are the byte
+  // enables), port B reads into its output register.
+  for (genvar s = 0; s < (DEPTH == 1024 ? SLICES : 0); s++) begin : g_deep_slice
+    logic [17:0] di, dout;
+    logic [9:0]  wa, ra;
+
+    assign di = wdata[18*s +: 18];
+    assign wa = 10'(waddr);
+    assign ra = 10'(raddr);
+    assign rdata[18*s +: 18] = dout;
+
+    DP16KD #(
+      .DATA_WIDTH_A(18),
+      .DATA_WIDTH_B(18),
+      .REGMODE_A   ("NOREG"),
+      .REGMODE_B   ("OUTREG"),
+      .RESETMODE   ("SYNC"),
+      .WRITEMODE_A ("READBEFOREWRITE"),
+      .WRITEMODE_B ("READBEFOREWRITE"),
+      .GSR         ("DISABLED")
+    ) ram (
+      .DIA17(di[17]), .DIA16(di[16]), .DIA15(di[15]), .DIA14(di[14]), .DIA13(di[13]), .DIA12(di[12]),
+      .DIA11(di[11]), .DIA10(di[10]), .DIA9(di[9]), .DIA8(di[8]), .DIA7(di[7]), .DIA6(di[6]),
+      .DIA5(di[5]), .DIA4(di[4]), .DIA3(di[3]), .DIA2(di[2]), .DIA1(di[1]), .DIA0(di[0]),
+      .ADA13(wa[9]), .ADA12(wa[8]), .ADA11(wa[7]), .ADA10(wa[6]), .ADA9(wa[5]), .ADA8(wa[4]),
+      .ADA7(wa[3]), .ADA6(wa[2]), .ADA5(wa[1]), .ADA4(wa[0]),
+      .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+      .CEA(1'b1), .OCEA(1'b1), .CLKA(clk), .WEA(we), .RSTA(1'b0),
+      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+      .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+      .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+      .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+      .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+      .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+      .ADB13(ra[9]), .ADB12(ra[8]), .ADB11(ra[7]), .ADB10(ra[6]), .ADB9(ra[5]), .ADB8(ra[4]),
+      .ADB7(ra[3]), .ADB6(ra[2]), .ADB5(ra[1]), .ADB4(ra[0]),
+      .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+      .CEB(1'b1), .OCEB(1'b1), .CLKB(clk), .WEB(1'b0), .RSTB(1'b0),
+      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+      .DOB17(dout[17]), .DOB16(dout[16]), .DOB15(dout[15]), .DOB14(dout[14]), .DOB13(dout[13]),
+      .DOB12(dout[12]), .DOB11(dout[11]), .DOB10(dout[10]), .DOB9(dout[9]), .DOB8(dout[8]),
+      .DOB7(dout[7]), .DOB6(dout[6]), .DOB5(dout[5]), .DOB4(dout[4]), .DOB3(dout[3]),
+      .DOB2(dout[2]), .DOB1(dout[1]), .DOB0(dout[0])
+    );
+  end
 `else
-  logic [WIDTH-1:0] memory [512];
+  logic [WIDTH-1:0] memory [DEPTH];
   logic [WIDTH-1:0] latch;
 
   // Configured block RAMs start at zero
-  initial for (int i = 0; i < 512; i++) memory[i] = '0;
+  initial for (int i = 0; i < DEPTH; i++) memory[i] = '0;
 
   always_ff @(posedge clk) begin
     if (we) memory[waddr] <= wdata;

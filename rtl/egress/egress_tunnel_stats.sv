@@ -76,12 +76,11 @@ module egress_tunnel_stats (
   assign select_bytes  = admit_valid ? admit_bytes : host_read ? 11'd0 : stream_bytes[0];
 
   // READ ADDRESS
-  // The selection is registered before it addresses the banks, and each of
-  // the eight banks has its own address copy so that each can sit beside its
-  // block RAMs. The copies load the selected index in every cycle with no
-  // enable: a bank's read is used only for an operation of its own bank, so
-  // the address it holds in other cycles does not matter. keep stops
-  // synthesis from merging the copies into one.
+  // The selection is registered before it addresses the banks, and each bank
+  // has its own address copy so that each can sit beside its block RAMs. The
+  // copies load in every cycle, with no enable: a bank's read is used only for
+  // an operation of its own bank, so the address it holds in other cycles does
+  // not matter. keep stops synthesis from merging the copies into one.
   typedef struct packed {
     logic        valid;
     logic [11:0] index;
@@ -97,26 +96,26 @@ module egress_tunnel_stats (
     else        select_op <= {select_valid, select_index, select_packet, select_bytes, host_taken};
 
   // BANKS
-  // Eight banks of 512 counters, each an ebr_ram whose read data comes from
-  // the EBR output register, two cycles after the address, so the array
-  // clock-to-output delay is kept out of the bank select. A read that meets a
+  // Four banks of 1024 counters, each an ebr_ram whose read data comes from the
+  // EBR output register two cycles after the address, so the array
+  // clock-to-output delay is kept off the bank select. A read that meets a
   // write of its counter is replaced by forwarding below, so no read is marked
   // as used for the collision check.
-  tally_t      bank_tally [8];
+  tally_t      bank_tally [4];
   tally_t      write_tally;
   logic        write_valid;
   logic [11:0] write_index;
 
-  for (genvar b = 0; b < 8; b++) begin : g_bank
-    (* keep = "true" *) logic [8:0] address;
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    (* keep = "true" *) logic [9:0] address;
 
     (* keep = "true" *)
-    always_ff @(posedge clk) address <= select_index[8:0];
+    always_ff @(posedge clk) address <= select_index[9:0];
 
-    ebr_ram #(.WIDTH($bits(tally_t))) u_tallies (
+    ebr_ram #(.WIDTH($bits(tally_t)), .DEPTH(1024)) u_tallies (
       .clk   (clk),
-      .we    (write_valid && write_index[11:9] == 3'(b)),
-      .waddr (write_index[8:0]),
+      .we    (write_valid && write_index[11:10] == 2'(b)),
+      .waddr (write_index[9:0]),
       .wdata (write_tally),
       .re    (1'b0),
       .raddr (address),
@@ -170,7 +169,7 @@ module egress_tunnel_stats (
     if      (held_match[0]) held_tally <= sum_tally[0];
     else if (held_match[1]) held_tally <= sum_tally[1];
     else if (held_match[2]) held_tally <= sum_tally[2];
-    else                    held_tally <= bank_tally[bank_op.index[11:9]];
+    else                    held_tally <= bank_tally[bank_op.index[11:10]];
 
     sum_tally[0] <= sum;
     sum_tally[1] <= sum_tally[0];

@@ -116,7 +116,8 @@ endmodule
 
 // BLOCK RAM
 // Only the two shapes that Yosys maps memories to are modelled: 512 x 36 written on port A
-// and read on port B, and 1024 x 18 on two read-write ports that read before they write.
+// and read on port B, and 1024 x 18 on two read-write ports that read before they write,
+// the latter also with the port B output register (ebr_ram).
 // Any other setting, or an initial value, stops the simulation rather than run wrong.
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -217,18 +218,27 @@ module DP16KD (
   wire [35:0] wide_in = {dib, dia};
 
   reg  [8:0]  mem [0:2047];   // 9-bit bytes
-  reg  [17:0] read_a, read_b;
+  reg  [17:0] read_a, read_b, out_b;
   reg  [35:0] read_wide;
   integer     k;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? read_wide[17:0] : read_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? read_wide[35:18] : read_b;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
+    WIDE ? read_wide[35:18] : REGMODE_B == "OUTREG" ? out_b : read_b;
+
+  // Port B output register (1024 x 18 only): loads the array read on every
+  // CLKB edge with OCEB, and RSTB clears it.
+  initial out_b = 18'd0;
+  always @(posedge CLKB or posedge RSTB)
+    if (RSTB) out_b <= 18'd0;
+    else if (OCEB) out_b <= read_b;
 
   initial begin
     if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) ||
           (DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18 && WRITEMODE_A == "READBEFOREWRITE"
            && WRITEMODE_B == "READBEFOREWRITE")) ||
-        REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" ||
+        REGMODE_A != "NOREG" || (REGMODE_B != "NOREG" && !(REGMODE_B == "OUTREG" && !WIDE)) ||
+        CLKAMUX != "CLKA" || CLKBMUX != "CLKB" ||
         CSDECODE_A != "0b000" || CSDECODE_B != "0b000") begin
       $display("DP16KD model: %m uses a setting that is not modelled");
       $finish;

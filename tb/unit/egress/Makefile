@@ -38,7 +38,7 @@ ready: $(BUILD)/egress.json
 timing: $(BUILD)/egress.json
 	mkdir -p $(BUILD)/seed$(SEED)
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-	  --placer static --seed $(SEED) --freq 166 \
+	  --placer heap --seed $(SEED) --freq 166 \
 	  --json $< --report $(BUILD)/seed$(SEED)/report.json --detailed-timing-report \
 	  --log $(BUILD)/seed$(SEED)/nextpnr.log > /dev/null
 	python3 $(ROOT)/flow/timing_summary.py $(BUILD)/seed$(SEED)/report.json --paths 5 --require-met

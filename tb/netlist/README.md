@@ -29,7 +29,7 @@ models, because Verilator keeps the first of two definitions.
 | EHXPLLL | the reference period is measured and the outputs run at the divided VCO frequency from lock, which comes 16 reference edges after start. Phase settings are ignored, so the PLL stands in for the testbench clocks of the RTL runs |
 | IDDRX1F | Q0 is the rising-edge sample and Q1 the following falling-edge sample, both registered at the next rising edge, as in the RTL stand-in |
 | ODDRX1F | D0 and D1 are registered at the rising edge and leave in the high and low half of the clock |
-| DP16KD | the two shapes Yosys maps to: 512 x 36 written on port A with four byte enables and read on port B, and 1024 x 18 on two ports that read before they write. Reads are registered once (NOREG), contents start at zero, and any other setting or an initial value stops the run |
+| DP16KD | the two shapes Yosys maps to: 512 x 36 written on port A with four byte enables and read on port B, and 1024 x 18 on two ports that read before they write. Reads are registered once (NOREG), or twice with the port B output register in the 1024 x 18 shape that `ebr_ram` instantiates; contents start at zero, and any other setting or an initial value stops the run |
 
 ## Probes
 
