@@ -69,6 +69,14 @@ for name, cell in ctx.cells:
         for user in net.users:
             if user.cell is not None and user.cell.bel is not None:
                 anchors.append(position(user.cell.bel))
+    # A flop fed on DI from a placed LUT or carry whose own flop site is taken cannot sit beside
+    # it, so it is fed from its M input instead, which the general routing reaches.
+    if cell.type == "TRELLIS_FF":
+        net = floorplan.net_name(cell, "DI")
+        if net is not None and net.driver.cell is not None and net.driver.cell.bel is not None:
+            floorplan.move_to_m(ctx, cell, net)
+            if not net.driver.cell.name.startswith("$PACKER_"):
+                anchors.insert(0, position(net.driver.cell.bel))
     x, y = anchors[0] if anchors else (64, 48)
     region = record["constrained"].get(name) or floorplan.key_region(record["keys"].get(name, name))
     candidates = sorted((bel for bel, (bx, by) in sites_by_type.get(str(cell.type), [])
