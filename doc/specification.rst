@@ -724,7 +724,8 @@ Egress queue and rewrite
 ------------------------
 
 Each port has a 1536 x 72 egress queue (6 EBR), a 256-entry descriptor queue (1
-EBR) and a 512 x 72 rewrite table (2 EBR). A frame of L bus bytes takes
+EBR) and a 512 x 72 rewrite table (2 EBR), each read through the EBR output
+register, as are the tunnel counters (4 x 1024 x 72, 16 EBR). A frame of L bus bytes takes
 ceil(L / 8) queue words. It is admitted on its first beat only if they fit, and
 is otherwise dropped as EGRESS_FULL on the egress port. The descriptor queue
 cannot fill first, because the words hold at most 192 frames.
@@ -1038,7 +1039,9 @@ every such flop to its M input, which the general routing reaches, as the
 packer does for the other flops of that LUT. For the same reason a flop tied
 to a constant can be packed with the locked constant driver and left unplaced
 by the static placer without a message, and the check binds it to the free
-legal site nearest its loads.
+legal site nearest its loads. A flop left unplaced whose DI comes from a placed
+LUT or carry cell is first moved to its M input, and then bound near that
+driver.
 
 ``flow/floorplan_check.py``
 runs between placement and routing. The static placer can leave a held cell
@@ -1052,7 +1055,11 @@ no longer covers it and both variants stop at the lock count.
 ``make replace-unit UNIT=u_sram`` then places that unit alone again, once,
 inside its own regions with every other shell cell locked, and rewrites only
 its lock file. The other units keep their sites, so both variants are closed
-again without placing the shell from scratch.
+again without placing the shell from scratch. The block RAMs of the unit placed
+again take the sites that its old lock gave them, matched by memory name (a
+memory that changed name takes a site left in its port group), because the
+static placer did not legalise the egress block's 88 block RAMs when that unit
+alone was free (overlap stuck at 25 % after 1,000 iterations).
 
 nextpnr times paths between clocks that it believes related, and the LPF cannot
 declare them false. We therefore exclude every crossing path with

@@ -53,11 +53,36 @@ for name, region in record["constrained"].items():
 # UNPLACED CELLS
 # A flop tied to a constant can be packed with the constant's LUT. When that LUT is locked
 # beside another flop, the static placer leaves the tied flop unplaced without a message, so
-# each such cell is bound to the free legal site nearest to the cells it drives.
+# each such cell is bound to the free legal site nearest to the cells it drives. Logic cells
+# are bound first, so that a flop can then be placed beside the LUT or carry that feeds it.
+def describe(cell):
+    ports = []
+    for item in cell.ports:
+        net = item.second.net
+        driver = None if net is None or net.driver.cell is None else net.driver.cell
+        ports.append(f"{item.first}={'-' if net is None else net.name}"
+                     f"<{'-' if driver is None else driver.name}@{None if driver is None else driver.bel}>")
+    return f"{cell.name} ({cell.type}): " + ", ".join(ports)
+
+
+def bind_first_valid(cell, bels):
+    for bel in bels:
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.bindBel(bel, cell, STRENGTH_WEAK)
+        if ctx.isBelLocationValid(bel, False):
+            return bel
+        ctx.unbindBel(bel)
+    return None
+
+
 unplaced = []
+waiting = []
 for name, cell in ctx.cells:
-    if cell.bel is not None:
-        continue
+    if cell.bel is None:
+        waiting.append((str(cell.type) == "TRELLIS_FF", str(name)))
+for _, name in sorted(waiting):
+    cell = ctx.cells[name]
     if not sites_by_type:
         for bel in ctx.getBels():
             sites_by_type.setdefault(str(ctx.getBelType(bel)), []).append((bel, position(bel)))
@@ -69,27 +94,37 @@ for name, cell in ctx.cells:
         for user in net.users:
             if user.cell is not None and user.cell.bel is not None:
                 anchors.append(position(user.cell.bel))
-    # A flop fed on DI from a placed LUT or carry whose own flop site is taken cannot sit beside
-    # it, so it is fed from its M input instead, which the general routing reaches.
-    if cell.type == "TRELLIS_FF":
+    if str(cell.type) == "TRELLIS_FF":
         net = floorplan.net_name(cell, "DI")
-        if net is not None and net.driver.cell is not None and net.driver.cell.bel is not None:
-            floorplan.move_to_m(ctx, cell, net)
-            if not net.driver.cell.name.startswith("$PACKER_"):
-                anchors.insert(0, position(net.driver.cell.bel))
+        driver = None if net is None else net.driver.cell
+        if driver is not None and driver.bel is not None and ".K" in str(driver.bel):
+            # The flop site beside its driver, if that is free
+            bel = bind_first_valid(cell, [b for b, _ in sites_by_type.get("TRELLIS_FF", [])
+                                          if str(b) == str(driver.bel).replace(".K", ".FF")])
+            if bel is not None:
+                unplaced.append(f"{name} at {bel}, beside its driver")
+                continue
+        if driver is not None and driver.bel is not None and not driver.name.startswith("$PACKER_"):
+            anchors.insert(0, position(driver.bel))
     x, y = anchors[0] if anchors else (64, 48)
     region = record["constrained"].get(name) or floorplan.key_region(record["keys"].get(name, name))
-    candidates = sorted((bel for bel, (bx, by) in sites_by_type.get(str(cell.type), [])
-                         if (region is None or within(region, bx, by)) and ctx.checkBelAvail(bel)),
-                        key=lambda bel: abs(position(bel)[0] - x) + abs(position(bel)[1] - y))
-    for bel in candidates[:400]:
-        ctx.bindBel(bel, cell, STRENGTH_WEAK)
-        if ctx.isBelLocationValid(bel, False):
-            unplaced.append(f"{name} at {bel}")
-            break
-        ctx.unbindBel(bel)
-    else:
+
+    def nearest(in_region):
+        return sorted((bel for bel, (bx, by) in sites_by_type.get(str(cell.type), [])
+                       if (not in_region or region is None or within(region, bx, by))),
+                      key=lambda bel: abs(position(bel)[0] - x) + abs(position(bel)[1] - y))
+
+    # A flop bound away from its DI driver is moved to its M input below (SPLIT PAIRS). If no
+    # site takes it with DI, it is moved to M here and tried again.
+    bel = bind_first_valid(cell, nearest(True)[:2000])
+    if bel is None and str(cell.type) == "TRELLIS_FF" and floorplan.net_name(cell, "DI") is not None:
+        floorplan.move_to_m(ctx, cell, floorplan.net_name(cell, "DI"))
+        bel = bind_first_valid(cell, nearest(True)[:2000])
+    bel = bel or bind_first_valid(cell, nearest(False)[:2000])
+    if bel is None:
+        print("Info: unplaced cell without a legal site: " + describe(cell))
         raise RuntimeError(f"{name} was left unplaced and no legal site was found for it")
+    unplaced.append(f"{name} at {bel}")
 
 # SPLIT PAIRS
 # The packer connects DI of one flop per LUT, and only the LUT beside the flop reaches DI.

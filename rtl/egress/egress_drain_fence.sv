@@ -26,15 +26,20 @@ module egress_drain_fence #(
   // exit pulses of all ports out of the adder tree's cycle. Exits are counted in
   // two halves and added a cycle later. A late exit only holds the count up, so
   // the fence can finish late but never early.
-  localparam int HALF = EXITS / 2;
+  // Each count is only as wide as its largest value, so that no count bit is a
+  // flop that never leaves zero: such a flop is fed from the packer's constant
+  // driver, and a placement with that driver locked cannot place it.
+  localparam int HALF    = EXITS / 2;
+  localparam int ENTER_W = $clog2(ENTERS + 1);
+  localparam int PART_W  = $clog2(EXITS - HALF + 1);   // the upper half is the larger
 
-  logic [ENTERS-1:0] enter_bits;
-  logic [EXITS-1:0]  exit_bits, exit_bits_gen, exit_gen_low, exit_old, exit_new;
-  logic              enter_bits_gen;
-  logic [4:0]        enter_count;
-  logic              enter_gen;
-  logic [4:0]        exit_part [2][2];
-  logic [4:0]        exit_count [2];
+  logic [ENTERS-1:0]  enter_bits;
+  logic [EXITS-1:0]   exit_bits, exit_bits_gen, exit_gen_low, exit_old, exit_new;
+  logic               enter_bits_gen;
+  logic [ENTER_W-1:0] enter_count;
+  logic               enter_gen;
+  logic [PART_W-1:0]  exit_part [2][2];
+  logic [PART_W:0]    exit_count [2];
 
   assign exit_gen_low = ~exit_bits_gen;
   assign exit_old     = exit_bits & exit_gen_low;
@@ -59,14 +64,14 @@ module egress_drain_fence #(
       enter_bits_gen <= fence_gen;
       exit_bits      <= exit_valid;
       exit_bits_gen  <= exit_gen;
-      enter_count    <= ones(32'(enter_bits));
+      enter_count    <= ENTER_W'(ones(32'(enter_bits)));
       enter_gen      <= enter_bits_gen;
-      exit_part[0][0] <= ones(32'(exit_old[HALF-1:0]));
-      exit_part[0][1] <= ones(32'(exit_old[EXITS-1:HALF]));
-      exit_part[1][0] <= ones(32'(exit_new[HALF-1:0]));
-      exit_part[1][1] <= ones(32'(exit_new[EXITS-1:HALF]));
-      exit_count[0]   <= exit_part[0][0] + exit_part[0][1];
-      exit_count[1]   <= exit_part[1][0] + exit_part[1][1];
+      exit_part[0][0] <= PART_W'(ones(32'(exit_old[HALF-1:0])));
+      exit_part[0][1] <= PART_W'(ones(32'(exit_old[EXITS-1:HALF])));
+      exit_part[1][0] <= PART_W'(ones(32'(exit_new[HALF-1:0])));
+      exit_part[1][1] <= PART_W'(ones(32'(exit_new[EXITS-1:HALF])));
+      exit_count[0]   <= {1'b0, exit_part[0][0]} + {1'b0, exit_part[0][1]};
+      exit_count[1]   <= {1'b0, exit_part[1][0]} + {1'b0, exit_part[1][1]};
     end
 
   // IN FLIGHT
