@@ -147,6 +147,12 @@ where a budget or a report is wrong.
        variants then bound all 65,321 shell cells on the new lock with no
        locked cell moved, on seeds 1 to 4, and every clock met its target
        with no hold violation in all eight runs (``runs/pnr_fifth.md``).
+       Run again with the egress fixes of R50: ``make replace-unit
+       UNIT=u_egress`` at 41f36cf bound 45,364 of 45,364 other shell cells,
+       moved none, gave the block's 88 block RAMs the sites of its old lock
+       and routed with every clock met (core_clk 138.95 MHz). Only
+       ``u_egress.lock`` changed (a7a3854); both variants were then run on
+       it (run record "Sixth place and route").
    * - R17
      - 'terminate' on a label above the bottom of the stack had no defined
        result and no defined strip length.
@@ -639,3 +645,37 @@ where a budget or a report is wrong.
        route"). ``make shell-names`` shows the top level's 41 cells in both
        variants, and the glue ties ``hashed_variant`` to 0 in the direct
        and 1 in the hashed netlist.
+   * - R50
+     - The egress block missed its one-third margin out of context
+       (146.97 MHz against 166 on seed 3 at c5c458b, and the static placer
+       did not converge on seeds 1 and 2). The tunnel read select ran from
+       ``admit_valid`` through the host read start into the enables of the
+       per-bank address registers (5 LUTs, 5.5 ns of routing), and every
+       block RAM of the block fed a fabric hold register through the
+       4.26 ns array clock-to-output, so any placement that put that
+       register away from its RAM missed.
+     - medium
+     - The bank address copies load in every cycle with no enable, the
+       tunnel read start is a register of its own and the host index is
+       registered beside the request (a simulation check flags an index
+       that changes while the request is held). The queue banks, descriptor
+       queue, rewrite table and tunnel counters are ``ebr_ram`` instances,
+       so each hold register is the EBR output register (0.72 ns clock to
+       output); ``ebr_ram`` moved to ``rtl/common`` and gained a 1024-word
+       shape of DP16KD slices. No cycle is added. The drain fence counts are
+       right-sized, which removes five flops that never left zero and could
+       not be placed on the lock.
+     - Unit: every egress test passes with seeds 1 to 3 at 41f36cf, the
+       ingress tests pass after the move of ``ebr_ram``, and ``make ready``
+       passes. Top level at 41f36cf: 37 direct and 39 hashed cases pass,
+       ``latency_idle`` 1846.4 and 1918.4 ns as before (and in CI at
+       a7a3854). The netlist smoke test passes on both variants with the
+       output-register model (``make full`` at a7a3854). Out of
+       context (heap placer, run record "Sixth place and route") the block
+       met 166 MHz on seeds 1 to 4 at f893e93 (167.70 to 179.40 MHz); at
+       41f36cf seeds 1 and 4 meet (176.80 and 179.69 MHz) and seeds 2 and 3
+       miss by 0.04 and 0.16 ns on the event counter update and the output
+       beat build, which this row did not change. The block was placed
+       again alone on the lock (R16), and ``make full`` at a7a3854 met every
+       clock in both variants on seeds 1 to 4 with no hold violation
+       (core_clk 138.60 to 142.05 MHz).

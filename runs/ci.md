@@ -1,3 +1,26 @@
+# CI run at a7a3854
+
+`.ci/run` on a fresh clone of a7a3854 with an empty HOME, beside the eight
+place and route runs and the simulations of `make full`, took 14 min 3 s. All
+eleven stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 10 | Verilator `-Wall`, both variants, with the waivers of `flow/lint.vlt` |
+| model-test | pass | 143 | 86 model unit tests |
+| cases-check | pass | 122 | hash package and cases match their generators |
+| pins | pass | 0 | 169 port bits placed |
+| flow-checks | pass | 144 | 29 tests: hold, timing, crossing and path checks fail on their probes and doctored reports |
+| tb-direct | pass | 603 | 37 of 37 cases, no known misses, `latency_idle_direct` 1846.4 ns |
+| tb-hashed | pass | 637 | 39 of 39 cases, no known misses, `latency_idle_hashed` 1918.4 ns |
+| pack-direct | pass | 685 | 34,793 LUT4 equivalents, 28,982 FF, 120 EBR (24 DP16KD, 96 PDPW16KD); tristate enables; packing |
+| pack-hashed | pass | 688 | 35,712 LUT4 equivalents, 29,198 FF, 120 EBR (24 DP16KD, 96 PDPW16KD) |
+| mutants | pass | 843 | baseline from the testbench stages; faults 1, 4, 5, 6 and 7 caught |
+| fourstate | pass | 637 | no unknown control output after reset in either variant |
+
+Not run in CI: `make model`, the unit testbenches, the full-length cases,
+place and route, the netlist smoke test and the out-of-context runs.
+
 # CI run at b6890f8
 
 `.ci/run` on a fresh clone of b6890f8 with an empty HOME, beside four place
