@@ -183,7 +183,11 @@ Timing and implementation
   output beat build (6 LUTs into `tx_beat`, 6.14 ns, 4.66 ns of it routing).
   One netlist earlier (f893e93, before the drain fence change) all four seeds
   met (167.70 to 179.40 MHz), so the margin on these two paths depends on the
-  placement. Alone, the static placer does not legalise this unit's block
+  placement. A trial outside the source that registers the event counter
+  forward match a cycle early met on seeds 2 to 4 and missed on seed 1
+  (163.64 MHz, admission into a port's write flag); it needs the egress block
+  placed again and a new `make full`, which did not fit in this pass (egress
+  notes, timing record). Alone, the static placer does not legalise this unit's block
   RAMs, so its out-of-context runs use the heap placer; every other unit uses
   the static placer. ingress_block meets the margin by 0.02 ns (166.47 MHz,
   seed 1). mac_port (220.31 MHz core_clk), lookup_top (190.15 and
