@@ -932,7 +932,9 @@ unit. Only ``lookup_top`` is synthesized per variant. The host block reads the
 variant from an input port and is a shell unit. Every unit is also timed out of
 context with its clocks a third above their system frequency. The first pass
 missed that margin in five of seven units (run record "Out-of-context timing,
-first pass").
+first pass"). The egress block is timed with the heap placer, because the
+static placer does not legalise its block RAMs when it is placed alone (run
+record "Sixth place and route"); every other unit uses the static placer.
 
 Regions
 ~~~~~~~

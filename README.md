@@ -64,7 +64,7 @@ Figures come from these runs, each named again where it is used:
   (hashed 35,712 LUT4 equivalents, 29,198 flip-flops, 120 of 208 EBR; direct
   34,793, 28,982, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
   Every shell unit has the same cell names in both variants
-  (`make shell-names`).
+  (`make shell-names` at 5a5d35b, the RTL of a7a3854).
 - Every clock meets its target in both variants on all four seeds, placed and
   routed on one locked shell placement, with no hold violation in nextpnr's
   model: core_clk 138.60 to 142.05 MHz (direct) and 139.41 to 141.34 MHz
@@ -145,9 +145,10 @@ Timing and implementation
   although the shell netlist is the same. The region check moves every locked
   flop that lost its LUT to its M input (5 per direct run and 11 per hashed
   run at a7a3854), and binds a flop left unplaced by the placer (one in each
-  of the host and egress replacements). The replacement run itself stopped in routing on such a flop,
-  before the M rule existed, so its lock comes from its checked placement and
-  the new lock was first routed by the variant runs.
+  of the host and egress replacements). The host block's replacement run
+  stopped in routing on such a flop, before the M rule existed, so its lock
+  comes from its checked placement and was first routed by the variant runs;
+  the egress replacement routed.
 - A small change inside one unit renames about a quarter of that unit's cells
   (743 of 3,248 in the host block fix; the egress changes kept 8,294 of
   17,316 names), so its lock must be rewritten with `make replace-unit`.
@@ -171,8 +172,8 @@ Timing and implementation
   run's report. The committed crossing lists are those of seed 1.
 - The DQ output-enable figure (5.41 ns) ends at the buffer's T input; the
   buffer's enable-to-pad delay is not modelled and is assumed below 1.9 ns.
-  The MDIO and RGMII pin figures of the interface document were not read
-  again from the locked runs.
+  The RGMII pin figures of the interface document were not read again from
+  the locked runs.
 - The path report compares only its worst path with nextpnr's, models no
   clock skew and counts the units where a path starts and ends, not those it
   crosses.
@@ -187,8 +188,8 @@ Timing and implementation
   forward match a cycle early met on seeds 2 to 4 and missed on seed 1
   (163.64 MHz, admission into a port's write flag); it needs the egress block
   placed again and a new `make full`, which did not fit in this pass (egress
-  notes, timing record). Alone, the static placer does not legalise this unit's block
-  RAMs, so its out-of-context runs use the heap placer; every other unit uses
+  notes, timing record). Alone, the static placer does not legalise this
+  unit's block RAMs, so its out-of-context runs use the heap placer; every other unit uses
   the static placer. ingress_block meets the margin by 0.02 ns (166.47 MHz,
   seed 1). mac_port (220.31 MHz core_clk), lookup_top (190.15 and
   196.54 MHz core_clk, 145.12 and 145.01 MHz lookup_clk), sram_ctrl
