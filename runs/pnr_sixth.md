@@ -15,14 +15,16 @@ every seed tried since the EBR output registers and on two of three before):
 |---|---|---|---|---|
 | c5c458b, static placer | no convergence | no convergence | 146.97 | not run |
 | address copies without enable, registered tunnel read start (static) | 162.34 | no convergence | 159.36 | no convergence |
-| port memories in `ebr_ram` (heap) | 169.81 | 164.39 | 154.54 | not kept |
-| eight 512-counter statistics banks in `ebr_ram` (heap) | 157.68 | 156.89 | 158.58 | 161.42 |
+| port memories in `ebr_ram` (heap) | 171.56 | 164.39 | 154.54 | 174.16 |
+| eight 512-counter statistics banks in `ebr_ram` (heap, not kept) | 157.68 | 156.89 | 158.58 | 161.42 |
 | f893e93: four 1024-counter banks in `ebr_ram` (heap) | 171.12 | 167.70 | 174.16 | 179.40 |
 | 41f36cf: drain fence counts right-sized (heap) | 176.80 | 165.02 | 162.89 | 179.69 |
 
-Figures are MHz against 166; no run had a hold violation. The third row's
-seed 1 was run on the netlist before the statistics change with nextpnr
-directly; its other seeds are those of `flow/ooc/run.sh`.
+Figures are MHz against 166; no run had a hold violation. The rows are in
+the order they were run, except that the third row was run after the fourth,
+on the source the fourth row's trial was taken back to. A first heap run of
+the third row's design, whose bank address copies had other register names,
+gave 169.81 MHz on seed 1 with nextpnr called directly.
 
 At 41f36cf, which is the final RTL, seeds 2 and 3 miss by 0.04 and 0.16 ns:
 
