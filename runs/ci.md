@@ -21,6 +21,10 @@ eleven stages passed.
 Not run in CI: `make model`, the unit testbenches, the full-length cases,
 place and route, the netlist smoke test and the out-of-context runs.
 
+`.ci/run` on a fresh clone of 3d64a2d (records and docs changed since
+a7a3854), on an otherwise idle machine, passed all eleven stages again in
+9 min 17 s.
+
 # CI run at b6890f8
 
 `.ci/run` on a fresh clone of b6890f8 with an empty HOME, beside four place
