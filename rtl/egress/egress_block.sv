@@ -95,7 +95,7 @@ module egress_block
   logic        beat_valid, beat_eof;
   logic [63:0] beat_data;
   bus_desc_t   frame;
-  logic        frame_admit, frame_pending, frame_has_payload;
+  logic        frame_admit, frame_writing, frame_pending, frame_has_payload;
   logic [8:0]  frame_words_left;
   logic [2:0]  frame_strip_beats;
   logic        full_valid, full_gen;
@@ -124,6 +124,7 @@ module egress_block
       frame             <= '0;
       frame_port        <= '0;
       frame_admit       <= 1'b0;
+      frame_writing     <= 1'b0;
       frame_pending     <= 1'b0;
       frame_has_payload <= 1'b0;
       frame_words_left  <= '0;
@@ -151,6 +152,7 @@ module egress_block
         frame             <= bus_desc_r;
         frame_port        <= PORTS'(1) << bus_desc_r.egress_port;
         frame_admit       <= room;
+        frame_writing     <= room && bus_words_r != '0;
         frame_pending     <= room;
         frame_has_payload <= {5'd0, bus_desc_r.strip} < bus_desc_r.length;
         frame_words_left  <= bus_words_r;
@@ -158,16 +160,19 @@ module egress_block
       end else if (beat_valid) begin
         if (desc_push) frame_pending <= 1'b0;
         if (frame_words_left != '0) frame_words_left <= frame_words_left - 9'd1;
+        frame_writing <= frame_admit && frame_words_left > 9'd1;
         if (frame_strip_beats != '0) frame_strip_beats <= frame_strip_beats - 3'd1;
       end
     end
 
   // QUEUE WRITES
   // The descriptor is queued with the beat that holds the first payload byte,
-  // because the EtherType may come from its version nibble.
+  // because the EtherType may come from its version nibble. The word count
+  // test is kept in a flag of its own (frame_writing), because the write flags
+  // of far ports leave no time for it.
   assign at_payload  = frame_strip_beats == '0 && frame_has_payload;
   assign desc_push   = beat_valid && frame_pending && (frame_strip_beats == '0 || beat_eof);
-  assign write_valid = beat_valid && frame_admit && frame_words_left != '0;
+  assign write_valid = beat_valid && frame_writing;
 
   // PORT REGISTERS
   // Writes, descriptors and admissions are registered per port, because the
@@ -186,7 +191,8 @@ module egress_block
       port_push  <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        port_admit[p] <= sof_in && room && bus_desc_r.egress_port == 3'(p);
+        port_admit[p] <= sof_in && room_r[p] && !admit_valid && !admit_before
+                         && bus_desc_r.egress_port == 3'(p);
         port_write[p] <= write_valid && frame_port[p];
         port_push[p]  <= desc_push && frame_port[p];
       end
@@ -385,6 +391,10 @@ module egress_block
   always_ff @(posedge clk)
     if (stat_req && stat_rd_req && stat_rd_index != stat_index)
       $error("egress_block: tunnel read index changed during a read");
+
+  always_ff @(posedge clk)
+    if (frame_writing != (frame_admit && frame_words_left != '0))
+      $error("egress_block: write flag disagrees with the word count");
 `endif
 
 endmodule

@@ -85,32 +85,33 @@ module egress_event_counters
   end
 
   // UPDATE STAGE
-  logic       op_valid, op_read;
-  logic [4:0] op_code;
+  logic       op_valid, op_read, op_forward;
+  logic [4:0] op_code, next_code;
   logic [2:0] op_count;
+
+  assign next_code = host_read ? host_code : waiting != 4'b0000 ? serve_code : stream_code[0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) pending[i] <= '0;
-      op_valid <= 1'b0;
-      op_read  <= 1'b0;
-      op_code  <= '0;
-      op_count <= '0;
+      op_valid   <= 1'b0;
+      op_read    <= 1'b0;
+      op_code    <= '0;
+      op_count   <= '0;
+      op_forward <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++)
         pending[i] <= (serve[i] ? 3'd0 : pending[i]) + {2'd0, arrival[i]};
-      op_valid <= host_read || waiting != 4'b0000 || stream_count != 2'd0;
-      op_read  <= host_read;
-      if (host_read) begin
-        op_code  <= host_code;
+      op_valid   <= host_read || waiting != 4'b0000 || stream_count != 2'd0;
+      op_read    <= host_read;
+      op_code    <= next_code;
+      op_forward <= op_valid && !op_read && op_code == next_code;
+      if (host_read)
         op_count <= 3'd0;
-      end else if (waiting != 4'b0000) begin
-        op_code  <= serve_code;
+      else if (waiting != 4'b0000)
         op_count <= serve_count;
-      end else begin
-        op_code  <= stream_code[0];
+      else
         op_count <= 3'd1;
-      end
     end
 
   // COUNTER MEMORY
@@ -120,6 +121,8 @@ module egress_event_counters
   // updates of one counter in consecutive cycles all count. The adder on the low
   // byte also keeps synthesis from folding the read register back into the memory
   // address, which would put the read, the adder and the write in one cycle again.
+  // The match of the two codes is registered with the operation (op_forward),
+  // so the compare is off the read and adder path.
   logic [31:0] counters [32];
   logic [31:0] base, sum;
   logic [8:0]  low_sum;
@@ -135,7 +138,7 @@ module egress_event_counters
 `endif
 
   assign sum     = {stored_high + {23'd0, stored_carry}, stored_low};
-  assign base    = add_valid && add_code == op_code ? sum : counters[op_code];
+  assign base    = op_forward ? sum : counters[op_code];
   assign low_sum = {1'b0, base[7:0]} + {6'd0, op_count};
 
   always_ff @(posedge clk) begin
@@ -157,5 +160,12 @@ module egress_event_counters
 
   // A host read adds zero, so the stored words are the counter.
   assign host_value = {stored_high, stored_low};
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk)
+    if (op_forward != (add_valid && add_code == op_code))
+      $error("egress_event_counters: forward match registered early disagrees with the codes");
+`endif
 
 endmodule

@@ -228,7 +228,8 @@ module egress_port
   logic [10:0]       payload_length;
   logic [8:0]        remaining, beat, last_beat;   // remaining counts words not yet read
   logic [2:0]        last_bytes;
-  logic [2:0]        shift;
+  logic [7:0]        shift_select;  // one-hot byte shift of the payload
+  logic [2:0]        header_beat;   // one-hot, beat 0, 1 or 2
   logic signed [4:0] owed;          // words still to load before the current beat
   logic [63:0]       previous, current;
 
@@ -261,36 +262,36 @@ module egress_port
   // OUTPUT BEAT
   // Beat j takes payload from words j + offset/8 - 3 and the next one,
   // shifted by offset mod 8 bytes, and header bytes where 8j + k < header_length.
-  logic [127:0] shifted;
+  // The shift and the beat number are held one-hot, so each byte is an AND-OR
+  // of registers. The beat is built in every cycle and registered (beat_next),
+  // and BUILD sends the copy made in the cycle before. BUILD is entered only
+  // from a FILL cycle that changes none of the inputs, so the copy is the beat
+  // of BUILD.
+  logic [127:0] pair;
   logic [143:0] header;
-  logic [63:0]  header_word, beat_data;
+  logic [63:0]  header_word, payload_word, beat_data, beat_next;
   logic [7:0]   header_mask;
 
-  assign shifted = {previous, current} << {shift, 3'b000};
-  assign header  = vlan ? {dst_mac, source, 16'h8100, frame.tc, 1'b0, vid, ethertype}
-                        : {dst_mac, source, ethertype, 32'h0};
+  assign pair   = {previous, current};
+  assign header = vlan ? {dst_mac, source, 16'h8100, frame.tc, 1'b0, vid, ethertype}
+                       : {dst_mac, source, ethertype, 32'h0};
 
   always_comb begin
-    header_word = '0;
-    header_mask = '0;
-    case (beat)
-      9'd0: begin
-        header_word = header[143:80];
-        header_mask = 8'hFF;
-      end
-      9'd1: begin
-        header_word = header[79:16];
-        header_mask = vlan ? 8'hFF : 8'hFC;
-      end
-      9'd2: begin
-        header_word = {header[15:0], 48'h0};
-        header_mask = vlan ? 8'hC0 : 8'h00;
-      end
-      default: ;
-    endcase
+    header_word = ({64{header_beat[0]}} & header[143:80])
+                | ({64{header_beat[1]}} & header[79:16])
+                | ({64{header_beat[2]}} & {header[15:0], 48'h0});
+    header_mask = ({8{header_beat[0]}} & 8'hFF)
+                | ({8{header_beat[1]}} & (vlan ? 8'hFF : 8'hFC))
+                | ({8{header_beat[2]}} & (vlan ? 8'hC0 : 8'h00));
+    payload_word = '0;
     for (int k = 0; k < 8; k++)
-      beat_data[63-8*k -: 8] = header_mask[7-k] ? header_word[63-8*k -: 8] : shifted[127-8*k -: 8];
+      for (int s = 0; s < 8; s++)
+        payload_word[63-8*k -: 8] |= {8{shift_select[s]}} & pair[127-8*(k+s) -: 8];
+    for (int k = 0; k < 8; k++)
+      beat_data[63-8*k -: 8] = header_mask[7-k] ? header_word[63-8*k -: 8] : payload_word[63-8*k -: 8];
   end
+
+  always_ff @(posedge clk) beat_next <= beat_data;
 
   // READER
   assign read_word = !empty && remaining != '0 && ((state == FILL && owed > 0) || state == DISCARD);
@@ -311,7 +312,8 @@ module egress_port
       beat           <= '0;
       last_beat      <= '0;
       last_bytes     <= '0;
-      shift          <= '0;
+      shift_select   <= 8'd1;
+      header_beat    <= 3'b001;
       owed           <= '0;
       previous       <= '0;
       current        <= '0;
@@ -337,13 +339,14 @@ module egress_port
           payload_length <= {5'd0, frame.strip} < frame.length ? frame.length - {5'd0, frame.strip} : 11'd0;
           remaining      <= 9'((12'(frame.length) + 12'd7) >> 3);
           beat           <= '0;
+          header_beat    <= 3'b001;
           state          <= CHECK;
         end
 
         CHECK: begin
           last_bytes <= payload_length[2:0] + (vlan ? 3'd2 : 3'd6);
           last_beat  <= 9'(last_byte >> 3);
-          shift      <= offset_less_word[2:0];
+          shift_select <= 8'd1 << offset_less_word[2:0];
           owed       <= 5'(offset_less_word >>> 3);
           ethertype  <= resolved_ethertype;
           if (entry_ok) state <= FILL;
@@ -377,7 +380,7 @@ module egress_port
           tx_beat.eof        <= beat == last_beat;
           tx_beat.last_bytes <= beat == last_beat ? last_bytes : 3'd0;
           tx_beat.status     <= RX_OK;
-          tx_beat.data       <= beat_data;
+          tx_beat.data       <= beat_next;
           state              <= SEND;
         end
 
@@ -387,9 +390,10 @@ module egress_port
               if (remaining != '0) state <= DISCARD;
               else               state <= IDLE;
             end else begin
-              beat  <= beat + 9'd1;
-              owed  <= owed + 5'sd1;
-              state <= FILL;
+              beat        <= beat + 9'd1;
+              header_beat <= {header_beat[1:0], 1'b0};
+              owed        <= owed + 5'sd1;
+              state       <= FILL;
             end
           end
 
@@ -412,6 +416,14 @@ module egress_port
   always_ff @(posedge clk)
     if (desc_push && desc_write + 8'd1 == desc_read)
       $error("egress_port: descriptor queue overflow");
+
+  always_ff @(posedge clk)
+    if (state == BUILD && beat_next != beat_data)
+      $error("egress_port: beat built a cycle early differs from the beat of BUILD");
+
+  always_ff @(posedge clk)
+    if (state == BUILD && (header_beat != {beat == 9'd2, beat == 9'd1, beat == 9'd0} || !$onehot(shift_select)))
+      $error("egress_port: one-hot beat number or shift out of step");
 `endif
 
 endmodule

@@ -129,11 +129,12 @@ module egress_tunnel_stats (
   // bank when it reads. The newest is forwarded into the adder and the other
   // three into the held value a cycle earlier, from the slots they occupy then.
   operation_t  read_op, bank_op, update_op;
-  tally_t      held_tally, base, sum;
+  tally_t      held_tally, held_next, base, sum;
   tally_t      sum_tally [3];         // newest first
   logic [11:0] sum_index [2];
   logic [1:0]  sum_valid;
-  logic [2:0]  held_match;
+  logic [2:0]  early_match;
+  logic [6:0]  held_select;           // one-hot: sum slot 0 to 2, then bank 0 to 3
   logic        newest_match;
 
   assign base        = newest_match ? sum_tally[0] : held_tally;
@@ -158,18 +159,32 @@ module egress_tunnel_stats (
       host_done <= update_op.valid && update_op.host;
     end
 
-  // Each match is taken a cycle early, against the slot that holds the sum
-  // one stage later.
-  always_ff @(posedge clk) begin
-    held_match[0] <= update_op.valid && update_op.index == read_op.index;
-    held_match[1] <= sum_valid[0] && sum_index[0] == read_op.index;
-    held_match[2] <= sum_valid[1] && sum_index[1] == read_op.index;
-    newest_match  <= update_op.valid && update_op.index == bank_op.index;
+  // The matches for the held value are compared two cycles early, against the
+  // slots that hold the sums two stages later, and their priority and the bank
+  // number are registered one-hot a cycle early. The held value is then an
+  // AND-OR of registers, because the bank data comes from the EBR output
+  // register with little time left.
+  always_comb begin
+    held_next = '0;
+    for (int i = 0; i < 3; i++)
+      held_next |= {$bits(tally_t){held_select[i]}} & sum_tally[i];
+    for (int b = 0; b < 4; b++)
+      held_next |= {$bits(tally_t){held_select[3+b]}} & bank_tally[b];
+  end
 
-    if      (held_match[0]) held_tally <= sum_tally[0];
-    else if (held_match[1]) held_tally <= sum_tally[1];
-    else if (held_match[2]) held_tally <= sum_tally[2];
-    else                    held_tally <= bank_tally[bank_op.index[11:10]];
+  always_ff @(posedge clk) begin
+    early_match[0] <= bank_op.valid && bank_op.index == select_op.index;
+    early_match[1] <= update_op.valid && update_op.index == select_op.index;
+    early_match[2] <= sum_valid[0] && sum_index[0] == select_op.index;
+    newest_match   <= update_op.valid && update_op.index == bank_op.index;
+
+    held_select[0] <= early_match[0];
+    held_select[1] <= !early_match[0] && early_match[1];
+    held_select[2] <= early_match[2:0] == 3'b100;
+    for (int b = 0; b < 4; b++)
+      held_select[3+b] <= early_match == 3'b000 && read_op.index[11:10] == 2'(b);
+
+    held_tally <= held_next;
 
     sum_tally[0] <= sum;
     sum_tally[1] <= sum_tally[0];
@@ -182,5 +197,27 @@ module egress_tunnel_stats (
       host_bytes   <= base.bytes;
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // The held value is rebuilt with the matches compared a cycle before use and
+  // must equal the one built from the one-hot select.
+  logic [2:0] held_match;
+  tally_t     held_reference;
+
+  always_ff @(posedge clk) begin
+    held_match[0] <= update_op.valid && update_op.index == read_op.index;
+    held_match[1] <= sum_valid[0] && sum_index[0] == read_op.index;
+    held_match[2] <= sum_valid[1] && sum_index[1] == read_op.index;
+
+    if      (held_match[0]) held_reference <= sum_tally[0];
+    else if (held_match[1]) held_reference <= sum_tally[1];
+    else if (held_match[2]) held_reference <= sum_tally[2];
+    else                    held_reference <= bank_tally[bank_op.index[11:10]];
+
+    if (update_op.valid && held_reference != held_tally)
+      $error("egress_tunnel_stats: held value differs from the reference select");
+  end
+`endif
 
 endmodule
