@@ -62,6 +62,7 @@ module egress_block
   bus_desc_t        bus_desc_r;
   logic [8:0]       bus_words, bus_words_r;
   logic [PORTS-1:0] has_room, room_r;
+  logic [PORTS-1:0] bus_port_r;   // one-hot egress port of the bus input
 
   assign bus_words = 9'((12'(bus_desc.length) + 12'd7) >> 3);
 
@@ -75,6 +76,7 @@ module egress_block
     bus_data_r  <= bus_beat.data;
     bus_desc_r  <= bus_desc;
     bus_words_r <= bus_words;
+    bus_port_r  <= PORTS'(1) << bus_desc.egress_port;
     room_r      <= has_room;
   end
 
@@ -89,7 +91,7 @@ module egress_block
   logic [10:0] admit_bytes;
 
   assign sof_in = bus_valid_r && bus_sof_r;
-  assign room   = room_r[bus_desc_r.egress_port] && !admit_valid && !admit_before;
+  assign room   = (room_r & bus_port_r) != '0 && !admit_valid && !admit_before;
 
   // FRAME BEING WRITTEN
   logic        beat_valid, beat_eof;
@@ -150,7 +152,7 @@ module egress_block
 
       if (sof_in) begin
         frame             <= bus_desc_r;
-        frame_port        <= PORTS'(1) << bus_desc_r.egress_port;
+        frame_port        <= bus_port_r;
         frame_admit       <= room;
         frame_writing     <= room && bus_words_r != '0;
         frame_pending     <= room;
@@ -191,8 +193,7 @@ module egress_block
       port_push  <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        port_admit[p] <= sof_in && room_r[p] && !admit_valid && !admit_before
-                         && bus_desc_r.egress_port == 3'(p);
+        port_admit[p] <= sof_in && room_r[p] && bus_port_r[p] && !admit_valid && !admit_before;
         port_write[p] <= write_valid && frame_port[p];
         port_push[p]  <= desc_push && frame_port[p];
       end

@@ -26,7 +26,9 @@ module egress_event_counters
   // PENDING PULSES
   // Pulses cannot wait, so each source keeps a small count that is added in one
   // update. Each source fires at most once per bus frame or transmitted frame
-  // (8 cycles or more), so three bits never overflow.
+  // (8 cycles or more), so three bits never overflow. Whether a count is
+  // nonzero is a register of its own (waiting), which keeps the compare off
+  // the scheduler.
   logic [3:0] arrival, waiting, serve;
   logic [2:0] pending [4];
   event_e     serve_code;
@@ -47,7 +49,6 @@ module egress_event_counters
     serve_code  = EV_TX_OK;
     serve_count = '0;
     for (int i = 3; i >= 0; i--) begin
-      waiting[i] = pending[i] != 3'd0;
       if (waiting[i]) begin
         serve_code  = source_code(i);
         serve_count = pending[i];
@@ -94,6 +95,7 @@ module egress_event_counters
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) pending[i] <= '0;
+      waiting    <= '0;
       op_valid   <= 1'b0;
       op_read    <= 1'b0;
       op_code    <= '0;
@@ -102,6 +104,7 @@ module egress_event_counters
     end else begin
       for (int i = 0; i < 4; i++)
         pending[i] <= (serve[i] ? 3'd0 : pending[i]) + {2'd0, arrival[i]};
+      waiting    <= arrival | (waiting & ~serve);
       op_valid   <= host_read || waiting != 4'b0000 || stream_count != 2'd0;
       op_read    <= host_read;
       op_code    <= next_code;
@@ -163,6 +166,11 @@ module egress_event_counters
 
 `ifndef SYNTHESIS
   // CHECKS
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      if (waiting[i] != (pending[i] != 3'd0))
+        $error("egress_event_counters: waiting flag disagrees with its count");
+
   always_ff @(posedge clk)
     if (op_forward != (add_valid && add_code == op_code))
       $error("egress_event_counters: forward match registered early disagrees with the codes");
