@@ -1,3 +1,26 @@
+# CI run at 1019282
+
+`.ci/run` on a fresh clone of 1019282 (the egress RTL of 4a319d6 and its new
+lock) with an empty HOME, beside the eight place and route runs and the
+simulations of `make full`, took 15 min 26 s. All eleven stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 13 | Verilator `-Wall`, both variants, with the waivers of `flow/lint.vlt` |
+| model-test | pass | 164 | 86 model unit tests |
+| cases-check | pass | 143 | hash package and cases match their generators |
+| pins | pass | 1 | 169 port bits placed |
+| flow-checks | pass | 174 | 29 tests: hold, timing, crossing and path checks fail on their probes and doctored reports |
+| tb-direct | pass | 668 | 37 of 37 cases, no known misses, `latency_idle_direct` 1846.4 ns |
+| tb-hashed | pass | 709 | 39 of 39 cases, no known misses, `latency_idle_hashed` 1918.4 ns |
+| pack-direct | pass | 749 | 35,487 LUT4 equivalents, 29,601 FF, 120 EBR (24 DP16KD, 96 PDPW16KD); tristate enables; packing |
+| pack-hashed | pass | 753 | 36,406 LUT4 equivalents, 29,817 FF, 120 EBR (24 DP16KD, 96 PDPW16KD) |
+| mutants | pass | 926 | baseline from the testbench stages; faults 1, 4, 5, 6 and 7 caught |
+| fourstate | pass | 724 | no unknown control output after reset in either variant |
+
+Not run in CI: `make model`, the unit testbenches, the full-length cases,
+place and route, the netlist smoke test and the out-of-context runs.
+
 # CI run at a7a3854
 
 `.ci/run` on a fresh clone of a7a3854 with an empty HOME, beside the eight
