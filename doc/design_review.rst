@@ -152,7 +152,11 @@ where a budget or a report is wrong.
        moved none, gave the block's 88 block RAMs the sites of its old lock
        and routed with every clock met (core_clk 138.95 MHz). Only
        ``u_egress.lock`` changed (a7a3854); both variants were then run on
-       it (run record "Sixth place and route").
+       it (run record "Sixth place and route"). Run a third time at 4a319d6
+       after the egress path fixes: 45,364 of 45,364 other shell cells bound,
+       none moved, every clock met (core_clk 139.49 MHz); only
+       ``u_egress.lock`` changed (1019282), and ``make full`` met every clock
+       on it (run record "Seventh place and route").
    * - R17
      - 'terminate' on a label above the bottom of the stack had no defined
        result and no defined strip length.
@@ -664,7 +668,14 @@ where a budget or a report is wrong.
        output); ``ebr_ram`` moved to ``rtl/common`` and gained a 1024-word
        shape of DP16KD slices. No cycle is added. The drain fence counts are
        right-sized, which removes five flops that never left zero and could
-       not be placed on the lock.
+       not be placed on the lock. The paths left after that are shortened
+       without a cycle: the event counter forward match is registered with
+       the operation, the output beat is an AND-OR of one-hot shift and beat
+       registers built a cycle ahead, the write and admission flags and the
+       pulse waiting flags are registers, the egress port is decoded one-hot
+       at the bus input, and the statistics held value takes a one-hot
+       select compared two cycles early (fa50e2b, 4a319d6), each with a
+       simulation check against the logic it replaces.
      - Unit: every egress test passes with seeds 1 to 3 at 41f36cf, the
        ingress tests pass after the move of ``ebr_ram``, and ``make ready``
        passes. Top level at 41f36cf: 37 direct and 39 hashed cases pass,
@@ -675,7 +686,10 @@ where a budget or a report is wrong.
        met 166 MHz on seeds 1 to 4 at f893e93 (167.70 to 179.40 MHz); at
        41f36cf seeds 1 and 4 meet (176.80 and 179.69 MHz) and seeds 2 and 3
        miss by 0.04 and 0.16 ns on the event counter update and the output
-       beat build, which this row did not change. The block was placed
-       again alone on the lock (R16), and ``make full`` at a7a3854 met every
-       clock in both variants on seeds 1 to 4 with no hold violation
-       (core_clk 138.60 to 142.05 MHz).
+       beat build. At 4a319d6 every seed of 1 to 6 meets (175.53 to
+       185.43 MHz), the unit tests pass on seeds 1 to 3, the top-level cases
+       pass and ``latency_idle`` is unchanged. The block was placed again
+       alone on the lock (R16) at 4a319d6, and ``make full`` at 1019282 met
+       every clock in both variants on seeds 1 to 4 with no hold violation
+       (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
+       route").

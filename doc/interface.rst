@@ -91,8 +91,9 @@ t_hold and t_setup the input register figures of the timing database. The
 routed values are taken from the routed JSON of each variant and seed (clock
 net delay to each of the 37 cells, input net delay of each DQ pad) and the
 worst DQ bit is entered below, from ``flow/crossings.py --io`` on all eight
-locked runs of the run record "Sixth place and route" (all gave the same
-figures, as did direct seeds 1 and 3 and hashed seed 1 of the fifth). nextpnr gives every global clock
+locked runs of the run record "Seventh place and route" (all gave the same
+figures, as did the eight runs of the sixth and direct seeds 1 and 3 and
+hashed seed 1 of the fifth). nextpnr gives every global clock
 network zero delay, so c_out - c_in is 0 in its model and is not measured
 here. The board analysis must bound the skew of the core_clk network between
 the two I/O cells, which sit in the same top bank.
@@ -152,15 +153,15 @@ the FPGA pads, which the routed design must show.
 =====================================  ==============  ==========================
 Turnaround figure                      Bound           Routed
 =====================================  ==============  ==========================
-t_oe, largest DQ bit                   below 7.5 ns    5.41 ns to the buffer's T
-                                                       input, 2.74 ns smallest
+t_oe, largest DQ bit                   below 7.5 ns    5.74 ns to the buffer's T
+                                                       input, 2.76 ns smallest
 =====================================  ==============  ==========================
 
 The routed figure runs from the ``dq_drive`` flop to the T input of each DQ
-buffer (the same eight runs, largest 5.41 ns in direct seed 3; 5.56 ns in
-the fifth runs). The buffer's
+buffer (the same eight runs, largest 5.74 ns in direct seed 1; 5.41 ns in
+the sixth runs and 5.56 ns in the fifth). The buffer's
 own enable-to-pad delay is not in nextpnr's model and is assumed to fit in
-the remaining 1.9 ns.
+the remaining 1.76 ns.
 
 The cost is one SRAM cycle more per host write, three in all. At the SPI
 maximum of 156 K words/s that is 0.47 M cycles/s, against 71.4 M reads/s of
@@ -180,9 +181,9 @@ and must be confirmed against the PHY, host and FPGA datasheets. The routed
 figures below cover three routed runs, the hashed variant on seed 1 and the
 direct variant on seeds 1 and 2 (run record "Crossings and I/O routes"), made
 before the shell lock. The SRAM figures above and the MISO and MDIO figures of
-the run record "Sixth place and route" come from the eight locked runs at
-a7a3854, where the MISO enable route is 2.68 to 3.20 ns and the MDIO enable
-routes 7.55 to 10.46 ns. The other pin figures were not read again from the
+the run record "Seventh place and route" come from the eight locked runs at
+1019282, where the MISO enable route is 2.68 to 3.12 ns and the MDIO enable
+routes 7.35 to 9.99 ns. The other pin figures were not read again from the
 locked runs.
 
 RGMII receive budget

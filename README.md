@@ -44,67 +44,70 @@ stages rerun only when the content of their inputs changes.
 
 Figures come from these runs, each named again where it is used:
 
-- CI: `.ci/run` on a fresh clone of commit a7a3854 with an empty HOME
+- CI: `.ci/run` on a fresh clone of commit 1019282 with an empty HOME
   (`runs/ci.md`).
-- Full-size: `make full` at a7a3854 in one pass: both variants on seeds 1 to
+- Full-size: `make full` at 1019282 in one pass: both variants on seeds 1 to
   4, their hold, crossing and path checks and bitstreams, the full-length
   cases, coverage, the netlist smoke test and the four-state run
-  (`runs/pnr_sixth.md`). a7a3854 holds the final RTL; later commits change
-  records and docs only.
+  (`runs/pnr_seventh.md`). The RTL is that of 4a319d6 and the shell lock that
+  of 1019282; later commits change records and docs only.
 - Shell: placed once at 99e55f1; the host block placed again at 723606b and
-  the egress block at a7a3854 (`make replace-unit`, design review R16).
-- Synthesis: `make synth` within `make full` at a7a3854.
-- Out of context: `make ooc` at 32e2fc7 (every unit but the egress block has
-  the same sources at a7a3854) and `flow/ooc/run.sh egress_block` on seeds 1
-  to 4 at 41f36cf (the egress RTL of a7a3854).
+  the egress block at a7a3854 and at 1019282 (`make replace-unit`, design
+  review R16).
+- Synthesis: `make synth` within `make full` at 1019282, and `make
+  shell-names` at 1019282.
+- Out of context: `make ooc` at fa50e2b (every unit but the egress block has
+  the same sources at 4a319d6) and `flow/ooc/run.sh egress_block` on seeds 1
+  to 6 at 4a319d6.
 
 ### Met
 
 - Both variants lint clean (Verilator `-Wall`), synthesize one unit at a time
-  (hashed 35,712 LUT4 equivalents, 29,198 flip-flops, 120 of 208 EBR; direct
-  34,793, 28,982, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
+  (hashed 36,406 LUT4 equivalents, 29,817 flip-flops, 120 of 208 EBR; direct
+  35,487, 29,601, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
   Every shell unit has the same cell names in both variants
-  (`make shell-names` at 5a5d35b, the RTL of a7a3854).
+  (`make shell-names` at 1019282).
 - Every clock meets its target in both variants on all four seeds, placed and
   routed on one locked shell placement, with no hold violation in nextpnr's
-  model: core_clk 138.60 to 142.05 MHz (direct) and 139.41 to 141.34 MHz
-  (hashed) against 125 MHz, lookup_clk 125.99 to 149.70 MHz against 93.75,
-  reg_clk 145.26 to 155.35 MHz against 50, and every rgmii_rxc 195.01 to
-  247.16 MHz against 125 (`make full` at a7a3854, `runs/pnr_sixth.md`).
-  Every run bound all 62,680 shell cells from `constraints/shell_lock` and
+  model: core_clk 133.78 to 144.70 MHz (direct) and 133.14 to 141.20 MHz
+  (hashed) against 125 MHz, lookup_clk 130.96 to 148.41 MHz against 93.75,
+  reg_clk 145.62 to 154.51 MHz against 50, and every rgmii_rxc 194.97 to
+  247.95 MHz against 125 (`make full` at 1019282, `runs/pnr_seventh.md`).
+  Every run bound all 63,991 shell cells from `constraints/shell_lock` and
   moved none, and a bitstream was packed from each run.
 - The shell was placed once (`make shell`), and two shell units were placed
   again alone on the lock after fixes, each with every other shell cell kept
   on its site: the host block (`make replace-unit UNIT=u_host`,
-  `runs/pnr_fifth.md`) and the egress block (`make replace-unit
-  UNIT=u_egress`, 45,364 of 45,364 other cells bound, `runs/pnr_sixth.md`).
-  Both variants met timing on each new lock (design review R16).
-- Every unit meets its one-third margin out of context on seed 1: mac_port,
-  lookup_top, ingress_block, sram_ctrl and host_block at 32e2fc7, egress_block
-  at 41f36cf (176.80 MHz against 166); the egress block's misses on other
-  seeds are open (below).
+  `runs/pnr_fifth.md`) and the egress block, twice (`make replace-unit
+  UNIT=u_egress`, 45,364 of 45,364 other cells bound each time,
+  `runs/pnr_sixth.md`, `runs/pnr_seventh.md`). Both variants met timing on
+  each new lock (design review R16).
+- Every unit meets its one-third margin out of context: mac_port, lookup_top,
+  ingress_block, sram_ctrl and host_block on seed 1 (`make ooc` at fa50e2b),
+  and egress_block on each of seeds 1 to 6 (175.53 to 185.43 MHz against
+  166, at 4a319d6).
 - Every path between clocks in the eight locked runs is synchronized or held
   and within the specification's bound (`flow/crossings.py`, lists of seed 1
   in `runs/crossings_locked_*_s1.tsv`).
 - SRAM capture on the routed design: 0.35 ns hold and 3.65 ns setup margin
   with nextpnr's zero clock skew, and the DQ output enable reaches its buffers
-  within 5.41 ns against the 7.5 ns turnaround bound (interface document,
-  all eight runs at a7a3854).
+  within 5.74 ns against the 7.5 ns turnaround bound (interface document,
+  all eight runs at 1019282).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model: 37 of 37 direct and 39 of 39 hashed runs (CI at a7a3854).
+  bit-exact model: 37 of 37 direct and 39 of 39 hashed runs (CI at 1019282).
 - Idle latency, last FCS bit in to first destination-address bit out, minimum
   frames with seven labels: 1846.4 ns (direct) and 1918.4 ns (hashed), against
-  2 us (`latency_idle_*` in CI at a7a3854, unchanged by the egress changes).
-- Full-length runs (`make full` at a7a3854): all eight ports at line rate in
+  2 us (`latency_idle_*` in CI at 1019282, unchanged by the egress changes).
+- Full-length runs (`make full` at 1019282): all eight ports at line rate in
   both directions with minimum frames and three-label stacks, 11.90 Mpps in
   and out with no loss, 71.43 M SRAM reads/s in the hashed variant, the
   labeled side at line rate behind imposition, the long-frame bus worst case
   at 98.93 % bus use, `full_max_length` and `full_rx_clock_ppm`.
 - Line coverage of the RTL by the CI cases, both variants merged: 99.0 % of
-  2,015 procedural lines (`make coverage` within `make full` at a7a3854).
+  2,047 procedural lines (`make coverage` within `make full` at 1019282).
 - Netlist smoke test: `smoke_short` passes on the synthesized netlist of both
   variants with the ECP5 cell models (`make netlist-smoke` within `make full`
-  at a7a3854).
+  at 1019282).
 - Four-state run: no unknown control output after reset in either variant
   (`make fourstate`, in CI and in `make full`).
 - The planted faults are caught: four RTL faults and one constraint fault
@@ -119,11 +122,9 @@ Figures come from these runs, each named again where it is used:
 
 ### Open
 
-- egress_block meets its one-third margin out of context on seeds 1 and 4 but
-  misses it on seeds 2 and 3 at the final RTL (165.02 and 162.89 MHz against
-  166), on the event counter update and the output beat build; it met on all
-  four seeds one netlist earlier (f893e93). In the full design it meets
-  core_clk with 0.78 ns or more in every locked run (see the known issues).
+No target of the requirements is open in the runs named above. The known
+issues below list the limits of those results, chiefly nextpnr's timing model
+and the pin budgets that rest on assumed board and datasheet figures.
 
 ## Known issues
 
@@ -133,7 +134,12 @@ listed until it is fixed.
 Timing and implementation
 - The figures of the Status section are nextpnr-ecp5 0.11.1's slow model of
   the LFE5U-85F-8 with no on-chip variation and zero clock network delay. The
-  worst core_clk slack on the lock is +0.78 ns (direct seed 2, a7a3854).
+  worst core_clk slack on the lock is +0.49 ns (hashed seed 3, 1019282), on a
+  path inside the host block (`chosen_mac_high` from the decoded register
+  address, five LUTs and 83 % routing), which leads in seven of the eight
+  runs. Out of context the whole unit meets 181.72 MHz (5.50 ns); the
+  full-design path is longer mainly in routing, which was not analysed
+  further.
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer did not finish legalising when flip-flops
   were held too, so 1,121 shell flip-flops and 136 shell carry cells sit
@@ -143,15 +149,16 @@ Timing and implementation
   region check moves back in.
 - The packer can pair a LUT with a different flop in each variant's netlist,
   although the shell netlist is the same. The region check moves every locked
-  flop that lost its LUT to its M input (5 per direct run and 11 per hashed
-  run at a7a3854), and binds a flop left unplaced by the placer (one in each
-  of the host and egress replacements). The host block's replacement run
-  stopped in routing on such a flop, before the M rule existed, so its lock
-  comes from its checked placement and was first routed by the variant runs;
-  the egress replacement routed.
+  flop that lost its LUT to its M input (15 per direct run and 12 per hashed
+  run at 1019282), and binds a flop left unplaced by the placer (one in each
+  of the host replacement and the two egress replacements). The host block's
+  replacement run stopped in routing on such a flop, before the M rule
+  existed, so its lock comes from its checked placement and was first routed
+  by the variant runs; both egress replacements routed.
 - A small change inside one unit renames about a quarter of that unit's cells
   (743 of 3,248 in the host block fix; the egress changes kept 8,294 of
-  17,316 names), so its lock must be rewritten with `make replace-unit`.
+  17,316 names at a7a3854 and 8,332 of 17,316 at 4a319d6), so its lock must
+  be rewritten with `make replace-unit`.
 - Placed alone on the lock, the egress block's block RAMs did not legalise
   in the static placer (overlap stuck at 16.7 to 25 %), so a replaced unit's
   block RAMs take the sites of its old lock, matched by memory name. The
@@ -170,32 +177,28 @@ Timing and implementation
   and cannot tell whether a multi-bit value through `sync_bits` is a gray
   code. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
-- The DQ output-enable figure (5.41 ns) ends at the buffer's T input; the
-  buffer's enable-to-pad delay is not modelled and is assumed below 1.9 ns.
+- The DQ output-enable figure (5.74 ns) ends at the buffer's T input; the
+  buffer's enable-to-pad delay is not modelled and is assumed below 1.76 ns.
   The RGMII pin figures of the interface document were not read again from
   the locked runs.
 - The path report compares only its worst path with nextpnr's, models no
   clock skew and counts the units where a path starts and ends, not those it
   crosses.
-- Out of context at the final RTL, egress_block meets its one-third margin on
-  seeds 1 and 4 (176.80 and 179.69 MHz) and misses it on seeds 2 and 3
-  (165.02 and 162.89 MHz against 166): the event counter update (counter
-  select, distributed RAM read and low-byte carry, 6.06 ns) and a reader's
-  output beat build (6 LUTs into `tx_beat`, 6.14 ns, 4.66 ns of it routing).
-  One netlist earlier (f893e93, before the drain fence change) all four seeds
-  met (167.70 to 179.40 MHz), so the margin on these two paths depends on the
-  placement. A trial outside the source that registers the event counter
-  forward match a cycle early met on seeds 2 to 4 and missed on seed 1
-  (163.64 MHz, admission into a port's write flag); it needs the egress block
-  placed again and a new `make full`, which did not fit in this pass (egress
-  notes, timing record). Alone, the static placer does not legalise this
-  unit's block RAMs, so its out-of-context runs use the heap placer; every other unit uses
-  the static placer. ingress_block meets the margin by 0.02 ns (166.47 MHz,
-  seed 1). mac_port (220.31 MHz core_clk), lookup_top (190.15 and
-  196.54 MHz core_clk, 145.12 and 145.01 MHz lookup_clk), sram_ctrl
-  (226.40 MHz) and host_block (181.72 MHz) meet it on seed 1 (`make ooc` at
-  32e2fc7). In the full design core_clk meets 125 MHz with 0.78 ns or more in
-  every locked run.
+- Out of context, the units other than the egress block were run on seed 1
+  only. ingress_block meets the one-third margin by 0.02 ns (166.47 MHz).
+  mac_port (220.31 MHz core_clk), lookup_top (190.15 and 196.54 MHz
+  core_clk, 145.12 and 145.01 MHz lookup_clk), sram_ctrl (226.40 MHz) and
+  host_block (181.72 MHz) meet it (`make ooc` at fa50e2b). The egress block
+  meets it on seeds 1 to 6 at 4a319d6 (175.53 to 185.43 MHz), with the heap
+  placer, because alone the static placer does not legalise its block RAMs;
+  every other unit uses the static placer.
+- The egress block's shortened paths rest on invariants of its own pipeline:
+  the output beat is built a cycle before it is sent, and the forward and
+  held-value matches and the write and waiting flags are registered ahead
+  of use. Simulation checks compare each with the logic it replaces, in the
+  unit tests and every top-level case; no formal proof covers them. The
+  changes added about 700 LUT4 equivalents and 600 flip-flops to the block
+  (egress notes, steps 19 and 20).
 - The 1024-word shape of `ebr_ram` instantiates DP16KD in 1024 x 18 mode with
   ADA1 and ADA0 as the byte write enables, as Yosys's own block RAM mapping
   does; the netlist smoke test checks it only against the behavioural model
