@@ -52,8 +52,8 @@ Figures come from these runs, each named again where it is used:
   (`runs/pnr_seventh.md`). The RTL is that of 4a319d6 and the shell lock that
   of 1019282; later commits change records and docs only.
 - Shell: placed once at 99e55f1; the host block placed again at 723606b and
-  the egress block at a7a3854 and at 1019282 (`make replace-unit`, design
-  review R16).
+  the egress block twice, with the locks committed at a7a3854 and 1019282
+  (`make replace-unit`, design review R16).
 - Synthesis: `make synth` within `make full` at 1019282, and `make
   shell-names` at 1019282.
 - Out of context: `make ooc` at fa50e2b (every unit but the egress block has
