@@ -21,6 +21,10 @@ simulations of `make full`, took 15 min 26 s. All eleven stages passed.
 Not run in CI: `make model`, the unit testbenches, the full-length cases,
 place and route, the netlist smoke test and the out-of-context runs.
 
+`.ci/run` on a fresh clone of d44bf55 (records and docs changed since
+1019282), on an otherwise idle machine, passed all eleven stages again in
+7 min 42 s.
+
 # CI run at a7a3854
 
 `.ci/run` on a fresh clone of a7a3854 with an empty HOME, beside the eight
