@@ -223,22 +223,26 @@ full: synth
 	exit $$status
 
 # OUT-OF-CONTEXT UNITS
-# Each unit is timed alone with its clocks a third above their system frequencies.
-OOC_RUNS := mac_port lookup_top:direct lookup_top:hashed ingress_block egress_block sram_ctrl host_block
+# Each unit is timed alone with its clocks a third above their system frequencies, on every seed.
+OOC_RUNS  := mac_port lookup_top:direct lookup_top:hashed ingress_block egress_block sram_ctrl host_block
+OOC_UNITS ?= $(OOC_RUNS)
+OOC_JOBS  ?= 14
+ooc_name   = $(subst :,_,$(1))_s$(2)
 
 ooc:
 	mkdir -p build/ooc
-	rm -f build/ooc/*.status
-	for run in $(OOC_RUNS); do \
-	  ( flow/ooc/run.sh $${run%%:*} $$( [ $${run#*:} = direct ] && echo direct || echo hashed ) \
-	      > build/ooc/$${run/:/_}.log 2>&1; echo $$? > build/ooc/$${run/:/_}.status ) & \
-	done; wait
+	for run in $(OOC_UNITS); do for seed in $(SEEDS); do rm -f build/ooc/$${run/:/_}_s$$seed.status; done; done
+	for run in $(OOC_UNITS); do for seed in $(SEEDS); do echo "$$run $$seed"; done; done | \
+	  xargs -P $(OOC_JOBS) -L 1 sh -c 'name=$$(echo $$0 | tr : _)_s$$1; \
+	    flow/ooc/run.sh $${0%%:*} $$(case $$0 in *:direct) echo direct;; *) echo hashed;; esac) $$1 \
+	      > build/ooc/$$name.log 2>&1; echo $$? > build/ooc/$$name.status'
 	failed=0; \
-	for run in $(OOC_RUNS); do \
-	  echo "==== $$run"; cat build/ooc/$${run/:/_}.log; \
-	  [ "$$(cat build/ooc/$${run/:/_}.status)" = 0 ] || { failed=$$((failed+1)); echo "==== $$run FAILED"; }; \
-	done; \
-	echo "$$failed of $(words $(OOC_RUNS)) out-of-context runs failed"; [ $$failed = 0 ]
+	for run in $(OOC_UNITS); do for seed in $(SEEDS); do \
+	  name=$${run/:/_}_s$$seed; \
+	  echo "==== $$run seed $$seed"; cat build/ooc/$$name.log; \
+	  [ "$$(cat build/ooc/$$name.status 2>/dev/null)" = 0 ] || { failed=$$((failed+1)); echo "==== $$run seed $$seed FAILED"; }; \
+	done; done; \
+	echo "$$failed of $$(( $(words $(OOC_UNITS)) * $(words $(SEEDS)) )) out-of-context runs failed"; [ $$failed = 0 ]
 
 tb-full:
 	mkdir -p build
