@@ -40,6 +40,35 @@ stages rerun only when the content of their inputs changes.
 
 `.ci/run` installs what it needs and calls `make ci`.
 
+## Releases
+
+### Release 1.0
+
+Release 1.0 is commit ee47b2f. Its RTL is that of 4a319d6 and its shell lock
+that of 1019282; the commits after 4a319d6 change records, documents and the
+lock only. The images report VERSION[15:8] = 1. The figures below are those of
+`make full PNR_JOBS=8` at 1019282 (`runs/pnr_seventh.md`). The same target
+was run again on a clean checkout of ee47b2f with an empty build folder, and
+gave the same eight timing columns to the last digit, the same hold and
+crossing results, eight bitstreams, the same full-length rates, coverage,
+netlist smoke test and four-state run, in 47 min 23 s on 15 cores.
+
+| Figure | Direct | Hashed |
+|---|---|---|
+| core_clk, seeds 1 to 4 (MHz, target 125) | 134.26, 143.68, 133.78, 144.70 | 141.06, 141.20, 133.14, 138.58 |
+| lookup_clk, all eight runs (MHz, target 93.75) | 130.96 to 148.41 | |
+| reg_clk, all eight runs (MHz, target 50) | 145.62 to 154.51 | |
+| rgmii_rxc, all eight runs (MHz, target 125) | 194.97 to 247.95 | |
+| hold violations | 0 | 0 |
+| shell cells bound from the lock | 63,991 of 63,991 | 63,991 of 63,991 |
+| LUT4 equivalents, flip-flops, EBR | 35,487, 29,601, 120 | 36,406, 29,817, 120 |
+| idle latency, seven labels, minimum frame | 1846.4 ns | 1918.4 ns |
+| full-length rates | 11.9048 Mpps in, 11.9005 Mpps out | 11.9048 Mpps in, 11.9007 Mpps out, 71.43 M SRAM reads/s |
+| long-frame bus use | 98.93 % | 98.93 % |
+| line coverage, both variants merged | 99.0 % of 2,047 lines | |
+
+This table is kept as it is when later work lands.
+
 ## Status
 
 Figures come from these runs, each named again where it is used:
