@@ -56,16 +56,16 @@ netlist smoke test and four-state run, in 47 min 23 s on 15 cores.
 | Figure | Direct | Hashed |
 |---|---|---|
 | core_clk, seeds 1 to 4 (MHz, target 125) | 134.26, 143.68, 133.78, 144.70 | 141.06, 141.20, 133.14, 138.58 |
-| lookup_clk, all eight runs (MHz, target 93.75) | 130.96 to 148.41 | |
-| reg_clk, all eight runs (MHz, target 50) | 145.62 to 154.51 | |
-| rgmii_rxc, all eight runs (MHz, target 125) | 194.97 to 247.95 | |
+| lookup_clk (MHz, target 93.75) | 130.96 to 148.41 over all eight runs | |
+| reg_clk (MHz, target 50) | 145.62 to 154.51 over all eight runs | |
+| rgmii_rxc (MHz, target 125) | 194.97 to 247.95 over all eight runs | |
 | hold violations | 0 | 0 |
 | shell cells bound from the lock | 63,991 of 63,991 | 63,991 of 63,991 |
 | LUT4 equivalents, flip-flops, EBR | 35,487, 29,601, 120 | 36,406, 29,817, 120 |
 | idle latency, seven labels, minimum frame | 1846.4 ns | 1918.4 ns |
 | full-length rates | 11.9048 Mpps in, 11.9005 Mpps out | 11.9048 Mpps in, 11.9007 Mpps out, 71.43 M SRAM reads/s |
 | long-frame bus use | 98.93 % | 98.93 % |
-| line coverage, both variants merged | 99.0 % of 2,047 lines | |
+| line coverage | 99.0 % of 2,047 lines, both variants merged | |
 
 This table is kept as it is when later work lands.
 
