@@ -19,6 +19,12 @@ ET_IPV6 = 1
 ET_MPLS = 2
 ET_IP_VERSION = 3
 
+ELI = 7
+
+ENTRY_REAL = "real"
+ENTRY_ELI = "eli"
+ENTRY_EL = "el"
+
 
 class Event(IntEnum):
     RX_OK = 0
@@ -41,6 +47,7 @@ class Event(IntEnum):
     REWRITE_INVALID = 17
     CLOCK_LOSS = 18
     RX_FIFO_FULL = 19
+    ENTROPY_MALFORMED = 20
 
 
 # CONFIGURATION ENTRIES
@@ -132,10 +139,42 @@ class Parsed:
     header_length: int
     ethertype: int
     vid: int = None           # None when untagged
-    labels: list = None
+    labels: list = None       # the seven window entries as received
     bottom: int = LABEL_WINDOW
-    tc: int = 0
+    tc: int = 0               # of the first real label
     ttl: int = 0
+    kinds: list = None        # ENTRY_* of entries 0 to bottom, None for payload
+    malformed: bool = False
+    request_labels: list = None
+    request_bottom: int = LABEL_WINDOW
+    open_stack: bool = False  # pairs in the window and no S = 1
+
+    @property
+    def pairs(self):
+        return ENTRY_ELI in self.kinds
+
+
+def classify(labels, bottom):
+    """Kind of every window entry down to bottom. The entry after an ELI is an EL whatever its value."""
+    kinds = []
+    for i in range(LABEL_WINDOW):
+        if i > bottom:
+            kinds.append(None)
+        elif i > 0 and kinds[i - 1] == ENTRY_ELI:
+            kinds.append(ENTRY_EL)
+        elif labels[i] == ELI:
+            kinds.append(ENTRY_ELI)
+        else:
+            kinds.append(ENTRY_REAL)
+    return kinds
+
+
+def malformed(kinds, bottom):
+    if bottom < LABEL_WINDOW and kinds[bottom] == ENTRY_ELI:
+        return True
+    if bottom == LABEL_WINDOW and kinds[LABEL_WINDOW - 1] == ENTRY_ELI:
+        return True
+    return bottom < LABEL_WINDOW and ENTRY_REAL not in kinds
 
 
 def receive_status(frame, abort=False):
@@ -165,16 +204,32 @@ def parse(data):
 
     window = data[header_length:PARSE_BYTES]
     parsed.labels = []
+    entries = []
     for i in range(LABEL_WINDOW):
         word = window[4 * i:4 * i + 4]
         if len(word) < 4:
             word = word + bytes(4 - len(word))
         label, tc, bottom, ttl = frames.parse_label(word)
         parsed.labels.append(label)
+        entries.append((tc, ttl))
         if bottom and parsed.bottom == LABEL_WINDOW:
             parsed.bottom = i
-        if i == 0:
-            parsed.tc, parsed.ttl = tc, ttl
+
+    parsed.kinds = classify(parsed.labels, parsed.bottom)
+    parsed.malformed = malformed(parsed.kinds, parsed.bottom)
+    if parsed.malformed:
+        return parsed
+    real = [i for i, kind in enumerate(parsed.kinds) if kind == ENTRY_REAL]
+    parsed.tc, parsed.ttl = entries[real[0]]
+
+    # Compaction, done once in the shared request path
+    if not parsed.pairs:
+        parsed.request_labels = list(parsed.labels)
+        parsed.request_bottom = parsed.bottom
+        return parsed
+    parsed.request_labels = [parsed.labels[i] for i in real] + [0] * (LABEL_WINDOW - len(real))
+    parsed.request_bottom = len(real) - 1
+    parsed.open_stack = parsed.bottom == LABEL_WINDOW
     return parsed
 
 
@@ -191,6 +246,10 @@ class Engine:
 
     def snapshot(self):
         return copy.deepcopy(self)
+
+    def sram_reads(self, outcome):
+        """SRAM reads that the frame's walk costs: one per label read, a pair in the hashed variant."""
+        return len(outcome.reads) * (2 if self.hashed else 1)
 
     # TABLE WALK
 
@@ -241,10 +300,10 @@ class Engine:
         if not config.enable or config.role != ROLE_NETWORK or len(data) <= PARSE_BYTES:
             return []
         parsed = parse(data)
-        if parsed.ethertype != frames.ETH_MPLS or parsed.ttl <= 1:
+        if parsed.ethertype != frames.ETH_MPLS or parsed.malformed or parsed.ttl <= 1:
             return []
         trace = []
-        self.walk(config.top_table, parsed.labels, parsed.bottom, trace)
+        self.walk(config.top_table, parsed.request_labels, parsed.request_bottom, trace)
         return trace
 
     def process(self, port, frame, abort=False, fifo_full=False):
@@ -296,16 +355,22 @@ class Engine:
     def _network(self, outcome, config, data, parsed):
         if parsed.ethertype != frames.ETH_MPLS:
             return self._drop(outcome, Event.NOT_MPLS)
+        if parsed.malformed:
+            return self._drop(outcome, Event.ENTROPY_MALFORMED)
         if parsed.ttl <= 1:
             return self._drop(outcome, Event.TTL_EXPIRED)
 
-        decision = self.walk(config.top_table, parsed.labels, parsed.bottom, outcome.walk)
+        decision = self.walk(config.top_table, parsed.request_labels, parsed.request_bottom, outcome.walk)
         if not decision.forward:
             if decision.reason == Event.DROP_RESULT:
                 outcome.tunnel = (decision.counter_index, len(data))
             return self._drop(outcome, decision.reason)
+
+        # A terminate on the last real label of an open stack is no bottom at all
+        if parsed.open_stack:
+            return self._drop(outcome, Event.TERM_NOT_BOTTOM)
         outcome.bus_frame = data
-        strip = parsed.header_length + 4 * decision.popped
+        strip = parsed.header_length + 4 * (parsed.bottom + 1)
         return decision.egress_port, strip, decision.rewrite_index, parsed.tc, decision.counter_index
 
     def _attachment(self, outcome, data, parsed):

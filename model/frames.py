@@ -6,6 +6,8 @@ ETH_IPV6 = 0x86DD
 ETH_VLAN = 0x8100
 ETH_MPLS = 0x8847
 
+ELI = 7
+
 FRAME_MIN = 64
 FRAME_MAX = 1536
 
@@ -54,6 +56,24 @@ def label_stack(labels, tc=0, ttl=64):
             label, item_tc, item_ttl = item, tc, ttl
         out += label_entry(label, item_tc, i == len(labels) - 1, item_ttl)
     return out
+
+
+def entry_stack(entries, tc=0, ttl=64, bottom=-1):
+    """Stack entries with S set only on entry number bottom (-1 for the last, None for none).
+
+    entries: label numbers, or (label, tc, ttl) tuples. An ELI is the label ELI and its EL any value."""
+    if bottom is not None and bottom < 0:
+        bottom += len(entries)
+    out = b""
+    for i, item in enumerate(entries):
+        label, item_tc, item_ttl = item if isinstance(item, tuple) else (item, tc, ttl)
+        out += label_entry(label, item_tc, i == bottom, item_ttl)
+    return out
+
+
+def entropy_pair(value, tc=0, ttl=0):
+    """ELI and EL as two entries for entry_stack."""
+    return [(ELI, tc, ttl), (value, tc, ttl)]
 
 
 def parse_label(word):
@@ -107,9 +127,10 @@ def build_frame(dst, src, ethertype, body, vlan=None, length=None):
     return with_fcs(pad(data))
 
 
-def mpls_frame(dst, src, labels, length=64, vlan=None, tc=0, ttl=64, ip_version=4, seed=0):
+def mpls_frame(dst, src, labels, length=64, vlan=None, tc=0, ttl=64, ip_version=4, seed=0, bottom=-1):
+    """labels are stack entries as entry_stack takes them, with S on entry number bottom."""
     header_length = 14 + (4 if vlan else 0)
-    stack = label_stack(labels, tc, ttl)
+    stack = entry_stack(labels, tc, ttl, bottom)
     body_length = max(0, length - 4 - header_length - len(stack))
     packet = ip_packet(ip_version, max(body_length, 20 if ip_version == 4 else 40), seed)
     return build_frame(dst, src, ETH_MPLS, stack + packet, vlan, length)

@@ -37,6 +37,7 @@ REG_EVENT_BASE = 0x0200
 REG_TUNNEL_BASE = 0x4000
 
 ID_VALUE = 0x4D504C53
+RELEASE = 2                          # VERSION[15:8]
 FULL = 0xFFFFFFFF
 
 # SPI COMMANDS
@@ -53,6 +54,10 @@ RESET_SEEN_LOOKUP = 1 << 1
 RESET_SEEN_BOTH = RESET_SEEN_CORE | RESET_SEEN_LOOKUP
 MDIO_BUSY = 1 << 16
 MDIO_FRAME_NS = 64 * 440             # 32 preamble and 32 frame bits, MDC at reg_clk / 22
+
+
+def version_value(hashed):
+    return RELEASE << 8 | int(hashed)
 
 
 def port_register(port, offset):

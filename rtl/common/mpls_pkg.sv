@@ -40,8 +40,8 @@ package mpls_pkg;
   } beat_t;                   // 72 bits
 
   // EVENTS AND DROP REASONS
-  // Per-port event counters. Codes 0, 2 to 15 and 19 count on the ingress port,
-  // 1, 16 and 17 on the egress port, 18 on the port whose clock failed.
+  // Per-port event counters. Codes 0, 2 to 15, 19 and 20 count on the ingress
+  // port, 1, 16 and 17 on the egress port, 18 on the port whose clock failed.
   typedef enum logic [4:0] {
     EV_RX_OK              = 5'd0,
     EV_TX_OK              = 5'd1,
@@ -62,7 +62,8 @@ package mpls_pkg;
     EV_EGRESS_FULL        = 5'd16,
     EV_REWRITE_INVALID    = 5'd17,
     EV_CLOCK_LOSS         = 5'd18,
-    EV_RX_FIFO_FULL       = 5'd19    // frame started while the receive FIFO was full
+    EV_RX_FIFO_FULL       = 5'd19,   // frame started while the receive FIFO was full
+    EV_ENTROPY_MALFORMED  = 5'd20    // entropy label indicator at the bottom, in entry 6 or with no real label
   } event_e;
 
   // RESULT CODE
