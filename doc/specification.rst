@@ -135,7 +135,8 @@ request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
 decision register, decision queue and release (48 ns) before the bus stages
 above (280 ns). That is about 459 + 205 n ns in the direct variant and
-459 + 214 n ns in the hashed one. The EBR output register of the ingress
+459 + 214 n ns in the hashed one, n being the number of labels looked up. An
+entropy-label pair costs no iteration. The EBR output register of the ingress
 buffer and the held descriptor head of the egress port each add one core_clk
 cycle (8 ns). The table gives the count.
 The ``latency_idle`` cases report only their largest latency, that of a
@@ -157,6 +158,11 @@ The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
 labels. A seven-label stack on a minimum frame keeps only about 0.08 us, so
 the iteration must not grow. A frame that waits behind traffic is not at idle
 and may take longer.
+
+The entropy-label skip (see Entropy labels) is planned without a new register
+stage on this path. Any stage that the parser or the request path gains must
+be entered in the tables above, and the counted seven-label hashed figure must
+stay below 2 us.
 
 Buffer depths
 ~~~~~~~~~~~~~
@@ -428,21 +434,143 @@ Each port has a role set by the host, either network or attachment.
 
 * On a network port, a frame whose EtherType (after at most one 0x8100 tag)
   is 0x8847 is sent to the lookup engine. Any other frame is dropped as
-  NOT_MPLS. A top label with TTL 0 or 1 is dropped as TTL_EXPIRED without a
-  lookup.
+  NOT_MPLS. A malformed entropy-label stack is dropped as ENTROPY_MALFORMED,
+  and a frame whose first real label has TTL 0 or 1 as TTL_EXPIRED, both
+  without a lookup.
 * On an attachment port, every frame goes to imposition, whatever its
   EtherType. The VLAN tag, if any, selects the imposition entry.
 
-The parser sees the first 48 bytes. For an MPLS frame it extracts up to seven
-labels (``lookup_req_t``), the window index of the first label with S=1
-(``bottom``, 7 when none of the seven has it) and the top label's TC. The
-lookup request is issued when byte 48 has arrived and the frame goes on. A
-frame of 48 bytes or fewer before its FCS is shorter than the minimum frame, so
-it gets no lookup and is dropped as a runt. A port has at most 8 lookups in
+The parser sees the first 48 bytes. For an MPLS frame it takes the seven stack
+entries that follow the Ethernet header (the window, from byte 14 untagged or
+18 tagged), the window index of the first entry with S=1 (``bottom``, 7 when
+none of the seven has it) and the TC of the first real label. Entropy-label
+pairs are removed before the request reaches the lookup engine, as given
+below. The lookup request (``lookup_req_t``) is issued when byte 48 has
+arrived and the frame goes on. A frame of 48 bytes or fewer before its FCS is
+shorter than the minimum frame, so it gets no lookup and is dropped as a runt. A port has at most 8 lookups in
 flight, counted from the request leaving to its decision arriving, and at most
 32 decisions waiting for release. Up to 8 parsed requests wait in its request
 queue. A frame that finds the request queue full is dropped as
 INGRESS_OVERFLOW.
+
+A network frame meets the parser drops in this order, and the first that
+applies is counted:
+
+#. NOT_MPLS, when the EtherType is not 0x8847,
+#. ENTROPY_MALFORMED, when the stack is malformed (see Entropy labels),
+#. TTL_EXPIRED, when the first real label has TTL 0 or 1,
+#. INGRESS_OVERFLOW, when the request queue is full.
+
+Entropy labels
+~~~~~~~~~~~~~~
+
+An ingress LSR may place an entropy label indicator (ELI, the reserved label
+value 7) followed by one entropy label (EL) below a label of the stack, as The Use
+of Entropy Labels in MPLS Forwarding (RFC 6790) describes in Section 4, Data
+Plane Processing of Entropy Labels. The pair only spreads load across paths
+and means nothing to this engine, so the parser skips it. A pair is never
+looked up and costs no SRAM read, and the lookup request and the engine are
+the same as without pairs.
+
+Each parser classifies the entries of its window from entry 0 down.
+
+==========================================  ================================
+Entry i                                     Kind
+==========================================  ================================
+i > bottom                                  payload, never classified
+entry i - 1 is an ELI                       EL, whatever its value (even 7)
+value 7 and not an EL                       ELI
+any other                                   real label
+==========================================  ================================
+
+The first real label is the first entry that is neither ELI nor EL. Its TTL is
+checked and its TC goes into the frame record as the frame's traffic class.
+The TTL and TC of an ELI or EL are ignored. Reserved label values other than 7
+are real labels and are looked up like any other.
+
+A stack is malformed, and the frame is dropped as ENTROPY_MALFORMED with no
+lookup request, in these cases:
+
+====================================================  ============================================
+Stack                                                 Example
+====================================================  ============================================
+the bottom entry is an ELI (an ELI with S=1)          [L1, ELI(S=1)]
+bottom is 7 and entry 6 is an ELI                     [L1 .. L6, ELI, EL(S=1)], tagged or untagged
+bottom is below 7 and every entry down to it is an    [ELI, EL(S=1)], [ELI, EL, ELI, EL(S=1)]
+ELI or an EL
+====================================================  ============================================
+
+When bottom is below 6, entry 6 is payload and an ELI value there does not
+make the stack malformed. A stack with bottom at 7 that is not malformed always
+holds a real label, because seven entries of pairs alone would put an ELI in
+entry 6.
+
+The compaction is done once, in the shared request path after the ingress
+request arbiter, and not in each parser. The real labels of entries 0 to
+bottom (0 to 6 when bottom is 7) keep their order and move to request slots
+0 to n-1, n being their number.
+
+============================================  ==========================================================
+Stack                                         Request
+============================================  ==========================================================
+no ELI in entries 0 to bottom                 the window as it is, with bottom (7 stays 7)
+pairs, S=1 in the window                      n real labels, bottom n-1
+pairs, no S=1 in the window                   n real labels, bottom n-1, and the frame record is marked
+                                              as an open stack
+============================================  ==========================================================
+
+With S=1 on an EL (a pair at the bottom), the last real label above the pair
+ends the stack, so it is slot n-1 as well. Slots n to 6 are never looked up
+and their contents are free.
+
+An open stack ends as a stack with no S=1 in the window does without pairs. A
+next on slot n-1 is NEXT_AT_BOTTOM from the engine. A terminate on slot n-1
+comes back as a forward, and the release drops the frame as TERM_NOT_BOTTOM
+instead, without a tunnel count. Either way the frame counts exactly one
+reason and reads no label past slot n-1.
+
+A forwarded frame loses its whole stack, pairs included, because a terminate is
+only taken on the bottom label. Its strip is therefore counted from the window
+before compaction, an ELI and an EL being one entry each (see Egress bus). For
+[L1, ELI, EL, L2(S=1)] that is 14 + 16 = 30 bytes untagged.
+
+The line rate targets hold with pairs as well. A minimum frame with three real
+labels and one pair carries five entries (20 bytes) and costs three label
+reads, the same as a three-label frame, and it must pass on every port at line
+rate with no loss.
+
+Parser size
+~~~~~~~~~~~
+
+The unit that the requirements call the label-stack parser with its TTL and
+class checks is, in this design, the eight ``ingress_parser`` instances
+(``u_ingress.g_port[p].u_port.u_parser``) together with the shared
+compaction in the request path of ``ingress_block``. The compaction is
+counted as the cells of its own module under ``u_ingress``. The request
+arbiter and its holding register are the own cells of ``ingress_block`` and
+are listed beside it, so that compaction logic written inline would show there.
+The entropy-label skip must grow the unit by less than a tenth, so the unit
+may take at most 3,062 LUT4 equivalents (2,784 x 1.1 = 3,062.4).
+
+The figures come from ``make units-hashed`` (hierarchical ``synth_ecp5
+-noflatten`` of the whole design, counted by ``flow/unit_utilization.py
+build/units_hashed/units.json --depth 4``) at commit 61b9fee. The ingress and
+common RTL there is the same as at 4a319d6, so the figures are those of
+4a319d6. LUT4 equivalents count a CCU2C as two LUT4 and a distributed RAM as
+six.
+
+=================================================  ======  =========  ======  ===
+Cells                                              Count   LUT4 eq    FF      EBR
+=================================================  ======  =========  ======  ===
+``ingress_parser`` (292 LUT4, 28 CCU2C each)       8       2,784      3,808   0
+shared compaction                                  0       0          0       0
+unit before the skip                                       2,784      3,808   0
+unit after the skip, limit                                 3,062
+``ingress_block`` own cells (844 LUT4, 16 CCU2C)   1       876        669     0
+=================================================  ======  =========  ======  ===
+
+The figures after the skip are measured with the same command on the commit
+that carries it.
 
 Ingress buffer and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,7 +584,9 @@ in arrival order per port keeps frames with the same ingress port and top label
 in order whatever their iteration counts.
 
 A frame's outcome is decided by its receive status first, then by a parser
-drop, and last by the lookup or imposition result. Exactly one drop reason is
+drop, and last by the lookup or imposition result. A forward decision for a
+frame whose record is marked as an open stack is taken as a TERM_NOT_BOTTOM
+drop. Exactly one drop reason is
 counted for a dropped frame, and a frame with good receive status also counts
 RX_OK.
 
@@ -594,9 +724,10 @@ and the queue cannot overflow.
 Walk
 ~~~~
 
-Starting at window index 0 with the table of the port's top label, each
+Starting at request slot 0 with the table of the port's top label, each
 iteration reads the entry for ``labels[i]`` in the current table and acts on
-its result code.
+its result code. The request holds the real labels only (see Entropy labels),
+so ``bottom`` and ``i`` below count request slots, not window entries.
 
 ============  ===========================================  =============================
 Result        Condition                                    Outcome
@@ -614,6 +745,7 @@ ends the walk as OUT_OF_RANGE. On every drop decision the egress port and the
 rewrite index are zero, the counter index is the drop result's counter or zero,
 and ``popped`` is the number of labels read (0 for LOOKUP_RESET). The engine
 never iterates more than seven times and never reads payload as a label.
+``popped`` no longer sets the strip of a forwarded frame.
 
 Result code
 ~~~~~~~~~~~
@@ -716,7 +848,7 @@ cycle. The bus never stalls.
 =================  =========================================================
 Frame              Strip length
 =================  =========================================================
-terminated         L2 header (14 or 18) + 4 x popped
+terminated         L2 header (14 or 18) + 4 x (bottom + 1), bottom before compaction
 imposed            L2 header - 4 x count
 =================  =========================================================
 
