@@ -371,7 +371,7 @@ and acknowledge handshake.
 Address  Name                Type  Content
 =======  ==================  ====  =================================================
 0x0000   ID                  RO    0x4D504C53
-0x0001   VERSION             RO    [0] 1 in the hashed image, [15:8] version
+0x0001   VERSION             RO    [0] 1 in the hashed image, [15:8] version (2)
 0x0002   SCRATCH             RW    free for the host
 0x0003   IRQ_STATUS          W1C   [0] fence done, [1] SRAM write lost, [2] clock
                                    event, [3] MDIO done, [4] host overrun
@@ -491,6 +491,33 @@ word each, copying every entry into its alternate bucket before the old bucket
 is overwritten. SRAM_DONE lets the host see that its words have been written
 before it relies on them.
 
+Labeled frames
+--------------
+
+A network port looks at the first seven stack entries after the Ethernet
+header. An entropy label indicator (label 7) and the entropy label after it
+are skipped. They are never looked up, cost no SRAM read and count in neither
+SRAM_READS nor any tunnel counter. The TTL and traffic class are taken from the
+first entry that is neither of the two, and that traffic class becomes the
+PCP of the egress tag.
+
+=========================================  =======================================================
+Frame on a network port                    Result
+=========================================  =======================================================
+EtherType other than 0x8847                dropped as NOT_MPLS
+an ELI with S=1, an ELI in the seventh     dropped as ENTROPY_MALFORMED, no lookup
+entry, or only pairs down to S=1
+first real label TTL 0 or 1                dropped as TTL_EXPIRED, no lookup
+request queue full                         dropped as INGRESS_OVERFLOW
+a terminate on the label with S=1          forwarded with the Ethernet header and every entry down
+                                           to the S=1 entry removed, pairs included
+pairs and no S=1 in the seven entries      the last real label ends the walk, and a terminate
+                                           there is dropped as TERM_NOT_BOTTOM with no tunnel count
+=========================================  =======================================================
+
+The first row that applies decides. The entries below S=1 are payload and are
+never checked. The full rules are in the specification (Parser and ports).
+
 Counters
 --------
 
@@ -507,7 +534,7 @@ Code  Name                Port          Counted when
 5     RX_ABORT            ingress       RX_ER, or the frame was cut by a clock loss or reset
 6     INGRESS_OVERFLOW    ingress       ingress buffer or request queue full
 7     NOT_MPLS            ingress       non-MPLS frame on a network port
-8     TTL_EXPIRED         ingress       top label TTL 0 or 1
+8     TTL_EXPIRED         ingress       first real label TTL 0 or 1
 9     NO_ENTRY            ingress       empty slot, or no bucket holds the label
 10    DROP_RESULT         ingress       the table said drop
 11    NEXT_AT_BOTTOM      ingress       'next' on the bottom label or past the window
@@ -519,10 +546,12 @@ Code  Name                Port          Counted when
 17    REWRITE_INVALID     egress        rewrite entry invalid
 18    CLOCK_LOSS          the port      the receive clock left its window
 19    RX_FIFO_FULL        ingress       a frame started while the receive FIFO was full
+20    ENTROPY_MALFORMED   ingress       malformed entropy-label stack on a network port
 ====  ==================  ============  =================================================
 
 Which counters a frame updates, and with what length, is given in the
-specification (sections MAC, Ingress buffer and release, and Counters).
+specification (sections MAC, Parser and ports, Ingress buffer and release, and
+Counters).
 
 Every counter wraps and is never cleared by the host, so the host works with
 differences. A tunnel counter read returns the packets and latches the bytes of

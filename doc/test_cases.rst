@@ -164,8 +164,10 @@ A frame that starts while its receive FIFO is full is dropped whole by the
 MAC, so it counts only RX_FIFO_FULL and reads nothing.
 
 The final phase reads every event counter of a port that can count anything,
-so a counter expected to stay at 0 is checked too. CLOCK_LOSS counts once for
-every clock stop.
+so a counter expected to stay at 0 is checked too. ENTROPY_MALFORMED is the
+exception. It is read only in a case that sends a frame with an entropy label
+indicator at or above the S=1 entry of its stack, so the cases written before
+that code keep their register reads. CLOCK_LOSS counts once for every clock stop.
 
 The following rules fix counts that timing alone would leave open.
 
