@@ -496,7 +496,8 @@ Labeled frames
 
 A network port looks at the first seven stack entries after the Ethernet
 header. An entropy label indicator (label 7) and the entropy label after it
-are skipped. They are never looked up, cost no SRAM read and count in neither
+are skipped. The entry after an ELI is an entropy label whatever its value,
+even 7. They are never looked up, cost no SRAM read and count in neither
 SRAM_READS nor any tunnel counter. The TTL and traffic class are taken from the
 first entry that is neither of the two, and that traffic class becomes the
 PCP of the egress tag.
@@ -509,8 +510,8 @@ an ELI with S=1, an ELI in the seventh     dropped as ENTROPY_MALFORMED, no look
 entry, or only pairs down to S=1
 first real label TTL 0 or 1                dropped as TTL_EXPIRED, no lookup
 request queue full                         dropped as INGRESS_OVERFLOW
-a terminate on the label with S=1          forwarded with the Ethernet header and every entry down
-                                           to the S=1 entry removed, pairs included
+a terminate on the last real label at or  forwarded with the Ethernet header and every entry down
+above the S=1 entry                        to the S=1 entry removed, pairs included
 pairs and no S=1 in the seven entries      the last real label ends the walk, and a terminate
                                            there is dropped as TERM_NOT_BOTTOM with no tunnel count
 =========================================  =======================================================

@@ -542,35 +542,39 @@ rate with no loss.
 Parser size
 ~~~~~~~~~~~
 
-The unit that the requirements call the label-stack parser with its TTL and
-class checks is, in this design, the eight ``ingress_parser`` instances
-(``u_ingress.g_port[p].u_port.u_parser``) together with the shared
-compaction in the request path of ``ingress_block``. The compaction is
-counted as the cells of its own module under ``u_ingress``. The request
-arbiter and its holding register are the own cells of ``ingress_block`` and
-are listed beside it, so that compaction logic written inline would show there.
-The entropy-label skip must grow the unit by less than a tenth, so the unit
-may take at most 3,062 LUT4 equivalents (2,784 x 1.1 = 3,062.4).
+The requirements size the label-stack parser with its TTL and class checks as
+eight units with 16 block RAMs between them. The only block RAMs of that part
+of the design are the two of each ingress buffer, so the unit is, in this
+design, the eight ingress ports (``u_ingress.g_port[p].u_port``, parser,
+ingress buffer, request, record and decision queues, events and release) less
+their imposition table, which belongs to label imposition, together with the
+shared compaction in the request path. The compaction is a module of its own
+under ``u_ingress`` so that it can be counted. The entropy-label skip must grow
+the unit by less than a tenth. We also give the ``ingress_parser`` instances
+alone and the whole ingress block beside it, because the change lands mostly
+in the parsers and in the request path.
 
 The figures come from ``make units-hashed`` (hierarchical ``synth_ecp5
 -noflatten`` of the whole design, counted by ``flow/unit_utilization.py
 build/units_hashed/units.json --depth 4``) at commit 61b9fee. The ingress and
 common RTL there is the same as at 4a319d6, so the figures are those of
-4a319d6. LUT4 equivalents count a CCU2C as two LUT4 and a distributed RAM as
-six.
+release 1.0. LUT4 equivalents count a CCU2C as two LUT4 and a distributed RAM
+as six. The imposition table is one block RAM and no LUT per port.
 
-=================================================  ======  =========  ======  ===
-Cells                                              Count   LUT4 eq    FF      EBR
-=================================================  ======  =========  ======  ===
-``ingress_parser`` (292 LUT4, 28 CCU2C each)       8       2,784      3,808   0
-shared compaction                                  0       0          0       0
-unit before the skip                                       2,784      3,808   0
-unit after the skip, limit                                 3,062
-``ingress_block`` own cells (844 LUT4, 16 CCU2C)   1       876        669     0
-=================================================  ======  =========  ======  ===
+============================================  =========  ======  ===
+Cells at 4a319d6                              LUT4 eq    FF      EBR
+============================================  =========  ======  ===
+eight ingress ports less the imposition RAM   12,446     11,608  16
+shared compaction                             0          0       0
+unit, before the skip                         12,446     11,608  16
+unit, limit after the skip                    13,690
+one ``ingress_parser``                        348        476     0
+eight ``ingress_parser``                      2,784      3,808   0
+whole ``u_ingress``                           14,650     13,395  24
+============================================  =========  ======  ===
 
 The figures after the skip are measured with the same command on the commit
-that carries it.
+that carries it and entered in a second column.
 
 Ingress buffer and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
