@@ -16,6 +16,8 @@ module rate_meter (
 
   localparam real TX_SAMPLE_DELAY_NS = 2.0;   // TXC is edge-aligned
   localparam int  GAP_BYTES = 12;
+  localparam real BIN_NS = 10000.0;
+  localparam int  BINS = 1000;
 
   typedef struct {
     longint frames;
@@ -28,6 +30,10 @@ module rate_meter (
   line_count_t rx_count [PORTS];
   line_count_t tx_count [PORTS];
   longint      sram_reads = 0;
+  int          rx_bins [BINS];             // frame starts over all ports
+  int          tx_bins [BINS];
+  int          long_gaps [PORTS];          // transmit gaps above the minimum
+  real         last_long_gap_ns [PORTS];   // start of the frame after the latest one
   real         first_read_ns = -1.0;
   real         last_read_ns = -1.0;
 
@@ -43,21 +49,36 @@ module rate_meter (
     end
   endfunction
 
+  function automatic int bin_of();
+    int bin = int'($floor(($realtime - traffic_start_ns) / BIN_NS));
+    return bin < BINS ? bin : BINS - 1;
+  endfunction
+
   // LINES
   for (genvar p = 0; p < PORTS; p++) begin : g_line
     logic rx_was = 1'b0;
     logic tx_was = 1'b0;
+    int   tx_idle = 0;
     wire  txc_delayed;
 
     assign #(TX_SAMPLE_DELAY_NS) txc_delayed = txc[p];
 
     always @(posedge rxc[p]) begin
       if (traffic_started) count_byte(rx_count[p], rx_ctl[p], rx_was);
+      if (traffic_started && rx_ctl[p] && !rx_was) rx_bins[bin_of()]++;
       rx_was <= rx_ctl[p];
     end
 
     always @(posedge txc_delayed) begin
+      if (traffic_started && tx_ctl[p] && !tx_was) begin
+        tx_bins[bin_of()]++;
+        if (tx_count[p].frames > 0 && tx_idle > GAP_BYTES) begin
+          long_gaps[p]++;
+          last_long_gap_ns[p] = $realtime - traffic_start_ns;
+        end
+      end
       if (traffic_started) count_byte(tx_count[p], tx_ctl[p], tx_was);
+      tx_idle = tx_ctl[p] ? 0 : tx_idle + 1;
       tx_was <= tx_ctl[p];
     end
   end
@@ -94,6 +115,14 @@ module rate_meter (
                      frames * 1000.0 / (last - first + GAP_BYTES * 8.0));
   endfunction
 
+  function automatic string bins_text(string name, int counts [BINS]);
+    int last = 0;
+    string text = $sformatf("bins %s %0d", name, int'(BIN_NS));
+    foreach (counts[i]) if (counts[i] != 0) last = i;
+    for (int i = 0; i <= last; i++) text = {text, $sformatf(" %0d", counts[i])};
+    return text;
+  endfunction
+
   final begin
     string path;
     int handle;
@@ -104,6 +133,10 @@ module rate_meter (
         for (int p = 0; p < PORTS; p++) $fdisplay(handle, "%s", line_text("tx", p, tx_count[p]));
         $fdisplay(handle, "%s", total_text("rx", rx_count));
         $fdisplay(handle, "%s", total_text("tx", tx_count));
+        for (int p = 0; p < PORTS; p++)
+          $fdisplay(handle, "gaps tx %0d above_minimum %0d last_ns %0.1f", p, long_gaps[p], last_long_gap_ns[p]);
+        $fdisplay(handle, "%s", bins_text("rx", rx_bins));
+        $fdisplay(handle, "%s", bins_text("tx", tx_bins));
         $fdisplay(handle, "sram reads %0d from_ns %0.1f to_ns %0.1f per_us %0.4f", sram_reads, first_read_ns,
                   last_read_ns, sram_reads > 1 ? (sram_reads - 1) * 1000.0 / (last_read_ns - first_read_ns) : 0.0);
         $fclose(handle);

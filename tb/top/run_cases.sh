@@ -48,7 +48,7 @@ fi
 
 # FILE LISTS
 tb_files=(tb/top/tb_pkg.sv tb/top/rgmii_phy.sv tb/top/rgmii_monitor.sv tb/top/sram_model.sv tb/top/mdio_phy.sv
-          tb/top/rate_meter.sv tb/top/tb_top.sv)
+          tb/top/rate_meter.sv tb/top/lookup_meter.sv tb/top/tb_top.sv)
 case "$dut" in
   stub)
     dut_files=(rtl/common/mpls_pkg.sv rtl/common/reset_sync.sv tb/top/stub/stub_pkg.sv tb/top/stub/enping_top.sv)
