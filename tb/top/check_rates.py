@@ -12,6 +12,16 @@ READS_HASHED = 71.0       # M reads/s, two per label at 11.9 Mpps with three lab
 READS_DIRECT = 35.5       # M reads/s, one per label
 PACE = 0.998              # the transmit total must keep up with the receive total
 BUS_LAG_NS = 13000.0      # longest bus wait of a port (10.75 us) and a lookup, see the buffer depths
+LOOKUP_MHZ = 93.75
+SRAM_MHZ = 125.0
+
+# Lookup overload, as model/cases_overload.py generates it. The forwarded rate is taken from 100 us into
+# the overload to its end, and must reach the engine's limit for seven-label stacks: eight lookup_clk
+# cycles a frame in the direct variant (seven decoded results and the cycle that takes the request) and
+# fourteen SRAM reads in the hashed variant. The bins count frame starts, so 0.1 % is left for a frame
+# at each end of the window.
+OVERLOAD = dict(steady_ns=100000, end_ns=1008000, recovery_ns=50000,
+                limit=dict(direct=LOOKUP_MHZ / 8, hashed=SRAM_MHZ / 14), share=0.999)
 
 # Ports whose receive or transmit line must be full, and the extra figures each case must reach.
 # With minimum frames the transmit total must keep pace with the receive total. With maximum
@@ -23,16 +33,27 @@ TARGETS = {
     "full_line_rate_imposed": dict(rx=range(4), tx=range(8), pace=True),
     "full_bus_worst": dict(rx=range(8), bus_lag=True),
     "full_max_length": dict(rx=range(8), bus_lag=True),
+    "full_lookup_overload": dict(rx=range(8), overload=OVERLOAD),
 }
 
 LINE = re.compile(r"^(rx|tx) (\d) frames (\d+)(?: bytes \d+ from_ns \S+ to_ns \S+ mpps (\S+) use (\S+))?$")
 TOTAL = re.compile(r"^(rx|tx) total frames (\d+)(?: from_ns (\S+) to_ns (\S+) mpps (\S+))?$")
 READS = re.compile(r"^sram reads (\d+) from_ns \S+ to_ns \S+ per_us (\S+)$")
 BUS = re.compile(r"^bus beats \d+ in a busy window of (\d+) cycles: utilization (\S+) %$")
+GAPS = re.compile(r"^gaps tx (\d) above_minimum (\d+) last_ns (\S+)$")
+BINS = re.compile(r"^bins (\w+) (\d+)((?: \d+)*)$")
+
+
+def read_bins(text, bins):
+    """One line of counts in bins of equal length from traffic start, or False."""
+    if not (match := BINS.match(text)):
+        return False
+    bins[match[1]] = (int(match[2]), [int(v) for v in match[3].split()])
+    return True
 
 
 def read_rates(path):
-    lines, totals, reads = {}, {}, None
+    lines, totals, reads, gaps, bins = {}, {}, None, {}, {}
     for text in path.read_text().splitlines():
         if match := LINE.match(text):
             lines[(match[1], int(match[2]))] = (int(match[3]), float(match[4] or 0), float(match[5] or 0))
@@ -40,11 +61,63 @@ def read_rates(path):
             totals[match[1]] = (int(match[2]), float(match[5] or 0), float(match[3] or 0), float(match[4] or 0))
         elif match := READS.match(text):
             reads = (int(match[1]), float(match[2]))
-        else:
+        elif match := GAPS.match(text):
+            gaps[int(match[1])] = (int(match[2]), float(match[3]))
+        elif not read_bins(text, bins):
             raise ValueError(f"{path}: cannot parse: {text}")
-    if len(lines) != 16 or len(totals) != 2 or reads is None:
+    if len(lines) != 16 or len(totals) != 2 or reads is None or len(gaps) != 8 or set(bins) != {"rx", "tx"}:
         raise ValueError(f"{path}: incomplete")
-    return lines, totals, reads
+    return lines, totals, reads, gaps, bins
+
+
+def read_lookup(path):
+    bins = {}
+    for text in path.read_text().splitlines():
+        if not read_bins(text, bins):
+            raise ValueError(f"{path}: cannot parse: {text}")
+    names = {"cycles", "head", "taken", "decode", "decode_retire", "no_context", "after_take"}
+    if set(bins) != names:
+        raise ValueError(f"{path}: incomplete")
+    return bins
+
+
+def window_sum(bins, name, from_ns, to_ns):
+    """Sum of the bins that lie wholly inside [from_ns, to_ns]."""
+    width, counts = bins[name]
+    first = -(-from_ns // width)
+    last = to_ns // width
+    if last > len(counts):
+        raise ValueError(f"bins of {name} end before {to_ns} ns")
+    return sum(counts[first:last]), (last - first) * width
+
+
+def judge_overload(target, variant, bins, gaps, lookup_path):
+    """Forwarded rate during the overload, time to line rate after it and the lookup admission figures."""
+    misses = []
+    steady, end = target["steady_ns"], target["end_ns"]
+    tx, window_ns = window_sum(bins, "tx", steady, end)
+    rx, _ = window_sum(bins, "rx", steady, end)
+    forwarded = tx * 1000.0 / window_ns
+    limit = target["limit"][variant]
+    if forwarded < target["share"] * limit:
+        misses.append(f"forwarded {forwarded:.4f} Mpps during the overload, below the limit of {limit:.4f} Mpps")
+    last_gap = max(gap[1] for gap in gaps.values())
+    recovered = max(0.0, last_gap - end)
+    if recovered > target["recovery_ns"]:
+        misses.append(f"a transmit gap above the minimum {recovered / 1000:.2f} us after the overload, "
+                      f"above {target['recovery_ns'] / 1000:.0f} us")
+
+    lookup = read_lookup(lookup_path)
+    figures = {name: window_sum(lookup, name, steady, end)[0] for name in lookup}
+    cycles = figures["cycles"]
+    text = (f"forwarded {forwarded:.4f} Mpps of {rx * 1000.0 / window_ns:.4f} offered "
+            f"({100.0 * tx / rx:.2f} %), limit {limit:.4f}, line rate again {recovered / 1000:.2f} us after the "
+            f"overload; a request waited in {100.0 * (figures['head'] - figures['taken']) / cycles:.1f} % of "
+            f"lookup_clk cycles, held by a decoded result alone in {100.0 * figures['decode'] / cycles:.1f} % "
+            f"({100.0 * figures['decode_retire'] / cycles:.1f} % with the issue slot unused), by no free context "
+            f"in {100.0 * figures['no_context'] / cycles:.1f} %, by the take before in "
+            f"{100.0 * figures['after_take'] / cycles:.1f} %")
+    return misses, text
 
 
 def bus_figures(path):
@@ -64,8 +137,11 @@ def judge(name, variant, folder):
         print(f"MISS {name} {variant}: no report or rates file in {folder}")
         return 1
     try:
-        lines, totals, reads = read_rates(rates)
-    except ValueError as error:
+        lines, totals, reads, gaps, bins = read_rates(rates)
+        if "overload" in target:
+            overload_misses, overload_text = judge_overload(target["overload"], variant, bins, gaps,
+                                                            pathlib.Path(f"{report}.lookup"))
+    except (ValueError, OSError) as error:
         print(f"MISS {name} {variant}: {error}")
         return 1
 
@@ -89,6 +165,8 @@ def judge(name, variant, folder):
         misses.append(f"total {totals['tx'][1]:.4f} Mpps below {target['total']} Mpps")
     if "reads" in target and reads[1] < target["reads"][variant]:
         misses.append(f"SRAM reads {reads[1]:.2f} M/s below {target['reads'][variant]} M/s")
+    if "overload" in target:
+        misses += overload_misses
 
     rx_use = min(lines[("rx", p)][2] for p in target["rx"])
     tx_use = min((lines[("tx", p)][2] for p in target.get("tx", ())), default=None)
@@ -97,7 +175,8 @@ def judge(name, variant, folder):
                + (f", lowest tx line {tx_use:.3f} %" if tx_use is not None else "")
                + f", SRAM reads {reads[1]:.2f} M/s"
                + (f", bus {bus:.2f} % over {bus_window_ns / 1000:.2f} us against {rx_window_ns / 1000:.2f} us "
-                  f"of receive" if bus is not None else ""))
+                  f"of receive" if bus is not None else "")
+               + (f", {overload_text}" if "overload" in target else ""))
     if misses:
         print(f"MISS {name} {variant}: {'; '.join(misses)} ({figures})")
     else:
