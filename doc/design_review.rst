@@ -693,3 +693,22 @@ where a budget or a report is wrong.
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
        route").
+   * - R-NEW-overload
+     - No case loaded the lookup engine past its rate. Seven-label minimum
+       frames on all eight ports offer 83.3 M labels/s (166.7 M SRAM
+       reads/s hashed), so contexts, credits, request queues and ingress
+       buffers all fill at once, and a stranded context, a lost drop count,
+       a reordered port or a port that never recovers would go unseen.
+     - high
+     - None needed. Each variant forwards at its stated limit (direct
+       93.75 MHz / 8 cycles, hashed 125 MHz / 14 reads), drops the rest as
+       INGRESS_OVERFLOW and recovers well inside the 50 us that the
+       specification now states. The wait of new requests in every cycle a
+       result is decoded costs the direct variant 1.6 % of line rate at
+       seven labels and stays a known issue.
+     - Top level (outside CI): ``full_lookup_overload_*`` pass at 393295e,
+       with every frame forwarded byte-exact in order or counted once, all
+       contexts free at the end through LOOKUP_STATUS, 11.7189 and
+       8.9289 Mpps forwarded and line rate again 8.77 and 13.77 us after the
+       overload (``tb/top/check_rates.py``). A copy with no loss allowed
+       after the overload fails on the frames dropped after it.

@@ -103,6 +103,77 @@ response pipeline to loop (retire takes 3)                     2 lookup cycles  
 total                                                          about 205 ns     about 214 ns
 =============================================================  ===============  ===============
 
+Lookup overload
+~~~~~~~~~~~~~~~
+
+Line rate is required for stacks of up to three labels. Deeper stacks are
+accepted at any rate, and the engine then runs at its own limit. Minimum
+frames with seven labels on all eight ports at line rate offer 83.3 M labels/s
+(166.7 M SRAM reads/s in the hashed variant), which is more than either
+variant can take.
+
+A new request is taken only in a lookup_clk cycle in which no result is
+decoded, so that the result compare stays off ``req_ready``. A walk of n labels
+decodes n results, so a frame costs n + 1 cycles of the engine and not n. The
+SRAM limits the hashed variant first.
+
+==========================  ===============================  ==================
+Figure                      Derivation                       Value
+==========================  ===============================  ==================
+Direct, seven labels        93.75 MHz / 8 cycles per frame   11.72 Mpps (98.4 %)
+Direct, three labels        93.75 MHz / 4 cycles per frame   23.4 Mpps
+Hashed, seven labels        125 MHz / 14 reads per frame     8.93 Mpps (75.0 %)
+Hashed, three labels        125 MHz / 6 reads per frame      20.8 Mpps
+==========================  ===============================  ==================
+
+Without the wait, a request could take the issue slot of a result that
+retires, and the direct variant would reach 13.39 Mpps with seven labels, above
+line rate. In the hashed variant the wait costs nothing at seven labels,
+because the SRAM is busy in every cycle.
+
+A frame that finds its port's request queue full, or no room in its ingress
+buffer, is dropped and counted once as INGRESS_OVERFLOW. Every other frame is
+forwarded, and each port keeps its order. A port holds at most 16 undecided
+lookups (8 credits and 8 queued requests), so 128 seven-label lookups are left
+when the overload ends. They drain within 128 x 14 / 125 MHz = 14.3 us in the
+hashed variant and 128 x 8 / 93.75 MHz = 10.9 us in the direct one. New
+three-label frames arrive meanwhile at 57 % and 51 % of the three-label limits,
+so the queues they leave shrink geometrically, and the total stays below
+14.3 us / (1 - 0.57) = 33 us. We therefore require that every port transmits
+at line rate again within 50 us of the end of an overload.
+
+The ``full_lookup_overload`` cases offer seven-label minimum frames back to back
+on all eight ports for 1.008 ms, each port terminating to its neighbour, and
+then three-label frames for 302 us. A frame that starts before 50 us after the
+overload may be dropped, and every later frame must leave. The per-port sum of
+forwarded frames and INGRESS_OVERFLOW drops is exact, every other drop counter
+reads zero, and LOOKUP_STATUS reads no context in use at the end. The figures
+below come from ``tb/top/run_cases.sh --jobs 2
+tests/cases/full_lookup_overload_*`` and ``tb/top/check_rates.py`` at 393295e.
+The forwarded rate is taken from 100 us into the overload to its end, and the
+request figures count lookup_clk cycles over the same window.
+
+=================================================  ===============  ===============
+Figure                                             Direct           Hashed
+=================================================  ===============  ===============
+Forwarded during the overload                      11.7189 Mpps     8.9289 Mpps
+Share of the offered 11.90 Mpps                    98.46 %          75.02 %
+INGRESS_OVERFLOW drops per port (of 1950 frames)   14 or 15         367 or 368
+Line rate again after the overload                 8.77 us          13.77 us
+Peak contexts in use                               17               32
+Cycles with a request waiting at the engine        87.5 %           90.5 %
+Held by a decoded result alone                     75.0 %           14.6 %
+Held by a retiring result alone (slot unused)      10.5 %           3.0 %
+Held by no free context                            0.0 %            66.3 %
+Held by the allocation of the cycle before         12.5 %           9.5 %
+=================================================  ===============  ===============
+
+Both variants forward exactly at their limits, and the eight ports share the
+rate evenly (1207 or 1208 frames each in the hashed variant). In the direct
+variant the issue slot of a retiring result went unused in 10.5 % of cycles.
+Requests taken in those slots would have covered the 1.6 % of line rate that
+seven-label stacks miss.
+
 Idle latency
 ~~~~~~~~~~~~
 

@@ -233,10 +233,15 @@ Function
   testbench without the fix and passes with it (direct, seeds 1 to 6), but is
   not part of the sources.
 - An out-of-range direct label still spends an SRAM read.
-- New lookup requests wait in every cycle a result is decoded, so request
-  admission is slower under a full engine; no lookup-saturation case has been
-  run. With credits returned at the decision, eight ports can hold 64 lookups
-  against 32 contexts, and the excess waits in the request crossing.
+- New lookup requests wait in every cycle a result is decoded, so a frame of
+  n labels costs n + 1 lookup_clk cycles. With seven-label minimum frames on
+  all eight ports the direct variant forwards 11.72 Mpps (98.46 % of line
+  rate) and drops the rest as INGRESS_OVERFLOW, where it would reach
+  13.39 Mpps without the wait (`full_lookup_overload_direct`, outside CI).
+  The hashed variant is held to 8.93 Mpps by the SRAM there. Three-label
+  stacks keep about half the engine free. With credits returned at the
+  decision, eight ports can hold 64 lookups against 32 contexts, and the
+  excess waits in the request crossing.
 - Seed bit 8 has no effect on hash 0 and bit 13 none on hash 1. The longest
   cuckoo move chain seen at 2 x 65,536 buckets is 187 moves, about 2.7 ms of
   SPI writes.

@@ -157,6 +157,19 @@ only at core_clk rising edges.
 | rx_p | the start of a `wait_up` frame |
 | latency | count, maximum and mean over the matched frames, then one line per frame with its egress port, ingress port and line of `rx_<p>.txt` |
 
+Two more files are written next to the report. `<name>.report.rates` holds
+the frame rate and line use of every receive and transmit port, the SRAM read
+rate at the pins, the gaps above the 12-byte minimum on each transmit port
+with the start of the frame after the latest one, and the frame starts of all
+ports in 10 us bins from traffic start. `<name>.report.lookup` counts lookup_clk
+cycles in the same bins: the cycles with a lookup request at the engine, those
+that took one, and those in which the request waited because no context was
+free, because a context was allocated in the cycle before, or only because a
+result was decoded (counted again when that result retired and left the issue
+slot unused). `check_rates.py` judges the full-length cases from both
+files. A line of either file that it cannot parse, or a missing file, is a
+miss.
+
 ## Limits
 
 - Verilator is two-state, so the X checks on SRAM control, address and write
