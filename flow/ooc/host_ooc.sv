@@ -91,6 +91,6 @@ module host_ooc
 
   assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
 
-  host_block u_host (.*, .spi_miso(spi_miso_data), .hashed_variant(1'b1));
+  host_block u_host (.*, .board_arst_n(arst_n), .spi_miso(spi_miso_data), .hashed_variant(1'b1));
 
 endmodule

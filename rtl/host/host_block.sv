@@ -12,7 +12,8 @@ module TRELLIS_FF #(
   input  logic CLK,
   input  logic LSR,
   input  logic DI,
-  output logic Q
+    end
+
 );
 endmodule
 `endif
@@ -25,6 +26,7 @@ module host_block
   input  logic               core_clk,
   input  logic               core_rst_n,
   input  logic               lookup_rst_n,          // sets RESET_SEEN bit 1
+  input  logic               board_arst_n,          // RESET# and PLL lock, no domain reset
   input  logic               hashed_variant,   // tied by the top level, read as VERSION bit 0
 
   // host pins
@@ -91,7 +93,7 @@ module host_block
 );
 
 
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] VERSION = 8'd2;
 
   // VARIANT
   // The tie passes an instantiated flip-flop, which synthesis does not optimize
@@ -104,6 +106,15 @@ module host_block
 `else
   always_ff @(posedge reg_clk) variant_bit <= hashed_variant;
 `endif
+
+  // BOARD RESET
+  // Only RESET# and the PLL lock reach this net, so a reset of one domain alone
+  // leaves the configuration, the staging registers and the register crossing as
+  // they are, while a board reset returns them to zero and abandons a raised access.
+  logic board_reg_rst_n, board_core_rst_n;
+
+  reset_sync u_board_reg_reset  (.clk(reg_clk),  .arst_n(board_arst_n), .rst_n(board_reg_rst_n));
+  reset_sync u_board_core_reset (.clk(core_clk), .arst_n(board_arst_n), .rst_n(board_core_rst_n));
 
   // =========================================================================
   // REG_CLK
@@ -144,8 +155,11 @@ module host_block
 
   // REGISTER CROSSING
   // The request, its address and data, the acknowledge and both synchronizers take
-  // their power-up value from the configuration and are never reset. A reset on either
-  // side therefore completes the raised access whole or leaves it undone.
+  // their power-up value from the configuration, and no domain reset clears them. A
+  // reset on either side therefore completes the raised access whole or leaves it
+  // undone. The board reset clears the request, the acknowledge and the synchronizers
+  // on both sides together, because it also clears the staged data that a served
+  // commit would write.
   /* verilator lint_off PROCASSINIT */
   logic        xfer_req   = 1'b0;
   logic        xfer_write = 1'b0;
@@ -165,26 +179,35 @@ module host_block
   assign remote_reading = !xfer_write;
   assign remote_done = xfer_req && ack_at_reg;
 
-  always_ff @(posedge reg_clk) begin
-    ack_sync <= {ack_sync[0], xfer_ack};
+  always_ff @(posedge reg_clk or negedge board_reg_rst_n)
+    if (!board_reg_rst_n) begin
+      ack_sync <= '0;
+      xfer_req <= 1'b0;
+    end else begin
+      ack_sync <= {ack_sync[0], xfer_ack};
+      if (remote_start)     xfer_req <= 1'b1;
+      else if (remote_done) xfer_req <= 1'b0;
+    end
+
+  always_ff @(posedge reg_clk)
     if (remote_start) begin
-      xfer_req   <= 1'b1;
       xfer_write <= access_write;
       xfer_addr  <= access_addr;
       xfer_wdata <= access_wdata;
-    end else if (remote_done) begin
-      xfer_req <= 1'b0;
     end
-  end
 
   // The request is seen three core_clk cycles after the synchronizer. The address
   // decode, registered from the held address at the first of them, then has the
   // same two cycles to settle as a decode without a register, and the read select
   // behind it has two more cycles.
-  always_ff @(posedge core_clk) begin
-    req_sync    <= {req_sync[0], xfer_req};
-    req_settled <= {req_settled[1:0], req_sync[1]};
-  end
+  always_ff @(posedge core_clk or negedge board_core_rst_n)
+    if (!board_core_rst_n) begin
+      req_sync    <= '0;
+      req_settled <= '0;
+    end else begin
+      req_sync    <= {req_sync[0], xfer_req};
+      req_settled <= {req_settled[1:0], req_sync[1]};
+    end
 
   // EVENTS FROM CORE_CLK
   // Toggles and the gray count of completed SRAM words survive every reset, so no
@@ -374,8 +397,8 @@ module host_block
   end
 
   // CONFIGURATION AND STAGING REGISTERS
-  // These keep their values through every reset, so traffic and staged entries
-  // survive a reset of one domain alone. They start at zero after configuration.
+  // These keep their values through a reset of one domain alone, so traffic and
+  // staged entries survive it. Configuration and the board reset set them to zero.
   logic               port_enable [PORTS];
   port_role_e         port_role [PORTS];
   logic [5:0]         port_table [PORTS];
@@ -504,9 +527,10 @@ module host_block
 
   // The acknowledge is raised only by an applied or finished access, so a core_clk
   // reset before that leaves the request to be served again afterwards.
-  always_ff @(posedge core_clk)
-    if ((applying && apply_local) || finish) xfer_ack <= 1'b1;
-    else if (!req_at_core)                   xfer_ack <= 1'b0;
+  always_ff @(posedge core_clk or negedge board_core_rst_n)
+    if (!board_core_rst_n)                        xfer_ack <= 1'b0;
+    else if ((applying && apply_local) || finish) xfer_ack <= 1'b1;
+    else if (!req_at_core)                        xfer_ack <= 1'b0;
 
   // READ VALUES
   // MAC_LOW and MAC_HIGH read back the staged words, not the address in use. The
@@ -582,65 +606,89 @@ module host_block
   // PORT REGISTER WRITES
   // Each field has its own enable, so no port register is read back to be written.
   // A MAC commit copies both staged words in one cycle.
-  always_ff @(posedge core_clk)
-    for (int p = 0; p < PORTS; p++)
-      if (apply_write && port_hit[p])
-        case (port_offset)
-          4'(PORT_CONFIG): begin
-            port_enable[p] <= xfer_wdata[0];
-            port_role[p]   <= port_role_e'(xfer_wdata[1]);
-            port_table[p]  <= xfer_wdata[13:8];
+  always_ff @(posedge core_clk or negedge board_core_rst_n)
+    if (!board_core_rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_enable[p] <= 1'b0;
+        port_role[p]   <= ROLE_NETWORK;
+        port_table[p]  <= '0;
+        port_mac[p]    <= '0;
+        mac_low[p]     <= '0;
+        mac_high[p]    <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        if (apply_write && port_hit[p])
+          case (port_offset)
+            4'(PORT_CONFIG): begin
+              port_enable[p] <= xfer_wdata[0];
+              port_role[p]   <= port_role_e'(xfer_wdata[1]);
+              port_table[p]  <= xfer_wdata[13:8];
+            end
+            4'(PORT_MAC_LOW):    mac_low[p]  <= xfer_wdata;
+            4'(PORT_MAC_HIGH):   mac_high[p] <= xfer_wdata[15:0];
+            4'(PORT_MAC_COMMIT): port_mac[p] <= {mac_high[p], mac_low[p]};
+            default: ;
+          endcase
+    end
+
+  // OTHER REGISTER WRITES
+  always_ff @(posedge core_clk or negedge board_core_rst_n)
+    if (!board_core_rst_n) begin
+      sram_addr     <= '0;
+      sram_high     <= '0;
+      sram_phase    <= 1'b0;
+      desc_wr_index <= '0;
+      desc_wr_data  <= '0;
+      rw_wr_port    <= '0;
+      rw_wr_index   <= '0;
+      rw_wr_data    <= '0;
+      imp_wr_port   <= '0;
+      imp_wr_index  <= '0;
+      imp_wr_data   <= '0;
+    end else begin
+      if (apply_write)
+        case (decoded_addr)
+          REG_SRAM_ADDR: begin
+            sram_addr  <= xfer_wdata[SRAM_AW-1:0];
+            sram_phase <= 1'b0;
           end
-          4'(PORT_MAC_LOW):    mac_low[p]  <= xfer_wdata;
-          4'(PORT_MAC_HIGH):   mac_high[p] <= xfer_wdata[15:0];
-          4'(PORT_MAC_COMMIT): port_mac[p] <= {mac_high[p], mac_low[p]};
+          REG_SRAM_WDATA: if (!sram_phase) begin
+            sram_high  <= xfer_wdata[3:0];
+            sram_phase <= 1'b1;
+          end
+          REG_DESC_INDEX:  desc_wr_index       <= xfer_wdata[5:0];
+          REG_DESC_BASE:   desc_wr_data.base   <= xfer_wdata[19:0];
+          REG_DESC_SIZE:   desc_wr_data.size   <= xfer_wdata[20:0];
+          REG_DESC_SEED: begin
+            desc_wr_data.seed  <= xfer_wdata[19:0];
+            desc_wr_data.valid <= xfer_wdata[31];
+          end
+          REG_RW_SELECT: begin
+            rw_wr_port  <= xfer_wdata[11:9];
+            rw_wr_index <= xfer_wdata[8:0];
+          end
+          REG_RW_DATA0:    rw_wr_data[31:0]  <= xfer_wdata;
+          REG_RW_DATA1:    rw_wr_data[63:32] <= xfer_wdata;
+          REG_RW_DATA2:    rw_wr_data[71:64] <= xfer_wdata[7:0];
+          REG_IMP_SELECT: begin
+            imp_wr_port  <= xfer_wdata[9:7];
+            imp_wr_index <= xfer_wdata[6:0];
+          end
+          REG_IMP_DATA0:     imp_wr_data[31:0]    <= xfer_wdata;
+          REG_IMP_DATA0 + 1: imp_wr_data[63:32]   <= xfer_wdata;
+          REG_IMP_DATA0 + 2: imp_wr_data[95:64]   <= xfer_wdata;
+          REG_IMP_DATA0 + 3: imp_wr_data[127:96]  <= xfer_wdata;
+          REG_IMP_DATA0 + 4: imp_wr_data[143:128] <= xfer_wdata[15:0];
           default: ;
         endcase
 
-  // OTHER REGISTER WRITES
-  always_ff @(posedge core_clk) begin
-    if (apply_write)
-      case (decoded_addr)
-        REG_SRAM_ADDR: begin
-          sram_addr  <= xfer_wdata[SRAM_AW-1:0];
-          sram_phase <= 1'b0;
-        end
-        REG_SRAM_WDATA: if (!sram_phase) begin
-          sram_high  <= xfer_wdata[3:0];
-          sram_phase <= 1'b1;
-        end
-        REG_DESC_INDEX:  desc_wr_index       <= xfer_wdata[5:0];
-        REG_DESC_BASE:   desc_wr_data.base   <= xfer_wdata[19:0];
-        REG_DESC_SIZE:   desc_wr_data.size   <= xfer_wdata[20:0];
-        REG_DESC_SEED: begin
-          desc_wr_data.seed  <= xfer_wdata[19:0];
-          desc_wr_data.valid <= xfer_wdata[31];
-        end
-        REG_RW_SELECT: begin
-          rw_wr_port  <= xfer_wdata[11:9];
-          rw_wr_index <= xfer_wdata[8:0];
-        end
-        REG_RW_DATA0:    rw_wr_data[31:0]  <= xfer_wdata;
-        REG_RW_DATA1:    rw_wr_data[63:32] <= xfer_wdata;
-        REG_RW_DATA2:    rw_wr_data[71:64] <= xfer_wdata[7:0];
-        REG_IMP_SELECT: begin
-          imp_wr_port  <= xfer_wdata[9:7];
-          imp_wr_index <= xfer_wdata[6:0];
-        end
-        REG_IMP_DATA0:     imp_wr_data[31:0]    <= xfer_wdata;
-        REG_IMP_DATA0 + 1: imp_wr_data[63:32]   <= xfer_wdata;
-        REG_IMP_DATA0 + 2: imp_wr_data[95:64]   <= xfer_wdata;
-        REG_IMP_DATA0 + 3: imp_wr_data[127:96]  <= xfer_wdata;
-        REG_IMP_DATA0 + 4: imp_wr_data[143:128] <= xfer_wdata[15:0];
-        default: ;
-      endcase
-
-    // A word can be taken by the SRAM controller in the cycle it is applied, so
-    // the address advance does not wait for the apply stage.
-    if (serving[KIND_WORD] && finish) begin
-      sram_addr  <= sram_addr + 1'b1;
-      sram_phase <= 1'b0;
+      // A word can be taken by the SRAM controller in the cycle it is applied, so
+      // the address advance does not wait for the apply stage.
+      if (serving[KIND_WORD] && finish) begin
+        sram_addr  <= sram_addr + 1'b1;
+        sram_phase <= 1'b0;
+      end
     end
-  end
 
 endmodule

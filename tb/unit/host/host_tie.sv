@@ -1,6 +1,6 @@
 // Host block with its variant input tied by a parameter, as the top level ties it.
 module host_tie import mpls_pkg::*; #(parameter bit VARIANT = 1'b0) (
-  input logic reg_clk, reg_rst_n, core_clk, core_rst_n, lookup_rst_n, spi_sck, spi_cs_n, spi_mosi,
+  input logic reg_clk, reg_rst_n, core_clk, core_rst_n, lookup_rst_n, board_arst_n, spi_sck, spi_cs_n, spi_mosi,
   output logic spi_miso, spi_miso_enable, irq_n, output logic [1:0] mdc, inout wire [1:0] mdio, output logic [1:0] phy_reset_n,
   output port_cfg_t port_cfg [PORTS], input logic [PORTS-1:0] clock_good, rx_in_reset, clock_loss,
   output logic sram_wr_valid, input logic sram_wr_ready, output logic [SRAM_AW-1:0] sram_wr_addr, output logic [SRAM_DW-1:0] sram_wr_data,

@@ -12,7 +12,7 @@ module tb_host_block;
   int first_event;
 
   logic reg_clk = 1'b0, core_clk = 1'b0;
-  logic reg_rst_n, core_rst_n, lookup_rst_n;
+  logic reg_rst_n, core_rst_n, lookup_rst_n, board_arst_n;
 
   always #10000 reg_clk = ~reg_clk;
   always #4000  core_clk = ~core_clk;
@@ -21,6 +21,7 @@ module tb_host_block;
     reg_rst_n    = 1'b0;
     core_rst_n   = 1'b0;
     lookup_rst_n = 1'b0;
+    board_arst_n = 1'b0;
   end
 
   // DUT
@@ -54,7 +55,7 @@ module tb_host_block;
   assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
 
   host_block dut (
-    .reg_clk, .reg_rst_n, .core_clk, .core_rst_n, .lookup_rst_n, .hashed_variant(1'b1),
+    .reg_clk, .reg_rst_n, .core_clk, .core_rst_n, .lookup_rst_n, .board_arst_n, .hashed_variant(1'b1),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(spi_miso_data), .spi_miso_enable, .irq_n, .mdc, .mdio, .phy_reset_n,
     .port_cfg, .clock_good, .rx_in_reset, .clock_loss,
     .sram_wr_valid, .sram_wr_ready, .sram_wr_addr, .sram_wr_data, .sram_wr_done, .sram_wr_pending,
@@ -77,6 +78,8 @@ module tb_host_block;
   // Each target takes its request after a random delay. SRAM words are logged.
   logic [SRAM_AW+SRAM_DW-1:0] sram_log [$];
   int evt_reads = 0, commits = 0;
+  bit hold_targets = 1'b0;
+  int held_before;
 
   // The SRAM controller takes a write in its first cycle when no read waits, so
   // the target is sometimes ready at once and otherwise after a random delay.
@@ -85,9 +88,9 @@ module tb_host_block;
   always @(posedge core_clk) begin
     sram_wr_done <= sram_wr_valid && sram_wr_ready;
     if (sram_wr_valid && sram_wr_ready) sram_log.push_back({sram_wr_addr, sram_wr_data});
-    sram_ready_late    <= sram_wr_valid && !sram_wr_ready && $urandom(seed) % 4 == 0;
-    sram_ready_at_once <= $urandom(seed) % 2 == 0;
-    desc_wr_ready <= desc_wr_valid && !desc_wr_ready && $urandom(seed) % 4 == 0;
+    sram_ready_late    <= sram_wr_valid && !sram_wr_ready && $urandom(seed) % 4 == 0 && !hold_targets;
+    sram_ready_at_once <= $urandom(seed) % 2 == 0 && !hold_targets;
+    desc_wr_ready <= desc_wr_valid && !desc_wr_ready && $urandom(seed) % 4 == 0 && !hold_targets;
     rw_wr_ready   <= rw_wr_valid && !rw_wr_ready;
     imp_wr_ready  <= imp_wr_valid && !imp_wr_ready && $urandom(seed) % 2 == 0;
     if (desc_wr_valid && desc_wr_ready || rw_wr_valid && rw_wr_ready || imp_wr_valid && imp_wr_ready) commits++;
@@ -305,6 +308,66 @@ module tb_host_block;
       fail($sformatf("%s: port %0d source MAC %h, expected %h", when, port, checked_port.mac, value));
   endtask
 
+  // BOARD RESET
+  // Every domain reset and the board reset fall together, as RESET# drives them.
+  task automatic board_reset(input longint width);
+    board_arst_n = 1'b0;
+    reg_rst_n    = 1'b0;
+    core_rst_n   = 1'b0;
+    lookup_rst_n = 1'b0;
+    #(width);
+    board_arst_n = 1'b1;
+    reg_rst_n    = 1'b1;
+    core_rst_n   = 1'b1;
+    lookup_rst_n = 1'b1;
+    #200000;
+  endtask
+
+  task automatic expect_cleared(input string when);
+    port_cfg_t cleared;
+    for (int p = 0; p < PORTS; p++) begin
+      cleared = port_cfg[p];
+      if (cleared !== '0) fail($sformatf("%s: port %0d configuration %h, expected 0", when, p, cleared));
+      expect_reg(REG_PORT_BASE + 16 * p + PORT_CONFIG, 32'h0, '1);
+      expect_reg(REG_PORT_BASE + 16 * p + PORT_MAC_LOW, 32'h0, '1);
+      expect_reg(REG_PORT_BASE + 16 * p + PORT_MAC_HIGH, 32'h0, '1);
+    end
+    if (desc_wr_index !== '0 || desc_wr_data !== '0) fail($sformatf("%s: staged descriptor not cleared", when));
+    if (rw_wr_port !== '0 || rw_wr_index !== '0 || rw_wr_data !== '0)
+      fail($sformatf("%s: staged rewrite entry not cleared", when));
+    if (imp_wr_port !== '0 || imp_wr_index !== '0 || imp_wr_data !== '0)
+      fail($sformatf("%s: staged imposition entry not cleared", when));
+    if (sram_wr_addr !== '0 || dut.sram_phase !== 1'b0 || dut.sram_high !== '0)
+      fail($sformatf("%s: SRAM address or data phase not cleared", when));
+    if (phy_reset_n !== 2'b00) fail($sformatf("%s: PHY reset pins %b, expected both held", when, phy_reset_n));
+    expect_reg(REG_SRAM_ADDR, 32'h0, '1);
+    expect_reg(REG_PHY_CONTROL, 32'h3, '1);
+    expect_reg(REG_SCRATCH, 32'h0, '1);
+    expect_reg(REG_RESET_SEEN, 32'h3, '1);
+  endtask
+
+  // Every staging and configuration register is loaded with a value other than zero.
+  task automatic load_everything();
+    for (int p = 0; p < PORTS; p++) begin
+      words = '{32'h0000_0003 | 32'(p) << 8, 32'hC0DE_0000 | 32'(p), 32'h0000_BEE0 | 32'(p), 32'h0, 32'h0};
+      write_words(8'h02, REG_PORT_BASE + 16 * p);
+      words = '{32'hFACE_0000 | 32'(p), 32'h0000_0FED};
+      write_words(8'h02, REG_PORT_BASE + 16 * p + PORT_MAC_LOW);
+    end
+    words = '{32'd33, 32'h000F_0F0F, 32'h000A_AAAA, 32'h8005_5555};
+    write_words(8'h02, REG_DESC_INDEX);
+    words = '{32'h0000_0BCD, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFF};
+    write_words(8'h02, REG_RW_SELECT);
+    words = '{32'h0000_03FF, 32'h1, 32'h2, 32'h3, 32'h4, 32'h5};
+    write_words(8'h02, REG_IMP_SELECT);
+    write_reg(REG_SRAM_ADDR, 32'h000A_5A5A);
+    words = '{32'hF};
+    write_words(8'h12, REG_SRAM_WDATA);
+    write_reg(REG_SCRATCH, 32'h5EED_5EED);
+    write_reg(REG_PHY_CONTROL, 32'h0);
+    write_reg(REG_RESET_SEEN, 32'h3);
+  endtask
+
   // MDC PERIOD
   // Clause 22 asks for at least 400 ns, and the design keeps 420 ns with reg_clk
   // 100 ppm fast, so at the nominal reg_clk the period must be 420.042 ns or more.
@@ -353,6 +416,7 @@ module tb_host_block;
     reg_rst_n    = 1'b1;
     core_rst_n   = 1'b1;
     lookup_rst_n = 1'b1;
+    board_arst_n = 1'b1;
     #200000;
 
     // PHYS HELD IN RESET UNTIL RELEASED
@@ -365,7 +429,7 @@ module tb_host_block;
 
     // IDENTITY AND SCRATCH
     expect_reg(REG_ID, ID_VALUE, '1);
-    expect_reg(REG_VERSION, 32'h0000_0101, '1);
+    expect_reg(REG_VERSION, 32'h0000_0201, '1);
     write_reg(REG_SCRATCH, 32'hCAFE_F00D);
     expect_reg(REG_SCRATCH, 32'hCAFE_F00D, '1);
 
@@ -610,6 +674,70 @@ module tb_host_block;
     for (int delay = 0; delay <= 400000; delay += 5000) reg_reset_point(delay);
     if (phy_reset_n !== 2'b00) fail($sformatf("PHY reset pins %b after a reg_clk reset, expected both held", phy_reset_n));
     expect_reg(REG_RESET_SEEN, 32'h3, '1);
+
+    // DOMAIN RESETS KEEP THE CONFIGURATION
+    load_everything();
+    reg_rst_n    = 1'b0;
+    core_rst_n   = 1'b0;
+    lookup_rst_n = 1'b0;
+    #100000;
+    reg_rst_n    = 1'b1;
+    core_rst_n   = 1'b1;
+    lookup_rst_n = 1'b1;
+    #200000;
+    checked_port = port_cfg[5];
+    if (checked_port !== {1'b1, ROLE_ATTACHMENT, 6'd5, 48'hBEE5_C0DE_0005})
+      fail($sformatf("port 5 configuration %h after the domain resets", checked_port));
+    if (desc_wr_index !== 6'd33 || imp_wr_index !== 7'h7F || sram_wr_addr !== 20'hA5A5A || dut.sram_phase !== 1'b1)
+      fail("staging registers changed by the domain resets");
+    expect_reg(REG_PORT_BASE + 16 * 5 + PORT_MAC_LOW, 32'hFACE_0005, '1);
+
+    // BOARD RESET CLEARS THEM
+    load_everything();
+    board_reset(100000);
+    expect_cleared("board reset");
+
+    // a pulse shorter than a core_clk period
+    load_everything();
+    #3333 board_reset(5000);
+    expect_cleared("5 ns board reset");
+    load_everything();
+
+    // BOARD RESET ACROSS A HELD ACCESS
+    // A descriptor commit and an SRAM word wait for targets that never take them. The
+    // board reset abandons both, so neither is offered again.
+    hold_targets = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      held_before = commits + sram_log.size();
+      if (k == 0) begin
+        words = '{32'd12, 32'h0001_2345, 32'h0000_0100, 32'h8000_0077, 32'h1};
+        write_words(8'h02, REG_DESC_INDEX);
+      end else begin
+        write_reg(REG_SRAM_ADDR, 32'h0000_0777);
+        words = '{32'h3, 32'h0BAD_F00D};
+        write_words(8'h12, REG_SRAM_WDATA);
+      end
+      for (int i = 0; i < 250 && !desc_wr_valid && !sram_wr_valid; i++) #8000;
+      if (!desc_wr_valid && !sram_wr_valid) fail($sformatf("held access %0d never offered", k));
+      board_reset(60000);
+      hold_targets = 1'b0;
+      #2000000;
+      if (desc_wr_valid || sram_wr_valid || commits + sram_log.size() != held_before)
+        fail($sformatf("held access %0d offered or taken after the board reset", k));
+      expect_cleared($sformatf("board reset across held access %0d", k));
+      write_reg(REG_SCRATCH, 32'h1357_9BDF);
+      expect_reg(REG_SCRATCH, 32'h1357_9BDF, '1);
+      hold_targets = 1'b1;
+    end
+    hold_targets = 1'b0;
+
+    // first writes after the board reset are applied
+    words = '{32'h0000_0A01, 32'h3344_5566, 32'h0000_1122, 32'h0, 32'h0};
+    write_words(8'h02, REG_PORT_BASE + 16 * 1);
+    write_reg(REG_PORT_BASE + 16 * 1 + PORT_MAC_COMMIT, 32'h0);
+    checked_port = port_cfg[1];
+    if (checked_port !== {1'b1, ROLE_NETWORK, 6'd10, 48'h1122_3344_5566})
+      fail($sformatf("port 1 configuration %h after the board reset", checked_port));
 
     #1000000;
     $display("%0d SRAM words, %0d commits, %0d event reads", sram_log.size(), commits, evt_reads);
