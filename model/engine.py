@@ -249,11 +249,14 @@ class Engine:
 
     def process(self, port, frame, abort=False, fifo_full=False):
         """Outcome of one frame. With fifo_full the frame starts while the receive FIFO is full, so the MAC
-        drops all of it and only RX_FIFO_FULL counts."""
+        drops all of it and only RX_FIFO_FULL counts. A port disabled at the frame's start discards it
+        with no count and no read, whatever its receive status."""
         outcome = Outcome(port)
         if fifo_full:
             outcome.reason = Event.RX_FIFO_FULL
             outcome.events.append((port, Event.RX_FIFO_FULL))
+            return outcome
+        if not self.ports[port].enable:
             return outcome
         outcome.reads = self.lookup_reads(port, frame)
         status = receive_status(frame, abort)

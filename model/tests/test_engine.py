@@ -318,6 +318,21 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(self.engine.process(0, frames.mpls_frame(1, 2, [0x100], 64, ttl=0)).walk, [])
         self.assertTrue(self.engine.process(0, frames.mpls_frame(1, 2, [0x100], 64, ttl=2)).forwarded)
 
+    def test_disabled_port_receives_nothing(self):
+        frame = frames.mpls_frame(1, 2, [0x100], 64)
+        self.engine.ports[0] = PortConfig(enable=False)
+        for outcome in (self.engine.process(0, frame), self.engine.process(0, frame, abort=True),
+                        self.engine.process(0, frames.ip_frame(1, 2, 40))):
+            self.assertFalse(outcome.forwarded)
+            self.assertEqual((outcome.events, outcome.walk, outcome.reads, outcome.tunnel), ([], [], [], None))
+        self.assertEqual(self.engine.process(0, frame, fifo_full=True).events, [(0, Event.RX_FIFO_FULL)])
+
+    def test_disabled_port_still_transmits(self):
+        self.engine.ports[3] = PortConfig(mac=0x02005E100003, enable=False)
+        outcome = self.engine.process(0, frames.mpls_frame(1, 2, [0x100], 64))
+        self.assertTrue(outcome.forwarded)
+        self.assertEqual(outcome.events, [(0, Event.RX_OK), (3, Event.TX_OK)])
+
 
 if __name__ == "__main__":
     unittest.main()
