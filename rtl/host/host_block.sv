@@ -12,8 +12,7 @@ module TRELLIS_FF #(
   input  logic CLK,
   input  logic LSR,
   input  logic DI,
-    end
-
+  output logic Q
 );
 endmodule
 `endif
