@@ -16,7 +16,7 @@ IPG_MIN = 12
 LOOKUP_NS = 2000                     # a lookup ends within this time of byte 48
 EVENT_CODES = list(Event)
 LABELS_READ = ("labels read",)
-RESET_DOMAINS = ("core", "lookup", "reg") + tuple(f"rx{p}" for p in range(engine.PORTS))
+RESET_DOMAINS = ("core", "lookup", "reg") + tuple(f"rx{p}" for p in range(engine.PORTS)) + ("board",)
 TRANSFERS = ("sram_write", "imp_commit", "lookup_request", "desc_write")
 
 

@@ -214,13 +214,15 @@ package tb_pkg;
   timed_event clock_stops[$];
   timed_event rx_stalls[$];
 
-  // Reset domains: 0 core, 1 lookup, 2 reg, RX_DOMAIN + p the receive side of port p
+  // Reset domains: 0 core, 1 lookup, 2 reg, 3 the board (reset_n), RX_DOMAIN + p the receive side of port p
+  localparam int BOARD_DOMAIN = 3;
   localparam int RX_DOMAIN = 8;
 
   function automatic int domain_of(string text);
     if (text == "core") return 0;
     if (text == "lookup") return 1;
     if (text == "reg") return 2;
+    if (text == "board") return BOARD_DOMAIN;
     if (text.len() == 3 && text.substr(0, 1) == "rx" && text.getc(2) >= "0" && text.getc(2) <= "7")
       return RX_DOMAIN + int'(text.getc(2) - "0");
     return -1;
@@ -231,6 +233,7 @@ package tb_pkg;
       0: return "core";
       1: return "lookup";
       2: return "reg";
+      BOARD_DOMAIN: return "board";
       default: return $sformatf("rx%0d", domain - RX_DOMAIN);
     endcase
   endfunction

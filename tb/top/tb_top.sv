@@ -328,11 +328,12 @@ module tb_top;
   endtask
 
   // DOMAIN RESETS
-  // The synchronizer input is forced low, so only that domain resets.
+  // The synchronizer input is forced low, so only that domain resets. A board reset
+  // drives reset_n low instead, as RESET# does.
   int resets_pulsed [RX_DOMAIN + PORTS];
 
   task automatic reset_now(int domain, real length_ns);
-    if (domain == 0) begin
+    if (domain == 0 || domain == BOARD_DOMAIN) begin
       core_reset_from_ns = $realtime;
       core_reset_until_ns = $realtime + length_ns + CUT_MARGIN_NS;
     end
@@ -341,6 +342,7 @@ module tb_top;
       0: force dut.core_arst_n = 1'b0;
       1: force dut.lookup_arst_n = 1'b0;
       2: force dut.reg_arst_n = 1'b0;
+      BOARD_DOMAIN: reset_n = 1'b0;
       default: rx_reset_hold[domain - RX_DOMAIN] = 1'b1;
     endcase
     #(length_ns);
@@ -350,6 +352,7 @@ module tb_top;
       0: release dut.core_arst_n;
       1: release dut.lookup_arst_n;
       2: release dut.reg_arst_n;
+      BOARD_DOMAIN: reset_n = 1'b1;
       default: rx_reset_hold[domain - RX_DOMAIN] = 1'b0;
     endcase
   endtask
@@ -364,6 +367,12 @@ module tb_top;
       0: return dut.core_rst_n;
       1: return dut.lookup_rst_n;
       2: return dut.reg_rst_n;
+`ifndef ENPING_STUB
+      BOARD_DOMAIN: return dut.core_rst_n && dut.lookup_rst_n && dut.reg_rst_n
+                        && dut.u_host.board_core_rst_n && dut.u_host.board_reg_rst_n;
+`else
+      BOARD_DOMAIN: return dut.core_rst_n && dut.lookup_rst_n && dut.reg_rst_n;
+`endif
       default: return rx_rst_n[domain - RX_DOMAIN];
     endcase
   endfunction
