@@ -111,6 +111,8 @@ lookup_rst_n    RESET# and PLL lock           ``u_lookup_reset``  asynchronous, 
 reg_rst_n       RESET# and PLL lock           ``u_reg_reset``     asynchronous, at once           third reg_clk edge
 rx_rst_n[p]     RESET#, PLL lock and          ``rx_reset``        asynchronous, at once, also     third rx_clk[p] edge after the
                 ``clock_good[p]`` (core_clk)                      when the clock stops            clock is qualified (131 us)
+board reset     RESET# and PLL lock           two ``reset_sync``  asynchronous, at once           third core_clk or reg_clk edge
+(host block)    (``board_arst_n``)            in the host block
 ==============  ============================  ==================  ==============================  =============================
 
 The core_clk synchronizer keeps its first two flops once and repeats the third
@@ -145,18 +147,29 @@ reg_rst_n       The SPI transaction in progress is abandoned, and SCRATCH, IRQ_S
                 access already raised towards core_clk completes whole or not at all.
 ==============  ====================================================================================
 
-Several registers are deliberately left without a reset, so that a reset of
-one side cannot corrupt what the other side reads:
+RESET# resets every domain and, through the board reset of the host block,
+also clears the port configuration, the SRAM address and data phase, the
+staged descriptor, rewrite and imposition entries and the register crossing's
+request, acknowledge and synchronizers (``u_board_core_reset`` in core_clk and
+``u_board_reg_reset`` in reg_clk). The board reset net is driven only by
+RESET# and the PLL lock, so the testbench's forced domain resets leave it
+alone. The specification gives the reason, and the interface document the
+driver sequence after RESET#.
+
+Several registers are deliberately left without a domain reset, so that a
+reset of one side cannot corrupt what the other side reads:
 
 * the host handshake (``xfer_req``, ``xfer_write``, ``xfer_addr``,
   ``xfer_wdata``, ``xfer_ack``, their synchronizers, the event toggles and the
-  SRAM done count),
+  SRAM done count), of which the board reset clears the request, the
+  acknowledge and their synchronizers,
 * the lookup epochs, the stale count and the lookup_clk half of the context
   count handshake,
 * the clock monitor's receive counter,
-* the port configuration, the SRAM address and data phase, the staged
-  descriptor, rewrite and imposition entries, the table memories and the
-  counters.
+* the port configuration, the SRAM address and data phase and the staged
+  descriptor, rewrite and imposition entries, which only the board reset
+  clears,
+* the table memories and the counters, which no reset clears.
 
 While either side of a crossing is in reset, its port presents not-ready
 until both sides have restarted. The asynchronous reset of a receive port is

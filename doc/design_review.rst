@@ -693,3 +693,49 @@ where a budget or a report is wrong.
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
        route").
+   * - R-NEW-port-enable
+     - PORT_CONFIG bit 0 was in no case and the model ignored it. What a
+       disabled port does on receive and on transmit, and to a frame in
+       progress when the enable changes, was not specified.
+     - medium
+     - Specified as the RTL does it, with no RTL change. The parser samples
+       the enable at start of frame, so a frame on a disabled port is
+       discarded with no count, no lookup and no fence entry, a frame in
+       progress is handled under the enable at its start, and the transmit
+       side ignores the enable. The model discards a frame on a port that is
+       disabled at its start and still counts RX_FIFO_FULL at the MAC.
+     - Top level: ``port_enable_direct`` and ``port_enable_hashed`` disable
+       network port 1 and attachment port 6 mid-traffic and enable them
+       again, with a 1500-byte frame straddling each change, while the
+       other six ports and the transmit side of both ports are checked
+       exactly. Both pass. The case generated from a model with the enable
+       check removed fails on the RTL (frames of the disabled port expected
+       and never sent). Model unit tests for both directions pass.
+   * - R-NEW-board-reset
+     - The configuration and staging registers had no reset, RESET#
+       included. After RESET# every port kept its enable and role and
+       forwarded through tables that a new driver had not written, and an
+       access raised before RESET# was served afterwards.
+     - high
+     - A board reset net (``board_arst_n``, RESET# and the PLL lock only,
+       never a domain reset) reaches the host block through a reset
+       synchronizer in core_clk and one in reg_clk. It clears the port
+       configuration, the staged MAC words, the SRAM address and data
+       phase, the staged descriptor, rewrite and imposition entries and the
+       register crossing's request and acknowledge. Table memories and
+       counters keep their contents, and the interface document gives the
+       driver sequence after RESET#, with every port enabled last. Host
+       block synthesis (``make unit-host_block``): 1,243 LUT4, 1,948
+       flip-flops and 55 carry cells at 61b9fee, 1,264, 1,954 and 55 with
+       the board reset. The block has not yet been placed again on the
+       shell lock.
+     - Unit: the host testbench loads every register, shows that core,
+       lookup and reg resets keep them and that board resets of 100 ns and
+       5 ns clear them, and that a descriptor commit and an SRAM word held
+       across the board reset are never served. Passes on seeds 1 and 2,
+       and fails with the enable left out of the board reset or the
+       crossing request kept through it. Top level: ``board_reset_direct``
+       and ``board_reset_hashed`` drive reset_n low for 2 us mid-traffic,
+       read the reset values and follow the driver sequence. Both pass,
+       and fail with ``board_arst_n`` tied high (PORT_CONFIG reads 1 and 3
+       after RESET#).

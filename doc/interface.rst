@@ -411,7 +411,8 @@ Address  Name                Type  Content
                                    core_clk reset, from the edge at which the SRAM
                                    controller takes the word to its issue (at most 64)
 0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
-                                   [13:8] table of the top label
+                                   [13:8] table of the top label. 0 after RESET#,
+                                   so every port starts disabled
 0x0101   PORT_MAC_LOW        RW    (+ 16 x port) staged source MAC bits 31:0
 0x0102   PORT_MAC_HIGH       RW    (+ 16 x port) staged source MAC bits 47:32
 0x0103   PORT_STATUS         RO    (+ 16 x port) [0] receive clock good, [1] receive
@@ -425,6 +426,15 @@ Address  Name                Type  Content
 PORT_MAC_LOW and PORT_MAC_HIGH read back the staged words, not the address in
 use. A write to PORT_MAC_COMMIT copies both staged words into the address in
 use in one core_clk cycle, so the host writes LOW, HIGH and then COMMIT.
+
+Every register above reads its listed reset value after RESET# (zero where
+none is given). Reset values of the reg_clk registers also follow a reg_clk
+reset alone, while the core_clk registers (PORT_*, SRAM_ADDR, the staged
+descriptor, rewrite and imposition words) keep their values through any
+domain reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on
+the receive side only, as the specification sets out: a disabled port
+discards every frame that starts on it, uncounted, and still transmits what
+the engine sends to it.
 
 Table entries
 -------------
@@ -490,6 +500,49 @@ A hashed insertion writes the entries of its move chain from the free end, one
 word each, copying every entry into its alternate bucket before the old bucket
 is overwritten. SRAM_DONE lets the host see that its words have been written
 before it relies on them.
+
+After RESET#
+------------
+
+RESET# clears every host register, so every port comes up disabled. The
+engine is running again three reg_clk cycles (60 ns) after RESET# rises with
+the PLL locked, and each receive side runs 131 to 148 us after its PHY's
+receive clock is present (PORT_STATUS bit 0). The following survive RESET#,
+because they have no reset:
+
+* the 64 table descriptors in the lookup engine,
+* the rewrite entries of every egress port and the imposition entries of
+  every ingress port,
+* the external SRAM, as long as the board keeps it powered,
+* the event and tunnel counters.
+
+A register access or SPI transaction in progress at RESET# is abandoned, and
+frames in flight are lost without counting. No frame is received before a port
+is enabled, so no stale entry can be used if the driver enables ports last.
+The driver therefore brings the engine to a known state in this order:
+
+#. Read ID, and VERSION for the variant. Write 3 to RESET_SEEN and 0x1F to
+   IRQ_STATUS, then set IRQ_ENABLE.
+#. Release the PHYs (PHY_CONTROL 0) and set them up through MDIO.
+#. Write the SRAM words of every table it will use, from its shadow copy.
+   Only a driver that knows the SRAM kept its power and that its shadow is
+   current may skip this.
+#. Write every descriptor that an enabled port or an SRAM result can name,
+   and write the others with valid clear, because a 'next' result can name
+   any of the 64 tables.
+#. Write every rewrite entry that a result or an imposition entry names, and
+   every imposition entry of each port that will be an attachment port,
+   writing valid clear into the entries it does not use (the VLAN ID of a
+   frame selects among all 128).
+#. Read the event and tunnel counters as the base of later differences.
+#. Write PORT_MAC_LOW, PORT_MAC_HIGH and PORT_MAC_COMMIT of every port that
+   will transmit, including ports whose receive side stays disabled.
+#. Write PORT_CONFIG of each port with its role, table and the enable bit,
+   last.
+
+Steps 3 to 7 may come in any order, and no fence is needed, because no frame
+is in flight until step 8. A port enabled before its receive clock is
+qualified starts receiving at the first frame after qualification.
 
 Counters
 --------
@@ -608,7 +661,10 @@ port                                           use in one cycle. The port sample
                                                free.
 PORT_CONFIG and a frame on that port           A frame is parsed with the enable, role and
                                                top table in force at its start of frame. The
-                                               register is written whole in one cycle.
+                                               register is written whole in one cycle. A frame
+                                               in progress when the port is disabled is
+                                               finished, and one in progress when the port is
+                                               enabled is discarded whole.
 =============================================  ================================================
 
 Counters and status
@@ -746,6 +802,11 @@ A RESET_SEEN write of 1 and a reset of that    The reset wins. The bit stays set
 domain                                         internal reset is asserted at the reg_clk edge
                                                that applies the write, or was released at most
                                                five reg_clk edges before it, that edge counted.
+RESET# and an access raised towards core_clk   Abandoned in both domains and never served,
+                                               because RESET# also clears the staged data it
+                                               would write. An accepted SRAM word, RW_COMMIT
+                                               or IMP_COMMIT is written, and an accepted
+                                               DESC_COMMIT can be lost, as at a core_clk reset.
 A reg_clk reset and RESET_SEEN                 Both bits read 1 afterwards. After the board
                                                reset every domain has been reset, and after a
                                                reg_clk reset alone the host block cannot tell

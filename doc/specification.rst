@@ -333,11 +333,45 @@ No port accepts a transfer while the logic behind it is in reset. Every crossing
 port presents not-ready from the moment either side enters reset until both
 sides have restarted.
 
-The port configuration, the SRAM address and data phase, the staged
-descriptor, rewrite and imposition entries, the table memories and the counters
-have no reset and keep their values through every reset, so traffic and a
-half-staged entry survive a reset of any one domain. The registers start at
-zero after configuration.
+The port configuration, the SRAM address and data phase and the staged
+descriptor, rewrite and imposition entries keep their values through a reset of
+any one domain alone, so traffic and a half-staged entry survive it. They start
+at zero after configuration and return to zero at a board reset. The table
+memories and the counters have no reset at all.
+
+Board reset
+~~~~~~~~~~~
+
+RESET# low, or the PLL losing lock, resets every domain at once. The same
+condition also reaches the host block on a net of its own (``board_arst_n``),
+which no domain reset drives, through one reset synchronizer in core_clk and
+one in reg_clk. That board reset returns these to zero:
+
+* the port configuration of every port (disabled, network role, table 0,
+  source MAC 0) and the staged MAC words,
+* the SRAM address and data phase,
+* the staged descriptor, rewrite and imposition entries and their indices,
+* the request, acknowledge and synchronizers of the register crossing, so an
+  access raised before RESET# is abandoned and never served.
+
+Together with the reg_clk registers that every reg_clk reset clears, every host
+register then reads its reset value of the interface document. The descriptors
+in the lookup engine, the rewrite and imposition tables, the external SRAM and
+the event and tunnel counters keep their contents.
+
+We chose this over a driver sequence that overwrites a surviving configuration,
+because a driver that starts after RESET# cannot know what the previous
+software left in the registers, and a port left enabled would forward traffic
+through stale tables before the driver reached it. With every port disabled,
+no frame is received and no table is read until the driver has rewritten the
+entries it uses and enabled the port, as the interface document sets out. The
+table memories are not cleared, because that would need a clearing pass in the
+lookup engine and the egress block, whose netlists are unchanged, and the
+driver rewrites them anyway. A domain reset alone still keeps the
+configuration, because it is a recovery inside running equipment (a clock
+fault, a lookup flush) after which traffic must resume without the host. The
+crossing request is cleared only together with the staged data, so the board
+reset cannot serve a commit of half-cleared data.
 
 Crossing FIFOs
 ~~~~~~~~~~~~~~
@@ -432,6 +466,33 @@ Each port has a role set by the host, either network or attachment.
   lookup.
 * On an attachment port, every frame goes to imposition, whatever its
   EtherType. The VLAN tag, if any, selects the imposition entry.
+
+PORT_CONFIG bit 0 enables the receive side of a port. The parser samples the
+enable, the role and the top table at each start of frame, so a frame is
+handled whole under the configuration in force when its first beat reaches the
+parser.
+
+=====================================  =============================================
+Situation                              Outcome
+=====================================  =============================================
+Frame starts on a disabled port        Discarded in the parser. It is not stored,
+                                       gets no lookup or imposition, is not waited
+                                       for by a drain fence and counts no event,
+                                       whatever its receive status.
+Port disabled during a frame           The frame is finished and forwarded or
+                                       dropped as on an enabled port.
+Port enabled during a frame            The frame is discarded whole.
+Frames sent to a disabled port         Queued, rewritten and transmitted as on an
+                                       enabled port, with the port's source MAC.
+Receive MAC of a disabled port         Keeps running. RX_FIFO_FULL and CLOCK_LOSS
+                                       are still counted, and the clock stays
+                                       qualified, so enabling the port takes effect
+                                       at the next start of frame.
+=====================================  =============================================
+
+The enable does not reach the transmit side. A driver that wants a port silent
+points no result or imposition entry at it, and fences before it relies on
+that.
 
 The parser sees the first 48 bytes. For an MPLS frame it extracts up to seven
 labels (``lookup_req_t``), the window index of the first label with S=1

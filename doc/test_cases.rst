@@ -89,9 +89,12 @@ Line                                    Meaning
 ``SRAM_BURST <addr> <count>``           the next ``count`` lines are 36-bit words written from
                                         ``addr`` upwards in one SPI burst
 ``RESET <domain> <ns> [<checks>]``      start a reset of one domain (``core``, ``lookup``, ``reg``
-                                        or ``rx0`` to ``rx7``) for ``ns`` and go on at once
+                                        or ``rx0`` to ``rx7``) for ``ns`` and go on at once.
+                                        The domain ``board`` drives ``reset_n`` low instead
 ``WAIT_RESET <domain>``                 wait until the domain next leaves reset, so the next
-                                        operation starts in its first cycle out of reset
+                                        operation starts in its first cycle out of reset.
+                                        ``board`` waits for every domain and the host block's
+                                        board reset
 ======================================  =========================================================
 
 A check on a ``RESET`` line is ``first=<transfer>`` or ``later=<transfer>``,
@@ -208,6 +211,15 @@ These rules fix the outcomes of the receive stall and reset cases.
   descriptor commit must land.
 * A register write that reaches core_clk while it is in reset waits and is
   served after the reset.
+* A PORT_CONFIG write is taken to land within 2 us of the end of its SPI
+  transaction. A frame that starts within 2 us of that instant may meet the
+  old or the new enable, and any other frame meets exactly one.
+* A board reset loses without counting every frame that starts from 10 us
+  before it to 2 us after its end, and every frame still held within 10 us
+  of it. Later frames on a port meet the port disabled until its PORT_CONFIG
+  write lands, which the generator places at least 160 us after the PHY
+  release, so each such frame is discarded with no count. Counters keep their
+  values through the board reset, and SRAM_READS and SRAM_DONE restart.
 
 SRAM read count
 ---------------

@@ -302,7 +302,12 @@ Verification
   one egress port. `reset_core` marks 640 of 1752 frames optional and the
   clock-stop cases about 40 %. The long-frame rate check resolves a shortfall
   of about 1 %.
-- The model ignores a port's enable bit except in the read count, and no case
-  disables a port.
+- A port's enable acts on its receive side only: frames that results or
+  imposition entries send to a disabled port are still transmitted
+  (specification, Parser and ports; `port_enable`).
+- RESET# clears the host registers but not the table memories or counters;
+  the driver rewrites the entries it uses before it enables a port (interface
+  document, After RESET#; `board_reset`). The host block with the board reset
+  has not yet been placed again on the shell lock.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.

@@ -48,7 +48,10 @@ We run a case in this order:
    This must happen within `timeout_us` of the last stimulus.
 
 A domain reset forces `core_arst_n`, `lookup_arst_n` or `reg_arst_n` low for
-200 ns, or for the length the case gives. A receive-side reset forces the
+200 ns, or for the length the case gives. A board reset (`RESET board` in
+`host.txt`) drives `reset_n` low instead, as RESET# does, which also reaches
+the host block's board reset and the receive sides, and counts as a core_clk
+reset for the cut-frame window below. A receive-side reset forces the
 input of the port's rx_clk reset synchronizer in `mac_port`. A reset comes
 from a time in `params.txt`, from a `reset_on` line, which waits for a
 transfer at a core_clk port of the top level and fires a set delay after its
