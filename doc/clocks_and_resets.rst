@@ -112,7 +112,7 @@ reg_rst_n       RESET# and PLL lock           ``u_reg_reset``     asynchronous, 
 rx_rst_n[p]     RESET#, PLL lock and          ``rx_reset``        asynchronous, at once, also     third rx_clk[p] edge after the
                 ``clock_good[p]`` (core_clk)                      when the clock stops            clock is qualified (131 us)
 board reset     RESET# and PLL lock           two ``reset_sync``  asynchronous, at once           third core_clk or reg_clk edge
-(host block)    (``board_arst_n``)            in the host block
+(host block)    (``port_arst_n``)             in the host block
 ==============  ============================  ==================  ==============================  =============================
 
 The core_clk synchronizer keeps its first two flops once and repeats the third
@@ -151,9 +151,9 @@ RESET# resets every domain and, through the board reset of the host block,
 also clears the port configuration, the SRAM address and data phase, the
 staged descriptor, rewrite and imposition entries and the register crossing's
 request, acknowledge and synchronizers (``u_board_core_reset`` in core_clk and
-``u_board_reg_reset`` in reg_clk). The board reset net is driven only by
-RESET# and the PLL lock, so the testbench's forced domain resets leave it
-alone. The specification gives the reason, and the interface document the
+``u_board_reg_reset`` in reg_clk). The top level feeds them from
+``port_arst_n``, the RESET# and lock net of the MACs, which the testbench's
+forced domain resets leave alone. The specification gives the reason, and the interface document the
 driver sequence after RESET#.
 
 Several registers are deliberately left without a domain reset, so that a

@@ -717,9 +717,11 @@ where a budget or a report is wrong.
        forwarded through tables that a new driver had not written, and an
        access raised before RESET# was served afterwards.
      - high
-     - A board reset net (``board_arst_n``, RESET# and the PLL lock only,
-       never a domain reset) reaches the host block through a reset
-       synchronizer in core_clk and one in reg_clk. It clears the port
+     - A board reset input (``board_arst_n``) takes RESET# and the PLL lock
+       from the net of the MAC resets, which no domain reset drives, through
+       a reset synchronizer in core_clk and one in reg_clk. The glue netlist
+       (``make glue-direct``) keeps every cell name and connection of
+       61b9fee except that input. It clears the port
        configuration, the staged MAC words, the SRAM address and data
        phase, the staged descriptor, rewrite and imposition entries and the
        register crossing's request and acknowledge. Table memories and

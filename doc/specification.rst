@@ -343,9 +343,10 @@ Board reset
 ~~~~~~~~~~~
 
 RESET# low, or the PLL losing lock, resets every domain at once. The same
-condition also reaches the host block on a net of its own (``board_arst_n``),
-which no domain reset drives, through one reset synchronizer in core_clk and
-one in reg_clk. That board reset returns these to zero:
+condition also reaches the host block's board reset input (``board_arst_n``)
+from the net that resets the MACs, which no domain reset drives, through one
+reset synchronizer in core_clk and one in reg_clk. That board reset returns
+these to zero:
 
 * the port configuration of every port (disabled, network role, table 0,
   source MAC 0) and the staged MAC words,

@@ -40,12 +40,12 @@ module enping_top
   );
 
   // RESETS
-  // The testbench forces one of these wires to reset its domain alone.
+  // The testbench forces one of the first three wires to reset its domain alone. The
+  // MACs and the host block's board reset share port_arst_n, which is never forced.
   wire core_arst_n   = reset_n && pll_locked;
   wire lookup_arst_n = reset_n && pll_locked;
   wire reg_arst_n    = reset_n && pll_locked;
   wire port_arst_n   = reset_n && pll_locked;
-  wire board_arst_n  = reset_n && pll_locked;   // never forced, clears the host configuration
 
   logic core_rst_n, lookup_rst_n, reg_rst_n;
 
@@ -290,7 +290,7 @@ module enping_top
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_copy[CORE_SHARED + 4]),
     .lookup_rst_n        (lookup_rst_n),
-    .board_arst_n        (board_arst_n),
+    .board_arst_n        (port_arst_n),
     .hashed_variant      (HASHED),
     .spi_sck             (spi_sck),
     .spi_cs_n            (spi_cs_n),
