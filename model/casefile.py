@@ -18,7 +18,7 @@ LOOKUP_NS = 2000                     # a lookup ends within this time of byte 48
 # before it keep their register reads.
 EVENT_CODES = [code for code in Event if code != Event.ENTROPY_MALFORMED]
 LABELS_READ = ("labels read",)
-RESET_DOMAINS = ("core", "lookup", "reg") + tuple(f"rx{p}" for p in range(engine.PORTS))
+RESET_DOMAINS = ("core", "lookup", "reg") + tuple(f"rx{p}" for p in range(engine.PORTS)) + ("board",)
 TRANSFERS = ("sram_write", "imp_commit", "lookup_request", "desc_write")
 
 

@@ -1391,6 +1391,7 @@ def reset_lookup_sweep(variant):
 
 import cases_full  # noqa: E402,F401  registers the full-length cases
 import cases_overload  # noqa: E402,F401
+import cases_port_board  # noqa: E402,F401  registers the port enable and board reset cases
 
 
 # WRITING
