@@ -28,6 +28,7 @@ LOOKUP_RESET = "lookup_reset"
 INGRESS_OVERFLOW = "ingress_overflow"
 EGRESS_FULL = "egress_full"
 FIFO_FULL = "fifo_full"              # started while the receive FIFO was full
+TX_PHY_RESET = "tx_phy_reset"        # sent and counted, but its egress PHY was in reset
 
 
 @dataclass
@@ -45,6 +46,8 @@ class Record:
         normal = self.outcomes[0]
         looked_up = any(o.walk for o in self.outcomes)
         for loss in sorted(self.losses):
+            if loss == TX_PHY_RESET:
+                continue
             if loss == SILENT:
                 out.append({})
             elif loss == ABORT:
@@ -114,6 +117,7 @@ class Case:
         if variant != "both":
             self.host.read(host.REG_ID, host.ID_VALUE)
             self.host.read(host.REG_VERSION, int(variant == "hashed"), 1)
+        self.host.write(host.REG_PHY_CONTROL, 0)   # both PHY sides leave reset
 
     # CONFIGURATION
 

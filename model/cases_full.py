@@ -3,7 +3,7 @@
 import sys
 
 import host
-from engine import ImpositionEntry, PORTS
+from engine import Event, ImpositionEntry, PORTS
 from tables import result_next, result_terminate
 
 
@@ -115,7 +115,9 @@ def host_registers(variant):
         "Register paths that no traffic case reaches: an MDIO write on the left side and a read on the "
         "right side with its interrupt, the interrupt enable and clear, PHY control, port status, lookup "
         "status, the write-lost flag of SRAM_STATUS and the reset flags of RESET_SEEN, which read 1 after "
-        "the board reset and 0 once cleared. The MDIO lines are pulled up and no PHY answers."))
+        "the board reset and 0 once cleared. Both PHY sides are held in reset during the MDIO frames, so "
+        "no PHY answers, and every receive clock stops, counts one CLOCK_LOSS and is good again after "
+        "the release."))
     program = case_.host
     case_.go_live()
 
@@ -144,8 +146,12 @@ def host_registers(variant):
     program.write(host.REG_IRQ_ENABLE, 0x00)
     program.write(REG_PHY_CONTROL, 0x0)
 
+    # Every receive clock stopped with its PHY and is qualified again 131 us after the release
+    program.wait_ns(160000)
     for port in (0, 7):
         program.read(host.port_register(port, PORT_STATUS), 0x1, 0x3)
+    for port in range(PORTS):
+        case_.extra_reads.append((host.event_register(port, Event.CLOCK_LOSS), 1, host.FULL))
     program.read(host.REG_LOOKUP_STATUS, 0x0000, 0x3F3F)
     program.write(host.REG_SRAM_STATUS, 0x1)
     return case_

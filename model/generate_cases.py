@@ -859,6 +859,7 @@ def reset_case(name, variant, description):
         shadow.insert(labels[port], result_terminate(port + 4, port & 1))
         case.imposition(port + 4, 0, ImpositionEntry(labels=(0x10000 + port,), egress_port=port,
                                                      rewrite_index=20, counter_index=0x600 + port))
+    clear_reset_seen(case)
     case.go_live()
     return case, rng, labels
 
@@ -879,9 +880,12 @@ def mixed_stream(case, rng, labels, until_ns):
 def reset_core(variant):
     case, rng, labels = reset_case("reset_core", variant, (
         "core_clk is reset alone at 100 us with every port at half load. Frames near the reset may be lost "
-        "without counting, and every port forwards again afterwards."))
+        "without counting, and every port forwards again afterwards. RESET_SEEN reads 1 (core_clk only) "
+        "when sampled 60 ns after the reset ends and at the end."))
     at = 100000
     case.params.append(f"core_reset_at_ns {at}")
+    read_reset_seen_at(case, at + 200 + 60, host.RESET_SEEN_CORE)
+    final_reset_seen(case, host.RESET_SEEN_CORE)
     mixed_stream(case, rng, labels, 500000)
     case.may_lose(range(PORTS), at - 10000, at + 160000, {SILENT}, residence_ns=10000)
     for port in range(PORTS):
@@ -893,9 +897,12 @@ def reset_core(variant):
 def reset_lookup(variant):
     case, rng, labels = reset_case("reset_lookup", variant, (
         "lookup_clk is reset alone at 100 us. Frames waiting for a decision are dropped as LOOKUP_RESET, "
-        "imposed traffic is unaffected, and lookups resume afterwards."))
+        "imposed traffic is unaffected, and lookups resume afterwards. RESET_SEEN reads 2 (lookup_clk "
+        "only) when sampled 60 ns after the reset ends and at the end."))
     at = 100000
     case.params.append(f"lookup_reset_at_ns {at}")
+    read_reset_seen_at(case, at + 200 + 60, host.RESET_SEEN_LOOKUP)
+    final_reset_seen(case, host.RESET_SEEN_LOOKUP)
     mixed_stream(case, rng, labels, 400000)
     case.may_lose(range(4), at - 5000, at + 20000, {LOOKUP_RESET, INGRESS_OVERFLOW}, residence_ns=5000)
 
@@ -912,18 +919,30 @@ def reset_lookup(variant):
 def reset_reg(variant):
     case, rng, labels = reset_case("reset_reg", variant, (
         "reg_clk is reset alone at 60 us while the host rewrites a rewrite entry between two versions. "
-        "Each commit is whole or lost, so every frame carries one of the two headers."))
+        "Each commit is whole or lost, so every frame carries one of the two headers. The reset returns "
+        "PHY_CONTROL to 3, so the host releases the PHYs again after the cut transaction, and frames from "
+        "the reset until the receive clocks are qualified again may be lost. RESET_SEEN reads 3 at the end, "
+        "as after every reg_clk reset."))
     first = case.engine.rewrite[(4, 0)]
     second = RewriteEntry(dst_mac=0x02000D0000D0, ethertype=ET_IPV4, vlan_enable=True, vid=0xABC)
     before = case.engine.snapshot()
     after = case.engine.snapshot()
     after.rewrite[(4, 0)] = second
-    for k in range(12):
+    at = 60000
+    released = None
+    for k in range(24):
         case.rewrite(4, 0, second if k % 2 == 0 else first)
         case.host.wait_ns(1000 + 40 * k)
-    case.params.append("reg_reset_at_ns 60000")
+        if released is None and live_ns(case) > at + 200:
+            case.host.write(host.REG_PHY_CONTROL, 0)
+            released = live_ns(case)
+    case.params.append(f"reg_reset_at_ns {at}")
+    final_reset_seen(case, host.RESET_SEEN_BOTH)
     for k in range(600):
         case.send(0, labeled(0, [labels[0]], 64 + (k % 7) * 8, rng, seed=k), gap=40, states=[before, after])
+    case.may_lose([0], at - 1000, released + 160000, {SILENT, ABORT}, residence_ns=5000)
+    for port in (0, 4):
+        case.count_extra(("event", port, Event.CLOCK_LOSS), 0, 1)
     case.host.phase = "final"
     case.host.write(0x0002, 0x5A5AA5A5)
     case.extra_reads.append((0x0002, 0x5A5AA5A5, 0xFFFFFFFF))
@@ -1003,7 +1022,6 @@ def mdio(variant):
         program.read(host.REG_MDIO_STATUS, 0, host.MDIO_BUSY)
 
     case.go_live()
-    program.write(host.REG_PHY_CONTROL, 0)   # both PHY sides leave reset
     program.write(host.REG_IRQ_STATUS, 0xFF)
     for side in (0, 1):
         # a write, and a second write while it is busy
@@ -1071,13 +1089,42 @@ def request_ns(case, record):
     return record.start_ns + (PREAMBLE_BYTES + engine.PARSE_BYTES) * case.byte_ns(record.port)
 
 
+# RESET FLAGS
+# The host block samples a register for a read three or four reg_clk edges after the SCK edge of the
+# last address bit, 2400 ns after CS# falls.
+READ_SAMPLE_NS = 2470
+
+
+def clear_reset_seen(case):
+    """Both RESET_SEEN bits cleared and read back in setup, so later reads show only the resets of the case."""
+    case.host.write(host.REG_RESET_SEEN, host.RESET_SEEN_BOTH)
+    case.host.read(host.REG_RESET_SEEN, 0, host.RESET_SEEN_BOTH)
+
+
+def read_reset_seen_at(case, sample_ns, expect):
+    """A live RESET_SEEN read that the host block samples about sample_ns after traffic start."""
+    wait = round(sample_ns - READ_SAMPLE_NS - live_ns(case))
+    if wait < 0:
+        raise ValueError(f"{case.name}: RESET_SEEN read at {sample_ns} ns is {-wait} ns too late")
+    if wait:
+        case.host.wait_ns(wait)
+    case.host.read(host.REG_RESET_SEEN, expect, host.RESET_SEEN_BOTH)
+
+
+def final_reset_seen(case, expect):
+    case.extra_reads.append((host.REG_RESET_SEEN, expect, host.RESET_SEEN_BOTH))
+
+
 @case("both")
 def first_access_rx(variant):
     case, rng = new_case("first_access_rx", "both", timeout_us=100, description=(
         "The receive side of each port is reset alone in the middle of a frame while every port sends. "
         "The cut frame counts RX_ABORT, the next frame starts in the first rx_clk cycle in which the "
-        "receive FIFO runs again and must pass, and the other ports are not disturbed."))
+        "receive FIFO runs again and must pass, and the other ports are not disturbed. RESET_SEEN, "
+        "cleared in setup, still reads 0 at the end."))
     all_attachment(case, rng)
+    clear_reset_seen(case)
+    final_reset_seen(case, 0)
     case.go_live()
 
     size = 200
@@ -1105,6 +1152,7 @@ def first_access_setup(name, variant, description, timeout_us=200):
     for port in range(4, 8):
         case.imposition(port, 0, ImpositionEntry(labels=(0x10000 + port,), egress_port=port - 4, rewrite_index=20,
                                                  counter_index=0x600 + port))
+    clear_reset_seen(case)
     return case, rng, shadows
 
 
@@ -1114,7 +1162,9 @@ def first_access_core(variant):
         "Three core_clk resets alone, each with one host access held across it: an imposition commit, a "
         "descriptor commit and the second half of an SRAM word. Each must be served after the reset. Every "
         "port then sends its first frame in the first cycle in which its receive side runs again, and "
-        "the frames show the new imposition entry, the new descriptor and the new SRAM word."), timeout_us=400)
+        "the frames show the new imposition entry, the new descriptor and the new SRAM word. RESET_SEEN, "
+        "cleared before the third reset, reads 1 (core_clk only) 60 ns after it ends and at the end."),
+        timeout_us=400)
     used = set()
     late_table = 5
     late_desc = table_desc(case, late_table, rng)
@@ -1142,14 +1192,21 @@ def first_access_core(variant):
     program.write(host.REG_DESC_COMMIT, 1)
     case.engine.descriptors[late_table] = late_desc
 
-    program.wait_ns(20000)
+    # RESET_SEEN cleared before the third reset, and read 60 ns after its end
+    quiet_until = live_ns(case) + 20000
+    program.write(host.REG_RESET_SEEN, host.RESET_SEEN_BOTH)
+    program.read(host.REG_RESET_SEEN, 0, host.RESET_SEEN_BOTH)
+    program.wait_ns(quiet_until - live_ns(case))
     (address, word), = shadows[0].insert(switched, result_terminate(6, 1))
     program.write(host.REG_SRAM_ADDR, address)
     program.write(host.REG_SRAM_WDATA, word >> 32)
+    reset_at = live_ns(case)
     program.reset("core", 10000, later=["sram_write"])
     program.write(host.REG_SRAM_WDATA, word & host.FULL)
     last_reset = live_ns(case)
-    program.wait_ns(20000)
+    read_reset_seen_at(case, reset_at + 10000 + 60, host.RESET_SEEN_CORE)
+    program.wait_ns(max(0, last_reset + 20000 - live_ns(case)))
+    final_reset_seen(case, host.RESET_SEEN_CORE)
 
     # Receive sides run again 131 us after the last reset at the earliest
     up = last_reset + 131000
@@ -1171,7 +1228,9 @@ def first_access_lookup(variant):
     case, rng, shadows = first_access_setup("first_access_lookup", variant, (
         "Two lookup_clk resets alone while ports 0 to 3 send labeled frames. Requests that wait through a "
         "reset are taken in the first cycle in which lk_ready is high again and must be resolved, and a "
-        "descriptor commit held through the second reset is taken in its first ready cycle and lands."))
+        "descriptor commit held through the second reset is taken in its first ready cycle and lands. "
+        "RESET_SEEN reads 2 (lookup_clk only) 60 ns after the first reset ends, 0 once cleared, and 2 "
+        "again at the end."))
     used = set()
     late_table = 6
     late_desc = table_desc(case, late_table, rng)
@@ -1189,7 +1248,12 @@ def first_access_lookup(variant):
     program.wait_ns(20000)
     resets = [(live_ns(case), 3000)]
     program.reset("lookup", 3000, first=["lookup_request"])
-    program.wait_ns(20000)
+    quiet_until = live_ns(case) + 20000
+    read_reset_seen_at(case, resets[0][0] + 3000 + 60, host.RESET_SEEN_LOOKUP)
+    program.write(host.REG_RESET_SEEN, host.RESET_SEEN_LOOKUP)
+    program.read(host.REG_RESET_SEEN, 0, host.RESET_SEEN_BOTH)
+    program.wait_ns(max(0, quiet_until - live_ns(case)))
+    final_reset_seen(case, host.RESET_SEEN_LOOKUP)
     stage_descriptor(case, late_table, late_desc)
     resets.append((live_ns(case), 8000))
     program.reset("lookup", 8000, first=["desc_write", "lookup_request"])
@@ -1222,7 +1286,10 @@ def first_access_reg(variant):
         "Three reg_clk resets alone while every port sends. After each, the host starts an SPI access in "
         "the first reg_clk cycle out of reset: a SCRATCH write read back at once, a rewrite entry commit, "
         "and an SRAM word that changes a result. Frames show the new rewrite entry and the new result. "
-        "SCRATCH is not read at the end, because the later resets clear it."))
+        "SCRATCH is not read at the end, because the later resets clear it. RESET_SEEN, cleared in setup, "
+        "reads 3 after the first reset and 0 once cleared, and 3 again at the end. Each reset returns "
+        "PHY_CONTROL to 3, so the host releases the PHYs again after each first access, and frames from the "
+        "first reset until the receive clocks are qualified again may be lost."))
     used = set()
     labels = {}
     for port in range(4):
@@ -1233,32 +1300,43 @@ def first_access_reg(variant):
 
     program = case.host
     program.wait_ns(10000)
+    first_reset = live_ns(case)
     program.reset("reg", 200)
     program.wait_reset("reg")
     program.write(host.REG_SCRATCH, 0x13579BDF)
     program.read(host.REG_SCRATCH, 0x13579BDF)
+    program.read(host.REG_RESET_SEEN, host.RESET_SEEN_BOTH, host.RESET_SEEN_BOTH)
+    program.write(host.REG_RESET_SEEN, host.RESET_SEEN_BOTH)
+    program.read(host.REG_RESET_SEEN, 0, host.RESET_SEEN_BOTH)
+    program.write(host.REG_PHY_CONTROL, 0)
 
     program.wait_ns(5000)
     program.reset("reg", 200)
     program.wait_reset("reg")
     changed = RewriteEntry(dst_mac=0x02000E0000E0, ethertype=ET_IP_VERSION, vlan_enable=True, vid=0x321)
     case.rewrite(4, 0, changed)
+    program.write(host.REG_PHY_CONTROL, 0)
 
     program.wait_ns(5000)
     program.reset("reg", 200)
     program.wait_reset("reg")
     case.host.sram_writes(shadows[0].insert(labels[1], result_terminate(5, 1)))
+    program.write(host.REG_PHY_CONTROL, 0)
     done = live_ns(case) + 3 * 1000
     after = case.engine.snapshot()
+    final_reset_seen(case, host.RESET_SEEN_BOTH)
 
+    # Receive sides run again within 148 us of the last release
     for port in range(PORTS):
         k = 0
-        while case.cursor_ns[port] < done + 20000:
+        while case.cursor_ns[port] < done + 180000:
             frame = (labeled(port, [labels[port]], 128, rng, seed=PORTS * k + port) if port < 4
                      else customer_frame(port, 128, seed=PORTS * k + port))
             ending = case.cursor_ns[port] + (150 + PREAMBLE_BYTES + 48) * case.byte_ns(port) + LOOKUP_NS
             case.send(port, frame, gap=150, states=[after] if ending > done + 5000 else [before, after])
             k += 1
+        case.count_extra(("event", port, Event.CLOCK_LOSS), 0, 3)
+    case.may_lose(range(PORTS), first_reset - 1000, done + 160000, {SILENT, ABORT}, residence_ns=5000)
     return case
 
 
@@ -1314,6 +1392,7 @@ def reset_in_writes(variant):
         windows.append((armed, live_ns(case) + 1000))
         program.wait_ns(12000)
     case.core_reset_windows.append((windows[0][0], windows[-1][1]))
+    final_reset_seen(case, host.RESET_SEEN_CORE)
     after = case.engine.snapshot()
     quiet_from, quiet_until = windows[0][0] - 10000, windows[-1][1] + 160000
 
@@ -1375,6 +1454,7 @@ def reset_lookup_sweep(variant):
         case.params.append(f"reset_on lookup lookup_request {live_ns(case)} {0.5 + i:.1f}")
         program.wait_ns(3000)
     sweep_end = live_ns(case) + 5000
+    final_reset_seen(case, host.RESET_SEEN_LOOKUP)
 
     for port in range(4):
         k = 0
@@ -1390,6 +1470,7 @@ def reset_lookup_sweep(variant):
     return case
 
 import cases_full  # noqa: E402,F401  registers the full-length cases
+import cases_resets  # noqa: E402,F401  registers the PHY reset and descriptor commit cases
 
 
 # WRITING

@@ -1,6 +1,7 @@
 module rgmii_monitor #(
   parameter int PORT = 0
 ) (
+  input logic       reset_n,
   input logic       txc,
   input logic       tx_ctl,
   input logic [3:0] txd
@@ -21,6 +22,8 @@ module rgmii_monitor #(
   bit         frame_error = 0;
   int         idle_bytes = MIN_GAP;
   bit         seen_frame = 0;
+  bit         ignored = 0;       // the PHY was in reset during a byte of the frame
+  int         ignored_frames = 0;
   real        start_ns;          // TXC rising edge that launched the first preamble nibble
   real        rx_end_at_start [PORTS];
   int         rx_frame_at_start [PORTS];
@@ -51,14 +54,22 @@ module rgmii_monitor #(
           fail($sformatf("tx_%0d: gap of %0d bytes before a frame", PORT, idle_bytes));
         in_frame <= 1;
         frame_error = 0;
+        ignored = 0;
         frame.delete();
       end
+      if (!reset_n) ignored = 1;
       if (error) frame_error = 1;
       frame.push_back(value);
       last_tx_activity_ns = $realtime;
     end else begin
+      // A PHY in reset takes nothing, so a frame that meets its reset is lost whole
       if (in_frame) begin
-        finish_frame();
+        if (ignored) begin
+          ignored_frames++;
+          seen_frame = 1;
+        end else begin
+          finish_frame();
+        end
         in_frame <= 0;
         idle_bytes = 0;
       end

@@ -1,6 +1,7 @@
 module rgmii_phy #(
   parameter int PORT = 0
 ) (
+  input  logic       reset_n,
   output logic       rxc,
   output logic       rx_ctl,
   output logic [3:0] rxd
@@ -43,11 +44,12 @@ module rgmii_phy #(
   endfunction
 
   // ONE BYTE TIME
-  // Data are centre-aligned, so they change a quarter period before each edge.
+  // Data are centre-aligned, so they change a quarter period before each edge. The PHY reset is
+  // sampled at byte boundaries and acts as a clock stop, with RXC, RX_CTL and RXD held low.
   task automatic send_byte(bit valid, bit error, byte unsigned value);
     real half_ns = 4.0 / (1.0 + current_ppm() * 1.0e-6);
 
-    if (stopped()) begin
+    if (stopped() || !reset_n) begin
       wait_until(edge_ns);
       rxc = 0;
       rx_ctl = 0;

@@ -2,6 +2,7 @@ module tb_top;
 
   import tb_pkg::*;
   import mpls_pkg::REG_FENCE;
+  import mpls_pkg::REG_RESET_SEEN;
   import mpls_pkg::REG_SRAM_ADDR;
   import mpls_pkg::REG_SRAM_WDATA;
 
@@ -52,15 +53,17 @@ module tb_top;
   // BOARD MODELS
   for (genvar p = 0; p < PORTS; p++) begin : g_board
     rgmii_phy #(.PORT(p)) u_phy (
-      .rxc    (rgmii_rxc[p]),
-      .rx_ctl (rgmii_rx_ctl[p]),
-      .rxd    (rgmii_rxd[4*p+:4])
+      .reset_n (phy_reset_n[p / 4]),
+      .rxc     (rgmii_rxc[p]),
+      .rx_ctl  (rgmii_rx_ctl[p]),
+      .rxd     (rgmii_rxd[4*p+:4])
     );
 
     rgmii_monitor #(.PORT(p)) u_monitor (
-      .txc    (rgmii_txc[p]),
-      .tx_ctl (rgmii_tx_ctl[p]),
-      .txd    (rgmii_txd[4*p+:4])
+      .reset_n (phy_reset_n[p / 4]),
+      .txc     (rgmii_txc[p]),
+      .tx_ctl  (rgmii_tx_ctl[p]),
+      .txd     (rgmii_txd[4*p+:4])
     );
   end
 
@@ -86,6 +89,30 @@ module tb_top;
     .sram_dq       (sram_dq),
     .weak_value    (sram_weak)
   );
+
+  // PHY reset edges after traffic start, for the report
+  string phy_reset_text [2] = '{"", ""};
+
+  for (genvar s = 0; s < 2; s++) begin : g_phy_reset
+    always @(phy_reset_n[s])
+      if (traffic_started)
+        phy_reset_text[s] = {phy_reset_text[s], $sformatf(" %s at %0.1f ns", phy_reset_n[s] ? "released" : "asserted",
+                                                          $realtime - traffic_start_ns)};
+  end
+
+  // RESET_SEEN samples, for the report
+  // A read transaction also fetches the words after its address for a burst. Only the access
+  // made as the dummy byte begins (phase 2 in spi_slave) returns the addressed word.
+  string reset_seen_text = "";
+  string reset_end_text = "";
+
+`ifndef ENPING_STUB
+  always @(posedge dut.u_host.reg_clk)
+    if (traffic_started && dut.u_host.local_read && dut.u_host.access_addr == REG_RESET_SEEN
+        && int'(dut.u_host.u_spi.phase) == 2)
+      reset_seen_text = {reset_seen_text, $sformatf(" %0d at %0.1f ns", dut.u_host.reset_seen,
+                                                    $realtime - traffic_start_ns)};
+`endif
 
   // PROBES
   wire core_clk = dut.u_ingress.clk;
@@ -352,6 +379,8 @@ module tb_top;
       2: release dut.reg_arst_n;
       default: rx_reset_hold[domain - RX_DOMAIN] = 1'b0;
     endcase
+    if (traffic_started)
+      reset_end_text = {reset_end_text, $sformatf(" %s at %0.1f ns", domain_name(domain), $realtime - traffic_start_ns)};
   endtask
 
   task automatic pulse_reset(int domain, real at_ns, real length_ns);
@@ -518,9 +547,19 @@ module tb_top;
     $fdisplay(handle, "longest sram write wait %0d cycles", dut.u_sram.write_wait_max);
     $fdisplay(handle, "mdio frames: left %0d, right %0d", g_management[0].u_mdio_phy.frames,
               g_management[1].u_mdio_phy.frames);
+    for (int s = 0; s < 2; s++)
+      if (phy_reset_text[s] != "")
+        $fdisplay(handle, "phy reset %s:%s", s == 0 ? "left" : "right", phy_reset_text[s]);
+    $fdisplay(handle, "tx frames lost in a PHY reset: %0d %0d %0d %0d %0d %0d %0d %0d",
+              g_board[0].u_monitor.ignored_frames, g_board[1].u_monitor.ignored_frames,
+              g_board[2].u_monitor.ignored_frames, g_board[3].u_monitor.ignored_frames,
+              g_board[4].u_monitor.ignored_frames, g_board[5].u_monitor.ignored_frames,
+              g_board[6].u_monitor.ignored_frames, g_board[7].u_monitor.ignored_frames);
     foreach (triggered_resets[i])
       $fdisplay(handle, "reset_on %s fired at %0.1f ns", domain_name(triggered_resets[i].domain),
                 triggered_resets[i].fired_ns);
+    if (reset_end_text != "") $fdisplay(handle, "domain resets released:%s", reset_end_text);
+    if (reset_seen_text != "") $fdisplay(handle, "RESET_SEEN sampled for a read:%s", reset_seen_text);
     foreach (placements[i])
       $fdisplay(handle, "%s: %s after the %s reset, first ready at %0.1f ns, transfer %0d cycles later",
                 placements[i].where, placements[i].interface_name, domain_name(placements[i].domain),
