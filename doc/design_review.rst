@@ -481,8 +481,8 @@ where a budget or a report is wrong.
        host writes it.
      - Unit: host ``tb_host_block`` checks both PHY reset pins low after
        reset and after the reg_clk reset sweep, and each side released by its
-       bit, and passes. The previous host block fails it. The host driver of
-       the model does not write PHY_CONTROL yet.
+       bit, and passes. The previous host block fails it. Every generated
+       case now releases the PHYs in its setup (row R-NEW-phy-reset).
    * - R44
      - The write ready that sram_ctrl gave the host block was a gate term of
        the lookup read request, whose valid is a pointer compare in the
@@ -693,3 +693,55 @@ where a budget or a report is wrong.
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
        route").
+   * - R-NEW-phy-reset
+     - The PHY models ignored their reset pins and no case wrote
+       PHY_CONTROL, so every case ran with both PHY sides held in reset and
+       no case showed what a PHY reset does to traffic. With the models
+       honouring reset, ``first_access_reg`` and ``reset_reg`` fail (RX_OK on
+       port 0 reads 4 and 55 against 48 and 600), because a reg_clk reset
+       returns PHY_CONTROL to 3 and stops every receive clock.
+     - medium
+     - The PHY models hold RXC low and the transmit monitor drops every frame
+       while their side's reset pin is low. Every case writes PHY_CONTROL 0 at
+       the start of setup. The reg_clk reset cases release the PHYs again
+       after each reset and allow the loss until the clocks are qualified.
+       The specification gains a PHY reset section and says what a reg_clk
+       reset does to traffic, and the interface document gives the release
+       and the outcome of a PHY reset under traffic. No RTL change.
+     - Top level: ``phy_reset`` resets the right side for 40 us in mid-frame
+       on each of its ports. The cut frames count RX_ABORT, each right port
+       one CLOCK_LOSS, frames sent into the reset are lost on the line and
+       counted, the left side is undisturbed, and the receive sides run again
+       132.1 us after the release (limit 1 ms). It passes on both variants
+       and fails with 33 errors on the testbench before this change. The CI
+       cases of both variants pass after the change (39 direct, 41 hashed).
+   * - R-NEW-reset-seen
+     - No case read RESET_SEEN after a core_clk or lookup_clk reset, so
+       neither the bits nor the claim that a read just after the reset finds
+       its bit set had been run.
+     - medium
+     - ``reset_core``, ``reset_lookup``, ``reset_reg``, ``reset_in_writes``,
+       ``reset_lookup_sweep`` and the ``first_access`` cases clear both bits
+       in setup and read them afterwards. ``reset_core``, ``reset_lookup``,
+       ``first_access_core`` and ``first_access_lookup`` also read them
+       sampled 50 ns after the reset ends. No RTL change.
+     - Top level: every read matches the interface document on both variants
+       (1 after core_clk, 2 after lookup_clk, 3 after reg_clk, 0 after rx_clk
+       and PHY resets), and the report gives each sample time. A copy of
+       ``reset_core_direct`` that expects 0 in the read after the reset fails.
+   * - R-NEW-desc-core-reset
+     - A descriptor commit met by a core_clk reset had not been simulated,
+       and the interface document said that a commit not yet taken by the
+       engine was lost without a flag, which the RTL no longer does.
+     - high
+     - None needed in the RTL, which keeps an accepted commit through the
+       reset and serves one not yet accepted after it. The interface rows for
+       core_clk and lookup_clk resets against DESC_COMMIT and the
+       specification's core_clk reset row now say so.
+     - Top level: ``reset_desc_sweep`` fires a core_clk reset 0.5 to 128 ns
+       after the edge that offers each of 16 commits with traffic running,
+       which covers the offer, the accept, the saved write, the holding
+       register, the crossing and the engine write up to the done flag. Every
+       field of each descriptor changes, and mixed descriptors are shown by
+       the model to give other results. Passes on both variants. A copy of
+       the RTL that clears the saved write on a core_clk reset fails it.

@@ -426,6 +426,13 @@ PORT_MAC_LOW and PORT_MAC_HIGH read back the staged words, not the address in
 use. A write to PORT_MAC_COMMIT copies both staged words into the address in
 use in one core_clk cycle, so the host writes LOW, HIGH and then COMMIT.
 
+Both PHY sides are held in reset after configuration, after the board reset
+and after every reg_clk reset, when PHY_CONTROL reads 3. The host releases them
+by writing 0 to PHY_CONTROL, and a port receives once its clock has been
+qualified, 131 us to 148 us after the PHY starts RXC (PORT_STATUS bit 0 reads
+1). The testbench cases release both sides first in their setup, as a driver
+does.
+
 Table entries
 -------------
 
@@ -679,6 +686,14 @@ An MDIO_COMMAND write while a frame is busy    Ignored, with no flag. A command 
                                                from the first reg_clk cycle in which
                                                MDIO_STATUS bit 16 reads 0. The host polls that
                                                bit or waits for IRQ bit 3.
+A PHY_CONTROL write that puts a running side   Each port of that side counts one CLOCK_LOSS,
+in reset, and traffic on that side             the frame it was receiving ends as RX_ABORT,
+                                               and frames sent to it count TX_OK and are lost
+                                               on the line. Receive runs again 131 us to
+                                               148 us after the side is released. The other
+                                               side is not affected.
+An MDIO frame to a side in reset               No PHY answers, so a read returns 0xFFFF from
+                                               the pull-up.
 =============================================  ================================================
 
 Host accesses and resets
@@ -698,17 +713,17 @@ core_clk access is in progress                 dropped with HOST_OVERRUN if it i
 A core_clk reset and an access raised but not  The access waits through the reset and is served
 yet acknowledged                               again after it. SRAM words and commits are
                                                written from the same staged data.
-A core_clk reset and an access already         Not repeated. SRAM words, IMP_COMMIT and
-acknowledged                                   RW_COMMIT complete through the reset. A
-                                               DESC_COMMIT is lost if the reset asserts before
-                                               the engine has taken it from the request
-                                               crossing, and the loss is not flagged. (a)
-A lookup_clk reset and a DESC_COMMIT           A commit accepted in the first three core_clk
-                                               cycles after the reset asserts, or accepted
-                                               earlier and not yet taken by the engine, is lost
-                                               without a flag. A later commit waits until the
-                                               engine runs again, and SPI words for core_clk
-                                               registers are dropped meanwhile. (a)
+A core_clk reset and an access already         Not repeated. SRAM words, IMP_COMMIT,
+acknowledged                                   RW_COMMIT and DESC_COMMIT complete through the
+                                               reset. An accepted descriptor write is kept in
+                                               the core half of the lookup crossing and is
+                                               written when the crossing runs again.
+A lookup_clk reset and a DESC_COMMIT           A commit accepted before the reset, or in the
+                                               first three core_clk cycles after it asserts,
+                                               is kept and written after the reset. A later
+                                               commit waits until the engine runs again, and
+                                               SPI words for core_clk registers are dropped
+                                               meanwhile.
 A lookup_clk reset and lookup requests         A request accepted before the engine is seen
                                                down, including in the first three core_clk
                                                cycles after the reset asserts, is answered with

@@ -307,14 +307,16 @@ core_clk       Every ingress buffer, egress queue and decision queue is
                cleared, and frames in them are lost without counting. Accepted
                SRAM writes complete first. An accepted imposition commit writes
                all four words of its entry through the reset, and an accepted
-               rewrite commit is written in the cycle after it. All crossings to
-               rx_clk, lookup_clk and reg_clk restart, and the lookup engine
-               frees every context. Every receive side is held in reset until
-               its clock has been qualified again (16 windows, 131 us), while
-               transmit resumes 12 cycles after the reset. Counters keep their
-               contents, but updates in flight are lost. SRAM_READS and
-               SRAM_WAIT_MAX are the exception and restart at zero. A register access
-               whose acknowledge was not yet raised is served again after the
+               rewrite commit is written in the cycle after it. An accepted
+               descriptor write is kept and written once the lookup crossing
+               runs again. All crossings to rx_clk, lookup_clk and reg_clk
+               restart, and the lookup engine frees every context. Every
+               receive side is held in reset until its clock has been
+               qualified again (16 windows, 131 us), while transmit resumes
+               12 cycles after the reset. Counters keep their contents, but
+               updates in flight are lost. SRAM_READS and SRAM_WAIT_MAX are
+               the exception and restart at zero. A register access whose
+               acknowledge was not yet raised is served again after the
                reset.
 lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
                decision with reason LOOKUP_RESET and are counted. Descriptors
@@ -325,8 +327,11 @@ reg_clk        The SPI transaction in progress is abandoned, and SCK is
                falls after the reset ends is served, if CS# was high at the
                end of the reset. SCRATCH, IRQ_STATUS, IRQ_ENABLE and SRAM_DONE
                are cleared. PHY_CONTROL returns to 3, which holds both PHY
-               sides in reset until the host releases them. A register access
-               already raised towards core_clk completes whole or not at all.
+               sides in reset until the host releases them, so every receive
+               side stops as in a PHY reset (see PHY reset) and stays down
+               until the host writes 0 and the clocks are qualified again. A
+               register access already raised towards core_clk completes
+               whole or not at all.
 =============  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Every crossing
@@ -420,6 +425,25 @@ requirements.
 A qualified clock that leaves its window counts one CLOCK_LOSS, however long it
 stays bad. A clock that fails while it is still being qualified, for example in
 the 131 us after a core_clk reset, is not counted.
+
+PHY reset
+~~~~~~~~~
+
+PHY_CONTROL drives one reset pin per PHY side, and its reset value 3 holds both
+sides in reset after configuration, the board reset and every reg_clk reset
+until the host writes 0. A PHY in reset stops RXC, takes nothing from its
+transmit pins and does not answer on MDIO. The engine sees the reset of a
+running side as a clock loss on each of its four ports:
+
+* a qualified clock counts one CLOCK_LOSS, within two windows (16.4 us),
+* the frame in progress when RXC stopped ends as RX_ABORT,
+* frames that the PHY would have sent during the reset and the qualification
+  after it never arrive and are not counted,
+* the receive side runs again 131 us to 148 us after RXC returns,
+* transmit goes on, so a frame sent to a port whose PHY is in reset counts
+  TX_OK and is lost on the line.
+
+The other side and its ports are not affected, and RESET_SEEN does not change.
 
 Parser and ports
 ----------------

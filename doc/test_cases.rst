@@ -8,7 +8,8 @@ ignored, numbers are hexadecimal unless stated, and hex byte strings have no
 separators. A reader that meets a line it cannot parse fails the case.
 
 A case runs in three phases. The setup phase loads the tables before any
-traffic. The live phase starts when the receive traffic starts, and every time
+traffic, and every case begins it by writing 0 to PHY_CONTROL, so the PHY
+models start their receive clocks there. The live phase starts when the receive traffic starts, and every time
 in ``params.txt`` and every frame gap counts from that instant. The final phase
 starts once every port has been idle for 20 us, and it reads the counters.
 
@@ -208,6 +209,20 @@ These rules fix the outcomes of the receive stall and reset cases.
   descriptor commit must land.
 * A register write that reaches core_clk while it is in reset waits and is
   served after the reset.
+* A descriptor commit met by a core_clk reset lands, whether the reset
+  asserts before or after the commit is accepted. Frames through its table
+  see the old descriptor before the commit and the new one once the receive
+  sides are back.
+* A PHY side in reset stops its receive clocks, so each running port of that
+  side counts one CLOCK_LOSS and the frame it was receiving counts RX_ABORT.
+  A frame transmitted while its egress PHY is in reset is lost on the line
+  but counted as sent, so it is optional in ``tx_<p>.txt`` and the counts
+  stay exact. A reg_clk reset returns PHY_CONTROL to 3, so a case that resets
+  reg_clk writes PHY_CONTROL again and allows the loss of frames until the
+  receive clocks are qualified again.
+* RESET_SEEN is cleared in the setup of every reset case. A read sampled
+  60 ns after a core_clk or lookup_clk reset of 200 ns or more ends finds the
+  bit of that domain set, because it is set while the reset is asserted.
 
 SRAM read count
 ---------------

@@ -246,13 +246,13 @@ Function
 - The register handshake is not reset by core_clk, so an access whose
   acknowledge was not raised is served again after a core_clk reset (commits
   are idempotent). Configuration and staging registers are not cleared by any
-  reset, the board reset included. A descriptor commit that meets a core_clk
-  reset before the lookup engine takes it has not been simulated.
+  reset, the board reset included.
 - SRAM_READS and SRAM_WAIT_MAX restart at a core_clk reset. RESET_SEEN bit 0
   tells the host that such a reset happened, and bit 1 does the same for a
-  lookup_clk reset. No top-level case reads the bits after a core_clk or
-  lookup_clk reset, and a read within about 100 ns of a reset's end may not
-  see its bit yet. Each register access takes three more core_clk cycles
+  lookup_clk reset. The reset cases read both bits, once sampled 50 ns after
+  a reset of 200 ns or more ends, and find the bit set. After a shorter reset
+  the bit can be set as late as the fifth reg_clk edge after the domain's
+  internal reset ends, and that window is not simulated. Each register access takes three more core_clk cycles
   than before the registered host decode, and after a LOOKUP_STATUS read the
   peak restarts from the last three cycles.
 - A host SRAM word now waits one cycle in the controller's write buffer, and
@@ -263,9 +263,10 @@ Function
 - The fence event at a reset edge is argued from the design, not simulated.
 - An incrementing read burst that ends on a tunnel counter's +2 word prefetches
   the next counter and re-latches its bytes.
-- The model's host setup does not write PHY_CONTROL, so the cases run with
-  both PHY sides held in reset; the testbench PHY models ignore the reset
-  pins, and only the MDIO cases release it.
+- A reg_clk reset alone returns PHY_CONTROL to 3, so both PHY sides go into
+  reset and every port stops receiving until the host writes PHY_CONTROL
+  again and the clocks are qualified (at least 131 us). The host must check
+  PHY_CONTROL or RESET_SEEN after a reg_clk reset and release the PHYs.
 - Event counter memories have no initial value in the RTL and rely on the
   configuration to start at zero; the four-state run reads an unknown MISO
   word for a counter never written.
