@@ -67,6 +67,14 @@ marked `wait_up` is held until the port's receive FIFO write side (`wr_running`
 in `mac_port`) has dropped and risen again since the previous frame began, and
 its preamble starts at the next byte boundary. A frame that waits longer than `timeout_us` fails the case.
 
+Each PHY model follows its side's `phy_reset_n` pin, which the engine drives
+from PHY_CONTROL. The pin is sampled at byte boundaries. While it is low the
+PHY acts as in a clock stop, and RXC returns on the first byte boundary after
+release. The transmit monitor drops every frame of which a byte was sent while
+the pin was low, without checking it, so such a frame is lost as it would be
+on the line and the scoreboard needs the model to mark it optional. The MDIO
+model ignores its bus and resets its registers while the pin is low.
+
 A PHY clock stop holds RXC, RX_CTL and RXD low. Byte times go on passing
 during the stop, so every later frame starts at the time the case gives it. A
 frame that meets a stop is cut there, and the rest of it is sent as idle. A stop
@@ -152,6 +160,10 @@ only at core_clk rising edges.
 | sram pins | reads and writes seen by the SRAM model over the whole case |
 | sram write wait | `u_sram.write_wait_max`, the longest wait of a host write since the last core_clk reset |
 | mdio frames | complete management frames seen by each side's PHY model |
+| phy reset | the times after traffic start at which each side's PHY reset pin fell and rose |
+| tx frames lost in a PHY reset | per port, the frames dropped by the transmit monitor because their PHY was in reset |
+| domain resets released | the end of every domain reset pulse after traffic start |
+| RESET_SEEN sampled | the value and time at which the host block took RESET_SEEN for a read (the addressed word only) |
 | reset_on | the time after traffic start at which each triggered reset fired |
 | placement | for every `RESET` check, the first ready cycle of the port and the cycles from it to the transfer |
 | rx_p | the start of a `wait_up` frame |
