@@ -143,4 +143,11 @@ module cdc_fifo #(
       rd_gray <= to_gray(rd_bin + 1'b1);
     end
 
+`ifndef SYNTHESIS
+  // GRAY CHECKS
+  // A pointer is zeroed only as its side drops, and the other side restarts before it reads it again.
+  gray_check #(.WIDTH(ADDR_WIDTH+1)) check_wr_gray (.clk(wr_clk), .live(wr_up), .code(wr_gray));
+  gray_check #(.WIDTH(ADDR_WIDTH+1)) check_rd_gray (.clk(rd_clk), .live(rd_up), .code(rd_gray));
+`endif
+
 endmodule

@@ -444,6 +444,10 @@ module lookup_top
   always_ff @(posedge core_clk)
     if (lk_ready != (lookup_live && engine_up && !held_valid && !lost && !desc_waiting))
       $error("lookup_top: lk_ready differs from the state it is loaded from");
+
+  gray_check #(.WIDTH(EPOCH_W)) check_core_epoch (.clk(core_clk), .live(1'b1), .code(core_epoch));
+  gray_check #(.WIDTH(EPOCH_W)) check_lookup_epoch (.clk(lookup_clk), .live(1'b1), .code(lookup_epoch));
+  gray_check #(.WIDTH(2)) check_stale_gray (.clk(lookup_clk), .live(1'b1), .code(stale_gray));
 `endif
 
 endmodule

@@ -80,4 +80,9 @@ module clock_monitor #(
       end
     end
 
+`ifndef SYNTHESIS
+  // GRAY CHECK
+  gray_check #(.WIDTH(12)) check_rx_gray (.clk(rx_clk), .live(1'b1), .code(rx_gray));
+`endif
+
 endmodule

@@ -167,4 +167,9 @@ module mac_port
     .txd    (rgmii_txd)
   );
 
+`ifndef SYNTHESIS
+  // GRAY CHECK
+  gray_check #(.WIDTH(4)) check_skipped_gray (.clk(rx_clk), .live(1'b1), .code(skipped_gray));
+`endif
+
 endmodule

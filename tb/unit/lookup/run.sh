@@ -9,7 +9,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 rtl="rtl/common/mpls_pkg.sv rtl/common/mpls_hash_pkg.sv rtl/lookup/lookup_pkg.sv
-  rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/lookup/lookup_hash.sv rtl/lookup/lookup_engine.sv
+  rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/lookup/lookup_hash.sv rtl/lookup/lookup_engine.sv
   rtl/lookup/lookup_top.sv"
 passed=0
 failed=0

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Usage: tb/unit/mac/run.sh [test ...]
-# MAC_RTL=<folder> tests another copy of rtl/mac, MAC_OUT=<folder> moves the build.
+# MAC_RTL=<folder> tests another copy of rtl/mac, MAC_OUT=<folder> moves the build, SEED=<n> seeds
+# the simulations.
 set -u
 cd "$(dirname "$0")/../../.."
 mac=${MAC_RTL:-rtl/mac}
@@ -8,14 +9,16 @@ out=${MAC_OUT:-build/mac/unit}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-sources="rtl/common/mpls_pkg.sv $mac/mac_crc_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv
+sources="rtl/common/mpls_pkg.sv $mac/mac_crc_pkg.sv rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/reset_sync.sv
   rtl/common/cdc_fifo.sv $mac/ddr_in.sv $mac/ddr_out.sv $mac/rgmii_rx.sv $mac/rgmii_tx.sv
   $mac/mac_rx.sv $mac/mac_rx_stream.sv $mac/mac_tx.sv $mac/clock_monitor.sv $mac/mac_port.sv"
 tests=${*:-"lint synth frames fifo_full transmit underrun resets clock_stop clocks clocks_full"}
+seed=${SEED:+"+verilator+seed+$SEED"}
+passed=0
 failed=0
 
 report() {
-  if [ "$2" = 0 ]; then echo "PASS $1"; else echo "FAIL $1"; failed=1; fi
+  if [ "$2" = 0 ]; then echo "PASS $1"; passed=$((passed + 1)); else echo "FAIL $1"; failed=$((failed + 1)); fi
 }
 
 build() {
@@ -31,7 +34,7 @@ simulate() {
   config=$2
   log=$out/$3.log
   shift 3
-  "$out/$config/tb" +test="$test" "$@" > "$log" 2>&1
+  "$out/$config/tb" +test="$test" $seed "$@" > "$log" 2>&1
   grep -q "^PASS $test\$" "$log" && ! grep -q "^FAIL" "$log"
 }
 
@@ -49,10 +52,11 @@ for test in $tests; do
       build full && simulate clocks full clocks_full
       report clocks_full $? ;;
     underrun)
-      # The DUT flags the underrun with $error, which must appear exactly once
+      # The DUT flags the underrun with $error, which must be the only error and appear exactly once
       build short -GCLOCK_WINDOW=256 -GCLOCK_TOLERANCE=5 -GCLOCK_GOOD_WINDOWS=4 \
         && simulate underrun short underrun +verilator+error+limit+2 \
-        && [ "$(grep -c 'mac_tx: underrun' "$out/underrun.log")" = 1 ]
+        && [ "$(grep -c 'mac_tx: underrun' "$out/underrun.log")" = 1 ] \
+        && [ "$(grep -c '%Error' "$out/underrun.log")" = 1 ]
       report underrun $? ;;
     *)
       build short -GCLOCK_WINDOW=256 -GCLOCK_TOLERANCE=5 -GCLOCK_GOOD_WINDOWS=4 \
@@ -60,4 +64,5 @@ for test in $tests; do
       report "$test" $? ;;
   esac
 done
-exit $failed
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
