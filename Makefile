@@ -12,7 +12,7 @@ FULL_CASES := $(sort $(wildcard tests/cases/full_*))
 SEED      ?= 1
 SEEDS     ?= 1 2 3 4
 
-.PHONY: ci lint model-test cases-check pins flow-checks tb synth pack mutants model full ooc clean coverage netlist-smoke fourstate tb-full
+.PHONY: ci lint model-test cases-check pins flow-checks tb synth pack mutants model full ooc clean coverage netlist-smoke fourstate tb-full unit-tests
 
 # CI
 # Every stage runs in parallel and its log is printed whole at the end.
@@ -86,7 +86,7 @@ synth_unit     = UNIT=$(1) UNIT_FILES="$(call unit_files,$(1))" OUT=$(2) flow/st
 variant_jsons  = build/glue_$(1)/glue.json $(foreach unit,$(SHELL_UNITS),build/unit_$(unit)/$(unit).json) \
                  $(foreach unit,$(VARIANT_UNITS),build/unit_$(unit)_$(1)/$(unit).json)
 
-.PHONY: shell-names $(addprefix unit-,$(SHELL_UNITS))
+.PHONY: shell-names lookup-same $(addprefix unit-,$(SHELL_UNITS))
 
 synth: $(addprefix synth-,$(VARIANTS))
 
@@ -120,6 +120,26 @@ synth-locked-%:
 # Every shell unit must keep exactly its cell names in both variants.
 shell-names: synth
 	python3 flow/shell_names.py build/synth_hashed/enping.json build/synth_direct/enping.json --skip $(VARIANT_INSTANCES)
+
+# The lookup unit of both variants is synthesized from the commit BASE, unpacked under build/,
+# and from the working tree, and every cell must keep its name, type, parameters and inputs.
+BASE ?= 4a319d6
+
+lookup-same:
+	base=$$(git rev-parse --verify --quiet '$(BASE)^{commit}') || { echo "lookup-same: $(BASE) is no commit" >&2; exit 1; }; \
+	folder=build/lookup_same/$$base; \
+	if [ ! -f $$folder/Makefile ]; then \
+	  rm -rf $$folder $$folder.part && mkdir -p $$folder.part && git archive $$base | tar -x -C $$folder.part \
+	    && mv $$folder.part $$folder || exit 1; \
+	fi; \
+	status=0; \
+	for variant in $(VARIANTS); do \
+	  $(MAKE) --no-print-directory -C $$folder unit-lookup_top-$$variant || exit 1; \
+	  $(MAKE) --no-print-directory unit-lookup_top-$$variant || exit 1; \
+	  python3 flow/shell_names.py --netlist lookup_top $$folder/build/unit_lookup_top_$$variant/lookup_top.json \
+	    build/unit_lookup_top_$$variant/lookup_top.json || status=1; \
+	done; \
+	exit $$status
 
 # Hierarchy is kept here to size each unit, so these counts miss cross-boundary optimization.
 units-%:
@@ -201,7 +221,7 @@ pnr-run-%:
 	$(MAKE) --no-print-directory pnr-$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
 # The simulations need no routed design, so they run beside place and route.
-FULL_SIMS := tb-full coverage netlist-smoke fourstate
+FULL_SIMS := tb-full coverage netlist-smoke fourstate unit-tests
 
 full: synth
 	mkdir -p build
@@ -252,6 +272,12 @@ tb-full:
 	done; \
 	python3 tb/top/check_rates.py $(FULL_CASES) || status=1; \
 	exit $${status:-0}
+
+# Every testbench under tb/unit on each seed
+UNIT_SEEDS ?= 1 2 3
+
+unit-tests:
+	tb/unit/run_all.sh $(UNIT_SEEDS)
 
 # Line coverage of the RTL over the CI cases, both variants merged, at least 90 %
 coverage:

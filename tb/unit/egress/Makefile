@@ -14,6 +14,7 @@ test: $(SIM)/Vegress_tb
 	$(SIM)/Vegress_tb +test=$(TEST) +verilator+seed+$(SEED)
 
 $(SIM)/Vegress_tb: $(RTL) egress_tb.sv
+	mkdir -p $(SIM)
 	verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module egress_tb --Mdir $(SIM) -o Vegress_tb $(RTL) egress_tb.sv
 
