@@ -62,6 +62,7 @@ receive FIFO, per port         rx_clk[p] to core_clk   gray write pointer, up fl
                                                        FIFO words (distributed RAM)   ``rx_fifo.memory``                          16 ns
                                core_clk to rx_clk[p]   gray read pointer, up flag     ``rx_fifo.sync_rd_ptr``, ``sync_rd_up``     8 ns
 clock monitor, per port        rx_clk[p] to core_clk   12-bit gray counter            ``monitor.sync_gray``                       8 ns
+skipped frames, per port       rx_clk[p] to core_clk   4-bit gray counter             ``sync_skipped``                            8 ns
 receive reset state, per port  rx_clk[p] to core_clk   level                          ``sync_rx_reset``                           8 ns
 receive reset, per port        core_clk to rx_clk[p]   asynchronous reset             ``rx_reset`` (reset_sync, 3 flops)          8 ns
 lookup request FIFO            core_clk to lookup_clk  cdc_fifo                       ``request_fifo`` synchronizers and words    8, 21.3
@@ -91,6 +92,27 @@ reg_clk through ``u_spi.u_sync``, the two MDIO inputs through
 only at their asynchronous inputs. RGMII receive data are captured by
 IDDRX1F cells on the receive clock of their own port. The interface document
 gives the budgets of these pins.
+
+Every gray code that passes ``sync_bits`` has a ``gray_check`` beside it in
+its own clock: the FIFO pointers, the clock monitor count, the skipped-frame
+count, both epochs and the stale count. The check raises ``$error`` when the
+code changes in more than one bit at one edge, which fails the simulation. A
+FIFO pointer is checked only while its side is up, because a reset or a
+restart zeroes it as that side drops and the other side restarts before it
+reads the pointer again. The checks sit inside ``ifndef SYNTHESIS``, so they
+run in every top-level and unit case in Verilator but not in the four-state
+run or the netlist smoke test, which simulate the synthesis view. The host's
+SRAM done count is a gray code too, but it passes a synchronizer of its own
+(``done_meta``) and has no such check.
+
+The other buses through ``sync_bits`` are independent levels: the reset-seen
+flags (``sync_resets_seen``) and the SPI and MDIO pins (``u_sync``). The
+crossing list of ``flow/crossings.py`` names each ``sync_bits`` input
+``synchronizer (sync_bits gray code)``, ``synchronizer (sync_bits level
+bits)`` or, for a single bit, ``synchronizer (sync_bits)``. It also lists the
+inputs that come from a pin (launch clock ``pin``) or from the synchronizer's
+own clock, which is how the reset-seen flags appear, because their reset
+synchronizers fall asynchronously.
 
 Resets
 ------
@@ -178,8 +200,9 @@ Command                      Fails when
                              post-route timing section
 ``flow/crossings.py``        a crossing ends neither in a synchronizer nor at a held register, a
                              synchronizer input passes through logic, a routed delay exceeds its
-                             bound above, a clock is made in fabric, or the routed delays cannot be
-                             reproduced
+                             bound above, a clock is made in fabric, a ``sync_bits`` wider than one
+                             bit is listed neither as a gray code nor as level bits, or the routed
+                             delays cannot be reproduced
 ===========================  ========================================================================
 
 ``flow/crossings.py`` loads ``routed.json`` into nextpnr again and writes an

@@ -37,6 +37,24 @@ HELD = {
     "core_rdata": "host read data",
     "status_held": "lookup context count",
 }
+# A sync_bits instance of more than one bit carries either a gray code, which
+# gray_check follows in simulation, or bits that are independent levels. The
+# instance is matched by name like the registers above, and a wider one that is
+# in neither table fails, so that every new bus is put in one of them.
+GRAY_CODES = {
+    "sync_rd_ptr": "cdc_fifo read pointer",
+    "sync_wr_ptr": "cdc_fifo write pointer",
+    "sync_gray": "clock monitor count",
+    "sync_skipped": "skipped-frame count",
+    "sync_core_epoch": "core epoch",
+    "sync_lookup_epoch": "lookup epoch",
+    "sync_stale": "stale count",
+}
+LEVEL_BITS = {
+    "sync_resets_seen": "reset-seen flags",
+    "u_sync": "SPI or MDIO pins",
+}
+SYNC_BITS_INSTANCE = re.compile(r"([^./]+)[./]meta(?:\[\d+\])?$")
 # Pins whose budget in the interface document assumes an I/O register beside the pad
 IO_REGISTER_PINS = re.compile(r"^rgmii_(?:rxd|rx_ctl|txd|tx_ctl|txc)\[\d+\]$")
 RESET_PINS = {"LSR"}
@@ -377,13 +395,60 @@ def analyse(run, work, bounds_out):
         mode = cell.get("parameters", {}).get("MODE", "")
         return cell["type"] + (f" {mode}" if cell["type"] in ("IOLOGIC", "SIOLOGIC") else "")
 
+    # The routed netlist names a bus bit by bit, so its width comes from the indexed names
+    bus_widths = dict(widths)
+    for name in widths:
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        if match:
+            bus_widths[match[1]] = max(bus_widths.get(match[1], 0), int(match[2]) + 1)
+
+    def sync_bits_kind(capture_name):
+        """Kind of a sync_bits capture, with a problem if a bus is in neither table."""
+        match = SYNC_BITS_INSTANCE.search(capture_name)
+        instance = match[1] if match else capture_name
+        width = bus_widths.get(re.sub(r"\[\d+\]$", "", capture_name), 1)
+        if instance in GRAY_CODES:
+            return "synchronizer (sync_bits gray code)", None
+        if instance in LEVEL_BITS:
+            return "synchronizer (sync_bits level bits)", None
+        if width > 1:
+            return "synchronizer (sync_bits unlisted)", \
+                f"{width}-bit sync_bits {instance} is listed neither as a gray code nor as level bits"
+        return "synchronizer (sync_bits)", None
+
     crossings, failures, inputs = [], [], []
     for (instance, pin), (clock_pin, setup) in sorted(checks.items()):
         capture_domain = cell_clock(instance, clock_pin)
         if capture_domain is None:
             continue
+        capture_sync_bits = cells[instance]["type"] == "TRELLIS_FF" and pin not in RESET_PINS \
+            and "meta" in register_name(instance, "Q")[1]
         for start, (launch_domain, arrival, depth) in arrivals((instance, pin)).items():
-            if launch_domain is None or launch_domain == capture_domain:
+            if launch_domain is None:
+                continue
+            # A sync_bits input from a pin or from its own clock is listed too, so that every
+            # bus it carries is named. The reset-seen flags are of the second sort, because
+            # a reset synchronizer output falls at once.
+            if capture_sync_bits and (launch_domain == capture_domain or launch_domain.startswith("pin ")):
+                capture_name = register_name(instance, "Q")[0]
+                kind, problem = sync_bits_kind(capture_name)
+                own_clock = launch_domain == capture_domain
+                entry = {
+                    "launch": register_name(start, "Q")[0] if own_clock else launch_domain[4:],
+                    "launch_clock": launch_domain if own_clock else "pin",
+                    "capture": capture_name,
+                    "capture_pin": pin,
+                    "capture_clock": capture_domain,
+                    "delay": round(arrival + setup, 3),
+                    "logic_levels": depth,
+                    "kind": kind,
+                    "bound": round(period(capture_domain), 3) if own_clock else None,
+                }
+                if problem:
+                    entry["problem"] = problem
+                    failures.append(entry)
+                crossings.append(entry)
+            if launch_domain == capture_domain:
                 continue
             if launch_domain.startswith("pin "):
                 inputs.append({"pin": launch_domain[4:], "register": instance, "register_pin": pin,
@@ -421,6 +486,10 @@ def analyse(run, work, bounds_out):
             elif synchronizer and pin not in RESET_PINS:
                 entry["kind"] = f"synchronizer ({SYNCHRONIZERS[synchronizer[0]]})"
                 entry["bound"] = min(period(launch_domain), period(capture_domain))
+                if synchronizer[0] == "meta":
+                    entry["kind"], problem = sync_bits_kind(capture_name)
+                    if problem:
+                        entry["problem"] = problem
                 if depth:
                     entry["problem"] = f"{depth} logic level(s) before the synchronizer"
             elif held:

@@ -147,6 +147,24 @@ class Probes(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("synchronizer (sync_bits)", result.stdout)
 
+    def test_sync_bits_buses_are_named(self):
+        listing = BUILD / "crossings" / "clean_list.tsv"
+        result = script("crossings.py", "--work", BUILD / "crossings", "--list", listing, self.clean)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        rows = [line.split("\t") for line in listing.read_text().splitlines() if not line.startswith("#")]
+        kinds = {(row[0], row[2], row[3], re.sub(r"^.*[./]", "", row[4].removesuffix(".meta"))) for row in rows}
+        self.assertIn(("clk_a", "synchronizer (sync_bits gray code)", "gray", "sync_gray"), kinds)
+        self.assertIn(("pin", "synchronizer (sync_bits level bits)", "din", "u_sync"), kinds)
+        self.assertIn(("clk_b", "synchronizer (sync_bits level bits)", "levels", "sync_resets_seen"), kinds)
+        self.assertIn(("clk_a", "synchronizer (sync_bits)", "flag", "sync_flag"), kinds)
+
+    def test_unlisted_sync_bits_bus_fails(self):
+        result = script("crossings.py", "--work", BUILD / "crossings", self.planted)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL synchronizer (sync_bits unlisted): binary[0] (clk_a) -> g_plant.sync_binary.meta[0]",
+                      result.stdout)
+        self.assertIn("2-bit sync_bits sync_binary is listed neither as a gray code nor as level bits", result.stdout)
+
     def test_planted_crossing_fails(self):
         result = script("crossings.py", "--work", BUILD / "crossings", self.planted)
         self.assertNotEqual(result.returncode, 0)
