@@ -14,11 +14,8 @@ for tool in verilator iverilog vvp yosys python3 make; do
   command -v "$tool" > /dev/null || { echo "FAIL unit tests: $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# RESULTS
+# STEPS
 # A step passes only with exit status 0, its closing line and no failure line in its output.
-passed=0
-failed=0
-
 step() {
   local name=$1 closing=$2 log=$out/$1.log started=$SECONDS status
   shift 2
@@ -29,40 +26,72 @@ step() {
     echo "FAIL $name $elapsed: exit status $status, see $log"
   elif grep -q -E "^(FAIL|ERROR|%Error)" "$log"; then
     echo "FAIL $name $elapsed: $(grep -m 1 -E "^(FAIL|ERROR|%Error)" "$log")"
-    status=1
-  elif ! grep -q -x -E "$closing" "$log"; then
+  elif ! grep -q -x -E -e "$closing" "$log"; then
     echo "FAIL $name $elapsed: no line '$closing', see $log"
-    status=1
   else
     echo "PASS $name $elapsed"
   fi
-  if [ $status -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 }
 
-# Every folder under tb/unit must be run here.
-known="egress host ingress lookup mac sram"
+# Each unit builds in a folder of its own, so the units run side by side and the
+# seeds of one unit one after another.
+egress() {
+  step egress_lint "- V e r i l a t i o n   R e p o r t: .*" make --no-print-directory -C tb/unit/egress lint
+  step egress_ready "ready_check: all [0-9]+ bits come straight from a flip-flop" make --no-print-directory -C tb/unit/egress ready
+  for seed in $seeds; do
+    step "egress_s$seed" "egress_tb: all checks passed" make --no-print-directory -C tb/unit/egress test SEED="$seed"
+  done
+}
+
+host() {
+  step host_variant "PASS variant_check" sh tb/unit/host/variant_check.sh
+  for seed in $seeds; do
+    step "host_s$seed" "PASS tb_host_block" sh tb/unit/host/run.sh "$seed"
+  done
+}
+
+ingress() {
+  for seed in $seeds; do
+    step "ingress_s$seed" "[1-9][0-9]* passed, 0 failed" env SEED="$seed" sh tb/unit/ingress/run.sh
+  done
+}
+
+lookup() {
+  for seed in $seeds; do
+    step "lookup_s$seed" "[1-9][0-9]* passed, 0 failed" sh tb/unit/lookup/run.sh "$seed"
+  done
+}
+
+mac() {
+  for seed in $seeds; do
+    step "mac_s$seed" "[1-9][0-9]* passed, 0 failed" env SEED="$seed" sh tb/unit/mac/run.sh
+  done
+}
+
+sram() {
+  for seed in $seeds; do
+    step "sram_s$seed" "PASS check_ready_cones" sh tb/unit/sram/run.sh "$seed"
+  done
+}
+
+# RUN
+units="egress host ingress lookup mac sram"
+for unit in $units; do
+  "$unit" > "$out/$unit.result" 2>&1 &
+done
+wait
+
+# Every folder under tb/unit must have its steps here.
 for folder in tb/unit/*/; do
   unit=$(basename "$folder")
-  case " $known " in
+  case " $units " in
     *" $unit "*) ;;
-    *) echo "FAIL $unit: tb/unit/$unit has no step here"; failed=$((failed + 1)) ;;
+    *) echo "FAIL $unit: tb/unit/$unit has no steps in $0" >> "$out/unknown.result" ;;
   esac
 done
 
-# SEED-INDEPENDENT CHECKS
-step egress_lint "- V e r i l a t i o n   R e p o r t: .*" make --no-print-directory -C tb/unit/egress lint
-step egress_ready "ready_check: all [0-9]+ bits come straight from a flip-flop" make --no-print-directory -C tb/unit/egress ready
-step host_variant "PASS variant_check" sh tb/unit/host/variant_check.sh
-
-# TESTBENCHES
-for seed in $seeds; do
-  step "egress_s$seed" "egress_tb: all checks passed" make --no-print-directory -C tb/unit/egress test SEED="$seed"
-  step "host_s$seed" "PASS tb_host_block" sh tb/unit/host/run.sh "$seed"
-  step "ingress_s$seed" "[1-9][0-9]* passed, 0 failed" env SEED="$seed" sh tb/unit/ingress/run.sh
-  step "lookup_s$seed" "[1-9][0-9]* passed, 0 failed" sh tb/unit/lookup/run.sh "$seed"
-  step "mac_s$seed" "[1-9][0-9]* passed, 0 failed" env SEED="$seed" sh tb/unit/mac/run.sh
-  step "sram_s$seed" "PASS check_ready_cones" sh tb/unit/sram/run.sh "$seed"
-done
-
+cat "$out"/*.result
+passed=$(cat "$out"/*.result | grep -c "^PASS ")
+failed=$(cat "$out"/*.result | grep -c -v "^PASS ")
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

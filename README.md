@@ -32,10 +32,12 @@ stages rerun only when the content of their inputs changes.
 |---|---|
 | `make ci` | **the test command**: lint, model unit tests, generated-case check, pin check, flow-check tests, testbench on both variants, synthesis, tristate check and packing of both variants, planted faults, four-state run |
 | `make model` | both Murphi models (outside CI, a few minutes) |
-| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run |
+| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
 | `make free-all` | both variants placed without regions or lock on seeds 1 to 4 |
 | `make shell`, `make replace-unit UNIT=u_host` | place the whole shell, or one shell unit with the rest locked, and rewrite the lock |
 | `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full` | each part of `make full` on its own |
+| `make unit-tests` | every testbench under `tb/unit` on seeds 1 to 3 (`UNIT_SEEDS`) |
+| `make lookup-same` | the lookup netlists of both variants against those of commit `BASE` (4a319d6), cell by cell |
 | `make ooc` | every unit out of context, a third above its clock |
 
 `.ci/run` installs what it needs and calls `make ci`.
@@ -173,9 +175,11 @@ Timing and implementation
   budgeted by hand in the interface document, and the SRAM capture hold
   margin (0.35 ns) takes the core_clk skew between the SRAM clock cell and
   the DQ input cells as zero, which the board analysis must confirm.
-- The crossing checker recognizes synchronizers and held registers by name,
-  and cannot tell whether a multi-bit value through `sync_bits` is a gray
-  code. It accepts up to 0.05 ns between a route in the reloaded SDF and the
+- The crossing checker recognizes synchronizers, held registers and the
+  gray codes and level buses through `sync_bits` by name. Whether a code is
+  gray is checked in simulation only (`gray_check`), not in the four-state
+  run or on the netlist, and the host's SRAM done count, which has a
+  synchronizer of its own, has no such check. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
 - The DQ output-enable figure (5.74 ns) ends at the buffer's T input; the
   buffer's enable-to-pad delay is not modelled and is assumed below 1.76 ns.
