@@ -448,7 +448,8 @@ module tb_mac_port
       send(frame);
       do begin
         @(posedge rgmii_rxc);
-        fill = int'(5'(dut.rx_fifo.wr_bin - dut.rx_fifo.rd_bin));
+        // wr_bin holds only the address bits, so the full write pointer is one behind wr_bin_ahead
+        fill = int'(5'(dut.rx_fifo.wr_bin_ahead - 5'd1 - dut.rx_fifo.rd_bin));
       end while (!(dut.rx.state == 2'd1 && dut.rx.length > 11'd8 && fill == words));
       #($urandom_range(7999));
       rx_stopped = 1'b1;
