@@ -1,7 +1,7 @@
 -- Lookup pipeline across core_clk and lookup_clk, one rule per clock edge.
 
 const
-  FAULT        : 0;  -- 0 is the design, 1 to 5 each plant one known error
+  FAULT        : 0;  -- 0 is the design, 1 to 8 each plant one known error
   PORTS        : 2;
   CONTEXTS     : 2;
   CREDITS      : 1;  -- lookups outstanding per port, also release slots
@@ -14,6 +14,8 @@ const
   HOLD_RESETS  : true;   -- a reset may stay asserted for any number of edges
   EPOCHS       : 4;
   STALLS       : false;  -- SRAM reads held back by writes and pairs
+  LATE         : false;  -- the SRAM may hold its responses for any number of edges
+  STALE_MEETS  : false;  -- a stale response must be seen to meet a waiting context
 
 type
   Port    : 0..PORTS-1;
@@ -54,7 +56,7 @@ type
     wr_ptr_s2  : Ptr;
   end;
 
-  CtxState : enum { Free, Wait };
+  CtxState : enum { Free, Wait, Stranded };  -- Stranded, FAULT 6 only
 
   Context : record
     state : CtxState;
@@ -86,6 +88,11 @@ type
     count : 0..RESET_STAGES;  -- edges until release, 0 when running
   end;
 
+  Offer : record
+    valid : boolean;
+    port  : Port;
+  end;
+
 var
   -- crossings, written on the left side
   requests   : Fifo;   -- core to lookup
@@ -111,7 +118,16 @@ var
   answer      : Answer;
   sram        : array [0..SRAM_STAGES] of Stage;   -- the last entry is empty between edges
   rsp_q       : Stage;   -- valid when current in both epochs
-  outstanding : array [Port] of Credit;  -- pending of lookup_top plus accept_q
+  pending     : array [Port] of Credit;
+  live_meta   : boolean;   -- lookup reset synchronizer, first two stages
+  live_settled : boolean;
+  lk_ready    : boolean;
+  lk_down_edges : 0..3;    -- core edges into a lookup reset, checker only
+
+  -- ingress, core_clk
+  offer       : Offer;     -- lk_valid and the port of lk_req
+  credits_used : array [Port] of Credit;
+  pushed      : Answer;    -- dec_push with the port's decision copy
 
   -- lookup_clk
   lk_epoch    : Epoch;
@@ -255,10 +271,11 @@ begin
 end;
 
 -- REQUEST AGES
--- A request is known by its age, the number of requests its port has made
--- since, modulo 4. The oldest outstanding request of a port is as old as the
--- port's outstanding count. Ages keep the absolute request number out of the
--- state, which would multiply it by 4 per port and change no comparison.
+-- A request is known by its age, the number of requests its port has offered
+-- since, itself included, modulo 4. The oldest request of a port is as old as
+-- the number of credits the port has in use. Ages keep the absolute request
+-- number out of the state, which would multiply it by 4 per port and change no
+-- comparison.
 procedure age_payload(var x : Payload; p : Port);
 begin
   if !isundefined(x.port) then
@@ -285,6 +302,9 @@ begin
   age_payload(leaving.tag, p);
   if answer.valid then
     if answer.port = p & !answer.reset then answer.ident := (answer.ident + 1) % 4; endif;
+  endif;
+  if pushed.valid then
+    if pushed.port = p & !pushed.reset then pushed.ident := (pushed.ident + 1) % 4; endif;
   endif;
   for c : Ctx do
     if contexts[c].state != Free then
@@ -319,8 +339,17 @@ begin
   endfor;
   undefine rsp_q;
   rsp_q.valid := false;
+  live_meta := false;
+  live_settled := false;
+  lk_ready := false;
+  lk_down_edges := 0;
+  undefine offer;
+  offer.valid := false;
+  undefine pushed;
+  pushed.valid := false;
   for p : Port do
-    outstanding[p] := 0;
+    pending[p] := 0;
+    credits_used[p] := 0;
   endfor;
 end;
 
@@ -462,11 +491,13 @@ begin
       -- response check
       live := false;
       decoded := false;
+      -- Only a response of the current epoch ends a wait. FAULT 6 lets any
+      -- response end it, which strands a reused context.
       if rsp_take.valid then
         ctx := rsp_take.tag.ctx;
         live := contexts[ctx].state = Wait & rsp_take.tag.lk_epoch = lk_epoch;
-        if !live & contexts[ctx].state = Wait then
-          error "stale response clears the wait of a current read";
+        if FAULT = 6 & !live & contexts[ctx].state = Wait then
+          contexts[ctx].state := Stranded;
         endif;
       endif;
 
@@ -571,12 +602,12 @@ end;
 -- CORE_CLK EDGE
 ruleset source : 0..PORTS do
 ruleset stall : boolean do
-rule "core edge" core_since_lookup < 2 & (STALLS | !stall) ==>
-var engine_down, any_pending, accept, dec_rd_ready, dec_pop, req_push, rd_pop, rsp_push : boolean;
-    flush_port : Port;
+rule "core edge" core_since_lookup < 2 & (STALLS | LATE | !stall) ==>
+var engine_down, any_pending, accept, load, dec_rd_ready, dec_pop, deliver, req_push, rd_pop, rsp_push,
+    frozen, held_before, held_next, lost_next, counted, answered : boolean;
+    flush_port, deliver_port : Port;
     decision : Payload;
     input, last : Stage;
-    pending : array [Port] of Credit;
 begin
   core_since_lookup := core_since_lookup + 1;
 
@@ -585,12 +616,7 @@ begin
   else
     engine_down := !(wr_running(requests) & rd_running(decisions) & rd_running(reads) & wr_running(responses));
 
-    -- requests counted by lookup_top, one cycle behind the accept
     any_pending := false;
-    for p : Port do
-      pending[p] := outstanding[p];
-      if accept_q & accept_port = p then pending[p] := pending[p] - 1; endif;
-    endfor;
     for p : Port do
       if !any_pending & pending[p] > 0 then
         any_pending := true;
@@ -598,9 +624,21 @@ begin
       endif;
     endfor;
 
-    -- new request from the shell into the holding register
-    accept := source < PORTS & !engine_down & !held.valid & (!lost | FAULT = 4);
-    if accept then accept := outstanding[source] < CREDITS; endif;
+    -- request port, ready from a register
+    accept := offer.valid & lk_ready;
+    if accept & held.valid then
+      error "request taken while the holding register is full";
+    endif;
+    if accept & lk_reset.count > 0 & lk_down_edges = 3 then
+      error "request taken after the third edge of a lookup reset";
+    endif;
+    if accept_q & pending[accept_port] >= CREDITS then
+      error "more lookups counted than the port has credits";
+    endif;
+
+    -- the shell offers a port that has a credit left
+    load := source < PORTS & (!offer.valid | accept);
+    if load then load := credits_used[source] < CREDITS; endif;
 
     -- decision output register, loaded only while empty
     dec_rd_ready := !engine_down & !lost & !answer.valid;
@@ -611,17 +649,34 @@ begin
       decision := decisions.mem[decisions.rd_bin % 2];
     endif;
 
+    -- dec_ready is high from the first edge after reset
+    deliver := answer.valid;
+    if deliver then
+      deliver_port := answer.port;
+      if pending[deliver_port] = 0 then
+        error "decision for a port with no lookup counted";
+      endif;
+    endif;
+
+    -- the port's decision copy returns the credit a cycle after delivery
+    if pushed.valid then
+      for p : Port do
+        if p = pushed.port | FAULT = 8 then
+          if credits_used[p] = 0 then
+            error "decision that no request expects";
+          endif;
+          if p = pushed.port & !pushed.reset then
+            assert pushed.ident = credits_used[p] "decisions of one port out of order";
+          endif;
+          credits_used[p] := credits_used[p] - 1;
+        endif;
+      endfor;
+    endif;
+    undefine pushed;
+    pushed.valid := false;
+    if deliver then pushed := answer; endif;
+
     if answer.valid then
-      if outstanding[answer.port] = 0 then
-        error "decision that no request expects";
-      endif;
-      if pending[answer.port] = 0 then
-        error "decision delivered before its request is counted";
-      endif;
-      if !answer.reset then
-        assert answer.ident = outstanding[answer.port] "decisions of one port out of order";
-      endif;
-      outstanding[answer.port] := outstanding[answer.port] - 1;
       undefine answer;
       answer.valid := false;
     elsif dec_pop & (!lost | FAULT = 2) then
@@ -636,7 +691,8 @@ begin
       undefine answer.ident;
     endif;
 
-    -- SRAM reads, fixed latency, and the response register with its epoch check
+    -- SRAM reads, fixed latency unless LATE holds the pipeline
+    frozen := LATE & stall;
     rd_pop := rd_valid(reads) & !stall;
     rsp_push := rsp_q.valid & responses.wr_ready;
     if rsp_q.valid & wr_running(responses) & !responses.wr_ready then
@@ -649,15 +705,19 @@ begin
       check_head(reads);
       input.tag := reads.mem[reads.rd_bin % 2];
     endif;
-    for s : 0..SRAM_STAGES do
-      if s < SRAM_STAGES then
-        sram[SRAM_STAGES-s] := sram[SRAM_STAGES-s-1];
-      endif;
-    endfor;
-    sram[0] := input;
-    last := sram[SRAM_STAGES];
-    undefine sram[SRAM_STAGES];
-    sram[SRAM_STAGES].valid := false;
+    undefine last;
+    last.valid := false;
+    if !frozen then
+      for s : 0..SRAM_STAGES do
+        if s < SRAM_STAGES then
+          sram[SRAM_STAGES-s] := sram[SRAM_STAGES-s-1];
+        endif;
+      endfor;
+      sram[0] := input;
+      last := sram[SRAM_STAGES];
+      undefine sram[SRAM_STAGES];
+      sram[SRAM_STAGES].valid := false;
+    endif;
 
     req_push := held.valid & requests.wr_ready;
     wr_edge(requests, req_push, held.tag);
@@ -674,32 +734,62 @@ begin
     if rsp_q.valid then rsp_q.tag := last.tag; endif;
 
     -- holding register
+    held_before := held.valid;
     if engine_down then
-      undefine held;
-      held.valid := false;
+      held_next := false;
     elsif !held.valid then
-      held.valid := accept;
-      if accept then
-        undefine held.tag;
-        held.tag.port := source;
-        held.tag.ident := 0;
-      endif;
-    elsif req_push then
-      undefine held;
-      held.valid := false;
-    endif;
-
-    if lost then
-      lost := engine_down | any_pending;
+      held_next := accept;
     else
-      lost := engine_down;
+      held_next := !requests.wr_ready;
     endif;
+    if !held.valid & held_next then
+      undefine held.tag;
+      held.tag.port := offer.port;
+      held.tag.ident := 1;
+    elsif !held_next then
+      undefine held;
+    endif;
+    held.valid := held_next;
 
+    -- counts one cycle behind the accept
+    for p : Port do
+      counted := accept_q & accept_port = p;
+      answered := deliver & deliver_port = p;
+      if counted & !answered then pending[p] := pending[p] + 1; endif;
+      if answered & !counted then pending[p] := pending[p] - 1; endif;
+    endfor;
     accept_q := accept;
     undefine accept_port;
+    if accept then accept_port := offer.port; endif;
+
+    lost_next := engine_down | lost & any_pending;
+
+    -- lk_ready is loaded with the next values of its terms
+    if FAULT = 7 then
+      lk_ready := live_settled & !engine_down & !held_before & !lost;
+    elsif FAULT = 4 then
+      lk_ready := live_settled & !engine_down & !held_next;
+    else
+      lk_ready := live_settled & !engine_down & !held_next & !lost_next;
+    endif;
+    lost := lost_next;
+    live_settled := live_meta;
+    live_meta := lk_reset.count = 0;
+    if lk_reset.count = 0 then
+      lk_down_edges := 0;
+    elsif lk_down_edges < 3 then
+      lk_down_edges := lk_down_edges + 1;
+    endif;
+
+    -- shell offer register
     if accept then
-      accept_port := source;
-      outstanding[source] := outstanding[source] + 1;
+      undefine offer;
+      offer.valid := false;
+    endif;
+    if load then
+      offer.valid := true;
+      offer.port := source;
+      credits_used[source] := credits_used[source] + 1;
       age_port(source);
     endif;
 
@@ -715,12 +805,19 @@ end;
 end;
 
 -- PROPERTIES
-invariant "outstanding within credits"
-  forall p : Port do outstanding[p] <= CREDITS endforall;
+invariant "a busy context waits for its read"
+  forall c : Ctx do contexts[c].state != Stranded endforall;
+
+-- Trivially hit unless STALE_MEETS asks for the case of R48: a response of an
+-- old lookup epoch is taken while its context waits for a current read.
+cover "stale response meets a waiting context"
+  !STALE_MEETS | rsp_take.valid & lk_reset.count = 0
+  & contexts[rsp_take.tag.ctx].state = Wait & rsp_take.tag.lk_epoch != lk_epoch;
 
 liveness "every request answered and both sides running"
   resets_left = 0 & core_reset.count = 0 & lk_reset.count = 0 & !lost
-  & forall p : Port do outstanding[p] = 0 endforall
+  & forall p : Port do pending[p] = 0 & credits_used[p] = 0 endforall
+  & !offer.valid & !pushed.valid
   & wr_running(requests) & rd_running(requests) & wr_running(decisions) & rd_running(decisions)
   & wr_running(reads) & rd_running(reads) & wr_running(responses) & rd_running(responses)
   & forall c : Ctx do contexts[c].state = Free endforall;

@@ -9,12 +9,14 @@ threads=${MURPHI_THREADS:-4}
 
 # MODEL LIST
 # A size is its model file with some constants replaced.
-declare -A sizes=([update]="" [pipeline]="" [pipeline_reorder]="PORTS=1 CREDITS=2" [pipeline_shared]="CONTEXTS=1")
-declare -A faults=([update]="1 2 3 4 5 6" [pipeline]="1 2 3 4 5")
+declare -A sizes=([update]="" [pipeline]="" [pipeline_reorder]="PORTS=1 CREDITS=2" [pipeline_shared]="CONTEXTS=1"
+                 [pipeline_late]="CONTEXTS=1 LATE=true STALE_MEETS=true"
+                 [pipeline_lost]="PORTS=1 CREDITS=3 CONTEXTS=1 LOW_CYCLES=2 RESET_STAGES=1")
+declare -A faults=([update]="1 2 3 4 5 6" [pipeline]="1 2 3 4 5 7 8" [pipeline_late]="6")
 runs=()
 if [ "${1:-}" = --faults ]; then
   shift
-  for model in update pipeline; do
+  for model in update pipeline pipeline_late; do
     for fault in ${faults[$model]}; do runs+=("$model:$fault"); done
   done
 fi
@@ -50,14 +52,16 @@ check() {
   timeout $limit "$build/$name" > "$build/$name.log" 2>&1
   status=$?
   local states seconds=$((SECONDS - start))
-  states=$(grep -oE '^\s+[0-9]+ states' "$build/$name.log" | tr -dc 0-9)
+  states=$(grep -oE '^\s+[0-9]+ states, ' "$build/$name.log" | tail -1 | tr -dc 0-9)
 
   if [ $status = 124 ]; then
     echo "$name: FAIL, timed out after $limit s"; return 1
   fi
   if [ "$fault" = 0 ]; then
     if [ $status = 0 ] && grep -q 'No error found' "$build/$name.log" && [ -n "$states" ]; then
-      echo "$name: pass, $states states in $seconds s"; return 0
+      echo "$name: pass, $states states in $seconds s"
+      grep -E '^\s+cover .* hit [0-9]+ times' "$build/$name.log" | grep -v '^\s*$' | sed 's/^\s*/  /'
+      return 0
     fi
     echo "$name: FAIL, exit $status"
     grep -A2 'error trace for' "$build/$name.log" | tail -1
