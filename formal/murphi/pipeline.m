@@ -808,6 +808,11 @@ end;
 invariant "a busy context waits for its read"
   forall c : Ctx do contexts[c].state != Stranded endforall;
 
+-- No decision can wait while LOOKUP_RESET answers are given, because ready
+-- stays low until the last one and every reset restarts all four crossings.
+invariant "no decision waits in its crossing while lost"
+  !(lost & rd_valid(decisions));
+
 -- Trivially hit unless STALE_MEETS asks for the case of R48: a response of an
 -- old lookup epoch is taken while its context waits for a current read.
 cover "stale response meets a waiting context"

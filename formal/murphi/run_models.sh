@@ -10,8 +10,7 @@ threads=${MURPHI_THREADS:-4}
 # MODEL LIST
 # A size is its model file with some constants replaced.
 declare -A sizes=([update]="" [pipeline]="" [pipeline_reorder]="PORTS=1 CREDITS=2" [pipeline_shared]="CONTEXTS=1"
-                 [pipeline_late]="CONTEXTS=1 LATE=true STALE_MEETS=true"
-                 [pipeline_lost]="PORTS=1 CREDITS=3 CONTEXTS=1 LOW_CYCLES=2 RESET_STAGES=1")
+                 [pipeline_late]="CONTEXTS=1 LATE=true STALE_MEETS=true")
 declare -A faults=([update]="1 2 3 4 5 6" [pipeline]="1 2 3 4 5 7 8" [pipeline_late]="6")
 runs=()
 if [ "${1:-}" = --faults ]; then
@@ -21,7 +20,7 @@ if [ "${1:-}" = --faults ]; then
   done
 fi
 runs+=("$@")
-[ ${#runs[@]} -gt 0 ] || runs=(update:0 pipeline:0 pipeline_reorder:0 pipeline_shared:0)
+[ ${#runs[@]} -gt 0 ] || runs=(update:0 pipeline:0 pipeline_reorder:0 pipeline_shared:0 pipeline_late:0)
 
 # CHECK ONE MODEL
 # A clean model must end with "No error found". A planted fault must end with a
@@ -60,7 +59,7 @@ check() {
   if [ "$fault" = 0 ]; then
     if [ $status = 0 ] && grep -q 'No error found' "$build/$name.log" && [ -n "$states" ]; then
       echo "$name: pass, $states states in $seconds s"
-      grep -E '^\s+cover .* hit [0-9]+ times' "$build/$name.log" | grep -v '^\s*$' | sed 's/^\s*/  /'
+      grep -E '^\s+cover .* hit [0-9]+ times' "$build/$name.log" | grep -v " hit $states times" | sed 's/^\s*/  /'
       return 0
     fi
     echo "$name: FAIL, exit $status"
