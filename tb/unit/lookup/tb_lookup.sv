@@ -141,6 +141,7 @@ module tb_lookup;
   int            ready_percent = 80, latency_max = 24, long_percent = 2;
   bit            keep_late = 1'b0, late_saved = 1'b0;
   longint        late_at = -1;
+  longint        hold_until = -1;  // no response leaves before this core_clk cycle
   sram_rd_req_t  late_request;
   longint        late_advances = 0, answer_advances = 0;
   int            late_played = 0;
@@ -180,7 +181,7 @@ module tb_lookup;
         answer_advances <= late_advances;
         late_saved = 1'b0;
         late_played++;
-      end else if (reads.size() > 0 && reads[0].due <= core_cycle) begin
+      end else if (reads.size() > 0 && reads[0].due <= core_cycle && core_cycle >= hold_until) begin
         sram_rsp_valid <= 1'b1;
         sram_rsp <= answer(reads[0].request);
         answer_advances <= reads[0].advances;
@@ -715,6 +716,16 @@ module tb_lookup;
     return head.advances;
   endfunction
 
+  // STALE RESPONSES
+  // A response of an old lookup epoch that reaches the engine while the context
+  // it names waits for a read of the current epoch (design review R48).
+  int stale_meets = 0;
+
+  always @(posedge lookup_clk)
+    if (dut.engine.run && dut.engine.rsp_take && dut.engine.waiting[dut.engine.rsp_tag.ctx]
+        && dut.engine.rsp_tag.lookup_epoch != dut.engine.epoch)
+      stale_meets++;
+
   // SEQUENCE
   string  vectors;
   int     seed;
@@ -865,6 +876,37 @@ module tb_lookup;
         check(port_answers[p] > 0, $sformatf("port %0d does not forward after reset pairs of kind %0d", p, kind));
       $display("reset pairs of kind %0d: %0d of 41 with lookups in flight, stale %0d, %0d errors",
                kind, loaded, stale_count, errors);
+    end
+
+    // A few lookups in flight, a lookup_clk reset, and their responses held
+    // for 26 to 46 core_clk cycles after it asserts, at three phases, while
+    // new requests wait to be taken. A few lookups owe only a few LOOKUP_RESET
+    // answers, so the new requests reach the engine as it comes up. Some held
+    // responses pass the core half before it sees the new lookup epoch and
+    // meet a reused context, which must keep waiting for its own read.
+    begin
+      automatic int held_loaded = 0, meets_before = stale_meets;
+      for (int step = 0; step < 63; step++) begin
+        wait_idle(20000);
+        random_traffic(3);
+        for (int waited = 0; waited < 400 && reads.size() < 2; waited++) @(posedge core_clk);
+        if (reads.size() > 0) held_loaded++;
+        hold_until = core_cycle + 26 + step / 3;
+        pulse_lookup_reset(3, (step % 3) * 2500);
+        random_traffic(8);
+        repeat (100) @(posedge core_clk);
+      end
+      hold_until = -1;
+      check(held_loaded >= 55, $sformatf("held responses: SRAM reads in flight at only %0d of 63 resets", held_loaded));
+      for (int p = 0; p < PORTS; p++) port_answers[p] = 0;
+      random_traffic(400);
+      wait_idle(200000);
+      check_contexts_free("held responses");
+      for (int p = 0; p < PORTS; p++)
+        check(port_answers[p] > 0, $sformatf("port %0d does not forward after the held responses", p));
+      check(stale_meets > meets_before, "held responses: no old response met a reused context");
+      $display("held responses: %0d of 63 resets with reads held, %0d old responses met a reused context, %0d errors",
+               held_loaded, stale_meets - meets_before, errors);
     end
 
     // The specification bounds a flight at about 1 us and spaces epoch advances
