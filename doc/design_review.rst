@@ -693,3 +693,29 @@ where a budget or a report is wrong.
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
        route").
+   * - R-NEW-murphi
+     - The pipeline model still had the lookup ports of release 1.0: ready
+       taken in the cycle it was offered, with no lookup reset synchronizer,
+       and a credit held until the release. It could not reach the case of
+       R48, and planted faults 2 to 4 were left unexplained. Brought to
+       release 1.1, the model found that with an SRAM latency longer than a
+       crossing restart a stale response passes the core half and takes a
+       response crossing entry beside the current reads of two contexts, so
+       the crossing overflows.
+     - medium
+     - The model follows the registered ``lk_ready`` of R36 and R45, the
+       credits returned by each port's decision register and the wait flag
+       of R48, and a late size lets the SRAM hold its responses, which
+       reaches R48. No RTL change: the SRAM controller's read pipeline is
+       fixed and shorter than a restart, which keeps stale responses out of
+       the response crossing. Faults 2 and 3 are shown not to act while
+       every reset restarts all four crossings, and fault 4 is needed only
+       when more answers are owed than a restart lasts.
+     - ``make model`` passes all four pipeline sizes at 793570a, and the
+       late size hits the stale-response case 1,368 times.
+       ``run_models.sh --faults`` catches faults 1 and 5 to 8, and not 2 to
+       4 (model note "Model checking"). The lookup unit testbench's new
+       held-response phase reaches the same case 12 to 23 times per run and
+       passes on both variants with seeds 1 to 3 with the present engine.
+       With the old wait flag the direct variant fails it on seed 2 (stranded
+       contexts, lookups that never drain) after passing the reset pairs.

@@ -59,7 +59,8 @@ Lookup pipeline
 ``formal/murphi/pipeline.m`` is cycle by cycle. One rule is one core_clk edge
 or one lookup_clk edge, and each edge updates every register of its domain
 together. Between two lookup_clk edges there are one or two core_clk edges,
-which covers the 4:3 ratio of the two clocks at any phase.
+which covers the 4:3 ratio of the two clocks at any phase. It follows the
+lookup ports of release 1.1, which the entropy-label parser leaves unchanged.
 
 The model contains:
 
@@ -68,69 +69,137 @@ The model contains:
   handshake with its low wait and retry, the read side's copy of ``wr_up``
   reset high, and the loss of a word written in the cycle in which the write
   side drops;
-* the core half of ``lookup_top``: the holding register in front of the request
-  crossing, ``lost``, the per-port count of requests taken one cycle after the
-  accept, the decision register that is loaded only while empty, the LOOKUP_RESET
-  answers lowest port first, the response register with its check of both
-  epochs, and the core epoch that advances at the second edge after core_clk
-  reset;
+* the core half of ``lookup_top``: ``lk_ready`` as one register loaded with the
+  next values of its terms (design review R45), the lookup reset through the
+  first two stages of its synchronizer (R36), the holding register in front of
+  the request crossing, ``lost``, the per-port count of requests taken one
+  cycle after the accept, the decision register that is loaded only while
+  empty, the LOOKUP_RESET answers lowest port first, the response register with
+  its check of both epochs against the synchronized lookup epoch, and the core
+  epoch that advances at the second edge after core_clk reset;
+* the ingress side of the port: ``lk_valid`` and the port of ``lk_req`` held
+  until taken, a new request offered in the cycle of a take, per-port credits
+  taken when a request is offered, and each port's decision register (R45),
+  which returns the credit one cycle after the decision is delivered;
 * the engine: ``run`` from its four crossing ends, the flush of every context,
   wait flag, release slot, sequence number and pipeline stage while it is low,
-  the response taken into a register even while the engine is down, the check
-  of the wait flag and the lookup epoch, one issue per cycle with a looping
-  context ahead of a new request, release in sequence order, and a decision in
-  flight that is still written in the first cycle down;
+  the response taken into a register even while the engine is down, the wait
+  flag ended only by a response of the current lookup epoch (R48), one issue
+  per cycle with a looping context ahead of a new request, release in sequence
+  order, and a decision in flight that is still written in the first cycle
+  down;
 * the lookup epoch, which has no reset and advances in the first cycle that
   runs after a flush, and the epoch synchronizers, which reset to zero;
 * resets of core_clk or lookup_clk at any edge, including power-up, held for
   any number of edges and released through the three-stage reset synchronizer.
 
-It checks that a response is applied only to the request that issued it, that
-a stale response never meets a context that waits for a current read (the
-engine would clear the wait flag and lose the context), that no crossing is
-read at a word that was not written since the last restart, that the engine
-never meets a full read or decision crossing and the core half never a full
-response crossing while it runs, that a release entry is never written twice,
-that decisions of one port arrive in request order and only for requests that
-are counted, and that from every state without a further reset every request is
-answered and all four crossings run again with every context free and ``lost``
-low.
+The shell picks any port with a credit left in any cycle, which includes the
+round-robin of ``ingress_block``, its three-cycle spacing of requests and the
+room count of each decision queue.
+
+It checks that:
+
+* a response is applied only to the request that issued it, and a busy context
+  always waits for its read (a context whose wait was ended by another response
+  is stranded, as in the lookup unit testbench's liveness check);
+* no crossing is read at a word that was not written since the last restart,
+  the engine never meets a full read or decision crossing and the core half
+  never a full response crossing while it runs;
+* no request is taken while the holding register is full, or from the fourth
+  core_clk edge of a lookup reset on;
+* the core half never counts more lookups for a port than its credits, and
+  never delivers a decision for a port with none counted (the two checks of
+  ``lookup_top``);
+* each port receives its decisions in request order and only for requests it
+  has made, checked at its decision register;
+* no decision waits in the decision crossing while ``lost`` is set;
+* a release entry is never written twice;
+* from every state without a further reset every request is answered, every
+  credit is back, and all four crossings run again with every context free and
+  ``lost`` low.
 
 A request is known in the model by its age, the number of requests its port
-has made since, modulo four. Comparisons between two requests of a port are the
-same as with absolute numbers, and the state space is about ten times smaller.
+has offered since, modulo four. Comparisons between two requests of a port are
+the same as with absolute numbers, and the state space is about ten times
+smaller.
+
+Stale responses
+~~~~~~~~~~~~~~~
+
+The SRAM controller has a fixed read pipeline that is shorter than a crossing
+restart, so at the three sizes with fixed latency no response of an old lookup
+epoch reaches the engine. A response issued before a flush has left the SRAM
+before the response crossing runs again, and the case of R48 cannot arise.
+
+The late size lets the SRAM hold its whole pipeline for any number of core_clk
+edges, during which it takes no read, as the lookup unit testbench's responder
+does with its random latency. There the case of R48 is reached. The model
+requires it to be hit (a ``cover`` property, so the size fails if it is not),
+and it was hit 1,368 times. The shortest trace, found with the wait flag of
+the old engine (planted fault 6), is 69 steps long:
+
+#. A lookup of port 0 is in context 0 with its read in the read crossing at
+   lookup epoch 1. lookup_clk reset is asserted.
+#. The core half pops the read at the second core_clk edge of the reset,
+   before it sees the crossings stop, and the SRAM holds the response through
+   the whole restart. The core half answers
+   the lookup with LOOKUP_RESET and the shell offers the next request of port 0.
+#. The four crossing ends in core_clk run again before the engine sees its own
+   ends running. ``lost`` falls, the request is taken, and the held response
+   leaves the SRAM. Its epoch still equals the core half's view of the lookup
+   epoch, so it passes into the response crossing.
+#. The engine comes up at epoch 2, takes the request into context 0 and, in
+   the same edge, the old response into its input register. At the next edge
+   the response of epoch 1 meets context 0 waiting for its read of epoch 2.
+
+The old engine ends the wait, discards the context's own response as stale,
+and the context never retires. The design leaves the wait alone. The lookup
+unit testbench reaches the same case in its reset pairs, through the long
+random latency of its SRAM responder, and in its held-response phase, which
+follows this trace: three lookups in flight, a lookup_clk reset, and their
+responses held until 26 to 46 core_clk cycles after it while new requests
+wait. With the present engine the phase passes on both variants with seeds 1
+to 3, and 12 to 23 old responses met a reused context in each run. With the
+old wait flag the direct variant on seed 2 passes the reset pairs and then
+fails in this phase with stranded contexts and lookups that never drain.
+
+With two contexts at the late size the design fails the response crossing
+check: a stale response that passes the core half takes an entry beside the
+current reads of both contexts, so the one-entry-per-context depth of the
+response crossing is not enough. The late size therefore has one context. The
+RTL's fixed SRAM latency keeps stale responses out of the response crossing,
+so the depth holds there.
 
 Size
 ~~~~
 
-``make model`` checks the model at three sizes. The main size has two ports
+``make model`` checks the model at four sizes. The main size has two ports
 whose requests collide in the crossings, the SRAM stage and the release, and
 whose contexts are reused after every retire. The reorder size has one port
 with two lookups outstanding, which can retire out of order and must be
 released in order. The shared size has two ports and one context, so a request
-waits in the request crossing while the other port's lookup runs.
+waits in the request crossing while the other port's lookup runs. The late
+size is the shared size with an SRAM that may hold its responses.
 
-=================  =====  =======  ======  ===================================
-Parameter          Main   Reorder  Shared  Design
-=================  =====  =======  ======  ===================================
-Ports              2      1        2       8
-Contexts           2      2        1       32
-Credits per port   1      2        1       8
-Iterations         2      2        2       7
-FIFO depth         2      2        2       16 and 32
-SRAM stages        1      1        1       8 with the response register
-SRAM read stalls   none   none     none    writes and the second read of a pair
-Low wait, retry    4, 8   4, 8     4, 8    16, 255
-Epoch values       4      4        4       16
-Resets per run     1      1        1       any
-=================  =====  =======  ======  ===================================
+=================  =====  =======  ======  ======  ===================================
+Parameter          Main   Reorder  Shared  Late    Design
+=================  =====  =======  ======  ======  ===================================
+Ports              2      1        2       2       8
+Contexts           2      2        1       1       32
+Credits per port   1      2        1       1       8
+Iterations         2      2        2       2       7
+FIFO depth         2      2        2       2       16 and 32
+SRAM stages        1      1        1       1       8 with the response register
+SRAM holds         none   none     none    any     none
+SRAM read stalls   none   none     none    yes     writes and the second read of a pair
+Low wait, retry    4, 8   4, 8     4, 8    4, 8    16, 255
+Epoch values       4      4        4       4       16
+Resets per run     1      1        1       1       any
+=================  =====  =======  ======  ======  ===================================
 
-Two ports with two credits each, where the requests of one port also collide
-on the two contexts, did not finish: with resets of fixed length, no SRAM stage
-and two epoch values the run passed 16.5 million states after 137 s with 104
-thousand still queued and was stopped. Two resets per run passed but took too
-long: 13.2 million states in 517 s at the main size with resets of fixed
-length, and 6.6 million states in 308 s at the shared size.
+Earlier runs of the model of release 1.0 did not finish with two ports of two
+credits each (16.5 million states after 137 s) or with two resets per run
+(13.2 million states in 517 s at the main size). They were not run again.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -140,15 +209,23 @@ What it leaves out
   (the RTL takes two more), the release drain is two stages instead of three,
   and a retire writes its release slot at once.
 * Allocation every second cycle and the registered free flags are left out.
-  The release picks the lowest ready port instead of the round-robin, and the
-  shell offers any port in any cycle, which includes the round-robin.
-* Descriptor writes, which share the request crossing and the holding
-  register, are not modelled, so the window in which a descriptor write is lost
-  is not checked.
+  The release picks the lowest ready port instead of the round-robin.
+* Descriptor writes, which share the request crossing, the holding register and
+  the ``lk_ready`` terms, are not modelled, nor the synchronizer's third stage,
+  which only ``desc_wr_ready`` reads. The window in which a descriptor write
+  meets a reset is not checked here.
+* The decision copies carry only their port and the request's age, not the
+  verdict, and the room count of the decision queues is left to the shell's
+  free choice.
 * Walk results are reduced to a free choice between loop and retire.
-* Gray pointers cross as whole values, without skew between bits.
+* Gray pointers cross as whole values, without skew between bits, and the
+  synchronizers and ready registers change only at edges, so the routing skew
+  that R36 removes cannot be shown.
 * Stale counts, the context count and its handshake are left out.
-* The shell always takes a decision, as ``dec_ready`` does outside reset.
+* ``dec_ready`` is high from the first edge after core_clk reset, as the
+  ingress block drives it.
+* The SRAM holds of the late size stand for a variable latency that the RTL's
+  controller does not have.
 
 Facts the model depends on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,77 +237,117 @@ The model must be checked again if any of these facts of the RTL changes:
   no crossing restarts on its own;
 * ``lookup_engine``: ``run`` from all four crossing ends, the flush while it is
   low, the response check on the wait flag and the lookup epoch only, the wait
-  flag cleared by every response taken, the epoch advance in the first running
-  cycle after a flush, and a decision in flight written regardless of ``run``;
+  flag ended only by a response of the current epoch, the epoch advance in the
+  first running cycle after a flush, and a decision in flight written
+  regardless of ``run``;
 * ``lookup_top``: ``engine_down`` from its four crossing ends, ``lost`` set on
   reset and on ``engine_down`` and cleared only when no request is counted,
-  ``lk_ready`` and the decision crossing pop both gated by ``lost``, the
-  holding register dropped on ``engine_down``, and the core epoch advance at the
-  second edge after reset;
+  ``lk_ready`` loaded from the second synchronizer stage, ``engine_down`` and
+  the next values of the holding register and ``lost``, the decision crossing
+  pop gated by ``lost``, the holding register dropped on ``engine_down``, and
+  the core epoch advance at the second edge after reset;
+* ``ingress_block`` and ``ingress_port``: ``lk_valid`` held until taken, a
+  credit taken before the request is offered and returned by ``dec_push``,
+  which is set only for the decision's own port;
 * both epochs without reset, their synchronizers reset by the receiving domain,
   and an epoch wide enough that it does not wrap within one SRAM read latency;
-* the SRAM read pipeline cleared by core_clk reset.
+* the SRAM read pipeline cleared by core_clk reset and shorter than a crossing
+  restart.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-=====  =====================================================  ===========
-FAULT  Error                                                  Caught
-=====  =====================================================  ===========
-1      the engine keeps its contexts while a crossing is      yes
-       down
-2      the core half pops the decision crossing while it      no
+=====  =====================================================  ======  ====================================
+FAULT  Error                                                  Size    Result
+=====  =====================================================  ======  ====================================
+1      the engine keeps its contexts while a crossing is      main    caught: decision for a port with no
+       down                                                           lookup counted
+2      the core half pops the decision crossing while it      main    not caught, equivalent (below)
        answers with LOOKUP_RESET
-3      the lookup epoch advances only after a lookup_clk      no
-       reset, not after every flush
-4      the core half accepts requests while ``lost`` is set   no
-5      the read side's copy of ``wr_up`` resets low           yes
-=====  =====================================================  ===========
+3      the lookup epoch advances only after a lookup_clk      main,   not caught, equivalent (below)
+       reset, not after every flush                           late
+4      ``lk_ready`` without the ``lost`` term                 main,   not caught, needed at full size
+                                                              late    (below)
+5      the read side's copy of ``wr_up`` resets low           main    caught: crossing read a word that
+                                                                      was not written
+6      any response taken ends a context's wait, as before    late    caught: a busy context waits for its
+       R48                                                            read
+7      ``lk_ready`` loaded from the present values of the     main    caught: request taken while the
+       holding register and ``lost``, not their next values           holding register is full
+8      every port's decision register sets ``dec_push`` for   main    caught: decision that no request
+       every decision                                                 expects
+=====  =====================================================  ======  ====================================
 
-Faults 2, 3 and 4 are not caught, and we take them as equivalent at the RTL's
-timing. A reset of either domain takes down all four crossings at once, so the
-decision crossing restarts empty and no decision can wait in it while ``lost``
-is set. The restart lasts longer than the LOOKUP_RESET answers take, so
-``lost`` is low again before the engine can take a request. It also lasts
-longer than the SRAM read pipeline, so every read issued before a flush has
-returned, or has been dropped at a crossing that is down, before a context can
-be reused. The three rules are therefore not shown to be needed. They guard the
-design against a crossing that restarts alone.
+Fault 2 reaches the states of the clean model, and the invariant that no
+decision waits in the decision crossing while ``lost`` is set holds at every
+size. The rule therefore never acts, at any size of the RTL: ``lk_ready`` is
+low while ``lost`` is set, every reset restarts all four crossings and drops
+what they hold, and the engine writes a decision only for a request taken from
+the request crossing.
 
-Such a restart needs a low wait too short for the reader to sample. With a low
-wait of 1 cycle and four SRAM stages the design itself fails (decision that no
-request expects, 111 steps). After a core_clk reset the response crossing
-restarts a second time on its own while the request crossing stays up. The core
-half answers both outstanding requests with LOOKUP_RESET, and the engine then
-takes the same two requests from the request crossing and answers them again.
-With a low wait of 2 or 3 cycles and four SRAM stages the design passes, and
-faults 2, 3 and 4 are still not caught. The RTL waits 16 cycles.
+Fault 3 cannot be caught while every flush comes from a reset. A lookup_clk
+reset advances the epoch under the fault too. A flush without a lookup_clk
+reset follows a core_clk reset, which clears the SRAM read pipeline and the
+read crossing's read side and advances the core epoch, so no response issued
+before it can pass the core half. The per-flush advance guards only against a
+crossing that restarts alone, which the 16-cycle low wait prevents.
+
+Fault 4 can be broken in the RTL but not at the model's sizes. The core half
+gives one LOOKUP_RESET answer every two core_clk cycles, so 64 outstanding
+lookups take 128 cycles. The crossings can run again about 35 core_clk cycles
+after a short lookup reset asserts (three stages of the reset synchronizer, the
+low wait of 17 lookup_clk cycles and the handshake), when about 16 answers
+have been given. ``lost`` can therefore still be set when the engine runs
+again, and a request taken then would be counted and answered twice. In the model two or three answers end long before the
+restart. A size with one port of three credits, one context, a low wait of 2
+and a one-stage reset synchronizer still gave the same 1,247,881 states with
+and without the fault, and two ports of two credits did not finish in five
+minutes. The fault stays listed as not caught.
 
 Result
 ~~~~~~
 
-No error at any size: 1,231,306 states at the main size (44 to 65 s),
-659,642 at the reorder size (22 s) and 336,542 at the shared size (13 s), with
-four checker threads on a shared machine. The planted faults are run at the
-main size. The run record "Model checking runs" gives the other runs.
+``MURPHI_THREADS=1 make model`` at 793570a (rumur v2025.02.02, ``cc -O2
+-mcx16``, on the shared machine with other jobs running) passed every size:
+
+===========  =========  ======  ======================================
+Size         States     Time    Result
+===========  =========  ======  ======================================
+main         1,840,091  97 s    no error
+reorder      874,708    33 s    no error
+shared       608,783    33 s    no error
+late         711,659    60 s    no error, case of R48 hit 1,368 times
+===========  =========  ======  ======================================
+
+``MURPHI_THREADS=2 formal/murphi/run_models.sh --faults`` at 793570a caught
+update faults 1 to 6 and pipeline faults 1, 5, 6, 7 and 8, and exited 1 on
+pipeline faults 2, 3 and 4 (1,840,091, 1,757,244 and 1,840,091 states). At the
+late size faults 2, 3 and 4 gave 711,659, 686,546 and 711,659 states without
+error (at 351330a, the same model without the invariant on ``lost``). The
+main size with the case of R48 required reports it not hit (1,840,091 states),
+which shows that the fixed SRAM latency keeps the case out. The run record
+"Model checking runs" gives the probe runs that showed each new check firing.
 
 Decisions from this model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The core half must not pop the decision crossing once any crossing is down,
-  and must keep lk_ready low until it has answered every outstanding request.
-  Otherwise a decision from before the restart can answer a request that it
-  has already dropped. Faults 2 and 4 show that this cannot happen while all
-  four crossings restart together, so the rule guards against a crossing that
-  restarts alone.
+  and must keep ``lk_ready`` low until it has answered every outstanding
+  request. Fault 2 shows that the first rule never acts while all four
+  crossings restart together. The second is needed when more answers are owed
+  than a restart lasts.
 * The lookup engine frees every context, release entry and sequence number in
   every cycle in which any of its four crossing ends is not running.
 * The response crossing can never be back-pressured, so its depth must cover
-  every read that can be outstanding, which is one per context.
+  every read that can be outstanding, which is one per context. That holds only
+  while stale responses cannot pass the core half, which the fixed SRAM latency
+  ensures.
 * The read side's copy of ``wr_up`` resets high. With a low reset value a
   reader that is reset alone comes up against a writer that has not restarted
   and reads words written before the reset.
-* The lookup epoch advances after every flush, a reset included, because a
-  flush without a lookup_clk reset follows every core_clk reset. Fault 3 shows
+* The lookup epoch advances after every flush, a reset included. Fault 3 shows
   that at the RTL's timing no response issued before a flush reaches a context
   reused after it, so the per-flush advance is not shown to be needed.
+* Only a response of the current lookup epoch may end a context's wait. With an
+  SRAM latency longer than a restart the core half passes an old response
+  before it sees the new epoch, and ending the wait strands the context.

@@ -902,21 +902,34 @@ models, their sizes and counterexamples. What they found and what we decided:
   because it cannot be back-pressured.
 * With a low wait of 2 cycles a restart bounced after a reset, and a response
   issued before the second flush matched the next request. We advance the
-  lookup epoch on every flush, reset or not. The model now advances its epoch
-  in the first running cycle after every flush, as the RTL does, and resets the
+  lookup epoch on every flush, reset or not. The model advances its epoch in
+  the first running cycle after every flush, as the RTL does, and resets the
   read side's copy of the writer's up flag high. It still depends on the low
-  wait: with a wait of one cycle the design fails the model, and planted
-  faults 2 to 4 are caught only if a crossing restarts alone, which the 16-cycle
-  wait prevents (protocol model note).
-* Turning the epoch check off gave no counterexample at the checked size, so
-  the epochs are not shown to be needed there.
+  wait: with a wait of one cycle the design fails the model.
+* With an SRAM that may hold its responses for longer than a crossing restart,
+  the core half passes a response of the old lookup epoch before it sees the
+  new one, and the response meets a context reused after the flush. Only a
+  response of the current epoch may end a context's wait (design review R48).
+  The SRAM controller's fixed pipeline keeps this case out of the design, and
+  also keeps the response crossing within one entry per context, which such an
+  SRAM would overrun.
+* Planted faults 2 and 3 cannot be caught while every reset restarts all four
+  crossings. Fault 4 (``lk_ready`` without its ``lost`` term) breaks the design
+  when more LOOKUP_RESET answers are owed than a restart lasts, which the
+  model's sizes cannot reach.
+* Turning the epoch check off gave no counterexample at the size checked for
+  release 1.0, so the epochs were not shown to be needed there. That run was
+  not repeated on the present model.
 
-The pipeline model is checked at 2 ports, 2 contexts, 1 credit per port, 2
-iterations, crossings of depth 2, one SRAM stage, no SRAM stalls, a low wait of
-4 and a retry of 8 cycles, and one reset per run. It models the combinational
-write ready of the earlier ``cdc_fifo``, not the registered one. Reordering
-inside one port under a reset is therefore unchecked. The update model leaves
-out resets, SRAM timing, imposition entries and the two-part staging of a word.
+The pipeline model follows the lookup ports of release 1.1: the registered
+``lk_ready`` with the lookup reset synchronizer, the credits returned through
+each port's decision register, and the wait flag ended only by a current
+response. It is checked at 2 ports, 2 contexts, 1 credit per port, 2
+iterations, crossings of depth 2, one SRAM stage, a low wait of 4 and a retry
+of 8 cycles, and one reset per run, and at three smaller variants (the note
+"Model checking" gives them). Reordering inside one port under a reset is
+checked only with one port. The update model leaves out resets, SRAM timing,
+imposition entries and the two-part staging of a word.
 
 Floorplan and flow
 ------------------

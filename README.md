@@ -116,9 +116,10 @@ Figures come from these runs, each named again where it is used:
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
-- `make model` passes both Murphi models at three pipeline sizes (again at
-  b6890f8, 137 s), and the model's unit tests pass; the pipeline model is
-  written from the RTL of bd28ce3 (`runs/model_checking.md`).
+- `make model` passes both Murphi models at four pipeline sizes (at 793570a,
+  223 s of checking with one thread), and the model's unit tests pass; the
+  pipeline model follows the lookup ports of release 1.1
+  (`runs/model_checking.md`).
 
 ### Open
 
@@ -226,12 +227,14 @@ Function
 - The lookup epoch bound (about 1.02 us of flight against at least 2.04 us for
   16 advances) relies on the crossing FIFO's 16-cycle restart hold and on the
   SRAM controller's fixed pipeline.
-- The pipeline model cannot reach the case of design review R48 (a response of
-  an old lookup epoch that passes the core half and names a reused context),
-  so only the random reset pairs of the lookup unit testbench cover it. A
-  registered `engine_down` in the core half strands contexts in that
-  testbench without the fix and passes with it (direct, seeds 1 to 6), but is
-  not part of the sources.
+- The case of design review R48 (a response of an old lookup epoch that
+  passes the core half and names a reused context) needs an SRAM latency
+  longer than a crossing restart, which the SRAM controller's fixed pipeline
+  does not have. The pipeline model reaches it only at its late size, whose
+  SRAM may hold responses, and the lookup unit testbench with its random
+  latency. With such an SRAM and two contexts the model also overruns the
+  response crossing, whose depth of one entry per context assumes that no
+  stale response passes the core half.
 - An out-of-range direct label still spends an SRAM read.
 - New lookup requests wait in every cycle a result is decoded, so request
   admission is slower under a full engine; no lookup-saturation case has been
@@ -273,16 +276,15 @@ Function
   queued, because the byte after the strip can decide the EtherType.
 
 Verification
-- The pipeline model is checked at three small sizes with one reset per run.
-  It does not model the decision register of R45, the core half's late view
-  of the lookup epoch (R48) or the three-flop reset synchronizer of the
-  lookup ports.
-  Planted faults 2, 3 and 4 are not caught: the rules they break matter only
-  if a crossing restarts alone, which the 16-cycle low wait prevents. With a
-  low wait of one cycle the design itself fails the model. The model checks
-  the lookup ports with the asynchronous ready of its time and a credit held
-  until release; the synchronous ready (R36), the registered lk_ready and the
-  credit returned at the decision are not modelled.
+- The pipeline model is checked at four small sizes with one reset per run,
+  and leaves out descriptor writes and the third stage of the lookup reset
+  synchronizer. Planted faults 2 and 3 are not caught, because their rules act
+  only if a crossing restarts alone, which the 16-cycle low wait prevents.
+  Planted fault 4 (`lk_ready` without its `lost` term) is not caught either,
+  although it breaks the design once more LOOKUP_RESET answers are owed than a
+  restart lasts (about 16, against up to 64 outstanding); the model's sizes
+  owe at most three.
+  With a low wait of one cycle the design itself fails the model.
 - Verilator is two-state. The four-state run reads a Yosys elaboration of the
   RTL written back as Verilog, not the RTL itself. SRAM figures (tKQX, setup
   and hold) in the testbench are assumed.

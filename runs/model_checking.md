@@ -149,3 +149,74 @@ Testbench case for `cdc_fifo`: shorten the low wait to one writer cycle with the
 - Two credits per port, so reordering inside one port and the allocation of more requests than contexts are unchecked.
 - The engine's full pipeline depths, allocation every second cycle, the round-robin release and descriptor writes (see the model note).
 - SRAM read stalls, 32 contexts, 8 ports, crossings of 16 and 32 entries, a retry of 255 cycles and epochs of 16 values.
+
+## Pipeline model brought to the lookup ports of release 1.1
+
+The model still had the lookup ports of release 1.0. We changed it from the RTL at `61b9fee` (`lookup_top`, `lookup_engine`, `ingress_block`, `ingress_port`; the entropy-label change leaves the request format and these ports as they are): `lk_ready` is a register loaded with the next values of its terms and the first two stages of the lookup reset synchronizer, the shell holds `lk_valid` until it is taken and keeps per-port credits that the port's decision register returns one cycle after delivery, and only a response of the current lookup epoch ends a context's wait. New checks: a busy context always waits for its read, no request is taken while the holding register is full or from the fourth core_clk edge of a lookup reset, the two checks of `lookup_top` (counts within credits, no decision for a port with nothing counted), and no decision waits in its crossing while `lost` is set. A late size lets the SRAM hold its pipeline for any number of edges and must hit the stale-response case of R48 (a `cover` property).
+
+`MURPHI_THREADS=1 make model` at `793570a`, with other jobs on the machine:
+
+```
+update-f0: pass, 4821 states in 0 s
+pipeline-f0: pass, 1840091 states in 97 s
+pipeline_reorder-f0: pass, 874708 states in 33 s
+pipeline_shared-f0: pass, 608783 states in 33 s
+pipeline_late-f0: pass, 711659 states in 60 s
+  cover "stale response meets a waiting context" hit 1368 times
+5 passed, 0 failed
+```
+
+| Run | States | Time | Result |
+|---|---|---|---|
+| late size with two contexts | | 21 s | response crossing full |
+| late size, one context | 711,659 | 55 to 60 s | no error, case of R48 hit 1,368 times |
+| main size with the case of R48 required | 1,840,091 | 43 s | cover not hit |
+| one port, three credits, one context, low wait 2, one-stage reset synchronizer | 1,247,881 | 56 s | no error, and the same count with fault 4 |
+| two ports of two credits, one context, low wait 2, one-stage reset synchronizer | | 300 s | cut at time-out, undecided |
+
+With two contexts at the late size, a response of the old epoch passes the core half while both contexts' current reads come back, and the response crossing of two entries is full. The depth of one entry per context holds only while no stale response passes the core half, which the fixed SRAM latency ensures. The late size therefore has one context.
+
+Probe copies (not committed) showed each new check firing: `lk_ready` from the holding register alone gives "request taken after the third edge of a lookup reset" (811 states), a shell that ignores its credits gives "more lookups counted than the port has credits", a `lost` that never clears with `lk_ready` blind to it gives the invariant "no decision waits in its crossing while lost", and the main size with the cover required reports it not hit.
+
+### Planted faults
+
+`MURPHI_THREADS=2 formal/murphi/run_models.sh --faults` at `793570a` exited 1:
+
+```
+update-f1 to update-f6: caught (as before)
+pipeline-f1: caught,	decision for a port with no lookup counted
+pipeline-f2: FAIL, planted fault not caught (exit 0)
+pipeline-f3: FAIL, planted fault not caught (exit 0)
+pipeline-f4: FAIL, planted fault not caught (exit 0)
+pipeline-f5: caught,	Assertion failed: build/murphi/pipeline-f5.m:165.3-91: crossing read a word that was not written
+pipeline-f7: caught,	request taken while the holding register is full
+pipeline-f8: caught,	decision that no request expects
+pipeline_late-f6: caught,	invariant "a busy context waits for its read" failed
+11 passed, 3 failed
+```
+
+| Fault | Error | Result |
+|---|---|---|
+| pipeline 2 | the core half pops the decision crossing while it answers with LOOKUP_RESET | not caught, 1,840,091 states (the clean count); 711,659 at the late size (the clean count) |
+| pipeline 3 | the lookup epoch advances only after a lookup_clk reset | not caught, 1,757,244 states; 686,546 at the late size |
+| pipeline 4 | `lk_ready` without its `lost` term | not caught, 1,840,091 states (the clean count); 711,659 at the late size (the clean count) |
+| pipeline 6 | any response taken ends a context's wait | caught at the late size |
+| pipeline 7 | `lk_ready` from the present holding register and `lost` | caught |
+| pipeline 8 | `dec_push` set in every port | caught |
+
+Fault 2 cannot act: the invariant that no decision waits while `lost` is set holds at every size. Fault 3 needs a flush without a reset, which the 16-cycle low wait prevents. Fault 4 breaks the design when more LOOKUP_RESET answers are owed than a restart lasts (about 16 of up to 64 at full size), which none of the sizes reach. The three stay listed as not caught. The late-size fault runs were made at `351330a`, before the invariant on `lost` was added.
+
+### Counterexample of fault 6
+
+One lookup of port 0 is in context 0 with its read in the read crossing at lookup epoch 1 when lookup_clk reset asserts. The core half pops the read at its second edge into the reset and the SRAM holds the response through the restart, while the core half answers the lookup with LOOKUP_RESET. The core_clk ends of the four crossings run again before the engine's ends, `lost` falls, the next request of port 0 is taken, and the held response passes the core half's check against its view of the lookup epoch, still 1. The engine comes up at epoch 2 with the new request in context 0 and the old response in its input register. With the old wait flag the response ends the wait, the context's own response is discarded as stale, and context 0 never retires (69 steps).
+
+Testbench case: the lookup unit testbench's held-response phase. Each of 63 lookup_clk resets meets three lookups in flight, the SRAM responder holds their responses until 26 to 46 core_clk cycles after the reset asserts (three phases each), and new requests wait to be taken. The phase counts old responses that reach the engine while their context waits for a read of the new epoch and fails if there are none. Run with the `tb/unit/lookup/run.sh` simulation commands (Verilator 5.046, `-j 1`) outside the script, because the script's lint and synthesis steps were not needed for a testbench change:
+
+| Engine | Variant | Seeds | Result |
+|---|---|---|---|
+| present | direct | 1, 2, 3 | pass, 15, 23 and 15 old responses met a reused context |
+| present | hashed | 1, 2, 3 | pass, 18, 19 and 12 |
+| old wait flag | direct | 1, 3 | fail in the reset pairs, before the phase |
+| old wait flag | direct | 2 | reset pairs pass, then the phase fails: context 1 and 2 busy with no read outstanding, traffic did not drain |
+
+A first version held the responses of 24 lookups for 20 to 60 cycles and met no reused context: the LOOKUP_RESET answers for 24 lookups kept `lk_ready` low past the restart, so no new request reached the engine in time.
