@@ -62,10 +62,14 @@ lookup() {
   done
 }
 
+# The MAC takes longest, so each seed builds in a folder of its own and they run side by side.
 mac() {
   for seed in $seeds; do
-    step "mac_s$seed" "[1-9][0-9]* passed, 0 failed" env SEED="$seed" sh tb/unit/mac/run.sh
+    step "mac_s$seed" "[1-9][0-9]* passed, 0 failed" env SEED="$seed" MAC_OUT="build/mac/unit_s$seed" \
+      sh tb/unit/mac/run.sh > "$out/mac_s$seed.part" &
   done
+  wait
+  for seed in $seeds; do cat "$out/mac_s$seed.part"; done
 }
 
 sram() {
