@@ -16,7 +16,7 @@ SEEDS     ?= 1 2 3 4
 
 # CI
 # Every stage runs in parallel and its log is printed whole at the end.
-CI_STAGES := lint model-test cases-check pins flow-checks tb-direct tb-hashed pack-direct pack-hashed mutants fourstate
+CI_STAGES := lint model-test cases-check pins flow-checks tb-direct tb-hashed pack-direct pack-hashed mutants fourstate unit-tests
 
 ci:
 	rm -rf build/ci

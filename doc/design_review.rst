@@ -693,3 +693,56 @@ where a budget or a report is wrong.
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
        route").
+   * - R-NEW-unit-tests
+     - The unit testbenches were run by hand and in no regression, and three
+       of them had failed unseen. The MAC lint stopped on SYNCASYNCNET at the
+       reset copies of 8e3b6a8. The MAC ``clock_stop`` test ran into its
+       200 ms time-out after the first FIFO offset from 5709c16 on, because
+       the crossing FIFO then kept only the address bits in ``wr_bin`` and
+       the testbench's fill was off by 16 once the read pointer had wrapped.
+       The egress ``make test`` failed on a clean build folder, which it did
+       not create.
+     - medium
+     - ``make unit-tests`` runs every testbench under ``tb/unit`` (egress,
+       host, ingress, lookup, MAC, SRAM) on ``UNIT_SEEDS`` (1 2 3), with the
+       egress lint and ready checks and the host variant check, and fails on
+       a failing step, a crash, a missing closing line, a missing tool or a
+       folder under ``tb/unit`` it does not run. ``make full`` and CI run it.
+       The MAC lint waives the reset copies as the design lint does, the MAC
+       testbench takes the fill from the full write pointer, and the egress
+       Makefile creates its folder. The MAC runner takes ``SEED``.
+     - ``make unit-tests`` at 0bf2279 passes 21 of 21 steps (438 s on four
+       cores with warm builds), and at 9d37986 from a clean folder in 568 s
+       on four cores, most of it the ingress testbench build, so it became a
+       CI stage. ``make ci`` with that stage has not been run. The first run
+       of the target, at e4bb2b9, failed ``clock_stop`` on seeds 1 to 3, and
+       the MAC lint failed at 61b9fee. The target fails on a scratch copy
+       whose SRAM testbench expects the write done one edge late, and with
+       ``iverilog`` off the path.
+   * - R-NEW-gray-code
+     - The crossing checker cannot tell whether a multi-bit value through
+       ``sync_bits`` is a gray code. A pointer or count that steps in more
+       than one bit would pass every check and be sampled torn.
+     - medium
+     - ``gray_check`` (simulation only) sits beside every code that passes
+       ``sync_bits``, in the code's own clock: both pointers of every
+       ``cdc_fifo`` (receive FIFOs and the four lookup crossings), the clock
+       monitor count, the skipped-frame count, both epochs and the stale
+       count. It raises ``$error`` on a step of more than one bit, which ends
+       the simulation without a result. A pointer is checked only while its
+       side is up, because it is zeroed as that side drops. The crossing
+       list names each ``sync_bits`` input a gray code, level bits (the
+       reset-seen flags, the SPI and MDIO pins) or a single bit, and fails a
+       wider one that is in neither table.
+     - Top level at b5ccc62: 37 direct and 39 hashed cases pass with the
+       checks. ``make unit-tests`` passes (R-NEW-unit-tests). A scratch copy
+       whose receive FIFO write pointer counts in binary fails
+       ``smoke_short_direct`` (``check_wr_gray stepped from 00001 to
+       00010``) and the MAC ``frames`` test. ``make lookup-same`` shows the
+       lookup netlists of both variants unchanged against 4a319d6, and fails
+       on a scratch copy with one changed condition in ``lookup_top``.
+       ``make flow-checks`` passes 31 tests, and the planted probe fails on
+       an unlisted 2-bit ``sync_bits``. Not covered: the four-state run and
+       the netlist smoke test simulate the synthesis view without the
+       checks, and the host's SRAM done count has a synchronizer of its own
+       and no check. The committed crossing lists predate the new kinds.

@@ -30,7 +30,7 @@ stages rerun only when the content of their inputs changes.
 
 | Command | What it runs |
 |---|---|
-| `make ci` | **the test command**: lint, model unit tests, generated-case check, pin check, flow-check tests, testbench on both variants, synthesis, tristate check and packing of both variants, planted faults, four-state run |
+| `make ci` | **the test command**: lint, model unit tests, generated-case check, pin check, flow-check tests, testbench on both variants, synthesis, tristate check and packing of both variants, planted faults, four-state run, unit testbenches |
 | `make model` | both Murphi models (outside CI, a few minutes) |
 | `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
 | `make free-all` | both variants placed without regions or lock on seeds 1 to 4 |
@@ -298,8 +298,10 @@ Verification
   not been run since the netlist became hierarchical and the testbench gained
   the MDIO PHY model, and is not part of CI, so the per-variant top level
   (R49) went unseen until `make full`.
-- The unit testbenches (`tb/unit/*`) are not part of CI; they were run by hand
-  on the commits named in the design review rows.
+- The unit testbenches (`tb/unit/*`) ran by hand until `make unit-tests`
+  joined CI and `make full`, and the MAC lint and `clock_stop` test had
+  failed unseen since 8e3b6a8 and 5709c16. The design review rows name the
+  commits their unit results come from.
 - The testbench forces the parser's `rx_ready` and mac_port's receive reset in
   some cases. The scoreboard matches frames greedily by bytes, so the
   generator refuses cases in which two ingress ports send identical bytes to
