@@ -216,6 +216,7 @@ full: synth
 	  $(call hold_check,$$run) || status=1; \
 	  $(call crossing_check,$$run) || status=1; \
 	  python3 flow/path_report.py $$run --out $$run/path_report.txt > /dev/null || status=1; \
+	  python3 flow/region_report.py $$run --out region_report.txt || status=1; \
 	  ecppack --compress $$run/enping.config $$run/enping.bit || status=1; \
 	done; done; \
 	wait $$sims || status=1; \

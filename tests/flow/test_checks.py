@@ -332,5 +332,87 @@ class PathReport(unittest.TestCase):
         self.assertIn("unknown cell type MULT18X18D", result.stderr)
 
 
+class RegionReport(unittest.TestCase):
+    """A two-tile region with made-up cells, so no place and route is needed."""
+
+    def setUp(self):
+        self.run_dir = BUILD / "region_report" / self.id().rsplit(".", 1)[-1]
+        shutil.rmtree(self.run_dir, ignore_errors=True)
+        self.run_dir.mkdir(parents=True)
+        cells = {
+            "u_lookup.a_LUT4_Z": ("TRELLIS_COMB", "X10/Y10/SLICEA.K0", {"MODE": "LOGIC"}),
+            "u_lookup.a_TRELLIS_FF_Q": ("TRELLIS_FF", "X10/Y10/SLICEA.FF0", {}),
+            "u_lookup.table.0.0": ("DP16KD", "X10/Y11/EBR", {}),
+            "u_ingress.b_TRELLIS_FF_Q": ("TRELLIS_FF", "X11/Y10/SLICEB.FF1", {}),
+            "$nextpnr_CCU2C_7$CCU2_COMB0": ("TRELLIS_COMB", "X11/Y10/SLICEC.K0", {"MODE": "CCU2"}),
+            "u_sram.c_LUT4_Z": ("TRELLIS_COMB", "X30/Y30/SLICEA.K1", {"MODE": "LOGIC"}),
+        }
+        self.design = {"modules": {"enping_top": {"cells": {
+            name: {"type": kind, "parameters": parameters, "attributes": {"NEXTPNR_BEL": bel}}
+            for name, (kind, bel, parameters) in cells.items()}}}}
+        self.plan = {"regions": {"lookup": [[10, 10, 11, 11]]},
+                     "sites": {"lookup": {"TRELLIS_COMB": 32, "TRELLIS_FF": 32, "DP16KD": 1}},
+                     "keys": {name: name for name in cells} | {"$nextpnr_CCU2C_7$CCU2_COMB0": "after:u_egress.d$0"},
+                     "variant_units": ["u_lookup"]}
+
+    def report(self):
+        (self.run_dir / "routed.json").write_text(json.dumps(self.design))
+        (self.run_dir / "floorplan.json").write_text(json.dumps(self.plan))
+        return script("region_report.py", self.run_dir)
+
+    def test_sites_are_split_by_owner(self):
+        result = self.report()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"LUT4 +32 +1 +1 +30 ")
+        self.assertRegex(result.stdout, r"flip-flop +32 +1 +1 +30 ")
+        self.assertRegex(result.stdout, r"EBR +1 +0 +1 +0 ")
+        self.assertIn("Shell unit u_egress: carry 1", result.stdout)
+        self.assertIn("beside a shell flip-flop in the same slice: 1", result.stdout)
+
+    def test_missing_routed_design_fails(self):
+        (self.run_dir / "floorplan.json").write_text(json.dumps(self.plan))
+        result = script("region_report.py", self.run_dir)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no readable", result.stdout)
+
+    def test_cut_routed_design_fails(self):
+        self.report()
+        text = (self.run_dir / "routed.json").read_text()
+        (self.run_dir / "routed.json").write_text(text[: len(text) // 2])
+        result = script("region_report.py", self.run_dir)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("is not JSON", result.stdout)
+
+    def test_floorplan_without_census_fails(self):
+        del self.plan["sites"]
+        result = self.report()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no site census", result.stdout)
+
+    def test_unplaced_cell_fails(self):
+        del self.design["modules"]["enping_top"]["cells"]["u_sram.c_LUT4_Z"]["attributes"]["NEXTPNR_BEL"]
+        result = self.report()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("u_sram.c_LUT4_Z is not placed", result.stdout)
+
+    def test_unparsed_site_fails(self):
+        self.design["modules"]["enping_top"]["cells"]["u_lookup.a_LUT4_Z"]["attributes"]["NEXTPNR_BEL"] = "X10/Y10/SLICEE.K0"
+        result = self.report()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("unexpected site X10/Y10/SLICEE.K0", result.stdout)
+
+    def test_zero_site_count_fails(self):
+        self.plan["sites"]["lookup"]["DP16KD"] = 0
+        result = self.report()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no DP16KD site count", result.stdout)
+
+    def test_more_cells_than_sites_fails(self):
+        self.plan["sites"]["lookup"]["TRELLIS_FF"] = 1
+        result = self.report()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("2 flip-flop cells in lookup, which has 1 sites", result.stdout)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import floorplan  # noqa: E402
+
+BEL = re.compile(r"^X(\d+)/Y(\d+)/(SLICE[ABCD])\.(K[01]|FF[01]|RAMW)$|^X(\d+)/Y(\d+)/(EBR)$")
+SITE_TYPES = {"TRELLIS_COMB": "LUT4", "TRELLIS_FF": "flip-flop", "DP16KD": "EBR"}
+
+
+class ReportError(Exception):
+    pass
+
+
+def load(path):
+    try:
+        return json.loads(path.read_text())
+    except OSError as error:
+        raise ReportError(f"no readable {path} ({error.strerror})")
+    except ValueError as error:
+        raise ReportError(f"{path} is not JSON ({error})")
+
+
+def comb_kind(name, cell):
+    mode = cell.get("parameters", {}).get("MODE", "")
+    if mode == "CCU2" or "$CCU2_COMB" in name:
+        return "carry"
+    if mode == "DPRAM" or "$DPRAM_COMB" in name:
+        return "distributed RAM"
+    return "logic"
+
+
+def census(run, region):
+    run = pathlib.Path(run)
+    plan = load(run / "floorplan.json")
+    design = load(run / "routed.json")
+    if region not in plan.get("regions", {}):
+        raise ReportError(f"{run}/floorplan.json has no region {region}")
+    if region not in plan.get("sites", {}):
+        raise ReportError(f"{run}/floorplan.json has no site census for {region}")
+    sites = plan["sites"][region]
+    for bel_type in SITE_TYPES:
+        if not isinstance(sites.get(bel_type), int) or sites[bel_type] <= 0:
+            raise ReportError(f"{run}/floorplan.json gives no {bel_type} site count for {region}")
+    keys = plan.get("keys")
+    variant_units = plan.get("variant_units")
+    if not keys or variant_units is None:
+        raise ReportError(f"{run}/floorplan.json has no cell keys or variant units")
+    modules = design.get("modules", {}) if isinstance(design, dict) else {}
+    if len(modules) != 1:
+        raise ReportError(f"{run}/routed.json holds {len(modules)} modules, not one flattened top")
+    cells = next(iter(modules.values())).get("cells", {})
+    if not cells:
+        raise ReportError(f"{run}/routed.json has no cells")
+
+    rectangles = plan["regions"][region]
+    used = {}          # (owner, site type) to count
+    kinds = {}         # (owner, kind) to count
+    units = {}         # shell unit to [LUT4, carry, flip-flop, EBR] inside the region
+    slices = {}        # (x, y, slice) to the owners of its flops
+    ramw_slices = set()
+    for name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if bel is None:
+            raise ReportError(f"{run}/routed.json: {name} is not placed")
+        location = re.match(r"^X(\d+)/Y(\d+)/", bel)
+        if location is None:
+            raise ReportError(f"{run}/routed.json: unparsed site {bel} of {name}")
+        x, y = int(location[1]), int(location[2])
+        if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles):
+            continue
+        match = BEL.match(bel)
+        if match is None:
+            raise ReportError(f"{run}/routed.json: unexpected site {bel} of {name} ({cell.get('type')}) in {region}")
+        cell_type = cell.get("type")
+        unit = floorplan.key_unit(keys.get(name, name))
+        owner = "engine" if unit in variant_units else "shell"
+        if cell_type == "TRELLIS_RAMW":
+            ramw_slices.add((x, y, match[3]))
+            kinds[(owner, "distributed RAM write")] = kinds.get((owner, "distributed RAM write"), 0) + 1
+            continue
+        if cell_type not in SITE_TYPES:
+            raise ReportError(f"{run}/routed.json: {name} of type {cell_type} at {bel} in {region}")
+        used[(owner, cell_type)] = used.get((owner, cell_type), 0) + 1
+        kind = comb_kind(name, cell) if cell_type == "TRELLIS_COMB" else SITE_TYPES[cell_type]
+        kinds[(owner, kind)] = kinds.get((owner, kind), 0) + 1
+        if cell_type == "TRELLIS_FF":
+            slices.setdefault((x, y, match[3]), []).append(owner)
+        if owner == "shell":
+            counts = units.setdefault(unit, {"logic": 0, "carry": 0, "distributed RAM": 0, "flip-flop": 0, "EBR": 0})
+            counts[kind] += 1
+
+    # A flop beside a shell flop must share its slice's clock, set/reset and enable
+    beside_shell = sum(1 for owners in slices.values() if owners == ["shell"])
+    rows = []
+    for bel_type, label in SITE_TYPES.items():
+        shell = used.get(("shell", bel_type), 0)
+        engine = used.get(("engine", bel_type), 0)
+        free = sites[bel_type] - shell - engine
+        if free < 0:
+            raise ReportError(f"{run}: {shell + engine} {label} cells in {region}, which has {sites[bel_type]} sites")
+        rows.append((label, sites[bel_type], shell, engine, free))
+    return {"rows": rows, "kinds": kinds, "units": units, "beside_shell": beside_shell,
+            "ramw_slices": len(ramw_slices), "rectangles": rectangles}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sites of one floorplan region held by the shell, used by the "
+                                                 "variant's engine and free, from routed place and route folders.")
+    parser.add_argument("runs", nargs="+", help="place and route folders with routed.json and floorplan.json")
+    parser.add_argument("--region", default="lookup")
+    parser.add_argument("--out", help="also write the report to this file in each run folder")
+    arguments = parser.parse_args()
+
+    failed = 0
+    for run in arguments.runs:
+        try:
+            result = census(run, arguments.region)
+        except ReportError as error:
+            print(f"region report FAIL {run}: {error}")
+            failed += 1
+            continue
+        lines = [f"Region {arguments.region} of {run}, tiles "
+                 + "; ".join(f"{x0}, {y0} to {x1}, {y1}" for x0, y0, x1, y1 in result["rectangles"]),
+                 f"  {'Site':<10} {'Sites':>6} {'Shell':>6} {'Engine':>7} {'Free':>6} {'Free %':>7}"]
+        for label, total, shell, engine, free in result["rows"]:
+            lines.append(f"  {label:<10} {total:>6} {shell:>6} {engine:>7} {free:>6} {100 * free / total:>6.1f}%")
+        lines.append("  Cells by kind " + ", ".join(f"{owner} {kind} {count}"
+                                                   for (owner, kind), count in sorted(result["kinds"].items())))
+        for unit, counts in sorted(result["units"].items()):
+            lines.append(f"  Shell unit {unit}: " + ", ".join(f"{kind} {count}" for kind, count in counts.items() if count))
+        lines.append(f"  Free flip-flop sites beside a shell flip-flop in the same slice: {result['beside_shell']}")
+        lines.append(f"  Slices with a distributed RAM write port: {result['ramw_slices']}")
+        print("\n".join(lines))
+        if arguments.out:
+            (pathlib.Path(run) / arguments.out).write_text("\n".join(lines) + "\n")
+    if failed:
+        print(f"region report FAIL: {failed} of {len(arguments.runs)} runs unreadable")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
