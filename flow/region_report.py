@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import floorplan  # noqa: E402
 
-BEL = re.compile(r"^X(\d+)/Y(\d+)/(SLICE[ABCD])\.(K[01]|FF[01]|RAMW)$|^X(\d+)/Y(\d+)/(EBR)$")
+BEL = re.compile(r"^X(\d+)/Y(\d+)/(SLICE[ABCD])\.(K[01]|FF[01]|RAMW)$|^X(\d+)/Y(\d+)/(EBR\d*)$")
 SITE_TYPES = {"TRELLIS_COMB": "LUT4", "TRELLIS_FF": "flip-flop", "DP16KD": "EBR"}
 
 
@@ -64,6 +64,7 @@ def census(run, region):
     units = {}         # shell unit to [LUT4, carry, flip-flop, EBR] inside the region
     slices = {}        # (x, y, slice) to the owners of its flops
     ramw_slices = set()
+    outside = {}       # engine cells placed outside the region, by site type
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if bel is None:
@@ -73,6 +74,9 @@ def census(run, region):
             raise ReportError(f"{run}/routed.json: unparsed site {bel} of {name}")
         x, y = int(location[1]), int(location[2])
         if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles):
+            if floorplan.key_unit(keys.get(name, name)) in variant_units and cell.get("type") in SITE_TYPES:
+                label = SITE_TYPES[cell["type"]]
+                outside[label] = outside.get(label, 0) + 1
             continue
         match = BEL.match(bel)
         if match is None:
@@ -106,7 +110,7 @@ def census(run, region):
             raise ReportError(f"{run}: {shell + engine} {label} cells in {region}, which has {sites[bel_type]} sites")
         rows.append((label, sites[bel_type], shell, engine, free))
     return {"rows": rows, "kinds": kinds, "units": units, "beside_shell": beside_shell,
-            "ramw_slices": len(ramw_slices), "rectangles": rectangles}
+            "ramw_slices": len(ramw_slices), "rectangles": rectangles, "outside": outside}
 
 
 def main():
@@ -136,6 +140,8 @@ def main():
             lines.append(f"  Shell unit {unit}: " + ", ".join(f"{kind} {count}" for kind, count in counts.items() if count))
         lines.append(f"  Free flip-flop sites beside a shell flip-flop in the same slice: {result['beside_shell']}")
         lines.append(f"  Slices with a distributed RAM write port: {result['ramw_slices']}")
+        lines.append("  Engine cells outside the region: "
+                     + (", ".join(f"{label} {count}" for label, count in sorted(result["outside"].items())) or "none"))
         print("\n".join(lines))
         if arguments.out:
             (pathlib.Path(run) / arguments.out).write_text("\n".join(lines) + "\n")

@@ -342,10 +342,11 @@ class RegionReport(unittest.TestCase):
         cells = {
             "u_lookup.a_LUT4_Z": ("TRELLIS_COMB", "X10/Y10/SLICEA.K0", {"MODE": "LOGIC"}),
             "u_lookup.a_TRELLIS_FF_Q": ("TRELLIS_FF", "X10/Y10/SLICEA.FF0", {}),
-            "u_lookup.table.0.0": ("DP16KD", "X10/Y11/EBR", {}),
+            "u_lookup.table.0.0": ("DP16KD", "X10/Y11/EBR2", {}),
             "u_ingress.b_TRELLIS_FF_Q": ("TRELLIS_FF", "X11/Y10/SLICEB.FF1", {}),
             "$nextpnr_CCU2C_7$CCU2_COMB0": ("TRELLIS_COMB", "X11/Y10/SLICEC.K0", {"MODE": "CCU2"}),
             "u_sram.c_LUT4_Z": ("TRELLIS_COMB", "X30/Y30/SLICEA.K1", {"MODE": "LOGIC"}),
+            "u_lookup.far_TRELLIS_FF_Q": ("TRELLIS_FF", "X30/Y30/SLICEB.FF0", {}),
         }
         self.design = {"modules": {"enping_top": {"cells": {
             name: {"type": kind, "parameters": parameters, "attributes": {"NEXTPNR_BEL": bel}}
@@ -368,6 +369,7 @@ class RegionReport(unittest.TestCase):
         self.assertRegex(result.stdout, r"EBR +1 +0 +1 +0 ")
         self.assertIn("Shell unit u_egress: carry 1", result.stdout)
         self.assertIn("beside a shell flip-flop in the same slice: 1", result.stdout)
+        self.assertIn("Engine cells outside the region: flip-flop 1", result.stdout)
 
     def test_missing_routed_design_fails(self):
         (self.run_dir / "floorplan.json").write_text(json.dumps(self.plan))
