@@ -30,7 +30,8 @@ def comb_kind(name, cell):
     mode = cell.get("parameters", {}).get("MODE", "")
     if mode == "CCU2" or "$CCU2_COMB" in name:
         return "carry"
-    if mode == "DPRAM" or "$DPRAM_COMB" in name:
+    # The two LUT sites of the write port's slice hold placeholder cells (RAMW_BLOCK)
+    if mode in ("DPRAM", "RAMW_BLOCK") or "$DPRAM_COMB" in name or "$RAMW_BLOCK" in name:
         return "distributed RAM"
     return "logic"
 
@@ -63,7 +64,6 @@ def census(run, region):
     kinds = {}         # (owner, kind) to count
     units = {}         # shell unit to [LUT4, carry, flip-flop, EBR] inside the region
     slices = {}        # (x, y, slice) to the owners of its flops
-    ramw_slices = set()
     outside = {}       # engine cells placed outside the region, by site type
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -85,7 +85,6 @@ def census(run, region):
         unit = floorplan.key_unit(keys.get(name, name))
         owner = "engine" if unit in variant_units else "shell"
         if cell_type == "TRELLIS_RAMW":
-            ramw_slices.add((x, y, match[3]))
             kinds[(owner, "distributed RAM write")] = kinds.get((owner, "distributed RAM write"), 0) + 1
             continue
         if cell_type not in SITE_TYPES:
@@ -110,7 +109,7 @@ def census(run, region):
             raise ReportError(f"{run}: {shell + engine} {label} cells in {region}, which has {sites[bel_type]} sites")
         rows.append((label, sites[bel_type], shell, engine, free))
     return {"rows": rows, "kinds": kinds, "units": units, "beside_shell": beside_shell,
-            "ramw_slices": len(ramw_slices), "rectangles": rectangles, "outside": outside}
+            "rectangles": rectangles, "outside": outside}
 
 
 def main():
@@ -139,7 +138,6 @@ def main():
         for unit, counts in sorted(result["units"].items()):
             lines.append(f"  Shell unit {unit}: " + ", ".join(f"{kind} {count}" for kind, count in counts.items() if count))
         lines.append(f"  Free flip-flop sites beside a shell flip-flop in the same slice: {result['beside_shell']}")
-        lines.append(f"  Slices with a distributed RAM write port: {result['ramw_slices']}")
         lines.append("  Engine cells outside the region: "
                      + (", ".join(f"{label} {count}" for label, count in sorted(result["outside"].items())) or "none"))
         print("\n".join(lines))

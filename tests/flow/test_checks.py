@@ -347,6 +347,7 @@ class RegionReport(unittest.TestCase):
             "$nextpnr_CCU2C_7$CCU2_COMB0": ("TRELLIS_COMB", "X11/Y10/SLICEC.K0", {"MODE": "CCU2"}),
             "u_sram.c_LUT4_Z": ("TRELLIS_COMB", "X30/Y30/SLICEA.K1", {"MODE": "LOGIC"}),
             "u_lookup.far_TRELLIS_FF_Q": ("TRELLIS_FF", "X30/Y30/SLICEB.FF0", {}),
+            "u_lookup.memory.0.0$RAMW_BLOCK0": ("TRELLIS_COMB", "X10/Y10/SLICEC.K0", {"MODE": "RAMW_BLOCK"}),
         }
         self.design = {"modules": {"enping_top": {"cells": {
             name: {"type": kind, "parameters": parameters, "attributes": {"NEXTPNR_BEL": bel}}
@@ -364,7 +365,8 @@ class RegionReport(unittest.TestCase):
     def test_sites_are_split_by_owner(self):
         result = self.report()
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
-        self.assertRegex(result.stdout, r"LUT4 +32 +1 +1 +30 ")
+        self.assertRegex(result.stdout, r"LUT4 +32 +1 +2 +29 ")
+        self.assertIn("engine distributed RAM 1, engine flip-flop 1, engine logic 1", result.stdout)
         self.assertRegex(result.stdout, r"flip-flop +32 +1 +1 +30 ")
         self.assertRegex(result.stdout, r"EBR +1 +0 +1 +0 ")
         self.assertIn("Shell unit u_egress: carry 1", result.stdout)
