@@ -693,3 +693,23 @@ where a budget or a report is wrong.
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
        route").
+   * - R-NEW-region
+     - Only logic cells are held to regions, so the committed lock leaves
+       shell flip-flops, carry cells and block RAMs inside the lookup
+       rectangle, and the spare left to each engine was assumed rather than
+       counted. A larger engine could find the rectangle full.
+     - medium
+     - ``flow/region_report.py`` counts the rectangle's LUT4, flip-flop and
+       EBR sites in a routed run as held by the shell, used by the engine or
+       free, from a site census that the pre-place script writes, and
+       ``make full`` runs it after every routed run. The figures are in the
+       specification (section "Lookup rectangle occupancy"). Binding the
+       shell flops into their regions in the lock writer was tried once and
+       not adopted, because it cost core_clk slack in both variants.
+     - ``make pnr-direct SEED=1`` and ``make pnr-hashed SEED=1`` at 6c99920
+       on the lock of 1019282: the shell holds 114 LUT4, 1,114 flip-flop and
+       2 EBR sites, and 1,825 and 948 LUT4 sites stay free (direct, hashed).
+       ``make flow-checks`` shows the report failing on a missing, cut or
+       unplaced input. The trial lock met every clock with 0.24 and 0.20 ns
+       of core_clk slack against 0.55 and 0.91 ns (run record "Lookup
+       rectangle sites and a flop binding trial"). ``make full`` was not run.

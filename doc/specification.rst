@@ -1087,6 +1087,63 @@ nextpnr 0.11.1 does not time a distributed RAM from its write clock to its
 read output. Those paths are listed and counted, and the comparison with
 nextpnr is made on a second pass without them.
 
+Lookup rectangle occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only logic cells are held to regions, so the shell lock keeps some of its
+flip-flops, carry cells and block RAMs inside the lookup rectangle, and each
+variant places its engine around them. ``flow/region_report.py`` splits the
+rectangle's sites in a routed run into those the shell holds, those the engine
+uses and those left free. The site totals are counted from the device by the
+pre-place script and kept in ``floorplan.json``. ``make full`` writes the
+report as ``region_report.txt`` beside every routed run, and the report fails
+on a missing, cut or unplaced input.
+
+The figures below come from ``make pnr-direct SEED=1`` and ``make pnr-hashed
+SEED=1`` on the lock of 1019282 (flow of 6c99920). The shell figures are
+the same in both variants.
+
+=========  =====  =====  =============  ===========  =============  ===========
+Site       Total  Shell  Direct engine  Direct free  Hashed engine  Hashed free
+=========  =====  =====  =============  ===========  =============  ===========
+LUT4       4,320  114    2,381          1,825        3,258          948
+Flip-flop  4,320  1,114  1,612          1,594        1,731          1,475
+EBR        11     2      7              2            6              3
+=========  =====  =====  =============  ===========  =============  ===========
+
+- The shell's LUT4 sites hold carry cells only (94 of ``u_ingress`` and 20 of
+  ``u_egress``). Its flip-flops are 951 of ``u_ingress``, 68 of ``u_host``,
+  64 of ``u_sram``, 28 of ``u_egress`` and 3 of the top level. Its two EBR are
+  the imposition tables of ingress ports 4 and 5.
+- The engine's LUT4 sites include its carry cells (176 direct, 174 hashed)
+  and its distributed RAM (498 and 678 sites), which counts the two
+  placeholder cells in the slice of every write port.
+- The engine does not stay inside the rectangle. Its flip-flops, carry cells,
+  distributed RAM and block RAMs follow its logic, and the pair rule puts a
+  few of its LUTs beside shell flip-flops. Outside the rectangle the direct
+  engine has 82 LUT4, 161 flip-flops and 1 EBR, the hashed engine 132 LUT4,
+  258 flip-flops and 2 EBR.
+- Of the free flip-flop sites, 238 share a slice with a shell flip-flop. Only
+  a flop with the same clock, set or reset and clock enable can take them.
+
+The rectangle was sized with 30 % spare over the hashed engine. On this lock
+the 948 free LUT4 sites are 29 % of the 3,258 that the hashed engine takes in
+the rectangle, or 22 % of the rectangle. The shell's carry cells take 114
+sites, and 132 of the engine's LUT4 lie outside. The flip-flop spare is
+larger (1,475 sites, 85 % of the engine's flops in the rectangle), although
+the shell holds 1,114 of those sites (26 %). Three EBR sites are free, while
+the hashed engine places two of its eight EBR outside the rectangle.
+
+We also tried holding the shell's flip-flops to their regions by binding them
+after placement, in the lock writer, instead of by the placer (run record
+"Lookup rectangle sites and a flop binding trial"). On a trial lock the
+rectangle kept only the three top-level flops of the shell and gained about
+1,050 free flip-flop sites, but core_clk kept 0.24 ns (direct) and 0.20 ns
+(hashed) of slack against 0.55 and 0.91 ns, and routing took twice as long,
+because the moved flops left their carry chains behind. The committed lock
+therefore keeps the region rule above, and the lock writer's option
+(``LOCK_HOLD_FLOPS``) is off.
+
 Test cases
 ----------
 

@@ -142,11 +142,15 @@ Timing and implementation
   further.
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer did not finish legalising when flip-flops
-  were held too, so 1,121 shell flip-flops and 136 shell carry cells sit
-  inside the lookup rectangle of the committed lock. Both lookup engines fit
-  beside them; a larger engine might not. The placer also leaves a few held
-  cells just outside their region (39 in the shell placement), which the
-  region check moves back in.
+  were held too, so 1,114 shell flip-flops, 114 shell carry cells and two
+  shell EBR sit inside the lookup rectangle of the committed lock. Both
+  lookup engines fit beside them, and the hashed engine leaves 948 of the
+  rectangle's 4,320 LUT4 sites free (`flow/region_report.py`, specification
+  section "Lookup rectangle occupancy"). Binding the shell flops into their
+  regions after placement freed about 1,050 flip-flop sites but cost both
+  variants core_clk slack (`runs/region_flops.md`), so it is not used. The
+  placer also leaves a few held cells just outside their region (39 in the
+  shell placement), which the region check moves back in.
 - The packer can pair a LUT with a different flop in each variant's netlist,
   although the shell netlist is the same. The region check moves every locked
   flop that lost its LUT to its M input (15 per direct run and 12 per hashed
