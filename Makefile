@@ -200,10 +200,26 @@ PNR_RUNS := $(foreach seed,$(SEEDS),$(foreach variant,$(VARIANTS),pnr-run-$(vari
 pnr-run-%:
 	$(MAKE) --no-print-directory pnr-$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
+# SITE CENSUS
+# The LUT4, flip-flop and EBR sites of every region, counted once from the device for the region
+# report. nextpnr needs a design to open the device, so the hold probe is loaded and left unplaced.
+CENSUS_PROBE := flow/probes/hold_probe.sv flow/probes/hold_probe.lpf
+
+.PHONY: site-census
+site-census: build/site_census.json
+
+build/site_census.json: flow/site_census.py flow/floorplan.py $(CENSUS_PROBE)
+	mkdir -p build/site_census
+	yosys -q -l build/site_census/yosys.log -p "read_slang -D SYNTHESIS flow/probes/hold_probe.sv --top hold_probe; \
+	  hierarchy -top hold_probe; synth_ecp5 -top hold_probe -json build/site_census/probe.json"
+	SITE_CENSUS_OUT=$@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	  --json build/site_census/probe.json --lpf flow/probes/hold_probe.lpf \
+	  --run flow/site_census.py --log build/site_census/nextpnr.log
+
 # The simulations need no routed design, so they run beside place and route.
 FULL_SIMS := tb-full coverage netlist-smoke fourstate
 
-full: synth
+full: synth build/site_census.json
 	mkdir -p build
 	status=0; \
 	( s=0; for target in $(FULL_SIMS); do $(MAKE) --no-print-directory $$target || { s=1; echo "full: $$target FAILED"; }; done; \
@@ -216,7 +232,7 @@ full: synth
 	  $(call hold_check,$$run) || status=1; \
 	  $(call crossing_check,$$run) || status=1; \
 	  python3 flow/path_report.py $$run --out $$run/path_report.txt > /dev/null || status=1; \
-	  python3 flow/region_report.py $$run --out region_report.txt || status=1; \
+	  python3 flow/region_report.py --census build/site_census.json $$run --out region_report.txt || status=1; \
 	  ecppack --compress $$run/enping.config $$run/enping.bit || status=1; \
 	done; done; \
 	wait $$sims || status=1; \

@@ -234,19 +234,6 @@ def apply(ctx):
                        for ax0, ay0, ax1, ay1 in rectangles[1:]):
                     ctx.addBelToRegion(name, bel)
 
-    # SITE CENSUS
-    # Logic, flop and block RAM sites of every region, for the region report of the routed run
-    counted = {"TRELLIS_COMB", "TRELLIS_FF", "DP16KD"}
-    sites_in = {name: dict.fromkeys(sorted(counted), 0) for name in REGIONS}
-    for bel in ctx.getBels():
-        bel_type = str(ctx.getBelType(bel))
-        if bel_type not in counted:
-            continue
-        location = ctx.getBelLocation(bel)
-        for name, rectangles in REGIONS.items():
-            if any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles):
-                sites_in[name][bel_type] += 1
-
     # LOCK
     keys = cell_keys(ctx)
     sites = read_lock(lock_folder) if lock_folder else {}
@@ -340,7 +327,7 @@ def apply(ctx):
         ctx.constrainCellToRegion(name, region)
         constrained[name] = region
 
-    json.dump({"regions": REGIONS, "sites": sites_in, "constrained": constrained, "keys": keys, "block_ram": ebr_sites,
+    json.dump({"regions": REGIONS, "constrained": constrained, "keys": keys, "block_ram": ebr_sites,
                "lock": lock_folder, "free": free_unit, "variant_units": sorted(variant_units),
                "bound": bound, "total": total, "missing": missing, "paired": paired,
                "pair_conflicts": pair_conflicts},

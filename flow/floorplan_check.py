@@ -197,4 +197,4 @@ if outside or moved:
 # LOCK OUTPUT
 # The lock is written once the placement has passed the checks, so it never waits for routing.
 if "LOCK_OUT" in os.environ:
-    lock_write.write(ctx, STRENGTH_WEAK)
+    lock_write.write(ctx)

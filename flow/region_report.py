@@ -6,7 +6,8 @@ import pathlib
 import re
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "flow"))
 import floorplan  # noqa: E402
 
 BEL = re.compile(r"^X(\d+)/Y(\d+)/(SLICE[ABCD])\.(K[01]|FF[01]|RAMW)$|^X(\d+)/Y(\d+)/(EBR\d*)$")
@@ -36,18 +37,29 @@ def comb_kind(name, cell):
     return "logic"
 
 
-def census(run, region):
+def region_sites(census_path, census, region, rectangles):
+    if not isinstance(census, dict) or region not in census.get("sites", {}):
+        raise ReportError(f"{census_path} has no site count for {region}")
+    # A census counted for other rectangles than the run's would give wrong free figures
+    if census.get("regions", {}).get(region) != rectangles:
+        raise ReportError(f"{census_path} counts {region} as {census.get('regions', {}).get(region)}, "
+                          f"the run places it at {rectangles}")
+    sites = census["sites"][region]
+    if not isinstance(sites, dict):
+        raise ReportError(f"{census_path} has no site count for {region}")
+    for bel_type in SITE_TYPES:
+        if not isinstance(sites.get(bel_type), int) or sites[bel_type] <= 0:
+            raise ReportError(f"{census_path} gives no {bel_type} site count for {region}")
+    return sites
+
+
+def occupancy(run, region, census_path, census):
     run = pathlib.Path(run)
     plan = load(run / "floorplan.json")
     design = load(run / "routed.json")
     if region not in plan.get("regions", {}):
         raise ReportError(f"{run}/floorplan.json has no region {region}")
-    if region not in plan.get("sites", {}):
-        raise ReportError(f"{run}/floorplan.json has no site census for {region}")
-    sites = plan["sites"][region]
-    for bel_type in SITE_TYPES:
-        if not isinstance(sites.get(bel_type), int) or sites[bel_type] <= 0:
-            raise ReportError(f"{run}/floorplan.json gives no {bel_type} site count for {region}")
+    sites = region_sites(census_path, census, region, plan["regions"][region])
     keys = plan.get("keys")
     variant_units = plan.get("variant_units")
     if not keys or variant_units is None:
@@ -117,13 +129,22 @@ def main():
                                                  "variant's engine and free, from routed place and route folders.")
     parser.add_argument("runs", nargs="+", help="place and route folders with routed.json and floorplan.json")
     parser.add_argument("--region", default="lookup")
+    parser.add_argument("--census", default=str(ROOT / "build" / "site_census.json"),
+                        help="site counts of every region, from flow/site_census.py (default %(default)s)")
     parser.add_argument("--out", help="also write the report to this file in each run folder")
     arguments = parser.parse_args()
+
+    census_path = pathlib.Path(arguments.census)
+    try:
+        census = load(census_path)
+    except ReportError as error:
+        print(f"region report FAIL: site census: {error}")
+        sys.exit(1)
 
     failed = 0
     for run in arguments.runs:
         try:
-            result = census(run, arguments.region)
+            result = occupancy(run, arguments.region, census_path, census)
         except ReportError as error:
             print(f"region report FAIL {run}: {error}")
             failed += 1

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import json
+import os
 import pathlib
 import re
 import shutil
@@ -353,14 +354,17 @@ class RegionReport(unittest.TestCase):
             name: {"type": kind, "parameters": parameters, "attributes": {"NEXTPNR_BEL": bel}}
             for name, (kind, bel, parameters) in cells.items()}}}}
         self.plan = {"regions": {"lookup": [[10, 10, 11, 11]]},
-                     "sites": {"lookup": {"TRELLIS_COMB": 32, "TRELLIS_FF": 32, "DP16KD": 1}},
                      "keys": {name: name for name in cells} | {"$nextpnr_CCU2C_7$CCU2_COMB0": "after:u_egress.d$0"},
                      "variant_units": ["u_lookup"]}
+        self.census_path = self.run_dir / "site_census.json"
+        self.census = {"regions": {"lookup": [[10, 10, 11, 11]]},
+                       "sites": {"lookup": {"TRELLIS_COMB": 32, "TRELLIS_FF": 32, "DP16KD": 1}}}
 
     def report(self):
         (self.run_dir / "routed.json").write_text(json.dumps(self.design))
         (self.run_dir / "floorplan.json").write_text(json.dumps(self.plan))
-        return script("region_report.py", self.run_dir)
+        self.census_path.write_text(json.dumps(self.census))
+        return script("region_report.py", "--census", self.census_path, self.run_dir)
 
     def test_sites_are_split_by_owner(self):
         result = self.report()
@@ -375,7 +379,8 @@ class RegionReport(unittest.TestCase):
 
     def test_missing_routed_design_fails(self):
         (self.run_dir / "floorplan.json").write_text(json.dumps(self.plan))
-        result = script("region_report.py", self.run_dir)
+        self.census_path.write_text(json.dumps(self.census))
+        result = script("region_report.py", "--census", self.census_path, self.run_dir)
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("no readable", result.stdout)
 
@@ -383,15 +388,37 @@ class RegionReport(unittest.TestCase):
         self.report()
         text = (self.run_dir / "routed.json").read_text()
         (self.run_dir / "routed.json").write_text(text[: len(text) // 2])
-        result = script("region_report.py", self.run_dir)
+        result = script("region_report.py", "--census", self.census_path, self.run_dir)
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("is not JSON", result.stdout)
 
-    def test_floorplan_without_census_fails(self):
-        del self.plan["sites"]
+    def test_missing_census_fails(self):
+        self.report()
+        self.census_path.unlink()
+        result = script("region_report.py", "--census", self.census_path, self.run_dir)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("site census: no readable", result.stdout)
+
+    def test_cut_census_fails(self):
+        self.report()
+        text = self.census_path.read_text()
+        self.census_path.write_text(text[: len(text) // 2])
+        result = script("region_report.py", "--census", self.census_path, self.run_dir)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("site census:", result.stdout)
+        self.assertIn("is not JSON", result.stdout)
+
+    def test_census_without_region_fails(self):
+        del self.census["sites"]["lookup"]
         result = self.report()
         self.assertNotEqual(result.returncode, 0)
-        self.assertIn("no site census", result.stdout)
+        self.assertIn("has no site count for lookup", result.stdout)
+
+    def test_census_of_other_rectangles_fails(self):
+        self.census["regions"]["lookup"] = [[10, 10, 12, 11]]
+        result = self.report()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("the run places it at [[10, 10, 11, 11]]", result.stdout)
 
     def test_unplaced_cell_fails(self):
         del self.design["modules"]["enping_top"]["cells"]["u_sram.c_LUT4_Z"]["attributes"]["NEXTPNR_BEL"]
@@ -406,16 +433,40 @@ class RegionReport(unittest.TestCase):
         self.assertIn("unexpected site X10/Y10/SLICEE.K0", result.stdout)
 
     def test_zero_site_count_fails(self):
-        self.plan["sites"]["lookup"]["DP16KD"] = 0
+        self.census["sites"]["lookup"]["DP16KD"] = 0
         result = self.report()
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("no DP16KD site count", result.stdout)
 
     def test_more_cells_than_sites_fails(self):
-        self.plan["sites"]["lookup"]["TRELLIS_FF"] = 1
+        self.census["sites"]["lookup"]["TRELLIS_FF"] = 1
         result = self.report()
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("2 flip-flop cells in lookup, which has 1 sites", result.stdout)
+
+
+class SiteCensus(unittest.TestCase):
+    """The census script on the device itself, with the hold probe loaded but not placed."""
+
+    def test_lookup_sites_are_counted(self):
+        out = BUILD / "site_census"
+        shutil.rmtree(out, ignore_errors=True)
+        out.mkdir(parents=True)
+        result = run(["yosys", "-q", "-p", "read_slang -D SYNTHESIS flow/probes/hold_probe.sv --top hold_probe; "
+                      f"hierarchy -top hold_probe; synth_ecp5 -top hold_probe -json {out}/probe.json"])
+        self.assertEqual(result.returncode, 0, result.stderr)
+        census_path = out / "site_census.json"
+        command = NEXTPNR[:6] + ["--json", str(out / "probe.json"), "--lpf", "flow/probes/hold_probe.lpf",
+                                 "--run", "flow/site_census.py", "--log", str(out / "nextpnr.log")]
+        result = run(command, env=dict(os.environ, SITE_CENSUS_OUT=str(census_path)))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        census = json.loads(census_path.read_text())
+        self.assertEqual(census["sites"]["lookup"], {"DP16KD": 11, "TRELLIS_COMB": 4320, "TRELLIS_FF": 4320})
+        self.assertEqual(census["device"], {"DP16KD": 208, "TRELLIS_COMB": 83640, "TRELLIS_FF": 83640})
+
+        result = run(command)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("SITE_CENSUS_OUT", result.stdout + result.stderr)
 
 
 if __name__ == "__main__":
