@@ -701,15 +701,16 @@ where a budget or a report is wrong.
      - medium
      - ``flow/region_report.py`` counts the rectangle's LUT4, flip-flop and
        EBR sites in a routed run as held by the shell, used by the engine or
-       free, from a site census that the pre-place script writes, and
-       ``make full`` runs it after every routed run. The figures are in the
+       free, from a site census that ``flow/site_census.py`` counts once
+       from the device, and ``make full`` runs it after every routed run. The figures are in the
        specification (section "Lookup rectangle occupancy"). Binding the
-       shell flops into their regions in the lock writer was tried once and
-       not adopted, because it cost core_clk slack in both variants.
+       shell flops into their regions before the lock is written was tried
+       once and not adopted, because it cost core_clk slack in both variants.
      - ``make pnr-direct SEED=1`` and ``make pnr-hashed SEED=1`` at 6c99920
-       on the lock of 1019282: the shell holds 114 LUT4, 1,114 flip-flop and
-       2 EBR sites, and 1,825 and 948 LUT4 sites stay free (direct, hashed).
-       ``make flow-checks`` shows the report failing on a missing, cut or
-       unplaced input. The trial lock met every clock with 0.24 and 0.20 ns
+       on the lock of 1019282, reported again from the census at 784bc62:
+       the shell holds 114 LUT4, 1,114 flip-flop and 2 EBR sites, and 1,825
+       and 948 LUT4 sites stay free (direct, hashed). ``make flow-checks``
+       shows the report failing on a missing, cut or unplaced input and on a
+       missing, cut or mismatched census. The trial lock met every clock with 0.24 and 0.20 ns
        of core_clk slack against 0.55 and 0.91 ns (run record "Lookup
        rectangle sites and a flop binding trial"). ``make full`` was not run.

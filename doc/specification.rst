@@ -1094,14 +1094,18 @@ Only logic cells are held to regions, so the shell lock keeps some of its
 flip-flops, carry cells and block RAMs inside the lookup rectangle, and each
 variant places its engine around them. ``flow/region_report.py`` splits the
 rectangle's sites in a routed run into those the shell holds, those the engine
-uses and those left free. The site totals are counted from the device by the
-pre-place script and kept in ``floorplan.json``. ``make full`` writes the
-report as ``region_report.txt`` beside every routed run, and the report fails
-on a missing, cut or unplaced input.
+uses and those left free. The site totals are counted once from the device
+by ``flow/site_census.py`` (``make site-census`` writes
+``build/site_census.json``), so the floorplan scripts stay as they are.
+``make full`` writes the census first and the report as ``region_report.txt``
+beside every routed run. The report fails on a missing, cut or unplaced input,
+and on a census that is missing, unreadable or counted for other rectangles
+than the run's.
 
 The figures below come from ``make pnr-direct SEED=1`` and ``make pnr-hashed
-SEED=1`` on the lock of 1019282 (flow of 6c99920). The shell figures are
-the same in both variants.
+SEED=1`` on the lock of 1019282 (flow of 6c99920), reported again from the
+census at 784bc62 with the same figures. The shell figures are the same in
+both variants.
 
 =========  =====  =====  =============  ===========  =============  ===========
 Site       Total  Shell  Direct engine  Direct free  Hashed engine  Hashed free
@@ -1135,14 +1139,15 @@ the shell holds 1,114 of those sites (26 %). Three EBR sites are free, while
 the hashed engine places two of its eight EBR outside the rectangle.
 
 We also tried holding the shell's flip-flops to their regions by binding them
-after placement, in the lock writer, instead of by the placer (run record
+after placement, before the lock is written, instead of by the placer (run record
 "Lookup rectangle sites and a flop binding trial"). On a trial lock the
 rectangle kept only the three top-level flops of the shell and gained about
 1,050 free flip-flop sites, but core_clk kept 0.24 ns (direct) and 0.20 ns
 (hashed) of slack against 0.55 and 0.91 ns, and routing took twice as long,
 because the moved flops left their carry chains behind. The committed lock
-therefore keeps the region rule above, and the lock writer's option
-(``LOCK_HOLD_FLOPS``) is off.
+therefore keeps the region rule above. The binding is kept as a separate
+pre-route script (``flow/lock_hold_flops.py``) that the default flow does not
+run.
 
 Test cases
 ----------

@@ -32,10 +32,10 @@ stages rerun only when the content of their inputs changes.
 |---|---|
 | `make ci` | **the test command**: lint, model unit tests, generated-case check, pin check, flow-check tests, testbench on both variants, synthesis, tristate check and packing of both variants, planted faults, four-state run |
 | `make model` | both Murphi models (outside CI, a few minutes) |
-| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run |
+| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, lookup region report, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run |
 | `make free-all` | both variants placed without regions or lock on seeds 1 to 4 |
 | `make shell`, `make replace-unit UNIT=u_host` | place the whole shell, or one shell unit with the rest locked, and rewrite the lock |
-| `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full` | each part of `make full` on its own |
+| `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full`, `make site-census` | each part of `make full` on its own |
 | `make ooc` | every unit out of context, a third above its clock |
 
 `.ci/run` installs what it needs and calls `make ci`.

@@ -8,10 +8,22 @@ placer's region constraint.
 
 ## Site count
 
-The pre-place script now counts the LUT4, flip-flop and EBR sites of every
-region into `floorplan.json` (lookup: 4,320, 4,320 and 11, as in the
+`flow/site_census.py` counts the LUT4, flip-flop and EBR sites of every
+region from the device (lookup: 4,320, 4,320 and 11, as in the
 specification's region table), and `flow/region_report.py` splits the
-rectangle's sites in `routed.json` into shell, engine and free.
+rectangle's sites in `routed.json` into shell, engine and free. The census
+runs once inside nextpnr-ecp5 with `--run` on the hold probe, which is loaded
+but never placed (`make site-census`, about 8 s, into
+`build/site_census.json`). `make full` makes it before the place and route
+runs.
+
+The first version (a1b8f51) counted the sites in the pre-place script and
+kept them in `floorplan.json`. That changed `flow/floorplan.py`, and the trial
+below changed `flow/lock_write.py` and `flow/floorplan_check.py`, while this
+release must keep its floorplan files as at 1019282. At 784bc62 the count
+moved to its own script and those files went back to 1019282, so
+`git diff 1019282 -- flow/pnr.sh flow/floorplan.py flow/floorplan_check.py
+flow/lock_write.py constraints/enping.lpf` prints nothing.
 
 `make pnr-direct SEED=1` and `make pnr-hashed SEED=1` on the lock of 1019282,
 with the flow of a1b8f51, then `python3 flow/region_report.py build/pnr_direct_s1
@@ -19,6 +31,13 @@ build/pnr_hashed_s1 --out region_report.txt`. The place and route figures are
 those of the seventh run (core_clk 134.26 and 141.06 MHz), and both runs
 exited 0. Both were run again at 6c99920, which adds the lock writer option
 below (off), and gave the same `enping.config` and the same reports.
+
+At 784bc62 the report was run again on the same routed folders, from the
+census (`python3 flow/region_report.py --census build/site_census.json
+build/pnr_direct_s1 build/pnr_hashed_s1`). Both reports are byte-identical
+to the earlier ones, and so are those of the three trial folders below. The
+census of every region equals the count that the pre-place script had
+written into `floorplan.json`.
 
 ```
 Region lookup of build/pnr_hashed_s1, tiles 50, 37 to 76, 57
@@ -44,23 +63,31 @@ The known-issues figure of 1,121 flip-flops and 136 carry cells does not match
 the lock of 1019282.
 
 The report was seen to fail on a folder without `routed.json`
-(`build/trial_gen` while it routed) and on a copy of `pnr_hashed_s1` whose
-`routed.json` was cut at 50 MB, both with exit 1:
+(`build/trial_gen` while it routed), on a copy of `pnr_hashed_s1` whose
+`routed.json` was cut at 50 MB and, at 784bc62, on `pnr_hashed_s1` with the
+census moved away, each with exit 1:
 
 ```
 region report FAIL build/trial_gen: no readable build/trial_gen/routed.json (No such file or directory)
 region report FAIL build/region_cut: build/region_cut/routed.json is not JSON (Unterminated string starting at: line 1589287 column 20 (char 49999994))
+region report FAIL: site census: no readable build/site_census.json (No such file or directory)
 ```
 
 `tests/flow/test_checks.py` (class `RegionReport`) checks the split on a
 made-up two-tile region and the failures on a missing, cut or unplaced input,
-a missing site census, an unknown site and more cells than sites.
+a missing or cut census, a census without the region or counted for other
+rectangles, a zero site count, an unknown site and more cells than sites.
+Class `SiteCensus` runs the census script on the device, checks the lookup
+and device totals (208 EBR, 83,640 LUT4 and flip-flop sites) and sees it fail
+without its output path.
 
 ## Flop binding trial
 
-With `LOCK_HOLD_FLOPS=1`, the lock writer moves every shell flop that lies
-outside its unit's region to a free, legal flop site inside it before writing
-the lock. It tries the slice half of the LUT that drives the flop first and
+The trial ran at 6c99920 as an option of the lock writer (`LOCK_HOLD_FLOPS=1`).
+At 0f02dbc the same code moved to `flow/lock_hold_flops.py`, a second
+`--pre-route` script given after `flow/floorplan_check.py` in a run with
+`LOCK_OUT` set. It moves every shell flop that lies outside its unit's region
+to a free, legal flop site inside it and then writes the lock again. It tries the slice half of the LUT that drives the flop first and
 then the nearest sites of the region, and feeds a flop that leaves its LUT
 from M. A flop paired with an engine LUT only takes a site whose logic site is
 free of the shell, so that the pair rule can still hold the LUT beside it. The
@@ -74,7 +101,10 @@ RuntimeError: 6 LUT and flip-flop pairs cross the lock boundary and cannot be he
 
 The trial lock came from a locked hashed run on seed 1 with `LOCK_OUT` and
 `LOCK_HOLD_FLOPS=1` set (nextpnr called with the arguments of `flow/pnr.sh`,
-output in `build/trial_gen`). It moved 2,275 flops and left none outside,
+output in `build/trial_gen`). At 0f02dbc the same run with
+`--pre-route flow/lock_hold_flops.py` added and `LOCK_HOLD_FLOPS` unset
+wrote a lock and `flops_held.txt` identical to those of `build/trial_gen`,
+with the same `floorplan_check.txt`. It was stopped in routing. It moved 2,275 flops and left none outside,
 1,111 of them from the lookup rectangle. By region they were flops of the port slices
 (1,252), of the host (453) and SRAM (313) regions, of the MAC bands (188) and
 of the shared halves (69). The median move was 19 tiles and the
@@ -118,8 +148,8 @@ left the LUT that the packer pairs it with. Seventeen flops of the SRAM output c
 (median 21). nextpnr does not time the paths from them to the pins, so that
 cost is not in the table.
 
-We keep the committed lock and the region rule. The option stays in the lock
-writer, off unless `LOCK_HOLD_FLOPS` is set, and the default flow is unchanged.
+We keep the committed lock and the region rule. No make target runs
+`flow/lock_hold_flops.py`, so the default flow is unchanged.
 A second attempt would leave flops that belong to a carry chain or an I/O cell
 where they are, and move only those inside the lookup rectangle.
 
@@ -127,8 +157,9 @@ where they are, and move only those inside the lookup rectangle.
 
 - The crossing check, `flow/path_report.py` and `ecppack` were not run on the
   trial runs, and the trial lock was not tried on seeds 2 to 4.
-- `make shell` and `make replace-unit` were not run with the option or with
-  the changed call into the lock writer (the strength argument).
-- `make full` was not run, so its new region report step has run only by hand
-  on the two routed variants. `make flow-checks` passed (37 tests) with the
-  new report tests.
+- `make shell` and `make replace-unit` were not run with the binding script.
+- The variant runs on the trial lock were not repeated at 0f02dbc. Only the
+  trial lock was written again, and it matched.
+- `make full` was not run, so its census and region report steps have run
+  only by hand (`make site-census` and the report on the two routed
+  variants). `make flow-checks` passed (41 tests) at 784bc62.
