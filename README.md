@@ -32,10 +32,10 @@ stages rerun only when the content of their inputs changes.
 |---|---|
 | `make ci` | **the test command**: lint, model unit tests, generated-case check, pin check, flow-check tests, testbench on both variants, synthesis, tristate check and packing of both variants, planted faults, four-state run, unit testbenches |
 | `make model` | both Murphi models (outside CI, a few minutes) |
-| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
+| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, lookup region report, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
 | `make free-all` | both variants placed without regions or lock on seeds 1 to 4 |
 | `make shell`, `make replace-unit UNIT=u_host` | place the whole shell, or one shell unit with the rest locked, and rewrite the lock |
-| `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full` | each part of `make full` on its own |
+| `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full`, `make site-census` | each part of `make full` on its own |
 | `make unit-tests` | every testbench under `tb/unit` on seeds 1 to 3 (`UNIT_SEEDS`) |
 | `make lookup-same` | the lookup netlists of both variants against those of commit `BASE` (4a319d6), cell by cell |
 | `make ooc` | every unit out of context, a third above its clock |
@@ -174,11 +174,15 @@ Timing and implementation
   further.
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer did not finish legalising when flip-flops
-  were held too, so 1,121 shell flip-flops and 136 shell carry cells sit
-  inside the lookup rectangle of the committed lock. Both lookup engines fit
-  beside them; a larger engine might not. The placer also leaves a few held
-  cells just outside their region (39 in the shell placement), which the
-  region check moves back in.
+  were held too, so 1,114 shell flip-flops, 114 shell carry cells and two
+  shell EBR sit inside the lookup rectangle of the committed lock. Both
+  lookup engines fit beside them, and the hashed engine leaves 948 of the
+  rectangle's 4,320 LUT4 sites free (`flow/region_report.py`, specification
+  section "Lookup rectangle occupancy"). Binding the shell flops into their
+  regions after placement freed about 1,050 flip-flop sites but cost both
+  variants core_clk slack (`runs/region_flops.md`), so it is not used. The
+  placer also leaves a few held cells just outside their region (39 in the
+  shell placement), which the region check moves back in.
 - The packer can pair a LUT with a different flop in each variant's netlist,
   although the shell netlist is the same. The region check moves every locked
   flop that lost its LUT to its M input (15 per direct run and 12 per hashed
