@@ -34,6 +34,11 @@ Line                                                        Meaning
 ``rx_stall <port> <start_ns> <length_ns>``                  hold the consumer of the port's receive stream
 ``clock_stop <port> <start_ns> <length_ns>``                stop that PHY's receive clock
 ``max_latency_ns <decimal>``                                fails the case if any frame's latency exceeds it
+``sram_reads <decimal>``                                    read cycles that the SRAM pins must carry over the
+                                                            whole case, exactly
+``burst_frames <port> <decimal>``                           fails the case unless at least this many frames of
+                                                            the port had parser beats 5, 6 and 7 taken in
+                                                            consecutive core_clk cycles
 ==========================================================  ====================================================
 
 The transfers are seen at the core_clk ports of the top level.
@@ -210,6 +215,14 @@ These rules fix the outcomes of the receive stall and reset cases.
   descriptor commit must land.
 * A register write that reaches core_clk while it is in reset waits and is
   served after the reset.
+* A minimum frame is eight beats on the receive stream. At 0 ppm the parser
+  takes beat 4 468 ns and beat 5 532 ns after the preamble starts, and the end
+  beat 628 ns after, as the testbench's probe of the parser's receive port saw
+  them. A stall that starts between beats 4 and 5 and ends after the end beat
+  has arrived makes the parser take beats 5, 6 and 7 in consecutive cycles.
+  ``entropy_stall`` takes a stall as certain to do so only when it starts at
+  least 8 ns inside that window, and its ``burst_frames`` lines ask for that
+  many frames per port.
 
 SRAM read count
 ---------------
@@ -219,3 +232,13 @@ the direct variant and two in the hashed one, for every frame of more than 48
 bus bytes whose request is issued, whatever its receive status. A case that
 runs in both variants checks a range from one to two reads per label. A
 core_clk reset clears the count.
+
+A case with a ``sram_reads`` line is also checked at the pins. The SRAM model
+counts every read cycle of the whole case, and the count must equal the line.
+Only lookups read the SRAM, because the host port writes words and has no read
+path, so the host program of a case adds no reads. The generator writes the
+line only for a case in one variant in which every frame has a single read
+count and no frame may be lost, since a core_clk reset does not clear the pin
+count. The entropy-label cases carry it, so a read of a pair or of a request
+slot that compaction leaves empty fails them even when REG_SRAM_READS counts
+the same way.

@@ -114,6 +114,7 @@ class Case:
         self.core_reset_windows = []
         self.initial_sram = None
         self.entropy = False
+        self.pin_reads = False
         if variant != "both":
             self.host.read(host.REG_ID, host.ID_VALUE)
             self.host.read(host.REG_VERSION, int(variant == "hashed"), 1)
@@ -210,6 +211,10 @@ class Case:
     def sum_check(self, keys, text):
         """Check the sum of several counters, which can be exact when the counters alone are not."""
         self.sums.append((list(keys), text))
+
+    def count_pin_reads(self):
+        """Have the testbench check the SRAM reads seen at the pins exactly."""
+        self.pin_reads = True
 
     def note(self, text):
         """Comment written into host.txt ahead of the final reads."""
@@ -345,6 +350,26 @@ class Case:
             return 2 * labels[0], 2 * labels[1]
         return labels[0], 2 * labels[1]
 
+    def exact_pin_reads(self):
+        """SRAM reads of the whole case at the pins. Only lookups read the SRAM, so every frame must have
+        one read count whatever table state it meets, and no frame may be lost."""
+        if self.variant == "both":
+            raise ValueError(f"{self.name}: the read count of a case for both variants is not exact")
+        # A core_clk or lookup_clk reset can cut a walk between its reads
+        timed = [line for line in self.params
+                 if line.split()[0] in ("core_reset_at_ns", "lookup_reset_at_ns", "reset_on")]
+        held = [op for ops in self.host.phases.values() for op in ops
+                if op[0] == "RESET" and op[1] in ("core", "lookup")]
+        if timed or held or self.core_reset_windows:
+            raise ValueError(f"{self.name}: a core_clk or lookup_clk reset leaves the read count open")
+        total = 0
+        for record in self.records:
+            counts = {len(o.reads) for o in record.outcomes}
+            if record.losses or len(counts) != 1:
+                raise ValueError(f"{self.name}: a frame on port {record.port} has no exact read count")
+            total += counts.pop()
+        return total * (2 if self.engine.hashed else 1)
+
     def _counter_read(self, addresses, low, high, label):
         if high > host.FULL:
             raise ValueError(f"{self.name}: {label} may pass 2^32")
@@ -372,6 +397,8 @@ class Case:
 
     def param_lines(self):
         lines = [f"variant {self.variant}", f"seed {self.seed}", f"timeout_us {self.timeout_us}"]
+        if self.pin_reads:
+            lines.append(f"sram_reads {self.exact_pin_reads()}")
         return lines + self.params
 
     def files(self):
@@ -456,12 +483,15 @@ def read_case(folder):
         key = tokens[0]
         if key == "variant" and len(tokens) == 2 and tokens[1] in ("direct", "hashed", "both"):
             case["params"]["variant"] = tokens[1]
-        elif key in ("timeout_us", "seed", "max_latency_ns") and len(tokens) == 2:
+        elif key in ("timeout_us", "seed", "max_latency_ns", "sram_reads") and len(tokens) == 2:
             case["params"].setdefault(key, []).append(_decimal(path, number, tokens[1]))
         elif key in ("core_reset_at_ns", "lookup_reset_at_ns", "reg_reset_at_ns") and len(tokens) in (2, 3):
             case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
         elif key == "rx_reset_at_ns" and len(tokens) in (3, 4) and _port(path, number, tokens[1]) is not None:
             case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
+        elif (key == "burst_frames" and len(tokens) == 3 and _port(path, number, tokens[1]) is not None
+              and _decimal(path, number, tokens[2]) > 0):
+            case["params"].setdefault(key, {})[int(tokens[1])] = int(tokens[2])
         elif key == "rx_stall" and len(tokens) == 4 and _port(path, number, tokens[1]) is not None:
             case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
         elif (key == "reset_on" and len(tokens) in (5, 6) and tokens[1] in RESET_DOMAINS[:3]

@@ -201,6 +201,8 @@ package tb_pkg;
   real timeout_us = 200.0;
   int seed = 1;
   real max_latency_ns = -1.0;    // negative when the case sets no limit
+  longint expected_sram_reads = -1;  // negative when the case does not count them
+  int  burst_minimum [PORTS] = '{default: -1};
 
   // Version 5.046 of Verilator miscompiles push_back on an array of queues indexed by a
   // variable, so lists live in single queues or behind class handles.
@@ -524,6 +526,17 @@ package tb_pkg;
           parse_error(file, line);
         else
           max_latency_ns = value;
+      end else if (key == "sram_reads") begin
+        if (tokens.size() != 2 || !parse_decimal(tokens[1], value) || value < 0.0 || value != real'(longint'(value)))
+          parse_error(file, line);
+        else
+          expected_sram_reads = longint'(value);
+      end else if (key == "burst_frames") begin
+        int count;
+        if (tokens.size() != 3 || !parse_port(tokens[1], port) || !parse_count(tokens[2], count) || count == 0)
+          parse_error(file, line);
+        else
+          burst_minimum[port] = count;
       end else if (key == "seed") begin
         if (tokens.size() != 2 || !parse_decimal(tokens[1], value) || value < 0.0 || value >= 4294967296.0
             || value != real'(longint'(value)))

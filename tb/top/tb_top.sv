@@ -148,6 +148,28 @@ module tb_top;
       end
 `endif
 
+  // Frames whose parser took beats 5, 6 and 7 in consecutive cycles, beat 7 ending the frame
+  int burst_frames [PORTS];
+
+`ifndef ENPING_STUB
+  for (genvar p = 0; p < PORTS; p++) begin : g_burst
+    int     beat_index = 0;
+    longint cycle = 0;
+    longint beat5_cycle = -10;
+
+    always @(posedge core_clk) begin
+      cycle++;
+      if (traffic_started && dut.u_ingress.g_port[p].u_port.u_parser.rx_valid
+          && dut.u_ingress.g_port[p].u_port.u_parser.rx_ready) begin
+        beat_index = dut.u_ingress.g_port[p].u_port.u_parser.rx_beat.sof ? 0 : beat_index + 1;
+        if (beat_index == 5) beat5_cycle = cycle;
+        if (beat_index == 7 && dut.u_ingress.g_port[p].u_port.u_parser.rx_beat.eof && cycle - beat5_cycle == 2)
+          burst_frames[p]++;
+      end
+    end
+  end
+`endif
+
   always @(posedge core_clk) begin
     if (traffic_started) begin
       core_cycles++;
@@ -514,7 +536,11 @@ module tb_top;
     if (first_beat_cycle < 0) reads_at_last_beat = longint'(dut.u_sram.reads_issued);
     $fdisplay(handle, "reads_issued %0d from traffic start to last beat: %0.2f per us",
               reads_at_last_beat - reads_at_start, (reads_at_last_beat - reads_at_start) * 1000.0 / traffic_ns);
-    $fdisplay(handle, "sram pins: %0d reads, %0d writes", sram_reads_seen, sram_writes_seen);
+    $fdisplay(handle, "sram pins: %0d reads, %0d writes%s", sram_reads_seen, sram_writes_seen,
+              expected_sram_reads >= 0 ? $sformatf(", %0d reads expected", expected_sram_reads) : "");
+    $fdisplay(handle, "frames with parser beats 5 to 7 in consecutive cycles: %0d %0d %0d %0d %0d %0d %0d %0d",
+              burst_frames[0], burst_frames[1], burst_frames[2], burst_frames[3], burst_frames[4],
+              burst_frames[5], burst_frames[6], burst_frames[7]);
     $fdisplay(handle, "longest sram write wait %0d cycles", dut.u_sram.write_wait_max);
     $fdisplay(handle, "mdio frames: left %0d, right %0d", g_management[0].u_mdio_phy.frames,
               g_management[1].u_mdio_phy.frames);
@@ -560,6 +586,13 @@ module tb_top;
     if (result_reason != "") fail(result_reason);
     void'(leftover_check());
     latency_final_check();
+    if (expected_sram_reads >= 0 && sram_reads_seen != expected_sram_reads)
+      fail($sformatf("sram: %0d reads seen at the pins, the case expects exactly %0d", sram_reads_seen,
+                     expected_sram_reads));
+    for (int p = 0; p < PORTS; p++)
+      if (burst_minimum[p] > 0 && burst_frames[p] < burst_minimum[p])
+        fail($sformatf("rx_%0d: %0d frames had parser beats 5 to 7 in consecutive cycles, the case needs %0d", p,
+                       burst_frames[p], burst_minimum[p]));
     placement_final_check();
     foreach (triggered_resets[i])
       if (triggered_resets[i].fired_ns < 0.0)

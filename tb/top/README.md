@@ -62,7 +62,10 @@ allows a core_clk reset to lose frames. The scoreboard then needs the model to
 mark such a frame optional.
 
 A receive stall (`rx_stall`) forces the parser's `rx_ready` register low, so
-the MAC sees a consumer that takes nothing and its receive FIFO fills. A frame
+the MAC sees a consumer that takes nothing and its receive FIFO fills. Beats
+held this way reach the parser in consecutive cycles once the force is
+released, which `entropy_stall` uses to give beats 5 to 7 of a minimum frame
+back to back. A frame
 marked `wait_up` is held until the port's receive FIFO write side (`wr_running`
 in `mac_port`) has dropped and risen again since the previous frame began, and
 its preamble starts at the next byte boundary. A frame that waits longer than `timeout_us` fails the case.
@@ -136,6 +139,8 @@ only at core_clk rising edges.
 | Reset placement | a `RESET ... first=` whose first ready cycle carries no transfer, a checked transfer that never comes | scratch copy of `first_access_lookup_direct` with `first=desc_write` on a reset that holds no descriptor write |
 | Triggered reset | a `reset_on` line that never fires, a reset that has not reached its domain | the same copy with `reset_on reg sram_write` and no SRAM write, and `selftest/loopback` with `rx_reset_at_ns` on the stub, which has no receive reset |
 | Receive side | a `wait_up` frame whose receive side does not cycle within `timeout_us` | `first_access_rx` while the wait still counted drops from the end of the previous frame |
+| SRAM read count | read cycles at the SRAM pins over the case other than its `sram_reads` line | scratch copy of `labels_three_direct` with `sram_reads 73` (72 seen; with 72 it passes) |
+| Parser burst | fewer frames of a port than its `burst_frames` line with parser beats 5 to 7 in consecutive cycles | scratch copy of `labels_three_direct` with `burst_frames 0 1` (0 seen) |
 | Run script | build error, crash, time-out | `--timeout 0.05` |
 
 ## Report
@@ -149,7 +154,8 @@ only at core_clk rising edges.
 | bus wait | per port, the longest run of cycles in which the bus arbiter had the port's released frame and did not take it |
 | rx clock offsets | rate of each PHY's rising edges since traffic start |
 | reads_issued | `u_sram.reads_issued` advance from traffic start to the last bus beat, per microsecond |
-| sram pins | reads and writes seen by the SRAM model over the whole case |
+| sram pins | reads and writes seen by the SRAM model over the whole case, and the reads that `sram_reads` expects |
+| parser beats 5 to 7 | per port, frames whose parser took beats 5, 6 and 7 in consecutive core_clk cycles, beat 7 ending the frame |
 | sram write wait | `u_sram.write_wait_max`, the longest wait of a host write since the last core_clk reset |
 | mdio frames | complete management frames seen by each side's PHY model |
 | reset_on | the time after traffic start at which each triggered reset fired |
