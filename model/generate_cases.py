@@ -1390,6 +1390,7 @@ def reset_lookup_sweep(variant):
     return case
 
 import cases_full  # noqa: E402,F401  registers the full-length cases
+import cases_entropy  # noqa: E402,F401  registers the entropy-label cases
 
 
 # WRITING

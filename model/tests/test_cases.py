@@ -7,6 +7,7 @@ import unittest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
 import casefile
+import frames
 import generate_cases
 import host
 from engine import Engine, Event, PortConfig
@@ -68,7 +69,9 @@ class GeneratedCaseTest(unittest.TestCase):
                                 ("params.txt", "rx_stall 8 100 100"), ("params.txt", "rx_reset_at_ns 2"),
                                 ("host.txt", "RESET core 100 first=bogus"), ("host.txt", "RESET rx1 100 later=sram_write"),
                                 ("host.txt", "WAIT_RESET nowhere"), ("rx_0.txt", "12 00 wait_up wait_up"),
-                                ("rx_0.txt", "12 00 er=1 er=2")):
+                                ("rx_0.txt", "12 00 er=1 er=2"), ("params.txt", "sram_reads"),
+                                ("params.txt", "sram_reads 1.5"), ("params.txt", "burst_frames 8 1"),
+                                ("params.txt", "burst_frames 0"), ("params.txt", "burst_frames 0 0")):
             copy = self.folder / "bad"
             if copy.exists():
                 shutil.rmtree(copy)
@@ -173,6 +176,35 @@ class SramReadTest(unittest.TestCase):
         self.assertEqual(self.reads_line(self.core_reset_case(200000)), ["R 0052 00000000 ffffffff"])
         self.assertEqual(self.reads_line(self.core_reset_case(0)), ["R 0052 00000014 ffffffff"])
         self.assertEqual(self.reads_line(self.core_reset_case(44000)), ["RANGE 0000000a 0000000c 0052"])
+
+    def pin_reads(self, case):
+        lines = [line for line in case.files()["params.txt"].splitlines() if line.startswith("sram_reads ")]
+        return [int(line.split()[1]) for line in lines]
+
+    def test_pin_reads_equal_register_count(self):
+        for case in generate_cases.build_all(["entropy_positions", "entropy_edges"]):
+            count, = self.pin_reads(case)
+            self.assertEqual(self.reads_line(case), [f"R 0052 {count:08x} ffffffff"], case.name)
+
+    def test_pin_reads_skip_pairs_and_empty_slots(self):
+        # [L1, ELI, EL, L2, L3, L4, L5] then L6 with S = 1: five labels read, the pair and the vacated slots never
+        case, rng, shadows = generate_cases.network_case("open_stack", "hashed", tables_used=(0, 1, 2, 3, 4))
+        labels = [0x123, 0x11, 0x12, 0x13, 0x14]
+        for level, label in enumerate(labels):
+            shadows[level].insert(label, generate_cases.result_next(level + 1))
+        case.go_live()
+        case.count_pin_reads()
+        entries = labels[:1] + frames.entropy_pair(0x777) + labels[1:] + [0x15]
+        case.send(0, frames.mpls_frame(1, 2, entries, 64, (5, 0)))
+        case.send(0, frames.mpls_frame(1, 2, frames.entropy_pair(0x777), 64))
+        self.assertEqual(self.pin_reads(case), [2 * 5])
+
+    def test_pin_reads_refused_where_not_exact(self):
+        with self.assertRaises(ValueError):
+            self.core_reset_case(44000).exact_pin_reads()
+        case, = generate_cases.build_all(["rx_errors"])
+        with self.assertRaises(ValueError):
+            case.exact_pin_reads()
 
 
 class NewLossTest(unittest.TestCase):

@@ -20,6 +20,8 @@ BUS_LAG_NS = 13000.0      # longest bus wait of a port (10.75 us) and a lookup, 
 TARGETS = {
     "full_line_rate_labels": dict(rx=range(8), tx=range(8), pace=True, total=FRAME_RATE,
                                   reads=dict(hashed=READS_HASHED, direct=READS_DIRECT)),
+    "full_line_rate_entropy": dict(rx=range(8), tx=range(8), pace=True, total=FRAME_RATE,
+                                   reads=dict(hashed=READS_HASHED, direct=READS_DIRECT)),
     "full_line_rate_imposed": dict(rx=range(4), tx=range(8), pace=True),
     "full_bus_worst": dict(rx=range(8), bus_lag=True),
     "full_max_length": dict(rx=range(8), bus_lag=True),
