@@ -62,6 +62,7 @@ receive FIFO, per port         rx_clk[p] to core_clk   gray write pointer, up fl
                                                        FIFO words (distributed RAM)   ``rx_fifo.memory``                          16 ns
                                core_clk to rx_clk[p]   gray read pointer, up flag     ``rx_fifo.sync_rd_ptr``, ``sync_rd_up``     8 ns
 clock monitor, per port        rx_clk[p] to core_clk   12-bit gray counter            ``monitor.sync_gray``                       8 ns
+skipped frames, per port       rx_clk[p] to core_clk   4-bit gray counter             ``sync_skipped``                            8 ns
 receive reset state, per port  rx_clk[p] to core_clk   level                          ``sync_rx_reset``                           8 ns
 receive reset, per port        core_clk to rx_clk[p]   asynchronous reset             ``rx_reset`` (reset_sync, 3 flops)          8 ns
 lookup request FIFO            core_clk to lookup_clk  cdc_fifo                       ``request_fifo`` synchronizers and words    8, 21.3
@@ -92,6 +93,27 @@ only at their asynchronous inputs. RGMII receive data are captured by
 IDDRX1F cells on the receive clock of their own port. The interface document
 gives the budgets of these pins.
 
+Every gray code that passes ``sync_bits`` has a ``gray_check`` beside it in
+its own clock: the FIFO pointers, the clock monitor count, the skipped-frame
+count, both epochs and the stale count. The check raises ``$error`` when the
+code changes in more than one bit at one edge, which fails the simulation. A
+FIFO pointer is checked only while its side is up, because a reset or a
+restart zeroes it as that side drops and the other side restarts before it
+reads the pointer again. The checks sit inside ``ifndef SYNTHESIS``, so they
+run in every top-level and unit case in Verilator but not in the four-state
+run or the netlist smoke test, which simulate the synthesis view. The host's
+SRAM done count is a gray code too, but it passes a synchronizer of its own
+(``done_meta``) and has no such check.
+
+The other buses through ``sync_bits`` are independent levels: the reset-seen
+flags (``sync_resets_seen``) and the SPI and MDIO pins (``u_sync``). The
+crossing list of ``flow/crossings.py`` names each ``sync_bits`` input
+``synchronizer (sync_bits gray code)``, ``synchronizer (sync_bits level
+bits)`` or, for a single bit, ``synchronizer (sync_bits)``. It also lists the
+inputs that come from a pin (launch clock ``pin``) or from the synchronizer's
+own clock, which is how the reset-seen flags appear, because their reset
+synchronizers fall asynchronously.
+
 Resets
 ------
 
@@ -111,6 +133,8 @@ lookup_rst_n    RESET# and PLL lock           ``u_lookup_reset``  asynchronous, 
 reg_rst_n       RESET# and PLL lock           ``u_reg_reset``     asynchronous, at once           third reg_clk edge
 rx_rst_n[p]     RESET#, PLL lock and          ``rx_reset``        asynchronous, at once, also     third rx_clk[p] edge after the
                 ``clock_good[p]`` (core_clk)                      when the clock stops            clock is qualified (131 us)
+board reset     RESET# and PLL lock           two ``reset_sync``  asynchronous, at once           third core_clk or reg_clk edge
+(host block)    (``port_arst_n``)             in the host block
 ==============  ============================  ==================  ==============================  =============================
 
 The core_clk synchronizer keeps its first two flops once and repeats the third
@@ -145,18 +169,29 @@ reg_rst_n       The SPI transaction in progress is abandoned, and SCRATCH, IRQ_S
                 access already raised towards core_clk completes whole or not at all.
 ==============  ====================================================================================
 
-Several registers are deliberately left without a reset, so that a reset of
-one side cannot corrupt what the other side reads:
+RESET# resets every domain and, through the board reset of the host block,
+also clears the port configuration, the SRAM address and data phase, the
+staged descriptor, rewrite and imposition entries and the register crossing's
+request, acknowledge and synchronizers (``u_board_core_reset`` in core_clk and
+``u_board_reg_reset`` in reg_clk). The top level feeds them from
+``port_arst_n``, the RESET# and lock net of the MACs, which the testbench's
+forced domain resets leave alone. The specification gives the reason, and the interface document the
+driver sequence after RESET#.
+
+Several registers are deliberately left without a domain reset, so that a
+reset of one side cannot corrupt what the other side reads:
 
 * the host handshake (``xfer_req``, ``xfer_write``, ``xfer_addr``,
   ``xfer_wdata``, ``xfer_ack``, their synchronizers, the event toggles and the
-  SRAM done count),
+  SRAM done count), of which the board reset clears the request, the
+  acknowledge and their synchronizers,
 * the lookup epochs, the stale count and the lookup_clk half of the context
   count handshake,
 * the clock monitor's receive counter,
-* the port configuration, the SRAM address and data phase, the staged
-  descriptor, rewrite and imposition entries, the table memories and the
-  counters.
+* the port configuration, the SRAM address and data phase and the staged
+  descriptor, rewrite and imposition entries, which only the board reset
+  clears,
+* the table memories and the counters, which no reset clears.
 
 While either side of a crossing is in reset, its port presents not-ready
 until both sides have restarted. The asynchronous reset of a receive port is
@@ -178,8 +213,9 @@ Command                      Fails when
                              post-route timing section
 ``flow/crossings.py``        a crossing ends neither in a synchronizer nor at a held register, a
                              synchronizer input passes through logic, a routed delay exceeds its
-                             bound above, a clock is made in fabric, or the routed delays cannot be
-                             reproduced
+                             bound above, a clock is made in fabric, a ``sync_bits`` wider than one
+                             bit is listed neither as a gray code nor as level bits, or the routed
+                             delays cannot be reproduced
 ===========================  ========================================================================
 
 ``flow/crossings.py`` loads ``routed.json`` into nextpnr again and writes an

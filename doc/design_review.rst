@@ -481,8 +481,8 @@ where a budget or a report is wrong.
        host writes it.
      - Unit: host ``tb_host_block`` checks both PHY reset pins low after
        reset and after the reg_clk reset sweep, and each side released by its
-       bit, and passes. The previous host block fails it. The host driver of
-       the model does not write PHY_CONTROL yet.
+       bit, and passes. The previous host block fails it. Every generated
+       case now releases the PHYs in its setup (row R-NEW-phy-reset).
    * - R44
      - The write ready that sram_ctrl gave the host block was a gate term of
        the lookup read request, whose valid is a pointer compare in the
@@ -693,3 +693,148 @@ where a budget or a report is wrong.
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
        route").
+   * - R-NEW-overload
+     - No case loaded the lookup engine past its rate. Seven-label minimum
+       frames on all eight ports offer 83.3 M labels/s (166.7 M SRAM
+       reads/s hashed), so contexts, credits, request queues and ingress
+       buffers all fill at once, and a stranded context, a lost drop count,
+       a reordered port or a port that never recovers would go unseen.
+     - high
+     - None needed. Each variant forwards at its stated limit (direct
+       93.75 MHz / 8 cycles, hashed 125 MHz / 14 reads), drops the rest as
+       INGRESS_OVERFLOW and recovers well inside the 50 us that the
+       specification now states. The wait of new requests in every cycle a
+       result is decoded costs the direct variant 1.6 % of line rate at
+       seven labels and stays a known issue.
+     - Top level (outside CI): ``full_lookup_overload_*`` pass at 393295e,
+       with every frame forwarded byte-exact in order or counted once, all
+       contexts free at the end through LOOKUP_STATUS, 11.7189 and
+       8.9289 Mpps forwarded and line rate again 8.77 and 13.77 us after the
+       overload (``tb/top/check_rates.py``). A copy with no loss allowed
+       after the overload fails on the frames dropped after it.
+   * - R-NEW-port-enable
+     - PORT_CONFIG bit 0 was in no case and the model ignored it. What a
+       disabled port does on receive and on transmit, and to a frame in
+       progress when the enable changes, was not specified.
+     - medium
+     - Specified as the RTL does it, with no RTL change. The parser samples
+       the enable at start of frame, so a frame on a disabled port is
+       discarded with no count, no lookup and no fence entry, a frame in
+       progress is handled under the enable at its start, and the transmit
+       side ignores the enable. The model discards a frame on a port that is
+       disabled at its start and still counts RX_FIFO_FULL at the MAC.
+     - Top level: ``port_enable_direct`` and ``port_enable_hashed`` disable
+       network port 1 and attachment port 6 mid-traffic and enable them
+       again, with a 1500-byte frame straddling each change, while the
+       other six ports and the transmit side of both ports are checked
+       exactly. Both pass. The case generated from a model with the enable
+       check removed fails on the RTL (frames of the disabled port expected
+       and never sent). Model unit tests for both directions pass.
+   * - R-NEW-board-reset
+     - The configuration and staging registers had no reset, RESET#
+       included. After RESET# every port kept its enable and role and
+       forwarded through tables that a new driver had not written, and an
+       access raised before RESET# was served afterwards.
+     - high
+     - A board reset input (``board_arst_n``) takes RESET# and the PLL lock
+       from the net of the MAC resets, which no domain reset drives, through
+       a reset synchronizer in core_clk and one in reg_clk. The glue netlist
+       (``make glue-direct``) keeps every cell name and connection of
+       61b9fee except that input. It clears the port
+       configuration, the staged MAC words, the SRAM address and data
+       phase, the staged descriptor, rewrite and imposition entries and the
+       register crossing's request and acknowledge. Table memories and
+       counters keep their contents, and the interface document gives the
+       driver sequence after RESET#, with every port enabled last. Host
+       block synthesis (``make unit-host_block``): 1,243 LUT4, 1,948
+       flip-flops and 55 carry cells at 61b9fee, 1,264, 1,954 and 55 with
+       the board reset. The block has not yet been placed again on the
+       shell lock.
+     - Unit: the host testbench loads every register, shows that core,
+       lookup and reg resets keep them and that board resets of 100 ns and
+       5 ns clear them, and that a descriptor commit and an SRAM word held
+       across the board reset are never served. Passes on seeds 1 and 2,
+       and fails with the enable left out of the board reset or the
+       crossing request kept through it. Top level: ``board_reset_direct``
+       and ``board_reset_hashed`` drive reset_n low for 2 us mid-traffic,
+       read the reset values and follow the driver sequence. Both pass,
+       and fail with ``board_arst_n`` tied high (PORT_CONFIG reads 1 and 3
+       after RESET#).
+   * - R-NEW-phy-reset
+     - The PHY models ignored their reset pins and no case wrote
+       PHY_CONTROL, so every case ran with both PHY sides held in reset and
+       no case showed what a PHY reset does to traffic. With the models
+       honouring reset, ``first_access_reg`` and ``reset_reg`` fail (RX_OK on
+       port 0 reads 4 and 55 against 48 and 600), because a reg_clk reset
+       returns PHY_CONTROL to 3 and stops every receive clock.
+     - medium
+     - The PHY models hold RXC low and the transmit monitor drops every frame
+       while their side's reset pin is low. Every case writes PHY_CONTROL 0 at
+       the start of setup. The reg_clk reset cases release the PHYs again
+       after each reset and allow the loss until the clocks are qualified.
+       The specification gains a PHY reset section and says what a reg_clk
+       reset does to traffic, and the interface document gives the release
+       and the outcome of a PHY reset under traffic. No RTL change.
+     - Top level: ``phy_reset`` resets the right side for 40 us in mid-frame
+       on each of its ports. The cut frames count RX_ABORT, each right port
+       one CLOCK_LOSS, frames sent into the reset are lost on the line and
+       counted, the left side is undisturbed, and the receive sides run again
+       132.1 us after the release (limit 1 ms). It passes on both variants
+       and fails with 33 errors on the testbench before this change. The CI
+       cases of both variants pass after the change (39 direct, 41 hashed).
+   * - R-NEW-reset-seen
+     - No case read RESET_SEEN after a core_clk or lookup_clk reset, so
+       neither the bits nor the claim that a read just after the reset finds
+       its bit set had been run.
+     - medium
+     - ``reset_core``, ``reset_lookup``, ``reset_reg``, ``reset_in_writes``,
+       ``reset_lookup_sweep`` and the ``first_access`` cases clear both bits
+       in setup and read them afterwards. ``reset_core``, ``reset_lookup``,
+       ``first_access_core`` and ``first_access_lookup`` also read them
+       sampled 50 ns after the reset ends. No RTL change.
+     - Top level: every read matches the interface document on both variants
+       (1 after core_clk, 2 after lookup_clk, 3 after reg_clk, 0 after rx_clk
+       and PHY resets), and the report gives each sample time. A copy of
+       ``reset_core_direct`` that expects 0 in the read after the reset fails.
+   * - R-NEW-desc-core-reset
+     - A descriptor commit met by a core_clk reset had not been simulated,
+       and the interface document said that a commit not yet taken by the
+       engine was lost without a flag, which the RTL no longer does.
+     - high
+     - None needed in the RTL, which keeps an accepted commit through the
+       reset and serves one not yet accepted after it. The interface rows for
+       core_clk and lookup_clk resets against DESC_COMMIT and the
+       specification's core_clk reset row now say so.
+     - Top level: ``reset_desc_sweep`` fires a core_clk reset 0.5 to 128 ns
+       after the edge that offers each of 16 commits with traffic running,
+       which covers the offer, the accept, the saved write, the holding
+       register, the crossing and the engine write up to the done flag. Every
+       field of each descriptor changes, and mixed descriptors are shown by
+       the model to give other results. Passes on both variants. A copy of
+       the RTL that clears the saved write on a core_clk reset fails it.
+   * - R-NEW-murphi
+     - The pipeline model still had the lookup ports of release 1.0: ready
+       taken in the cycle it was offered, with no lookup reset synchronizer,
+       and a credit held until the release. It could not reach the case of
+       R48, and planted faults 2 to 4 were left unexplained. Brought to
+       release 1.1, the model found that with an SRAM latency longer than a
+       crossing restart a stale response passes the core half and takes a
+       response crossing entry beside the current reads of two contexts, so
+       the crossing overflows.
+     - medium
+     - The model follows the registered ``lk_ready`` of R36 and R45, the
+       credits returned by each port's decision register and the wait flag
+       of R48, and a late size lets the SRAM hold its responses, which
+       reaches R48. No RTL change: the SRAM controller's read pipeline is
+       fixed and shorter than a restart, which keeps stale responses out of
+       the response crossing. Faults 2 and 3 are shown not to act while
+       every reset restarts all four crossings, and fault 4 is needed only
+       when more answers are owed than a restart lasts.
+     - ``make model`` passes all four pipeline sizes at 793570a, and the
+       late size hits the stale-response case 1,368 times.
+       ``run_models.sh --faults`` catches faults 1 and 5 to 8, and not 2 to
+       4 (model note "Model checking"). The lookup unit testbench's new
+       held-response phase reaches the same case 12 to 23 times per run and
+       passes on both variants with seeds 1 to 3 with the present engine.
+       With the old wait flag the direct variant fails it on seed 2 (stranded
+       contexts, lookups that never drain) after passing the reset pairs.

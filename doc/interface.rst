@@ -411,7 +411,8 @@ Address  Name                Type  Content
                                    core_clk reset, from the edge at which the SRAM
                                    controller takes the word to its issue (at most 64)
 0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
-                                   [13:8] table of the top label
+                                   [13:8] table of the top label. 0 after RESET#,
+                                   so every port starts disabled
 0x0101   PORT_MAC_LOW        RW    (+ 16 x port) staged source MAC bits 31:0
 0x0102   PORT_MAC_HIGH       RW    (+ 16 x port) staged source MAC bits 47:32
 0x0103   PORT_STATUS         RO    (+ 16 x port) [0] receive clock good, [1] receive
@@ -425,6 +426,22 @@ Address  Name                Type  Content
 PORT_MAC_LOW and PORT_MAC_HIGH read back the staged words, not the address in
 use. A write to PORT_MAC_COMMIT copies both staged words into the address in
 use in one core_clk cycle, so the host writes LOW, HIGH and then COMMIT.
+
+Every register above reads its listed reset value after RESET# (zero where
+none is given). Reset values of the reg_clk registers also follow a reg_clk
+reset alone, while the core_clk registers (PORT_*, SRAM_ADDR, the staged
+descriptor, rewrite and imposition words) keep their values through any
+domain reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on
+the receive side only, as the specification sets out: a disabled port
+discards every frame that starts on it, uncounted, and still transmits what
+the engine sends to it.
+
+Both PHY sides are held in reset after configuration, after the board reset
+and after every reg_clk reset, when PHY_CONTROL reads 3. The host releases them
+by writing 0 to PHY_CONTROL, and a port receives once its clock has been
+qualified, 131 us to 148 us after the PHY starts RXC (PORT_STATUS bit 0 reads
+1). The testbench cases release both sides first in their setup, as a driver
+does.
 
 Table entries
 -------------
@@ -496,7 +513,8 @@ Labeled frames
 
 A network port looks at the first seven stack entries after the Ethernet
 header. An entropy label indicator (label 7) and the entropy label after it
-are skipped. They are never looked up, cost no SRAM read and count in neither
+are skipped. The entry after an ELI is an entropy label whatever its value,
+even 7. They are never looked up, cost no SRAM read and count in neither
 SRAM_READS nor any tunnel counter. The TTL and traffic class are taken from the
 first entry that is neither of the two, and that traffic class becomes the
 PCP of the egress tag.
@@ -509,14 +527,57 @@ an ELI with S=1, an ELI in the seventh     dropped as ENTROPY_MALFORMED, no look
 entry, or only pairs down to S=1
 first real label TTL 0 or 1                dropped as TTL_EXPIRED, no lookup
 request queue full                         dropped as INGRESS_OVERFLOW
-a terminate on the label with S=1          forwarded with the Ethernet header and every entry down
-                                           to the S=1 entry removed, pairs included
+a terminate on the last real label at or  forwarded with the Ethernet header and every entry down
+above the S=1 entry                        to the S=1 entry removed, pairs included
 pairs and no S=1 in the seven entries      the last real label ends the walk, and a terminate
                                            there is dropped as TERM_NOT_BOTTOM with no tunnel count
 =========================================  =======================================================
 
 The first row that applies decides. The entries below S=1 are payload and are
 never checked. The full rules are in the specification (Parser and ports).
+
+After RESET#
+------------
+
+RESET# clears every host register, so every port comes up disabled. The
+engine is running again three reg_clk cycles (60 ns) after RESET# rises with
+the PLL locked, and each receive side runs 131 to 148 us after its PHY's
+receive clock is present (PORT_STATUS bit 0). The following survive RESET#,
+because they have no reset:
+
+* the 64 table descriptors in the lookup engine,
+* the rewrite entries of every egress port and the imposition entries of
+  every ingress port,
+* the external SRAM, as long as the board keeps it powered,
+* the event and tunnel counters.
+
+A register access or SPI transaction in progress at RESET# is abandoned, and
+frames in flight are lost without counting. No frame is received before a port
+is enabled, so no stale entry can be used if the driver enables ports last.
+The driver therefore brings the engine to a known state in this order:
+
+#. Read ID, and VERSION for the variant. Write 3 to RESET_SEEN and 0x1F to
+   IRQ_STATUS, then set IRQ_ENABLE.
+#. Release the PHYs (PHY_CONTROL 0) and set them up through MDIO.
+#. Write the SRAM words of every table it will use, from its shadow copy.
+   Only a driver that knows the SRAM kept its power and that its shadow is
+   current may skip this.
+#. Write every descriptor that an enabled port or an SRAM result can name,
+   and write the others with valid clear, because a 'next' result can name
+   any of the 64 tables.
+#. Write every rewrite entry that a result or an imposition entry names, and
+   every imposition entry of each port that will be an attachment port,
+   writing valid clear into the entries it does not use (the VLAN ID of a
+   frame selects among all 128).
+#. Read the event and tunnel counters as the base of later differences.
+#. Write PORT_MAC_LOW, PORT_MAC_HIGH and PORT_MAC_COMMIT of every port that
+   will transmit, including ports whose receive side stays disabled.
+#. Write PORT_CONFIG of each port with its role, table and the enable bit,
+   last.
+
+Steps 3 to 7 may come in any order, and no fence is needed, because no frame
+is in flight until step 8. A port enabled before its receive clock is
+qualified starts receiving at the first frame after qualification.
 
 Counters
 --------
@@ -637,7 +698,10 @@ port                                           use in one cycle. The port sample
                                                free.
 PORT_CONFIG and a frame on that port           A frame is parsed with the enable, role and
                                                top table in force at its start of frame. The
-                                               register is written whole in one cycle.
+                                               register is written whole in one cycle. A frame
+                                               in progress when the port is disabled is
+                                               finished, and one in progress when the port is
+                                               enabled is discarded whole.
 =============================================  ================================================
 
 Counters and status
@@ -708,6 +772,14 @@ An MDIO_COMMAND write while a frame is busy    Ignored, with no flag. A command 
                                                from the first reg_clk cycle in which
                                                MDIO_STATUS bit 16 reads 0. The host polls that
                                                bit or waits for IRQ bit 3.
+A PHY_CONTROL write that puts a running side   Each port of that side counts one CLOCK_LOSS,
+in reset, and traffic on that side             the frame it was receiving ends as RX_ABORT,
+                                               and frames sent to it count TX_OK and are lost
+                                               on the line. Receive runs again 131 us to
+                                               148 us after the side is released. The other
+                                               side is not affected.
+An MDIO frame to a side in reset               No PHY answers, so a read returns 0xFFFF from
+                                               the pull-up.
 =============================================  ================================================
 
 Host accesses and resets
@@ -727,17 +799,17 @@ core_clk access is in progress                 dropped with HOST_OVERRUN if it i
 A core_clk reset and an access raised but not  The access waits through the reset and is served
 yet acknowledged                               again after it. SRAM words and commits are
                                                written from the same staged data.
-A core_clk reset and an access already         Not repeated. SRAM words, IMP_COMMIT and
-acknowledged                                   RW_COMMIT complete through the reset. A
-                                               DESC_COMMIT is lost if the reset asserts before
-                                               the engine has taken it from the request
-                                               crossing, and the loss is not flagged. (a)
-A lookup_clk reset and a DESC_COMMIT           A commit accepted in the first three core_clk
-                                               cycles after the reset asserts, or accepted
-                                               earlier and not yet taken by the engine, is lost
-                                               without a flag. A later commit waits until the
-                                               engine runs again, and SPI words for core_clk
-                                               registers are dropped meanwhile. (a)
+A core_clk reset and an access already         Not repeated. SRAM words, IMP_COMMIT,
+acknowledged                                   RW_COMMIT and DESC_COMMIT complete through the
+                                               reset. An accepted descriptor write is kept in
+                                               the core half of the lookup crossing and is
+                                               written when the crossing runs again.
+A lookup_clk reset and a DESC_COMMIT           A commit accepted before the reset, or in the
+                                               first three core_clk cycles after it asserts,
+                                               is kept and written after the reset. A later
+                                               commit waits until the engine runs again, and
+                                               SPI words for core_clk registers are dropped
+                                               meanwhile.
 A lookup_clk reset and lookup requests         A request accepted before the engine is seen
                                                down, including in the first three core_clk
                                                cycles after the reset asserts, is answered with
@@ -775,6 +847,11 @@ A RESET_SEEN write of 1 and a reset of that    The reset wins. The bit stays set
 domain                                         internal reset is asserted at the reg_clk edge
                                                that applies the write, or was released at most
                                                five reg_clk edges before it, that edge counted.
+RESET# and an access raised towards core_clk   Abandoned in both domains and never served,
+                                               because RESET# also clears the staged data it
+                                               would write. An accepted SRAM word, RW_COMMIT
+                                               or IMP_COMMIT is written, and an accepted
+                                               DESC_COMMIT can be lost, as at a core_clk reset.
 A reg_clk reset and RESET_SEEN                 Both bits read 1 afterwards. After the board
                                                reset every domain has been reset, and after a
                                                reg_clk reset alone the host block cannot tell

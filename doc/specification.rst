@@ -103,6 +103,77 @@ response pipeline to loop (retire takes 3)                     2 lookup cycles  
 total                                                          about 205 ns     about 214 ns
 =============================================================  ===============  ===============
 
+Lookup overload
+~~~~~~~~~~~~~~~
+
+Line rate is required for stacks of up to three labels. Deeper stacks are
+accepted at any rate, and the engine then runs at its own limit. Minimum
+frames with seven labels on all eight ports at line rate offer 83.3 M labels/s
+(166.7 M SRAM reads/s in the hashed variant), which is more than either
+variant can take.
+
+A new request is taken only in a lookup_clk cycle in which no result is
+decoded, so that the result compare stays off ``req_ready``. A walk of n labels
+decodes n results, so a frame costs n + 1 cycles of the engine and not n. The
+SRAM limits the hashed variant first.
+
+==========================  ===============================  ==================
+Figure                      Derivation                       Value
+==========================  ===============================  ==================
+Direct, seven labels        93.75 MHz / 8 cycles per frame   11.72 Mpps (98.4 %)
+Direct, three labels        93.75 MHz / 4 cycles per frame   23.4 Mpps
+Hashed, seven labels        125 MHz / 14 reads per frame     8.93 Mpps (75.0 %)
+Hashed, three labels        125 MHz / 6 reads per frame      20.8 Mpps
+==========================  ===============================  ==================
+
+Without the wait, a request could take the issue slot of a result that
+retires, and the direct variant would reach 13.39 Mpps with seven labels, above
+line rate. In the hashed variant the wait costs nothing at seven labels,
+because the SRAM is busy in every cycle.
+
+A frame that finds its port's request queue full, or no room in its ingress
+buffer, is dropped and counted once as INGRESS_OVERFLOW. Every other frame is
+forwarded, and each port keeps its order. A port holds at most 16 undecided
+lookups (8 credits and 8 queued requests), so 128 seven-label lookups are left
+when the overload ends. They drain within 128 x 14 / 125 MHz = 14.3 us in the
+hashed variant and 128 x 8 / 93.75 MHz = 10.9 us in the direct one. New
+three-label frames arrive meanwhile at 57 % and 51 % of the three-label limits,
+so the queues they leave shrink geometrically, and the total stays below
+14.3 us / (1 - 0.57) = 33 us. We therefore require that every port transmits
+at line rate again within 50 us of the end of an overload.
+
+The ``full_lookup_overload`` cases offer seven-label minimum frames back to back
+on all eight ports for 1.008 ms, each port terminating to its neighbour, and
+then three-label frames for 302 us. A frame that starts before 50 us after the
+overload may be dropped, and every later frame must leave. The per-port sum of
+forwarded frames and INGRESS_OVERFLOW drops is exact, every other drop counter
+reads zero, and LOOKUP_STATUS reads no context in use at the end. The figures
+below come from ``tb/top/run_cases.sh --jobs 2
+tests/cases/full_lookup_overload_*`` and ``tb/top/check_rates.py`` at 393295e.
+The forwarded rate is taken from 100 us into the overload to its end, and the
+request figures count lookup_clk cycles over the same window.
+
+=================================================  ===============  ===============
+Figure                                             Direct           Hashed
+=================================================  ===============  ===============
+Forwarded during the overload                      11.7189 Mpps     8.9289 Mpps
+Share of the offered 11.90 Mpps                    98.46 %          75.02 %
+INGRESS_OVERFLOW drops per port (of 1950 frames)   14 or 15         367 or 368
+Line rate again after the overload                 8.77 us          13.77 us
+Peak contexts in use                               17               32
+Cycles with a request waiting at the engine        87.5 %           90.5 %
+Held by a decoded result alone                     75.0 %           14.6 %
+Held by a retiring result alone (slot unused)      10.5 %           3.0 %
+Held by no free context                            0.0 %            66.3 %
+Held by the allocation of the cycle before         12.5 %           9.5 %
+=================================================  ===============  ===============
+
+Both variants forward exactly at their limits, and the eight ports share the
+rate evenly (1207 or 1208 frames each in the hashed variant). In the direct
+variant the issue slot of a retiring result went unused in 10.5 % of cycles.
+Requests taken in those slots would have covered the 1.6 % of line rate that
+seven-label stacks miss.
+
 Idle latency
 ~~~~~~~~~~~~
 
@@ -313,14 +384,16 @@ core_clk       Every ingress buffer, egress queue and decision queue is
                cleared, and frames in them are lost without counting. Accepted
                SRAM writes complete first. An accepted imposition commit writes
                all four words of its entry through the reset, and an accepted
-               rewrite commit is written in the cycle after it. All crossings to
-               rx_clk, lookup_clk and reg_clk restart, and the lookup engine
-               frees every context. Every receive side is held in reset until
-               its clock has been qualified again (16 windows, 131 us), while
-               transmit resumes 12 cycles after the reset. Counters keep their
-               contents, but updates in flight are lost. SRAM_READS and
-               SRAM_WAIT_MAX are the exception and restart at zero. A register access
-               whose acknowledge was not yet raised is served again after the
+               rewrite commit is written in the cycle after it. An accepted
+               descriptor write is kept and written once the lookup crossing
+               runs again. All crossings to rx_clk, lookup_clk and reg_clk
+               restart, and the lookup engine frees every context. Every
+               receive side is held in reset until its clock has been
+               qualified again (16 windows, 131 us), while transmit resumes
+               12 cycles after the reset. Counters keep their contents, but
+               updates in flight are lost. SRAM_READS and SRAM_WAIT_MAX are
+               the exception and restart at zero. A register access whose
+               acknowledge was not yet raised is served again after the
                reset.
 lookup_clk     All contexts are freed. Frames waiting for a decision get a drop
                decision with reason LOOKUP_RESET and are counted. Descriptors
@@ -331,19 +404,57 @@ reg_clk        The SPI transaction in progress is abandoned, and SCK is
                falls after the reset ends is served, if CS# was high at the
                end of the reset. SCRATCH, IRQ_STATUS, IRQ_ENABLE and SRAM_DONE
                are cleared. PHY_CONTROL returns to 3, which holds both PHY
-               sides in reset until the host releases them. A register access
-               already raised towards core_clk completes whole or not at all.
+               sides in reset until the host releases them, so every receive
+               side stops as in a PHY reset (see PHY reset) and stays down
+               until the host writes 0 and the clocks are qualified again. A
+               register access already raised towards core_clk completes
+               whole or not at all.
 =============  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Every crossing
 port presents not-ready from the moment either side enters reset until both
 sides have restarted.
 
-The port configuration, the SRAM address and data phase, the staged
-descriptor, rewrite and imposition entries, the table memories and the counters
-have no reset and keep their values through every reset, so traffic and a
-half-staged entry survive a reset of any one domain. The registers start at
-zero after configuration.
+The port configuration, the SRAM address and data phase and the staged
+descriptor, rewrite and imposition entries keep their values through a reset of
+any one domain alone, so traffic and a half-staged entry survive it. They start
+at zero after configuration and return to zero at a board reset. The table
+memories and the counters have no reset at all.
+
+Board reset
+~~~~~~~~~~~
+
+RESET# low, or the PLL losing lock, resets every domain at once. The same
+condition also reaches the host block's board reset input (``board_arst_n``)
+from the net that resets the MACs, which no domain reset drives, through one
+reset synchronizer in core_clk and one in reg_clk. That board reset returns
+these to zero:
+
+* the port configuration of every port (disabled, network role, table 0,
+  source MAC 0) and the staged MAC words,
+* the SRAM address and data phase,
+* the staged descriptor, rewrite and imposition entries and their indices,
+* the request, acknowledge and synchronizers of the register crossing, so an
+  access raised before RESET# is abandoned and never served.
+
+Together with the reg_clk registers that every reg_clk reset clears, every host
+register then reads its reset value of the interface document. The descriptors
+in the lookup engine, the rewrite and imposition tables, the external SRAM and
+the event and tunnel counters keep their contents.
+
+We chose this over a driver sequence that overwrites a surviving configuration,
+because a driver that starts after RESET# cannot know what the previous
+software left in the registers, and a port left enabled would forward traffic
+through stale tables before the driver reached it. With every port disabled,
+no frame is received and no table is read until the driver has rewritten the
+entries it uses and enabled the port, as the interface document sets out. The
+table memories are not cleared, because that would need a clearing pass in the
+lookup engine and the egress block, whose netlists are unchanged, and the
+driver rewrites them anyway. A domain reset alone still keeps the
+configuration, because it is a recovery inside running equipment (a clock
+fault, a lookup flush) after which traffic must resume without the host. The
+crossing request is cleared only together with the staged data, so the board
+reset cannot serve a commit of half-cleared data.
 
 Crossing FIFOs
 ~~~~~~~~~~~~~~
@@ -427,6 +538,25 @@ A qualified clock that leaves its window counts one CLOCK_LOSS, however long it
 stays bad. A clock that fails while it is still being qualified, for example in
 the 131 us after a core_clk reset, is not counted.
 
+PHY reset
+~~~~~~~~~
+
+PHY_CONTROL drives one reset pin per PHY side, and its reset value 3 holds both
+sides in reset after configuration, the board reset and every reg_clk reset
+until the host writes 0. A PHY in reset stops RXC, takes nothing from its
+transmit pins and does not answer on MDIO. The engine sees the reset of a
+running side as a clock loss on each of its four ports:
+
+* a qualified clock counts one CLOCK_LOSS, within two windows (16.4 us),
+* the frame in progress when RXC stopped ends as RX_ABORT,
+* frames that the PHY would have sent during the reset and the qualification
+  after it never arrive and are not counted,
+* the receive side runs again 131 us to 148 us after RXC returns,
+* transmit goes on, so a frame sent to a port whose PHY is in reset counts
+  TX_OK and is lost on the line.
+
+The other side and its ports are not affected, and RESET_SEEN does not change.
+
 Parser and ports
 ----------------
 
@@ -439,6 +569,33 @@ Each port has a role set by the host, either network or attachment.
   without a lookup.
 * On an attachment port, every frame goes to imposition, whatever its
   EtherType. The VLAN tag, if any, selects the imposition entry.
+
+PORT_CONFIG bit 0 enables the receive side of a port. The parser samples the
+enable, the role and the top table at each start of frame, so a frame is
+handled whole under the configuration in force when its first beat reaches the
+parser.
+
+=====================================  =============================================
+Situation                              Outcome
+=====================================  =============================================
+Frame starts on a disabled port        Discarded in the parser. It is not stored,
+                                       gets no lookup or imposition, is not waited
+                                       for by a drain fence and counts no event,
+                                       whatever its receive status.
+Port disabled during a frame           The frame is finished and forwarded or
+                                       dropped as on an enabled port.
+Port enabled during a frame            The frame is discarded whole.
+Frames sent to a disabled port         Queued, rewritten and transmitted as on an
+                                       enabled port, with the port's source MAC.
+Receive MAC of a disabled port         Keeps running. RX_FIFO_FULL and CLOCK_LOSS
+                                       are still counted, and the clock stays
+                                       qualified, so enabling the port takes effect
+                                       at the next start of frame.
+=====================================  =============================================
+
+The enable does not reach the transmit side. A driver that wants a port silent
+points no result or imposition entry at it, and fences before it relies on
+that.
 
 The parser sees the first 48 bytes. For an MPLS frame it takes the seven stack
 entries that follow the Ethernet header (the window, from byte 14 untagged or
@@ -542,35 +699,39 @@ rate with no loss.
 Parser size
 ~~~~~~~~~~~
 
-The unit that the requirements call the label-stack parser with its TTL and
-class checks is, in this design, the eight ``ingress_parser`` instances
-(``u_ingress.g_port[p].u_port.u_parser``) together with the shared
-compaction in the request path of ``ingress_block``. The compaction is
-counted as the cells of its own module under ``u_ingress``. The request
-arbiter and its holding register are the own cells of ``ingress_block`` and
-are listed beside it, so that compaction logic written inline would show there.
-The entropy-label skip must grow the unit by less than a tenth, so the unit
-may take at most 3,062 LUT4 equivalents (2,784 x 1.1 = 3,062.4).
+The requirements size the label-stack parser with its TTL and class checks as
+eight units with 16 block RAMs between them. The only block RAMs of that part
+of the design are the two of each ingress buffer, so the unit is, in this
+design, the eight ingress ports (``u_ingress.g_port[p].u_port``, parser,
+ingress buffer, request, record and decision queues, events and release) less
+their imposition table, which belongs to label imposition, together with the
+shared compaction in the request path. The compaction is a module of its own
+under ``u_ingress`` so that it can be counted. The entropy-label skip must grow
+the unit by less than a tenth. We also give the ``ingress_parser`` instances
+alone and the whole ingress block beside it, because the change lands mostly
+in the parsers and in the request path.
 
 The figures come from ``make units-hashed`` (hierarchical ``synth_ecp5
 -noflatten`` of the whole design, counted by ``flow/unit_utilization.py
 build/units_hashed/units.json --depth 4``) at commit 61b9fee. The ingress and
 common RTL there is the same as at 4a319d6, so the figures are those of
-4a319d6. LUT4 equivalents count a CCU2C as two LUT4 and a distributed RAM as
-six.
+release 1.0. LUT4 equivalents count a CCU2C as two LUT4 and a distributed RAM
+as six. The imposition table is one block RAM and no LUT per port.
 
-=================================================  ======  =========  ======  ===
-Cells                                              Count   LUT4 eq    FF      EBR
-=================================================  ======  =========  ======  ===
-``ingress_parser`` (292 LUT4, 28 CCU2C each)       8       2,784      3,808   0
-shared compaction                                  0       0          0       0
-unit before the skip                                       2,784      3,808   0
-unit after the skip, limit                                 3,062
-``ingress_block`` own cells (844 LUT4, 16 CCU2C)   1       876        669     0
-=================================================  ======  =========  ======  ===
+============================================  =========  ======  ===
+Cells at 4a319d6                              LUT4 eq    FF      EBR
+============================================  =========  ======  ===
+eight ingress ports less the imposition RAM   12,446     11,608  16
+shared compaction                             0          0       0
+unit, before the skip                         12,446     11,608  16
+unit, limit after the skip                    13,690
+one ``ingress_parser``                        348        476     0
+eight ``ingress_parser``                      2,784      3,808   0
+whole ``u_ingress``                           14,650     13,395  24
+============================================  =========  ======  ===
 
 The figures after the skip are measured with the same command on the commit
-that carries it.
+that carries it and entered in a second column.
 
 Ingress buffer and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1034,21 +1195,34 @@ models, their sizes and counterexamples. What they found and what we decided:
   because it cannot be back-pressured.
 * With a low wait of 2 cycles a restart bounced after a reset, and a response
   issued before the second flush matched the next request. We advance the
-  lookup epoch on every flush, reset or not. The model now advances its epoch
-  in the first running cycle after every flush, as the RTL does, and resets the
+  lookup epoch on every flush, reset or not. The model advances its epoch in
+  the first running cycle after every flush, as the RTL does, and resets the
   read side's copy of the writer's up flag high. It still depends on the low
-  wait: with a wait of one cycle the design fails the model, and planted
-  faults 2 to 4 are caught only if a crossing restarts alone, which the 16-cycle
-  wait prevents (protocol model note).
-* Turning the epoch check off gave no counterexample at the checked size, so
-  the epochs are not shown to be needed there.
+  wait: with a wait of one cycle the design fails the model.
+* With an SRAM that may hold its responses for longer than a crossing restart,
+  the core half passes a response of the old lookup epoch before it sees the
+  new one, and the response meets a context reused after the flush. Only a
+  response of the current epoch may end a context's wait (design review R48).
+  The SRAM controller's fixed pipeline keeps this case out of the design, and
+  also keeps the response crossing within one entry per context, which such an
+  SRAM would overrun.
+* Planted faults 2 and 3 cannot be caught while every reset restarts all four
+  crossings. Fault 4 (``lk_ready`` without its ``lost`` term) breaks the design
+  when more LOOKUP_RESET answers are owed than a restart lasts, which the
+  model's sizes cannot reach.
+* Turning the epoch check off gave no counterexample at the size checked for
+  release 1.0, so the epochs were not shown to be needed there. That run was
+  not repeated on the present model.
 
-The pipeline model is checked at 2 ports, 2 contexts, 1 credit per port, 2
-iterations, crossings of depth 2, one SRAM stage, no SRAM stalls, a low wait of
-4 and a retry of 8 cycles, and one reset per run. It models the combinational
-write ready of the earlier ``cdc_fifo``, not the registered one. Reordering
-inside one port under a reset is therefore unchecked. The update model leaves
-out resets, SRAM timing, imposition entries and the two-part staging of a word.
+The pipeline model follows the lookup ports of release 1.1: the registered
+``lk_ready`` with the lookup reset synchronizer, the credits returned through
+each port's decision register, and the wait flag ended only by a current
+response. It is checked at 2 ports, 2 contexts, 1 credit per port, 2
+iterations, crossings of depth 2, one SRAM stage, a low wait of 4 and a retry
+of 8 cycles, and one reset per run, and at three smaller variants (the note
+"Model checking" gives them). Reordering inside one port under a reset is
+checked only with one port. The update model leaves out resets, SRAM timing,
+imposition entries and the two-part staging of a word.
 
 Floorplan and flow
 ------------------

@@ -8,7 +8,8 @@ ignored, numbers are hexadecimal unless stated, and hex byte strings have no
 separators. A reader that meets a line it cannot parse fails the case.
 
 A case runs in three phases. The setup phase loads the tables before any
-traffic. The live phase starts when the receive traffic starts, and every time
+traffic, and every case begins it by writing 0 to PHY_CONTROL, so the PHY
+models start their receive clocks there. The live phase starts when the receive traffic starts, and every time
 in ``params.txt`` and every frame gap counts from that instant. The final phase
 starts once every port has been idle for 20 us, and it reads the counters.
 
@@ -94,9 +95,12 @@ Line                                    Meaning
 ``SRAM_BURST <addr> <count>``           the next ``count`` lines are 36-bit words written from
                                         ``addr`` upwards in one SPI burst
 ``RESET <domain> <ns> [<checks>]``      start a reset of one domain (``core``, ``lookup``, ``reg``
-                                        or ``rx0`` to ``rx7``) for ``ns`` and go on at once
+                                        or ``rx0`` to ``rx7``) for ``ns`` and go on at once.
+                                        The domain ``board`` drives ``reset_n`` low instead
 ``WAIT_RESET <domain>``                 wait until the domain next leaves reset, so the next
-                                        operation starts in its first cycle out of reset
+                                        operation starts in its first cycle out of reset.
+                                        ``board`` waits for every domain and the host block's
+                                        board reset
 ======================================  =========================================================
 
 A check on a ``RESET`` line is ``first=<transfer>`` or ``later=<transfer>``,
@@ -215,6 +219,29 @@ These rules fix the outcomes of the receive stall and reset cases.
   descriptor commit must land.
 * A register write that reaches core_clk while it is in reset waits and is
   served after the reset.
+* A PORT_CONFIG write is taken to land within 2 us of the end of its SPI
+  transaction. A frame that starts within 2 us of that instant may meet the
+  old or the new enable, and any other frame meets exactly one.
+* A board reset loses without counting every frame that starts from 10 us
+  before it to 2 us after its end, and every frame still held within 10 us
+  of it. Later frames on a port meet the port disabled until its PORT_CONFIG
+  write lands, which the generator places at least 160 us after the PHY
+  release, so each such frame is discarded with no count. Counters keep their
+  values through the board reset, and SRAM_READS and SRAM_DONE restart.
+* A descriptor commit met by a core_clk reset lands, whether the reset
+  asserts before or after the commit is accepted. Frames through its table
+  see the old descriptor before the commit and the new one once the receive
+  sides are back.
+* A PHY side in reset stops its receive clocks, so each running port of that
+  side counts one CLOCK_LOSS and the frame it was receiving counts RX_ABORT.
+  A frame transmitted while its egress PHY is in reset is lost on the line
+  but counted as sent, so it is optional in ``tx_<p>.txt`` and the counts
+  stay exact. A reg_clk reset returns PHY_CONTROL to 3, so a case that resets
+  reg_clk writes PHY_CONTROL again and allows the loss of frames until the
+  receive clocks are qualified again.
+* RESET_SEEN is cleared in the setup of every reset case. A read sampled
+  60 ns after a core_clk or lookup_clk reset of 200 ns or more ends finds the
+  bit of that domain set, because it is set while the reset is asserted.
 * A minimum frame is eight beats on the receive stream. At 0 ppm the parser
   takes beat 4 468 ns and beat 5 532 ns after the preamble starts, and the end
   beat 628 ns after, as the testbench's probe of the parser's receive port saw

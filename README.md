@@ -32,10 +32,12 @@ stages rerun only when the content of their inputs changes.
 |---|---|
 | `make ci` | **the test command**: lint, model unit tests, generated-case check, pin check, flow-check tests, testbench on both variants, synthesis, tristate check and packing of both variants, planted faults, four-state run |
 | `make model` | both Murphi models (outside CI, a few minutes) |
-| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run |
+| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
 | `make free-all` | both variants placed without regions or lock on seeds 1 to 4 |
 | `make shell`, `make replace-unit UNIT=u_host` | place the whole shell, or one shell unit with the rest locked, and rewrite the lock |
 | `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full` | each part of `make full` on its own |
+| `make unit-tests` | every testbench under `tb/unit` on seeds 1 to 3 (`UNIT_SEEDS`) |
+| `make lookup-same` | the lookup netlists of both variants against those of commit `BASE` (4a319d6), cell by cell |
 | `make ooc` | every unit out of context, a third above its clock |
 
 `.ci/run` installs what it needs and calls `make ci`.
@@ -145,9 +147,10 @@ Figures come from these runs, each named again where it is used:
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
-- `make model` passes both Murphi models at three pipeline sizes (again at
-  b6890f8, 137 s), and the model's unit tests pass; the pipeline model is
-  written from the RTL of bd28ce3 (`runs/model_checking.md`).
+- `make model` passes both Murphi models at four pipeline sizes (at 793570a,
+  223 s of checking with one thread), and the model's unit tests pass; the
+  pipeline model follows the lookup ports of release 1.1
+  (`runs/model_checking.md`).
 
 ### Open
 
@@ -202,9 +205,11 @@ Timing and implementation
   budgeted by hand in the interface document, and the SRAM capture hold
   margin (0.35 ns) takes the core_clk skew between the SRAM clock cell and
   the DQ input cells as zero, which the board analysis must confirm.
-- The crossing checker recognizes synchronizers and held registers by name,
-  and cannot tell whether a multi-bit value through `sync_bits` is a gray
-  code. It accepts up to 0.05 ns between a route in the reloaded SDF and the
+- The crossing checker recognizes synchronizers, held registers and the
+  gray codes and level buses through `sync_bits` by name. Whether a code is
+  gray is checked in simulation only (`gray_check`), not in the four-state
+  run or on the netlist, and the host's SRAM done count, which has a
+  synchronizer of its own, has no such check. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
 - The DQ output-enable figure (5.74 ns) ends at the buffer's T input; the
   buffer's enable-to-pad delay is not modelled and is assumed below 1.76 ns.
@@ -255,17 +260,24 @@ Function
 - The lookup epoch bound (about 1.02 us of flight against at least 2.04 us for
   16 advances) relies on the crossing FIFO's 16-cycle restart hold and on the
   SRAM controller's fixed pipeline.
-- The pipeline model cannot reach the case of design review R48 (a response of
-  an old lookup epoch that passes the core half and names a reused context),
-  so only the random reset pairs of the lookup unit testbench cover it. A
-  registered `engine_down` in the core half strands contexts in that
-  testbench without the fix and passes with it (direct, seeds 1 to 6), but is
-  not part of the sources.
+- The case of design review R48 (a response of an old lookup epoch that
+  passes the core half and names a reused context) needs an SRAM latency
+  longer than a crossing restart, which the SRAM controller's fixed pipeline
+  does not have. The pipeline model reaches it only at its late size, whose
+  SRAM may hold responses, and the lookup unit testbench with its random
+  latency. With such an SRAM and two contexts the model also overruns the
+  response crossing, whose depth of one entry per context assumes that no
+  stale response passes the core half.
 - An out-of-range direct label still spends an SRAM read.
-- New lookup requests wait in every cycle a result is decoded, so request
-  admission is slower under a full engine; no lookup-saturation case has been
-  run. With credits returned at the decision, eight ports can hold 64 lookups
-  against 32 contexts, and the excess waits in the request crossing.
+- New lookup requests wait in every cycle a result is decoded, so a frame of
+  n labels costs n + 1 lookup_clk cycles. With seven-label minimum frames on
+  all eight ports the direct variant forwards 11.72 Mpps (98.46 % of line
+  rate) and drops the rest as INGRESS_OVERFLOW, where it would reach
+  13.39 Mpps without the wait (`full_lookup_overload_direct`, outside CI).
+  The hashed variant is held to 8.93 Mpps by the SRAM there. Three-label
+  stacks keep about half the engine free. With credits returned at the
+  decision, eight ports can hold 64 lookups against 32 contexts, and the
+  excess waits in the request crossing.
 - Seed bit 8 has no effect on hash 0 and bit 13 none on hash 1. The longest
   cuckoo move chain seen at 2 x 65,536 buckets is 187 moves, about 2.7 ms of
   SPI writes.
@@ -275,13 +287,13 @@ Function
 - The register handshake is not reset by core_clk, so an access whose
   acknowledge was not raised is served again after a core_clk reset (commits
   are idempotent). Configuration and staging registers are not cleared by any
-  reset, the board reset included. A descriptor commit that meets a core_clk
-  reset before the lookup engine takes it has not been simulated.
+  reset, the board reset included.
 - SRAM_READS and SRAM_WAIT_MAX restart at a core_clk reset. RESET_SEEN bit 0
   tells the host that such a reset happened, and bit 1 does the same for a
-  lookup_clk reset. No top-level case reads the bits after a core_clk or
-  lookup_clk reset, and a read within about 100 ns of a reset's end may not
-  see its bit yet. Each register access takes three more core_clk cycles
+  lookup_clk reset. The reset cases read both bits, once sampled 50 ns after
+  a reset of 200 ns or more ends, and find the bit set. After a shorter reset
+  the bit can be set as late as the fifth reg_clk edge after the domain's
+  internal reset ends, and that window is not simulated. Each register access takes three more core_clk cycles
   than before the registered host decode, and after a LOOKUP_STATUS read the
   peak restarts from the last three cycles.
 - A host SRAM word now waits one cycle in the controller's write buffer, and
@@ -292,9 +304,10 @@ Function
 - The fence event at a reset edge is argued from the design, not simulated.
 - An incrementing read burst that ends on a tunnel counter's +2 word prefetches
   the next counter and re-latches its bytes.
-- The model's host setup does not write PHY_CONTROL, so the cases run with
-  both PHY sides held in reset; the testbench PHY models ignore the reset
-  pins, and only the MDIO cases release it.
+- A reg_clk reset alone returns PHY_CONTROL to 3, so both PHY sides go into
+  reset and every port stops receiving until the host writes PHY_CONTROL
+  again and the clocks are qualified (at least 131 us). The host must check
+  PHY_CONTROL or RESET_SEEN after a reg_clk reset and release the PHYs.
 - Event counter memories have no initial value in the RTL and rely on the
   configuration to start at zero; the four-state run reads an unknown MISO
   word for a counter never written.
@@ -302,16 +315,15 @@ Function
   queued, because the byte after the strip can decide the EtherType.
 
 Verification
-- The pipeline model is checked at three small sizes with one reset per run.
-  It does not model the decision register of R45, the core half's late view
-  of the lookup epoch (R48) or the three-flop reset synchronizer of the
-  lookup ports.
-  Planted faults 2, 3 and 4 are not caught: the rules they break matter only
-  if a crossing restarts alone, which the 16-cycle low wait prevents. With a
-  low wait of one cycle the design itself fails the model. The model checks
-  the lookup ports with the asynchronous ready of its time and a credit held
-  until release; the synchronous ready (R36), the registered lk_ready and the
-  credit returned at the decision are not modelled.
+- The pipeline model is checked at four small sizes with one reset per run,
+  and leaves out descriptor writes and the third stage of the lookup reset
+  synchronizer. Planted faults 2 and 3 are not caught, because their rules act
+  only if a crossing restarts alone, which the 16-cycle low wait prevents.
+  Planted fault 4 (`lk_ready` without its `lost` term) is not caught either,
+  although it breaks the design once more LOOKUP_RESET answers are owed than a
+  restart lasts (about 16, against up to 64 outstanding); the model's sizes
+  owe at most three.
+  With a low wait of one cycle the design itself fails the model.
 - Verilator is two-state. The four-state run reads a Yosys elaboration of the
   RTL written back as Verilog, not the RTL itself. SRAM figures (tKQX, setup
   and hold) in the testbench are assumed.
@@ -331,7 +343,12 @@ Verification
   one egress port. `reset_core` marks 640 of 1752 frames optional and the
   clock-stop cases about 40 %. The long-frame rate check resolves a shortfall
   of about 1 %.
-- The model ignores a port's enable bit except in the read count, and no case
-  disables a port.
+- A port's enable acts on its receive side only: frames that results or
+  imposition entries send to a disabled port are still transmitted
+  (specification, Parser and ports; `port_enable`).
+- RESET# clears the host registers but not the table memories or counters;
+  the driver rewrites the entries it uses before it enables a port (interface
+  document, After RESET#; `board_reset`). The host block with the board reset
+  has not yet been placed again on the shell lock.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.

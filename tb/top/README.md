@@ -48,7 +48,10 @@ We run a case in this order:
    This must happen within `timeout_us` of the last stimulus.
 
 A domain reset forces `core_arst_n`, `lookup_arst_n` or `reg_arst_n` low for
-200 ns, or for the length the case gives. A receive-side reset forces the
+200 ns, or for the length the case gives. A board reset (`RESET board` in
+`host.txt`) drives `reset_n` low instead, as RESET# does, which also reaches
+the host block's board reset and the receive sides, and counts as a core_clk
+reset for the cut-frame window below. A receive-side reset forces the
 input of the port's rx_clk reset synchronizer in `mac_port`. A reset comes
 from a time in `params.txt`, from a `reset_on` line, which waits for a
 transfer at a core_clk port of the top level and fires a set delay after its
@@ -69,6 +72,14 @@ back to back. A frame
 marked `wait_up` is held until the port's receive FIFO write side (`wr_running`
 in `mac_port`) has dropped and risen again since the previous frame began, and
 its preamble starts at the next byte boundary. A frame that waits longer than `timeout_us` fails the case.
+
+Each PHY model follows its side's `phy_reset_n` pin, which the engine drives
+from PHY_CONTROL. The pin is sampled at byte boundaries. While it is low the
+PHY acts as in a clock stop, and RXC returns on the first byte boundary after
+release. The transmit monitor drops every frame of which a byte was sent while
+the pin was low, without checking it, so such a frame is lost as it would be
+on the line and the scoreboard needs the model to mark it optional. The MDIO
+model ignores its bus and resets its registers while the pin is low.
 
 A PHY clock stop holds RXC, RX_CTL and RXD low. Byte times go on passing
 during the stop, so every later frame starts at the time the case gives it. A
@@ -158,10 +169,27 @@ only at core_clk rising edges.
 | parser beats 5 to 7 | per port, frames whose parser took beats 5, 6 and 7 in consecutive core_clk cycles, beat 7 ending the frame |
 | sram write wait | `u_sram.write_wait_max`, the longest wait of a host write since the last core_clk reset |
 | mdio frames | complete management frames seen by each side's PHY model |
+| phy reset | the times after traffic start at which each side's PHY reset pin fell and rose |
+| tx frames lost in a PHY reset | per port, the frames dropped by the transmit monitor because their PHY was in reset |
+| domain resets released | the end of every domain reset pulse after traffic start |
+| RESET_SEEN sampled | the value and time at which the host block took RESET_SEEN for a read (the addressed word only) |
 | reset_on | the time after traffic start at which each triggered reset fired |
 | placement | for every `RESET` check, the first ready cycle of the port and the cycles from it to the transfer |
 | rx_p | the start of a `wait_up` frame |
 | latency | count, maximum and mean over the matched frames, then one line per frame with its egress port, ingress port and line of `rx_<p>.txt` |
+
+Two more files are written next to the report. `<name>.report.rates` holds
+the frame rate and line use of every receive and transmit port, the SRAM read
+rate at the pins, the gaps above the 12-byte minimum on each transmit port
+with the start of the frame after the latest one, and the frame starts of all
+ports in 10 us bins from traffic start. `<name>.report.lookup` counts lookup_clk
+cycles in the same bins: the cycles with a lookup request at the engine, those
+that took one, and those in which the request waited because no context was
+free, because a context was allocated in the cycle before, or only because a
+result was decoded (counted again when that result retired and left the issue
+slot unused). `check_rates.py` judges the full-length cases from both
+files. A line of either file that it cannot parse, or a missing file, is a
+miss.
 
 ## Limits
 
