@@ -38,6 +38,7 @@ class Chains:
     """Labels through tables 0 to LEVELS - 1, each chain of next results ending in one result kind."""
 
     def __init__(self, case_, rng):
+        self.case = case_
         self.rng = rng
         self.shadows = {t: case_.table(t, generator.table_desc(case_, t, rng)) for t in range(LEVELS)}
         case_.descriptor(INVALID_TABLE, TableDesc(base=0x9F000, size=0x100, seed=0, valid=False))
@@ -51,6 +52,9 @@ class Chains:
 
     def chain(self, count, kind, egress=0, rewrite=0):
         """count labels. A one-label chain reaches OUT_OF_RANGE only on OUT_OF_RANGE_PORT."""
+        # Results are loaded with the SRAM image, so a chain drawn after setup would never reach the SRAM
+        if self.case.host.phase != "setup":
+            raise ValueError(f"{self.case.name}: label chains must be drawn before the case goes live")
         labels = [self.label(level) for level in range(count)]
         for level, label in enumerate(labels[:-1]):
             through = INVALID_TABLE if kind == OUT_OF_RANGE and level == count - 2 else level + 1
@@ -118,14 +122,14 @@ def entropy_positions(variant):
         for shape in shapes:
             for kind in KINDS:
                 for tagged in (False, True):
-                    plan.append((shape, kind, tagged))
+                    number = len(plan)
+                    real = shape.count("L")
+                    port = OUT_OF_RANGE_PORT if kind == OUT_OF_RANGE and real == 1 else number % (PORTS - 1)
+                    egress = (port + 1 + number % (PORTS - 1)) % PORTS
+                    plan.append((port, shape, tagged, chains.chain(real, kind, egress, number % 8)))
     case_.go_live()
 
-    for number, (shape, kind, tagged) in enumerate(plan):
-        real = shape.count("L")
-        port = OUT_OF_RANGE_PORT if kind == OUT_OF_RANGE and real == 1 else number % (PORTS - 1)
-        egress = (port + 1 + number % (PORTS - 1)) % PORTS
-        labels = chains.chain(real, kind, egress, number % 8)
+    for number, (port, shape, tagged, labels) in enumerate(plan):
         frame = stack_frame(port, shaped(shape, labels, rng), rng.choice([64, 64, 90, 128]), rng, tagged,
                             seed=number)
         case_.send(port, frame, gap=rng.choice([12, 40]))
@@ -200,6 +204,7 @@ def entropy_edges(variant):
             entries = shaped(shape, labels, rng)
             entries += [chains.label(0) for _ in range(8 - len(entries))]
             add(entries, tagged)
+    payload_labels = [forwarding(2, 7 + tagged) for tagged in (0, 1)]
     case_.go_live()
 
     for number, (entries, tagged, bottom) in enumerate(items):
@@ -209,8 +214,7 @@ def entropy_edges(variant):
     # An ELI value below S = 1 is payload
     for tagged in (False, True):
         port = 2 + tagged
-        labels = forwarding(2, 7 + tagged)
-        case_.send(port, payload_eli_frame(port, labels, tagged, rng, seed=100 + tagged), gap=40)
+        case_.send(port, payload_eli_frame(port, payload_labels[tagged], tagged, rng, seed=100 + tagged), gap=40)
     return case_
 
 
@@ -226,39 +230,34 @@ def entropy_ttl_class(variant):
     plan = []
     for port in range(PORTS - 1):
         for shape in range(8):
-            first_class = rng.randrange(8)
-            others = [(first_class + 1 + rng.randrange(7)) % 8 for _ in range(4)]
-            plan.append((port, shape, first_class, others))
+            tc = rng.randrange(8)
+            tc_eli, tc_el, tc_low, tc_more = [(tc + 1 + rng.randrange(7)) % 8 for _ in range(4)]
+            number = len(plan)
+            chain = chains.chain(1 if shape in (0, 2, 6) else 2, TERMINATE, (port + 1 + shape) % PORTS,
+                                 2 * (number % 4) + 1)
+            if shape == 0:
+                entries = [(ELI, tc_eli, 0), (rng.randrange(1 << 20), tc_el, 1), (chain[0], tc, 64)]
+            elif shape == 1:
+                entries = [(chain[0], tc, 64), (ELI, tc_eli, 0), (rng.randrange(1 << 20), tc_el, 0),
+                           (chain[1], tc_low, 0)]
+            elif shape == 2:
+                entries = pair(rng, tc=tc_eli, ttl=64) + [(chain[0], tc, 1)]
+            elif shape == 3:
+                entries = pair(rng, tc=tc_eli, ttl=255) + [(chain[0], tc, 0), (chain[1], tc_low, 64)]
+            elif shape == 4:
+                entries = pair(rng, ttl=64) + pair(rng, ttl=64) + [(chain[0], tc, 1), (chain[1], tc_low, 64)]
+            elif shape == 5:
+                entries = [(ELI, tc_eli, 1), (rng.randrange(1 << 20), tc_el, 0), (chain[0], tc, 2),
+                           (chain[1], tc_low, 1)]
+            elif shape == 6:
+                entries = [(chain[0], tc, 64)] + pair(rng, tc=tc_eli, ttl=0)
+            else:
+                entries = (pair(rng, tc=tc_eli, ttl=0) + pair(rng, tc=tc_more, ttl=1)
+                           + [(chain[0], tc, 2), (chain[1], tc_low, 0)])
+            plan.append((port, entries))
     case_.go_live()
 
-    for number, (port, shape, tc, (tc_eli, tc_el, tc_low, tc_more)) in enumerate(plan):
-        egress = (port + 1 + shape) % PORTS
-        rewrite = 2 * (number % 4) + 1
-        if shape == 0:
-            first, = chains.chain(1, TERMINATE, egress, rewrite)
-            entries = [(ELI, tc_eli, 0), (rng.randrange(1 << 20), tc_el, 1), (first, tc, 64)]
-        elif shape == 1:
-            first, second = chains.chain(2, TERMINATE, egress, rewrite)
-            entries = [(first, tc, 64), (ELI, tc_eli, 0), (rng.randrange(1 << 20), tc_el, 0), (second, tc_low, 0)]
-        elif shape == 2:
-            first, = chains.chain(1, TERMINATE, egress, rewrite)
-            entries = pair(rng, tc=tc_eli, ttl=64) + [(first, tc, 1)]
-        elif shape == 3:
-            first, second = chains.chain(2, TERMINATE, egress, rewrite)
-            entries = pair(rng, tc=tc_eli, ttl=255) + [(first, tc, 0), (second, tc_low, 64)]
-        elif shape == 4:
-            first, second = chains.chain(2, TERMINATE, egress, rewrite)
-            entries = pair(rng, ttl=64) + pair(rng, ttl=64) + [(first, tc, 1), (second, tc_low, 64)]
-        elif shape == 5:
-            first, second = chains.chain(2, TERMINATE, egress, rewrite)
-            entries = [(ELI, tc_eli, 1), (rng.randrange(1 << 20), tc_el, 0), (first, tc, 2), (second, tc_low, 1)]
-        elif shape == 6:
-            first, = chains.chain(1, TERMINATE, egress, rewrite)
-            entries = [(first, tc, 64)] + pair(rng, tc=tc_eli, ttl=0)
-        else:
-            first, second = chains.chain(2, TERMINATE, egress, rewrite)
-            entries = (pair(rng, tc=tc_eli, ttl=0) + pair(rng, tc=tc_more, ttl=1)
-                       + [(first, tc, 2), (second, tc_low, 0)])
+    for number, (port, entries) in enumerate(plan):
         frame = stack_frame(port, entries, rng.choice([64, 80]), rng, tagged=number % 2 == 1, seed=number)
         case_.send(port, frame, gap=40)
     return case_
