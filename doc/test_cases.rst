@@ -264,8 +264,8 @@ A case with a ``sram_reads`` line is also checked at the pins. The SRAM model
 counts every read cycle of the whole case, and the count must equal the line.
 Only lookups read the SRAM, because the host port writes words and has no read
 path, so the host program of a case adds no reads. The generator writes the
-line only for a case in one variant in which every frame has a single read
-count and no frame may be lost, since a core_clk reset does not clear the pin
-count. The entropy-label cases carry it, so a read of a pair or of a request
-slot that compaction leaves empty fails them even when REG_SRAM_READS counts
-the same way.
+line only for a case in one variant with no core_clk or lookup_clk reset, in
+which every frame has a single read count and no frame may be lost. The
+entropy-label cases carry it, so a read of a pair or of a request slot that
+compaction leaves empty fails them even when REG_SRAM_READS counts the same
+way.
