@@ -4,8 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
 reading of the plan added cases R13 to R17. Later findings from the models and
-the design are R18 onwards. Every row names the test or run that covers it and
-whether that has run and passed on the current design.
+the design are R18 to R50. Release 1.1 added the entropy-label skip, whose plan
+was reviewed the same way before its RTL was written: R51 to R57 are the faults
+found in the first reading of that plan, and R58 to R62 those found in the
+written change by a reviewer with no part in it. R63 to R72 close gaps found by
+reading release 1.0 against the requirements. Every row names the test or run
+that covers it and whether that has run and passed on the current design.
 
 Severity is high where a frame can leave wrong or traffic can stop, and medium
 where a budget or a report is wrong.
@@ -482,7 +486,7 @@ where a budget or a report is wrong.
      - Unit: host ``tb_host_block`` checks both PHY reset pins low after
        reset and after the reg_clk reset sweep, and each side released by its
        bit, and passes. The previous host block fails it. Every generated
-       case now releases the PHYs in its setup (row R-NEW-phy-reset).
+       case now releases the PHYs in its setup (row R66).
    * - R44
      - The write ready that sram_ctrl gave the host block was a gate term of
        the lookup read request, whose valid is a pointer compare in the
@@ -693,7 +697,139 @@ where a budget or a report is wrong.
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
        route").
-   * - R-NEW-overload
+   * - R51
+     - Entropy labels, first reading. The stack [ELI, EL(S=1)] (IP over an
+       LSP after penultimate-hop popping) leaves no label to look up, and the
+       engine would read payload as label 0, walk up to seven payload words,
+       charge a tunnel counter or forward on a payload value.
+     - high
+     - A stack whose entries down to S=1 are all pairs is malformed and is
+       dropped by the parser as ENTROPY_MALFORMED (event 20) with no request.
+     - Top level: ``entropy_edges_direct`` and ``_hashed`` send [ELI,
+       EL(S=1)] and [ELI, EL, ELI, EL(S=1)], tagged and untagged, and check
+       one ENTROPY_MALFORMED each and the exact SRAM read count at the pins
+       (``sram_reads``). Model unit tests in ``model/tests/test_entropy.py``.
+       STATUS_PENDING
+   * - R52
+     - A tagged frame [L1, ELI, EL, L2, L3, L4, L5] with no S=1 in the window
+       compacts to five labels. With bottom still 7 the walk goes on into
+       the two vacated slots and looks up filler, giving NO_ENTRY,
+       DROP_RESULT on a tunnel counter or a wrong reason, and extra reads.
+     - medium
+     - A slot that compaction leaves empty is never looked up. With pairs,
+       the request's bottom is the last real label, and the frame record
+       marks an open stack, so a terminate there is dropped as
+       TERM_NOT_BOTTOM by the release and a next ends as NEXT_AT_BOTTOM, as
+       without pairs.
+     - Top level: ``entropy_edges_*`` send open stacks with every result
+       kind on the last real label and check the reason of release 1.0 and
+       no read past the last real label. Model unit tests. STATUS_PENDING
+   * - R53
+     - Untagged [L1 .. L6, ELI, EL(S=1)] puts the EL at bytes 42 to 45,
+       inside the 48 parsed bytes. The stack is eight entries, the 3-bit
+       count wraps, the strip becomes 14 bytes and the frame leaves with its
+       stack in front of the payload. The tagged form is malformed.
+     - high
+     - The window is seven entries for tagged and untagged frames alike, and
+       an ELI in the last entry of the window is malformed.
+     - Top level: ``entropy_edges_*`` send an ELI in entry 6, tagged and
+       untagged, each dropped as ENTROPY_MALFORMED, and an ELI value in a
+       payload entry below S=1, which is forwarded. STATUS_PENDING
+   * - R54
+     - Compacting a seven-entry window in each of eight parsers costs about
+       225 LUT4 per port in selects and compares, against the growth limit
+       of a tenth.
+     - medium
+     - The compaction is done once, in a module of its own after the
+       ingress request arbiter (``ingress_compact``). Each parser only
+       classifies its entries, counts its stack and applies the checks.
+     - Synthesis: ``make units-hashed`` before (61b9fee, the RTL of
+       4a319d6) and after, in the specification's "Parser size" table.
+       STATUS_PENDING
+   * - R55
+     - [L1, ELI, EL, L2(S=1)] with a pair counted as one entry gives a
+       strip of 26 bytes against a 30-byte header, and L2 leaves in front of
+       the payload.
+     - high
+     - An ELI and its EL are one entry each, and the strip is the Ethernet
+       header plus four bytes per entry down to S=1, counted before
+       compaction. The frame record carries that count, and the release
+       takes the strip from it instead of the engine's popped count.
+     - Top level: ``entropy_positions_direct`` and ``_hashed`` send a pair
+       above, between and below real labels and two pairs in one stack,
+       tagged and untagged, with every result kind on the last real label;
+       every forwarded frame is compared byte for byte with the model.
+       STATUS_PENDING
+   * - R56
+     - The counted seven-label hashed latency (1.97 us) leaves under 30 ns,
+       less than the 80 ns measured, so a stage added for the entropy
+       labels could break the limit by the count while simulation still
+       passes.
+     - medium
+     - Any stage added to the parser or the request path goes into the
+       specification's counted table, and the count must stay under 2 us.
+     - Top level: ``latency_idle_entropy_*`` measure the longest accepted
+       stacks with pairs and the seven-label stack; the specification's
+       idle latency table. STATUS_PENDING
+   * - R57
+     - If two stages are added between the header decode and the frame
+       record, a minimum frame whose beats 5 to 7 arrive back to back after
+       a ready stall writes its record without its lookup flag, and every
+       later frame of that port takes the decision of the one before.
+     - high
+     - No stage is added between the decode and the record (ingress notes).
+     - Top level: ``entropy_stall_*`` stall the parser so that beats 5 to 7
+       of minimum frames with a pair arrive in three consecutive cycles
+       (``burst_frames``), followed by frames of the same port with other
+       results. A scratch parser with two extra stages failed the case with
+       frames on wrong ports; the case passes on the RTL. STATUS_PENDING
+   * - R58
+     - Review of the written change: the growth limit of a tenth cannot be
+       met if the unit is the eight header decoders alone. The compaction
+       muxes need at least 160 LUT4 and the ELI compares at least 112,
+       against 278 allowed on a base of 2,784.
+     - high
+     - The requirements give the parser unit 16 block RAMs, which only the
+       ingress buffers account for, so the unit is the eight ingress ports
+       less their imposition RAM, plus the compaction (12,446 LUT4
+       equivalents at 4a319d6, limit 13,690). The header decoders alone are
+       reported beside it.
+     - Synthesis, as in R54. STATUS_PENDING
+   * - R59
+     - Review of the written change: growth outside the counted cells. The
+       skip information must reach the compaction through the request
+       queue, and the strip count and open-stack flag through the frame
+       record, both distributed RAMs outside the parser.
+     - medium
+     - The unit of R58 contains both queues and the release. The
+       specification's table also lists the whole ingress block.
+     - Synthesis, as in R54.
+   * - R60
+     - Review of the written change: the interface table forwarded "a
+       terminate on the label with S=1", which [L1, ELI, EL(S=1)] does not
+       have, and did not say that the entry after an ELI is an EL even when
+       its value is 7.
+     - low
+     - The interface document now forwards a terminate on the last real
+       label at or above the S=1 entry, and says that the entry after an ELI
+       is an EL whatever its value.
+     - Top level: ``entropy_positions_*`` (a pair at the bottom) and
+       ``entropy_edges_*`` (an EL of value 7). STATUS_PENDING
+   * - R61
+     - Review of the written change: no case read VERSION[15:8], so VERSION
+       could stay 1 in release 1.1 unseen.
+     - low
+     - ``board_reset_*`` read VERSION whole and expect [15:8] = 2.
+     - Top level: ``board_reset_direct`` and ``_hashed`` pass.
+   * - R62
+     - Review of the written change: the latency count did not add up. The
+       idle stage rows add to 396 ns against "about 388", and the bus stages
+       to 288 against 280, so the counted seven-label hashed figure is about
+       1,981 ns rather than 1,973.
+     - low
+     - The sums are restated from the rows in the specification, with the
+       number of added stages that still fit. STATUS_PENDING
+   * - R63
      - No case loaded the lookup engine past its rate. Seven-label minimum
        frames on all eight ports offer 83.3 M labels/s (166.7 M SRAM
        reads/s hashed), so contexts, credits, request queues and ingress
@@ -712,7 +848,7 @@ where a budget or a report is wrong.
        8.9289 Mpps forwarded and line rate again 8.77 and 13.77 us after the
        overload (``tb/top/check_rates.py``). A copy with no loss allowed
        after the overload fails on the frames dropped after it.
-   * - R-NEW-port-enable
+   * - R64
      - PORT_CONFIG bit 0 was in no case and the model ignored it. What a
        disabled port does on receive and on transmit, and to a frame in
        progress when the enable changes, was not specified.
@@ -730,7 +866,7 @@ where a budget or a report is wrong.
        exactly. Both pass. The case generated from a model with the enable
        check removed fails on the RTL (frames of the disabled port expected
        and never sent). Model unit tests for both directions pass.
-   * - R-NEW-board-reset
+   * - R65
      - The configuration and staging registers had no reset, RESET#
        included. After RESET# every port kept its enable and role and
        forwarded through tables that a new driver had not written, and an
@@ -760,7 +896,7 @@ where a budget or a report is wrong.
        read the reset values and follow the driver sequence. Both pass,
        and fail with ``board_arst_n`` tied high (PORT_CONFIG reads 1 and 3
        after RESET#).
-   * - R-NEW-phy-reset
+   * - R66
      - The PHY models ignored their reset pins and no case wrote
        PHY_CONTROL, so every case ran with both PHY sides held in reset and
        no case showed what a PHY reset does to traffic. With the models
@@ -782,7 +918,7 @@ where a budget or a report is wrong.
        132.1 us after the release (limit 1 ms). It passes on both variants
        and fails with 33 errors on the testbench before this change. The CI
        cases of both variants pass after the change (39 direct, 41 hashed).
-   * - R-NEW-reset-seen
+   * - R67
      - No case read RESET_SEEN after a core_clk or lookup_clk reset, so
        neither the bits nor the claim that a read just after the reset finds
        its bit set had been run.
@@ -796,7 +932,7 @@ where a budget or a report is wrong.
        (1 after core_clk, 2 after lookup_clk, 3 after reg_clk, 0 after rx_clk
        and PHY resets), and the report gives each sample time. A copy of
        ``reset_core_direct`` that expects 0 in the read after the reset fails.
-   * - R-NEW-desc-core-reset
+   * - R68
      - A descriptor commit met by a core_clk reset had not been simulated,
        and the interface document said that a commit not yet taken by the
        engine was lost without a flag, which the RTL no longer does.
@@ -812,7 +948,7 @@ where a budget or a report is wrong.
        field of each descriptor changes, and mixed descriptors are shown by
        the model to give other results. Passes on both variants. A copy of
        the RTL that clears the saved write on a core_clk reset fails it.
-   * - R-NEW-murphi
+   * - R69
      - The pipeline model still had the lookup ports of release 1.0: ready
        taken in the cycle it was offered, with no lookup reset synchronizer,
        and a credit held until the release. It could not reach the case of
@@ -838,7 +974,7 @@ where a budget or a report is wrong.
        passes on both variants with seeds 1 to 3 with the present engine.
        With the old wait flag the direct variant fails it on seed 2 (stranded
        contexts, lookups that never drain) after passing the reset pairs.
-   * - R-NEW-unit-tests
+   * - R70
      - The unit testbenches were run by hand and in no regression, and three
        of them had failed unseen. The MAC lint stopped on SYNCASYNCNET at the
        reset copies of 8e3b6a8. The MAC ``clock_stop`` test ran into its
@@ -864,7 +1000,7 @@ where a budget or a report is wrong.
        the MAC lint failed at 61b9fee. The target fails on a scratch copy
        whose SRAM testbench expects the write done one edge late, and with
        ``iverilog`` off the path.
-   * - R-NEW-gray-code
+   * - R71
      - The crossing checker cannot tell whether a multi-bit value through
        ``sync_bits`` is a gray code. A pointer or count that steps in more
        than one bit would pass every check and be sampled torn.
@@ -880,7 +1016,7 @@ where a budget or a report is wrong.
        reset-seen flags, the SPI and MDIO pins) or a single bit, and fails a
        wider one that is in neither table.
      - Top level at b5ccc62: 37 direct and 39 hashed cases pass with the
-       checks. ``make unit-tests`` passes (R-NEW-unit-tests). A scratch copy
+       checks. ``make unit-tests`` passes (R70). A scratch copy
        whose receive FIFO write pointer counts in binary fails
        ``smoke_short_direct`` (``check_wr_gray stepped from 00001 to
        00010``) and the MAC ``frames`` test. ``make lookup-same`` shows the
@@ -891,7 +1027,7 @@ where a budget or a report is wrong.
        the netlist smoke test simulate the synthesis view without the
        checks, and the host's SRAM done count has a synchronizer of its own
        and no check. The committed crossing lists predate the new kinds.
-   * - R-NEW-region
+   * - R72
      - Only logic cells are held to regions, so the committed lock leaves
        shell flip-flops, carry cells and block RAMs inside the lookup
        rectangle, and the spare left to each engine was assumed rather than
