@@ -98,6 +98,23 @@ def line_present(row):
     return number <= len(lines) and lines[number - 1] == row["original"]
 
 
+def changed_lines(revision, within):
+    """Lines of the working tree added or changed since revision, as (file, line number)."""
+    command = ["git", "diff", "--unified=0", revision, "--"] + (within or RTL_DOMAIN)
+    diff = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if diff.returncode != 0:
+        sys.exit(f"git diff against {revision} failed: {diff.stderr.strip()}")
+    lines, file = set(), None
+    for text in diff.stdout.splitlines():
+        if text.startswith("+++ "):
+            file = None if text == "+++ /dev/null" else text[6:]
+        elif text.startswith("@@") and file:
+            added = re.match(r"@@ -\S+ \+(\d+)(?:,(\d+))? @@", text)
+            start, count = int(added[1]), int(added[2] or 1)
+            lines.update((file, number) for number in range(start, start + count))
+    return lines
+
+
 def draw(args):
     rows = []
     for row in read_table():
@@ -107,6 +124,11 @@ def draw(args):
             print(f"row {row['id']} leaves the table: its line is gone or it does not build")
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
     pool = [c for c in candidates(args.kind) if (c[0], str(c[1]), c[2]) not in taken]
+    if args.changed_since:
+        fresh = changed_lines(args.changed_since, args.within)
+        pool = [c for c in pool if (c[0], c[1]) in fresh]
+    elif args.within:
+        pool = [c for c in pool if c[0] in args.within]
     if len(pool) < args.count:
         sys.exit(f"only {len(pool)} {args.kind} candidates left")
     rng = random.Random(args.seed)
@@ -253,6 +275,9 @@ def main():
     drawing.add_argument("--kind", choices=["rtl", "constraints"], required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--seed", type=int, required=True)
+    drawing.add_argument("--changed-since", metavar="REVISION",
+                         help="draw only from lines added or changed since this commit")
+    drawing.add_argument("--within", nargs="*", metavar="FILE", help="draw only from these files")
     running = sub.add_parser("run")
     running.add_argument("--jobs", type=int, default=8)
     running.add_argument("--only", nargs="*")
