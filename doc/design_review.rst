@@ -61,7 +61,7 @@ where a budget or a report is wrong.
      - high
      - Both sides of a crossing FIFO restart together through a handshake, and
        the reader discards up to the next start of frame.
-     - Top level: ``rx_clock_stop_even`` and ``rx_clock_stop_odd`` pass. ``first_access_rx`` resets each receive side alone in mid-frame, the cut frame counts RX_ABORT and a frame started in the first rx_clk cycle in which the FIFO runs again passes, both variants. Unit: MAC ``clock_stop`` at FIFO offsets 0 to 15, restart at +/-100 ppm, passes.
+     - Top level: ``rx_clock_stop_even`` and ``rx_clock_stop_odd`` pass. ``first_access_rx`` resets each receive side alone in mid-frame, the cut frame counts RX_ABORT and a frame started in the first rx_clk cycle in which the FIFO runs again passes, both variants. Unit: MAC ``clock_stop`` at FIFO offsets 0 to 15, restart at +/-100 ppm. It ran into its time-out from 5709c16, when the crossing FIFO's binary pointer lost its wrap bit and the testbench's fill count went wrong after a wrap, until the testbench was fixed in the unit test regression (R70); it passes again in ``make unit-tests`` on seeds 1 to 3. The RTL was not changed.
    * - R6
      - A core_clk or lookup_clk reset alone loses reads in flight, contexts
        never retire, and a reused context takes an older read's data.
