@@ -138,6 +138,7 @@ module ingress_block
   logic [PORT_W-1:0]     last_port;
   logic [PORTS-1:0]      after, masked, pick;   // after: ports that follow the last grant
   request_t              offer_merged;
+  logic [LABEL_WINDOW-1:0][19:0] compacted;
 
   // lk_ready is a flop in the lookup engine, so req_taken is one LUT from
   // flops. The ports clear their offers a cycle after the take, which keeps
@@ -180,12 +181,20 @@ module ingress_block
       end
     end
 
+  // The parsers give every slot its source, so the pairs leave the window in
+  // one AND-OR after the merge and the request keeps its cycle.
+  ingress_compact u_compact (
+    .entries (offer_merged.labels),
+    .source  (offer_merged.source),
+    .labels  (compacted)
+  );
+
   always_ff @(posedge clk)
     if (req_taken) begin
       lk_req.port     <= last_port;
       lk_req.table_id <= offer_merged.table_id;
       lk_req.bottom   <= offer_merged.bottom;
-      lk_req.labels   <= offer_merged.labels;
+      lk_req.labels   <= compacted;
     end
 
   // The room count keeps every decision queue from filling, so decisions are

@@ -20,16 +20,31 @@ package ingress_pkg;
     event_e      reason;
     logic        lookup;      // a request was queued, a decision will follow
     logic        vlan;
+    logic        with_vid;    // tagged with a VID other than 0
     logic [11:0] vid;
-    logic [2:0]  tc;          // TC of the top label
+    logic [2:0]  tc;          // TC of the first real label
+    logic [2:0]  entries;     // stack entries down to S=1, pairs included
+    logic        open_stack;  // pairs in the window and no S=1
     logic [10:0] length;      // bus bytes held in the buffer, 0 when nothing was kept
     logic        gen;
   } frame_record_t;
 
+  // Request slot j takes window entry j + 2p, p being the number of
+  // entropy-label pairs above that label. One-hot in p, all zero for a slot
+  // past the last real label.
+  typedef struct packed {
+    logic [1:0] slot4;        // entry 4 or 6
+    logic [1:0] slot3;        // entry 3 or 5
+    logic [2:0] slot2;        // entry 2, 4 or 6
+    logic [2:0] slot1;        // entry 1, 3 or 5
+    logic [3:0] slot0;        // entry 0, 2, 4 or 6
+  } slot_source_t;
+
   typedef struct packed {
     logic [5:0]                    table_id;
-    logic [2:0]                    bottom;
-    logic [LABEL_WINDOW-1:0][19:0] labels;
+    logic [2:0]                    bottom;    // after compaction
+    slot_source_t                  source;
+    logic [LABEL_WINDOW-1:0][19:0] labels;    // window entries before compaction
   } request_t;
 
   typedef struct packed {

@@ -80,7 +80,7 @@ module ingress_release
   // IMPOSITION FETCH
   logic [6:0] imp_index;
   logic       with_vid, entry_live, vid_low, tag_match;
-  assign with_vid  = head.vlan && head.vid != 12'd0;
+  assign with_vid  = head.with_vid;
   assign imp_index = with_vid ? head.vid[6:0] : 7'd0;
   assign imp_read  = state == FETCH;
   assign imp_addr  = {imp_index, word};
@@ -120,6 +120,11 @@ module ingress_release
       if (head.drop) begin
         resolve = 1'b1;
         drop    = 1'b1;
+      end else if (head.lookup && decision.forward && head.open_stack) begin
+        // A terminate on the last real label of an open stack ends no stack
+        resolve = 1'b1;
+        drop    = 1'b1;
+        reason  = EV_TERM_NOT_BOTTOM;
       end else if (head.lookup) begin
         resolve   = 1'b1;
         forward   = decision.forward;
@@ -148,16 +153,15 @@ module ingress_release
       next_slot.desc.tc            = entry.tc;
       next_slot.desc.counter_index = entry.counter_index;
       next_slot.impose             = 1'b1;
-      next_slot.count              = entry.count;
     end else begin
       next_slot.desc.egress_port   = decision.egress_port;
-      next_slot.desc.strip         = header_bytes + {1'b0, decision.popped, 2'b0};
+      next_slot.desc.strip         = header_bytes + {1'b0, head.entries, 2'b0};
       next_slot.desc.rewrite_index = decision.rewrite_index;
       next_slot.desc.tc            = head.tc;
       next_slot.desc.counter_index = decision.counter_index;
       next_slot.impose             = 1'b0;
-      next_slot.count              = 2'd0;
     end
+    next_slot.count = entry.count;
     case (entry.count)
       2'd1:    next_slot.labels = {64'd0, entry.label0, entry.tc, 1'b1, entry.ttl};
       2'd2:    next_slot.labels = {32'd0, entry.label0, entry.tc, 1'b0, entry.ttl,

@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 unit=${RTL_DIR:-$root/rtl/ingress}
 rtl="$root/rtl/common/mpls_pkg.sv $unit/ingress_pkg.sv $unit/ingress_fifo.sv $root/rtl/common/ebr_ram.sv $unit/ingress_parser.sv
-  $unit/ingress_release.sv $unit/ingress_events.sv $unit/ingress_port.sv $unit/ingress_bus.sv $unit/ingress_block.sv"
+  $unit/ingress_release.sv $unit/ingress_compact.sv $unit/ingress_events.sv $unit/ingress_port.sv $unit/ingress_bus.sv $unit/ingress_block.sv"
 
 verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style --top-module tb_ingress \
   -Mdir "$out/obj" -o tb_ingress $rtl "$here/tb_ingress.sv" > "$out/build.log" 2>&1 || {
@@ -16,7 +16,7 @@ verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fat
   exit 1
 }
 
-tests=${TESTS:-parse roles order drops overflow sweep reset commit_reset bus_held bus_65 bus_1529 bus_1533 bus_wait}
+tests=${TESTS:-parse roles order drops overflow sweep reset commit_reset bus_held bus_65 bus_1529 bus_1533 bus_wait entropy entropy_burst}
 for test in $tests; do
   "$out/obj/tb_ingress" +test="$test" +seed="${SEED:-1}" > "$out/$test.log" 2>&1 &
 done

@@ -64,6 +64,7 @@ module tb_ingress;
     rx_status_e    status = RX_OK;
     bit            lookup;        // a request is expected
     lookup_req_t   req;
+    int            req_slots;     // request slots compared, those after the last real label are free
     bit            forward;
     event_e        reason;
     bit            st;
@@ -173,6 +174,14 @@ module tb_ingress;
     desc.counter_index = e.counter_index;
   endfunction
 
+  typedef enum {REAL, ELI, EL, PAYLOAD} entry_kind_e;
+
+  function automatic bit same_request(input lookup_req_t a, input lookup_req_t b, input int slots);
+    if (a.port != b.port || a.table_id != b.table_id || a.bottom != b.bottom) return 0;
+    for (int i = 0; i < slots; i++) if (a.labels[i] != b.labels[i]) return 0;
+    return 1;
+  endfunction
+
   // Reference outcome of one frame on its port's role.
   // overflow: 1 when the request queue is full, 2 when the buffer cuts a frame whose
   // request was already queued, 3 when the frame finds no record slot at its start
@@ -194,34 +203,59 @@ module tb_ingress;
     if (port_cfg[f.port].role == ROLE_NETWORK) begin
       bit parsed = n > 48;
       bit mpls = ethertype == 16'h8847;
-      bit ttl_ok = w[0][7:0] > 8'd1;
-      if (parsed && mpls && ttl_ok && (overflow == 0 || overflow == 2)) begin
+      int bottom = 7, first = -1, real_count = 0;
+      bit pairs = 0, bad = 0, ttl_ok;
+      entry_kind_e kind [7];
+      // window entries, their kinds and the malformed stacks
+      for (int i = 6; i >= 0; i--) if (w[i][8]) bottom = i;
+      for (int i = 0; i < 7; i++) begin
+        if (i > bottom) kind[i] = PAYLOAD;
+        else if (i > 0 && kind[i-1] == ELI) kind[i] = EL;
+        else if (w[i][31:12] == 20'd7) kind[i] = ELI;
+        else kind[i] = REAL;
+        if (kind[i] == ELI) pairs = 1;
+        if (kind[i] == REAL && first < 0) first = i;
+      end
+      if (bottom < 7 && kind[bottom] == ELI) bad = 1;
+      if (bottom == 7 && kind[6] == ELI) bad = 1;
+      if (bottom < 7 && first < 0) bad = 1;
+      ttl_ok = !bad && first >= 0 && w[first >= 0 ? first : 0][7:0] > 8'd1;
+      if (parsed && mpls && !bad && ttl_ok && (overflow == 0 || overflow == 2)) begin
         f.lookup = 1;
+        f.req = '0;
         f.req.port = 3'(f.port);
         f.req.table_id = port_cfg[f.port].top_table;
-        f.req.bottom = 3'd7;
-        for (int i = 6; i >= 0; i--) begin
-          f.req.labels[i] = w[i][31:12];
-          if (w[i][8]) f.req.bottom = 3'(i);
+        if (!pairs) begin
+          f.req.bottom = 3'(bottom);
+          for (int i = 0; i < 7; i++) f.req.labels[i] = w[i][31:12];
+          f.req_slots = 7;
+        end else begin
+          for (int i = 0; i < 7; i++)
+            if (kind[i] == REAL) f.req.labels[real_count++] = w[i][31:12];
+          f.req.bottom = 3'(real_count - 1);
+          f.req_slots = real_count;
         end
       end
       if (f.status != RX_OK) f.reason = status_event(f.status);
       else if (overflow == 3) f.reason = EV_INGRESS_OVERFLOW;
       else if (!parsed) f.reason = EV_RUNT;
       else if (!mpls) f.reason = EV_NOT_MPLS;
+      else if (bad) f.reason = EV_ENTROPY_MALFORMED;
       else if (!ttl_ok) f.reason = EV_TTL_EXPIRED;
       else if (overflow != 0) f.reason = EV_INGRESS_OVERFLOW;
       else begin
         lookup_dec_t d = decide(f.req);
-        if (d.forward) begin
+        if (d.forward && pairs && bottom == 7) begin
+          f.reason = EV_TERM_NOT_BOTTOM;
+        end else if (d.forward) begin
           f.forward = 1;
           f.out_bytes = f.bytes;
           f.desc = '0;
           f.desc.egress_port   = d.egress_port;
           f.desc.length        = 11'(n);
-          f.desc.strip         = 6'(h + 4 * int'(d.popped));
+          f.desc.strip         = 6'(h + 4 * (bottom + 1));
           f.desc.rewrite_index = d.rewrite_index;
-          f.desc.tc            = w[0][11:9];
+          f.desc.tc            = w[first][11:9];
           f.desc.counter_index = d.counter_index;
         end else begin
           f.reason = d.reason;
@@ -261,6 +295,7 @@ module tb_ingress;
   real scale;
   int  unsigned port_busy [PORTS];
   int  unsigned rx_stalled [PORTS];
+  bit           stall_head [PORTS];   // without line rate, hold beats 1 to 5 back at random
   int           reset_count = 0;
 
   task automatic wait_until(input real at);
@@ -282,6 +317,7 @@ module tb_ingress;
       for (int k = 0; k < beats && epoch == reset_count; k++) begin
         beat_t b;
         if (line_rate) wait_until(start + scale * ((k == beats - 1) ? length : 8 * (k + 1)));
+        else if (stall_head[p] && k >= 1 && k <= 5) repeat ($urandom_range(3)) @(posedge clk);
         if (epoch != reset_count) break;
         b = '0;
         b.sof = k == 0;
@@ -345,7 +381,7 @@ module tb_ingress;
         if (req_q[p].size() == 0) fail($sformatf("unexpected request on port %0d", p));
         else begin
           f = req_q[p].pop_front();
-          if (lk_req != f.req) fail($sformatf("request mismatch port %0d seq %0d: %h vs %h", p, f.seq, lk_req, f.req));
+          if (!same_request(lk_req, f.req, f.req_slots)) fail($sformatf("request mismatch port %0d seq %0d: %h vs %h", p, f.seq, lk_req, f.req));
         end
         begin
           pending_t e;
@@ -1032,6 +1068,137 @@ module tb_ingress;
     if (wait_peak < 7 * 192 - 8) fail("port 0 never waited for seven maximum frames");
   endtask
 
+  // ENTROPY LABELS
+  // A stack entry: label value, TC, S and TTL. ELI is label 7.
+  typedef struct { logic [19:0] label; logic [2:0] tc; bit s; logic [7:0] ttl; } stack_entry_t;
+  stack_entry_t stack[$];
+
+  task automatic push_entry(input logic [19:0] label, input bit s = 0, input logic [7:0] ttl = 8'd64,
+                            input logic [2:0] tc = 3'd5);
+    stack_entry_t e;
+    e.label = label;
+    e.tc    = tc;
+    e.s     = s;
+    e.ttl   = ttl;
+    stack.push_back(e);
+  endtask
+
+  task automatic push_pair(input logic [19:0] value = 20'h5A5A5, input bit s = 0, input logic [7:0] ttl = 8'd0);
+    push_entry(20'd7, 0, ttl, 3'd1);
+    push_entry(value, s, ttl, 3'd2);
+  endtask
+
+  function automatic frame_c stack_frame(input int port, input bit vlan, input int length = 64,
+                                         input logic [15:0] ethertype = 16'h8847);
+    logic [31:0] words[$];
+    foreach (stack[i]) words.push_back(label_word(stack[i].label, stack[i].tc, stack[i].s, stack[i].ttl));
+    stack.delete();
+    return make_frame(port, vlan, 12'd100, ethertype, words, length);
+  endfunction
+
+  // Every stack of the directed list, untagged and tagged.
+  task automatic entropy_directed(input int p, input bit vlan);
+    logic [19:0] l1, l2, l3;
+    l1 = forward_label(3, 21 + 2 * vlan);
+    l2 = 20'h12345;
+    l3 = 20'h00456;
+
+    // pair at the top, in the middle, at the bottom, two and three pairs
+    push_pair(); push_entry(l1, 1, 8'd64, 3'd3);                                   queue_frame(stack_frame(p, vlan));
+    push_entry(l1, 0, 8'd64, 3'd4); push_pair(); push_entry(l2, 1);                queue_frame(stack_frame(p, vlan));
+    push_entry(l1); push_entry(l2); push_pair(20'h00001, 1);                       queue_frame(stack_frame(p, vlan));
+    push_pair(); push_entry(l1, 0, 8'd2, 3'd6); push_pair(); push_entry(l2, 1);   queue_frame(stack_frame(p, vlan, 72));
+    push_pair(); push_pair(); push_pair(); push_entry(l1, 1, 8'd9, 3'd7);         queue_frame(stack_frame(p, vlan, 80));
+    push_pair(20'd7); push_pair(); push_entry(l1, 1);                              queue_frame(stack_frame(p, vlan, 80));
+    push_entry(l1); push_pair(20'd7); push_entry(l2); push_entry(l3, 1);           queue_frame(stack_frame(p, vlan, 70));
+    push_entry(l1); push_entry(l2); push_entry(l3); push_pair(); push_entry(20'h11111, 1);
+    queue_frame(stack_frame(p, vlan, 90));
+
+    // malformed: ELI with S=1, ELI in entry 6, only pairs down to S=1
+    push_entry(l1); push_entry(20'd7, 1);                                          queue_frame(stack_frame(p, vlan));
+    push_entry(20'd7, 1, 8'd0);                                                    queue_frame(stack_frame(p, vlan));
+    for (int i = 0; i < 6; i++) push_entry(l2 + 20'(i)); push_pair(20'h00002, 1);  queue_frame(stack_frame(p, vlan, 96));
+    for (int i = 0; i < 6; i++) push_entry(l2 + 20'(i)); push_entry(20'd7, 1);     queue_frame(stack_frame(p, vlan, 96));
+    push_pair(20'h00003, 1);                                                       queue_frame(stack_frame(p, vlan));
+    push_pair(); push_pair(20'h00004, 1, 8'd1);                                    queue_frame(stack_frame(p, vlan));
+    push_pair(); push_pair(); push_pair(); push_entry(20'd7); push_entry(l1, 1);   queue_frame(stack_frame(p, vlan, 96));
+
+    // an ELI value below the bottom is payload
+    push_entry(l1, 0); push_entry(l2, 1); for (int i = 0; i < 5; i++) push_entry(20'd7);
+    queue_frame(stack_frame(p, vlan, 96));
+
+    // open stacks: terminate, drop result and next on the last real label
+    push_entry(l1); push_pair(); for (int i = 0; i < 5; i++) push_entry(l2 + 20'(i));
+    queue_frame(stack_frame(p, vlan, 96));
+    push_entry({4'd1, 16'h0321}); push_pair(); for (int i = 0; i < 5; i++) push_entry(l2 + 20'(i));
+    queue_frame(stack_frame(p, vlan, 96));
+    push_pair(); push_entry({4'd3, 16'h0111}); for (int i = 0; i < 5; i++) push_entry(l2 + 20'(i));
+    queue_frame(stack_frame(p, vlan, 96));
+    for (int i = 0; i < 7; i++) push_entry(i == 0 ? l1 : l2 + 20'(i));            // no pair, no S=1
+    queue_frame(stack_frame(p, vlan, 96));
+
+    // TTL and TC come from the first real label only
+    push_pair(20'h00005, 0, 8'd0); push_entry(l1, 1, 8'd2, 3'd2);                 queue_frame(stack_frame(p, vlan));
+    push_pair(20'h00006, 0, 8'd200); push_entry(l1, 1, 8'd1);                      queue_frame(stack_frame(p, vlan));
+    push_pair(); push_pair(); push_entry(l1, 1, 8'd0);                             queue_frame(stack_frame(p, vlan));
+    push_entry(l1, 0, 8'd0); push_pair(20'h00007, 1);                              queue_frame(stack_frame(p, vlan));
+    push_pair(20'h00008, 1, 8'd0);                                                 queue_frame(stack_frame(p, vlan));
+    push_pair(); push_entry(l1, 1);                                                queue_frame(stack_frame(p, vlan, 64, 16'h0800));
+  endtask
+
+  // Random stacks: about a third of the entries are 7, S=1 anywhere or nowhere
+  task automatic entropy_random(input int p, input int frames, input bit short_frames);
+    for (int k = 0; k < frames; k++) begin
+      int entries = $urandom_range(9, 1);
+      int s_at = $urandom_range(9, 0);
+      for (int i = 0; i < entries; i++) begin
+        logic [19:0] label;
+        logic [7:0] ttl;
+        case ($urandom_range(5))
+          0, 1:    label = 20'd7;
+          2:       label = {4'($urandom_range(6)), 16'($urandom)};
+          default: label = forward_label($urandom_range(7), $urandom_range(511, 1));
+        endcase
+        case ($urandom_range(7))
+          0:       ttl = 8'd0;
+          1:       ttl = 8'd1;
+          default: ttl = 8'($urandom_range(255, 2));
+        endcase
+        push_entry(label, i == s_at, ttl, 3'($urandom));
+      end
+      queue_frame(stack_frame(p, $urandom_range(1), short_frames ? $urandom_range(64, 53) : $urandom_range(160, 60)));
+    end
+  endtask
+
+  task automatic test_entropy();
+    for (int vlan = 0; vlan < 2; vlan++) entropy_directed(0, vlan[0]);
+    wait_idle();
+    fork
+      entropy_random(0, 150, 0);
+      entropy_random(2, 150, 0);
+      entropy_random(5, 150, 0);
+      entropy_random(6, 150, 0);
+    join
+  endtask
+
+  // Frames of 53 to 64 bytes on one port with every beat back to back, so the
+  // end beat comes in the cycle after decode and the next start beat right
+  // after it. Beats 0 to 4 may be held back as by a ready stall.
+  task automatic test_entropy_burst();
+    line_rate = 0;
+    lk_ready_percent = 60;
+    dec_delay_min = 1;
+    dec_delay_max = 60;
+    for (int vlan = 0; vlan < 2; vlan++) entropy_directed(0, vlan[0]);
+    for (int i = 0; i < PORTS; i++) stall_head[i] = 1;
+    fork
+      entropy_random(0, 100, 1);
+      entropy_random(2, 100, 1);
+      entropy_random(5, 100, 1);
+      entropy_random(6, 100, 1);
+    join
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "parse";
     void'($value$plusargs("seed=%d", seed));
@@ -1093,6 +1260,8 @@ module tb_ingress;
       "bus_1533": test_bus_line(1533, 1, 12);
       "bus_65":   test_bus_line(65, 0, 150);
       "bus_wait": test_bus_wait();
+      "entropy":  test_entropy();
+      "entropy_burst": test_entropy_burst();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_idle();
