@@ -197,7 +197,7 @@ egress bus (pick, switch, four read stages, bus register)              64 ns
 egress input registers, descriptor with the first payload beat         48 ns
 header build (head copy, pop, entry read, check, two words, build)     96 ns
 MAC transmit (output registers, preamble and start delimiter)          80 ns
-total                                                                  about 388 ns
+total                                                                  396 ns
 =====================================================================  ===========
 
 For a minimum frame the lookup runs after the frame has ended. Its request is
@@ -205,35 +205,42 @@ decoded about 28 ns before the last bit is received, and it then passes the
 request queue, arbiter and holding register (56 ns), the request crossing
 (32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
 decision register, decision queue and release (48 ns) before the bus stages
-above (280 ns). That is about 459 + 205 n ns in the direct variant and
-459 + 214 n ns in the hashed one, n being the number of labels looked up. An
+above (288 ns). That is about 467 + 205 n ns in the direct variant and
+467 + 214 n ns in the hashed one, n being the number of labels looked up. An
 entropy-label pair costs no iteration. The EBR output register of the ingress
 buffer and the held descriptor head of the egress port each add one core_clk
 cycle (8 ns). The table gives the count.
 The ``latency_idle`` cases report only their largest latency, that of a
-seven-label frame. In the CI cases of both variants at commit 0301117
-(``tb/top/run_cases.sh`` on every case but the full-length ones and the
-self-test) it was 1846.4 ns (direct) and 1918.4 ns (hashed), 8 ns more than
-before the decision register.
+seven-label frame, and the ``latency_idle_entropy`` cases that of their
+longest stacks with pairs (three pairs over one label, two pairs with three
+labels, one pair under five labels) and of a seven-label stack. In the CI
+cases of both variants at commit 26bf668 (``tb/top/run_cases.sh`` on every
+case but the full-length ones and the self-test) they were 1847.5 and
+1848.6 ns (direct) and 1921.2 and 1920.6 ns (hashed). The receive clocks
+now start when the PHYs leave reset, so their phase against core_clk differs
+from release 1.0, whose cases gave 1846.4 and 1918.4 ns.
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
 =========================  ==============  ==============
-1                          0.68 us         0.69 us
-3                          1.09 us         1.11 us
-7                          1.91 us         1.97 us
+1                          0.69 us         0.70 us
+3                          1.10 us         1.13 us
+7                          1.92 us         1.98 us
 largest measured           1.85 us         1.92 us
 =========================  ==============  ==============
 
 The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
-labels. A seven-label stack on a minimum frame keeps only about 0.08 us, so
-the iteration must not grow. A frame that waits behind traffic is not at idle
+labels. A seven-label stack on a minimum frame keeps only 19 ns by the count
+(1,981 ns hashed) and about 80 ns as measured, so the iteration must not
+grow, and at most two core_clk stages could still be added on the path. A frame that waits behind traffic is not at idle
 and may take longer.
 
-The entropy-label skip (see Entropy labels) is planned without a new register
-stage on this path. Any stage that the parser or the request path gains must
-be entered in the tables above, and the counted seven-label hashed figure must
-stay below 2 us.
+The entropy-label skip (see Entropy labels) adds no register stage on this
+path. Each parser classifies the entries in the cycles that the decode
+already spends, and the compaction is an AND-OR between the merged port offer
+and the request register that was there before. Any stage that the parser or
+the request path gains must be entered in the tables above, and the counted
+seven-label hashed figure must stay below 2 us.
 
 Buffer depths
 ~~~~~~~~~~~~~
@@ -718,20 +725,27 @@ common RTL there is the same as at 4a319d6, so the figures are those of
 release 1.0. LUT4 equivalents count a CCU2C as two LUT4 and a distributed RAM
 as six. The imposition table is one block RAM and no LUT per port.
 
-============================================  =========  ======  ===
-Cells at 4a319d6                              LUT4 eq    FF      EBR
-============================================  =========  ======  ===
-eight ingress ports less the imposition RAM   12,446     11,608  16
-shared compaction                             0          0       0
-unit, before the skip                         12,446     11,608  16
-unit, limit after the skip                    13,690
-one ``ingress_parser``                        348        476     0
-eight ``ingress_parser``                      2,784      3,808   0
-whole ``u_ingress``                           14,650     13,395  24
-============================================  =========  ======  ===
+============================================  ===============  ===============  ===
+Cells                                         4a319d6          26bf668          EBR
+                                              LUT4 eq / FF     LUT4 eq / FF
+============================================  ===============  ===============  ===
+eight ingress ports less the imposition RAM   12,446 / 11,608  13,858 / 12,048  16
+shared compaction (``u_compact``)             0 / 0            180 / 0          0
+unit                                          12,446 / 11,608  14,038 / 12,048  16
+one ``ingress_parser``                        348 / 476        466 / 515        0
+one request queue (``u_requests``)            247 / 12         265 / 12         0
+one frame record queue (``u_records``)        186 / 18         215 / 18         0
+whole ``u_ingress``                           14,650 / 13,395  16,275 / 13,835  24
+============================================  ===============  ===============  ===
 
-The figures after the skip are measured with the same command on the commit
-that carries it and entered in a second column.
+The unit grows by 1,592 LUT4 equivalents (12.8 %) at 26bf668, against a limit
+of 1,244 (13,690 in all), so the target of less than a tenth is not met. Most
+of the growth is in the parsers (118 each, of which the one-hot slot sources
+for the compaction and the classification of both tag alignments are the
+largest parts), the slot sources in the request queue (18 each) and the two
+new record fields with the registered VID flag (29 each). The flip-flops grow
+by 3.8 %. The figures of 26bf668 come from ``make units-hashed`` at that
+commit, with the same script and counting as those of 4a319d6.
 
 Ingress buffer and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
