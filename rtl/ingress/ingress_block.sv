@@ -52,7 +52,7 @@ module ingress_block
   import ingress_pkg::*;
 
   // PORTS
-  request_t                      req_offer [PORTS];
+  offer_t                        req_offer [PORTS];
   logic [PORTS-1:0]              eligible, req_pop;
   logic [PORTS-1:0]              dec_push;
   lookup_dec_t                   dec_held [PORTS];
@@ -131,47 +131,53 @@ module ingress_block
   // Each port keeps its own credits and room and presents a registered
   // eligible flag. The grant is a registered one-hot pop, so a port pops its
   // request into its own offer register straight from a flip-flop. The offers
-  // are merged into lk_req a cycle later, and a new grant waits until the
+  // are merged into a register a cycle later, and a new grant waits until the
   // offer has been taken. A request therefore leaves at most every third
-  // cycle, still more than three times the frame rate of all ports.
+  // cycle, still more than three times the frame rate of all ports. The
+  // entropy-label pairs leave the merged request on its way to lk_req.
   logic                  fetched, popping;     // popping: req_pop is not zero, as pick is not when any port is eligible
   logic [PORT_W-1:0]     last_port;
   logic [PORTS-1:0]      after, masked, pick;   // after: ports that follow the last grant
-  request_t              offer_merged;
-  logic [LABEL_WINDOW-1:0][19:0] compacted;
+  offer_t                offer_merged, merged;
+  logic                  merged_valid, merged_move;
+  logic [PORT_W-1:0]     merged_port;
+  logic [LABEL_WINDOW-1:0][19:0] compact_labels;
 
   // lk_ready is a flop in the lookup engine, so req_taken is one LUT from
   // flops. The ports clear their offers a cycle after the take, which keeps
   // lk_ready off the routes to the ports. The next pop loads an offer two
   // edges after the take at the earliest.
-  assign req_taken = fetched && (!lk_valid || lk_ready);
+  assign merged_move = merged_valid && (!lk_valid || lk_ready);
+  assign req_taken   = fetched && (!merged_valid || !lk_valid || lk_ready);
 
   // The search works on one-hot vectors from registers: the lowest eligible
   // port after the last grant, or else the lowest eligible port.
   always_comb begin
     masked = eligible & after;
-    pick   = masked != '0 ? masked & (~masked + 1'b1) : eligible & (~eligible + 1'b1);
+    pick   = masked != '0 ? lowest(masked) : lowest(eligible);
     offer_merged = '0;
     for (int p = 0; p < PORTS; p++) offer_merged = offer_merged | req_offer[p];
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      lk_valid    <= 1'b0;
-      fetched     <= 1'b0;
-      last_port   <= '0;
-      after       <= '0;
-      req_pop     <= '0;
-      popping     <= 1'b0;
-      offer_clear <= 1'b0;
+      lk_valid     <= 1'b0;
+      merged_valid <= 1'b0;
+      fetched      <= 1'b0;
+      last_port    <= '0;
+      after        <= '0;
+      req_pop      <= '0;
+      popping      <= 1'b0;
+      offer_clear  <= 1'b0;
     end else begin
       req_pop     <= req_pop == '0 && !fetched ? pick : '0;
       popping     <= req_pop == '0 && !fetched && eligible != '0;
       offer_clear <= req_taken;
 
       // Written without enables, so lk_ready reaches each of them through one LUT
-      fetched  <= popping || fetched && !req_taken;
-      lk_valid <= req_taken || lk_valid && !lk_ready;
+      fetched      <= popping || fetched && !req_taken;
+      merged_valid <= req_taken || merged_valid && !merged_move;
+      lk_valid     <= merged_move || lk_valid && !lk_ready;
 
       if (req_pop != '0) begin
         for (int p = 0; p < PORTS; p++) begin
@@ -181,20 +187,24 @@ module ingress_block
       end
     end
 
-  // The parsers give every slot its source, so the pairs leave the window in
-  // one AND-OR after the merge and the request keeps its cycle.
+  always_ff @(posedge clk)
+    if (req_taken) begin
+      merged      <= offer_merged;
+      merged_port <= last_port;
+    end
+
   ingress_compact u_compact (
-    .entries (offer_merged.labels),
-    .source  (offer_merged.source),
-    .labels  (compacted)
+    .entries (merged.labels),
+    .source  (merged.source),
+    .labels  (compact_labels)
   );
 
   always_ff @(posedge clk)
-    if (req_taken) begin
-      lk_req.port     <= last_port;
-      lk_req.table_id <= offer_merged.table_id;
-      lk_req.bottom   <= offer_merged.bottom;
-      lk_req.labels   <= compacted;
+    if (merged_move) begin
+      lk_req.port     <= merged_port;
+      lk_req.table_id <= merged.table_id;
+      lk_req.bottom   <= merged.bottom;
+      lk_req.labels   <= compact_labels;
     end
 
   // The room count keeps every decision queue from filling, so decisions are
@@ -224,7 +234,7 @@ module ingress_block
 
   always_comb begin
     st_masked = st_req & st_after;
-    st_search = st_masked != '0 ? st_masked & (~st_masked + 1'b1) : st_req & (~st_req + 1'b1);
+    st_search = st_masked != '0 ? lowest(st_masked) : lowest(st_req);
     st_index_pick = '0;
     st_bytes_pick = '0;
     for (int p = 0; p < PORTS; p++)
@@ -335,5 +345,16 @@ module ingress_block
     if (popping != (req_pop != '0))
       $error("ingress_block: popping differs from the pop vector");
 `endif
+
+  // Lowest set bit as a prefix OR, which maps to LUTs. The form x & -x
+  // becomes a carry chain whose column placement lengthens the routes.
+  function automatic logic [PORTS-1:0] lowest(input logic [PORTS-1:0] flags);
+    logic below;
+    below = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      lowest[p] = flags[p] && !below;
+      below     = below || flags[p];
+    end
+  endfunction
 
 endmodule

@@ -43,7 +43,7 @@ module ingress_bus
     take = '0;
     if (switch_now) take[next_port] = 1'b1;
     masked = offered & after;
-    pick   = masked != '0 ? masked & (~masked + 1'b1) : offered & (~offered + 1'b1);
+    pick   = masked != '0 ? lowest(masked) : lowest(offered);
     picked_slot = '0;
     for (int p = 0; p < PORTS; p++) if (pick_hot[p]) picked_slot = picked_slot | slot[p];
   end
@@ -192,5 +192,16 @@ module ingress_bus
     bus_beat <= merged;
     bus_desc <= stage4_desc;
   end
+
+  // Lowest set bit as a prefix OR, which maps to LUTs. The form x & -x
+  // becomes a carry chain whose column placement lengthens the routes.
+  function automatic logic [PORTS-1:0] lowest(input logic [PORTS-1:0] flags);
+    logic below;
+    below = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      lowest[p] = flags[p] && !below;
+      below     = below || flags[p];
+    end
+  endfunction
 
 endmodule

@@ -8,8 +8,8 @@ module ingress_compact
   output logic [LABEL_WINDOW-1:0][19:0] labels
 );
 
-  // One AND-OR per slot, because each source is one-hot. Slots 5 and 6 only
-  // matter without pairs, where they keep their own entries.
+  // One AND-OR per slot, as every source is one-hot. Slots 5 and 6 can hold a
+  // real label only without pairs, and keep their own entries.
   always_comb begin
     labels = '0;
     for (int p = 0; p < 4; p++) if (source.slot0[p]) labels[0] = labels[0] | entries[2*p];

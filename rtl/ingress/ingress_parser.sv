@@ -70,7 +70,6 @@ module ingress_parser
   logic             with_vid;
   logic [2:0]       tc;           // of the first real label
   logic [2:0]       entries;      // stack entries down to S=1
-  logic             open_stack;
   logic [31:0]      header1;      // bytes 12 to 15
   logic [63:0]      header2, header3, header4;
   logic [PTR_W-1:0] write_ptr, frame_start;
@@ -116,148 +115,152 @@ module ingress_parser
     for (int i = 0; i < LABEL_WINDOW; i++) label_word[i] = is_tagged ? word[i+1] : word[i];
   end
 
-  // WORD FLAGS
-  // Beat b completes word 2b-4, which starts in the last two bytes of beat
-  // b-1, and word 2b-3. The flags of words 0 to 5 are registered as their
-  // beats arrive, so the decode beat adds only those of words 6 and 7.
-  logic [15:0]      tail;            // bytes 6 and 7 of the previous beat
-  logic [1:0][31:0] pair_word;       // [1] word 2b-4, [0] word 2b-3
-  logic [1:0]       pair_seven, pair_ttl_low;
-  logic [5:0]       early_seven, early_bottom, early_ttl_low;
-  logic [5:0][2:0]  early_tc;
-  logic [7:0]       seven, bottom_bit, ttl_low;   // label value 7, S, TTL 0 or 1
-  logic [7:0][2:0]  word_tc;
+  // STACK SCAN
+  // Beat b (2 to 5) completes word 2b-4, whose first two bytes end the
+  // previous beat, and word 2b-3. Entry i is word i, or word i + 1 when
+  // tagged. The value compare of word 2b-4 is short because the zero test of
+  // its first two bytes is registered with the previous beat. Word 2b-3 is
+  // classified a beat later from registered flags, which keeps the order of
+  // the entries and keeps its 20-bit compare off the scan. Only word 7, the
+  // last entry of a tagged frame, is judged on the decode beat itself.
+  typedef struct packed {
+    logic       eli_last;       // the last entry is an ELI, so the next one is its EL
+    logic       found;          // S=1 seen, later entries are payload
+    logic       bad;            // malformed, decided at the bottom
+    logic       real_seen;      // a real label down to the bottom
+    logic       first_found;    // first real label seen
+    logic       first_ttl_low;
+    logic [2:0] first_tc;
+    logic [2:0] bottom;
+  } scan_t;
 
-  assign pair_word = {tail, in_beat.data[63:16]};
+  logic       tail_zero;        // bytes 6 and 7 of the previous beat are zero
+  logic       high_seven, low_seven, low_ttl_low;
+  logic       held_seven, held_bottom, held_ttl_low;  // word 2b-5, from the previous beat
+  logic [2:0] held_tc;
+  logic       held_entry, high_entry, held_eli, high_eli;
+  logic [2:0] held_position, high_position;
+  scan_t      scan, scan_held, scan_next;
+  logic [4:0] word_eli;         // ELI flags of words 0 to 4
 
-  always_comb
-    for (int k = 0; k < 2; k++) begin
-      pair_seven[k]   = pair_word[k][31:12] == 20'd7;
-      pair_ttl_low[k] = pair_word[k][7:1] == 7'd0;
-    end
+  assign high_seven  = tail_zero && in_beat.data[63:60] == 4'h7;
+  assign low_seven   = in_beat.data[47:28] == 20'd7;
+  assign low_ttl_low = in_beat.data[23:17] == 7'd0;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) tail <= in_beat.data[15:0];
-    if (in_valid)
-      for (int b = 2; b <= 4; b++)
-        if (index == 3'(b))
-          for (int k = 0; k < 2; k++) begin
-            early_seven[2*b - 3 - k]   <= pair_seven[k];
-            early_bottom[2*b - 3 - k]  <= pair_word[k][8];
-            early_ttl_low[2*b - 3 - k] <= pair_ttl_low[k];
-            early_tc[2*b - 3 - k]      <= pair_word[k][11:9];
-          end
+  // Word 0 is the tag of a tagged frame, and no word is held on beat 2.
+  assign held_entry    = index != 3'd2;
+  assign high_entry    = !(is_tagged && index == 3'd2);
+  assign high_position = {index[1:0], 1'b0} - 3'd4 - 3'(is_tagged);
+  assign held_position = high_position - 3'd1;
+
+  always_comb begin
+    scan_held = scan_entry(scan, held_entry, held_seven, held_bottom, held_ttl_low, held_tc,
+                           held_position, held_eli);
+    scan_next = scan_entry(scan_held, high_entry, high_seven, in_beat.data[56],
+                           in_beat.data[55:49] == 7'd0, in_beat.data[59:57], high_position, high_eli);
   end
 
-  assign seven      = {pair_seven[0], pair_seven[1], early_seven};
-  assign bottom_bit = {pair_word[0][8], pair_word[1][8], early_bottom};
-  assign ttl_low    = {pair_ttl_low[0], pair_ttl_low[1], early_ttl_low};
-  assign word_tc    = {pair_word[0][11:9], pair_word[1][11:9], early_tc};
-
-  // STACK CHECKS
-  // Both alignments are checked and the tag picks one at the end.
-  logic [1:0][6:0] entry_seven, entry_bottom, entry_ttl_low;
-  logic [1:0]      stack_malformed, stack_expired;
-  logic [1:0][2:0] stack_tc;
-
-  always_comb
-    for (int t = 0; t < 2; t++) begin
-      for (int i = 0; i < LABEL_WINDOW; i++) begin
-        entry_seven[t][i]   = seven[i + t];
-        entry_bottom[t][i]  = bottom_bit[i + t];
-        entry_ttl_low[t][i] = ttl_low[i + t];
-      end
-      stack_malformed[t] = malformed(entry_seven[t], entry_bottom[t]);
-
-      // The first real label of a stack that is not malformed is the first
-      // even entry whose value is not 7, because every pair above it takes two
-      // entries. Looking only at even entries keeps word 7's value compare off
-      // the TTL check.
-      stack_expired[t] = entry_ttl_low[t][6];
-      stack_tc[t]      = word_tc[6 + t];
-      for (int i = 4; i >= 0; i -= 2)
-        if (!entry_seven[t][i]) begin
-          stack_expired[t] = entry_ttl_low[t][i];
-          stack_tc[t]      = word_tc[i + t];
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      tail_zero    <= in_beat.data[15:0] == 16'd0;
+      held_seven   <= low_seven;
+      held_bottom  <= in_beat.data[24];
+      held_ttl_low <= low_ttl_low;
+      held_tc      <= in_beat.data[27:25];
+    end
+    if (in_valid && index == 3'd1) scan <= '0;
+    if (in_valid && index >= 3'd2 && index <= 3'd4) begin
+      scan <= scan_next;
+      for (int b = 2; b <= 4; b++)
+        if (index == 3'(b)) begin
+          if (b > 2) word_eli[2*b - 5] <= held_eli;
+          word_eli[2*b - 4] <= high_eli;
         end
     end
+  end
 
   // DECODE REGISTER
-  logic                          parsed;       // decode result is acted on in this cycle
-  logic                          parsed_mpls, parsed_malformed, parsed_expired;
-  logic                          parsed_lookup;  // network port, MPLS, well formed and TTL above 1
-  logic [6:0]                    parsed_seven, parsed_bottom;
-  logic [LABEL_WINDOW-1:0][19:0] parsed_labels;
+  // On the decode beat the state after word 5 (scan_held) comes from
+  // registers. Word 6 is entry 6 of an untagged frame and entry 5 of a tagged
+  // one, and word 7 is entry 6 of a tagged frame. Both are judged by the
+  // expressions below, which take the 20-bit compare of word 7 in their last
+  // LUT. The first real label is the first even entry not of value 7, so when
+  // entries 0 to 5 hold none it is entry 6.
+  logic       parsed;           // decode result is acted on in this cycle
+  logic       parsed_mpls, parsed_malformed, parsed_expired;
+  logic       parsed_ok;        // network port, MPLS and TTL above 1
+  logic       word6_bottom, word7_bottom, word6_ttl_low;
+  logic       word6_eli, word7_eli, untagged_malformed, tagged_malformed;
+  logic       stack_malformed, stack_expired;
+  logic [2:0] stack_tc, stack_bottom;
+  logic [7:0] all_eli;
+  request_t   request;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) parsed <= 1'b0;
     else        parsed <= decode;
 
+  assign word6_bottom  = in_beat.data[56];
+  assign word7_bottom  = in_beat.data[24];
+  assign word6_ttl_low = in_beat.data[55:49] == 7'd0;
+
+  always_comb begin
+    word6_eli = !scan_held.found && !scan_held.eli_last && high_seven;
+    word7_eli = !scan_held.found && !word6_bottom && !word6_eli && low_seven;
+
+    // Untagged: an ELI in entry 6 is malformed with or without S=1 there, and
+    // an EL there with S=1 is malformed when no real label came before.
+    untagged_malformed = scan_held.found ? scan_held.bad
+                       : word6_eli || (word6_bottom && scan_held.eli_last && !scan_held.real_seen);
+
+    // Tagged: entries 0 to 4 hold a real label unless entry 4 is an ELI.
+    // With S=1 on entry 5 the stack is malformed for an ELI there, or for its
+    // EL when nothing came before. Otherwise it is malformed exactly when
+    // entry 6 is an ELI.
+    if (scan_held.found)          tagged_malformed = scan_held.bad;
+    else if (scan_held.eli_last)  tagged_malformed = word6_bottom ? !scan_held.real_seen : low_seven;
+    else                          tagged_malformed = word6_bottom ? high_seven : low_seven && !high_seven;
+
+    stack_malformed = is_tagged ? tagged_malformed : untagged_malformed;
+    stack_expired   = scan_held.first_found ? scan_held.first_ttl_low
+                    : is_tagged ? low_ttl_low : word6_ttl_low;
+    stack_tc        = scan_held.first_found ? scan_held.first_tc
+                    : is_tagged ? in_beat.data[27:25] : in_beat.data[59:57];
+
+    if (scan_held.found)                stack_bottom = scan_held.bottom;
+    else if (word6_bottom)              stack_bottom = is_tagged ? 3'd5 : 3'd6;
+    else if (is_tagged && word7_bottom) stack_bottom = 3'd6;
+    else                                stack_bottom = 3'd7;
+  end
+
+  assign all_eli = {word7_eli, word6_eli, held_eli, word_eli};
+
+  always_comb begin
+    request.table_id = top_table;
+    request.bottom   = stack_bottom;
+    request.eli      = is_tagged ? all_eli[7:1] : all_eli[6:0];
+    for (int i = 0; i < LABEL_WINDOW; i++) request.labels[i] = label_word[i][31:12];
+  end
+
   // The request and its checks are only read in the cycle after decode, so
   // they load in every cycle. The header fields of the record load on beat 5
   // of every frame, because a frame that skips the decode is never kept.
+  request_t parsed_request;
+
   always_ff @(posedge clk) begin
     parsed_mpls      <= is_tagged ? tagged_mpls : untagged_mpls;
-    parsed_malformed <= stack_malformed[is_tagged];
-    parsed_expired   <= stack_expired[is_tagged];
-    parsed_lookup    <= role == ROLE_NETWORK && (is_tagged ? tagged_mpls : untagged_mpls)
-                     && !stack_malformed[is_tagged] && !stack_expired[is_tagged];
-    parsed_seven     <= entry_seven[is_tagged];
-    parsed_bottom    <= entry_bottom[is_tagged];
-    for (int i = 0; i < LABEL_WINDOW; i++) parsed_labels[i] <= label_word[i][31:12];
+    parsed_malformed <= stack_malformed;
+    parsed_expired   <= stack_expired;
+    parsed_ok        <= role == ROLE_NETWORK && (is_tagged ? tagged_mpls : untagged_mpls) && !stack_expired;
+    parsed_request   <= request;
     if (in_valid && in_frame && !in_beat.sof && index == 3'd5) begin
       vlan     <= is_tagged;
       vid      <= is_tagged ? window[267:256] : 12'd0;
       with_vid <= is_tagged && window[267:256] != 12'd0;
-      tc       <= stack_tc[is_tagged];
+      tc       <= stack_tc;
+      entries  <= stack_bottom + 3'd1;
     end
   end
-
-  // REQUEST SLOTS
-  // Worked out from the registered entry flags in the cycle of the push. The
-  // entries below the bottom are payload and count as real labels here, so a
-  // stack without pairs keeps its window and its bottom as they are.
-  logic [LABEL_WINDOW-1:0] slot_real;
-  logic [LABEL_WINDOW-1:0][2:0] pairs_above;
-  logic [2:0]              pairs, stack_bottom, last_entry;
-  slot_source_t            source;
-
-  always_comb begin
-    logic found, eli, eli_above;
-    found        = 1'b0;
-    eli_above    = 1'b0;
-    pairs        = 3'd0;
-    stack_bottom = 3'd7;
-    for (int i = 0; i < LABEL_WINDOW; i++) begin
-      eli            = parsed_seven[i] && !eli_above && !found;
-      slot_real[i]   = !eli && !eli_above;
-      pairs_above[i] = pairs;
-      if (eli) pairs = pairs + 3'd1;
-      if (parsed_bottom[i] && !found) stack_bottom = 3'(i);
-      found     = found || parsed_bottom[i];
-      eli_above = eli;
-    end
-    last_entry = stack_bottom == 3'd7 ? 3'd6 : stack_bottom;
-
-    for (int p = 0; p < 4; p++) source.slot0[p] = slot_real[2*p]     && pairs_above[2*p]     == 3'(p);
-    for (int p = 0; p < 3; p++) source.slot1[p] = slot_real[1 + 2*p] && pairs_above[1 + 2*p] == 3'(p);
-    for (int p = 0; p < 3; p++) source.slot2[p] = slot_real[2 + 2*p] && pairs_above[2 + 2*p] == 3'(p);
-    for (int p = 0; p < 2; p++) source.slot3[p] = slot_real[3 + 2*p] && pairs_above[3 + 2*p] == 3'(p);
-    for (int p = 0; p < 2; p++) source.slot4[p] = slot_real[4 + 2*p] && pairs_above[4 + 2*p] == 3'(p);
-
-    req_data.table_id = top_table;
-    req_data.bottom   = pairs == 3'd0 ? stack_bottom : last_entry - {pairs[1:0], 1'b0};
-    req_data.source   = source;
-    req_data.labels   = parsed_labels;
-  end
-
-  // The strip counts every entry down to S=1. A forward with no S=1 in the
-  // window can only come from a stack with pairs, which the release drops.
-  always_ff @(posedge clk)
-    if (parsed) begin
-      entries    <= stack_bottom + 3'd1;
-      open_stack <= stack_bottom == 3'd7 && parsed_seven != '0;
-    end
 
   // BUFFER WRITE
   // Room is taken from the pointers of the previous cycle with one beat to
@@ -283,12 +286,18 @@ module ingress_parser
   assign buffer_addr = base[PTR_W-2:0];
   assign buffer_data = in_beat;
 
+  // The bottom after compaction is worked out on the way into the request queue.
+  always_comb begin
+    req_data        = parsed_request;
+    req_data.bottom = compact_bottom(parsed_request.bottom, parsed_request.eli);
+  end
+
   // DROP AND REQUEST
-  // The push starts from one register of its own, so the request queue count
-  // is two levels from the decode registers. The drop and lookup flags are set
+  // The push is one LUT from the decode registers, so the request queue count
+  // is two levels from them. The drop and lookup flags are set
   // in the cycle after decode, which is the earliest end beat, so the record
   // written a cycle after that always has them.
-  assign req_push = parsed && parsed_lookup && !req_full;
+  assign req_push = parsed && parsed_ok && !parsed_malformed && !req_full;
 
   logic   drop_next, lookup_next;
   event_e reason_next;
@@ -326,7 +335,7 @@ module ingress_parser
   // The record is written in the cycle after the end beat, from the final
   // frame state. A frame that ends by byte 48 was never parsed. The MAC marks
   // it a runt, and it is dropped as one even if its status claims otherwise.
-  logic        end_orphan, end_ok, end_parsed;
+  logic        end_orphan, end_ok, end_parsed, end_keep;
   event_e      end_reason;
   logic [10:0] end_length;
 
@@ -342,8 +351,15 @@ module ingress_parser
       end_length <= {cur_beats, 3'd0} + (in_beat.last_bytes == 3'd0 ? 11'd8 : 11'(in_beat.last_bytes));
     end
 
+  // The keep decision is registered with the end beat, which keeps the
+  // rewind of the write pointer one LUT from flops. The record room is known
+  // by then for every frame that can be kept, because a frame of one beat is
+  // never parsed.
+  always_ff @(posedge clk)
+    if (eof) end_keep <= in_beat.status == RX_OK && cur_index > 3'd5 && !drop_next && !cur_orphan;
+
   assign end_orphan = checking ? rec_full : orphan;
-  assign keep       = !end_orphan && end_ok && !drop && end_parsed;
+  assign keep       = end_keep;
 
   always_comb begin
     rec_data.ok     = end_ok;
@@ -355,7 +371,6 @@ module ingress_parser
     rec_data.vid        = vid;
     rec_data.tc         = tc;
     rec_data.entries    = entries;
-    rec_data.open_stack = open_stack;
     rec_data.length = keep ? end_length : 11'd0;
     rec_data.gen    = gen;
   end
@@ -453,39 +468,46 @@ module ingress_parser
       if (sof)           frame_pushed <= req_push;
       else if (req_push) frame_pushed <= 1'b1;
       if (eof)           end_pushed <= frame_pushed || req_push;
-    end
 
-  always_ff @(posedge clk)
-    if (rst_n) begin
       if (rec_push && rec_data.lookup != end_pushed)
         $error("ingress_parser: frame record lookup flag %0b, request pushed %0b", rec_data.lookup, end_pushed);
       if (orphan_push && end_pushed)
         $error("ingress_parser: an orphan frame pushed a request");
       if (parsed && sof)
         $error("ingress_parser: a decode result is acted on at the start of the next frame");
+      if (closing && keep != (!end_orphan && end_ok && !drop && end_parsed))
+        $error("ingress_parser: the registered keep decision differs from the final frame state");
     end
 `endif
 
-  // ENTROPY-LABEL STACK
-  // Malformed: an ELI at the bottom, an ELI in entry 6 with no S=1 in the
-  // window, or only pairs down to the bottom.
-  function automatic logic malformed(input logic [6:0] value_seven, input logic [6:0] bottom);
-    logic eli, eli_above, found, real_seen, result;
-    eli_above = 1'b0;
-    found     = 1'b0;
-    real_seen = 1'b0;
-    result    = 1'b0;
-    for (int i = 0; i < LABEL_WINDOW; i++) begin
-      eli = value_seven[i] && !eli_above;
-      if (!found) begin
-        real_seen = real_seen || (!eli && !eli_above);
-        if (bottom[i])                    result = eli || !real_seen;
-        else if (i == LABEL_WINDOW - 1)   result = eli;
+  // ENTRY SCAN
+  // The entry after an ELI (value 7) is its EL whatever its value, and an
+  // entry of value 7 that is not an EL is an ELI. Only entries down to the
+  // first S=1 are classified. A stack is malformed when its bottom entry is an
+  // ELI or when every entry down to the bottom belongs to a pair.
+  function automatic scan_t scan_entry(input scan_t state, input logic valid, input logic value_seven,
+                                       input logic bottom_bit, input logic ttl_low, input logic [2:0] traffic_class,
+                                       input logic [2:0] position, output logic eli);
+    scan_t next;
+    logic  real_label;
+    next       = state;
+    eli        = valid && !state.found && value_seven && !state.eli_last;
+    real_label = !value_seven && !state.eli_last;
+    if (valid) next.eli_last = eli;
+    if (valid && !state.found) begin
+      if (real_label) next.real_seen = 1'b1;
+      if (real_label && !state.first_found) begin
+        next.first_found   = 1'b1;
+        next.first_ttl_low = ttl_low;
+        next.first_tc      = traffic_class;
       end
-      found     = found || bottom[i];
-      eli_above = eli;
+      if (bottom_bit) begin
+        next.found  = 1'b1;
+        next.bottom = position;
+        next.bad    = eli || !(state.real_seen || real_label);
+      end
     end
-    return result;
+    return next;
   endfunction
 
 endmodule

@@ -14,7 +14,7 @@ module ingress_port
   input  logic              rx_fifo_full,
 
   // lookup requests and decisions
-  output request_t          req_offer,      // popped request, zero when none
+  output offer_t            req_offer,      // popped request, zero when none
   output logic              req_eligible,   // a request waits with a credit and room
   input  logic              req_pop,
   input  logic              req_taken,
@@ -165,10 +165,31 @@ module ingress_port
     end
 
   // A popped request waits here until the arbiter takes it. The register is
-  // zero otherwise, so the arbiter merges all ports with an OR.
+  // zero otherwise, so the arbiter merges all ports with an OR. The slot
+  // sources of the head request are worked out while it waits, from a copy
+  // of its ELI flags, so neither step follows the queue read. A request is
+  // popped two cycles after it reaches the head at the earliest, because the
+  // eligible flag and the grant are registers, and both copies hold it by
+  // then.
+  logic [LABEL_WINDOW-1:0] head_eli;
+  slot_source_t            head_source;
+  offer_t                  head_offer;
+
+  always_ff @(posedge clk) begin
+    head_eli    <= req_head.eli;
+    head_source <= slot_sources(head_eli);
+  end
+
+  always_comb begin
+    head_offer.table_id = req_head.table_id;
+    head_offer.bottom   = req_head.bottom;
+    head_offer.source   = head_source;
+    head_offer.labels   = req_head.labels;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)         req_offer <= '0;
-    else if (req_pop)   req_offer <= req_head;
+    else if (req_pop)   req_offer <= head_offer;
     else if (req_taken) req_offer <= '0;
 
   ingress_fifo #(.WIDTH($bits(frame_record_t)), .DEPTH(RECORDS)) u_records (
@@ -259,5 +280,12 @@ module ingress_port
     .ev_ready      (ev_ready),
     .ev_code       (ev_code)
   );
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk)
+    if (req_pop && head_source != slot_sources(req_head.eli))
+      $error("ingress_port: a request is popped before its slot sources are registered");
+`endif
 
 endmodule

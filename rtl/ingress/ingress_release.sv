@@ -120,8 +120,9 @@ module ingress_release
       if (head.drop) begin
         resolve = 1'b1;
         drop    = 1'b1;
-      end else if (head.lookup && decision.forward && head.open_stack) begin
-        // A terminate on the last real label of an open stack ends no stack
+      end else if (head.lookup && decision.forward && head.entries == 3'd0) begin
+        // A forward with no S=1 in the window comes only from a stack with
+        // pairs, whose last real label is looked up as its bottom.
         resolve = 1'b1;
         drop    = 1'b1;
         reason  = EV_TERM_NOT_BOTTOM;
@@ -161,15 +162,15 @@ module ingress_release
       next_slot.desc.counter_index = decision.counter_index;
       next_slot.impose             = 1'b0;
     end
-    next_slot.count = entry.count;
-    case (entry.count)
-      2'd1:    next_slot.labels = {64'd0, entry.label0, entry.tc, 1'b1, entry.ttl};
-      2'd2:    next_slot.labels = {32'd0, entry.label0, entry.tc, 1'b0, entry.ttl,
-                                         entry.label1, entry.tc, 1'b1, entry.ttl};
-      default: next_slot.labels = {entry.label0, entry.tc, 1'b0, entry.ttl,
-                                  entry.label1, entry.tc, 1'b0, entry.ttl,
-                                  entry.label2, entry.tc, 1'b1, entry.ttl};
-    endcase
+    // The bus overlays only the low 4 x count bytes of the labels, so the
+    // words above them take any value. Leaving them unzeroed keeps a
+    // synchronous reset, and its routes across the slot flops, out of the
+    // outcome register.
+    next_slot.count  = entry.count;
+    next_slot.labels = {entry.label0, entry.tc, 1'b0, entry.ttl,
+                        entry.count == 2'd2 ? entry.label0 : entry.label1, entry.tc, 1'b0, entry.ttl,
+                        entry.count == 2'd1 ? entry.label0 : entry.count == 2'd2 ? entry.label1 : entry.label2,
+                        entry.tc, 1'b1, entry.ttl};
   end
 
   logic   out_forward, out_drop, out_st;
@@ -262,13 +263,15 @@ module ingress_release
   assign word2_view = imposition_entry_t'({36'd0, imp_data, 72'd0});
   assign word3_view = imposition_entry_t'({imp_data, 108'd0});
 
+  logic [11:1] vid_same;
+  assign vid_same = ~(word3_view.vid[11:1] ^ head.vid[11:1]);
+
   always_ff @(posedge clk)
     if (capture[1])
       case (capture_word[1])
         2'd1:    entry_live <= word1_view.valid && word1_view.count != 2'd0;
         2'd2:    vid_low    <= !with_vid || word2_view.vid[0] == head.vid[0];
-        2'd3:    tag_match  <= word3_view.vid_tagged ? with_vid && word3_view.vid[11:1] == head.vid[11:1]
-                                                     : !with_vid;
+        2'd3:    tag_match  <= word3_view.vid_tagged ? with_vid && &vid_same : !with_vid;
         default: ;
       endcase
 

@@ -1096,6 +1096,24 @@ module tb_ingress;
     return make_frame(port, vlan, 12'd100, ethertype, words, length);
   endfunction
 
+  // A directed stack waits in a list until its frame is built.
+  class stack_spec_c;
+    stack_entry_t entries[$];
+    int           length;
+    logic [15:0]  ethertype;
+  endclass
+
+  stack_spec_c specs[$];
+
+  task automatic emit(input int length = 64, input logic [15:0] ethertype = 16'h8847);
+    stack_spec_c spec = new;
+    spec.entries   = stack;
+    spec.length    = length;
+    spec.ethertype = ethertype;
+    stack.delete();
+    specs.push_back(spec);
+  endtask
+
   // Every stack of the directed list, untagged and tagged.
   task automatic entropy_directed(input int p, input bit vlan);
     logic [19:0] l1, l2, l3;
@@ -1104,46 +1122,53 @@ module tb_ingress;
     l3 = 20'h00456;
 
     // pair at the top, in the middle, at the bottom, two and three pairs
-    push_pair(); push_entry(l1, 1, 8'd64, 3'd3);                                   queue_frame(stack_frame(p, vlan));
-    push_entry(l1, 0, 8'd64, 3'd4); push_pair(); push_entry(l2, 1);                queue_frame(stack_frame(p, vlan));
-    push_entry(l1); push_entry(l2); push_pair(20'h00001, 1);                       queue_frame(stack_frame(p, vlan));
-    push_pair(); push_entry(l1, 0, 8'd2, 3'd6); push_pair(); push_entry(l2, 1);   queue_frame(stack_frame(p, vlan, 72));
-    push_pair(); push_pair(); push_pair(); push_entry(l1, 1, 8'd9, 3'd7);         queue_frame(stack_frame(p, vlan, 80));
-    push_pair(20'd7); push_pair(); push_entry(l1, 1);                              queue_frame(stack_frame(p, vlan, 80));
-    push_entry(l1); push_pair(20'd7); push_entry(l2); push_entry(l3, 1);           queue_frame(stack_frame(p, vlan, 70));
+    push_pair(); push_entry(l1, 1, 8'd64, 3'd3);                                   emit();
+    push_entry(l1, 0, 8'd64, 3'd4); push_pair(); push_entry(l2, 1);                emit();
+    push_entry(l1); push_entry(l2); push_pair(20'h00001, 1);                       emit();
+    push_pair(); push_entry(l1, 0, 8'd2, 3'd6); push_pair(); push_entry(l2, 1);   emit(72);
+    push_pair(); push_pair(); push_pair(); push_entry(l1, 1, 8'd9, 3'd7);         emit(80);
+    push_pair(20'd7); push_pair(); push_entry(l1, 1);                              emit(80);
+    push_entry(l1); push_pair(20'd7); push_entry(l2); push_entry(l3, 1);           emit(70);
     push_entry(l1); push_entry(l2); push_entry(l3); push_pair(); push_entry(20'h11111, 1);
-    queue_frame(stack_frame(p, vlan, 90));
+    emit(90);
 
     // malformed: ELI with S=1, ELI in entry 6, only pairs down to S=1
-    push_entry(l1); push_entry(20'd7, 1);                                          queue_frame(stack_frame(p, vlan));
-    push_entry(20'd7, 1, 8'd0);                                                    queue_frame(stack_frame(p, vlan));
-    for (int i = 0; i < 6; i++) push_entry(l2 + 20'(i)); push_pair(20'h00002, 1);  queue_frame(stack_frame(p, vlan, 96));
-    for (int i = 0; i < 6; i++) push_entry(l2 + 20'(i)); push_entry(20'd7, 1);     queue_frame(stack_frame(p, vlan, 96));
-    push_pair(20'h00003, 1);                                                       queue_frame(stack_frame(p, vlan));
-    push_pair(); push_pair(20'h00004, 1, 8'd1);                                    queue_frame(stack_frame(p, vlan));
-    push_pair(); push_pair(); push_pair(); push_entry(20'd7); push_entry(l1, 1);   queue_frame(stack_frame(p, vlan, 96));
+    push_entry(l1); push_entry(20'd7, 1);                                          emit();
+    push_entry(20'd7, 1, 8'd0);                                                    emit();
+    for (int i = 0; i < 6; i++) push_entry(l2 + 20'(i)); push_pair(20'h00002, 1);  emit(96);
+    for (int i = 0; i < 6; i++) push_entry(l2 + 20'(i)); push_entry(20'd7, 1);     emit(96);
+    push_pair(20'h00003, 1);                                                       emit();
+    push_pair(); push_pair(20'h00004, 1, 8'd1);                                    emit();
+    push_pair(); push_pair(); push_pair(); push_entry(20'd7); push_entry(l1, 1);   emit(96);
 
     // an ELI value below the bottom is payload
     push_entry(l1, 0); push_entry(l2, 1); for (int i = 0; i < 5; i++) push_entry(20'd7);
-    queue_frame(stack_frame(p, vlan, 96));
+    emit(96);
 
     // open stacks: terminate, drop result and next on the last real label
     push_entry(l1); push_pair(); for (int i = 0; i < 5; i++) push_entry(l2 + 20'(i));
-    queue_frame(stack_frame(p, vlan, 96));
+    emit(96);
     push_entry({4'd1, 16'h0321}); push_pair(); for (int i = 0; i < 5; i++) push_entry(l2 + 20'(i));
-    queue_frame(stack_frame(p, vlan, 96));
+    emit(96);
     push_pair(); push_entry({4'd3, 16'h0111}); for (int i = 0; i < 5; i++) push_entry(l2 + 20'(i));
-    queue_frame(stack_frame(p, vlan, 96));
+    emit(96);
     for (int i = 0; i < 7; i++) push_entry(i == 0 ? l1 : l2 + 20'(i));            // no pair, no S=1
-    queue_frame(stack_frame(p, vlan, 96));
+    emit(96);
 
     // TTL and TC come from the first real label only
-    push_pair(20'h00005, 0, 8'd0); push_entry(l1, 1, 8'd2, 3'd2);                 queue_frame(stack_frame(p, vlan));
-    push_pair(20'h00006, 0, 8'd200); push_entry(l1, 1, 8'd1);                      queue_frame(stack_frame(p, vlan));
-    push_pair(); push_pair(); push_entry(l1, 1, 8'd0);                             queue_frame(stack_frame(p, vlan));
-    push_entry(l1, 0, 8'd0); push_pair(20'h00007, 1);                              queue_frame(stack_frame(p, vlan));
-    push_pair(20'h00008, 1, 8'd0);                                                 queue_frame(stack_frame(p, vlan));
-    push_pair(); push_entry(l1, 1);                                                queue_frame(stack_frame(p, vlan, 64, 16'h0800));
+    push_pair(20'h00005, 0, 8'd0); push_entry(l1, 1, 8'd2, 3'd2);                 emit();
+    push_pair(20'h00006, 0, 8'd200); push_entry(l1, 1, 8'd1);                      emit();
+    push_pair(); push_pair(); push_entry(l1, 1, 8'd0);                             emit();
+    push_entry(l1, 0, 8'd0); push_pair(20'h00007, 1);                              emit();
+    push_pair(20'h00008, 1, 8'd0);                                                 emit();
+    push_pair(); push_entry(l1, 1);                                                emit(64, 16'h0800);
+
+    // One call site builds every frame, which keeps the simulation model small
+    foreach (specs[i]) begin
+      stack = specs[i].entries;
+      queue_frame(stack_frame(p, vlan, specs[i].length, specs[i].ethertype));
+    end
+    specs.delete();
   endtask
 
   // Random stacks: about a third of the entries are 7, S=1 anywhere or nowhere
@@ -1170,15 +1195,25 @@ module tb_ingress;
     end
   endtask
 
+  int entropy_done;
+
+  task automatic entropy_ports(input int frames, input bit short_frames);
+    int network [4] = '{0, 2, 5, 6};
+    entropy_done = 0;
+    for (int i = 0; i < 4; i++) fork
+      automatic int q = network[i];
+      begin
+        entropy_random(q, frames, short_frames);
+        entropy_done++;
+      end
+    join_none
+    while (entropy_done < 4) @(posedge clk);
+  endtask
+
   task automatic test_entropy();
     for (int vlan = 0; vlan < 2; vlan++) entropy_directed(0, vlan[0]);
     wait_idle();
-    fork
-      entropy_random(0, 150, 0);
-      entropy_random(2, 150, 0);
-      entropy_random(5, 150, 0);
-      entropy_random(6, 150, 0);
-    join
+    entropy_ports(150, 0);
   endtask
 
   // Frames of 53 to 64 bytes on one port with every beat back to back, so the
@@ -1189,14 +1224,9 @@ module tb_ingress;
     lk_ready_percent = 60;
     dec_delay_min = 1;
     dec_delay_max = 60;
-    for (int vlan = 0; vlan < 2; vlan++) entropy_directed(0, vlan[0]);
     for (int i = 0; i < PORTS; i++) stall_head[i] = 1;
-    fork
-      entropy_random(0, 100, 1);
-      entropy_random(2, 100, 1);
-      entropy_random(5, 100, 1);
-      entropy_random(6, 100, 1);
-    join
+    for (int vlan = 0; vlan < 2; vlan++) entropy_directed(0, vlan[0]);
+    entropy_ports(100, 1);
   endtask
 
   initial begin
