@@ -121,8 +121,6 @@ module ingress_release
         resolve = 1'b1;
         drop    = 1'b1;
       end else if (head.lookup && decision.forward && head.entries == 3'd0) begin
-        // A forward with no S=1 in the window comes only from a stack with
-        // pairs, whose last real label is looked up as its bottom.
         resolve = 1'b1;
         drop    = 1'b1;
         reason  = EV_TERM_NOT_BOTTOM;
@@ -162,10 +160,7 @@ module ingress_release
       next_slot.desc.counter_index = decision.counter_index;
       next_slot.impose             = 1'b0;
     end
-    // The bus overlays only the low 4 x count bytes of the labels, so the
-    // words above them take any value. Leaving them unzeroed keeps a
-    // synchronous reset, and its routes across the slot flops, out of the
-    // outcome register.
+    // Only the low 4 x count bytes are overlaid, so the rest is not zeroed, which keeps out a reset
     next_slot.count  = entry.count;
     next_slot.labels = {entry.label0, entry.tc, 1'b0, entry.ttl,
                         entry.count == 2'd2 ? entry.label0 : entry.label1, entry.tc, 1'b0, entry.ttl,
@@ -262,9 +257,7 @@ module ingress_release
   assign word1_view = imposition_entry_t'({72'd0, imp_data, 36'd0});
   assign word2_view = imposition_entry_t'({36'd0, imp_data, 72'd0});
   assign word3_view = imposition_entry_t'({imp_data, 108'd0});
-
-  logic [11:1] vid_same;
-  assign vid_same = ~(word3_view.vid[11:1] ^ head.vid[11:1]);
+  wire [11:1] vid_same = ~(word3_view.vid[11:1] ^ head.vid[11:1]);
 
   always_ff @(posedge clk)
     if (capture[1])
