@@ -126,43 +126,47 @@ egress bus (pick, switch, four read stages, bus register)              64 ns
 egress input registers, descriptor with the first payload beat         48 ns
 header build (head copy, pop, entry read, check, two words, build)     96 ns
 MAC transmit (output registers, preamble and start delimiter)          80 ns
-total                                                                  about 388 ns
+total                                                                  396 ns
 =====================================================================  ===========
 
 For a minimum frame the lookup runs after the frame has ended. Its request is
 decoded about 28 ns before the last bit is received, and it then passes the
-request queue, arbiter and holding register (56 ns), the request crossing
-(32 ns), n iterations, the release buffer and decision crossing (71 ns) and the
-decision register, decision queue and release (48 ns) before the bus stages
-above (280 ns). That is about 459 + 205 n ns in the direct variant and
-459 + 214 n ns in the hashed one, n being the number of labels looked up. An
-entropy-label pair costs no iteration. The EBR output register of the ingress
+request queue, arbiter, offer register and merged request register (64 ns),
+the request crossing (32 ns), n iterations, the release buffer and decision
+crossing (71 ns) and the decision register, decision queue and release
+(48 ns) before the bus stages above (288 ns). That is about 475 + 205 n ns in
+the direct variant and 475 + 214 n ns in the hashed one, n being the number
+of labels looked up. The merged request register is the one stage that the
+entropy-label skip adds (see Entropy labels). An entropy-label pair costs no
+iteration. The EBR output register of the ingress
 buffer and the held descriptor head of the egress port each add one core_clk
-cycle (8 ns). The table gives the count.
+cycle (8 ns). The table gives the count. The sums were restated with the
+entropy-label skip (the stage rows add to 396 ns and the bus stages to
+288 ns), and of the rows only the request path was counted again from the RTL.
 The ``latency_idle`` cases report only their largest latency, that of a
-seven-label frame. In the CI cases of both variants at commit 0301117
+seven-label frame. In the CI cases of both variants at commit 7000bc4
 (``tb/top/run_cases.sh`` on every case but the full-length ones and the
-self-test) it was 1846.4 ns (direct) and 1918.4 ns (hashed), 8 ns more than
-before the decision register.
+self-test) it was 1853.8 ns (direct) and 1928.6 ns (hashed), against 1846.4
+and 1918.4 ns before the merged request register.
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
 =========================  ==============  ==============
-1                          0.68 us         0.69 us
-3                          1.09 us         1.11 us
-7                          1.91 us         1.97 us
-largest measured           1.85 us         1.92 us
+1                          0.70 us         0.71 us
+3                          1.11 us         1.13 us
+7                          1.93 us         1.99 us
+largest measured           1.85 us         1.93 us
 =========================  ==============  ==============
 
 The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
-labels. A seven-label stack on a minimum frame keeps only about 0.08 us, so
-the iteration must not grow. A frame that waits behind traffic is not at idle
-and may take longer.
+labels. A seven-label stack on a minimum frame keeps 11 ns by the count
+(1,989 ns hashed), so neither the iteration nor the request path may grow.
+One more 8 ns stage would still fit the count with 3 ns left, and two would
+not. A frame that waits behind traffic is not at idle and may take longer.
 
-The entropy-label skip (see Entropy labels) is planned without a new register
-stage on this path. Any stage that the parser or the request path gains must
-be entered in the tables above, and the counted seven-label hashed figure must
-stay below 2 us.
+Any stage that the parser or the request path gains must be entered in the
+tables above, and the counted seven-label hashed figure must stay below
+2 us.
 
 Buffer depths
 ~~~~~~~~~~~~~
@@ -508,7 +512,12 @@ entry 6.
 The compaction is done once, in the shared request path after the ingress
 request arbiter, and not in each parser. The real labels of entries 0 to
 bottom (0 to 6 when bottom is 7) keep their order and move to request slots
-0 to n-1, n being their number.
+0 to n-1, n being their number. Each port queues its requests with one ELI
+flag per entry and the bottom after compaction, and registers the source
+entry of every slot from the head of its queue. The arbiter registers the
+merged request, which is one core_clk cycle on the request path (see Idle
+latency), and one AND-OR per slot then moves the labels on the way into the
+lookup request.
 
 ============================================  ==========================================================
 Stack                                         Request
@@ -561,20 +570,31 @@ common RTL there is the same as at 4a319d6, so the figures are those of
 release 1.0. LUT4 equivalents count a CCU2C as two LUT4 and a distributed RAM
 as six. The imposition table is one block RAM and no LUT per port.
 
-============================================  =========  ======  ===
-Cells at 4a319d6                              LUT4 eq    FF      EBR
-============================================  =========  ======  ===
-eight ingress ports less the imposition RAM   12,446     11,608  16
-shared compaction                             0          0       0
-unit, before the skip                         12,446     11,608  16
-unit, limit after the skip                    13,690
-one ``ingress_parser``                        348        476     0
-eight ``ingress_parser``                      2,784      3,808   0
-whole ``u_ingress``                           14,650     13,395  24
-============================================  =========  ======  ===
+The second pair of columns is the same command at 7000bc4, which carries the
+skip.
 
-The figures after the skip are measured with the same command on the commit
-that carries it and entered in a second column.
+============================================  =========  ======  ===  =========  ======  ===
+Cells                                         4a319d6                 7000bc4
+--------------------------------------------  ----------------------  ----------------------
+\                                             LUT4 eq    FF      EBR  LUT4 eq    FF      EBR
+============================================  =========  ======  ===  =========  ======  ===
+eight ingress ports less the imposition RAM   12,446     11,608  16   13,394     11,640  16
+shared compaction (``u_ingress.u_compact``)   0          0       0    180        0       0
+unit                                          12,446     11,608  16   13,574     11,640  16
+unit, limit after the skip                                            13,690
+one ``ingress_parser``                        348        476     0    421        488     0
+eight ``ingress_parser``                      2,784      3,808   0    3,368      3,904   0
+whole ``u_ingress``                           14,650     13,395  24   15,768     13,594  24
+============================================  =========  ======  ===  =========  ======  ===
+
+The unit grows by 1,128 LUT4 equivalents (9.1 %), inside the limit by 116,
+and by 32 flip-flops. The parsers grow by 73 LUT4 equivalents each (21 %),
+for the stack scan, the closed-form checks of the decode beat and the bottom
+after compaction. Each port also gains the slot sources of its queue head
+(about 25 LUT4), a 156-bit request queue (149 before, one more DPR16X4) and a
+40-bit frame record (36 before, two more DPR16X4), while its release loses
+the VID compare of the imposition index. The merged request register sits in
+``u_ingress`` outside the unit.
 
 Ingress buffer and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
