@@ -132,7 +132,8 @@ def draw(args):
     if len(pool) < args.count:
         sys.exit(f"only {len(pool)} {args.kind} candidates left")
     rng = random.Random(args.seed)
-    next_id = max((int(row["id"]) for row in rows), default=0) + 1
+    # Ids of rows that leave are not given again
+    next_id = max((int(row["id"]) for row in read_table()), default=0) + 1
     for file, number, operator, original, mutated in rng.sample(pool, args.count):
         rows.append(dict(id=str(next_id), kind=args.kind, file=file, line=str(number), operator=operator,
                          original=original, mutated=mutated, note=""))
