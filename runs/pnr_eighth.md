@@ -25,3 +25,42 @@ Out of context the new host block meets the one-third margin on seeds 1 to 4
 (`make ooc OOC_UNITS=host_block` at 9ef7400): core_clk 178.54, 170.50,
 167.95 and 195.12 MHz against 166, reg_clk 166.86 to 177.18 MHz against
 66.7.
+
+## First ingress lock, at the first cut of the entropy-label skip
+
+The first version of the skip (1d431f6, merged as 26bf668) compacted the
+request in the cycle it already spent. `make replace-unit UNIT=u_ingress` on
+it bound 34,858 of 34,858 other shell cells, moved none and met every clock
+(core_clk 130.68 MHz, +0.35 ns, on the parser's new bottom-to-request-queue
+path, 7 LUTs). `make full PNR_JOBS=8` from a clean checkout of 26bf668 then
+met every clock in both variants on seeds 1 to 4 with no hold violation:
+
+| core_clk (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| direct | 130.53 | 130.14 | 131.01 | 130.28 |
+| hashed | 131.10 | 130.02 | 131.67 | 131.67 |
+
+lookup_clk 128.77 to 155.79 MHz, reg_clk 155.18 to 161.81 MHz, receive
+clocks 194.97 to 253.87 MHz. The worst core_clk path was in the parser
+(`in_valid` to the buffer write pointer, 5 LUTs, +0.34 ns).
+
+That version missed two targets of the change, so it was not kept:
+
+- The parser unit grew by 12.8 % (14,038 against 12,446 LUT4 equivalents,
+  `make units-hashed` at 26bf668), against less than a tenth.
+- Out of context the ingress block missed 166 MHz on every seed (153.16 to
+  161.37 MHz at 1d431f6), where release 1.0 had missed only seed 4.
+
+The run was stopped once its place-and-route part had finished and the
+second version was ready, so its full-length cases, coverage and netlist
+smoke test did not complete; the parts that did finish had passed
+(crossings and hold on all eight runs, the CI cases under coverage 94 of 94,
+the netlist smoke test of the direct variant).
+
+The second version (7000bc4, with comment-only edits at 2389080) scans the
+stack as its beats arrive, so the decode beat judges only words 6 and 7, and
+compacts after one merged request register, paid for in the latency count
+(1,989 ns counted for seven labels hashed). It meets 166 MHz out of context
+on seeds 1 to 4 (172.56, 176.12, 179.99, 167.87 MHz) and grows the unit by
+9.1 % (13,574 LUT4 equivalents). Its steps are in the ingress notes and
+`runs/ooc_entropy.md`.
