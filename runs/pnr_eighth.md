@@ -51,11 +51,14 @@ That version missed two targets of the change, so it was not kept:
 - Out of context the ingress block missed 166 MHz on every seed (153.16 to
   161.37 MHz at 1d431f6), where release 1.0 had missed only seed 4.
 
-The run was stopped once its place-and-route part had finished and the
-second version was ready, so its full-length cases, coverage and netlist
-smoke test did not complete; the parts that did finish had passed
-(crossings and hold on all eight runs, the CI cases under coverage 94 of 94,
-the netlist smoke test of the direct variant).
+The run was stopped once its place-and-route part and most of its
+simulations had finished and the second version was ready. What finished
+passed: crossings and hold on all eight runs, the full-length cases (14 of
+14, rates 12 of 12, among them `full_line_rate_entropy` at 11.9048 Mpps in
+and 11.9005 / 11.9007 Mpps out with 35.72 / 71.43 M SRAM reads/s, and
+`full_lookup_overload`), line coverage 99.0 % of 2,183 lines, and the netlist
+smoke test of the direct variant. The hashed netlist smoke test, the
+four-state run and the unit testbenches did not run.
 
 The second version (7000bc4, with comment-only edits at 2389080) scans the
 stack as its beats arrive, so the decode beat judges only words 6 and 7, and
