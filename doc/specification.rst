@@ -215,10 +215,15 @@ cycle (8 ns). The table gives the count. The sums were restated with the
 entropy-label skip (the stage rows add to 396 ns and the bus stages to
 288 ns), and of the rows only the request path was counted again from the RTL.
 The ``latency_idle`` cases report only their largest latency, that of a
-seven-label frame. In the CI cases of both variants at commit 7000bc4
-(``tb/top/run_cases.sh`` on every case but the full-length ones and the
-self-test) it was 1853.8 ns (direct) and 1928.6 ns (hashed), against 1846.4
-and 1918.4 ns before the merged request register.
+seven-label frame, and the ``latency_idle_entropy`` cases that of their
+longest stacks with pairs (three pairs over one label, two pairs with three
+labels, one pair under five labels) and of a seven-label stack. In the CI
+cases of both variants at commit 300cfd5 (``tb/top/run_cases.sh`` on every
+case but the full-length ones and the self-test) they were 1857.2 and
+1856.0 ns (direct) and 1929.2 and 1928.0 ns (hashed), against 1846.4 and
+1918.4 ns in release 1.0. The merged request register adds 8 ns, and the
+receive clocks now start when the PHYs leave reset, so their phase against
+core_clk differs as well.
 
 =========================  ==============  ==============
 Labels on a 64-byte frame  Direct          Hashed
