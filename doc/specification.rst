@@ -231,7 +231,7 @@ Labels on a 64-byte frame  Direct          Hashed
 1                          0.70 us         0.71 us
 3                          1.11 us         1.13 us
 7                          1.93 us         1.99 us
-largest measured           1.85 us         1.93 us
+largest measured           1.86 us         1.93 us
 =========================  ==============  ==============
 
 The limit of 2 us holds with about 0.9 us to spare for stacks of up to three
