@@ -709,7 +709,7 @@ where a budget or a report is wrong.
        EL(S=1)] and [ELI, EL, ELI, EL(S=1)], tagged and untagged, and check
        one ENTROPY_MALFORMED each and the exact SRAM read count at the pins
        (``sram_reads``). Model unit tests in ``model/tests/test_entropy.py``.
-       STATUS_PENDING
+       Both pass at 300cfd5 (CI cases, ``tb/top/run_cases.sh``), and failed on the RTL before the skip.
    * - R52
      - A tagged frame [L1, ELI, EL, L2, L3, L4, L5] with no S=1 in the window
        compacts to five labels. With bottom still 7 the walk goes on into
@@ -723,7 +723,7 @@ where a budget or a report is wrong.
        without pairs.
      - Top level: ``entropy_edges_*`` send open stacks with every result
        kind on the last real label and check the reason of release 1.0 and
-       no read past the last real label. Model unit tests. STATUS_PENDING
+       no read past the last real label. Model unit tests. Both pass at 300cfd5 (CI cases, ``tb/top/run_cases.sh``), and failed on the RTL before the skip.
    * - R53
      - Untagged [L1 .. L6, ELI, EL(S=1)] puts the EL at bytes 42 to 45,
        inside the 48 parsed bytes. The stack is eight entries, the 3-bit
@@ -734,7 +734,7 @@ where a budget or a report is wrong.
        an ELI in the last entry of the window is malformed.
      - Top level: ``entropy_edges_*`` send an ELI in entry 6, tagged and
        untagged, each dropped as ENTROPY_MALFORMED, and an ELI value in a
-       payload entry below S=1, which is forwarded. STATUS_PENDING
+       payload entry below S=1, which is forwarded. Both pass at 300cfd5 (CI cases, ``tb/top/run_cases.sh``), and failed on the RTL before the skip.
    * - R54
      - Compacting a seven-entry window in each of eight parsers costs about
        225 LUT4 per port in selects and compares, against the growth limit
@@ -744,8 +744,9 @@ where a budget or a report is wrong.
        ingress request arbiter (``ingress_compact``). Each parser only
        classifies its entries, counts its stack and applies the checks.
      - Synthesis: ``make units-hashed`` before (61b9fee, the RTL of
-       4a319d6) and after, in the specification's "Parser size" table.
-       STATUS_PENDING
+       4a319d6) and after (7000bc4, whose ingress netlist is that of 300cfd5), in
+       the specification's "Parser size" table: the compaction is 180 LUT4
+       equivalents once, and the unit grows by 9.1 %.
    * - R55
      - [L1, ELI, EL, L2(S=1)] with a pair counted as one entry gives a
        strip of 26 bytes against a 30-byte header, and L2 leaves in front of
@@ -759,7 +760,7 @@ where a budget or a report is wrong.
        above, between and below real labels and two pairs in one stack,
        tagged and untagged, with every result kind on the last real label;
        every forwarded frame is compared byte for byte with the model.
-       STATUS_PENDING
+       Both pass at 300cfd5 (CI cases, ``tb/top/run_cases.sh``), and failed on the RTL before the skip.
    * - R56
      - The counted seven-label hashed latency (1.97 us) leaves under 30 ns,
        less than the 80 ns measured, so a stage added for the entropy
@@ -770,7 +771,10 @@ where a budget or a report is wrong.
        specification's counted table, and the count must stay under 2 us.
      - Top level: ``latency_idle_entropy_*`` measure the longest accepted
        stacks with pairs and the seven-label stack; the specification's
-       idle latency table. STATUS_PENDING
+       idle latency table. The skip adds one merged request register (8 ns), so
+       the counted seven-label hashed figure is 1,989 ns; measured at 300cfd5
+       1857.2 and 1856.0 ns (direct) and 1929.2 and 1928.0 ns (hashed), both
+       cases pass.
    * - R57
      - If two stages are added between the header decode and the frame
        record, a minimum frame whose beats 5 to 7 arrive back to back after
@@ -782,7 +786,10 @@ where a budget or a report is wrong.
        of minimum frames with a pair arrive in three consecutive cycles
        (``burst_frames``), followed by frames of the same port with other
        results. A scratch parser with two extra stages failed the case with
-       frames on wrong ports; the case passes on the RTL. STATUS_PENDING
+       frames on wrong ports; the case passes on the RTL at 300cfd5. A
+       simulation check in the parser compares every record's lookup flag
+       with the request pushed for its frame, and fired on a broken copy.
+       Unit: ingress ``entropy_burst`` passes on seeds 1 to 3.
    * - R58
      - Review of the written change: the growth limit of a tenth cannot be
        met if the unit is the eight header decoders alone. The compaction
@@ -794,7 +801,9 @@ where a budget or a report is wrong.
        less their imposition RAM, plus the compaction (12,446 LUT4
        equivalents at 4a319d6, limit 13,690). The header decoders alone are
        reported beside it.
-     - Synthesis, as in R54. STATUS_PENDING
+     - Synthesis, as in R54. The first version of the skip (26bf668) grew
+       the unit by 12.8 % and was replaced; the second grows it by 9.1 %
+       (13,574 LUT4 equivalents against the limit of 13,690).
    * - R59
      - Review of the written change: growth outside the counted cells. The
        skip information must reach the compaction through the request
@@ -814,7 +823,7 @@ where a budget or a report is wrong.
        label at or above the S=1 entry, and says that the entry after an ELI
        is an EL whatever its value.
      - Top level: ``entropy_positions_*`` (a pair at the bottom) and
-       ``entropy_edges_*`` (an EL of value 7). STATUS_PENDING
+       ``entropy_edges_*`` (an EL of value 7), both pass at 300cfd5.
    * - R61
      - Review of the written change: no case read VERSION[15:8], so VERSION
        could stay 1 in release 1.1 unseen.
@@ -827,8 +836,12 @@ where a budget or a report is wrong.
        to 288 against 280, so the counted seven-label hashed figure is about
        1,981 ns rather than 1,973.
      - low
-     - The sums are restated from the rows in the specification, with the
-       number of added stages that still fit. STATUS_PENDING
+     - The sums are restated from the rows in the specification (stage rows
+       396 ns, bus stages 288 ns, request path 64 ns with the merged request
+       register), with the number of added stages that still fit (one).
+     - The specification's idle latency section; ``latency_idle_*`` and
+       ``latency_idle_entropy_*`` measure below the count at 300cfd5. Only
+       the request-path rows were counted again from the RTL.
    * - R63
      - No case loaded the lookup engine past its rate. Seven-label minimum
        frames on all eight ports offer 83.3 M labels/s (166.7 M SRAM
