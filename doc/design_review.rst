@@ -160,7 +160,14 @@ where a budget or a report is wrong.
        after the egress path fixes: 45,364 of 45,364 other shell cells bound,
        none moved, every clock met (core_clk 139.49 MHz); only
        ``u_egress.lock`` changed (1019282), and ``make full`` met every clock
-       on it (run record "Seventh place and route").
+       on it (run record "Seventh place and route"). Release 1.1 ran it twice
+       more with the floorplan files unchanged since 1019282: the host block
+       at 9ef7400 (60,650 of 60,650 other shell cells bound, none moved,
+       core_clk 134.92 MHz, only ``u_host.lock`` changed) and then the
+       ingress block at 300cfd5 (34,858 of 34,858 bound, none moved,
+       core_clk 130.79 MHz, only ``u_ingress.lock`` changed, 2103d08), with
+       ``make full`` from a clean checkout on the new lock (run record
+       "Eighth place and route").
    * - R17
      - 'terminate' on a label above the bottom of the stack had no defined
        result and no defined strip length.
