@@ -67,3 +67,28 @@ compacts after one merged request register, paid for in the latency count
 on seeds 1 to 4 (172.56, 176.12, 179.99, 167.87 MHz) and grows the unit by
 9.1 % (13,574 LUT4 equivalents). Its steps are in the ingress notes and
 `runs/ooc_entropy.md`.
+
+## The ingress block placed again on the lock (R16)
+
+`make replace-unit UNIT=u_ingress` at 300cfd5 (the RTL of 2389080) placed
+the ingress block alone on the lock that holds the new host block, in
+1,081 s:
+
+```
+lock shell: 34858 of 34858 bound
+free unit u_ingress: 24 block RAMs on the sites of its old lock
+locked cells moved: 0
+held cells moved back into their region: 12
+cells left unplaced and bound here: 1
+flops moved from DI to M, away from their LUT: 1
+core_clk 130.79 MHz, lookup_clk 143.45, reg_clk 155.30,
+receive clocks 199.92 to 245.70, hold 0 violations
+```
+
+The worst core_clk path runs from the shared imposition commit word to the
+block RAM data input of port 4 (2 LUTs, 88 % routing, +0.35 ns). Only
+`constraints/shell_lock/u_ingress.lock` changed (2103d08). The regions and
+floorplan settings are those of 1019282: `git diff 1019282 -- flow/pnr.sh
+flow/floorplan.py flow/floorplan_check.py flow/lock_write.py
+constraints/enping.lpf` prints nothing. The placement is
+`placement_replace_ingress_r11.png`.
