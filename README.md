@@ -252,10 +252,11 @@ Timing and implementation
   falling edge; this is not checked against hardware.
 
 Function
-- A minimum frame with seven labels keeps only about 0.08 us of the 2 us idle
-  latency (1918.4 ns measured in the hashed variant, 8 ns more since the
-  decision register of R45), and eight frames per depth are a sample, not a
-  worst case.
+- A minimum frame with seven labels keeps only 11 ns of the 2 us idle latency
+  by the specification's count (1,989 ns hashed, with the merged request
+  register of the entropy-label skip) and about 71 ns as measured (1929.2 ns
+  hashed at 300cfd5), so no stage can be added on that path but one, and
+  eight frames per depth are a sample, not a worst case.
 - Ready of the lookup request and descriptor ports can stay high for the first
   three core_clk edges of a lookup_clk reset (four in hardware when the
   synchronizer misses the assertion); the core half takes those transfers and
@@ -290,8 +291,9 @@ Function
 - A core_clk reset alone requalifies every receive clock (131 us).
 - The register handshake is not reset by core_clk, so an access whose
   acknowledge was not raised is served again after a core_clk reset (commits
-  are idempotent). Configuration and staging registers are not cleared by any
-  reset, the board reset included.
+  are idempotent). RESET# clears the configuration and staging registers
+  through a board reset of their own (R65), while a domain reset alone keeps
+  them.
 - SRAM_READS and SRAM_WAIT_MAX restart at a core_clk reset. RESET_SEEN bit 0
   tells the host that such a reset happened, and bit 1 does the same for a
   lookup_clk reset. The reset cases read both bits, once sampled 50 ns after
@@ -315,6 +317,18 @@ Function
 - Event counter memories have no initial value in the RTL and rely on the
   configuration to start at zero; the four-state run reads an unknown MISO
   word for a counter never written.
+- Entropy labels: the parser unit grows by 9.1 % against the limit of a
+  tenth, 116 LUT4 equivalents inside it, and the parsers alone by 21 %
+  (specification, Parser size). The first version of the skip grew the unit
+  by 12.8 % and missed the out-of-context margin on every seed, and was
+  replaced (`runs/pnr_eighth.md`).
+- Entropy-label cases: `entropy_stall` places its stall from parser-port
+  timings measured at 0 ppm, so a change of MAC latency makes it fail its
+  beat-pattern count rather than miss the pattern silently, and its probe
+  names the parser instance and ports. An ELI value in a payload entry is
+  covered only with S=1 on entry 1, and a direct label beyond its table is
+  not in the entropy cases (it is in `results`). The testbench lists only
+  the first 40 errors of a case.
 - Transmission starts up to five beats after the first beat of a frame is
   queued, because the byte after the strip can decide the EtherType.
 
@@ -354,7 +368,16 @@ Verification
   (specification, Parser and ports; `port_enable`).
 - RESET# clears the host registers but not the table memories or counters;
   the driver rewrites the entries it uses before it enables a port (interface
-  document, After RESET#; `board_reset`). The host block with the board reset
-  has not yet been placed again on the shell lock.
+  document, After RESET#; `board_reset`). Rewriting all 64 descriptors and
+  clearing the unused imposition entries takes about 1 ms or more of SPI
+  time, and `board_reset` rewrites only the entries it used.
+- The crossing FIFO resets one side's pointer in one step and relies on the
+  reader seeing that side's up flag drop in the same cycle; if the two
+  resolve a cycle apart through metastability, one wrong read could pass.
+  This was found by reading the code and has not been simulated.
+- The PHY models restart RXC as soon as their reset is released, where a
+  real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
+  measured from the clock's return. That case does not check the IRQ clock
+  event bit.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.
