@@ -92,3 +92,23 @@ floorplan settings are those of 1019282: `git diff 1019282 -- flow/pnr.sh
 flow/floorplan.py flow/floorplan_check.py flow/lock_write.py
 constraints/enping.lpf` prints nothing. The placement is
 `placement_replace_ingress_r11.png`.
+
+## Planted faults in the new parser lines
+
+`flow/mutants.py draw --changed-since 4a319d6 --within
+rtl/ingress/ingress_parser.sv rtl/ingress/ingress_compact.sv` drew from the
+lines the skip added. The first two rows (8 and 9, drawn at 26bf668) left the
+table when the second version rewrote their lines. Rows 10 and 11 were drawn
+at 5a19938, and `python3 flow/mutants.py run --only 10 11` at 300cfd5 caught
+both, with the unmodified copies passing:
+
+```
+unmodified-rtl: passes every check passed
+unmodified-constraints: passes every check passed
+fault  10 rtl  rtl/ingress/ingress_parser.sv:315 one-to-zero: caught 7 passed, 1 failed
+fault  11 rtl  rtl/ingress/ingress_parser.sv:205 eq-to-ne: caught 26 passed, 1 failed
+```
+
+The run's own closing line reports a failure only because `--only` leaves
+out the constraint row that the three-fault rule needs; the CI stage runs
+every row.
