@@ -1434,41 +1434,42 @@ beside every routed run. The report fails on a missing, cut or unplaced input,
 and on a census that is missing, unreadable or counted for other rectangles
 than the run's.
 
-The figures below come from ``make pnr-direct SEED=1`` and ``make pnr-hashed
-SEED=1`` on the lock of 1019282 (flow of 6c99920), reported again from the
-census at 784bc62 with the same figures. The shell figures are the same in
-both variants.
+The figures below come from seed 1 of ``make full`` at 2103d08, the lock of
+release 1.1 with the ingress and host blocks placed again. The shell figures
+are the same in both variants. The first figures, on the lock of 1019282
+(release 1.0), are kept in the run record "Lookup rectangle sites and a flop
+binding trial".
 
 =========  =====  =====  =============  ===========  =============  ===========
 Site       Total  Shell  Direct engine  Direct free  Hashed engine  Hashed free
 =========  =====  =====  =============  ===========  =============  ===========
-LUT4       4,320  114    2,381          1,825        3,258          948
-Flip-flop  4,320  1,114  1,612          1,594        1,731          1,475
-EBR        11     2      7              2            6              3
+LUT4       4,320  110    2,395          1,815        3,252          958
+Flip-flop  4,320  845    1,622          1,853        1,740          1,735
+EBR        11     2      8              1            8              1
 =========  =====  =====  =============  ===========  =============  ===========
 
-- The shell's LUT4 sites hold carry cells only (94 of ``u_ingress`` and 20 of
-  ``u_egress``). Its flip-flops are 951 of ``u_ingress``, 68 of ``u_host``,
-  64 of ``u_sram``, 28 of ``u_egress`` and 3 of the top level. Its two EBR are
-  the imposition tables of ingress ports 4 and 5.
-- The engine's LUT4 sites include its carry cells (176 direct, 174 hashed)
+- The shell's LUT4 sites hold carry cells only (90 of ``u_ingress`` and 20 of
+  ``u_egress``). Its flip-flops are 722 of ``u_ingress``, 64 of ``u_sram``,
+  28 of ``u_host``, 28 of ``u_egress`` and 3 of the top level. Its two EBR are
+  ingress imposition tables.
+- The engine's LUT4 sites include its carry cells (190 direct, 168 hashed)
   and its distributed RAM (498 and 678 sites), which counts the two
   placeholder cells in the slice of every write port.
-- The engine does not stay inside the rectangle. Its flip-flops, carry cells,
-  distributed RAM and block RAMs follow its logic, and the pair rule puts a
-  few of its LUTs beside shell flip-flops. Outside the rectangle the direct
-  engine has 82 LUT4, 161 flip-flops and 1 EBR, the hashed engine 132 LUT4,
-  258 flip-flops and 2 EBR.
-- Of the free flip-flop sites, 238 share a slice with a shell flip-flop. Only
-  a flop with the same clock, set or reset and clock enable can take them.
+- The engine does not stay inside the rectangle. Its flip-flops, carry cells
+  and distributed RAM follow its logic, and the pair rule puts a few of its
+  LUTs beside shell flip-flops. Outside the rectangle the direct engine has
+  68 LUT4 and 151 flip-flops, the hashed engine 138 LUT4 and 249 flip-flops;
+  all eight block RAMs of each engine are inside.
+- Of the free flip-flop sites, 157 (direct) and 156 (hashed) share a slice
+  with a shell flip-flop. Only a flop with the same clock, set or reset and
+  clock enable can take them.
 
 The rectangle was sized with 30 % spare over the hashed engine. On this lock
-the 948 free LUT4 sites are 29 % of the 3,258 that the hashed engine takes in
-the rectangle, or 22 % of the rectangle. The shell's carry cells take 114
-sites, and 132 of the engine's LUT4 lie outside. The flip-flop spare is
-larger (1,475 sites, 85 % of the engine's flops in the rectangle), although
-the shell holds 1,114 of those sites (26 %). Three EBR sites are free, while
-the hashed engine places two of its eight EBR outside the rectangle.
+the 958 free LUT4 sites are 29 % of the 3,252 that the hashed engine takes in
+the rectangle, or 22 % of the rectangle, and 138 of the engine's LUT4 lie
+outside. The flip-flop spare is larger (1,735 sites), and the shell holds 845
+flip-flop sites there (20 %), fewer than the 1,114 of release 1.0 because the
+ingress and host blocks were placed again. One EBR site is left free.
 
 We also tried holding the shell's flip-flops to their regions by binding them
 after placement, before the lock is written, instead of by the placer (run record
