@@ -174,10 +174,11 @@ Timing and implementation
   further.
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer did not finish legalising when flip-flops
-  were held too, so 1,114 shell flip-flops, 114 shell carry cells and two
-  shell EBR sit inside the lookup rectangle of the committed lock. Both
-  lookup engines fit beside them, and the hashed engine leaves 948 of the
-  rectangle's 4,320 LUT4 sites free (`flow/region_report.py`, specification
+  were held too, so 845 shell flip-flops, 110 shell carry cells and two
+  shell EBR sit inside the lookup rectangle of the release 1.1 lock. Both
+  lookup engines fit beside them, and the hashed engine leaves 958 of the
+  rectangle's 4,320 LUT4 sites free, 22 % against the 30 % it was sized
+  with, and one of its 11 EBR sites (`flow/region_report.py`, specification
   section "Lookup rectangle occupancy"). Binding the shell flops into their
   regions after placement freed about 1,050 flip-flop sites but cost both
   variants core_clk slack (`runs/region_flops.md`), so it is not used. The
