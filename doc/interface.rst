@@ -153,15 +153,15 @@ the FPGA pads, which the routed design must show.
 =====================================  ==============  ==========================
 Turnaround figure                      Bound           Routed
 =====================================  ==============  ==========================
-t_oe, largest DQ bit                   below 7.5 ns    5.74 ns to the buffer's T
-                                                       input, 2.76 ns smallest
+t_oe, largest DQ bit                   below 7.5 ns    5.55 ns to the buffer's T
+                                                       input, 2.58 ns smallest
 =====================================  ==============  ==========================
 
 The routed figure runs from the ``dq_drive`` flop to the T input of each DQ
-buffer (the same eight runs, largest 5.74 ns in direct seed 1; 5.41 ns in
-the sixth runs and 5.56 ns in the fifth). The buffer's
-own enable-to-pad delay is not in nextpnr's model and is assumed to fit in
-the remaining 1.76 ns.
+buffer (the eight runs of ``make full`` at 2103d08, largest 5.55 ns in
+hashed seed 4; 5.74 ns at 1019282, 5.41 ns in the sixth runs and 5.56 ns in
+the fifth). The buffer's own enable-to-pad delay is not in nextpnr's model
+and is assumed to fit in the remaining 1.95 ns.
 
 The cost is one SRAM cycle more per host write, three in all. At the SPI
 maximum of 156 K words/s that is 0.47 M cycles/s, against 71.4 M reads/s of
@@ -181,10 +181,11 @@ and must be confirmed against the PHY, host and FPGA datasheets. The routed
 figures below cover three routed runs, the hashed variant on seed 1 and the
 direct variant on seeds 1 and 2 (run record "Crossings and I/O routes"), made
 before the shell lock. The SRAM figures above and the MISO and MDIO figures of
-the run record "Seventh place and route" come from the eight locked runs at
-1019282, where the MISO enable route is 2.68 to 3.12 ns and the MDIO enable
-routes 7.35 to 9.99 ns. The other pin figures were not read again from the
-locked runs.
+the run record "Eighth place and route" come from the eight locked runs of
+``make full`` at 2103d08, where the SRAM DQ input route is 0.05 ns, the MISO
+enable route 3.39 to 3.92 ns and the MDIO enable routes 7.79 to 9.23 ns
+(2.68 to 3.12 and 7.35 to 9.99 ns at 1019282). The other pin figures were not
+read again from the locked runs.
 
 RGMII receive budget
 ~~~~~~~~~~~~~~~~~~~~
