@@ -71,79 +71,119 @@ netlist smoke test and four-state run, in 47 min 23 s on 15 cores.
 
 This table is kept as it is when later work lands.
 
+### Release 1.1
+
+Release 1.1 adds the entropy-label skip and closes the gaps found by reading
+release 1.0 against the requirements. Its RTL is that of 300cfd5 and its
+shell lock that of 2103d08, with the regions and floorplan settings of
+release 1.0 unchanged (their files' diff against 1019282 is empty) and only
+the ingress and host blocks placed again (`make replace-unit`). The images
+report VERSION[15:8] = 2. The figures are those of `make full PNR_JOBS=8`
+from a clean checkout of 2103d08 with an empty build folder
+(`runs/pnr_eighth.md`).
+
+| Figure | Release 1.0 direct | Release 1.1 direct | Release 1.0 hashed | Release 1.1 hashed |
+|---|---|---|---|---|
+| core_clk, seeds 1 to 4 (MHz, target 125) | 134.26, 143.68, 133.78, 144.70 | 131.58, 130.17, 132.07, 132.08 | 141.06, 141.20, 133.14, 138.58 | 130.77, 130.72, 130.19, 128.06 |
+| lookup_clk, seeds 1 to 4 (MHz, target 93.75) | 130.96 to 148.41 (both) | 144.57 to 153.16 | | 137.21 to 142.11 |
+| reg_clk (MHz, target 50) | 145.62 to 154.51 (both) | 158.10 to 163.35 | | 147.91 to 162.79 |
+| rgmii_rxc (MHz, target 125) | 194.97 to 247.95 (both) | 195.01 to 247.16 | | 195.62 to 245.22 |
+| hold violations | 0 | 0 | 0 | 0 |
+| shell cells bound from the lock, none moved | 63,991 | 65,178 | 63,991 | 65,178 |
+| LUT4 equivalents, flip-flops, EBR | 35,487, 29,601, 120 | 36,498, 29,773, 120 | 36,406, 29,817, 120 | 37,417, 29,989, 120 |
+| idle latency, seven labels, minimum frame (measured) | 1846.4 ns | 1857.2 ns | 1918.4 ns | 1929.2 ns |
+| idle latency, seven labels, counted | 1.92 us | 1.93 us | 1.98 us | 1.99 us |
+| three labels at line rate, in / out | 11.9048 / 11.9005 Mpps | 11.9048 / 11.9006 Mpps | 11.9048 / 11.9007 Mpps, 71.43 M reads/s | 11.9048 / 11.9007 Mpps, 71.43 M reads/s |
+| three labels and a pair at line rate, in / out | | 11.9048 / 11.9007 Mpps | | 11.9048 / 11.9007 Mpps, 71.43 M reads/s |
+| long-frame bus use | 98.93 % | 98.93 % | 98.93 % | 98.93 % |
+| line coverage, both variants merged | 99.0 % of 2,047 lines | 99.0 % of 2,198 lines | | |
+
+Release 1.0 counted its seven-label latency as 1.91 and 1.97 us from sums
+that did not add up; the release 1.1 count restates them (specification,
+Idle latency), and the merged request register of the skip adds 8 ns.
+
 ## Status
 
 Figures come from these runs, each named again where it is used:
 
-- CI: `.ci/run` on a fresh clone of commit 1019282 with an empty HOME
-  (`runs/ci.md`).
-- Full-size: `make full` at 1019282 in one pass: both variants on seeds 1 to
-  4, their hold, crossing and path checks and bitstreams, the full-length
-  cases, coverage, the netlist smoke test and the four-state run
-  (`runs/pnr_seventh.md`). The RTL is that of 4a319d6 and the shell lock that
-  of 1019282; later commits change records and docs only.
+- Full-size: `make full PNR_JOBS=8` from a clean checkout of 2103d08 with an
+  empty build folder: both variants on seeds 1 to 4, their hold, crossing,
+  path and lookup-region checks and bitstreams, the full-length cases,
+  coverage, the netlist smoke test, the four-state run and the unit
+  testbenches (`runs/pnr_eighth.md`). The RTL is that of 300cfd5; the
+  commits after it change the lock, records and documents only.
+- CI: `.ci/run` on a fresh clone (`runs/ci.md`).
 - Shell: placed once at 99e55f1; the host block placed again at 723606b and
-  the egress block twice, with the locks committed at a7a3854 and 1019282
-  (`make replace-unit`, design review R16).
-- Synthesis: `make synth` within `make full` at 1019282, and `make
-  shell-names` at 1019282.
-- Out of context: `make ooc` at fa50e2b (every unit but the egress block has
-  the same sources at 4a319d6) and `flow/ooc/run.sh egress_block` on seeds 1
-  to 6 at 4a319d6.
+  9ef7400, the egress block at a7a3854 and 1019282, and the ingress block at
+  2103d08 (`make replace-unit`, design review R16).
+- Synthesis: `make synth` within `make full` at 2103d08; `make lookup-same`
+  shows both lookup netlists the same as at 4a319d6, cell by cell; `make
+  units-hashed` at 7000bc4 for the parser unit.
+- Out of context: `make ooc` on seeds 1 to 4 at 61b9fee for the units that
+  release 1.1 does not change (`runs/ooc_seeds.md`), at 9ef7400 for the host
+  block and at 7000bc4 for the ingress block (`runs/ooc_entropy.md`).
 
 ### Met
 
 - Both variants lint clean (Verilator `-Wall`), synthesize one unit at a time
-  (hashed 36,406 LUT4 equivalents, 29,817 flip-flops, 120 of 208 EBR; direct
-  35,487, 29,601, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
-  Every shell unit has the same cell names in both variants
-  (`make shell-names` at 1019282).
+  (hashed 37,417 LUT4 equivalents, 29,989 flip-flops, 120 of 208 EBR; direct
+  36,498, 29,773, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
+  The lookup netlist of each variant is the same as in release 1.0 (`make
+  lookup-same`).
 - Every clock meets its target in both variants on all four seeds, placed and
   routed on one locked shell placement, with no hold violation in nextpnr's
-  model: core_clk 133.78 to 144.70 MHz (direct) and 133.14 to 141.20 MHz
-  (hashed) against 125 MHz, lookup_clk 130.96 to 148.41 MHz against 93.75,
-  reg_clk 145.62 to 154.51 MHz against 50, and every rgmii_rxc 194.97 to
-  247.95 MHz against 125 (`make full` at 1019282, `runs/pnr_seventh.md`).
-  Every run bound all 63,991 shell cells from `constraints/shell_lock` and
-  moved none, and a bitstream was packed from each run.
-- The shell was placed once (`make shell`), and two shell units were placed
-  again alone on the lock after fixes, each with every other shell cell kept
-  on its site: the host block (`make replace-unit UNIT=u_host`,
-  `runs/pnr_fifth.md`) and the egress block, twice (`make replace-unit
-  UNIT=u_egress`, 45,364 of 45,364 other cells bound each time,
-  `runs/pnr_sixth.md`, `runs/pnr_seventh.md`). Both variants met timing on
-  each new lock (design review R16).
-- Every unit meets its one-third margin out of context: mac_port, lookup_top,
-  ingress_block, sram_ctrl and host_block on seed 1 (`make ooc` at fa50e2b),
-  and egress_block on each of seeds 1 to 6 (175.53 to 185.43 MHz against
-  166, at 4a319d6).
+  model: core_clk 130.17 to 132.08 MHz (direct) and 128.06 to 130.77 MHz
+  (hashed) against 125 MHz, lookup_clk 137.21 to 153.16 MHz against 93.75,
+  reg_clk 147.91 to 163.35 MHz against 50, and every rgmii_rxc 195.01 to
+  247.16 MHz against 125 (`make full` at 2103d08). Every run bound all 65,178
+  shell cells from `constraints/shell_lock` and moved none, and a bitstream
+  was packed from each run.
+- The entropy-label skip is a shell fix placed alone on the lock: the host
+  block (60,650 of 60,650 other shell cells bound, none moved) and then the
+  ingress block (34,858 of 34,858), each rewriting only its own lock file,
+  with the floorplan files unchanged (design review R16).
+- Every unit meets its one-third margin out of context on seeds 1 to 4:
+  mac_port, lookup_top (both variants), egress_block and sram_ctrl at
+  61b9fee, host_block at 9ef7400 (167.95 to 195.12 MHz core_clk) and
+  ingress_block at 7000bc4 (167.87 to 179.99 MHz against 166).
+- The parser unit (the eight ingress ports less their imposition RAM, with
+  the shared compaction) grows by 9.1 % with the skip, against less than a
+  tenth (specification, Parser size).
 - Every path between clocks in the eight locked runs is synchronized or held
-  and within the specification's bound (`flow/crossings.py`, lists of seed 1
-  in `runs/crossings_locked_*_s1.tsv`).
-- SRAM capture on the routed design: 0.35 ns hold and 3.65 ns setup margin
-  with nextpnr's zero clock skew, and the DQ output enable reaches its buffers
-  within 5.74 ns against the 7.5 ns turnaround bound (interface document,
-  all eight runs at 1019282).
+  and within the specification's bound, and every multi-bit code through
+  `sync_bits` is checked in simulation to step by one bit (`gray_check`).
+- SRAM capture on the routed design: DQ input route 0.05 ns, and the DQ output
+  enable reaches its buffers within 5.55 ns against the 7.5 ns turnaround
+  bound (interface document, all eight runs at 2103d08).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model: 37 of 37 direct and 39 of 39 hashed runs (CI at 1019282).
-- Idle latency, last FCS bit in to first destination-address bit out, minimum
-  frames with seven labels: 1846.4 ns (direct) and 1918.4 ns (hashed), against
-  2 us (`latency_idle_*` in CI at 1019282, unchanged by the egress changes).
-- Full-length runs (`make full` at 1019282): all eight ports at line rate in
-  both directions with minimum frames and three-label stacks, 11.90 Mpps in
-  and out with no loss, 71.43 M SRAM reads/s in the hashed variant, the
-  labeled side at line rate behind imposition, the long-frame bus worst case
-  at 98.93 % bus use, `full_max_length` and `full_rx_clock_ppm`.
+  bit-exact model, 46 direct and 48 hashed runs at 300cfd5, among them the
+  entropy-label cases (pairs in every position, tagged and untagged, every
+  result kind, malformed stacks, open stacks, the SRAM read count at the
+  pins, the stall pattern of the review's second hazard), port enable, board
+  reset, PHY reset, RESET_SEEN reads and the descriptor commit swept against a
+  core_clk reset.
+- Idle latency, minimum frames with seven labels: 1857.2 ns (direct) and
+  1929.2 ns (hashed) measured, 1.93 and 1.99 us counted, against 2 us; the
+  longest stacks with pairs measure at most 1856.0 and 1928.0 ns.
+- Full-length runs (`make full` at 2103d08): all eight ports at line rate in
+  both directions with minimum frames and three-label stacks, and with three
+  labels and one entropy-label pair, 11.90 Mpps in and out with no loss,
+  71.43 M SRAM reads/s in the hashed variant, the labeled side at line rate
+  behind imposition, the long-frame bus worst case at 98.93 % bus use,
+  `full_max_length`, `full_rx_clock_ppm`, and the lookup overload
+  (seven-label stacks for 1 ms, 11.72 Mpps forwarded direct and 8.93 Mpps
+  hashed, every other frame dropped and counted once, order kept, all
+  contexts free at the end, line rate again 8.71 and 13.65 us after it).
 - Line coverage of the RTL by the CI cases, both variants merged: 99.0 % of
-  2,047 procedural lines (`make coverage` within `make full` at 1019282).
-- Netlist smoke test: `smoke_short` passes on the synthesized netlist of both
-  variants with the ECP5 cell models (`make netlist-smoke` within `make full`
-  at 1019282).
-- Four-state run: no unknown control output after reset in either variant
-  (`make fourstate`, in CI and in `make full`).
-- The planted faults are caught: four RTL faults and one constraint fault
-  (`tests/mutants.tsv`; rows 2 and 3 left the table when their lines changed,
-  and rows 6 and 7 were drawn).
+  2,198 procedural lines (`make coverage` within `make full` at 2103d08).
+  The new parser and compaction lines are covered; the parser lines left are
+  the request-queue-full and buffer-full drops, which only full-length cases
+  reach.
+- Netlist smoke test on both synthesized netlists, four-state run in both
+  variants, and every unit testbench on seeds 1 to 3 (`make unit-tests`),
+  in CI and in `make full`.
+- The planted faults are caught: six RTL faults and one constraint fault
+  (`tests/mutants.tsv`); rows 10 and 11 were drawn from the new parser lines.
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
@@ -156,7 +196,8 @@ Figures come from these runs, each named again where it is used:
 
 No target of the requirements is open in the runs named above. The known
 issues below list the limits of those results, chiefly nextpnr's timing model
-and the pin budgets that rest on assumed board and datasheet figures.
+and the pin budgets that rest on assumed board and datasheet figures, and
+the planted faults of the pipeline model that it does not catch.
 
 ## Known issues
 
