@@ -207,12 +207,13 @@ listed until it is fixed.
 Timing and implementation
 - The figures of the Status section are nextpnr-ecp5 0.11.1's slow model of
   the LFE5U-85F-8 with no on-chip variation and zero clock network delay. The
-  worst core_clk slack on the lock is +0.49 ns (hashed seed 3, 1019282), on a
-  path inside the host block (`chosen_mac_high` from the decoded register
-  address, five LUTs and 83 % routing), which leads in seven of the eight
-  runs. Out of context the whole unit meets 181.72 MHz (5.50 ns); the
-  full-design path is longer mainly in routing, which was not analysed
-  further.
+  worst core_clk slack on the lock is +0.19 ns (hashed seed 4, 2103d08), and
+  core_clk has 128.06 to 132.08 MHz against 125, down from 133.14 to 144.70
+  in release 1.0. The worst path leads in seven of the eight runs: the shared
+  imposition commit word of the ingress block to the data input of port 4's
+  imposition block RAM (2 LUTs, 88 % routing), a block RAM that the shell
+  placement put in the lookup rectangle, away from the shared commit stage.
+  The eighth run's worst path is the SRAM write ready into the host block.
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer did not finish legalising when flip-flops
   were held too, so 845 shell flip-flops, 110 shell carry cells and two
@@ -257,21 +258,23 @@ Timing and implementation
   run or on the netlist, and the host's SRAM done count, which has a
   synchronizer of its own, has no such check. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
-- The DQ output-enable figure (5.74 ns) ends at the buffer's T input; the
-  buffer's enable-to-pad delay is not modelled and is assumed below 1.76 ns.
+- The DQ output-enable figure (5.55 ns) ends at the buffer's T input; the
+  buffer's enable-to-pad delay is not modelled and is assumed below 1.95 ns.
   The RGMII pin figures of the interface document were not read again from
   the locked runs.
 - The path report compares only its worst path with nextpnr's, models no
   clock skew and counts the units where a path starts and ends, not those it
   crosses.
-- Out of context, the units other than the egress block were run on seed 1
-  only. ingress_block meets the one-third margin by 0.02 ns (166.47 MHz).
-  mac_port (220.31 MHz core_clk), lookup_top (190.15 and 196.54 MHz
-  core_clk, 145.12 and 145.01 MHz lookup_clk), sram_ctrl (226.40 MHz) and
-  host_block (181.72 MHz) meet it (`make ooc` at fa50e2b). The egress block
-  meets it on seeds 1 to 6 at 4a319d6 (175.53 to 185.43 MHz), with the heap
-  placer, because alone the static placer does not legalise its block RAMs;
-  every other unit uses the static placer.
+- Out of context every unit meets its margin on seeds 1 to 4, some with
+  little to spare: the ingress block 167.87 MHz on seed 4 (0.07 ns, on an
+  orphan-queue count path of release 1.0) and the host block 167.95 MHz on
+  seed 3 (`runs/ooc_seeds.md`, `runs/ooc_entropy.md`). The ingress figures
+  are those of 7000bc4, whose ingress netlist differs from 300cfd5 only in
+  source-line attributes; they were not run again at 300cfd5. The egress
+  block uses the heap placer, because alone the static placer does not
+  legalise its block RAMs; every other unit uses the static placer.
+  Out of context the MAC-to-parser and request-to-lookup paths are not
+  timed; only the full design times them.
 - The egress block's shortened paths rest on invariants of its own pipeline:
   the output beat is built a cycle before it is sent, and the forward and
   held-value matches and the write and waiting flags are registered ahead
