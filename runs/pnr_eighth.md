@@ -112,3 +112,54 @@ fault  11 rtl  rtl/ingress/ingress_parser.sv:205 eq-to-ne: caught 26 passed, 1 f
 The run's own closing line reports a failure only because `--only` leaves
 out the constraint row that the three-fault rule needs; the CI stage runs
 every row.
+
+## Both variants on the new lock: `make full` at 2103d08
+
+`make full PNR_JOBS=8` ran from a clean checkout of 2103d08 with an empty
+build folder, beside a CI run for its first 37 minutes. Every clock met its
+target on all eight runs with no hold violation, every run bound 65,178 of
+65,178 shell cells and moved none, and the crossing check, path report,
+region report and `ecppack` passed on all eight.
+
+| core_clk (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| direct, release 1.0 (1019282) | 134.26 | 143.68 | 133.78 | 144.70 |
+| direct, release 1.1 (2103d08) | 131.58 | 130.17 | 132.07 | 132.08 |
+| hashed, release 1.0 (1019282) | 141.06 | 141.20 | 133.14 | 138.58 |
+| hashed, release 1.1 (2103d08) | 130.77 | 130.72 | 130.19 | 128.06 |
+
+lookup_clk 137.21 to 153.16 MHz, reg_clk 147.91 to 163.35 MHz, receive
+clocks 195.01 to 247.16 MHz. The worst core_clk path of seven runs is the
+shared imposition commit word to the block RAM of port 4's imposition table
+(2 LUTs, 88 % routing, +0.19 ns on hashed seed 4); the shell placement has
+that block RAM in the lookup rectangle. Direct seed 2 ends at the host block
+(SRAM write ready, +0.32 ns). core_clk lost 2 to 12 MHz against release 1.0,
+mostly to those routes.
+
+```
+pnr_hashed_s4: failing endpoints 0, worst slack 0.191 ns
+  0.191  2 LUTs  88 %  u_ingress.commit_word -> u_ingress.g_port[4].u_port.u_imposition.g_slice[0].ram/DIA12
+```
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| hashed LUT4 eq, FF, EBR | 36,406, 29,817, 120 | 37,417, 29,989, 120 |
+| direct LUT4 eq, FF, EBR | 35,487, 29,601, 120 | 36,498, 29,773, 120 |
+| parser unit (LUT4 eq) | 12,446 | 13,574 (+9.1 %, at 7000bc4) |
+| idle latency, seven labels, direct / hashed | 1846.4 / 1918.4 ns | 1857.2 / 1929.2 ns (CI cases at 300cfd5) |
+| line rate, three labels, hashed in / out | 11.9048 / 11.9007 Mpps | 11.9048 / 11.9007 Mpps |
+| line rate, three labels and a pair, hashed in / out | | 11.9048 / 11.9007 Mpps, 71.43 M reads/s |
+| lookup overload forwarded, direct / hashed | | 11.7178 / 8.9289 Mpps |
+| coverage | 99.0 % of 2,047 lines | 99.0 % of 2,198 lines |
+| lookup rectangle LUT4 free, hashed | 948 of 4,320 | 958 of 4,320 |
+| DQ output enable, largest | 5.74 ns | 5.55 ns |
+
+The simulations of the same run: full-length cases 14 of 14 pass in both
+variants and 12 of 12 rate runs meet their targets; coverage 99.0 % of 2,198
+procedural lines, whose uncovered parser lines are the request-queue-full
+and buffer-full drops that only full-length cases reach; the netlist smoke
+test and the four-state run pass in both variants.
+
+Not run here: `make model` (last at 793570a), `make ooc` for the units that
+release 1.1 does not change (at 61b9fee, `runs/ooc_seeds.md`), and the
+unlocked runs.
