@@ -133,8 +133,8 @@ clocks 195.01 to 247.16 MHz. The worst core_clk path of seven runs is the
 shared imposition commit word to the block RAM of port 4's imposition table
 (2 LUTs, 88 % routing, +0.19 ns on hashed seed 4); the shell placement has
 that block RAM in the lookup rectangle. Direct seed 2 ends at the host block
-(SRAM write ready, +0.32 ns). core_clk lost 2 to 12 MHz against release 1.0,
-mostly to those routes.
+(SRAM write ready, +0.32 ns). core_clk is 2 to 12 MHz lower than in release 1.0. The cause was not
+analysed beyond the worst paths, which are long routes.
 
 ```
 pnr_hashed_s4: failing endpoints 0, worst slack 0.191 ns
