@@ -904,8 +904,8 @@ where a budget or a report is wrong.
        driver sequence after RESET#, with every port enabled last. Host
        block synthesis (``make unit-host_block``): 1,243 LUT4, 1,948
        flip-flops and 55 carry cells at 61b9fee, 1,264, 1,954 and 55 with
-       the board reset. The block has not yet been placed again on the
-       shell lock.
+       the board reset. The block was placed again alone on the lock at
+       9ef7400 (R16), and ``make full`` at 2103d08 met every clock on it.
      - Unit: the host testbench loads every register, shows that core,
        lookup and reg resets keep them and that board resets of 100 ns and
        5 ns clear them, and that a descriptor commit and an SRAM word held
