@@ -145,7 +145,8 @@ Figures come from these runs, each named again where it is used:
 - Every unit meets its one-third margin out of context on seeds 1 to 4:
   mac_port, lookup_top (both variants), egress_block and sram_ctrl at
   61b9fee, host_block at 9ef7400 (167.95 to 195.12 MHz core_clk) and
-  ingress_block at 7000bc4 (167.87 to 179.99 MHz against 166).
+  ingress_block at 7000bc4 and again at e12e101 (167.87 to 179.99 MHz
+  against 166).
 - The parser unit (the eight ingress ports less their imposition RAM, with
   the shared compaction) grows by 9.1 % with the skip, against less than a
   tenth (specification, Parser size).
@@ -269,8 +270,8 @@ Timing and implementation
   little to spare: the ingress block 167.87 MHz on seed 4 (0.07 ns, on an
   orphan-queue count path of release 1.0) and the host block 167.95 MHz on
   seed 3 (`runs/ooc_seeds.md`, `runs/ooc_entropy.md`). The ingress figures
-  are those of 7000bc4, whose ingress netlist differs from 300cfd5 only in
-  source-line attributes; they were not run again at 300cfd5. The egress
+  of 7000bc4 were repeated to the last digit by `make ooc` at e12e101, whose
+  RTL is that of 300cfd5. The egress
   block uses the heap placer, because alone the static placer does not
   legalise its block RAMs; every other unit uses the static placer.
   Out of context the MAC-to-parser and request-to-lookup paths are not

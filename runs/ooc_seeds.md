@@ -37,3 +37,13 @@ shared statistics load enable. Alone, nothing holds a port together, so a
 release path can span a quarter of the die; in the full design each port sits
 in its region beside its MAC. The ingress block is changed in release 1.1 and
 timed again there.
+
+## Release 1.1
+
+The host block with the board reset (`make ooc OOC_UNITS=host_block` at
+9ef7400): core_clk 178.54, 170.50, 167.95 and 195.12 MHz on seeds 1 to 4,
+reg_clk 166.86 to 177.18 MHz. The ingress block with the entropy-label skip
+(`make ooc OOC_UNITS=ingress_block` at e12e101, the RTL of 300cfd5): 172.56,
+176.12, 179.99 and 167.87 MHz, the same as at 7000bc4
+(`runs/ooc_entropy.md`). Every run meets the margin with no hold violation;
+the other units did not change.
