@@ -158,7 +158,8 @@ The simulations of the same run: full-length cases 14 of 14 pass in both
 variants and 12 of 12 rate runs meet their targets; coverage 99.0 % of 2,198
 procedural lines, whose uncovered parser lines are the request-queue-full
 and buffer-full drops that only full-length cases reach; the netlist smoke
-test and the four-state run pass in both variants.
+test and the four-state run pass in both variants; the unit testbenches
+pass 21 of 21 steps on seeds 1 to 3. `make full` exited 0 after 3,603 s.
 
 Not run here: `make model` (last at 793570a), `make ooc` for the units that
 release 1.1 does not change (at 61b9fee, `runs/ooc_seeds.md`), and the
