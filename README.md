@@ -180,9 +180,9 @@ Figures come from these runs, each named again where it is used:
   The new parser and compaction lines are covered; the parser lines left are
   the request-queue-full and buffer-full drops, which only full-length cases
   reach.
-- Netlist smoke test on both synthesized netlists, four-state run in both
-  variants, and every unit testbench on seeds 1 to 3 (`make unit-tests`),
-  in CI and in `make full`.
+- Netlist smoke test on both synthesized netlists (`make full`), four-state
+  run in both variants, and every unit testbench on seeds 1 to 3 (`make
+  unit-tests`, 21 of 21 steps), the last two in CI and in `make full`.
 - The planted faults are caught: six RTL faults and one constraint fault
   (`tests/mutants.tsv`); rows 10 and 11 were drawn from the new parser lines.
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
