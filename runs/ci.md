@@ -1,3 +1,31 @@
+# CI run at fd48dbd (release 1.1)
+
+`.ci/run` on a fresh clone of fd48dbd (the RTL of 300cfd5 and the lock of
+2103d08) with an empty HOME took 18 min 0 s, after `make full` had ended and
+beside one other job of four processes. All twelve stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 22 | Verilator `-Wall`, both variants |
+| model-test | pass | 225 | 126 model unit tests |
+| cases-check | pass | 196 | hash package and cases match their generators |
+| pins | pass | 0 | every port bit placed |
+| flow-checks | pass | 163 | 43 tests of the hold, timing, crossing, path and region checks |
+| tb-direct | pass | 709 | 46 of 46 cases, no known misses, `latency_idle_direct` 1857.2 ns |
+| tb-hashed | pass | 712 | 48 of 48 cases, no known misses, `latency_idle_hashed` 1929.2 ns |
+| pack-direct | pass | 714 | 36,498 LUT4 equivalents, 29,773 FF, 120 EBR; tristate enables; packing |
+| pack-hashed | pass | 710 | 37,417 LUT4 equivalents, 29,989 FF, 120 EBR |
+| mutants | pass | 896 | faults 1, 4, 5, 6, 7, 10 and 11 caught |
+| fourstate | pass | 709 | no unknown control output after reset in either variant |
+| unit-tests | pass | 1080 | 21 of 21 unit testbench steps on seeds 1 to 3 |
+
+The longest stage is the new unit-test stage, so CI now ends close to its
+twenty-minute aim. An earlier run of the same stages at 2103d08, beside the
+first 37 minutes of `make full`, took 29 min 32 s and passed all twelve.
+
+Not run in CI: `make model`, the full-length cases, place and route, the
+netlist smoke test and the out-of-context runs.
+
 # CI run at 1019282
 
 `.ci/run` on a fresh clone of 1019282 (the egress RTL of 4a319d6 and its new
