@@ -112,7 +112,8 @@ Figures come from these runs, each named again where it is used:
   coverage, the netlist smoke test, the four-state run and the unit
   testbenches (`runs/pnr_eighth.md`). The RTL is that of 300cfd5; the
   commits after it change the lock, records and documents only.
-- CI: `.ci/run` on a fresh clone (`runs/ci.md`).
+- CI: `.ci/run` on a fresh clone of fd48dbd with an empty HOME, 12 of 12
+  stages in 18 min 0 s (`runs/ci.md`).
 - Shell: placed once at 99e55f1; the host block placed again at 723606b and
   9ef7400, the egress block at a7a3854 and 1019282, and the ingress block at
   2103d08 (`make replace-unit`, design review R16).
@@ -425,5 +426,7 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
+- CI takes 18 min on this machine with the unit-test stage, close to its
+  twenty-minute aim, and 29.5 min beside `make full`.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.
