@@ -73,8 +73,9 @@ This table is kept as it is when later work lands.
 
 ### Release 1.1
 
-Release 1.1 adds the entropy-label skip and closes the gaps found by reading
-release 1.0 against the requirements. Its RTL is that of 300cfd5 and its
+Release 1.1 is commit f98bf40. It adds the entropy-label skip and closes the
+gaps found by reading release 1.0 against the requirements. Its RTL is that
+of 300cfd5 and its
 shell lock that of 2103d08, with the regions and floorplan settings of
 release 1.0 unchanged (their files' diff against 1019282 is empty) and only
 the ingress and host blocks placed again (`make replace-unit`). The images
