@@ -5,6 +5,9 @@ const
   PORTS        : 2;
   CONTEXTS     : 2;
   CREDITS      : 1;  -- lookups outstanding per port, also release slots
+  AGES         : 4;  -- request ages kept, more than CREDITS
+  DEPTH        : 2;  -- entries of the decision, read and response crossings (16, 32, 32 in the RTL)
+  REQ_DEPTH    : 2;  -- entries of the request crossing (16 in the RTL), at least DEPTH
   MAX_ITER     : 2;
   SRAM_STAGES  : 1;  -- between the read crossing and the response register
   LOW_CYCLES   : 4;
@@ -21,8 +24,9 @@ type
   Port    : 0..PORTS-1;
   Ctx     : 0..CONTEXTS-1;
   Seq     : 0..CREDITS-1;
-  Ident   : 0..3;
-  Ptr     : 0..3;
+  Ident   : 0..AGES-1;
+  Size    : 1..REQ_DEPTH;
+  Ptr     : 0..2*REQ_DEPTH-1;
   Epoch   : 0..EPOCHS-1;
   Iter    : 1..MAX_ITER;
   Credit  : 0..CREDITS;
@@ -35,9 +39,9 @@ type
     core_epoch : Epoch;
   end;
 
-  -- cdc_fifo with ADDR_WIDTH 1, pointers in binary
+  -- cdc_fifo, pointers in binary; a crossing of fewer entries leaves the rest undefined
   Fifo : record
-    mem        : array [0..1] of Payload;
+    mem        : array [0..REQ_DEPTH-1] of Payload;
     wr_up      : boolean;
     wr_started : boolean;
     wr_ready   : boolean;
@@ -160,9 +164,9 @@ begin
 end;
 
 -- Every word popped must have been written since the two sides last started
-procedure check_head(q : Fifo);
+procedure check_head(q : Fifo; depth : Size);
 begin
-  assert !isundefined(q.mem[q.rd_bin % 2].port) "crossing read a word that was not written";
+  assert !isundefined(q.mem[q.rd_bin % depth].port) "crossing read a word that was not written";
 end;
 
 procedure wr_reset(var q : Fifo);
@@ -191,7 +195,7 @@ end;
 
 -- A write is taken when wr_ready was high before the edge. It is lost if the
 -- write side drops at the same edge, as in the RTL.
-procedure wr_edge(var q : Fifo; push : boolean; data : Payload);
+procedure wr_edge(var q : Fifo; depth : Size; push : boolean; data : Payload);
 var up_seen : boolean;
     ptr_seen : Ptr;
     bin_next : Ptr;
@@ -206,9 +210,9 @@ begin
 
   assert !push | q.wr_ready "crossing written without wr_ready";
   bin_next := q.wr_bin;
-  if push then bin_next := (bin_next + 1) % 4; endif;
+  if push then bin_next := (bin_next + 1) % (2*depth); endif;
   ready_next := (q.wr_started | q.wr_up & up_seen & ptr_seen = 0)
-                & (bin_next + 4 - ptr_seen) % 4 != 2;
+                & (bin_next + 2*depth - ptr_seen) % (2*depth) != depth;
 
   if q.wr_started & !up_seen then
     q.wr_up := false;
@@ -238,13 +242,13 @@ begin
   else
     q.wr_ready := ready_next;
     if push then
-      q.mem[q.wr_bin % 2] := data;
+      q.mem[q.wr_bin % depth] := data;
       q.wr_bin := bin_next;
     endif;
   endif;
 end;
 
-procedure rd_edge(var q : Fifo; pop : boolean);
+procedure rd_edge(var q : Fifo; depth : Size; pop : boolean);
 var up_seen : boolean;
 begin
   up_seen := q.wr_up_s2;
@@ -265,27 +269,27 @@ begin
       q.rd_seen_low := false;
     endif;
   elsif pop then
-    undefine q.mem[q.rd_bin % 2];
-    q.rd_bin := (q.rd_bin + 1) % 4;
+    undefine q.mem[q.rd_bin % depth];
+    q.rd_bin := (q.rd_bin + 1) % (2*depth);
   endif;
 end;
 
 -- REQUEST AGES
 -- A request is known by its age, the number of requests its port has offered
--- since, itself included, modulo 4. The oldest request of a port is as old as
--- the number of credits the port has in use. Ages keep the absolute request
--- number out of the state, which would multiply it by 4 per port and change no
--- comparison.
+-- since, itself included, modulo AGES, which is more than CREDITS. The oldest
+-- request of a port is as old as the number of credits the port has in use.
+-- Ages keep the absolute request number out of the state, which would multiply
+-- it by AGES per port and change no comparison.
 procedure age_payload(var x : Payload; p : Port);
 begin
   if !isundefined(x.port) then
-    if x.port = p & !isundefined(x.ident) then x.ident := (x.ident + 1) % 4; endif;
+    if x.port = p & !isundefined(x.ident) then x.ident := (x.ident + 1) % AGES; endif;
   endif;
 end;
 
 procedure age_fifo(var q : Fifo; p : Port);
 begin
-  for i : 0..1 do age_payload(q.mem[i], p); endfor;
+  for i : 0..REQ_DEPTH-1 do age_payload(q.mem[i], p); endfor;
 end;
 
 procedure age_port(p : Port);
@@ -301,18 +305,18 @@ begin
   age_payload(rsp_take.tag, p);
   age_payload(leaving.tag, p);
   if answer.valid then
-    if answer.port = p & !answer.reset then answer.ident := (answer.ident + 1) % 4; endif;
+    if answer.port = p & !answer.reset then answer.ident := (answer.ident + 1) % AGES; endif;
   endif;
   if pushed.valid then
-    if pushed.port = p & !pushed.reset then pushed.ident := (pushed.ident + 1) % 4; endif;
+    if pushed.port = p & !pushed.reset then pushed.ident := (pushed.ident + 1) % AGES; endif;
   endif;
   for c : Ctx do
     if contexts[c].state != Free then
-      if contexts[c].port = p then contexts[c].ident := (contexts[c].ident + 1) % 4; endif;
+      if contexts[c].port = p then contexts[c].ident := (contexts[c].ident + 1) % AGES; endif;
     endif;
   endfor;
   for s : Seq do
-    if release[p][s].full then release[p][s].ident := (release[p][s].ident + 1) % 4; endif;
+    if release[p][s].full then release[p][s].ident := (release[p][s].ident + 1) % AGES; endif;
   endfor;
 end;
 
@@ -461,8 +465,8 @@ begin
     -- responses are drained whether the engine runs or not
     rsp_pop := rd_valid(responses);
     if rsp_pop then
-      check_head(responses);
-      rsp := responses.mem[responses.rd_bin % 2];
+      check_head(responses, DEPTH);
+      rsp := responses.mem[responses.rd_bin % DEPTH];
     endif;
 
     -- the decision in flight is written even in the first cycle down
@@ -533,8 +537,8 @@ begin
       endfor;
       req_pop := !decoded & have_free & rd_valid(requests);
       if req_pop then
-        check_head(requests);
-        req := requests.mem[requests.rd_bin % 2];
+        check_head(requests, REQ_DEPTH);
+        req := requests.mem[requests.rd_bin % REQ_DEPTH];
         contexts[alloc_ctx].state := Wait;
         contexts[alloc_ctx].port := req.port;
         contexts[alloc_ctx].ident := req.ident;
@@ -578,10 +582,10 @@ begin
       endif;
     endif;
 
-    rd_edge(responses, rsp_pop);
-    wr_edge(reads, rd_push, tag);
-    rd_edge(requests, req_pop);
-    wr_edge(decisions, dec_push, out);
+    rd_edge(responses, DEPTH, rsp_pop);
+    wr_edge(reads, DEPTH, rd_push, tag);
+    rd_edge(requests, REQ_DEPTH, req_pop);
+    wr_edge(decisions, DEPTH, dec_push, out);
 
     undefine rsp_take;
     rsp_take.valid := rsp_pop;
@@ -645,8 +649,8 @@ begin
     if FAULT = 2 then dec_rd_ready := !answer.valid; endif;
     dec_pop := dec_rd_ready & rd_valid(decisions);
     if dec_pop then
-      check_head(decisions);
-      decision := decisions.mem[decisions.rd_bin % 2];
+      check_head(decisions, DEPTH);
+      decision := decisions.mem[decisions.rd_bin % DEPTH];
     endif;
 
     -- dec_ready is high from the first edge after reset
@@ -702,8 +706,8 @@ begin
     undefine input;
     input.valid := rd_pop;
     if rd_pop then
-      check_head(reads);
-      input.tag := reads.mem[reads.rd_bin % 2];
+      check_head(reads, DEPTH);
+      input.tag := reads.mem[reads.rd_bin % DEPTH];
     endif;
     undefine last;
     last.valid := false;
@@ -720,10 +724,10 @@ begin
     endif;
 
     req_push := held.valid & requests.wr_ready;
-    wr_edge(requests, req_push, held.tag);
-    rd_edge(decisions, dec_pop);
-    rd_edge(reads, rd_pop);
-    wr_edge(responses, rsp_push, rsp_q.tag);
+    wr_edge(requests, REQ_DEPTH, req_push, held.tag);
+    rd_edge(decisions, DEPTH, dec_pop);
+    rd_edge(reads, DEPTH, rd_pop);
+    wr_edge(responses, DEPTH, rsp_push, rsp_q.tag);
 
     -- responses of an old epoch are discarded here
     undefine rsp_q;

@@ -10,17 +10,19 @@ threads=${MURPHI_THREADS:-4}
 # MODEL LIST
 # A size is its model file with some constants replaced.
 declare -A sizes=([update]="" [pipeline]="" [pipeline_reorder]="PORTS=1 CREDITS=2" [pipeline_shared]="CONTEXTS=1"
-                 [pipeline_late]="CONTEXTS=1 LATE=true STALE_MEETS=true")
-declare -A faults=([update]="1 2 3 4 5 6" [pipeline]="1 2 3 4 5 7 8" [pipeline_late]="6")
+                 [pipeline_late]="CONTEXTS=1 LATE=true STALE_MEETS=true"
+                 [pipeline_owed]="PORTS=1 CREDITS=6 AGES=7 CONTEXTS=1 REQ_DEPTH=8 MAX_ITER=1 HOLD_RESETS=false LOW_CYCLES=2 RESET_STAGES=1")
+# The owed size has more LOOKUP_RESET answers owed than a restart lasts.
+declare -A faults=([update]="1 2 3 4 5 6" [pipeline]="1 2 3 4 5 7 8" [pipeline_late]="6" [pipeline_owed]="4")
 runs=()
 if [ "${1:-}" = --faults ]; then
   shift
-  for model in update pipeline pipeline_late; do
+  for model in update pipeline pipeline_late pipeline_owed; do
     for fault in ${faults[$model]}; do runs+=("$model:$fault"); done
   done
 fi
 runs+=("$@")
-[ ${#runs[@]} -gt 0 ] || runs=(update:0 pipeline:0 pipeline_reorder:0 pipeline_shared:0 pipeline_late:0)
+[ ${#runs[@]} -gt 0 ] || runs=(update:0 pipeline:0 pipeline_reorder:0 pipeline_shared:0 pipeline_late:0 pipeline_owed:0)
 
 # CHECK ONE MODEL
 # A clean model must end with "No error found". A planted fault must end with a
