@@ -985,11 +985,15 @@ where a budget or a report is wrong.
        fixed and shorter than a restart, which keeps stale responses out of
        the response crossing. Faults 2 and 3 are shown not to act while
        every reset restarts all four crossings, and fault 4 is needed only
-       when more answers are owed than a restart lasts.
-     - ``make model`` passes all four pipeline sizes at 793570a, and the
+       when more answers are owed than a restart lasts. An owed size (one
+       port of six credits, a request crossing of eight entries, a shortened
+       restart) reaches that order and catches fault 4.
+     - ``make model`` passes all five pipeline sizes at 5637237, and the
        late size hits the stale-response case 1,368 times.
-       ``run_models.sh --faults`` catches faults 1 and 5 to 8, and not 2 to
-       4 (model note "Model checking"). The lookup unit testbench's new
+       ``run_models.sh --faults`` catches faults 1 and 5 to 8 and fault 4 at
+       the owed size, and not 2 to 4 at the main size (model note "Model
+       checking"), where faults 2 and 3 are argued from the RTL not to act.
+       The lookup unit testbench's new
        held-response phase reaches the same case 12 to 23 times per run and
        passes on both variants with seeds 1 to 3 with the present engine.
        With the old wait flag the direct variant fails it on seed 2 (stranded

@@ -119,9 +119,10 @@ It checks that:
   ``lost`` low.
 
 A request is known in the model by its age, the number of requests its port
-has offered since, modulo four. Comparisons between two requests of a port are
-the same as with absolute numbers, and the state space is about ten times
-smaller.
+has offered since, modulo a constant larger than the port's credits (four at
+the first four sizes, seven at the owed size). Comparisons between two requests
+of a port are the same as with absolute numbers, and the state space is about
+ten times smaller.
 
 Stale responses
 ~~~~~~~~~~~~~~~
@@ -173,29 +174,39 @@ so the depth holds there.
 Size
 ~~~~
 
-``make model`` checks the model at four sizes. The main size has two ports
+``make model`` checks the model at five sizes. The main size has two ports
 whose requests collide in the crossings, the SRAM stage and the release, and
 whose contexts are reused after every retire. The reorder size has one port
 with two lookups outstanding, which can retire out of order and must be
 released in order. The shared size has two ports and one context, so a request
 waits in the request crossing while the other port's lookup runs. The late
-size is the shared size with an SRAM that may hold its responses.
+size is the shared size with an SRAM that may hold its responses. The owed
+size has one port with six credits, one context and a request crossing of
+eight entries, so that six lookups can be counted when a lookup reset asserts,
+and a shorter restart (low wait 2, one-stage reset synchronizer, resets of a
+fixed length), so that more LOOKUP_RESET answers are owed than a restart
+lasts, as at full size: up to 64 answers of two core_clk cycles each against a
+restart of about 35 cycles. A low wait of 2 is the shortest at which the
+design passes; with 1 it fails.
 
-=================  =====  =======  ======  ======  ===================================
-Parameter          Main   Reorder  Shared  Late    Design
-=================  =====  =======  ======  ======  ===================================
-Ports              2      1        2       2       8
-Contexts           2      2        1       1       32
-Credits per port   1      2        1       1       8
-Iterations         2      2        2       2       7
-FIFO depth         2      2        2       2       16 and 32
-SRAM stages        1      1        1       1       8 with the response register
-SRAM holds         none   none     none    any     none
-SRAM read stalls   none   none     none    yes     writes and the second read of a pair
-Low wait, retry    4, 8   4, 8     4, 8    4, 8    16, 255
-Epoch values       4      4        4       4       16
-Resets per run     1      1        1       1       any
-=================  =====  =======  ======  ======  ===================================
+=================  =====  =======  ======  ======  ======  ===================================
+Parameter          Main   Reorder  Shared  Late    Owed    Design
+=================  =====  =======  ======  ======  ======  ===================================
+Ports              2      1        2       2       1       8
+Contexts           2      2        1       1       1       32
+Credits per port   1      2        1       1       6       8
+Iterations         2      2        2       2       1       7
+Request crossing   2      2        2       2       8       16
+Other crossings    2      2        2       2       2       16 decisions, 32 reads and responses
+SRAM stages        1      1        1       1       1       8 with the response register
+SRAM holds         none   none     none    any     none    none
+SRAM read stalls   none   none     none    yes     none    writes and the second read of a pair
+Low wait, retry    4, 8   4, 8     4, 8    4, 8    2, 8    16, 255
+Reset synchronizer 3      3        3       3       1       3
+Reset length       any    any      any     any     fixed   any
+Epoch values       4      4        4       4       4       16
+Resets per run     1      1        1       1       1       any
+=================  =====  =======  ======  ======  ======  ===================================
 
 Earlier runs of the model of release 1.0 did not finish with two ports of two
 credits each (16.5 million states after 137 s) or with two resets per run
@@ -266,8 +277,9 @@ FAULT  Error                                                  Size    Result
        answers with LOOKUP_RESET
 3      the lookup epoch advances only after a lookup_clk      main,   not caught, equivalent (below)
        reset, not after every flush                           late
-4      ``lk_ready`` without the ``lost`` term                 main,   not caught, needed at full size
-                                                              late    (below)
+4      ``lk_ready`` without the ``lost`` term                 owed    caught: no decision waits in its
+                                                                      crossing while lost (not caught at
+                                                                      the main and late sizes, below)
 5      the read side's copy of ``wr_up`` resets low           main    caught: crossing read a word that
                                                                       was not written
 6      any response taken ends a context's wait, as before    late    caught: a busy context waits for its
@@ -292,41 +304,61 @@ read crossing's read side and advances the core epoch, so no response issued
 before it can pass the core half. The per-flush advance guards only against a
 crossing that restarts alone, which the 16-cycle low wait prevents.
 
-Fault 4 can be broken in the RTL but not at the model's sizes. The core half
-gives one LOOKUP_RESET answer every two core_clk cycles, so 64 outstanding
-lookups take 128 cycles. The crossings can run again about 35 core_clk cycles
-after a short lookup reset asserts (three stages of the reset synchronizer, the
-low wait of 17 lookup_clk cycles and the handshake), when about 16 answers
-have been given. ``lost`` can therefore still be set when the engine runs
-again, and a request taken then would be counted and answered twice. In the model two or three answers end long before the
-restart. A size with one port of three credits, one context, a low wait of 2
-and a one-stage reset synchronizer still gave the same 1,247,881 states with
-and without the fault, and two ports of two credits did not finish in five
-minutes. The fault stays listed as not caught.
+Fault 4 breaks the design when more LOOKUP_RESET answers are owed than a
+restart lasts. The core half gives one answer every two core_clk cycles, so 64
+outstanding lookups take 128 cycles. The crossings can run again about 35
+core_clk cycles after a short lookup reset asserts (three stages of the reset
+synchronizer, the low wait of 17 lookup_clk cycles and the handshake), when
+about 16 answers have been given. ``lost`` can therefore still be set when the
+engine runs again. At the main, reorder, shared and late sizes at most three
+lookups are counted, and their answers end long before the restart: the fault
+reaches the clean model's states there. The owed size is made for it (see
+"Size"). Its trace:
+
+#. Four lookups of port 0 are counted when lookup_clk reset asserts, and two
+   more are taken in the first edges of the reset, before the core half sees
+   the crossings stop. ``lost`` rises with six answers owed.
+#. The four crossings run again while two answers are still owed. With the
+   fault ``lk_ready`` rises, and the next request is taken and counted. The
+   core half answers it with LOOKUP_RESET like the old ones, while the engine
+   takes it from the request crossing too.
+#. With a request offered in every cycle ``lost`` does not fall, and the
+   engine's decision for such a request reaches the decision crossing while
+   ``lost`` is set.
+
+Without the invariant on ``lost`` (a probe copy) the same size ends on
+"decision for a port with no lookup counted": the request is answered twice.
+Fault 4 stays planted at the main size as well, where it is not caught.
 
 Result
 ~~~~~~
 
-``MURPHI_THREADS=1 make model`` at 793570a (rumur v2025.02.02, ``cc -O2
--mcx16``, on the shared machine with other jobs running) passed every size:
+``make model`` on a fresh clone of 5637237 (rumur v2025.02.02, ``cc -O2
+-mcx16``, four checker threads, on the shared machine with other jobs
+running) passed every size in 360 s:
 
 ===========  =========  ======  ======================================
 Size         States     Time    Result
 ===========  =========  ======  ======================================
-main         1,840,091  97 s    no error
-reorder      874,708    33 s    no error
-shared       608,783    33 s    no error
-late         711,659    60 s    no error, case of R48 hit 1,368 times
+main         1,840,091  68 s    no error
+reorder      874,708    22 s    no error
+shared       608,783    27 s    no error
+late         711,659    46 s    no error, case of R48 hit 1,368 times
+owed         3,613,662  135 s   no error
 ===========  =========  ======  ======================================
 
-``MURPHI_THREADS=2 formal/murphi/run_models.sh --faults`` at 793570a caught
-update faults 1 to 6 and pipeline faults 1, 5, 6, 7 and 8, and exited 1 on
-pipeline faults 2, 3 and 4 (1,840,091, 1,757,244 and 1,840,091 states). At the
-late size faults 2, 3 and 4 gave 711,659, 686,546 and 711,659 states without
-error (at 351330a, the same model without the invariant on ``lost``). The
-main size with the case of R48 required reports it not hit (1,840,091 states),
-which shows that the fixed SRAM latency keeps the case out. The run record
-"Model checking runs" gives the probe runs that showed each new check firing.
+``formal/murphi/run_models.sh --faults`` on the same clone took 302 s and
+exited 1. It caught update faults 1 to 6, pipeline faults 1, 5, 7 and 8 at the
+main size, fault 6 at the late size and fault 4 at the owed size (875,967
+states, 6 s), and did not catch pipeline faults 2, 3 and 4 at the main size
+(1,840,091, 1,757,244 and 1,840,091 states). Faults 2 and 3 were also run at
+the owed size outside the script and not caught (3,613,662 states, the clean
+count, and 3,118,224). At the late size faults 2, 3 and 4 gave 711,659,
+686,546 and 711,659 states without error (at 351330a, the same model without
+the invariant on ``lost``). The main size with the case of R48 required
+reports it not hit (1,840,091 states), which shows that the fixed SRAM latency
+keeps the case out. The run record "Model checking runs" gives the probe runs
+that showed each check firing and the runs that led to the owed size.
 
 Decisions from this model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +367,7 @@ Decisions from this model
   and must keep ``lk_ready`` low until it has answered every outstanding
   request. Fault 2 shows that the first rule never acts while all four
   crossings restart together. The second is needed when more answers are owed
-  than a restart lasts.
+  than a restart lasts, which fault 4 shows at the owed size.
 * The lookup engine frees every context, release entry and sequence number in
   every cycle in which any of its four crossing ends is not running.
 * The response crossing can never be back-pressured, so its depth must cover

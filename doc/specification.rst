@@ -1234,8 +1234,9 @@ models, their sizes and counterexamples. What they found and what we decided:
   SRAM would overrun.
 * Planted faults 2 and 3 cannot be caught while every reset restarts all four
   crossings. Fault 4 (``lk_ready`` without its ``lost`` term) breaks the design
-  when more LOOKUP_RESET answers are owed than a restart lasts, which the
-  model's sizes cannot reach.
+  when more LOOKUP_RESET answers are owed than a restart lasts. The model's
+  owed size, with six lookups counted against a shortened restart, catches it:
+  a request taken while ``lost`` is set is answered twice.
 * Turning the epoch check off gave no counterexample at the size checked for
   release 1.0, so the epochs were not shown to be needed there. That run was
   not repeated on the present model.

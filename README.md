@@ -190,10 +190,12 @@ Figures come from these runs, each named again where it is used:
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
-- `make model` passes both Murphi models at four pipeline sizes (at 793570a,
-  223 s of checking with one thread), and the model's unit tests pass; the
-  pipeline model follows the lookup ports of release 1.1
-  (`runs/model_checking.md`).
+- `make model` passes both Murphi models at five pipeline sizes (on a fresh
+  clone of 5637237, 360 s with four checker threads), and the model's unit
+  tests pass; the pipeline model follows the lookup ports of release 1.1.
+  Its planted faults 1 and 4 to 8 are caught, fault 4 at the owed size, whose
+  six lookups counted at a lookup reset outlast a shortened restart as 64 do
+  a full one (`runs/model_checking.md`).
 
 ### Open
 
@@ -381,15 +383,16 @@ Function
   queued, because the byte after the strip can decide the EtherType.
 
 Verification
-- The pipeline model is checked at four small sizes with one reset per run,
+- The pipeline model is checked at five small sizes with one reset per run,
   and leaves out descriptor writes and the third stage of the lookup reset
   synchronizer. Planted faults 2 and 3 are not caught, because their rules act
   only if a crossing restarts alone, which the 16-cycle low wait prevents.
-  Planted fault 4 (`lk_ready` without its `lost` term) is not caught either,
-  although it breaks the design once more LOOKUP_RESET answers are owed than a
-  restart lasts (about 16, against up to 64 outstanding); the model's sizes
-  owe at most three.
-  With a low wait of one cycle the design itself fails the model.
+  Planted fault 4 (`lk_ready` without its `lost` term) is caught only at the
+  owed size, which shortens the restart (low wait 2, a one-stage reset
+  synchronizer, resets of fixed length) to let six answers outlast it; at the
+  RTL's own restart six answers do not, and sizes with more lookups counted
+  did not finish in five minutes. With a low wait of one cycle the design
+  itself fails the model.
 - Verilator is two-state. The four-state run reads a Yosys elaboration of the
   RTL written back as Verilog, not the RTL itself. SRAM figures (tKQX, setup
   and hold) in the testbench are assumed.

@@ -220,3 +220,43 @@ Testbench case: the lookup unit testbench's held-response phase. Each of 63 look
 | old wait flag | direct | 2 | reset pairs pass, then the phase fails: context 1 and 2 busy with no read outstanding, traffic did not drain |
 
 A first version held the responses of 24 lookups for 20 to 60 cycles and met no reused context: the LOOKUP_RESET answers for 24 lookups kept `lk_ready` low past the restart, so no new request reached the engine in time.
+
+## Owed size: planted fault 4 caught
+
+Planted fault 4 (`lk_ready` without its `lost` term) breaks the design only when more LOOKUP_RESET answers are owed than a crossing restart lasts: at full size up to 64 lookups are counted, one answer takes two core_clk cycles, and the crossings can run again about 35 core_clk cycles after a short lookup reset. At the four sizes above at most three lookups are counted, so the fault reached the same states as the clean model.
+
+The model had its crossing depth and its request ages fixed at two entries and four values. Both are now constants at `5637237`: `REQ_DEPTH` for the request crossing (16 entries in the RTL), `DEPTH` for the other three, and `AGES`, more than the credits of a port. With the old values the main size still reaches 1,840,091 states. Runs to find a size, made with a copy of `run_models.sh`'s steps (rumur v2025.02.02, `cc -O2 -mcx16`, two to four threads, other jobs on the machine):
+
+| Size (one port, one context unless named) | Clean | Fault 4 |
+|---|---|---|
+| 3 to 6 credits, crossings of 2 | no error (887,770 to 2,161,289 states, 33 to 74 s) | same states as clean |
+| 6 credits, SRAM read stalls, low wait 2, one-stage reset synchronizer | no error, 1,756,971 states, 91 s | same states as clean |
+| 6 credits, low wait 1, one-stage reset synchronizer, stalls | decision for a port with no lookup counted (the bounce of a one-cycle low wait) | not judged |
+| 6 credits, two contexts, stalls | over 30 M states at 600 s, undecided | not run |
+| 6 credits, two contexts, low wait 2, one-stage reset synchronizer, one iteration, resets of fixed length | no error, 3,147,599 states, 114 s | same states as clean |
+| 7 credits, every crossing of 4, low wait 2, one-stage reset synchronizer, one iteration, resets of fixed length | no error, 2,812,812 states, 107 s | no error, 2,815,778 states: the fault acts, but every request taken while `lost` is set was counted after the last old answer |
+| 11 credits, every crossing of 8, as above | over 14 M states at 108 s, stopped | caught in 11 s |
+| 7 credits, request crossing of 8, defaults | over 23 M states at 335 s, stopped | caught in 35 s |
+| 6 credits, request crossing of 8, one iteration, resets of fixed length, defaults | not run | no error, 3,728,248 states, 142 s |
+| **owed:** 6 credits, request crossing of 8, one iteration, resets of fixed length, low wait 2, one-stage reset synchronizer | no error, 3,613,662 states, 139 s | caught in 7 s |
+
+The owed size keeps the order of the full-size design, more answers owed than a restart lasts, by owing up to six answers against a shorter restart. A low wait of 2 is the shortest at which the clean design passes the model; the clean design fails at 1, as recorded above. `run_models.sh` checks the owed size in `make model` and plants fault 4 there in `--faults`; fault 4 stays planted at the main size too, where it is still not caught.
+
+`make model` on a fresh clone of `5637237` (four threads) exited 0 in 360 s:
+
+```
+update-f0: pass, 4821 states in 0 s
+pipeline-f0: pass, 1840091 states in 68 s
+pipeline_reorder-f0: pass, 874708 states in 22 s
+pipeline_shared-f0: pass, 608783 states in 27 s
+pipeline_late-f0: pass, 711659 states in 46 s
+  cover "stale response meets a waiting context" hit 1368 times
+pipeline_owed-f0: pass, 3613662 states in 135 s
+6 passed, 0 failed
+```
+
+### Counterexample of fault 4
+
+Four lookups of port 0 are counted when lookup_clk reset asserts, and two more are taken in the first edges of the reset, before the core half sees the crossings stop, as the design allows. `lost` rises with six answers owed. The crossings run again while two are still owed, and with the fault `lk_ready` rises: the next request is taken, counted and answered with LOOKUP_RESET like the old ones, while the engine also takes it from the request crossing. With the shell offering in every cycle `lost` never falls, and the engine's decision for such a request reaches the decision crossing while `lost` is set, which the invariant "no decision waits in its crossing while lost" reports. With that invariant left out (a probe copy, not committed) the same size ends on "decision for a port with no lookup counted": the request is answered twice, once with LOOKUP_RESET and once by the engine.
+
+At the owed size faults 2 and 3 are not caught either: fault 2 reaches the clean model's 3,613,662 states, fault 3 3,118,224 states without error.
