@@ -102,8 +102,9 @@ restart zeroes it as that side drops and the other side restarts before it
 reads the pointer again. The checks sit inside ``ifndef SYNTHESIS``, so they
 run in every top-level and unit case in Verilator but not in the four-state
 run or the netlist smoke test, which simulate the synthesis view. The host's
-SRAM done count is a gray code too, but it passes a synchronizer of its own
-(``done_meta``) and has no such check.
+SRAM done count is a gray code too and passes a synchronizer of its own
+(``done_meta``); it has the same check in ``host_block``, which runs in every
+top-level case and in the host unit testbench.
 
 The other buses through ``sync_bits`` are independent levels: the reset-seen
 flags (``sync_resets_seen``) and the SPI and MDIO pins (``u_sync``). The

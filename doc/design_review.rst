@@ -1049,8 +1049,16 @@ where a budget or a report is wrong.
        ``make flow-checks`` passes 31 tests, and the planted probe fails on
        an unlisted 2-bit ``sync_bits``. Not covered: the four-state run and
        the netlist smoke test simulate the synthesis view without the
-       checks, and the host's SRAM done count has a synchronizer of its own
-       and no check. The committed crossing lists predate the new kinds.
+       checks. The committed crossing lists predate the new kinds. Later the
+       host's SRAM done count, which has a synchronizer of its own, got the
+       check too: ``make unit-tests`` passes 21 of 21, the host netlist is
+       the same cell by cell (3,302 cells), and a scratch copy that checks
+       the binary count fails the host unit testbench (``check_done_gray
+       stepped from 0001 to 0010``). Under Icarus 13, ``$countones`` of a
+       zero change gave 12, so the check fired on every edge there;
+       ``gray_check`` now tests ``step & (step - 1)``, and the host run
+       script fails on any reported error, because Icarus goes on after
+       ``$error``.
    * - R72
      - Only logic cells are held to regions, so the committed lock leaves
        shell flip-flops, carry cells and block RAMs inside the lookup

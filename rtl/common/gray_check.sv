@@ -15,8 +15,13 @@ module gray_check #(
 
   initial last_live = 1'b0;
 
+  // More than one bit changed when the change has a bit set below its highest
+  // one. This form, not $countones, is read the same way by Icarus and Verilator.
+  logic [WIDTH-1:0] step;
+  assign step = code ^ last;
+
   always_ff @(posedge clk) begin
-    if (live && last_live && $countones(code ^ last) > 1)
+    if (live && last_live && (step & (step - 1'b1)) != '0)
       $error("gray_check: %m stepped from %b to %b in one edge", last, code);
     last      <= code;
     last_live <= live;

@@ -240,6 +240,12 @@ module host_block
     done_seen   <= done_count;
   end
 
+`ifndef SYNTHESIS
+  // The done count crosses through done_meta, not sync_bits, and is checked here
+  // like every other code that crosses.
+  gray_check #(.WIDTH(4)) check_done_gray (.clk(core_clk), .live(1'b1), .code(done_gray));
+`endif
+
   // MDIO
   logic        mdio_start, mdio_busy, mdio_done;
   logic [15:0] mdio_read_data;

@@ -260,8 +260,7 @@ Timing and implementation
 - The crossing checker recognizes synchronizers, held registers and the
   gray codes and level buses through `sync_bits` by name. Whether a code is
   gray is checked in simulation only (`gray_check`), not in the four-state
-  run or on the netlist, and the host's SRAM done count, which has a
-  synchronizer of its own, has no such check. It accepts up to 0.05 ns between a route in the reloaded SDF and the
+  run or on the netlist. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
 - The DQ output-enable figure (5.55 ns) ends at the buffer's T input; the
   buffer's enable-to-pad delay is not modelled and is assumed below 1.95 ns.
