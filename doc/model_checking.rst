@@ -186,8 +186,9 @@ eight entries, so that six lookups can be counted when a lookup reset asserts,
 and a shorter restart (low wait 2, one-stage reset synchronizer, resets of a
 fixed length), so that more LOOKUP_RESET answers are owed than a restart
 lasts, as at full size: up to 64 answers of two core_clk cycles each against a
-restart of about 35 cycles. A low wait of 2 is the shortest at which the
-design passes; with 1 it fails.
+restart of about 35 cycles. With a low wait of 1 the design itself failed
+the model at two other sizes (run record "Model checking runs"), so 2 is the
+shortest wait used.
 
 =================  =====  =======  ======  ======  ======  ===================================
 Parameter          Main   Reorder  Shared  Late    Owed    Design

@@ -112,9 +112,14 @@ Figures come from these runs, each named again where it is used:
   path and lookup-region checks and bitstreams, the full-length cases,
   coverage, the netlist smoke test, the four-state run and the unit
   testbenches (`runs/pnr_eighth.md`). The RTL is that of 300cfd5; the
-  commits after it change the lock, records and documents only.
-- CI: `.ci/run` on a fresh clone of fd48dbd with an empty HOME, 12 of 12
-  stages in 18 min 0 s (`runs/ci.md`).
+  commits after it change the lock, records, documents, the pipeline model
+  and simulation checks. The gray check on the host's SRAM done count
+  (16bbb6c) sits inside `ifndef SYNTHESIS`, and every unit and glue netlist
+  of CI at 16bbb6c is the same cell by cell as at 2103d08.
+- CI: `.ci/run` on a fresh clone of 16bbb6c with an empty HOME, 12 of 12
+  stages in 11 min 52 s (`runs/ci.md`).
+- Model: `make model` and `formal/murphi/run_models.sh --faults` on a fresh
+  clone of 5637237 (`runs/model_checking.md`).
 - Shell: placed once at 99e55f1; the host block placed again at 723606b and
   9ef7400, the egress block at a7a3854 and 1019282, and the ingress block at
   2103d08 (`make replace-unit`, design review R16).
@@ -429,7 +434,7 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
-- CI takes 18 min on this machine with the unit-test stage, close to its
-  twenty-minute aim, and 29.5 min beside `make full`.
+- CI takes 12 to 18 min on this machine with the unit-test stage, close to
+  its twenty-minute aim, and 29.5 min beside `make full`.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.

@@ -1,3 +1,24 @@
+# CI run at 16bbb6c
+
+`.ci/run` on a fresh clone of 16bbb6c (the netlists of release 1.1, the pipeline model's owed size and the gray check on the host's SRAM done count) with an empty HOME took 11 min 52 s, beside one three-core job. All twelve stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 8 | Verilator `-Wall`, both variants |
+| model-test | pass | 125 | 126 model unit tests |
+| cases-check | pass | 125 | hash package and cases match their generators |
+| pins | pass | 0 | every port bit placed |
+| flow-checks | pass | 92 | 43 tests of the hold, timing, crossing, path and region checks |
+| tb-direct | pass | 419 | 46 of 46 cases, no known misses, `latency_idle_direct` 1857.2 ns |
+| tb-hashed | pass | 422 | 48 of 48 cases, no known misses, `latency_idle_hashed` 1929.2 ns |
+| pack-direct | pass | 429 | 36,498 LUT4 equivalents, 29,773 FF, 120 EBR; tristate enables; packing |
+| pack-hashed | pass | 432 | 37,417 LUT4 equivalents, 29,989 FF, 120 EBR |
+| mutants | pass | 567 | faults 1, 4, 5, 6, 7, 10 and 11 caught |
+| fourstate | pass | 396 | no unknown control output after reset in either variant |
+| unit-tests | pass | 712 | 21 of 21 unit testbench steps on seeds 1 to 3 |
+
+Every unit netlist and both glue netlists of this run are the same cell by cell as those of `make full` at 2103d08 (`flow/shell_names.py --netlist`, seven units and two glue netlists), so the gray check, which sits inside `ifndef SYNTHESIS`, changed no netlist.
+
 # CI run at fd48dbd (release 1.1)
 
 `.ci/run` on a fresh clone of fd48dbd (the RTL of 300cfd5 and the lock of

@@ -240,7 +240,7 @@ The model had its crossing depth and its request ages fixed at two entries and f
 | 6 credits, request crossing of 8, one iteration, resets of fixed length, defaults | not run | no error, 3,728,248 states, 142 s |
 | **owed:** 6 credits, request crossing of 8, one iteration, resets of fixed length, low wait 2, one-stage reset synchronizer | no error, 3,613,662 states, 139 s | caught in 7 s |
 
-The owed size keeps the order of the full-size design, more answers owed than a restart lasts, by owing up to six answers against a shorter restart. A low wait of 2 is the shortest at which the clean design passes the model; the clean design fails at 1, as recorded above. `run_models.sh` checks the owed size in `make model` and plants fault 4 there in `--faults`; fault 4 stays planted at the main size too, where it is still not caught.
+The owed size keeps the order of the full-size design, more answers owed than a restart lasts, by owing up to six answers against a shorter restart. With a low wait of 1 the clean design failed at the main size with four SRAM stages (above) and at a one-port size (table), so 2 is the shortest wait used. `run_models.sh` checks the owed size in `make model` and plants fault 4 there in `--faults`; fault 4 stays planted at the main size too, where it is still not caught.
 
 `make model` on a fresh clone of `5637237` (four threads) exited 0 in 360 s:
 
