@@ -203,7 +203,7 @@ SRAM stages        1      1        1       1       1       8 with the response r
 SRAM holds         none   none     none    any     none    none
 SRAM read stalls   none   none     none    yes     none    writes and the second read of a pair
 Low wait, retry    4, 8   4, 8     4, 8    4, 8    2, 8    16, 255
-Reset synchronizer 3      3        3       3       1       3
+Reset stages       3      3        3       3       1       3
 Reset length       any    any      any     any     fixed   any
 Epoch values       4      4        4       4       4       16
 Resets per run     1      1        1       1       1       any
