@@ -10,7 +10,9 @@ import argparse
 import re
 import sys
 
-CASE = re.compile(r"^(PASS|FAIL) (\S+) (direct|hashed)\b")
+# A top-level case runs in the direct or hashed variant, a unit case in its unit testbench.
+PLACES = ("direct", "hashed", "unit")
+CASE = re.compile(r"^(PASS|FAIL) (\S+) (" + "|".join(PLACES) + r")\b")
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
@@ -26,8 +28,8 @@ def main():
         if not line or line.startswith("#"):
             continue
         fields = line.split(None, 2)
-        if len(fields) < 3 or fields[1] not in ("direct", "hashed"):
-            sys.exit(f"{args.misses} line {number}: expected '<case> <variant> <reason>'")
+        if len(fields) < 3 or fields[1] not in PLACES:
+            sys.exit(f"{args.misses} line {number}: expected '<case> <{'|'.join(PLACES)}> <reason>'")
         listed[(fields[0], fields[1])] = fields[2]
 
     results = {}

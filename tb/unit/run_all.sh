@@ -29,12 +29,25 @@ step() {
   elif ! grep -q -x -E -e "$closing" "$log"; then
     echo "FAIL $name $elapsed: no line '$closing', see $log"
   else
-    echo "PASS $name $elapsed"
+    local misses
+    misses=$(sed -n 's/^known miss: \([^:]*\):.*/\1/p' "$log" | paste -s -d ',' - | sed 's/,/, /g')
+    echo "PASS $name $elapsed${misses:+, known misses: $misses}"
   fi
 }
 
 # Each unit builds in a folder of its own, so the units run side by side and the
 # seeds of one unit one after another.
+# The plain run must pass. The run with the synchronizer model on is judged
+# against tests/known_misses.txt, so a listed miss that starts passing fails it.
+cdc() {
+  step cdc_bad_inputs "[1-9][0-9]* passed, 0 failed" python3 tb/unit/cdc/bad_inputs.py
+  for seed in $seeds; do
+    step "cdc_s$seed" "[1-9][0-9]* passed, 0 failed" sh tb/unit/cdc/run.sh "$seed"
+    step "cdc_metastable_s$seed" "cases: [0-9]+ passed, 0 failed, [0-9]+ known misses" \
+      sh tb/unit/cdc/run.sh --metastable "$seed"
+  done
+}
+
 egress() {
   step egress_lint "- V e r i l a t i o n   R e p o r t: .*" make --no-print-directory -C tb/unit/egress lint
   step egress_ready "ready_check: all [0-9]+ bits come straight from a flip-flop" make --no-print-directory -C tb/unit/egress ready
@@ -79,7 +92,7 @@ sram() {
 }
 
 # RUN
-units="egress host ingress lookup mac sram"
+units="cdc egress host ingress lookup mac sram"
 for unit in $units; do
   "$unit" > "$out/$unit.result" 2>&1 &
 done

@@ -1,0 +1,64 @@
+#!/bin/sh
+# Usage: tb/unit/cdc/run.sh [--metastable] [seed]
+# With --metastable every case runs with the synchronizer model on, and the
+# outcome is judged against tests/known_misses.txt.
+set -u
+cd "$(dirname "$0")/../../.."
+metastable=0
+if [ "${1:-}" = --metastable ]; then metastable=1; shift; fi
+seed=${1:-1}
+suffix=$([ $metastable = 1 ] && echo _metastable)
+out=${CDC_OUT:-build/cdc/unit$suffix}_s$seed
+rtl=${CDC_RTL:-rtl/common/cdc_fifo.sv}
+mkdir -p "$out"
+export TMPDIR=${TMPDIR:-/tmp}
+
+# BUILD
+rm -f "$out/obj/tb_cdc_fifo"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 3 --top-module tb_cdc_fifo \
+    -Mdir "$out/obj" -o tb_cdc_fifo ${CDC_DEFINES:-} \
+    rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/reset_sync.sv "$rtl" \
+    tb/unit/cdc/tb_cdc_fifo.sv > "$out/build.log" 2>&1; then
+  tail -n 20 "$out/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# CASES
+# name, write and read clock periods in ps
+cases="cdc_fast_to_slow:8000:10667 cdc_slow_to_fast:10667:8000 cdc_same_rate:8000:8004"
+plusargs=$([ $metastable = 1 ] && echo +metastable=50)
+for entry in $cases; do
+  name=${entry%%:*}$suffix
+  periods=${entry#*:}
+  timeout 1200 "$out/obj/tb_cdc_fifo" +name="$name" +seed="$seed" +wr_period="${periods%:*}" \
+    +rd_period="${periods#*:}" +resets="${CDC_RESETS:-10000}" $plusargs +metastable_seed="$seed" ${CDC_PLUSARGS:-} \
+    > "$out/$name.log" 2>&1 &
+done
+wait
+
+# RESULTS
+# A case passes only on its own pass line with no error line in its log.
+for entry in $cases; do
+  name=${entry%%:*}$suffix
+  grep -E "^$name: " "$out/$name.log"
+  grep -m 3 -E "^(ERROR|%Error)" "$out/$name.log" | sed 's/^/  /'
+  if grep -q -x "PASS $name unit" "$out/$name.log" && ! grep -q -E "^(ERROR|%Error)" "$out/$name.log"; then
+    echo "PASS $name unit"
+  else
+    echo "FAIL $name unit"
+  fi
+done > "$out/cases.log"
+passed=$(grep -c "^PASS " "$out/cases.log")
+failed=$(grep -c "^FAIL " "$out/cases.log")
+echo "$passed passed, $failed failed" >> "$out/cases.log"
+
+if [ $metastable = 0 ]; then
+  cat "$out/cases.log"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
+# The failures are expected here, so only the judgement against the list is printed.
+sed -E 's/^(PASS|FAIL) /case \1 /' "$out/cases.log" | grep -v -E "^[0-9]+ passed"
+python3 flow/known_misses.py "$out/cases.log"
