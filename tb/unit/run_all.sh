@@ -37,14 +37,17 @@ step() {
 
 # Each unit builds in a folder of its own, so the units run side by side and the
 # seeds of one unit one after another.
-# The plain run must pass. The run with the synchronizer model on is judged
-# against tests/known_misses.txt, so a listed miss that starts passing fails it.
+# The plain runs must pass. The runs with the synchronizer model on are judged
+# against tests/known_misses.txt, so a listed miss that starts passing fails them.
 cdc() {
   step cdc_bad_inputs "[1-9][0-9]* passed, 0 failed" python3 tb/unit/cdc/bad_inputs.py
   for seed in $seeds; do
-    step "cdc_s$seed" "[1-9][0-9]* passed, 0 failed" sh tb/unit/cdc/run.sh "$seed"
-    step "cdc_metastable_s$seed" "cases: [0-9]+ passed, 0 failed, [0-9]+ known misses" \
-      sh tb/unit/cdc/run.sh --metastable "$seed"
+    for hold in "" --hold; do
+      name=cdc${hold:+_hold}
+      step "${name}_s$seed" "[1-9][0-9]* passed, 0 failed" sh tb/unit/cdc/run.sh $hold "$seed"
+      step "${name}_metastable_s$seed" "cases: [0-9]+ passed, 0 failed, [0-9]+ known misses" \
+        sh tb/unit/cdc/run.sh $hold --metastable "$seed"
+    done
   done
 }
 

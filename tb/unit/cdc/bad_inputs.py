@@ -11,14 +11,14 @@ ROOT = Path(__file__).resolve().parents[3]
 SOURCE = ROOT / "rtl" / "common" / "cdc_fifo.sv"
 OUT = ROOT / "build" / "cdc" / "bad_inputs"
 
-WRITER_DROP = """    end else if (wr_started && !rd_up_at_wr) begin
-      wr_up         <= 1'b0;
-      wr_started    <= 1'b0;
-      wr_wait       <= '0;
-      wr_bin        <= '0;
-      wr_gray       <= '0;
-      wr_bin_ahead  <= (ADDR_WIDTH+1)'(1);
-      wr_gray_ahead <= (ADDR_WIDTH+1)'(1);
+WRITER_DROP = """      end else if (wr_started && !rd_up_at_wr) begin
+        wr_up         <= 1'b0;
+        wr_started    <= 1'b0;
+        wr_wait       <= '0;
+        wr_bin        <= '0;
+        wr_gray       <= '0;
+        wr_bin_ahead  <= (ADDR_WIDTH+1)'(1);
+        wr_gray_ahead <= (ADDR_WIDTH+1)'(1);
 """
 READER_DROP = """    end else if (rd_up && !wr_up_at_rd) begin
       rd_up       <= 1'b0;
@@ -27,20 +27,28 @@ READER_DROP = """    end else if (rd_up && !wr_up_at_rd) begin
       rd_gray     <= '0;
 """
 
-# name, original text, broken text, message expected in a case log
+ZERO_WAIT = "localparam logic [7:0] ZERO_WAIT = LOW_CYCLES / 2;"
+ZERO_TEST = "if (!wr_up && wr_wait == ZERO_WAIT) begin"
+
+# name, original text, broken text, message expected in a case log, run.sh options, resets
 BROKEN = [
     ("reader_ignores_wr_up", "assign rd_running = rd_up && wr_up_at_rd;", "assign rd_running = rd_up;",
-     "after word"),
+     "after word", [], 2000),
     ("data_bit_flipped", "if (wr_push) memory[wr_bin] <= wr_data;", "if (wr_push) memory[wr_bin] <= wr_data ^ 1'b1;",
-     "was never written"),
+     "was never written", [], 2000),
     ("writer_keeps_pointer", WRITER_DROP, "\n".join(WRITER_DROP.splitlines()[:4]) + "\n",
-     "first word"),
+     "first word", [], 2000),
     ("reader_keeps_pointer", READER_DROP, "\n".join(READER_DROP.splitlines()[:3]) + "\n",
-     "first word"),
-    ("writer_stays_down", "        wr_up   <= 1'b1;\n", "        wr_up   <= 1'b0;\n",
-     "no restart within"),
+     "first word", [], 2000),
+    ("writer_stays_down", "wr_up   <= 1'b1;", "wr_up   <= 1'b0;",
+     "no restart within", [], 2000),
     ("ready_after_drop", "    else if (wr_started && !rd_up_at_wr) wr_ready <= 1'b0;\n", "",
-     "while wr_running is low"),
+     "while wr_running is low", [], 2000),
+    ("held_pointer_never_zeroed", ZERO_TEST, "if (1'b0) begin",
+     "first word", ["--hold"], 2000),
+    # Zeroing while the reset is still asserted brings back the stale read, seen only with the model on
+    ("held_pointer_zeroed_in_reset", ZERO_WAIT, ZERO_WAIT.replace("LOW_CYCLES / 2", "0"),
+     "wrong read", ["--hold", "--metastable"], 10000),
 ]
 
 
@@ -57,16 +65,17 @@ def main():
     failures = 0
 
     # BROKEN DESIGNS
-    for name, original, broken, message in BROKEN:
-        if source.count(original) != 1:
-            print(f"FAIL {name}: the line to break is not found once in {SOURCE.relative_to(ROOT)}")
+    for name, original, broken, message, options, resets in BROKEN:
+        # Text found in both write side branches is broken in both, because only one is built
+        if source.count(original) == 0:
+            print(f"FAIL {name}: the text to break is not found in {SOURCE.relative_to(ROOT)}")
             failures += 1
             continue
         folder = OUT / name
         folder.mkdir(exist_ok=True)
         (folder / "cdc_fifo.sv").write_text(source.replace(original, broken))
-        status, _ = run(["sh", "tb/unit/cdc/run.sh", "1"],
-                        {"CDC_RTL": str(folder / "cdc_fifo.sv"), "CDC_OUT": str(folder / "run"), "CDC_RESETS": "2000"},
+        status, _ = run(["sh", "tb/unit/cdc/run.sh", *options, "1"],
+                        {"CDC_RTL": str(folder / "cdc_fifo.sv"), "CDC_OUT": str(folder / "run"), "CDC_RESETS": str(resets)},
                         folder / "run.log")
         logs = "".join(path.read_text() for path in sorted((folder / "run_s1").glob("cdc_*.log")))
         caught = [line for line in logs.splitlines() if line.startswith("ERROR") and message in line]

@@ -1,13 +1,15 @@
 #!/bin/sh
-# Usage: tb/unit/cdc/run.sh [--metastable] [seed]
-# With --metastable every case runs with the synchronizer model on, and the
-# outcome is judged against tests/known_misses.txt.
+# Usage: tb/unit/cdc/run.sh [--hold] [--metastable] [seed]
+# --hold sets HOLD_POINTERS. With --metastable every case runs with the
+# synchronizer model on, and the outcome is judged against tests/known_misses.txt.
 set -u
 cd "$(dirname "$0")/../../.."
+hold=0
 metastable=0
-if [ "${1:-}" = --metastable ]; then metastable=1; shift; fi
+suffix=
+if [ "${1:-}" = --hold ]; then hold=1; suffix=_hold; shift; fi
+if [ "${1:-}" = --metastable ]; then metastable=1; suffix=${suffix}_metastable; shift; fi
 seed=${1:-1}
-suffix=$([ $metastable = 1 ] && echo _metastable)
 out=${CDC_OUT:-build/cdc/unit$suffix}_s$seed
 rtl=${CDC_RTL:-rtl/common/cdc_fifo.sv}
 mkdir -p "$out"
@@ -16,7 +18,7 @@ export TMPDIR=${TMPDIR:-/tmp}
 # BUILD
 rm -f "$out/obj/tb_cdc_fifo"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 3 --top-module tb_cdc_fifo \
-    -Mdir "$out/obj" -o tb_cdc_fifo ${CDC_DEFINES:-} \
+    -Mdir "$out/obj" -o tb_cdc_fifo -GHOLD_POINTERS=$hold \
     rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/reset_sync.sv "$rtl" \
     tb/unit/cdc/tb_cdc_fifo.sv > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"

@@ -2,8 +2,9 @@
 `timescale 1ps/1ps
 module tb_cdc_fifo;
 
-  parameter int WIDTH      = 72;
-  parameter int ADDR_WIDTH = 4;
+  parameter int WIDTH         = 72;
+  parameter int ADDR_WIDTH    = 4;
+  parameter bit HOLD_POINTERS = 1'b0;
 
   // SETTINGS
   string       name;
@@ -69,7 +70,7 @@ module tb_cdc_fifo;
   logic             wr_valid, wr_ready, wr_running, rd_valid, rd_ready, rd_running;
   logic [WIDTH-1:0] wr_data, rd_data;
 
-  cdc_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) dut (
+  cdc_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH), .HOLD_POINTERS(HOLD_POINTERS)) dut (
     .wr_clk, .wr_rst_n, .wr_valid, .wr_ready, .wr_data, .wr_running,
     .rd_clk, .rd_rst_n, .rd_valid, .rd_ready, .rd_data, .rd_running
   );
@@ -119,6 +120,7 @@ module tb_cdc_fifo;
   int unsigned run_count = 0, run_epoch = 0, run_pops = 0, pops = 0, last_number = 0, number;
   longint      run_start = 0;
   longint      pops_total = 0;
+  longint      shortest_crossing = 64'h7fff_ffff_ffff_ffff;  // push edge to pop edge
   logic        tracing = 1'b0;
 
   task automatic report_error(string text);
@@ -155,6 +157,7 @@ module tb_cdc_fifo;
       else begin
         run_epoch   = push_epoch[number];
         last_number = number;
+        if ($time - push_time[number] < shortest_crossing) shortest_crossing = $time - push_time[number];
       end
       run_pops   = run_pops + 1;
       pops_total = pops_total + 1;
@@ -212,6 +215,8 @@ module tb_cdc_fifo;
     end
 
     // Final stretch without resets, in which words must flow again
+    read_percent  = 100;
+    write_percent = 100;
     pops = pops_total;
     #(2 * restart_limit);
     if (!(wr_running && rd_running)) report_error("not running at the end");
@@ -223,7 +228,8 @@ module tb_cdc_fifo;
     $display("%s: late first-stage bits wr_up %0d, wr_ptr %0d, rd_up %0d, rd_ptr %0d",
              name, dut.sync_wr_up.late_count, dut.sync_wr_ptr.late_count,
              dut.sync_rd_up.late_count, dut.sync_rd_ptr.late_count);
-    $display("%s: longest restart %0d ps after both resets were released", name, longest_restart);
+    $display("%s: longest restart %0d ps after both resets were released, shortest push to pop %0d ps",
+             name, longest_restart, shortest_crossing);
     $display("%s: %0d wrong reads, %0d errors in all", name, wrong_reads, errors);
     if (errors == 0) $display("PASS %s unit", name);
     else             $display("FAIL %s unit: %0d wrong reads, %0d errors", name, wrong_reads, errors);
