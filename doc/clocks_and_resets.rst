@@ -199,6 +199,59 @@ until both sides have restarted. The asynchronous reset of a receive port is
 the only reset that crosses a clock boundary, from ``clock_good`` in core_clk
 to ``rx_reset`` in rx_clk, and it is bounded like a synchronizer input.
 
+Crossing FIFO restart under metastability
+-----------------------------------------
+
+``cdc_fifo`` clears a side's up flag and its gray pointer in the same step,
+and the other side samples the two through separate synchronizers. If the
+first stages resolve a cycle apart, the reader can see ``wr_up_at_rd`` still
+high beside a pointer that is partly old and partly zero, and pop one word that
+was not written since the restart.
+
+``sync_bits`` carries a simulation model of this, inside ``ifndef SYNTHESIS``.
+It is off unless ``+metastable=<percent>`` is given. A bit that changed within
+the last ``+metastable_window`` percent of the sampling period (10 by default)
+keeps its old value for one more edge with the given chance. Off, the model
+passes ``in`` unchanged, and the synthesized netlists of ``mac_port``,
+``lookup_top`` and ``host_block`` are the same cell for cell. It runs in
+Verilator and Icarus.
+
+The unit testbench ``tb/unit/cdc`` runs ``cdc_fifo`` alone with 10000
+asynchronous resets of either side or both per case, released through
+``reset_sync``. Resets are held from 1 ps to 40 read cycles, and the read and
+write rates change at every reset. Every popped word must be the next word
+written in the write epoch that started after the read run began. Both sides
+must restart within 320 write and 16 read cycles of release, and words must
+flow after the last reset. ``tb/unit/cdc/bad_inputs.py`` shows each of these
+checks failing on a broken copy of ``cdc_fifo``.
+
+We got these results from ``tb/unit/cdc/run.sh [--hold] [--metastable] 1`` at
+commit 250ae91, with the model at 50 %:
+
+=================  ==========  ===========  =============  ==============
+Case               Write, ns   Read, ns     Model off      Model on
+=================  ==========  ===========  =============  ==============
+fast_to_slow       8           10.667       0 wrong reads  18 wrong reads
+slow_to_fast       10.667      8            0 wrong reads  29 wrong reads
+same_rate          8           8.004        0 wrong reads  17 wrong reads
+=================  ==========  ===========  =============  ==============
+
+All 64 wrong reads came 16 to 23 ns after a write side reset, with
+``wr_up_at_rd`` high and ``wr_gray_at_rd`` a mix of the old pointer and zero,
+and each popped a stale word left in its slot from an earlier lap or epoch.
+None came within 600 ns of a read side reset. A write side that pushes on a
+stale read pointer is dropped on the next edge, and its words are thrown away
+with the restart. The three model-on cases are listed in
+``tests/known_misses.txt``.
+
+``HOLD_POINTERS`` (default 0, which keeps today's logic) removes the write
+pointer's asynchronous reset and zeroes it at cycle 8 of the 16-cycle low wait,
+so ``wr_up`` falls while the pointer is steady and the pointer is zero for
+8 write cycles before ``wr_up`` rises. With it set, all three cases pass with
+the model on and off, and the shortest push-to-pop time and the longest restart
+are the same as without it. No instance sets it yet. Zeroing at cycle 0 of the
+low wait, while the reset is still asserted, brings the wrong reads back.
+
 Checks
 ------
 
