@@ -42,6 +42,9 @@ BROKEN = [
      "first word", [], 2000),
     ("writer_stays_down", "wr_up   <= 1'b1;", "wr_up   <= 1'b0;",
      "no restart within", [], 2000),
+    # The listed misses must not hide another failure of the same cases
+    ("listed_case_stays_down", "wr_up   <= 1'b1;", "wr_up   <= 1'b0;",
+     "no restart within", ["--metastable"], 2000),
     ("ready_after_drop", "    else if (wr_started && !rd_up_at_wr) wr_ready <= 1'b0;\n", "",
      "while wr_running is low", [], 2000),
     ("held_pointer_never_zeroed", ZERO_TEST, "if (1'b0) begin",

@@ -40,7 +40,10 @@ done
 wait
 
 # RESULTS
-# A case passes only on its own pass line with no error line in its log.
+# A case passes only on its own pass line with no error line in its log. A case
+# that did not finish, or failed by anything but wrong reads, is also reported
+# on its own line, so that a listed miss cannot hide it.
+: > "$out/problems.log"
 for entry in $cases; do
   name=${entry%%:*}$suffix
   grep -E "^$name: " "$out/$name.log"
@@ -50,17 +53,24 @@ for entry in $cases; do
   else
     echo "FAIL $name unit"
   fi
+  counts=$(sed -n -E "s/^$name: ([0-9]+) wrong reads, ([0-9]+) errors in all$/\1 \2/p" "$out/$name.log")
+  if [ -z "$counts" ]; then
+    echo "ERROR $name did not finish, see $out/$name.log" >> "$out/problems.log"
+  elif [ "${counts% *}" != "${counts#* }" ]; then
+    echo "ERROR $name failed by more than wrong reads, see $out/$name.log" >> "$out/problems.log"
+  fi
 done > "$out/cases.log"
 passed=$(grep -c "^PASS " "$out/cases.log")
 failed=$(grep -c "^FAIL " "$out/cases.log")
 echo "$passed passed, $failed failed" >> "$out/cases.log"
 
 if [ $metastable = 0 ]; then
-  cat "$out/cases.log"
+  cat "$out/cases.log" "$out/problems.log"
   [ "$failed" -eq 0 ]
   exit
 fi
 
 # The failures are expected here, so only the judgement against the list is printed.
 sed -E 's/^(PASS|FAIL) /case \1 /' "$out/cases.log" | grep -v -E "^[0-9]+ passed"
-python3 flow/known_misses.py "$out/cases.log"
+cat "$out/problems.log"
+python3 flow/known_misses.py "$out/cases.log" && [ ! -s "$out/problems.log" ]

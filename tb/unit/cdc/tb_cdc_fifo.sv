@@ -75,7 +75,7 @@ module tb_cdc_fifo;
     .rd_clk, .rd_rst_n, .rd_valid, .rd_ready, .rd_data, .rd_running
   );
 
-  // Words carry their sequence number twice, so a word that was never written is seen.
+  // Words carry their sequence number and its complement, so a word that was never written is seen.
   function automatic logic [WIDTH-1:0] word_of(int unsigned number);
     return WIDTH'({number[7:0], ~number, number});
   endfunction
@@ -121,7 +121,6 @@ module tb_cdc_fifo;
   longint      run_start = 0;
   longint      pops_total = 0;
   longint      shortest_crossing = 64'h7fff_ffff_ffff_ffff;  // push edge to pop edge
-  logic        tracing = 1'b0;
 
   task automatic report_error(string text);
     errors = errors + 1;
@@ -190,11 +189,10 @@ module tb_cdc_fifo;
   // The read and write rates change at every reset, so the FIFO is found full,
   // empty and in between. In a third of the gaps the writer offers a word on
   // every cycle and the reader takes one on every cycle.
-  int unsigned wr_resets = 0, rd_resets = 0, both_resets = 0, longest_run = 0;
-  int unsigned runs_with_pops = 0;
+  int unsigned wr_resets = 0, rd_resets = 0, both_resets = 0;
 
   initial begin
-    int unsigned side, hold;
+    int unsigned side, length;
     #5;
     #(20 * wr_period);
     wr_arst_n = 1'b1;
@@ -205,11 +203,11 @@ module tb_cdc_fifo;
       read_percent  = random_below(3) == 0 ? 100 : 20 + random_below(80);
       write_percent = random_below(3) == 0 ? 100 : 20 + random_below(80);
       side = random_below(10);
-      hold = random_below(4) == 0 ? 1 + random_below(999) : 1000 + random_below(40 * rd_period);
+      length = random_below(4) == 0 ? 1 + random_below(999) : 1000 + random_below(40 * rd_period);
       if (side < 4 || side >= 8) begin wr_arst_n = 1'b0; last_wr_reset = $time; end
       if (side >= 4)             begin rd_arst_n = 1'b0; last_rd_reset = $time; end
       if (side < 4) wr_resets++; else if (side < 8) rd_resets++; else both_resets++;
-      #(hold);
+      #(length);
       wr_arst_n = 1'b1;
       rd_arst_n = 1'b1;
     end
