@@ -209,12 +209,15 @@ high beside a pointer that is partly old and partly zero, and pop one word that
 was not written since the restart.
 
 ``sync_bits`` carries a simulation model of this, inside ``ifndef SYNTHESIS``.
-It is off unless ``+metastable=<percent>`` is given. A bit that changed within
-the last ``+metastable_window`` percent of the sampling period (10 by default)
-keeps its old value for one more edge with the given chance. Off, the model
-passes ``in`` unchanged, and the synthesized netlists of ``mac_port``,
-``lookup_top`` and ``host_block`` are the same cell for cell. It runs in
-Verilator and Icarus.
+It is built only with the define ``SYNC_METASTABLE``, which the crossing unit
+testbench sets, and is off unless ``+metastable=<percent>`` is given. A bit
+that changed within the last ``+metastable_window`` percent of the sampling
+period (10 by default) keeps its old value for one more edge with the given
+chance. Every other testbench builds ``sync_bits`` as before, because the
+change tracking made a top-level case (``phy_reset``) take 38 % more CPU time
+even with the model off. The synthesized netlists of ``mac_port``,
+``lookup_top`` and ``host_block`` are the same cell for cell. The model runs
+in Verilator and Icarus.
 
 The unit testbench ``tb/unit/cdc`` runs ``cdc_fifo`` alone with 10000
 asynchronous resets of either side or both per case, released through

@@ -12,11 +12,14 @@ module sync_bits #(
   (* async_reg = "true" *) logic [WIDTH-1:0] meta, stable;
 
 `ifndef SYNTHESIS
+`ifdef SYNC_METASTABLE
   // METASTABILITY MODEL
-  // Off unless +metastable=<percent> is given. A bit of in that changed within the
-  // last +metastable_window=<percent> (default 10) of the sampling period before an
-  // edge keeps its old value at that edge with the given chance, and takes the new
-  // one an edge later. +metastable_seed=<n> changes the draws.
+  // Built only with the define SYNC_METASTABLE, and off unless +metastable=<percent>
+  // is given. A bit of in that changed within the last +metastable_window=<percent>
+  // (default 10) of the sampling period before an edge keeps its old value at that
+  // edge with the given chance, and takes the new one an edge later.
+  // +metastable_seed=<n> changes the draws. The define is left out elsewhere,
+  // because the change tracking slows a top-level run by about a third.
   int unsigned      late_chance, late_window;
   int unsigned      late_count;                 // first-stage bits held back so far
   /* verilator lint_off UNOPTFLAT */
@@ -104,6 +107,7 @@ module sync_bits #(
     edge_count <= edge_count + 1'b1;
   end
 `endif
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -112,8 +116,10 @@ module sync_bits #(
     end else begin
 `ifdef SYNTHESIS
       meta   <= in;
-`else
+`elsif SYNC_METASTABLE
       meta   <= resolved();
+`else
+      meta   <= in;
 `endif
       stable <= meta;
     end

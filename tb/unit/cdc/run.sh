@@ -15,10 +15,21 @@ rtl=${CDC_RTL:-rtl/common/cdc_fifo.sv}
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
+# LINT
+# The metastability model of sync_bits is built only here, so it is linted here.
+for setting in 0 1; do
+  if ! verilator --lint-only -Wall -DSYNC_METASTABLE -GHOLD_POINTERS=$setting --top-module cdc_fifo \
+      rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/cdc_fifo.sv > "$out/lint_$setting.log" 2>&1; then
+    head -n 20 "$out/lint_$setting.log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
 # BUILD
 rm -f "$out/obj/tb_cdc_fifo"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 3 --top-module tb_cdc_fifo \
-    -Mdir "$out/obj" -o tb_cdc_fifo -GHOLD_POINTERS=$hold \
+    -Mdir "$out/obj" -o tb_cdc_fifo -DSYNC_METASTABLE -GHOLD_POINTERS=$hold \
     rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/reset_sync.sv "$rtl" \
     tb/unit/cdc/tb_cdc_fifo.sv > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
