@@ -6,6 +6,7 @@ const
   CONTEXTS     : 2;
   CREDITS      : 1;  -- lookups outstanding per port, also release slots
   AGES         : 4;  -- request ages kept, more than CREDITS
+  HOLD         : true;  -- write pointers kept through a reset, zeroed in the low wait
   DEPTH        : 2;  -- entries of the decision, read and response crossings (16, 32, 32 in the RTL)
   REQ_DEPTH    : 2;  -- entries of the request crossing (16 in the RTL), at least DEPTH
   MAX_ITER     : 2;
@@ -175,7 +176,7 @@ begin
   q.wr_started := false;
   q.wr_ready := false;
   q.wr_wait := 0;
-  q.wr_bin := 0;
+  if !HOLD then q.wr_bin := 0; endif;
   q.rd_up_s1 := false;
   q.rd_up_s2 := false;
   q.rd_ptr_s1 := 0;
@@ -193,8 +194,8 @@ begin
   q.wr_ptr_s2 := 0;
 end;
 
--- A write is taken when wr_ready was high before the edge. It is lost if the
--- write side drops at the same edge, as in the RTL.
+-- A write is taken when wr_ready was high before the edge. It is never read if
+-- the write side drops at the same edge, as in the RTL.
 procedure wr_edge(var q : Fifo; depth : Size; push : boolean; data : Payload);
 var up_seen : boolean;
     ptr_seen : Ptr;
@@ -219,9 +220,15 @@ begin
     q.wr_started := false;
     q.wr_ready := false;
     q.wr_wait := 0;
-    q.wr_bin := 0;
+    if !HOLD then
+      q.wr_bin := 0;
+    elsif push then
+      q.mem[q.wr_bin % depth] := data;
+      q.wr_bin := bin_next;
+    endif;
   elsif !q.wr_up then
     q.wr_ready := ready_next;
+    if HOLD & q.wr_wait = LOW_CYCLES / 2 then q.wr_bin := 0; endif;
     if q.wr_wait < LOW_CYCLES then
       q.wr_wait := q.wr_wait + 1;
     elsif !up_seen then
@@ -401,6 +408,8 @@ startstate "power up"
 begin
   undefine requests;   undefine decisions;
   undefine reads;      undefine responses;
+  requests.wr_bin := 0;   decisions.wr_bin := 0;   -- configuration value
+  reads.wr_bin := 0;      responses.wr_bin := 0;
   core_since_lookup := 0;
   core_reset.held := false;
   core_reset.count := RESET_STAGES;
