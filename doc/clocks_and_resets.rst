@@ -252,8 +252,18 @@ pointer's asynchronous reset and zeroes it at cycle 8 of the 16-cycle low wait,
 so ``wr_up`` falls while the pointer is steady and the pointer is zero for
 8 write cycles before ``wr_up`` rises. With it set, all three cases pass with
 the model on and off, and the shortest push-to-pop time and the longest restart
-are the same as without it. No instance sets it yet. Zeroing at cycle 0 of the
-low wait, while the reset is still asserted, brings the wrong reads back.
+are the same as without it. Zeroing at cycle 0 of the low wait, while the
+reset is still asserted, brings the wrong reads back.
+
+The four lookup crossings set ``HOLD_POINTERS``. Without it a lookup_clk reset
+close to a core_clk edge could let the core half pop one stale word from the
+decision crossing, because ``engine_down`` and the pop both read the same late
+copy of ``wr_up``, and deliver it to a port as the decision for its oldest
+frame. The receive FIFOs in ``mac_port`` keep the old reset, because that unit
+is locked in the shell placement and its eight copies would each have to be
+placed again. After an rx_clk reset there, one stale beat can reach the
+parser inside the frame that the reset cuts. What the parser does with such a
+frame was not simulated.
 
 Checks
 ------

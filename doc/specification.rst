@@ -482,6 +482,14 @@ sampled from the write side then counts as seen, so a read-side reset shorter
 than the writer's reaction time cannot bring the reader up against a writer
 that has not restarted.
 
+The four lookup crossings hold the write pointer through a reset
+(``HOLD_POINTERS``) and zero it at cycle 8 of the low wait. A reset then drops
+the up flag while the pointer is steady, so a first synchronizer stage that
+resolves late cannot show the reader a running crossing with a pointer that is
+partly old and partly zero, which would pop a stale word. The receive FIFOs of
+the MAC still zero both in one step (clock and reset plan, Crossing FIFO
+restart under metastability).
+
 Frame stream
 ------------
 

@@ -426,14 +426,17 @@ Verification
   document, After RESET#; `board_reset`). Rewriting all 64 descriptors and
   clearing the unused imposition entries takes about 1 ms or more of SPI
   time, and `board_reset` rewrites only the entries it used.
-- The crossing FIFO resets the write pointer and `wr_up` in one step. With the
-  metastability model of `sync_bits` on (a 10 % window and a 50 % chance,
-  chosen to provoke the fault rather than measured), the unit testbench pops a
-  stale word after one write side reset in 200 to 350, so its three model-on
-  cases are listed misses. `HOLD_POINTERS` removes them in the
-  unit testbench but is set on no instance, so the receive and lookup
-  crossings still have the fault (clock and reset plan, Crossing FIFO restart
-  under metastability).
+- The crossing FIFO's default reset zeroes the write pointer and `wr_up` in
+  one step. With the metastability model of `sync_bits` on (a 10 % window and
+  a 50 % chance, chosen to provoke the fault rather than measured), the unit
+  testbench pops a stale word after one write side reset in 200 to 350, so
+  its three model-on cases are listed misses. `HOLD_POINTERS` removes them,
+  and the four lookup crossings set it, but the eight MAC receive FIFOs do
+  not, because their locked unit would have to be placed eight times again:
+  an rx_clk reset there can still pass one stale beat to the parser (clock
+  and reset plan, Crossing FIFO restart under metastability; design review
+  R73). The top-level and lookup testbenches do not build the metastability
+  model.
 - The PHY models restart RXC as soon as their reset is released, where a
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
