@@ -67,8 +67,10 @@ The model contains:
 * the four ``cdc_fifo`` crossings with their two-flop synchronizers, the
   registered write ready computed from the next write pointer, the restart
   handshake with its low wait and retry, the read side's copy of ``wr_up``
-  reset high, and the loss of a word written in the cycle in which the write
-  side drops;
+  reset high, the write pointer held through a reset or a drop and zeroed at
+  the middle of the low wait (``HOLD_POINTERS``, the constant ``HOLD``), and
+  a word written in the cycle in which the write side drops, which is never
+  read;
 * the core half of ``lookup_top``: ``lk_ready`` as one register loaded with the
   next values of its terms (design review R45), the lookup reset through the
   first two stages of its synchronizer (R36), the holding register in front of
@@ -232,7 +234,8 @@ What it leaves out
 * Walk results are reduced to a free choice between loop and retire.
 * Gray pointers cross as whole values, without skew between bits, and the
   synchronizers and ready registers change only at edges, so the routing skew
-  that R36 removes cannot be shown.
+  that R36 removes and the stale read that the held write pointer removes (R73)
+  cannot be shown.
 * Stale counts, the context count and its handshake are left out.
 * ``dec_ready`` is high from the first edge after core_clk reset, as the
   ingress block drives it.
@@ -245,8 +248,9 @@ Facts the model depends on
 The model must be checked again if any of these facts of the RTL changes:
 
 * ``cdc_fifo``: the write ready, the restart handshake, the reset value of the
-  ``wr_up`` copy, and a low wait long enough for the reader to sample, so that
-  no crossing restarts on its own;
+  ``wr_up`` copy, the held write pointer and the cycle of the low wait that
+  zeroes it, and a low wait long enough for the reader to sample, so that no
+  crossing restarts on its own;
 * ``lookup_engine``: ``run`` from all four crossing ends, the flush while it is
   low, the response check on the wait flag and the lookup epoch only, the wait
   flag ended only by a response of the current epoch, the epoch advance in the
@@ -334,32 +338,38 @@ Fault 4 stays planted at the main size as well, where it is not caught.
 Result
 ~~~~~~
 
-``make model`` on a fresh clone of 5637237 (rumur v2025.02.02, ``cc -O2
+``make model`` on a fresh clone of 29984b3 (rumur v2025.02.02, ``cc -O2
 -mcx16``, four checker threads, on the shared machine with other jobs
-running) passed every size in 360 s:
+running) passed every size in 491 s:
 
 ===========  =========  ======  ======================================
 Size         States     Time    Result
 ===========  =========  ======  ======================================
-main         1,840,091  68 s    no error
-reorder      874,708    22 s    no error
-shared       608,783    27 s    no error
-late         711,659    46 s    no error, case of R48 hit 1,368 times
-owed         3,613,662  135 s   no error
+main         3,698,132  127 s   no error
+reorder      1,832,266  44 s    no error
+shared       1,360,324  45 s    no error
+late         1,621,786  100 s   no error, case of R48 hit 1,368 times
+owed         3,858,816  127 s   no error
 ===========  =========  ======  ======================================
 
-``formal/murphi/run_models.sh --faults`` on the same clone took 302 s and
+The held write pointers about double the states of each size against the
+model without them (1,840,091 at the main size and 3,613,662 at the owed size
+at 5637237), because a crossing that drops keeps its old pointer for half the
+low wait.
+
+``formal/murphi/run_models.sh --faults`` on the same clone took 452 s and
 exited 1. It caught update faults 1 to 6, pipeline faults 1, 5, 7 and 8 at the
-main size, fault 6 at the late size and fault 4 at the owed size (875,967
-states, 6 s), and did not catch pipeline faults 2, 3 and 4 at the main size
-(1,840,091, 1,757,244 and 1,840,091 states). Faults 2 and 3 were also run at
-the owed size outside the script and not caught (3,613,662 states, the clean
-count, and 3,118,224). At the late size faults 2, 3 and 4 gave 711,659,
-686,546 and 711,659 states without error (at 351330a, the same model without
-the invariant on ``lost``). The main size with the case of R48 required
-reports it not hit (1,840,091 states), which shows that the fixed SRAM latency
-keeps the case out. The run record "Model checking runs" gives the probe runs
-that showed each check firing and the runs that led to the owed size.
+main size, fault 6 at the late size and fault 4 at the owed size (703,540
+states, 5 s), and did not catch pipeline faults 2, 3 and 4 at the main size
+(3,698,132, 3,615,285 and 3,698,132 states). Faults 2 and 3 were also run at
+the owed size at 5637237, before the held pointers, outside the script and not
+caught (3,613,662 states, the clean count, and 3,118,224). At the late size
+faults 2, 3 and 4 gave 711,659, 686,546 and 711,659 states without error (at
+351330a, the same model without the invariant on ``lost``). The main size with
+the case of R48 required reports it not hit (1,840,091 states at 793570a),
+which shows that the fixed SRAM latency keeps the case out. The run record
+"Model checking runs" gives the probe runs that showed each check firing and
+the runs that led to the owed size.
 
 Decisions from this model
 ~~~~~~~~~~~~~~~~~~~~~~~~~

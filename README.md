@@ -119,7 +119,7 @@ Figures come from these runs, each named again where it is used:
 - CI: `.ci/run` on a fresh clone of 16bbb6c with an empty HOME, 12 of 12
   stages in 11 min 52 s (`runs/ci.md`).
 - Model: `make model` and `formal/murphi/run_models.sh --faults` on a fresh
-  clone of 5637237 (`runs/model_checking.md`).
+  clone of 29984b3 (`runs/model_checking.md`).
 - Shell: placed once at 99e55f1; the host block placed again at 723606b and
   9ef7400, the egress block at a7a3854 and 1019282, and the ingress block at
   2103d08 (`make replace-unit`, design review R16).
@@ -196,8 +196,9 @@ Figures come from these runs, each named again where it is used:
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
 - `make model` passes both Murphi models at five pipeline sizes (on a fresh
-  clone of 5637237, 360 s with four checker threads), and the model's unit
-  tests pass; the pipeline model follows the lookup ports of release 1.1.
+  clone of 29984b3, 491 s with four checker threads), and the model's unit
+  tests pass; the pipeline model follows the lookup ports of release 1.1 and
+  the held write pointers of the lookup crossings.
   Its planted faults 1 and 4 to 8 are caught, fault 4 at the owed size, whose
   six lookups counted at a lookup reset outlast a shortened restart as 64 do
   a full one (`runs/model_checking.md`).

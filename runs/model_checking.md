@@ -260,3 +260,22 @@ pipeline_owed-f0: pass, 3613662 states in 135 s
 Four lookups of port 0 are counted when lookup_clk reset asserts, and two more are taken in the first edges of the reset, before the core half sees the crossings stop, as the design allows. `lost` rises with six answers owed. The crossings run again while two are still owed, and with the fault `lk_ready` rises: the next request is taken, counted and answered with LOOKUP_RESET like the old ones, while the engine also takes it from the request crossing. With the shell offering in every cycle `lost` never falls, and the engine's decision for such a request reaches the decision crossing while `lost` is set, which the invariant "no decision waits in its crossing while lost" reports. With that invariant left out (a probe copy, not committed) the same size ends on "decision for a port with no lookup counted": the request is answered twice, once with LOOKUP_RESET and once by the engine.
 
 At the owed size faults 2 and 3 are not caught either: fault 2 reaches the clean model's 3,613,662 states, fault 3 3,118,224 states without error.
+
+## Held write pointers
+
+The four lookup crossings now hold the write pointer through a reset and zero it at cycle 8 of the 16-cycle low wait (`HOLD_POINTERS`, design review R73). The model follows with the constant `HOLD`: a reset or a drop keeps `wr_bin`, a word written in the cycle of a drop advances it (it is never read, because the reader restarts at zero), and the pointer is zeroed when the low wait reaches half of `LOW_CYCLES`. At power-up the pointers start at zero, the configuration value.
+
+`make model` on a fresh clone of `29984b3` exited 0 in 491 s:
+
+```
+update-f0: pass, 4821 states in 0 s
+pipeline-f0: pass, 3698132 states in 127 s
+pipeline_reorder-f0: pass, 1832266 states in 44 s
+pipeline_shared-f0: pass, 1360324 states in 45 s
+pipeline_late-f0: pass, 1621786 states in 100 s
+  cover "stale response meets a waiting context" hit 1368 times
+pipeline_owed-f0: pass, 3858816 states in 127 s
+6 passed, 0 failed
+```
+
+`formal/murphi/run_models.sh --faults` on the same clone took 452 s and exited 1 with the same result as at `5637237`: 12 caught, and pipeline faults 2, 3 and 4 at the main size not caught (3,698,132, 3,615,285 and 3,698,132 states); fault 4 at the owed size caught in 5 s (703,540 states). The model has no skew between pointer bits, so it cannot show the stale read that the held pointer removes; the crossing unit testbench does.
