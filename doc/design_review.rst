@@ -8,7 +8,8 @@ the design are R18 to R50. Release 1.1 added the entropy-label skip, whose plan
 was reviewed the same way before its RTL was written: R51 to R57 are the faults
 found in the first reading of that plan, and R58 to R62 those found in the
 written change by a reviewer with no part in it. R63 to R72 close gaps found by
-reading release 1.0 against the requirements. Every row names the test or run
+reading release 1.0 against the requirements, and R73 comes from a simulation
+of the crossing FIFO's reset with a metastability model. Every row names the test or run
 that covers it and whether that has run and passed on the current design.
 
 Severity is high where a frame can leave wrong or traffic can stop, and medium
@@ -1080,3 +1081,30 @@ where a budget or a report is wrong.
        missing, cut or mismatched census. The trial lock met every clock with 0.24 and 0.20 ns
        of core_clk slack against 0.55 and 0.91 ns (run record "Lookup
        rectangle sites and a flop binding trial"). ``make full`` was not run.
+   * - R73
+     - ``cdc_fifo`` zeroes a side's up flag and its gray pointer in one step,
+       and the other side samples them through separate synchronizers. If
+       the first stages resolve a cycle apart after a write side reset, the
+       reader sees ``wr_up_at_rd`` high beside a pointer that is partly old
+       and partly zero and pops one stale word. In ``lookup_top`` a
+       lookup_clk reset could so deliver a stale decision to a port, for the
+       port's oldest frame.
+     - high
+     - ``HOLD_POINTERS``: the write pointer loses its asynchronous reset and
+       is zeroed at cycle 8 of the 16-cycle low wait, so ``wr_up`` falls
+       while the pointer is steady. The four lookup crossings set it. The
+       eight MAC receive FIFOs do not, because ``mac_port`` is locked in the
+       shell placement and each copy would have to be placed again, so an
+       rx_clk reset can still pass one stale beat to the parser (listed in
+       the README known issues).
+     - Unit: ``tb/unit/cdc`` with the metastability model of ``sync_bits``
+       (a 10 % window and a 50 % chance, chosen to provoke the fault) pops
+       17 to 29 stale words in 10,000 resets per case without the parameter
+       (three listed misses) and none with it; ``bad_inputs.py`` catches 10
+       of 10 broken copies. ``make unit-tests``, the lookup unit testbench
+       on seeds 1 to 3 and the CI cases of both variants pass with the
+       lookup crossings holding their pointers. ``make ooc`` of
+       ``lookup_top`` meets its margin on seeds 1 to 4 in both variants.
+       ``make full`` at 56840cc: see the run record "Place and route, ninth
+       pass". The top-level testbench does not build the metastability
+       model, so the stale decision itself was not shown at the top level.

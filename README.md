@@ -107,15 +107,14 @@ Idle latency), and the merged request register of the skip adds 8 ns.
 
 Figures come from these runs, each named again where it is used:
 
-- Full-size: `make full PNR_JOBS=8` from a clean checkout of 2103d08 with an
+- Full-size: `make full PNR_JOBS=8` from a clean checkout of 56840cc with an
   empty build folder: both variants on seeds 1 to 4, their hold, crossing,
   path and lookup-region checks and bitstreams, the full-length cases,
   coverage, the netlist smoke test, the four-state run and the unit
-  testbenches (`runs/pnr_eighth.md`). The RTL is that of 300cfd5; the
-  commits after it change the lock, records, documents, the pipeline model
-  and simulation checks. The gray check on the host's SRAM done count
-  (16bbb6c) sits inside `ifndef SYNTHESIS`, and every unit and glue netlist
-  of CI at 16bbb6c is the same cell by cell as at 2103d08.
+  testbenches (`runs/pnr_ninth.md`). Its RTL is that of release 1.1 with the
+  lookup crossings holding their write pointers (de6add0) and simulation
+  checks added; the shell unit netlists and the lock are those of 2103d08.
+  Release 1.1's own figures are in its section above.
 - CI: `.ci/run` on a fresh clone of 16bbb6c with an empty HOME, 12 of 12
   stages in 11 min 52 s (`runs/ci.md`).
 - Model: `make model` and `formal/murphi/run_models.sh --faults` on a fresh
@@ -123,26 +122,26 @@ Figures come from these runs, each named again where it is used:
 - Shell: placed once at 99e55f1; the host block placed again at 723606b and
   9ef7400, the egress block at a7a3854 and 1019282, and the ingress block at
   2103d08 (`make replace-unit`, design review R16).
-- Synthesis: `make synth` within `make full` at 2103d08; `make lookup-same`
-  shows both lookup netlists the same as at 4a319d6, cell by cell; `make
+- Synthesis: `make synth` within `make full` at 56840cc; `make
   units-hashed` at 7000bc4 for the parser unit.
 - Out of context: `make ooc` on seeds 1 to 4 at 61b9fee for the units that
   release 1.1 does not change (`runs/ooc_seeds.md`), at 9ef7400 for the host
-  block and at 7000bc4 for the ingress block (`runs/ooc_entropy.md`).
+  block, at 7000bc4 for the ingress block (`runs/ooc_entropy.md`) and at
+  29984b3 for the lookup engine with its held pointers (`runs/pnr_ninth.md`).
 
 ### Met
 
 - Both variants lint clean (Verilator `-Wall`), synthesize one unit at a time
-  (hashed 37,417 LUT4 equivalents, 29,989 flip-flops, 120 of 208 EBR; direct
-  36,498, 29,773, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
-  The lookup netlist of each variant is the same as in release 1.0 (`make
-  lookup-same`).
+  (hashed 37,328 LUT4 equivalents, 29,989 flip-flops, 120 of 208 EBR; direct
+  36,427, 29,773, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
+  Release 1.1's lookup netlists were those of release 1.0 (`make
+  lookup-same`); the held pointers have changed them since.
 - Every clock meets its target in both variants on all four seeds, placed and
   routed on one locked shell placement, with no hold violation in nextpnr's
-  model: core_clk 130.17 to 132.08 MHz (direct) and 128.06 to 130.77 MHz
-  (hashed) against 125 MHz, lookup_clk 137.21 to 153.16 MHz against 93.75,
-  reg_clk 147.91 to 163.35 MHz against 50, and every rgmii_rxc 195.01 to
-  247.16 MHz against 125 (`make full` at 2103d08). Every run bound all 65,178
+  model: core_clk 130.24 to 132.91 MHz (direct) and 129.25 to 132.77 MHz
+  (hashed) against 125 MHz, lookup_clk 125.96 to 152.00 MHz against 93.75,
+  reg_clk 155.59 to 161.71 MHz against 50, and every rgmii_rxc 195.01 to
+  246.49 MHz against 125 (`make full` at 56840cc). Every run bound all 65,178
   shell cells from `constraints/shell_lock` and moved none, and a bitstream
   was packed from each run.
 - The entropy-label skip is a shell fix placed alone on the lock: the host
@@ -150,21 +149,28 @@ Figures come from these runs, each named again where it is used:
   ingress block (34,858 of 34,858), each rewriting only its own lock file,
   with the floorplan files unchanged (design review R16).
 - Every unit meets its one-third margin out of context on seeds 1 to 4:
-  mac_port, lookup_top (both variants), egress_block and sram_ctrl at
-  61b9fee, host_block at 9ef7400 (167.95 to 195.12 MHz core_clk) and
-  ingress_block at 7000bc4 and again at e12e101 (167.87 to 179.99 MHz
-  against 166).
+  mac_port, egress_block and sram_ctrl at 61b9fee, host_block at 9ef7400
+  (167.95 to 195.12 MHz core_clk), ingress_block at 7000bc4 and again at
+  e12e101 (167.87 to 179.99 MHz against 166), and lookup_top in both variants
+  at 29984b3 (core_clk 181.85 to 208.86 MHz, lookup_clk 130.98 to 150.47 MHz
+  against 125).
 - The parser unit (the eight ingress ports less their imposition RAM, with
   the shared compaction) grows by 9.1 % with the skip, against less than a
   tenth (specification, Parser size).
 - Every path between clocks in the eight locked runs is synchronized or held
   and within the specification's bound, and every multi-bit code through
   `sync_bits` is checked in simulation to step by one bit (`gray_check`).
+- The four lookup crossings hold their write pointers through a reset, so a
+  late-resolving synchronizer cannot pass a stale request, read, response or
+  decision; the crossing unit testbench with a metastability model shows the
+  stale read without the hold and none with it (design review R73).
 - SRAM capture on the routed design: DQ input route 0.05 ns, and the DQ output
   enable reaches its buffers within 5.55 ns against the 7.5 ns turnaround
-  bound (interface document, all eight runs at 2103d08).
+  bound (interface document, all eight runs at 2103d08, on the same shell
+  lock; not read again from the runs at 56840cc).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model, 46 direct and 48 hashed runs at 300cfd5, among them the
+  bit-exact model, 46 direct and 48 hashed runs (CI at the final commit, see
+  `runs/ci.md`), among them the
   entropy-label cases (pairs in every position, tagged and untagged, every
   result kind, malformed stacks, open stacks, the SRAM read count at the
   pins, the stall pattern of the review's second hazard), port enable, board
@@ -173,7 +179,7 @@ Figures come from these runs, each named again where it is used:
 - Idle latency, minimum frames with seven labels: 1857.2 ns (direct) and
   1929.2 ns (hashed) measured, 1.93 and 1.99 us counted, against 2 us; the
   longest stacks with pairs measure at most 1856.0 and 1928.0 ns.
-- Full-length runs (`make full` at 2103d08): all eight ports at line rate in
+- Full-length runs (`make full` at 56840cc): all eight ports at line rate in
   both directions with minimum frames and three-label stacks, and with three
   labels and one entropy-label pair, 11.90 Mpps in and out with no loss,
   71.43 M SRAM reads/s in the hashed variant, the labeled side at line rate
@@ -182,14 +188,17 @@ Figures come from these runs, each named again where it is used:
   (seven-label stacks for 1 ms, 11.72 Mpps forwarded direct and 8.93 Mpps
   hashed, every other frame dropped and counted once, order kept, all
   contexts free at the end, line rate again 8.71 and 13.65 us after it).
-- Line coverage of the RTL by the CI cases, both variants merged: 99.0 % of
-  2,198 procedural lines (`make coverage` within `make full` at 2103d08).
-  The new parser and compaction lines are covered; the parser lines left are
-  the request-queue-full and buffer-full drops, which only full-length cases
-  reach.
+- Line coverage of the RTL by the CI cases, both variants merged: 98.6 % of
+  2,229 procedural lines (`make coverage` within `make full` at 56840cc).
+  The parser lines left are the request-queue-full and buffer-full drops,
+  which only full-length cases reach. Ten lines of the crossing FIFO's
+  default reset (its drop and retry), now used only by the MAC receive FIFOs,
+  are reached only by the crossing unit testbench, which is not in the
+  figure.
 - Netlist smoke test on both synthesized netlists (`make full`), four-state
   run in both variants, and every unit testbench on seeds 1 to 3 (`make
-  unit-tests`, 21 of 21 steps), the last two in CI and in `make full`.
+  unit-tests`, 34 of 34 steps with the crossing testbench, whose three
+  listed misses are judged as such), the last two in CI and in `make full`.
 - The planted faults are caught: six RTL faults and one constraint fault
   (`tests/mutants.tsv`); rows 10 and 11 were drawn from the new parser lines.
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
@@ -218,20 +227,21 @@ listed until it is fixed.
 Timing and implementation
 - The figures of the Status section are nextpnr-ecp5 0.11.1's slow model of
   the LFE5U-85F-8 with no on-chip variation and zero clock network delay. The
-  worst core_clk slack on the lock is +0.19 ns (hashed seed 4, 2103d08), and
-  core_clk has 128.06 to 132.08 MHz against 125, down from 133.14 to 144.70
-  in release 1.0. The worst path leads in seven of the eight runs: the shared
-  imposition commit word of the ingress block to the data input of port 4's
-  imposition block RAM (2 LUTs, 88 % routing), a block RAM that the shell
-  placement put in the lookup rectangle, away from the shared commit stage.
-  The eighth run's worst path is the SRAM write ready into the host block.
+  worst core_clk slack on the lock is +0.26 ns (hashed seed 4, 56840cc), and
+  core_clk has 129.25 to 132.91 MHz against 125, down from 133.14 to 144.70
+  in release 1.0. The worst paths are the shared imposition commit word of
+  the ingress block to the data input of port 4's imposition block RAM
+  (2 LUTs, 88 % routing, all four direct runs), a block RAM that the shell
+  placement put in the lookup rectangle, away from the shared commit stage,
+  the host's descriptor write enable (hashed seeds 1 to 3) and the SRAM write
+  ready into the host block (hashed seed 4).
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer did not finish legalising when flip-flops
   were held too, so 845 shell flip-flops, 110 shell carry cells and two
   shell EBR sit inside the lookup rectangle of the release 1.1 lock. Both
-  lookup engines fit beside them, and the hashed engine leaves 958 of the
-  rectangle's 4,320 LUT4 sites free, 22 % against the 30 % it was sized
-  with, and one of its 11 EBR sites (`flow/region_report.py`, specification
+  lookup engines fit beside them, and the hashed engine leaves 1,015 to 1,051
+  of the rectangle's 4,320 LUT4 sites free (`make full` at 56840cc), 24 %
+  against the 30 % it was sized with, and one of its 11 EBR sites (`flow/region_report.py`, specification
   section "Lookup rectangle occupancy"). Binding the shell flops into their
   regions after placement freed about 1,050 flip-flop sites but cost both
   variants core_clk slack (`runs/region_flops.md`), so it is not used. The
