@@ -452,6 +452,9 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
+- Images built after release 1.1 with the held lookup pointers report the
+  same VERSION (VERSION[15:8] = 2), because changing it would change the
+  host block, which would then have to be placed again on the lock.
 - CI takes 12 to 18 min on this machine with the unit-test stage, close to
   its twenty-minute aim, and 29.5 min beside `make full`.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
