@@ -103,6 +103,14 @@ Release 1.0 counted its seven-label latency as 1.91 and 1.97 us from sums
 that did not add up; the release 1.1 count restates them (specification,
 Idle latency), and the merged request register of the skip adds 8 ns.
 
+### After release 1.1
+
+The commits after release 1.1 are not a named release. They hold the write
+pointers of the four lookup crossings through a reset (de6add0, design review
+R73), add the crossing FIFO testbench with its metastability model, the gray
+check on the host's SRAM done count and the pipeline model's owed size. The
+Status section below gives their figures.
+
 ## Status
 
 Figures come from these runs, each named again where it is used:
@@ -216,8 +224,9 @@ Figures come from these runs, each named again where it is used:
 
 No target of the requirements is open in the runs named above. The known
 issues below list the limits of those results, chiefly nextpnr's timing model
-and the pin budgets that rest on assumed board and datasheet figures, and
-the planted faults of the pipeline model that it does not catch.
+and the pin budgets that rest on assumed board and datasheet figures, the
+planted faults of the pipeline model that it does not catch, and the reset
+fault that the MAC receive FIFOs keep (R73).
 
 ## Known issues
 
