@@ -64,9 +64,7 @@ module lookup_top
   logic [RSP_W-1:0] rsp_rd_data;
 
   // The SRAM crossings are 32 deep, one entry per context, because a context
-  // has at most one read outstanding and sram_rsp cannot be held off. Every
-  // crossing holds its write pointer through a reset, so a metastable first
-  // stage cannot show the far side a running crossing with a half-zeroed pointer.
+  // has at most one read outstanding and sram_rsp cannot be held off.
   cdc_fifo #(.WIDTH(REQ_W), .ADDR_WIDTH(4), .HOLD_POINTERS(1'b1)) request_fifo (
     .wr_clk(core_clk),   .wr_rst_n(core_rst_n),   .wr_valid(req_wr_valid), .wr_ready(req_wr_ready),
     .wr_data(req_wr_data), .wr_running(req_wr_running),
