@@ -122,9 +122,11 @@ Figures come from these runs, each named again where it is used:
   testbenches (`runs/pnr_ninth.md`). Its RTL is that of release 1.1 with the
   lookup crossings holding their write pointers (de6add0) and simulation
   checks added; the shell unit netlists and the lock are those of 2103d08.
+  7b0b83c takes a comment out of `lookup_top`, and both lookup netlists stay
+  the same cell by cell.
   Release 1.1's own figures are in its section above.
-- CI: `.ci/run` on a fresh clone of 16bbb6c with an empty HOME, 12 of 12
-  stages in 11 min 52 s (`runs/ci.md`).
+- CI: `.ci/run` on a fresh clone of 7b0b83c with an empty HOME, 12 of 12
+  stages in 10 min 40 s (`runs/ci.md`).
 - Model: `make model` and `formal/murphi/run_models.sh --faults` on a fresh
   clone of 29984b3 (`runs/model_checking.md`).
 - Shell: placed once at 99e55f1; the host block placed again at 723606b and
@@ -177,7 +179,7 @@ Figures come from these runs, each named again where it is used:
   bound (interface document, all eight runs at 2103d08, on the same shell
   lock; not read again from the runs at 56840cc).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model, 46 direct and 48 hashed runs (CI at the final commit, see
+  bit-exact model, 46 direct and 48 hashed runs (CI at 7b0b83c,
   `runs/ci.md`), among them the
   entropy-label cases (pairs in every position, tagged and untagged, every
   result kind, malformed stacks, open stacks, the SRAM read count at the
@@ -464,7 +466,7 @@ Verification
 - Images built after release 1.1 with the held lookup pointers report the
   same VERSION (VERSION[15:8] = 2), because changing it would change the
   host block, which would then have to be placed again on the lock.
-- CI takes 12 to 18 min on this machine with the unit-test stage, close to
+- CI takes 10 to 18 min on this machine with the unit-test stage, close to
   its twenty-minute aim, and 29.5 min beside `make full`.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.

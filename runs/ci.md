@@ -1,3 +1,24 @@
+# CI run at 7b0b83c
+
+`.ci/run` on a fresh clone of 7b0b83c (the lookup crossings holding their write pointers, the crossing FIFO testbench, the pipeline model's owed size) with an empty HOME took 10 min 40 s with no other job running. All twelve stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 9 | Verilator `-Wall`, both variants |
+| model-test | pass | 130 | 126 model unit tests |
+| cases-check | pass | 121 | hash package and cases match their generators |
+| pins | pass | 0 | every port bit placed |
+| flow-checks | pass | 90 | 43 tests of the hold, timing, crossing, path and region checks |
+| tb-direct | pass | 375 | 46 of 46 cases, no known misses, `latency_idle_direct` 1857.2 ns |
+| tb-hashed | pass | 371 | 48 of 48 cases, no known misses, `latency_idle_hashed` 1929.2 ns |
+| pack-direct | pass | 371 | 36,427 LUT4 equivalents, 29,773 FF, 120 EBR; tristate enables; packing |
+| pack-hashed | pass | 384 | 37,328 LUT4 equivalents, 29,989 FF, 120 EBR |
+| mutants | pass | 511 | faults 1, 4, 5, 6, 7, 10 and 11 caught |
+| fourstate | pass | 344 | no unknown control output after reset in either variant |
+| unit-tests | pass | 640 | 34 of 34 unit testbench steps on seeds 1 to 3, the three listed misses of the crossing testbench judged as such |
+
+The run before it, at e24441e, passed all twelve stages in 10 min 3 s, but its fault stage reported row 6 gone: a two-line comment in `lookup_top` had moved the row's line, so only six faults were run. 7b0b83c takes the comment out again; its lookup netlists are the same cell by cell as those of `make full` at 56840cc.
+
 # CI run at 16bbb6c
 
 `.ci/run` on a fresh clone of 16bbb6c (the netlists of release 1.1, the pipeline model's owed size and the gray check on the host's SRAM done count) with an empty HOME took 11 min 52 s, beside one three-core job. All twelve stages passed.
