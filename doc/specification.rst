@@ -412,22 +412,20 @@ reg_clk        The SPI transaction in progress is abandoned, and SCK is
                ignored until CS# has been seen high. A transaction whose CS#
                falls after the reset ends is served, if CS# was high at the
                end of the reset. SCRATCH, IRQ_STATUS, IRQ_ENABLE and SRAM_DONE
-               are cleared. PHY_CONTROL returns to 3, which holds both PHY
-               sides in reset until the host releases them, so every receive
-               side stops as in a PHY reset (see PHY reset) and stays down
-               until the host writes 0 and the clocks are qualified again. A
-               register access already raised towards core_clk completes
-               whole or not at all.
+               are cleared. PHY_CONTROL keeps its value, so the PHYs and
+               every port carry on. A register access already raised towards
+               core_clk completes whole or not at all.
 =============  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Every crossing
 port presents not-ready from the moment either side enters reset until both
 sides have restarted.
 
-The port configuration, the SRAM address and data phase and the staged
-descriptor, rewrite and imposition entries keep their values through a reset of
-any one domain alone, so traffic and a half-staged entry survive it. They start
-at zero after configuration and return to zero at a board reset. The table
+The port configuration, PHY_CONTROL, the SRAM address and data phase and the
+staged descriptor, rewrite and imposition entries keep their values through a
+reset of any one domain alone, so traffic and a half-staged entry survive it.
+They start at their reset values after configuration and return to them at a
+board reset. The table
 memories and the counters have no reset at all.
 
 Board reset
@@ -441,6 +439,7 @@ these to zero:
 
 * the port configuration of every port (disabled, network role, table 0,
   source MAC 0) and the staged MAC words,
+* PHY_CONTROL, to 3, which holds both PHY sides in reset,
 * the SRAM address and data phase,
 * the staged descriptor, rewrite and imposition entries and their indices,
 * the request, acknowledge and synchronizers of the register crossing, so an
@@ -482,13 +481,13 @@ sampled from the write side then counts as seen, so a read-side reset shorter
 than the writer's reaction time cannot bring the reader up against a writer
 that has not restarted.
 
-The four lookup crossings hold the write pointer through a reset
-(``HOLD_POINTERS``) and zero it at cycle 8 of the low wait. A reset then drops
-the up flag while the pointer is steady, so a first synchronizer stage that
-resolves late cannot show the reader a running crossing with a pointer that is
-partly old and partly zero, which would pop a stale word. The receive FIFOs of
-the MAC still zero both in one step (clock and reset plan, Crossing FIFO
-restart under metastability).
+Every crossing holds its write pointer through a reset and zeroes it at cycle 8
+of the low wait. A reset then drops the up flag while the pointer is steady, so
+a first synchronizer stage that resolves late cannot show the reader a running
+crossing with a pointer that is partly old and partly zero, which would pop a
+stale word. The low wait counts write clock edges, so a receive clock that
+stops during its reset leaves the pointer untouched until it returns, and the
+reader has been down since the up flag fell.
 
 Frame stream
 ------------
@@ -559,8 +558,9 @@ PHY reset
 ~~~~~~~~~
 
 PHY_CONTROL drives one reset pin per PHY side, and its reset value 3 holds both
-sides in reset after configuration, the board reset and every reg_clk reset
-until the host writes 0. A PHY in reset stops RXC, takes nothing from its
+sides in reset after configuration and the board reset until the host writes 0.
+A reg_clk reset alone keeps PHY_CONTROL, like the port configuration, because a
+fault on the management side must not take the data path down. A PHY in reset stops RXC, takes nothing from its
 transmit pins and does not answer on MDIO. The engine sees the reset of a
 running side as a clock loss on each of its four ports:
 

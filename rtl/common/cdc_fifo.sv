@@ -1,8 +1,7 @@
 // Gray-pointer crossing FIFO whose two sides restart together after a reset of either side.
 module cdc_fifo #(
-  parameter int WIDTH         = 72,
-  parameter int ADDR_WIDTH    = 4,
-  parameter bit HOLD_POINTERS = 1'b0   // write pointer kept through a reset, zeroed in the low wait
+  parameter int WIDTH      = 72,
+  parameter int ADDR_WIDTH = 4
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -74,88 +73,51 @@ module cdc_fifo #(
     else                                  wr_ready <= wr_ready_next;
 
   // POINTER HOLD
-  // With HOLD_POINTERS the write pointer has no reset and is zeroed only at the
-  // middle of the low wait. A write side reset then drops wr_up while wr_gray is
-  // still steady, so the read side never sees wr_up high beside a pointer that is
-  // part old and part zero, which a metastable first stage can otherwise show for
-  // one read cycle. The pointer is zero for half the low wait before wr_up rises.
-  if (HOLD_POINTERS) begin : g_hold
-    localparam logic [7:0] ZERO_WAIT = LOW_CYCLES / 2;
+  // The write pointer has no reset and is zeroed only at the middle of the low
+  // wait. A write side reset then drops wr_up while wr_gray is still steady, so
+  // the read side never sees wr_up high beside a pointer that is part old and
+  // part zero, which a metastable first stage can otherwise show for one read
+  // cycle. The pointer is zero for half the low wait before wr_up rises. The
+  // wait counts write clock edges only, so a write clock that stops in reset
+  // leaves the pointer held until it returns.
+  localparam logic [7:0] ZERO_WAIT = LOW_CYCLES / 2;
 
-    always_ff @(posedge wr_clk or negedge wr_rst_n)
-      if (!wr_rst_n) begin
-        wr_up      <= 1'b0;
-        wr_started <= 1'b0;
-        wr_wait    <= '0;
-      end else if (wr_started && !rd_up_at_wr) begin
-        wr_up      <= 1'b0;
-        wr_started <= 1'b0;
-        wr_wait    <= '0;
-      end else if (!wr_up) begin
-        if (wr_wait < LOW_CYCLES) wr_wait <= wr_wait + 1'b1;
-        else if (!rd_up_at_wr) begin
-          wr_up   <= 1'b1;
-          wr_wait <= '0;
-        end
-      end else if (!wr_started) begin
-        wr_started <= rd_up_at_wr && rd_gray_at_wr == '0;
-        wr_wait    <= wr_wait + 1'b1;
-        if (!rd_up_at_wr && wr_wait == RETRY_CYCLES) begin
-          wr_up   <= 1'b0;
-          wr_wait <= '0;
-        end
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) begin
+      wr_up      <= 1'b0;
+      wr_started <= 1'b0;
+      wr_wait    <= '0;
+    end else if (wr_started && !rd_up_at_wr) begin
+      wr_up      <= 1'b0;
+      wr_started <= 1'b0;
+      wr_wait    <= '0;
+    end else if (!wr_up) begin
+      if (wr_wait < LOW_CYCLES) wr_wait <= wr_wait + 1'b1;
+      else if (!rd_up_at_wr) begin
+        wr_up   <= 1'b1;
+        wr_wait <= '0;
       end
+    end else if (!wr_started) begin
+      wr_started <= rd_up_at_wr && rd_gray_at_wr == '0;
+      wr_wait    <= wr_wait + 1'b1;
+      if (!rd_up_at_wr && wr_wait == RETRY_CYCLES) begin
+        wr_up   <= 1'b0;
+        wr_wait <= '0;
+      end
+    end
 
-    always_ff @(posedge wr_clk)
-      if (!wr_up && wr_wait == ZERO_WAIT) begin
-        wr_bin        <= '0;
-        wr_gray       <= '0;
-        wr_bin_ahead  <= (ADDR_WIDTH+1)'(1);
-        wr_gray_ahead <= (ADDR_WIDTH+1)'(1);
-      end else if (wr_push) begin
-        wr_bin        <= wr_bin_ahead[ADDR_WIDTH-1:0];
-        wr_gray       <= wr_gray_ahead;
-        wr_bin_ahead  <= wr_bin_ahead + 1'b1;
-        wr_gray_ahead <= to_gray(wr_bin_ahead + 1'b1);
-      end
-  end else begin : g_reset
-    always_ff @(posedge wr_clk or negedge wr_rst_n)
-      if (!wr_rst_n) begin
-        wr_up         <= 1'b0;
-        wr_started    <= 1'b0;
-        wr_wait       <= '0;
-        wr_bin        <= '0;
-        wr_gray       <= '0;
-        wr_bin_ahead  <= (ADDR_WIDTH+1)'(1);
-        wr_gray_ahead <= (ADDR_WIDTH+1)'(1);
-      end else if (wr_started && !rd_up_at_wr) begin
-        wr_up         <= 1'b0;
-        wr_started    <= 1'b0;
-        wr_wait       <= '0;
-        wr_bin        <= '0;
-        wr_gray       <= '0;
-        wr_bin_ahead  <= (ADDR_WIDTH+1)'(1);
-        wr_gray_ahead <= (ADDR_WIDTH+1)'(1);
-      end else if (!wr_up) begin
-        if (wr_wait < LOW_CYCLES) wr_wait <= wr_wait + 1'b1;
-        else if (!rd_up_at_wr) begin
-          wr_up   <= 1'b1;
-          wr_wait <= '0;
-        end
-      end else if (!wr_started) begin
-        wr_started <= rd_up_at_wr && rd_gray_at_wr == '0;
-        wr_wait    <= wr_wait + 1'b1;
-        if (!rd_up_at_wr && wr_wait == RETRY_CYCLES) begin
-          wr_up   <= 1'b0;
-          wr_wait <= '0;
-        end
-      end else if (wr_push) begin
-        wr_bin        <= wr_bin_ahead[ADDR_WIDTH-1:0];
-        wr_gray       <= wr_gray_ahead;
-        wr_bin_ahead  <= wr_bin_ahead + 1'b1;
-        wr_gray_ahead <= to_gray(wr_bin_ahead + 1'b1);
-      end
-  end
+  always_ff @(posedge wr_clk)
+    if (!wr_up && wr_wait == ZERO_WAIT) begin
+      wr_bin        <= '0;
+      wr_gray       <= '0;
+      wr_bin_ahead  <= (ADDR_WIDTH+1)'(1);
+      wr_gray_ahead <= (ADDR_WIDTH+1)'(1);
+    end else if (wr_push) begin
+      wr_bin        <= wr_bin_ahead[ADDR_WIDTH-1:0];
+      wr_gray       <= wr_gray_ahead;
+      wr_bin_ahead  <= wr_bin_ahead + 1'b1;
+      wr_gray_ahead <= to_gray(wr_bin_ahead + 1'b1);
+    end
 
   always_ff @(posedge wr_clk)
     if (wr_push) memory[wr_bin] <= wr_data;

@@ -65,28 +65,28 @@ module lookup_top
 
   // The SRAM crossings are 32 deep, one entry per context, because a context
   // has at most one read outstanding and sram_rsp cannot be held off.
-  cdc_fifo #(.WIDTH(REQ_W), .ADDR_WIDTH(4), .HOLD_POINTERS(1'b1)) request_fifo (
+  cdc_fifo #(.WIDTH(REQ_W), .ADDR_WIDTH(4)) request_fifo (
     .wr_clk(core_clk),   .wr_rst_n(core_rst_n),   .wr_valid(req_wr_valid), .wr_ready(req_wr_ready),
     .wr_data(req_wr_data), .wr_running(req_wr_running),
     .rd_clk(lookup_clk), .rd_rst_n(lookup_rst_n), .rd_valid(req_rd_valid), .rd_ready(req_rd_ready),
     .rd_data(req_rd_data), .rd_running(req_rd_running)
   );
 
-  cdc_fifo #(.WIDTH($bits(dec_word_t)), .ADDR_WIDTH(4), .HOLD_POINTERS(1'b1)) decision_fifo (
+  cdc_fifo #(.WIDTH($bits(dec_word_t)), .ADDR_WIDTH(4)) decision_fifo (
     .wr_clk(lookup_clk), .wr_rst_n(lookup_rst_n), .wr_valid(dec_wr_valid), .wr_ready(dec_wr_ready),
     .wr_data(dec_wr_data), .wr_running(dec_wr_running),
     .rd_clk(core_clk),   .rd_rst_n(core_rst_n),   .rd_valid(dec_rd_valid), .rd_ready(dec_rd_ready),
     .rd_data(dec_rd_data), .rd_running(dec_rd_running)
   );
 
-  cdc_fifo #(.WIDTH(RD_W), .ADDR_WIDTH(CTX_W), .HOLD_POINTERS(1'b1)) read_fifo (
+  cdc_fifo #(.WIDTH(RD_W), .ADDR_WIDTH(CTX_W)) read_fifo (
     .wr_clk(lookup_clk), .wr_rst_n(lookup_rst_n), .wr_valid(rd_wr_valid), .wr_ready(rd_wr_ready),
     .wr_data(rd_wr_data), .wr_running(rd_wr_running),
     .rd_clk(core_clk),   .rd_rst_n(core_rst_n),   .rd_valid(rd_rd_valid), .rd_ready(rd_rd_ready),
     .rd_data(rd_rd_data), .rd_running(rd_rd_running)
   );
 
-  cdc_fifo #(.WIDTH(RSP_W), .ADDR_WIDTH(CTX_W), .HOLD_POINTERS(1'b1)) response_fifo (
+  cdc_fifo #(.WIDTH(RSP_W), .ADDR_WIDTH(CTX_W)) response_fifo (
     .wr_clk(core_clk),   .wr_rst_n(core_rst_n),   .wr_valid(rsp_wr_valid), .wr_ready(rsp_wr_ready),
     .wr_data(rsp_wr_data), .wr_running(rsp_wr_running),
     .rd_clk(lookup_clk), .rd_rst_n(lookup_rst_n), .rd_valid(rsp_rd_valid), .rd_ready(rsp_rd_ready),
