@@ -165,13 +165,13 @@ core_rst_n      Ingress buffers, egress queues and decision queues are cleared w
                 A register access whose acknowledge was not yet raised is served again afterwards.
 lookup_rst_n    Every context is freed. Frames waiting for a decision are dropped as LOOKUP_RESET and
                 counted. Descriptors are kept.
-reg_rst_n       The SPI transaction in progress is abandoned, and SCRATCH, IRQ_STATUS, IRQ_ENABLE,
-                PHY_CONTROL and SRAM_DONE are cleared, and RESET_SEEN is set to 3. A register
-                access already raised towards core_clk completes whole or not at all.
+reg_rst_n       The SPI transaction in progress is abandoned, SCRATCH, IRQ_STATUS, IRQ_ENABLE and
+                SRAM_DONE are cleared, and RESET_SEEN is set to 3. PHY_CONTROL keeps its value. A
+                register access already raised towards core_clk completes whole or not at all.
 ==============  ====================================================================================
 
 RESET# resets every domain and, through the board reset of the host block,
-also clears the port configuration, the SRAM address and data phase, the
+also clears the port configuration, sets PHY_CONTROL to 3, clears the SRAM address and data phase, the
 staged descriptor, rewrite and imposition entries and the register crossing's
 request, acknowledge and synchronizers (``u_board_core_reset`` in core_clk and
 ``u_board_reg_reset`` in reg_clk). The top level feeds them from

@@ -372,13 +372,13 @@ and acknowledge handshake.
 Address  Name                Type  Content
 =======  ==================  ====  =================================================
 0x0000   ID                  RO    0x4D504C53
-0x0001   VERSION             RO    [0] 1 in the hashed image, [15:8] version (2)
+0x0001   VERSION             RO    [0] 1 in the hashed image, [15:8] version (3)
 0x0002   SCRATCH             RW    free for the host
 0x0003   IRQ_STATUS          W1C   [0] fence done, [1] SRAM write lost, [2] clock
                                    event, [3] MDIO done, [4] host overrun
 0x0004   IRQ_ENABLE          RW    same bits as IRQ_STATUS
 0x0005   PHY_CONTROL         RW    [0] left PHY reset, [1] right PHY reset (1 holds
-                                   the PHYs in reset), resets to 3
+                                   the PHYs in reset), 3 after RESET#
 0x0006   MDIO_COMMAND        WO    [15:0] write data, [20:16] register, [25:21] PHY,
                                    [26] read, [27] side (1 right). A write starts a
                                    clause 22 frame and is ignored while one is busy
@@ -429,16 +429,17 @@ use. A write to PORT_MAC_COMMIT copies both staged words into the address in
 use in one core_clk cycle, so the host writes LOW, HIGH and then COMMIT.
 
 Every register above reads its listed reset value after RESET# (zero where
-none is given). Reset values of the reg_clk registers also follow a reg_clk
-reset alone, while the core_clk registers (PORT_*, SRAM_ADDR, the staged
-descriptor, rewrite and imposition words) keep their values through any
-domain reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on
+none is given). Reset values of the reg_clk registers other than PHY_CONTROL
+also follow a reg_clk reset alone, while PHY_CONTROL and the core_clk registers
+(PORT_*, SRAM_ADDR, the staged descriptor, rewrite and imposition words) keep
+their values through any domain reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on
 the receive side only, as the specification sets out: a disabled port
 discards every frame that starts on it, uncounted, and still transmits what
 the engine sends to it.
 
-Both PHY sides are held in reset after configuration, after the board reset
-and after every reg_clk reset, when PHY_CONTROL reads 3. The host releases them
+Both PHY sides are held in reset after configuration and after the board
+reset, when PHY_CONTROL reads 3. A reg_clk reset alone keeps PHY_CONTROL, like
+the port configuration. The host releases them
 by writing 0 to PHY_CONTROL, and a port receives once its clock has been
 qualified, 131 us to 148 us after the PHY starts RXC (PORT_STATUS bit 0 reads
 1). The testbench cases release both sides first in their setup, as a driver

@@ -92,7 +92,7 @@ module host_block
 );
 
 
-  localparam logic [7:0] VERSION = 8'd2;
+  localparam logic [7:0] VERSION = 8'd3;
 
   // VARIANT
   // The tie passes an instantiated flip-flop, which synthesis does not optimize
@@ -322,7 +322,6 @@ module host_block
       scratch     <= '0;
       irq_status  <= '0;
       irq_enable  <= '0;
-      phy_control <= 2'b11;   // both PHYs stay in reset until the host releases them
       reset_seen  <= 2'b11;   // unknown after a reg_clk reset, so taken as seen
       sram_done   <= '0;
       write_lost  <= 1'b0;
@@ -334,7 +333,6 @@ module host_block
         case (access_addr[3:0])
           REG_SCRATCH[3:0]:     scratch     <= access_wdata;
           REG_IRQ_ENABLE[3:0]:  irq_enable  <= access_wdata[4:0];
-          REG_PHY_CONTROL[3:0]: phy_control <= access_wdata[1:0];
           default: ;
         endcase
 
@@ -367,6 +365,15 @@ module host_block
       else
         read_data <= core_rdata;
     end
+
+  // PHY CONTROL
+  // Only the board reset returns it to 3, so a reg_clk reset alone leaves the
+  // PHYs and their receive clocks running, like the port configuration.
+  always_ff @(posedge reg_clk or negedge board_reg_rst_n)
+    if (!board_reg_rst_n)
+      phy_control <= 2'b11;
+    else if (local_write && access_addr[3:0] == REG_PHY_CONTROL[3:0])
+      phy_control <= access_wdata[1:0];
 
   assign phy_reset_n = ~phy_control;
 
