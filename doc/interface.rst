@@ -433,9 +433,9 @@ none is given). Reset values of the reg_clk registers other than PHY_CONTROL
 also follow a reg_clk reset alone, while PHY_CONTROL and the core_clk registers
 (PORT_*, SRAM_ADDR, the staged descriptor, rewrite and imposition words) keep
 their values through any domain reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on
-the receive side only, as the specification sets out: a disabled port
-discards every frame that starts on it, uncounted, and still transmits what
-the engine sends to it.
+both directions, as the specification sets out: a disabled port discards
+every frame that starts on it, uncounted, and transmits nothing, counting
+TX_DISABLED for each frame the engine directs to it.
 
 Both PHY sides are held in reset after configuration and after the board
 reset, when PHY_CONTROL reads 3. A reg_clk reset alone keeps PHY_CONTROL, like
@@ -610,6 +610,7 @@ Code  Name                Port          Counted when
 18    CLOCK_LOSS          the port      the receive clock left its window
 19    RX_FIFO_FULL        ingress       a frame started while the receive FIFO was full
 20    ENTROPY_MALFORMED   ingress       malformed entropy-label stack on a network port
+21    TX_DISABLED         egress        the egress port was disabled
 ====  ==================  ============  =================================================
 
 Which counters a frame updates, and with what length, is given in the
@@ -704,6 +705,13 @@ PORT_CONFIG and a frame on that port           A frame is parsed with the enable
                                                in progress when the port is disabled is
                                                finished, and one in progress when the port is
                                                enabled is discarded whole.
+PORT_CONFIG and a frame sent to that port      A frame is refused at admission under the
+                                               enable in force at its first bus beat, and
+                                               discarded at the head of the queue under the
+                                               enable in force when it reaches the head. A
+                                               frame being transmitted is finished. For a
+                                               frame admitted just before the write, which
+                                               setting it meets at the head is free.
 =============================================  ================================================
 
 Counters and status

@@ -587,10 +587,10 @@ Each port has a role set by the host, either network or attachment.
 * On an attachment port, every frame goes to imposition, whatever its
   EtherType. The VLAN tag, if any, selects the imposition entry.
 
-PORT_CONFIG bit 0 enables the receive side of a port. The parser samples the
+PORT_CONFIG bit 0 enables both directions of a port. The parser samples the
 enable, the role and the top table at each start of frame, so a frame is
 handled whole under the configuration in force when its first beat reaches the
-parser.
+parser. The transmit side is given under Egress queue and rewrite.
 
 =====================================  =============================================
 Situation                              Outcome
@@ -602,17 +602,18 @@ Frame starts on a disabled port        Discarded in the parser. It is not stored
 Port disabled during a frame           The frame is finished and forwarded or
                                        dropped as on an enabled port.
 Port enabled during a frame            The frame is discarded whole.
-Frames sent to a disabled port         Queued, rewritten and transmitted as on an
-                                       enabled port, with the port's source MAC.
+Frame sent to a disabled port          Dropped as TX_DISABLED on that port, at
+                                       admission or at the head of its egress
+                                       queue, and never transmitted.
+Port disabled during a transmission    The frame is finished, so no runt leaves.
 Receive MAC of a disabled port         Keeps running. RX_FIFO_FULL and CLOCK_LOSS
                                        are still counted, and the clock stays
                                        qualified, so enabling the port takes effect
                                        at the next start of frame.
 =====================================  =============================================
 
-The enable does not reach the transmit side. A driver that wants a port silent
-points no result or imposition entry at it, and fences before it relies on
-that.
+The transmit MAC of a disabled port sends idle between frames as usual, so the
+PHY keeps its link.
 
 The parser sees the first 48 bytes. For an MPLS frame it takes the seven stack
 entries that follow the Ethernet header (the window, from byte 14 untagged or
@@ -1069,6 +1070,32 @@ ET_IP_VERSION gives 0x0800 when the first payload nibble is 4 and 0x86DD when
 it is 6. Any other nibble, or a frame with no payload byte, cannot be typed, so
 the frame is dropped as REWRITE_INVALID.
 
+Disabled port
+~~~~~~~~~~~~~
+
+The egress block samples the enable bit of PORT_CONFIG in two places, and a
+frame it stops counts TX_DISABLED once on its egress port.
+
+* At admission, a frame whose egress port is disabled is not queued. This
+  check comes before the room check, so such a frame never counts
+  EGRESS_FULL.
+* At the head of the queue, a frame of a disabled port is read out of the
+  queue without being sent, before its rewrite entry is checked, so it never
+  counts REWRITE_INVALID.
+
+A frame whose first beat has gone to the MAC is always finished. When a port
+is disabled its pins therefore fall quiet at the end of the frame in
+progress, and the frames already queued are discarded one after another at
+the head. When it is enabled again, the next frame to reach admission is
+queued and sent, and so is any queued frame that reaches the head after the
+write. A frame admitted just before the write can meet either setting at the
+head, and which one is free.
+
+A disabled port takes its frames off the bus at the bus rate like any other
+port and empties its queue faster than the bus can fill it, so it never holds
+back the bus, the drain fence or another port. Frames dropped as TX_DISABLED
+leave their fence generation when they are dropped.
+
 Counters
 --------
 
@@ -1080,8 +1107,10 @@ ports never queue behind each other for one memory port. Tunnel counters are
 * A forwarded frame counts on its tunnel counter when it is admitted to its
   egress queue, with its length in bus bytes. A terminated frame uses counter
   ``{egress port, rewrite index}``, and an imposed frame the entry's counter.
-* A frame dropped later as REWRITE_INVALID has already counted on its tunnel
-  counter and keeps that count.
+* A frame dropped later as REWRITE_INVALID, or as TX_DISABLED at the head of
+  its queue, has already counted on its tunnel counter and keeps that count.
+  A frame refused at admission as TX_DISABLED or EGRESS_FULL does not count
+  on it.
 * A DROP_RESULT frame counts on the result's counter at release, also in bus
   bytes.
 * A frame skipped whole at a full receive FIFO counts RX_FIFO_FULL on its
