@@ -195,15 +195,24 @@ shell: synth-hashed
 	cp build/shell/lock/*.lock constraints/shell_lock/; \
 	exit $$status
 
+# UNIT names one locked shell unit, or several that are placed again in one run (REPLACE then
+# names the run folder), for example the eight MAC ports, which share one netlist.
 UNIT ?=
+REPLACE ?= $(UNIT)
 replace-unit: synth-hashed
-	[ -n "$(UNIT)" ] && [ -f constraints/shell_lock/$(UNIT).lock ] || { echo "replace-unit: UNIT must name a locked shell unit" >&2; exit 1; }
+	[ -n "$(UNIT)" ] || { echo "replace-unit: UNIT must name a locked shell unit" >&2; exit 1; }
+	for unit in $(UNIT); do [ -f "constraints/shell_lock/$$unit.lock" ] \
+	  || { echo "replace-unit: $$unit is no locked shell unit" >&2; exit 1; }; done
+	[ $(words $(UNIT)) = 1 ] || [ "$(REPLACE)" != "$(UNIT)" ] \
+	  || { echo "replace-unit: REPLACE must name the run of several units" >&2; exit 1; }
 	status=0; \
-	flow/stage.sh build/replace_$(UNIT) build/synth_hashed/enping.json $(FLOORPLAN_FILES) $(LOCK_FILES) -- \
-	  flow/pnr.sh build/synth_hashed build/replace_$(UNIT) $(SHELL_SEED) unit '$(UNIT)' || status=1; \
-	$(call routed_checks,build/replace_$(UNIT)) \
-	[ -f 'build/replace_$(UNIT)/lock/$(UNIT).lock' ] || { echo "replace-unit: no lock written" >&2; exit 1; }; \
-	cp 'build/replace_$(UNIT)/lock/$(UNIT).lock' constraints/shell_lock/; \
+	flow/stage.sh 'build/replace_$(REPLACE)' build/synth_hashed/enping.json $(FLOORPLAN_FILES) flow/floorplan_units.py $(LOCK_FILES) -- \
+	  flow/pnr.sh build/synth_hashed 'build/replace_$(REPLACE)' $(SHELL_SEED) unit '$(UNIT)' || status=1; \
+	$(call routed_checks,build/replace_$(REPLACE)) \
+	for unit in $(UNIT); do \
+	  [ -f "build/replace_$(REPLACE)/lock/$$unit.lock" ] || { echo "replace-unit: no lock written for $$unit" >&2; exit 1; }; \
+	done; \
+	for unit in $(UNIT); do cp "build/replace_$(REPLACE)/lock/$$unit.lock" constraints/shell_lock/; done; \
 	exit $$status
 
 pnr-%: synth-%
