@@ -660,7 +660,10 @@ where a budget or a report is wrong.
        and is run again after the fix (run record "Fifth place and
        route"). ``make shell-names`` shows the top level's 41 cells in both
        variants, and the glue ties ``hashed_variant`` to 0 in the direct
-       and 1 in the hashed netlist.
+       and 1 in the hashed netlist. The smoke test is not part of CI and had
+       not been run since the netlist became hierarchical and the testbench
+       gained the MDIO PHY model, so the fault was first seen in ``make
+       full``.
    * - R50
      - The egress block missed its one-third margin out of context
        (146.97 MHz against 166 on seed 3 at c5c458b, and the static placer
@@ -704,7 +707,9 @@ where a budget or a report is wrong.
        alone on the lock (R16) at 4a319d6, and ``make full`` at 1019282 met
        every clock in both variants on seeds 1 to 4 with no hold violation
        (core_clk 133.14 to 144.70 MHz, run record "Seventh place and
-       route").
+       route"). The changes of fa50e2b and 4a319d6 added about 700 LUT4
+       equivalents and 600 flip-flops to the block (egress notes, steps 19
+       and 20).
    * - R51
      - Entropy labels, first reading. The stack [ELI, EL(S=1)] (IP over an
        LSP after penultimate-hop popping) leaves no label to look up, and the
@@ -1024,7 +1029,9 @@ where a budget or a report is wrong.
        of the target, at e4bb2b9, failed ``clock_stop`` on seeds 1 to 3, and
        the MAC lint failed at 61b9fee. The target fails on a scratch copy
        whose SRAM testbench expects the write done one edge late, and with
-       ``iverilog`` off the path.
+       ``iverilog`` off the path. CI has run the stage since then, and
+       ``.ci/run`` at 7b0b83c passes it with 34 of 34 steps (run record "CI
+       run at 7b0b83c").
    * - R71
      - The crossing checker cannot tell whether a multi-bit value through
        ``sync_bits`` is a gray code. A pointer or count that steps in more
