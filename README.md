@@ -232,49 +232,41 @@ fault that the MAC receive FIFOs keep (R73).
 
 ## Known issues
 
-Each item was found by a run, a probe, a review or by reasoning, and stays
-listed until it is fixed.
+Each item is a limit of the current design, flow or tests, and stays listed
+until it is fixed. How an item was found and the runs behind it are in the run
+records and the design review.
 
 Timing and implementation
 - The figures of the Status section are nextpnr-ecp5 0.11.1's slow model of
   the LFE5U-85F-8 with no on-chip variation and zero clock network delay. The
   worst core_clk slack on the lock is +0.26 ns (hashed seed 4, 56840cc), and
-  core_clk has 129.25 to 132.91 MHz against 125, down from 133.14 to 144.70
-  in release 1.0. The worst paths are the shared imposition commit word of
-  the ingress block to the data input of port 4's imposition block RAM
-  (2 LUTs, 88 % routing, all four direct runs), a block RAM that the shell
-  placement put in the lookup rectangle, away from the shared commit stage,
-  the host's descriptor write enable (hashed seeds 1 to 3) and the SRAM write
-  ready into the host block (hashed seed 4).
+  core_clk has 129.25 to 132.91 MHz against 125. The worst paths are the
+  shared imposition commit word of the ingress block to the data input of
+  port 4's imposition block RAM (2 LUTs, 88 % routing, all four direct runs),
+  a block RAM that the shell placement put in the lookup rectangle, away from
+  the shared commit stage, the host's descriptor write enable (hashed seeds 1
+  to 3) and the SRAM write ready into the host block (hashed seed 4).
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
-  them, because the static placer did not finish legalising when flip-flops
-  were held too, so 845 shell flip-flops, 110 shell carry cells and two
-  shell EBR sit inside the lookup rectangle of the release 1.1 lock. Both
-  lookup engines fit beside them, and the hashed engine leaves 1,015 to 1,051
-  of the rectangle's 4,320 LUT4 sites free (`make full` at 56840cc), 24 %
-  against the 30 % it was sized with, and one of its 11 EBR sites (`flow/region_report.py`, specification
-  section "Lookup rectangle occupancy"). Binding the shell flops into their
-  regions after placement freed about 1,050 flip-flop sites but cost both
-  variants core_clk slack (`runs/region_flops.md`), so it is not used. The
-  placer also leaves a few held cells just outside their region (39 in the
-  shell placement), which the region check moves back in.
+  them, because the static placer does not finish legalising with flip-flops
+  held too, so 845 shell flip-flops, 110 shell carry cells and two shell EBR
+  sit inside the lookup rectangle of the release 1.1 lock. Both lookup
+  engines fit beside them, and the hashed engine leaves 1,015 to 1,051 of the
+  rectangle's 4,320 LUT4 sites free (`make full` at 56840cc), 24 % against
+  the 30 % it was sized with, and one of its 11 EBR sites
+  (`flow/region_report.py`, specification section "Lookup rectangle
+  occupancy"). The placer also leaves a few held cells just outside their
+  region, which the region check moves back in.
 - The packer can pair a LUT with a different flop in each variant's netlist,
   although the shell netlist is the same. The region check moves every locked
-  flop that lost its LUT to its M input (15 per direct run and 12 per hashed
-  run at 1019282), and binds a flop left unplaced by the placer (one in each
-  of the host replacement and the two egress replacements). The host block's
-  replacement run stopped in routing on such a flop, before the M rule
-  existed, so its lock comes from its checked placement and was first routed
-  by the variant runs; both egress replacements routed.
-- A small change inside one unit renames about a quarter of that unit's cells
-  (743 of 3,248 in the host block fix; the egress changes kept 8,294 of
-  17,316 names at a7a3854 and 8,332 of 17,316 at 4a319d6), so its lock must
-  be rewritten with `make replace-unit`.
-- Placed alone on the lock, the egress block's block RAMs did not legalise
-  in the static placer (overlap stuck at 16.7 to 25 %), so a replaced unit's
-  block RAMs take the sites of its old lock, matched by memory name. The
-  egress block RAM sites therefore still come from the first shell placement
-  and were not chosen again for the new memories.
+  flop that lost its LUT to its M input, away from that LUT, and binds a flop
+  that the placer left unplaced.
+- A small change inside one unit can rename a quarter or more of that unit's
+  cells, so its lock must be rewritten with `make replace-unit`.
+- A unit placed again on the lock keeps the block RAM sites of its old lock,
+  matched by memory name, because the static placer does not legalise the
+  egress block's block RAMs when that block is placed alone. The egress block
+  RAM sites therefore come from the first shell placement and were not chosen
+  for its present memories.
 - router2 fails on a locked design (`Failed to route arc ... of net
   '$PACKER_GND_NET'`); router1 is used.
 - Hold: nextpnr-ecp5 analyses hold, but gives the global clock networks zero
@@ -291,28 +283,24 @@ Timing and implementation
   run's report. The committed crossing lists are those of seed 1.
 - The DQ output-enable figure (5.55 ns) ends at the buffer's T input; the
   buffer's enable-to-pad delay is not modelled and is assumed below 1.95 ns.
-  The RGMII pin figures of the interface document were not read again from
-  the locked runs.
+  The RGMII pin figures of the interface document come from three runs made
+  before the shell lock.
 - The path report compares only its worst path with nextpnr's, models no
   clock skew and counts the units where a path starts and ends, not those it
   crosses.
 - Out of context every unit meets its margin on seeds 1 to 4, some with
   little to spare: the ingress block 167.87 MHz on seed 4 (0.07 ns, on an
-  orphan-queue count path of release 1.0) and the host block 167.95 MHz on
-  seed 3 (`runs/ooc_seeds.md`, `runs/ooc_entropy.md`). The ingress figures
-  of 7000bc4 were repeated to the last digit by `make ooc` at e12e101, whose
-  RTL is that of 300cfd5. The egress
-  block uses the heap placer, because alone the static placer does not
-  legalise its block RAMs; every other unit uses the static placer.
-  Out of context the MAC-to-parser and request-to-lookup paths are not
-  timed; only the full design times them.
+  orphan-queue count path) and the host block 167.95 MHz on seed 3
+  (`runs/ooc_seeds.md`, `runs/ooc_entropy.md`). The egress block uses the
+  heap placer, because alone the static placer does not legalise its block
+  RAMs; every other unit uses the static placer. Out of context the
+  MAC-to-parser and request-to-lookup paths are not timed; only the full
+  design times them.
 - The egress block's shortened paths rest on invariants of its own pipeline:
   the output beat is built a cycle before it is sent, and the forward and
   held-value matches and the write and waiting flags are registered ahead
   of use. Simulation checks compare each with the logic it replaces, in the
-  unit tests and every top-level case; no formal proof covers them. The
-  changes added about 700 LUT4 equivalents and 600 flip-flops to the block
-  (egress notes, steps 19 and 20).
+  unit tests and every top-level case; no formal proof covers them.
 - The 1024-word shape of `ebr_ram` instantiates DP16KD in 1024 x 18 mode with
   ADA1 and ADA0 as the byte write enables, as Yosys's own block RAM mapping
   does; the netlist smoke test checks it only against the behavioural model
@@ -375,14 +363,15 @@ Function
   lookup_clk reset. The reset cases read both bits, once sampled 50 ns after
   a reset of 200 ns or more ends, and find the bit set. After a shorter reset
   the bit can be set as late as the fifth reg_clk edge after the domain's
-  internal reset ends, and that window is not simulated. Each register access takes three more core_clk cycles
-  than before the registered host decode, and after a LOOKUP_STATUS read the
-  peak restarts from the last three cycles.
-- A host SRAM word now waits one cycle in the controller's write buffer, and
-  a buffered write takes the first cycle at least two cycles after a read, so
-  a read that arrives in that cycle waits one cycle. Tunnel counter reads are
-  acknowledged one cycle later and events are counted one cycle later than
-  before R47.
+  internal reset ends, and that window is not simulated. The registered
+  decode of the host block adds three core_clk cycles to every register
+  access, and after a LOOKUP_STATUS read the peak restarts from the last three
+  cycles.
+- A host SRAM word waits one cycle in the controller's write buffer (R44),
+  and a buffered write takes the first cycle at least two cycles after a
+  read, so a read that arrives in that cycle waits one cycle. The registered
+  statistics select and event buffer of the egress block (R47) add one cycle
+  to the acknowledge of a tunnel counter read and to the count of an event.
 - The fence event at a reset edge is argued from the design, not simulated.
 - An incrementing read burst that ends on a tunnel counter's +2 word prefetches
   the next counter and re-latches its bytes.
@@ -395,9 +384,7 @@ Function
   word for a counter never written.
 - Entropy labels: the parser unit grows by 9.1 % against the limit of a
   tenth, 116 LUT4 equivalents inside it, and the parsers alone by 21 %
-  (specification, Parser size). The first version of the skip grew the unit
-  by 12.8 % and missed the out-of-context margin on every seed, and was
-  replaced (`runs/pnr_eighth.md`).
+  (specification, Parser size).
 - Entropy-label cases: `entropy_stall` places its stall from parser-port
   timings measured at 0 ppm, so a change of MAC latency makes it fail its
   beat-pattern count rather than miss the pattern silently, and its probe
@@ -417,7 +404,7 @@ Verification
   owed size, which shortens the restart (low wait 2, a one-stage reset
   synchronizer, resets of fixed length) to let six answers outlast it; at the
   RTL's own restart six answers do not, and sizes with more lookups counted
-  did not finish in five minutes. With a low wait of one cycle the design
+  run past the five-minute limit. With a low wait of one cycle the design
   itself fails the model.
 - Verilator is two-state. The four-state run reads a Yosys elaboration of the
   RTL written back as Verilog, not the RTL itself. SRAM figures (tKQX, setup
@@ -426,14 +413,8 @@ Verification
   assignments are not in the figure.
 - The netlist smoke test takes the domain resets as released 1 us after reset
   and lock, uses block RAM and PLL models written here (the PLL ignores
-  phases), and reads zero for some testbench figures on the netlist. It had
-  not been run since the netlist became hierarchical and the testbench gained
-  the MDIO PHY model, and is not part of CI, so the per-variant top level
-  (R49) went unseen until `make full`.
-- The unit testbenches (`tb/unit/*`) ran by hand until `make unit-tests`
-  joined CI and `make full`, and the MAC lint and `clock_stop` test had
-  failed unseen since 8e3b6a8 and 5709c16. The design review rows name the
-  commits their unit results come from.
+  phases), and reads zero for some testbench figures on the netlist. It is
+  not part of CI and runs only in `make full` and `make netlist-smoke`.
 - The testbench forces the parser's `rx_ready` and mac_port's receive reset in
   some cases. The scoreboard matches frames greedily by bytes, so the
   generator refuses cases in which two ingress ports send identical bytes to
