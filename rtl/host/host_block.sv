@@ -391,6 +391,40 @@ module host_block
   logic [15:0]      decoded_addr;
   logic [6:0]       status_hit;   // FENCE, SRAM_ADDR, SRAM_STATUS and the four lookup and SRAM counts
 
+  typedef enum int {
+    HIT_SRAM_ADDR,
+    HIT_SRAM_WDATA,
+    HIT_DESC_INDEX,
+    HIT_DESC_BASE,
+    HIT_DESC_SIZE,
+    HIT_DESC_SEED,
+    HIT_DESC_COMMIT,
+    HIT_RW_SELECT,
+    HIT_RW_DATA0,
+    HIT_RW_DATA1,
+    HIT_RW_DATA2,
+    HIT_RW_COMMIT,
+    HIT_IMP_SELECT,
+    HIT_IMP_DATA0,
+    HIT_IMP_DATA1,
+    HIT_IMP_DATA2,
+    HIT_IMP_DATA3,
+    HIT_IMP_DATA4,
+    HIT_IMP_COMMIT,
+    HITS
+  } write_hit_e;
+
+  localparam logic [15:0] HIT_ADDRESS [HITS] = '{
+    REG_SRAM_ADDR, REG_SRAM_WDATA, REG_DESC_INDEX, REG_DESC_BASE, REG_DESC_SIZE, REG_DESC_SEED,
+    REG_DESC_COMMIT, REG_RW_SELECT, REG_RW_DATA0, REG_RW_DATA1, REG_RW_DATA2, REG_RW_COMMIT,
+    REG_IMP_SELECT, REG_IMP_DATA0, REG_IMP_DATA0 + 16'd1, REG_IMP_DATA0 + 16'd2, REG_IMP_DATA0 + 16'd3,
+    REG_IMP_DATA0 + 16'd4, REG_IMP_COMMIT
+  };
+
+  // Write targets are decoded one-hot beside the address register, so the enables of
+  // the staging registers and the access kind need no 16-bit compare after it.
+  logic [HITS-1:0] write_hit;
+
   always_ff @(posedge core_clk) begin
     decoded_addr  <= xfer_addr;
     status_hit[0] <= xfer_addr == REG_FENCE;
@@ -406,6 +440,8 @@ module host_block
     port_offset  <= xfer_addr[3:0];
     for (int p = 0; p < PORTS; p++)
       port_hit[p] <= xfer_addr[15:7] == REG_PORT_BASE[15:7] && xfer_addr[6:4] == 3'(p);
+    for (int h = 0; h < HITS; h++)
+      write_hit[h] <= xfer_addr == HIT_ADDRESS[h];
   end
 
   // CONFIGURATION AND STAGING REGISTERS
@@ -458,10 +494,10 @@ module host_block
   logic [KINDS-1:0] access_kind, serving, target_ready;
   logic             start, finish, applying, apply_write, apply_local;
 
-  assign access_kind[KIND_WORD]       = xfer_write && decoded_addr == REG_SRAM_WDATA && sram_phase;
-  assign access_kind[KIND_DESC]       = xfer_write && decoded_addr == REG_DESC_COMMIT;
-  assign access_kind[KIND_REWRITE]    = xfer_write && decoded_addr == REG_RW_COMMIT;
-  assign access_kind[KIND_IMPOSITION] = xfer_write && decoded_addr == REG_IMP_COMMIT;
+  assign access_kind[KIND_WORD]       = xfer_write && write_hit[HIT_SRAM_WDATA] && sram_phase;
+  assign access_kind[KIND_DESC]       = xfer_write && write_hit[HIT_DESC_COMMIT];
+  assign access_kind[KIND_REWRITE]    = xfer_write && write_hit[HIT_RW_COMMIT];
+  assign access_kind[KIND_IMPOSITION] = xfer_write && write_hit[HIT_IMP_COMMIT];
   assign access_kind[KIND_EVENT]      = !xfer_write && decoded_addr[15:8] == REG_EVENT_BASE[15:8];
   assign access_kind[KIND_TUNNEL]     = !xfer_write && is_tunnel && decoded_addr[1:0] == 2'd0;
 
@@ -508,7 +544,7 @@ module host_block
       if (start)       serving <= access_kind;
       else if (finish) serving <= '0;
       fence_req <= fence_waiting && !sram_wr_pending && !sram_wr_valid;
-      if (apply_write && decoded_addr == REG_FENCE)  fence_waiting <= 1'b1;
+      if (apply_write && status_hit[0])              fence_waiting <= 1'b1;
       else if (!sram_wr_pending && !sram_wr_valid)   fence_waiting <= 1'b0;
     end
 
@@ -532,7 +568,7 @@ module host_block
     core_reset_seen   <= {core_reset_seen[0], !core_rst_n};
     fence_busy_seen   <= fence_busy;
     fence_active_last <= fence_active;
-    if (apply_write && decoded_addr == REG_FENCE)    fence_open <= 1'b1;
+    if (apply_write && status_hit[0])                fence_open <= 1'b1;
     else if (core_reset_seen[1] || fence_busy_seen) fence_open <= 1'b0;
     fence_toggle <= fence_toggle ^ (fence_active_last && !fence_active);
   end
@@ -659,41 +695,40 @@ module host_block
       imp_wr_index  <= '0;
       imp_wr_data   <= '0;
     end else begin
-      if (apply_write)
-        case (decoded_addr)
-          REG_SRAM_ADDR: begin
-            sram_addr  <= xfer_wdata[SRAM_AW-1:0];
-            sram_phase <= 1'b0;
-          end
-          REG_SRAM_WDATA: if (!sram_phase) begin
-            sram_high  <= xfer_wdata[3:0];
-            sram_phase <= 1'b1;
-          end
-          REG_DESC_INDEX:  desc_wr_index       <= xfer_wdata[5:0];
-          REG_DESC_BASE:   desc_wr_data.base   <= xfer_wdata[19:0];
-          REG_DESC_SIZE:   desc_wr_data.size   <= xfer_wdata[20:0];
-          REG_DESC_SEED: begin
-            desc_wr_data.seed  <= xfer_wdata[19:0];
-            desc_wr_data.valid <= xfer_wdata[31];
-          end
-          REG_RW_SELECT: begin
-            rw_wr_port  <= xfer_wdata[11:9];
-            rw_wr_index <= xfer_wdata[8:0];
-          end
-          REG_RW_DATA0:    rw_wr_data[31:0]  <= xfer_wdata;
-          REG_RW_DATA1:    rw_wr_data[63:32] <= xfer_wdata;
-          REG_RW_DATA2:    rw_wr_data[71:64] <= xfer_wdata[7:0];
-          REG_IMP_SELECT: begin
-            imp_wr_port  <= xfer_wdata[9:7];
-            imp_wr_index <= xfer_wdata[6:0];
-          end
-          REG_IMP_DATA0:     imp_wr_data[31:0]    <= xfer_wdata;
-          REG_IMP_DATA0 + 1: imp_wr_data[63:32]   <= xfer_wdata;
-          REG_IMP_DATA0 + 2: imp_wr_data[95:64]   <= xfer_wdata;
-          REG_IMP_DATA0 + 3: imp_wr_data[127:96]  <= xfer_wdata;
-          REG_IMP_DATA0 + 4: imp_wr_data[143:128] <= xfer_wdata[15:0];
-          default: ;
-        endcase
+      if (apply_write && write_hit[HIT_SRAM_ADDR]) begin
+        sram_addr  <= xfer_wdata[SRAM_AW-1:0];
+        sram_phase <= 1'b0;
+      end
+      if (apply_write && write_hit[HIT_SRAM_WDATA] && !sram_phase) begin
+        sram_high  <= xfer_wdata[3:0];
+        sram_phase <= 1'b1;
+      end
+
+      if (apply_write && write_hit[HIT_DESC_INDEX]) desc_wr_index     <= xfer_wdata[5:0];
+      if (apply_write && write_hit[HIT_DESC_BASE])  desc_wr_data.base <= xfer_wdata[19:0];
+      if (apply_write && write_hit[HIT_DESC_SIZE])  desc_wr_data.size <= xfer_wdata[20:0];
+      if (apply_write && write_hit[HIT_DESC_SEED]) begin
+        desc_wr_data.seed  <= xfer_wdata[19:0];
+        desc_wr_data.valid <= xfer_wdata[31];
+      end
+
+      if (apply_write && write_hit[HIT_RW_SELECT]) begin
+        rw_wr_port  <= xfer_wdata[11:9];
+        rw_wr_index <= xfer_wdata[8:0];
+      end
+      if (apply_write && write_hit[HIT_RW_DATA0]) rw_wr_data[31:0]  <= xfer_wdata;
+      if (apply_write && write_hit[HIT_RW_DATA1]) rw_wr_data[63:32] <= xfer_wdata;
+      if (apply_write && write_hit[HIT_RW_DATA2]) rw_wr_data[71:64] <= xfer_wdata[7:0];
+
+      if (apply_write && write_hit[HIT_IMP_SELECT]) begin
+        imp_wr_port  <= xfer_wdata[9:7];
+        imp_wr_index <= xfer_wdata[6:0];
+      end
+      if (apply_write && write_hit[HIT_IMP_DATA0]) imp_wr_data[31:0]    <= xfer_wdata;
+      if (apply_write && write_hit[HIT_IMP_DATA1]) imp_wr_data[63:32]   <= xfer_wdata;
+      if (apply_write && write_hit[HIT_IMP_DATA2]) imp_wr_data[95:64]   <= xfer_wdata;
+      if (apply_write && write_hit[HIT_IMP_DATA3]) imp_wr_data[127:96]  <= xfer_wdata;
+      if (apply_write && write_hit[HIT_IMP_DATA4]) imp_wr_data[143:128] <= xfer_wdata[15:0];
 
       // A word can be taken by the SRAM controller in the cycle it is applied, so
       // the address advance does not wait for the apply stage.
@@ -702,5 +737,14 @@ module host_block
         sram_phase <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+  // DECODE CHECK
+  always_ff @(posedge core_clk)
+    if (applying)
+      for (int h = 0; h < HITS; h++)
+        if (write_hit[h] != (decoded_addr == HIT_ADDRESS[h]))
+          $error("host_block: write target decoded beside the address disagrees with it");
+`endif
 
 endmodule
