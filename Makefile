@@ -57,7 +57,7 @@ model:
 	formal/murphi/run_models.sh
 
 # FLOW CHECKS
-# The hold, timing and crossing checks on probe designs and doctored reports
+# The hold, timing, crossing and clock skew checks on probe designs and doctored reports
 flow-checks:
 	python3 tests/flow/test_checks.py
 
@@ -177,6 +177,7 @@ export FLOORPLAN_VARIANT := $(VARIANT_INSTANCES)
 timing_check   = python3 flow/timing_summary.py --require-met $(1)/report.json
 hold_check     = $(if $(wildcard flow/hold_check.py),python3 flow/hold_check.py $(1),echo "hold check: flow/hold_check.py missing" >&2; false)
 crossing_check = $(if $(wildcard flow/crossings.py),python3 flow/crossings.py $(1),echo "crossing check: flow/crossings.py missing" >&2; false)
+skew_check     = $(if $(wildcard flow/clock_skew.py),python3 flow/clock_skew.py --interfaces $(1) --out $(1)/clock_skew.txt,echo "clock skew check: flow/clock_skew.py missing" >&2; false)
 
 # nextpnr exits non-zero when a clock misses its target but still writes the report and the
 # routed JSON, so the figures are printed before the target fails.
@@ -251,6 +252,7 @@ full: synth build/site_census.json
 	  run=build/pnr_$${variant}_s$$seed; \
 	  $(call hold_check,$$run) || status=1; \
 	  $(call crossing_check,$$run) || status=1; \
+	  $(call skew_check,$$run) || status=1; \
 	  python3 flow/path_report.py $$run --out $$run/path_report.txt > /dev/null || status=1; \
 	  python3 flow/region_report.py --census build/site_census.json $$run --out region_report.txt || status=1; \
 	  ecppack --compress $$run/enping.config $$run/enping.bit || status=1; \

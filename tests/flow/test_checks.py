@@ -232,6 +232,118 @@ class Probes(unittest.TestCase):
         self.assertIn("UNKNOWN", result.stdout)
 
 
+class ClockSkew(unittest.TestCase):
+    """Clock trees of probe designs, one of them on the engine's SRAM and RGMII transmit pins."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.work = BUILD / "clock_skew"
+        shutil.rmtree(cls.work, ignore_errors=True)
+        for name in ("skew_probe", "skew_fabric", "skew_carry"):
+            shutil.rmtree(BUILD / name, ignore_errors=True)
+        # The probe takes its pins from the engine's own pin file, with its clock on an RXC pin
+        BUILD.mkdir(parents=True, exist_ok=True)
+        pins = re.compile(r'"(rgmii_tx(?:c|_ctl|d)\[\d+\]|sram_clk|sram_dq\[[01]\])"')
+        lines = [line for line in (ROOT / "constraints/enping.lpf").read_text().splitlines() if pins.search(line)]
+        lines += ['LOCATE COMP "clk" SITE "H2";', 'IOBUF PORT "clk" IO_TYPE=LVCMOS25;', 'FREQUENCY PORT "clk" 125 MHZ;']
+        lpf = BUILD / "skew_probe.lpf"
+        lpf.write_text("\n".join(lines) + "\n")
+        cls.probe = build_probe("skew_probe", "skew_probe",
+                                ["rtl/mac/ddr_in.sv", "rtl/mac/ddr_out.sv", "flow/probes/skew_probe.sv"], str(lpf))
+        cls.fabric = build_probe("skew_fabric", "crossing_probe",
+                                 ["rtl/common/sync_bits.sv", "flow/probes/crossing_probe.sv"],
+                                 "flow/probes/crossing_probe.lpf", "-G PLANT=0")
+        cls.carry = build_probe("skew_carry", "carry_probe", ["flow/probes/carry_probe.sv"],
+                                "flow/probes/probe_clock.lpf", extra=("--lpf-allow-unconstrained",))
+
+    def check(self, run, *options):
+        return script("clock_skew.py", "--work", self.work, "--sdf-work", BUILD / "clock_skew_sdf", *options, run)
+
+    def doctored_routing(self, name, edit):
+        target = doctored(self.probe, name)
+        routed = target / "routed.json"
+        design = json.loads(routed.read_text())
+        nets = next(iter(design["modules"].values()))["netnames"]
+        edit(nets["$glbnet$clk$TRELLIS_IO_IN"]["attributes"])
+        routed.write_text(json.dumps(design))
+        return target
+
+    def test_global_clock_passes_with_interface_figures(self):
+        result = self.check(self.probe, "--interfaces")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"\n  clk +99 +0\.550 +0\.584 +0\.034 +0\.30 ")
+        self.assertIn("SRAM capture on clk: c_out - c_in from 0.000 ns", result.stdout)
+        self.assertIn("over 2 DQ registers", result.stdout)
+        self.assertRegex(result.stdout, r"RGMII transmit on clk: .*: 0 0\.000, 1 0\.000, .* 7 0\.000")
+        self.assertRegex(result.stdout, r"[1-9]\d* branch, [1-9]\d* spine and [1-9]\d* quadrant joins")
+        self.assertIn("G_VPTX# ", result.stdout)
+
+    def test_fabric_clock_skew_fails(self):
+        # clk_a has three flops and stays on fabric routing, which arrives 0.42 ns apart
+        result = self.check(self.fabric)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertRegex(result.stdout, r"\n  clk_a +3 +2\.501 +2\.923 +0\.422 +0\.00 ")
+        self.assertIn("FAIL clk_a: hold margin -0.059 ns with the clock skew", result.stdout)
+        self.assertNotIn("FAIL clk_b", result.stdout)
+
+    def test_larger_network_skew_fails(self):
+        result = self.check(self.probe, "--network-skew-ns", "0.4")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL clk: hold margin -0.075 ns with the clock skew", result.stdout)
+
+    def test_unrouted_global_clock_fails(self):
+        # The same state as a global net that nextpnr's global router passed over
+        target = self.doctored_routing("skew_unrouted", lambda attributes: attributes.update(ROUTING=" "))
+        result = self.check(target, "--interfaces")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertRegex(result.stdout, r"FAIL clk: 99 clock pins without a routed clock \(IOLOGIC 48, SIOLOGIC 3, "
+                                        r"TRELLIS_FF \d+\)")
+        self.assertIn("FAIL no routed clock arrival at the sram_clk and DQ I/O registers", result.stdout)
+
+    def test_cut_spine_fails(self):
+        def cut(attributes):
+            fields = attributes["ROUTING"].split(";")
+            kept = [fields[i:i + 3] for i in range(0, len(fields) - 2, 3)
+                    if not re.fullmatch(r"X\d+/Y\d+/G_VPTX\d+", fields[i])]
+            self.assertLess(len(kept), len(fields) // 3)
+            attributes["ROUTING"] = ";".join(";".join(triple) for triple in kept)
+
+        result = self.check(self.doctored_routing("skew_cut_spine", cut))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("is not routed and crosses no known gap", result.stdout)
+
+    def test_missing_interface_registers_fail(self):
+        result = self.check(self.carry, "--interfaces")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL no routed arrival of one clock at the six transmit I/O registers of every port",
+                      result.stdout)
+
+    def test_unparsed_sdf_line_fails(self):
+        self.check(self.probe)
+        target = doctored(self.probe, "skew_odd_sdf")
+        sdf = (BUILD / "clock_skew_sdf" / "skew_probe" / "routed.sdf").read_text()
+        (target / "routed.sdf").write_text(sdf.replace("(IOPATH ", "(IOPATH odd ", 1))
+        result = self.check(target)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("UNKNOWN", result.stdout)
+        self.assertIn("unparsed SDF line", result.stdout)
+
+    def test_missing_routed_design_fails(self):
+        empty = BUILD / "skew_empty"
+        empty.mkdir(parents=True, exist_ok=True)
+        result = self.check(empty)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("clock skew UNKNOWN", result.stdout)
+
+    def test_cut_routed_design_fails(self):
+        target = doctored(self.probe, "skew_cut_json")
+        text = (target / "routed.json").read_text()
+        (target / "routed.json").write_text(text[: len(text) // 2])
+        result = self.check(target)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("nextpnr did not walk the clock trees", result.stdout)
+
+
 class PathReport(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
