@@ -87,27 +87,42 @@ cells at the same time. With the routed figures the margins are
 
 where c_out is the core_clk arrival at the ``sram_clk`` ODDRX1F, c_in the
 arrival at a DQ IDDRX1F, d_in the pad-to-register delay of that DQ input, and
-t_hold and t_setup the input register figures of the timing database. The
-routed values are taken from the routed JSON of each variant and seed (clock
-net delay to each of the 37 cells, input net delay of each DQ pad) and the
-worst DQ bit is entered below, from ``flow/crossings.py --io`` on all eight
-locked runs of the run record "Seventh place and route" (all gave the same
-figures, as did the eight runs of the sixth and direct seeds 1 and 3 and
-hashed seed 1 of the fifth). nextpnr gives every global clock
-network zero delay, so c_out - c_in is 0 in its model and is not measured
-here. The board analysis must bound the skew of the core_clk network between
-the two I/O cells, which sit in the same top bank.
+t_hold and t_setup the input register figures of the timing database. d_in
+is taken from the routed JSON of each variant and seed (input net delay of
+each DQ pad) and the worst DQ bit is entered below, from
+``flow/crossings.py --io`` on all eight locked runs of the run record
+"Seventh place and route" (all gave the same figures, as did the eight runs
+of the sixth and direct seeds 1 and 3 and hashed seed 1 of the fifth).
 
-=======================  ==============  =========================================
-Figure                   Assumed         Routed
-=======================  ==============  =========================================
-c_out - c_in             0               0 (nextpnr's model, not measured)
-d_in, smallest           0               0.05 ns
-d_in, largest            0               0.05 ns
-t_hold, t_setup          0, 0            0.197, 0.305 ns (IDDRX1F, Trellis speed 8)
-hold margin              0.5 ns          0.35 ns
-setup margin             4.0 ns          3.65 ns
-=======================  ==============  =========================================
+c_out and c_in come from ``flow/clock_skew.py``, which walks the routed
+core_clk tree from its DCCA to each of the 37 cells and adds the delays that
+nextpnr's speed 8 database gives the pips on the way. Every path to an I/O
+register crosses the same kinds of pip, so that database puts c_out - c_in at
+0 wherever core_clk is routed. It gives the spine and branch wires of the
+global network no delay at all, and the ECP5 and ECP5-5G Family Data Sheet
+could not be read where the check was written, so the skew of those wires is
+assumed at 0.30 ns* either way. The ``sram_clk`` cell sits at the west end of
+the top edge and the DQ cells run from the middle to the east end, in both
+upper quadrants, so the figure for the whole network applies.
+
+In the eight runs of ``make full`` at 56840cc (placement of e2efbbc), core_clk
+has no route at all (run record "Clock skew on the routed runs"), so the
+routed c_out - c_in below comes from the skew probe of ``make flow-checks``
+and from a diagnostic route of the direct seed 1 placement, and must be read
+again from the next full run.
+
+============================  ==============  ==========================================
+Figure                        Assumed         Routed
+============================  ==============  ==========================================
+c_out - c_in, pips            0               0 (probe and diagnostic route, not the
+                                              runs at 56840cc)
+c_out - c_in, global wires    0               -0.30 to +0.30 ns*
+d_in, smallest                0               0.05 ns
+d_in, largest                 0               0.05 ns
+t_hold, t_setup               0, 0            0.197, 0.305 ns (IDDRX1F, Trellis speed 8)
+hold margin                   0.5 ns          0.05 ns
+setup margin                  4.0 ns          3.35 ns
+============================  ==============  ==========================================
 
 If the routed hold margin is not positive, or the board analysis moves a
 figure against it, a DELAYG on the DQ inputs moves the eye.
@@ -173,7 +188,8 @@ I/O timing that nextpnr does not check
 nextpnr-ecp5 takes no input or output delay from the LPF. It reports a path
 between a pad and a register only as an unconstrained maximum delay, and it
 models every primary clock network as zero delay from its DCCA to every clock
-pin. No pin timing below is therefore checked by the tool. We budget each
+pin. No pin timing below is therefore checked by the tool, and the clock
+skew in it comes from ``flow/clock_skew.py``. We budget each
 interface by hand from three sources: the routed figures that
 ``flow/crossings.py --io`` prints for a run, the Trellis speed 8 timing
 database that nextpnr is built from, and figures marked * that are assumed
@@ -236,7 +252,8 @@ TXC period, core_clk from the 25 MHz reference                  8.0 ns,
 data against TXC allowed at the FPGA pins (PHY delay on)        +/-0.5 ns*
 ODDRX1F clock to pad, spread inside a port (routed)             0 ns
 output buffer spread, LVCMOS25 fast slew                        0.03 ns
-core_clk skew between the I/O logic of one port                 0.2 ns*
+core_clk skew between the I/O logic of one port, pips           0 ns
+core_clk skew between the I/O logic of one port, global wires   0.2 ns*
 TXC against TXD and TX_CTL on the board                         +/-0.1 ns*
 worst skew at the PHY                                           0.33 ns
 margin                                                          0.17 ns
@@ -245,9 +262,15 @@ margin                                                          0.17 ns
 Every transmit pin of every run is driven from its ODDRX1F over the
 dedicated 0.10 ns wire. The ODDRX1F clock to output (0.74 ns) and the output
 buffer (1.74 to 1.77 ns) are the same for every pin of a port, so only their
-spread counts. nextpnr cannot give the core_clk skew between I/O logic sites,
-so it is assumed. The paths from the core_clk registers into the ODDRX1F data
-inputs are ordinary core_clk paths and are timed by nextpnr.
+spread counts. The core_clk skew is split as for the SRAM capture above. The
+pips on the way to every ODDRX1F are of the same kinds, so
+``flow/clock_skew.py`` gives each port a spread of 0 wherever core_clk is
+routed (the same probe and diagnostic route, since the eight runs of
+``make full`` at 56840cc leave core_clk unrouted). The six cells of a port sit
+in one quadrant, on one spine and within six rows, so the wires between them
+are assumed to add less than the whole network's 0.30 ns*, and the 0.2 ns*
+of this budget is kept for them. The paths from the core_clk registers into
+the ODDRX1F data inputs are ordinary core_clk paths and are timed by nextpnr.
 
 MDIO budget
 ~~~~~~~~~~~

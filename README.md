@@ -281,9 +281,10 @@ Timing and implementation
   delay and times a clock made in fabric with the wrong sign
   (`runs/hold_probe.md`). A same-clock hold violation could not be built, so
   the zero-violation results only hold within that model. Pin timing is
-  budgeted by hand in the interface document, and the SRAM capture hold
-  margin (0.35 ns) takes the core_clk skew between the SRAM clock cell and
-  the DQ input cells as zero, which the board analysis must confirm.
+  budgeted by hand in the interface document. `flow/clock_skew.py` adds the
+  skew of the routed clock trees from nextpnr's pip delays and 0.30 ns*
+  assumed for the global wires, which have no delay in the database. That
+  takes the SRAM capture hold margin to 0.05 ns (`runs/clock_skew.md`).
 - The crossing checker recognizes synchronizers, held registers and the
   gray codes and level buses through `sync_bits` by name. Whether a code is
   gray is checked in simulation only (`gray_check`), not in the four-state
