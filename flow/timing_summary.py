@@ -23,9 +23,15 @@ class ReportError(Exception):
     pass
 
 
+# A receive clock is named by its port, whether nextpnr promoted the pad net or the net
+# leaves the MAC's own clock buffer.
+RX_CLOCK_BUFFER = re.compile(r"^g_port\[(\d)\]\.u_mac\.rx_clk$")
+
+
 def clock_name(net):
     name = net.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
-    return name
+    match = RX_CLOCK_BUFFER.match(name)
+    return f"rgmii_rxc[{match[1]}]" if match else name
 
 
 def match_expected(name, expected):

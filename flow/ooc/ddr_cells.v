@@ -1,4 +1,4 @@
-// Fabric stand-ins for the I/O double-rate cells, used only in the out-of-context timing run.
+// Fabric stand-ins for the I/O double-rate cells and the clock buffer, used only in the out-of-context timing run.
 module IDDRX1F (input D, input SCLK, input RST, output reg Q0, output reg Q1);
   reg rise, fall;
   always @(posedge SCLK) rise <= D;
@@ -16,4 +16,8 @@ module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
     fall <= D1;
   end
   assign Q = rise ^ fall;
+endmodule
+
+module DCCA (input CLKI, input CE, output CLKO);
+  assign CLKO = CLKI;
 endmodule

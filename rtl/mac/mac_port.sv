@@ -1,4 +1,15 @@
 // One RGMII port: receive and transmit MAC, receive crossing and clock monitor.
+
+`ifdef SYNTHESIS
+(* blackbox *)
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+endmodule
+`endif
+
 module mac_port
   import mpls_pkg::*;
 #(
@@ -37,7 +48,17 @@ module mac_port
   logic rx_rst_n;
   /* verilator lint_on SYNCASYNCNET */
 
+  // RECEIVE CLOCK BUFFER
+  // The receive clock gets its global buffer here instead of from nextpnr's promotion.
+  // nextpnr-ecp5 0.11.1 routes its own promoted clocks first and reaches block RAM clock
+  // pins only from globals 0 to 7, so with eight promoted receive clocks and reg_clk
+  // ahead of them it left core_clk and lookup_clk unrouted. Buffers from the netlist
+  // are routed after the promoted ones.
+`ifdef SYNTHESIS
+  DCCA rx_clock_buffer (.CLKI(rgmii_rxc), .CE(1'b1), .CLKO(rx_clk));
+`else
   assign rx_clk = rgmii_rxc;
+`endif
 
   clock_monitor #(
     .WINDOW_CYCLES(CLOCK_WINDOW),

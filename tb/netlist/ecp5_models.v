@@ -357,3 +357,8 @@ module PDPW16KD (
     if (OCER) out_reg <= RST ? 36'd0 : latch;
   end
 endmodule
+
+// CLOCK BUFFER
+module DCCA (input CLKI, input CE, output CLKO);
+  assign CLKO = CE & CLKI;
+endmodule
