@@ -227,6 +227,78 @@ module tb_host_block;
     expect_reg(REG_PORT_BASE + PORT_MAC_LOW, seen, '1);
   endtask
 
+  // PHY CONTROL THROUGH A REG_CLK RESET
+  // While a point runs, the pins may change once and only to the value that the
+  // write under test gives. Any other edge would reset a PHY side.
+  logic [1:0] pins_before, pins_allowed;
+  bit         pins_watched = 1'b0;
+  int         pin_changes = 0;
+  int         phy_writes_done = 0, phy_writes_lost = 0;
+
+  always @(phy_reset_n)
+    if (pins_watched) begin
+      pin_changes++;
+      if (pin_changes > 1 || phy_reset_n !== pins_allowed)
+        fail($sformatf("PHY reset pins went from %b to %b, only %b allowed", pins_before, phy_reset_n, pins_allowed));
+    end
+
+  task automatic watch_pins(input logic [1:0] allowed);
+    pins_before  = phy_reset_n;
+    pins_allowed = allowed;
+    pin_changes  = 0;
+    pins_watched = 1'b1;
+  endtask
+
+  task automatic expect_phy(input logic [1:0] value, input string when);
+    if (phy_reset_n !== ~value) fail($sformatf("%s: PHY reset pins %b, expected %b", when, phy_reset_n, ~value));
+    expect_reg(REG_PHY_CONTROL, {30'd0, value}, '1);
+  endtask
+
+  task automatic phy_keep_point(input logic [1:0] value, input longint width);
+    write_reg(REG_PHY_CONTROL, {30'd0, value});
+    expect_phy(value, "before the reg_clk reset");
+    watch_pins(~value);
+    #1370 reg_rst_n = 1'b0;
+    #(width) reg_rst_n = 1'b1;
+    #1000000;
+    pins_watched = 1'b0;
+    expect_phy(value, $sformatf("after a %0d ps reg_clk reset", width));
+  endtask
+
+  // The new value differs from the old one in both bits, so a write applied in
+  // part shows as 0 or 3.
+  task automatic phy_write_point(input longint delay, input logic [1:0] old_value);
+    logic [1:0]  new_value;
+    logic [31:0] seen;
+    new_value = ~old_value;
+    write_reg(REG_PHY_CONTROL, {30'd0, old_value});
+    watch_pins(~new_value);
+
+    words.delete();
+    words.push_back({30'd0, new_value});
+    fork
+      write_words(8'h02, REG_PHY_CONTROL);
+      begin
+        repeat (55) @(posedge spi_sck);
+        #(delay) reg_rst_n = 1'b0;
+        #60000 reg_rst_n = 1'b1;
+      end
+    join
+    #1000000;
+    pins_watched = 1'b0;
+
+    read_words(8'h0B, REG_PHY_CONTROL, 1);
+    seen = words[0];
+    if (seen !== {30'd0, old_value} && seen !== {30'd0, new_value})
+      fail($sformatf("reg reset %0d ps into the last data bit: PHY_CONTROL %h is neither old %0d nor new %0d",
+                     delay, seen, old_value, new_value));
+    else if (phy_reset_n !== ~seen[1:0])
+      fail($sformatf("reg reset %0d ps into the last data bit: PHY reset pins %b with PHY_CONTROL %0d",
+                     delay, phy_reset_n, seen[1:0]));
+    phy_writes_done += seen[1:0] == new_value;
+    phy_writes_lost += seen[1:0] == old_value;
+  endtask
+
   // RESET SEEN AT THE CLEARING WRITE
   // The bit must survive a clearing write if the reset was still asserted at the
   // reg_clk edge that applies the write, asserted after it, or released at most
@@ -364,7 +436,7 @@ module tb_host_block;
     words = '{32'hF};
     write_words(8'h12, REG_SRAM_WDATA);
     write_reg(REG_SCRATCH, 32'h5EED_5EED);
-    write_reg(REG_PHY_CONTROL, 32'h0);
+    write_reg(REG_PHY_CONTROL, 32'h1);
     write_reg(REG_RESET_SEEN, 32'h3);
   endtask
 
@@ -429,7 +501,7 @@ module tb_host_block;
 
     // IDENTITY AND SCRATCH
     expect_reg(REG_ID, ID_VALUE, '1);
-    expect_reg(REG_VERSION, 32'h0000_0201, '1);
+    expect_reg(REG_VERSION, 32'h0000_0301, '1);
     write_reg(REG_SCRATCH, 32'hCAFE_F00D);
     expect_reg(REG_SCRATCH, 32'hCAFE_F00D, '1);
 
@@ -672,8 +744,21 @@ module tb_host_block;
 
     // REG_CLK RESET ACROSS A HANDSHAKE
     for (int delay = 0; delay <= 400000; delay += 5000) reg_reset_point(delay);
-    if (phy_reset_n !== 2'b00) fail($sformatf("PHY reset pins %b after a reg_clk reset, expected both held", phy_reset_n));
+    expect_phy(2'b00, "after the handshake sweep");
     expect_reg(REG_RESET_SEEN, 32'h3, '1);
+
+    // PHY CONTROL KEPT THROUGH A REG_CLK RESET
+    // Both sides released, then each side held alone, with a pulse shorter than a
+    // reg_clk period and one of 3 us.
+    for (int value = 0; value < 3; value++) begin
+      phy_keep_point(2'(value), 5000);
+      phy_keep_point(2'(value), 3000000);
+    end
+
+    // REG_CLK RESET ACROSS A PHY_CONTROL WRITE
+    for (int i = 0; i < 110; i++) phy_write_point(370 + 3700 * i, i % 2 ? 2'b10 : 2'b01);
+    $display("PHY_CONTROL write: %0d applied, %0d lost to the reset", phy_writes_done, phy_writes_lost);
+    if (phy_writes_done == 0 || phy_writes_lost == 0) fail("the PHY_CONTROL sweep did not reach both outcomes");
 
     // DOMAIN RESETS KEEP THE CONFIGURATION
     load_everything();
@@ -691,14 +776,16 @@ module tb_host_block;
     if (desc_wr_index !== 6'd33 || imp_wr_index !== 7'h7F || sram_wr_addr !== 20'hA5A5A || dut.sram_phase !== 1'b1)
       fail("staging registers changed by the domain resets");
     expect_reg(REG_PORT_BASE + 16 * 5 + PORT_MAC_LOW, 32'hFACE_0005, '1);
+    expect_phy(2'b01, "after the domain resets");
 
     // BOARD RESET CLEARS THEM
     load_everything();
     board_reset(100000);
     expect_cleared("board reset");
 
-    // a pulse shorter than a core_clk period
+    // a pulse shorter than a core_clk period, with both PHY sides released
     load_everything();
+    write_reg(REG_PHY_CONTROL, 32'h0);
     #3333 board_reset(5000);
     expect_cleared("5 ns board reset");
     load_everything();
