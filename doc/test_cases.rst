@@ -236,9 +236,11 @@ These rules fix the outcomes of the receive stall and reset cases.
   side counts one CLOCK_LOSS and the frame it was receiving counts RX_ABORT.
   A frame transmitted while its egress PHY is in reset is lost on the line
   but counted as sent, so it is optional in ``tx_<p>.txt`` and the counts
-  stay exact. A reg_clk reset returns PHY_CONTROL to 3, so a case that resets
-  reg_clk writes PHY_CONTROL again and allows the loss of frames until the
-  receive clocks are qualified again.
+  stay exact. A reg_clk reset alone keeps PHY_CONTROL, so a case that resets
+  reg_clk does not write it again and reads it as 0 after the reset. No frame
+  may be lost to such a reset, and no port may count CLOCK_LOSS. Every
+  counter is read exactly, or as an exact sum where a table change moves a
+  count from one counter to another.
 * RESET_SEEN is cleared in the setup of every reset case. A read sampled
   60 ns after a core_clk or lookup_clk reset of 200 ns or more ends finds the
   bit of that domain set, because it is set while the reset is asserted.

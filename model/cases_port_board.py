@@ -19,7 +19,7 @@ def _generator():
 generator = _generator()
 case = generator.case
 
-VERSION_NUMBER = 2
+VERSION_NUMBER = 3
 CHANGE_MARGIN_NS = 2000              # a register write lands within this time of the end of its transaction
 RESET_MARGIN_NS = 500                # from the end of a board reset pulse to every domain running
 RECEIVE_UP_NS = 160000               # clock qualification after the receive clock returns, with margin

@@ -919,33 +919,34 @@ def reset_lookup(variant):
 def reset_reg(variant):
     case, rng, labels = reset_case("reset_reg", variant, (
         "reg_clk is reset alone at 60 us while the host rewrites a rewrite entry between two versions. "
-        "Each commit is whole or lost, so every frame carries one of the two headers. The reset returns "
-        "PHY_CONTROL to 3, so the host releases the PHYs again after the cut transaction, and frames from "
-        "the reset until the receive clocks are qualified again may be lost. RESET_SEEN reads 3 at the end, "
-        "as after every reg_clk reset."))
+        "Each commit is whole or lost, so every frame carries one of the two headers. PHY_CONTROL keeps "
+        "its value through the reset, so the host does not write it again and it reads 0 after the reset. "
+        "Traffic carries on, so no frame may be lost, every count is exact and no port counts CLOCK_LOSS. "
+        "RESET_SEEN reads 3 at the end, as after every reg_clk reset."))
     first = case.engine.rewrite[(4, 0)]
     second = RewriteEntry(dst_mac=0x02000D0000D0, ethertype=ET_IPV4, vlan_enable=True, vid=0xABC)
     before = case.engine.snapshot()
     after = case.engine.snapshot()
     after.rewrite[(4, 0)] = second
     at = 60000
-    released = None
+    checked = False
     for k in range(24):
         case.rewrite(4, 0, second if k % 2 == 0 else first)
         case.host.wait_ns(1000 + 40 * k)
-        if released is None and live_ns(case) > at + 200:
-            case.host.write(host.REG_PHY_CONTROL, 0)
-            released = live_ns(case)
+        if not checked and live_ns(case) > at + 1000:
+            case.host.read(host.REG_PHY_CONTROL, 0)
+            checked = True
     case.params.append(f"reg_reset_at_ns {at}")
     final_reset_seen(case, host.RESET_SEEN_BOTH)
     for k in range(600):
         case.send(0, labeled(0, [labels[0]], 64 + (k % 7) * 8, rng, seed=k), gap=40, states=[before, after])
-    case.may_lose([0], at - 1000, released + 160000, {SILENT, ABORT}, residence_ns=5000)
-    for port in (0, 4):
-        case.count_extra(("event", port, Event.CLOCK_LOSS), 0, 1)
+
+    # Ports 1 to 7 send nothing here, so their event counters are not read otherwise
+    case.sum_check([("event", port, Event.CLOCK_LOSS) for port in range(PORTS)], "CLOCK_LOSS of every port")
     case.host.phase = "final"
     case.host.write(0x0002, 0x5A5AA5A5)
     case.extra_reads.append((0x0002, 0x5A5AA5A5, 0xFFFFFFFF))
+    case.extra_reads.append((host.REG_PHY_CONTROL, 0, 0xFFFFFFFF))
     return case
 
 
@@ -1287,9 +1288,9 @@ def first_access_reg(variant):
         "the first reg_clk cycle out of reset: a SCRATCH write read back at once, a rewrite entry commit, "
         "and an SRAM word that changes a result. Frames show the new rewrite entry and the new result. "
         "SCRATCH is not read at the end, because the later resets clear it. RESET_SEEN, cleared in setup, "
-        "reads 3 after the first reset and 0 once cleared, and 3 again at the end. Each reset returns "
-        "PHY_CONTROL to 3, so the host releases the PHYs again after each first access, and frames from the "
-        "first reset until the receive clocks are qualified again may be lost."))
+        "reads 3 after the first reset and 0 once cleared, and 3 again at the end. PHY_CONTROL keeps its "
+        "value through each reset and reads 0 after each first access without being written again, so "
+        "every port carries on with no frame lost, exact counts and no CLOCK_LOSS."))
     used = set()
     labels = {}
     for port in range(4):
@@ -1300,7 +1301,6 @@ def first_access_reg(variant):
 
     program = case.host
     program.wait_ns(10000)
-    first_reset = live_ns(case)
     program.reset("reg", 200)
     program.wait_reset("reg")
     program.write(host.REG_SCRATCH, 0x13579BDF)
@@ -1308,25 +1308,25 @@ def first_access_reg(variant):
     program.read(host.REG_RESET_SEEN, host.RESET_SEEN_BOTH, host.RESET_SEEN_BOTH)
     program.write(host.REG_RESET_SEEN, host.RESET_SEEN_BOTH)
     program.read(host.REG_RESET_SEEN, 0, host.RESET_SEEN_BOTH)
-    program.write(host.REG_PHY_CONTROL, 0)
+    program.read(host.REG_PHY_CONTROL, 0)
 
     program.wait_ns(5000)
     program.reset("reg", 200)
     program.wait_reset("reg")
     changed = RewriteEntry(dst_mac=0x02000E0000E0, ethertype=ET_IP_VERSION, vlan_enable=True, vid=0x321)
     case.rewrite(4, 0, changed)
-    program.write(host.REG_PHY_CONTROL, 0)
+    program.read(host.REG_PHY_CONTROL, 0)
 
     program.wait_ns(5000)
     program.reset("reg", 200)
     program.wait_reset("reg")
     case.host.sram_writes(shadows[0].insert(labels[1], result_terminate(5, 1)))
-    program.write(host.REG_PHY_CONTROL, 0)
+    program.read(host.REG_PHY_CONTROL, 0)
     done = live_ns(case) + 3 * 1000
     after = case.engine.snapshot()
     final_reset_seen(case, host.RESET_SEEN_BOTH)
 
-    # Receive sides run again within 148 us of the last release
+    # Every port sends from the start to well past the last reset
     for port in range(PORTS):
         k = 0
         while case.cursor_ns[port] < done + 180000:
@@ -1335,8 +1335,11 @@ def first_access_reg(variant):
             ending = case.cursor_ns[port] + (150 + PREAMBLE_BYTES + 48) * case.byte_ns(port) + LOOKUP_NS
             case.send(port, frame, gap=150, states=[after] if ending > done + 5000 else [before, after])
             k += 1
-        case.count_extra(("event", port, Event.CLOCK_LOSS), 0, 3)
-    case.may_lose(range(PORTS), first_reset - 1000, done + 160000, {SILENT, ABORT}, residence_ns=5000)
+
+    # Frames of port 1 near the SRAM word count on the old or the new tunnel counter, so the pair is exact
+    moved = [5 << 9 | 0, 5 << 9 | 1]
+    case.sum_check([("packets", index) for index in moved], "tunnels 2560 and 2561 packets, old and new result of port 1")
+    case.sum_check([("bytes", index) for index in moved], "tunnels 2560 and 2561 bytes")
     return case
 
 
