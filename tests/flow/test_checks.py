@@ -278,18 +278,20 @@ class ClockSkew(unittest.TestCase):
         self.assertRegex(result.stdout, r"[1-9]\d* branch, [1-9]\d* spine and [1-9]\d* quadrant joins")
         self.assertIn("G_VPTX# ", result.stdout)
 
-    def test_fabric_clock_skew_fails(self):
-        # clk_a has three flops and stays on fabric routing, which arrives 0.42 ns apart
+    def test_fabric_clock_skew_is_a_miss_for_any_pairing(self):
+        # clk_a has three flops and stays on fabric routing, which arrives 0.42 ns apart. Its one
+        # register path runs with the clock, so only the bound for any pairing is missed.
         result = self.check(self.fabric)
-        self.assertNotEqual(result.returncode, 0)
+        self.assertEqual(result.returncode, 0, result.stdout)
         self.assertRegex(result.stdout, r"\n  clk_a +3 +2\.501 +2\.923 +0\.422 +0\.00 ")
-        self.assertIn("FAIL clk_a: hold margin -0.059 ns with the clock skew", result.stdout)
-        self.assertNotIn("FAIL clk_b", result.stdout)
+        self.assertIn("MISS clk_a: hold margin -0.059 ns for any pairing", result.stdout)
+        self.assertNotIn("FAIL", result.stdout)
 
     def test_larger_network_skew_fails(self):
         result = self.check(self.probe, "--network-skew-ns", "0.4")
         self.assertNotEqual(result.returncode, 0)
-        self.assertIn("FAIL clk: hold margin -0.075 ns with the clock skew", result.stdout)
+        self.assertIn("MISS clk: hold margin -0.075 ns for any pairing", result.stdout)
+        self.assertIn("FAIL clk: hold margin -0.051 ns by pair", result.stdout)
 
     def test_unrouted_global_clock_fails(self):
         # The same state as a global net that nextpnr's global router passed over

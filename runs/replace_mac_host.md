@@ -37,26 +37,59 @@ on seeds 1 to 4 against 181.46 to 186.53 MHz before. That lock was not kept.
 ```
 shell: 50042 of 50042 bound
 locked cells moved: 0
-held cells moved back into their region: 1
+core_clk 130.72 MHz (+0.35 ns), worst path in the ingress block
+```
+
+That lock was replaced as well, because the clock skew check (`flow/clock_skew.py`,
+run record "Clock skew on the routed runs") showed that core_clk and
+lookup_clk had no route in this run, nor in any full run before it. nextpnr
+routes the clocks it promotes in the order it created them, smallest fanout
+first, and reaches a block RAM clock pin only from globals 0 to 7. With eight
+receive clocks and reg_clk ahead, core_clk and lookup_clk got globals 9 and
+10 and were passed over without a message. A probe with nine flip-flop clocks
+and one block RAM clock showed the same, and with eight or fewer others the
+block RAM clock was routed. 33c947b gives each receive clock a DCCA in
+`mac_port`. nextpnr routes netlist buffers after its own, so reg_clk,
+lookup_clk and core_clk now take globals 0, 1 and 2.
+
+## Third run, at 33c947b (kept)
+
+```
+routing clock net $glbnet$reg_clk using global 0
+routing clock net $glbnet$lookup_clk using global 1
+routing clock net $glbnet$core_clk using global 2
+routing clock net g_port[7].u_mac.rx_clk using global 3
+...
+routing clock net g_port[0].u_mac.rx_clk using global 10
+shell: 50034 of 50034 bound
+locked cells moved: 0
+held cells moved back into their region: 0
 flops moved from DI to M, away from their LUT: 1
 ```
 
-| Clock (target MHz) | first run, 66d830b | kept, 5858d57 |
-|---|---|---|
-| core_clk (125) | 127.15 +0.14 | 130.72 +0.35 |
-| lookup_clk (93.75) | 139.47 | 133.51 |
-| reg_clk (50) | 167.34 | 153.05 |
-| rgmii_rxc, eight ports (125) | 196.50 to 242.19 | 185.74 to 246.91 |
-| hold violations | 0 | 0 |
-| run time | 552 s | 451 s |
+| Clock (target MHz) | first run, 66d830b | second run, 5858d57 | kept, 33c947b |
+|---|---|---|---|
+| core_clk (125) | 127.15 +0.14 | 130.72 +0.35 | 132.07 +0.43 |
+| lookup_clk (93.75) | 139.47 | 133.51 | 139.22 |
+| reg_clk (50) | 167.34 | 153.05 | 150.69 |
+| rgmii_rxc, eight ports (125) | 196.50 to 242.19 | 185.74 to 246.91 | 188.15 to 241.08 |
+| hold violations (nextpnr) | 0 | 0 | 0 |
+| core_clk and lookup_clk routed | no | no | yes |
+| run time | 552 s | 451 s | 502 s |
 
 The worst core_clk path of the kept run is the ingress commit word into the
-imposition memory of port 4 (0.35 ns, two LUT levels), which is outside the
-units placed again and was also the worst path of direct seed 1 at 56840cc.
+imposition memory of port 4 (0.43 ns, two LUT levels), outside the units
+placed again. `flow/clock_skew.py --interfaces` on this run finds every clock
+pin routed and every margin by pair positive, and the bound for any pairing
+missed on core_clk (-0.121 ns), lookup_clk (-0.025 ns) and seven receive
+clocks (-0.001 ns) with the assumed 0.30 ns of global-wire skew.
+
 The lookup engine is placed freely in these runs and again in every variant
 run. Only the nine lock files of the units placed again changed. The MAC lock
-has 1,457 cells against 1,471 (889 names in both, 19 on their old site) and the
-host lock 3,350 against 3,368 (2,463 in both, 25 on their old site).
+has 1,457 cells against 1,471, with the receive clock buffer of port 0 at
+X3/Y46/LDCC0, where nextpnr had placed the promoted one. The host lock has
+3,350 cells against 3,368. The top-level lock keeps the sites of the eight
+promoted receive clock buffers, which no longer exist; they bind nothing.
 
 The egress block follows once its disabled-port change has landed.
 
