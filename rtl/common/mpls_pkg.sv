@@ -41,7 +41,7 @@ package mpls_pkg;
 
   // EVENTS AND DROP REASONS
   // Per-port event counters. Codes 0, 2 to 15, 19 and 20 count on the ingress
-  // port, 1, 16 and 17 on the egress port, 18 on the port whose clock failed.
+  // port, 1, 16, 17 and 21 on the egress port, 18 on the port whose clock failed.
   typedef enum logic [4:0] {
     EV_RX_OK              = 5'd0,
     EV_TX_OK              = 5'd1,
@@ -63,7 +63,8 @@ package mpls_pkg;
     EV_REWRITE_INVALID    = 5'd17,
     EV_CLOCK_LOSS         = 5'd18,
     EV_RX_FIFO_FULL       = 5'd19,   // frame started while the receive FIFO was full
-    EV_ENTROPY_MALFORMED  = 5'd20    // entropy label indicator at the bottom, in entry 6 or with no real label
+    EV_ENTROPY_MALFORMED  = 5'd20,   // entropy label indicator at the bottom, in entry 6 or with no real label
+    EV_TX_DISABLED        = 5'd21    // egress port disabled, at admission or at the queue head
   } event_e;
 
   // RESULT CODE

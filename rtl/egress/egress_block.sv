@@ -63,6 +63,7 @@ module egress_block
   logic [8:0]       bus_words, bus_words_r;
   logic [PORTS-1:0] has_room, room_r;
   logic [PORTS-1:0] bus_port_r;   // one-hot egress port of the bus input
+  logic [PORTS-1:0] port_enable, enable_r, room_enable;
 
   assign bus_words = 9'((12'(bus_desc.length) + 12'd7) >> 3);
 
@@ -77,15 +78,22 @@ module egress_block
     bus_desc_r  <= bus_desc;
     bus_words_r <= bus_words;
     bus_port_r  <= PORTS'(1) << bus_desc.egress_port;
-    room_r      <= has_room;
+    enable_r    <= port_enable;
+    room_r      <= has_room & enable_r;
+    room_enable <= enable_r;
   end
 
   // ADMISSION
-  // A frame is admitted on its first beat if its whole length in words fits.
-  // Room is compared on the bus input and reserved a cycle after the decision,
-  // which keeps the adders out of the decision cycle. A frame whose first beat
-  // follows an admitted one within two cycles is therefore refused. Frames of
-  // at least 60 bytes are eight cycles apart and never meet this.
+  // A frame is admitted on its first beat if its port is enabled and its whole
+  // length in words fits. Room is compared on the bus input and reserved a
+  // cycle after the decision, which keeps the adders out of the decision cycle.
+  // A frame whose first beat follows an admitted one within two cycles is
+  // therefore refused. Frames of at least 60 bytes are eight cycles apart and
+  // never meet this.
+  // The enable is registered and folded into the room vector, which keeps it
+  // off the decision. The refusal reason takes the enable copy that went into
+  // the same room bit, so a frame refused across an enable write never counts
+  // EGRESS_FULL.
   logic        sof_in, room, admit_valid, admit_before;
   logic [11:0] admit_index;
   logic [10:0] admit_bytes;
@@ -100,8 +108,8 @@ module egress_block
   logic        frame_admit, frame_writing, frame_pending, frame_has_payload;
   logic [8:0]  frame_words_left;
   logic [2:0]  frame_strip_beats;
-  logic        full_valid, full_gen;
-  logic [2:0]  full_port;
+  logic        refuse_valid, refuse_gen, refuse_disabled;
+  logic [2:0]  refuse_port;
   logic        desc_push, write_valid, at_payload;
   logic [PORTS-1:0] frame_port;   // one-hot egress port of the frame being written
   logic [2:0]  version_byte;
@@ -132,23 +140,25 @@ module egress_block
       frame_words_left  <= '0;
       frame_strip_beats <= '0;
       admit_before      <= 1'b0;
-      full_valid        <= 1'b0;
-      full_gen          <= 1'b0;
-      full_port         <= '0;
+      refuse_valid      <= 1'b0;
+      refuse_gen        <= 1'b0;
+      refuse_disabled   <= 1'b0;
+      refuse_port       <= '0;
       admit_valid       <= 1'b0;
       admit_index       <= '0;
       admit_bytes       <= '0;
     end else begin
-      beat_valid    <= bus_valid_r;
-      beat_eof      <= bus_eof_r;
-      beat_data     <= bus_data_r;
-      admit_before  <= admit_valid;
-      full_valid    <= sof_in && !room;
-      full_gen      <= bus_desc_r.fence_gen;
-      full_port     <= bus_desc_r.egress_port;
-      admit_valid   <= sof_in && room;
-      admit_index   <= bus_desc_r.counter_index;
-      admit_bytes   <= bus_desc_r.length;
+      beat_valid      <= bus_valid_r;
+      beat_eof        <= bus_eof_r;
+      beat_data       <= bus_data_r;
+      admit_before    <= admit_valid;
+      refuse_valid    <= sof_in && !room;
+      refuse_gen      <= bus_desc_r.fence_gen;
+      refuse_disabled <= (room_enable & bus_port_r) == '0;
+      refuse_port     <= bus_desc_r.egress_port;
+      admit_valid     <= sof_in && room;
+      admit_index     <= bus_desc_r.counter_index;
+      admit_bytes     <= bus_desc_r.length;
 
       if (sof_in) begin
         frame             <= bus_desc_r;
@@ -212,16 +222,18 @@ module egress_block
   // PORTS
   // The exit pulses reach the event counters through a register, because the
   // counters need not sit beside their port.
-  logic [PORTS-1:0] rewrite_reading, tx_ok, rewrite_invalid, port_exit_gen;
-  logic [PORTS-1:0] counted_tx_ok, counted_invalid;
+  logic [PORTS-1:0] rewrite_reading, tx_ok, rewrite_invalid, head_disabled, port_exit_gen;
+  logic [PORTS-1:0] counted_tx_ok, counted_invalid, counted_disabled;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      counted_tx_ok   <= '0;
-      counted_invalid <= '0;
+      counted_tx_ok    <= '0;
+      counted_invalid  <= '0;
+      counted_disabled <= '0;
     end else begin
-      counted_tx_ok   <= tx_ok;
-      counted_invalid <= rewrite_invalid;
+      counted_tx_ok    <= tx_ok;
+      counted_invalid  <= rewrite_invalid;
+      counted_disabled <= head_disabled;
     end
 
   logic [PORTS-1:0] evt_host_done;
@@ -262,16 +274,18 @@ module egress_block
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     // A whole element is copied because Icarus cannot select a member of an array element here.
-    /* verilator lint_off UNUSEDSIGNAL */  // only the MAC address is used
+    /* verilator lint_off UNUSEDSIGNAL */  // only the enable and the MAC address are used
     port_cfg_t config_of_port;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign config_of_port = port_cfg[p];
+    assign port_enable[p] = config_of_port.enable;
 
     egress_port u_port (
       .clk,
       .rst_n           (port_rst_n[p]),
       .source_mac      (config_of_port.mac),
+      .enable          (config_of_port.enable),
       .room_words      (bus_words),
       .has_room        (has_room[p]),
       .admit           (port_admit[p]),
@@ -291,6 +305,7 @@ module egress_block
       .tx_beat         (tx_beat[p]),
       .tx_ok           (tx_ok[p]),
       .rewrite_invalid (rewrite_invalid[p]),
+      .head_disabled   (head_disabled[p]),
       .exit_gen        (port_exit_gen[p])
     );
 
@@ -301,8 +316,10 @@ module egress_block
       .ev_ready        (ev_ready[p]),
       .ev_code         (ev_code[p]),
       .tx_ok           (counted_tx_ok[p]),
-      .egress_full     (full_valid && full_port == 3'(p)),
+      .egress_full     (refuse_valid && !refuse_disabled && refuse_port == 3'(p)),
       .rewrite_invalid (counted_invalid[p]),
+      .admit_disabled  (refuse_valid && refuse_disabled && refuse_port == 3'(p)),
+      .head_disabled   (counted_disabled[p]),
       .clock_loss      (clock_loss[p]),
       .host_read       (evt_start && evt_rd_addr[7:5] == 3'(p)),
       .host_code       (evt_rd_addr[4:0]),
@@ -338,8 +355,8 @@ module egress_block
     .fence_gen,
     .fence_busy,
     .frame_enter,
-    .exit_valid  ({full_valid, tx_ok | rewrite_invalid, frame_drop}),
-    .exit_gen    ({full_gen, port_exit_gen, frame_drop_gen})
+    .exit_valid  ({refuse_valid, tx_ok | rewrite_invalid | head_disabled, frame_drop}),
+    .exit_gen    ({refuse_gen, port_exit_gen, frame_drop_gen})
   );
 
   // HOST READS

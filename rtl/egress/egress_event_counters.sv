@@ -14,6 +14,8 @@ module egress_event_counters
   input  logic        tx_ok,
   input  logic        egress_full,
   input  logic        rewrite_invalid,
+  input  logic        admit_disabled,
+  input  logic        head_disabled,
   input  logic        clock_loss,
 
   // host read, one-cycle request
@@ -25,22 +27,28 @@ module egress_event_counters
 
   // PENDING PULSES
   // Pulses cannot wait, so each source keeps a small count that is added in one
-  // update. Each source fires at most once per bus frame or transmitted frame
-  // (8 cycles or more), so three bits never overflow. Whether a count is
-  // nonzero is a register of its own (waiting), which keeps the compare off
-  // the scheduler.
-  logic [3:0] arrival, waiting, serve;
-  logic [2:0] pending [4];
-  event_e     serve_code;
-  logic [2:0] serve_count;
+  // update. Whether a count is nonzero is a register of its own (waiting), which
+  // keeps the compare off the scheduler. A waiting source is served within seven
+  // cycles, and in that time TX_DISABLED gets at most one admission refusal and
+  // one head discard and every other source at most one pulse, so no count
+  // passes 2. Both TX_DISABLED pulses can come in one cycle.
+  localparam int SOURCES = 5;
 
-  assign arrival = {tx_ok, rewrite_invalid, egress_full, clock_loss};
+  logic [SOURCES-1:0]      waiting, serve;
+  logic [SOURCES-1:0][1:0] arrival;
+  logic [2:0]              pending [SOURCES];
+  event_e                  serve_code;
+  logic [2:0]              serve_count;
+
+  assign arrival = {{1'b0, tx_ok}, {1'b0, admit_disabled} + {1'b0, head_disabled},
+                    {1'b0, rewrite_invalid}, {1'b0, egress_full}, {1'b0, clock_loss}};
 
   function automatic event_e source_code(input int source);
     case (source)
       0:       return EV_CLOCK_LOSS;
       1:       return EV_EGRESS_FULL;
       2:       return EV_REWRITE_INVALID;
+      3:       return EV_TX_DISABLED;
       default: return EV_TX_OK;
     endcase
   endfunction
@@ -48,7 +56,7 @@ module egress_event_counters
   always_comb begin
     serve_code  = EV_TX_OK;
     serve_count = '0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = SOURCES - 1; i >= 0; i--) begin
       if (waiting[i]) begin
         serve_code  = source_code(i);
         serve_count = pending[i];
@@ -56,7 +64,7 @@ module egress_event_counters
     end
   end
 
-  assign serve = host_read ? 4'b0000 : waiting & (~waiting + 4'd1);
+  assign serve = host_read ? '0 : waiting & (~waiting + SOURCES'(1));
 
   // EVENT BUFFER
   // ev_ready comes straight from a register, because the ingress port is placed
@@ -66,7 +74,7 @@ module egress_event_counters
   logic       stream_push, stream_pop;
 
   assign stream_push       = ev_valid && ev_ready;
-  assign stream_pop        = stream_count != 2'd0 && !host_read && waiting == 4'b0000;
+  assign stream_pop        = stream_count != 2'd0 && !host_read && waiting == '0;
   assign stream_count_next = stream_count + {1'b0, stream_push} - {1'b0, stream_pop};
 
   // Input is refused in reset and in the first cycle after it.
@@ -90,11 +98,11 @@ module egress_event_counters
   logic [4:0] op_code, next_code;
   logic [2:0] op_count;
 
-  assign next_code = host_read ? host_code : waiting != 4'b0000 ? serve_code : stream_code[0];
+  assign next_code = host_read ? host_code : waiting != '0 ? serve_code : stream_code[0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) pending[i] <= '0;
+      for (int i = 0; i < SOURCES; i++) pending[i] <= '0;
       waiting    <= '0;
       op_valid   <= 1'b0;
       op_read    <= 1'b0;
@@ -102,16 +110,17 @@ module egress_event_counters
       op_count   <= '0;
       op_forward <= 1'b0;
     end else begin
-      for (int i = 0; i < 4; i++)
-        pending[i] <= (serve[i] ? 3'd0 : pending[i]) + {2'd0, arrival[i]};
-      waiting    <= arrival | (waiting & ~serve);
-      op_valid   <= host_read || waiting != 4'b0000 || stream_count != 2'd0;
+      for (int i = 0; i < SOURCES; i++) begin
+        pending[i] <= (serve[i] ? 3'd0 : pending[i]) + {1'b0, arrival[i]};
+        waiting[i] <= arrival[i] != '0 || (waiting[i] && !serve[i]);
+      end
+      op_valid   <= host_read || waiting != '0 || stream_count != 2'd0;
       op_read    <= host_read;
       op_code    <= next_code;
       op_forward <= op_valid && !op_read && op_code == next_code;
       if (host_read)
         op_count <= 3'd0;
-      else if (waiting != 4'b0000)
+      else if (waiting != '0)
         op_count <= serve_count;
       else
         op_count <= 3'd1;
@@ -167,9 +176,12 @@ module egress_event_counters
 `ifndef SYNTHESIS
   // CHECKS
   always_ff @(posedge clk)
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < SOURCES; i++) begin
       if (waiting[i] != (pending[i] != 3'd0))
         $error("egress_event_counters: waiting flag disagrees with its count");
+      if (pending[i] > 3'd2)
+        $error("egress_event_counters: %0d pulses of source %0d wait, more than the bound of 2", pending[i], i);
+    end
 
   always_ff @(posedge clk)
     if (op_forward != (add_valid && add_code == op_code))

@@ -5,6 +5,7 @@ module egress_port
   input  logic           clk,
   input  logic           rst_n,
   input  logic [47:0]    source_mac,
+  input  logic           enable,
 
   // admission and queue writes
   input  logic [8:0]     room_words,      // frame on the bus input
@@ -34,6 +35,7 @@ module egress_port
   // frames leaving the queue
   output logic           tx_ok,
   output logic           rewrite_invalid,
+  output logic           head_disabled,
   output logic           exit_gen
 );
 
@@ -220,6 +222,7 @@ module egress_port
   queued_frame_t     frame;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0]       dst_mac, source;   // port MAC, sampled once per frame
+  logic              enabled;           // port enable, sampled once per frame
   logic [11:0]       vid;
   logic              vlan;
   ethertype_sel_e    type_select;
@@ -302,6 +305,7 @@ module egress_port
       frame          <= '0;
       dst_mac        <= '0;
       source         <= '0;
+      enabled        <= 1'b0;
       vid            <= '0;
       vlan           <= 1'b0;
       type_select    <= ET_IPV4;
@@ -332,6 +336,7 @@ module egress_port
         ENTRY: begin
           dst_mac        <= entry_hold.dst_mac;
           source         <= source_mac;
+          enabled        <= enable;
           vid            <= entry_hold.vid;
           vlan           <= entry_hold.vlan_enable;
           type_select    <= entry_hold.ethertype;
@@ -343,14 +348,17 @@ module egress_port
           state          <= CHECK;
         end
 
+        // A frame of a disabled port is discarded here, before its entry is
+        // judged. The enable is not looked at after CHECK, so a frame on its
+        // way to the MAC is always finished and no runt leaves.
         CHECK: begin
           last_bytes <= payload_length[2:0] + (vlan ? 3'd2 : 3'd6);
           last_beat  <= 9'(last_byte >> 3);
           shift_select <= 8'd1 << offset_less_word[2:0];
           owed       <= 5'(offset_less_word >>> 3);
           ethertype  <= resolved_ethertype;
-          if (entry_ok) state <= FILL;
-          else          state <= DISCARD;
+          if (enabled && entry_ok) state <= FILL;
+          else                     state <= DISCARD;
         end
 
         FILL:
@@ -408,7 +416,8 @@ module egress_port
 
   assign tx_valid        = state == SEND;
   assign tx_ok           = state == SEND && tx_ready && tx_beat.eof;
-  assign rewrite_invalid = state == CHECK && !entry_ok;
+  assign rewrite_invalid = state == CHECK && enabled && !entry_ok;
+  assign head_disabled   = state == CHECK && !enabled;
   assign exit_gen        = frame.fence_gen;
 
 `ifndef SYNTHESIS
