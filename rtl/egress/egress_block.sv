@@ -63,7 +63,8 @@ module egress_block
   logic [8:0]       bus_words, bus_words_r;
   logic [PORTS-1:0] has_room, room_r;
   logic [PORTS-1:0] bus_port_r;   // one-hot egress port of the bus input
-  logic [PORTS-1:0] port_enable, enable_r, room_enable;
+  logic [PORTS-1:0] admit_port_r; // the same, zero when that port is disabled
+  logic [PORTS-1:0] port_enable, enable_r;
 
   assign bus_words = 9'((12'(bus_desc.length) + 12'd7) >> 3);
 
@@ -72,15 +73,15 @@ module egress_block
     else        bus_valid_r <= bus_valid;
 
   always_ff @(posedge clk) begin
-    bus_sof_r   <= bus_beat.sof;
-    bus_eof_r   <= bus_beat.eof;
-    bus_data_r  <= bus_beat.data;
-    bus_desc_r  <= bus_desc;
-    bus_words_r <= bus_words;
-    bus_port_r  <= PORTS'(1) << bus_desc.egress_port;
-    enable_r    <= port_enable;
-    room_r      <= has_room & enable_r;
-    room_enable <= enable_r;
+    bus_sof_r    <= bus_beat.sof;
+    bus_eof_r    <= bus_beat.eof;
+    bus_data_r   <= bus_beat.data;
+    bus_desc_r   <= bus_desc;
+    bus_words_r  <= bus_words;
+    bus_port_r   <= PORTS'(1) << bus_desc.egress_port;
+    admit_port_r <= (PORTS'(1) << bus_desc.egress_port) & enable_r;
+    enable_r     <= port_enable;
+    room_r       <= has_room;
   end
 
   // ADMISSION
@@ -90,16 +91,16 @@ module egress_block
   // A frame whose first beat follows an admitted one within two cycles is
   // therefore refused. Frames of at least 60 bytes are eight cycles apart and
   // never meet this.
-  // The enable is registered and folded into the room vector, which keeps it
-  // off the decision. The refusal reason takes the enable copy that went into
-  // the same room bit, so a frame refused across an enable write never counts
-  // EGRESS_FULL.
+  // The enable is registered and folded into the one-hot port of the bus input
+  // register (admit_port_r), which keeps it off the decision. The refusal
+  // reason is taken from that register too, so a frame refused across an
+  // enable write never counts EGRESS_FULL.
   logic        sof_in, room, admit_valid, admit_before;
   logic [11:0] admit_index;
   logic [10:0] admit_bytes;
 
   assign sof_in = bus_valid_r && bus_sof_r;
-  assign room   = (room_r & bus_port_r) != '0 && !admit_valid && !admit_before;
+  assign room   = (room_r & admit_port_r) != '0 && !admit_valid && !admit_before;
 
   // FRAME BEING WRITTEN
   logic        beat_valid, beat_eof;
@@ -154,7 +155,7 @@ module egress_block
       admit_before    <= admit_valid;
       refuse_valid    <= sof_in && !room;
       refuse_gen      <= bus_desc_r.fence_gen;
-      refuse_disabled <= (room_enable & bus_port_r) == '0;
+      refuse_disabled <= admit_port_r == '0;
       refuse_port     <= bus_desc_r.egress_port;
       admit_valid     <= sof_in && room;
       admit_index     <= bus_desc_r.counter_index;
@@ -203,7 +204,7 @@ module egress_block
       port_push  <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        port_admit[p] <= sof_in && room_r[p] && bus_port_r[p] && !admit_valid && !admit_before;
+        port_admit[p] <= sof_in && room_r[p] && admit_port_r[p] && !admit_valid && !admit_before;
         port_write[p] <= write_valid && frame_port[p];
         port_push[p]  <= desc_push && frame_port[p];
       end
@@ -222,7 +223,7 @@ module egress_block
   // PORTS
   // The exit pulses reach the event counters through a register, because the
   // counters need not sit beside their port.
-  logic [PORTS-1:0] rewrite_reading, tx_ok, rewrite_invalid, head_disabled, port_exit_gen;
+  logic [PORTS-1:0] rewrite_reading, tx_ok, head_drop, drop_disabled, port_exit_gen;
   logic [PORTS-1:0] counted_tx_ok, counted_invalid, counted_disabled;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -232,13 +233,14 @@ module egress_block
       counted_disabled <= '0;
     end else begin
       counted_tx_ok    <= tx_ok;
-      counted_invalid  <= rewrite_invalid;
-      counted_disabled <= head_disabled;
+      counted_invalid  <= head_drop & ~drop_disabled;
+      counted_disabled <= head_drop & drop_disabled;
     end
 
   logic [PORTS-1:0] evt_host_done;
   logic [31:0]      evt_host_value [PORTS];
   logic             evt_start, stat_start, stat_taken, stat_done;
+  logic [7:0]       evt_address;  // registered host address, see HOST READS
   logic [11:0]      stat_index;   // registered host index, see HOST READS
 
   // REWRITE COMMITS
@@ -304,8 +306,8 @@ module egress_block
       .tx_ready        (tx_ready[p]),
       .tx_beat         (tx_beat[p]),
       .tx_ok           (tx_ok[p]),
-      .rewrite_invalid (rewrite_invalid[p]),
-      .head_disabled   (head_disabled[p]),
+      .head_drop       (head_drop[p]),
+      .drop_disabled   (drop_disabled[p]),
       .exit_gen        (port_exit_gen[p])
     );
 
@@ -321,8 +323,8 @@ module egress_block
       .admit_disabled  (refuse_valid && refuse_disabled && refuse_port == 3'(p)),
       .head_disabled   (counted_disabled[p]),
       .clock_loss      (clock_loss[p]),
-      .host_read       (evt_start && evt_rd_addr[7:5] == 3'(p)),
-      .host_code       (evt_rd_addr[4:0]),
+      .host_read       (evt_start && evt_address[7:5] == 3'(p)),
+      .host_code       (evt_address[4:0]),
       .host_done       (evt_host_done[p]),
       .host_value      (evt_host_value[p])
     );
@@ -355,46 +357,53 @@ module egress_block
     .fence_gen,
     .fence_busy,
     .frame_enter,
-    .exit_valid  ({refuse_valid, tx_ok | rewrite_invalid | head_disabled, frame_drop}),
+    .exit_valid  ({refuse_valid, tx_ok | head_drop, frame_drop}),
     .exit_gen    ({refuse_gen, port_exit_gen, frame_drop_gen})
   );
 
   // HOST READS
   // Requests are registered before they reach the schedulers, because the
-  // host block is placed apart from the counters. The tunnel read start is a
+  // host block is placed apart from the counters. Each read start is a
   // register of its own, loaded with the value the old three-term start would
-  // have in the next cycle, and the index is registered beside the request:
-  // the host holds the index from a cycle before the request until the
-  // acknowledge. This keeps both off the statistics bank address, which is
-  // the unit's longest path.
-  logic        evt_req, evt_issued, stat_req, stat_issued, stat_start_r;
-  logic        stat_issued_next, stat_ack_next;
+  // have in the next cycle, and the address and index are registered beside
+  // the request: the host holds them from a cycle before the request until the
+  // acknowledge. This keeps them off the statistics bank address and the event
+  // counter forward match, the unit's longest paths.
+  logic        evt_req, evt_issued, stat_req, stat_issued, evt_start_r, stat_start_r;
+  logic        evt_issued_next, evt_ack_next, stat_issued_next, stat_ack_next;
 
-  assign evt_start        = evt_req && !evt_issued && !evt_rd_ack;
+  assign evt_issued_next  = evt_req && (evt_issued || evt_start);
+  assign evt_ack_next     = evt_req && (evt_rd_ack || evt_host_done != '0);
+  assign evt_start        = evt_start_r;
   assign stat_issued_next = stat_req && (stat_issued || stat_taken);
   assign stat_ack_next    = stat_req && (stat_rd_ack || stat_done);
   assign stat_start       = stat_start_r;
 
-  always_ff @(posedge clk) stat_index <= stat_rd_index;
+  always_ff @(posedge clk) begin
+    evt_address <= evt_rd_addr;
+    stat_index  <= stat_rd_index;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      evt_req     <= 1'b0;
-      evt_issued  <= 1'b0;
-      evt_rd_ack  <= 1'b0;
-      evt_rd_data <= '0;
-      stat_req    <= 1'b0;
-      stat_issued <= 1'b0;
-      stat_rd_ack <= 1'b0;
+      evt_req      <= 1'b0;
+      evt_issued   <= 1'b0;
+      evt_rd_ack   <= 1'b0;
+      evt_rd_data  <= '0;
+      evt_start_r  <= 1'b0;
+      stat_req     <= 1'b0;
+      stat_issued  <= 1'b0;
+      stat_rd_ack  <= 1'b0;
       stat_start_r <= 1'b0;
     end else begin
-      evt_req     <= evt_rd_req;
-      evt_issued  <= evt_req && (evt_issued || evt_start);
-      evt_rd_ack  <= evt_req && (evt_rd_ack || evt_host_done != '0);
-      if (evt_host_done != '0) evt_rd_data <= evt_host_value[evt_rd_addr[7:5]];
-      stat_req    <= stat_rd_req;
-      stat_issued <= stat_issued_next;
-      stat_rd_ack <= stat_ack_next;
+      evt_req      <= evt_rd_req;
+      evt_issued   <= evt_issued_next;
+      evt_rd_ack   <= evt_ack_next;
+      if (evt_host_done != '0) evt_rd_data <= evt_host_value[evt_address[7:5]];
+      evt_start_r  <= evt_rd_req && !evt_issued_next && !evt_ack_next;
+      stat_req     <= stat_rd_req;
+      stat_issued  <= stat_issued_next;
+      stat_rd_ack  <= stat_ack_next;
       stat_start_r <= stat_rd_req && !stat_issued_next && !stat_ack_next;
     end
 
@@ -404,11 +413,19 @@ module egress_block
     if ((staged_write & rewrite_reading) != '0)
       $error("egress_block: rewrite commit in a cycle that reads the table");
 
-  // The tunnel read index is registered beside the request, which holds only
-  // if the host keeps the index while the request stays high.
+  // The read address and index are registered beside the request, which holds
+  // only if the host keeps them while the request stays high.
   always_ff @(posedge clk)
     if (stat_req && stat_rd_req && stat_rd_index != stat_index)
       $error("egress_block: tunnel read index changed during a read");
+
+  always_ff @(posedge clk)
+    if (evt_req && evt_rd_req && evt_rd_addr != evt_address)
+      $error("egress_block: event read address changed during a read");
+
+  always_ff @(posedge clk)
+    if (evt_start != (evt_req && !evt_issued && !evt_rd_ack))
+      $error("egress_block: registered event read start disagrees with the handshake");
 
   always_ff @(posedge clk)
     if (frame_writing != (frame_admit && frame_words_left != '0))

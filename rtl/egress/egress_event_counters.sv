@@ -27,17 +27,19 @@ module egress_event_counters
 
   // PENDING PULSES
   // Pulses cannot wait, so each source keeps a small count that is added in one
-  // update. Whether a count is nonzero is a register of its own (waiting), which
-  // keeps the compare off the scheduler. A waiting source is served within seven
-  // cycles, and in that time TX_DISABLED gets at most one admission refusal and
-  // one head discard and every other source at most one pulse, so no count
-  // passes 2. Both TX_DISABLED pulses can come in one cycle.
+  // update. Whether a count is nonzero is a register of its own (waiting), and
+  // so are the lowest waiting source (first) and whether any waits, which keeps
+  // the compares and the priority off the scheduler. A waiting source is served within seven cycles,
+  // and in that time TX_DISABLED gets at most one admission refusal and one
+  // head discard and every other source at most one pulse, so no count passes
+  // 2. Both TX_DISABLED pulses can come in one cycle.
   localparam int SOURCES = 5;
 
-  logic [SOURCES-1:0]      waiting, serve;
+  logic [SOURCES-1:0]      waiting, waiting_next, first, serve;
+  logic                    any_waiting;
   logic [SOURCES-1:0][1:0] arrival;
   logic [2:0]              pending [SOURCES];
-  event_e                  serve_code;
+  logic [4:0]              serve_code;
   logic [2:0]              serve_count;
 
   assign arrival = {{1'b0, tx_ok}, {1'b0, admit_disabled} + {1'b0, head_disabled},
@@ -53,18 +55,29 @@ module egress_event_counters
     endcase
   endfunction
 
+  function automatic logic [SOURCES-1:0] lowest(input logic [SOURCES-1:0] bits);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < SOURCES; i++) begin
+      lowest[i] = bits[i] && !below;
+      below     = below || bits[i];
+    end
+  endfunction
+
   always_comb begin
-    serve_code  = EV_TX_OK;
+    serve_code  = '0;
     serve_count = '0;
-    for (int i = SOURCES - 1; i >= 0; i--) begin
-      if (waiting[i]) begin
-        serve_code  = source_code(i);
-        serve_count = pending[i];
-      end
+    for (int i = 0; i < SOURCES; i++) begin
+      serve_code  |= {5{first[i]}} & source_code(i);
+      serve_count |= {3{first[i]}} & pending[i];
     end
   end
 
-  assign serve = host_read ? '0 : waiting & (~waiting + SOURCES'(1));
+  assign serve = host_read ? '0 : first;
+
+  always_comb
+    for (int i = 0; i < SOURCES; i++)
+      waiting_next[i] = arrival[i] != '0 || (waiting[i] && !serve[i]);
 
   // EVENT BUFFER
   // ev_ready comes straight from a register, because the ingress port is placed
@@ -74,7 +87,7 @@ module egress_event_counters
   logic       stream_push, stream_pop;
 
   assign stream_push       = ev_valid && ev_ready;
-  assign stream_pop        = stream_count != 2'd0 && !host_read && waiting == '0;
+  assign stream_pop        = stream_count != 2'd0 && !host_read && !any_waiting;
   assign stream_count_next = stream_count + {1'b0, stream_push} - {1'b0, stream_pop};
 
   // Input is refused in reset and in the first cycle after it.
@@ -98,29 +111,32 @@ module egress_event_counters
   logic [4:0] op_code, next_code;
   logic [2:0] op_count;
 
-  assign next_code = host_read ? host_code : waiting != '0 ? serve_code : stream_code[0];
+  assign next_code = host_read ? host_code : any_waiting ? serve_code : stream_code[0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int i = 0; i < SOURCES; i++) pending[i] <= '0;
       waiting    <= '0;
+      first      <= '0;
+      any_waiting <= 1'b0;
       op_valid   <= 1'b0;
       op_read    <= 1'b0;
       op_code    <= '0;
       op_count   <= '0;
       op_forward <= 1'b0;
     end else begin
-      for (int i = 0; i < SOURCES; i++) begin
+      for (int i = 0; i < SOURCES; i++)
         pending[i] <= (serve[i] ? 3'd0 : pending[i]) + {1'b0, arrival[i]};
-        waiting[i] <= arrival[i] != '0 || (waiting[i] && !serve[i]);
-      end
-      op_valid   <= host_read || waiting != '0 || stream_count != 2'd0;
+      waiting    <= waiting_next;
+      first      <= lowest(waiting_next);
+      any_waiting <= waiting_next != '0;
+      op_valid   <= host_read || any_waiting || stream_count != 2'd0;
       op_read    <= host_read;
       op_code    <= next_code;
       op_forward <= op_valid && !op_read && op_code == next_code;
       if (host_read)
         op_count <= 3'd0;
-      else if (waiting != '0)
+      else if (any_waiting)
         op_count <= serve_count;
       else
         op_count <= 3'd1;
@@ -182,6 +198,10 @@ module egress_event_counters
       if (pending[i] > 3'd2)
         $error("egress_event_counters: %0d pulses of source %0d wait, more than the bound of 2", pending[i], i);
     end
+
+  always_ff @(posedge clk)
+    if (first != lowest(waiting) || any_waiting != (waiting != '0))
+      $error("egress_event_counters: registered first source disagrees with the waiting flags");
 
   always_ff @(posedge clk)
     if (op_forward != (add_valid && add_code == op_code))

@@ -34,8 +34,8 @@ module egress_port
 
   // frames leaving the queue
   output logic           tx_ok,
-  output logic           rewrite_invalid,
-  output logic           head_disabled,
+  output logic           head_drop,       // REWRITE_INVALID, or TX_DISABLED with drop_disabled
+  output logic           drop_disabled,
   output logic           exit_gen
 );
 
@@ -234,6 +234,7 @@ module egress_port
   logic [7:0]        shift_select;  // one-hot byte shift of the payload
   logic [2:0]        header_beat;   // one-hot, beat 0, 1 or 2
   logic signed [4:0] owed;          // words still to load before the current beat
+  logic              more_words, owing;   // remaining != 0 and owed > 0
   logic [63:0]       previous, current;
 
   logic [15:0] resolved_ethertype;
@@ -297,7 +298,10 @@ module egress_port
   always_ff @(posedge clk) beat_next <= beat_data;
 
   // READER
-  assign read_word = !empty && remaining != '0 && ((state == FILL && owed > 0) || state == DISCARD);
+  // Whether words remain and whether words are owed are registers of their own,
+  // set with the counts, because the compares fed the enable of the 128 window
+  // registers and the queue read through three more logic levels.
+  assign read_word = !empty && more_words && ((state == FILL && owing) || state == DISCARD);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -319,6 +323,8 @@ module egress_port
       shift_select   <= 8'd1;
       header_beat    <= 3'b001;
       owed           <= '0;
+      more_words     <= 1'b0;
+      owing          <= 1'b0;
       previous       <= '0;
       current        <= '0;
       tx_beat        <= '0;
@@ -340,37 +346,42 @@ module egress_port
           vid            <= entry_hold.vid;
           vlan           <= entry_hold.vlan_enable;
           type_select    <= entry_hold.ethertype;
-          entry_valid    <= entry_hold.valid;
+          entry_valid    <= entry_hold.valid && enable;
           payload_length <= {5'd0, frame.strip} < frame.length ? frame.length - {5'd0, frame.strip} : 11'd0;
           remaining      <= 9'((12'(frame.length) + 12'd7) >> 3);
+          more_words     <= frame.length != '0;
           beat           <= '0;
           header_beat    <= 3'b001;
           state          <= CHECK;
         end
 
-        // A frame of a disabled port is discarded here, before its entry is
-        // judged. The enable is not looked at after CHECK, so a frame on its
-        // way to the MAC is always finished and no runt leaves.
+        // A disabled port marks the entry unusable, so its frame is discarded
+        // here like one with an invalid entry and counted as TX_DISABLED. The
+        // enable is not looked at after CHECK, so a frame on its way to the MAC
+        // is always finished and no runt leaves.
         CHECK: begin
           last_bytes <= payload_length[2:0] + (vlan ? 3'd2 : 3'd6);
           last_beat  <= 9'(last_byte >> 3);
           shift_select <= 8'd1 << offset_less_word[2:0];
           owed       <= 5'(offset_less_word >>> 3);
+          owing      <= offset_less_word > 8'sd7;
           ethertype  <= resolved_ethertype;
-          if (enabled && entry_ok) state <= FILL;
-          else                     state <= DISCARD;
+          if (entry_ok) state <= FILL;
+          else          state <= DISCARD;
         end
 
         FILL:
-          if (owed <= 0)
+          if (!owing)
             state <= BUILD;
-          else if (remaining == '0) begin
+          else if (!more_words) begin
             previous <= current;
             current  <= '0;
             owed     <= owed - 5'sd1;
+            owing    <= owed > 5'sd1;
           end else if (!empty) begin
-            remaining <= remaining - 9'd1;
-            state     <= WAIT;
+            remaining  <= remaining - 9'd1;
+            more_words <= remaining != 9'd1;
+            state      <= WAIT;
           end
 
         WAIT:
@@ -380,6 +391,7 @@ module egress_port
           previous <= current;
           current  <= queue_word;
           owed     <= owed - 5'sd1;
+          owing    <= owed > 5'sd1;
           state    <= FILL;
         end
 
@@ -395,33 +407,44 @@ module egress_port
         SEND:
           if (tx_ready) begin
             if (tx_beat.eof) begin
-              if (remaining != '0) state <= DISCARD;
-              else               state <= IDLE;
+              if (more_words) state <= DISCARD;
+              else            state <= IDLE;
             end else begin
               beat        <= beat + 9'd1;
               header_beat <= {header_beat[1:0], 1'b0};
               owed        <= owed + 5'sd1;
+              owing       <= owed >= 5'sd0;
               state       <= FILL;
             end
           end
 
         DISCARD:
-          if (remaining == '0)
+          if (!more_words)
             state <= IDLE;
-          else if (!empty)
-            remaining <= remaining - 9'd1;
+          else if (!empty) begin
+            remaining  <= remaining - 9'd1;
+            more_words <= remaining != 9'd1;
+          end
 
         default: state <= IDLE;
       endcase
 
   assign tx_valid        = state == SEND;
   assign tx_ok           = state == SEND && tx_ready && tx_beat.eof;
-  assign rewrite_invalid = state == CHECK && enabled && !entry_ok;
-  assign head_disabled   = state == CHECK && !enabled;
+  assign head_drop       = state == CHECK && !entry_ok;
+  assign drop_disabled   = !enabled;
   assign exit_gen        = frame.fence_gen;
 
 `ifndef SYNTHESIS
   // CHECKS
+  always_ff @(posedge clk)
+    if (more_words != (remaining != '0) || owing != (owed > 5'sd0))
+      $error("egress_port: word flags disagree with the counts");
+
+  always_ff @(posedge clk)
+    if (state == CHECK && !enabled && entry_ok)
+      $error("egress_port: a frame of a disabled port passed the head check");
+
   always_ff @(posedge clk)
     if (desc_push && desc_write + 8'd1 == desc_read)
       $error("egress_port: descriptor queue overflow");
