@@ -48,6 +48,7 @@ class Event(IntEnum):
     CLOCK_LOSS = 18
     RX_FIFO_FULL = 19
     ENTROPY_MALFORMED = 20
+    TX_DISABLED = 21
 
 
 # CONFIGURATION ENTRIES
@@ -118,6 +119,7 @@ class Outcome:
     walk: list = field(default_factory=list)       # (table, label) of every read
     reads: list = field(default_factory=list)      # the same, also when the receive status drops the frame
     bus_frame: bytes = None                        # frame on the egress bus, without FCS
+    refused: bool = False                          # turned away at egress admission as TX_DISABLED
 
     @property
     def forwarded(self):
@@ -306,10 +308,14 @@ class Engine:
         self.walk(config.top_table, parsed.request_labels, parsed.request_bottom, trace)
         return trace
 
-    def process(self, port, frame, abort=False, fifo_full=False):
+    def process(self, port, frame, abort=False, fifo_full=False, transmit=None):
         """Outcome of one frame. With fifo_full the frame starts while the receive FIFO is full, so the MAC
         drops all of it and only RX_FIFO_FULL counts. A port disabled at the frame's start discards it
-        with no count and no read, whatever its receive status."""
+        with no count and no read, whatever its receive status.
+
+        transmit gives the enable of the egress port at admission and at the head of its queue, for a
+        frame that may meet a PORT_CONFIG write on its way. Without it both are this state's enable.
+        """
         outcome = Outcome(port)
         if fifo_full:
             outcome.reason = Event.RX_FIFO_FULL
@@ -337,7 +343,19 @@ class Engine:
 
         egress_port, strip, rewrite_index, tc, counter_index = bus
         outcome.egress_port = egress_port
+        admitted, at_head = transmit or (self.ports[egress_port].enable,) * 2
+        if not admitted:
+            outcome.refused = True
+            outcome.reason = Event.TX_DISABLED
+            outcome.events.append((egress_port, Event.TX_DISABLED))
+            return outcome
         outcome.tunnel = (counter_index, len(data))
+
+        # A frame of a disabled port leaves the head of its queue before its rewrite entry is read
+        if not at_head:
+            outcome.reason = Event.TX_DISABLED
+            outcome.events.append((egress_port, Event.TX_DISABLED))
+            return outcome
         entry = self.rewrite.get((egress_port, rewrite_index))
         body = outcome.bus_frame[strip:]
         untyped = entry is not None and entry.ethertype == ET_IP_VERSION and body[:1] not in (b"", ) \

@@ -327,11 +327,52 @@ class FrameTest(unittest.TestCase):
             self.assertEqual((outcome.events, outcome.walk, outcome.reads, outcome.tunnel), ([], [], [], None))
         self.assertEqual(self.engine.process(0, frame, fifo_full=True).events, [(0, Event.RX_FIFO_FULL)])
 
-    def test_disabled_port_still_transmits(self):
+    # DISABLED EGRESS PORT
+
+    def test_disabled_port_refuses_at_admission(self):
         self.engine.ports[3] = PortConfig(mac=0x02005E100003, enable=False)
         outcome = self.engine.process(0, frames.mpls_frame(1, 2, [0x100], 64))
-        self.assertTrue(outcome.forwarded)
-        self.assertEqual(outcome.events, [(0, Event.RX_OK), (3, Event.TX_OK)])
+        self.assertFalse(outcome.forwarded)
+        self.assertTrue(outcome.refused)
+        self.assertEqual(outcome.reason, Event.TX_DISABLED)
+        self.assertEqual(outcome.events, [(0, Event.RX_OK), (3, Event.TX_DISABLED)])
+        self.assertIsNone(outcome.tunnel)
+        self.assertEqual((outcome.egress_port, outcome.walk), (3, [(0, 0x100)]))
+
+    def test_imposed_frame_refused_as_well(self):
+        self.engine.ports[3] = PortConfig(mac=0x02005E100003, enable=False)
+        self.engine.imposition[(4, 0)] = ImpositionEntry(labels=(1,), egress_port=3, rewrite_index=7, counter_index=9)
+        outcome = self.engine.process(4, frames.ip_frame(1, 2, 64))
+        self.assertEqual(outcome.events, [(4, Event.RX_OK), (3, Event.TX_DISABLED)])
+        self.assertIsNone(outcome.tunnel)
+
+    def test_head_discard_keeps_tunnel_count(self):
+        outcome = self.engine.process(0, frames.mpls_frame(1, 2, [0x100], 64), transmit=(True, False))
+        self.assertFalse(outcome.forwarded)
+        self.assertFalse(outcome.refused)
+        self.assertEqual(outcome.events, [(0, Event.RX_OK), (3, Event.TX_DISABLED)])
+        self.assertEqual(outcome.tunnel, (3 << 9 | 7, 60))
+
+    def test_head_discard_before_rewrite_check(self):
+        self.engine.rewrite[(3, 7)] = RewriteEntry(dst_mac=1, valid=False)
+        outcome = self.engine.process(0, frames.mpls_frame(1, 2, [0x100], 64), transmit=(True, False))
+        self.assertEqual(outcome.reason, Event.TX_DISABLED)
+        self.assertEqual(outcome.events, [(0, Event.RX_OK), (3, Event.TX_DISABLED)])
+
+    def test_transmit_overrides_state(self):
+        self.engine.ports[3] = PortConfig(mac=0x02005E100003, enable=False)
+        frame = frames.mpls_frame(1, 2, [0x100], 64)
+        self.assertTrue(self.engine.process(0, frame, transmit=(True, True)).forwarded)
+        self.assertEqual(self.engine.process(0, frame, transmit=(False, True)).events,
+                         [(0, Event.RX_OK), (3, Event.TX_DISABLED)])
+
+    def test_other_drops_unchanged(self):
+        self.engine.ports[3] = PortConfig(mac=0x02005E100003, enable=False)
+        self.assertEqual(self.engine.process(0, frames.mpls_frame(1, 2, [0x200], 64)).reason, Event.NO_ENTRY)
+        self.assertEqual(self.engine.process(0, frames.ip_frame(1, 2, 64)).reason, Event.NOT_MPLS)
+
+    def test_event_code(self):
+        self.assertEqual(int(Event.TX_DISABLED), 21)
 
 
 if __name__ == "__main__":
