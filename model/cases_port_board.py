@@ -1,9 +1,11 @@
 import dataclasses
 import sys
 
+import casefile
+import frames
 import host
 import tables
-from casefile import SILENT
+from casefile import IPG_MIN, PREAMBLE_BYTES, SILENT
 from engine import Event, ImpositionEntry, PORTS
 from tables import result_terminate
 
@@ -50,6 +52,82 @@ def state_at(timeline, at_ns):
     return [before, after] if before is not None else [current]
 
 
+# TRANSMIT SIDE
+# A frame reaches egress admission within ADMISSION_NS of its end at ingress. That covers its lookup and a
+# bus wait behind one maximum frame and one short frame of every other port, so a case that relies on it
+# keeps its long frames apart. The queue may read a frame up to READ_AHEAD_NS before its first byte leaves,
+# so the next frame can reach the head that much before the line is free.
+ADMISSION_NS = casefile.LOOKUP_NS + 3000
+READ_AHEAD_NS = 1000
+
+
+def enable_changes(timeline, port):
+    """Enable of a port at the start and its changes, as (instant, enable), from (instant, state) pairs."""
+    first = timeline[0][1].ports[port].enable
+    changes = []
+    for instant, state in timeline[1:]:
+        if state.ports[port].enable != (changes[-1][1] if changes else first):
+            changes.append((instant, state.ports[port].enable))
+    return first, changes
+
+
+class EgressLine:
+    """Enables that the frames of one egress port meet at admission and at the head of its queue.
+
+    Frames must be offered in the order in which they end at ingress. Each PORT_CONFIG write lands within
+    CHANGE_MARGIN_NS of its instant, and a frame may meet at most one write between its admission and the
+    time it reaches the head.
+    """
+
+    def __init__(self, first, changes):
+        self.first = first
+        self.changes = changes
+        self.sent_until = float("-inf")    # earliest end on the line of the latest frame surely sent
+        self.busy_until = float("-inf")    # latest end on the line of any frame that may be sent
+
+    def value_before(self, at_ns):
+        enable = self.first
+        for instant, value in self.changes:
+            if instant + CHANGE_MARGIN_NS <= at_ns:
+                enable = value
+        return enable
+
+    def meet(self, end_ns, wire_bytes):
+        """(admission, head) pairs for a frame that ends at ingress at end_ns and takes wire_bytes on the
+        line with preamble and gap."""
+        admission = (end_ns, end_ns + ADMISSION_NS)
+        head = (max(admission[0], self.sent_until - READ_AHEAD_NS), max(admission[1], self.busy_until))
+        near = [(instant, value) for instant, value in self.changes
+                if instant + CHANGE_MARGIN_NS > admission[0] and instant - CHANGE_MARGIN_NS < head[1]]
+        old = self.value_before(admission[0])
+        if not near:
+            pairs = {(old, old)}
+        elif len(near) == 1:
+            (instant, new), = near
+            early, late = instant - CHANGE_MARGIN_NS, instant + CHANGE_MARGIN_NS
+            pairs = set()
+            if head[0] < late:
+                pairs.add((old, old))
+            if admission[1] > early:
+                pairs.add((new, new))
+            if admission[0] < late and head[1] > early:
+                pairs.add((old, new))
+        else:
+            raise ValueError(f"a frame ending at {end_ns:.0f} ns may meet {len(near)} PORT_CONFIG writes")
+
+        wire_ns = wire_bytes * 8.0
+        if (True, True) in pairs:
+            self.busy_until = head[1] + wire_ns
+            if pairs == {(True, True)}:
+                self.sent_until = head[0] + wire_ns
+        return sorted(pairs)
+
+
+def wire_bytes(frame):
+    """Line bytes of an egress frame (FCS included) with its preamble and the minimum gap."""
+    return PREAMBLE_BYTES + len(frame) + IPG_MIN
+
+
 def mixed_frame(case, rng, labels, port, length, seed):
     if port in labels:
         return generator.labeled(port, [labels[port]], length, rng, seed=seed)
@@ -65,14 +143,42 @@ def mixed_setup(name, variant, description, timeout_us):
 
 # PORT ENABLE
 
+QUEUED = 2                           # minimum frames queued behind the long frame on the line at a disabling write
+LONG_APART_NS = 3000                 # between the ends of two long frames, so no frame waits for both on the bus
+SLOT_NS = 8 * (PREAMBLE_BYTES + frames.FRAME_MIN + IPG_MIN)
+KEEP_CLEAR_NS = 200
+
+
+def transmit_straddle_end(change_ns, wire_ns):
+    """End at ingress of a long frame that is on the line when a disabling write lands, with QUEUED minimum
+    frames admitted behind it before the write, all of which reach the head after it."""
+    earliest = change_ns + CHANGE_MARGIN_NS + READ_AHEAD_NS - wire_ns
+    latest = change_ns - CHANGE_MARGIN_NS - ADMISSION_NS - QUEUED * SLOT_NS
+    if latest - earliest < 1000:
+        raise ValueError("the long frame is too short to hold the queued frames across a disabling write")
+    return (earliest + latest) / 2
+
+
+def clear_end(changes, end_ns):
+    """Earliest end at ingress, at or after end_ns, whose admission meets none of the changes in doubt."""
+    for instant, _ in changes:
+        if instant - CHANGE_MARGIN_NS - ADMISSION_NS < end_ns < instant + CHANGE_MARGIN_NS:
+            end_ns = instant + CHANGE_MARGIN_NS + KEEP_CLEAR_NS
+    return end_ns
+
+
 @case()
 def port_enable(variant):
     case_, rng, labels = mixed_setup("port_enable", variant, (
         "Every port sends while network port 1 and attachment port 6 are disabled and enabled again through "
         "PORT_CONFIG. A frame is received under the enable in force at its start of frame, so a long frame "
         "that starts before the disabling write passes whole and one that starts before the enabling write "
-        "is discarded. A disabled port discards its frames with no count and no lookup, and it still "
-        "transmits the frames that ports 2 and 5 send to it. The other ports are not disturbed."), 200)
+        "is discarded. A disabled port discards its frames with no count and no lookup. Port 5 sends to "
+        "port 1 by imposition and port 2 to port 6 by a terminate result. A long frame of each is on the "
+        "line when its egress port is disabled and leaves whole, the two minimum frames queued behind it "
+        "are discarded at the head of the queue with their tunnel counts, later frames are refused at "
+        "admission, each counting TX_DISABLED, and the first frame after the enabling write is sent. No "
+        "frame meets a write in doubt. The other ports are not disturbed."), 200)
     program = case_.host
     changed = (1, 6)
     enabled = case_.engine
@@ -89,25 +195,65 @@ def port_enable(variant):
             program.read(host.port_register(port, host.PORT_CONFIG), config_word(config))
         if turn == 0:
             program.wait_ns(60000)
+    lines = {port: EgressLine(*enable_changes(timelines[port], port)) for port in changed}
 
-    # A long frame straddles each change of ports 1 and 6, starting and ending well away from it
+    # A long frame straddles each change of ports 1 and 6 on receive, starting and ending well away from it.
+    # Another straddles each disabling write on the line of port 1 or 6, from the port that sends there.
     straddles = {port: [instant for instant, _ in timelines[port][1:]] for port in changed}
+    long_ends = []
     for port in range(PORTS):
         k = 0
         pending = sorted(straddles.get(port, []))
+        egress = enabled.process(port, mixed_frame(case_, rng, labels, port, 128, 0)).egress_port
+        line = lines.get(egress)
+        changes = line.changes if line else []
+        disabling = [instant for instant, value in changes if not value]
+        queued = 0
         while case_.cursor_ns[port] < 240000:
-            if pending and case_.cursor_ns[port] + 9000 > pending[0]:
-                start = pending.pop(0) - 6000
+            gap, length = 150, 128
+            if queued:
+                gap, length = IPG_MIN, frames.FRAME_MIN
+                queued -= 1
+            elif pending and case_.cursor_ns[port] + 9000 > pending[0]:
+                start = pending.pop(0) - 4000
                 gap = case_.idle(port, start - case_.cursor_ns[port])
                 length = LONG_FRAME
-            else:
-                gap, length = 150, 128
+            elif disabling:
+                probe = mixed_frame(case_, rng, labels, port, frames.FRAME_MAX, k)
+                end = transmit_straddle_end(disabling[0], 8.0 * wire_bytes(enabled.process(port, probe).frame))
+                start = end - (PREAMBLE_BYTES + frames.FRAME_MAX) * case_.byte_ns(port)
+                if case_.cursor_ns[port] + 3000 > start:
+                    gap = case_.idle(port, start - case_.cursor_ns[port])
+                    length = frames.FRAME_MAX
+                    disabling.pop(0)
+                    queued = QUEUED
+
+            # A frame to port 1 or 6 other than the straddle and its queue keeps clear of every write
             begin = case_.cursor_ns[port] + gap * case_.byte_ns(port)
+            end = begin + (PREAMBLE_BYTES + length) * case_.byte_ns(port)
+            if line and length == 128 and clear_end(changes, end) > end:
+                gap += int((clear_end(changes, end) - end) / case_.byte_ns(port)) + 1
+                begin = case_.cursor_ns[port] + gap * case_.byte_ns(port)
+                end = begin + (PREAMBLE_BYTES + length) * case_.byte_ns(port)
             states = state_at(timelines[port], begin)
             if length == LONG_FRAME and len(states) != 1:
                 raise ValueError(f"{case_.name}: the long frame of port {port} starts too near a change")
-            case_.send(port, mixed_frame(case_, rng, labels, port, length, k), gap=gap, states=states)
+
+            frame = mixed_frame(case_, rng, labels, port, length, k)
+            transmit = None
+            if line:
+                pairs = line.meet(end, wire_bytes(enabled.process(port, frame).frame))
+                if len(pairs) != 1:
+                    raise ValueError(f"{case_.name}: frame {k} of port {port} meets a write of port {egress} in doubt")
+                transmit = {egress: pairs}
+            if length > 128:
+                long_ends.append(end)
+            case_.send(port, frame, gap=gap, states=states, transmit=transmit)
             k += 1
+
+    long_ends.sort()
+    if any(later - earlier < LONG_APART_NS for earlier, later in zip(long_ends, long_ends[1:])):
+        raise ValueError(f"{case_.name}: two long frames end less than {LONG_APART_NS} ns apart")
     return case_
 
 
@@ -186,14 +332,22 @@ def board_reset(variant):
     case_.engine = after
     last_enable = max(timelines[port][-1][0] for port in used_ports)
 
+    # A port enabled before the port it sends to has its first frames refused there
+    lines = {port: EgressLine(*enable_changes(timelines[port], port)) for port in range(PORTS)}
     for port in range(PORTS):
         k = 0
         while case_.cursor_ns[port] < last_enable + 60000:
             begin = case_.cursor_ns[port] + 150 * case_.byte_ns(port)
             near_reset = reset_at - 10000 <= begin <= reset_at + offset + CHANGE_MARGIN_NS
             states = [before] if near_reset else state_at(timelines[port], begin)
-            case_.send(port, mixed_frame(case_, rng, labels, port, 128, k), gap=150, states=states,
-                       losses={SILENT} if near_reset else ())
+            frame = mixed_frame(case_, rng, labels, port, 128, k)
+            sent = [o for o in (state.process(port, frame) for state in states) if o.forwarded]
+            transmit = None
+            if sent and not near_reset:
+                end = begin + (PREAMBLE_BYTES + len(frame)) * case_.byte_ns(port)
+                egress = sent[0].egress_port
+                transmit = {egress: lines[egress].meet(end, wire_bytes(sent[0].frame))}
+            case_.send(port, frame, gap=150, states=states, losses={SILENT} if near_reset else (), transmit=transmit)
             k += 1
     case_.may_lose(range(PORTS), reset_at - 10000, reset_at + offset, {SILENT}, residence_ns=10000)
     case_.core_reset_windows.append((reset_at, reset_at + offset))

@@ -10,6 +10,7 @@ import casefile
 import frames
 import generate_cases
 import host
+import cases_port_board
 from engine import Engine, Event, PortConfig
 
 
@@ -232,6 +233,65 @@ class NewLossTest(unittest.TestCase):
         program.wait_ns(1000)
         program.reset("core", 500)
         self.assertEqual(host.testbench_ns(program.phases["live"]), 300 + 56 * 100 + 1000)
+
+
+class TransmitDisableTest(unittest.TestCase):
+    def final_reads(self, case):
+        return [line for line in case.files()["host.txt"].split("PHASE final")[1].splitlines()
+                if line.startswith(("R ", "RANGE "))]
+
+    def disabled_case(self):
+        case, rng, shadows = generate_cases.network_case("disabled", "direct", tables_used=(0,))
+        shadows[0].insert(0x123, generate_cases.result_terminate(4, 1))
+        case.port(4, PortConfig(mac=generate_cases.port_mac(4), enable=False))
+        case.go_live()
+        return case, rng
+
+    def test_refused_frame_never_counts_egress_full(self):
+        case, rng = self.disabled_case()
+        case.send(0, generate_cases.labeled(0, [0x123], 64, rng, seed=1), losses={casefile.EGRESS_FULL})
+        low, high = case.counter_ranges()
+        self.assertEqual(high[("event", 4, Event.EGRESS_FULL)], 0)
+        self.assertEqual((low[("event", 4, Event.TX_DISABLED)], high[("packets", 4 << 9 | 1)]), (1, 0))
+
+    def test_count_read_only_when_a_frame_may_meet_it(self):
+        address = host.event_register(4, Event.TX_DISABLED)
+        case, = generate_cases.build_all(["labels_one"])[:1]
+        self.assertFalse([line for line in self.final_reads(case) if f" {address:04x}" in line])
+        case, rng = self.disabled_case()
+        case.send(0, generate_cases.labeled(0, [0x123], 64, rng, seed=1))
+        self.assertIn(f"R {address:04x} 00000001 ffffffff", self.final_reads(case))
+
+    def test_line_meets_each_write_once(self):
+        line = cases_port_board.EgressLine(True, [(50000.0, False), (100000.0, True)])
+        wire = 84
+        self.assertEqual(line.meet(10000.0, wire), [(True, True)])
+        self.assertEqual(line.meet(46000.0, wire), [(False, False), (True, False), (True, True)])
+        self.assertEqual(line.meet(60000.0, wire), [(False, False)])
+        self.assertEqual(line.meet(97000.0, wire), [(False, False), (False, True), (True, True)])
+        self.assertEqual(line.meet(103000.0, wire), [(True, True)])
+        with self.assertRaises(ValueError):
+            cases_port_board.EgressLine(True, [(50000.0, False), (53000.0, True)]).meet(48000.0, wire)
+
+    def test_queued_frame_meets_the_write_at_the_head(self):
+        # a long frame on the line from 30 us holds a minimum frame behind it past a write at 39 us
+        line = cases_port_board.EgressLine(True, [(39000.0, False)])
+        self.assertEqual(line.meet(30000.0, 1556), [(True, True)])
+        self.assertEqual(line.meet(30700.0, 84), [(True, False)])
+
+    def test_port_enable_exact_on_both_sides(self):
+        for case in generate_cases.build_all(["port_enable"]):
+            lines = self.final_reads(case)
+            for port, counter in ((1, 0x601), (6, 6 << 9)):
+                address = host.event_register(port, Event.TX_DISABLED)
+                read, = [line for line in lines if line.startswith(f"R {address:04x} ")]
+                self.assertGreater(int(read.split()[2], 16), cases_port_board.QUEUED)
+                discarded = [r for r in case.records if any(o.reason == Event.TX_DISABLED and o.tunnel
+                                                           and o.tunnel[0] == counter for o in r.outcomes)]
+                self.assertEqual(len(discarded), cases_port_board.QUEUED)
+            self.assertFalse([line for line in lines if line.startswith("RANGE")])
+            for port in (1, 6):
+                self.assertFalse([line for line in case.expected_tx()[port] if line.startswith("?")])
 
 
 class CommittedCaseTest(unittest.TestCase):
