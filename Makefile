@@ -9,6 +9,7 @@ VARIANTS  := direct hashed
 hashed_of  = $(if $(filter hashed,$(1)),1,0)
 CI_CASES  := $(sort $(filter-out tests/cases/full_% tests/cases/selftest,$(wildcard tests/cases/*)))
 FULL_CASES := $(sort $(wildcard tests/cases/full_*))
+RATE_CASES := $(sort $(wildcard tests/cases/tx_disable_line_rate_*))
 SEED      ?= 1
 SEEDS     ?= 1 2 3 4
 
@@ -68,10 +69,12 @@ pins:
 # TESTBENCH
 tb: tb-direct tb-hashed
 
+# A CI case with a rate target is also judged by the rate check
 tb-%:
 	mkdir -p build
 	tb/top/run_cases.sh --variant $* $(CI_CASES) 2>&1 | tee build/tb_$*.log; true
 	python3 flow/known_misses.py build/tb_$*.log
+	python3 tb/top/check_rates.py $(filter %_$*,$(RATE_CASES))
 
 # SYNTHESIS AND PACKING
 # Each unit is synthesized in its own Yosys run from its own folder, the common folder and the

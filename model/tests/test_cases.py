@@ -11,6 +11,7 @@ import frames
 import generate_cases
 import host
 import cases_port_board
+import cases_tx_disable
 from engine import Engine, Event, PortConfig
 
 
@@ -292,6 +293,18 @@ class TransmitDisableTest(unittest.TestCase):
             self.assertFalse([line for line in lines if line.startswith("RANGE")])
             for port in (1, 6):
                 self.assertFalse([line for line in case.expected_tx()[port] if line.startswith("?")])
+
+    def test_line_rate_case(self):
+        for case in generate_cases.build_all(["tx_disable_line_rate"]):
+            flood = [r for r in case.records if r.port in cases_tx_disable.FLOODING]
+            address = host.event_register(cases_tx_disable.DISABLED, Event.TX_DISABLED)
+            self.assertIn(f"R {address:04x} {len(flood):08x} ffffffff", self.final_reads(case))
+            live = case.host.phases["live"]
+            (low, high), = [(op[1], op[2]) for op in live if op[0] == "RANGE" and op[3] == [address]]
+            self.assertLess(0, low)
+            self.assertLess(high, len(flood))
+            self.assertEqual(case.expected_tx()[cases_tx_disable.DISABLED], [])
+            self.assertTrue(all(r.outcomes[0].refused for r in flood))
 
 
 class CommittedCaseTest(unittest.TestCase):

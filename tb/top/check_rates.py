@@ -23,6 +23,12 @@ SRAM_MHZ = 125.0
 OVERLOAD = dict(steady_ns=100000, end_ns=1008000, recovery_ns=50000,
                 limit=dict(direct=LOOKUP_MHZ / 8, hashed=SRAM_MHZ / 14), share=0.999)
 
+# Line rate beside a disabled port, as model/cases_tx_disable.py generates it. Each enabled egress port has
+# one source sending minimum frames back to back, so time that the bus is held back is never made up and
+# adds to the latency of every later frame of that port. The latency of its last frame, the end of that
+# frame on the line less its own length, must stay within the idle limit.
+BESIDE_DISABLED = dict(pairs=((4, 5), (5, 6), (6, 4)), frame_bytes=64, limit_ns=2000.0)
+
 # Ports whose receive or transmit line must be full, and the extra figures each case must reach.
 # With minimum frames the transmit total must keep pace with the receive total. With maximum
 # frames a port can wait 10.75 us for the bus, which hides any pace figure in a run of 100 frames
@@ -36,9 +42,10 @@ TARGETS = {
     "full_bus_worst": dict(rx=range(8), bus_lag=True),
     "full_max_length": dict(rx=range(8), bus_lag=True),
     "full_lookup_overload": dict(rx=range(8), overload=OVERLOAD),
+    "tx_disable_line_rate": dict(rx=(4, 5, 6), tx=(4, 5, 6), lag=BESIDE_DISABLED),
 }
 
-LINE = re.compile(r"^(rx|tx) (\d) frames (\d+)(?: bytes \d+ from_ns \S+ to_ns \S+ mpps (\S+) use (\S+))?$")
+LINE = re.compile(r"^(rx|tx) (\d) frames (\d+)(?: bytes \d+ from_ns (\S+) to_ns (\S+) mpps (\S+) use (\S+))?$")
 TOTAL = re.compile(r"^(rx|tx) total frames (\d+)(?: from_ns (\S+) to_ns (\S+) mpps (\S+))?$")
 READS = re.compile(r"^sram reads (\d+) from_ns \S+ to_ns \S+ per_us (\S+)$")
 BUS = re.compile(r"^bus beats \d+ in a busy window of (\d+) cycles: utilization (\S+) %$")
@@ -58,7 +65,8 @@ def read_rates(path):
     lines, totals, reads, gaps, bins = {}, {}, None, {}, {}
     for text in path.read_text().splitlines():
         if match := LINE.match(text):
-            lines[(match[1], int(match[2]))] = (int(match[3]), float(match[4] or 0), float(match[5] or 0))
+            lines[(match[1], int(match[2]))] = (int(match[3]), float(match[6] or 0), float(match[7] or 0),
+                                                float(match[4] or 0), float(match[5] or 0))
         elif match := TOTAL.match(text):
             totals[match[1]] = (int(match[2]), float(match[5] or 0), float(match[3] or 0), float(match[4] or 0))
         elif match := READS.match(text):
@@ -122,6 +130,23 @@ def judge_overload(target, variant, bins, gaps, lookup_path):
     return misses, text
 
 
+def judge_lag(target, lines):
+    """Latency of the last frame of each egress port against that of its source, from the line ends."""
+    misses = []
+    texts = []
+    for source, egress in target["pairs"]:
+        rx_frames, tx_frames = lines[("rx", source)][0], lines[("tx", egress)][0]
+        if rx_frames == 0 or tx_frames != rx_frames:
+            misses.append(f"tx {egress} sent {tx_frames} frames of the {rx_frames} that rx {source} received")
+            continue
+        latency = lines[("tx", egress)][4] - lines[("rx", source)][4] - 8.0 * target["frame_bytes"]
+        texts.append(f"rx {source} to tx {egress} last frame {latency:.0f} ns")
+        if latency > target["limit_ns"]:
+            misses.append(f"the last frame from rx {source} left tx {egress} {latency:.0f} ns after it ended, "
+                          f"above {target['limit_ns']:.0f} ns")
+    return misses, ", ".join(texts)
+
+
 def bus_figures(path):
     """Busy window in ns and utilization of the egress bus from the case report."""
     for text in path.read_text().splitlines():
@@ -150,7 +175,7 @@ def judge(name, variant, folder):
     misses = []
     for side in ("rx", "tx"):
         for port in target.get(side, ()):
-            frames, mpps, use = lines[(side, port)]
+            frames, mpps, use = lines[(side, port)][:3]
             if use < LINE_USE:
                 misses.append(f"{side} {port} at {use:.3f} % of the line ({mpps:.4f} Mpps)")
     bus_window_ns, bus = bus_figures(report)
@@ -169,6 +194,9 @@ def judge(name, variant, folder):
         misses.append(f"SRAM reads {reads[1]:.2f} M/s below {target['reads'][variant]} M/s")
     if "overload" in target:
         misses += overload_misses
+    if "lag" in target:
+        lag_misses, lag_text = judge_lag(target["lag"], lines)
+        misses += lag_misses
 
     rx_use = min(lines[("rx", p)][2] for p in target["rx"])
     tx_use = min((lines[("tx", p)][2] for p in target.get("tx", ())), default=None)
@@ -178,7 +206,8 @@ def judge(name, variant, folder):
                + f", SRAM reads {reads[1]:.2f} M/s"
                + (f", bus {bus:.2f} % over {bus_window_ns / 1000:.2f} us against {rx_window_ns / 1000:.2f} us "
                   f"of receive" if bus is not None else "")
-               + (f", {overload_text}" if "overload" in target else ""))
+               + (f", {overload_text}" if "overload" in target else "")
+               + (f", {lag_text}" if "lag" in target else ""))
     if misses:
         print(f"MISS {name} {variant}: {'; '.join(misses)} ({figures})")
     else:
