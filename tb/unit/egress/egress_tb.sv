@@ -5,6 +5,8 @@ module egress_tb;
 
   localparam int LINE_OVERHEAD = 24;  // FCS, preamble, delimiter and gap in byte times
   localparam int LINE_MIN      = 60;  // the MAC pads shorter frames
+  localparam int TX_DISABLED   = 21;  // event code of a frame stopped at a disabled egress port
+  localparam int ENABLE_SLACK  = 2;   // cycles around a PORT_CONFIG change in which either setting may apply
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -57,6 +59,7 @@ module egress_tb;
 
   class Frame;
     int src, port, strip, index, tc, counter, gen, gap;
+    int sof_cycle = -1;
     bit ghost;   // entered but dropped at ingress, never on the bus
     byte unsigned data[$];
   endclass
@@ -65,6 +68,8 @@ module egress_tb;
     byte unsigned first[$];
     byte unsigned second[$];
     bit  has_second;
+    bit  optional;   // may also be stopped at a disabled port, which the test resolves
+    bit  matched;
     Frame frame;
   endclass
 
@@ -120,20 +125,29 @@ module egress_tb;
   endfunction
 
   // Outcomes the test expects for a frame: sent, dropped as full, or sent with
-  // either of two entries or either of two source addresses.
-  typedef enum int { SENT, FULL, EITHER, EITHER_SOURCE } outcome_e;
+  // either of two entries or either of two source addresses. At a disabled port a
+  // frame is refused at admission or discarded at the head of the queue, and
+  // SENT_OR_DISCARDED leaves an optional frame that the test resolves.
+  typedef enum int { SENT, FULL, EITHER, EITHER_SOURCE, REFUSED, DISCARDED, SENT_OR_DISCARDED } outcome_e;
+
+  Expected last_expected;
 
   function automatic void expect_frame(Frame f, outcome_e outcome, rewrite_entry_t other = '0,
                                        logic [47:0] other_source = '0);
     Expected e = new();
     bit      ok, ok_other;
     byte unsigned bytes[$];
-    if (outcome == FULL) begin
-      event_model[f.port][EV_EGRESS_FULL]++;
+    last_expected = e;
+    if (outcome == FULL || outcome == REFUSED) begin
+      event_model[f.port][outcome == FULL ? int'(EV_EGRESS_FULL) : TX_DISABLED]++;
       return;
     end
     packet_model[f.counter]++;
     byte_model[f.counter] += f.data.size();
+    if (outcome == DISCARDED) begin
+      event_model[f.port][TX_DISABLED]++;
+      return;
+    end
     ok = build_frame(f, shadow[f.port][f.index], port_cfg[f.port].mac, bytes);
     e.first = bytes;
     if (outcome == EITHER || outcome == EITHER_SOURCE) begin
@@ -148,7 +162,16 @@ module egress_tb;
       return;
     end
     e.frame = f;
+    e.optional = outcome == SENT_OR_DISCARDED;
     expected[f.port].push_back(e);
+  endfunction
+
+  // An optional frame that did not leave was stopped at its disabled port
+  function automatic void resolve_optional(int p);
+    while (expected[p].size() > 0 && expected[p][0].optional) begin
+      if (!expected[p][0].matched) event_model[p][TX_DISABLED]++;
+      void'(expected[p].pop_front());
+    end
   endfunction
 
   // BUS DRIVER
@@ -199,6 +222,7 @@ module egress_tb;
           bus_beat.data[63-8*k -: 8] = 8 * bus_beat_index + k < bus_length ? bus_frame.data[8 * bus_beat_index + k]
                                                                          : 8'($urandom);
         if (bus_beat.sof) begin
+          bus_frame.sof_cycle    = int'(cycle);
           bus_desc.egress_port   = 3'(bus_frame.port);
           bus_desc.length        = 11'(bus_length);
           bus_desc.strip         = 6'(bus_frame.strip);
@@ -242,6 +266,10 @@ module egress_tb;
     Expected e;
     bit      same;
     byte unsigned got_bytes[$];
+    while (expected[p].size() > 1 && expected[p][0].optional && !same_bytes(mac_bytes[p], expected[p][0].first)) begin
+      event_model[p][TX_DISABLED]++;
+      void'(expected[p].pop_front());
+    end
     if (expected[p].size() == 0) begin
       fail($sformatf("port %0d sent an unexpected frame of %0d bytes", p, mac_bytes[p].size()));
       return;
@@ -253,6 +281,7 @@ module egress_tb;
       same = 1;
       matched_second++;
     end
+    e.matched = same;
     if (!same) begin
       string got = "", want = "";
       foreach (got_bytes[i]) if (i < 24) got = {got, $sformatf("%02x", got_bytes[i])};
@@ -266,6 +295,7 @@ module egress_tb;
   endfunction
 
   int mac_count;
+  int mac_sof_cycle [PORTS];   // cycle in which the MAC took the latest first beat
 
   always @(posedge clk)
     for (int p = 0; p < PORTS; p++) begin
@@ -273,6 +303,7 @@ module egress_tb;
       else if (tx_valid[p] && tx_ready[p]) begin
         mac_count = tx_beat[p].eof && tx_beat[p].last_bytes != 0 ? int'(tx_beat[p].last_bytes) : 8;
         if (tx_beat[p].sof == mac_in_frame[p]) fail($sformatf("port %0d start of frame out of place", p));
+        if (tx_beat[p].sof) mac_sof_cycle[p] = int'(cycle);
         if (tx_beat[p].sof) mac_bytes[p] = {};
         for (int k = 0; k < mac_count; k++) mac_bytes[p].push_back(tx_beat[p].data[63-8*k -: 8]);
         mac_in_frame[p] = !tx_beat[p].eof;
@@ -386,8 +417,10 @@ module egress_tb;
   // SEQUENCING
   function automatic bit all_sent();
     if (!bus_idle_now()) return 0;
-    for (int p = 0; p < PORTS; p++)
-      if (expected[p].size() != 0 || mac_in_frame[p] || ev_queue[p].size() != 0) return 0;
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (expected[p][i]) if (!expected[p][i].optional) return 0;
+      if (mac_in_frame[p] || ev_queue[p].size() != 0) return 0;
+    end
     return st_queue.size() == 0;
   endfunction
 
@@ -407,12 +440,20 @@ module egress_tb;
     $display("---- %s", name);
   endtask
 
+  // Each test reports one line that flow/known_misses.py can judge
+  int tests_passed = 0;
+  int tests_failed = 0;
+  int errors_in_tests = 0;
+
   task automatic end_test();
     int in_flight;
     wait_all_sent();
     in_flight = int'(dut.u_fence.in_flight[0]) + int'(dut.u_fence.in_flight[1]);
     if (in_flight != 0) fail($sformatf("fence count is %0d with nothing in flight", in_flight));
-    $display("%s %s (%0d errors)", test_errors == 0 ? "PASS" : "FAIL", test_name, test_errors);
+    if (test_errors == 0) tests_passed++;
+    else tests_failed++;
+    errors_in_tests += test_errors;
+    $display("%s egress_%s unit (%0d errors)", test_errors == 0 ? "PASS" : "FAIL", test_name, test_errors);
   endtask
 
   function automatic rewrite_entry_t random_entry(ethertype_sel_e ethertype, bit vlan);
@@ -696,7 +737,8 @@ module egress_tb;
   int refused [PORTS];
 
   function automatic bit pulse_code(logic [4:0] code);
-    return code == EV_TX_OK || code == EV_EGRESS_FULL || code == EV_REWRITE_INVALID || code == EV_CLOCK_LOSS;
+    return code == EV_TX_OK || code == EV_EGRESS_FULL || code == EV_REWRITE_INVALID || code == EV_CLOCK_LOSS
+        || code == 5'(TX_DISABLED);
   endfunction
 
   always @(posedge clk)
@@ -1046,6 +1088,366 @@ module egress_tb;
     end_test();
   endtask
 
+  // DISABLED PORT
+  task automatic set_enable(int p, bit enable, output int at);
+    @(negedge clk);
+    port_cfg[p].enable = enable;
+    at = int'(cycle);
+  endtask
+
+  task automatic settle(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic int words_of(Frame f);
+    return (f.data.size() + 7) / 8;
+  endfunction
+
+  // Port 2 is disabled while maximum frames, more than its queue holds, minimum
+  // frames and a frame with an invalid rewrite entry come to it back to back
+  // between frames to port 3. Each is refused at admission, with no tunnel,
+  // EGRESS_FULL or REWRITE_INVALID count, and after enabling the next frame is sent.
+  task automatic test_tx_admission();
+    rewrite_entry_t entry   = random_entry(ET_IPV4, 1'b1);
+    rewrite_entry_t invalid = random_entry(ET_MPLS, 1'b0);
+    int   indices[$] = '{2 << 9 | 20, 2 << 9 | 21, 3 << 9 | 20};
+    int   at;
+    Frame f;
+    begin_test("tx_admission");
+    invalid.valid = 1'b0;
+    write_rewrite(2, 20, entry);
+    write_rewrite(2, 21, invalid);
+    write_rewrite(3, 20, entry);
+    end_writes();
+    set_enable(2, 1'b0, at);
+    settle(4);
+    for (int i = 0; i < 40; i++) begin
+      f = make_frame(i % PORTS, i % 3 == 2 ? 3 : 2, i < 12 ? BUS_FRAME_MAX : 60 + i, 18, i == 19 ? 21 : 20);
+      expect_frame(f, f.port == 2 ? REFUSED : SENT);
+      enter_list.push_back(f);
+    end
+    wait_all_sent();
+    settle(200);
+    check_stats(indices);
+    check_events();
+
+    set_enable(2, 1'b1, at);
+    settle(4);
+    for (int i = 0; i < 3; i++) begin
+      f = make_frame(i, 2, 100 + i, 18, 20);
+      expect_frame(f, SENT);
+      enter_list.push_back(f);
+    end
+    wait_all_sent();
+    check_stats(indices);
+    check_events();
+    end_test();
+  endtask
+
+  // Frames are queued on port 1 while its MAC is held, a drain fence is
+  // requested, and the port is disabled before the MAC is released. The frame at
+  // the head may leave, because it reached the head before the write. Every frame
+  // behind it is discarded at the head, keeps its tunnel count, counts
+  // TX_DISABLED and never REWRITE_INVALID, and the queue must empty at least as
+  // fast as the bus fills it, one word a cycle.
+  task automatic test_tx_head();
+    rewrite_entry_t entry   = random_entry(ET_IPV6, 1'b1);
+    rewrite_entry_t invalid = random_entry(ET_IPV4, 1'b0);
+    int      indices[$] = '{1 << 9 | 30, 1 << 9 | 31};
+    int      words = 0, at, took;
+    Frame    f;
+    Expected head;
+    begin_test("tx_head");
+    invalid.valid = 1'b0;
+    write_rewrite(1, 30, entry);
+    write_rewrite(1, 31, invalid);
+    end_writes();
+    mac_hold[1] = 1;
+    for (int i = 0; i < 17; i++) begin
+      f = make_frame(i % PORTS, 1, i >= 1 && i <= 7 ? BUS_FRAME_MAX : 60 + i, 18, i % 5 == 4 ? 31 : 30);
+      expect_frame(f, i == 0 ? SENT_OR_DISCARDED : DISCARDED);
+      if (i == 0) head = last_expected;
+      words += words_of(f);
+      enter_list.push_back(f);
+    end
+    while (!bus_idle_now()) @(posedge clk);
+    settle(50);
+    pulse_fence();
+    if (!fence_busy) fail("fence completed with frames queued");
+    set_enable(1, 1'b0, at);
+    @(negedge clk);
+    mac_hold[1] = 0;
+    while (fence_busy && int'(cycle) - at < 20000) @(posedge clk);
+    took = int'(cycle) - at;
+    wait_all_sent();
+    $display("%0d frames of %0d words queued, head frame %0s, fence completed %0d cycles after the write", 17, words,
+             head.matched ? "sent" : "discarded", took);
+    if (fence_busy) fail("fence did not complete after the port was disabled");
+    else if (took > words + 100 + (head.matched ? LINE_OVERHEAD + LINE_MIN : 0))
+      fail($sformatf("%0d queued words took %0d cycles to leave", words, took));
+    resolve_optional(1);
+    settle(100);
+    check_stats(indices);
+    check_events();
+
+    set_enable(1, 1'b1, at);
+    f = make_frame(0, 1, 100, 18, 30);
+    expect_frame(f, SENT);
+    enter_list.push_back(f);
+    wait_all_sent();
+    check_stats(indices);
+    check_events();
+    end_test();
+  endtask
+
+  // A maximum frame and two short frames behind it go to port 2, which is
+  // disabled at a sweep of times from before the first bus beat to the middle
+  // of the maximum frame on the line. The maximum frame is refused if the write
+  // comes before its first beat, must leave whole once its first beat has gone
+  // to the MAC, and in between may leave whole or be discarded. The short frames
+  // never leave. Each trial is judged from the counters it moved, with
+  // ENABLE_SLACK cycles of doubt around each first bus beat.
+  int trial_refused, trial_discarded, trial_sent_after;
+
+  // Waits until every frame entered so far has left or been dropped, which the drain fence shows
+  task automatic drain(string where);
+    int requested;
+    while (!bus_idle_now()) @(posedge clk);
+    settle(4);
+    pulse_fence();
+    requested = int'(cycle);
+    while (fence_busy && int'(cycle) - requested < 10000) @(posedge clk);
+    if (fence_busy) fail($sformatf("%s: fence still busy %0d cycles after the request", where, 10000));
+    wait_all_sent();
+  endtask
+
+  task automatic tx_progress_trial(int offset);
+    Frame        first, second, third;
+    Frame        short_frames [2];
+    Expected     e;
+    int          at, delta, admitted_low = 0, admitted_high = 0, small_bytes = 0;
+    logic [31:0] ok_before, stopped_before, ok_after, stopped_after;
+    logic [31:0] long_before, short_before, long_after, short_after;
+    logic [39:0] long_bytes_before, short_bytes_before, long_bytes_after, short_bytes_after;
+    bit          sent, must_send, must_refuse, must_admit;
+    string       outcome;
+
+    read_event(2, EV_TX_OK, ok_before);
+    read_event(2, TX_DISABLED, stopped_before);
+    read_stat(2 << 9 | 40, long_before, long_bytes_before);
+    read_stat(2 << 9 | 41, short_before, short_bytes_before);
+    first  = make_frame(0, 2, BUS_FRAME_MAX, 18, 40);
+    second = make_frame(1, 2, 60, 18, 41);
+    third  = make_frame(2, 2, 61, 18, 41);
+    expect_frame(first, SENT_OR_DISCARDED);
+    e = last_expected;
+
+    if (offset < 0) begin
+      set_enable(2, 1'b0, at);
+      repeat (-offset) @(posedge clk);
+      enter_list.push_back(first);
+      enter_list.push_back(second);
+      enter_list.push_back(third);
+    end else begin
+      enter_list.push_back(first);
+      enter_list.push_back(second);
+      enter_list.push_back(third);
+      do @(negedge clk); while (first.sof_cycle < 0);
+      repeat (offset) @(posedge clk);
+      set_enable(2, 1'b0, at);
+    end
+    drain($sformatf("offset %0d", offset));
+    sent = e.matched;
+    if (expected[2].size() > 0 && expected[2][0] == e) void'(expected[2].pop_front());
+
+    read_event(2, EV_TX_OK, ok_after);
+    read_event(2, TX_DISABLED, stopped_after);
+    read_stat(2 << 9 | 40, long_after, long_bytes_after);
+    read_stat(2 << 9 | 41, short_after, short_bytes_after);
+
+    // what the write allows
+    delta       = at - first.sof_cycle;
+    must_refuse = delta <= -ENABLE_SLACK;
+    must_admit  = delta > ENABLE_SLACK;
+    must_send   = mac_sof_cycle[2] >= first.sof_cycle && mac_sof_cycle[2] < at;
+    short_frames       = '{second, third};
+    foreach (short_frames[i]) begin
+      if (at - short_frames[i].sof_cycle > ENABLE_SLACK) admitted_low++;
+      if (at - short_frames[i].sof_cycle > -ENABLE_SLACK) admitted_high++;
+    end
+
+    if (must_send && !sent) fail($sformatf("offset %0d: the frame on the MAC did not finish", offset));
+    if (must_refuse && (sent || long_after != long_before))
+      fail($sformatf("offset %0d: a frame whose first beat came after the write was admitted", offset));
+    if (must_admit && long_after == long_before)
+      fail($sformatf("offset %0d: a frame admitted before the write has no tunnel count", offset));
+    if (ok_after - ok_before != 32'(sent))
+      fail($sformatf("offset %0d: TX_OK moved by %0d", offset, ok_after - ok_before));
+    if (stopped_after - stopped_before != 32'(2 + !sent))
+      fail($sformatf("offset %0d: TX_DISABLED moved by %0d, expected %0d", offset, stopped_after - stopped_before,
+                     2 + !sent));
+    if (sent && long_after - long_before != 1) fail($sformatf("offset %0d: a sent frame without its tunnel count", offset));
+    if (long_bytes_after - long_bytes_before != 40'(long_after - long_before) * BUS_FRAME_MAX)
+      fail($sformatf("offset %0d: tunnel bytes of the maximum frame", offset));
+    if (short_after - short_before < 32'(admitted_low) || short_after - short_before > 32'(admitted_high))
+      fail($sformatf("offset %0d: %0d short frames counted on their tunnel, expected %0d to %0d", offset,
+                     short_after - short_before, admitted_low, admitted_high));
+    if (!(short_bytes_after - short_bytes_before inside {40'd0, 40'd60, 40'd61, 40'd121}))
+      fail($sformatf("offset %0d: tunnel bytes of the short frames", offset));
+
+    if (sent && mac_sof_cycle[2] < at) begin
+      trial_sent_after++;
+      outcome = "sent, on the MAC at the write";
+    end else if (sent) outcome = "sent";
+    else if (long_after == long_before) begin
+      trial_refused++;
+      outcome = "refused";
+    end else begin
+      trial_discarded++;
+      outcome = "discarded at the head";
+    end
+    $display("offset %4d: write %0d cycles after the first bus beat, %s", offset, delta, outcome);
+
+    // the model takes what the counters show
+    event_model[2][EV_TX_OK]    = ok_after;
+    event_model[2][TX_DISABLED] = stopped_after;
+    packet_model[2 << 9 | 40] = long_after;
+    byte_model[2 << 9 | 40]   = long_bytes_after;
+    packet_model[2 << 9 | 41] = short_after;
+    byte_model[2 << 9 | 41]   = short_bytes_after;
+    set_enable(2, 1'b1, at);
+    settle(8);
+  endtask
+
+  task automatic test_tx_progress();
+    int offsets[$] = '{-8, -3, -2, -1, 0, 1, 2, 3, 4, 6, 8, 10, 12, 16, 20, 24, 32, 48, 64, 100, 180, 187, 190,
+                      193, 196, 199, 202, 210, 400, 900, 1500};
+    begin_test("tx_progress");
+    write_rewrite(2, 40, random_entry(ET_IPV4, 1'b1));
+    write_rewrite(2, 41, random_entry(ET_MPLS, 1'b0));
+    end_writes();
+    trial_refused = 0;
+    trial_discarded = 0;
+    trial_sent_after = 0;
+    foreach (offsets[i]) tx_progress_trial(offsets[i]);
+    $display("%0d trials: %0d refused, %0d discarded at the head, %0d on the MAC at the write and finished",
+             offsets.size(), trial_refused, trial_discarded, trial_sent_after);
+    if (trial_refused == 0 || trial_sent_after == 0) fail("the sweep must see a refusal and a frame finished");
+    check_events();
+    end_test();
+  endtask
+
+  // A maximum frame holds twelve short frames in the queue of port 4, and the
+  // port is disabled while it is on the line. When it ends the short frames are
+  // discarded one after another while minimum frames to port 4 come back to
+  // back on the bus and are refused, at sixteen bus phases against the
+  // discards, so refusals and discards meet on the port's counter. Both must be
+  // counted, every one.
+  task automatic test_tx_coincident();
+    rewrite_entry_t entry = random_entry(ET_MPLS, 1'b1);
+    int   indices[$] = '{4 << 9 | 50, 4 << 9 | 51};
+    int   at;
+    Frame f, long_frame;
+    begin_test("tx_coincident");
+    write_rewrite(4, 50, entry);
+    write_rewrite(4, 51, entry);
+    end_writes();
+    for (int phase = 0; phase < 16; phase++) begin
+      long_frame = make_frame(0, 4, BUS_FRAME_MAX, 18, 50);
+      expect_frame(long_frame, SENT);
+      enter_list.push_back(long_frame);
+      for (int i = 0; i < 12; i++) begin
+        f = make_frame(1 + i % 7, 4, 60 + (i + phase) % 10, 18, 51);
+        expect_frame(f, DISCARDED);
+        enter_list.push_back(f);
+      end
+      while (!bus_idle_now()) @(posedge clk);
+      settle(ENABLE_SLACK + 2);
+      if (!mac_in_frame[4]) fail($sformatf("phase %0d: the maximum frame is not on the line at the write", phase));
+      set_enable(4, 1'b0, at);
+
+      // the refused frames start on the bus about eight beats before the long frame's last one
+      for (int wait_cycles = 0; mac_bytes[4].size() < BUS_FRAME_MAX - 18 + 18 - 64 && wait_cycles < 5000; wait_cycles++)
+        @(posedge clk);
+      repeat (phase) @(posedge clk);
+      for (int i = 0; i < 16; i++) begin
+        f = make_frame(i % PORTS, 4, 60, 18, 50);
+        expect_frame(f, REFUSED);
+        enter_list.push_back(f);
+      end
+      wait_all_sent();
+      settle(300);
+      set_enable(4, 1'b1, at);
+      settle(8);
+    end
+    check_stats(indices);
+    check_events();
+    end_test();
+  endtask
+
+  // The bus runs back to back: seven frames of every eight to disabled port 6,
+  // the others to ports 0 and 5 at under their line rate, while event and
+  // statistics streams run and a drain fence is requested in the middle. Port 6
+  // starts with a maximum frame on its line and frames queued behind it, which
+  // are discarded when it is disabled. Nothing may be lost or changed on ports 0
+  // and 5, none of the frames to port 6 may leave or count EGRESS_FULL, and the
+  // fence must complete while the flood goes on.
+  task automatic test_tx_flood();
+    rewrite_entry_t entry = random_entry(ET_IPV6, 1'b0);
+    int   indices[$] = '{6 << 9 | 60, 0 << 9 | 60, 5 << 9 | 60, 700, 701};
+    int   at, requested, took = -1;
+    Frame f, long_frame;
+    begin_test("tx_flood");
+    write_rewrite(6, 60, entry);
+    write_rewrite(0, 60, entry);
+    write_rewrite(5, 60, entry);
+    end_writes();
+
+    long_frame = make_frame(0, 6, BUS_FRAME_MAX, 18, 60);
+    expect_frame(long_frame, SENT);
+    enter_list.push_back(long_frame);
+    for (int i = 0; i < 6; i++) begin
+      f = make_frame(1 + i, 6, 60 + 7 * i, 18, 60);
+      expect_frame(f, DISCARDED);
+      enter_list.push_back(f);
+    end
+    while (!bus_idle_now()) @(posedge clk);
+    settle(ENABLE_SLACK + 2);
+    if (!mac_in_frame[6]) fail("the maximum frame is not on the line at the write");
+    set_enable(6, 1'b0, at);
+
+    for (int i = 0; i < 448; i++) begin
+      int port = i % 16 == 7 ? 0 : i % 16 == 15 ? 5 : 6;
+      f = make_frame(i % PORTS, port, 60 + i % 5, 18, 60);
+      expect_frame(f, port == 6 ? REFUSED : SENT);
+      enter_list.push_back(f);
+    end
+    for (int i = 0; i < 200; i++) begin
+      queue_event(6, EV_RX_OK);
+      queue_event(0, i % 3 == 0 ? EV_FCS_ERROR : EV_RX_OK);
+      queue_stat(700 + i % 2, 64 + i);
+    end
+
+    // the fence is requested once the maximum frame has left, with the flood still on the bus
+    while (mac_in_frame[6] || mac_sof_cycle[6] < long_frame.sof_cycle) @(posedge clk);
+    settle(200);
+    if (bus_idle_now()) fail("the flood ended before the fence");
+    pulse_fence();
+    requested = int'(cycle);
+    while (fence_busy && int'(cycle) - requested < 5000) @(posedge clk);
+    took = int'(cycle) - requested;
+    $display("fence completed %0d cycles after the request, %0d frames still to enter the bus", took,
+             bus_queue.size() + enter_list.size());
+    if (fence_busy) fail("fence did not complete during the flood");
+    else if (bus_idle_now()) fail("fence completed only after the flood");
+    wait_all_sent();
+    settle(300);
+    check_stats(indices);
+    check_events();
+    set_enable(6, 1'b1, at);
+    end_test();
+  endtask
+
   // MAIN
   initial begin
     string only;
@@ -1054,6 +1456,7 @@ module egress_tb;
       mac_hold[p] = 0;
       mac_wait[p] = 0;
       mac_in_frame[p] = 0;
+      mac_sof_cycle[p] = -1;
       frames_out[p] = 0;
     end
     rw_wr_valid = 0; rw_wr_port = 0; rw_wr_index = 0; rw_wr_data = '0;
@@ -1075,7 +1478,17 @@ module egress_tb;
     if (only == "all" || only == "fence")     test_fence();
     if (only == "all" || only == "reset")     test_reset();
     if (only == "all" || only == "commit_reset") test_commit_reset();
+    if (only == "all" || only == "tx_admission") test_tx_admission();
+    if (only == "all" || only == "tx_head")   test_tx_head();
+    if (only == "all" || only == "tx_progress") test_tx_progress();
+    if (only == "all" || only == "tx_coincident") test_tx_coincident();
+    if (only == "all" || only == "tx_flood")  test_tx_flood();
 
+    if (errors != errors_in_tests) begin
+      tests_failed++;
+      $display("FAIL egress_outside_tests unit (%0d errors)", errors - errors_in_tests);
+    end
+    $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (errors != 0) $fatal(1, "egress_tb: %0d errors", errors);
     $display("egress_tb: all checks passed");
     $finish;
