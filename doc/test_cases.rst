@@ -173,10 +173,12 @@ A frame that starts while its receive FIFO is full is dropped whole by the
 MAC, so it counts only RX_FIFO_FULL and reads nothing.
 
 The final phase reads every event counter of a port that can count anything,
-so a counter expected to stay at 0 is checked too. ENTROPY_MALFORMED is the
-exception. It is read only in a case that sends a frame with an entropy label
-indicator at or above the S=1 entry of its stack, so the cases written before
-that code keep their register reads. CLOCK_LOSS counts once for every clock stop.
+so a counter expected to stay at 0 is checked too. ENTROPY_MALFORMED and
+TX_DISABLED are the exceptions, so the cases written before those codes keep
+their register reads. ENTROPY_MALFORMED is read only in a case that sends a
+frame with an entropy label indicator at or above the S=1 entry of its stack,
+and TX_DISABLED only in a case with a frame that may meet a disabled egress
+port. CLOCK_LOSS counts once for every clock stop.
 
 The following rules fix counts that timing alone would leave open.
 
@@ -226,7 +228,9 @@ These rules fix the outcomes of the receive stall and reset cases.
   before it to 2 us after its end, and every frame still held within 10 us
   of it. Later frames on a port meet the port disabled until its PORT_CONFIG
   write lands, which the generator places at least 160 us after the PHY
-  release, so each such frame is discarded with no count. Counters keep their
+  release, so each such frame is discarded with no count. Ports 0 and 1 are
+  enabled before ports 4 and 5, to which they send, so their first frames are
+  refused there under the rules of Disabled egress ports. Counters keep their
   values through the board reset, and SRAM_READS and SRAM_DONE restart.
 * A descriptor commit met by a core_clk reset lands, whether the reset
   asserts before or after the commit is accepted. Frames through its table
@@ -250,6 +254,61 @@ These rules fix the outcomes of the receive stall and reset cases.
   ``entropy_stall`` takes a stall as certain to do so only when it starts at
   least 8 ns inside that window, and its ``burst_frames`` lines ask for that
   many frames per port.
+
+Disabled egress ports
+---------------------
+
+A frame sent to a disabled port is refused when its first beat reaches
+admission, or discarded when it reaches the head of the queue, as the
+specification sets out. The generator follows every egress port whose enable
+changes in a case with these rules.
+
+* A frame reaches admission within 5 us of its end at ingress. That covers a
+  lookup of 2 us and a bus wait behind one maximum frame and one short frame of
+  every other port, so a case that relies on it ends its long frames at least
+  3 us apart.
+* A frame reaches the head no later than the latest end on the line of the
+  frames that may leave ahead of it. It reaches the head no earlier than 1 us
+  before the earliest end on the line of the last frame that surely leaves
+  ahead of it, because the queue may read that far ahead of the line.
+* A PORT_CONFIG write lands within 2 us of its instant, as above. A frame is
+  given the enable at admission and at the head for every order in which its
+  two windows and the write can fall, and the generator refuses a frame that
+  may meet more than one write on its way.
+* A refused frame counts TX_DISABLED on its egress port and nothing on its
+  tunnel counter, and it is never counted as EGRESS_FULL. A frame discarded
+  at the head keeps the tunnel count of its admission and counts TX_DISABLED
+  instead of TX_OK or REWRITE_INVALID.
+
+``port_enable`` disables and enables port 1 (fed by port 5 through an
+imposition entry) and port 6 (fed by port 2 through a terminate result). Before
+each disabling write the feeding port sends a maximum frame that reaches the
+head before the earliest landing of the write and whose last byte leaves the
+line no earlier than 1 us after its latest landing. The two minimum frames that
+follow it back to back are admitted before the earliest landing and reach the
+head after the latest. The maximum frame must leave whole, the two are
+discarded at the head, and every later frame until the enabling write is
+refused. A frame that would otherwise meet a write in doubt is moved to end
+200 ns after the write's window, so the first frame after the enabling write is
+sent and every count is exact.
+
+``tx_disable_line_rate`` keeps port 7 disabled from setup. Ports 0 to 3 send
+to it back to back from 10 us to 70 us, and ports 4, 5 and 6 send to each
+other back to back from the start to 80 us. The host writes FENCE at 20 us and
+reads TX_DISABLED of port 7 as soon as the fence reads complete. The read must
+count at least every flood frame that ended 6 us (admission and 1 us for the
+event to be counted) before the earliest time of that read, and at most those
+that ended before it plus 20 us, which is well before the flood ends. A fence
+that waited for the flood to end would fail the read. The final phase reads
+TX_DISABLED exactly and the tunnel counters of the flood at 0, and the case
+checks the SRAM reads at the pins, so the refused frames were looked up as
+usual. ``tb/top/check_rates.py`` then judges the enabled ports in the
+testbench stages of CI. The receive and transmit lines of ports 4, 5 and 6
+must be in use 99.9 % or more, and the latency of the last frame that each of
+them sends, taken from the end of that frame on the line less its length and
+the end of the last frame its source received, must be 2 us or less. Each
+egress port has one source at exactly line rate, so bus time lost to the
+disabled port would never be made up and would add to that latency.
 
 SRAM read count
 ---------------

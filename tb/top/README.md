@@ -153,6 +153,7 @@ only at core_clk rising edges.
 | SRAM read count | read cycles at the SRAM pins over the case other than its `sram_reads` line | scratch copy of `labels_three_direct` with `sram_reads 73` (72 seen; with 72 it passes) |
 | Parser burst | fewer frames of a port than its `burst_frames` line with parser beats 5 to 7 in consecutive cycles | scratch copy of `labels_three_direct` with `burst_frames 0 1` (0 seen) |
 | Run script | build error, crash, time-out | `--timeout 0.05` |
+| Rate check (`check_rates.py`) | a line below its use target, a missing or unparsed line of the rates file, in `tx_disable_line_rate` a port that sent fewer frames than its source received or whose last frame took more than 2 us | copies of the `tx_disable_line_rate_direct` rates file with the end of tx 5 moved 1.5 us later (use 98.17 %, 2160 ns) and with one frame fewer on tx 5 |
 
 ## Report
 
@@ -187,7 +188,7 @@ cycles in the same bins: the cycles with a lookup request at the engine, those
 that took one, and those in which the request waited because no context was
 free, because a context was allocated in the cycle before, or only because a
 result was decoded (counted again when that result retired and left the issue
-slot unused). `check_rates.py` judges the full-length cases from both
+slot unused). `check_rates.py` judges the full-length cases, and `tx_disable_line_rate` in the testbench stages of CI, from both
 files. A line of either file that it cannot parse, or a missing file, is a
 miss.
 
