@@ -1342,7 +1342,7 @@ module egress_tb;
   // discarded one after another while minimum frames to port 4 come back to
   // back on the bus and are refused, at sixteen bus phases against the
   // discards, so refusals and discards meet on the port's counter. Both must be
-  // counted, every one.
+  // counted, every one. The meeting is swept, not observed at the ports.
   task automatic test_tx_coincident();
     rewrite_entry_t entry = random_entry(ET_MPLS, 1'b1);
     int   indices[$] = '{4 << 9 | 50, 4 << 9 | 51};
@@ -1366,11 +1366,12 @@ module egress_tb;
       if (!mac_in_frame[4]) fail($sformatf("phase %0d: the maximum frame is not on the line at the write", phase));
       set_enable(4, 1'b0, at);
 
-      // the refused frames start on the bus about eight beats before the long frame's last one
-      for (int wait_cycles = 0; mac_bytes[4].size() < BUS_FRAME_MAX - 18 + 18 - 64 && wait_cycles < 5000; wait_cycles++)
+      // The refused frames run on the bus from 400 byte times before the long frame's last byte to well
+      // after it, so they cover the discards wherever the queue's read-ahead puts them.
+      for (int wait_cycles = 0; mac_bytes[4].size() < BUS_FRAME_MAX - 400 && wait_cycles < 5000; wait_cycles++)
         @(posedge clk);
       repeat (phase) @(posedge clk);
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 64; i++) begin
         f = make_frame(i % PORTS, 4, 60, 18, 50);
         expect_frame(f, REFUSED);
         enter_list.push_back(f);
