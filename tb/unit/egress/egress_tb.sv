@@ -1200,6 +1200,49 @@ module egress_tb;
     end_test();
   endtask
 
+  // The same with a queue of minimum frames, the case in which the bus fills a
+  // queue fastest: 150 frames of eight words must leave within the 1200 cycles
+  // the bus took to bring them, with 100 cycles of latency and the line time of
+  // the head frame if it is sent.
+  task automatic test_tx_drain_rate();
+    rewrite_entry_t entry = random_entry(ET_MPLS, 1'b0);
+    int      indices[$] = '{7 << 9 | 70};
+    int      words = 0, at, took;
+    Frame    f;
+    Expected head;
+    begin_test("tx_drain_rate");
+    write_rewrite(7, 70, entry);
+    end_writes();
+    mac_hold[7] = 1;
+    for (int i = 0; i < 150; i++) begin
+      f = make_frame(i % PORTS, 7, 60, 18, 70);
+      expect_frame(f, i == 0 ? SENT_OR_DISCARDED : DISCARDED);
+      if (i == 0) head = last_expected;
+      words += words_of(f);
+      enter_list.push_back(f);
+    end
+    while (!bus_idle_now()) @(posedge clk);
+    settle(50);
+    pulse_fence();
+    set_enable(7, 1'b0, at);
+    @(negedge clk);
+    mac_hold[7] = 0;
+    while (fence_busy && int'(cycle) - at < 20000) @(posedge clk);
+    took = int'(cycle) - at;
+    wait_all_sent();
+    $display("%0d minimum frames of %0d words queued, head frame %0s, fence completed %0d cycles after the write",
+             150, words, head.matched ? "sent" : "discarded", took);
+    if (fence_busy) fail("fence did not complete after the port was disabled");
+    else if (took > words + 100 + (head.matched ? LINE_OVERHEAD + LINE_MIN : 0))
+      fail($sformatf("%0d queued words took %0d cycles to leave", words, took));
+    resolve_optional(7);
+    settle(100);
+    check_stats(indices);
+    check_events();
+    set_enable(7, 1'b1, at);
+    end_test();
+  endtask
+
   // A maximum frame and two short frames behind it go to port 2, which is
   // disabled at a sweep of times from before the first bus beat to the middle
   // of the maximum frame on the line. The maximum frame is refused if the write
@@ -1396,7 +1439,7 @@ module egress_tb;
   task automatic test_tx_flood();
     rewrite_entry_t entry = random_entry(ET_IPV6, 1'b0);
     int   indices[$] = '{6 << 9 | 60, 0 << 9 | 60, 5 << 9 | 60, 700, 701};
-    int   at, requested, took = -1;
+    int   at, requested, took = -1, flood_left;
     Frame f, long_frame;
     begin_test("tx_flood");
     write_rewrite(6, 60, entry);
@@ -1417,30 +1460,37 @@ module egress_tb;
     if (!mac_in_frame[6]) fail("the maximum frame is not on the line at the write");
     set_enable(6, 1'b0, at);
 
-    for (int i = 0; i < 448; i++) begin
-      int port = i % 16 == 7 ? 0 : i % 16 == 15 ? 5 : 6;
-      f = make_frame(i % PORTS, port, 60 + i % 5, 18, 60);
-      expect_frame(f, port == 6 ? REFUSED : SENT);
-      enter_list.push_back(f);
-    end
     for (int i = 0; i < 200; i++) begin
       queue_event(6, EV_RX_OK);
       queue_event(0, i % 3 == 0 ? EV_FCS_ERROR : EV_RX_OK);
       queue_stat(700 + i % 2, 64 + i);
     end
 
-    // the fence is requested once the maximum frame has left, with the flood still on the bus
-    while (mac_in_frame[6] || mac_sof_cycle[6] < long_frame.sof_cycle) @(posedge clk);
-    settle(200);
-    if (bus_idle_now()) fail("the flood ended before the fence");
-    pulse_fence();
-    requested = int'(cycle);
-    while (fence_busy && int'(cycle) - requested < 5000) @(posedge clk);
-    took = int'(cycle) - requested;
-    $display("fence completed %0d cycles after the request, %0d frames still to enter the bus", took,
-             bus_queue.size() + enter_list.size());
-    if (fence_busy) fail("fence did not complete during the flood");
-    else if (bus_idle_now()) fail("fence completed only after the flood");
+    // Frames enter two ahead of the bus, as from the ingress buffers, so a fence waits only for those.
+    // It is requested once the maximum frame has left, with the flood still on the bus.
+    flood_left = 448;
+    fork
+      for (int i = 0; i < 448; i++) begin
+        int port = i % 16 == 7 ? 0 : i % 16 == 15 ? 5 : 6;
+        while (bus_queue.size() + enter_list.size() >= 2) @(posedge clk);
+        f = make_frame(i % PORTS, port, 60 + i % 5, 18, 60);
+        expect_frame(f, port == 6 ? REFUSED : SENT);
+        enter_list.push_back(f);
+        flood_left--;
+      end
+      begin
+        while (mac_in_frame[6] || mac_sof_cycle[6] < long_frame.sof_cycle) @(posedge clk);
+        settle(200);
+        if (flood_left == 0) fail("the flood ended before the fence");
+        pulse_fence();
+        requested = int'(cycle);
+        while (fence_busy && int'(cycle) - requested < 5000) @(posedge clk);
+        took = int'(cycle) - requested;
+        $display("fence completed %0d cycles after the request, %0d flood frames still to come", took, flood_left);
+        if (fence_busy) fail("fence did not complete during the flood");
+        else if (flood_left == 0) fail("fence completed only after the flood");
+      end
+    join
     wait_all_sent();
     settle(300);
     check_stats(indices);
@@ -1481,6 +1531,7 @@ module egress_tb;
     if (only == "all" || only == "commit_reset") test_commit_reset();
     if (only == "all" || only == "tx_admission") test_tx_admission();
     if (only == "all" || only == "tx_head")   test_tx_head();
+    if (only == "all" || only == "tx_drain_rate") test_tx_drain_rate();
     if (only == "all" || only == "tx_progress") test_tx_progress();
     if (only == "all" || only == "tx_coincident") test_tx_coincident();
     if (only == "all" || only == "tx_flood")  test_tx_flood();
