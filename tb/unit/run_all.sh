@@ -42,12 +42,9 @@ step() {
 cdc() {
   step cdc_bad_inputs "[1-9][0-9]* passed, 0 failed" python3 tb/unit/cdc/bad_inputs.py
   for seed in $seeds; do
-    for hold in "" --hold; do
-      name=cdc${hold:+_hold}
-      step "${name}_s$seed" "[1-9][0-9]* passed, 0 failed" sh tb/unit/cdc/run.sh $hold "$seed"
-      step "${name}_metastable_s$seed" "cases: [0-9]+ passed, 0 failed, [0-9]+ known misses" \
-        sh tb/unit/cdc/run.sh $hold --metastable "$seed"
-    done
+    step "cdc_s$seed" "[1-9][0-9]* passed, 0 failed" sh tb/unit/cdc/run.sh "$seed"
+    step "cdc_metastable_s$seed" "cases: [0-9]+ passed, 0 failed, [0-9]+ known misses" \
+      sh tb/unit/cdc/run.sh --metastable "$seed"
   done
 }
 

@@ -1,35 +1,52 @@
 #!/bin/sh
-# Usage: tb/unit/cdc/run.sh [--hold] [--metastable] [seed]
-# --hold sets HOLD_POINTERS. With --metastable every case runs with the
-# synchronizer model on, and the outcome is judged against tests/known_misses.txt.
+# Usage: tb/unit/cdc/run.sh [--metastable] [--rtl-from COMMIT] [seed]
+# With --metastable every case runs with the synchronizer model on, and the
+# outcome is judged against tests/known_misses.txt (CDC_MISSES names another list).
+# --rtl-from takes cdc_fifo from a commit into the build folder (f98bf40 is release 1.1),
+# and CDC_RTL names any other copy.
 set -u
 cd "$(dirname "$0")/../../.."
-hold=0
 metastable=0
 suffix=
-if [ "${1:-}" = --hold ]; then hold=1; suffix=_hold; shift; fi
-if [ "${1:-}" = --metastable ]; then metastable=1; suffix=${suffix}_metastable; shift; fi
+commit=
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --metastable) metastable=1; shift ;;
+    --rtl-from) commit=$2; shift 2 ;;
+    -*) echo "usage: $0 [--metastable] [--rtl-from COMMIT] [seed]" >&2; exit 2 ;;
+    *) break ;;
+  esac
+done
+[ $metastable = 1 ] && suffix=_metastable
 seed=${1:-1}
-out=${CDC_OUT:-build/cdc/unit$suffix}_s$seed
 rtl=${CDC_RTL:-rtl/common/cdc_fifo.sv}
+out=${CDC_OUT:-build/cdc/unit${commit:+_$commit}$suffix}_s$seed
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
-# LINT
-# The metastability model of sync_bits is built only here, so it is linted here.
-for setting in 0 1; do
-  if ! verilator --lint-only -Wall -DSYNC_METASTABLE -GHOLD_POINTERS=$setting --top-module cdc_fifo \
-      rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/cdc_fifo.sv > "$out/lint_$setting.log" 2>&1; then
-    head -n 20 "$out/lint_$setting.log"
+if [ -n "$commit" ]; then
+  mkdir -p "$out/rtl"
+  rtl=$out/rtl/cdc_fifo.sv
+  if ! git show "$commit:rtl/common/cdc_fifo.sv" > "$rtl"; then
     echo "0 passed, 1 failed"
     exit 1
   fi
-done
+fi
+
+# LINT
+# The metastability model of sync_bits is linted here, with the cdc_fifo of the tree
+# whatever copy the cases run.
+if ! verilator --lint-only -Wall -DSYNC_METASTABLE --top-module cdc_fifo \
+    rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/cdc_fifo.sv > "$out/lint.log" 2>&1; then
+  head -n 20 "$out/lint.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # BUILD
 rm -f "$out/obj/tb_cdc_fifo"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 3 --top-module tb_cdc_fifo \
-    -Mdir "$out/obj" -o tb_cdc_fifo -DSYNC_METASTABLE -GHOLD_POINTERS=$hold \
+    -Mdir "$out/obj" -o tb_cdc_fifo -DSYNC_METASTABLE \
     rtl/common/sync_bits.sv rtl/common/gray_check.sv rtl/common/reset_sync.sv "$rtl" \
     tb/unit/cdc/tb_cdc_fifo.sv > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
@@ -38,15 +55,19 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 3 --top-
 fi
 
 # CASES
-# name, write and read clock periods in ps
-cases="cdc_fast_to_slow:8000:10667 cdc_slow_to_fast:10667:8000 cdc_same_rate:8000:8004"
+# name, write and read clock periods in ps, write resets that stop the write clock in percent,
+# write clock drift in ppm
+cases="cdc_fast_to_slow:8000:10667:0:0 cdc_slow_to_fast:10667:8000:0:0 cdc_same_rate:8000:8004:0:0
+       cdc_clock_stop:7999:8000:50:0 cdc_drift:8000:8000:0:20000"
 plusargs=$([ $metastable = 1 ] && echo +metastable=50)
 for entry in $cases; do
-  name=${entry%%:*}$suffix
-  periods=${entry#*:}
-  timeout 1200 "$out/obj/tb_cdc_fifo" +name="$name" +seed="$seed" +wr_period="${periods%:*}" \
-    +rd_period="${periods#*:}" +resets="${CDC_RESETS:-10000}" $plusargs +metastable_seed="$seed" ${CDC_PLUSARGS:-} \
-    > "$out/$name.log" 2>&1 &
+  IFS=: read -r base wr_period rd_period stop_percent drift_ppm <<EOF
+$entry
+EOF
+  name=$base$suffix
+  timeout 1200 "$out/obj/tb_cdc_fifo" +name="$name" +seed="$seed" +wr_period="$wr_period" +rd_period="$rd_period" \
+    +stop_percent="$stop_percent" +drift_ppm="$drift_ppm" +resets="${CDC_RESETS:-10000}" $plusargs \
+    +metastable_seed="$seed" ${CDC_PLUSARGS:-} > "$out/$name.log" 2>&1 &
 done
 wait
 
@@ -81,7 +102,7 @@ if [ $metastable = 0 ]; then
   exit
 fi
 
-# The failures are expected here, so only the judgement against the list is printed.
+# Any failure is judged against the list, so only the judgement is printed.
 sed -E 's/^(PASS|FAIL) /case \1 /' "$out/cases.log" | grep -v -E "^[0-9]+ passed"
 cat "$out/problems.log"
-python3 flow/known_misses.py "$out/cases.log" && [ ! -s "$out/problems.log" ]
+python3 flow/known_misses.py --misses "${CDC_MISSES:-tests/known_misses.txt}" "$out/cases.log" && [ ! -s "$out/problems.log" ]

@@ -2,14 +2,14 @@
 `timescale 1ps/1ps
 module tb_cdc_fifo;
 
-  parameter int WIDTH         = 72;
-  parameter int ADDR_WIDTH    = 4;
-  parameter bit HOLD_POINTERS = 1'b0;
+  parameter int WIDTH      = 72;
+  parameter int ADDR_WIDTH = 4;
 
   // SETTINGS
   string       name;
   int unsigned seed, resets_wanted, wr_period, rd_period, gap_max, errors_shown;
-  longint      restart_limit;
+  int unsigned stop_percent, stop_max, drift_ppm, drift_us, late_chance;
+  longint      restart_limit, wr_period_max;
   int unsigned read_percent = 100, write_percent = 100;
 
   initial begin
@@ -20,6 +20,13 @@ module tb_cdc_fifo;
     if (!$value$plusargs("rd_period=%d", rd_period)) rd_period = 10667;
     if (!$value$plusargs("gap_max=%d", gap_max))    gap_max = 4000;     // ns between resets
     if (!$value$plusargs("errors_shown=%d", errors_shown)) errors_shown = 10;
+    if (!$value$plusargs("stop_percent=%d", stop_percent)) stop_percent = 0;  // write resets that stop wr_clk
+    if (!$value$plusargs("stop_max=%d", stop_max))  stop_max = 5000;    // ns
+    if (!$value$plusargs("drift_ppm=%d", drift_ppm)) drift_ppm = 0;
+    if (!$value$plusargs("drift_us=%d", drift_us))  drift_us = 200;     // one sweep down and up
+    if (!$value$plusargs("metastable=%d", late_chance)) late_chance = 0;
+    wr_period_max = longint'(wr_period) * (1000000 + drift_ppm) / 1000000 + 1;
+    restart_limit = 320 * wr_period_max + 16 * longint'(rd_period);
   end
 
   // RANDOM NUMBERS
@@ -33,17 +40,33 @@ module tb_cdc_fifo;
   endfunction
 
   // CLOCKS
-  logic wr_clk = 1'b0, rd_clk = 1'b0;
+  // The write clock can stop low between stop_from and stop_until, and with
+  // drift_ppm set its period sweeps a triangle of that amplitude around
+  // wr_period. Each half period is rounded to 1 ps.
+  logic   wr_clk = 1'b0, rd_clk = 1'b0;
+  longint stop_from = 0, stop_until = 0;
+  longint last_wr_edge = 0;
+
+  function automatic real write_period_now();
+    real phase, sweep;
+    if (drift_ppm == 0) return real'(wr_period);
+    phase = real'($time % (longint'(drift_us) * 1000000)) / (real'(drift_us) * 1.0e6);
+    sweep = phase < 0.5 ? 4.0 * phase - 1.0 : 3.0 - 4.0 * phase;
+    return real'(wr_period) * (1.0 + real'(drift_ppm) * 1.0e-6 * sweep);
+  endfunction
 
   initial begin
+    real period;
     #1;
     random_state = {seed, 32'h9e37_79b9};
     #(random_below(wr_period));
     forever begin
+      while ($time >= stop_from && $time < stop_until) #(stop_until - $time);
+      period = write_period_now();
       wr_clk = 1'b1;
-      #(wr_period / 2);
+      #(period / 2.0);
       wr_clk = 1'b0;
-      #(wr_period - wr_period / 2);
+      #(period - period / 2.0);
     end
   end
 
@@ -70,7 +93,7 @@ module tb_cdc_fifo;
   logic             wr_valid, wr_ready, wr_running, rd_valid, rd_ready, rd_running;
   logic [WIDTH-1:0] wr_data, rd_data;
 
-  cdc_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH), .HOLD_POINTERS(HOLD_POINTERS)) dut (
+  cdc_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) dut (
     .wr_clk, .wr_rst_n, .wr_valid, .wr_ready, .wr_data, .wr_running,
     .rd_clk, .rd_rst_n, .rd_valid, .rd_ready, .rd_data, .rd_running
   );
@@ -167,15 +190,17 @@ module tb_cdc_fifo;
   // RESTART TIME
   // Once both resets are released, both sides must be running again within one
   // retry (255 write cycles) and the low wait (16), plus 49 write and 16 read
-  // cycles for the synchronizers and reset_sync. The longest restart is reported.
+  // cycles for the synchronizers and reset_sync. A write clock that stopped
+  // starts the count again on its return. The longest restart is reported.
   longint released_at = 0, longest_restart = 0;
   logic   restarting = 1'b0;
-  initial restart_limit = 320 * longint'(wr_period) + 16 * longint'(rd_period);
 
-  always @(posedge wr_clk)
+  always @(posedge wr_clk) begin
     if (!wr_rst_n || !rd_rst_n) begin
       released_at = $time;
       restarting  = 1'b1;
+    end else if ($time - last_wr_edge > 2 * wr_period_max) begin
+      released_at = $time;
     end else if (wr_running && rd_running) begin
       if (restarting && $time - released_at > longest_restart) longest_restart = $time - released_at;
       released_at = $time;
@@ -184,15 +209,34 @@ module tb_cdc_fifo;
       report_error($sformatf("no restart within %0d ps of release", restart_limit));
       released_at = $time;
     end
+    last_wr_edge = $time;
+  end
 
   // RESET SCHEDULE
   // The read and write rates change at every reset, so the FIFO is found full,
   // empty and in between. In a third of the gaps the writer offers a word on
   // every cycle and the reader takes one on every cycle.
+  // A write side reset stops the write clock in stop_percent of cases: before
+  // the reset asserts, as a clock monitor would see it, while it is asserted,
+  // or just after its release. The clock returns 10 ns to stop_max later.
   int unsigned wr_resets = 0, rd_resets = 0, both_resets = 0;
+  int unsigned stops [3] = '{0, 0, 0};
+  longint      longest_stop = 0;
+
+  task automatic stop_write_clock(longint length);
+    stop_from  = $time;
+    if ($time + length > stop_until) stop_until = $time + length;
+    if (length > longest_stop) longest_stop = length;
+  endtask
+
+  task automatic assert_reset(int unsigned side);
+    if (side < 4 || side >= 8) begin wr_arst_n = 1'b0; last_wr_reset = $time; end
+    if (side >= 4)             begin rd_arst_n = 1'b0; last_rd_reset = $time; end
+  endtask
 
   initial begin
-    int unsigned side, length;
+    int unsigned side, length, mode, part;
+    longint      stop_length;
     #5;
     #(20 * wr_period);
     wr_arst_n = 1'b1;
@@ -204,15 +248,43 @@ module tb_cdc_fifo;
       write_percent = random_below(3) == 0 ? 100 : 20 + random_below(80);
       side = random_below(10);
       length = random_below(4) == 0 ? 1 + random_below(999) : 1000 + random_below(40 * rd_period);
-      if (side < 4 || side >= 8) begin wr_arst_n = 1'b0; last_wr_reset = $time; end
-      if (side >= 4)             begin rd_arst_n = 1'b0; last_rd_reset = $time; end
       if (side < 4) wr_resets++; else if (side < 8) rd_resets++; else both_resets++;
-      #(length);
+      mode = 3;
+      if ((side < 4 || side >= 8) && random_below(100) < stop_percent) begin
+        mode = random_below(3);
+        stops[mode]++;
+        stop_length = 10000 + longint'(random_below(stop_max)) * 1000 + random_below(1000);
+      end
+      case (mode)
+        0: begin
+          part = random_below(2000) * 1000 + random_below(1000);
+          stop_write_clock(part + stop_length);
+          #(part);
+          assert_reset(side);
+          #(length);
+        end
+        1: begin
+          part = random_below(length);
+          assert_reset(side);
+          #(part);
+          stop_write_clock(stop_length);
+          #(length - part);
+        end
+        default: begin
+          assert_reset(side);
+          #(length);
+        end
+      endcase
       wr_arst_n = 1'b1;
       rd_arst_n = 1'b1;
+      if (mode == 2) begin
+        #(random_below(500) * 1000 + random_below(1000));
+        stop_write_clock(stop_length);
+      end
     end
 
-    // Final stretch without resets, in which words must flow again
+    // Final stretch without resets, in which words must flow again once the write clock runs
+    if (stop_until > $time) #(stop_until - $time);
     read_percent  = 100;
     write_percent = 100;
     pops = pops_total;
@@ -228,6 +300,11 @@ module tb_cdc_fifo;
              dut.sync_rd_up.late_count, dut.sync_rd_ptr.late_count);
     $display("%s: longest restart %0d ps after both resets were released, shortest push to pop %0d ps",
              name, longest_restart, shortest_crossing);
+    $display("%s: write clock stopped before %0d, during %0d and after %0d write resets, longest stop %0d ps, drift %0d ppm",
+             name, stops[0], stops[1], stops[2], longest_stop, drift_ppm);
+    if (late_chance != 0 && dut.sync_wr_up.late_count + dut.sync_wr_ptr.late_count
+                            + dut.sync_rd_up.late_count + dut.sync_rd_ptr.late_count == 0)
+      report_error("the metastability model is on but held back no first-stage bit");
     $display("%s: %0d wrong reads, %0d errors in all", name, wrong_reads, errors);
     if (errors == 0) $display("PASS %s unit", name);
     else             $display("FAIL %s unit: %0d wrong reads, %0d errors", name, wrong_reads, errors);
