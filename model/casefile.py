@@ -492,7 +492,8 @@ def read_case(folder):
         elif key in ("core_reset_at_ns", "lookup_reset_at_ns", "reg_reset_at_ns") and len(tokens) in (2, 3):
             case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
         elif key == "rx_reset_at_ns" and len(tokens) in (3, 4) and _port(path, number, tokens[1]) is not None:
-            case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
+            times = tuple(_real(path, number, t) for t in tokens[2:])
+            case["params"].setdefault(key, []).append((int(tokens[1]),) + times)
         elif (key == "burst_frames" and len(tokens) == 3 and _port(path, number, tokens[1]) is not None
               and _decimal(path, number, tokens[2]) > 0):
             case["params"].setdefault(key, {})[int(tokens[1])] = int(tokens[2])
@@ -504,6 +505,12 @@ def read_case(folder):
             case["params"].setdefault(key, []).append((tokens[1], tokens[2]) + times)
         elif key in ("ppm", "drift") and len(tokens) == 3:
             case["params"].setdefault(key, {})[_decimal(path, number, tokens[1])] = _decimal(path, number, tokens[2])
+        elif key == "ppm_ramp" and len(tokens) == 5 and _port(path, number, tokens[1]) is not None:
+            times = tuple(_decimal(path, number, t) for t in tokens[2:4])
+            case["params"].setdefault(key, []).append((int(tokens[1]),) + times + (_decimal(path, number, tokens[4]),))
+        elif (key == "metastable" and len(tokens) == 3
+              and all(0 < _decimal(path, number, t) <= 100 for t in tokens[1:])):
+            case["params"][key] = tuple(int(t) for t in tokens[1:])
         elif key == "clock_stop" and len(tokens) == 4:
             case["params"].setdefault(key, []).append(tuple(_decimal(path, number, t) for t in tokens[1:]))
         else:

@@ -71,7 +71,10 @@ class GeneratedCaseTest(unittest.TestCase):
                                 ("host.txt", "WAIT_RESET nowhere"), ("rx_0.txt", "12 00 wait_up wait_up"),
                                 ("rx_0.txt", "12 00 er=1 er=2"), ("params.txt", "sram_reads"),
                                 ("params.txt", "sram_reads 1.5"), ("params.txt", "burst_frames 8 1"),
-                                ("params.txt", "burst_frames 0"), ("params.txt", "burst_frames 0 0")):
+                                ("params.txt", "burst_frames 0"), ("params.txt", "burst_frames 0 0"),
+                                ("params.txt", "metastable 50"), ("params.txt", "metastable 0 25"),
+                                ("params.txt", "metastable 50 101"), ("params.txt", "ppm_ramp 8 0 100 -5"),
+                                ("params.txt", "ppm_ramp 1 0 100"), ("params.txt", "rx_reset_at_ns 1 -5.5")):
             copy = self.folder / "bad"
             if copy.exists():
                 shutil.rmtree(copy)

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/coverage
-rm -rf "$out" build/tb_direct_coverage/cases build/tb_hashed_coverage/cases
+rm -rf "$out" build/tb_{direct,hashed}{,_metastable}_coverage/cases
 mkdir -p "$out"
 
 # CASES WITH COUNTERS
@@ -12,7 +12,7 @@ tb/top/run_cases.sh --coverage --variant both --jobs "${JOBS:-8}" "$@" 2>&1 | te
 python3 flow/known_misses.py "$out/cases.log" || status=1
 
 # MERGE BOTH VARIANTS
-mapfile -t data < <(ls build/tb_direct_coverage/cases/*.dat build/tb_hashed_coverage/cases/*.dat 2>/dev/null)
+mapfile -t data < <(ls build/tb_{direct,hashed}{,_metastable}_coverage/cases/*.dat 2>/dev/null)
 if [ ${#data[@]} -eq 0 ]; then
   echo "no coverage data written"
   exit 1

@@ -29,8 +29,15 @@ module rgmii_phy #(
   endtask
 
   function automatic real current_ppm();
+    real since_ns, offset;
     if (!traffic_started) return ppm[PORT];
-    return ppm[PORT] + drift[PORT] * ($realtime - traffic_start_ns) / 1.0e6;
+    since_ns = $realtime - traffic_start_ns;
+    offset = ppm[PORT] + drift[PORT] * since_ns / 1.0e6;
+    foreach (ppm_ramps[i])
+      if (ppm_ramps[i].port == PORT && since_ns > ppm_ramps[i].at_ns)
+        offset += ppm_ramps[i].change_ppm * (since_ns >= ppm_ramps[i].at_ns + ppm_ramps[i].length_ns ? 1.0
+                  : (since_ns - ppm_ramps[i].at_ns) / ppm_ramps[i].length_ns);
+    return offset;
   endfunction
 
   // CLOCK STOP

@@ -2,8 +2,8 @@
 set -u
 
 usage="usage: $0 [--dut rtl|stub] [--variant direct|hashed|both] [--jobs N] [--timeout SECONDS]
-       [--build FOLDER] [--define NAME]... [--tag NAME] [--trace] [--coverage] [--parse-only] [--stop-on-fail] [--verbose]
-       [direct|hashed|both] CASE_FOLDER..."
+       [--build FOLDER] [--define NAME]... [--replace FILE]... [--tag NAME] [--trace] [--coverage] [--parse-only]
+       [--stop-on-fail] [--verbose] [direct|hashed|both] CASE_FOLDER..."
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 dut=rtl
@@ -12,9 +12,11 @@ build_root=$root/build
 jobs=$(nproc)
 case_timeout=1800
 defines=()
+replacements=()
 tag=""
 verbose=0
 stop_on_fail=0
+parse_only=0
 trace=()
 coverage=()
 run_flags=()
@@ -28,10 +30,11 @@ while [ $# -gt 0 ]; do
     --build) build_root=$(mkdir -p "$2" && cd "$2" && pwd) || exit 2; shift 2 ;;
     --timeout) case_timeout=$2; shift 2 ;;
     --define) defines+=("+define+$2"); shift 2 ;;
+    --replace) replacements+=("$(cd "$(dirname "$2")" && pwd)/$(basename "$2")") || exit 2; shift 2 ;;
     --tag) tag=_$2; shift 2 ;;
     --verbose) verbose=1; shift ;;
     --stop-on-fail) stop_on_fail=1; shift ;;
-    --parse-only) run_flags+=(+parse_only); shift ;;
+    --parse-only) run_flags+=(+parse_only); parse_only=1; shift ;;
     --trace) trace=(--trace-fst); run_flags+=(+trace); tag="${tag}_trace"; shift ;;
     --coverage) coverage=(--coverage-line); tag="${tag}_coverage"; shift ;;
     -*) echo "$usage" >&2; exit 2 ;;
@@ -60,42 +63,69 @@ case "$dut" in
     packages=(rtl/common/mpls_pkg.sv rtl/common/mpls_hash_pkg.sv)
     mapfile -t -O 2 packages < <(cd "$root" && ls rtl/*/*_pkg.sv | grep -v '^rtl/common/' | LC_ALL=C sort)
     mapfile -t modules < <(cd "$root" && ls rtl/*/*.sv | grep -v '_pkg\.sv$' | LC_ALL=C sort)
+    for file in "${replacements[@]}"; do
+      found=0
+      for index in "${!modules[@]}"; do
+        if [ "$(basename "${modules[$index]}")" = "$(basename "$file")" ]; then
+          modules[$index]=$file
+          found=1
+        fi
+      done
+      [ $found = 1 ] || { echo "--replace: no RTL module file named $(basename "$file")" >&2; exit 2; }
+    done
     dut_files=("${packages[@]}" "${modules[@]}")
     ;;
   *) echo "unknown DUT $dut" >&2; exit 2 ;;
 esac
 
 # BUILD
-declare -A built
+# Each variant is built when the first case that needs it starts. A case with a metastable line
+# in params.txt runs with the metastability model of sync_bits, which is built with
+# SYNC_METASTABLE in a folder of its own (tb_<variant>_metastable), so the plain build stays as
+# it is. The stub has no such model.
 for variant in $variants; do
   case "$variant" in
-    direct) hashed=0 ;;
-    hashed) hashed=1 ;;
+    direct|hashed) ;;
     *) echo "unknown variant $variant" >&2; exit 2 ;;
   esac
-  build_dir=$build_root/tb_$variant$tag
+done
+
+declare -A built
+
+flavour_of() {
+  if [ "$dut" = rtl ] && [ $parse_only = 0 ] && grep -q -E '^metastable ' "$1/params.txt" 2>/dev/null; then
+    echo _metastable
+  fi
+}
+
+build() {
+  local variant=$1 flavour=$2 hashed=0 build_dir model=()
+  [ -n "${built[$variant$flavour]:-}" ] && return
+  [ "$variant" = hashed ] && hashed=1
+  [ -n "$flavour" ] && model=(+define+SYNC_METASTABLE)
+  build_dir=$build_root/tb_$variant$flavour$tag
   mkdir -p "$build_dir"
   if (cd "$root" && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_top -GHASHED=$hashed "${defines[@]}" "${trace[@]}" "${coverage[@]}" \
+        --top-module tb_top -GHASHED=$hashed "${defines[@]}" "${model[@]}" "${trace[@]}" "${coverage[@]}" \
         -Mdir "$build_dir/obj" --build-jobs "$jobs" -o Vtb \
         "${dut_files[@]}" "${tb_files[@]}") > "$build_dir/build.log" 2>&1; then
-    built[$variant]=1
+    built[$variant$flavour]=1
   else
-    built[$variant]=0
-    echo "build of $variant failed, see $build_dir/build.log" >&2
+    built[$variant$flavour]=0
+    echo "build of $variant$flavour failed, see $build_dir/build.log" >&2
     [ $verbose -eq 1 ] && grep -m 20 -E '%Error|error' "$build_dir/build.log" >&2
   fi
-done
+}
 
 # RUN
 run_one() {
-  local folder=$1 variant=$2 result=$3
-  local name build_dir log status line started elapsed latency
+  local folder=$1 variant=$2 flavour=$3 result=$4
+  local name build_dir log status line started elapsed latency model=()
   name=$(basename "$folder")
-  build_dir=$build_root/tb_$variant$tag
+  build_dir=$build_root/tb_$variant$flavour$tag
   log=$build_dir/cases/$name.log
   mkdir -p "$build_dir/cases"
-  if [ "${built[$variant]}" != 1 ]; then
+  if [ "${built[$variant$flavour]}" != 1 ]; then
     echo "FAIL $name $variant: build failed" > "$result"
     return
   fi
@@ -103,9 +133,13 @@ run_one() {
     echo "FAIL $name $variant: no such case folder" > "$result"
     return
   fi
+  if [ -n "$flavour" ]; then
+    model=($(awk '$1 == "metastable" { print "+metastable=" $2, "+metastable_window=" $3 }
+                  $1 == "seed" { print "+metastable_seed=" $2 }' "$folder/params.txt"))
+  fi
   started=$SECONDS
   timeout "$case_timeout" "$build_dir/obj/Vtb" "+case=$(cd "$folder" && pwd)" \
-    "+report=$build_dir/cases/$name.report" "${run_flags[@]}" \
+    "+report=$build_dir/cases/$name.report" "${run_flags[@]}" "${model[@]}" \
     ${coverage[@]:+"+verilator+coverage+file+$build_dir/cases/$name.dat"} > "$log" 2>&1
   status=$?
   elapsed="($((SECONDS - started)) s)"
@@ -133,7 +167,9 @@ for folder in "${cases[@]}"; do
     if [ $stop_on_fail -eq 1 ] && grep -qs '^FAIL' "$results"/*; then
       break 2
     fi
-    run_one "$folder" "$variant" "$results/$(printf %05d $index)" &
+    flavour=$(flavour_of "$folder")
+    build "$variant" "$flavour"
+    run_one "$folder" "$variant" "$flavour" "$results/$(printf %05d $index)" &
     index=$((index + 1))
   done
 done

@@ -216,6 +216,20 @@ package tb_pkg;
   timed_event clock_stops[$];
   timed_event rx_stalls[$];
 
+  // A ramp moves a PHY's clock offset by change_ppm over length_ns and keeps it there
+  class ppm_ramp;
+    int  port;
+    real at_ns;
+    real length_ns;
+    real change_ppm;
+  endclass
+
+  ppm_ramp ppm_ramps[$];
+
+  // Metastability model of sync_bits asked for by the case, in percent (0 when not asked for)
+  int metastable_chance = 0;
+  int metastable_window = 0;
+
   // Reset domains: 0 core, 1 lookup, 2 reg, 3 the board (reset_n), RX_DOMAIN + p the receive side of port p
   localparam int BOARD_DOMAIN = 3;
   localparam int RX_DOMAIN = 8;
@@ -592,6 +606,18 @@ package tb_pkg;
           reset.trigger = trigger_e'(trigger);
           triggered_resets.push_back(reset);
         end
+      end else if (key == "ppm_ramp") begin
+        ppm_ramp ramp = new();
+        if (tokens.size() != 5 || !parse_port(tokens[1], ramp.port) || !parse_decimal(tokens[2], ramp.at_ns)
+            || !parse_decimal(tokens[3], ramp.length_ns) || !parse_decimal(tokens[4], ramp.change_ppm)
+            || ramp.at_ns < 0.0 || ramp.length_ns <= 0.0)
+          parse_error(file, line);
+        else
+          ppm_ramps.push_back(ramp);
+      end else if (key == "metastable") begin
+        if (tokens.size() != 3 || !parse_count(tokens[1], metastable_chance) || !parse_count(tokens[2], metastable_window)
+            || metastable_chance == 0 || metastable_chance > 100 || metastable_window == 0 || metastable_window > 100)
+          parse_error(file, line);
       end else if (key == "clock_stop") begin
         if (tokens.size() != 4 || !parse_port(tokens[1], port) || !parse_decimal(tokens[2], value)
             || !parse_decimal(tokens[3], length) || value < 0.0 || length <= 0.0) begin

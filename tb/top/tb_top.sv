@@ -147,6 +147,104 @@ module tb_top;
 `endif
   end
 
+  // RECEIVE FIFO BEATS
+  // Every beat read from a port's receive FIFO must be the oldest beat written into it
+  // since its write side last started, and a read run may only take beats of a write run
+  // that started after it. The FIFO ports inside mac_port are probed for this.
+  int fifo_beats_read [PORTS];
+  int fifo_write_runs [PORTS];
+  int stale_beats [PORTS];
+
+`ifndef ENPING_STUB
+  for (genvar p = 0; p < PORTS; p++) begin : g_fifo_check
+    mpls_pkg::beat_t written[$];
+    bit     write_running = 0;
+    real    write_run_ns = -1.0;
+    real    read_idle_ns = 0.0;
+    int     read_run = -1;           // write run whose beats the current read run takes
+
+    always @(posedge dut.g_port[p].u_mac.rx_clk) begin
+      if (dut.g_port[p].u_mac.wr_running && !write_running) begin
+        fifo_write_runs[p]++;
+        written.delete();
+        write_run_ns = $realtime;
+      end
+      write_running = dut.g_port[p].u_mac.wr_running;
+      if (dut.g_port[p].u_mac.wr_valid && dut.g_port[p].u_mac.wr_ready) written.push_back(dut.g_port[p].u_mac.wr_beat);
+    end
+
+    always @(posedge core_clk)
+      if (!dut.g_port[p].u_mac.fifo_running) begin
+        read_idle_ns = $realtime;
+        read_run = -1;
+      end else if (dut.g_port[p].u_mac.fifo_valid && dut.g_port[p].u_mac.fifo_ready) begin
+        string problem;
+        problem = "";
+        fifo_beats_read[p]++;
+        if (read_run < 0 && write_run_ns <= read_idle_ns)
+          problem = "the first beat of a read run comes from a write run that started before it";
+        else if (read_run >= 0 && read_run != fifo_write_runs[p])
+          problem = "a read run goes on into a new write run";
+        else if (written.size() == 0)
+          problem = "no beat was written since the write side last started";
+        else if (dut.g_port[p].u_mac.fifo_beat != written.pop_front())
+          problem = "the beat differs from the oldest one written";
+        if (read_run < 0) read_run = fifo_write_runs[p];
+        if (problem != "") begin
+          stale_beats[p]++;
+          fail($sformatf("rx_%0d: receive FIFO beat %h read in write run %0d: %s (rd_gray %b, wr_gray_at_rd %b, wr_gray %b, wr_up %b)",
+                         p, dut.g_port[p].u_mac.fifo_beat, fifo_write_runs[p], problem,
+                         dut.g_port[p].u_mac.rx_fifo.rd_gray, dut.g_port[p].u_mac.rx_fifo.wr_gray_at_rd,
+                         dut.g_port[p].u_mac.rx_fifo.wr_gray, dut.g_port[p].u_mac.rx_fifo.wr_up));
+        end
+      end
+
+`ifdef SYNC_METASTABLE
+    // First-stage bits that the model held back at the read side of the receive FIFO
+    function automatic int held_back();
+      return int'(dut.g_port[p].u_mac.rx_fifo.sync_wr_up.late_count + dut.g_port[p].u_mac.rx_fifo.sync_wr_ptr.late_count);
+    endfunction
+`endif
+  end
+`endif
+
+  function automatic string fifo_report();
+    string text = "receive FIFO beats read:";
+    for (int p = 0; p < PORTS; p++) text = {text, $sformatf(" %0d", fifo_beats_read[p])};
+    text = {text, "\nreceive FIFO write runs:"};
+    for (int p = 0; p < PORTS; p++) text = {text, $sformatf(" %0d", fifo_write_runs[p])};
+    text = {text, "\nreceive FIFO beats not written since the last restart:"};
+    for (int p = 0; p < PORTS; p++) text = {text, $sformatf(" %0d", stale_beats[p])};
+`ifdef SYNC_METASTABLE
+    text = {text, $sformatf("\nmetastability model at %0d %% within %0d %% of the period, bits held back at the receive FIFO reads: %0d %0d %0d %0d %0d %0d %0d %0d",
+                            metastable_chance, metastable_window, g_fifo_check[0].held_back(), g_fifo_check[1].held_back(),
+                            g_fifo_check[2].held_back(), g_fifo_check[3].held_back(), g_fifo_check[4].held_back(),
+                            g_fifo_check[5].held_back(), g_fifo_check[6].held_back(), g_fifo_check[7].held_back())};
+`endif
+    return text;
+  endfunction
+
+  // The model must run with the case's settings and must have held something back
+  function automatic string metastable_problem(bit at_end);
+`ifdef SYNC_METASTABLE
+    int chance, window, held = 0;
+    if (!$value$plusargs("metastable=%d", chance)) chance = 0;
+    if (!$value$plusargs("metastable_window=%d", window)) window = 10;
+    if (chance != metastable_chance || metastable_chance != 0 && window != metastable_window)
+      return $sformatf("the metastability model runs at %0d %% within %0d %%, the case asks for %0d %% within %0d %%",
+                       chance, window, metastable_chance, metastable_window);
+    if (at_end && metastable_chance != 0) begin
+      held = g_fifo_check[0].held_back() + g_fifo_check[1].held_back() + g_fifo_check[2].held_back()
+           + g_fifo_check[3].held_back() + g_fifo_check[4].held_back() + g_fifo_check[5].held_back()
+           + g_fifo_check[6].held_back() + g_fifo_check[7].held_back();
+      if (held == 0) return "the metastability model held back no bit at the receive FIFO reads";
+    end
+`else
+    if (metastable_chance != 0) return "the case asks for the metastability model, which this build lacks (SYNC_METASTABLE)";
+`endif
+    return "";
+  endfunction
+
   longint core_cycles = 0;
   longint bus_beats = 0;
   longint first_beat_cycle = -1;
@@ -580,6 +678,7 @@ module tb_top;
               burst_frames[0], burst_frames[1], burst_frames[2], burst_frames[3], burst_frames[4],
               burst_frames[5], burst_frames[6], burst_frames[7]);
     $fdisplay(handle, "longest sram write wait %0d cycles", dut.u_sram.write_wait_max);
+    $fdisplay(handle, "%s", fifo_report());
     $fdisplay(handle, "mdio frames: left %0d, right %0d", g_management[0].u_mdio_phy.frames,
               g_management[1].u_mdio_phy.frames);
     for (int s = 0; s < 2; s++)
@@ -642,6 +741,7 @@ module tb_top;
         fail($sformatf("rx_%0d: %0d frames had parser beats 5 to 7 in consecutive cycles, the case needs %0d", p,
                        burst_frames[p], burst_minimum[p]));
     placement_final_check();
+    if (metastable_problem(1) != "") fail(metastable_problem(1));
     foreach (triggered_resets[i])
       if (triggered_resets[i].fired_ns < 0.0)
         fail($sformatf("reset_on %s: no trigger after %0.1f ns", domain_name(triggered_resets[i].domain),
@@ -679,6 +779,10 @@ module tb_top;
     end
     if ($test$plusargs("parse_only")) begin
       $display("TB_RESULT PASS");
+      $finish;
+    end
+    if (metastable_problem(0) != "") begin
+      $display("TB_RESULT FAIL %s", metastable_problem(0));
       $finish;
     end
     void'($urandom(seed));
