@@ -28,12 +28,17 @@ Line                                                        Meaning
                                                             forces the synchronizer input), 200 ns by default
 ``lookup_reset_at_ns <at> [<length>]``                      the same for lookup_clk
 ``reg_reset_at_ns <at> [<length>]``                         the same for reg_clk
-``rx_reset_at_ns <port> <at> [<length>]``                   the same for the receive side (rx_clk) of one port
+``rx_reset_at_ns <port> <at> [<length>]``                   the same for the receive side (rx_clk) of one port,
+                                                            with ``at`` in decimal ns down to 1 ps
 ``reset_on <domain> <transfer> <from> <delay> [<length>]``  reset core, lookup or reg alone ``delay`` ns after
                                                             the first core_clk edge from ``from`` on that
                                                             carries the transfer (see below)
 ``rx_stall <port> <start_ns> <length_ns>``                  hold the consumer of the port's receive stream
 ``clock_stop <port> <start_ns> <length_ns>``                stop that PHY's receive clock
+``ppm_ramp <port> <at_ns> <length_ns> <change>``            move the rx clock offset by ``change`` ppm over
+                                                            ``length_ns`` and keep it there
+``metastable <chance> <window>``                            run on a build with the metastability model of
+                                                            ``sync_bits``, with these percentages
 ``max_latency_ns <decimal>``                                fails the case if any frame's latency exceeds it
 ``sram_reads <decimal>``                                    read cycles that the SRAM pins must carry over the
                                                             whole case, exactly
@@ -176,7 +181,8 @@ The final phase reads every event counter of a port that can count anything,
 so a counter expected to stay at 0 is checked too. ENTROPY_MALFORMED is the
 exception. It is read only in a case that sends a frame with an entropy label
 indicator at or above the S=1 entry of its stack, so the cases written before
-that code keep their register reads. CLOCK_LOSS counts once for every clock stop.
+that code keep their register reads. CLOCK_LOSS counts once for every clock stop and every ramp
+out of the clock monitor's tolerance.
 
 The following rules fix counts that timing alone would leave open.
 
@@ -242,6 +248,22 @@ These rules fix the outcomes of the receive stall and reset cases.
 * RESET_SEEN is cleared in the setup of every reset case. A read sampled
   60 ns after a core_clk or lookup_clk reset of 200 ns or more ends finds the
   bit of that domain set, because it is set while the reset is asserted.
+* In ``rx_port_resets`` a receive side reset cuts a frame between 72 bytes
+  after its preamble starts, when the frame's lookup request has been
+  issued, and 16 bytes before its end, when its end beat has not yet been
+  written. The cut frame counts exactly one RX_ABORT and its lookup reads,
+  and the port's next frame is held until its receive side is up. Its gap
+  is long enough that the receive side is taken to be up before it ends:
+  1.5 us after a forced reset ends, and 155 us (17 monitor windows and a
+  margin) after a stopped clock returns or a drifting one is back in
+  tolerance. A clock stop lasts at least 20 us, longer than the two windows
+  the monitor needs, so the reset always comes while the clock is stopped.
+  For a drift the generator finds, over every phase of the monitor's
+  windows, the earliest window end at which the mean offset may be out of
+  tolerance and the latest at which it surely is (2000 ppm, two counts,
+  either side of the specification's 20 counts in 1024), and the cut frame
+  spans both with 1 us to spare. Every other frame must pass, so every
+  counter is exact.
 * A minimum frame is eight beats on the receive stream. At 0 ppm the parser
   takes beat 4 468 ns and beat 5 532 ns after the preamble starts, and the end
   beat 628 ns after, as the testbench's probe of the parser's receive port saw

@@ -1474,6 +1474,7 @@ import cases_overload  # noqa: E402,F401
 import cases_port_board  # noqa: E402,F401  registers the port enable and board reset cases
 import cases_resets  # noqa: E402,F401  registers the PHY reset and descriptor commit cases
 import cases_entropy  # noqa: E402,F401  registers the entropy-label cases
+import cases_rx_reset  # noqa: E402,F401  registers the receive port reset cases
 
 
 # WRITING

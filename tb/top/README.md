@@ -5,7 +5,9 @@ models send the frames of a case, eight transmit monitors reassemble what the
 engine sends, an SRAM model with the board delays sits on the SRAM bus, and an
 SPI master runs the host operations. Every frame that leaves a port goes to the
 scoreboard, which compares it with the expected frames of the case. A few
-internal signals are probed for the report, but no check depends on them.
+internal signals are probed for the report. The receive FIFO check is the only
+check that depends on internal signals: it probes the ports of the receive
+FIFO inside each `mac_port`.
 
 ## Running
 
@@ -14,11 +16,24 @@ tb/top/run_cases.sh tests/cases/*                     # both variants against th
 tb/top/run_cases.sh hashed tests/cases/rx_errors      # one variant, same as --variant hashed
 tb/top/run_cases.sh --variant hashed --trace tests/cases/rx_errors
 tb/top/run_cases.sh --parse-only tests/cases/*        # format check only
+tb/top/run_cases.sh --replace build/release_1_1/cdc_fifo.sv --tag release_1_1 tests/cases/rx_port_resets_*
 tb/top/selftest/run_selftest.sh                       # testbench against the loopback stub (cases in tests/cases/selftest)
 ```
 
 Each variant is built once in `build/tb_direct/` or `build/tb_hashed/`, and
-every case leaves `cases/<name>.log` and `cases/<name>.report` there.
+every case leaves `cases/<name>.log` and `cases/<name>.report` there. A case
+with a `metastable` line in `params.txt` runs on a second build with the
+metastability model of `sync_bits` (`-DSYNC_METASTABLE`), in
+`build/tb_direct_metastable/` or `build/tb_hashed_metastable/`, so the plain
+build is not changed by it. The script passes the line's chance and window
+and the case's seed to the model as `+metastable`, `+metastable_window` and
+`+metastable_seed`. Each build is made when the first case that needs it
+starts, and the stub is never built with the model.
+`--replace FILE` compiles FILE in place of the RTL module file of the same
+name. The example above runs the receive port reset cases on release 1.1's
+`cdc_fifo`, which is first taken from git into the build folder
+(`git show f98bf40:rtl/common/cdc_fifo.sv > build/release_1_1/cdc_fifo.sv`)
+and never committed. `--tag` keeps such builds apart.
 `--build FOLDER` moves these folders elsewhere, and a relative folder is taken
 from the current directory. The RTL is compiled in the order of the Makefile
 (the shared packages, the unit packages, then every other file). The
@@ -85,9 +100,11 @@ A PHY clock stop holds RXC, RX_CTL and RXD low. Byte times go on passing
 during the stop, so every later frame starts at the time the case gives it. A
 frame that meets a stop is cut there, and the rest of it is sent as idle. A stop
 that lies wholly inside a gap changes nothing.
-Drift changes the offset linearly from traffic start. A frame starts on the
-PHY's own byte boundary, so it can begin up to one byte time later than the
-model's timeline.
+Drift changes the offset linearly from traffic start. A `ppm_ramp` line
+moves it by a given change over a given time and keeps it there, so two ramps
+take a clock out of the clock monitor's tolerance and back. A frame starts on
+the PHY's own byte boundary, so it can begin up to one byte time later than
+the model's timeline.
 
 ## Board and SRAM figures
 
@@ -152,6 +169,8 @@ only at core_clk rising edges.
 | Receive side | a `wait_up` frame whose receive side does not cycle within `timeout_us` | `first_access_rx` while the wait still counted drops from the end of the previous frame |
 | SRAM read count | read cycles at the SRAM pins over the case other than its `sram_reads` line | scratch copy of `labels_three_direct` with `sram_reads 73` (72 seen; with 72 it passes) |
 | Parser burst | fewer frames of a port than its `burst_frames` line with parser beats 5 to 7 in consecutive cycles | scratch copy of `labels_three_direct` with `burst_frames 0 1` (0 seen) |
+| Receive FIFO beats | a beat read from a receive FIFO that was not written since its write side last started or is not the oldest such beat, a read run whose first beat comes from a write run that started before it, a read run that goes on into a new write run | `rx_port_resets` on release 1.1's `cdc_fifo` (`--replace`) |
+| Metastability model | a `metastable` line on a build without the model, plusargs other than the line's, no bit held back at the receive FIFO reads over the case | `rx_port_resets_direct` on the plain build, its binary run without plusargs, a scratch copy of `host_registers` with `metastable 50 25` (no frames) |
 | Run script | build error, crash, time-out | `--timeout 0.05` |
 
 ## Report
@@ -168,6 +187,8 @@ only at core_clk rising edges.
 | sram pins | reads and writes seen by the SRAM model over the whole case, and the reads that `sram_reads` expects |
 | parser beats 5 to 7 | per port, frames whose parser took beats 5, 6 and 7 in consecutive core_clk cycles, beat 7 ending the frame |
 | sram write wait | `u_sram.write_wait_max`, the longest wait of a host write since the last core_clk reset |
+| receive FIFO | per port, the beats read and checked, the write runs, and the beats that failed the receive FIFO check |
+| metastability model | with the model built, its chance and window and, per port, the first-stage bits it held back at the read side of the receive FIFO (`sync_wr_up` and `sync_wr_ptr`) |
 | mdio frames | complete management frames seen by each side's PHY model |
 | phy reset | the times after traffic start at which each side's PHY reset pin fell and rose |
 | tx frames lost in a PHY reset | per port, the frames dropped by the transmit monitor because their PHY was in reset |
@@ -203,6 +224,11 @@ miss.
   ingress ports could send identical bytes to one egress port, it might pick
   the wrong one and report a false error. The generator refuses such a case.
 - MISO is not checked for high impedance while CS# is high.
+- The metastability model takes each change at its exact time. A reset from
+  the clock monitor asserts at a core_clk edge, so it is a whole period old
+  at the next edge and the model never holds it back at the read side of a
+  receive FIFO. Only a forced receive reset can land close before a read
+  edge there.
 - Without `max_latency_ns` the latency is still reported, but in a case whose
   frames overlap on one ingress port it is charged to a later frame and reads
   low.
