@@ -200,70 +200,131 @@ the only reset that crosses a clock boundary, from ``clock_good`` in core_clk
 to ``rx_reset`` in rx_clk, and it is bounded like a synchronizer input.
 
 Crossing FIFO restart under metastability
------------------------------------------
+------------------------------------------
 
-``cdc_fifo`` clears a side's up flag and its gray pointer in the same step,
-and the other side samples the two through separate synchronizers. If the
-first stages resolve a cycle apart, the reader can see ``wr_up_at_rd`` still
-high beside a pointer that is partly old and partly zero, and pop one word that
-was not written since the restart.
+``cdc_fifo`` holds its write pointer through a reset and zeroes it at cycle 8
+of the 16-cycle low wait. A reset of the write side therefore drops
+``wr_up`` while the pointer is steady, and the pointer is zero for 8 write
+cycles before ``wr_up`` rises again. The low wait counts write clock edges,
+so a receive clock that stops during its reset leaves the pointer as it was
+until the clock returns, and the reader has been down since ``wr_up`` fell.
+
+Release 1.1 cleared ``wr_up`` and the gray pointer in the same step, and the
+reader samples the two through separate synchronizers. If the first stages
+resolve a cycle apart, the reader sees ``wr_up_at_rd`` still high beside a
+pointer that is partly old and partly zero, and pops one word that was not
+written since the restart (design review R73). In the MAC that word is a
+stale beat for the parser. If it carries an end flag with status OK, it
+closes the frame that the reset cut, and the frame is forwarded damaged with
+a good FCS.
 
 ``sync_bits`` carries a simulation model of this, inside ``ifndef SYNTHESIS``.
-It is built only with the define ``SYNC_METASTABLE``, which the crossing unit
-testbench sets, and is off unless ``+metastable=<percent>`` is given. A bit
-that changed within the last ``+metastable_window`` percent of the sampling
-period (10 by default) keeps its old value for one more edge with the given
-chance. Every other testbench builds ``sync_bits`` as before, because the
+It is built only with the define ``SYNC_METASTABLE`` and is off unless
+``+metastable=<percent>`` is given. A bit that changed within the last
+``+metastable_window`` percent of the sampling period (10 by default) keeps
+its old value for one more edge with the given chance. The crossing unit
+testbench always builds it. The top-level testbench builds it only for a
+case with a ``metastable`` line, in a build folder of its own, because the
 change tracking made a top-level case (``phy_reset``) take 38 % more CPU time
 even with the model off. The synthesized netlists of ``mac_port``,
 ``lookup_top`` and ``host_block`` are the same cell for cell. The model runs
 in Verilator and Icarus.
 
-The unit testbench ``tb/unit/cdc`` runs ``cdc_fifo`` alone with 10000
-asynchronous resets of either side or both per case, released through
-``reset_sync``. Resets are held from 1 ps to 40 read cycles, and the read and
-write rates change at every reset. Every popped word must be the next word
-written in the write epoch that started after the read run began. Both sides
-must restart within 320 write and 16 read cycles of release, and words must
-flow after the last reset. ``tb/unit/cdc/bad_inputs.py`` shows each of these
-checks failing on a broken copy of ``cdc_fifo``.
+The model takes every change at its exact time. A receive reset from the
+clock monitor asserts at a core_clk edge, so it is a whole period old at the
+next edge and the model never holds it back at the read side. Only a reset
+that asserts between core_clk edges, such as the testbench's forced receive
+reset, can show the fault there.
 
-We got these results from ``tb/unit/cdc/run.sh [--hold] [--metastable] 1`` at
-commit 250ae91, with the model at 50 %:
+Unit testbench
+~~~~~~~~~~~~~~
 
-=================  ==========  ===========  =============  ==============
-Case               Write, ns   Read, ns     Model off      Model on
-=================  ==========  ===========  =============  ==============
-fast_to_slow       8           10.667       0 wrong reads  18 wrong reads
-slow_to_fast       10.667      8            0 wrong reads  29 wrong reads
-same_rate          8           8.004        0 wrong reads  17 wrong reads
-=================  ==========  ===========  =============  ==============
+``tb/unit/cdc`` runs ``cdc_fifo`` alone with 10000 asynchronous resets of
+either side or both per case, released through ``reset_sync``. Resets are
+held from 1 ps to 40 read cycles, and the read and write rates change at
+every reset. In ``clock_stop`` half of the write side resets also stop the
+write clock for 10 ns to 5 us, a third of them from up to 2 us before the
+reset asserts, as the clock monitor sees a stop, a third while it is
+asserted and a third up to 0.5 us after its release. In ``drift`` the write
+period sweeps +/-2 % around 8 ns along a triangle of 200 us, so the phase
+between the clocks stands still and runs in both directions. Every popped
+word must be the next word written in the write epoch that started after the
+read run began. Both sides must restart within 320 write and 16 read cycles
+of release, counted from the clock's return after a stop, and words must flow
+after the last reset. With the model on, a case in which it held no bit back
+fails. ``tb/unit/cdc/bad_inputs.py`` shows each of these checks failing on a
+broken copy of ``cdc_fifo`` or a doctored setting (11 of 11 caught).
 
-All 64 wrong reads came 16 to 23 ns after a write side reset, with
-``wr_up_at_rd`` high and ``wr_gray_at_rd`` a mix of the old pointer and zero,
-and each popped a stale word left in its slot from an earlier lap or epoch.
-None came within 600 ns of a read side reset. A write side that pushes on a
-stale read pointer is dropped on the next edge, and its words are thrown away
-with the restart. The three model-on cases are listed in
-``tests/known_misses.txt``.
+We got these results from ``tb/unit/cdc/run.sh [--metastable] <seed>`` and
+``tb/unit/cdc/run.sh [--metastable] --rtl-from f98bf40 <seed>`` (release
+1.1's ``cdc_fifo``, taken from git into the build folder) at commit
+01dadc4, with the model at 50 % and 10 %, for seeds 1, 2 and 3:
 
-``HOLD_POINTERS`` (default 0, which keeps today's logic) removes the write
-pointer's asynchronous reset and zeroes it at cycle 8 of the 16-cycle low wait,
-so ``wr_up`` falls while the pointer is steady and the pointer is zero for
-8 write cycles before ``wr_up`` rises. With it set, all three cases pass with
-the model on and off, and the shortest push-to-pop time and the longest restart
-are the same as without it. Zeroing at cycle 0 of the low wait, while the
-reset is still asserted, brings the wrong reads back.
+==============  ==========  =========  ===========  ===========  ================
+Case            Write, ns   Read, ns   Model off    Model on     Release 1.1,
+                                                                 model on
+==============  ==========  =========  ===========  ===========  ================
+fast_to_slow    8           10.667     0, 0, 0      0, 0, 0      7, 10, 16
+slow_to_fast    10.667      8          0, 0, 0      0, 0, 0      28, 23, 35
+same_rate       8           8.004      0, 0, 0      0, 0, 0      13, 21, 23
+clock_stop      7.999       8          0, 0, 0      0, 0, 0      30, 25, 23
+drift           8 +/-2 %    8          0, 0, 0      0, 0, 0      16, 17, 11
+==============  ==========  =========  ===========  ===========  ================
 
-The four lookup crossings set ``HOLD_POINTERS``. Without it a lookup_clk reset
-close to a core_clk edge could let the core half pop one stale word from the
-decision crossing, because ``engine_down`` and the pop both read the same late
-copy of ``wr_up``, and deliver it to a port as the decision for its oldest
-frame. The receive FIFOs in ``mac_port`` keep the old reset, because that unit
-is locked in the shell placement and its eight copies would each have to be
-placed again. After an rx_clk reset there, one stale beat can reach the
-parser inside the frame that the reset cuts. What the parser does with such a
-frame was not simulated.
+The figures are wrong reads in 10000 resets. Release 1.1's copy has none with
+the model off. All 298 of its wrong reads came 16.0 to 22.4 ns after a write
+side reset and none within 460 ns of a read side reset, with ``wr_up_at_rd``
+high and ``wr_gray_at_rd`` a mix of the old pointer and zero. The three
+model-on cases that were listed misses for this fault pass and have left
+``tests/known_misses.txt``. A run of the five cases takes 5 to 10 s.
+
+Top level
+~~~~~~~~~
+
+``rx_port_resets_direct`` and ``rx_port_resets_hashed`` build the model at
+50 % within 25 % of the period and reset single receive ports in mid-frame
+while all eight ports carry traffic: each port once by a clock stop of 20 to
+34 us, once by a clock that ramps 10 % slow within 1 us and back, and 16 times
+by a forced reset of its rx_clk reset synchronizer at any phase of core_clk.
+A monitor per port checks every beat that leaves the receive FIFO against the
+beats written since the write side last started, the scoreboard checks every
+forwarded frame byte for byte, and every counter is exact, so each cut frame
+counts one RX_ABORT and no frame of another port may be lost. The test case
+document gives the rules.
+
+==========================================  ======================  ======================
+Run                                         Direct                  Hashed
+==========================================  ======================  ======================
+held pointer, the case's model seed         pass                    pass
+held pointer, model seeds 1 to 8            8 of 8 pass             8 of 8 pass
+release 1.1, the case's model seed          fail, 13 stale beats,   fail, 7 stale beats,
+                                            1 damaged frame         1 damaged frame
+                                            forwarded               forwarded
+release 1.1, model seeds 1 to 8             8 of 8 fail, 8 to 16    8 of 8 fail, 9 to 14
+                                            stale beats (99 in      stale beats (92 in
+                                            all), a damaged frame   all), a damaged frame
+                                            forwarded in 5          forwarded in 2
+==========================================  ======================  ======================
+
+These come from ``tb/top/run_cases.sh tests/cases/rx_port_resets_*`` at
+commit 01dadc4, with ``--replace build/release_1_1/cdc_fifo.sv --tag
+release_1_1`` for release 1.1 (``git show f98bf40:rtl/common/cdc_fifo.sv``
+into that file), and for the other seeds from the same binaries with
+``+metastable_seed=1`` to ``8``. Every stale beat was read 16.0 to 17.9 ns
+after a forced reset of its port, and none after a clock stop or a drift.
+Release 1.1's copy pops one after about one forced reset in ten (191 in
+2048), so a run of 128 forced resets that shows none is about as likely as
+e^-12. A damaged frame also fails the scoreboard, the RX_OK and RX_ABORT
+counts of its port, the TX_OK count of its egress port and its tunnel
+counter. A run takes 63 to 68 s of wall time per variant on one core, and
+the build with the model 38 s with five jobs against 26 s for the plain one.
+With the case pair, the CI cases took 273 s (direct) and 279 s (hashed) with
+five jobs at 01dadc4. Every case passed but ``board_reset``, whose VERSION
+read still expects 2 while the host block reports 3, as at ce246a1.
+
+We did not run a receive clock that stops high (the PHY model and the unit
+testbench hold it low), nor one that wanders about the edge of the monitor's
+tolerance so that the port is reset again and again.
 
 Checks
 ------
