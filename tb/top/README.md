@@ -4,10 +4,10 @@ The testbench drives `enping_top` through its pins only. Eight RGMII PHY
 models send the frames of a case, eight transmit monitors reassemble what the
 engine sends, an SRAM model with the board delays sits on the SRAM bus, and an
 SPI master runs the host operations. Every frame that leaves a port goes to the
-scoreboard, which compares it with the expected frames of the case. A few
-internal signals are probed for the report. The receive FIFO check is the only
-check that depends on internal signals: it probes the ports of the receive
-FIFO inside each `mac_port`.
+scoreboard, which compares it with the expected frames of the case. Internal
+signals are probed for the report and for a few checks. The receive FIFO check
+is one of them: it compares the beats at both ports of the receive FIFO inside
+each `mac_port`.
 
 ## Running
 
@@ -154,7 +154,7 @@ only at core_clk rising edges.
 
 | Check | Fails on | Shown failing by |
 |---|---|---|
-| Case parser | any line it cannot read, a gap below 12, a missing `params.txt` or `variant` line | `selftest/bad_parse` |
+| Case parser | any line it cannot read, a gap below 12, a missing `params.txt` or `variant` line | `selftest/bad_parse`, scratch copies of `host_registers` with `metastable 50`, `metastable 0 25`, `ppm_ramp 1 0 100` or `ppm_ramp 1 0 0 500` |
 | Register reads | an `R` line off its expected value, a `RANGE` sum outside its bounds | `selftest/bad_range` |
 | Scoreboard | a frame that matches no expected head, an expected frame that never comes | `selftest/bad_expected`, `selftest/bad_missing` |
 | Transmit monitor | preamble other than 7 x 0x55 and 0xD5, bad FCS, TX_ER, gap below 12 bytes | stub faults `FCS`, `PREAMBLE`, `GAP` |
