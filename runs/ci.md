@@ -1,3 +1,28 @@
+# CI runs at 727f963 and ce246a1 on five cores
+
+`taskset -c 10-14 make ci` at 727f963 (the crossing testbench without `--hold`, with its clock stop and drift cases, and the `rx_port_resets` pair in the testbench stages) took 14 min 7 s, and the same command on an export of ce246a1 right after took 12 min 13 s. Both ran with the synthesis of an earlier run kept, so the pack stages took about a minute, beside other jobs on the machine. Fifteen cores were not used.
+
+| Stage | ce246a1 | 727f963 | What it showed at 727f963 |
+|---|---|---|---|
+| lint | pass, 32 s | pass, 39 s | |
+| model-test | pass, 254 s | pass, 336 s | 126 model unit tests |
+| cases-check | pass, 247 s | pass, 322 s | cases match their generators, `rx_port_resets` included |
+| pins | pass, 1 s | pass, 1 s | |
+| flow-checks | pass, 196 s | pass, 225 s | |
+| tb-direct | FAIL, 716 s | FAIL, 839 s | 46 of 47 cases, `rx_port_resets_direct` passes in 78 s, `board_reset_direct` fails |
+| tb-hashed | FAIL, 731 s | FAIL, 847 s | 48 of 49 cases, `rx_port_resets_hashed` passes in 79 s, `board_reset_hashed` fails |
+| pack-direct | pass, 62 s | pass, 73 s | |
+| pack-hashed | pass, 63 s | pass, 65 s | |
+| mutants | FAIL, 733 s | FAIL, 847 s | faults 1, 4, 5, 6, 7, 10 and 11 caught, the unmodified baseline fails on `board_reset` |
+| fourstate | pass, 557 s | pass, 584 s | |
+| unit-tests | FAIL, 566 s | FAIL, 646 s | 25 of 28 steps, every crossing step passes, `host_s1` to `host_s3` fail |
+
+Both trees fail the same cases, which 587b1e5 changed without their tests: `board_reset` in both variants reads VERSION[15:8] as 3 where the case expects 2, and the host unit testbench on seeds 1 to 3 reads the same VERSION and finds the PHY reset pins released after a reg_clk reset. At ce246a1 the thirteen crossing steps also fail, because the crossing testbench still sets `HOLD_POINTERS`, which `cdc_fifo` no longer has.
+
+The receive port reset pair adds its build with the metastability model (38 s with five jobs) and about 80 s of one job to each testbench stage, which grew by 123 s and 116 s. No fault of the mutant stage reached the pair, so no fault built the model. On fifteen cores the testbench stages took 375 s at 7b0b83c against 640 s for the unit-test stage, so the pair is kept in the testbench stages. CI on fifteen cores with the pair was not run.
+
+An earlier run of the same stages at 385164f, with every stage built from scratch and more load on the machine, took 19 min 48 s, against 17 min 41 s for ce246a1 from scratch. The failures were the same.
+
 # CI run at 7b0b83c
 
 `.ci/run` on a fresh clone of 7b0b83c (the lookup crossings holding their write pointers, the crossing FIFO testbench, the pipeline model's owed size) with an empty HOME took 10 min 40 s with no other job running. All twelve stages passed.
