@@ -68,7 +68,8 @@ The model contains:
   registered write ready computed from the next write pointer, the restart
   handshake with its low wait and retry, the read side's copy of ``wr_up``
   reset high, the write pointer held through a reset or a drop and zeroed at
-  the middle of the low wait (``HOLD_POINTERS``, the constant ``HOLD``), and
+  the middle of the low wait (the constant ``HOLD``, which is the only
+  behaviour of ``cdc_fifo`` since release 1.2), and
   a word written in the cycle in which the write side drops, which is never
   read;
 * the core half of ``lookup_top``: ``lk_ready`` as one register loaded with the
