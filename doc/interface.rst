@@ -706,10 +706,12 @@ PORT_CONFIG and a frame on that port           A frame is parsed with the enable
                                                finished, and one in progress when the port is
                                                enabled is discarded whole.
 PORT_CONFIG and a frame sent to that port      A frame is refused at admission under the
-                                               enable in force at its first bus beat, and
+                                               enable in force in the cycle before its first
+                                               bus beat reaches the egress block, and
                                                discarded at the head of the queue under the
-                                               enable in force when it reaches the head. A
-                                               frame being transmitted is finished. For a
+                                               enable in force two cycles after its descriptor
+                                               is popped, when the port's MAC is sampled. A
+                                               frame past that point is finished. For a
                                                frame admitted just before the write, which
                                                setting it meets at the head is free.
 =============================================  ================================================

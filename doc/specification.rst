@@ -1092,9 +1092,10 @@ write. A frame admitted just before the write can meet either setting at the
 head, and which one is free.
 
 A disabled port takes its frames off the bus at the bus rate like any other
-port and empties its queue faster than the bus can fill it, so it never holds
-back the bus, the drain fence or another port. Frames dropped as TX_DISABLED
-leave their fence generation when they are dropped.
+port. Admission refuses them, so the bus cannot fill its queue, and the head
+discards the queued frames without waiting for the MAC, one queue word per
+cycle, so it never holds back the bus, the drain fence or another port. Frames
+dropped as TX_DISABLED leave their fence generation when they are dropped.
 
 Counters
 --------
