@@ -373,6 +373,7 @@ class FrameTest(unittest.TestCase):
 
     def test_event_code(self):
         self.assertEqual(int(Event.TX_DISABLED), 21)
+        self.assertRegex(PACKAGE.read_text(), r"EV_TX_DISABLED\s*=\s*5'd21\b")
 
 
 if __name__ == "__main__":

@@ -1191,6 +1191,7 @@ module egress_tb;
     check_events();
 
     set_enable(1, 1'b1, at);
+    settle(ENABLE_SLACK + 2);
     f = make_frame(0, 1, 100, 18, 30);
     expect_frame(f, SENT);
     enter_list.push_back(f);
@@ -1268,7 +1269,7 @@ module egress_tb;
     Frame        first, second, third;
     Frame        short_frames [2];
     Expected     e;
-    int          at, delta, admitted_low = 0, admitted_high = 0, small_bytes = 0;
+    int          at, start, delta, admitted_low = 0, admitted_high = 0;
     logic [31:0] ok_before, stopped_before, ok_after, stopped_after;
     logic [31:0] long_before, short_before, long_after, short_after;
     logic [39:0] long_bytes_before, short_bytes_before, long_bytes_after, short_bytes_after;
@@ -1285,20 +1286,26 @@ module egress_tb;
     expect_frame(first, SENT_OR_DISCARDED);
     e = last_expected;
 
-    if (offset < 0) begin
-      set_enable(2, 1'b0, at);
-      repeat (-offset) @(posedge clk);
-      enter_list.push_back(first);
-      enter_list.push_back(second);
-      enter_list.push_back(third);
-    end else begin
-      enter_list.push_back(first);
-      enter_list.push_back(second);
-      enter_list.push_back(third);
-      do @(negedge clk); while (first.sof_cycle < 0);
-      repeat (offset) @(posedge clk);
-      set_enable(2, 1'b0, at);
-    end
+    // Frames entered after a rising edge go on the bus at the next falling edge, in the same cycle count
+    @(posedge clk);
+    #1;
+    start = int'(cycle) + 16;
+    fork
+      begin
+        while (int'(cycle) < start) begin
+          @(posedge clk);
+          #1;
+        end
+        enter_list.push_back(first);
+        enter_list.push_back(second);
+        enter_list.push_back(third);
+      end
+      begin
+        do @(negedge clk); while (int'(cycle) != start + offset);
+        port_cfg[2].enable = 1'b0;
+        at = int'(cycle);
+      end
+    join
     drain($sformatf("offset %0d", offset));
     sent = e.matched;
     if (expected[2].size() > 0 && expected[2][0] == e) void'(expected[2].pop_front());
@@ -1363,8 +1370,8 @@ module egress_tb;
   endtask
 
   task automatic test_tx_progress();
-    int offsets[$] = '{-8, -3, -2, -1, 0, 1, 2, 3, 4, 6, 8, 10, 12, 16, 20, 24, 32, 48, 64, 100, 180, 187, 190,
-                      193, 196, 199, 202, 210, 400, 900, 1500};
+    int offsets[$] = '{-8, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 10, 12, 16, 20, 24, 32, 48, 64, 100, 180, 187,
+                      190, 192, 193, 194, 195, 196, 197, 199, 202, 210, 400, 900, 1500};
     begin_test("tx_progress");
     write_rewrite(2, 40, random_entry(ET_IPV4, 1'b1));
     write_rewrite(2, 41, random_entry(ET_MPLS, 1'b0));
@@ -1459,6 +1466,7 @@ module egress_tb;
     settle(ENABLE_SLACK + 2);
     if (!mac_in_frame[6]) fail("the maximum frame is not on the line at the write");
     set_enable(6, 1'b0, at);
+    settle(ENABLE_SLACK + 2);
 
     for (int i = 0; i < 200; i++) begin
       queue_event(6, EV_RX_OK);
