@@ -1092,10 +1092,12 @@ write. A frame admitted just before the write can meet either setting at the
 head, and which one is free.
 
 A disabled port takes its frames off the bus at the bus rate like any other
-port. Admission refuses them, so the bus cannot fill its queue, and the head
-discards the queued frames without waiting for the MAC, one queue word per
-cycle, so it never holds back the bus, the drain fence or another port. Frames
-dropped as TX_DISABLED leave their fence generation when they are dropped.
+port. Admission refuses them, so the bus cannot fill its queue, and it never
+holds back the bus or another port. The head discards the queued frames
+without waiting for the MAC, a frame of w words in w + 5 cycles, so a full
+queue of minimum frames empties within 2,496 cycles of the disabling write and
+a drain fence waits no longer than that for it. Frames dropped as TX_DISABLED
+leave their fence generation when they are dropped.
 
 Counters
 --------
