@@ -91,6 +91,38 @@ X3/Y46/LDCC0, where nextpnr had placed the promoted one. The host lock has
 3,350 cells against 3,368. The top-level lock keeps the sites of the eight
 promoted receive clock buffers, which no longer exist; they bind nothing.
 
-The egress block follows once its disabled-port change has landed.
+
 
 ![placement](placement_replace_mac_host.png)
+
+## The egress block, at 578634c
+
+The disabled-port change (R75) changes the egress block, which was placed
+again alone on the lock of 77b2576 with `make replace-unit UNIT=u_egress` on a
+fresh clone. Its RTL is that of 1efd4fd, unchanged since.
+
+```
+shell: 46405 of 46405 bound
+free unit u_egress: 88 block RAMs on the sites of its old lock
+locked cells moved: 0
+held cells moved back into their region: 3
+cells left unplaced and bound here: 1   (u_egress.bus_desc_r bit, beside its driver)
+flops moved from DI to M, away from their LUT: 13
+routing clock net $glbnet$reg_clk using global 0, lookup_clk 1, core_clk 2
+```
+
+| Clock (target MHz) | MAC and host run, 33c947b | egress run, 578634c |
+|---|---|---|
+| core_clk (125) | 132.07 +0.43 | 130.89 +0.36 |
+| lookup_clk (93.75) | 139.22 | 123.33 |
+| reg_clk (50) | 150.69 | 150.01 |
+| rgmii_rxc, eight ports (125) | 188.15 to 241.08 | 195.24 to 237.02 |
+| hold violations (nextpnr) | 0 | 0 |
+| run time | 502 s | 571 s |
+
+The worst core_clk path is again the ingress commit word into port 4's
+imposition memory (0.36 ns). Only `constraints/shell_lock/u_egress.lock`
+changed. It has 19,243 cells against 18,627, of which 9,794 names are in
+both and 371 kept their site.
+
+![placement](placement_replace_egress_tx.png)
