@@ -414,11 +414,12 @@ module host_block
     HITS
   } write_hit_e;
 
-  localparam logic [15:0] HIT_ADDRESS [HITS] = '{
-    REG_SRAM_ADDR, REG_SRAM_WDATA, REG_DESC_INDEX, REG_DESC_BASE, REG_DESC_SIZE, REG_DESC_SEED,
-    REG_DESC_COMMIT, REG_RW_SELECT, REG_RW_DATA0, REG_RW_DATA1, REG_RW_DATA2, REG_RW_COMMIT,
-    REG_IMP_SELECT, REG_IMP_DATA0, REG_IMP_DATA0 + 16'd1, REG_IMP_DATA0 + 16'd2, REG_IMP_DATA0 + 16'd3,
-    REG_IMP_DATA0 + 16'd4, REG_IMP_COMMIT
+  // Target h is bits 16h + 15 to 16h, so the list runs from the last target to the first.
+  localparam logic [16*HITS-1:0] HIT_ADDRESSES = {
+    REG_IMP_COMMIT, REG_IMP_DATA0 + 16'd4, REG_IMP_DATA0 + 16'd3, REG_IMP_DATA0 + 16'd2,
+    REG_IMP_DATA0 + 16'd1, REG_IMP_DATA0, REG_IMP_SELECT, REG_RW_COMMIT, REG_RW_DATA2, REG_RW_DATA1,
+    REG_RW_DATA0, REG_RW_SELECT, REG_DESC_COMMIT, REG_DESC_SEED, REG_DESC_SIZE, REG_DESC_BASE,
+    REG_DESC_INDEX, REG_SRAM_WDATA, REG_SRAM_ADDR
   };
 
   // Write targets are decoded one-hot beside the address register, so the enables of
@@ -441,7 +442,7 @@ module host_block
     for (int p = 0; p < PORTS; p++)
       port_hit[p] <= xfer_addr[15:7] == REG_PORT_BASE[15:7] && xfer_addr[6:4] == 3'(p);
     for (int h = 0; h < HITS; h++)
-      write_hit[h] <= xfer_addr == HIT_ADDRESS[h];
+      write_hit[h] <= xfer_addr == HIT_ADDRESSES[16*h +: 16];
   end
 
   // CONFIGURATION AND STAGING REGISTERS
@@ -743,7 +744,7 @@ module host_block
   always_ff @(posedge core_clk)
     if (applying)
       for (int h = 0; h < HITS; h++)
-        if (write_hit[h] != (decoded_addr == HIT_ADDRESS[h]))
+        if (write_hit[h] != (decoded_addr == HIT_ADDRESSES[16*h +: 16]))
           $error("host_block: write target decoded beside the address disagrees with it");
 `endif
 
