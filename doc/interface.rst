@@ -87,35 +87,28 @@ cells at the same time. With the routed figures the margins are
 
 where c_out is the core_clk arrival at the ``sram_clk`` ODDRX1F, c_in the
 arrival at a DQ IDDRX1F, d_in the pad-to-register delay of that DQ input, and
-t_hold and t_setup the input register figures of the timing database. d_in
-is taken from the routed JSON of each variant and seed (input net delay of
-each DQ pad) and the worst DQ bit is entered below, from
-``flow/crossings.py --io`` on all eight locked runs of the run record
-"Seventh place and route" (all gave the same figures, as did the eight runs
-of the sixth and direct seeds 1 and 3 and hashed seed 1 of the fifth).
+t_hold and t_setup the input register figures of the timing database. The
+routed figures come from the eight runs of ``make full`` at 7bc7829 (both
+variants on seeds 1 to 4). d_in is the input net delay of each DQ pad in the
+routed design, printed by ``flow/crossings.py --io``. In every run all 36 DQ
+pads reach their IDDRX1F over the dedicated 0.05 ns wire.
 
 c_out and c_in come from ``flow/clock_skew.py``, which walks the routed
 core_clk tree from its DCCA to each of the 37 cells and adds the delays that
 nextpnr's speed 8 database gives the pips on the way. Every path to an I/O
-register crosses the same kinds of pip, so that database puts c_out - c_in at
-0 wherever core_clk is routed. It gives the spine and branch wires of the
-global network no delay at all, and the ECP5 and ECP5-5G Family Data Sheet
-could not be read where the check was written, so the skew of those wires is
-assumed at 0.30 ns* either way. The ``sram_clk`` cell sits at the west end of
-the top edge and the DQ cells run from the middle to the east end, in both
-upper quadrants, so the figure for the whole network applies.
-
-In the eight runs of ``make full`` at 56840cc (placement of e2efbbc), core_clk
-has no route at all (run record "Clock skew on the routed runs"), so the
-routed c_out - c_in below comes from the skew probe of ``make flow-checks``
-and from a diagnostic route of the direct seed 1 placement, and must be read
-again from the next full run.
+register crosses the same kinds of pip, and in all eight runs core_clk reaches
+``sram_clk`` and every DQ register 0.300 ns after its root pin, so c_out - c_in
+is 0 (``clock_skew.txt`` of each run). The database gives the spine and branch
+wires of the global network no delay at all, and the ECP5 and ECP5-5G Family
+Data Sheet could not be read where the check was written, so the skew of those
+wires stays assumed at 0.30 ns* either way. The ``sram_clk`` cell sits at the
+west end of the top edge and the DQ cells run from the middle to the east end,
+in both upper quadrants, so the figure for the whole network applies.
 
 ============================  ==============  ==========================================
-Figure                        Assumed         Routed
+Figure                        Assumed         Routed, all eight runs at 7bc7829
 ============================  ==============  ==========================================
-c_out - c_in, pips            0               0 (probe and diagnostic route, not the
-                                              runs at 56840cc)
+c_out - c_in, pips            0               0
 c_out - c_in, global wires    0               -0.30 to +0.30 ns*
 d_in, smallest                0               0.05 ns
 d_in, largest                 0               0.05 ns
@@ -123,6 +116,9 @@ t_hold, t_setup               0, 0            0.197, 0.305 ns (IDDRX1F, Trellis 
 hold margin                   0.5 ns          0.05 ns
 setup margin                  4.0 ns          3.35 ns
 ============================  ==============  ==========================================
+
+Every run gives the same figures, so the margins apply to each of them. The
+hold margin rests on the assumed 0.30 ns* of the global wires.
 
 If the routed hold margin is not positive, or the board analysis moves a
 figure against it, a DELAYG on the DQ inputs moves the eye.
@@ -165,18 +161,25 @@ drives DQ from t + 32.0 at the earliest (edge k at t + 15.0, tKQLZ 1.0*). The
 two do not overlap while t_oe stays below 7.5 ns at the SRAM pins, or 8.5 ns at
 the FPGA pads, which the routed design must show.
 
-=====================================  ==============  ==========================
-Turnaround figure                      Bound           Routed
-=====================================  ==============  ==========================
-t_oe, largest DQ bit                   below 7.5 ns    5.55 ns to the buffer's T
-                                                       input, 2.58 ns smallest
-=====================================  ==============  ==========================
+=================================  ============  =======================================
+Turnaround figure                  Bound         Routed, all eight runs at 7bc7829
+=================================  ============  =======================================
+route to the buffer's T input                    2.76 to 5.25 ns (largest direct seed 2)
+buffer, T to pad, LVCMOS33                       2.11 to 2.54 ns (Trellis speed 8)
+t_oe, largest DQ bit               below 7.5 ns  7.79 ns (direct seed 2)
+=================================  ============  =======================================
 
-The routed figure runs from the ``dq_drive`` flop to the T input of each DQ
-buffer (the eight runs of ``make full`` at 2103d08, largest 5.55 ns in
-hashed seed 4; 5.74 ns at 1019282, 5.41 ns in the sixth runs and 5.56 ns in
-the fifth). The buffer's own enable-to-pad delay is not in nextpnr's model
-and is assumed to fit in the remaining 1.95 ns.
+The route runs from the ``dq_drive`` flop to the T input of each DQ buffer,
+and its smallest figure (2.76 ns) is in direct seed 1 and hashed seeds 3 and
+4. nextpnr does not time the buffer itself, but the Trellis speed 8 database
+gives it 2.11 to 2.54 ns from T to the pad. With the largest buffer figure,
+t_oe exceeds the bound in seven of the eight runs, by 0.04 ns (direct seed 4)
+to 0.29 ns (direct seed 2). Only hashed seed 1 stays inside, at 7.43 ns. The
+read after a write is therefore not shown free of contention by the routed
+design. The bound takes the assumed earliest SRAM clock (2.5 ns*) and tKQLZ
+(1.0*). The database puts the SRAM clock output at 2.66 ns at the least
+(0.74 ns ODDRX1F, 0.10 ns wire, 1.82 ns buffer), which moves the bound to
+7.66 ns, still exceeded in direct seed 2 and hashed seeds 2 to 4.
 
 The cost is one SRAM cycle more per host write, three in all. At the SPI
 maximum of 156 K words/s that is 0.47 M cycles/s, against 71.4 M reads/s of
@@ -193,22 +196,20 @@ skew in it comes from ``flow/clock_skew.py``. We budget each
 interface by hand from three sources: the routed figures that
 ``flow/crossings.py --io`` prints for a run, the Trellis speed 8 timing
 database that nextpnr is built from, and figures marked * that are assumed
-and must be confirmed against the PHY, host and FPGA datasheets. The routed
-figures below cover three routed runs, the hashed variant on seed 1 and the
-direct variant on seeds 1 and 2 (run record "Crossings and I/O routes"), made
-before the shell lock. The SRAM figures above and the MISO and MDIO figures of
-the run record "Eighth place and route" come from the eight locked runs of
-``make full`` at 2103d08, where the SRAM DQ input route is 0.05 ns, the MISO
-enable route 3.39 to 3.92 ns and the MDIO enable routes 7.79 to 9.23 ns
-(2.68 to 3.12 and 7.35 to 9.99 ns at 1019282). The other pin figures were not
-read again from the locked runs.
+and must be confirmed against the PHY, host and FPGA datasheets. Every routed
+figure in this document comes from the eight runs of ``make full`` at 7bc7829
+(both variants on seeds 1 to 4), read with ``flow/crossings.py --io`` and
+from each run's ``clock_skew.txt``. Where the runs differ, a table gives the
+range over all eight and names the run that sets the worst end, and every
+derived figure combines the worst routes of any of the runs.
 
 RGMII receive budget
 ~~~~~~~~~~~~~~~~~~~~
 
 Each RXD and RX_CTL pin is captured by an IDDRX1F in the I/O logic beside its
 own pad, clocked by its port's RXC. RXC enters on a PCLKT pin and reaches the
-primary clock network through a DCCA. The PHY delays RXC internally, so the
+primary clock network through the port's own DCCA (``rx_clock_buffer`` in
+``mac_port``), not one that nextpnr adds. The PHY delays RXC internally, so the
 data arrive centred on both edges. RXC travels with its data, so its
 +/-100 ppm offset does not enter this budget and is absorbed by the receive
 FIFO.
@@ -228,13 +229,17 @@ hold margin                                                     0.38 ns
 
 The pin setup and hold of the IDDRX1F include the insertion delay of the
 primary clock network, which nextpnr cannot give. They hold only for the cell
-arrangement above, and the routed design keeps it. In every run each RXD
-and RX_CTL pad reaches its IDDRX1F over the dedicated 0.05 ns wire with no
-fabric between, and every RXC reaches its DCCA in 0.25 ns. ``flow/crossings.py``
-fails a run in which any RGMII pin lacks its I/O register. nextpnr's own arcs
-(0.305 ns setup and 0.197 ns hold at the IDDRX1F, 0.83 to 0.88 ns through the
-input buffer for clock and data alike) would leave the clock 0.20 ns behind the
-data and show larger margins, because the clock network counts as zero.
+arrangement above, and the routed design keeps it. In all eight runs at
+7bc7829 each RXD and RX_CTL pad reaches its IDDRX1F over the dedicated 0.05 ns
+wire with no fabric between. Each RXC runs from its pad over the dedicated
+PCLKT wires to the DCCA of its port, which is placed in an edge clock buffer of
+its own side (LDCC0 to LDCC3 for ports 0 to 3, RDCC0 to RDCC3 for ports 4 to
+7). That route is five pips and 0.25 ns, with no fabric wire, in every run.
+``flow/crossings.py`` fails a run in which any RGMII pin lacks its I/O
+register. nextpnr's own arcs (0.305 ns setup and 0.197 ns hold at the IDDRX1F,
+0.83 to 0.88 ns through the input buffer for clock and data alike) would leave
+the clock 0.20 ns behind the data and show larger margins, because the clock
+network counts as zero.
 
 RGMII transmit budget
 ~~~~~~~~~~~~~~~~~~~~~
@@ -252,22 +257,23 @@ TXC period, core_clk from the 25 MHz reference                  8.0 ns,
 data against TXC allowed at the FPGA pins (PHY delay on)        +/-0.5 ns*
 ODDRX1F clock to pad, spread inside a port (routed)             0 ns
 output buffer spread, LVCMOS25 fast slew                        0.03 ns
-core_clk skew between the I/O logic of one port, pips           0 ns
+core_clk skew between the I/O logic of one port, pips (routed)  0 ns
 core_clk skew between the I/O logic of one port, global wires   0.2 ns*
 TXC against TXD and TX_CTL on the board                         +/-0.1 ns*
 worst skew at the PHY                                           0.33 ns
 margin                                                          0.17 ns
 ==============================================================  ==============
 
-Every transmit pin of every run is driven from its ODDRX1F over the
-dedicated 0.10 ns wire. The ODDRX1F clock to output (0.74 ns) and the output
-buffer (1.74 to 1.77 ns) are the same for every pin of a port, so only their
-spread counts. The core_clk skew is split as for the SRAM capture above. The
-pips on the way to every ODDRX1F are of the same kinds, so
-``flow/clock_skew.py`` gives each port a spread of 0 wherever core_clk is
-routed (the same probe and diagnostic route, since the eight runs of
-``make full`` at 56840cc leave core_clk unrouted). The six cells of a port sit
-in one quadrant, on one spine and within six rows, so the wires between them
+In all eight runs at 7bc7829 every transmit pin is driven from its ODDRX1F
+over the dedicated 0.10 ns wire. The ODDRX1F clock to output (0.74 ns) and the
+output buffer (1.74 to 1.77 ns) are the same for every pin of a port, so only
+their spread counts. The core_clk skew is split as for the SRAM capture above.
+The pips on the way to every ODDRX1F are of the same kinds, and
+``flow/clock_skew.py`` gives each of the eight ports a spread of 0 in every
+run, with core_clk at all 48 transmit registers 0.300 ns after its root pin.
+That routed figure replaces the pip share of the skew. The global wires have
+no delay in the database, so their share stays assumed. The six cells of a
+port sit in one quadrant, on one spine and within six rows, so those wires
 are assumed to add less than the whole network's 0.30 ns*, and the 0.2 ns*
 of this budget is kept for them. The paths from the core_clk registers into
 the ODDRX1F data inputs are ordinary core_clk paths and are timed by nextpnr.
@@ -283,30 +289,32 @@ taken through the two-flop synchronizer one reg_clk cycle before MDC rises.
 ===========================================================  ===================
 Step                                                         Time
 ===========================================================  ===================
-reg_clk edge to MDC pad input, routed                        4.38 to 6.04 ns
-reg_clk edge to MDIO pad input, data and enable, routed      4.09 to 6.89 ns
+reg_clk edge to MDC pad input, routed                        6.96 to 8.34 ns
+reg_clk edge to MDIO pad input, data and enable, routed      6.54 to 10.24 ns
 output buffer, LVCMOS25                                      1.77 to 1.94 ns
-MDIO change against falling MDC at the pins                  2.7 ns at most
-MDIO setup and hold at rising MDC (10 ns* required)          217 ns each
+MDIO change against falling MDC at the pins                  3.5 ns at most
+MDIO setup and hold at rising MDC (10 ns* required)          216.5 ns each
 PHY read data valid after MDC rises at the PHY               300 ns* at most
-MDIO pad to synchronizer, routed, with input buffer          3.6 to 4.3 ns
-read data seen at the pin, after MDC leaves its register     375.7 ns or later
-read data valid at the pin, after the same edge              308.8 ns at most
-read margin                                                  66.9 ns
+MDIO pad to synchronizer, routed, with input buffer          6.2 to 7.5 ns
+read data seen at the pin, after MDC leaves its register     372.5 ns or later
+read data valid at the pin, after the same edge              311.1 ns at most
+read margin                                                  61.4 ns
 ===========================================================  ===================
 
-Setup and hold are each half period less the 2.7 ns by which MDIO can move
-against MDC at the pins. The read line counts 420 ns from the edge that raises
-MDC to the sampling edge, less two synchronizer cycles (40 ns) and the slowest
-input route and buffer (4.3 ns). The PHY's 300 ns* counts from MDC at its pin,
-8.3 ns after that edge with 0.5 ns* of board, and another 0.5 ns* of board
-brings the data back.
+The routes are those of the eight runs at 7bc7829. The slowest MDC is in
+direct seed 2, the fastest in direct seed 4 and the slowest MDIO input in
+hashed seed 3. The MDIO data take 6.54 to 8.37 ns and the MDIO enable 7.29 to
+10.24 ns, the slowest in direct seed 3. Setup and
+hold are each half period less the 3.5 ns by which MDIO can move against MDC
+at the pins. The read line counts 420 ns from the edge that raises MDC to the
+sampling edge, less two synchronizer cycles (40 ns) and the slowest input route
+and buffer (7.5 ns). The PHY's 300 ns* counts from MDC at its pin, 10.6 ns
+after that edge with 0.5 ns* of board, and another 0.5 ns* of board brings the
+data back.
 
 The period leaves margin for the reference. With reg_clk 100 ppm* fast, MDC is
 439.96 ns, 40 ns above the 400 ns minimum of clause 22, and each phase is
-219.98 ns against 160 ns. The route and buffer figures are those of the routed
-run with reg_clk / 20. The divider changes only the counter compare, not the
-output registers, and a new routed run has not been taken.
+219.98 ns against 160 ns.
 
 Host SPI port
 -------------
@@ -351,37 +359,41 @@ reg_clk registers through a tristate buffer at the pin.
 Step                                                         Time
 ===========================================================  ===================
 input buffer, LVCMOS33                                       0.97 ns at most
-SCK pad to synchronizer, routed                              5.83 to 7.54 ns
-CS# pad to synchronizer, routed                              6.35 to 7.08 ns
-MOSI pad to synchronizer, routed                             6.38 to 7.09 ns
-MOSI hold margin, SCK high 40 ns, host hold 0 ns*            18.8 ns
-MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   29.0 ns
+SCK pad to synchronizer, routed                              2.27 to 2.42 ns
+CS# pad to synchronizer, routed                              1.84 to 1.98 ns
+MOSI pad to synchronizer, routed                             2.28 to 2.44 ns
+MOSI hold margin, SCK high 40 ns, host hold 0 ns*            19.8 ns
+MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   29.8 ns
 CS# low before the first rising SCK                          21 ns required
-rising SCK at the pin to MISO at the pin                     78.1 ns at most
-MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      11.4 ns
-rising CS# at the pin to MISO released at the pin            77.6 ns at most
+rising SCK at the pin to MISO at the pin                     68.8 ns at most
+MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      20.7 ns
+rising CS# at the pin to MISO released at the pin            69.1 ns at most
 ===========================================================  ===================
 
-The MISO line adds the SCK route and buffer (8.5 ns), one cycle to catch the
+The routes are those of the eight runs at 7bc7829. SCK takes 2.42 ns in
+direct seeds 2 and 4 and hashed seeds 1, 2 and 4, and 2.27 ns in the others.
+MOSI is slowest in direct seed 3. The MISO register reaches its pad in 3.21 ns
+in every run, and the enable register reaches the buffer's T input through one
+inverting LUT in 3.22 to 3.56 ns (largest in hashed seed 1).
+
+The MISO line adds the SCK route and buffer (3.4 ns), one cycle to catch the
 edge, two more through the synchronizer and the shift register (60 ns), and
-the register to the pad (7.4 ns routed, 2.2 ns buffer). It leaves 1.9 ns
-inside the 80 ns stated above, without the reg_clk insertion delay that
-nextpnr cannot give, so the 80 ns figure is tight. CS# needs one reg_clk cycle
-of lead because its synchronizer may resolve one cycle later than SCK's, and
-its route was up to 0.5 ns longer than SCK's.
+the register to the pad (3.21 ns routed, 2.19 ns buffer). It leaves 11.2 ns
+inside the 80 ns stated above for the reg_clk insertion delay that nextpnr
+cannot give. CS# needs one reg_clk cycle of lead because its synchronizer may
+resolve one cycle later than SCK's. In every run CS# reaches its synchronizer
+0.29 to 0.57 ns before SCK, so 20 ns would do, and the stated 21 ns keeps a
+nanosecond for later placements.
 
 The output enable follows CS# by the same steps as MISO follows SCK. CS#
-reaches its synchronizer in 8.1 ns with the buffer, and then takes one cycle
+reaches its synchronizer in 3.0 ns with the buffer, and then takes one cycle
 to catch, two through the synchronizer and the enable register (60 ns). The
-route from the enable register to the pad's tristate input was 7.33 ns in the
-direct run at seed 1 of the commit that added the enable (``flow/pnr.sh`` and
-``flow/crossings.py --io``), and the buffer adds 2.2 ns. That run routed MISO
-in 6.37 ns and SCK in 6.63 ns, inside the figures above, so the 78.1 ns of the
-MISO line still holds. Synthesis keeps a high-impedance state only at a
-top-level port, so the buffer is placed in the top level. The pin check
-(``flow/check_pins.py`` with ``--netlist``) fails unless MISO and both MDIO
-pins are driven by a tristate buffer with a live enable in the synthesized
-netlist.
+enable route (3.56 ns at most) and the buffer from T to the pad (2.54 ns in
+the Trellis speed 8 database) bring the release to 69.1 ns. Synthesis keeps a
+high-impedance state only at a top-level port, so the buffer is placed in the
+top level. The pin check (``flow/check_pins.py`` with ``--netlist``) fails
+unless MISO and both MDIO pins are driven by a tristate buffer with a live
+enable in the synthesized netlist.
 
 Register map
 ------------
