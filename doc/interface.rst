@@ -556,19 +556,19 @@ SRAM_READS nor any tunnel counter. The TTL and traffic class are taken from the
 first entry that is neither of the two, and that traffic class becomes the
 PCP of the egress tag.
 
-=========================================  =======================================================
+=========================================  =========================================================
 Frame on a network port                    Result
-=========================================  =======================================================
+=========================================  =========================================================
 EtherType other than 0x8847                dropped as NOT_MPLS
 an ELI with S=1, an ELI in the seventh     dropped as ENTROPY_MALFORMED, no lookup
 entry, or only pairs down to S=1
 first real label TTL 0 or 1                dropped as TTL_EXPIRED, no lookup
 request queue full                         dropped as INGRESS_OVERFLOW
-a terminate on the last real label at or  forwarded with the Ethernet header and every entry down
+a terminate on the last real label at or   forwarded with the Ethernet header and every entry down
 above the S=1 entry                        to the S=1 entry removed, pairs included
 pairs and no S=1 in the seven entries      the last real label ends the walk, and a terminate
                                            there is dropped as TERM_NOT_BOTTOM with no tunnel count
-=========================================  =======================================================
+=========================================  =========================================================
 
 The first row that applies decides. The entries below S=1 are payload and are
 never checked. The full rules are in the specification (Parser and ports).
