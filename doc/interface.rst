@@ -181,9 +181,12 @@ design. The bound takes the assumed earliest SRAM clock (2.5 ns*) and tKQLZ
 (0.74 ns ODDRX1F, 0.10 ns wire, 1.82 ns buffer), which moves the bound to
 7.66 ns, still exceeded in direct seed 2 and hashed seeds 2 to 4.
 
-The cost is one SRAM cycle more per host write, three in all. At the SPI
-maximum of 156 K words/s that is 0.47 M cycles/s, against 71.4 M reads/s of
-hashed lookups and a read budget of 87.5 M/s.
+An idle cycle between a write and the next read would move the read's DQ
+drive 8 ns later and remove the overlap at any t_oe below 15.5 ns. It would
+cost one SRAM cycle more per host write, three in all, which at the SPI
+maximum of 156 K words/s is 0.47 M cycles/s against 71.4 M reads/s of hashed
+lookups and a read budget of 87.5 M/s. The SRAM controller does not have it
+in release 1.2, and the overlap is listed in the README known issues.
 
 I/O timing that nextpnr does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
