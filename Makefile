@@ -126,7 +126,7 @@ shell-names: synth
 
 # The lookup unit of both variants is synthesized from the commit BASE, unpacked under build/,
 # and from the working tree, and every cell must keep its name, type, parameters and inputs.
-BASE ?= 4a319d6
+BASE ?= 56840cc
 
 lookup-same:
 	base=$$(git rev-parse --verify --quiet '$(BASE)^{commit}') || { echo "lookup-same: $(BASE) is no commit" >&2; exit 1; }; \

@@ -9,7 +9,9 @@ was reviewed the same way before its RTL was written: R51 to R57 are the faults
 found in the first reading of that plan, and R58 to R62 those found in the
 written change by a reviewer with no part in it. R63 to R72 close gaps found by
 reading release 1.0 against the requirements, and R73 comes from a simulation
-of the crossing FIFO's reset with a metastability model. Every row names the test or run
+of the crossing FIFO's reset with a metastability model. R74 to R86 come from
+reading release 1.1 against the requirements and from the checks written for
+release 1.2. Every row names the test or run
 that covers it and whether that has run and passed on the current design.
 
 Severity is high where a frame can leave wrong or traffic can stop, and medium
@@ -1115,3 +1117,192 @@ where a budget or a report is wrong.
        ``make full`` at 56840cc: see the run record "Place and route, ninth
        pass". The top-level testbench does not build the metastability
        model, so the stale decision itself was not shown at the top level.
+       The MAC receive FIFOs follow in R74.
+   * - R74
+     - The eight MAC receive FIFOs still zeroed their write pointer and up
+       flag in one step (R73), so an rx_clk reset near a read edge could
+       pass one stale beat to a parser, which could then forward a damaged
+       frame with a good FCS. The write side runs on a receive clock that
+       can stop in its reset or drift.
+     - high
+     - The held write pointer is the only behaviour of ``cdc_fifo``
+       (0e0954f). Its low wait counts write clock edges, so a clock that
+       stops in the reset leaves the pointer untouched until it returns, and
+       the reader has been down since the up flag fell. The lookup netlists
+       are the same cell by cell (``make lookup-same`` against 56840cc).
+     - Unit: ``tb/unit/cdc`` on seeds 1 to 3 with 10,000 resets per case and
+       two new cases (write clock stopped around a write reset, write clock
+       drifting by 2 %): 0 wrong reads with the model on and off; release
+       1.1's ``cdc_fifo`` gives 7 to 35 per case with the model on; the
+       three listed misses left the list; ``bad_inputs.py`` catches 11 of
+       11. Top level: ``rx_port_resets_*`` (CI) builds the metastability
+       model and resets every port in mid-frame by a clock stop, a 10 %
+       drift and 16 forced rx_clk resets, checks every beat leaving a
+       receive FIFO against the beats written since its restart, and counts
+       exactly; it passes on model seeds 1 to 8 in both variants and fails on
+       release 1.1's FIFO on all 16 (7 to 16 stale beats, a damaged frame
+       forwarded with a good FCS). Only the forced resets show the fault,
+       because a clock monitor reset asserts at a core_clk edge.
+   * - R75
+     - PORT_CONFIG's enable acted on receive only, so frames that results
+       or imposition entries sent to a disabled port were still transmitted.
+     - medium
+     - The enable covers both directions (specification, Disabled port). The
+       egress block refuses a frame to a disabled port at admission, ahead
+       of the room check, and discards a queued one at the head, ahead of the
+       rewrite check, each counted once as TX_DISABLED (event 21); a frame
+       past the head check is finished, so no runt leaves. Refusal keeps the
+       bus and the other ports at their rates (b38b174, 1efd4fd).
+     - Top level: ``port_enable_*`` checks both directions at the pins (a
+       maximum frame on the line at the disabling write leaves whole, the
+       two queued behind it are discarded, later ones refused, the first
+       after enabling sent), ``tx_disable_line_rate_*`` floods a disabled
+       port from four ports while three others run at line rate and a fence
+       completes; both fail on release 1.1's egress block and pass. Unit:
+       five egress tests pass on seeds 1 to 3; ``egress_tx_drain_rate`` is a
+       listed miss, because a queue of minimum frames drains at w + 5 cycles
+       a frame, slower than the bus filled it. ``make ooc`` of the egress
+       block meets 166.7 MHz on seeds 1 to 4 at 1efd4fd (171.53 to 180.90
+       MHz).
+   * - R76
+     - A reg_clk reset alone returned PHY_CONTROL to 3, so both PHY sides
+       went into reset and every port stopped receiving until the host wrote
+       PHY_CONTROL again and the clocks were qualified (at least 131 us). The
+       clock and reset plan called PHY_CONTROL "cleared", which would have
+       released the PHYs instead.
+     - high
+     - PHY_CONTROL is reset by the host block's board reset only, like the
+       port configuration, and keeps its value through a reset of any one
+       domain alone (587b1e5). The specification, the interface document and
+       the clock and reset plan say so in the same words.
+     - Unit: ``tb/unit/host`` checks PHY_CONTROL and its pins through reg_clk
+       resets of 5 ns and 3 us with either side held, 3 after the board
+       reset, and a reset swept over 110 points of a PHY_CONTROL write (old or
+       new value, no mixed one); 244 errors on release 1.1's host block. Top
+       level: ``reset_reg_*`` and ``first_access_reg_*`` no longer write
+       PHY_CONTROL after the reset, read it as 0, allow no frame loss and no
+       CLOCK_LOSS; both fail on release 1.1's host block (546 frames missing
+       in ``reset_reg_direct``) and pass.
+   * - R77
+     - Images with the held lookup pointers reported release 1.1's VERSION.
+     - medium
+     - VERSION[15:8] = 3 (587b1e5), so the host block was placed again.
+     - Unit: ``tb/unit/host`` expects 0x0301 in the hashed run. Top level:
+       ``board_reset_*`` read VERSION[15:8] = 3.
+   * - R78
+     - Hold was met in nextpnr's model only, which gives the global clock
+       networks zero delay. The SRAM capture hold margin took the skew
+       between the SRAM clock cell and the DQ input cells as zero, and the
+       RGMII transmit budget assumed 0.2 ns of core_clk skew in one port.
+     - medium
+     - ``flow/clock_skew.py`` walks every routed clock tree in nextpnr with
+       the database's pip delays, gives each clock's skew and its shortest
+       same-clock register path against hold plus that skew, and the SRAM
+       and RGMII skews, in ``make full`` on every run. The database has no
+       delay for the spine and branch wires, so 0.30 ns of global-wire skew
+       is assumed (the data sheet could not be read on this machine). A run
+       fails on an unrouted clock pin or a negative margin by pair; the
+       bound for any pairing, which every directly joined pair of flops
+       misses by about 1 ps under that assumption, is reported and listed.
+     - ``make flow-checks``: nine tests, among them a larger wire skew, an
+       unrouted global net, a cut spine and broken inputs, each failing.
+       ``make full`` at 4a640b8 passes the check on all eight runs: every
+       margin by pair positive, the bound for any pairing missed by 0.121 ns
+       on core_clk, 0.025 ns on lookup_clk and 0.001 ns on most receive
+       clocks (run record "Place and route, tenth pass: release 1.2").
+   * - R79
+     - nextpnr-ecp5 0.11.1 routes the clocks it promotes in the order it made
+       them, smallest fanout first, and reaches a block RAM clock pin only
+       from globals 0 to 7. With the eight receive clocks and reg_clk ahead of
+       them, core_clk and lookup_clk got globals 9 and 10 and were left
+       without any route, with no message. Every full run of releases 1.0 and
+       1.1 had this, so their bitstreams leave the datapath, the SRAM
+       controller and the lookup engine unclocked, and nextpnr timed them
+       with ideal clocks.
+     - high
+     - Each receive clock gets a DCCA of its own in ``mac_port`` (33c947b).
+       nextpnr routes netlist buffers after its own promoted clocks, so
+       reg_clk, lookup_clk and core_clk take globals 0 to 2. The eight MAC
+       ports were placed again with the fix.
+     - Found by ``flow/clock_skew.py`` on the eight runs of 56840cc (R78),
+       which now fails a run with any clock pin unrouted. A probe with nine
+       flip-flop clocks and one block RAM clock reproduced the skip, and
+       routed the block RAM clock with eight others or fewer (run record "The
+       MAC ports and the host block placed again on the lock"). The
+       replacement run at 33c947b routes all 11 clocks.
+   * - R80
+     - The pin figures of the interface document came from runs made before
+       the MAC ports were placed again.
+     - medium
+     - Read again from the release 1.2 runs by ``flow/crossings.py --io``
+       and ``flow/clock_skew.py``, each figure naming its run.
+     - Interface document, RGMII, SRAM, MISO and MDIO budgets, from the eight
+       runs of ``make full`` at 7bc7829, whose placement and routing
+       4a640b8 repeats. The SRAM read after a write is not shown free of
+       contention (R86).
+   * - R81
+     - A shell fix must land in both variants without reclosing from
+       scratch, and the MAC ports, which share one netlist, could not be
+       placed one at a time because each run found the other seven without
+       a lock. The first replacement also kept only 0.14 ns of core_clk
+       slack, on the host block's write decode (six LUT levels).
+     - medium
+     - ``make replace-unit`` places several units in one run
+       (``flow/floorplan_units.py``); floorplan and region files are
+       unchanged against 1019282. The host block decodes its write targets
+       one-hot beside the address register (5858d57). The eight MAC ports
+       and the host block were placed again in one run, then the egress
+       block alone, each binding every other shell cell and moving none.
+     - Run record "The MAC ports and the host block placed again on the
+       lock": 50,034 of 50,034 and 46,405 of 46,405 other cells bound, core_clk
+       132.07 and 130.89 MHz; the lookup netlists are the same cell by cell
+       as at 56840cc.
+   * - R82
+     - No stage may be added on the lookup latency path, which keeps about
+       71 ns of the 2 us idle budget as measured.
+     - medium
+     - None of the changes touches the lookup path: the receive FIFO's push
+       to pop time, the parser, the lookup crossings and the release are
+       unchanged.
+     - ``latency_idle_*`` at 500d848: 1857.2 ns direct and 1929.2 ns
+       hashed measured, as in release 1.1; counted 1.93 and 1.99 us
+       (specification, Idle latency).
+   * - R83
+     - Every changed unit must meet its one-third margin out of context.
+     - medium
+     - ``make ooc`` on seeds 1 to 4.
+     - mac_port at 77b2576 (core_clk 189.57 to 201.86 MHz, rx_clk 234.58
+       to 271.44 MHz against 166), host_block at 5858d57 (core_clk 196.04
+       to 202.80, reg_clk 164.28 to 175.69 against 66.7), egress_block at
+       1efd4fd (171.53 to 180.90). The lookup netlists did not change.
+   * - R84
+     - Release 1.2 needs its full-size run from a clean checkout.
+     - medium
+     - ``make full PNR_JOBS=8`` from a clean checkout of 4a640b8 with an
+       empty build folder.
+     - Exit 0 in 2,155 s: every clock met on all eight runs (core_clk 127.36
+       to 132.59 MHz), hold 0, clock skew, crossing, path and region checks,
+       eight bitstreams, 14 of 14 full-length runs and 12 of 12 rates,
+       coverage 99.0 % of 2,303 lines, netlist smoke test, four-state run,
+       unit tests 28 of 28 (run record "Place and route, tenth pass: release
+       1.2"). The same run at 7bc7829 failed only the host unit testbench's
+       build.
+   * - R85
+     - The README's known issues mixed current limits with how faults had
+       been found or fixed.
+     - medium
+     - The history moved to the run records and to rows R49, R50 and R70.
+     - README, Known issues.
+   * - R86
+     - Read again with the Trellis database's enable-to-pad delay of the DQ
+       buffers (2.11 to 2.54 ns), the SRAM's DQ output enable reaches 7.79
+       ns after the write data cycle in direct seed 2, and exceeds in seven of
+       the eight runs the 7.5 ns by which the FPGA must release DQ before the
+       SRAM drives it for a read in the next cycle. Releases 1.0 and 1.1 had
+       the same (5.55 ns route and the buffer).
+     - medium
+     - Not fixed in release 1.2. An idle cycle between a write and the next
+       read would remove the overlap at one SRAM cycle per host write; an
+       output enable from an I/O register would make t_oe fixed.
+     - Interface document, Data bus turnaround; README, Open. The bound rests
+       on assumed SRAM figures (earliest clock 2.5 ns*, tKQLZ 1.0*).

@@ -32,12 +32,12 @@ stages rerun only when the content of their inputs changes.
 |---|---|
 | `make ci` | **the test command**: lint, model unit tests, generated-case check, pin check, flow-check tests, testbench on both variants, synthesis, tristate check and packing of both variants, planted faults, four-state run, unit testbenches |
 | `make model` | both Murphi models (outside CI, a few minutes) |
-| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, crossing and timing checks, lookup region report, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
+| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, clock skew, crossing and timing checks, lookup region report, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
 | `make free-all` | both variants placed without regions or lock on seeds 1 to 4 |
-| `make shell`, `make replace-unit UNIT=u_host` | place the whole shell, or one shell unit with the rest locked, and rewrite the lock |
+| `make shell`, `make replace-unit UNIT=u_host` | place the whole shell, or shell units with the rest locked, and rewrite their locks (several units in one run with `UNIT="a b" REPLACE=name`) |
 | `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full`, `make site-census` | each part of `make full` on its own |
 | `make unit-tests` | every testbench under `tb/unit` on seeds 1 to 3 (`UNIT_SEEDS`) |
-| `make lookup-same` | the lookup netlists of both variants against those of commit `BASE` (4a319d6), cell by cell |
+| `make lookup-same` | the lookup netlists of both variants against those of commit `BASE` (56840cc), cell by cell |
 | `make ooc` | every unit out of context, a third above its clock |
 
 `.ci/run` installs what it needs and calls `make ci`.
@@ -103,132 +103,158 @@ Release 1.0 counted its seven-label latency as 1.91 and 1.97 us from sums
 that did not add up; the release 1.1 count restates them (specification,
 Idle latency), and the merged request register of the skip adds 8 ns.
 
-### After release 1.1
+### Release 1.2
 
-The commits after release 1.1 are not a named release. They hold the write
-pointers of the four lookup crossings through a reset (de6add0, design review
-R73), add the crossing FIFO testbench with its metastability model, the gray
-check on the host's SRAM done count and the pipeline model's owed size. The
-Status section below gives their figures.
+Release 1.2 is the commit that adds this section. It fixes what reading release 1.1 against
+the requirements found (design review R74 to R86). Its RTL and shell lock are
+those of 4a640b8. The regions and floorplan files are unchanged against
+1019282, and only the eight MAC ports, the host block and the egress block
+were placed again on the lock (`make replace-unit`, `runs/replace_mac_host.md`).
+The images report VERSION[15:8] = 3. The figures are those of `make full
+PNR_JOBS=8` from a clean checkout of 4a640b8 with an empty build folder
+(`runs/pnr_tenth.md`).
+
+- The MAC receive FIFOs hold their write pointer through an rx_clk reset, so
+  a late synchronizer can no longer pass a stale beat to a parser (R74).
+- PORT_CONFIG's enable covers transmit. A frame directed to a disabled port is
+  refused at admission or discarded at the queue head and counted once as
+  TX_DISABLED (event 21), and a frame on the wire finishes (R75).
+- PHY_CONTROL keeps its value through a reg_clk reset alone and returns to 3
+  at RESET# only (R76).
+- Each receive clock has a DCCA of its own, so that nextpnr routes core_clk
+  and lookup_clk (R79). The bitstreams of releases 1.0 and 1.1 leave both
+  clocks without any route, so the datapath, the SRAM controller and the
+  lookup engine of those images have no clock, and their core_clk and
+  lookup_clk figures rest on nextpnr's ideal clocks. Their sections above are
+  kept as they were.
+- `make full` checks the skew of every routed clock tree against hold
+  (`flow/clock_skew.py`, R78).
+
+| Figure | Release 1.1 direct | Release 1.2 direct | Release 1.1 hashed | Release 1.2 hashed |
+|---|---|---|---|---|
+| core_clk, seeds 1 to 4 (MHz, target 125) | 131.58, 130.17, 132.07, 132.08 | 130.33, 128.77, 132.01, 130.21 | 130.77, 130.72, 130.19, 128.06 | 130.24, 131.51, 127.36, 132.59 |
+| lookup_clk, seeds 1 to 4 (MHz, target 93.75) | 144.57 to 153.16 | 148.46 to 153.19 | 137.21 to 142.11 | 137.76 to 140.59 |
+| reg_clk (MHz, target 50) | 158.10 to 163.35 | 147.06 to 153.92 | 147.91 to 162.79 | 150.22 to 157.48 |
+| rgmii_rxc (MHz, target 125) | 195.01 to 247.16 | 188.54 to 244.08 | 195.62 to 245.22 | 188.75 to 245.52 |
+| core_clk and lookup_clk routed | no | yes | no | yes |
+| hold violations (nextpnr), clock skew check by pair | 0, not run | 0, pass | 0, not run | 0, pass |
+| shell cells bound from the lock, none moved | 65,178 | 65,648 | 65,178 | 65,648 |
+| LUT4 equivalents, flip-flops, EBR | 36,498, 29,773, 120 | 36,737, 29,921, 120 | 37,417, 29,989, 120 | 37,638, 30,137, 120 |
+| idle latency, seven labels, minimum frame (measured) | 1857.2 ns | 1857.2 ns | 1929.2 ns | 1929.2 ns |
+| idle latency, seven labels, counted | 1.93 us | 1.93 us | 1.99 us | 1.99 us |
+| three labels at line rate, in / out | 11.9048 / 11.9006 Mpps | 11.9048 / 11.9006 Mpps | 11.9048 / 11.9007 Mpps, 71.43 M reads/s | 11.9048 / 11.9007 Mpps, 71.43 M reads/s |
+| three labels and a pair at line rate, in / out | 11.9048 / 11.9007 Mpps | 11.9048 / 11.9007 Mpps | 11.9048 / 11.9007 Mpps, 71.43 M reads/s | 11.9048 / 11.9007 Mpps, 71.43 M reads/s |
+| long-frame bus use | 98.93 % | 98.93 % | 98.93 % | 98.93 % |
+| lookup rectangle LUT4 sites free (of 4,320) | | 1,856 to 1,868 | 958 | 1,013 to 1,055 |
+| line coverage, both variants merged | 99.0 % of 2,198 lines | 99.0 % of 2,303 lines | | |
 
 ## Status
 
 Figures come from these runs, each named again where it is used:
 
-- Full-size: `make full PNR_JOBS=8` from a clean checkout of 56840cc with an
-  empty build folder: both variants on seeds 1 to 4, their hold, crossing,
-  path and lookup-region checks and bitstreams, the full-length cases,
-  coverage, the netlist smoke test, the four-state run and the unit
-  testbenches (`runs/pnr_ninth.md`). Its RTL is that of release 1.1 with the
-  lookup crossings holding their write pointers (de6add0) and simulation
-  checks added; the shell unit netlists and the lock are those of 2103d08.
-  7b0b83c takes a comment out of `lookup_top`, and both lookup netlists stay
-  the same cell by cell.
-  Release 1.1's own figures are in its section above.
-- CI: `.ci/run` on a fresh clone of 7b0b83c with an empty HOME, 12 of 12
-  stages in 10 min 40 s (`runs/ci.md`).
+- Full-size: `make full PNR_JOBS=8` from a clean checkout of 4a640b8 with an
+  empty build folder: both variants on seeds 1 to 4 with their hold,
+  clock skew, crossing, path and lookup-region checks and bitstreams, the
+  full-length cases, coverage, the netlist smoke test, the four-state run
+  and the unit testbenches (`runs/pnr_tenth.md`). The same target at 7bc7829, whose netlists are the same cell by cell, gave the same timing, region and skew figures and failed only the host unit testbench, which did not build in Icarus (fixed in 4a640b8).
+- CI: `.ci/run` on a fresh clone of 4a640b8 with an empty HOME, 12 of 12 stages in 16 min 30 s beside `make full` (`runs/ci.md`).
 - Model: `make model` and `formal/murphi/run_models.sh --faults` on a fresh
-  clone of 29984b3 (`runs/model_checking.md`).
-- Shell: placed once at 99e55f1; the host block placed again at 723606b and
-  9ef7400, the egress block at a7a3854 and 1019282, and the ingress block at
-  2103d08 (`make replace-unit`, design review R16).
-- Synthesis: `make synth` within `make full` at 56840cc; `make
+  clone of 29984b3 (`runs/model_checking.md`); the lookup netlists have not
+  changed since.
+- Shell: placed once at 99e55f1; the host block placed again at 723606b,
+  9ef7400 and 33c947b, the egress block at a7a3854, 1019282 and 578634c, the
+  ingress block at 2103d08 and the eight MAC ports at 33c947b (`make
+  replace-unit`, design review R16 and R81).
+- Synthesis: `make synth` within `make full` at 4a640b8; `make
   units-hashed` at 7000bc4 for the parser unit.
-- Out of context: `make ooc` on seeds 1 to 4 at 61b9fee for the units that
-  release 1.1 does not change (`runs/ooc_seeds.md`), at 9ef7400 for the host
-  block, at 7000bc4 for the ingress block (`runs/ooc_entropy.md`) and at
-  29984b3 for the lookup engine with its held pointers (`runs/pnr_ninth.md`).
+- Out of context: `make ooc` on seeds 1 to 4 at 61b9fee for the SRAM
+  controller (`runs/ooc_seeds.md`), at 7000bc4 for the ingress block
+  (`runs/ooc_entropy.md`), at 29984b3 for the lookup engine
+  (`runs/pnr_ninth.md`), and for the units release 1.2 changes at 77b2576
+  (mac_port), 5858d57 (host_block) and 1efd4fd (egress_block) (design review
+  R83).
 
 ### Met
 
 - Both variants lint clean (Verilator `-Wall`), synthesize one unit at a time
-  (hashed 37,328 LUT4 equivalents, 29,989 flip-flops, 120 of 208 EBR; direct
-  36,427, 29,773, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
-  Release 1.1's lookup netlists were those of release 1.0 (`make
-  lookup-same`); the held pointers have changed them since.
+  (hashed 37,638 LUT4 equivalents, 30,137 flip-flops, 120 of 208 EBR; direct
+  36,737, 29,921, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
+  The lookup netlists are those of 56840cc cell by cell (`make lookup-same`
+  at 4a640b8).
 - Every clock meets its target in both variants on all four seeds, placed and
-  routed on one locked shell placement, with no hold violation in nextpnr's
-  model: core_clk 130.24 to 132.91 MHz (direct) and 129.25 to 132.77 MHz
-  (hashed) against 125 MHz, lookup_clk 125.96 to 152.00 MHz against 93.75,
-  reg_clk 155.59 to 161.71 MHz against 50, and every rgmii_rxc 195.01 to
-  246.49 MHz against 125 (`make full` at 56840cc). Every run bound all 65,178
-  shell cells from `constraints/shell_lock` and moved none, and a bitstream
-  was packed from each run.
-- The entropy-label skip is a shell fix placed alone on the lock: the host
-  block (60,650 of 60,650 other shell cells bound, none moved) and then the
-  ingress block (34,858 of 34,858), each rewriting only its own lock file,
-  with the floorplan files unchanged (design review R16).
-- Every unit meets its one-third margin out of context on seeds 1 to 4:
-  mac_port, egress_block and sram_ctrl at 61b9fee, host_block at 9ef7400
-  (167.95 to 195.12 MHz core_clk), ingress_block at 7000bc4 and again at
-  e12e101 (167.87 to 179.99 MHz against 166), and lookup_top in both variants
-  at 29984b3 (core_clk 181.85 to 208.86 MHz, lookup_clk 130.98 to 150.47 MHz
-  against 125).
-- The parser unit (the eight ingress ports less their imposition RAM, with
-  the shared compaction) grows by 9.1 % with the skip, against less than a
-  tenth (specification, Parser size).
-- Every path between clocks in the eight locked runs is synchronized or held
-  and within the specification's bound, and every multi-bit code through
+  routed on one locked shell placement with every clock routed on the global
+  network, with no hold violation in nextpnr's model and every hold margin by
+  pair positive with the routed clock skew: core_clk 127.36 to 132.59 MHz against 125
+  MHz, lookup_clk 137.76 to 153.19 MHz against 93.75, reg_clk 147.06 to 157.48 MHz against 50, and
+  every rgmii_rxc 188.54 to 245.52 MHz against 125 (`make full` at 4a640b8). Every run
+  bound all 65,648 shell cells from `constraints/shell_lock` and moved none,
+  and a bitstream was packed from each run.
+- The release 1.2 shell fixes were placed on the lock without reclosing from
+  scratch: the eight MAC ports and the host block in one run (50,034 of
+  50,034 other shell cells bound, none moved), then the egress block (46,405
+  of 46,405), each rewriting only its own lock files, with the floorplan and
+  region files unchanged (`runs/replace_mac_host.md`).
+- Every changed unit meets its one-third margin out of context on seeds 1 to
+  4: mac_port (core_clk 189.57 to 201.86 MHz, rx_clk 234.58 to 271.44 MHz
+  against 166), host_block (core_clk 196.04 to 202.80, reg_clk 164.28 to
+  175.69 against 66.7) and egress_block (171.53 to 180.90 against 166.7), and
+  the units that did not change met it at the commits named above.
+- Every path between clocks in the eight runs is synchronized or held and
+  within the specification's bound, and every multi-bit code through
   `sync_bits` is checked in simulation to step by one bit (`gray_check`).
-- The four lookup crossings hold their write pointers through a reset, so a
-  late-resolving synchronizer cannot pass a stale request, read, response or
-  decision; the crossing unit testbench with a metastability model shows the
-  stale read without the hold and none with it (design review R73).
-- SRAM capture on the routed design: DQ input route 0.05 ns, and the DQ output
-  enable reaches its buffers within 5.55 ns against the 7.5 ns turnaround
-  bound (interface document, all eight runs at 2103d08, on the same shell
-  lock; not read again from the runs at 56840cc).
+- Every crossing FIFO holds its write pointer through a reset. With the
+  metastability model the crossing unit testbench and `rx_port_resets` show
+  stale reads on release 1.1's FIFO and none on this one (R73, R74).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model, 46 direct and 48 hashed runs (CI at 7b0b83c,
-  `runs/ci.md`), among them the
-  entropy-label cases (pairs in every position, tagged and untagged, every
-  result kind, malformed stacks, open stacks, the SRAM read count at the
-  pins, the stall pattern of the review's second hazard), port enable, board
-  reset, PHY reset, RESET_SEEN reads and the descriptor commit swept against a
-  core_clk reset.
+  bit-exact model, 48 direct and 50 hashed runs (CI at 4a640b8), among them `rx_port_resets` with the
+  metastability model, the disabled-port cases `port_enable` and
+  `tx_disable_line_rate`, `reset_reg` with traffic carrying on through a
+  reg_clk reset, the entropy-label cases, board reset, PHY reset and the
+  descriptor commit swept against a core_clk reset.
 - Idle latency, minimum frames with seven labels: 1857.2 ns (direct) and
-  1929.2 ns (hashed) measured, 1.93 and 1.99 us counted, against 2 us; the
-  longest stacks with pairs measure at most 1856.0 and 1928.0 ns.
-- Full-length runs (`make full` at 56840cc): all eight ports at line rate in
+  1929.2 ns (hashed) measured, 1.93 and 1.99 us counted, against 2 us; no
+  stage was added on the lookup path (R82).
+- Full-length runs (`make full` at 4a640b8): all eight ports at line rate in
   both directions with minimum frames and three-label stacks, and with three
   labels and one entropy-label pair, 11.90 Mpps in and out with no loss,
   71.43 M SRAM reads/s in the hashed variant, the labeled side at line rate
   behind imposition, the long-frame bus worst case at 98.93 % bus use,
-  `full_max_length`, `full_rx_clock_ppm`, and the lookup overload
-  (seven-label stacks for 1 ms, 11.72 Mpps forwarded direct and 8.93 Mpps
-  hashed, every other frame dropped and counted once, order kept, all
-  contexts free at the end, line rate again 8.71 and 13.65 us after it).
-- Line coverage of the RTL by the CI cases, both variants merged: 98.6 % of
-  2,229 procedural lines (`make coverage` within `make full` at 56840cc).
-  The parser lines left are the request-queue-full and buffer-full drops,
-  which only full-length cases reach. Ten lines of the crossing FIFO's
-  default reset (its drop and retry), now used only by the MAC receive FIFOs,
-  are reached only by the crossing unit testbench, which is not in the
-  figure.
-- Netlist smoke test on both synthesized netlists (`make full`), four-state
-  run in both variants, and every unit testbench on seeds 1 to 3 (`make
-  unit-tests`, 34 of 34 steps with the crossing testbench, whose three
-  listed misses are judged as such), the last two in CI and in `make full`.
-- The planted faults are caught: six RTL faults and one constraint fault
-  (`tests/mutants.tsv`); rows 10 and 11 were drawn from the new parser lines.
+  `full_max_length`, `full_rx_clock_ppm`, and the lookup overload (11.72 Mpps
+  forwarded direct and 8.93 Mpps hashed, line rate again 8.71 and 13.65 us
+  after it).
+- Line coverage of the RTL by the CI cases, both variants merged: 99.0 % of
+  2,303 procedural lines. The new lines not reached are the case lines of
+  the egress event counters' source code function, which Verilator
+  evaluates at compile time for its constant arguments.
+- Netlist smoke test on both synthesized netlists, four-state run in both
+  variants, and every unit testbench on seeds 1 to 3 (`make unit-tests`,
+  28 of 28 steps, with `egress_tx_drain_rate` judged as a listed miss).
+- The planted faults are caught: six RTL faults and one constraint fault, rows 1, 4, 5, 6, 7, 10 and 11 (CI at 4a640b8) (`tests/mutants.tsv`).
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
-- `make model` passes both Murphi models at five pipeline sizes (on a fresh
-  clone of 29984b3, 491 s with four checker threads), and the model's unit
-  tests pass; the pipeline model follows the lookup ports of release 1.1 and
-  the held write pointers of the lookup crossings.
-  Its planted faults 1 and 4 to 8 are caught, fault 4 at the owed size, whose
-  six lookups counted at a lookup reset outlast a shortened restart as 64 do
-  a full one (`runs/model_checking.md`).
+- `make model` passes both Murphi models at five pipeline sizes, and the
+  model's unit tests pass; planted faults 1 and 4 to 8 of the pipeline model
+  are caught (`runs/model_checking.md`).
 
 ### Open
 
-No target of the requirements is open in the runs named above. The known
-issues below list the limits of those results, chiefly nextpnr's timing model
-and the pin budgets that rest on assumed board and datasheet figures, the
-planted faults of the pipeline model that it does not catch, and the reset
-fault that the MAC receive FIFOs keep (R73).
+- SRAM read after write: with the Trellis database's enable-to-pad delay of
+  the DQ buffers, the DQ output enable (t_oe) reaches 7.79 ns against the
+  7.5 ns bound at which the FPGA has released DQ before the SRAM drives it
+  for the next read, in seven of the eight runs (interface document, Data
+  bus turnaround, R86). An idle cycle between a write and the next read would
+  remove the overlap; it is not in the design.
+- Hold with the clock tree's skew is met by pair, but the bound for any
+  pairing is missed on core_clk, lookup_clk and the receive clocks with the
+  assumed 0.30 ns of global-wire skew (Known issues).
+- `egress_tx_drain_rate`: a disabled port's queue of minimum frames drains
+  at w + 5 cycles a frame, slower than the bus filled it.
+
+The known issues below list the other limits of these results, chiefly
+nextpnr's timing model, the pin budgets that rest on assumed board and
+datasheet figures, and the planted faults of the pipeline model that it does
+not catch.
 
 ## Known issues
 
@@ -239,19 +265,18 @@ records and the design review.
 Timing and implementation
 - The figures of the Status section are nextpnr-ecp5 0.11.1's slow model of
   the LFE5U-85F-8 with no on-chip variation and zero clock network delay. The
-  worst core_clk slack on the lock is +0.26 ns (hashed seed 4, 56840cc), and
-  core_clk has 129.25 to 132.91 MHz against 125. The worst paths are the
-  shared imposition commit word of the ingress block to the data input of
-  port 4's imposition block RAM (2 LUTs, 88 % routing, all four direct runs),
-  a block RAM that the shell placement put in the lookup rectangle, away from
-  the shared commit stage, the host's descriptor write enable (hashed seeds 1
-  to 3) and the SRAM write ready into the host block (hashed seed 4).
+  worst core_clk slack on the lock is +0.15 ns (hashed seed 3, 4a640b8), and
+  core_clk has 127.36 to 132.59 MHz against 125. The worst path of seven runs
+  is the shared imposition commit word of the ingress block to the data input
+  of port 4's imposition block RAM (2 LUTs, 88 % routing), a block RAM that
+  the shell placement put in the lookup rectangle, away from the shared
+  commit stage; in direct seed 3 it is a parser base register of port 2.
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer does not finish legalising with flip-flops
-  held too, so 845 shell flip-flops, 110 shell carry cells and two shell EBR
-  sit inside the lookup rectangle of the release 1.1 lock. Both lookup
-  engines fit beside them, and the hashed engine leaves 1,015 to 1,051 of the
-  rectangle's 4,320 LUT4 sites free (`make full` at 56840cc), 24 % against
+  held too, so 907 shell flip-flops, 118 shell carry cells and two shell EBR
+  sit inside the lookup rectangle of the release 1.2 lock. Both lookup
+  engines fit beside them, and the hashed engine leaves 1,013 to 1,055 of the
+  rectangle's 4,320 LUT4 sites free (`make full` at 4a640b8), 24 % against
   the 30 % it was sized with, and one of its 11 EBR sites
   (`flow/region_report.py`, specification section "Lookup rectangle
   occupancy"). The placer also leaves a few held cells just outside their
@@ -269,30 +294,41 @@ Timing and implementation
   for its present memories.
 - router2 fails on a locked design (`Failed to route arc ... of net
   '$PACKER_GND_NET'`); router1 is used.
-- Hold: nextpnr-ecp5 analyses hold, but gives the global clock networks zero
-  delay and times a clock made in fabric with the wrong sign
-  (`runs/hold_probe.md`). A same-clock hold violation could not be built, so
-  the zero-violation results only hold within that model. Pin timing is
-  budgeted by hand in the interface document. `flow/clock_skew.py` adds the
-  skew of the routed clock trees from nextpnr's pip delays and 0.30 ns*
-  assumed for the global wires, which have no delay in the database. That
-  takes the SRAM capture hold margin to 0.05 ns (`runs/clock_skew.md`).
+- Hold: nextpnr-ecp5 analyses hold with zero delay on the global clock
+  networks and times a clock made in fabric with the wrong sign
+  (`runs/hold_probe.md`). `flow/clock_skew.py` adds the skew of each routed
+  clock tree from the database's pip delays, and 0.30 ns* for the spine and
+  branch wires, which have no delay in the database. That figure is assumed,
+  not taken from the ECP5 and ECP5-5G Family Data Sheet, which could not be
+  read on this machine. With it every hold margin by pair is positive, but
+  the bound for any pairing is missed on core_clk, lookup_clk and the receive
+  clocks (-0.121, -0.025 and -0.001 ns, `make full` at 4a640b8), because every directly joined pair of flops then
+  misses by about 1 ps. These misses are listed, not fixed, and the check
+  judges a run by pair. The SRAM capture hold margin is 0.05 ns with the
+  assumed figure.
+- nextpnr-ecp5 0.11.1 reaches block RAM clock pins only from globals 0 to 7
+  and passes over a clock it cannot route without a message. The design
+  depends on nextpnr routing its own promoted core_clk, lookup_clk and
+  reg_clk before the MAC ports' clock buffers (R79); the clock skew check
+  fails any run with an unrouted clock pin.
+- The top-level lock keeps the sites of the eight promoted receive clock
+  buffers of the earlier netlist, which now bind nothing.
 - The crossing checker recognizes synchronizers, held registers and the
   gray codes and level buses through `sync_bits` by name. Whether a code is
   gray is checked in simulation only (`gray_check`), not in the four-state
   run or on the netlist. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
-- The DQ output-enable figure (5.55 ns) ends at the buffer's T input; the
-  buffer's enable-to-pad delay is not modelled and is assumed below 1.95 ns.
-  The RGMII pin figures of the interface document come from three runs made
-  before the shell lock.
+- The pin figures of the interface document come from the eight runs of
+  `make full` at 7bc7829, whose placement and routing 4a640b8 repeats. The
+  I/O buffer delays in them come from the Trellis database, because nextpnr
+  does not time the buffers.
 - The path report compares only its worst path with nextpnr's, models no
   clock skew and counts the units where a path starts and ends, not those it
   crosses.
 - Out of context every unit meets its margin on seeds 1 to 4, some with
   little to spare: the ingress block 167.87 MHz on seed 4 (0.07 ns, on an
-  orphan-queue count path) and the host block 167.95 MHz on seed 3
-  (`runs/ooc_seeds.md`, `runs/ooc_entropy.md`). The egress block uses the
+  orphan-queue count path) and the egress block 171.53 MHz on seed 2
+  (`runs/ooc_entropy.md`, design review R83). The egress block uses the
   heap placer, because alone the static placer does not legalise its block
   RAMs; every other unit uses the static placer. Out of context the
   MAC-to-parser and request-to-lookup paths are not timed; only the full
@@ -301,7 +337,10 @@ Timing and implementation
   the output beat is built a cycle before it is sent, and the forward and
   held-value matches and the write and waiting flags are registered ahead
   of use. Simulation checks compare each with the logic it replaces, in the
-  unit tests and every top-level case; no formal proof covers them.
+  unit tests and every top-level case; no formal proof covers them. The
+  output beat build is still five LUT levels deep on some bits, with 0.19 to
+  0.50 ns left out of context, so it is the first path to expect back when
+  the placement moves.
 - The 1024-word shape of `ebr_ram` instantiates DP16KD in 1024 x 18 mode with
   ADA1 and ADA0 as the byte write enables, as Yosys's own block RAM mapping
   does; the netlist smoke test checks it only against the behavioural model
@@ -320,7 +359,7 @@ Function
 - A minimum frame with seven labels keeps only 11 ns of the 2 us idle latency
   by the specification's count (1,989 ns hashed, with the merged request
   register of the entropy-label skip) and about 71 ns as measured (1929.2 ns
-  hashed at 300cfd5), so no stage can be added on that path but one, and
+  hashed in CI at 4a640b8), so no stage can be added on that path but one, and
   eight frames per depth are a sample, not a worst case.
 - Ready of the lookup request and descriptor ports can stay high for the first
   three core_clk edges of a lookup_clk reset (four in hardware when the
@@ -376,10 +415,20 @@ Function
 - The fence event at a reset edge is argued from the design, not simulated.
 - An incrementing read burst that ends on a tunnel counter's +2 word prefetches
   the next counter and re-latches its bytes.
-- A reg_clk reset alone returns PHY_CONTROL to 3, so both PHY sides go into
-  reset and every port stops receiving until the host writes PHY_CONTROL
-  again and the clocks are qualified (at least 131 us). The host must check
-  PHY_CONTROL or RESET_SEEN after a reg_clk reset and release the PHYs.
+- PHY_CONTROL follows only the board reset, but its write enable comes from
+  registers that a reg_clk reset clears asynchronously. A reg_clk reset in
+  the setup window of the edge that applies a PHY_CONTROL write can leave it
+  metastable or with a mix of old and new bits. On the board a reg_clk reset
+  comes only with RESET# or the PLL lock, which also resets PHY_CONTROL; only
+  the testbench resets reg_clk alone. The register crossing has the same
+  pattern.
+- A disabled port discards its queued frames at w + 5 cycles for a frame of
+  w words, so a queue of minimum frames takes up to 2,496 cycles to empty and
+  a drain fence waits that long; the unit test `egress_tx_drain_rate`, which
+  asks for the rate at which the bus filled the queue, is a listed miss.
+- The no-overflow argument of the egress event counters' pending counts
+  assumes clock-loss pulses at least 8 cycles apart and bus frames of at
+  least 8 beats.
 - Event counter memories have no initial value in the RTL and rely on the
   configuration to start at zero; the four-state run reads an unknown MISO
   word for a counter never written.
@@ -422,32 +471,30 @@ Verification
   one egress port. `reset_core` marks 640 of 1752 frames optional and the
   clock-stop cases about 40 %. The long-frame rate check resolves a shortfall
   of about 1 %.
-- A port's enable acts on its receive side only: frames that results or
-  imposition entries send to a disabled port are still transmitted
-  (specification, Parser and ports; `port_enable`).
+- The disabled-port cases rest on three timing assumptions of the generator
+  (a frame reaches admission within 5 us of its end at ingress, the queue
+  reads at most 1 us ahead of the line, a register write lands within 2 us),
+  given in the test case notes. Only two frames queue behind the long frame
+  in `port_enable`, and a refusal and a discard in one cycle are swept only
+  in the egress unit testbench.
 - RESET# clears the host registers but not the table memories or counters;
   the driver rewrites the entries it uses before it enables a port (interface
   document, After RESET#; `board_reset`). Rewriting all 64 descriptors and
   clearing the unused imposition entries takes about 1 ms or more of SPI
   time, and `board_reset` rewrites only the entries it used.
-- The crossing FIFO's default reset zeroes the write pointer and `wr_up` in
-  one step. With the metastability model of `sync_bits` on (a 10 % window and
-  a 50 % chance, chosen to provoke the fault rather than measured), the unit
-  testbench pops a stale word after one write side reset in 200 to 350, so
-  its three model-on cases are listed misses. `HOLD_POINTERS` removes them,
-  and the four lookup crossings set it, but the eight MAC receive FIFOs do
-  not, because their locked unit would have to be placed eight times again:
-  an rx_clk reset there can still pass one stale beat to the parser (clock
-  and reset plan, Crossing FIFO restart under metastability; design review
-  R73). The top-level and lookup testbenches do not build the metastability
-  model.
+- The metastability model of `sync_bits` (a chance and window chosen to
+  provoke faults, not measured) shows the receive FIFO's fault only after a
+  forced rx_clk reset, because a reset from the clock monitor asserts at a
+  core_clk edge. The held write pointer was not simulated with a receive
+  clock that stops high, one that hovers at the clock monitor's tolerance or
+  a read clock more than about five times slower than its write clock, which
+  no crossing has. The other crossings built with the model are judged only
+  through the scoreboard and counters, and the lookup testbench does not
+  build the model.
 - The PHY models restart RXC as soon as their reset is released, where a
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
-- Images built after release 1.1 with the held lookup pointers report the
-  same VERSION (VERSION[15:8] = 2), because changing it would change the
-  host block, which would then have to be placed again on the lock.
 - CI takes 10 to 18 min on this machine with the unit-test stage, close to
   its twenty-minute aim, and 29.5 min beside `make full`.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a

@@ -1,3 +1,26 @@
+# CI run at 4a640b8 (release 1.2)
+
+`.ci/run` on a fresh clone of 4a640b8 with an empty HOME took 16 min 30 s, beside `make full PNR_JOBS=8` of the same commit for its whole length. All twelve stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 8 | Verilator `-Wall`, both variants |
+| model-test | pass | 185 | 138 model unit tests |
+| cases-check | pass | 165 | hash package and cases match their generators |
+| pins | pass | 0 | every port bit placed |
+| flow-checks | pass | 183 | 52 tests of the hold, timing, crossing, path, region and clock skew checks |
+| tb-direct | pass | 788 | 48 of 48 cases, no known misses, `latency_idle_direct` 1857.2 ns |
+| tb-hashed | pass | 787 | 50 of 50 cases, no known misses, `latency_idle_hashed` 1929.2 ns |
+| pack-direct | pass | 638 | 36,737 LUT4 equivalents; tristate enables; packing |
+| pack-hashed | pass | 670 | 37,638 LUT4 equivalents |
+| mutants | pass | 860 | faults 1, 4, 5, 6, 7, 10 and 11 caught |
+| fourstate | pass | 615 | no unknown control output after reset in either variant |
+| unit-tests | pass | 990 | 28 of 28 steps on seeds 1 to 3, `egress_tx_drain_rate` judged as a listed miss |
+
+The run before it, on a fresh clone of 7bc7829 beside `make full` of that commit, took 16 min and failed only the unit-test stage: the host unit testbench did not build, because Icarus rejects the array parameter of the host block's write decode. 4a640b8 writes it as one vector with the same synthesized netlist.
+
+CI alone was last timed at 7b0b83c (10 min 40 s) and was not run alone at 4a640b8; beside `make full` it stayed within the twenty-minute aim.
+
 # CI runs at 727f963 and ce246a1 on five cores
 
 `taskset -c 10-14 make ci` at 727f963 (the crossing testbench without `--hold`, with its clock stop and drift cases, and the `rx_port_resets` pair in the testbench stages) took 14 min 7 s, and the same command on an export of ce246a1 right after took 12 min 13 s. Both ran with the synthesis of an earlier run kept, so the pack stages took about a minute, beside other jobs on the machine. Fifteen cores were not used.
