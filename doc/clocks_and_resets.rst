@@ -32,7 +32,12 @@ reg_clk             PLL CLKOS2, VCO / 15           50 MHz              DCCA, pri
                                                                                                    masters
 ==================  =============================  ==================  ==========================  ==========================================
 
-The routed design uses 11 of the 56 DCCAs and one EHXPLLL. MDC (reg_clk / 22)
+The routed design uses 11 of the 56 DCCAs and one EHXPLLL. The DCCAs of
+core_clk, lookup_clk and reg_clk are inserted by nextpnr, and each receive
+clock has its own in ``mac_port``. nextpnr routes the clocks it inserts first,
+so core_clk and lookup_clk take globals 0 to 2 with reg_clk, which matters
+because nextpnr-ecp5 0.11.1 reaches block RAM clock pins only from globals 0
+to 7 (design review R79). MDC (reg_clk / 22)
 and SPI sampling are clock enables in reg_clk, and no clock is divided or
 gated in logic. The SRAM clock pin is driven by an ODDRX1F in core_clk, so it
 is data to the FPGA and not a clock of its own.

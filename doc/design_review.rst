@@ -935,7 +935,9 @@ where a budget or a report is wrong.
      - The PHY models hold RXC low and the transmit monitor drops every frame
        while their side's reset pin is low. Every case writes PHY_CONTROL 0 at
        the start of setup. The reg_clk reset cases release the PHYs again
-       after each reset and allow the loss until the clocks are qualified.
+       after each reset and allow the loss until the clocks are qualified
+       (until release 1.2, which keeps PHY_CONTROL through a reg_clk reset,
+       R76).
        The specification gains a PHY reset section and says what a reg_clk
        reset does to traffic, and the interface document gives the release
        and the outcome of a PHY reset under traffic. No RTL change.
