@@ -495,7 +495,9 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
-- CI takes 10 to 18 min on this machine with the unit-test stage, close to
-  its twenty-minute aim, and 29.5 min beside `make full`.
+- CI took 16 min 30 s at 4a640b8 beside `make full`, close to its
+  twenty-minute aim; the unit-test stage is the longest (990 s). It was last
+  timed alone at 7b0b83c (10 min 40 s), before the receive port reset and
+  disabled-port cases joined the testbench stages.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.
