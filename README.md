@@ -105,9 +105,10 @@ Idle latency), and the merged request register of the skip adds 8 ns.
 
 ### Release 1.2
 
-Release 1.2 is the commit that adds this section. It fixes what reading release 1.1 against
-the requirements found (design review R74 to R86). Its RTL and shell lock are
-those of 4a640b8. The regions and floorplan files are unchanged against
+Release 1.2 is commit 11f8137. It fixes what reading release 1.1 against the
+requirements found (design review R74 to R86). Its RTL and shell lock are
+those of 4a640b8, and the commits after it change documents, run records and
+the default commit of `make lookup-same` only. The regions and floorplan files are unchanged against
 1019282, and only the eight MAC ports, the host block and the egress block
 were placed again on the lock (`make replace-unit`, `runs/replace_mac_host.md`).
 The images report VERSION[15:8] = 3. The figures are those of `make full
