@@ -158,7 +158,9 @@ Figures come from these runs, each named again where it is used:
   clock skew, crossing, path and lookup-region checks and bitstreams, the
   full-length cases, coverage, the netlist smoke test, the four-state run
   and the unit testbenches (`runs/pnr_tenth.md`). The same target at 7bc7829, whose netlists are the same cell by cell, gave the same timing, region and skew figures and failed only the host unit testbench, which did not build in Icarus (fixed in 4a640b8).
-- CI: `.ci/run` on a fresh clone of 4a640b8 with an empty HOME, 12 of 12 stages in 16 min 30 s beside `make full` (`runs/ci.md`).
+- CI: `.ci/run` on a fresh clone of 4a640b8 with an empty HOME, 12 of 12
+  stages in 16 min 30 s beside `make full`, and on a fresh clone of 36623dd
+  alone, 12 of 12 in 10 min 11 s (`runs/ci.md`).
 - Model: `make model` and `formal/murphi/run_models.sh --faults` on a fresh
   clone of 29984b3 (`runs/model_checking.md`); the lookup netlists have not
   changed since.
@@ -496,9 +498,8 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
-- CI took 16 min 30 s at 4a640b8 beside `make full`, close to its
-  twenty-minute aim; the unit-test stage is the longest (990 s). It was last
-  timed alone at 7b0b83c (10 min 40 s), before the receive port reset and
-  disabled-port cases joined the testbench stages.
+- CI takes 10 min 11 s alone (36623dd) and 16 min 30 s beside `make full`
+  (4a640b8), within its twenty-minute aim; the unit-test stage is the
+  longest.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.

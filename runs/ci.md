@@ -1,3 +1,7 @@
+# CI run at 36623dd (release 1.2, alone)
+
+`.ci/run` on a fresh clone of 36623dd (the documents of release 1.2 on the RTL of 4a640b8) with an empty HOME and no other job on the machine took 10 min 11 s. All twelve stages passed: lint 6 s, model-test 135 s, cases-check 128 s, pins 0 s, flow-checks 126 s, tb-direct 432 s, tb-hashed 431 s, pack-direct 360 s, pack-hashed 364 s, mutants 502 s (faults 1, 4, 5, 6, 7, 10 and 11 caught), fourstate 294 s, unit-tests 611 s (28 of 28 steps).
+
 # CI run at 4a640b8 (release 1.2)
 
 `.ci/run` on a fresh clone of 4a640b8 with an empty HOME took 16 min 30 s, beside `make full PNR_JOBS=8` of the same commit for its whole length. All twelve stages passed.
