@@ -341,10 +341,15 @@ then          32-bit data words. Word k is written to, or read from,
               address A + k (A for 0x12 and 0x1B)
 ============  =================================================================
 
-A write word takes effect when its 32nd bit has been sampled. A read word is
-fetched while the previous word shifts out, or during the dummy byte for the
-first word, so it is the register's value at that moment. Raising CS# in the
-middle of a word discards that word only. Outside resets every register access
+A write word takes effect when its 32nd bit has been sampled. The first read
+word is fetched during the dummy byte, and every later word when the host
+samples the first bit of the word before it, so a word is the register's value
+at that moment. A read acts on its register (a TUNNEL +0 read latches the
+bytes, a LOOKUP_STATUS read restarts the peak) only when the host samples the
+word's first bit. The word fetched after the last one the host starts is never
+shifted out and has no effect on any register. Raising CS# in the middle of a
+write word discards that word only, and a read word whose first bit was
+sampled counts as read. Outside resets every register access
 completes within 1 us, so at 10 MHz the next word never waits. An access that
 finds the register bus still busy, for example behind a core_clk reset, is
 dropped and sets HOST_OVERRUN.
@@ -775,9 +780,8 @@ counter                                        included. A DROP_RESULT update th
                                                instant.
 Two updates of one tunnel counter              Both are counted, also in consecutive cycles.
 TUNNEL +1 or +2 after reads of other           They return the bytes latched by the most
-counters                                       recent +0 read of any counter, or of the
-                                               counter that a read burst prefetched past its
-                                               end.
+counters                                       recent +0 word that the host clocked out, of
+                                               any counter.
 SRAM_READS or SRAM_WAIT_MAX and an update      The value of the cycle in which the access
                                                starts. Reads issued in that cycle are counted
                                                after it.
@@ -787,10 +791,13 @@ LOOKUP_STALE and a discard                     The value of the cycle in which t
                                                four core_clk cycles after it, because it
                                                crosses as a two-bit gray count.
 LOOKUP_STATUS and a new context peak           The read returns the peak since the previous
-                                               read and restarts it from the current count, so
-                                               a peak in the read cycle is kept for the next
-                                               read. The count itself is a few cycles old,
-                                               because it crosses with a toggle handshake.
+                                               read up to the cycle in which the word is
+                                               fetched. When the host starts shifting the word
+                                               out, the peak restarts from the highest count
+                                               since that cycle, so no peak is lost between
+                                               two reads. The count itself is a few cycles
+                                               old, because it crosses with a toggle
+                                               handshake.
 SRAM_DONE and a completed word                 A word is counted about four reg_clk cycles
                                                after its data cycle, because the count crosses
                                                as a gray code.
