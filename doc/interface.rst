@@ -418,7 +418,8 @@ Address  Name                Type  Content
 0x0001   VERSION             RO    [0] 1 in the hashed image, [15:8] version (3)
 0x0002   SCRATCH             RW    free for the host
 0x0003   IRQ_STATUS          W1C   [0] fence done, [1] SRAM write lost, [2] clock
-                                   event, [3] MDIO done, [4] host overrun
+                                   loss (a port counted CLOCK_LOSS), [3] MDIO done,
+                                   [4] host overrun
 0x0004   IRQ_ENABLE          RW    same bits as IRQ_STATUS
 0x0005   PHY_CONTROL         RW    [0] left PHY reset, [1] right PHY reset (1 holds
                                    the PHYs in reset), 3 after RESET#
