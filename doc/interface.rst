@@ -325,10 +325,11 @@ Host SPI port
 The host port is an SPI slave in mode 0 (SCK idle low, data sampled on the
 rising edge by both sides), most significant bit first, with SCK at most 10 MHz.
 It is oversampled by the 50 MHz reg_clk, so SCK must stay high and low for at
-least 40 ns each. MISO changes within 80 ns after the rising SCK edge that
-sampled the previous bit. It is driven from at most 80 ns after CS# falls and
-is high impedance from at most 80 ns after CS# rises, so another device on the
-line must wait that long before it drives MISO.
+least 40 ns each. CS# stays high for at least 40 ns between transactions. MISO
+changes within 80 ns after the rising SCK edge that sampled the previous bit.
+It is driven from at most 80 ns after CS# falls and is high impedance from at
+most 80 ns after CS# rises, so another device on the line must wait that long
+before it drives MISO.
 
 ============  =================================================================
 Byte          Content
