@@ -91,12 +91,12 @@ reset flags                    core_clk to reg_clk     asynchronous reset       
                                                                                       ``sync_resets_seen``
 =============================  ======================  =============================  ==========================================  =======
 
-The pins are asynchronous to every clock as well. SCK, CS# and MOSI enter
-reg_clk through ``u_spi.u_sync``, the two MDIO inputs through
-``u_mdio.u_sync``, and RESET# and the PLL lock reach the reset synchronizers
-only at their asynchronous inputs. RGMII receive data are captured by
-IDDRX1F cells on the receive clock of their own port. The interface document
-gives the budgets of these pins.
+The pins are asynchronous to every clock as well. SCK and MOSI enter reg_clk
+through ``u_spi.u_sync``, CS# through ``u_spi.u_cs_sync``, the two MDIO inputs
+through ``u_mdio.u_sync``, and RESET# and the PLL lock reach the reset
+synchronizers only at their asynchronous inputs. RGMII receive data are
+captured by IDDRX1F cells on the receive clock of their own port. The
+interface document gives the budgets of these pins.
 
 Every gray code that passes ``sync_bits`` has a ``gray_check`` beside it in
 its own clock: the FIFO pointers, the clock monitor count, the skipped-frame

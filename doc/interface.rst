@@ -358,11 +358,13 @@ dropped and sets HOST_OVERRUN.
 SPI timing budget
 ~~~~~~~~~~~~~~~~~
 
-SCK, CS# and MOSI pass through one three-bit synchronizer in reg_clk, and the
-slave takes MOSI in the reg_clk cycle that first sees SCK high. The sampling
-edge therefore falls 0 to 20 ns after SCK reaches its synchronizer, and MOSI
-must be stable over that window. MISO and its output enable are driven from
-reg_clk registers through a tristate buffer at the pin.
+SCK and MOSI share one two-flop synchronizer in reg_clk, which the reg_clk
+reset clears, and CS# has a two-flop synchronizer of its own without a reset,
+so that it follows the pin through a reset. The slave takes MOSI in the
+reg_clk cycle that first sees SCK high. The sampling edge therefore falls 0 to
+20 ns after SCK reaches its synchronizer, and MOSI must be stable over that
+window. MISO and its output enable are driven from reg_clk registers through
+a tristate buffer at the pin.
 
 ===========================================================  ===================
 Step                                                         Time
