@@ -475,14 +475,15 @@ PORT_MAC_LOW and PORT_MAC_HIGH read back the staged words, not the address in
 use. A write to PORT_MAC_COMMIT copies both staged words into the address in
 use in one core_clk cycle, so the host writes LOW, HIGH and then COMMIT.
 
-Every register above reads its listed reset value after RESET# (zero where
-none is given). Reset values of the reg_clk registers other than PHY_CONTROL
-also follow a reg_clk reset alone, while PHY_CONTROL and the core_clk registers
-(PORT_*, SRAM_ADDR, the staged descriptor, rewrite and imposition words) keep
-their values through any domain reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on
-both directions, as the specification sets out: a disabled port discards
-every frame that starts on it, uncounted, and transmits nothing, counting
-TX_DISABLED for each frame the engine directs to it.
+Every register above except the counters listed under After RESET# reads its
+listed reset value after RESET# (zero where none is given). Reset values of the
+reg_clk registers other than PHY_CONTROL also follow a reg_clk reset alone,
+while PHY_CONTROL and the core_clk registers (PORT_*, SRAM_ADDR, the staged
+descriptor, rewrite and imposition words) keep their values through any domain
+reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on both
+directions, as the specification sets out: a disabled port discards every frame
+that starts on it, uncounted, and transmits nothing, counting TX_DISABLED for
+each frame the engine directs to it.
 
 Both PHY sides are held in reset after configuration and after the board
 reset, when PHY_CONTROL reads 3. A reg_clk reset alone keeps PHY_CONTROL, like
@@ -588,17 +589,18 @@ never checked. The full rules are in the specification (Parser and ports).
 After RESET#
 ------------
 
-RESET# clears every host register, so every port comes up disabled. The
-engine is running again three reg_clk cycles (60 ns) after RESET# rises with
-the PLL locked, and each receive side runs 131 to 148 us after its PHY's
-receive clock is present (PORT_STATUS bit 0). The following survive RESET#,
-because they have no reset:
+RESET# returns every host register except the counters listed below to its
+reset value, so every port comes up disabled. The engine is running again
+three reg_clk cycles (60 ns) after RESET# rises with the PLL locked, and each
+receive side runs 131 to 148 us after its PHY's receive clock is present
+(PORT_STATUS bit 0). The following survive RESET#, because they have no
+reset:
 
 * the 64 table descriptors in the lookup engine,
 * the rewrite entries of every egress port and the imposition entries of
   every ingress port,
 * the external SRAM, as long as the board keeps it powered,
-* the event and tunnel counters.
+* the event and tunnel counters and LOOKUP_STALE.
 
 A register access or SPI transaction in progress at RESET# is abandoned, and
 frames in flight are lost without counting. No frame is received before a port
@@ -618,7 +620,8 @@ The driver therefore brings the engine to a known state in this order:
    every imposition entry of each port that will be an attachment port,
    writing valid clear into the entries it does not use (the VLAN ID of a
    frame selects among all 128).
-#. Read the event and tunnel counters as the base of later differences.
+#. Read the event and tunnel counters and LOOKUP_STALE as the base of later
+   differences.
 #. Write PORT_MAC_LOW, PORT_MAC_HIGH and PORT_MAC_COMMIT of every port that
    will transmit, including ports whose receive side stays disabled.
 #. Write PORT_CONFIG of each port with its role, table and the enable bit,

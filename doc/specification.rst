@@ -447,8 +447,8 @@ these to zero:
 
 Together with the reg_clk registers that every reg_clk reset clears, every host
 register then reads its reset value of the interface document. The descriptors
-in the lookup engine, the rewrite and imposition tables, the external SRAM and
-the event and tunnel counters keep their contents.
+in the lookup engine, the rewrite and imposition tables, the external SRAM, the
+event and tunnel counters and LOOKUP_STALE keep their contents.
 
 We chose this over a driver sequence that overwrites a surviving configuration,
 because a driver that starts after RESET# cannot know what the previous
