@@ -589,12 +589,12 @@ never checked. The full rules are in the specification (Parser and ports).
 After RESET#
 ------------
 
-RESET# returns every host register except the counters listed below to its
-reset value, so every port comes up disabled. The engine is running again
-three reg_clk cycles (60 ns) after RESET# rises with the PLL locked, and each
-receive side runs 131 to 148 us after its PHY's receive clock is present
-(PORT_STATUS bit 0). The following survive RESET#, because they have no
-reset:
+RESET# is held low for at least 200 ns. It returns every host register except
+the counters listed below to its reset value, so every port comes up disabled.
+The engine is running again three reg_clk cycles (60 ns) after RESET# rises
+with the PLL locked, and each receive side runs 131 to 148 us after its PHY's
+receive clock is present (PORT_STATUS bit 0). The following survive RESET#,
+because they have no reset:
 
 * the 64 table descriptors in the lookup engine,
 * the rewrite entries of every egress port and the imposition entries of
@@ -603,9 +603,13 @@ reset:
 * the event and tunnel counters and LOOKUP_STALE.
 
 A register access or SPI transaction in progress at RESET# is abandoned, and
-frames in flight are lost without counting. No frame is received before a port
-is enabled, so no stale entry can be used if the driver enables ports last.
-The driver therefore brings the engine to a known state in this order:
+frames in flight are lost without counting. A fence or MDIO frame busy at
+RESET# ends with no completion. The core_clk reset still closes a busy fence,
+but its event has passed the reg_clk synchronizer at most four core_clk and
+four reg_clk cycles (112 ns) after RESET# falls, while the reg_clk registers
+are still in reset, so IRQ bit 0 is not set. No frame is received before a port
+is enabled, so no stale entry can be used if the driver enables ports last. The
+driver therefore brings the engine to a known state in this order:
 
 #. Read ID, and VERSION for the variant. Write 3 to RESET_SEEN and 0x1F to
    IRQ_STATUS, then set IRQ_ENABLE.

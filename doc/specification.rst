@@ -1149,10 +1149,12 @@ To retarget a label the host writes a new rewrite or imposition entry at a free
 index, switches the SRAM result to it, requests a fence, and frees the old index
 when the fence completes.
 
-A core_clk reset completes a busy fence and a request still held for SRAM
-words alike, and IRQ bit 0 is set once. The reset loses every frame in flight,
-so nothing is left for the fence to wait for, and the held words are still
-written because accepted SRAM writes complete through the reset.
+A core_clk reset completes a busy fence and a request still held for SRAM words
+alike, and IRQ bit 0 is set once, except at RESET#, which holds the reg_clk
+registers in reset until the event has passed (interface document, After
+RESET#). The reset loses every frame in flight, so nothing is left for the
+fence to wait for, and the held words are still written because accepted SRAM
+writes complete through the reset.
 
 SRAM controller
 ---------------
