@@ -937,10 +937,13 @@ empty         slot empty, or no bucket holds the label     drop NO_ENTRY
 ============  ===========================================  =============================
 
 A descriptor with valid clear, or a direct label at or above the table size,
-ends the walk as OUT_OF_RANGE. On every drop decision the egress port and the
-rewrite index are zero, the counter index is the drop result's counter or zero,
-and ``popped`` is the number of labels read (0 for LOOKUP_RESET). The engine
-never iterates more than seven times and never reads payload as a label.
+ends the walk as OUT_OF_RANGE. The step still spends its read (a pair in the
+hashed variant) at the address that the descriptor gives for the label, and
+SRAM_READS counts it like the read of any other step. On every drop decision
+the egress port and the rewrite index are zero, the counter index is the drop
+result's counter or zero, and ``popped`` is the number of labels read (0 for
+LOOKUP_RESET). The engine never iterates more than seven times and never reads
+payload as a label.
 ``popped`` no longer sets the strip of a forwarded frame.
 
 Result code
