@@ -455,9 +455,10 @@ Address  Name                Type  Content
 0x0050   LOOKUP_STATUS       RO    [5:0] contexts in use, [13:8] peak since last read
 0x0051   LOOKUP_STALE        RO    SRAM responses discarded as stale
 0x0052   SRAM_READS          RO    SRAM reads issued since core_clk reset
-0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles since
-                                   core_clk reset, from the edge at which the SRAM
-                                   controller takes the word to its issue (at most 64)
+0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in the SRAM controller's
+                                   buffer since core_clk reset, in core_clk cycles
+                                   as the specification counts them (SRAM
+                                   controller), at most 64
 0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
                                    [13:8] table of the top label. 0 after RESET#,
                                    so every port starts disabled

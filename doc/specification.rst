@@ -1191,12 +1191,13 @@ the issue flag a cycle later for the same reason. One word is enough,
 because the SPI port supplies a word at most every 6.4 us, and the buffer
 costs a host word one cycle of latency.
 
-The 64-cycle bound and SRAM_WAIT_MAX count from the edge at which the buffer
-takes the word to the edge at which the word is issued. The buffer, the issue
-registers and the write data stages have no reset. A word taken before core_clk
-reset asserts is therefore still written, during the reset if need be, and an
-issued write finishes its data cycle. Reads are not issued in reset, so a
-buffered word is issued at most three cycles after the assertion.
+The 64-cycle bound and SRAM_WAIT_MAX count the core_clk cycles in which a
+buffered word is not issued, so a word issued in the cycle after the buffer
+takes it waits 0 cycles. The buffer, the issue registers and the write data
+stages have no reset. A word taken before core_clk reset asserts is therefore
+still written, during the reset if need be, and an issued write finishes its
+data cycle. Reads are not issued in reset, so a buffered word is issued at most
+three cycles after the assertion.
 ``wr_pending`` is high from the accept until the data cycle ends, buffered
 words included, and ``wr_done`` pulses once per completed write.
 
