@@ -414,9 +414,9 @@ as zero and are ignored on write, and WO registers read as zero. Registers
 below 0x0010 are served in reg_clk, the others in core_clk through a request
 and acknowledge handshake.
 
-=======  ==================  ====  =================================================
+=======  ==================  ====  ====================================================
 Address  Name                Type  Content
-=======  ==================  ====  =================================================
+=======  ==================  ====  ====================================================
 0x0000   ID                  RO    0x4D504C53
 0x0001   VERSION             RO    [0] 1 in the hashed image, [15:8] version (3)
 0x0002   SCRATCH             RW    free for the host
@@ -470,7 +470,7 @@ Address  Name                Type  Content
 0x0200   EVENT               RO    (+ 32 x port + event code) see Counters
 0x4000   TUNNEL              RO    (+ 4 x counter) +0 packets, which latches the bytes,
                                    +1 bytes 31:0, +2 bytes 39:32
-=======  ==================  ====  =================================================
+=======  ==================  ====  ====================================================
 
 PORT_MAC_LOW and PORT_MAC_HIGH read back the staged words, not the address in
 use. A write to PORT_MAC_COMMIT copies both staged words into the address in
