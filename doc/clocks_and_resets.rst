@@ -158,11 +158,12 @@ from the configuration, which is zero unless the RTL gives another.
 
 A reset of one domain alone has these effects.
 
-==============  ====================================================================================
+==============  =====================================================================================
 Reset alone     Effect
-==============  ====================================================================================
-rx_rst_n[p]     The port's partial frame is dropped and counted as RX_ABORT. Its receive FIFO
-                restarts on both sides through the restart handshake. Other ports carry on.
+==============  =====================================================================================
+rx_rst_n[p]     The port's partial frame is dropped, and counts RX_ABORT or nothing as the
+                specification gives under PHY reset. Its receive FIFO restarts on both sides
+                through the restart handshake. Other ports carry on.
 core_rst_n      Ingress buffers, egress queues and decision queues are cleared without counting.
                 Accepted SRAM writes and an accepted imposition commit finish first. Every crossing
                 restarts, the lookup engine frees every context, every receive side is held in reset
@@ -173,7 +174,7 @@ lookup_rst_n    Every context is freed. Frames waiting for a decision are droppe
 reg_rst_n       The SPI transaction in progress is abandoned, SCRATCH, IRQ_STATUS, IRQ_ENABLE and
                 SRAM_DONE are cleared, and RESET_SEEN is set to 3. PHY_CONTROL keeps its value. A
                 register access already raised towards core_clk completes whole or not at all.
-==============  ====================================================================================
+==============  =====================================================================================
 
 RESET# resets every domain and, through the board reset of the host block,
 also clears the port configuration, sets PHY_CONTROL to 3, clears the SRAM address and data phase, the

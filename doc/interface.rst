@@ -641,15 +641,16 @@ Counters
 
 Each port has 32 event counters at ``0x0200 + 32 x port + code``.
 
-====  ==================  ============  =================================================
+====  ==================  ============  ====================================================
 Code  Name                Port          Counted when
-====  ==================  ============  =================================================
+====  ==================  ============  ====================================================
 0     RX_OK               ingress       a frame arrived with good FCS and length
 1     TX_OK               egress        a frame was handed whole to the transmit MAC
 2     FCS_ERROR           ingress       bad FCS
 3     RUNT                ingress       shorter than 64 bytes
 4     OVERSIZE            ingress       longer than 1536 bytes
-5     RX_ABORT            ingress       RX_ER, or the frame was cut by a clock loss or reset
+5     RX_ABORT            ingress       RX_ER, or a clock loss or reset cut the frame
+                                        (specification, PHY reset)
 6     INGRESS_OVERFLOW    ingress       ingress buffer or request queue full
 7     NOT_MPLS            ingress       non-MPLS frame on a network port
 8     TTL_EXPIRED         ingress       first real label TTL 0 or 1
@@ -666,7 +667,7 @@ Code  Name                Port          Counted when
 19    RX_FIFO_FULL        ingress       a frame started while the receive FIFO was full
 20    ENTROPY_MALFORMED   ingress       malformed entropy-label stack on a network port
 21    TX_DISABLED         egress        the egress port was disabled
-====  ==================  ============  =================================================
+====  ==================  ============  ====================================================
 
 Which counters a frame updates, and with what length, is given in the
 specification (sections MAC, Parser and ports, Ingress buffer and release, and
@@ -842,11 +843,12 @@ An MDIO_COMMAND write while a frame is busy    Ignored, with no flag. A command 
                                                MDIO_STATUS bit 16 reads 0. The host polls that
                                                bit or waits for IRQ bit 3.
 A PHY_CONTROL write that puts a running side   Each port of that side counts one CLOCK_LOSS,
-in reset, and traffic on that side             the frame it was receiving ends as RX_ABORT,
+in reset, and traffic on that side             the frame it was receiving ends as RX_ABORT or
+                                               is lost uncounted (specification, PHY reset),
                                                and frames sent to it count TX_OK and are lost
-                                               on the line. Receive runs again 131 us to
-                                               148 us after the side is released. The other
-                                               side is not affected.
+                                               on the line. Receive runs again 131 us to 148 us
+                                               after the side is released. The other side is
+                                               not affected.
 An MDIO frame to a side in reset               No PHY answers, so a read returns 0xFFFF from
                                                the pull-up.
 =============================================  ================================================

@@ -387,8 +387,10 @@ clock monitor feed them. A reset of one domain alone does the following.
 =============  ================================================================
 Domain         Effect of its reset alone
 =============  ================================================================
-rx_clk[p]      The port's partial frame is dropped and counted as RX_ABORT. The
-               receive FIFO restarts on both sides. Other ports are unaffected.
+rx_clk[p]      The port's partial frame is dropped. It counts RX_ABORT or
+               nothing by the rule given under PHY reset, with the reset in
+               place of the clock stop. The receive FIFO restarts on both
+               sides. Other ports are unaffected.
 core_clk       Every ingress buffer, egress queue and decision queue is
                cleared, and frames in them are lost without counting. Accepted
                SRAM writes complete first. An accepted imposition commit writes
@@ -564,12 +566,15 @@ fault on the management side must not take the data path down. A PHY in reset st
 transmit pins and does not answer on MDIO. The engine sees the reset of a
 running side as a clock loss on each of its four ports:
 
-* a qualified clock counts one CLOCK_LOSS, within two windows (16.4 us),
-* the frame in progress when RXC stopped ends as RX_ABORT,
-* frames that the PHY would have sent during the reset and the qualification
-  after it never arrive and are not counted,
-* the receive side runs again 131 us to 148 us after RXC returns,
-* transmit goes on, so a frame sent to a port whose PHY is in reset counts
+* A qualified clock counts one CLOCK_LOSS, within two windows (16.4 us).
+* The frame in progress when RXC stopped ends as RX_ABORT once 16 bytes after
+  its start delimiter have arrived, and can otherwise be lost without a count.
+  A frame whose last byte came fewer than three RXC cycles before the stop can
+  also end as RX_ABORT.
+* Frames that the PHY would have sent during the reset and the qualification
+  after it never arrive and are not counted.
+* The receive side runs again 131 us to 148 us after RXC returns.
+* Transmit goes on, so a frame sent to a port whose PHY is in reset counts
   TX_OK and is lost on the line.
 
 The other side and its ports are not affected, and RESET_SEEN does not change.
