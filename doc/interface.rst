@@ -325,10 +325,11 @@ Host SPI port
 The host port is an SPI slave in mode 0 (SCK idle low, data sampled on the
 rising edge by both sides), most significant bit first, with SCK at most 10 MHz.
 It is oversampled by the 50 MHz reg_clk, so SCK must stay high and low for at
-least 40 ns each. MISO changes within 80 ns after the rising SCK edge that
-sampled the previous bit. It is driven from at most 80 ns after CS# falls and
-is high impedance from at most 80 ns after CS# rises, so another device on the
-line must wait that long before it drives MISO.
+least 40 ns each. CS# stays high for at least 40 ns between transactions. MISO
+changes within 80 ns after the rising SCK edge that sampled the previous bit.
+It is driven from at most 80 ns after CS# falls and is high impedance from at
+most 80 ns after CS# rises, so another device on the line must wait that long
+before it drives MISO.
 
 ============  =================================================================
 Byte          Content
@@ -357,11 +358,13 @@ dropped and sets HOST_OVERRUN.
 SPI timing budget
 ~~~~~~~~~~~~~~~~~
 
-SCK, CS# and MOSI pass through one three-bit synchronizer in reg_clk, and the
-slave takes MOSI in the reg_clk cycle that first sees SCK high. The sampling
-edge therefore falls 0 to 20 ns after SCK reaches its synchronizer, and MOSI
-must be stable over that window. MISO and its output enable are driven from
-reg_clk registers through a tristate buffer at the pin.
+SCK and MOSI share one two-flop synchronizer in reg_clk, which the reg_clk
+reset clears, and CS# has a two-flop synchronizer of its own without a reset,
+so that it follows the pin through a reset. The slave takes MOSI in the
+reg_clk cycle that first sees SCK high. The sampling edge therefore falls 0 to
+20 ns after SCK reaches its synchronizer, and MOSI must be stable over that
+window. MISO and its output enable are driven from reg_clk registers through
+a tristate buffer at the pin.
 
 ===========================================================  ===================
 Step                                                         Time
@@ -411,14 +414,15 @@ as zero and are ignored on write, and WO registers read as zero. Registers
 below 0x0010 are served in reg_clk, the others in core_clk through a request
 and acknowledge handshake.
 
-=======  ==================  ====  =================================================
+=======  ==================  ====  ====================================================
 Address  Name                Type  Content
-=======  ==================  ====  =================================================
+=======  ==================  ====  ====================================================
 0x0000   ID                  RO    0x4D504C53
 0x0001   VERSION             RO    [0] 1 in the hashed image, [15:8] version (3)
 0x0002   SCRATCH             RW    free for the host
 0x0003   IRQ_STATUS          W1C   [0] fence done, [1] SRAM write lost, [2] clock
-                                   event, [3] MDIO done, [4] host overrun
+                                   loss (a port counted CLOCK_LOSS), [3] MDIO done,
+                                   [4] host overrun
 0x0004   IRQ_ENABLE          RW    same bits as IRQ_STATUS
 0x0005   PHY_CONTROL         RW    [0] left PHY reset, [1] right PHY reset (1 holds
                                    the PHYs in reset), 3 after RESET#
@@ -451,9 +455,10 @@ Address  Name                Type  Content
 0x0050   LOOKUP_STATUS       RO    [5:0] contexts in use, [13:8] peak since last read
 0x0051   LOOKUP_STALE        RO    SRAM responses discarded as stale
 0x0052   SRAM_READS          RO    SRAM reads issued since core_clk reset
-0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in core_clk cycles since
-                                   core_clk reset, from the edge at which the SRAM
-                                   controller takes the word to its issue (at most 64)
+0x0053   SRAM_WAIT_MAX       RO    longest wait of a write in the SRAM controller's
+                                   buffer since core_clk reset, in core_clk cycles
+                                   as the specification counts them (SRAM
+                                   controller), at most 64
 0x0100   PORT_CONFIG         RW    (+ 16 x port) [0] enable, [1] role (1 attachment),
                                    [13:8] table of the top label. 0 after RESET#,
                                    so every port starts disabled
@@ -465,20 +470,21 @@ Address  Name                Type  Content
 0x0200   EVENT               RO    (+ 32 x port + event code) see Counters
 0x4000   TUNNEL              RO    (+ 4 x counter) +0 packets, which latches the bytes,
                                    +1 bytes 31:0, +2 bytes 39:32
-=======  ==================  ====  =================================================
+=======  ==================  ====  ====================================================
 
 PORT_MAC_LOW and PORT_MAC_HIGH read back the staged words, not the address in
 use. A write to PORT_MAC_COMMIT copies both staged words into the address in
 use in one core_clk cycle, so the host writes LOW, HIGH and then COMMIT.
 
-Every register above reads its listed reset value after RESET# (zero where
-none is given). Reset values of the reg_clk registers other than PHY_CONTROL
-also follow a reg_clk reset alone, while PHY_CONTROL and the core_clk registers
-(PORT_*, SRAM_ADDR, the staged descriptor, rewrite and imposition words) keep
-their values through any domain reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on
-both directions, as the specification sets out: a disabled port discards
-every frame that starts on it, uncounted, and transmits nothing, counting
-TX_DISABLED for each frame the engine directs to it.
+Every register above except the counters listed under After RESET# reads its
+listed reset value after RESET# (zero where none is given). Reset values of the
+reg_clk registers other than PHY_CONTROL also follow a reg_clk reset alone,
+while PHY_CONTROL and the core_clk registers (PORT_*, SRAM_ADDR, the staged
+descriptor, rewrite and imposition words) keep their values through any domain
+reset that RESET# does not cause. The enable bit of PORT_CONFIG acts on both
+directions, as the specification sets out: a disabled port discards every frame
+that starts on it, uncounted, and transmits nothing, counting TX_DISABLED for
+each frame the engine directs to it.
 
 Both PHY sides are held in reset after configuration and after the board
 reset, when PHY_CONTROL reads 3. A reg_clk reset alone keeps PHY_CONTROL, like
@@ -584,9 +590,10 @@ never checked. The full rules are in the specification (Parser and ports).
 After RESET#
 ------------
 
-RESET# clears every host register, so every port comes up disabled. The
-engine is running again three reg_clk cycles (60 ns) after RESET# rises with
-the PLL locked, and each receive side runs 131 to 148 us after its PHY's
+RESET# is held low for at least 200 ns. It returns every host register except
+the counters listed below to its reset value, so every port comes up disabled.
+The engine is running again three reg_clk cycles (60 ns) after RESET# rises
+with the PLL locked, and each receive side runs 131 to 148 us after its PHY's
 receive clock is present (PORT_STATUS bit 0). The following survive RESET#,
 because they have no reset:
 
@@ -594,12 +601,16 @@ because they have no reset:
 * the rewrite entries of every egress port and the imposition entries of
   every ingress port,
 * the external SRAM, as long as the board keeps it powered,
-* the event and tunnel counters.
+* the event and tunnel counters and LOOKUP_STALE.
 
 A register access or SPI transaction in progress at RESET# is abandoned, and
-frames in flight are lost without counting. No frame is received before a port
-is enabled, so no stale entry can be used if the driver enables ports last.
-The driver therefore brings the engine to a known state in this order:
+frames in flight are lost without counting. A fence or MDIO frame busy at
+RESET# ends with no completion. The core_clk reset still closes a busy fence,
+but its event has passed the reg_clk synchronizer at most four core_clk and
+four reg_clk cycles (112 ns) after RESET# falls, while the reg_clk registers
+are still in reset, so IRQ bit 0 is not set. No frame is received before a port
+is enabled, so no stale entry can be used if the driver enables ports last. The
+driver therefore brings the engine to a known state in this order:
 
 #. Read ID, and VERSION for the variant. Write 3 to RESET_SEEN and 0x1F to
    IRQ_STATUS, then set IRQ_ENABLE.
@@ -614,7 +625,8 @@ The driver therefore brings the engine to a known state in this order:
    every imposition entry of each port that will be an attachment port,
    writing valid clear into the entries it does not use (the VLAN ID of a
    frame selects among all 128).
-#. Read the event and tunnel counters as the base of later differences.
+#. Read the event and tunnel counters and LOOKUP_STALE as the base of later
+   differences.
 #. Write PORT_MAC_LOW, PORT_MAC_HIGH and PORT_MAC_COMMIT of every port that
    will transmit, including ports whose receive side stays disabled.
 #. Write PORT_CONFIG of each port with its role, table and the enable bit,
@@ -629,15 +641,16 @@ Counters
 
 Each port has 32 event counters at ``0x0200 + 32 x port + code``.
 
-====  ==================  ============  =================================================
+====  ==================  ============  ====================================================
 Code  Name                Port          Counted when
-====  ==================  ============  =================================================
+====  ==================  ============  ====================================================
 0     RX_OK               ingress       a frame arrived with good FCS and length
 1     TX_OK               egress        a frame was handed whole to the transmit MAC
 2     FCS_ERROR           ingress       bad FCS
 3     RUNT                ingress       shorter than 64 bytes
 4     OVERSIZE            ingress       longer than 1536 bytes
-5     RX_ABORT            ingress       RX_ER, or the frame was cut by a clock loss or reset
+5     RX_ABORT            ingress       RX_ER, or a clock loss or reset cut the frame
+                                        (specification, PHY reset)
 6     INGRESS_OVERFLOW    ingress       ingress buffer or request queue full
 7     NOT_MPLS            ingress       non-MPLS frame on a network port
 8     TTL_EXPIRED         ingress       first real label TTL 0 or 1
@@ -654,7 +667,7 @@ Code  Name                Port          Counted when
 19    RX_FIFO_FULL        ingress       a frame started while the receive FIFO was full
 20    ENTROPY_MALFORMED   ingress       malformed entropy-label stack on a network port
 21    TX_DISABLED         egress        the egress port was disabled
-====  ==================  ============  =================================================
+====  ==================  ============  ====================================================
 
 Which counters a frame updates, and with what length, is given in the
 specification (sections MAC, Parser and ports, Ingress buffer and release, and
@@ -830,11 +843,12 @@ An MDIO_COMMAND write while a frame is busy    Ignored, with no flag. A command 
                                                MDIO_STATUS bit 16 reads 0. The host polls that
                                                bit or waits for IRQ bit 3.
 A PHY_CONTROL write that puts a running side   Each port of that side counts one CLOCK_LOSS,
-in reset, and traffic on that side             the frame it was receiving ends as RX_ABORT,
+in reset, and traffic on that side             the frame it was receiving ends as RX_ABORT or
+                                               is lost uncounted (specification, PHY reset),
                                                and frames sent to it count TX_OK and are lost
-                                               on the line. Receive runs again 131 us to
-                                               148 us after the side is released. The other
-                                               side is not affected.
+                                               on the line. Receive runs again 131 us to 148 us
+                                               after the side is released. The other side is
+                                               not affected.
 An MDIO frame to a side in reset               No PHY answers, so a read returns 0xFFFF from
                                                the pull-up.
 =============================================  ================================================

@@ -387,8 +387,10 @@ clock monitor feed them. A reset of one domain alone does the following.
 =============  ================================================================
 Domain         Effect of its reset alone
 =============  ================================================================
-rx_clk[p]      The port's partial frame is dropped and counted as RX_ABORT. The
-               receive FIFO restarts on both sides. Other ports are unaffected.
+rx_clk[p]      The port's partial frame is dropped. It counts RX_ABORT or
+               nothing by the rule given under PHY reset, with the reset in
+               place of the clock stop. The receive FIFO restarts on both
+               sides. Other ports are unaffected.
 core_clk       Every ingress buffer, egress queue and decision queue is
                cleared, and frames in them are lost without counting. Accepted
                SRAM writes complete first. An accepted imposition commit writes
@@ -447,8 +449,8 @@ these to zero:
 
 Together with the reg_clk registers that every reg_clk reset clears, every host
 register then reads its reset value of the interface document. The descriptors
-in the lookup engine, the rewrite and imposition tables, the external SRAM and
-the event and tunnel counters keep their contents.
+in the lookup engine, the rewrite and imposition tables, the external SRAM, the
+event and tunnel counters and LOOKUP_STALE keep their contents.
 
 We chose this over a driver sequence that overwrites a surviving configuration,
 because a driver that starts after RESET# cannot know what the previous
@@ -564,12 +566,15 @@ fault on the management side must not take the data path down. A PHY in reset st
 transmit pins and does not answer on MDIO. The engine sees the reset of a
 running side as a clock loss on each of its four ports:
 
-* a qualified clock counts one CLOCK_LOSS, within two windows (16.4 us),
-* the frame in progress when RXC stopped ends as RX_ABORT,
-* frames that the PHY would have sent during the reset and the qualification
-  after it never arrive and are not counted,
-* the receive side runs again 131 us to 148 us after RXC returns,
-* transmit goes on, so a frame sent to a port whose PHY is in reset counts
+* A qualified clock counts one CLOCK_LOSS, within two windows (16.4 us).
+* The frame in progress when RXC stopped ends as RX_ABORT once 16 bytes after
+  its start delimiter have arrived, and can otherwise be lost without a count.
+  A frame whose last byte came fewer than three RXC cycles before the stop can
+  also end as RX_ABORT.
+* Frames that the PHY would have sent during the reset and the qualification
+  after it never arrive and are not counted.
+* The receive side runs again 131 us to 148 us after RXC returns.
+* Transmit goes on, so a frame sent to a port whose PHY is in reset counts
   TX_OK and is lost on the line.
 
 The other side and its ports are not affected, and RESET_SEEN does not change.
@@ -937,10 +942,13 @@ empty         slot empty, or no bucket holds the label     drop NO_ENTRY
 ============  ===========================================  =============================
 
 A descriptor with valid clear, or a direct label at or above the table size,
-ends the walk as OUT_OF_RANGE. On every drop decision the egress port and the
-rewrite index are zero, the counter index is the drop result's counter or zero,
-and ``popped`` is the number of labels read (0 for LOOKUP_RESET). The engine
-never iterates more than seven times and never reads payload as a label.
+ends the walk as OUT_OF_RANGE. The step still spends its read (a pair in the
+hashed variant) at the address that the descriptor gives for the label, and
+SRAM_READS counts it like the read of any other step. On every drop decision
+the egress port and the rewrite index are zero, the counter index is the drop
+result's counter or zero, and ``popped`` is the number of labels read (0 for
+LOOKUP_RESET). The engine never iterates more than seven times and never reads
+payload as a label.
 ``popped`` no longer sets the strip of a forwarded frame.
 
 Result code
@@ -1149,10 +1157,12 @@ To retarget a label the host writes a new rewrite or imposition entry at a free
 index, switches the SRAM result to it, requests a fence, and frees the old index
 when the fence completes.
 
-A core_clk reset completes a busy fence and a request still held for SRAM
-words alike, and IRQ bit 0 is set once. The reset loses every frame in flight,
-so nothing is left for the fence to wait for, and the held words are still
-written because accepted SRAM writes complete through the reset.
+A core_clk reset completes a busy fence and a request still held for SRAM words
+alike, and IRQ bit 0 is set once, except at RESET#, which holds the reg_clk
+registers in reset until the event has passed (interface document, After
+RESET#). The reset loses every frame in flight, so nothing is left for the
+fence to wait for, and the held words are still written because accepted SRAM
+writes complete through the reset.
 
 SRAM controller
 ---------------
@@ -1186,12 +1196,13 @@ the issue flag a cycle later for the same reason. One word is enough,
 because the SPI port supplies a word at most every 6.4 us, and the buffer
 costs a host word one cycle of latency.
 
-The 64-cycle bound and SRAM_WAIT_MAX count from the edge at which the buffer
-takes the word to the edge at which the word is issued. The buffer, the issue
-registers and the write data stages have no reset. A word taken before core_clk
-reset asserts is therefore still written, during the reset if need be, and an
-issued write finishes its data cycle. Reads are not issued in reset, so a
-buffered word is issued at most three cycles after the assertion.
+The 64-cycle bound and SRAM_WAIT_MAX count the core_clk cycles in which a
+buffered word is not issued, so a word issued in the cycle after the buffer
+takes it waits 0 cycles. The buffer, the issue registers and the write data
+stages have no reset. A word taken before core_clk reset asserts is therefore
+still written, during the reset if need be, and an issued write finishes its
+data cycle. Reads are not issued in reset, so a buffered word is issued at most
+three cycles after the assertion.
 ``wr_pending`` is high from the accept until the data cycle ends, buffered
 words included, and ``wr_done`` pulses once per completed write.
 
