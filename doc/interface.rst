@@ -699,10 +699,11 @@ Requests                                       Outcome
 =============================================  ================================================
 A host SRAM word write and a lookup read of    The read returns the whole old or the whole new
 the same word                                  word, in the order the SRAM controller issues
-                                               them. Reads go first unless the write has waited
-                                               64 cycles in the controller's write buffer, so
-                                               the order is free. A read accepted after the
-                                               write can return the old word.
+                                               them. Reads go first until the write has waited
+                                               61 cycles in the controller's write buffer, and
+                                               it is issued within 64, so the order is free. A
+                                               read accepted after the write can return the old
+                                               word.
 A host write and a hashed read pair            No write is issued between the two reads of a
                                                pair, so both buckets are seen at one instant.
 A cuckoo move and a lookup of a moving key     Every word write leaves the key in one of its

@@ -949,7 +949,7 @@ the egress port and the rewrite index are zero, the counter index is the drop
 result's counter or zero, and ``popped`` is the number of labels read (0 for
 LOOKUP_RESET). The engine never iterates more than seven times and never reads
 payload as a label.
-``popped`` no longer sets the strip of a forwarded frame.
+``popped`` does not set the strip of a forwarded frame.
 
 Result code
 ~~~~~~~~~~~

@@ -243,7 +243,8 @@ These rules fix the outcomes of the receive stall and reset cases.
   see the old descriptor before the commit and the new one once the receive
   sides are back.
 * A PHY side in reset stops its receive clocks, so each running port of that
-  side counts one CLOCK_LOSS and the frame it was receiving counts RX_ABORT.
+  side counts one CLOCK_LOSS and the frame it was receiving, cut after more
+  than 16 bytes, counts RX_ABORT.
   A frame transmitted while its egress PHY is in reset is lost on the line
   but counted as sent, so it is optional in ``tx_<p>.txt`` and the counts
   stay exact. A reg_clk reset alone keeps PHY_CONTROL, so a case that resets
