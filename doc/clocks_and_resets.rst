@@ -80,7 +80,7 @@ context count                  lookup_clk to core_clk  toggle handshake         
                                                        held count                     ``status_held``                             16 ns
 register access                reg_clk to core_clk     request level                  ``req_sync``                                8 ns
                                                        held access                    ``xfer_write``, ``xfer_addr``,              16 ns
-                                                                                      ``xfer_wdata``
+                                                                                      ``xfer_wdata``, ``xfer_commit``
                                core_clk to reg_clk     acknowledge level              ``ack_sync``                                8 ns
                                                        held read data                 ``core_rdata``                              40 ns
 host events                    core_clk to reg_clk     fence and clock-loss toggles,  ``fence_sync``, ``clock_sync``,             8 ns
@@ -178,7 +178,7 @@ reg_rst_n       The SPI transaction in progress is abandoned, SCRATCH, IRQ_STATU
 
 RESET# resets every domain and, through the board reset of the host block,
 also clears the port configuration, sets PHY_CONTROL to 3, clears the SRAM address and data phase, the
-staged descriptor, rewrite and imposition entries and the register crossing's
+staged descriptor, rewrite and imposition entries, the context peak and the pending read effects, and the register crossing's
 request, acknowledge and synchronizers (``u_board_core_reset`` in core_clk and
 ``u_board_reg_reset`` in reg_clk). The top level feeds them from
 ``port_arst_n``, the RESET# and lock net of the MACs, which the testbench's
@@ -189,7 +189,7 @@ Several registers are deliberately left without a domain reset, so that a
 reset of one side cannot corrupt what the other side reads:
 
 * the host handshake (``xfer_req``, ``xfer_write``, ``xfer_addr``,
-  ``xfer_wdata``, ``xfer_ack``, their synchronizers, the event toggles and the
+  ``xfer_wdata``, ``xfer_commit``, ``xfer_ack``, their synchronizers, the event toggles and the
   SRAM done count), of which the board reset clears the request, the
   acknowledge and their synchronizers,
 * the lookup epochs, the stale count and the lookup_clk half of the context

@@ -444,6 +444,7 @@ these to zero:
 * PHY_CONTROL, to 3, which holds both PHY sides in reset,
 * the SRAM address and data phase,
 * the staged descriptor, rewrite and imposition entries and their indices,
+* the context peak of LOOKUP_STATUS and the read effects still to be applied,
 * the request, acknowledge and synchronizers of the register crossing, so an
   access raised before RESET# is abandoned and never served.
 
