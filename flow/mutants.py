@@ -16,7 +16,8 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = pathlib.Path(os.environ.get("MUTANTS_TABLE", ROOT / "tests" / "mutants.tsv"))
 WORK = ROOT / "build" / "mutants"
-FIELDS = ["id", "kind", "file", "line", "operator", "original", "mutated", "note"]
+FIELDS = ["id", "kind", "file", "line", "occurrence", "operator", "original", "mutated", "note"]
+TITLE = "Planted faults, drawn by flow/mutants.py draw; rows are only added, and a row leaves only as noted here."
 TSV = dict(delimiter="\t", quoting=csv.QUOTE_NONE, quotechar=None, escapechar="\\")
 
 # OPERATORS
@@ -73,29 +74,62 @@ def candidates(kind):
 
 
 def read_table():
+    """Rows, and the comment lines below the title, which record the rows that left."""
     if not TABLE.exists():
-        return []
+        return [], []
     with open(TABLE, newline="") as handle:
-        rows = [row for row in csv.DictReader(
-            (line for line in handle if not line.startswith("#")), **TSV)]
-    return rows
+        text = handle.read().splitlines(keepends=True)
+    notes = [line[1:].strip() for line in text if line.startswith("#")]
+    notes = [note for note in notes if not note.startswith("Planted faults")]
+    reader = csv.DictReader((line for line in text if not line.startswith("#")), **TSV)
+    rows = list(reader)
+    if reader.fieldnames != FIELDS:
+        sys.exit(f"{TABLE}: the header must be {' '.join(FIELDS)}, not {' '.join(reader.fieldnames or [])}")
+    for row in rows:
+        if None in row or None in row.values() or not (row["id"].isdigit() and row["line"].isdigit()):
+            sys.exit(f"{TABLE}: unparsed row {row.get('id')!r}, {len(row)} fields")
+    return rows, notes
 
 
-def write_table(rows):
+def write_table(rows, notes):
     with open(TABLE, "w", newline="") as handle:
-        handle.write("# Planted faults, drawn by flow/mutants.py draw; rows are only added.\n")
+        handle.write(f"# {TITLE}\n")
+        handle.writelines(f"# {note}\n" for note in notes)
         writer = csv.DictWriter(handle, FIELDS, lineterminator="\n", **TSV)
         writer.writeheader()
         writer.writerows(rows)
 
 
-def line_present(row):
+def copies(path, text):
+    return [number for number, line in enumerate(path.read_text().splitlines(), 1) if line == text]
+
+
+def locate(row):
+    """The line that holds the row's text today, or None and the reason it cannot be placed.
+
+    A row follows its text wherever edits move it. Where the text occurs more than once in
+    the file, the occurrence field (k/n) names the row's own copy, and the row is placed only
+    while the file holds exactly n copies, because a copy added or removed could otherwise
+    shift it onto another line without notice. A row that cannot be placed is set by hand.
+    """
     path = ROOT / row["file"]
-    if not path.exists():
-        return False
-    lines = path.read_text().splitlines()
-    number = int(row["line"])
-    return number <= len(lines) and lines[number - 1] == row["original"]
+    if not path.is_file():
+        return None, f"{row['file']} is gone"
+    found = copies(path, row["original"])
+    if not found:
+        return None, f"its text is no longer in {row['file']}"
+    field = re.fullmatch(r"(\d+)/(\d+)", row.get("occurrence") or "")
+    if not field or not 1 <= int(field[1]) <= int(field[2]):
+        return None, f"unreadable occurrence field {row.get('occurrence')!r}"
+    if len(found) != int(field[2]):
+        where = ", ".join(map(str, found))
+        return None, f"its text is on {len(found)} lines of {row['file']} ({where}), the table counts {field[2]}"
+    return found[int(field[1]) - 1], ""
+
+
+def left_ids(notes):
+    matches = (re.match(r"Row (\d+) left\b", note) for note in notes)
+    return [int(match[1]) for match in matches if match]
 
 
 def changed_lines(revision, within):
@@ -116,12 +150,26 @@ def changed_lines(revision, within):
 
 
 def draw(args):
-    rows = []
-    for row in read_table():
-        if line_present(row) and not row["note"].startswith("no-build"):
-            rows.append(row)
-        else:
-            print(f"row {row['id']} leaves the table: its line is gone or it does not build")
+    table, notes = read_table()
+    rows, lost = [], []
+    for row in table:
+        if row["note"].startswith("no-build"):
+            notes.append(f"Row {row['id']} left: it does not build ({row['note']}).")
+            print(f"row {row['id']} leaves the table: it does not build")
+            continue
+        number, reason = locate(row)
+        if number is None:
+            lost.append(f"row {row['id']} ({row['file']}:{row['line']}): {reason}")
+            continue
+        if number != int(row["line"]):
+            print(f"row {row['id']} follows its text from line {row['line']} to {number}")
+            row["line"] = str(number)
+        rows.append(row)
+
+    # A row leaves only by hand, with a note of the commit and the reason
+    if lost:
+        sys.exit("the table is left unchanged, because these rows cannot be placed:\n  " + "\n  ".join(lost))
+
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
     pool = [c for c in candidates(args.kind) if (c[0], str(c[1]), c[2]) not in taken]
     if args.changed_since:
@@ -132,14 +180,17 @@ def draw(args):
     if len(pool) < args.count:
         sys.exit(f"only {len(pool)} {args.kind} candidates left")
     rng = random.Random(args.seed)
-    # Ids of rows that leave are not given again
-    next_id = max((int(row["id"]) for row in read_table()), default=0) + 1
+
+    # Ids of rows that left are not given again
+    next_id = max([int(row["id"]) for row in table] + left_ids(notes), default=0) + 1
     for file, number, operator, original, mutated in rng.sample(pool, args.count):
-        rows.append(dict(id=str(next_id), kind=args.kind, file=file, line=str(number), operator=operator,
+        found = copies(ROOT / file, original)
+        rows.append(dict(id=str(next_id), kind=args.kind, file=file, line=str(number),
+                         occurrence=f"{found.index(number) + 1}/{len(found)}", operator=operator,
                          original=original, mutated=mutated, note=""))
         print(f"drew {next_id}: {file}:{number} {operator}")
         next_id += 1
-    write_table(rows)
+    write_table(rows, notes)
 
 
 def fault_cases():
@@ -207,9 +258,9 @@ def run_one(row):
     if row["file"]:
         target = copy / row["file"]
         lines = target.read_text().splitlines(keepends=True)
-        number = int(row["line"])
+        number = row["placed"]
         if number > len(lines) or lines[number - 1].rstrip("\n") != row["original"]:
-            return row, "gone", "line no longer matches the table"
+            return row, "gone", f"line {number} of the copy no longer holds the row's text"
         lines[number - 1] = row["mutated"] + "\n"
         target.write_text("".join(lines))
 
@@ -228,11 +279,31 @@ def run_one(row):
 
 
 def run(args):
-    rows = [row for row in read_table() if not args.only or row["id"] in args.only]
+    table, _ = read_table()
+    rows = [row for row in table if not args.only or row["id"] in args.only]
     if not rows:
         sys.exit("no planted faults in " + str(TABLE))
     missed = 0
     caught = {"rtl": 0, "constraints": 0}
+
+    # Every row is placed by its text before any copy is made
+    placed = []
+    for row in rows:
+        number, reason = locate(row)
+        where = f"{row['file']}:{number or row['line']}"
+        if number is not None and number != int(row["line"]):
+            where += f" (table {row['line']})"
+        label = f"fault {row['id']:>3} {row['kind']:11s} {where} {row['operator']}:"
+        if number is None:
+            print(f"{label} FAILS, the row cannot be placed: {reason}")
+            missed += 1
+        elif row["note"].startswith("equivalent") and not args.only:
+            print(f"{label} listed as equivalent, not run")
+        else:
+            placed.append(dict(row, placed=number, label=label))
+    if missed:
+        print("A row that cannot be placed stays failing until the table is set by hand: its line and "
+              "occurrence, or its removal with a note of the commit at which its line went.")
 
     # Unmodified copies must pass every check, or each fault would look caught
     # With --baseline-from the RTL baseline is taken from the testbench stages of the same CI run
@@ -240,20 +311,27 @@ def run(args):
     baselines = [dict(id=f"unmodified-{kind}", kind=kind, file="", line="0", operator="none",
                       original="", mutated="", note="") for kind in kinds]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for row, outcome, detail in pool.map(run_one, baselines + rows):
+        for row, outcome, detail in pool.map(run_one, baselines + placed):
             if not row["file"]:
                 print(f"{row['id']}: {'passes' if outcome == 'missed' else 'FAILS ' + outcome} {detail}")
                 missed += outcome != "missed"
                 continue
-            equivalent = row["note"].startswith("equivalent")
-            print(f"fault {row['id']:>3} {row['kind']:11s} {row['file']}:{row['line']} {row['operator']}: "
-                  f"{outcome}{' (listed as equivalent)' if equivalent else ''} {detail}")
+
+            # An equivalent fault is run only when named, and never counts either way
+            if row["note"].startswith("equivalent"):
+                if outcome == "caught":
+                    print(f"{row['label']} caught, although listed as equivalent, so its note must be checked; "
+                          f"not counted {detail}")
+                else:
+                    print(f"{row['label']} {outcome} (listed as equivalent, not counted) {detail}")
+                continue
+            print(f"{row['label']} {outcome} {detail}")
             if outcome == "caught":
                 caught[row["kind"]] += 1
-            elif outcome in ("missed", "time-out") and not equivalent:
+            elif outcome in ("missed", "time-out", "gone"):
                 missed += 1
-            elif outcome in ("gone", "no-build"):
-                print(f"  row {row['id']} leaves the table at the next draw: {outcome}")
+            elif outcome == "no-build":
+                print(f"  row {row['id']} leaves the table at the next draw once its note says no-build")
 
     if args.baseline_from:
         outcome, detail = baseline_from_ci(args.baseline_from, args.baseline_wait)
