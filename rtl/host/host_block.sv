@@ -120,7 +120,7 @@ module host_block
   // =========================================================================
 
   // SPI SLAVE
-  logic        access_valid, access_dropped, access_write, remote_busy, remote_reading;
+  logic        access_valid, access_dropped, access_write, access_commit, remote_busy, remote_reading;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
   logic        read_valid;
@@ -137,6 +137,7 @@ module host_block
     .access_valid    (access_valid),
     .access_dropped  (access_dropped),
     .access_write    (access_write),
+    .access_commit   (access_commit),
     .access_addr     (access_addr),
     .access_wdata    (access_wdata),
     .remote_busy     (remote_busy),
@@ -162,6 +163,7 @@ module host_block
   /* verilator lint_off PROCASSINIT */
   logic        xfer_req   = 1'b0;
   logic        xfer_write = 1'b0;
+  logic        xfer_commit = 1'b0;
   logic [15:0] xfer_addr  = '0;
   logic [31:0] xfer_wdata = '0;
   logic        xfer_ack   = 1'b0;
@@ -190,7 +192,8 @@ module host_block
 
   always_ff @(posedge reg_clk)
     if (remote_start) begin
-      xfer_write <= access_write;
+      xfer_write  <= access_write;
+      xfer_commit <= access_commit;
       xfer_addr  <= access_addr;
       xfer_wdata <= access_wdata;
     end
@@ -628,8 +631,8 @@ module host_block
   end
 
   // The read value is selected in registered steps from the settled decode, so it
-  // is two or three cycles old when the access is applied. The context peak restarts from
-  // the counts of those cycles, so none of them is lost between two reads.
+  // is two or three cycles old when the access is applied. The peak kept for the next
+  // read starts from the counts of those cycles, so none of them is lost between two reads.
   always_ff @(posedge core_clk) begin
     core_value_held   <= is_port ? port_word : is_tunnel ? tunnel_word : other_word;
     recent_context[0] <= ctx_in_use;
@@ -639,18 +642,62 @@ module host_block
       core_rdata <= serving[KIND_EVENT] ? evt_rd_data : stat_rd_packets;
     else if (applying)
       core_rdata <= core_value_held;
-
-    if (serving[KIND_TUNNEL]) latched_bytes <= stat_rd_bytes;
-
-    if (applying && decoded_addr == REG_LOOKUP_STATUS) begin
-      context_peak <= ctx_in_use;
-      for (int i = 0; i < 2; i++)
-        if (recent_context[i] > ctx_in_use && recent_context[i] >= recent_context[1-i])
-          context_peak <= recent_context[i];
-    end else if (ctx_in_use > context_peak) begin
-      context_peak <= ctx_in_use;
-    end
   end
+
+  // READ EFFECTS
+  // A read only records its effect, because the SPI slave fetches one word more than
+  // the host shifts out. The next request of the transaction carries the commit flag
+  // once the host has started the word, and the effect is applied in the first cycle
+  // that request is seen. That is three cycles before its own value is selected, so a
+  // +1 word fetched behind a +0 word returns the bytes of that +0 word.
+  logic        request_seen, commit_seen, commit;
+  logic        tunnel_pending, status_pending;
+  logic [39:0] pending_bytes;
+  logic [5:0]  restart_peak, pending_peak;
+
+  assign request_seen = req_settled[0] && !req_settled[1];
+  assign commit       = request_seen && commit_seen;
+
+  always_comb begin
+    restart_peak = ctx_in_use;
+    for (int i = 0; i < 2; i++)
+      if (recent_context[i] > ctx_in_use && recent_context[i] >= recent_context[1-i])
+        restart_peak = recent_context[i];
+  end
+
+  always_ff @(posedge core_clk) begin
+    commit_seen <= xfer_commit;
+    if (serving[KIND_TUNNEL])        pending_bytes <= stat_rd_bytes;
+    if (commit && tunnel_pending)    latched_bytes <= pending_bytes;
+  end
+
+  // The peak after a read restarts from the counts since the read was fetched, so a
+  // fetch that the host never shifts out leaves the peak whole.
+  always_ff @(posedge core_clk or negedge board_core_rst_n)
+    if (!board_core_rst_n) begin
+      tunnel_pending <= 1'b0;
+      status_pending <= 1'b0;
+      pending_peak   <= '0;
+      context_peak   <= '0;
+    end else begin
+      if (request_seen) begin
+        tunnel_pending <= 1'b0;
+        status_pending <= 1'b0;
+      end
+      if (serving[KIND_TUNNEL]) tunnel_pending <= 1'b1;
+
+      if (applying && !xfer_write && status_hit[3]) begin
+        status_pending <= 1'b1;
+        pending_peak   <= restart_peak;
+      end else if (ctx_in_use > pending_peak) begin
+        pending_peak <= ctx_in_use;
+      end
+
+      if (commit && status_pending)
+        context_peak <= ctx_in_use > pending_peak ? ctx_in_use : pending_peak;
+      else if (ctx_in_use > context_peak)
+        context_peak <= ctx_in_use;
+    end
 
   // PORT REGISTER WRITES
   // Each field has its own enable, so no port register is read back to be written.

@@ -14,6 +14,7 @@ module spi_slave (
   output logic        access_valid,    // one-cycle pulse
   output logic        access_dropped,  // the crossing was busy, so this access was dropped
   output logic        access_write,
+  output logic        access_commit,   // the host started the word of the previous read, which crossed
   output logic [15:0] access_addr,
   output logic [31:0] access_wdata,
   input  logic        remote_busy,     // an access to core_clk is in progress
@@ -86,7 +87,10 @@ module spi_slave (
   // Accesses to the reg_clk registers 0x0000 to 0x000F proceed while a core_clk write
   // hangs, so the host can still read the interrupt status. Anything else is dropped
   // while a core_clk access is in progress.
-  logic        need_access, need_write, busy;
+  // A read word is fetched when the host samples the first bit of the word before it,
+  // so the last fetch of a transaction is never shifted out. Fetches therefore have no
+  // side effect, and the fetch that follows a started word commits that word's effect.
+  logic        need_access, need_write, need_commit, busy, last_crossed;
   logic [15:0] need_addr;
 
   assign busy = remote_busy && (need_addr[15:4] != '0 || remote_reading);
@@ -94,6 +98,7 @@ module spi_slave (
   always_comb begin
     need_access = 1'b0;
     need_write  = 1'b0;
+    need_commit = 1'b0;
     need_addr   = address;
     if (sck_rise && !cs_n && framed)
       case (phase)
@@ -101,10 +106,12 @@ module spi_slave (
           need_access = 1'b1;
           need_addr   = word_in[15:0];
         end
-        PHASE_DUMMY: need_access = bit_count == 5'd7;
-        PHASE_DATA: if (bit_count == 5'd31) begin
+        PHASE_DATA: if (is_read && bit_count == 5'd0) begin
           need_access = 1'b1;
-          need_write  = !is_read;
+          need_commit = last_crossed;
+        end else if (!is_read && bit_count == 5'd31) begin
+          need_access = 1'b1;
+          need_write  = 1'b1;
         end
         default: ;
       endcase
@@ -125,6 +132,8 @@ module spi_slave (
       access_valid   <= 1'b0;
       access_dropped <= 1'b0;
       access_write   <= 1'b0;
+      access_commit  <= 1'b0;
+      last_crossed   <= 1'b0;
       access_addr    <= '0;
       access_wdata   <= '0;
     end else begin
@@ -134,7 +143,9 @@ module spi_slave (
       access_dropped <= need_access && busy;
 
       if (need_access) begin
-        access_write <= need_write;
+        access_write  <= need_write;
+        access_commit <= need_commit;
+        last_crossed  <= need_addr[15:4] != '0 && !busy;
         access_addr  <= need_addr;
         access_wdata <= word_in;
         address      <= need_addr + {15'd0, increment};

@@ -467,7 +467,7 @@ module ingress_parser
     end else begin
       if (sof)           frame_pushed <= req_push;
       else if (req_push) frame_pushed <= 1'b1;
-      if (eof)           end_pushed <= frame_pushed || req_push;
+      if (eof)           end_pushed <= (frame_pushed && !sof) || req_push;
 
       if (rec_push && rec_data.lookup != end_pushed)
         $error("ingress_parser: frame record lookup flag %0b, request pushed %0b", rec_data.lookup, end_pushed);
