@@ -33,6 +33,7 @@ HELD = {
     "memory": "cdc_fifo word",
     "xfer_write": "host request",
     "xfer_addr": "host request",
+    "xfer_commit": "host request",
     "xfer_wdata": "host request",
     "core_rdata": "host read data",
     "status_held": "lookup context count",
