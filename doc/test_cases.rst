@@ -106,6 +106,13 @@ Line                                    Meaning
                                         operation starts in its first cycle out of reset.
                                         ``board`` waits for every domain and the host block's
                                         board reset
+``READ <cmd> <addr> <n> <checks>``      one read transaction with command ``cmd`` (``0b`` or
+                                        ``1b``) of ``n`` words (at most 0x40), then an expected
+                                        value and a mask per word, and optionally ``keep=<name>``
+``MAX <name> <expect> <mask>``          fails unless the largest of the words kept under
+                                        ``name``, each under ``mask``, equals ``expect``
+``AT_NS <decimal>``                     wait until this time after traffic start (live and final
+                                        phases), and fail if it has already passed
 ======================================  =========================================================
 
 A check on a ``RESET`` line is ``first=<transfer>`` or ``later=<transfer>``,
@@ -114,6 +121,11 @@ core_clk cycle in which that port is ready must carry the transfer
 (``first``), or the transfer must come at some later cycle (``later``). The
 report gives the cycle count for both. ``later`` is used where the source of
 the transfer is reset too, so that it restarts on its own time.
+
+A word of a ``READ`` line fails if ``(word ^ expect) & mask`` is not 0, and
+a mask of 0 reads the word without checking it. The words of a line with
+``keep=<name>`` are kept under that name for a later ``MAX`` line, which must
+name words kept by an earlier line.
 
 The mask of an ``R`` line is never 0. A counter that the model predicts
 exactly is read with mask ``ffffffff``, and any other ``R`` line checks
@@ -125,14 +137,16 @@ bounds in decimal.
 
 The SPI master may send ``W`` lines to consecutive addresses as one write
 transaction (command 0x02), and it sends each ``SRAM_BURST`` as a load of
-REG_SRAM_ADDR followed by one 0x12 burst at REG_SRAM_WDATA.
+REG_SRAM_ADDR followed by one 0x12 burst at REG_SRAM_WDATA. Each ``READ``
+line is one transaction of its own.
 
 rx_<p>.txt
 ----------
 
 One frame per line: ``<gap> <bytes>``. ``gap`` is the decimal number of idle
 byte times before the preamble (at least 12). ``bytes`` runs from the
-destination address to the FCS inclusive, so a bad FCS is written as such. An
+destination address to the FCS inclusive, so a bad FCS is written as such.
+A fragment that ends right after the start delimiter is written as ``-``. An
 optional field ``er=<decimal>`` asserts RX_ER at that byte. An optional field
 ``wait_up`` holds the frame, after its gap, until the port's receive side has
 gone down and come up again since the previous frame began, and starts the
@@ -352,3 +366,67 @@ which every frame has a single read count and no frame may be lost. The
 entropy-label cases carry it, so a read of a pair or of a request slot that
 compaction leaves empty fails them even when REG_SRAM_READS counts the same
 way.
+
+Host read side effects
+----------------------
+
+A read acts on TUNNEL +0 and LOOKUP_STATUS only for a word that the host
+clocks out, as the interface document sets out (Host SPI port). The cases
+below start each read at a set instant with ``AT_NS`` and place the frames
+from the SPI timing of the testbench, in which bit i of a transaction (bit 0
+is the first command bit) is sampled (i + 1) x 100 ns after CS# falls. These
+rules fix their expected values.
+
+* The word of a one-word read is fetched during the dummy byte. With the
+  register crossing, the instant at which TUNNEL +0 or LOOKUP_STATUS is
+  taken lies between 2.4 and 3.5 us after CS# falls, and the host samples the
+  last data bit 6.4 us after it.
+* A frame counts on its tunnel counter at admission, after its end at
+  ingress and within 5 us of it. The generator refuses a frame that may count
+  within the window of a fetch. Frames meant to count after the fetch and
+  before the last data bit end 3.7 to 4.3 us after CS# falls. They counted
+  0.3 to 0.6 us after their end in the runs, and the generator allows 1 us.
+* Eight seven-label walks whose frames start in the same byte time reach a
+  peak of 8 contexts in use in both variants, because the eight requests are
+  taken within about 0.2 us and each walk holds its context for more than
+  1.2 us. Started 0.2, 0.23 and 0.3 us apart, they peak at 7, 6 and 5 in both
+  variants, as the testbench's probe of ``ctx_in_use`` and the register
+  showed.
+
+``read_tunnel_fixed`` counts frames of distinct lengths on tunnel counter
+2563 (+0 at 0x680C) in six rounds. In each the host reads +0 with a one-word
+0x1B transaction while three more frames count between the fetch and the
+last data bit, and then reads +1 and +2, each with a one-word 0x1B
+transaction. Both must give the bytes of the packet count read.
+
+``read_tunnel_burst`` fills counters 2561 to 2564 with different byte counts
+and then reads with 0x0B bursts of 1, 2, 3, 7 and 11 words that end on
+counter 2563's +2 word. A burst that does not start at +0 follows a read of
++0 on its own. After each burst, separate reads of +1 and +2 (0x0B or 0x1B)
+must still give counter 2563's bytes, because counter 2564's +0 word fetched
+after the burst is never clocked out.
+
+``read_peak_fixed`` runs nine bursts of eight seven-label walks. Before each,
+the host reads LOOKUP_STATUS at idle with a one-word 0x1B transaction, and the
+frames start 2.6 to 4.2 us after CS# falls, 0.2 us later in each burst. After
+the burst has drained, a second such read follows, and a ``MAX`` line requires
+the peak field of one of the two to read 8.
+
+``read_peak_burst`` raises the peak to 8 seven times. After each burst has
+drained, the host reads with a 0x0B burst of 1 to 10 words that ends at
+0x004E or 0x004F and then reads LOOKUP_STATUS with 0x0B or 0x1B, which must
+give the peak 8 with no context in use. The words of the bursts are not
+checked, because the interface document lists no register at 0x0047 to
+0x004F.
+
+``peak_board_reset`` raises the peak to 8 and does not read it. RESET# is
+held low for 500 ns, and LOOKUP_STATUS read 1 us after RESET# rises must be
+0, because the register has no listed reset value.
+
+``fragment_after_request`` sends 64-byte labeled frames on port 2, whose
+lookup requests are pushed, each followed after 12 to 32 idle byte times by
+a fragment of 0 to 5 bytes after the start delimiter, and of 8 or 12 bytes in
+three more. Port 5 repeats eight of the combinations. A fragment gives the
+parser a single beat and counts one RUNT, every labeled frame is forwarded,
+and the parser's record check must hold, which the run script reports as a
+failure when it does not.

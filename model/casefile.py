@@ -429,7 +429,7 @@ class Case:
         for port in range(engine.PORTS):
             rx = []
             for gap, frame, abort_at, wait_up in self.rx[port]:
-                rx.append(f"{gap} {frame.hex()}" + (f" er={abort_at}" if abort_at is not None else "")
+                rx.append(f"{gap} {frame.hex() or '-'}" + (f" er={abort_at}" if abort_at is not None else "")
                           + (" wait_up" if wait_up else ""))
             out[f"rx_{port}.txt"] = [HEADER] + rx
         for port, lines in self.expected_tx().items():
@@ -536,6 +536,8 @@ def read_case(folder):
 
     path = folder / "host.txt"
     burst = 0
+    phase = "setup"
+    kept = set()
     for number, tokens in _content(path):
         if burst:
             if len(tokens) != 1:
@@ -546,6 +548,7 @@ def read_case(folder):
         kind = tokens[0]
         if kind == "PHASE" and len(tokens) == 2 and tokens[1] in host.PHASES:
             case["host"].append(("PHASE", tokens[1]))
+            phase = tokens[1]
         elif kind == "W" and len(tokens) == 3:
             case["host"].append(("W", _hex(path, number, tokens[1]), _hex(path, number, tokens[2])))
         elif kind == "R" and len(tokens) == 4:
@@ -555,6 +558,23 @@ def read_case(folder):
             if low > high:
                 raise CaseFormatError(f"{path}:{number}: low above high")
             case["host"].append(("RANGE", low, high, [_hex(path, number, t) for t in tokens[3:]]))
+        elif kind == "READ" and len(tokens) >= 6 and tokens[1].lower() in ("0b", "1b"):
+            count = _hex(path, number, tokens[3])
+            keep = tokens[-1][5:] if tokens[-1].startswith("keep=") and len(tokens[-1]) > 5 else None
+            fields = tokens[4:-1] if keep else tokens[4:]
+            if not 1 <= count <= host.READ_WORDS_MAX or len(fields) != 2 * count:
+                raise CaseFormatError(f"{path}:{number}: expected {count} pairs of expected value and mask")
+            checks = [(_hex(path, number, fields[2 * k]), _hex(path, number, fields[2 * k + 1])) for k in range(count)]
+            if keep:
+                kept.add(keep)
+            case["host"].append(("READ", int(tokens[1], 16), _hex(path, number, tokens[2]), checks, keep))
+        elif kind == "MAX" and len(tokens) == 4 and tokens[1] in kept:
+            mask = _hex(path, number, tokens[3])
+            if not mask:
+                raise CaseFormatError(f"{path}:{number}: mask 0 checks nothing")
+            case["host"].append(("MAX", tokens[1], _hex(path, number, tokens[2]), mask))
+        elif kind == "AT_NS" and len(tokens) == 2 and phase != "setup":
+            case["host"].append(("AT_NS", _decimal(path, number, tokens[1])))
         elif kind == "WAIT_NS" and len(tokens) == 2:
             case["host"].append(("WAIT_NS", _decimal(path, number, tokens[1])))
         elif kind == "FENCE" and len(tokens) == 1:
@@ -595,11 +615,14 @@ def read_case(folder):
                     abort_at = _decimal(path, number, token[3:])
                 else:
                     raise CaseFormatError(f"{path}:{number}: cannot parse {token}")
-            if not HEX.match(tokens[1]) or len(tokens[1]) % 2:
+            empty = tokens[1] == "-"
+            if not empty and (not HEX.match(tokens[1]) or len(tokens[1]) % 2):
                 raise CaseFormatError(f"{path}:{number}: bad frame bytes")
+            if empty and abort_at is not None:
+                raise CaseFormatError(f"{path}:{number}: er= on a fragment with no bytes")
             if wait_up:
                 case["wait_up"].add((port, len(frames_in)))
-            frames_in.append((gap, bytes.fromhex(tokens[1]), abort_at))
+            frames_in.append((gap, b"" if empty else bytes.fromhex(tokens[1]), abort_at))
         case["rx"][port] = frames_in
 
         path = folder / f"tx_{port}.txt"

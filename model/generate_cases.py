@@ -1479,6 +1479,7 @@ import cases_resets  # noqa: E402,F401  registers the PHY reset and descriptor c
 import cases_entropy  # noqa: E402,F401  registers the entropy-label cases
 import cases_tx_disable  # noqa: E402,F401  registers the disabled transmit cases
 import cases_rx_reset  # noqa: E402,F401  registers the receive port reset cases
+import cases_host_reads  # noqa: E402,F401  registers the host read side effect cases
 
 
 # WRITING

@@ -47,6 +47,7 @@ CMD_WRITE_FIXED = 0x12
 CMD_READ_FIXED = 0x1B
 
 PHASES = ("setup", "live", "final")
+READ_WORDS_MAX = 64
 
 IRQ_MDIO_DONE = 1 << 3
 RESET_SEEN_CORE = 1 << 0
@@ -91,6 +92,27 @@ class HostProgram:
         if not mask & FULL:
             raise ValueError(f"read of {address:#06x} with mask 0 checks nothing")
         self._add("R", address, expect & mask, mask)
+
+    def read_words(self, command, address, checks, keep=None):
+        """One read transaction of len(checks) words with command 0x0B or 0x1B. checks holds an (expect, mask)
+        pair per word, and keep names the words for a later max_check."""
+        if command not in (CMD_READ, CMD_READ_FIXED) or not 1 <= len(checks) <= READ_WORDS_MAX:
+            raise ValueError(f"bad read of {len(checks)} words with command {command:#04x}")
+        self._add("READ", command, address, [(expect & mask & FULL, mask & FULL) for expect, mask in checks], keep)
+
+    def max_check(self, keep, expect, mask):
+        """The largest of the words kept under keep, each under mask, must equal expect."""
+        if not any(op[0] == "READ" and op[4] == keep for ops in self.phases.values() for op in ops):
+            raise ValueError(f"no read keeps its words as {keep}")
+        if not mask & FULL:
+            raise ValueError(f"max check of {keep} with mask 0 checks nothing")
+        self._add("MAX", keep, expect & mask, mask)
+
+    def at_ns(self, ns):
+        """The next operation starts this long after traffic start."""
+        if self.phase == "setup":
+            raise ValueError("AT_NS has no traffic start to count from in setup")
+        self._add("AT_NS", int(ns))
 
     def range(self, addresses, low, high):
         """Read every address and check that the sum of the words lies in [low, high]."""
@@ -191,6 +213,14 @@ class HostProgram:
                     out.append(f"RANGE {op[1]:08x} {op[2]:08x} " + " ".join(f"{a:04x}" for a in op[3]))
                 elif kind == "#":
                     out.append(f"# {op[1]}")
+                elif kind == "READ":
+                    out.append(f"READ {op[1]:02x} {op[2]:04x} {len(op[3]):x} "
+                               + " ".join(f"{expect:08x} {mask:08x}" for expect, mask in op[3])
+                               + (f" keep={op[4]}" if op[4] else ""))
+                elif kind == "MAX":
+                    out.append(f"MAX {op[1]} {op[2]:08x} {op[3]:08x}")
+                elif kind == "AT_NS":
+                    out.append(f"AT_NS {op[1]}")
                 elif kind == "WAIT_NS":
                     out.append(f"WAIT_NS {op[1]}")
                 elif kind == "FENCE":
@@ -264,6 +294,8 @@ def transactions(ops, merge=True):
         flush()
         if kind == "R":
             out.append(Transaction(spi_read(op[1], 1), reads=1))
+        elif kind == "READ":
+            out.append(Transaction(spi_read(op[2], len(op[3]), fixed=op[1] == CMD_READ_FIXED), reads=len(op[3])))
         elif kind == "RANGE":
             out += [Transaction(spi_read(address, 1), reads=1) for address in op[3]]
         elif kind == "FENCE":
@@ -275,14 +307,27 @@ def transactions(ops, merge=True):
     return out
 
 
+def _timed(ops, per_transaction_ns):
+    """Time of a run of operations from its start, with AT_NS counted from that start."""
+    elapsed = 0
+    run = []
+    for op in list(ops) + [("AT_NS", 0)]:
+        if op[0] != "AT_NS":
+            run.append(op)
+            continue
+        elapsed += sum(o[1] for o in run if o[0] == "WAIT_NS")
+        elapsed += sum(per_transaction_ns + SCK_MIN_NS * t.sck_cycles for t in transactions(run))
+        elapsed = max(elapsed, op[1])
+        run = []
+    return elapsed
+
+
 def testbench_ns(ops):
     """Time the top-level testbench's SPI master takes for a run of operations: 10 MHz SCK, 50 ns from CS# low
     to the first bit and 250 ns after the last. A FENCE is counted as one poll, and WAIT_RESET as no time."""
-    waits = sum(op[1] for op in ops if op[0] == "WAIT_NS")
-    return waits + sum(300 + SCK_MIN_NS * t.sck_cycles for t in transactions(ops))
+    return _timed(ops, 300)
 
 
 def shortest_ns(ops):
     """Least time a run of host operations can take, with SCK at 10 MHz and no time between transactions."""
-    waits = sum(op[1] for op in ops if op[0] == "WAIT_NS")
-    return waits + SCK_MIN_NS * sum(t.sck_cycles for t in transactions(ops))
+    return _timed(ops, 0)

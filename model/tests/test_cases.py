@@ -61,6 +61,19 @@ class GeneratedCaseTest(unittest.TestCase):
                 for ingress in range(8):
                     self.assertEqual(by_ingress(got[port], ingress), by_ingress(expected[port], ingress))
 
+    def test_reader_takes_fragments_and_read_lines(self):
+        case = generate_cases.build_all(["fragment_after_request"])[0]
+        folder = self.folder / "fragments"
+        generate_cases.write_cases([case], folder)
+        parsed = casefile.read_case(folder / case.name)
+        self.assertIn(b"", [frame for _, frame, _ in parsed["rx"][2]])
+        with open(folder / case.name / "host.txt") as handle:
+            text = handle.read()
+        (folder / case.name / "host.txt").write_text(text.replace("PHASE live", "AT_NS 5\nPHASE live"))
+        with self.assertRaises(casefile.CaseFormatError):
+            casefile.read_case(folder / case.name)
+        shutil.rmtree(folder)
+
     def test_reader_rejects_bad_lines(self):
         name = self.cases[0].name
         for file_name, line in (("host.txt", "X 1 2"), ("rx_0.txt", "8 00"), ("tx_1.txt", "1 0g"),
@@ -76,7 +89,11 @@ class GeneratedCaseTest(unittest.TestCase):
                                 ("params.txt", "burst_frames 0"), ("params.txt", "burst_frames 0 0"),
                                 ("params.txt", "metastable 50"), ("params.txt", "metastable 0 25"),
                                 ("params.txt", "metastable 50 101"), ("params.txt", "ppm_ramp 8 0 100 -5"),
-                                ("params.txt", "ppm_ramp 1 0 100"), ("params.txt", "rx_reset_at_ns 1 -5.5")):
+                                ("params.txt", "ppm_ramp 1 0 100"), ("params.txt", "rx_reset_at_ns 1 -5.5"),
+                                ("host.txt", "READ 1b 0050 2 0 0 0"), ("host.txt", "READ 0c 0050 1 0 0"),
+                                ("host.txt", "READ 0b 0050 41" + " 0 0" * 0x41), ("host.txt", "MAX peak 0 1"),
+                                ("host.txt", "READ 1b 0050 1 0 0 keep=peak\nMAX peak 0 0"),
+                                ("host.txt", "AT_NS 1.5"), ("rx_0.txt", "12 - er=0"), ("rx_0.txt", "12 -- ")):
             copy = self.folder / "bad"
             if copy.exists():
                 shutil.rmtree(copy)

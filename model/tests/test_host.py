@@ -48,6 +48,34 @@ class SpiTest(unittest.TestCase):
         unmerged = host.transactions(ops[:3], merge=False)
         self.assertEqual(len(unmerged), 3)
 
+    def test_read_lines(self):
+        program = host.HostProgram()
+        program.phase = "live"
+        program.at_ns(20000)
+        program.read_words(host.CMD_READ_FIXED, 0x680C, [(5, host.FULL)])
+        program.read_words(host.CMD_READ, 0x0046, [(0, 0)] * 2, keep="peak")
+        program.max_check("peak", 0x800, 0x3F00)
+        self.assertEqual(program.lines()[2:6], [
+            "AT_NS 20000", "READ 1b 680c 1 00000005 ffffffff", "READ 0b 0046 2 00000000 00000000 00000000 00000000 keep=peak",
+            "MAX peak 00000800 00003f00",
+        ])
+        sent = host.transactions(program.phases["live"])
+        self.assertEqual([t.mosi.hex() for t in sent], ["1b680c00" "00000000", "0b004600" + "00" * 8])
+        self.assertEqual(host.testbench_ns(program.phases["live"]), 20000 + 300 + 6400 + 300 + 9600)
+        with self.assertRaises(ValueError):
+            program.max_check("nothing", 1, 1)
+        with self.assertRaises(ValueError):
+            program.read_words(0x03, 0x0050, [(0, 1)])
+        program.phase = "setup"
+        with self.assertRaises(ValueError):
+            program.at_ns(5)
+
+    def test_at_ns_never_goes_back(self):
+        ops = [("WAIT_NS", 5000), ("AT_NS", 1000), ("W", 0x2, 1), ("AT_NS", 12000)]
+        self.assertEqual(host.testbench_ns(ops), 12000)
+        self.assertEqual(host.testbench_ns(ops[:3] + [("AT_NS", 8000)]), 5000 + 300 + 56 * 100)
+        self.assertEqual(host.testbench_ns(ops[:3]), 5000 + 300 + 56 * 100)
+
     def test_burst_rate(self):
         # 64 SCK cycles per SRAM word in a long burst, about 156 K words/s at 10 MHz
         words = 1000

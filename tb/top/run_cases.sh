@@ -154,7 +154,9 @@ run_one() {
   elif [ -n "$line" ]; then
     echo "FAIL $name $variant $elapsed$latency: ${line#TB_RESULT FAIL }" > "$result"
   else
-    echo "FAIL $name $variant $elapsed: simulator exited with status $status and no result, see $log" > "$result"
+    # A failed immediate assertion ($error) stops Verilator without a result line
+    line=$(grep -m 1 '%Error' "$log" | cut -c 1-240)
+    echo "FAIL $name $variant $elapsed: simulator exited with status $status and no result${line:+ ($line)}, see $log" > "$result"
   fi
 }
 

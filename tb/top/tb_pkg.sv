@@ -294,7 +294,9 @@ package tb_pkg;
   frame_list rx_frames [PORTS];
 
   // HOST OPERATIONS
-  typedef enum int { OP_WRITE, OP_READ, OP_RANGE, OP_WAIT, OP_FENCE, OP_BURST, OP_PHASE, OP_RESET, OP_WAIT_RESET } op_kind_e;
+  typedef enum int { OP_WRITE, OP_READ, OP_RANGE, OP_WAIT, OP_FENCE, OP_BURST, OP_PHASE, OP_RESET, OP_WAIT_RESET,
+                     OP_READ_WORDS, OP_MAX, OP_AT } op_kind_e;
+  localparam int READ_WORDS_MAX = 64;
 
   class host_op;
     op_kind_e kind;
@@ -311,10 +313,15 @@ package tb_pkg;
     int domain;                  // RESET and WAIT_RESET
     string first[$];             // RESET: interfaces whose first ready cycle must carry a transfer
     string later[$];             // RESET: interfaces that must carry a transfer at some later cycle
+    logic [7:0] command;         // READ: 0x0B or 0x1B
+    logic [31:0] expects[$];     // READ: one expected value and mask per word
+    logic [31:0] masks[$];
+    string keep;                 // READ and MAX: name under which the words are kept
     string where;
   endclass
 
   host_op host_ops[$];
+  bit kept_names [string];       // names kept by a READ line so far, for the parser
 
   // RECEIVE SIDE STATE, kept by the testbench top from the probes
   int rx_down_count [PORTS];
@@ -701,6 +708,42 @@ package tb_pkg;
           parse_error(file, line);
           continue;
         end
+      end else if (key == "READ" && tokens.size() >= 5 && parse_hex(tokens[1], 8, first)
+                   && (first[7:0] == 8'h0B || first[7:0] == 8'h1B) && parse_hex(tokens[2], 16, second)
+                   && parse_hex(tokens[3], 8, third) && third != 0 && third <= READ_WORDS_MAX) begin
+        int fields = tokens.size() - 4;
+        bit bad = 0;
+        string last = tokens[tokens.size() - 1];
+        op.kind = OP_READ_WORDS;
+        op.command = first[7:0];
+        op.address = second[15:0];
+        if (last.len() > 5 && last.substr(0, 4) == "keep=") begin
+          op.keep = last.substr(5, last.len() - 1);
+          fields--;
+        end
+        if (fields != 2 * int'(third)) bad = 1;
+        else for (int k = 0; k < int'(third); k++) begin
+          if (!parse_hex(tokens[4 + 2 * k], 32, first) || !parse_hex(tokens[5 + 2 * k], 32, second)) begin
+            bad = 1;
+          end else begin
+            op.expects.push_back(first[31:0]);
+            op.masks.push_back(second[31:0]);
+          end
+        end
+        if (bad) begin
+          parse_error(file, line);
+          continue;
+        end
+        if (op.keep != "") kept_names[op.keep] = 1;
+      end else if (key == "MAX" && tokens.size() == 4 && kept_names.exists(tokens[1])
+                   && parse_hex(tokens[2], 32, first) && parse_hex(tokens[3], 32, second) && second != 0) begin
+        op.kind = OP_MAX;
+        op.keep = tokens[1];
+        op.expect_value = first[31:0];
+        op.mask = second[31:0];
+      end else if (key == "AT_NS" && tokens.size() == 2 && phase != 0 && parse_decimal(tokens[1], op.wait_ns)
+                   && op.wait_ns >= 0.0) begin
+        op.kind = OP_AT;
       end else if (key == "WAIT_NS" && tokens.size() == 2 && parse_decimal(tokens[1], op.wait_ns) && op.wait_ns >= 0.0) begin
         op.kind = OP_WAIT;
       end else if (key == "FENCE" && tokens.size() == 1) begin
@@ -768,12 +811,13 @@ package tb_pkg;
       rx_frame frame = new();
       byte_string bytes = new();
       frame.error_at = -1;
+      // A fragment with no byte after the start delimiter is written as -
       if (tokens.size() < 2 || tokens.size() > 4 || !parse_count(tokens[0], frame.gap) || frame.gap < 12
-          || !parse_bytes(tokens[1], bytes)) begin
+          || tokens[1] != "-" && !parse_bytes(tokens[1], bytes)) begin
         parse_error(file, line);
         continue;
       end
-      frame.data = bytes.data;
+      if (tokens[1] != "-") frame.data = bytes.data;
       bad = 0;
       for (int i = 2; i < tokens.size(); i++) begin
         if (tokens[i] == "wait_up" && !frame.wait_up)

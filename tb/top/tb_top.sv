@@ -384,6 +384,57 @@ module tb_top;
     spi_end();
   endtask
 
+  // Words of a READ line, kept by name for MAX
+  class kept_words;
+    logic [31:0] words[$];
+  endclass
+
+  kept_words kept [string];
+  string read_text = "";
+
+  task automatic read_words(host_op op);
+    logic [31:0] value;
+    string values = "";
+    real started_ns = $realtime;
+    spi_begin(op.command, op.address, 1);
+    foreach (op.expects[k]) begin
+      spi_word(32'h0, value);
+      values = {values, $sformatf(" %08x", value)};
+      if (((value ^ op.expects[k]) & op.masks[k]) != 0)
+        fail($sformatf("host: %s: read %02x at %04x word %0d gave %08x, expected %08x under mask %08x", op.where,
+                       op.command, op.address, k, value, op.expects[k], op.masks[k]));
+      if (op.keep != "") begin
+        kept_words list;
+        if (!kept.exists(op.keep)) kept[op.keep] = new();
+        list = kept[op.keep];
+        list.words.push_back(value);
+      end
+    end
+    spi_end();
+    if (traffic_started)
+      read_text = {read_text, $sformatf("\n  %s: %02x at %04x from %0.1f ns:%s", op.where, op.command, op.address,
+                                        started_ns - traffic_start_ns, values)};
+  endtask
+
+  function automatic void max_check(host_op op);
+    logic [31:0] largest = '0;
+    string values = "";
+    kept_words list;
+    if (!kept.exists(op.keep)) begin
+      fail($sformatf("host: %s: no word was kept as %s", op.where, op.keep));
+      return;
+    end
+    list = kept[op.keep];
+    foreach (list.words[k]) begin
+      logic [31:0] value = list.words[k] & op.mask;
+      if (value > largest) largest = value;
+      values = {values, $sformatf(" %08x", list.words[k])};
+    end
+    if (largest != (op.expect_value & op.mask))
+      fail($sformatf("host: %s: largest of the words kept as %s under mask %08x is %08x, expected %08x (words%s)",
+                     op.where, op.keep, op.mask, largest, op.expect_value & op.mask, values));
+  endfunction
+
   task automatic sram_burst(logic [19:0] address, logic [35:0] words[$]);
     logic [31:0] ignored;
     register_write(REG_SRAM_ADDR, '{32'(address)});
@@ -456,6 +507,15 @@ module tb_top;
           end
           if (sum < op.low || sum > op.high)
             fail($sformatf("host: %s: sum %0d of%s outside %0d to %0d", op.where, sum, values, op.low, op.high));
+        end
+        OP_READ_WORDS: read_words(op);
+        OP_MAX: max_check(op);
+        OP_AT: begin
+          real target_ns = traffic_start_ns + op.wait_ns;
+          if ($realtime > target_ns)
+            fail($sformatf("host: %s: AT_NS %0.1f reached %0.1f ns late", op.where, op.wait_ns, $realtime - target_ns));
+          else
+            #(target_ns - $realtime);
         end
         OP_WAIT: #(op.wait_ns);
         OP_FENCE: fence(op.where);
@@ -694,6 +754,7 @@ module tb_top;
                 triggered_resets[i].fired_ns);
     if (reset_end_text != "") $fdisplay(handle, "domain resets released:%s", reset_end_text);
     if (reset_seen_text != "") $fdisplay(handle, "RESET_SEEN sampled for a read:%s", reset_seen_text);
+    if (read_text != "") $fdisplay(handle, "READ lines after traffic start:%s", read_text);
     foreach (placements[i])
       $fdisplay(handle, "%s: %s after the %s reset, first ready at %0.1f ns, transfer %0d cycles later",
                 placements[i].where, placements[i].interface_name, domain_name(placements[i].domain),

@@ -78,6 +78,11 @@ def loopback(rng):
         f"W {STUB_PROBE_ADDRESS:04x} 00200",
         "WAIT_NS 300",
         f"R {STUB_PROBE_HIGH:04x} 0000000a ffffffff",
+        "AT_NS 60000",
+        f"READ 0b {REG_ID:04x} 3 4d504c53 ffffffff 00000000 00000000 a5a5f00f ffffffff",
+        f"READ 1b {REG_SCRATCH:04x} 2 a5a5f00f ffffffff a5a5f00f 0000ffff keep=scratch",
+        f"READ 1b {REG_ID:04x} 1 00000000 00000000 keep=scratch",
+        "MAX scratch a5a5f00f ffffffff",
         "FENCE",
         "PHASE final",
         f"R {REG_SRAM_DONE:04x} 00000003 ffffffff",
@@ -160,6 +165,30 @@ def range_off_by_one(case):
     case.host[line] = f"RANGE {int(low, 16) + 1:08x} {int(high, 16) + 1:08x} " + " ".join(addresses)
 
 
+def line_of(case, start):
+    return next(i for i, text in enumerate(case.host) if text.startswith(start))
+
+
+def read_short_of_a_mask(case):
+    line = line_of(case, "READ 1b")
+    case.host[line] = case.host[line].replace(" 0000ffff keep=scratch", " keep=scratch")
+
+
+def read_word_off(case):
+    line = line_of(case, "READ 1b")
+    case.host[line] = case.host[line].replace("a5a5f00f 0000ffff", "a5a5f00e 0000ffff")
+
+
+def max_off(case):
+    line = line_of(case, "MAX")
+    case.host[line] = "MAX scratch 4d504c53 ffffffff"
+
+
+def at_late(case):
+    line = line_of(case, "AT_NS")
+    case.host.insert(line + 2, "AT_NS 60000")
+
+
 def main():
     rng = random.Random(1)
     good = [loopback(rng), stops_and_resets(rng)]
@@ -169,6 +198,10 @@ def main():
     negative(good[0], "bad_parse", unparseable).write()
     negative(good[0], "bad_missing", missing_frame).write()
     negative(good[0], "bad_range", range_off_by_one).write()
+    negative(good[0], "bad_read_parse", read_short_of_a_mask).write()
+    negative(good[0], "bad_read", read_word_off).write()
+    negative(good[0], "bad_max", max_off).write()
+    negative(good[0], "bad_at", at_late).write()
 
 
 if __name__ == "__main__":

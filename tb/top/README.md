@@ -56,7 +56,7 @@ We run a case in this order:
    read transaction of its own.
 3. Traffic starts at the next whole microsecond after every port reports
    `clock_good`. This instant is time zero for `clock_stop`, the
-   `*_reset_at_ns` lines and the gap of the first frame.
+   `*_reset_at_ns` lines, `AT_NS` and the gap of the first frame.
 4. The PHYs and the live phase run together.
 5. When every PHY has sent its last frame, the live phase has ended and no
    port has transmitted for 20 us, the final phase runs and the case ends.
@@ -106,6 +106,30 @@ take a clock out of the clock monitor's tolerance and back. A frame starts on
 the PHY's own byte boundary, so it can begin up to one byte time later than
 the model's timeline.
 
+## Host reads
+
+Besides `R` and `RANGE`, which read one word with command 0x0B, a `READ`
+line names its command (0x0B or 0x1B) and its number of words. The SPI
+master runs it as one transaction: CS# falls, then the command, the two
+address bytes, one dummy byte and the data words follow, and CS# rises after
+the last word. SCK runs at 10 MHz, so bit i of the transaction (the first
+command bit is bit 0) is sampled (i + 1) x 100 ns after CS# falls, and a
+one-word read ends 6.7 us after it begins, with 200 ns of CS# high included.
+Each word is compared with its expected value under its mask as it arrives,
+and a mask of 0 leaves the word unchecked. The words of a line with `keep=`
+are also kept under that name, and a later `MAX` line compares the largest of
+them, each under the line's mask, with its expected value. This checks that
+one of several reads delivered a value whose reader is not known beforehand,
+such as the context peak of LOOKUP_STATUS.
+
+`AT_NS` holds the host program until the given time after traffic start, so
+the next transaction begins with CS# falling at that instant. It relates a
+read to the frames of the case, whose gaps count from the same instant. A
+program that is already past that time fails the case, so a time relation
+that the generator relies on cannot slip. `AT_NS` is refused in the setup
+phase, which has no traffic start. The report lists every `READ` line run
+after traffic start with its start time and the words read.
+
 ## Board and SRAM figures
 
 The SRAM model samples address, control and write data at the `sram_clk` edge
@@ -154,8 +178,8 @@ only at core_clk rising edges.
 
 | Check | Fails on | Shown failing by |
 |---|---|---|
-| Case parser | any line it cannot read, a gap below 12, a missing `params.txt` or `variant` line | `selftest/bad_parse`, scratch copies of `host_registers` with `metastable 50`, `metastable 0 25`, `ppm_ramp 1 0 100` or `ppm_ramp 1 0 0 500` |
-| Register reads | an `R` line off its expected value, a `RANGE` sum outside its bounds | `selftest/bad_range` |
+| Case parser | any line it cannot read, a gap below 12, a missing `params.txt` or `variant` line, a `READ` line without a mask for every word, a `MAX` line whose name no earlier `READ` line keeps, `AT_NS` in setup | `selftest/bad_parse`, `selftest/bad_read_parse`, scratch copies of `host_registers` with `metastable 50`, `metastable 0 25`, `ppm_ramp 1 0 100` or `ppm_ramp 1 0 0 500` |
+| Register reads | an `R` line or a `READ` word off its expected value, a `RANGE` sum outside its bounds, a `MAX` line whose largest kept word differs from its value, an `AT_NS` instant that the host program has passed | `selftest/bad_range`, `selftest/bad_read`, `selftest/bad_max`, `selftest/bad_at` |
 | Scoreboard | a frame that matches no expected head, an expected frame that never comes | `selftest/bad_expected`, `selftest/bad_missing` |
 | Transmit monitor | preamble other than 7 x 0x55 and 0xD5, bad FCS, TX_ER, gap below 12 bytes | stub faults `FCS`, `PREAMBLE`, `GAP` |
 | SRAM write data | undriven or unknown bits at the write edge, setup or hold | stub fault `WRITE_Z` |
@@ -171,7 +195,7 @@ only at core_clk rising edges.
 | Parser burst | fewer frames of a port than its `burst_frames` line with parser beats 5 to 7 in consecutive cycles | scratch copy of `labels_three_direct` with `burst_frames 0 1` (0 seen) |
 | Receive FIFO beats | a beat read from a receive FIFO that was not written since its write side last started or is not the oldest such beat, a read run whose first beat comes from a write run that started before it, a read run that goes on into a new write run | `rx_port_resets` on release 1.1's `cdc_fifo` (`--replace`) |
 | Metastability model | a `metastable` line on a build without the model, plusargs other than the line's, no bit held back at the receive FIFO reads over the case | `rx_port_resets_direct` on the plain build, its binary run without plusargs, a scratch copy of `host_registers` with `metastable 50 25` (no frames) |
-| Run script | build error, crash, time-out | `--timeout 0.05` |
+| Run script | build error, crash, time-out, a failed immediate assertion of the RTL (Verilator stops at `$error` with no result line, and the first `%Error` line goes into the message) | `--timeout 0.05`, `fragment_after_request` on release 1.2's `ingress_parser` (`--replace`) |
 | Rate check (`check_rates.py`) | a line below its use target, a missing or unparsed line of the rates file, in `tx_disable_line_rate` a port that sent fewer frames than its source received or whose last frame took more than 2 us | copies of the `tx_disable_line_rate_direct` rates file with the end of tx 5 moved 1.5 us later (use 98.17 %, 2160 ns) and with one frame fewer on tx 5 |
 
 ## Report
@@ -195,6 +219,7 @@ only at core_clk rising edges.
 | tx frames lost in a PHY reset | per port, the frames dropped by the transmit monitor because their PHY was in reset |
 | domain resets released | the end of every domain reset pulse after traffic start |
 | RESET_SEEN sampled | the value and time at which the host block took RESET_SEEN for a read (the addressed word only) |
+| READ lines | every `READ` line run after traffic start, with its command, address, start time and the words read |
 | reset_on | the time after traffic start at which each triggered reset fired |
 | placement | for every `RESET` check, the first ready cycle of the port and the cycles from it to the transfer |
 | rx_p | the start of a `wait_up` frame |
