@@ -418,6 +418,7 @@ class Case:
         return lines + self.params
 
     def files(self):
+        host.testbench_ns(self.host.phases["live"])
         kept = copy.deepcopy(self.host)
         self.final_reads()
         out = {}

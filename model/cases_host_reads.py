@@ -264,7 +264,7 @@ def read_peak_burst(variant):
     program = case_.host
     forms = ((0x004E, 1), (0x004F, 1), (0x004D, 2), (0x004D, 3), (0x004C, 4), (0x0047, 8), (0x0046, 10))
     for index, (first, count) in enumerate(forms):
-        start_ns = 10000 + 30000 * index
+        start_ns = 1000 * (generator.live_ns(case_) // 1000 + 10)
         eight_walks(case_, rng, stacks, start_ns, seed=index)
         program.at_ns(start_ns + 20000)
         program.read_words(host.CMD_READ, first, [(0, 0)] * count)

@@ -307,25 +307,34 @@ def transactions(ops, merge=True):
     return out
 
 
-def _timed(ops, per_transaction_ns):
-    """Time of a run of operations from its start, with AT_NS counted from that start."""
+def _timed(ops, per_transaction_ns, late=None):
+    """Time of a run of operations from its start, with AT_NS counted from that start. late is called with
+    an AT_NS instant that the run has already passed."""
     elapsed = 0
     run = []
-    for op in list(ops) + [("AT_NS", 0)]:
-        if op[0] != "AT_NS":
+    for op in list(ops) + [None]:
+        if op is not None and op[0] != "AT_NS":
             run.append(op)
             continue
         elapsed += sum(o[1] for o in run if o[0] == "WAIT_NS")
         elapsed += sum(per_transaction_ns + SCK_MIN_NS * t.sck_cycles for t in transactions(run))
-        elapsed = max(elapsed, op[1])
+        if op is not None:
+            if late and elapsed > op[1]:
+                late(op[1], elapsed)
+            elapsed = max(elapsed, op[1])
         run = []
     return elapsed
 
 
+def _refuse_late(at_ns, elapsed_ns):
+    raise ValueError(f"AT_NS {at_ns} comes {elapsed_ns - at_ns} ns after the operations before it end")
+
+
 def testbench_ns(ops):
     """Time the top-level testbench's SPI master takes for a run of operations: 10 MHz SCK, 50 ns from CS# low
-    to the first bit and 250 ns after the last. A FENCE is counted as one poll, and WAIT_RESET as no time."""
-    return _timed(ops, 300)
+    to the first bit and 250 ns after the last. A FENCE is counted as one poll, and WAIT_RESET as no time.
+    An AT_NS line that the testbench would reach late is refused, because it fails the case."""
+    return _timed(ops, 300, _refuse_late)
 
 
 def shortest_ns(ops):

@@ -70,11 +70,13 @@ class SpiTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             program.at_ns(5)
 
-    def test_at_ns_never_goes_back(self):
-        ops = [("WAIT_NS", 5000), ("AT_NS", 1000), ("W", 0x2, 1), ("AT_NS", 12000)]
+    def test_at_ns_late_is_refused(self):
+        ops = [("WAIT_NS", 500), ("AT_NS", 1000), ("W", 0x2, 1), ("AT_NS", 12000)]
         self.assertEqual(host.testbench_ns(ops), 12000)
-        self.assertEqual(host.testbench_ns(ops[:3] + [("AT_NS", 8000)]), 5000 + 300 + 56 * 100)
-        self.assertEqual(host.testbench_ns(ops[:3]), 5000 + 300 + 56 * 100)
+        late = ops[:3] + [("AT_NS", 6000)]
+        with self.assertRaises(ValueError):
+            host.testbench_ns(late)
+        self.assertEqual(host.shortest_ns(late), 1000 + 56 * 100)
 
     def test_burst_rate(self):
         # 64 SCK cycles per SRAM word in a long burst, about 156 K words/s at 10 MHz
