@@ -51,6 +51,7 @@ module tb_host_block;
   logic [31:0] evt_rd_data = '0, stat_rd_packets = '0;
   logic [11:0] stat_rd_index;
   logic [39:0] stat_rd_bytes = '0;
+  logic [5:0] ctx_in_use = 6'd5;
 
   assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
 
@@ -66,13 +67,26 @@ module tb_host_block;
     .fence_req, .fence_busy,
     .evt_rd_req, .evt_rd_addr, .evt_rd_ack, .evt_rd_data,
     .stat_rd_req, .stat_rd_index, .stat_rd_ack, .stat_rd_packets, .stat_rd_bytes,
-    .ctx_in_use(6'd5), .stale_count(32'd77)
+    .ctx_in_use, .stale_count(32'd77)
   );
 
   task automatic fail(input string message);
     errors++;
     $display("%t tb_host_block: %s", $time, message);
   endtask
+
+  // TUNNEL COUNTER MODEL
+  // Every target read advances the counter it reads, and every counter also
+  // advances once per microsecond, so a read that the host never clocked out
+  // changes what a later +0 word or the latched bytes show. The bytes are a
+  // function of the packets returned with them, so a mixed pair is seen.
+  int          tunnel_reads [4096];
+  logic [31:0] tunnel_log [$];   // packets of every target read, counter in bits 31:20
+  logic [31:0] next_packets;
+
+  function automatic logic [39:0] tunnel_bytes(input logic [31:0] packets);
+    return {packets[7:0] ^ 8'hC3, packets[31:20], packets[19:0] ^ 20'h5A5A5};
+  endfunction
 
   // CORE_CLK TARGETS
   // Each target takes its request after a random delay. SRAM words are logged.
@@ -102,9 +116,12 @@ module tb_host_block;
     end else if (!evt_rd_req) evt_rd_ack <= 1'b0;
 
     if (stat_rd_req && !stat_rd_ack) begin
+      tunnel_reads[stat_rd_index] = tunnel_reads[stat_rd_index] + 1;
+      next_packets = {stat_rd_index, 20'(tunnel_reads[stat_rd_index] + $time / 1000000)};
+      tunnel_log.push_back(next_packets);
       stat_rd_ack     <= 1'b1;
-      stat_rd_packets <= {20'hABCDE, stat_rd_index};
-      stat_rd_bytes   <= {28'h9876543, stat_rd_index};
+      stat_rd_packets <= next_packets;
+      stat_rd_bytes   <= tunnel_bytes(next_packets);
     end else if (!stat_rd_req) stat_rd_ack <= 1'b0;
 
     if (fence_req) fence_busy <= 1'b1;
@@ -440,6 +457,176 @@ module tb_host_block;
     write_reg(REG_RESET_SEEN, 32'h3);
   endtask
 
+  // TRANSACTION ENDS
+  // CS# rises 30 ns before the SCK edge that would sample the first bit of the
+  // next word, and SCK still rises, as it does for another device on the bus.
+  task automatic spi_cut_before_first_bit();
+    spi_mosi = 1'b0;
+    #(SCK_HALF - 30000) spi_cs_n = 1'b1;
+    #30000 spi_sck = 1'b1;
+    #(SCK_HALF) spi_sck = 1'b0;
+    #(4 * SCK_HALF);
+  endtask
+
+  // The host samples the first bit of the next word, and CS# rises 30 ns later.
+  task automatic spi_cut_after_first_bit();
+    spi_mosi = 1'b0;
+    #(SCK_HALF) spi_sck = 1'b1;
+    #30000 spi_cs_n = 1'b1;
+    #(SCK_HALF - 30000) spi_sck = 1'b0;
+    #(4 * SCK_HALF);
+  endtask
+
+  // READ SIDE EFFECTS
+  // The model holds the bytes that the last +0 word the host started has
+  // latched. A context pulse early in the address belongs to the first
+  // LOOKUP_STATUS word the host starts, or to the next read if it starts none,
+  // and a pulse in the middle of the last whole word always to the next read.
+  localparam logic [5:0] CONTEXT_LOW = 6'd2;
+
+  logic [39:0] latched_model;
+  int          effect_runs = 0, effect_misses = 0;
+
+  task automatic context_pulse(input int edges, input logic [5:0] high);
+    repeat (edges) @(posedge spi_sck);
+    @(posedge core_clk) ctx_in_use <= high;
+    repeat (40) @(posedge core_clk);
+    ctx_in_use <= CONTEXT_LOW;
+  endtask
+
+  // The target read made for a word is the one after as many reads of its counter as
+  // words of that counter came before it in the transaction.
+  task automatic find_read(input int from, input logic [11:0] counter, input int earlier,
+                           output logic [31:0] packets, output bit found);
+    logic [31:0] entry;
+    found = 1'b0;
+    for (int i = from; i < tunnel_log.size() && !found; i++) begin
+      entry = tunnel_log[i];
+      if (entry[31:20] == counter) begin
+        if (earlier == 0) begin
+          packets = entry;
+          found   = 1'b1;
+        end
+        earlier--;
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] status_value(input logic [15:0] addr);
+    case (addr)
+      REG_LOOKUP_STALE:  return 32'd77;
+      REG_SRAM_READS:    return 32'h1234_5678;
+      REG_SRAM_WAIT_MAX: return 32'd42;
+      default:           return 32'h0;
+    endcase
+  endfunction
+
+  // pulse: 0 none, 1 early in the address, 2 in the middle of the last whole word
+  task automatic effect_point(input logic [7:0] command, input logic [15:0] start, input int count,
+                              input bit first_bit, input int pulse);
+    string       name;
+    int          errors_before, log_start, earlier;
+    logic [5:0]  high;
+    logic [15:0] addr;
+    logic [31:0] value, expected, packets;
+    logic [31:0] received [$];
+    bit          delivered, found, status_started, check_high;
+
+    name = $sformatf("0x%h at 0x%h, %0d words, CS# ", command, start, count);
+    if (first_bit) name = {name, $sformatf("after the first bit of word %0d", count)};
+    else           name = {name, $sformatf("before the first bit of word %0d", count)};
+    if (pulse == 1)      name = {name, ", peak in the address"};
+    else if (pulse == 2) name = {name, ", peak in the last word"};
+    errors_before  = errors;
+    log_start      = tunnel_log.size();
+    high           = CONTEXT_LOW + 6'd7 + 6'(pulse);
+    status_started = 1'b0;
+
+    fork
+      begin
+        spi_begin(command, start);
+        repeat (count) begin
+          spi_word(32'h0, value);
+          received.push_back(value);
+        end
+        if (first_bit) spi_cut_after_first_bit();
+        else           spi_cut_before_first_bit();
+      end
+      begin
+        if (pulse != 0) context_pulse(pulse == 1 ? 10 : 42 + 32 * (count - 1), high);
+      end
+    join
+
+    for (int k = 0; k < count + first_bit; k++) begin
+      addr      = command == 8'h1B ? start : start + 16'(k);
+      delivered = k < count;
+      if (addr[15:14] == REG_TUNNEL_BASE[15:14] && addr[1:0] == 2'd0) begin
+        earlier = command == 8'h1B ? k : 0;
+        find_read(log_start, addr[13:2], earlier, packets, found);
+        if (!found) fail($sformatf("%s: no target read of counter %h for word %0d", name, addr[13:2], k));
+        else if (delivered && received[k] !== packets)
+          fail($sformatf("%s: word %0d (TUNNEL +0) read %h, expected %h", name, k, received[k], packets));
+        if (found) latched_model = tunnel_bytes(packets);
+      end else if (addr[15:14] == REG_TUNNEL_BASE[15:14]) begin
+        expected = addr[1:0] == 2'd1 ? latched_model[31:0] : addr[1:0] == 2'd2 ? {24'd0, latched_model[39:32]} : 32'h0;
+        if (delivered && received[k] !== expected)
+          fail($sformatf("%s: word %0d (TUNNEL +%0d) read %h, expected %h", name, k, addr[1:0], received[k], expected));
+      end else if (addr == REG_LOOKUP_STATUS) begin
+        expected = {18'd0, pulse == 1 && !status_started ? high : CONTEXT_LOW, 2'd0, CONTEXT_LOW};
+        if (delivered && received[k] !== expected)
+          fail($sformatf("%s: word %0d (LOOKUP_STATUS) read %h, expected %h", name, k, received[k], expected));
+        status_started = 1'b1;
+      end else if (delivered && received[k] !== status_value(addr)) begin
+        fail($sformatf("%s: word %0d (%h) read %h, expected %h", name, k, addr, received[k], status_value(addr)));
+      end
+    end
+
+    // The next read shows what the transaction left behind. It reads +1 and +2 of
+    // the last counter, whose next words lie outside the counters.
+    if (start[15:14] == REG_TUNNEL_BASE[15:14]) begin
+      read_words(8'h0B, REG_TUNNEL_BASE + 4 * 12'hFFF + 16'd1, 2);
+      if (words[0] !== latched_model[31:0] || words[1] !== {24'd0, latched_model[39:32]})
+        fail($sformatf("%s: TUNNEL +1 and +2 read %h %h afterwards, expected %h %h", name, words[0], words[1],
+                       latched_model[31:0], {24'd0, latched_model[39:32]}));
+      value         = words[1];
+      latched_model = {value[7:0], words[0]};
+    end else begin
+      check_high = pulse == 2 || (pulse == 1 && !status_started);
+      expected   = {18'd0, check_high ? high : CONTEXT_LOW, 2'd0, CONTEXT_LOW};
+      read_words(8'h0B, REG_LOOKUP_STATUS, 1);
+      if (words[0] !== expected)
+        fail($sformatf("%s: LOOKUP_STATUS read %h afterwards, expected %h", name, words[0], expected));
+    end
+
+    effect_runs++;
+    if (errors != errors_before) effect_misses++;
+  endtask
+
+  task automatic read_effects();
+    logic [11:0] counter;
+    logic [15:0] start;
+    counter = 12'h100;
+    @(posedge core_clk) ctx_in_use <= CONTEXT_LOW;
+    #1000000;
+    read_words(8'h0B, REG_LOOKUP_STATUS, 1);
+    read_words(8'h0B, REG_TUNNEL_BASE + 4 * 12'h0FE, 1);
+    latched_model = tunnel_bytes(words[0]);
+
+    for (int command = 0; command < 2; command++)
+      for (int offset = 0; offset < 6; offset++)
+        for (int count = 1; count <= 4; count++)
+          for (int first_bit = 0; first_bit < 2; first_bit++)
+            if (offset < 3) begin
+              effect_point(command ? 8'h1B : 8'h0B, REG_TUNNEL_BASE + 4 * counter + 16'(offset), count, first_bit[0], 0);
+              counter += 12'd2;
+            end else begin
+              start = REG_LOOKUP_STATUS - 16'd5 + 16'(offset);
+              for (int pulse = 1; pulse <= 2; pulse++)
+                effect_point(command ? 8'h1B : 8'h0B, start, count, first_bit[0], pulse);
+            end
+    $display("read side effects: %0d transactions, %0d with errors", effect_runs, effect_misses);
+  endtask
+
   // MDC PERIOD
   // Clause 22 asks for at least 400 ns, and the design keeps 420 ns with reg_clk
   // 100 ppm fast, so at the nominal reg_clk the period must be 420.042 ns or more.
@@ -579,13 +766,30 @@ module tb_host_block;
 
     // TUNNEL COUNTER
     read_words(8'h0B, REG_TUNNEL_BASE + 4 * 12'h9A5, 3);
-    if (words[0] !== 32'hABCDE9A5 || words[1] !== 32'h765439A5 || words[2] !== 32'h98)
+    if (words[0] >> 20 !== 32'h9A5 || {words[2], words[1]} !== {24'd0, tunnel_bytes(words[0])})
       fail($sformatf("tunnel read %h %h %h", words[0], words[1], words[2]));
 
     // STATUS REGISTERS
     expect_reg(REG_LOOKUP_STATUS, 32'h0000_0505, '1);
     expect_reg(REG_SRAM_READS, 32'h1234_5678, '1);
     expect_reg(REG_SRAM_WAIT_MAX, 32'd42, '1);
+
+    // READS OVER EVERY COMMAND, LENGTH AND END
+    read_effects();
+
+    // TUNNEL +1 AND +2 IN SEPARATE FIXED-ADDRESS READS
+    begin : separate_reads
+      logic [31:0] packets, bytes_low, bytes_high;
+      read_words(8'h1B, REG_TUNNEL_BASE + 4 * 12'hA03, 1);
+      packets = words[0];
+      read_words(8'h1B, REG_TUNNEL_BASE + 4 * 12'hA03 + 1, 1);
+      bytes_low = words[0];
+      read_words(8'h1B, REG_TUNNEL_BASE + 4 * 12'hA03 + 2, 1);
+      bytes_high = words[0];
+      if ({bytes_high, bytes_low} !== {24'd0, tunnel_bytes(packets)})
+        fail($sformatf("0x1b reads of counter a03: packets %h, bytes %h %h, expected %h", packets, bytes_high,
+                       bytes_low, tunnel_bytes(packets)));
+    end
 
     // DESCRIPTOR AND IMPOSITION COMMITS
     words = '{32'd9, 32'h000A_BCDE, 32'h0010_0000, 32'h8001_2345, 32'h1};
@@ -777,6 +981,26 @@ module tb_host_block;
       fail("staging registers changed by the domain resets");
     expect_reg(REG_PORT_BASE + 16 * 5 + PORT_MAC_LOW, 32'hFACE_0005, '1);
     expect_phy(2'b01, "after the domain resets");
+
+    // CONTEXT PEAK CLEARED BY THE BOARD RESET
+    // The peak is raised and never read, and the contexts are empty before and
+    // after the reset, so LOOKUP_STATUS must read zero.
+    for (int k = 0; k < 2; k++) begin
+      @(posedge core_clk) ctx_in_use <= 6'd2;
+      #1000000;
+      read_words(8'h0B, REG_LOOKUP_STATUS, 1);
+      @(posedge core_clk) ctx_in_use <= 6'd11;
+      repeat (40) @(posedge core_clk);
+      ctx_in_use <= 6'd0;
+      #1000000;
+      board_reset(k == 0 ? 100000 : 5000);
+      #1000000;
+      read_words(8'h0B, REG_LOOKUP_STATUS, 1);
+      if (words[0] !== 32'h0)
+        fail($sformatf("LOOKUP_STATUS read %h after a %0d ns board reset with no read of the peak, expected 0",
+                       words[0], k == 0 ? 100 : 5));
+    end
+    @(posedge core_clk) ctx_in_use <= 6'd5;
 
     // BOARD RESET CLEARS THEM
     load_everything();

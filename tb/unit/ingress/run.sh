@@ -16,7 +16,7 @@ verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fat
   exit 1
 }
 
-tests=${TESTS:-parse roles order drops overflow sweep reset commit_reset bus_held bus_65 bus_1529 bus_1533 bus_wait entropy entropy_burst}
+tests=${TESTS:-parse roles order drops fragment overflow sweep reset commit_reset bus_held bus_65 bus_1529 bus_1533 bus_wait entropy entropy_burst}
 for test in $tests; do
   "$out/obj/tb_ingress" +test="$test" +seed="${SEED:-1}" > "$out/$test.log" 2>&1 &
 done
@@ -26,7 +26,13 @@ passed=0
 failed=0
 for test in $tests; do
   grep -E "^(sweep|bus|reset|overflow|commit reset)[ :]" "$out/$test.log"
-  if grep -q "^PASS $test" "$out/$test.log"; then
+  # Verilator stops at an $error of the design's checks with a line "[time] %Error: ...",
+  # and such a line fails the test even if a pass line follows it.
+  if grep -q "%Error" "$out/$test.log"; then
+    failed=$((failed + 1))
+    grep -E "^(ERROR|FAIL)|%Error" "$out/$test.log" | head -10
+    echo "FAIL $test (error line)" >&2
+  elif grep -q "^PASS $test" "$out/$test.log"; then
     passed=$((passed + 1))
     grep "^PASS" "$out/$test.log"
   else

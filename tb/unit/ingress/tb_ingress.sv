@@ -312,7 +312,7 @@ module tb_ingress;
       epoch = reset_count;
       port_busy[p]++;
       length = f.bytes.size() + 4;
-      beats = (f.bytes.size() + 7) / 8;
+      beats = f.bytes.size() == 0 ? 1 : (f.bytes.size() + 7) / 8;
       if (start < real'(cycle)) start = real'(cycle);
       for (int k = 0; k < beats && epoch == reset_count; k++) begin
         beat_t b;
@@ -682,6 +682,27 @@ module tb_ingress;
     queue_frame(make_frame(p, 1, 12'd7, 16'h0800, words, 64));
     queue_frame(make_frame(p, 1, 12'd7, 16'h8848, words, 64));
     queue_frame(make_frame(p, 0, 12'd0, 16'h8100, words, 64));
+  endtask
+
+  // Each labeled frame pushes its request and is followed on its port by a
+  // fragment of one beat with sof and eof, which the MAC gives for up to 12
+  // bytes after the delimiter. The frames after it keep their decisions.
+  task automatic test_fragment();
+    frame_c f;
+    int p;
+    for (int i = 0; i < 18; i++) begin
+      p = i % 2 == 0 ? 2 : 5;
+      queue_frame(mpls_frame(p, forward_label(i % 8, 60 + i), 64));
+      f = new;
+      f.port = p;
+      f.seq  = sequence_number[p]++;
+      for (int b = 0; b < i % 9; b++) f.bytes.push_back(8'h55 ^ 8'(b));
+      f.status = i % 3 == 2 ? RX_ABORT : RX_RUNT;
+      queue_frame(f);
+    end
+    queue_frame(mpls_frame(2, forward_label(5, 99), 64));
+    queue_frame(mpls_frame(2, {4'd1, 16'h0042}, 64));
+    queue_frame(mpls_frame(5, forward_label(3, 98), 64));
   endtask
 
   task automatic test_roles();
@@ -1281,6 +1302,7 @@ module tb_ingress;
         skipping = 0;
       end
       "drops":    test_drops();
+      "fragment": test_fragment();
       "overflow": test_overflow();
       "sweep":    test_sweep();
       "reset":    test_reset();
