@@ -11,7 +11,8 @@ written change by a reviewer with no part in it. R63 to R72 close gaps found by
 reading release 1.0 against the requirements, and R73 comes from a simulation
 of the crossing FIFO's reset with a metastability model. R74 to R86 come from
 reading release 1.1 against the requirements and from the checks written for
-release 1.2. Every row names the test or run
+release 1.2, and R87 to R93 from testing release 1.2 at its pins against the
+interface document and the specification. Every row names the test or run
 that covers it and whether that has run and passed on the current design.
 
 Severity is high where a frame can leave wrong or traffic can stop, and medium
@@ -1308,3 +1309,88 @@ where a budget or a report is wrong.
        output enable from an I/O register would make t_oe fixed.
      - Interface document, Data bus turnaround; README, Open. The bound rests
        on assumed SRAM figures (earliest clock 2.5 ns*, tKQLZ 1.0*).
+   * - R87
+     - A host read of n words made n + 2 register reads, because the SPI
+       slave fetched at the last dummy bit and at the last bit of every word,
+       and the host block applied the read effects on every fetch. A one-word
+       0x1B read of a TUNNEL +0 word latched the bytes three times, so the
+       host got the bytes of a later instant than its packets, and fetches
+       of LOOKUP_STATUS that were never shifted out restarted the peak. An
+       incrementing read ending on a +2 word, 0x004E or 0x004F did the same
+       to the next register.
+     - medium
+     - The slave fetches each read word at the first bit of the word before
+       it (n + 1 fetches), and a fetch only records its effect. The next
+       request of the transaction carries ``xfer_commit`` once the host has
+       started the word, and the host block applies the recorded byte latch
+       or peak restart in the first core_clk cycle that request is seen, so a
+       +1 word fetched behind a +0 word returns that word's bytes. The peak
+       restarts from the highest count since the fetch (interface document,
+       Host SPI port and Concurrent requests).
+     - Top-level ``read_tunnel_fixed``, ``read_peak_fixed``,
+       ``read_tunnel_burst`` and ``read_peak_burst`` in both variants, and the
+       host unit testbench's sweep of 0x0B and 0x1B reads of 1 to 4 words at
+       TUNNEL +0, +1, +2 and 0x004E to 0x0050 with CS# raised before and after
+       the next word's first bit (144 transactions). All fail on 4a640b8 (31
+       transactions with errors in the sweep) and pass at da8eed8.
+   * - R88
+     - LOOKUP_STATUS kept its context peak through RESET#, because the peak
+       register had no reset, so it read 0x00000800 after RESET# where the
+       register map gives 0.
+     - medium
+     - The board reset clears the peak and the pending read effects.
+     - Top-level ``peak_board_reset`` in both variants and the host unit
+       testbench's peak after a 100 ns and a 5 ns board reset: fail on
+       4a640b8, pass at da8eed8.
+   * - R89
+     - The parser's simulation check of the frame record took the previous
+       frame's request flag for a frame of one beat, so a fragment after a
+       labeled frame stopped the simulation with "frame record lookup flag 0,
+       request pushed 1" although the datapath was right.
+     - medium
+     - The flag of the end beat ignores the previous frame when the same beat
+       starts the frame. Simulation code only, so the netlists do not change.
+       The other simulation checks that test sof or eof (``mac_tx`` and the
+       parser's decode check) were read and take no flag of the previous
+       frame.
+     - Top-level ``fragment_after_request`` in both variants and the ingress
+       unit test ``fragment`` (one-beat fragments of 0 to 8 bytes after 18
+       labeled frames): fail on 4a640b8, pass at da8eed8.
+   * - R90
+     - The planted-fault runner looked for a row's text only at its recorded
+       line, so ``draw`` dropped rows whose line had only moved and ``run``
+       passed with them counted as neither caught nor missed. Row 2, a listed
+       equivalent fault, left the table that way while its text was still in
+       the file.
+     - medium
+     - Each row is placed by its text and its occurrence among equal lines,
+       and the recorded line follows it. A row that cannot be placed fails
+       the stage. Equivalent rows stay listed and are not run. Row 2 is back,
+       and the table's comments give why rows 3, 8 and 9 left.
+     - ``tests/flow/test_mutants.py`` in ``make flow-checks``: eight cases,
+       all failing with the runner of 4a640b8 and passing now. ``make
+       mutants``: faults 1, 4, 5, 6, 7, 10 and 11 caught, row 2 listed as
+       equivalent.
+   * - R91
+     - Ten places in the interface document, the specification, the clock
+       and reset plan and the MAC port note left a reader guessing or did not
+       match the design: IRQ bit 2, frames cut by a stopped receive clock, the
+       CS# high time, the read of an OUT_OF_RANGE step, the RESET# low time
+       and a busy fence at RESET#, the least receive gap, false carrier,
+       LOOKUP_STALE across RESET#, where SRAM_WAIT_MAX starts counting and the
+       SPI synchronizers.
+     - medium
+     - Documents corrected; the design is unchanged. Reading the RTL for
+       them also corrected the write and read order of one SRAM word (reads
+       go first until the write has waited 61 cycles).
+     - Read against the RTL named in each passage; no test was added.
+   * - R92
+     - The host block changes need a placement on the lock and the
+       one-third margin out of context.
+     - medium
+     - ``make replace-unit UNIT=u_host`` at a5e1ac6: 62,298 of 62,298 other
+       shell cells bound, none moved, core_clk 128.77 MHz (+0.23 ns, in the
+       ingress block); floorplan and region files unchanged.
+     - Run record "The host block placed again for the read-effect commit";
+       ``make ooc`` host_block on seeds 1 to 4: core_clk 196.27 to 215.56
+       MHz, reg_clk 159.16 to 172.03 MHz. ``make lookup-same``: same.
