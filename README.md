@@ -408,16 +408,21 @@ Function
   the bit can be set as late as the fifth reg_clk edge after the domain's
   internal reset ends, and that window is not simulated. The registered
   decode of the host block adds three core_clk cycles to every register
-  access, and after a LOOKUP_STATUS read the peak restarts from the last three
-  cycles.
-- A host SRAM word waits one cycle in the controller's write buffer (R44),
-  and a buffered write takes the first cycle at least two cycles after a
+  access, so a LOOKUP_STATUS word carries a count three cycles old, and the
+  peak kept for the next read includes those cycles.
+- A host SRAM word spends one cycle in the controller's write buffer (R44),
+  which SRAM_WAIT_MAX counts as a wait of 0, and a buffered write takes the first cycle at least two cycles after a
   read, so a read that arrives in that cycle waits one cycle. The registered
   statistics select and event buffer of the egress block (R47) add one cycle
   to the acknowledge of a tunnel counter read and to the count of an event.
 - The fence event at a reset edge is argued from the design, not simulated.
-- An incrementing read burst that ends on a tunnel counter's +2 word prefetches
-  the next counter and re-latches its bytes.
+- A read word's effect (the TUNNEL +0 byte latch, the LOOKUP_STATUS peak
+  restart) is carried to core_clk by the next fetch of the transaction. If
+  that fetch is dropped because the register bus is still busy (HOST_OVERRUN),
+  the effect is lost, so a later +1 or +2 read returns the bytes of the
+  previous latch and the peak is not restarted. A fetch is dropped only when
+  an access outlasts a word, for example behind a core_clk reset; this is
+  argued from the design and not simulated.
 - PHY_CONTROL follows only the board reset, but its write enable comes from
   registers that a reg_clk reset clears asynchronously. A reg_clk reset in
   the setup window of the edge that applies a PHY_CONTROL write can leave it
@@ -447,6 +452,10 @@ Function
   the first 40 errors of a case.
 - Transmission starts up to five beats after the first beat of a frame is
   queued, because the byte after the strip can decide the EtherType.
+- Read from `mac_rx` and not simulated: a frame that meets a full receive
+  FIFO before its first beat is written and whose clock then stops is lost
+  without a count, even after the 16 bytes after which the specification
+  (PHY reset) counts RX_ABORT. It needs a consumer stall at that moment.
 
 Verification
 - The pipeline model is checked at five small sizes with one reset per run,
@@ -501,5 +510,20 @@ Verification
 - CI takes 10 min 11 s alone (36623dd) and 16 min 30 s beside `make full`
   (4a640b8), within its twenty-minute aim; the unit-test stage is the
   longest.
+- A read word counts as read once the host samples its first bit. The
+  interface document gives no timing for CS# rising against SCK, and the
+  host unit testbench raises CS# 30 ns before or after that edge. It drives
+  the context count directly in core_clk, not through its toggle handshake,
+  and its read sweep is the same on every seed.
+- The planted-fault runner places a row by its text and by the number of
+  equal lines in its file, so one edit that removes one copy and adds
+  another keeps the count and can move a row to the wrong copy without a
+  message. A row that does not build does not fail `make mutants`; it leaves
+  the table at the next draw once its note says so. Equivalent rows are
+  listed but not built or run, so an edit that breaks an equivalence
+  argument is seen only in a run with `--only`.
+- `flow/lock_hold_flops.py`, the flop-binding trial of the lookup rectangle
+  (run record "Lookup rectangle sites and a flop binding trial"), is run by no make target
+  and not in CI; it runs at 0f02dbc.
 - Verilator 5.046 miscompiles `push_back` on an array of queues indexed by a
   variable; the testbench avoids the construct.
