@@ -1394,3 +1394,21 @@ where a budget or a report is wrong.
      - Run record "The host block placed again for the read-effect commit";
        ``make ooc`` host_block on seeds 1 to 4: core_clk 196.27 to 215.56
        MHz, reg_clk 159.16 to 172.03 MHz. ``make lookup-same``: same.
+   * - R93
+     - The fixes after release 1.2 need their full-size run from a clean
+       checkout, and the host block's new placement moves the routes of the
+       SPI, MDIO, IRQ# and PHY reset pins that the interface document
+       budgets.
+     - medium
+     - ``make full PNR_JOBS=8`` from a clean checkout of da8eed8 with an
+       empty build folder. The pin figures of the interface document were
+       read again from its eight runs with ``flow/crossings.py --io`` and
+       ``flow/clock_skew.py``.
+     - Exit 0 in 1,901 s: every clock met on all eight runs (core_clk 129.57
+       to 133.08 MHz), hold 0, clock skew, crossing, path and region checks,
+       eight bitstreams, 14 of 14 full-length runs and 12 of 12 rates,
+       coverage 99.1 % of 2,333 lines, netlist smoke test, four-state run,
+       unit tests 28 of 28 (run record "Place and route, eleventh pass").
+       The SPI and MDIO budgets keep positive margins (MISO 20.1 ns, MDIO
+       read 61.7 ns); the SRAM turnaround t_oe is 7.56 to 7.73 ns against
+       7.5 ns in all eight runs, still open (R86).

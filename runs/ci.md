@@ -1,3 +1,38 @@
+# CI run at da8eed8
+
+`.ci/run` on a fresh clone of da8eed8 (the host read effects and the
+planted-fault runner that places rows by their text) with an empty HOME took
+14 min 54 s, beside `make full PNR_JOBS=8` of the same commit for its whole
+length. All twelve stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 7 | Verilator `-Wall`, both variants |
+| model-test | pass | 186 | 141 model unit tests |
+| cases-check | pass | 165 | hash package and cases match their generators |
+| pins | pass | 1 | every port bit placed |
+| flow-checks | pass | 141 | 52 tests of the timing, hold, crossing, path, region and skew checks, 8 of the planted-fault runner |
+| tb-direct | pass | 647 | 54 of 54 cases, no known misses, `latency_idle_direct` 1857.2 ns |
+| tb-hashed | pass | 650 | 56 of 56 cases, no known misses, `latency_idle_hashed` 1929.2 ns |
+| pack-direct | pass | 546 | 36,751 LUT4 equivalents; tristate enables; packing |
+| pack-hashed | pass | 567 | 37,652 LUT4 equivalents |
+| mutants | pass | 740 | faults 1, 4, 5, 6, 7, 10 and 11 caught, fault 2 listed as equivalent and not run |
+| fourstate | pass | 430 | no unknown control output after reset in either variant |
+| unit-tests | pass | 894 | 28 of 28 steps on seeds 1 to 3, `egress_tx_drain_rate` judged as a listed miss |
+
+The planted-fault stage of 4a640b8 passed while a row whose line had only
+moved was dropped as gone. With the runner of 4a640b8 in place, the eight
+tests of `tests/flow/test_mutants.py` all fail; on the moved row it printed
+"gone ... faults: 3 passed, 0 failed" and exited 0. On a scratch copy of the
+tree with one line inserted above row 5, its `draw` dropped rows 5 and 7,
+where the present runner moves them to lines 206 and 335, and with row 5's
+text deleted the present runner's `run --only 5` fails with "the row cannot
+be placed: its text is no longer in rtl/ingress/ingress_release.sv".
+
+`.ci/run` on a fresh clone of fc8e1eb (release 1.2's records) passed 12 of
+12 stages on this machine before any change, its longest stage the unit
+tests at 565 s.
+
 # CI run at 36623dd (release 1.2, alone)
 
 `.ci/run` on a fresh clone of 36623dd (the documents of release 1.2 on the RTL of 4a640b8) with an empty HOME and no other job on the machine took 10 min 11 s. All twelve stages passed: lint 6 s, model-test 135 s, cases-check 128 s, pins 0 s, flow-checks 126 s, tb-direct 432 s, tb-hashed 431 s, pack-direct 360 s, pack-hashed 364 s, mutants 502 s (faults 1, 4, 5, 6, 7, 10 and 11 caught), fourstate 294 s, unit-tests 611 s (28 of 28 steps).
