@@ -107,7 +107,7 @@ Idle latency), and the merged request register of the skip adds 8 ns.
 
 Release 1.2 is commit 11f8137. It fixes what reading release 1.1 against the
 requirements found (design review R74 to R86). Its RTL and shell lock are
-those of 4a640b8, and the commits after it change documents, run records and
+those of 4a640b8, and the commits after it up to 11f8137 change documents, run records and
 the default commit of `make lookup-same` only. The regions and floorplan files are unchanged against
 1019282, and only the eight MAC ports, the host block and the egress block
 were placed again on the lock (`make replace-unit`, `runs/replace_mac_host.md`).
@@ -153,7 +153,7 @@ PNR_JOBS=8` from a clean checkout of 4a640b8 with an empty build folder
 
 The commits after release 1.2 fix what testing release 1.2 at its pins
 against the interface document and the specification found (design review
-R87 to R92). The RTL is that of da8eed8 and the shell lock that of dba428b,
+R87 to R93). The RTL is that of da8eed8 and the shell lock that of dba428b,
 where only the host block was placed again on release 1.2's lock, with the
 floorplan and region files unchanged (`runs/replace_host_reads.md`). The
 images still report VERSION[15:8] = 3. The figures are those of `make full
@@ -172,7 +172,9 @@ PNR_JOBS=8` from a clean checkout of da8eed8 with an empty build folder
 - The planted-fault runner places a row by its text, a row that cannot be
   placed fails the stage, and row 2 is listed again as an equivalent fault
   (R90).
-- Ten passages of the documents were corrected (R91).
+- Ten passages of the documents were corrected (R91), and the pin figures
+  of the interface document were read again from the runs at da8eed8, where
+  the host pins' routes moved with the host block (R93).
 
 | Figure | Release 1.2 direct | da8eed8 direct | Release 1.2 hashed | da8eed8 hashed |
 |---|---|---|---|---|
