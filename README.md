@@ -199,7 +199,8 @@ Figures come from these runs, each named again where it is used:
   bitstreams, the full-length cases, coverage, the netlist smoke test, the
   four-state run and the unit testbenches (`runs/pnr_eleventh.md`).
 - CI: `.ci/run` on a fresh clone of da8eed8 with an empty HOME, 12 of 12
-  stages in 14 min 54 s beside `make full` (`runs/ci.md`).
+  stages in 14 min 54 s beside `make full`, and on a fresh clone of 49496f5
+  alone, 12 of 12 in 10 min 50 s (`runs/ci.md`).
 - Model: `make model` and `formal/murphi/run_models.sh --faults` on a fresh
   clone of 29984b3 (`runs/model_checking.md`); the lookup netlists have not
   changed since.
@@ -552,8 +553,9 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
-- CI takes 14 min 54 s beside `make full` (da8eed8), within its
-  twenty-minute aim; the unit-test stage is the longest.
+- CI takes 10 min 50 s alone (49496f5) and 14 min 54 s beside `make full`
+  (da8eed8), within its twenty-minute aim; the unit-test stage is the
+  longest.
 - A read word counts as read once the host samples its first bit. The
   interface document gives no timing for CS# rising against SCK, and the
   host unit testbench raises CS# 30 ns before or after that edge. It drives

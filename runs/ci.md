@@ -1,3 +1,13 @@
+# CI run at 49496f5, alone
+
+`.ci/run` on a fresh clone of 49496f5 (the records of the run at da8eed8,
+with the same RTL, tests and flow) with an empty HOME and no other job on the
+machine took 10 min 50 s. All twelve stages passed: lint 8 s, model-test
+146 s, cases-check 129 s, pins 0 s, flow-checks 120 s, tb-direct 398 s,
+tb-hashed 393 s, pack-direct 356 s, pack-hashed 356 s, mutants 484 s (faults
+1, 4, 5, 6, 7, 10 and 11 caught, fault 2 listed as equivalent), fourstate
+320 s, unit-tests 650 s (28 of 28 steps).
+
 # CI run at da8eed8
 
 `.ci/run` on a fresh clone of da8eed8 (the host read effects and the
