@@ -398,13 +398,22 @@ module lookup_top
   assign stale_count = stale_total;
 
   // CONTEXT COUNT
-  // The count is handed over with a toggle handshake. The lookup_clk half has no
-  // reset, because resetting held while core_clk samples it would corrupt the copy.
-  /* verilator lint_off PROCASSINIT */  // handshake source with no reset, see above
+  // The count is handed over with a toggle handshake that has no reset on
+  // either side, so it runs on through a reset of either domain and the core
+  // half never samples status_held while the lookup half loads it. The core
+  // half shows 0 after its reset and drops the first two counts it takes then.
+  // The third was loaded at least six lookup_clk edges after the reset ended,
+  // when the engine has freed every context: on RESET# from the assertion on,
+  // and on a core_clk reset alone through the crossings, whose synchronizers
+  // stop it within four lookup_clk edges of the assertion. So no count from
+  // before a reset is shown after it.
+  /* verilator lint_off PROCASSINIT */  // handshake without reset, see above
   logic       status_req  = 1'b0;
   logic [5:0] status_held = '0;
+  logic       status_ack  = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic       status_req_at_core, status_ack, status_ack_at_lookup;
+  logic       status_req_at_core, status_ack_at_lookup, status_take;
+  logic [1:0] status_fresh;
 
   sync_bits #(.WIDTH(1)) sync_status_ack (
     .clk(lookup_clk), .rst_n(1'b1), .in(status_ack), .out(status_ack_at_lookup)
@@ -417,16 +426,21 @@ module lookup_top
     end
 
   sync_bits #(.WIDTH(1)) sync_status_req (
-    .clk(core_clk), .rst_n(core_rst_n), .in(status_req), .out(status_req_at_core)
+    .clk(core_clk), .rst_n(1'b1), .in(status_req), .out(status_req_at_core)
   );
+
+  assign status_take = status_req_at_core != status_ack;
+
+  always_ff @(posedge core_clk)
+    if (status_take) status_ack <= status_req_at_core;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      status_ack <= 1'b0;
-      ctx_in_use <= '0;
-    end else if (status_req_at_core != status_ack) begin
-      status_ack <= status_req_at_core;
-      ctx_in_use <= status_held;
+      status_fresh <= 2'b00;
+      ctx_in_use   <= '0;
+    end else if (status_take) begin
+      status_fresh <= {status_fresh[0], 1'b1};
+      if (status_fresh[1]) ctx_in_use <= status_held;
     end
 
 `ifndef SYNTHESIS
@@ -440,6 +454,19 @@ module lookup_top
       if (rsp_q_current && rsp_wr_running && !rsp_wr_ready)
         $error("lookup_top: response crossing full");
     end
+
+  // Every count shown after a core_clk reset is one the engine has had since
+  // the reset ended.
+  logic [5:0] in_use_since_reset;
+
+  always_ff @(posedge lookup_clk or negedge core_rst_n)
+    if (!core_rst_n)                     in_use_since_reset <= '0;
+    else if (in_use > in_use_since_reset) in_use_since_reset <= in_use;
+
+  always_ff @(posedge core_clk)
+    if (core_rst_n && status_take && status_fresh[1] && status_held > in_use_since_reset)
+      $error("lookup_top: context count %0d shown after a core_clk reset, highest since %0d",
+             status_held, in_use_since_reset);
 
   always_ff @(posedge core_clk)
     if (lk_ready != (lookup_live && engine_up && !held_valid && !lost && !desc_waiting))
