@@ -192,8 +192,9 @@ reset of one side cannot corrupt what the other side reads:
   ``xfer_wdata``, ``xfer_commit``, ``xfer_ack``, their synchronizers, the event toggles and the
   SRAM done count), of which the board reset clears the request, the
   acknowledge and their synchronizers,
-* the lookup epochs, the stale count and the lookup_clk half of the context
-  count handshake,
+* the lookup epochs, the stale count and the context count handshake (request,
+  held count, acknowledge and their synchronizers), of which the core half
+  drops the first two counts after a core_clk reset,
 * the clock monitor's receive counter,
 * the port configuration, the SRAM address and data phase and the staged
   descriptor, rewrite and imposition entries, which only the board reset

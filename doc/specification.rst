@@ -449,7 +449,9 @@ these to zero:
   access raised before RESET# is abandoned and never served.
 
 Together with the reg_clk registers that every reg_clk reset clears, every host
-register then reads its reset value of the interface document. The descriptors
+register then reads its reset value of the interface document. LOOKUP_STATUS
+reads 0 until lookups start again, because the context count restarts with
+core_clk and shows no count that the engine handed over before the reset. The descriptors
 in the lookup engine, the rewrite and imposition tables, the external SRAM, the
 event and tunnel counters and LOOKUP_STALE keep their contents.
 
