@@ -401,12 +401,12 @@ module lookup_top
   // The count is handed over with a toggle handshake that has no reset on
   // either side, so it runs on through a reset of either domain and the core
   // half never samples status_held while the lookup half loads it. The core
-  // half shows 0 after its reset and drops the first two counts it takes then.
-  // The third was loaded at least six lookup_clk edges after the reset ended,
-  // when the engine has freed every context: on RESET# from the assertion on,
-  // and on a core_clk reset alone through the crossings, whose synchronizers
-  // stop it within four lookup_clk edges of the assertion. So no count from
-  // before a reset is shown after it.
+  // half shows 0 from a reset of either domain on and drops the first two
+  // counts it takes after it. The third was loaded at least six lookup_clk
+  // edges after the reset ended, when the engine has freed every context: at
+  // once for a lookup_clk reset, and for a core_clk reset alone through the
+  // crossings, whose synchronizers stop it within four lookup_clk edges of the
+  // assertion. So no count from before a reset is shown after it.
   /* verilator lint_off PROCASSINIT */  // handshake without reset, see above
   logic       status_req  = 1'b0;
   logic [5:0] status_held = '0;
@@ -438,6 +438,9 @@ module lookup_top
     if (!core_rst_n) begin
       status_fresh <= 2'b00;
       ctx_in_use   <= '0;
+    end else if (!lookup_live) begin
+      status_fresh <= 2'b00;
+      ctx_in_use   <= '0;
     end else if (status_take) begin
       status_fresh <= {status_fresh[0], 1'b1};
       if (status_fresh[1]) ctx_in_use <= status_held;
@@ -455,17 +458,24 @@ module lookup_top
         $error("lookup_top: response crossing full");
     end
 
-  // Every count shown after a core_clk reset is one the engine has had since
-  // the reset ended.
+  // Every count shown after a reset is one the engine has had since it freed
+  // its contexts for that reset.
   logic [5:0] in_use_since_reset;
+  logic       freed_since_reset;
 
-  always_ff @(posedge lookup_clk or negedge core_rst_n)
-    if (!core_rst_n)                     in_use_since_reset <= '0;
-    else if (in_use > in_use_since_reset) in_use_since_reset <= in_use;
+  always_ff @(posedge lookup_clk or negedge core_rst_n or negedge lookup_rst_n)
+    if (!core_rst_n || !lookup_rst_n) begin
+      in_use_since_reset <= '0;
+      freed_since_reset  <= 1'b0;
+    end else if (!freed_since_reset) begin
+      freed_since_reset  <= in_use == '0;
+    end else if (in_use > in_use_since_reset) begin
+      in_use_since_reset <= in_use;
+    end
 
   always_ff @(posedge core_clk)
-    if (core_rst_n && status_take && status_fresh[1] && status_held > in_use_since_reset)
-      $error("lookup_top: context count %0d shown after a core_clk reset, highest since %0d",
+    if (core_rst_n && lookup_live && status_take && status_fresh[1] && status_held > in_use_since_reset)
+      $error("lookup_top: context count %0d shown after a reset, highest since the engine freed its contexts %0d",
              status_held, in_use_since_reset);
 
   always_ff @(posedge core_clk)
