@@ -458,8 +458,8 @@ module lookup_top
         $error("lookup_top: response crossing full");
     end
 
-  // Every count shown after a reset is one the engine has had since it freed
-  // its contexts for that reset.
+  // Every count shown after a reset has ended is one the engine has had since
+  // it freed its contexts for that reset.
   logic [5:0] in_use_since_reset;
   logic       freed_since_reset;
 
@@ -474,7 +474,7 @@ module lookup_top
     end
 
   always_ff @(posedge core_clk)
-    if (core_rst_n && lookup_live && status_take && status_fresh[1] && status_held > in_use_since_reset)
+    if (core_rst_n && lookup_rst_n && lookup_live && status_take && status_fresh[1] && status_held > in_use_since_reset)
       $error("lookup_top: context count %0d shown after a reset, highest since the engine freed its contexts %0d",
              status_held, in_use_since_reset);
 
