@@ -401,18 +401,19 @@ module lookup_top
   // The count is handed over with a toggle handshake that has no reset on
   // either side, so it runs on through a reset of either domain and the core
   // half never samples status_held while the lookup half loads it. The core
-  // half shows 0 from a reset of either domain on and drops the first two
-  // counts it takes after it. The third was loaded at least six lookup_clk
-  // edges after the reset ended, when the engine has freed every context: at
-  // once for a lookup_clk reset, and for a core_clk reset alone through the
-  // crossings, whose synchronizers stop it within four lookup_clk edges of the
-  // assertion. So no count from before a reset is shown after it.
+  // half's own reset asserts with a reset of either domain, shows 0 and drops
+  // the first two counts taken after its release. The third was loaded at
+  // least six lookup_clk edges after the release, when the engine has freed
+  // every context: at once for a lookup_clk reset, and for a core_clk reset
+  // alone through the crossings, whose synchronizers stop it within four
+  // lookup_clk edges of the assertion. So no count from before a reset is
+  // shown after it.
   /* verilator lint_off PROCASSINIT */  // handshake without reset, see above
   logic       status_req  = 1'b0;
   logic [5:0] status_held = '0;
   logic       status_ack  = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic       status_req_at_core, status_ack_at_lookup, status_take;
+  logic       status_req_at_core, status_ack_at_lookup, status_take, status_rst_n;
   logic [1:0] status_fresh;
 
   sync_bits #(.WIDTH(1)) sync_status_ack (
@@ -434,11 +435,10 @@ module lookup_top
   always_ff @(posedge core_clk)
     if (status_take) status_ack <= status_req_at_core;
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      status_fresh <= 2'b00;
-      ctx_in_use   <= '0;
-    end else if (!lookup_live) begin
+  reset_sync u_status_reset (.clk(core_clk), .arst_n(core_rst_n && lookup_rst_n), .rst_n(status_rst_n));
+
+  always_ff @(posedge core_clk or negedge status_rst_n)
+    if (!status_rst_n) begin
       status_fresh <= 2'b00;
       ctx_in_use   <= '0;
     end else if (status_take) begin
@@ -474,7 +474,7 @@ module lookup_top
     end
 
   always_ff @(posedge core_clk)
-    if (core_rst_n && lookup_rst_n && lookup_live && status_take && status_fresh[1] && status_held > in_use_since_reset)
+    if (status_rst_n && lookup_rst_n && status_take && status_fresh[1] && status_held > in_use_since_reset)
       $error("lookup_top: context count %0d shown after a reset, highest since the engine freed its contexts %0d",
              status_held, in_use_since_reset);
 
