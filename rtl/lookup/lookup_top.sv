@@ -474,7 +474,7 @@ module lookup_top
     end
 
   always_ff @(posedge core_clk)
-    if (status_rst_n && lookup_rst_n && status_take && status_fresh[1] && status_held > in_use_since_reset)
+    if (core_rst_n && lookup_rst_n && status_take && status_fresh[1] && status_held > in_use_since_reset)
       $error("lookup_top: context count %0d shown after a reset, highest since the engine freed its contexts %0d",
              status_held, in_use_since_reset);
 
