@@ -141,6 +141,9 @@ rx_rst_n[p]     RESET#, PLL lock and          ``rx_reset``        asynchronous, 
                 ``clock_good[p]`` (core_clk)                      when the clock stops            clock is qualified (131 us)
 board reset     RESET# and PLL lock           two ``reset_sync``  asynchronous, at once           third core_clk or reg_clk edge
 (host block)    (``port_arst_n``)             in the host block
+context count   core_rst_n and lookup_rst_n   ``u_status_reset``  asynchronous, at once           third core_clk edge
+(lookup core                                  in the lookup
+half)                                         engine
 ==============  ============================  ==================  ==============================  =============================
 
 The core_clk synchronizer keeps its first two flops once and repeats the third
@@ -170,7 +173,8 @@ core_rst_n      Ingress buffers, egress queues and decision queues are cleared w
                 until its clock is qualified again, and transmit resumes 12 cycles after release.
                 A register access whose acknowledge was not yet raised is served again afterwards.
 lookup_rst_n    Every context is freed. Frames waiting for a decision are dropped as LOOKUP_RESET and
-                counted. Descriptors are kept.
+                counted. Descriptors are kept. LOOKUP_STATUS bits 5:0 read 0 from the assertion until
+                the third count handed over after the release.
 reg_rst_n       The SPI transaction in progress is abandoned, SCRATCH, IRQ_STATUS, IRQ_ENABLE and
                 SRAM_DONE are cleared, and RESET_SEEN is set to 3. PHY_CONTROL keeps its value. A
                 register access already raised towards core_clk completes whole or not at all.
@@ -193,8 +197,7 @@ reset of one side cannot corrupt what the other side reads:
   SRAM done count), of which the board reset clears the request, the
   acknowledge and their synchronizers,
 * the lookup epochs, the stale count and the context count handshake (request,
-  held count, acknowledge and their synchronizers), of which the core half
-  drops the first two counts after a core_clk reset,
+  held count, acknowledge and their synchronizers),
 * the clock monitor's receive counter,
 * the port configuration, the SRAM address and data phase and the staged
   descriptor, rewrite and imposition entries, which only the board reset

@@ -896,9 +896,10 @@ A core_clk reset and a counter read            An access not yet acknowledged is
                                                and SRAM_DONE keep their values, and updates in
                                                flight or in the egress input buffers are lost. SRAM_READS and SRAM_WAIT_MAX
                                                restart from zero, and LOOKUP_STATUS bits 5:0
-                                               read 0 until the third count handed over
-                                               after the reset, which the engine counted
-                                               after it. See the note below.
+                                               read 0 from the assertion until the third
+                                               count handed over after the release, which
+                                               the engine counted after the reset. See the
+                                               note below.
 A reg_clk reset and an access already raised   It completes whole in core_clk. The data of a
 towards core_clk                               read are lost with the transaction.
 A reg_clk reset and the SPI transaction in     The transaction is abandoned. Bits that the host

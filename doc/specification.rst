@@ -451,7 +451,7 @@ these to zero:
 Together with the reg_clk registers that every reg_clk reset clears, every host
 register then reads its reset value of the interface document. LOOKUP_STATUS
 reads 0 until lookups start again, because the context count restarts with
-core_clk and shows no count that the engine handed over before the reset. The descriptors
+the reset and shows no count that the engine handed over before it. The descriptors
 in the lookup engine, the rewrite and imposition tables, the external SRAM, the
 event and tunnel counters and LOOKUP_STALE keep their contents.
 

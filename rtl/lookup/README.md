@@ -80,7 +80,7 @@ The core half takes the engine as down while any of its own crossing ends is not
 
 `lk_ready` and `desc_wr_ready` do not wait for the crossings. They are gated by `lookup_live`, a three-flop synchronized copy of `lookup_rst_n` in core_clk, so they change only on core_clk edges and stay high for at most the first three edges of a lookup reset (four in hardware when the first stage misses the assertion). `lk_ready` is a register of its own, loaded from the next values of its terms with the synchronizer's second stage as the next value of `lookup_live`. A request accepted in those edges is counted in `pending` and answered with LOOKUP_RESET, and a descriptor write accepted then is saved and sent again after the restart.
 
-`ctx_in_use` crosses with a toggle handshake that has no reset on either side, so it runs on through a reset of either domain and never corrupts the copy. After a core_clk reset `ctx_in_use` reads 0 and the first two counts taken are dropped, because the first can have been loaded before the reset and the second before a core_clk reset alone has reached the engine through the crossings. The third was loaded at least six lookup_clk edges after the reset ended, when the engine has freed every context, so no count from before the reset is shown after it.
+`ctx_in_use` crosses with a toggle handshake that has no reset on either side, so it runs on through a reset of either domain and never corrupts the copy. The core half of the count has a reset synchronizer of its own (`u_status_reset`), asserted by a reset of either domain. From the assertion `ctx_in_use` reads 0, and after the release the first two counts taken are dropped, because the first can have been loaded before the reset and the second before a core_clk reset alone has reached the engine through the crossings. The third was loaded at least six lookup_clk edges after the release, when the engine has freed every context, so no count from before a reset is shown after it.
 
 ## Verification
 
