@@ -424,6 +424,23 @@ checked, because the interface document lists no register at 0x0047 to
 held low for 500 ns, and LOOKUP_STATUS read 1 us after RESET# rises must be
 0, because the register has no listed reset value.
 
+``peak_reset_in_flight`` makes every port a network port on table 1, whose
+labels are all drop results. Every port receives minimum frames with one label
+back to back, each port 84 ns after the one before, so contexts are in use at
+every instant. RESET# is held low for 500 ns sixteen times, 10 to 19.2 us
+after the traffic starts and 0.613 us later each time, and LOOKUP_STATUS read
+1 us after RESET# rises must be 0 in both fields. After each reset the host
+releases the PHYs, writes PORT_CONFIG of every port 160 us later and restarts
+the traffic at least 2 us after the last write. We reset sixteen times because
+only about one RESET# in five meets a count on its way through the crossing to
+core_clk, which is the timing at which a count from before the reset could
+reach the register. A read 1 us after each traffic start must lie between
+0x100 and 0x2020, so it shows a peak of 1 or more. A ``RANGE`` line cannot
+bound the contexts in use alone, so the case does not show that a context was
+in use at the instant of each reset. The frames near each reset are lost as in
+``board_reset``, so only the 20 us of traffic after the last reset count
+exactly.
+
 ``fragment_after_request`` sends 64-byte labeled frames on port 2, whose
 lookup requests are pushed, each followed after 12 to 32 idle byte times by
 a fragment of 0 to 5 bytes after the start delimiter, and of 8 or 12 bytes in

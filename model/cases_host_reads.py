@@ -1,10 +1,11 @@
+import math
 import sys
 
 import host
-from casefile import PREAMBLE_BYTES
-from cases_port_board import ADMISSION_NS
-from engine import Event, LABEL_WINDOW, PORTS
-from tables import result_next, result_terminate
+from casefile import IPG_MIN, PREAMBLE_BYTES, SILENT
+from cases_port_board import ADMISSION_NS, CHANGE_MARGIN_NS, RECEIVE_UP_NS, RESET_MARGIN_NS, config_word
+from engine import Event, LABEL_WINDOW, PORTS, ROLE_NETWORK
+from tables import result_drop, result_next, result_terminate
 
 
 def _generator():
@@ -294,6 +295,87 @@ def peak_board_reset(variant):
     case_.core_reset_windows.append((reset_ns, reset_ns + reset_length))
     for port in range(PORTS):
         case_.count_extra(("event", port, Event.CLOCK_LOSS), 0, 1)
+    return case_
+
+
+# RESET# WITH LOOKUPS IN FLIGHT
+# The context count crossing is in the state that matters, a count sent towards core_clk and not yet
+# acknowledged, at about one RESET# in five, so each case resets sixteen times. Each port starts its
+# frames an eighth of a frame after its neighbour, so contexts are in use at every instant. The resets
+# fall 10 to 19.2 us after the traffic starts, at a step that is no multiple of the frame period (672 ns).
+IN_FLIGHT_RESETS = 16
+IN_FLIGHT_FIRST_NS = 10000
+IN_FLIGHT_STEP_NS = 613
+IN_FLIGHT_STAGGER_NS = 84
+IN_FLIGHT_TAIL_NS = 20000            # traffic after the last reset
+CONTEXTS = 32
+BOARD_LOSS_NS = 10000                # frames lost near a board reset, as in board_reset
+
+
+@case()
+def peak_reset_in_flight(variant):
+    case_, rng = generator.new_case("peak_reset_in_flight", variant, description=(
+        "Every port is a network port on table 1, whose labels are all drop results, and receives "
+        f"minimum frames with one label back to back, each port {IN_FLIGHT_STAGGER_NS} ns after the one "
+        f"before, so lookups are always in flight. RESET# is held low for 500 ns {IN_FLIGHT_RESETS} times, "
+        f"{IN_FLIGHT_FIRST_NS / 1000:.1f} to "
+        f"{(IN_FLIGHT_FIRST_NS + (IN_FLIGHT_RESETS - 1) * IN_FLIGHT_STEP_NS) / 1000:.3f} us after the traffic "
+        "starts, and a one-word 0x0B read of LOOKUP_STATUS 1 us after RESET# rises must give 0, peak and "
+        "contexts in use, every time. A LOOKUP_STATUS read before each reset must show a peak of 1 or more. "
+        "After each reset the host releases the PHYs, waits for the receive clocks to be qualified and "
+        "enables the ports again, and the traffic restarts."))
+    generator.setup_ports(case_, [ROLE_NETWORK] * PORTS, [1] * PORTS)
+    shadow = case_.table(1, generator.table_desc(case_, 1, rng))
+    used = set()
+    labels = {}
+    for port in range(PORTS):
+        labels[port] = generator.inner_label(rng, used)
+        shadow.insert(labels[port], result_drop(0x100 + port))
+    case_.go_live()
+
+    program = case_.host
+    reset_length = 500
+    start_ns = 0
+    for turn in range(IN_FLIGHT_RESETS + 1):
+        last = turn == IN_FLIGHT_RESETS
+        reset_ns = start_ns + IN_FLIGHT_FIRST_NS + IN_FLIGHT_STEP_NS * turn
+        until_ns = start_ns + IN_FLIGHT_TAIL_NS if last else reset_ns + reset_length
+
+        # Traffic
+        for port in range(PORTS):
+            gap = case_.idle(port, start_ns + port * IN_FLIGHT_STAGGER_NS - case_.cursor_ns[port])
+            while case_.cursor_ns[port] < until_ns:
+                frame = generator.labeled(port, [labels[port]], 64, rng, seed=len(case_.rx[port]))
+                record = case_.send(port, frame, gap=gap)
+                if record.outcomes[0].reason != Event.DROP_RESULT:
+                    raise ValueError(f"{case_.name}: a frame of port {port} is not dropped by its result")
+                gap = IPG_MIN
+        program.at_ns(start_ns + 1000)
+        program.comment(f"LOOKUP_STATUS between 256 and {CONTEXTS << 8 | CONTEXTS}, a peak of 1 or more")
+        program.range([host.REG_LOOKUP_STATUS], 1 << 8, CONTEXTS << 8 | CONTEXTS)
+        if last:
+            break
+
+        # Board reset
+        program.at_ns(reset_ns)
+        program.reset("board", reset_length)
+        program.wait_reset("board")
+        program.at_ns(reset_ns + reset_length + 1000)
+        program.read(host.REG_LOOKUP_STATUS, 0)
+        case_.core_reset_windows.append((reset_ns, reset_ns + reset_length + RESET_MARGIN_NS))
+        case_.may_lose(range(PORTS), reset_ns - BOARD_LOSS_NS, reset_ns + reset_length + RESET_MARGIN_NS, {SILENT},
+                       residence_ns=BOARD_LOSS_NS)
+
+        # Driver sequence
+        program.write(host.REG_PHY_CONTROL, 0)
+        program.at_ns(generator.live_ns(case_) + RECEIVE_UP_NS)
+        for port in range(PORTS):
+            program.write(host.port_register(port, host.PORT_CONFIG), config_word(case_.engine.ports[port]))
+        start_ns = 1000 * math.ceil((generator.live_ns(case_) + CHANGE_MARGIN_NS) / 1000)
+
+    # Each board reset holds the PHYs in reset again
+    for port in range(PORTS):
+        case_.count_extra(("event", port, Event.CLOCK_LOSS), 0, IN_FLIGHT_RESETS)
     return case_
 
 
