@@ -726,6 +726,187 @@ module tb_lookup;
         && dut.engine.rsp_tag.lookup_epoch != dut.engine.epoch)
       stale_meets++;
 
+  // CONTEXT COUNT RECORD
+  // Every count shown after a core_clk reset must be one that the engine has
+  // had since the reset ended. The record starts at the first lookup_clk edge
+  // at which the engine is seen down after the reset asserts, because after a
+  // short reset the engine keeps its old contexts for a few edges. 0 is the
+  // reset value of the count and always allowed.
+  bit     count_had [64];
+  bit     engine_freed = 1'b0;
+  bit     count_wrong_now = 1'b0;   // a wrong count was shown since the last core_clk reset
+  int     count_wrong_resets = 0;
+  longint core_release_at = 0;
+  longint accepts = 0;
+
+  initial count_had[0] = 1'b1;
+
+  always @(negedge core_rst_n) begin
+    foreach (count_had[n]) count_had[n] = 1'b0;
+    count_had[0]    = 1'b1;
+    engine_freed    = 1'b0;
+    count_wrong_now = 1'b0;
+  end
+
+  always @(posedge core_rst_n) core_release_at = $time;
+
+  // the engine's in_use is read before this edge updates it, as status_held is
+  always @(posedge lookup_clk) begin
+    if (core_rst_n && engine_freed) count_had[int'(dut.engine.in_use)] = 1'b1;
+    if (!dut.engine.run || !lookup_rst_n) engine_freed = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (lk_valid && lk_ready) accepts++;
+    if (core_rst_n && !count_had[int'(ctx_in_use)] && !count_wrong_now) begin
+      automatic int highest = 0;
+      foreach (count_had[n]) if (count_had[n]) highest = n;
+      count_wrong_now = 1'b1;
+      count_wrong_resets++;
+      fail($sformatf("context count %0d shown %0d ns after a core_clk reset ended, the engine has had at most %0d since",
+                     ctx_in_use, ($time - core_release_at) / 1000, highest));
+    end
+  end
+
+  // CONTEXT COUNT RESET SWEEP
+  // Lookups are kept in flight with the shell stopped just before the reset,
+  // so none is made after it. Kinds:
+  //  0  RESET#, both resets asserted at once and each released on the third
+  //     edge of its clock after RESET# rises, as the reset synchronizers do
+  //  1  core_rst_n alone, driven directly
+  //  2  lookup_rst_n alone, driven directly
+  // The reset asserts 0.5 to 63.5 ns after a core_clk edge. After a core_clk
+  // reset the count must stay 0. After a lookup_clk reset alone it must be 0
+  // from COUNT_SETTLE core_clk edges after the release, and what is shown
+  // before that is reported.
+  localparam int COUNT_PHASES = 64;
+  localparam int COUNT_QUIET  = 250;
+  localparam int COUNT_SETTLE = 16;
+
+  localparam int COUNT_LENGTHS [3][5] = '{'{1, 12, 40, 500, 0}, '{8, 11, 16, 24, 40}, '{11, 22, 43, 0, 0}};  // ns
+
+  int    count_resets = 0, count_failed = 0, count_loaded = 0, count_fewest = 99, count_most = 0;
+  int    count_in_use_sum = 0;
+  int    early_shown = 0, early_highest = 0, early_latest = -1;
+  string count_map = "";
+
+  function automatic string count_reset_name(int kind);
+    case (kind)
+      0:       return "RESET#";
+      1:       return "core_clk reset alone";
+      default: return "lookup_clk reset alone";
+    endcase
+  endfunction
+
+  task automatic count_reset(int kind, int length_ns, int phase_ns);
+    int     loaded, shown = 0, shown_at = -1, wrong_before;
+    longint accepts_before;
+    bit     early = 1'b0, failed;
+
+    // traffic up to several contexts in use, then stop the shell
+    if (total_to_send() < 32) random_traffic(32);
+    shell_enable = 1'b1;
+    for (int waited = 0; waited < 600 && dut.engine.in_use < 10; waited++) @(posedge core_clk);
+    shell_enable = 1'b0;
+    for (int waited = 0; waited < 100 && holding; waited++) @(posedge core_clk);
+    check(!holding, "count reset sweep: shell still holds a request");
+
+    // reset
+    @(posedge core_clk);
+    #(phase_ns * 1000 + 500);
+    loaded = int'(dut.engine.in_use);
+    wrong_before = count_wrong_resets;
+    accepts_before = accepts;
+    if (kind != 1) begin
+      lookup_reset_end = 64'h7fff_ffff_ffff_ffff;
+      for (int p = 0; p < PORTS; p++) reset_seen[p] = 1'b0;
+      lookup_rst_n = 1'b0;
+    end
+    if (kind != 2) core_rst_n = 1'b0;
+    #(length_ns * 1000);
+    case (kind)
+      0: begin
+        fork
+          begin
+            repeat (3) @(posedge lookup_clk);
+            lookup_rst_n <= 1'b1;
+            lookup_reset_end = core_cycle + 2;
+          end
+        join_none
+        repeat (3) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+      end
+      1: core_rst_n = 1'b1;
+      default: begin
+        lookup_rst_n = 1'b1;
+        lookup_reset_end = core_cycle + 2;
+      end
+    endcase
+
+    // quiet window with no lookup made
+    for (int cycle = 0; cycle < COUNT_QUIET; cycle++) begin
+      @(posedge core_clk);
+      if (ctx_in_use == 6'd0) continue;
+      if (kind == 2 && cycle < COUNT_SETTLE) begin
+        early = 1'b1;
+        early_highest = early_highest > int'(ctx_in_use) ? early_highest : int'(ctx_in_use);
+        early_latest  = early_latest > cycle ? early_latest : cycle;
+      end else if (shown == 0) begin
+        shown    = int'(ctx_in_use);
+        shown_at = cycle;
+      end
+    end
+    check(accepts == accepts_before, "count reset sweep: a lookup was made in the quiet window");
+
+    failed = count_wrong_resets != wrong_before;
+    if (early) early_shown++;
+    if (shown != 0) begin
+      failed = 1'b1;
+      fail($sformatf("%s of %0d ns at +%0d.5 ns with %0d contexts in use: count %0d shown %0d core_clk cycles after the release with no lookup made",
+                     count_reset_name(kind), length_ns, phase_ns, loaded, shown, shown_at));
+    end
+    checks++;
+
+    count_resets++;
+    if (failed) count_failed++;
+    if (loaded >= 4) count_loaded++;
+    if (loaded < count_fewest) count_fewest = loaded;
+    if (loaded > count_most) count_most = loaded;
+    count_in_use_sum += loaded;
+    count_map = {count_map, failed ? "x" : early ? "o" : "."};
+  endtask
+
+  task automatic count_reset_sweep(int kind);
+    string name = count_reset_name(kind);
+    count_resets = 0;
+    count_failed = 0;
+    count_loaded = 0;
+    count_fewest = 99;
+    count_most = 0;
+    count_in_use_sum = 0;
+    early_shown = 0;
+    early_highest = 0;
+    early_latest = -1;
+    for (int index = 0; index < 5 && COUNT_LENGTHS[kind][index] != 0; index++) begin
+      count_map = "";
+      for (int phase = 0; phase < COUNT_PHASES; phase++)
+        count_reset(kind, COUNT_LENGTHS[kind][index], phase);
+      $display("  %0d ns, reset at +0.5 to +%0d.5 ns, count 0 (.), old count in the first cycles (o) or wrong (x): %s",
+               COUNT_LENGTHS[kind][index], COUNT_PHASES - 1, count_map);
+    end
+    shell_enable = 1'b1;
+    wait_idle(200000);
+    check_contexts_free($sformatf("count reset sweep, %s", name));
+    check(count_loaded * 10 >= count_resets * 9,
+          $sformatf("count reset sweep, %s: 4 or more contexts in use at only %0d of %0d resets",
+                    name, count_loaded, count_resets));
+    $display("count reset sweep, %s: %0d resets, %0d with a wrong count, %0d to %0d contexts in use (mean %0d), %0d errors",
+             name, count_resets, count_failed, count_fewest, count_most, count_in_use_sum / count_resets, errors);
+    if (kind == 2)
+      $display("  count shown in the first %0d core_clk cycles after the release: nonzero after %0d resets, at most %0d, last nonzero in cycle %0d",
+               COUNT_SETTLE, early_shown, early_highest, early_latest);
+  endtask
+
   // SEQUENCE
   string  vectors;
   int     seed;
@@ -909,6 +1090,10 @@ module tb_lookup;
                held_loaded, stale_meets - meets_before, errors);
     end
 
+    // context count after resets with lookups in flight
+    for (int kind = 0; kind < 3; kind++) count_reset_sweep(kind);
+    $display("context count: wrong after %0d core_clk resets in the whole run", count_wrong_resets);
+
     // The specification bounds a flight at about 1 us and spaces epoch advances
     // at least 17 core_clk cycles apart, so 16 advances take over 2 us.
     check(shortest_advance_gap >= 17 * 8000,
@@ -929,7 +1114,7 @@ module tb_lookup;
   end
 
   initial begin
-    #2_000_000_000;
+    #20_000_000_000;
     fail("simulation time limit");
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
