@@ -727,28 +727,29 @@ module tb_lookup;
       stale_meets++;
 
   // CONTEXT COUNT RECORD
-  // Every count shown after a core_clk reset must be one that the engine has
-  // had since the reset ended. The record starts at the first lookup_clk edge
-  // at which the engine is seen down after the reset asserts, because after a
-  // short reset the engine keeps its old contexts for a few edges. 0 is the
-  // reset value of the count and always allowed.
+  // Every count shown after a reset of either domain has ended must be one
+  // that the engine has had since it freed its contexts for that reset. The
+  // record starts at the first lookup_clk edge at which the engine is seen in
+  // reset or down, because after a short core_clk reset alone the engine keeps
+  // its old contexts for a few edges. 0 is the reset value of the count and
+  // always allowed.
   bit     count_had [64];
   bit     engine_freed = 1'b0;
-  bit     count_wrong_now = 1'b0;   // a wrong count was shown since the last core_clk reset
+  bit     count_wrong_now = 1'b0;   // a wrong count was shown since the last reset
   int     count_wrong_resets = 0;
-  longint core_release_at = 0;
+  longint release_at = 0;
   longint accepts = 0;
 
   initial count_had[0] = 1'b1;
 
-  always @(negedge core_rst_n) begin
+  always @(negedge core_rst_n or negedge lookup_rst_n) begin
     foreach (count_had[n]) count_had[n] = 1'b0;
     count_had[0]    = 1'b1;
     engine_freed    = 1'b0;
     count_wrong_now = 1'b0;
   end
 
-  always @(posedge core_rst_n) core_release_at = $time;
+  always @(posedge core_rst_n or posedge lookup_rst_n) release_at = $time;
 
   // the engine's in_use is read before this edge updates it, as status_held is
   always @(posedge lookup_clk) begin
@@ -758,13 +759,13 @@ module tb_lookup;
 
   always @(posedge core_clk) begin
     if (lk_valid && lk_ready) accepts++;
-    if (core_rst_n && !count_had[int'(ctx_in_use)] && !count_wrong_now) begin
+    if (core_rst_n && lookup_rst_n && !count_had[int'(ctx_in_use)] && !count_wrong_now) begin
       automatic int highest = 0;
       foreach (count_had[n]) if (count_had[n]) highest = n;
       count_wrong_now = 1'b1;
       count_wrong_resets++;
-      fail($sformatf("context count %0d shown %0d ns after a core_clk reset ended, the engine has had at most %0d since",
-                     ctx_in_use, ($time - core_release_at) / 1000, highest));
+      fail($sformatf("context count %0d shown %0d ns after a reset ended, the engine has had at most %0d since",
+                     ctx_in_use, ($time - release_at) / 1000, highest));
     end
   end
 
@@ -775,20 +776,36 @@ module tb_lookup;
   //     edge of its clock after RESET# rises, as the reset synchronizers do
   //  1  core_rst_n alone, driven directly
   //  2  lookup_rst_n alone, driven directly
-  // The reset asserts 0.5 to 63.5 ns after a core_clk edge. After a core_clk
-  // reset the count must stay 0. After a lookup_clk reset alone it must be 0
-  // from COUNT_SETTLE core_clk edges after the release, and what is shown
-  // before that is reported.
+  // The reset asserts 0.5 to 63.5 ns after a core_clk edge, and the count must
+  // then read 0 until COUNT_QUIET core_clk cycles after both resets are
+  // released. The count has a reset synchronizer of its own that asserts at
+  // once, so it is watched from 1 ps after the assertion, at every change.
   localparam int COUNT_PHASES = 64;
   localparam int COUNT_QUIET  = 250;
-  localparam int COUNT_SETTLE = 16;
 
   localparam int COUNT_LENGTHS [3][5] = '{'{1, 12, 40, 500, 0}, '{8, 11, 16, 24, 40}, '{11, 22, 43, 0, 0}};  // ns
 
   int    count_resets = 0, count_failed = 0, count_loaded = 0, count_fewest = 99, count_most = 0;
-  int    count_in_use_sum = 0;
-  int    early_shown = 0, early_highest = 0, early_latest = -1;
+  int    count_in_use_sum = 0, count_in_reset = 0, count_after = 0;
   string count_map = "";
+
+  // first nonzero count in the reset and after the release
+  bit     count_watch = 1'b0, count_released = 1'b0;
+  int     reset_count = 0, after_count = 0;
+  longint reset_count_at = 0, after_count_at = 0, after_count_end = 0;
+
+  always @(ctx_in_use or count_watch or count_released)
+    if (count_watch) begin
+      if (ctx_in_use != 6'd0 && !count_released && reset_count == 0) begin
+        reset_count    = int'(ctx_in_use);
+        reset_count_at = $time;
+      end
+      if (ctx_in_use != 6'd0 && count_released && after_count == 0) begin
+        after_count    = int'(ctx_in_use);
+        after_count_at = $time;
+      end
+      if (ctx_in_use == 6'd0 && after_count != 0 && after_count_end == 0) after_count_end = $time;
+    end
 
   function automatic string count_reset_name(int kind);
     case (kind)
@@ -799,9 +816,9 @@ module tb_lookup;
   endfunction
 
   task automatic count_reset(int kind, int length_ns, int phase_ns);
-    int     loaded, shown = 0, shown_at = -1, wrong_before;
-    longint accepts_before;
-    bit     early = 1'b0, failed;
+    int     loaded;
+    longint accepts_before, asserted_at, released_at;
+    bit     in_reset, after;
 
     // traffic up to several contexts in use, then stop the shell
     if (total_to_send() < 32) random_traffic(32);
@@ -815,15 +832,21 @@ module tb_lookup;
     @(posedge core_clk);
     #(phase_ns * 1000 + 500);
     loaded = int'(dut.engine.in_use);
-    wrong_before = count_wrong_resets;
     accepts_before = accepts;
+    asserted_at = $time;
     if (kind != 1) begin
       lookup_reset_end = 64'h7fff_ffff_ffff_ffff;
       for (int p = 0; p < PORTS; p++) reset_seen[p] = 1'b0;
       lookup_rst_n = 1'b0;
     end
     if (kind != 2) core_rst_n = 1'b0;
-    #(length_ns * 1000);
+    #1;
+    reset_count     = 0;
+    after_count     = 0;
+    after_count_end = 0;
+    count_released = 1'b0;
+    count_watch    = 1'b1;
+    #(length_ns * 1000 - 1);
     case (kind)
       0: begin
         fork
@@ -842,38 +865,36 @@ module tb_lookup;
         lookup_reset_end = core_cycle + 2;
       end
     endcase
+    wait (core_rst_n && lookup_rst_n);
+    released_at    = $time;
+    count_released = 1'b1;
 
     // quiet window with no lookup made
-    for (int cycle = 0; cycle < COUNT_QUIET; cycle++) begin
-      @(posedge core_clk);
-      if (ctx_in_use == 6'd0) continue;
-      if (kind == 2 && cycle < COUNT_SETTLE) begin
-        early = 1'b1;
-        early_highest = early_highest > int'(ctx_in_use) ? early_highest : int'(ctx_in_use);
-        early_latest  = early_latest > cycle ? early_latest : cycle;
-      end else if (shown == 0) begin
-        shown    = int'(ctx_in_use);
-        shown_at = cycle;
-      end
-    end
+    repeat (COUNT_QUIET) @(posedge core_clk);
+    count_watch = 1'b0;
+    if (after_count != 0 && after_count_end == 0) after_count_end = $time;
     check(accepts == accepts_before, "count reset sweep: a lookup was made in the quiet window");
 
-    failed = count_wrong_resets != wrong_before;
-    if (early) early_shown++;
-    if (shown != 0) begin
-      failed = 1'b1;
-      fail($sformatf("%s of %0d ns at +%0d.5 ns with %0d contexts in use: count %0d shown %0d core_clk cycles after the release with no lookup made",
-                     count_reset_name(kind), length_ns, phase_ns, loaded, shown, shown_at));
-    end
+    in_reset = reset_count != 0;
+    after    = after_count != 0;
+    if (in_reset)
+      fail($sformatf("%s of %0d ns at +%0d.5 ns with %0d contexts in use: count %0d shown %0d ps after the assertion, in the reset",
+                     count_reset_name(kind), length_ns, phase_ns, loaded, reset_count, reset_count_at - asserted_at));
+    if (after)
+      fail($sformatf("%s of %0d ns at +%0d.5 ns with %0d contexts in use: count %0d shown from %0d to %0d ns after the release with no lookup made",
+                     count_reset_name(kind), length_ns, phase_ns, loaded, after_count,
+                     (after_count_at - released_at) / 1000, (after_count_end - released_at) / 1000));
     checks++;
 
     count_resets++;
-    if (failed) count_failed++;
+    if (in_reset || after) count_failed++;
+    if (in_reset) count_in_reset++;
+    if (after)    count_after++;
     if (loaded >= 4) count_loaded++;
     if (loaded < count_fewest) count_fewest = loaded;
     if (loaded > count_most) count_most = loaded;
     count_in_use_sum += loaded;
-    count_map = {count_map, failed ? "x" : early ? "o" : "."};
+    count_map = {count_map, after ? "x" : in_reset ? "r" : "."};
   endtask
 
   task automatic count_reset_sweep(int kind);
@@ -884,14 +905,13 @@ module tb_lookup;
     count_fewest = 99;
     count_most = 0;
     count_in_use_sum = 0;
-    early_shown = 0;
-    early_highest = 0;
-    early_latest = -1;
+    count_in_reset = 0;
+    count_after = 0;
     for (int index = 0; index < 5 && COUNT_LENGTHS[kind][index] != 0; index++) begin
       count_map = "";
       for (int phase = 0; phase < COUNT_PHASES; phase++)
         count_reset(kind, COUNT_LENGTHS[kind][index], phase);
-      $display("  %0d ns, reset at +0.5 to +%0d.5 ns, count 0 (.), old count in the first cycles (o) or wrong (x): %s",
+      $display("  %0d ns, reset at +0.5 to +%0d.5 ns, count 0 (.), shown in the reset only (r) or after the release (x): %s",
                COUNT_LENGTHS[kind][index], COUNT_PHASES - 1, count_map);
     end
     shell_enable = 1'b1;
@@ -900,11 +920,9 @@ module tb_lookup;
     check(count_loaded * 10 >= count_resets * 9,
           $sformatf("count reset sweep, %s: 4 or more contexts in use at only %0d of %0d resets",
                     name, count_loaded, count_resets));
-    $display("count reset sweep, %s: %0d resets, %0d with a wrong count, %0d to %0d contexts in use (mean %0d), %0d errors",
-             name, count_resets, count_failed, count_fewest, count_most, count_in_use_sum / count_resets, errors);
-    if (kind == 2)
-      $display("  count shown in the first %0d core_clk cycles after the release: nonzero after %0d resets, at most %0d, last nonzero in cycle %0d",
-               COUNT_SETTLE, early_shown, early_highest, early_latest);
+    $display("count reset sweep, %s: %0d resets, %0d with a count shown (%0d in the reset, %0d after the release), %0d to %0d contexts in use (mean %0d), %0d errors",
+             name, count_resets, count_failed, count_in_reset, count_after, count_fewest, count_most,
+             count_in_use_sum / count_resets, errors);
   endtask
 
   // SEQUENCE
@@ -1092,7 +1110,7 @@ module tb_lookup;
 
     // context count after resets with lookups in flight
     for (int kind = 0; kind < 3; kind++) count_reset_sweep(kind);
-    $display("context count: wrong after %0d core_clk resets in the whole run", count_wrong_resets);
+    $display("context count: outside the record after %0d resets in the whole run", count_wrong_resets);
 
     // The specification bounds a flight at about 1 us and spaces epoch advances
     // at least 17 core_clk cycles apart, so 16 advances take over 2 us.
