@@ -97,8 +97,9 @@ The core half takes the engine as down while any of its own crossing ends is not
 | reset port sweep | a lookup_clk reset at 1 ns steps, and a core_clk reset at 4 ns steps, from 23.5 ns before to 40.5 ns after the edge at which a descriptor write is offered, with requests offered throughout; every accepted descriptor write must reach the table |
 | reset pairs | a second reset 0 to 40 core_clk cycles after the release of the first, for core then core, lookup then lookup, lookup then core and core then lookup, with lookups in flight at the first; contexts free and every port answered afterwards |
 | held responses | 63 lookup_clk resets, each with three lookups in flight, whose SRAM responses are held until 26 to 46 core_clk cycles after the reset asserts (three phases each) while new requests wait; at least one old response must meet a context reused after the restart, and contexts are free and every port answers afterwards |
+| context count reset sweep | with 6 to 14 contexts in use and no lookup made afterwards, RESET# (both resets, lengths 1 to 500 ns), a core_clk reset alone (8 to 40 ns) and a lookup_clk reset alone (11 to 43 ns), each asserted at 64 phases 1 ns apart after a core_clk edge (768 resets); `ctx_in_use` must read 0 from 1 ps after the assertion until 250 core_clk cycles after the release |
 
-Throughout, `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart. A context that is busy with no read outstanding for 16 lookup_clk cycles while the engine runs fails the run, because its read has been lost.
+Throughout, every `ctx_in_use` value shown while both resets are released must be one that the engine has had since it freed its contexts for the last reset of either domain, and `lk_ready` and `desc_wr_ready` must be low at every core_clk edge while `lookup_rst_n` or `core_rst_n` is low, and a LOOKUP_RESET decision must have every other field zero. Every read is followed from the read crossing through the SRAM model and the response crossing to the engine's epoch check, which must come fewer than 16 lookup epoch advances after the read's tag was made, and two advances must be at least 17 core_clk cycles apart. A context that is busy with no read outstanding for 16 lookup_clk cycles while the engine runs fails the run, because its read has been lost.
 
 `tb/unit/lookup/ooc.sh` synthesizes `lookup_top` alone and places it out of context with lookup_clk at 125 MHz and core_clk at 166 MHz.
 
