@@ -11,8 +11,9 @@ written change by a reviewer with no part in it. R63 to R72 close gaps found by
 reading release 1.0 against the requirements, and R73 comes from a simulation
 of the crossing FIFO's reset with a metastability model. R74 to R86 come from
 reading release 1.1 against the requirements and from the checks written for
-release 1.2, and R87 to R93 from testing release 1.2 at its pins against the
-interface document and the specification. Every row names the test or run
+release 1.2, R87 to R93 from testing release 1.2 at its pins against the
+interface document and the specification, and R94 and R95 from a RESET# with
+lookups in flight. Every row names the test or run
 that covers it and whether that has run and passed on the current design.
 
 Severity is high where a frame can leave wrong or traffic can stop, and medium
@@ -1412,3 +1413,34 @@ where a budget or a report is wrong.
        The SPI and MDIO budgets keep positive margins (MISO 20.1 ns, MDIO
        read 61.7 ns); the SRAM turnaround t_oe is 7.56 to 7.73 ns against
        7.5 ns in all eight runs, still open (R86).
+   * - R94
+     - A RESET# with lookups in flight could leave a context count from before
+       it in LOOKUP_STATUS. The lookup_clk half of the count's toggle
+       handshake had no reset, while the core half restarted with its
+       acknowledge at 0. A count sent and not yet taken at the reset was then
+       taken as new after the release, and the peak, just cleared by the
+       board reset, took it too, so the register read 0x200 to 0x500 after
+       about one RESET# in five. A core_clk reset alone did the same, and a
+       lookup_clk reset alone showed the old count for up to 60 ns after its
+       release.
+     - medium
+     - The handshake has no reset on either side, so it runs on through every
+       reset and never breaks. The core half has a reset synchronizer of its
+       own (``u_status_reset``), asserted by a reset of either domain. From
+       the assertion the count reads 0, and after the release the first two
+       counts taken are dropped. The third was loaded at least six lookup_clk
+       edges after the release, when the engine has freed every context
+       (clock and reset plan, Resets). A simulation check in
+       ``lookup_top`` fails a count shown after a reset that the engine has
+       not had since it freed its contexts; it fails on the handshake of
+       c1318ad.
+     - Top-level ``peak_reset_in_flight`` in both variants (sixteen RESET#
+       pulses with lookups in flight, LOOKUP_STATUS 0 after each) fails on
+       c1318ad after 5 of 16 resets and passes at 11ce409. The lookup unit
+       testbench's context count reset sweep (768 resets with 6 to 14
+       contexts in use) fails on c1318ad in every kind, on seeds 1 to 3 in
+       both variants (RESET# 93 to 109 of 256, core_clk reset alone 320 of
+       320, lookup_clk reset alone 192 of 192), and on the first form of the
+       mend (19ff306), which left a lookup_clk reset alone uncovered, in 192
+       of 192 of that kind. It passes at 11ce409 on seeds 1 to 3 in both
+       variants.
