@@ -128,7 +128,7 @@ shell-names: synth
 
 # The lookup unit of both variants is synthesized from the commit BASE, unpacked under build/,
 # and from the working tree, and every cell must keep its name, type, parameters and inputs.
-BASE ?= 56840cc
+BASE ?= 8168d4a
 
 lookup-same:
 	base=$$(git rev-parse --verify --quiet '$(BASE)^{commit}') || { echo "lookup-same: $(BASE) is no commit" >&2; exit 1; }; \
