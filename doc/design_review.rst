@@ -1444,3 +1444,26 @@ where a budget or a report is wrong.
        mend (19ff306), which left a lookup_clk reset alone uncovered, in 192
        of 192 of that kind. It passes at 11ce409 on seeds 1 to 3 in both
        variants.
+   * - R95
+     - The context count mend changes the lookup engine's netlist, which needs
+       its one-third margin out of context and a full-size run on the
+       unchanged shell lock, and the new routes move the pin figures that the
+       interface document budgets.
+     - medium
+     - ``make ooc`` for ``lookup_top`` in both variants and ``make full
+       PNR_JOBS=8`` from a clean checkout of e5e89c9 with an empty build
+       folder. No shell unit was placed again, and the floorplan, region and
+       lock files are those of dba428b. The pin figures were read again from
+       the eight runs with ``flow/crossings.py --io`` and
+       ``flow/clock_skew.py``.
+     - Out of context, seeds 1 to 4: core_clk 167.50 to 199.92 MHz against
+       166, lookup_clk 143.93 to 158.30 MHz against 125. ``make full``: exit
+       0 in 2,481 s, every clock met on all eight runs (core_clk 128.67 to
+       132.98 MHz), hold 0, 65,718 of 65,718 shell cells bound, clock skew,
+       crossing, path and region checks, eight bitstreams, 14 of 14
+       full-length runs and 12 of 12 rates, coverage 99.1 % of 2,346 lines,
+       netlist smoke test, four-state run, unit tests 28 of 28 (run record
+       "Place and route, twelfth pass"). MISO margin 20.1 ns, MISO release
+       70.4 ns, MDIO read margin 61.4 ns; the SRAM turnaround t_oe is 7.43 to
+       7.98 ns against 7.5 ns, above it in seven of the eight runs, still
+       open (R86).

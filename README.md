@@ -37,7 +37,7 @@ stages rerun only when the content of their inputs changes.
 | `make shell`, `make replace-unit UNIT=u_host` | place the whole shell, or shell units with the rest locked, and rewrite their locks (several units in one run with `UNIT="a b" REPLACE=name`) |
 | `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full`, `make site-census` | each part of `make full` on its own |
 | `make unit-tests` | every testbench under `tb/unit` on seeds 1 to 3 (`UNIT_SEEDS`) |
-| `make lookup-same` | the lookup netlists of both variants against those of commit `BASE` (56840cc), cell by cell |
+| `make lookup-same` | the lookup netlists of both variants against those of commit `BASE` (8168d4a), cell by cell |
 | `make ooc` | every unit out of context, a third above its clock |
 
 `.ci/run` installs what it needs and calls `make ci`.
@@ -153,12 +153,15 @@ PNR_JOBS=8` from a clean checkout of 4a640b8 with an empty build folder
 
 The commits after release 1.2 fix what testing release 1.2 at its pins
 against the interface document and the specification found (design review
-R87 to R93). The RTL is that of da8eed8 and the shell lock that of dba428b,
-where only the host block was placed again on release 1.2's lock, with the
-floorplan and region files unchanged (`runs/replace_host_reads.md`). The
-images still report VERSION[15:8] = 3. The figures are those of `make full
-PNR_JOBS=8` from a clean checkout of da8eed8 with an empty build folder
-(`runs/pnr_eleventh.md`).
+R87 to R93), and a context count left in LOOKUP_STATUS by a RESET# with
+lookups in flight (R94, R95). The RTL is that of e5e89c9 and the shell lock
+that of dba428b, where only the host block was placed again on release 1.2's
+lock, with the floorplan and region files unchanged
+(`runs/replace_host_reads.md`). The lookup engine, which changed after that,
+is placed in its rectangle in every run. The images still report
+VERSION[15:8] = 3. The figures are those of `make full PNR_JOBS=8` from a
+clean checkout of e5e89c9 with an empty build folder (`runs/pnr_twelfth.md`);
+those of da8eed8, before the lookup change, are in `runs/pnr_eleventh.md`.
 
 - A host read acts on its register (the TUNNEL +0 byte latch, the
   LOOKUP_STATUS peak restart) only once the host samples the word's first
@@ -166,70 +169,74 @@ PNR_JOBS=8` from a clean checkout of da8eed8 with an empty build folder
   one has no effect (R87). Release 1.2 fetched n + 2 and applied every fetch,
   so a 0x1B read of a +0 word latched the bytes of a later instant, and
   hidden fetches restarted the peak.
-- RESET# clears the LOOKUP_STATUS peak (R88).
+- RESET# clears the LOOKUP_STATUS peak (R88), and no context count from
+  before a reset of either domain reaches LOOKUP_STATUS after it. The count's
+  handshake runs without reset, and its core half, reset by core_rst_n or
+  lookup_rst_n, reads 0 and drops the first two counts after the release
+  (R94).
 - The parser's simulation check of the frame record accepts a one-beat
   fragment after a labeled frame (R89); the netlists do not change.
 - The planted-fault runner places a row by its text, a row that cannot be
   placed fails the stage, and row 2 is listed again as an equivalent fault
   (R90).
 - Ten passages of the documents were corrected (R91), and the pin figures
-  of the interface document were read again from the runs at da8eed8, where
-  the host pins' routes moved with the host block (R93).
+  of the interface document were read again from the runs at e5e89c9, where
+  the router laid the pin routes anew (R93, R95).
 
-| Figure | Release 1.2 direct | da8eed8 direct | Release 1.2 hashed | da8eed8 hashed |
+| Figure | Release 1.2 direct | e5e89c9 direct | Release 1.2 hashed | e5e89c9 hashed |
 |---|---|---|---|---|
-| core_clk, seeds 1 to 4 (MHz, target 125) | 130.33, 128.77, 132.01, 130.21 | 130.19, 130.57, 130.79, 129.57 | 130.24, 131.51, 127.36, 132.59 | 133.08, 130.21, 130.79, 132.07 |
-| lookup_clk (MHz, target 93.75) | 148.46 to 153.19 | 146.41 to 155.69 | 137.76 to 140.59 | 135.83 to 137.17 |
-| reg_clk (MHz, target 50) | 147.06 to 153.92 | 160.08 to 168.12 | 150.22 to 157.48 | 163.99 to 165.95 |
-| rgmii_rxc (MHz, target 125) | 188.54 to 244.08 | 187.97 to 245.10 | 188.75 to 245.52 | 193.99 to 246.37 |
+| core_clk, seeds 1 to 4 (MHz, target 125) | 130.33, 128.77, 132.01, 130.21 | 130.17, 130.21, 131.18, 132.98 | 130.24, 131.51, 127.36, 132.59 | 129.57, 128.67, 132.08, 130.19 |
+| lookup_clk (MHz, target 93.75) | 148.46 to 153.19 | 141.98 to 152.77 | 137.76 to 140.59 | 135.69 to 141.00 |
+| reg_clk (MHz, target 50) | 147.06 to 153.92 | 160.26 to 172.65 | 150.22 to 157.48 | 158.15 to 166.25 |
+| rgmii_rxc (MHz, target 125) | 188.54 to 244.08 | 189.50 to 245.34 | 188.75 to 245.52 | 188.54 to 245.34 |
 | hold violations (nextpnr), clock skew check by pair | 0, pass | 0, pass | 0, pass | 0, pass |
 | shell cells bound from the lock, none moved | 65,648 | 65,718 | 65,648 | 65,718 |
-| LUT4 equivalents, flip-flops, EBR | 36,737, 29,921, 120 | 36,751, 29,973, 120 | 37,638, 30,137, 120 | 37,652, 30,189, 120 |
+| LUT4 equivalents, flip-flops, EBR | 36,737, 29,921, 120 | 36,766, 29,978, 120 | 37,638, 30,137, 120 | 37,702, 30,194, 120 |
 | idle latency, seven labels, minimum frame (measured) | 1857.2 ns | 1857.2 ns | 1929.2 ns | 1929.2 ns |
-| lookup rectangle LUT4 sites free (of 4,320) | 1,856 to 1,868 | 1,856 to 1,866 | 1,013 to 1,055 | 1,045 to 1,063 |
-| line coverage, both variants merged | 99.0 % of 2,303 lines | 99.1 % of 2,333 lines | | |
+| lookup rectangle LUT4 sites free (of 4,320) | 1,856 to 1,868 | 1,831 to 1,853 | 1,013 to 1,055 | 965 to 1,005 |
+| line coverage, both variants merged | 99.0 % of 2,303 lines | 99.1 % of 2,346 lines | | |
 
 ## Status
 
 Figures come from these runs, each named again where it is used:
 
-- Full-size: `make full PNR_JOBS=8` from a clean checkout of da8eed8 with an
-  empty build folder, exit 0 in 1,901 s: both variants on seeds 1 to 4 with
+- Full-size: `make full PNR_JOBS=8` from a clean checkout of e5e89c9 with an
+  empty build folder, exit 0 in 2,481 s: both variants on seeds 1 to 4 with
   their hold, clock skew, crossing, path and lookup-region checks and
   bitstreams, the full-length cases, coverage, the netlist smoke test, the
-  four-state run and the unit testbenches (`runs/pnr_eleventh.md`).
-- CI: `.ci/run` on a fresh clone of da8eed8 with an empty HOME, 12 of 12
-  stages in 14 min 54 s beside `make full`, and on a fresh clone of 49496f5
-  alone, 12 of 12 in 10 min 50 s (`runs/ci.md`).
-- Model: `make model` and `formal/murphi/run_models.sh --faults` on a fresh
-  clone of 29984b3 (`runs/model_checking.md`); the lookup netlists have not
-  changed since.
+  four-state run and the unit testbenches (`runs/pnr_twelfth.md`).
+- CI: `.ci/run` on a fresh clone of 710c106 with an empty HOME, 12 of 12
+  stages in 11 min 32 s with no other long job beside it (`runs/ci.md`).
+- Model: `make model` on a fresh clone of e5e89c9, six of six runs in 462 s
+  (`runs/pnr_twelfth.md`), and `formal/murphi/run_models.sh --faults` at
+  29984b3 (`runs/model_checking.md`). The models leave out the context
+  count, the only part of the lookup engine changed since 29984b3.
 - Shell: placed once at 99e55f1; the host block placed again at 723606b,
   9ef7400, 33c947b and dba428b, the egress block at a7a3854, 1019282 and 578634c, the
   ingress block at 2103d08 and the eight MAC ports at 33c947b (`make
   replace-unit`, design review R16 and R81).
-- Synthesis: `make synth` within `make full` at da8eed8; `make
+- Synthesis: `make synth` within `make full` at e5e89c9; `make
   units-hashed` at 7000bc4 for the parser unit.
 - Out of context: `make ooc` on seeds 1 to 4 at 61b9fee for the SRAM
   controller (`runs/ooc_seeds.md`), at 7000bc4 for the ingress block
-  (`runs/ooc_entropy.md`), at 29984b3 for the lookup engine
-  (`runs/pnr_ninth.md`), for the units release 1.2 changed at 77b2576
+  (`runs/ooc_entropy.md`), at e5e89c9 for the lookup engine
+  (`runs/pnr_twelfth.md`), for the units release 1.2 changed at 77b2576
   (mac_port) and 1efd4fd (egress_block) (design review R83), and for the host
   block at a5e1ac6 (`runs/replace_host_reads.md`).
 
 ### Met
 
 - Both variants lint clean (Verilator `-Wall`), synthesize one unit at a time
-  (hashed 37,652 LUT4 equivalents, 30,189 flip-flops, 120 of 208 EBR; direct
-  36,751, 29,973, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
-  The lookup netlists are those of 56840cc cell by cell (`make lookup-same`
-  at dba428b).
+  (hashed 37,702 LUT4 equivalents, 30,194 flip-flops, 120 of 208 EBR; direct
+  36,766, 29,978, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
+  The lookup netlists changed last at 8168d4a, the default commit of `make
+  lookup-same`.
 - Every clock meets its target in both variants on all four seeds, placed and
   routed on one locked shell placement with every clock routed on the global
   network, with no hold violation in nextpnr's model and every hold margin by
-  pair positive with the routed clock skew: core_clk 129.57 to 133.08 MHz against 125
-  MHz, lookup_clk 135.83 to 155.69 MHz against 93.75, reg_clk 160.08 to 168.12 MHz against 50, and
-  every rgmii_rxc 187.97 to 246.37 MHz against 125 (`make full` at da8eed8). Every run
+  pair positive with the routed clock skew: core_clk 128.67 to 132.98 MHz against 125
+  MHz, lookup_clk 135.69 to 152.77 MHz against 93.75, reg_clk 158.15 to 172.65 MHz against 50, and
+  every rgmii_rxc 188.54 to 245.34 MHz against 125 (`make full` at e5e89c9). Every run
   bound all 65,718 shell cells from `constraints/shell_lock` and moved none,
   and a bitstream was packed from each run.
 - The shell fixes were placed on the lock without reclosing from scratch:
@@ -242,7 +249,9 @@ Figures come from these runs, each named again where it is used:
 - Every changed unit meets its one-third margin out of context on seeds 1 to
   4: mac_port (core_clk 189.57 to 201.86 MHz, rx_clk 234.58 to 271.44 MHz
   against 166), host_block (core_clk 196.27 to 215.56, reg_clk 159.16 to
-  172.03 against 66.7, at a5e1ac6) and egress_block (171.53 to 180.90 against 166.7), and
+  172.03 against 66.7, at a5e1ac6), egress_block (171.53 to 180.90 against
+  166.7) and lookup_top (core_clk 167.50 to 199.92 MHz against 166, lookup_clk
+  143.93 to 158.30 against 125, both variants, at e5e89c9), and
   the units that did not change met it at the commits named above.
 - Every path between clocks in the eight runs is synchronized or held and
   within the specification's bound, and every multi-bit code through
@@ -251,9 +260,10 @@ Figures come from these runs, each named again where it is used:
   metastability model the crossing unit testbench and `rx_port_resets` show
   stale reads on release 1.1's FIFO and none on this one (R73, R74).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model, 54 direct and 56 hashed runs (CI at da8eed8), among them the host read cases
+  bit-exact model, 55 direct and 57 hashed runs (CI at 710c106), among them the host read cases
   `read_tunnel_fixed`, `read_tunnel_burst`, `read_peak_fixed` and `read_peak_burst`,
-  `peak_board_reset`, `fragment_after_request`, `rx_port_resets` with the
+  `peak_board_reset`, `peak_reset_in_flight` (sixteen RESET# pulses with
+  lookups in flight), `fragment_after_request`, `rx_port_resets` with the
   metastability model, the disabled-port cases `port_enable` and
   `tx_disable_line_rate`, `reset_reg` with traffic carrying on through a
   reg_clk reset, the entropy-label cases, board reset, PHY reset and the
@@ -261,7 +271,7 @@ Figures come from these runs, each named again where it is used:
 - Idle latency, minimum frames with seven labels: 1857.2 ns (direct) and
   1929.2 ns (hashed) measured, 1.93 and 1.99 us counted, against 2 us; no
   stage was added on the lookup path (R82).
-- Full-length runs (`make full` at da8eed8): all eight ports at line rate in
+- Full-length runs (`make full` at e5e89c9): all eight ports at line rate in
   both directions with minimum frames and three-label stacks, and with three
   labels and one entropy-label pair, 11.90 Mpps in and out with no loss,
   71.43 M SRAM reads/s in the hashed variant, the labeled side at line rate
@@ -270,15 +280,17 @@ Figures come from these runs, each named again where it is used:
   forwarded direct and 8.93 Mpps hashed, line rate again 8.71 and 13.65 us
   after it).
 - Line coverage of the RTL by the CI cases, both variants merged: 99.1 % of
-  2,333 procedural lines (`make full` at da8eed8). Every line the host fixes
-  added is reached; among the 21 lines not reached are the case lines of the
+  2,346 procedural lines (`make full` at e5e89c9). Every line of the lookup
+  engine is reached; among the 21 lines not reached are the case lines of the
   egress event counters' source code function, which Verilator evaluates at
   compile time for its constant arguments.
 - Netlist smoke test on both synthesized netlists, four-state run in both
   variants, and every unit testbench on seeds 1 to 3 (`make unit-tests`,
-  28 of 28 steps at da8eed8, among them the host unit testbench's sweep of
-  read commands and burst lengths and the ingress test `fragment`, with `egress_tx_drain_rate` judged as a listed miss).
-- The planted faults are caught: six RTL faults and one constraint fault, rows 1, 4, 5, 6, 7, 10 and 11, with row 2 listed as an equivalent fault (CI at da8eed8) (`tests/mutants.tsv`). Each row is placed by its text, and a row that cannot be placed fails the stage.
+  28 of 28 steps at e5e89c9, among them the lookup unit testbench's context
+  count reset sweep, the host unit testbench's sweep of read commands and
+  burst lengths and the ingress test `fragment`, with `egress_tx_drain_rate`
+  judged as a listed miss).
+- The planted faults are caught: six RTL faults and one constraint fault, rows 1, 4, 5, 6, 7, 10 and 11, with row 2 listed as an equivalent fault (CI at 710c106) (`tests/mutants.tsv`). Each row is placed by its text, and a row that cannot be placed fails the stage.
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
@@ -289,10 +301,10 @@ Figures come from these runs, each named again where it is used:
 ### Open
 
 - SRAM read after write: with the Trellis database's enable-to-pad delay of
-  the DQ buffers, the DQ output enable (t_oe) reaches 7.56 to 7.73 ns
-  against the 7.5 ns bound at which the FPGA has released DQ before the SRAM
-  drives it for the next read, in all eight runs of `make full` at da8eed8
-  (interface document, Data bus turnaround, R86). An idle cycle between a write and the next read would
+  the DQ buffers, the DQ output enable (t_oe) exceeds the 7.5 ns bound at which the FPGA has released DQ before the SRAM
+  drives it for the next read, in seven of the eight runs of `make full` at
+  e5e89c9, 7.43 to 7.98 ns in all eight (interface document, Data bus
+  turnaround, R86). An idle cycle between a write and the next read would
   remove the overlap; it is not in the design.
 - Hold with the clock tree's skew is met by pair, but the bound for any
   pairing is missed on core_clk, lookup_clk and the receive clocks with the
@@ -314,18 +326,17 @@ records and the design review.
 Timing and implementation
 - The figures of the Status section are nextpnr-ecp5 0.11.1's slow model of
   the LFE5U-85F-8 with no on-chip variation and zero clock network delay. The
-  worst core_clk slack on the lock is +0.28 ns (direct seed 4, da8eed8), and
-  core_clk has 129.57 to 133.08 MHz against 125. The worst path of seven runs
-  is the shared imposition commit word of the ingress block to the data input
-  of port 4's imposition block RAM (2 LUTs, 88 % routing), a block RAM that
-  the shell placement put in the lookup rectangle, away from the shared
-  commit stage; in direct seed 2 it is a parser base register of port 2.
+  worst core_clk slack on the lock is +0.23 ns (hashed seed 2, e5e89c9), and
+  core_clk has 128.67 to 132.98 MHz against 125. The worst path of all eight
+  runs is the shared imposition commit word of the ingress block to the data
+  input of port 4's imposition block RAM, a block RAM that the shell
+  placement put in the lookup rectangle, away from the shared commit stage.
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer does not finish legalising with flip-flops
   held too, so 907 shell flip-flops, 118 shell carry cells and two shell EBR
   sit inside the lookup rectangle of the lock. Both lookup
-  engines fit beside them, and the hashed engine leaves 1,045 to 1,063 of the
-  rectangle's 4,320 LUT4 sites free (`make full` at da8eed8), 24 % against
+  engines fit beside them, and the hashed engine leaves 965 to 1,005 of the
+  rectangle's 4,320 LUT4 sites free (`make full` at e5e89c9), 22 % against
   the 30 % it was sized with, and one or two of its 11 EBR sites
   (`flow/region_report.py`, specification section "Lookup rectangle
   occupancy"). The placer also leaves a few held cells just outside their
@@ -351,7 +362,7 @@ Timing and implementation
   not taken from the ECP5 and ECP5-5G Family Data Sheet, which could not be
   read on this machine. With it every hold margin by pair is positive, but
   the bound for any pairing is missed on core_clk, lookup_clk and the receive
-  clocks (-0.121, -0.025 and -0.001 ns, `make full` at da8eed8), because every directly joined pair of flops then
+  clocks (-0.121, -0.025 and -0.001 to -0.002 ns, `make full` at e5e89c9), because every directly joined pair of flops then
   misses by about 1 ps. These misses are listed, not fixed, and the check
   judges a run by pair. The SRAM capture hold margin is 0.05 ns with the
   assumed figure.
@@ -368,7 +379,7 @@ Timing and implementation
   run or on the netlist. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
 - The pin figures of the interface document come from the eight runs of
-  `make full` at da8eed8. The
+  `make full` at e5e89c9. The
   I/O buffer delays in them come from the Trellis database, because nextpnr
   does not time the buffers.
 - The path report compares only its worst path with nextpnr's, models no
@@ -408,7 +419,7 @@ Function
 - A minimum frame with seven labels keeps only 11 ns of the 2 us idle latency
   by the specification's count (1,989 ns hashed, with the merged request
   register of the entropy-label skip) and about 71 ns as measured (1929.2 ns
-  hashed in CI at da8eed8), so no stage can be added on that path but one, and
+  hashed in CI at 710c106), so no stage can be added on that path but one, and
   eight frames per depth are a sample, not a worst case.
 - Ready of the lookup request and descriptor ports can stay high for the first
   three core_clk edges of a lookup_clk reset (four in hardware when the
@@ -553,14 +564,27 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
-- CI takes 10 min 50 s alone (49496f5) and 14 min 54 s beside `make full`
-  (da8eed8), within its twenty-minute aim; the unit-test stage is the
-  longest.
+- CI takes 11 min 32 s alone (710c106), within its twenty-minute aim; the
+  unit-test stage is the longest. Beside `make full` and other jobs on the
+  15 cores it took up to 19 min 17 s (14abe0e), and there the host unit
+  testbench's first seed, which runs beside every other unit's build, passed
+  the 600 s time limit it had then; the limit is 1800 s since 710c106.
 - A read word counts as read once the host samples its first bit. The
   interface document gives no timing for CS# rising against SCK, and the
   host unit testbench raises CS# 30 ns before or after that edge. It drives
   the context count directly in core_clk, not through its toggle handshake,
   and its read sweep is the same on every seed.
+- The context count after a reset: the lookup unit testbench's sweep times
+  each reset from a core_clk edge, so the lookup_clk phase and the state of
+  the count's handshake at the reset vary from reset to reset but are not
+  chosen, and that testbench does not build the metastability model. The
+  argument that the third count after a core_clk reset alone was loaded after
+  the engine freed its contexts rests on the crossings' synchronizers
+  stopping the engine within four lookup_clk edges; the models leave the
+  count out. `peak_reset_in_flight` bounds the whole LOOKUP_STATUS word of its
+  reads during traffic, so it shows a peak of 1 or more before each reset but
+  not that a context was in use at the instant of the reset; a probe outside
+  the committed case showed 2 to 3.
 - The planted-fault runner places a row by its text and by the number of
   equal lines in its file, so one edit that removes one copy and adds
   another keeps the count and can move a row to the wrong copy without a

@@ -1,3 +1,41 @@
+# CI run at 710c106
+
+`.ci/run` on a fresh clone of 710c106 (the context count mend, the cases
+`peak_reset_in_flight` and the lookup unit testbench's context count sweep)
+with an empty HOME took 11 min 32 s. No other job ran beside it except the
+eight pin reads of `flow/crossings.py --io` on the runs at e5e89c9 in its
+first minutes. All twelve stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 8 | Verilator `-Wall`, both variants |
+| model-test | pass | 178 | 141 model unit tests |
+| cases-check | pass | 165 | hash package and cases match their generators |
+| pins | pass | 0 | every port bit placed |
+| flow-checks | pass | 151 | 52 tests of the flow checks, 8 of the planted-fault runner |
+| tb-direct | pass | 446 | 55 of 55 cases, no known misses, `latency_idle_direct` 1857.2 ns, `peak_reset_in_flight_direct` 156 s |
+| tb-hashed | pass | 449 | 57 of 57 cases, no known misses, `latency_idle_hashed` 1929.2 ns |
+| pack-direct | pass | 395 | 36,766 LUT4 equivalents; tristate enables; packing |
+| pack-hashed | pass | 393 | 37,702 LUT4 equivalents |
+| mutants | pass | 548 | faults 1, 4, 5, 6, 7, 10 and 11 caught (row 6 at its new line 455), fault 2 listed as equivalent and not run |
+| fourstate | pass | 378 | no unknown control output after reset in either variant |
+| unit-tests | pass | 692 | 28 of 28 steps; host seed 1 376 s, lookup seed 1 338 s |
+
+Two earlier runs of the same work failed the unit-test stage alone, each on a
+time-out of the host unit testbench's first seed, which then had a limit of
+600 s:
+
+- 56d50a3 (the first form of the mend), beside simulations of other work with
+  a load average of 21 to 27 on 15 cores: 11 of 12 in 16 min 4 s.
+- 14abe0e, beside `make full` at e5e89c9: 11 of 12 in 19 min 17 s, with
+  model-test at 421 s and mutants at 1,012 s.
+
+The first seed runs while every other unit builds. It took 129 s inside `make
+full` once the place and route runs had ended and 294 to 550 s in earlier CI
+runs. 710c106 raises the limit to 1800 s; a run that reaches it still fails.
+One run between them, at e5e89c9 with a lighter load, passed 12 of 12 in
+11 min 24 s.
+
 # CI run at 49496f5, alone
 
 `.ci/run` on a fresh clone of 49496f5 (the records of the run at da8eed8,
