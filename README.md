@@ -206,7 +206,9 @@ Figures come from these runs, each named again where it is used:
   bitstreams, the full-length cases, coverage, the netlist smoke test, the
   four-state run and the unit testbenches (`runs/pnr_twelfth.md`).
 - CI: `.ci/run` on a fresh clone of 710c106 with an empty HOME, 12 of 12
-  stages in 11 min 32 s with no other long job beside it (`runs/ci.md`).
+  stages in 11 min 32 s with no other long job beside it, and on a fresh
+  clone of 64569a4 (records and documents added) alone, 12 of 12 in 11 min
+  17 s (`runs/ci.md`).
 - Model: `make model` on a fresh clone of e5e89c9, six of six runs in 462 s
   (`runs/pnr_twelfth.md`), and `formal/murphi/run_models.sh --faults` at
   29984b3 (`runs/model_checking.md`). The models leave out the context

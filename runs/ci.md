@@ -1,3 +1,12 @@
+# CI run at 64569a4, alone
+
+`.ci/run` on a fresh clone of 64569a4 (the records and documents of the run
+at e5e89c9 on top of 710c106, with the same RTL, tests and flow) with an
+empty HOME and no other job on the machine took 11 min 17 s. All twelve
+stages passed: lint 9 s, model-test 164 s, cases-check 145 s, pins 0 s,
+flow-checks 139 s, tb-direct 418 s, tb-hashed 424 s, pack-direct 374 s,
+pack-hashed 382 s, mutants 526 s, fourstate 369 s, unit-tests 677 s.
+
 # CI run at 710c106
 
 `.ci/run` on a fresh clone of 710c106 (the context count mend, the cases
