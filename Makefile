@@ -183,6 +183,7 @@ timing_check   = python3 flow/timing_summary.py --require-met $(1)/report.json
 hold_check     = $(if $(wildcard flow/hold_check.py),python3 flow/hold_check.py $(1),echo "hold check: flow/hold_check.py missing" >&2; false)
 crossing_check = $(if $(wildcard flow/crossings.py),python3 flow/crossings.py $(1),echo "crossing check: flow/crossings.py missing" >&2; false)
 skew_check     = $(if $(wildcard flow/clock_skew.py),python3 flow/clock_skew.py --interfaces $(1) --out $(1)/clock_skew.txt,echo "clock skew check: flow/clock_skew.py missing" >&2; false)
+turnaround_check = $(if $(wildcard flow/turnaround.py),python3 flow/turnaround.py $(1) --out $(1)/turnaround.txt,echo "turnaround check: flow/turnaround.py missing" >&2; false)
 
 # nextpnr exits non-zero when a clock misses its target but still writes the report and the
 # routed JSON, so the figures are printed before the target fails.
@@ -219,6 +220,10 @@ replace-unit: synth-hashed
 	  [ -f "build/replace_$(REPLACE)/lock/$$unit.lock" ] || { echo "replace-unit: no lock written for $$unit" >&2; exit 1; }; \
 	done; \
 	for unit in $(UNIT); do cp "build/replace_$(REPLACE)/lock/$$unit.lock" constraints/shell_lock/; done; \
+	for lock in build/replace_$(REPLACE)/lock/*.lock; do \
+	  unit=$$(basename "$$lock" .lock); case " $(UNIT) " in *" $$unit "*) ;; \
+	  *) echo "replace-unit: lock of $$unit without the lines of cells no longer in the design"; cp "$$lock" constraints/shell_lock/;; esac; \
+	done; \
 	exit $$status
 
 pnr-%: synth-%
@@ -267,6 +272,7 @@ full: synth build/site_census.json
 	  $(call hold_check,$$run) || status=1; \
 	  $(call crossing_check,$$run) || status=1; \
 	  $(call skew_check,$$run) || status=1; \
+	  $(call turnaround_check,$$run) || status=1; \
 	  python3 flow/path_report.py $$run --out $$run/path_report.txt > /dev/null || status=1; \
 	  python3 flow/region_report.py --census build/site_census.json $$run --out region_report.txt || status=1; \
 	  ecppack --compress $$run/enping.config $$run/enping.bit || status=1; \

@@ -18,7 +18,7 @@ CONFIG_FUNCTIONS = {"CSSPIN", "MOSI", "MISO", "D2", "D3"}
 CLOCK_PORTS = {"clk_ref": 25.0, "rgmii_rxc": 125.0}
 
 # Pins that must keep an output enable after synthesis
-TRISTATE_PORTS = {"spi_miso", "mdio"}
+TRISTATE_PORTS = {"spi_miso", "mdio", "sram_dq"}
 
 
 def fail(errors, message):

@@ -159,14 +159,17 @@ def ensure_sdf(run, work):
     return sdf
 
 
-def trellis_arcs():
+def trellis_database():
+    """Cell timing of the Trellis speed 8 database, by cell kind."""
     for root in [os.environ.get("TRELLIS_DB", "")] + list(TRELLIS_DB):
         path = pathlib.Path(root) / "ECP5" / "timing" / "speed_8" / "cells.json"
         if root and path.is_file():
-            cells = json.loads(path.read_text())
-            break
-    else:
-        raise CheckError("no Trellis speed 8 timing database")
+            return json.loads(path.read_text())
+    raise CheckError("no Trellis speed 8 timing database")
+
+
+def trellis_arcs():
+    cells = trellis_database()
 
     def longest(kinds, source, sink_prefix):
         values = [max(arc["rising"] + arc["falling"]) for kind in kinds for arc in cells[kind]
@@ -335,10 +338,18 @@ def analyse(run, work, bounds_out):
                 if output.startswith("RXDATA") and bits:
                     launch[(cell_name, output)] = (cell_clock(cell_name, "CLK"), fallback["IOLOGIC"])
 
+    # A buffer is named after the top-level port bit of its pad, which also names a buffer
+    # instantiated inside a unit
+    def pad_name(cell_name):
+        bits = cells[cell_name]["connections"].get("B", [])
+        ports = [name for _, _, name, _ in names.get(bits[0], []) if "." not in name] \
+            if bits and isinstance(bits[0], int) else []
+        return min(ports, key=len) if ports else re.sub(r"\$tr_io$", "", cell_name)
+
     # Pins launch too, so that the routes between pad and first register can be listed
     for cell_name, cell in cells.items():
         if cell["type"] == "TRELLIS_IO" and cell["connections"].get("O"):
-            launch[(cell_name, "O")] = ("pin " + re.sub(r"\$tr_io$", "", cell_name), 0.0)
+            launch[(cell_name, "O")] = ("pin " + pad_name(cell_name), 0.0)
 
     # Longest arrival of each launching register at each pin, with the logic depth.
     sys.setrecursionlimit(100000)
@@ -538,7 +549,7 @@ def analyse(run, work, bounds_out):
                 continue
             for start, (domain, arrival, depth) in arrivals((cell_name, pin)).items():
                 if domain and not domain.startswith("pin "):
-                    outputs.append({"pin": re.sub(r"\$tr_io$", "", cell_name), "pad_input": pin,
+                    outputs.append({"pin": pad_name(cell_name), "cell": cell_name, "pad_input": pin,
                                     "register": start, "type": io_type(start), "clock": domain,
                                     "delay": round(arrival, 3), "logic_levels": depth})
 
@@ -549,18 +560,19 @@ def analyse(run, work, bounds_out):
         clock = cell_clock(cell_name, "CLK")
         if (cell_name, "PADDI") in wires:
             source, delay = wires[(cell_name, "PADDI")]
-            inputs.append({"pin": re.sub(r"\$tr_io$", "", source[0]), "register": cell_name, "register_pin": "PADDI",
+            inputs.append({"pin": pad_name(source[0]), "register": cell_name, "register_pin": "PADDI",
                            "type": io_type(cell_name), "clock": clock, "delay": round(delay, 3),
                            "setup": None, "logic_levels": 0})
+        # The data output and the tristate register's enable (IOLTO)
         for sink, (source, delay) in wires.items():
-            if source == (cell_name, "IOLDO"):
-                outputs.append({"pin": re.sub(r"\$tr_io$", "", sink[0]), "pad_input": "IOLDO",
+            if source[0] == cell_name and source[1] in ("IOLDO", "IOLTO"):
+                outputs.append({"pin": pad_name(sink[0]), "cell": sink[0], "pad_input": source[1],
                                 "register": cell_name, "type": io_type(cell_name), "clock": clock,
                                 "delay": round(delay, 3), "logic_levels": 0})
 
     registered = {entry["pin"] for entry in inputs + outputs if entry["type"].startswith(("IOLOGIC", "SIOLOGIC"))}
     for cell_name, cell in cells.items():
-        pin = re.sub(r"\$tr_io$", "", cell_name)
+        pin = pad_name(cell_name) if cell["type"] == "TRELLIS_IO" else cell_name
         if cell["type"] == "TRELLIS_IO" and IO_REGISTER_PINS.match(pin) and pin not in registered:
             failures.append({"kind": "I/O REGISTER", "launch": pin, "capture": pin, "launch_clock": "pin",
                              "capture_clock": "pin", "delay": 0.0,

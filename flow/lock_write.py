@@ -30,6 +30,29 @@ def write(ctx):
             handle.writelines(sorted(unit_lines))
         print(f"Info: lock of {unit}: {len(unit_lines)} cells")
 
+    # When units are placed again, a cell of the placed-again unit may take the place of one
+    # that the lock of a locked unit still names (a pin buffer that moved into the unit). The
+    # lock of that unit is written again with those lines dropped and every other line as it
+    # was, so no locked cell moves.
+    lock_folder = os.environ.get("FLOORPLAN_LOCK", "")
+    if only and lock_folder:
+        present = set(keys.values())
+        for file_name in sorted(os.listdir(lock_folder)):
+            unit = file_name[:-len(".lock")]
+            if not file_name.endswith(".lock") or unit in only or unit in variant_units:
+                continue
+            kept, dropped = [], []
+            for line in open(os.path.join(lock_folder, file_name)):
+                if line.startswith("#") or not line.strip():
+                    kept.append(line)
+                    continue
+                (kept if line.rstrip("\n").rsplit(" ", 1)[0] in present else dropped).append(line)
+            if dropped:
+                with open(os.path.join(out, file_name), "w") as handle:
+                    handle.writelines(kept)
+                print(f"Info: lock of {unit}: {len(dropped)} lines of cells no longer in the design dropped "
+                      f"(first: {dropped[0].split()[0]})")
+
 
 if "ctx" in globals():
     write(ctx)

@@ -73,6 +73,7 @@ module sram_ctrl
   logic [SRAM_AW-1:0]          issued_addr  = '0;
   logic [WRITE_DATA_STAGE-1:1] write_stage  = '0;
   logic                        dq_drive     = 1'b0;
+  logic                        dq_release   = 1'b1;     // the complement of write_stage[WRITE_DATA_STAGE-1]
   /* verilator lint_on PROCASSINIT */
   logic [SRAM_DW-1:0]          issued_data;
   logic [SRAM_DW-1:0]          write_delay [WRITE_DATA_STAGE-1:1];
@@ -146,6 +147,9 @@ module sram_ctrl
     for (int stage = 2; stage < WRITE_DATA_STAGE; stage++)
       write_delay[stage] <= write_delay[stage-1];
     dq_drive <= write_stage[WRITE_DATA_STAGE-1];
+    // The DQ enable registers of the pin cells load this in step with dq_drive, from a
+    // flop of its own so that no LUT sits before them.
+    dq_release <= !write_stage[WRITE_DATA_STAGE-2];
   end
 
   assign wr_done    = dq_drive;
@@ -198,20 +202,16 @@ module sram_ctrl
     ddr_out u_cell (.clk(clk), .rise(issued_addr[bit_index]), .fall(issued_addr[bit_index]), .pin(sram_addr[bit_index]));
   end
 
-  logic [SRAM_DW-1:0] dq_out;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SRAM_DW-1:0] dq_fall_unused;  // falling-edge samples of the input cells are not needed
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  // Each data bit drives its pin while dq_drive is set. The enable is a register in the pin's
+  // I/O logic that loads in step with dq_drive (interface document, Data bus turnaround).
   for (genvar bit_index = 0; bit_index < SRAM_DW; bit_index++) begin : g_dq
-    ddr_out u_out_cell (
-      .clk  (clk),
-      .rise (write_delay[WRITE_DATA_STAGE-1][bit_index]),
-      .fall (write_delay[WRITE_DATA_STAGE-1][bit_index]),
-      .pin  (dq_out[bit_index])
+    sram_dq_cell u_cell (
+      .clk         (clk),
+      .data        (write_delay[WRITE_DATA_STAGE-1][bit_index]),
+      .release_pin (dq_release),
+      .capture     (dq_in[bit_index]),
+      .pin         (sram_dq[bit_index])
     );
-    ddr_in u_in_cell (.clk(clk), .pin(sram_dq[bit_index]), .rise(dq_in[bit_index]), .fall(dq_fall_unused[bit_index]));
-    assign sram_dq[bit_index] = dq_drive ? dq_out[bit_index] : 1'bz;
   end
 
 endmodule

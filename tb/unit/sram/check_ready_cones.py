@@ -25,7 +25,7 @@ BOUNDARY = {"TRELLIS_FF", "DP16KD", "PDPW16KD", "IDDRX1F", "ODDRX1F", "TRELLIS_I
 
 
 def synthesize(source, json_path):
-    files = ["rtl/common/mpls_pkg.sv", "rtl/mac/ddr_in.sv", "rtl/mac/ddr_out.sv", str(source)]
+    files = ["rtl/common/mpls_pkg.sv", "rtl/mac/ddr_in.sv", "rtl/mac/ddr_out.sv", "rtl/sram/sram_dq_cell.sv", str(source)]
     script = (f"read_slang -D SYNTHESIS {' '.join(files)} --top sram_ctrl; hierarchy -top sram_ctrl; "
               f"synth -top sram_ctrl -flatten; write_json {json_path}")
     result = subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, capture_output=True, text=True)

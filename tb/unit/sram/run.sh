@@ -5,7 +5,7 @@ out=build/sram/unit
 mkdir -p "$out"
 iverilog -g2012 -o "$out/tb_sram_ctrl.vvp" -s tb_sram_ctrl \
   rtl/common/mpls_pkg.sv tb/unit/sram/sram_model.sv tb/unit/sram/tb_sram_ctrl.sv \
-  rtl/mac/ddr_in.sv rtl/mac/ddr_out.sv rtl/sram/sram_ctrl.sv
+  rtl/mac/ddr_in.sv rtl/mac/ddr_out.sv rtl/sram/sram_dq_cell.sv rtl/sram/sram_ctrl.sv
 # Both output delays tracking, then the SRAM clock late against early DQ (read to
 # write) and early against late DQ (write to read)
 status=0

@@ -81,9 +81,19 @@ module tb_sram_ctrl;
 
   logic fpga_drive_at_pad = 1'b0;
 
-  always @(dut.dq_drive) fpga_drive_at_pad  <= #(dq_out - 500) dut.dq_drive;
-  always @(dut.dq_drive) fpga_drive_at_sram <= #(dq_out) dut.dq_drive;
-  always @(dut.dq_out)   fpga_word_at_sram  <= #(dq_out) dut.dq_out;
+  // Output enable and data of the pin cells, as they leave the I/O logic
+  logic               dut_dq_drive;
+  logic [SRAM_DW-1:0] dut_dq_enable, dut_dq_out;
+
+  for (genvar b = 0; b < SRAM_DW; b++) begin : g_pin
+    assign dut_dq_enable[b] = !dut.g_dq[b].u_cell.tristate;
+    assign dut_dq_out[b]    = dut.g_dq[b].u_cell.pad_out;
+  end
+  assign dut_dq_drive = |dut_dq_enable;
+
+  always @(dut_dq_drive) fpga_drive_at_pad  <= #(dq_out - 500) dut_dq_drive;
+  always @(dut_dq_drive) fpga_drive_at_sram <= #(dq_out) dut_dq_drive;
+  always @(dut_dq_out)   fpga_word_at_sram  <= #(dq_out) dut_dq_out;
   always @(model.drive)       sram_drive_at_fpga <= #(BOARD_IN) model.drive;
   always @(model.output_word) sram_word_at_fpga <= #(BOARD_IN) model.output_word;
 
