@@ -78,6 +78,7 @@ reset epochs                   both ways               4-bit gray counts        
 stale count                    lookup_clk to core_clk  2-bit gray counter             ``sync_stale``                              8 ns
 context count                  lookup_clk to core_clk  toggle handshake               ``sync_status_req``, ``sync_status_ack``    8 ns
                                                        held count                     ``status_held``                             16 ns
+context count reset            lookup_clk to core_clk  asynchronous reset             ``u_status_reset`` (reset_sync, 3 flops)    8 ns
 register access                reg_clk to core_clk     request level                  ``req_sync``                                8 ns
                                                        held access                    ``xfer_write``, ``xfer_addr``,              16 ns
                                                                                       ``xfer_wdata``, ``xfer_commit``
@@ -205,9 +206,11 @@ reset of one side cannot corrupt what the other side reads:
 * the table memories and the counters, which no reset clears.
 
 While either side of a crossing is in reset, its port presents not-ready
-until both sides have restarted. The asynchronous reset of a receive port is
-the only reset that crosses a clock boundary, from ``clock_good`` in core_clk
-to ``rx_reset`` in rx_clk, and it is bounded like a synchronizer input.
+until both sides have restarted. Three resets cross a clock boundary, and each
+is bounded like a synchronizer input: a receive port's reset (``clock_good`` in
+core_clk to ``rx_reset`` in rx_clk), the context count's reset
+(``lookup_rst_n`` to ``u_status_reset`` in core_clk) and the reset flags (into
+reg_clk).
 
 Crossing FIFO restart under metastability
 ------------------------------------------
