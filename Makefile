@@ -58,10 +58,11 @@ model:
 	formal/murphi/run_models.sh
 
 # FLOW CHECKS
-# The hold, timing, crossing and clock skew checks on probe designs and doctored reports, and
-# the planted-fault runner on a scratch tree
+# The hold, timing, crossing, clock skew and SRAM turnaround checks on probe designs and doctored
+# reports, and the planted-fault runner on a scratch tree
 flow-checks:
 	python3 tests/flow/test_checks.py
+	python3 tests/flow/test_turnaround.py
 	python3 tests/flow/test_mutants.py
 
 # PINS

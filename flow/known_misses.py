@@ -10,8 +10,9 @@ import argparse
 import re
 import sys
 
-# A top-level case runs in the direct or hashed variant, a unit case in its unit testbench.
-PLACES = ("direct", "hashed", "unit")
+# A top-level case runs in the direct or hashed variant, a unit case in its unit testbench, and a
+# flow case is a test of tests/flow.
+PLACES = ("direct", "hashed", "unit", "flow")
 CASE = re.compile(r"^(PASS|FAIL) (\S+) (" + "|".join(PLACES) + r")\b")
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
