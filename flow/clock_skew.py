@@ -432,7 +432,8 @@ def shortest_paths(sdf, domains, extra_launch, clock_arrival):
 
 # INTERFACE FIGURES
 SRAM_CLOCK = re.compile(r"^sram_clk\$tr_io\$IOL$")
-SRAM_DQ = re.compile(r"^sram_dq\[(\d+)\]\$tr_io\$IOL$")
+# The DQ buffers are instantiated in the SRAM controller's pin cells, one per bit
+SRAM_DQ = re.compile(r"^(?:sram_dq\[(\d+)\]\$tr_io|u_sram\.g_dq\[(\d+)\]\.u_cell\.u_pad)\$IOL$")
 RGMII_OUT = re.compile(r"^rgmii_(txc|tx_ctl|txd)\[(\d+)\]\$tr_io\$IOL$")
 
 
@@ -448,7 +449,8 @@ def interface_figures(clocks):
                                                               if SRAM_CLOCK.match(name) or SRAM_DQ.match(name)
                                                               or RGMII_OUT.match(name))}
     out = next((sink for name, sink in cells.items() if SRAM_CLOCK.match(name)), None)
-    dq = {int(SRAM_DQ.match(name)[1]): sink for name, sink in cells.items() if SRAM_DQ.match(name)}
+    dq = {int(SRAM_DQ.match(name)[1] or SRAM_DQ.match(name)[2]): sink
+          for name, sink in cells.items() if SRAM_DQ.match(name)}
     dq = {bit: sink for bit, sink in dq.items() if out and sink["clock"] == out["clock"]}
     if out and dq:
         smallest = min(dq.items(), key=lambda item: out["early"] - item[1]["late"])

@@ -338,13 +338,15 @@ def analyse(run, work, bounds_out):
                 if output.startswith("RXDATA") and bits:
                     launch[(cell_name, output)] = (cell_clock(cell_name, "CLK"), fallback["IOLOGIC"])
 
-    # A buffer is named after the top-level port bit of its pad, which also names a buffer
-    # instantiated inside a unit
+    # A buffer that nextpnr made for a top-level port carries the port bit's name. One
+    # instantiated inside a unit is named after the port bit of its pad.
     def pad_name(cell_name):
+        if cell_name.endswith("$tr_io"):
+            return cell_name[:-len("$tr_io")]
         bits = cells[cell_name]["connections"].get("B", [])
         ports = [name for _, _, name, _ in names.get(bits[0], []) if "." not in name] \
             if bits and isinstance(bits[0], int) else []
-        return min(ports, key=len) if ports else re.sub(r"\$tr_io$", "", cell_name)
+        return min(ports, key=len) if ports else cell_name
 
     # Pins launch too, so that the routes between pad and first register can be listed
     for cell_name, cell in cells.items():
