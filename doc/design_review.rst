@@ -12,8 +12,9 @@ reading release 1.0 against the requirements, and R73 comes from a simulation
 of the crossing FIFO's reset with a metastability model. R74 to R86 come from
 reading release 1.1 against the requirements and from the checks written for
 release 1.2, R87 to R93 from testing release 1.2 at its pins against the
-interface document and the specification, and R94 and R95 from a RESET# with
-lookups in flight. Every row names the test or run
+interface document and the specification, R94 and R95 from a RESET# with
+lookups in flight, and R96 and R97 from the SRAM turnaround of the layout that
+followed. Every row names the test or run
 that covers it and whether that has run and passed on the current design.
 
 Severity is high where a frame can leave wrong or traffic can stop, and medium
@@ -1308,8 +1309,9 @@ where a budget or a report is wrong.
      - Not fixed in release 1.2. An idle cycle between a write and the next
        read would remove the overlap at one SRAM cycle per host write; an
        output enable from an I/O register would make t_oe fixed.
-     - Interface document, Data bus turnaround; README, Open. The bound rests
-       on assumed SRAM figures (earliest clock 2.5 ns*, tKQLZ 1.0*).
+     - Interface document, Data bus turnaround. Open in release 1.2 and
+       mended after it (R96). The bound rests on assumed SRAM figures
+       (earliest clock 2.5 ns*, tKQLZ 1.0*).
    * - R87
      - A host read of n words made n + 2 register reads, because the SPI
        slave fetched at the last dummy bit and at the last bit of every word,
@@ -1467,3 +1469,27 @@ where a budget or a report is wrong.
        70.4 ns, MDIO read margin 61.4 ns; the SRAM turnaround t_oe is 7.43 to
        7.98 ns against 7.5 ns, above it in seven of the eight runs, still
        open (R86).
+   * - R96
+     - One fabric flop (``dq_drive``) enabled all 36 DQ buffers through a
+       fan-out route and an inverter LUT per pin, which every new layout laid
+       anew. At e5e89c9 that route took 2.58 to 5.44 ns, and with the
+       database's 2.54 ns from T to the pad t_oe reached 7.98 ns (hashed seed
+       3), so after a write the FPGA drove DQ 0.48 ns into a read's data at
+       the SRAM, past the 7.79 ns listed for release 1.2 (R86).
+     - medium
+     - Each DQ bit has a pin cell (``sram_dq_cell``) whose output, enable and
+       input registers sit in the pin's I/O logic. The enable is an OFS1P3BX
+       whose output reaches only the T input of its BB, which nextpnr packs as
+       the tristate register, loaded from a flop of its own (``dq_release``)
+       in step with ``dq_drive``. The cycle timing is unchanged, and t_oe is
+       0.76 ns of register, 0.05 ns of dedicated wire and the buffer in every
+       layout. ``flow/turnaround.py`` runs in ``make full`` on every run and
+       fails a run whose largest t_oe is not below 7.5 ns.
+     - ``flow/turnaround.py`` fails the runs of e5e89c9 (hashed seed 3, 7.98
+       ns, MISSED) and passes the SRAM controller's placement at 9c4cba0
+       (3.355 ns on every bit). Its flow tests (15, in ``make
+       flow-checks``) pass, among them a doctored route that misses and a
+       falling-edge enable, which the first form of the check passed. The
+       SRAM unit testbench, which now watches the pin cells' enables at the
+       board, passes at all three delay corners. Out of context, sram_ctrl
+       hashed seeds 1 to 4: 211.91 to 239.46 MHz against 166.

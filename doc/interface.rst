@@ -49,9 +49,12 @@ Host (6)            bottom  LVCMOS33    SCK R1, CS# T1, MOSI U1, MISO V1, IRQ# U
 ==================  ======  ==========  =============================================
 
 RGMII outputs use fast slew. RGMII data pass through IDDRX1F and ODDRX1F
-cells, and every SRAM pin except ADV/LD# (tied low in the FPGA) and the DQ
-output enable uses an I/O register, built from the DDR cells with both data
-inputs equal because nextpnr packs no plain flip-flop into the I/O logic.
+cells, and every SRAM pin except ADV/LD# (tied low in the FPGA) uses I/O
+registers. Address, control and write data leave from ODDRX1F cells with both
+data inputs equal, because nextpnr packs no inferred flip-flop into the I/O
+logic. The output enable of each DQ pin is an OFS1P3BX whose output reaches
+only the T input of the pin's BB, so nextpnr packs it as that pin's tristate
+register.
 
 SRAM interface budget
 ~~~~~~~~~~~~~~~~~~~~~
@@ -128,10 +131,11 @@ Data bus turnaround
 
 A write is never issued in the two cycles after a read, so its address leaves
 the FPGA at least three cycles after the read address. The FPGA enables its DQ
-outputs with the write data two cycles after the write address. The output
-enable comes from a fabric register, not an I/O register, so its delay to the
-pad (t_oe) is a routed figure. The SRAM drives DQ from tKQLZ after edge k + 2
-of the read and releases it by tKQHZ after edge k + 3.
+outputs with the write data two cycles after the write address. Each DQ pin's
+output enable is the tristate register in the pin's own I/O logic, loaded in
+step with the write data, so its delay to the pad (t_oe) is the same in every
+layout. The SRAM drives DQ from tKQLZ after edge k + 2 of the read and
+releases it by tKQHZ after edge k + 3.
 
 The table gives the times after the edge t at which the read address leaves its
 output register, with the SRAM clock at 2.5 to 4.0 ns clock-to-pad and 0.5 ns
@@ -162,31 +166,26 @@ two do not overlap while t_oe stays below 7.5 ns at the SRAM pins, or 8.5 ns at
 the FPGA pads, which the routed design must show.
 
 =================================  ============  =======================================
-Turnaround figure                  Bound         Routed, all eight runs at e5e89c9
+Turnaround figure                  Bound         Routed, all eight runs at 935c2f8
 =================================  ============  =======================================
-route to the buffer's T input                    2.58 to 5.44 ns (largest hashed seed 3)
+tristate register, CLK to IOLTO                  0.76 ns (Trellis speed 8, TSREG)
+route to the buffer's enable                     0.05 ns (dedicated wire)
 buffer, T to pad, LVCMOS33                       2.11 to 2.54 ns (Trellis speed 8)
-t_oe, largest DQ bit               below 7.5 ns  7.98 ns (hashed seed 3)
+t_oe, largest DQ bit               below 7.5 ns  3.36 ns
 =================================  ============  =======================================
 
-The route runs from the ``dq_drive`` flop to the T input of each DQ buffer,
-and its smallest figure (2.58 ns) is in direct seed 1. nextpnr does not time
-the buffer itself, but the Trellis speed 8 database gives it 2.11 to 2.54 ns
-from T to the pad. With the largest buffer figure, t_oe exceeds the bound in
-seven of the eight runs, by 0.11 ns (direct seed 1) to 0.48 ns (hashed seed
-3), and stays 0.07 ns below it in direct seed 3. The read after a write is
-therefore not shown free of contention by the routed design. The bound takes
+t_oe leaves 4.14 ns of the bound, and 5.14 ns at the FPGA pads. The bound takes
 the assumed earliest SRAM clock (2.5 ns*) and tKQLZ (1.0*). The database puts
 the SRAM clock output at 2.66 ns at the least (0.74 ns ODDRX1F, 0.10 ns wire,
-1.82 ns buffer), which moves the bound to 7.66 ns, still exceeded in direct
-seed 4 and in hashed seeds 1 to 4 (7.69 to 7.98 ns).
+1.82 ns buffer), which would move it to 7.66 ns. core_clk reaches the
+tristate registers and the SRAM clock's output register over the same kinds of
+pip, and ``flow/clock_skew.py`` gives them the same arrival in every run, so
+t_oe and the SRAM clock count from the same edge.
 
-An idle cycle between a write and the next read would move the read's DQ
-drive 8 ns later and remove the overlap at any t_oe below 15.5 ns. It would
-cost one SRAM cycle more per host write, three in all, which at the SPI
-maximum of 156 K words/s is 0.47 M cycles/s against 71.4 M reads/s of hashed
-lookups and a read budget of 87.5 M/s. The SRAM controller does not have it
-in release 1.2, and the overlap is listed in the README known issues.
+``flow/turnaround.py`` adds the register, route and buffer figures for every DQ
+pad of a routed run, taking the route from the run's own SDF. It fails a run
+whose largest t_oe is not below 7.5 ns or whose enable register is not clocked
+on the rising edge of core_clk, and ``make full`` runs it on every run.
 
 I/O timing that nextpnr does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,8 +404,8 @@ enable route (3.83 ns at most) and the buffer from T to the pad (2.54 ns in
 the Trellis speed 8 database) bring the release to 70.4 ns. Synthesis keeps a
 high-impedance state only at a top-level port, so the buffer is placed in the
 top level. The pin check (``flow/check_pins.py`` with ``--netlist``) fails
-unless MISO and both MDIO pins are driven by a tristate buffer with a live
-enable in the synthesized netlist.
+unless MISO, both MDIO pins and the 36 DQ pins are driven by a tristate buffer
+with a live enable in the synthesized netlist.
 
 Register map
 ------------

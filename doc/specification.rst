@@ -1170,8 +1170,9 @@ writes complete through the reset.
 SRAM controller
 ---------------
 
-The controller drives one port at 125 MHz with 36-bit words, address and control
-through output registers and read data through input registers. The arbiter is
+The controller drives one port at 125 MHz with 36-bit words. Address, control
+and write data leave through output registers, the DQ output enable through the
+tristate register of each pin, and read data arrive through input registers. The arbiter is
 work-conserving. A buffered write is issued in the first cycle that is at least
 two cycles after the last read, and reads take every other cycle. Under a
 continuous read stream no such cycle comes, so reads are held back once a write
@@ -1201,8 +1202,8 @@ costs a host word one cycle of latency.
 
 The 64-cycle bound and SRAM_WAIT_MAX count the core_clk cycles in which a
 buffered word is not issued, so a word issued in the cycle after the buffer
-takes it waits 0 cycles. The buffer, the issue registers and the write data
-stages have no reset. A word taken before core_clk reset asserts is therefore
+takes it waits 0 cycles. The buffer, the issue registers, the write data
+stages and the DQ enable registers have no reset. A word taken before core_clk reset asserts is therefore
 still written, during the reset if need be, and an issued write finishes its
 data cycle. Reads are not issued in reset, so a buffered word is issued at most
 three cycles after the assertion.
