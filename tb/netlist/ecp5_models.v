@@ -26,6 +26,39 @@ module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
   assign Q = SCLK ? rise_hold : fall_hold;
 endmodule
 
+// DQ PIN CELL
+// The preset register powers up set, as the configuration loads it, so the pin starts undriven.
+module OFS1P3BX (input D, input SP, input SCLK, input PD, output reg Q);
+  initial Q = 1'b1;
+
+  always @(posedge SCLK or posedge PD)
+    if (PD)      Q <= 1'b1;
+    else if (SP) Q <= D;
+endmodule
+
+module BB (input I, input T, output O, inout B);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
+
+// Yosys's own model compares T with z, which Verilator takes for a tristate port and rejects.
+module TRELLIS_IO (inout B, input I, input T, output O);
+  parameter DIR = "INPUT";
+
+  generate
+    if (DIR == "INPUT") begin : g_input
+      assign B = 1'bz;
+      assign O = B;
+    end else if (DIR == "OUTPUT") begin : g_output
+      assign B = T ? 1'bz : I;
+      assign O = 1'bx;
+    end else begin : g_bidir
+      assign B = T ? 1'bz : I;
+      assign O = B;
+    end
+  endgenerate
+endmodule
+
 // PLL
 // The loop is not modelled. The reference period is measured, the outputs start together at lock
 // and run at the frequencies the dividers give, with the phase settings ignored.

@@ -22,13 +22,19 @@ read matches.
 
 Yosys ships EHXPLLL, IDDRX1F, ODDRX1F and DP16KD only as black boxes, so
 `ecp5_models.v` gives them behavioural models. It is read ahead of the Yosys
-models, because Verilator keeps the first of two definitions.
+models, because Verilator keeps the first of two definitions. Its TRELLIS_IO
+replaces Yosys's model, which compares T with z and which Verilator rejects as
+a tristate port. The four-state run reads the same file for the DQ pin cell's
+OFS1P3BX and BB, which it sees before synthesis maps them.
 
 | Cell | Model |
 |---|---|
 | EHXPLLL | the reference period is measured and the outputs run at the divided VCO frequency from lock, which comes 16 reference edges after start. Phase settings are ignored, so the PLL stands in for the testbench clocks of the RTL runs |
 | IDDRX1F | Q0 is the rising-edge sample and Q1 the following falling-edge sample, both registered at the next rising edge, as in the RTL stand-in |
 | ODDRX1F | D0 and D1 are registered at the rising edge and leave in the high and low half of the clock |
+| TRELLIS_IO | B is driven from I while T is low, and O follows B; an input buffer leaves B undriven |
+| OFS1P3BX | D is registered at the rising edge while SP is high, PD sets it at once, and it powers up set |
+| BB | B is driven from I while T is low, and O follows B |
 | DP16KD | the two shapes Yosys maps to: 512 x 36 written on port A with four byte enables and read on port B, and 1024 x 18 on two ports that read before they write. Reads are registered once (NOREG), or twice with the port B output register in the 1024 x 18 shape that `ebr_ram` instantiates; contents start at zero, and any other setting or an initial value stops the run |
 
 ## Probes
