@@ -91,7 +91,7 @@ cells at the same time. With the routed figures the margins are
 where c_out is the core_clk arrival at the ``sram_clk`` ODDRX1F, c_in the
 arrival at a DQ IDDRX1F, d_in the pad-to-register delay of that DQ input, and
 t_hold and t_setup the input register figures of the timing database. The
-routed figures come from the eight runs of ``make full`` at e5e89c9 (both
+routed figures come from the eight runs of ``make full`` at 935c2f8 (both
 variants on seeds 1 to 4). d_in is the input net delay of each DQ pad in the
 routed design, printed by ``flow/crossings.py --io``. In every run all 36 DQ
 pads reach their IDDRX1F over the dedicated 0.05 ns wire.
@@ -109,7 +109,7 @@ west end of the top edge and the DQ cells run from the middle to the east end,
 in both upper quadrants, so the figure for the whole network applies.
 
 ============================  ==============  ==========================================
-Figure                        Assumed         Routed, all eight runs at e5e89c9
+Figure                        Assumed         Routed, all eight runs at 935c2f8
 ============================  ==============  ==========================================
 c_out - c_in, pips            0               0
 c_out - c_in, global wires    0               -0.30 to +0.30 ns*
@@ -117,7 +117,7 @@ d_in, smallest                0               0.05 ns
 d_in, largest                 0               0.05 ns
 t_hold, t_setup               0, 0            0.197, 0.305 ns (IDDRX1F, Trellis speed 8)
 hold margin                   0.5 ns          0.05 ns
-setup margin                  4.0 ns          3.35 ns
+setup margin                  4.0 ns          3.34 ns
 ============================  ==============  ==========================================
 
 Every run gives the same figures, so the margins apply to each of them. The
@@ -199,11 +199,12 @@ interface by hand from three sources: the routed figures that
 ``flow/crossings.py --io`` prints for a run, the Trellis speed 8 timing
 database that nextpnr is built from, and figures marked * that are assumed
 and must be confirmed against the PHY, host and FPGA datasheets. Every routed
-figure in this document comes from the eight runs of ``make full`` at e5e89c9
+figure in this document comes from the eight runs of ``make full`` at 935c2f8
 (both variants on seeds 1 to 4), read with ``flow/crossings.py --io`` and
-from each run's ``clock_skew.txt``. Where the runs differ, a table gives the
-range over all eight and names the run that sets the worst end, and every
-derived figure combines the worst routes of any of the runs.
+from each run's ``clock_skew.txt`` and ``turnaround.txt``. Where the runs
+differ, a table gives the range over all eight and names the run that sets
+the worst end, and every derived figure combines the worst routes of any of
+the runs. Derived figures are rounded on the side that shrinks the margin.
 
 RGMII receive budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -232,7 +233,7 @@ hold margin                                                     0.38 ns
 The pin setup and hold of the IDDRX1F include the insertion delay of the
 primary clock network, which nextpnr cannot give. They hold only for the cell
 arrangement above, and the routed design keeps it. In all eight runs at
-e5e89c9 each RXD and RX_CTL pad reaches its IDDRX1F over the dedicated 0.05 ns
+935c2f8 each RXD and RX_CTL pad reaches its IDDRX1F over the dedicated 0.05 ns
 wire with no fabric between. Each RXC runs from its pad over the dedicated
 PCLKT wires to the DCCA of its port, which is placed in an edge clock buffer of
 its own side (LDCC0 to LDCC3 for ports 0 to 3, RDCC0 to RDCC3 for ports 4 to
@@ -266,7 +267,7 @@ worst skew at the PHY                                           0.33 ns
 margin                                                          0.17 ns
 ==============================================================  ==============
 
-In all eight runs at e5e89c9 every transmit pin is driven from its ODDRX1F
+In all eight runs at 935c2f8 every transmit pin is driven from its ODDRX1F
 over the dedicated 0.10 ns wire. The ODDRX1F clock to output (0.74 ns) and the
 output buffer (1.74 to 1.77 ns) are the same for every pin of a port, so only
 their spread counts. The core_clk skew is split as for the SRAM capture above.
@@ -291,27 +292,27 @@ taken through the two-flop synchronizer one reg_clk cycle before MDC rises.
 ===========================================================  ===================
 Step                                                         Time
 ===========================================================  ===================
-reg_clk edge to MDC pad input, routed                        7.00 to 8.49 ns
-reg_clk edge to MDIO pad input, data and enable, routed      7.05 to 10.09 ns
+reg_clk edge to MDC pad input, routed                        6.81 to 8.17 ns
+reg_clk edge to MDIO pad input, data and enable, routed      6.88 to 9.73 ns
 output buffer, LVCMOS25                                      1.77 to 1.94 ns
-MDIO change against falling MDC at the pins                  3.3 ns at most
-MDIO setup and hold at rising MDC (10 ns* required)          216.7 ns each
+MDIO change against falling MDC at the pins                  3.1 ns at most
+MDIO setup and hold at rising MDC (10 ns* required)          216.9 ns each
 PHY read data valid after MDC rises at the PHY               300 ns* at most
-MDIO pad to synchronizer, routed, with input buffer          6.6 to 7.3 ns
+MDIO pad to synchronizer, routed, with input buffer          6.3 to 7.3 ns
 read data seen at the pin, after MDC leaves its register     372.7 ns or later
-read data valid at the pin, after the same edge              311.3 ns at most
-read margin                                                  61.4 ns
+read data valid at the pin, after the same edge              311.0 ns at most
+read margin                                                  61.7 ns
 ===========================================================  ===================
 
-The routes are those of the eight runs at e5e89c9. The slowest MDC is in
-direct seed 2, the fastest in direct seed 1 and the slowest MDIO input in
-hashed seed 1. The MDIO data take 7.05 to 8.98 ns, the slowest in hashed seed
-2, and the MDIO enable 7.51 to 10.09 ns, the slowest in direct seed 4. Setup
-and hold are each half period less the 3.3 ns by which MDIO can move against
+The routes are those of the eight runs at 935c2f8. The slowest MDC is in
+hashed seed 1, the fastest in direct seed 1 and the slowest MDIO input in
+hashed seed 2. The MDIO data take 6.88 to 9.08 ns, the slowest in hashed seed
+1, and the MDIO enable 7.80 to 9.73 ns, the slowest in direct seed 1. Setup
+and hold are each half period less the 3.1 ns by which MDIO can move against
 MDC at the pins. The read line counts 420 ns from the edge that raises MDC to
 the sampling edge, less two synchronizer cycles (40 ns) and the slowest input
 route and buffer (7.3 ns). The PHY's 300 ns* counts from MDC at its pin,
-10.8 ns after that edge with 0.5 ns* of board, and another 0.5 ns* of board
+10.5 ns after that edge with 0.5 ns* of board, and another 0.5 ns* of board
 brings the data back.
 
 The period leaves margin for the reference. With reg_clk 100 ppm* fast, MDC is
@@ -369,39 +370,41 @@ a tristate buffer at the pin.
 Step                                                         Time
 ===========================================================  ===================
 input buffer, LVCMOS33                                       0.97 ns at most
-SCK pad to synchronizer, routed                              2.76 to 2.91 ns
-CS# pad to synchronizer, routed                              2.67 to 3.04 ns
+SCK pad to synchronizer, routed                              2.76 to 3.05 ns
+CS# pad to synchronizer, routed                              2.67 to 2.83 ns
 MOSI pad to synchronizer, routed                             2.70 to 2.84 ns
-MOSI hold margin, SCK high 40 ns, host hold 0 ns*            19.7 ns
+MOSI hold margin, SCK high 40 ns, host hold 0 ns*            19.6 ns
 MOSI setup margin, SCK low 40 ns, host output delay 10 ns*   29.9 ns
 CS# low before the first rising SCK                          21 ns required
-rising SCK at the pin to MISO at the pin                     69.4 ns at most
-MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      20.1 ns
-rising CS# at the pin to MISO released at the pin            70.4 ns at most
+rising SCK at the pin to MISO at the pin                     69.6 ns at most
+MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      19.9 ns
+rising CS# at the pin to MISO released at the pin            70.2 ns at most
 ===========================================================  ===================
 
-The routes are those of the eight runs at e5e89c9. SCK takes 2.76 ns in
-direct seed 4 and hashed seed 1, 2.91 ns in direct seed 1 and hashed seed 4,
-and 2.89 to 2.90 ns in the others. MOSI is slowest (2.84 ns) in direct seed 3
-and hashed seed 4. The MISO register reaches its pad in 3.26 to 3.34 ns, and
-the enable register reaches the buffer's T input through one inverting LUT in
-3.28 to 3.83 ns (largest in direct seeds 3 and 4 and hashed seeds 1 and 3).
+The routes are those of the eight runs at 935c2f8. SCK takes 2.76 ns in
+direct seed 2, 3.05 ns in direct seed 1, 3.04 ns in direct seed 3 and 2.89 to
+2.91 ns in the others. CS# is slowest (2.83 ns) in hashed seeds 2 to 4, and
+MOSI (2.84 ns) in direct seeds 2 and 4. The MISO register reaches its pad in
+3.20 to 3.34 ns, and the enable register reaches the buffer's T input through
+one inverting LUT in 3.41 to 3.83 ns (largest in direct seed 4 and hashed seed
+1).
 
-The MISO line adds the SCK route and buffer (3.9 ns), one cycle to catch the
-edge, two more through the synchronizer and the shift register (60 ns), and
-the register to the pad (3.34 ns routed, 2.19 ns buffer). It leaves 10.6 ns
-inside the 80 ns stated above for the reg_clk insertion delay that nextpnr
-cannot give. CS# needs one reg_clk cycle of lead because its synchronizer may
-resolve one cycle later than SCK's. CS# reaches its synchronizer from 0.13 ns
-after SCK (direct seed 1) to 0.24 ns before it (hashed seed 4), so 20.2 ns
-would do, and the stated 21 ns keeps most of a nanosecond for later
-placements.
+The MISO line adds the SCK route and buffer (4.02 ns), one cycle to catch
+the edge, two more through the synchronizer and the shift register (60 ns),
+and the register to the pad (3.34 ns routed, 2.19 ns buffer). It leaves
+10.4 ns inside the 80 ns stated above for the reg_clk insertion delay that
+nextpnr cannot give. CS# needs one reg_clk cycle of lead because its
+synchronizer may resolve one cycle later than SCK's. In each run CS# reaches
+its synchronizer before SCK, by 0.06 ns (hashed seed 4) to 0.38 ns (direct
+seed 1). The slowest CS# route against the fastest SCK route of any run puts
+it 0.07 ns after SCK, so 20.1 ns would do, and the stated 21 ns keeps most of
+a nanosecond for later placements.
 
 The output enable follows CS# by the same steps as MISO follows SCK. CS#
-reaches its synchronizer in 4.0 ns with the buffer, and then takes one cycle
+reaches its synchronizer in 3.8 ns with the buffer, and then takes one cycle
 to catch, two through the synchronizer and the enable register (60 ns). The
 enable route (3.83 ns at most) and the buffer from T to the pad (2.54 ns in
-the Trellis speed 8 database) bring the release to 70.4 ns. Synthesis keeps a
+the Trellis speed 8 database) bring the release to 70.2 ns. Synthesis keeps a
 high-impedance state only at a top-level port, so the buffer is placed in the
 top level. The pin check (``flow/check_pins.py`` with ``--netlist``) fails
 unless MISO, both MDIO pins and the 36 DQ pins are driven by a tristate buffer
