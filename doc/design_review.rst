@@ -1493,3 +1493,32 @@ where a budget or a report is wrong.
        SRAM unit testbench, which now watches the pin cells' enables at the
        board, passes at all three delay corners. Out of context, sram_ctrl
        hashed seeds 1 to 4: 211.91 to 239.46 MHz against 166.
+   * - R97
+     - The pin cells change the SRAM controller's netlist and move the DQ
+       buffers from the top level into it, so the controller must be placed
+       again on the lock, and every route, the pin figures among them, is
+       laid anew. The first full run after the mend failed to build the
+       netlist smoke test and the four-state run, which had no usable model of
+       the new buffer and tristate register.
+     - medium
+     - ``make replace-unit UNIT=u_sram`` at 9c4cba0 on the lock of e5e89c9,
+       with the floorplan and region files unchanged. A locked unit's lock is
+       written again without the lines of cells no longer in the design, so
+       the top level's lock lost 116 such lines (the DQ buffers, their I/O
+       logic and inverters, and eight receive clock buffers replaced
+       earlier). ``tb/netlist/ecp5_models.v`` models TRELLIS_IO, OFS1P3BX and
+       BB. The pin figures were read again from the eight runs.
+     - Replacement run: 64,923 of 64,923 other shell cells bound, none moved,
+       core_clk 133.30 MHz (run record "The SRAM controller placed again for
+       the DQ pin cells"). ``make full PNR_JOBS=8`` from a clean checkout of
+       935c2f8: every place and route check passed, both netlist simulations
+       failed to build (exit 2). From a clean checkout of fe74643: exit 0 in
+       1,718 s, the same routed designs byte for byte, every clock met on all
+       eight runs (core_clk 128.68 to 133.40 MHz), hold 0, 65,684 of 65,684
+       shell cells bound, clock skew (receive clocks -0.001 ns at worst for
+       any pairing), crossing and turnaround checks (t_oe 3.355 ns in every
+       run), path and region reports, eight bitstreams, 14 of 14 full-length
+       runs and 12 of 12 rates, coverage 99.1 % of 2,349 lines, netlist smoke
+       test, four-state run, unit tests 28 of 28 (run record "Place and route,
+       thirteenth pass"). MISO margin 19.9 ns, MISO release 70.2 ns, MDIO read
+       margin 61.7 ns.

@@ -91,7 +91,7 @@ cells at the same time. With the routed figures the margins are
 where c_out is the core_clk arrival at the ``sram_clk`` ODDRX1F, c_in the
 arrival at a DQ IDDRX1F, d_in the pad-to-register delay of that DQ input, and
 t_hold and t_setup the input register figures of the timing database. The
-routed figures come from the eight runs of ``make full`` at 935c2f8 (both
+routed figures come from the eight runs of ``make full`` at fe74643 (both
 variants on seeds 1 to 4). d_in is the input net delay of each DQ pad in the
 routed design, printed by ``flow/crossings.py --io``. In every run all 36 DQ
 pads reach their IDDRX1F over the dedicated 0.05 ns wire.
@@ -109,7 +109,7 @@ west end of the top edge and the DQ cells run from the middle to the east end,
 in both upper quadrants, so the figure for the whole network applies.
 
 ============================  ==============  ==========================================
-Figure                        Assumed         Routed, all eight runs at 935c2f8
+Figure                        Assumed         Routed, all eight runs at fe74643
 ============================  ==============  ==========================================
 c_out - c_in, pips            0               0
 c_out - c_in, global wires    0               -0.30 to +0.30 ns*
@@ -166,7 +166,7 @@ two do not overlap while t_oe stays below 7.5 ns at the SRAM pins, or 8.5 ns at
 the FPGA pads, which the routed design must show.
 
 =================================  ============  =======================================
-Turnaround figure                  Bound         Routed, all eight runs at 935c2f8
+Turnaround figure                  Bound         Routed, all eight runs at fe74643
 =================================  ============  =======================================
 tristate register, CLK to IOLTO                  0.76 ns (Trellis speed 8, TSREG)
 route to the buffer's enable                     0.05 ns (dedicated wire)
@@ -199,7 +199,7 @@ interface by hand from three sources: the routed figures that
 ``flow/crossings.py --io`` prints for a run, the Trellis speed 8 timing
 database that nextpnr is built from, and figures marked * that are assumed
 and must be confirmed against the PHY, host and FPGA datasheets. Every routed
-figure in this document comes from the eight runs of ``make full`` at 935c2f8
+figure in this document comes from the eight runs of ``make full`` at fe74643
 (both variants on seeds 1 to 4), read with ``flow/crossings.py --io`` and
 from each run's ``clock_skew.txt`` and ``turnaround.txt``. Where the runs
 differ, a table gives the range over all eight and names the run that sets
@@ -233,7 +233,7 @@ hold margin                                                     0.38 ns
 The pin setup and hold of the IDDRX1F include the insertion delay of the
 primary clock network, which nextpnr cannot give. They hold only for the cell
 arrangement above, and the routed design keeps it. In all eight runs at
-935c2f8 each RXD and RX_CTL pad reaches its IDDRX1F over the dedicated 0.05 ns
+fe74643 each RXD and RX_CTL pad reaches its IDDRX1F over the dedicated 0.05 ns
 wire with no fabric between. Each RXC runs from its pad over the dedicated
 PCLKT wires to the DCCA of its port, which is placed in an edge clock buffer of
 its own side (LDCC0 to LDCC3 for ports 0 to 3, RDCC0 to RDCC3 for ports 4 to
@@ -267,7 +267,7 @@ worst skew at the PHY                                           0.33 ns
 margin                                                          0.17 ns
 ==============================================================  ==============
 
-In all eight runs at 935c2f8 every transmit pin is driven from its ODDRX1F
+In all eight runs at fe74643 every transmit pin is driven from its ODDRX1F
 over the dedicated 0.10 ns wire. The ODDRX1F clock to output (0.74 ns) and the
 output buffer (1.74 to 1.77 ns) are the same for every pin of a port, so only
 their spread counts. The core_clk skew is split as for the SRAM capture above.
@@ -304,7 +304,7 @@ read data valid at the pin, after the same edge              311.0 ns at most
 read margin                                                  61.7 ns
 ===========================================================  ===================
 
-The routes are those of the eight runs at 935c2f8. The slowest MDC is in
+The routes are those of the eight runs at fe74643. The slowest MDC is in
 hashed seed 1, the fastest in direct seed 1 and the slowest MDIO input in
 hashed seed 2. The MDIO data take 6.88 to 9.08 ns, the slowest in hashed seed
 1, and the MDIO enable 7.80 to 9.73 ns, the slowest in direct seed 1. Setup
@@ -381,7 +381,7 @@ MISO margin at 10 MHz, board 0.5 ns*, host setup 10 ns*      19.9 ns
 rising CS# at the pin to MISO released at the pin            70.2 ns at most
 ===========================================================  ===================
 
-The routes are those of the eight runs at 935c2f8. SCK takes 2.76 ns in
+The routes are those of the eight runs at fe74643. SCK takes 2.76 ns in
 direct seed 2, 3.05 ns in direct seed 1, 3.04 ns in direct seed 3 and 2.89 to
 2.91 ns in the others. CS# is slowest (2.83 ns) in hashed seeds 2 to 4, and
 MOSI (2.84 ns) in direct seeds 2 and 4. The MISO register reaches its pad in

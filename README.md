@@ -32,7 +32,7 @@ stages rerun only when the content of their inputs changes.
 |---|---|
 | `make ci` | **the test command**: lint, model unit tests, generated-case check, pin check, flow-check tests, testbench on both variants, synthesis, tristate check and packing of both variants, planted faults, four-state run, unit testbenches |
 | `make model` | both Murphi models (outside CI, a few minutes) |
-| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, clock skew, crossing and timing checks, lookup region report, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
+| `make full` | full-size runs: both variants on the locked shell with seeds 1 to 4, hold, clock skew, crossing, SRAM turnaround and timing checks, lookup region report, bitstreams, full-length testbench cases, line coverage, netlist smoke test, four-state run, unit testbenches |
 | `make free-all` | both variants placed without regions or lock on seeds 1 to 4 |
 | `make shell`, `make replace-unit UNIT=u_host` | place the whole shell, or shell units with the rest locked, and rewrite their locks (several units in one run with `UNIT="a b" REPLACE=name`) |
 | `make coverage`, `make netlist-smoke`, `make fourstate`, `make tb-full`, `make site-census` | each part of `make full` on its own |
@@ -153,15 +153,17 @@ PNR_JOBS=8` from a clean checkout of 4a640b8 with an empty build folder
 
 The commits after release 1.2 fix what testing release 1.2 at its pins
 against the interface document and the specification found (design review
-R87 to R93), and a context count left in LOOKUP_STATUS by a RESET# with
-lookups in flight (R94, R95). The RTL is that of e5e89c9 and the shell lock
-that of dba428b, where only the host block was placed again on release 1.2's
-lock, with the floorplan and region files unchanged
-(`runs/replace_host_reads.md`). The lookup engine, which changed after that,
-is placed in its rectangle in every run. The images still report
-VERSION[15:8] = 3. The figures are those of `make full PNR_JOBS=8` from a
-clean checkout of e5e89c9 with an empty build folder (`runs/pnr_twelfth.md`);
-those of da8eed8, before the lookup change, are in `runs/pnr_eleventh.md`.
+R87 to R93), a context count left in LOOKUP_STATUS by a RESET# with lookups
+in flight (R94, R95), and an SRAM read after a write whose DQ release moved
+with every layout (R96, R97). The RTL is that of 9c4cba0 and the shell lock
+that of 935c2f8. On release 1.2's lock only the host block (dba428b) and the
+SRAM controller (935c2f8) were placed again, with the floorplan and region
+files unchanged (`runs/replace_host_reads.md`, `runs/replace_sram_dq.md`).
+The lookup engine is placed in its rectangle in every run. The images still
+report VERSION[15:8] = 3. The figures are those of `make full PNR_JOBS=8`
+from a clean checkout of fe74643 with an empty build folder
+(`runs/pnr_thirteenth.md`); those of e5e89c9 and da8eed8 are in
+`runs/pnr_twelfth.md` and `runs/pnr_eleventh.md`.
 
 - A host read acts on its register (the TUNNEL +0 byte latch, the
   LOOKUP_STATUS peak restart) only once the host samples the word's first
@@ -179,32 +181,41 @@ those of da8eed8, before the lookup change, are in `runs/pnr_eleventh.md`.
 - The planted-fault runner places a row by its text, a row that cannot be
   placed fails the stage, and row 2 is listed again as an equivalent fault
   (R90).
+- The output enable of every DQ pin is the tristate register in the pin's
+  I/O logic, so the SRAM's read after a write no longer depends on how a
+  layout routes the enable. t_oe is 3.36 ns in every run against the 7.5 ns
+  bound, where release 1.2 reached 7.79 ns and e5e89c9 7.98 ns, and
+  `flow/turnaround.py` checks it on every run of `make full` (R96).
 - Ten passages of the documents were corrected (R91), and the pin figures
-  of the interface document were read again from the runs at e5e89c9, where
-  the router laid the pin routes anew (R93, R95).
+  of the interface document were read again from the runs at fe74643, where
+  the router laid the pin routes anew (R93, R95, R97).
 
-| Figure | Release 1.2 direct | e5e89c9 direct | Release 1.2 hashed | e5e89c9 hashed |
+| Figure | Release 1.2 direct | fe74643 direct | Release 1.2 hashed | fe74643 hashed |
 |---|---|---|---|---|
-| core_clk, seeds 1 to 4 (MHz, target 125) | 130.33, 128.77, 132.01, 130.21 | 130.17, 130.21, 131.18, 132.98 | 130.24, 131.51, 127.36, 132.59 | 129.57, 128.67, 132.08, 130.19 |
-| lookup_clk (MHz, target 93.75) | 148.46 to 153.19 | 141.98 to 152.77 | 137.76 to 140.59 | 135.69 to 141.00 |
-| reg_clk (MHz, target 50) | 147.06 to 153.92 | 160.26 to 172.65 | 150.22 to 157.48 | 158.15 to 166.25 |
-| rgmii_rxc (MHz, target 125) | 188.54 to 244.08 | 189.50 to 245.34 | 188.75 to 245.52 | 188.54 to 245.34 |
+| core_clk, seeds 1 to 4 (MHz, target 125) | 130.33, 128.77, 132.01, 130.21 | 130.21, 130.19, 131.80, 133.08 | 130.24, 131.51, 127.36, 132.59 | 132.08, 133.21, 128.68, 133.40 |
+| lookup_clk (MHz, target 93.75) | 148.46 to 153.19 | 146.28 to 157.16 | 137.76 to 140.59 | 143.51 to 148.81 |
+| reg_clk (MHz, target 50) | 147.06 to 153.92 | 162.55 to 171.06 | 150.22 to 157.48 | 160.88 to 169.87 |
+| rgmii_rxc (MHz, target 125) | 188.54 to 244.08 | 190.19 to 245.34 | 188.75 to 245.52 | 183.25 to 245.52 |
 | hold violations (nextpnr), clock skew check by pair | 0, pass | 0, pass | 0, pass | 0, pass |
-| shell cells bound from the lock, none moved | 65,648 | 65,718 | 65,648 | 65,718 |
-| LUT4 equivalents, flip-flops, EBR | 36,737, 29,921, 120 | 36,766, 29,978, 120 | 37,638, 30,137, 120 | 37,702, 30,194, 120 |
+| SRAM t_oe, largest DQ bit (ns, below 7.5) | 7.79 (seed 2), above 7.5 in seven of the eight runs of both variants | 3.36 on every seed | 7.79 at most | 3.36 on every seed |
+| shell cells bound from the lock, none moved | 65,648 | 65,684 | 65,648 | 65,684 |
+| LUT4 equivalents, flip-flops, EBR | 36,737, 29,921, 120 | 36,767, 30,015, 120 | 37,638, 30,137, 120 | 37,703, 30,231, 120 |
 | idle latency, seven labels, minimum frame (measured) | 1857.2 ns | 1857.2 ns | 1929.2 ns | 1929.2 ns |
-| lookup rectangle LUT4 sites free (of 4,320) | 1,856 to 1,868 | 1,831 to 1,853 | 1,013 to 1,055 | 965 to 1,005 |
-| line coverage, both variants merged | 99.0 % of 2,303 lines | 99.1 % of 2,346 lines | | |
+| lookup rectangle LUT4 sites free (of 4,320) | 1,856 to 1,868 | 1,841 to 1,853 | 1,013 to 1,055 | 1,013 to 1,017 |
+| line coverage, both variants merged | 99.0 % of 2,303 lines | 99.1 % of 2,349 lines | | |
 
 ## Status
 
 Figures come from these runs, each named again where it is used:
 
-- Full-size: `make full PNR_JOBS=8` from a clean checkout of e5e89c9 with an
-  empty build folder, exit 0 in 2,481 s: both variants on seeds 1 to 4 with
-  their hold, clock skew, crossing, path and lookup-region checks and
-  bitstreams, the full-length cases, coverage, the netlist smoke test, the
-  four-state run and the unit testbenches (`runs/pnr_twelfth.md`).
+- Full-size: `make full PNR_JOBS=8` from a clean checkout of fe74643 with an
+  empty build folder, exit 0 in 1,718 s: both variants on seeds 1 to 4 with
+  their hold, clock skew, crossing, SRAM turnaround, path and lookup-region
+  checks and bitstreams, the full-length cases, coverage, the netlist smoke
+  test, the four-state run and the unit testbenches
+  (`runs/pnr_thirteenth.md`). The same target at 935c2f8 routed the same
+  eight designs byte for byte and failed only the two netlist simulations'
+  builds.
 - CI: `.ci/run` on a fresh clone of 710c106 with an empty HOME, 12 of 12
   stages in 11 min 32 s with no other long job beside it, and on a fresh
   clone of 64569a4 (records and documents added) alone, 12 of 12 in 11 min
@@ -212,15 +223,17 @@ Figures come from these runs, each named again where it is used:
 - Model: `make model` on a fresh clone of e5e89c9, six of six runs in 462 s
   (`runs/pnr_twelfth.md`), and `formal/murphi/run_models.sh --faults` at
   29984b3 (`runs/model_checking.md`). The models leave out the context
-  count, the only part of the lookup engine changed since 29984b3.
+  count, the only part of the lookup engine changed since 29984b3, and the
+  SRAM controller's pins, which changed after e5e89c9.
 - Shell: placed once at 99e55f1; the host block placed again at 723606b,
   9ef7400, 33c947b and dba428b, the egress block at a7a3854, 1019282 and 578634c, the
-  ingress block at 2103d08 and the eight MAC ports at 33c947b (`make
-  replace-unit`, design review R16 and R81).
-- Synthesis: `make synth` within `make full` at e5e89c9; `make
+  ingress block at 2103d08, the eight MAC ports at 33c947b and the SRAM
+  controller at 9c4cba0 (`make replace-unit`, design review R16, R81 and
+  R97).
+- Synthesis: `make synth` within `make full` at fe74643; `make
   units-hashed` at 7000bc4 for the parser unit.
-- Out of context: `make ooc` on seeds 1 to 4 at 61b9fee for the SRAM
-  controller (`runs/ooc_seeds.md`), at 7000bc4 for the ingress block
+- Out of context: `flow/ooc/run.sh` on seeds 1 to 4 at 9c4cba0 for the SRAM
+  controller (`runs/replace_sram_dq.md`), `make ooc` at 7000bc4 for the ingress block
   (`runs/ooc_entropy.md`), at e5e89c9 for the lookup engine
   (`runs/pnr_twelfth.md`), for the units release 1.2 changed at 77b2576
   (mac_port) and 1efd4fd (egress_block) (design review R83), and for the host
@@ -229,29 +242,36 @@ Figures come from these runs, each named again where it is used:
 ### Met
 
 - Both variants lint clean (Verilator `-Wall`), synthesize one unit at a time
-  (hashed 37,702 LUT4 equivalents, 30,194 flip-flops, 120 of 208 EBR; direct
-  36,766, 29,978, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
+  (hashed 37,703 LUT4 equivalents, 30,231 flip-flops, 120 of 208 EBR; direct
+  36,767, 30,015, 120) and pack for the LFE5U-85F-8BG381 with the real LPF.
   The lookup netlists changed last at 8168d4a, the default commit of `make
   lookup-same`.
 - Every clock meets its target in both variants on all four seeds, placed and
   routed on one locked shell placement with every clock routed on the global
   network, with no hold violation in nextpnr's model and every hold margin by
-  pair positive with the routed clock skew: core_clk 128.67 to 132.98 MHz against 125
-  MHz, lookup_clk 135.69 to 152.77 MHz against 93.75, reg_clk 158.15 to 172.65 MHz against 50, and
-  every rgmii_rxc 188.54 to 245.34 MHz against 125 (`make full` at e5e89c9). Every run
-  bound all 65,718 shell cells from `constraints/shell_lock` and moved none,
+  pair positive with the routed clock skew: core_clk 128.68 to 133.40 MHz against 125
+  MHz, lookup_clk 143.51 to 157.16 MHz against 93.75, reg_clk 160.88 to 171.06 MHz against 50, and
+  every rgmii_rxc 183.25 to 245.52 MHz against 125 (`make full` at fe74643). Every run
+  bound all 65,684 shell cells from `constraints/shell_lock` and moved none,
   and a bitstream was packed from each run.
+- SRAM read after a write: the FPGA releases DQ 3.36 ns after the write data
+  cycle (t_oe, tristate register, dedicated wire and buffer) in every run,
+  against the 7.5 ns after which the SRAM may drive it, and
+  `flow/turnaround.py` checks every run (`make full` at fe74643).
 - The shell fixes were placed on the lock without reclosing from scratch:
   for release 1.2 the eight MAC ports and the host block in one run (50,034
   of 50,034 other shell cells bound, none moved), then the egress block
   (46,405 of 46,405) (`runs/replace_mac_host.md`), and after it the host
-  block again (62,298 of 62,298, `runs/replace_host_reads.md`), each
+  block again (62,298 of 62,298, `runs/replace_host_reads.md`) and the SRAM
+  controller (64,923 of 64,923, `runs/replace_sram_dq.md`), each
   rewriting only its own lock files, with the floorplan and region files
-  unchanged.
+  unchanged. The SRAM run also dropped from the top level's lock the 116
+  lines of cells no longer in the design, leaving every other line as it was.
 - Every changed unit meets its one-third margin out of context on seeds 1 to
   4: mac_port (core_clk 189.57 to 201.86 MHz, rx_clk 234.58 to 271.44 MHz
   against 166), host_block (core_clk 196.27 to 215.56, reg_clk 159.16 to
-  172.03 against 66.7, at a5e1ac6), egress_block (171.53 to 180.90 against
+  172.03 against 66.7, at a5e1ac6), sram_ctrl (211.91 to 239.46 against 166,
+  at 9c4cba0), egress_block (171.53 to 180.90 against
   166.7) and lookup_top (core_clk 167.50 to 199.92 MHz against 166, lookup_clk
   143.93 to 158.30 against 125, both variants, at e5e89c9), and
   the units that did not change met it at the commits named above.
@@ -273,7 +293,7 @@ Figures come from these runs, each named again where it is used:
 - Idle latency, minimum frames with seven labels: 1857.2 ns (direct) and
   1929.2 ns (hashed) measured, 1.93 and 1.99 us counted, against 2 us; no
   stage was added on the lookup path (R82).
-- Full-length runs (`make full` at e5e89c9): all eight ports at line rate in
+- Full-length runs (`make full` at fe74643): all eight ports at line rate in
   both directions with minimum frames and three-label stacks, and with three
   labels and one entropy-label pair, 11.90 Mpps in and out with no loss,
   71.43 M SRAM reads/s in the hashed variant, the labeled side at line rate
@@ -282,13 +302,13 @@ Figures come from these runs, each named again where it is used:
   forwarded direct and 8.93 Mpps hashed, line rate again 8.71 and 13.65 us
   after it).
 - Line coverage of the RTL by the CI cases, both variants merged: 99.1 % of
-  2,346 procedural lines (`make full` at e5e89c9). Every line of the lookup
+  2,349 procedural lines (`make full` at fe74643). Every line of the lookup
   engine is reached; among the 21 lines not reached are the case lines of the
   egress event counters' source code function, which Verilator evaluates at
   compile time for its constant arguments.
 - Netlist smoke test on both synthesized netlists, four-state run in both
   variants, and every unit testbench on seeds 1 to 3 (`make unit-tests`,
-  28 of 28 steps at e5e89c9, among them the lookup unit testbench's context
+  28 of 28 steps at fe74643, among them the lookup unit testbench's context
   count reset sweep, the host unit testbench's sweep of read commands and
   burst lengths and the ingress test `fragment`, with `egress_tx_drain_rate`
   judged as a listed miss).
@@ -302,12 +322,6 @@ Figures come from these runs, each named again where it is used:
 
 ### Open
 
-- SRAM read after write: with the Trellis database's enable-to-pad delay of
-  the DQ buffers, the DQ output enable (t_oe) exceeds the 7.5 ns bound at which the FPGA has released DQ before the SRAM
-  drives it for the next read, in seven of the eight runs of `make full` at
-  e5e89c9, 7.43 to 7.98 ns in all eight (interface document, Data bus
-  turnaround, R86). An idle cycle between a write and the next read would
-  remove the overlap; it is not in the design.
 - Hold with the clock tree's skew is met by pair, but the bound for any
   pairing is missed on core_clk, lookup_clk and the receive clocks with the
   assumed 0.30 ns of global-wire skew (Known issues).
@@ -328,17 +342,17 @@ records and the design review.
 Timing and implementation
 - The figures of the Status section are nextpnr-ecp5 0.11.1's slow model of
   the LFE5U-85F-8 with no on-chip variation and zero clock network delay. The
-  worst core_clk slack on the lock is +0.23 ns (hashed seed 2, e5e89c9), and
-  core_clk has 128.67 to 132.98 MHz against 125. The worst path of all eight
+  worst core_clk slack on the lock is +0.23 ns (hashed seed 3, fe74643), and
+  core_clk has 128.68 to 133.40 MHz against 125. The worst path of all eight
   runs is the shared imposition commit word of the ingress block to the data
   input of port 4's imposition block RAM, a block RAM that the shell
   placement put in the lookup rectangle, away from the shared commit stage.
 - Regions hold only LUTs. Flip-flops, carry chains and distributed RAM follow
   them, because the static placer does not finish legalising with flip-flops
-  held too, so 907 shell flip-flops, 118 shell carry cells and two shell EBR
+  held too, so 892 shell flip-flops, 118 shell carry cells and two shell EBR
   sit inside the lookup rectangle of the lock. Both lookup
-  engines fit beside them, and the hashed engine leaves 965 to 1,005 of the
-  rectangle's 4,320 LUT4 sites free (`make full` at e5e89c9), 22 % against
+  engines fit beside them, and the hashed engine leaves 1,013 to 1,017 of the
+  rectangle's 4,320 LUT4 sites free (`make full` at fe74643), 23 % against
   the 30 % it was sized with, and one or two of its 11 EBR sites
   (`flow/region_report.py`, specification section "Lookup rectangle
   occupancy"). The placer also leaves a few held cells just outside their
@@ -364,7 +378,7 @@ Timing and implementation
   not taken from the ECP5 and ECP5-5G Family Data Sheet, which could not be
   read on this machine. With it every hold margin by pair is positive, but
   the bound for any pairing is missed on core_clk, lookup_clk and the receive
-  clocks (-0.121, -0.025 and -0.001 to -0.002 ns, `make full` at e5e89c9), because every directly joined pair of flops then
+  clocks (-0.121, -0.025 and -0.001 ns, `make full` at fe74643), because every directly joined pair of flops then
   misses by about 1 ps. These misses are listed, not fixed, and the check
   judges a run by pair. The SRAM capture hold margin is 0.05 ns with the
   assumed figure.
@@ -373,17 +387,29 @@ Timing and implementation
   depends on nextpnr routing its own promoted core_clk, lookup_clk and
   reg_clk before the MAC ports' clock buffers (R79); the clock skew check
   fails any run with an unrouted clock pin.
-- The top-level lock keeps the sites of the eight promoted receive clock
-  buffers of the earlier netlist, which now bind nothing.
 - The crossing checker recognizes synchronizers, held registers and the
   gray codes and level buses through `sync_bits` by name. Whether a code is
   gray is checked in simulation only (`gray_check`), not in the four-state
   run or on the netlist. It accepts up to 0.05 ns between a route in the reloaded SDF and the
   run's report. The committed crossing lists are those of seed 1.
 - The pin figures of the interface document come from the eight runs of
-  `make full` at e5e89c9. The
+  `make full` at fe74643. The
   I/O buffer delays in them come from the Trellis database, because nextpnr
   does not time the buffers.
+- The SRAM turnaround check (`flow/turnaround.py`) takes the tristate
+  register's clock to output (0.763 ns) and the buffer's enable to pad from
+  the Trellis database, because nextpnr times neither. It counts t_oe from
+  the clock at the enable register and adds no clock skew against the SRAM
+  clock's output register; both sit in I/O logic that the clock reaches over
+  the same kinds of pip, and the global wires' share is assumed. It refuses
+  an enable register on the falling edge rather than timing it, and finds
+  the DQ pads by the name of their port.
+- The DQ enable registers must power up set, so that the FPGA leaves DQ
+  undriven until core_clk runs. They are OFS1P3BX cells with PD tied low,
+  whose configured value is set, and nextpnr writes their I/O logic with GSR
+  disabled, as it does for every register here. That they load the set
+  value at configuration rests on the same basis as every other register's
+  initial value and is not checked against hardware or the data sheet.
 - The path report compares only its worst path with nextpnr's, models no
   clock skew and counts the units where a path starts and ends, not those it
   crosses.
