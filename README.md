@@ -216,10 +216,8 @@ Figures come from these runs, each named again where it is used:
   (`runs/pnr_thirteenth.md`). The same target at 935c2f8 routed the same
   eight designs byte for byte and failed only the two netlist simulations'
   builds.
-- CI: `.ci/run` on a fresh clone of 710c106 with an empty HOME, 12 of 12
-  stages in 11 min 32 s with no other long job beside it, and on a fresh
-  clone of 64569a4 (records and documents added) alone, 12 of 12 in 11 min
-  17 s (`runs/ci.md`).
+- CI: `.ci/run` on a fresh clone of fe74643 with an empty HOME and no other
+  job beside it, 12 of 12 stages in 10 min 21 s (`runs/ci.md`).
 - Model: `make model` on a fresh clone of e5e89c9, six of six runs in 462 s
   (`runs/pnr_twelfth.md`), and `formal/murphi/run_models.sh --faults` at
   29984b3 (`runs/model_checking.md`). The models leave out the context
@@ -282,7 +280,7 @@ Figures come from these runs, each named again where it is used:
   metastability model the crossing unit testbench and `rx_port_resets` show
   stale reads on release 1.1's FIFO and none on this one (R73, R74).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model, 55 direct and 57 hashed runs (CI at 710c106), among them the host read cases
+  bit-exact model, 55 direct and 57 hashed runs (CI at fe74643), among them the host read cases
   `read_tunnel_fixed`, `read_tunnel_burst`, `read_peak_fixed` and `read_peak_burst`,
   `peak_board_reset`, `peak_reset_in_flight` (sixteen RESET# pulses with
   lookups in flight), `fragment_after_request`, `rx_port_resets` with the
@@ -312,7 +310,7 @@ Figures come from these runs, each named again where it is used:
   count reset sweep, the host unit testbench's sweep of read commands and
   burst lengths and the ingress test `fragment`, with `egress_tx_drain_rate`
   judged as a listed miss).
-- The planted faults are caught: six RTL faults and one constraint fault, rows 1, 4, 5, 6, 7, 10 and 11, with row 2 listed as an equivalent fault (CI at 710c106) (`tests/mutants.tsv`). Each row is placed by its text, and a row that cannot be placed fails the stage.
+- The planted faults are caught: six RTL faults and one constraint fault, rows 1, 4, 5, 6, 7, 10 and 11, with row 2 listed as an equivalent fault (CI at fe74643) (`tests/mutants.tsv`). Each row is placed by its text, and a row that cannot be placed fails the stage.
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
@@ -447,7 +445,7 @@ Function
 - A minimum frame with seven labels keeps only 11 ns of the 2 us idle latency
   by the specification's count (1,989 ns hashed, with the merged request
   register of the entropy-label skip) and about 71 ns as measured (1929.2 ns
-  hashed in CI at 710c106), so no stage can be added on that path but one, and
+  hashed in CI at fe74643), so no stage can be added on that path but one, and
   eight frames per depth are a sample, not a worst case.
 - Ready of the lookup request and descriptor ports can stay high for the first
   three core_clk edges of a lookup_clk reset (four in hardware when the
@@ -592,7 +590,7 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
-- CI takes 11 min 32 s alone (710c106), within its twenty-minute aim; the
+- CI takes 10 min 21 s alone (fe74643), within its twenty-minute aim; the
   unit-test stage is the longest. Beside `make full` and other jobs on the
   15 cores it took up to 19 min 17 s (14abe0e), and there the host unit
   testbench's first seed, which runs beside every other unit's build, passed

@@ -1,3 +1,25 @@
+# CI run at fe74643
+
+`.ci/run` on a fresh clone of fe74643 (the DQ pin cells, the SRAM
+controller's new lock, the turnaround check and its tests, and the netlist
+models) with an empty HOME and no other job on the machine took 10 min 21 s.
+All twelve stages passed.
+
+| Stage | Result | Seconds | What it showed |
+|---|---|---|---|
+| lint | pass | 6 | Verilator `-Wall`, both variants |
+| model-test | pass | 148 | 141 model unit tests |
+| cases-check | pass | 138 | hash package and cases match their generators |
+| pins | pass | 0 | every port bit placed |
+| flow-checks | pass | 153 | 52 tests of the flow checks, 15 of the turnaround check, 8 of the planted-fault runner |
+| tb-direct | pass | 394 | 55 of 55 cases, no known misses, `latency_idle_direct` 1857.2 ns |
+| tb-hashed | pass | 390 | 57 of 57 cases, no known misses, `latency_idle_hashed` 1929.2 ns |
+| pack-direct | pass | 346 | 36,767 LUT4 equivalents; tristate enables of MISO, MDIO and DQ; packing |
+| pack-hashed | pass | 347 | 37,703 LUT4 equivalents |
+| mutants | pass | 491 | faults 1, 4, 5, 6, 7, 10 and 11 caught, fault 2 listed as equivalent and not run |
+| fourstate | pass | 296 | no unknown control output after reset in either variant |
+| unit-tests | pass | 621 | 28 of 28 steps |
+
 # CI run at 64569a4, alone
 
 `.ci/run` on a fresh clone of 64569a4 (the records and documents of the run
