@@ -1,23 +1,5 @@
 #!/usr/bin/env python3
-"""SRAM read after write: the routed DQ output enable of each run against its bound.
-
-The interface document, Data bus turnaround, lets a read follow a write in the next cycle
-while the FPGA releases DQ less than 7.5 ns (t_oe) after the end of the write data cycle.
-For every DQ pad of a routed run this adds
-
-* the enable register's clock-to-output: for a register in the pad's I/O logic the Trellis
-  speed 8 database's TSREG CLK to IOLTO arc, which nextpnr's SDF leaves out; for a fabric
-  register the SDF figures, which the route below already holds,
-* the routed enable route to the buffer's T (fabric) or IOLTO (I/O logic) input, with every
-  LUT on the way, from the run's own SDF (flow/crossings.py),
-* the buffer from its enable to the pad, the database's largest PADDT to PAD figure for the
-  pad's I/O type,
-
-and fails the run whose largest t_oe is not below the bound, or whose enable register is not
-clocked on the rising edge of core_clk. The clock arrives at the enable
-register and at the SRAM clock's output register with the same skew only where both sit in
-I/O logic (flow/clock_skew.py); the skew of a fabric register is not added.
-"""
+"""SRAM read after write: the routed DQ output enable of each run against its bound."""
 
 import argparse
 import json
@@ -29,6 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from crossings import CheckError, analyse, load_netlist, trellis_database  # noqa: E402
 
 BOUND_NS = 7.5          # interface document, Data bus turnaround, at the SRAM pins
+
 PORT = "sram_dq"
 WIDTH = 36
 CLOCK = "core_clk"
@@ -66,6 +49,9 @@ def check_run(run, work, database):
     analyse(run, work, work / "crossings.json")
     outputs = json.loads((work / "io.json").read_text())["outputs"]
 
+    # nextpnr's SDF has no clock to output arc for a register in the I/O logic, so the tristate
+    # register's comes from the database, as does the buffer, which nextpnr does not time. No
+    # clock skew is added against the SRAM clock's output register, which is in I/O logic too.
     tsreg = largest_arc(database, "IOLOGIC:MODE=TSREG", "CLK", "IOLTO")
     rows = []
     for index in range(WIDTH):
