@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Planted faults: draw them into tests/mutants.tsv, and run the checks that must catch each."""
+"""Planted faults: draw or add them into tests/mutants.tsv, and run the checks that must catch each."""
 
 import argparse
 import concurrent.futures
@@ -17,7 +17,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = pathlib.Path(os.environ.get("MUTANTS_TABLE", ROOT / "tests" / "mutants.tsv"))
 WORK = ROOT / "build" / "mutants"
 FIELDS = ["id", "kind", "file", "line", "occurrence", "operator", "original", "mutated", "note"]
-TITLE = "Planted faults, drawn by flow/mutants.py draw; rows are only added, and a row leaves only as noted here."
+TITLE = ("Planted faults, drawn by flow/mutants.py draw or named by flow/mutants.py add; rows are only added, "
+         "and a row leaves only as noted here.")
 TSV = dict(delimiter="\t", quoting=csv.QUOTE_NONE, quotechar=None, escapechar="\\")
 
 # OPERATORS
@@ -31,6 +32,7 @@ RTL_OPERATORS = {
     "one-to-zero": (re.compile(r"1'b1"), "1'b0"),
     "zero-to-one": (re.compile(r"1'b0"), "1'b1"),
     "plus-to-minus": (re.compile(r" \+ 1'b1"), " - 1'b1"),
+    "remove-reset": (re.compile(r"^(\s*)\w+\s*<=\s*'0;$"), r"\1;"),
 }
 CONSTRAINT_OPERATORS = {
     "swap-iotype": (re.compile(r"IO_TYPE=LVCMOS(25|33)"), None),
@@ -149,7 +151,8 @@ def changed_lines(revision, within):
     return lines
 
 
-def draw(args):
+def placed_rows():
+    """Every row of the table placed by its text, the table's notes and its rows as read."""
     table, notes = read_table()
     rows, lost = [], []
     for row in table:
@@ -169,7 +172,23 @@ def draw(args):
     # A row leaves only by hand, with a note of the commit and the reason
     if lost:
         sys.exit("the table is left unchanged, because these rows cannot be placed:\n  " + "\n  ".join(lost))
+    return rows, notes, table
 
+
+def next_id(table, notes):
+    # Ids of rows that left are not given again
+    return max([int(row["id"]) for row in table] + left_ids(notes), default=0) + 1
+
+
+def new_row(row_id, kind, file, number, operator, original, mutated, note=""):
+    found = copies(ROOT / file, original)
+    return dict(id=str(row_id), kind=kind, file=file, line=str(number),
+                occurrence=f"{found.index(number) + 1}/{len(found)}", operator=operator,
+                original=original, mutated=mutated, note=note)
+
+
+def draw(args):
+    rows, notes, table = placed_rows()
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
     pool = [c for c in candidates(args.kind) if (c[0], str(c[1]), c[2]) not in taken]
     if args.changed_since:
@@ -180,16 +199,36 @@ def draw(args):
     if len(pool) < args.count:
         sys.exit(f"only {len(pool)} {args.kind} candidates left")
     rng = random.Random(args.seed)
-
-    # Ids of rows that left are not given again
-    next_id = max([int(row["id"]) for row in table] + left_ids(notes), default=0) + 1
+    row_id = next_id(table, notes)
     for file, number, operator, original, mutated in rng.sample(pool, args.count):
-        found = copies(ROOT / file, original)
-        rows.append(dict(id=str(next_id), kind=args.kind, file=file, line=str(number),
-                         occurrence=f"{found.index(number) + 1}/{len(found)}", operator=operator,
-                         original=original, mutated=mutated, note=""))
-        print(f"drew {next_id}: {file}:{number} {operator}")
-        next_id += 1
+        rows.append(new_row(row_id, args.kind, file, number, operator, original, mutated))
+        print(f"drew {row_id}: {file}:{number} {operator}")
+        row_id += 1
+    write_table(rows, notes)
+
+
+def add(args):
+    """A fault named by its file, line and operator, such as one reported from outside the draw."""
+    rows, notes, table = placed_rows()
+    path = ROOT / args.file
+    if not path.is_file():
+        sys.exit(f"{args.file} is not a file")
+    lines = path.read_text().splitlines()
+    if not 1 <= args.line <= len(lines):
+        sys.exit(f"{args.file} has no line {args.line}")
+    original = lines[args.line - 1]
+    operators = CONSTRAINT_OPERATORS if args.kind == "constraints" else RTL_OPERATORS
+    if args.operator not in operators:
+        sys.exit(f"no {args.kind} operator {args.operator}; known: {' '.join(operators)}")
+    mutated = mutate(args.kind, args.operator, original)
+    if mutated is None or mutated == original:
+        sys.exit(f"{args.operator} does not change {args.file}:{args.line}: {original.strip()}")
+    if any(row["file"] == args.file and row["line"] == str(args.line) and row["operator"] == args.operator
+           for row in rows):
+        sys.exit(f"{args.file}:{args.line} {args.operator} is in the table already")
+    row_id = next_id(table, notes)
+    rows.append(new_row(row_id, args.kind, args.file, args.line, args.operator, original, mutated, args.note))
+    print(f"added {row_id}: {args.file}:{args.line} {args.operator}")
     write_table(rows, notes)
 
 
@@ -357,6 +396,12 @@ def main():
     drawing.add_argument("--changed-since", metavar="REVISION",
                          help="draw only from lines added or changed since this commit")
     drawing.add_argument("--within", nargs="*", metavar="FILE", help="draw only from these files")
+    adding = sub.add_parser("add")
+    adding.add_argument("--kind", choices=["rtl", "constraints"], required=True)
+    adding.add_argument("--file", required=True)
+    adding.add_argument("--line", type=int, required=True)
+    adding.add_argument("--operator", required=True)
+    adding.add_argument("--note", default="")
     running = sub.add_parser("run")
     running.add_argument("--jobs", type=int, default=8)
     running.add_argument("--only", nargs="*")
@@ -364,7 +409,7 @@ def main():
                          help="CI stage folder whose tb-direct and tb-hashed results stand for the RTL baseline")
     running.add_argument("--baseline-wait", type=int, default=3600, help="seconds to wait for those stages")
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else run(args)
+    {"draw": draw, "add": add, "run": run}[args.command](args)
 
 
 if __name__ == "__main__":
