@@ -25,6 +25,31 @@ endmodule
 
 CONSTRAINTS = 'IOBUF PORT "probe_pin" IO_TYPE=LVCMOS33;\n'
 
+RESET_SOURCE = """\
+module planted_reset (input logic clk, rst, start, output logic [3:0] count, flags, output logic busy, idle, ready);
+  localparam logic BUSY_AT_RESET = 1'b0;
+  // busy is 1'b0 after reset
+  always_ff @(posedge clk)
+    if (rst) begin
+      count <= '0;
+      busy <= 1'b0;
+      flags[3] <= '0;
+      idle <= '0; // low until start
+    end else if (start) begin
+      count <= '0;
+      busy <= 1'b1;
+    end else begin
+      count <= count + 1'b1;
+    end
+
+  always_comb begin
+    ready = '0;
+  end
+endmodule
+"""
+
+SPARE_PIN = 'IOBUF PORT "spare_pin" IO_TYPE=LVCMOS33;\n'
+
 ROWS = [
     ("1", "rtl", "rtl/mac/planted_probe.sv", "3", "1/1", "zero-to-one",
      "    first  <= 1'b0;", "    first  <= 1'b1;", ""),
@@ -52,8 +77,8 @@ sys.exit("FAIL probe_pin" if "LVCMOS25" in open(sys.argv[1]).read() else 0)
 """
 
 
-class PlantedFaults(unittest.TestCase):
-    """The fault runner on a scratch tree whose checks are stand-ins."""
+class ScratchTree(unittest.TestCase):
+    """A scratch tree with the fault runner, its table and stand-in checks."""
 
     def setUp(self):
         self.tree = pathlib.Path(tempfile.mkdtemp(prefix="planted_"))
@@ -99,6 +124,10 @@ class PlantedFaults(unittest.TestCase):
             if line.startswith(f"{row}\t"):
                 return line.split("\t")[3]
         return None
+
+
+class PlantedFaults(ScratchTree):
+    """The fault runner on a scratch tree whose checks are stand-ins."""
 
     # PLACED ROWS
     def test_unmoved_table_passes(self):
@@ -176,6 +205,218 @@ class PlantedFaults(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("drew 10:", result.stdout)
         self.assertIn("# Row 9 left at 0000000.", path.read_text())
+
+
+class AddedFaults(ScratchTree):
+    """Rows named by file, line and operator."""
+
+    def setUp(self):
+        super().setUp()
+        self.write("rtl/mac/planted_reset.sv", RESET_SOURCE)
+        self.write("constraints/enping.lpf", CONSTRAINTS + SPARE_PIN)
+
+    def table(self):
+        return (self.tree / "tests" / "mutants.tsv").read_bytes()
+
+    def add(self, kind, name, line, operator, *extra):
+        return self.mutants("add", "--kind", kind, "--file", name, "--line", str(line), "--operator", operator, *extra)
+
+    # The runner writes its own title line over the scratch table's, as draw does
+    def assertAdded(self, result, before, row):
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        after = self.table().decode()
+        self.assertTrue(after.startswith("# Planted faults"), after)
+        self.assertEqual(after.split("\n", 1)[1], before.split("\n", 1)[1] + "\t".join(row) + "\n")
+
+    def assertRefused(self, *arguments):
+        before = self.table()
+        result = self.add(*arguments)
+        output = result.stdout + result.stderr
+        self.assertNotEqual(result.returncode, 0, output)
+        self.assertTrue(output.strip(), "refused without a reason")
+        self.assertNotIn("Traceback", output)
+        self.assertEqual(self.table(), before)
+        return output
+
+    def edit_table(self, edit):
+        path = self.tree / "tests" / "mutants.tsv"
+        lines = path.read_text().splitlines(keepends=True)
+        edit(lines)
+        path.write_text("".join(lines))
+
+    # NEW ROWS
+    def test_row_is_appended(self):
+        before = self.table().decode()
+        result = self.add("rtl", "rtl/mac/planted_reset.sv", 7, "zero-to-one", "--note", "busy at reset")
+        self.assertAdded(result, before, ["6", "rtl", "rtl/mac/planted_reset.sv", "7", "1/1", "zero-to-one",
+                                          "      busy <= 1'b0;", "      busy <= 1'b1;", "busy at reset"])
+
+    def test_constraints_row(self):
+        before = self.table().decode()
+        result = self.add("constraints", "constraints/enping.lpf", 2, "swap-iotype")
+        self.assertAdded(result, before, ["6", "constraints", "constraints/enping.lpf", "2", "1/1", "swap-iotype",
+                                          SPARE_PIN.strip(), SPARE_PIN.strip().replace("LVCMOS33", "LVCMOS25"), ""])
+
+    def test_occurrence_counts_identical_lines(self):
+        before = self.table().decode()
+        result = self.add("rtl", "rtl/mac/planted_probe.sv", 7, "one-to-zero")
+        self.assertAdded(result, before, ["6", "rtl", "rtl/mac/planted_probe.sv", "7", "3/3", "one-to-zero",
+                                          "    hold   <= 1'b1;", "    hold   <= 1'b0;", ""])
+
+        before = self.table().decode()
+        result = self.add("rtl", "rtl/mac/planted_probe.sv", 5, "one-to-zero")
+        self.assertAdded(result, before, ["7", "rtl", "rtl/mac/planted_probe.sv", "5", "1/3", "one-to-zero",
+                                          "    hold   <= 1'b1;", "    hold   <= 1'b0;", ""])
+
+    def test_remove_reset(self):
+        before = self.table().decode()
+        result = self.add("rtl", "rtl/mac/planted_reset.sv", 11, "remove-reset")
+        self.assertAdded(result, before, ["6", "rtl", "rtl/mac/planted_reset.sv", "11", "2/2", "remove-reset",
+                                          "      count <= '0;", "      ;", ""])
+
+        before = self.table().decode()
+        result = self.add("rtl", "rtl/mac/planted_reset.sv", 6, "remove-reset")
+        self.assertAdded(result, before, ["7", "rtl", "rtl/mac/planted_reset.sv", "6", "1/2", "remove-reset",
+                                          "      count <= '0;", "      ;", ""])
+
+    # IDS
+    def test_id_is_above_left_rows(self):
+        self.edit_table(lambda lines: lines.insert(1, "# Row 9 left at 0000000.\n"))
+        result = self.add("rtl", "rtl/mac/planted_reset.sv", 6, "remove-reset")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.table().decode().splitlines()[-1].split("\t")[0], "10")
+
+    def test_id_is_above_every_row(self):
+        # Row 3 leaves, so four rows remain and the highest is 5
+        def drop_row(lines):
+            lines[:] = [line for line in lines if not line.startswith("3\t")]
+            lines.insert(1, "# Row 3 left at 0000000.\n")
+
+        self.edit_table(drop_row)
+        result = self.add("rtl", "rtl/mac/planted_reset.sv", 6, "remove-reset")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.table().decode().splitlines()[-1].split("\t")[0], "6")
+
+    # PLACED ROWS
+    def test_moved_row_follows_its_text(self):
+        self.edit_source(lambda lines: lines.insert(7, "    // inserted above row 3\n"))
+        result = self.add("rtl", "rtl/mac/planted_probe.sv", 5, "one-to-zero")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual([self.table_line(row) for row in "123456"], ["3", "4", "9", "6", "1", "5"])
+        self.assertEqual(self.table().decode().splitlines()[-1].split("\t")[4], "1/3")
+
+    def test_unplaced_row_stops_the_add(self):
+        self.edit_source(lambda lines: lines.pop(2))
+        output = self.assertRefused("rtl", "rtl/mac/planted_probe.sv", 4, "one-to-zero")
+        self.assertIn("row 1", output)
+
+    def test_refused_add_keeps_the_table_lines(self):
+        self.edit_source(lambda lines: lines.insert(7, "    // inserted above row 3\n"))
+        self.assertRefused("rtl", "rtl/mac/planted_probe.sv", 3, "zero-to-one")
+        self.assertEqual(self.table_line("3"), "8")
+
+    # REFUSED ROWS
+    def test_missing_file(self):
+        for name in ("rtl/mac/planted_absent.sv", "rtl/mac"):
+            with self.subTest(name=name):
+                self.assertRefused("rtl", name, 1, "zero-to-one")
+
+    def test_line_outside_file(self):
+        # Line 0 and -1 would index the last lines, which the operator does change
+        for line in ("0", "-1", "3", "three"):
+            with self.subTest(line=line):
+                self.assertRefused("constraints", "constraints/enping.lpf", line, "swap-iotype")
+        self.assertRefused("rtl", "rtl/mac/planted_reset.sv", 21, "remove-reset")
+
+    def test_operator_of_other_kind(self):
+        cases = [("constraints", "rtl/mac/planted_reset.sv", 6, "remove-reset"),
+                 ("constraints", "rtl/mac/planted_reset.sv", 7, "zero-to-one"),
+                 ("rtl", "constraints/enping.lpf", 2, "swap-iotype"),
+                 ("rtl", "rtl/mac/planted_reset.sv", 6, "no-such-operator"),
+                 ("flow", "rtl/mac/planted_reset.sv", 6, "remove-reset")]
+        for case in cases:
+            with self.subTest(case=case):
+                self.assertRefused(*case)
+
+    def test_unchanged_line(self):
+        cases = [("rtl/mac/planted_reset.sv", 3, "zero-to-one"),
+                 ("rtl/mac/planted_reset.sv", 2, "zero-to-one"),
+                 ("rtl/mac/planted_reset.sv", 16, "remove-reset"),
+                 ("rtl/mac/planted_probe.sv", 8, "zero-to-one")]
+        for case in cases:
+            with self.subTest(case=case):
+                self.assertRefused("rtl", *case)
+
+    def test_remove_reset_needs_a_bare_name(self):
+        for line in (7, 8, 9, 12, 14, 18):
+            with self.subTest(line=RESET_SOURCE.splitlines()[line - 1]):
+                self.assertRefused("rtl", "rtl/mac/planted_reset.sv", line, "remove-reset")
+
+    def test_row_already_listed(self):
+        self.assertRefused("rtl", "rtl/mac/planted_probe.sv", 3, "zero-to-one")
+        self.assertRefused("rtl", "rtl/mac/planted_probe.sv", 6, "one-to-zero")
+        self.assertRefused("constraints", "constraints/enping.lpf", 1, "swap-iotype")
+
+        result = self.add("rtl", "rtl/mac/planted_reset.sv", 6, "remove-reset")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRefused("rtl", "rtl/mac/planted_reset.sv", 6, "remove-reset", "--note", "again")
+
+    def test_row_listed_under_another_path(self):
+        for name in ("./rtl/mac/planted_probe.sv", "rtl/mac/../mac/planted_probe.sv"):
+            with self.subTest(name=name):
+                self.assertRefused("rtl", name, 3, "zero-to-one")
+
+    def test_moved_row_already_listed(self):
+        self.edit_source(lambda lines: lines.insert(7, "    // inserted above row 3\n"))
+        self.assertRefused("rtl", "rtl/mac/planted_probe.sv", 9, "and-to-or")
+
+    # RUNS
+    def test_added_row_runs(self):
+        self.edit_source(lambda lines: lines.insert(8, "    clear <= '0;\n"))
+        result = self.add("rtl", "rtl/mac/planted_probe.sv", 9, "remove-reset")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+        # A run needs three caught faults, one of them in the constraints
+        result = self.mutants("run", "--jobs", "2", "--only", "1", "5", "6")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("planted_probe.sv:9 remove-reset: caught", result.stdout)
+        self.assertIn("faults: 3 passed, 0 failed", result.stdout)
+        self.assertEqual(self.mutated_copy("6")[7:10], ["    second <= a && b;", "    ;", "  end"])
+
+        def insert_above(lines):
+            lines.insert(8, "    clear <= '0;\n")
+            lines.insert(2, "    // inserted above every row\n")
+
+        self.edit_source(insert_above)
+        result = self.mutants("run", "--jobs", "2", "--only", "1", "5", "6")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("planted_probe.sv:10 (table 9) remove-reset: caught", result.stdout)
+        self.assertEqual(self.mutated_copy("6")[9], "    ;")
+
+    def test_absolute_path_is_planted_in_the_copy(self):
+        self.edit_source(lambda lines: lines.insert(8, "    clear <= '0;\n"))
+        source = self.tree / "rtl" / "mac" / "planted_probe.sv"
+        before = source.read_text()
+        self.add("rtl", str(source), 9, "remove-reset")
+        self.mutants("run", "--jobs", "2", "--only", "1", "5", "6")
+        self.assertEqual(source.read_text(), before)
+        if self.table_line("6") is not None:
+            self.assertIn("\trtl/mac/planted_probe.sv\t", self.table().decode())
+
+
+# KNOWN MISSES
+# A test listed under flow in tests/known_misses.txt runs as an expected failure, so the target
+# fails once it passes and its line must be removed. A function keeps the loop's class out of
+# the module, where the test loader would run it a second time.
+def expect_known_misses(*groups):
+    for line in (ROOT / "tests" / "known_misses.txt").read_text().splitlines():
+        fields = line.split(None, 2)
+        for group in groups:
+            if len(fields) == 3 and fields[1] == "flow" and hasattr(group, fields[0]):
+                setattr(group, fields[0], unittest.expectedFailure(getattr(group, fields[0])))
+
+
+expect_known_misses(PlantedFaults, AddedFaults)
 
 
 if __name__ == "__main__":
