@@ -210,9 +210,15 @@ def draw(args):
 def add(args):
     """A fault named by its file, line and operator, such as one reported from outside the draw."""
     rows, notes, table = placed_rows()
-    path = ROOT / args.file
+
+    # The row names its file relative to the tree, because run applies it inside a copy
+    path = (ROOT / args.file).resolve()
+    domain = CONSTRAINT_DOMAIN if args.kind == "constraints" else RTL_DOMAIN
+    if not any(path == ROOT / entry or (ROOT / entry) in path.parents for entry in domain):
+        sys.exit(f"{args.file} is outside the tree's {args.kind} files ({' '.join(domain)})")
     if not path.is_file():
         sys.exit(f"{args.file} is not a file")
+    args.file = path.relative_to(ROOT).as_posix()
     lines = path.read_text().splitlines()
     if not 1 <= args.line <= len(lines):
         sys.exit(f"{args.file} has no line {args.line}")
