@@ -293,6 +293,18 @@ These rules fix the outcomes of the receive stall and reset cases.
   ``entropy_stall`` takes a stall as certain to do so only when it starts at
   least 8 ns inside that window, and its ``burst_frames`` lines ask for that
   many frames per port.
+* ``reset_first_drop`` resets core_clk alone and later the board, and on
+  every port the first frame after each reset is one that the parser drops,
+  a different kind on each port. Every frame before a reset ends at least
+  10 us before it. The first frame after the core_clk reset waits for its
+  receive side (``wait_up``), which comes up 131 to 148 us after the reset,
+  so the generator places RESET# 30 us after the latest end that its frames
+  can have. After RESET# the host writes PHY_CONTROL, the source MACs and
+  PORT_CONFIG only, because the tables keep their contents, and the frames
+  start once the last write has landed and the receive sides are up. No
+  frame meets a reset and no clock leaves its window while it is qualified,
+  so every frame has one outcome, every counter is exact and CLOCK_LOSS reads
+  0.
 
 Disabled egress ports
 ---------------------

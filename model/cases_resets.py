@@ -1,8 +1,11 @@
+import math
 import sys
 
+import frames
 import host
 import tables
 from casefile import SILENT, TX_PHY_RESET, PREAMBLE_BYTES, IPG_MIN
+from cases_port_board import CHANGE_MARGIN_NS, RECEIVE_UP_NS, RESET_MARGIN_NS, config_word
 from engine import Event, PORTS
 from tables import TableDesc, result_next, result_terminate
 
@@ -236,4 +239,117 @@ def reset_desc_sweep(variant):
         case_.count_extra(("event", port, Event.CLOCK_LOSS), 0, points)
     for port in range(4, PORTS):
         case_.count_extra(("event", port, Event.CLOCK_LOSS), 0, points)
+    return case_
+
+
+# FIRST FRAME AFTER A RESET DROPPED BY THE PARSER
+# The parser gives the buffer words of a frame it drops back before the next frame writes, so a port whose
+# first frame after a reset is such a drop shows at its egress port where its ingress buffer restarted.
+
+PARSER_DROPS = (Event.NOT_MPLS, Event.ENTROPY_MALFORMED, Event.TTL_EXPIRED, Event.FCS_ERROR, Event.RUNT,
+                Event.OVERSIZE, Event.RX_ABORT)
+FIRST_CORE_DROPS = ("not_mpls", "ttl", "malformed", "fcs", "runt", "fragment", "abort", "oversize")
+FIRST_BOARD_DROPS = ("ttl", "malformed", "fcs", "not_mpls", "fragment", "abort", "oversize", "runt")
+KEPT_LENGTHS = (64, 150, 72, 300)
+CORE_RESET_NS = 30000
+BOARD_RESET_LENGTH_NS = 2000
+QUALIFY_SPREAD_NS = 20000           # a receive side runs again 131 to 148 us after a core_clk reset
+
+
+def parser_drop(kind, port, good, seed):
+    """A frame that the parser of the port drops, made from the port's good frame, and its RX_ER byte."""
+    if kind == "not_mpls":
+        return generator.customer_frame(port, 64, seed=seed), None
+    if kind in ("ttl", "malformed"):
+        return good(64, seed, kind), None
+    if kind == "fcs":
+        return frames.corrupt_fcs(good(96, seed)), None
+    if kind == "runt":
+        return frames.with_fcs(good(64, seed)[:40]), None
+    if kind == "fragment":
+        return b"", None
+    if kind == "abort":
+        return good(128, seed), 30
+    if kind == "oversize":
+        return good(1600, seed), None
+    raise ValueError(f"no parser drop named {kind}")
+
+
+def drop_then_kept(case_, port, kind, good, seed, gap=IPG_MIN, wait_up_ns=None):
+    frame, abort_at = parser_drop(kind, port, good, seed)
+    record = case_.send(port, frame, gap=gap, abort_at=abort_at, wait_up_ns=wait_up_ns)
+    if record.outcomes[0].reason not in PARSER_DROPS:
+        raise ValueError(f"{case_.name}: the {kind} frame of port {port} is not dropped by its parser")
+    for k, length in enumerate(KEPT_LENGTHS):
+        record = case_.send(port, good(length, seed + 1 + k), gap=40)
+        if not record.outcomes[0].forwarded:
+            raise ValueError(f"{case_.name}: a frame of port {port} after its {kind} drop is not forwarded")
+
+
+@case()
+def reset_first_drop(variant):
+    case_, rng, labels = generator.reset_case("reset_first_drop", variant, (
+        "Every port sends a few frames before core_clk is reset alone at 30 us, and again before the board is "
+        "reset through reset_n. The first frame that each port receives after each reset is dropped by its "
+        "parser, as NOT_MPLS, TTL_EXPIRED, ENTROPY_MALFORMED, FCS_ERROR, RUNT, a one-beat fragment, RX_ABORT "
+        "or OVERSIZE, a different kind on every port. The four frames after it must leave whole, because "
+        "every reset empties the ingress buffers. After the board reset the tables keep their contents, so "
+        "the host only releases the PHYs and writes the source MAC and PORT_CONFIG of every port. No frame "
+        "meets a reset, so every count is exact, CLOCK_LOSS at 0 included."))
+    case_.timeout_us = 300
+    program = case_.host
+
+    def good_for(port):
+        def good(length, seed, kind=None):
+            if port not in labels:
+                return generator.customer_frame(port, length, seed=seed)
+            if kind == "ttl":
+                return generator.labeled(port, [(labels[port], 0, 1)], length, rng, seed=seed)
+            if kind == "malformed":
+                return generator.labeled(port, [labels[port], frames.ELI], length, rng, seed=seed)
+            return generator.labeled(port, [labels[port]], length, rng, seed=seed)
+        return good
+
+    # Traffic before the core_clk reset, long gone when it comes
+    for port in range(PORTS):
+        for k, length in enumerate((100, 150 + 8 * port, 90)):
+            case_.send(port, good_for(port)(length, k), gap=40)
+    if max(r.end_ns for r in case_.records) + 10000 > CORE_RESET_NS:
+        raise ValueError(f"{case_.name}: a frame ends too near the core_clk reset")
+    case_.params.append(f"core_reset_at_ns {CORE_RESET_NS}")
+
+    # First frames after the core_clk reset
+    up = CORE_RESET_NS + 200 + 131000
+    for port in range(PORTS):
+        drop_then_kept(case_, port, FIRST_CORE_DROPS[port], good_for(port), 100, wait_up_ns=up)
+
+    # Board reset once every frame has left, even from a receive side that came up last
+    reset_ns = 1000 * math.ceil((max(r.end_ns for r in case_.records) + QUALIFY_SPREAD_NS + 10000) / 1000)
+    program.at_ns(reset_ns)
+    program.reset("board", BOARD_RESET_LENGTH_NS)
+    program.wait_reset("board")
+    program.at_ns(reset_ns + BOARD_RESET_LENGTH_NS + 1000)
+    case_.core_reset_windows.append((reset_ns, reset_ns + BOARD_RESET_LENGTH_NS + RESET_MARGIN_NS))
+
+    # Driver sequence, with the tables as they were
+    program.write(host.REG_PHY_CONTROL, 0)
+    phy_release = generator.live_ns(case_)
+    for port in range(PORTS):
+        mac = case_.engine.ports[port].mac
+        program.write(host.port_register(port, host.PORT_MAC_LOW), mac & host.FULL)
+        program.write(host.port_register(port, host.PORT_MAC_HIGH), mac >> 32)
+        program.write(host.port_register(port, host.PORT_MAC_COMMIT), 0)
+    for port in range(PORTS):
+        program.write(host.port_register(port, host.PORT_CONFIG), config_word(case_.engine.ports[port]))
+    start = max(phy_release + RECEIVE_UP_NS, generator.live_ns(case_) + CHANGE_MARGIN_NS) + 1000
+
+    # First frames after the board reset
+    for port in range(PORTS):
+        gap = case_.idle(port, start - case_.cursor_ns[port])
+        drop_then_kept(case_, port, FIRST_BOARD_DROPS[port], good_for(port), 200, gap=gap)
+
+    generator.final_reset_seen(case_, host.RESET_SEEN_BOTH)
+    low, high = case_.counter_ranges()
+    if any(low[key] != high[key] for key in high) or any(r.losses for r in case_.records):
+        raise ValueError(f"{case_.name}: a count or a frame is left open")
     return case_
