@@ -13,8 +13,9 @@ of the crossing FIFO's reset with a metastability model. R74 to R86 come from
 reading release 1.1 against the requirements and from the checks written for
 release 1.2, R87 to R93 from testing release 1.2 at its pins against the
 interface document and the specification, R94 and R95 from a RESET# with
-lookups in flight, and R96 and R97 from the SRAM turnaround of the layout that
-followed. Every row names the test or run
+lookups in flight, R96 and R97 from the SRAM turnaround of the layout that
+followed, and R98 from a reset fault planted in a copy of the ingress parser
+that every hashed CI case passed. Every row names the test or run
 that covers it and whether that has run and passed on the current design.
 
 Severity is high where a frame can leave wrong or traffic can stop, and medium
@@ -1522,3 +1523,28 @@ where a budget or a report is wrong.
        test, four-state run, unit tests 28 of 28 (run record "Place and route,
        thirteenth pass"). MISO margin 19.9 ns, MISO release 70.2 ns, MDIO read
        margin 61.7 ns.
+   * - R98
+     - The ingress parser rewinds its buffer write pointer to the start of
+       the frame (``frame_start``) when it drops a frame, and loads that
+       start only when a frame closes. Without its reset value the start
+       keeps its old value through a core_clk reset or RESET#, while the
+       write pointer and the release restart at 0. If the first frame that a
+       port closes after the reset is one the parser drops, the write pointer
+       moves to the old start, the frames after it are written there, and
+       the release reads them from 0, so they leave with the bytes of older
+       frames. The hashed CI cases passed with that fault, because none sent
+       a parser drop as the first frame after a reset.
+     - high
+     - No RTL change, the reset value is in place. The case
+       ``reset_first_drop`` resets core_clk alone and then the board, and
+       the first frame of every port after each reset is a parser drop
+       (NOT_MPLS, TTL_EXPIRED, ENTROPY_MALFORMED, FCS_ERROR, RUNT, a one-beat
+       fragment, RX_ABORT or OVERSIZE, a different kind per port). The four
+       frames after it must leave whole, and every count is exact.
+     - ``reset_first_drop_direct`` and ``_hashed`` pass at b0c4375 and fail
+       with the fault in a scratch copy (the scoreboard finds frames with
+       old bytes on the egress ports, then the transmit MAC stops on an
+       underrun). With the fault the other 57 hashed CI cases pass, and the
+       direct ones were not run. Scratch cases with one drop kind on one port
+       fail with the fault for every kind above after both resets, on
+       network port 1 and attachment port 5, and pass without it.

@@ -287,7 +287,12 @@ Figures come from these runs, each named again where it is used:
   metastability model, the disabled-port cases `port_enable` and
   `tx_disable_line_rate`, `reset_reg` with traffic carrying on through a
   reg_clk reset, the entropy-label cases, board reset, PHY reset and the
-  descriptor commit swept against a core_clk reset.
+  descriptor commit swept against a core_clk reset. `reset_first_drop`,
+  added since, brings the CI cases to 56 direct and 58 hashed and passes in
+  both variants (`tb/top/run_cases.sh` at b0c4375). It makes a parser drop
+  the first frame of every port after a core_clk reset and after RESET#,
+  and it fails with the parser's frame start left without its reset value
+  (R98).
 - Idle latency, minimum frames with seven labels: 1857.2 ns (direct) and
   1929.2 ns (hashed) measured, 1.93 and 1.99 us counted, against 2 us; no
   stage was added on the lookup path (R82).
@@ -566,6 +571,9 @@ Verification
   one egress port. `reset_core` marks 640 of 1752 frames optional and the
   clock-stop cases about 40 %. The long-frame rate check resolves a shortfall
   of about 1 %.
+- After a reset the first frame of a port is a parser drop only in
+  `reset_first_drop`, with the eight kinds named in R98. No case makes that
+  first frame an INGRESS_OVERFLOW drop or one without a record slot.
 - The disabled-port cases rest on three timing assumptions of the generator
   (a frame reaches admission within 5 us of its end at ingress, the queue
   reads at most 1 us ahead of the line, a register write lands within 2 us),
