@@ -1540,9 +1540,15 @@ where a budget or a report is wrong.
        the first frame of every port after each reset is a parser drop
        (NOT_MPLS, TTL_EXPIRED, ENTROPY_MALFORMED, FCS_ERROR, RUNT, a one-beat
        fragment, RX_ABORT or OVERSIZE, a different kind per port). The four
-       frames after it must leave whole, and every count is exact.
-     - ``reset_first_drop_direct`` and ``_hashed`` pass at b0c4375 and fail
-       with the fault in a scratch copy (the scoreboard finds frames with
+       frames after it must leave whole, and every count is exact. The fault
+       is row 12 of the planted faults (operator ``remove-reset``, entered
+       with ``flow/mutants.py add``), so ``make mutants`` runs it in CI.
+     - ``reset_first_drop_direct`` and ``_hashed`` pass at b0c4375 and in
+       CI at dabc3cc, where row 12 is caught by ``reset_first_drop_hashed``
+       after 41 hashed cases passed (the runner stops at the first failing
+       case). At a32110b, on the cases of
+       fcc4aca, ``flow/mutants.py run --only 12`` found the row missed. Both
+       cases fail with the fault in a scratch copy (the scoreboard finds frames with
        old bytes on the egress ports, then the transmit MAC stops on an
        underrun). With the fault the other 57 hashed CI cases pass, and the
        direct ones were not run. Scratch cases with one drop kind on one port

@@ -155,7 +155,8 @@ The commits after release 1.2 fix what testing release 1.2 at its pins
 against the interface document and the specification found (design review
 R87 to R93), a context count left in LOOKUP_STATUS by a RESET# with lookups
 in flight (R94, R95), and an SRAM read after a write whose DQ release moved
-with every layout (R96, R97). The RTL is that of 9c4cba0 and the shell lock
+with every layout (R96, R97), and add a case for a parser reset value that no
+case showed (R98). The RTL is that of 9c4cba0 and the shell lock
 that of 935c2f8. On release 1.2's lock only the host block (dba428b) and the
 SRAM controller (935c2f8) were placed again, with the floorplan and region
 files unchanged (`runs/replace_host_reads.md`, `runs/replace_sram_dq.md`).
@@ -186,6 +187,10 @@ from a clean checkout of fe74643 with an empty build folder
   layout routes the enable. t_oe is 3.36 ns in every run against the 7.5 ns
   bound, where release 1.2 reached 7.79 ns and e5e89c9 7.98 ns, and
   `flow/turnaround.py` checks it on every run of `make full` (R96).
+- `reset_first_drop` makes a parser drop the first frame of every port
+  after a core_clk reset and after RESET#. It fails when the parser's frame
+  start loses its reset value, which every earlier case passed, and that
+  fault is planted-fault row 12 (R98). The RTL is unchanged.
 - Ten passages of the documents were corrected (R91), and the pin figures
   of the interface document were read again from the runs at fe74643, where
   the router laid the pin routes anew (R93, R95, R97).
@@ -206,7 +211,10 @@ from a clean checkout of fe74643 with an empty build folder
 
 ## Status
 
-Figures come from these runs, each named again where it is used:
+Figures come from these runs, each named again where it is used. Only the
+test cases, the planted-fault runner and its table, and the documents have
+changed since fe74643. The full-size figures are therefore those of fe74643,
+and its coverage figure predates `reset_first_drop`.
 
 - Full-size: `make full PNR_JOBS=8` from a clean checkout of fe74643 with an
   empty build folder, exit 0 in 1,718 s: both variants on seeds 1 to 4 with
@@ -216,8 +224,10 @@ Figures come from these runs, each named again where it is used:
   (`runs/pnr_thirteenth.md`). The same target at 935c2f8 routed the same
   eight designs byte for byte and failed only the two netlist simulations'
   builds.
-- CI: `.ci/run` on a fresh clone of fe74643 with an empty HOME and no other
-  job beside it, 12 of 12 stages in 10 min 21 s (`runs/ci.md`).
+- CI: `.ci/run` on a fresh clone of dabc3cc with an empty HOME and no other
+  job beside it, 12 of 12 stages in 27 min 28 s, on a machine where the same
+  run at fcc4aca took 28 min 51 s; at fe74643 it took 10 min 21 s on the
+  machine of that time (`runs/ci.md`).
 - Model: `make model` on a fresh clone of e5e89c9, six of six runs in 462 s
   (`runs/pnr_twelfth.md`), and `formal/murphi/run_models.sh --faults` at
   29984b3 (`runs/model_checking.md`). The models leave out the context
@@ -280,19 +290,15 @@ Figures come from these runs, each named again where it is used:
   metastability model the crossing unit testbench and `rx_port_resets` show
   stale reads on release 1.1's FIFO and none on this one (R73, R74).
 - The self-checking top-level testbench passes every CI case against the
-  bit-exact model, 55 direct and 57 hashed runs (CI at fe74643), among them the host read cases
+  bit-exact model, 56 direct and 58 hashed runs (CI at dabc3cc), among them the host read cases
   `read_tunnel_fixed`, `read_tunnel_burst`, `read_peak_fixed` and `read_peak_burst`,
   `peak_board_reset`, `peak_reset_in_flight` (sixteen RESET# pulses with
   lookups in flight), `fragment_after_request`, `rx_port_resets` with the
   metastability model, the disabled-port cases `port_enable` and
   `tx_disable_line_rate`, `reset_reg` with traffic carrying on through a
   reg_clk reset, the entropy-label cases, board reset, PHY reset and the
-  descriptor commit swept against a core_clk reset. `reset_first_drop`,
-  added since, brings the CI cases to 56 direct and 58 hashed and passes in
-  both variants (`tb/top/run_cases.sh` at b0c4375). It makes a parser drop
-  the first frame of every port after a core_clk reset and after RESET#,
-  and it fails with the parser's frame start left without its reset value
-  (R98).
+  descriptor commit swept against a core_clk reset, and `reset_first_drop`
+  with a parser drop as every port's first frame after a reset (R98).
 - Idle latency, minimum frames with seven labels: 1857.2 ns (direct) and
   1929.2 ns (hashed) measured, 1.93 and 1.99 us counted, against 2 us; no
   stage was added on the lookup path (R82).
@@ -315,7 +321,7 @@ Figures come from these runs, each named again where it is used:
   count reset sweep, the host unit testbench's sweep of read commands and
   burst lengths and the ingress test `fragment`, with `egress_tx_drain_rate`
   judged as a listed miss).
-- The planted faults are caught: six RTL faults and one constraint fault, rows 1, 4, 5, 6, 7, 10 and 11, with row 2 listed as an equivalent fault (CI at fe74643) (`tests/mutants.tsv`). Each row is placed by its text, and a row that cannot be placed fails the stage.
+- The planted faults are caught: seven RTL faults and one constraint fault, rows 1, 4, 5, 6, 7, 10, 11 and 12, with row 2 listed as an equivalent fault (CI at dabc3cc) (`tests/mutants.tsv`). Row 12, the parser's frame start without its reset value, is caught only by `reset_first_drop_hashed`, and at fcc4aca, before that case, every hashed case passed with it. Each row is placed by its text, and a row that cannot be placed fails the stage.
 - Every hash seed gives a full-rank seeded stage; a 2 x 65,536 region fills
   to 54.7 % on average before its first failed insertion
   (`runs/occupancy.md`).
@@ -330,6 +336,8 @@ Figures come from these runs, each named again where it is used:
   assumed 0.30 ns of global-wire skew (Known issues).
 - `egress_tx_drain_rate`: a disabled port's queue of minimum frames drains
   at w + 5 cycles a frame, slower than the bus filled it.
+- CI's twenty-minute aim: 27 min 28 s alone at dabc3cc on the machine of the
+  latest runs, where fcc4aca took 28 min 51 s (Known issues).
 
 The known issues below list the other limits of these results, chiefly
 nextpnr's timing model, the pin budgets that rest on assumed board and
@@ -598,8 +606,14 @@ Verification
   real PHY takes much longer, so the 1 ms recovery of `phy_reset` is
   measured from the clock's return. That case does not check the IRQ clock
   event bit.
-- CI takes 10 min 21 s alone (fe74643), within its twenty-minute aim; the
-  unit-test stage is the longest. Beside `make full` and other jobs on the
+- CI misses its twenty-minute aim on the machine of the latest runs: 27 min
+  28 s alone at dabc3cc and 28 min 51 s alone at fcc4aca, where fe74643 took
+  10 min 21 s on an earlier machine. Every stage took about 2.5 to 3 times
+  as long as at fe74643, the model tests 347 to 415 s inside CI against 84 s
+  alone. The run at fcc4aca, without the case and planted fault added at
+  dabc3cc, was no faster, so those additions are not the cause; what makes
+  this machine slower under the parallel stages was not found. The unit-test
+  stage is the longest. Beside `make full` and other jobs on the
   15 cores it took up to 19 min 17 s (14abe0e), and there the host unit
   testbench's first seed, which runs beside every other unit's build, passed
   the 600 s time limit it had then; the limit is 1800 s since 710c106.
@@ -626,6 +640,14 @@ Verification
   the table at the next draw once its note says so. Equivalent rows are
   listed but not built or run, so an edit that breaks an equivalence
   argument is seen only in a run with `--only`.
+- The runner's operators skip only lines that begin with a comment, so a
+  draw can pick a line whose only match is in a trailing comment and plant a
+  fault that no output can show (two such lines exist today:
+  `rtl/egress/egress_port.sv`, ne-to-eq, and `rtl/mac/mac_rx.sv`, eq-to-ne).
+  Every line that contains the text "parameter" is skipped, a signal name
+  among them. `make mutants` and `flow/mutants.py run` ask for three caught
+  faults with one in the constraints, so a run of one row with `--only`
+  fails even when that row is caught.
 - `flow/lock_hold_flops.py`, the flop-binding trial of the lookup rectangle
   (run record "Lookup rectangle sites and a flop binding trial"), is run by no make target
   and not in CI; it runs at 0f02dbc.

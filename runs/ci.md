@@ -1,3 +1,43 @@
+# CI run at dabc3cc, alone
+
+`.ci/run` on a fresh clone of dabc3cc (the case `reset_first_drop`, the
+planted-fault runner's `add` command with the `remove-reset` operator and its
+tests, and planted-fault row 12) with an empty HOME and no other job on the
+machine took 27 min 28 s. All twelve stages passed. The same run on a fresh
+clone of fcc4aca on the same machine, alone, also passed 12 of 12 and took
+28 min 51 s, so the stages are slower on this machine than on that of the
+run at fe74643 below, not because of the additions. The model tests took 84 s
+alone on this machine against 415 s inside this run.
+
+| Stage | Result | Seconds (fcc4aca) | What it showed |
+|---|---|---|---|
+| lint | pass | 19 (15) | Verilator `-Wall`, both variants |
+| model-test | pass | 415 (347) | 141 model unit tests |
+| cases-check | pass | 354 (326) | hash package and cases match their generators |
+| pins | pass | 1 (1) | every port bit placed |
+| flow-checks | pass | 521 (437) | 52 tests of the flow checks, 15 of the turnaround check, 27 of the planted-fault runner (8 before) |
+| tb-direct | pass | 1287 (1322) | 56 of 56 cases, no known misses, `latency_idle_direct` 1857.2 ns, `reset_first_drop_direct` 210 s |
+| tb-hashed | pass | 1297 (1316) | 58 of 58 cases, no known misses, `latency_idle_hashed` 1929.2 ns, `reset_first_drop_hashed` 214 s |
+| pack-direct | pass | 1064 (1123) | 36,767 LUT4 equivalents; tristate enables; packing |
+| pack-hashed | pass | 1099 (1161) | 37,703 LUT4 equivalents |
+| mutants | pass | 1577 (1651) | faults 1, 4, 5, 6, 7, 10, 11 and 12 caught, fault 2 listed as equivalent and not run |
+| fourstate | pass | 1137 (1192) | no unknown control output after reset in either variant |
+| unit-tests | pass | 1647 (1731) | 28 of 28 steps |
+
+Row 12 removes the reset of the ingress parser's `frame_start`. Here it is
+caught by `reset_first_drop_hashed` after 41 cases passed. Before that case,
+`flow/mutants.py run --only 12` at a32110b (the row on the case set of
+fcc4aca) printed:
+
+```
+unmodified-rtl: passes every check passed
+unmodified-constraints: passes every check passed
+fault  12 rtl         rtl/ingress/ingress_parser.sv:405 remove-reset: missed every check passed
+```
+
+That run exits 1 in any case, because one row cannot make up the three caught
+faults with one in the constraints that the runner asks for.
+
 # CI run at fe74643
 
 `.ci/run` on a fresh clone of fe74643 (the DQ pin cells, the SRAM
